@@ -1,0 +1,281 @@
+.. ============================================================================
+.. lane.rst  Solver lane algorithm, formats and registers
+.. ============================================================================
+
+Solver Lane
+===========
+
+Network model
+-------------
+
+A lane simulates one piecewise-linear network with up to 12 states (13 after the field update), 4 sources,
+12 switches and 4 analog outputs. Each switch is a device of one of two kinds. A transistor conducts while its
+gate is on. A diode conducts while it is forward biased. The switch vector ``s[11:0]`` holds the conducting
+state of every device, and bit ``k`` belongs to switch ``k``.
+
+A *coefficient set* holds the discretized network for one electrical connection. Several switch vectors can map
+to one set, because a transistor and its antiparallel diode both close the same position. The topology table
+maps each of the 4096 switch vectors to a set, or marks it invalid. Current direction, monitor signs, live flags
+and hints are taken from the switch vector and never from the set index, so a lane stores the 27 connections of
+a three-phase bridge (three legs, each high, low or open) in its 32 sets.
+
+Every diode ``k`` has a monitor ``y[k]``, which is its forward current when its position conducts and its
+forward voltage when the position is open. A diode that is on must have ``y[k] >= 0`` and a diode that is off
+must have ``y[k] <= 0``. For a diode whose antiparallel transistor is on, ``y[k]`` is the current that the
+diode would carry, so its flip changes the switch vector but not the set.
+
+Number formats
+--------------
+
+Every lane quantity is a 36-bit two's complement integer with the real value ``q * FS / 2**35``, where ``FS``
+is the full scale of that quantity. The generator chooses the full scales and writes them into the image
+metadata. The formats are listed in the following table.
+
+=======================  ======  ===========================================================
+Quantity                 Bits    Format
+=======================  ======  ===========================================================
+State ``x[i]``           36      signed, Q1.35 of the state's full scale
+Source ``u[j]``          36      signed, Q1.35 of the source's full scale
+Source change ``du[j]``  36      ``u`` at the window end minus ``u`` at the window start
+Monitor ``y[k]``         36      signed, Q1.35 of the monitor's full scale
+Output ``out[o]``        36      signed, Q1.35 of the output's full scale
+Time within a step       17      unsigned, Q0.16 of one step, 0 to 65,536
+Event fraction ``tau``   16      unsigned, Q0.16 of one step, 0 to 65,535
+Coefficient              18      signed mantissa
+Coefficient extension    9       signed, held in an 18-bit word
+Row shift ``sh``         5       unsigned, 0 to 31
+=======================  ======  ===========================================================
+
+Two helper operations are used below. ``sat36(v)`` clamps ``v`` to the 36-bit range. ``round16(p)`` is
+``(p + 2**15) >> 16`` with an arithmetic shift, which rounds half up.
+
+Operand vector and rows
+-----------------------
+
+A pass broadcasts the operand vector ``v = [x[0..n-1], u[0..m-1], du[0..m-1]]`` one element per cycle to every
+row multiplier. Its width is ``w = n + 2m``, at most 20 (21 after the field update). Column ``j`` of a row is
+the coefficient of ``v[j]``. For a segment that starts at time ``t`` within the step, the source operands are
+``u[j] = sat36(u0[j] + round16(du[j] * t))``, where ``u0`` is the source at the window start.
+
+For a set with state matrix ``A`` and input matrix ``B``, the generator computes the exact discretization over
+one step ``h = 1 us`` with sources linear within the step: ``Phi = exp(A h)``,
+``G0 = integral over [0, h] of exp(A (h - s)) B ds`` and ``G1 = integral over [0, h] of exp(A (h - s)) B (s/h) ds``.
+Then ``x(t + h) - x(t) = (Phi - I) x + G0 u + G1 du``. The row kinds are listed in the following table.
+
+======  ========================  =================================================================
+Role    Name                      Columns ``x``, ``u``, ``du``
+======  ========================  =================================================================
+1       STATE ``i``               row ``i`` of ``[Phi - I, G0, G1]``, the state increment over a step
+2       KROW ``k``                ``C[k] [Phi - I, G0, G1] + [0, 0, Du[k]]``, the monitor change
+3, 4    CHI ``k``, CLO ``k``      ``[C[k], Du[k], 0]``, the fresh monitor value, main coefficient
+5       CEXT ``k``                extension of the CHI and CLO coefficients
+6       OUT ``o``                 ``[Cout[o], Dout[o], 0]``, the fresh output value
+7       KOUT ``o``                ``Cout[o] [Phi - I, G0, G1] + [0, 0, Dout[o]]``, the output change
+======  ========================  =================================================================
+
+All values are in the scaled units of their quantities, so a coefficient ``a`` between state ``x[j]`` and
+monitor ``y[k]`` is ``a_physical * FS(x[j]) / FS(y[k])``.
+
+Row arithmetic
+--------------
+
+For STATE, KROW, OUT and KOUT rows the operand is rounded to 18 bits and the row is scaled by its shift.
+
+.. code-block:: text
+
+   hi[j]  = clamp((v[j] + 2**17) >> 18, -2**17, 2**17 - 1)
+   acc    = sum over j of c[j] * hi[j]                          (exact)
+   result = sat36(acc << (8 - sh))             if sh <= 8
+            sat36((acc + 2**(sh - 9)) >> (sh - 8))   if sh > 8
+
+The generator sets ``c[j] = round(a[j] * 2**(10 + sh))`` with the largest ``sh`` for which every ``|c[j]|`` of
+the row is at most ``2**17 - 1``.
+
+A fresh monitor value ``y0[k]`` is formed from three partial products so that it is right to ``2**-21`` of its
+full scale, because a diode voltage near a slow crossing must be timed within one gate sample.
+
+.. code-block:: text
+
+   hf[j]   = v[j] >> 18                       (floor, 18 bits)
+   lf[j]   = (v[j] >> 1) & (2**17 - 1)        (bits 17 to 1, unsigned)
+   acc_hi  = sum of c[j] * hf[j]
+   acc_lo  = sum of c[j] * lf[j]
+   acc_ext = sum of e[j] * hf[j]
+   z       = acc_hi * 2**17 + acc_lo + acc_ext * 2**8
+   y0[k]   = sat36((z + 2**(8 + sh)) >> (9 + sh))
+
+The generator sets ``r = round(a[j] * 2**(19 + sh))``, then ``c[j] = floor((r + 256) / 512)`` and
+``e[j] = r - 512 c[j]``, so ``e[j]`` lies in -256 to 255. The three rows share ``sh``, chosen as for the other rows.
+
+Coefficient memory
+------------------
+
+Each of the 24 row multipliers reads its own 1024 x 18 memory, one EBR. The word address is
+``(set * B + batch) * 32 + column``, where ``B`` is the number of batches (1, 2 or 4), so a lane holds 32, 16 or 8
+sets. Columns 0 to ``w - 1`` hold coefficients, columns ``w`` to 30 are zero, and column 31 holds the multiplier's
+descriptor for that set and batch. The descriptor fields are listed in the following table.
+
+========  ======  ===============================================================
+Bits      Field   Meaning
+========  ======  ===============================================================
+17:15     role    0 unused, 1 STATE, 2 KROW, 3 CHI, 4 CLO, 5 CEXT, 6 OUT, 7 KOUT
+14:11     index   state ``i``, monitor ``k`` or output ``o``
+10:6      sh      row shift
+5:0       --      zero
+========  ======  ===============================================================
+
+The multipliers form six quads, and multiplier ``p`` is position ``p mod 4`` of quad ``p / 4``. A quad has one
+of three layouts. A state quad holds up to four STATE rows. A monitor quad holds KROW, CHI, CLO and CEXT of one
+monitor in positions 0 to 3, and its CEXT coefficients are zero when the row needs no extension. An output quad
+holds OUT ``a``, KOUT ``a``, OUT ``b`` and KOUT ``b``. The generator places the state quads first, then the output
+quads, then one monitor quad for every live monitor of the set, and fills ``B`` batches of six quads in that
+order. Unused positions have role 0 and zero coefficients.
+
+A monitor is live in a set if its sign can change there. The generator marks a monitor dead only when its
+value depends on sources alone and its sign is fixed over the declared source ranges. A dead monitor is
+consistent by construction, because the generator lists a switch vector as valid only when every dead monitor
+has the sign that the vector requires.
+
+Topology table and hints
+------------------------
+
+The topology table has 4096 entries of 6 bits, indexed by the switch vector. Bit 5 is the valid flag and bits
+4 to 0 are the set. The lane configuration holds a device kind for every switch (none, transistor or diode), a
+gate map that names the transistor driven by each of the lane's 8 gate inputs, and a hint for every transistor.
+The hint holds an own-diode index with a present flag, a turn-off mask and a turn-on mask.
+
+When transistor ``T`` turns off and its own diode is absent or off in the old vector, it carried forward
+current, so the diodes in its turn-off mask are switched on. When transistor ``T`` turns on, the diodes in its
+turn-on mask are switched off. Any remaining inconsistency is found by the consistency check.
+
+Step algorithm
+--------------
+
+Every step starts at a window boundary with the consistent vector ``s``, its set ``c``, the state ``x`` and the
+sources ``u0`` and ``du`` of the window. The edge records of the window are processed in time order. A record
+with sample index ``k`` has the time ``t_g = (k * 65536 + 75) / 150`` (integer division). The step runs as
+follows, with the segment start ``t = 0``, the event count ``e = 0`` and the operands of the segment at ``t``.
+
+1. *Pass.* The active rows of set ``c`` are evaluated at the segment start, giving ``dx``, ``y0``, ``dy``,
+   ``out0`` and ``dout``.
+2. *Consistency check.* For every live monitor ``k`` of diode ``k``, the judged value is ``dy[k]`` if
+   ``|y0[k]| <= BAND`` and ``y0[k]`` otherwise. The diode is inconsistent if it is on and the judged value is
+   negative, or off and the judged value is positive. Judging a near-zero monitor by its slope avoids flipping a
+   diode that turns on at zero current but reads a small rounding residue below zero. If every monitor is
+   consistent the segment is accepted. Otherwise every inconsistent diode is flipped, the retry count of the
+   event is raised, the new vector is looked up, and the pass is repeated at the same point. When the retry
+   count exceeds ``RETRY_LIMIT`` the step is cut (cause RETRY).
+3. *Detection.* A live monitor crosses if the diode is on with ``y0 >= 0`` and ``y1 = y0 + dy < 0``, or off with
+   ``y0 <= 0`` and ``y1 > 0``. Its fraction is ``tau = min(65535, floor(|y0| * 65536 / |dy|))``, and it is a
+   candidate if ``t + tau < 65536``. The next unprocessed edge record is a candidate with ``tau = t_g - t``. The
+   earliest candidate wins. An edge record wins a tie, and among diodes the lowest index wins. Without a
+   candidate the step is finished.
+4. *Event limit.* If three events have already been accepted in this step, the step is cut (cause FOURTH).
+5. *Rollback.* The state rolls back to the event by ``x[i] = sat36(x[i] + round16(dx[i] * tau))``, and
+   ``t = t + tau``.
+6. *Switch update.* An edge record applies its gate vector through the gate map and the hints. A diode
+   crossing flips that diode.
+7. *Lookup.* If the new vector is invalid in the table, or the record carries the shoot-through flag, the lane
+   keeps ``s`` and ``c``, latches a lane fault, counts the cause, treats the event as consumed and repeats the
+   pass at ``t`` in the old set. Otherwise the event is accepted, ``e`` is raised, and the lane continues at
+   step 1 with the new vector and set at ``t``.
+8. *Finish.* With ``r = 65536 - t``, the end state is ``x[i] = sat36(x[i] + round16(dx[i] * r))`` and the
+   output is ``out[o] = sat36(out0[o] + round16(dout[o] * r))``, both from the last accepted segment.
+
+A step is cut when it would need a fourth event, exceeds the retry limit or runs out of cycles. A cut step is
+finished from its last accepted segment (step 8) and counted by cause. Its time is never stretched. The gate
+vector of the last record of the window is then applied at the boundary as one gate event through the hints.
+The next step checks that vector in its first pass. If the vector is invalid, or its retries exceed the limit,
+the lane keeps the last consistent vector and latches a lane fault.
+
+Cycle budget
+------------
+
+The lane counts solve cycles from the start of each step. Before it starts a pass, it checks that the pass and
+the finish fit in the remaining budget ``CYCLE_BUDGET``, and cuts the step (cause CYCLES) otherwise. The costs
+of every stage are fixed and given in the cycle table of the lane microarchitecture, so the bit-exact model
+reproduces the cut exactly.
+
+Counters and faults
+-------------------
+
+Each lane has 32-bit saturating counters, cleared by a write to ``CONTROL``: steps, accepted events, gate
+events, diode events, retries, cuts by cause (FOURTH, RETRY, CYCLES), invalid vectors, shoot-through records,
+cycles of the last step and the largest cycle count. The first fault cause is latched in ``STATUS`` until the
+host clears it. A lane keeps running with a latched fault.
+
+Lane registers
+--------------
+
+The lane registers occupy the region of lane ``L`` (top byte ``0x10 + L``). Offsets are given in the following
+table. Writes marked *halted* are refused with LANE_RUNNING while the lane runs.
+
+============  ==============  ======  =======  ====================================================
+Offset        Name            Access  Halted   Fields
+============  ==============  ======  =======  ====================================================
+0x00_0000     CONTROL         RW      no       0 RUN, 1 FAULT_CLEAR (write 1), 2 COUNTER_CLEAR (write 1)
+0x00_0004     STATUS          RO      --       0 running, 1 fault, 15:8 first fault cause, 31:16 window
+0x00_0008     SHAPE           RW      halted   3:0 n, 6:4 m, 12:8 w, 15:14 batch code (0: 1, 1: 2, 2: 4),
+                                                 19:16 RETRY_LIMIT, 31:24 CYCLE_BUDGET
+0x00_000C     BAND            RW      halted   31:0 consistency band, in monitor LSBs
+0x00_0010     SWITCH_INIT     RW      halted   11:0 switch vector taken when RUN is set
+0x00_0014     SWITCH_VECTOR   RO      --       11:0 current vector, 20:16 current set
+0x00_0018     DEVICE_KIND     RW      halted   2 bits per switch, 0 none, 1 transistor, 2 diode
+0x00_001C     GATE_MAP        RW      halted   4 bits per gate input, transistor index, 15 unused
+0x00_0040+4T  HINT[T]         RW      halted   11:0 turn-off mask, 23:12 turn-on mask, 27:24 own diode,
+                                                 28 own diode present
+0x00_0080     STEPS           RO      --       counter
+0x00_0084     EVENTS          RO      --       counter
+0x00_0088     GATE_EVENTS     RO      --       counter
+0x00_008C     DIODE_EVENTS    RO      --       counter
+0x00_0090     RETRIES         RO      --       counter
+0x00_0094     CUT_FOURTH      RO      --       counter
+0x00_0098     CUT_RETRY       RO      --       counter
+0x00_009C     CUT_CYCLES      RO      --       counter
+0x00_00A0     INVALID_VECTOR  RO      --       counter
+0x00_00A4     SHOOT_THROUGH   RO      --       counter
+0x00_00A8     CYCLES_LAST     RO      --       counter
+0x00_00AC     CYCLES_MAX      RO      --       counter
+0x01_0000+8i  STATE[i]        RW      halted   +0 bits 31:0, +4 bits 35:32 (read sign-extended);
+                                                 the write of +4 commits the value
+0x02_0000+8o  OUTPUT[o]       RO      --       same layout, output at the last boundary
+0x10_0000     COEFF           RW      halted   (p * 1024 + address) * 4, bits 17:0
+0x20_0000     TOPOLOGY        RW      halted   entry * 4, bits 5:0
+============  ==============  ======  =======  ====================================================
+
+Fault causes are 1 invalid vector, 2 retry limit and 3 shoot-through.
+
+Sources
+-------
+
+Scenario control holds up to four sources per lane in region ``0x18``, at offset ``L * 0x100 + j * 0x20`` for
+source ``j`` of lane ``L``. Its registers are listed in the following table. They are written only while the lane
+is halted.
+
+=======  ==========  ===============================================
+Offset   Name        Meaning
+=======  ==========  ===============================================
+0x00     MODE        0 zero, 1 constant, 2 sine
+0x04     OFFSET_LO   bits 31:0 of the 36-bit offset
+0x08     OFFSET_HI   bits 35:32, the write commits the value
+0x0C     AMPL_LO     bits 31:0 of the 36-bit amplitude
+0x10     AMPL_HI     bits 35:32, the write commits the value
+0x14     PHASE       32-bit phase at the first window (reads the current phase)
+0x18     FREQUENCY   32-bit phase increment per window
+=======  ==========  ===============================================
+
+The source value at the start of window ``k`` counted from RUN is computed from the phase
+``p = PHASE + k * FREQUENCY`` (modulo ``2**32``). A quarter-wave table ``S[i] = round(2**27 * sin(pi/2 * i/4096))``
+for ``i`` from 0 to 4096 is interpolated linearly, which keeps the sine within ``2**-24`` of its amplitude.
+
+.. code-block:: text
+
+   q  = p >> 30
+   a  = p & (2**30 - 1);     if q is odd: a = 2**30 - a
+   i  = a >> 18;             f = a & (2**18 - 1)
+   s  = S[i] + ((S[min(i + 1, 4096)] - S[i]) * f + 2**17) >> 18
+   if q >= 2: s = -s
+   u  = sat36(OFFSET + ((AMPL * s + 2**26) >> 27))      sine mode
+   u  = OFFSET                                           constant mode
+
+The lane takes ``u0`` from window ``k`` and ``du = u(k + 1) - u(k)`` for step ``k``.
