@@ -1,0 +1,190 @@
+.. ============================================================================
+.. clocks.rst  Clock and reset plan
+.. ============================================================================
+
+Clocks and Resets
+=================
+
+Clocks
+------
+
+Every internal clock is made by two EHXPLLL from the 25 MHz oscillator, and the USB bridge supplies its own
+clock. The clocks are listed in the following table.
+
+=========  =========  ==================================  ============  ===========================================
+Clock      Frequency  Source                              Cycles per    Users
+                                                          1 us step
+=========  =========  ==================================  ============  ===========================================
+ref        25 MHz     ball P3, PLL input                  25            PLL A, PLL B
+solve      90 MHz     PLL A, CLKOP                        90            lanes, scenario control, monitors, interlock
+sample     150 MHz    PLL A, CLKOS                        150           gate samplers, window counter
+mem        100 MHz    PLL B, CLKOP                        100           SDRAM, capture, DAC units, host decoder
+usb        60 MHz     ball B11, bridge chip clock output  unrelated     host bridge FIFO interface
+=========  =========  ==================================  ============  ===========================================
+
+Solve, sample and mem are frequency-locked to ref, so their step counters stay aligned as long as both PLLs
+hold lock. The usb clock stops when the cable is pulled.
+
+The DAC serial clocks are not PLL outputs. Each DAC unit drives its serial clock from an I/O-cell output
+register on the mem clock, toggled by the same phase bit that shifts the data, which gives 50 MHz with data
+and clock leaving the device from matching registers. The clock table of the Grassbird HIL Architecture (section
+Clocks, Step Timing and Resets) lists the serial clock as a PLL B output at divide 12. That output is not
+built, because a global 50 MHz clock would add a mem-to-serial-clock crossing and the pin skew of two
+separate clock trees.
+
+PLL settings
+------------
+
+The output frequency of CLKOP is ``ref / CLKI_DIV * CLKFB_DIV`` because CLKOP is the feedback path, and the VCO
+runs at the CLKOP frequency times ``CLKOP_DIV``. The divider values are given in the following table. The
+CPHASE values are those of the Trellis ``ecppll`` calculator for zero phase. Both PFD and VCO frequencies lie
+inside the device limits (3.125 MHz to 400 MHz and 400 MHz to 800 MHz).
+
+======  ===========  ========  =========  ========  ========  ======  =========  ======  ========
+PLL     Site         CLKI_DIV  CLKFB_DIV  PFD       VCO       Output  Divider    CPHASE  Clock
+======  ===========  ========  =========  ========  ========  ======  =========  ======  ========
+A       EHXPLL_LL    5         18         5 MHz     450 MHz   CLKOP   5          2       90 MHz
+A                                                             CLKOS   3          2       150 MHz
+B       EHXPLL_UL    1         4          25 MHz    600 MHz   CLKOP   6          2       100 MHz
+======  ===========  ========  =========  ========  ========  ======  =========  ======  ========
+
+PLL A is placed in the lower-left corner, whose dedicated input is ball P3, so the sample clock gets the
+cleanest reference. PLL B takes the reference over the primary clock network. Both LOCK outputs are exported
+as ``pll_a_lock`` and ``pll_b_lock`` for the status registers. They are asynchronous, and a reader must pass
+them through a synchronizer.
+
+Resets
+------
+
+Each of the four domains has its own reset. It is asserted asynchronously and released through two flops
+clocked by the domain, so the release is always synchronous. The sources of each reset are listed in the
+following table. Any one source asserts the reset.
+
+========  ================  ==============================================================
+Domain    Reset             Sources
+========  ================  ==============================================================
+solve     ``rst_solve_n``   ``rst_n_ext`` low, PLL A not locked, ``domain_reset[0]``
+sample    ``rst_sample_n``  ``rst_n_ext`` low, PLL A not locked, ``domain_reset[1]``
+mem       ``rst_mem_n``     ``rst_n_ext`` low, PLL B not locked, ``domain_reset[2]``
+usb       ``rst_usb_n``     ``rst_n_ext`` low, ``domain_reset[3]``
+========  ================  ==============================================================
+
+``rst_n_ext`` is an optional board reset, pulled up at its pin. The ``domain_reset`` bits are requests from the
+system registers. They feed the asynchronous assertion directly, so each must come straight from a flop to
+avoid a glitch resetting a domain. The cable-pull reset of the usb domain is added by the host bridge, which
+is described with the host link.
+
+At power-up every reset is asserted until both PLLs have locked, because the synchronizer flops start at zero
+after configuration.
+
+Reset of one domain
+-------------------
+
+No port accepts a transfer while the logic behind it is in reset. A crossing FIFO resets both of its halves
+whenever either side's domain is reset, closes both sides at once, and opens again only after both clocks
+have run the hold count. The host bridge answers a register access to a domain in reset with IN_RESET. The
+effect of resetting one domain alone, with every other domain running, is given in the following table.
+
+========  =========================================================================================
+Domain    Effect of a reset of this domain alone
+========  =========================================================================================
+sample    The window counter restarts at zero and edge records in flight are dropped. The lanes and
+          the load pulse are held until the first window token after the release, and the solve and
+          mem step counters align to that token. The realignment is reported as a reset, not as a
+          lost lock.
+solve     Every lane, scenario control, the monitors and the interlock return to their reset state.
+          The record FIFOs from the samplers and the output and capture FIFOs toward mem are emptied,
+          so the samplers and the DAC units see those FIFOs closed until the hold count has passed.
+          The DAC units keep the last words they received.
+mem       The SDRAM controller, capture, the DAC units and the host decoder return to their reset
+          state. The capture record in progress is lost, and the saved retry state of the decoder is
+          cleared, so a request retried across the reset is executed again. Both usb FIFOs and the
+          lane output FIFOs are emptied. The solvers keep running.
+usb       Both usb crossing FIFOs are emptied and the decoder drops a partial request. The saved retry
+          state is kept in mem, so a retried request gets its saved reply. No other domain sees it.
+========  =========================================================================================
+
+Crossing blocks
+---------------
+
+Every clock crossing uses one of four shared blocks. Their rules are listed below, and a crossing built any
+other way is not allowed.
+
+``reset_sync``
+   Asserts its output as soon as its asynchronous input falls and releases it on the second rising clock edge
+   after the input rises.
+
+``sync_bit``
+   Two flops per bit, with an asynchronous reset value. Only independent levels, or a gray-coded value that
+   changes by one bit at a time, may share one instance. The output follows the input two or three clock edges
+   later.
+
+``pulse_sync``
+   Carries single-cycle pulses by toggling a level. ``src_busy`` is high from a pulse until the destination has
+   seen it and the acknowledge has come back, and also while either side is in reset. A pulse issued while
+   ``src_busy`` is high can be lost, so a source must wait for it to fall. A reset of either side resets both
+   halves, so a reset never produces a spurious pulse. A pulse in flight at a reset is lost.
+
+``async_fifo``
+   Dual-clock FIFO with gray-coded pointers and a ready and valid handshake on both sides. It holds
+   ``2**DEPTH_LOG2 + 1`` words, the extra one in its output register. ``wr_rst_n`` or ``rd_rst_n`` resets both
+   halves at once and drops ``wr_ready`` and ``rd_valid`` in the same instant. After the release each half
+   waits ``HOLD_CYCLES`` (default 8) of its own clock, and a half opens only when it also sees the other half
+   up, so a FIFO whose other clock is stopped stays closed. A word is visible to the reader three to four read
+   cycles after it is written. The storage is inferred as distributed RAM for small sizes and as block RAM
+   (one DP16KD for 512 x 18) for large ones.
+
+The ports of ``async_fifo`` are listed in the following table. A word moves on a rising edge where valid and
+ready are both high.
+
+==============  ==========  =====================================================================
+Port            Direction   Meaning
+==============  ==========  =====================================================================
+``wr_rst_n``    in          Write-side domain reset, asynchronous
+``wr_valid``    in          Write request
+``wr_ready``    out         Space available and both halves up
+``wr_data``     in          Word to write, ``WIDTH`` bits
+``wr_active``   out         Both halves up, seen from the write side
+``rd_rst_n``    in          Read-side domain reset, asynchronous
+``rd_valid``    out         Word available on ``rd_data``
+``rd_ready``    in          Reader takes the word
+``rd_data``     out         Oldest word, ``WIDTH`` bits
+``rd_active``   out         Both halves up, seen from the read side
+==============  ==========  =====================================================================
+
+The out-of-context results of the crossing blocks at 150 MHz, placed and routed alone with seed 1, are given
+in the following table.
+
+=========================  ========  ========  ======  =====  ===========================
+Block                      Clock     Fmax      LUT4    FF     Largest crossing delay
+=========================  ========  ========  ======  =====  ===========================
+``reset_sync``             clk       1418 MHz  3       2      --
+``sync_bit``               clk       1412 MHz  2       2      --
+``pulse_sync``             src_clk   662 MHz   8       11     0.92 ns
+``async_fifo`` 16 x 8      rd_clk    250 MHz   75      65     0.99 ns
+``async_fifo`` 512 x 18    rd_clk    228 MHz   93      97     1.34 ns, one DP16KD
+=========================  ========  ========  ======  =====  ===========================
+
+Clock crossings
+---------------
+
+The crossings of the image are listed in the following table, which each unit extends as it is built.
+Because nextpnr does not honour false-path constraints, every crossing is checked in the routed report,
+where its largest delay must not exceed the shorter period of its two clocks.
+
+=================  ====================================  =================  ======================
+From, to           Signals                               Block              Count
+=================  ====================================  =================  ======================
+pin, sample        ``gate_in``                           I/O register and   48
+                                                         second flop
+pin, solve         ``interlock_n``                       ``sync_bit``       1
+sample, solve      edge records and window token         ``async_fifo``     6, one per lane
+sample, mem        window token                          ``async_fifo``     1
+solve, mem         lane outputs to the DAC units         ``async_fifo``     1
+solve, mem         capture samples                       ``async_fifo``     1
+usb, mem           request bytes                         ``async_fifo``     1
+mem, usb           reply bytes                           ``async_fifo``     1
+mem, each domain   register request and done             ``pulse_sync``     1 pair per unit
+PLL, mem           ``pll_a_lock``, ``pll_b_lock``        ``sync_bit``       2
+any, each domain   reset release                         ``reset_sync``     4
+=================  ====================================  =================  ======================

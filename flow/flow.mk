@@ -1,0 +1,91 @@
+# ============================================================================
+# flow.mk  Synthesis, pack, place and route and bitstream targets
+# ============================================================================
+# Every stage is redone when the content of its inputs changes. Each stage
+# keeps a hash stamp that flow/stamp.py rewrites only on a change, and the
+# stage output depends on that stamp.
+
+FLOW_BUILD   ?= build/infra
+FLOW_TOP     ?= grassbird_top
+FLOW_SOURCES ?= $(sort $(wildcard rtl/*/*.sv))
+FLOW_LPF     ?= constraints/grassbird.lpf
+FLOW_SEED    ?= 1
+FLOW_SEEDS   ?= 1 2 3 4
+FLOW_THREADS ?= 3
+
+FLOW_DEVICE  := --85k --package CABGA381 --speed 8
+FLOW_STAMP   := python3 flow/stamp.py
+FLOW_NETLIST := $(FLOW_BUILD)/$(FLOW_TOP).json
+FLOW_SEEDDIR := $(FLOW_BUILD)/seed$(FLOW_SEED)
+FLOW_CLOCKS  := --expect clk_solve=90 --expect clk_sample=150 --expect clk_mem=100 --expect usb_clk=60
+
+.PHONY: synth pack pins pnr timing bitstream pnr-seeds flow-force
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(FLOW_BUILD)/synth.sha: flow-force
+	@$(FLOW_STAMP) $@ flow/synth.tcl $(FLOW_SOURCES) "=$(FLOW_TOP)" "=$$(yosys -V)"
+
+$(FLOW_NETLIST): $(FLOW_BUILD)/synth.sha
+	SYNTH_TOP=$(FLOW_TOP) SYNTH_SOURCES="$(FLOW_SOURCES)" SYNTH_JSON=$@ \
+	    yosys -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
+
+synth: $(FLOW_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Pin check and pack
+# ----------------------------------------------------------------------------
+$(FLOW_BUILD)/pins.sha: $(FLOW_NETLIST) flow-force
+	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) tools/check_pins.py
+
+$(FLOW_BUILD)/pins.txt: $(FLOW_BUILD)/pins.sha
+	python3 tools/check_pins.py --netlist $(FLOW_NETLIST) --lpf $(FLOW_LPF) > $@.tmp || (cat $@.tmp; rm -f $@.tmp; false)
+	mv $@.tmp $@
+	@tail -1 $@
+
+pins: $(FLOW_BUILD)/pins.txt
+
+$(FLOW_BUILD)/pack.sha: $(FLOW_NETLIST) flow-force
+	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) "=$(FLOW_DEVICE)" "=$$(nextpnr-ecp5 --version 2>&1)"
+
+$(FLOW_BUILD)/pack.log: $(FLOW_BUILD)/pack.sha $(FLOW_BUILD)/pins.txt
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
+	    --pack-only --threads $(FLOW_THREADS) --log $@.tmp --quiet
+	mv $@.tmp $@
+
+pack: $(FLOW_BUILD)/pack.log
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+$(FLOW_SEEDDIR)/pnr.sha: $(FLOW_NETLIST) flow-force
+	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" \
+	    "=$$(nextpnr-ecp5 --version 2>&1)"
+
+$(FLOW_SEEDDIR)/$(FLOW_TOP).config: $(FLOW_SEEDDIR)/pnr.sha $(FLOW_BUILD)/pins.txt
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
+	    --placer static --seed $(FLOW_SEED) --threads $(FLOW_THREADS) \
+	    --report $(FLOW_SEEDDIR)/report.json --textcfg $@.tmp --log $(FLOW_SEEDDIR)/pnr.log --quiet
+	mv $@.tmp $@
+
+$(FLOW_SEEDDIR)/timing.txt: $(FLOW_SEEDDIR)/$(FLOW_TOP).config
+	python3 tools/timing_report.py $(FLOW_SEEDDIR)/report.json $(FLOW_CLOCKS) > $@.tmp || (cat $@.tmp; rm -f $@.tmp; false)
+	mv $@.tmp $@
+	@cat $@
+
+pnr: $(FLOW_SEEDDIR)/$(FLOW_TOP).config
+timing: $(FLOW_SEEDDIR)/timing.txt
+
+pnr-seeds:
+	for seed in $(FLOW_SEEDS); do $(MAKE) -f flow/flow.mk timing FLOW_SEED=$$seed || status=1; done; exit $${status:-0}
+
+# ----------------------------------------------------------------------------
+# Bitstream
+# ----------------------------------------------------------------------------
+$(FLOW_SEEDDIR)/$(FLOW_TOP).bit: $(FLOW_SEEDDIR)/timing.txt
+	ecppack --compress $(FLOW_SEEDDIR)/$(FLOW_TOP).config $@.tmp
+	mv $@.tmp $@
+
+bitstream: $(FLOW_SEEDDIR)/$(FLOW_TOP).bit
