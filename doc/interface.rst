@@ -43,3 +43,70 @@ running design on one register or memory, and the outcome of each such case is l
    * - Retried request (same sequence number and CRC)
      - A READ, WRITE or refused request is answered with the saved reply and not executed again. A BLOCK_READ
        is executed again. OPEN_SESSION is always executed.
+
+System Registers
+================
+
+Region ``0x00`` is in the mem domain and is answered by the host bridge itself, so it is reachable whenever the
+link is up. Its registers are listed in the following table. A write to a read-only register is refused with
+READ_ONLY and changes nothing, and an offset not listed is refused with BAD_ADDRESS.
+
+==========  ================  ======  ==============  =======================================================
+Offset      Name              Access  Reset           Bits
+==========  ================  ======  ==============  =======================================================
+0x00_0000   IDENTITY          RO      ``0x47424831``  31:0 identity word, ASCII ``GBH1``
+0x00_0004   VERSION           RO      ``0x00010000``  31:16 major, 15:0 minor
+0x00_0008   STATUS            RO      --              0 PLL A locked, 1 PLL B locked, 2 solve in reset,
+                                                      3 sample in reset, 4 usb link up
+0x00_000C   SCRATCH           RW      0               31:0 free for the host
+0x00_0010   FRAME_TIMEOUT     RW      131,072         23:0 inter-byte timeout in mem cycles, minimum 64
+0x00_0014   DOMAIN_RESET      RW      0               0 hold solve in reset, 1 hold sample in reset
+0x00_0018   COUNTER_CLEAR     WO      --              0 write 1 to clear the five framing counters, reads 0
+0x00_0020   BAD_CRC           RO      0               31:0 frames dropped for a CRC mismatch
+0x00_0024   FRAME_TIMEOUTS    RO      0               31:0 partial frames dropped by the inter-byte timeout
+0x00_0028   DISCARDED_BYTES   RO      0               31:0 bytes discarded while hunting for the sync byte
+0x00_002C   RETRIES           RO      0               31:0 requests answered from the saved reply
+0x00_0030   CABLE_PULLS       RO      0               31:0 transitions of the usb link from up to down
+==========  ================  ======  ==============  =======================================================
+
+STATUS bits 0 to 3 pass through a two-flop synchronizer, so they lag the events by two mem cycles. A write below
+64 to FRAME_TIMEOUT stores 64. The framing counters are 32 bits wide and wrap. A clear and an increment in the
+same cycle leave the counter at zero. Every register of the region is reset by the mem domain reset, and none is
+touched by a cable pull. DOMAIN_RESET holds a domain in reset for as long as its bit is set, and the host
+releases it by writing the bit back to zero. The mem and usb domains cannot be reset from this register.
+
+Host Link
+=========
+
+The frame format, commands, status codes, retry rule and register port are those of the host link section of
+the specification. The cases where requests meet in the host link are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Retry arrives while its first copy is still being executed
+     - The last byte of the retry waits until the first copy's reply and saved state are written. The retry is
+       then answered from the saved reply, and the request is executed once.
+   * - New request arrives while the previous reply still drains
+     - It is parsed and held in the frame register, and executed after the last byte of the previous reply has
+       entered the reply FIFO. Replies leave in request order.
+   * - Cable pulled while a request is executed
+     - The request completes and its reply is saved but not sent. The retry after the cable is back gets the
+       saved reply.
+   * - Cable pulled while a reply drains
+     - The rest of the reply is dropped and the FIFOs are emptied. The saved reply is kept.
+   * - Cable pulled in the middle of a request frame
+     - The partial frame is dropped without a count. A complete frame waiting in the frame register is dropped
+       as well.
+   * - Request in the first cycles after the link comes back
+     - Executed normally. The link counts as up only after 256 usb cycles, and the crossing FIFOs accept no
+       byte before both of their halves are out of reset.
+   * - OPEN_SESSION while a saved reply exists
+     - The saved state is cleared. The next request is executed even if it equals the saved one.
+   * - Solve domain enters reset while a request waits for a lane or scenario control
+     - Answered IN_RESET. A response from the unit after that is not used.
+   * - Unit answers after the 64-cycle limit
+     - Answered TIMEOUT. The late reg_done is ignored. A write may still have taken effect in the unit.

@@ -49,15 +49,15 @@ The command field follows the layout of the reference protocol: bit 15 is the wr
 select the operation, and bits 11 to 0 carry the block length where one is needed. The commands are listed in
 the following table.
 
-=============  ========  ======================================================  =======================
-Command        Code      Action                                                  Reply body
-=============  ========  ======================================================  =======================
-READ           ``0x0000``  Read one 32-bit register or memory word                  4 bytes of data
-WRITE          ``0x8000``  Write one 32-bit register or memory word                 empty (ack)
-BLOCK_READ     ``0x1nnn``  Read (nnn + 1) x 16 bytes of capture memory              block header, data,
-                                                                                  block trailer
-OPEN_SESSION   ``0x2000``  Start a host session, clear the saved retry state       4 bytes (identity word)
-=============  ========  ======================================================  =======================
+=============  ==========  ==================================================  =======================
+Command        Code        Action                                              Reply body
+=============  ==========  ==================================================  =======================
+READ           ``0x0000``  Read one 32-bit register or memory word             4 bytes of data
+WRITE          ``0x8000``  Write one 32-bit register or memory word            empty (ack)
+BLOCK_READ     ``0x1nnn``  Read (nnn + 1) x 16 bytes of capture memory         block header, data,
+                                                                               block trailer
+OPEN_SESSION   ``0x2000``  Start a host session, clear the saved retry state   4 bytes (identity word)
+=============  ==========  ==================================================  =======================
 
 Any other code is answered with status ``0x01``. Bits 11 to 0 of READ, WRITE and OPEN_SESSION must be zero.
 
@@ -103,6 +103,21 @@ reply it produced. A request whose sequence number and CRC both equal the saved 
 A host program must send OPEN_SESSION before any other request, because a request from an earlier program can
 have the same bytes as its first request. A host must change the sequence number for every new request.
 
+A BLOCK_READ is never saved, whatever its status, and like OPEN_SESSION it leaves no saved state behind, so a
+later copy of any earlier request is executed again. A failed request is saved with its status, so a retried
+request that was answered IN_RESET or TIMEOUT gets that answer again. To try it once more the host sends it as a
+new request with a new sequence number.
+
+The host side of the rule is completed by three requirements on the host:
+
+* A new host program first drains the link. It purges the bridge chip's buffers and reads and discards bytes
+  until none has arrived for longer than its reply timeout, and only then sends OPEN_SESSION. Otherwise a reply
+  to the previous program's request with the same sequence number can be taken for its own.
+* The host discards every reply whose sequence number is not that of its outstanding request. Such replies are
+  normal after a retry, because the first copy of a request can still be answered.
+* The host hands a whole request frame to the bridge chip at once. The inter-byte timeout is meant for frames
+  cut by a cable pull or by a host that stops, not for pauses inside a frame.
+
 Block replies
 -------------
 
@@ -112,7 +127,9 @@ number again (16 bits), a reserved field (16 bits, zero) and the capture write c
 is the number of 16-byte units that capture has written into the current record since it was armed. It does not
 wrap, and it is sampled after the last SDRAM read of the block. The host accepts the block only if the trailer's
 record number equals the header's and no unit of the block was overwritten, which the host checks from the
-write count, the ring size and the block's position in the record.
+write count, the ring size and the block's position in the record. The host asks only for units that it knows
+were written in the record it expects, from an earlier read of the write count, because the trailer cannot
+tell a unit written during the block read from one written before it.
 
 Cable pull
 ----------
@@ -123,24 +140,30 @@ the usb clock domain and both halves of both crossing FIFOs in reset together un
 again for 256 of its cycles. The saved sequence number, CRC and reply are kept, so a request retried after the
 cable is plugged in again gets the saved reply. The solver lanes, samplers and DAC units never see a cable pull.
 
+A request whose execution has started when the clock is lost is completed, and its reply is saved but not
+sent. A complete frame that waits in the frame register is dropped with any partial frame. The monitor samples a
+toggle flop clocked by the usb clock, and every change it sees counts as one usb cycle. After the mem domain
+reset the link is down until the usb clock has run for 256 cycles, so the first request after power-up is also
+subject to this wait. Each transition from link up to link down is counted in ``CABLE_PULLS``.
+
 Address map
 -----------
 
 The top byte of the 32-bit address selects a region, as listed in the following table. Every address is a byte
 address of a 32-bit word, so bits 1 and 0 must be zero.
 
-=============  =====================================================  ===========
-Top byte       Region                                                 Clock
-=============  =====================================================  ===========
-``0x00``       System: identity, status, framing counters, run control  mem
-``0x10``-``0x15``  Lanes 0 to 5: registers, memories, counters         solve
-``0x18``       Scenario control and source generators                 solve
-``0x20``       Capture (not built)                                    mem
-``0x30``       DAC channels: source select, gain, offset              mem
-``0x40``       Monitors and scope triggers (not built)                solve
-``0x50``       Interlock (not built)                                  solve
-``0x60``       Flash access (not built)                               mem
-=============  =====================================================  ===========
+=================  ========================================================  =====
+Top byte           Region                                                    Clock
+=================  ========================================================  =====
+``0x00``           System: identity, status, framing counters, run control   mem
+``0x10``-``0x15``  Lanes 0 to 5: registers, memories, counters               solve
+``0x18``           Scenario control and source generators                    solve
+``0x20``           Capture (not built)                                       mem
+``0x30``           DAC channels: source select, gain, offset                 mem
+``0x40``           Monitors and scope triggers (not built)                   solve
+``0x50``           Interlock (not built)                                     solve
+``0x60``           Flash access (not built)                                  mem
+=================  ========================================================  =====
 
 The registers of each region are listed in the interface specification.
 
@@ -164,3 +187,131 @@ reg_read_data       32     from unit   Read data, valid with reg_done
 ==================  =====  ==========  ==========================================================
 
 A unit that does not raise reg_done within 64 of its own cycles is answered with TIMEOUT.
+
+The solve-domain port of the host bridge also carries ``reg_region`` (8 bits, the top byte of the address). A
+region decoder in the solve domain fans it out to lanes 0 to 5 and scenario control, and answers BAD_ADDRESS
+itself, one cycle after the request, for monitors (``0x40``), interlock (``0x50``) and any other top byte. The
+bridge answers BAD_ADDRESS in the mem domain for capture (``0x20``), flash (``0x60``) and every top byte not in
+the address map, without a crossing.
+
+The bridge treats the solve domain as in reset until the synchronized solve reset has been released for 8 mem
+cycles, which covers the reset synchronizers of the crossing on the solve side. A request issued before that
+is answered IN_RESET without reaching the unit, and so is a request whose target domain enters reset while it
+waits. The 64-cycle TIMEOUT is counted in the target's clock from the cycle after reg_request. A mem-side limit
+of 1,024 mem cycles answers TIMEOUT if the solve clock stops altogether. The DAC region (``0x30``) is in the mem
+domain, shares the reset of the bridge and is never answered IN_RESET.
+
+Checks are made in a fixed order, and the first that fails gives the status:
+
+1. BAD_COMMAND for an unknown code or nonzero reserved bits (a command with W set other than WRITE included);
+2. BAD_ADDRESS for address bits 1 and 0 not zero, for capture, flash or a top byte not in the address map,
+   and for every BLOCK_READ while capture is not built;
+3. IN_RESET or TIMEOUT from the bridge;
+4. BAD_ADDRESS from the solve region decoder for monitors and interlock, otherwise the status of the unit.
+
+An error reply has an empty body for every command. A READ or OPEN_SESSION that succeeds gets a 9-byte reply,
+and every other reply is 5 bytes.
+
+Decoder pipeline
+----------------
+
+The request FIFO feeds a byte-serial parser in the mem domain. The parser hunts for the sync byte, collects the
+fields of one frame into working registers, runs the CRC over every byte after the sync, and checks when the
+last CRC byte arrives that the CRC of the frame including its CRC field is zero. A good frame is copied into a
+one-frame register together with its retry flag, which is the match of its sequence number and CRC field with
+the saved ones in that same cycle. The decoder takes the frame register when it is idle, executes the request
+or, for a retry, skips execution, and then writes the reply into the reply FIFO.
+
+The decoder states are listed in the following table.
+
+==========  ======================================================================================
+State       Action
+==========  ======================================================================================
+IDLE        Takes the frame register when it is full. A retry goes to SEND, any other frame to EXEC.
+EXEC        Waits for the register access to finish, or spends one cycle for a request answered locally.
+COMPLETE    Writes the reply buffer and the saved sequence number and CRC, or clears the saved state.
+SEND        Writes the reply from the reply buffer into the reply FIFO, computing its CRC.
+==========  ======================================================================================
+
+The reply buffer and the saved state are written in the same cycle, so the buffer always holds the saved reply
+while the saved state is valid. The last CRC byte of a frame is held in the request FIFO while the frame
+register is full or the decoder is in EXEC or COMPLETE. The retry match is therefore never made against a saved
+state that is about to change. All other bytes flow freely, so the next request is parsed while a reply drains,
+and it waits in the frame register until SEND ends. While the link is down the parser is held in its hunting
+state and SEND ends at once.
+
+The inter-byte timeout counts the mem cycles in which the parser is inside a frame and no byte is waiting. A
+write to ``FRAME_TIMEOUT`` below 64 stores 64.
+
+USB FIFO interface
+------------------
+
+The bridge chip is used in its synchronous 245 mode with the signals listed in the following table. A byte moves
+on a rising edge of the usb clock at which the strobe and its flag are both low.
+
+==========  =========  ==================================================================================
+Pin         Direction  Use
+==========  =========  ==================================================================================
+usb_clk     in         60 MHz clock from the bridge chip, stops when the cable is pulled
+usb_data    in/out     Data, driven by the device only while it writes
+RXF#        in         Low while the chip holds a byte for the device
+TXE#        in         Low while the chip can take a byte from the device
+RD#         out        Low to read, one cycle after OE#
+WR#         out        Low while a byte is on the bus for the chip
+OE#         out        Low while the chip drives the bus, set one cycle before RD# and released after it
+SIWU#       out        Held high
+==========  =========  ==================================================================================
+
+Reading and writing alternate. A write burst starts when a reply byte is waiting and TXE# is low, and lasts
+until no reply byte is waiting or TXE# goes high. A read burst starts when RXF# is low and the device's
+four-byte receive buffer holds at most one byte, and ends when RXF# goes high or the buffer fills. The device
+releases the bus in the cycle that WR# goes high and drives it again one cycle before the next WR#. The
+tristate buffer of the data pins is placed in the top level, and the bridge has separate data in, data out and
+output enable ports. Each crossing FIFO holds 512 bytes.
+
+Block reply interface
+---------------------
+
+Capture is not built, so every BLOCK_READ is answered BAD_ADDRESS and no block reply is produced. The capture
+unit will stream a block reply into the reply path through the interface listed in the following table, in the
+mem domain. The decoder sends the sync byte, the sequence number and the status, then forwards the stream and
+appends the CRC over everything after the sync byte.
+
+================  =====  ==========  ==============================================================
+Signal            Width  Direction   Meaning
+================  =====  ==========  ==============================================================
+block_start       1      to unit     One-cycle strobe that starts a block read
+block_address     32     to unit     Start address from the request
+block_units       12     to unit     Number of 16-byte units, bits 11 to 0 of the command plus one
+block_accept      1      from unit   With block_status, valid one to 32 cycles after block_start
+block_status      8      from unit   OK, or BAD_ADDRESS or BAD_LENGTH with no stream following
+block_valid       1      from unit   A byte of header, data or trailer is on block_data
+block_data        8      from unit   The byte
+block_last        1      from unit   Marks the last trailer byte
+block_ready       1      to unit     The reply FIFO took the byte
+block_abort       1      to unit     The link was lost, and the unit must stop and drop the block
+================  =====  ==========  ==============================================================
+
+Host bridge ports
+-----------------
+
+The host bridge has the ports listed in the following table, besides the FIFO pins above and the two register
+port masters, whose signals are those of the register port with the prefixes ``mem_`` and ``solve_``.
+
+================  =====  =========  ==============================================================
+Port              Width  Direction  Meaning
+================  =====  =========  ==============================================================
+usb_data_in       8      in         Data pins as read
+usb_data_out      8      out        Data to drive on the pins
+usb_data_oe       1      out        Drive enable of the data pins
+rst_usb_n         1      in         Usb domain reset from the clock and reset block
+clk_mem           1      in         Mem clock, 100 MHz
+rst_mem_n         1      in         Mem domain reset
+clk_solve         1      in         Solve clock, 90 MHz
+rst_solve_n       1      in         Solve domain reset, also sampled as its reset status
+rst_sample_n      1      in         Sample domain reset, sampled as its reset status
+pll_a_lock        1      in         PLL A lock, sampled for STATUS
+pll_b_lock        1      in         PLL B lock, sampled for STATUS
+link_up           1      out        Usb link up, in the mem domain
+domain_reset      2      out        Solve (bit 0) and sample (bit 1) reset requests, from flops
+================  =====  =========  ==============================================================

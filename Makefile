@@ -1,0 +1,61 @@
+# ============================================================================
+# Makefile  Build, test and release targets of the image
+# ============================================================================
+# make test      the CI test command (lint, models, testbenches, synthesis, pack)
+# make release   every result from committed files: seeds, unit timing,
+#                full-length runs, accuracy runs and the bitstream
+
+PYTHON     ?= python3
+JOBS       ?= 4
+RTL        := $(sort $(wildcard rtl/*/*.sv))
+
+.PHONY: test lint synth pack pnr seeds ooc model accuracy long bitstream release faults clean
+
+test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module grassbird_top $(RTL)
+
+# ----------------------------------------------------------------------------
+# Implementation
+# ----------------------------------------------------------------------------
+FLOW := $(MAKE) -f flow/flow.mk FLOW_BUILD=build/flow
+
+synth:
+	$(FLOW) synth
+
+pack:
+	$(FLOW) pins pack
+
+pnr:
+	$(FLOW) timing bitstream FLOW_SEED=1
+
+seeds:
+	for seed in 1 2 3 4; do $(FLOW) timing FLOW_SEED=$$seed > build/flow/seed$$seed.out 2>&1 & done; wait
+	$(PYTHON) tools/seed_summary.py build/flow 1 2 3 4
+
+ooc:
+	$(PYTHON) tools/ooc_all.py --jobs $(JOBS)
+
+bitstream: pnr
+
+# ----------------------------------------------------------------------------
+# Models and long runs, outside CI
+# ----------------------------------------------------------------------------
+model:
+	$(MAKE) -f formal/model.mk model
+
+accuracy:
+	$(PYTHON) tools/accuracy.py --windows 100000
+
+long:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_top.py --long
+
+faults:
+	$(PYTHON) tools/faults.py run
+
+release: model accuracy long ooc seeds bitstream
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,84 @@
+// ============================================================================
+// usb_clock_monitor.sv  Usb clock loss detector in mem
+// ============================================================================
+
+module usb_clock_monitor #(
+    parameter int LOSS_CYCLES = 64,
+    parameter int RUN_CYCLES  = 256
+) (
+    // usb side, reset only by the board reset of the usb domain
+    input  logic usb_clk,
+    input  logic usb_rst_n,
+
+    input  logic clk,
+    input  logic rst_n,
+    output logic link_up,
+    output logic link_lost
+);
+
+    localparam int LOSS_WIDTH = $clog2(LOSS_CYCLES + 1);
+    localparam int RUN_WIDTH  = $clog2(RUN_CYCLES + 1);
+
+    // ------------------------------------------------------------------------
+    // Heartbeat
+    // ------------------------------------------------------------------------
+    // Toggles on every usb edge. It must keep running while the link holds
+    // the rest of the usb domain in reset, so it has no link reset.
+    logic heartbeat;
+
+    always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+        if (!usb_rst_n) heartbeat <= 1'b0;
+        else            heartbeat <= ~heartbeat;
+    end
+
+    // ------------------------------------------------------------------------
+    // Edge detect in mem
+    // ------------------------------------------------------------------------
+    // The toggle runs at 30 MHz, so every level lasts longer than one mem
+    // period and no usb cycle is missed by the synchronizer.
+    logic heartbeat_mem;
+    logic heartbeat_seen;
+    logic beat;
+
+    sync_bit heartbeat_sync (.clk(clk), .rst_n(rst_n), .d(heartbeat), .q(heartbeat_mem));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) heartbeat_seen <= 1'b0;
+        else        heartbeat_seen <= heartbeat_mem;
+    end
+
+    assign beat = heartbeat_mem ^ heartbeat_seen;
+
+    // ------------------------------------------------------------------------
+    // Loss and recovery
+    // ------------------------------------------------------------------------
+    logic [LOSS_WIDTH-1:0] silent;
+    logic [RUN_WIDTH-1:0]  running;
+    logic                  lost;
+
+    assign lost = (silent == LOSS_WIDTH'(LOSS_CYCLES - 1)) & ~beat;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            silent    <= '0;
+            running   <= '0;
+            link_up   <= 1'b0;
+            link_lost <= 1'b0;
+        end else begin
+            link_lost <= 1'b0;
+
+            if (beat)                                    silent <= '0;
+            else if (silent != LOSS_WIDTH'(LOSS_CYCLES)) silent <= silent + 1'b1;
+
+            if (lost) begin
+                running   <= '0;
+                link_up   <= 1'b0;
+                link_lost <= link_up;
+            end else if (!link_up && beat) begin
+                running <= running + 1'b1;
+                if (running == RUN_WIDTH'(RUN_CYCLES - 1)) link_up <= 1'b1;
+            end
+        end
+    end
+
+endmodule
