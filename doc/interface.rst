@@ -110,3 +110,80 @@ the specification. The cases where requests meet in the host link are listed in 
      - Answered IN_RESET. A response from the unit after that is not used.
    * - Unit answers after the 64-cycle limit
      - Answered TIMEOUT. The late reg_done is ignored. A write may still have taken effect in the unit.
+
+Scenario Control Registers
+==========================
+
+Region ``0x18`` is in the solve domain. Lane ``L`` has a block of 256 bytes at ``L * 0x100`` for lanes 0 to 5, and
+the timing registers sit at ``0x800``. Every register is reset by the solve reset. An offset not listed, a lane
+above 5 or an address whose bits 1 and 0 are not zero is refused with BAD_ADDRESS, and a write to a read-only
+register is refused with READ_ONLY. The registers of a lane block are listed in the following table, with
+``j`` the source (0 to 3). Writes marked *halted* are refused with LANE_RUNNING while the lane runs.
+
+==================  ================  ======  ======  =======  ===============================================
+Offset              Name              Access  Reset   Halted   Bits
+==================  ================  ======  ======  =======  ===============================================
+0x00 + 0x20 j       MODE              RW      0       halted   1:0 0 zero, 1 constant, 2 sine, 3 zero
+0x04 + 0x20 j       OFFSET_LO         RW      0       halted   31:0 offset bits 31:0
+0x08 + 0x20 j       OFFSET_HI         RW      0       halted   3:0 offset bits 35:32, read sign-extended
+0x0C + 0x20 j       AMPL_LO           RW      0       halted   31:0 amplitude bits 31:0
+0x10 + 0x20 j       AMPL_HI           RW      0       halted   3:0 amplitude bits 35:32, read sign-extended
+0x14 + 0x20 j       PHASE             RW      0       halted   31:0 phase at the first window, reads the phase
+                                                               of the window the next request gets
+0x18 + 0x20 j       FREQUENCY         RW      0       halted   31:0 phase increment per window
+0x80                LEG_PAIRS         RW      0       halted   pair ``p`` (0 to 3): bits ``8p+2:8p`` gate a,
+                                                               ``8p+6:8p+4`` gate b, equal gates unused
+0x84                GATE_OVERFLOW     RO      0       --       31:0 record FIFO words dropped, saturating
+0x88                OUTPUT_LATE       RO      0       --       31:0 steps published after the snapshot
+0x8C                SOURCE_LATE       RO      0       --       31:0 source answers later than 8 cycles
+==================  ================  ======  ======  =======  ===============================================
+
+The halves of OFFSET and AMPL are stored as they are written, and the value is complete after both writes,
+which the host makes while the lane is halted. Every accepted source write restarts the lane's sources at
+PHASE, which takes up to about 60 solve cycles. The timing registers are listed in the following table.
+
+==========  ================  ======  ======  ========================================================
+Offset      Name              Access  Reset   Bits
+==========  ================  ======  ======  ========================================================
+0x800       TIMING_STATUS     RO      0       0 solve step counter aligned, 1 sample domain down,
+                                              2 mismatch seen (sticky), 3 realigned after a loss of
+                                              alignment (sticky)
+0x804       TIMING_CONTROL    WO      --      0 write 1 to clear every counter of the region,
+                                              1 write 1 to clear the sticky bits, reads 0
+0x808       STEP_MISMATCH     RO      0       31:0 window pulses early, late or missing, saturating
+0x80C       REALIGNMENTS      RO      0       31:0 loads of the solve step counter, saturating
+==========  ================  ======  ======  ========================================================
+
+The counters are 32 bits and saturate. A clear wins over an increment in the same cycle. GATE_OVERFLOW grows
+once per window, by the words dropped in the window before. Requests that arrive in the first 16 cycles after
+a solve reset are answered when the source memories have been cleared, within 20 cycles of the release.
+
+DAC Registers
+=============
+
+Region ``0x30`` is in the mem domain and is reset by the mem reset. Channel ``c`` (0 to 23) has four registers at
+``c * 0x10``, and the frame status registers sit at ``0x400``. An offset not listed is refused with BAD_ADDRESS,
+and a write to a read-only register with READ_ONLY. Writes take effect at the next scaling, and never in the
+middle of one channel's word. The registers are listed in the following table.
+
+=================  ================  ======  ===============  =================================================
+Offset             Name              Access  Reset            Bits
+=================  ================  ======  ===============  =================================================
+0x000 + 0x10 c     SOURCE            RW      ``c / 4``,       2:0 lane, 5:4 output; lanes 6 and 7 give zero
+                                             ``c mod 4``
+0x004 + 0x10 c     GAIN              RW      ``0x10000``      17:0 signed Q2.16, read sign-extended
+0x008 + 0x10 c     OFFSET            RW      0                15:0 signed, read sign-extended
+0x00C + 0x10 c     WORD              RO      ``0x8000``       15:0 word committed for the next frame
+0x400              DAC_STATUS        RO      0                0 mem step counter aligned, 1 sample domain down,
+                                                              2 mismatch seen (sticky), 3 realigned after a
+                                                              loss of alignment (sticky)
+0x404              DAC_CONTROL       WO      --               0 write 1 to clear the counters, 1 write 1 to
+                                                              clear the sticky bits, reads 0
+0x408              STEP_MISMATCH     RO      0                31:0 mem window pulses early, late or missing
+0x40C              REALIGNMENTS      RO      0                31:0 loads of the mem step counter
+0x410              STALE_FRAMES      RO      0                31:0 frames sent without a new commit
+0x414              FRAMES            RO      0                31:0 frames sent
+=================  ================  ======  ===============  =================================================
+
+The counters are 32 bits and saturate. The first frame after every alignment is stale, because its step has
+not been computed yet.

@@ -67,7 +67,7 @@ $(FLOW_SEEDDIR)/pnr.sha: $(FLOW_NETLIST) flow-force
 $(FLOW_SEEDDIR)/$(FLOW_TOP).config: $(FLOW_SEEDDIR)/pnr.sha $(FLOW_BUILD)/pins.txt
 	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
 	    --placer static --seed $(FLOW_SEED) --threads $(FLOW_THREADS) \
-	    --report $(FLOW_SEEDDIR)/report.json --textcfg $@.tmp --log $(FLOW_SEEDDIR)/pnr.log --quiet
+	    --report $(FLOW_SEEDDIR)/report.json --write $(FLOW_SEEDDIR)/routed.json --textcfg $@.tmp --log $(FLOW_SEEDDIR)/pnr.log --quiet
 	mv $@.tmp $@
 
 $(FLOW_SEEDDIR)/timing.txt: $(FLOW_SEEDDIR)/$(FLOW_TOP).config

@@ -1,0 +1,231 @@
+// ============================================================================
+// dac_unit.sv  Scaling and serial frames of six DAC channels
+// ============================================================================
+
+module dac_unit #(
+    parameter int CHANNELS    = 6,
+    parameter int SOURCES     = 24,
+    parameter int FRAME_PHASE = 5,
+    parameter bit IN_IO_CELL  = 1'b1
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // crossed lane outputs
+    input  logic [17:0] crossed_value [SOURCES],
+    input  logic        crossed_strobe,
+
+    // channel settings
+    input  logic [CHANNELS-1:0][4:0]  channel_source,
+    input  logic [CHANNELS-1:0][17:0] channel_gain,
+    input  logic [CHANNELS-1:0][15:0] channel_offset,
+
+    // step timing
+    input  logic [6:0]  mem_phase,
+    input  logic        frame_enable,
+
+    // status
+    output logic [CHANNELS-1:0][15:0] ready_word,
+    output logic        frame_start,
+    output logic        frame_stale,
+
+    // pins
+    output logic [CHANNELS-1:0] dac_data,
+    output logic        dac_sclk,
+    output logic        dac_cs_n,
+    output logic        dac_ldac_n
+);
+
+    localparam int HALF = CHANNELS / 2;
+
+    function automatic logic [15:0] scale(input logic signed [35:0] product, input logic signed [15:0] offset);
+        logic signed [20:0] rounded;
+        logic signed [21:0] value;
+        rounded = 21'((product + 36'sh8000) >>> 16);
+        value   = 22'(rounded) + 22'(offset);
+        if (value > 22'sd32767)       return 16'hFFFF;
+        else if (value < -22'sd32768) return 16'h0000;
+        else                          return {~value[15], value[14:0]};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Scaling on two multipliers
+    // ------------------------------------------------------------------------
+    // Channels c and c + 3 go through the two multipliers together, one pair
+    // per cycle. All six words are committed in one cycle, four cycles after
+    // the strobe, so a frame never mixes two steps.
+    logic [1:0]         select_count;
+    logic               select_active;
+    logic [2:0]         select_pair;
+    logic               active_1;
+    logic [2:0]         pair_1;
+    logic               active_2;
+    logic [2:0]         pair_2;
+    logic signed [17:0] operand_a;
+    logic signed [17:0] operand_b;
+    logic signed [17:0] gain_a;
+    logic signed [17:0] gain_b;
+    logic signed [15:0] offset_a_1;
+    logic signed [15:0] offset_b_1;
+    logic signed [15:0] offset_a_2;
+    logic signed [15:0] offset_b_2;
+    logic signed [35:0] product_a;
+    logic signed [35:0] product_b;
+    logic [15:0]        work [CHANNELS];
+    logic [15:0]        word_a;
+    logic [15:0]        word_b;
+    logic               committed;
+
+    logic [4:0] source_a;
+    logic [4:0] source_b;
+
+    assign source_a      = channel_source[select_pair];
+    assign source_b      = channel_source[select_pair + 3'(HALF)];
+    assign select_active = crossed_strobe | (select_count != 2'd0);
+    assign select_pair   = crossed_strobe ? 3'd0 : {1'b0, select_count};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_count <= '0;
+            active_1     <= 1'b0;
+            pair_1       <= '0;
+            active_2     <= 1'b0;
+            pair_2       <= '0;
+        end else begin
+            if (crossed_strobe)                                 select_count <= 2'd1;
+            else if (select_count == 2'(HALF - 1))             select_count <= 2'd0;
+            else if (select_count != 2'd0)                     select_count <= select_count + 2'd1;
+            active_1 <= select_active;
+            pair_1   <= select_pair;
+            active_2 <= active_1;
+            pair_2   <= pair_1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        operand_a  <= (32'(source_a) < SOURCES) ? crossed_value[source_a] : 18'd0;
+        operand_b  <= (32'(source_b) < SOURCES) ? crossed_value[source_b] : 18'd0;
+        gain_a     <= channel_gain[select_pair];
+        gain_b     <= channel_gain[select_pair + 3'(HALF)];
+        offset_a_1 <= channel_offset[select_pair];
+        offset_b_1 <= channel_offset[select_pair + 3'(HALF)];
+
+        product_a  <= operand_a * gain_a;
+        product_b  <= operand_b * gain_b;
+        offset_a_2 <= offset_a_1;
+        offset_b_2 <= offset_b_1;
+    end
+
+    assign word_a = scale(product_a, offset_a_2);
+    assign word_b = scale(product_b, offset_b_2);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                work[channel]       <= 16'h8000;
+                ready_word[channel] <= 16'h8000;
+            end
+            committed <= 1'b0;
+        end else begin
+            if (active_2) begin
+                work[pair_2]                <= word_a;
+                work[pair_2 + 3'(HALF)]     <= word_b;
+            end
+            if (active_2 && pair_2 == 3'(HALF - 1)) begin
+                for (int channel = 0; channel < CHANNELS; channel++) begin
+                    if (channel == HALF - 1)          ready_word[channel] <= word_a;
+                    else if (channel == CHANNELS - 1) ready_word[channel] <= word_b;
+                    else                              ready_word[channel] <= work[channel];
+                end
+                committed <= 1'b1;
+            end else if (frame_start) begin
+                committed <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame
+    // ------------------------------------------------------------------------
+    // Cycle 0 lowers chip select with bit 15. The serial clock is bit 0 of
+    // the frame cycle, so it rises on odd cycles 1 to 31, and data moves only
+    // on even cycles, half a serial period away from every rising edge.
+    // Chip select rises on cycle 32 and the load line is low on 33 and 34.
+    logic [5:0]  frame_cycle;
+    logic        framing;
+    logic [15:0] shift [CHANNELS];
+    logic [6:0]  frame_phase_now;
+
+    assign frame_phase_now = 7'(FRAME_PHASE);
+    assign frame_start     = frame_enable & (mem_phase == frame_phase_now);
+    assign frame_stale     = frame_start & ~committed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_cycle <= '0;
+            framing     <= 1'b0;
+            for (int channel = 0; channel < CHANNELS; channel++) shift[channel] <= '0;
+        end else begin
+            if (frame_start) begin
+                framing     <= 1'b1;
+                frame_cycle <= 6'd1;
+                for (int channel = 0; channel < CHANNELS; channel++) shift[channel] <= ready_word[channel];
+            end else if (framing) begin
+                frame_cycle <= frame_cycle + 6'd1;
+                if (frame_cycle == 6'd35) framing <= 1'b0;
+                if (!frame_cycle[0] && frame_cycle <= 6'd30)
+                    for (int channel = 0; channel < CHANNELS; channel++) shift[channel] <= shift[channel] << 1;
+            end
+        end
+    end
+
+    // The pin values come from fabric state only, because an output
+    // register in an I/O cell has no path back into the fabric.
+    logic [CHANNELS-1:0] data_next;
+    logic                sclk_next;
+    logic                cs_n_next;
+    logic                ldac_n_next;
+    logic                moving;
+
+    assign moving = framing & ~frame_cycle[0] & (frame_cycle <= 6'd30);
+
+    for (genvar channel = 0; channel < CHANNELS; channel++) begin : bits
+        assign data_next[channel] = frame_start ? ready_word[channel][15] :
+                                    moving      ? shift[channel][14] :
+                                                  framing & shift[channel][15];
+    end
+
+    assign sclk_next   = framing & frame_cycle[0] & (frame_cycle <= 6'd31);
+    assign cs_n_next   = ~(frame_start | (framing & (frame_cycle <= 6'd31)));
+    assign ldac_n_next = ~(framing & (frame_cycle == 6'd33 || frame_cycle == 6'd34));
+
+    // output registers, placed in the I/O cells
+    localparam logic [CHANNELS+2:0] IDLE = {2'b11, {(CHANNELS+1){1'b0}}};
+
+    logic [CHANNELS+2:0] pins_next;
+    logic [CHANNELS+2:0] pins;
+
+    assign pins_next = {ldac_n_next, cs_n_next, sclk_next, data_next};
+
+    if (IN_IO_CELL) begin : io_cell
+        (* syn_useioff *) logic [CHANNELS+2:0] pin_register;
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) pin_register <= IDLE;
+            else        pin_register <= pins_next;
+        end
+        assign pins = pin_register;
+    end else begin : fabric
+        logic [CHANNELS+2:0] pin_register;
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) pin_register <= IDLE;
+            else        pin_register <= pins_next;
+        end
+        assign pins = pin_register;
+    end
+
+    assign dac_data   = pins[CHANNELS-1:0];
+    assign dac_sclk   = pins[CHANNELS];
+    assign dac_cs_n   = pins[CHANNELS+1];
+    assign dac_ldac_n = pins[CHANNELS+2];
+
+endmodule

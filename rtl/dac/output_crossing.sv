@@ -1,0 +1,103 @@
+// ============================================================================
+// output_crossing.sv  Lane outputs from solve to mem, once per step
+// ============================================================================
+
+module output_crossing #(
+    parameter int LANES          = 6,
+    parameter int SNAPSHOT_PHASE = 85
+) (
+    // solve domain
+    input  logic        clk_solve,
+    input  logic        rst_solve_n,
+    input  logic        output_valid  [LANES],
+    input  logic [17:0] output_value  [LANES][4],
+    input  logic        lane_running  [LANES],
+    input  logic [6:0]  solve_phase,
+    input  logic        solve_aligned,
+    output logic        output_late   [LANES],
+
+    // mem domain
+    input  logic        clk_mem,
+    input  logic        rst_mem_n,
+    output logic [17:0] crossed_value [4*LANES],
+    output logic        crossed_strobe
+);
+
+    // ------------------------------------------------------------------------
+    // Solve side
+    // ------------------------------------------------------------------------
+    logic [17:0] captured  [4*LANES];
+    logic [17:0] snapshot  [4*LANES];
+    logic        published [LANES];
+    logic        published_before [LANES];
+    logic        take;
+    logic        busy;
+
+    assign take = solve_aligned & (solve_phase == 7'(SNAPSHOT_PHASE));
+
+    // A lane that published in the step before and still runs must publish
+    // again before the snapshot, or its step is counted late.
+    always_ff @(posedge clk_solve or negedge rst_solve_n) begin
+        if (!rst_solve_n) begin
+            for (int index = 0; index < 4*LANES; index++) begin
+                captured[index] <= '0;
+                snapshot[index] <= '0;
+            end
+            for (int lane = 0; lane < LANES; lane++) begin
+                published[lane]        <= 1'b0;
+                published_before[lane] <= 1'b0;
+                output_late[lane]      <= 1'b0;
+            end
+        end else begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                output_late[lane] <= 1'b0;
+                if (output_valid[lane]) begin
+                    for (int output_index = 0; output_index < 4; output_index++)
+                        captured[4*lane + output_index] <= output_value[lane][output_index];
+                end
+                if (take) begin
+                    published[lane]        <= output_valid[lane];
+                    published_before[lane] <= published[lane];
+                    output_late[lane]      <= published_before[lane] & lane_running[lane] & ~published[lane];
+                end else if (output_valid[lane]) begin
+                    published[lane] <= 1'b1;
+                end
+            end
+            if (take) for (int index = 0; index < 4*LANES; index++) snapshot[index] <= captured[index];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Mem side
+    // ------------------------------------------------------------------------
+    // The snapshot is held for a whole step and the pulse reaches mem two to
+    // four mem cycles after it changes, so the copy needs no synchronizer.
+    logic arrived;
+
+    pulse_sync snapshot_pulse (
+        .src_clk   (clk_solve),
+        .src_rst_n (rst_solve_n),
+        .src_pulse (take),
+        .src_busy  (busy),
+        .dst_clk   (clk_mem),
+        .dst_rst_n (rst_mem_n),
+        .dst_pulse (arrived)
+    );
+
+    // busy clears long before the next snapshot, one step later
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_busy;
+    assign unused_busy = busy;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+        if (!rst_mem_n) begin
+            crossed_strobe <= 1'b0;
+            for (int index = 0; index < 4*LANES; index++) crossed_value[index] <= '0;
+        end else begin
+            crossed_strobe <= arrived;
+            if (arrived) for (int index = 0; index < 4*LANES; index++) crossed_value[index] <= snapshot[index];
+        end
+    end
+
+endmodule

@@ -1,0 +1,129 @@
+// ============================================================================
+// gate_sampler.sv  Window counter, gate sampling and record FIFOs
+// ============================================================================
+
+module gate_sampler #(
+    parameter int LANES           = 6,
+    parameter int WINDOW          = 150,
+    parameter int FIFO_DEPTH_LOG2 = 6,
+    parameter bit IN_IO_CELL      = 1'b1
+) (
+    // sample domain
+    input  logic                clk_sample,
+    input  logic                rst_sample_n,
+    input  logic [8*LANES-1:0]  gate_pins,
+    output logic                window_pulse,
+    output logic [15:0]         window_number,
+    output logic [7:0]          sample_index,
+    output logic [8:0]          window_drops [LANES],
+
+    // leg pairs, solve-domain levels written while the lane is halted
+    input  logic [23:0]         leg_pairs [LANES],
+
+    // record FIFO read sides, solve domain
+    input  logic                clk_solve,
+    input  logic                rst_solve_n,
+    output logic                record_valid [LANES],
+    output logic [17:0]         record_data  [LANES],
+    input  logic                record_ready [LANES],
+    output logic                record_open  [LANES]
+);
+
+    // ------------------------------------------------------------------------
+    // Input registers and second flop
+    // ------------------------------------------------------------------------
+    logic [8*LANES-1:0] gate_captured;
+    logic [8*LANES-1:0] gate_second;
+
+    gate_input_regs #(.WIDTH(8*LANES), .IN_IO_CELL(IN_IO_CELL)) input_regs (
+        .clk      (clk_sample),
+        .pins     (gate_pins),
+        .captured (gate_captured)
+    );
+
+    always_ff @(posedge clk_sample) gate_second <= gate_captured;
+
+    // ------------------------------------------------------------------------
+    // Window counter
+    // ------------------------------------------------------------------------
+    // sample_index belongs to the vector now in the second flop. The first
+    // cycle after reset is sample 0 of window 0 and gives the initial vector.
+    logic primed;
+    logic window_end;
+
+    assign window_end = (sample_index == 8'(WINDOW - 1));
+
+    // sent on the edge that queues the token, one cycle after window_end
+    always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+        if (!rst_sample_n) window_pulse <= 1'b0;
+        else               window_pulse <= window_end;
+    end
+
+    always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+        if (!rst_sample_n) begin
+            sample_index  <= '0;
+            window_number <= '0;
+            primed        <= 1'b0;
+        end else begin
+            primed <= 1'b1;
+            if (window_end) begin
+                sample_index  <= '0;
+                window_number <= window_number + 16'd1;
+            end else begin
+                sample_index  <= sample_index + 8'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Lanes
+    // ------------------------------------------------------------------------
+    for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+        logic [23:0] pairs_synced;
+        logic        fifo_valid;
+        logic        fifo_ready;
+        logic        fifo_active;
+        logic [17:0] fifo_data;
+
+        // LEG_PAIRS is written only while the lane is halted and discards its
+        // records, so bits that settle on different cycles do no harm.
+        sync_bit #(.WIDTH(24)) pairs_sync (
+            .clk   (clk_sample),
+            .rst_n (rst_sample_n),
+            .d     (leg_pairs[lane]),
+            .q     (pairs_synced)
+        );
+
+        sampler_lane lane_records (
+            .clk           (clk_sample),
+            .rst_n         (rst_sample_n),
+            .vector        (gate_second[8*lane +: 8]),
+            .primed        (primed),
+            .sample_index  (sample_index),
+            .window_end    (window_end),
+            .window_number (window_number),
+            .leg_pairs     (pairs_synced),
+            .fifo_ready    (fifo_ready),
+            .fifo_active   (fifo_active),
+            .fifo_valid    (fifo_valid),
+            .fifo_data     (fifo_data),
+            .window_drops  (window_drops[lane])
+        );
+
+        async_fifo #(.WIDTH(18), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) records (
+            .wr_clk    (clk_sample),
+            .wr_rst_n  (rst_sample_n),
+            .wr_valid  (fifo_valid),
+            .wr_ready  (fifo_ready),
+            .wr_data   (fifo_data),
+            .wr_active (fifo_active),
+            .rd_clk    (clk_solve),
+            .rd_rst_n  (rst_solve_n),
+            .rd_valid  (record_valid[lane]),
+            .rd_ready  (record_ready[lane]),
+            .rd_data   (record_data[lane]),
+            .rd_active (record_open[lane])
+        );
+    end
+
+endmodule

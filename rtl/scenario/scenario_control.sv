@@ -1,0 +1,352 @@
+// ============================================================================
+// scenario_control.sv  Region 0x18: sources, leg pairs, I/O counters
+// ============================================================================
+
+module scenario_control #(
+    parameter int    LANES      = 6,
+    parameter string TABLE_FILE = "rtl/scenario/quarter_sine.mem"
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // register port
+    input  logic        reg_request,
+    input  logic        reg_write,
+    input  logic [23:0] reg_address,
+    input  logic [31:0] reg_write_data,
+    output logic        reg_done,
+    output logic [7:0]  reg_status,
+    output logic [31:0] reg_read_data,
+
+    // lanes
+    input  logic        lane_running   [LANES],
+    input  logic        source_request [LANES],
+    input  logic [15:0] source_window  [LANES],
+    output logic        source_valid   [LANES],
+    output logic [35:0] source_start   [LANES][4],
+    output logic [35:0] source_change  [LANES][4],
+
+    // sampler configuration and per-window drop counts
+    output logic [23:0] leg_pairs      [LANES],
+    input  logic [8:0]  window_drops   [LANES],
+
+    // step timing and output crossing
+    input  logic        solve_window,
+    input  logic        solve_aligned,
+    input  logic        solve_mismatch,
+    input  logic        solve_realigned,
+    input  logic        solve_sample_down,
+    input  logic        output_late    [LANES]
+);
+
+    localparam logic [7:0] STATUS_OK           = 8'h00;
+    localparam logic [7:0] STATUS_BAD_ADDRESS  = 8'h02;
+    localparam logic [7:0] STATUS_READ_ONLY    = 8'h03;
+    localparam logic [7:0] STATUS_LANE_RUNNING = 8'h04;
+
+    localparam int ENGINES          = 2;
+    localparam int LANES_PER_ENGINE = 3;
+
+    function automatic logic [31:0] add_saturating(input logic [31:0] count, input logic [31:0] amount);
+        logic [32:0] sum;
+        sum = {1'b0, count} + {1'b0, amount};
+        return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Request latch and address decode
+    // ------------------------------------------------------------------------
+    logic        held_write;
+    logic [23:0] held_address;
+    logic [31:0] held_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_write   <= 1'b0;
+            held_address <= '0;
+            held_data    <= '0;
+        end else if (reg_request) begin
+            held_write   <= reg_write;
+            held_address <= reg_address;
+            held_data    <= reg_write_data;
+        end
+    end
+
+    logic [2:0] address_lane;
+    logic [1:0] address_source;
+    logic [2:0] address_field;
+    logic       is_lane_block;
+    logic       is_source;
+    logic       is_global;
+    logic       lane_halted;
+
+    assign address_lane   = held_address[10:8];
+    assign address_source = held_address[6:5];
+    assign address_field  = held_address[4:2];
+    assign is_lane_block  = (held_address[23:11] == '0) && (32'(address_lane) < LANES) &&
+                            (held_address[1:0] == 2'b00);
+    assign is_source      = is_lane_block && !held_address[7] && (address_field != 3'd7);
+    assign is_global      = (held_address[23:8] == 16'h0008) && (held_address[1:0] == 2'b00);
+    assign lane_halted    = is_lane_block && !lane_running[address_lane];
+
+    // ------------------------------------------------------------------------
+    // Source engines and table
+    // ------------------------------------------------------------------------
+    logic [11:0] table_address [ENGINES];
+    logic [26:0] table_data    [ENGINES];
+
+    quarter_sine_rom #(.TABLE_FILE(TABLE_FILE)) sine_table (
+        .clk       (clk),
+        .address_a (table_address[0]),
+        .data_a    (table_data[0]),
+        .address_b (table_address[1]),
+        .data_b    (table_data[1])
+    );
+
+    logic [ENGINES-1:0] engine_ready;
+    logic [ENGINES-1:0] engine_read_done;
+    logic [31:0]        engine_read_data [ENGINES];
+    logic [LANES-1:0]   restart;
+    logic               param_write;
+    logic               param_read;
+    logic               engine_select;
+    logic [3:0]         param_source;
+    logic [LANES-1:0]   source_late;
+
+    logic [1:0]         engine_lane;
+
+    assign engine_select = (address_lane >= 3'd3);
+    assign engine_lane   = 2'(address_lane - (engine_select ? 3'd3 : 3'd0));
+    assign param_source  = {engine_lane[1:0], address_source};
+
+    for (genvar engine = 0; engine < ENGINES; engine++) begin : engines
+        localparam int FIRST = engine * LANES_PER_ENGINE;
+
+        logic [LANES_PER_ENGINE-1:0] request;
+        logic [LANES_PER_ENGINE-1:0] valid;
+        logic [LANES_PER_ENGINE-1:0] late;
+        logic [35:0]                 start  [LANES_PER_ENGINE][4];
+        logic [35:0]                 change [LANES_PER_ENGINE][4];
+
+        for (genvar local_lane = 0; local_lane < LANES_PER_ENGINE; local_lane++) begin : lanes
+            assign request[local_lane]            = source_request[FIRST + local_lane];
+            assign source_valid[FIRST + local_lane] = valid[local_lane];
+            assign source_late[FIRST + local_lane]  = late[local_lane];
+            assign source_start[FIRST + local_lane]  = start[local_lane];
+            assign source_change[FIRST + local_lane] = change[local_lane];
+        end
+
+        source_engine #(.LANES(LANES_PER_ENGINE)) generator (
+            .clk            (clk),
+            .rst_n          (rst_n),
+            .param_write    (param_write & (engine_select == 1'(engine))),
+            .param_source   (param_source),
+            .param_field    (address_field),
+            .param_data     (held_data),
+            .read_request   (param_read & (engine_select == 1'(engine))),
+            .read_done      (engine_read_done[engine]),
+            .read_data      (engine_read_data[engine]),
+            .ready          (engine_ready[engine]),
+            .restart        (restart[FIRST +: LANES_PER_ENGINE]),
+            .source_request (request),
+            .source_valid   (valid),
+            .source_start   (start),
+            .source_change  (change),
+            .source_late    (late),
+            .table_address  (table_address[engine]),
+            .table_data     (table_data[engine])
+        );
+    end
+
+    // The lane's own step count is used instead of source_window, so a
+    // source always advances one window per answered request.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] unused_window [LANES];
+    assign unused_window = source_window;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // ------------------------------------------------------------------------
+    // Restart on halt and on source writes
+    // ------------------------------------------------------------------------
+    logic [LANES-1:0] running_before;
+    logic             source_written;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) running_before <= '0;
+        else for (int lane = 0; lane < LANES; lane++) running_before[lane] <= lane_running[lane];
+    end
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            restart[lane] = (running_before[lane] & ~lane_running[lane]) |
+                            (source_written & (32'(address_lane) == lane));
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Counters and status
+    // ------------------------------------------------------------------------
+    logic [31:0] gate_overflow  [LANES];
+    logic [31:0] late_outputs   [LANES];
+    logic [31:0] late_sources   [LANES];
+    logic [31:0] step_mismatch;
+    logic [31:0] realignments;
+    logic        mismatch_seen;
+    logic        reset_seen;
+    logic        aligned_before;
+    logic        counter_clear;
+    logic        status_clear;
+
+    // window_drops changes only on the sample cycle that sends the window
+    // pulse, and solve_window comes at least two solve cycles later, so the
+    // value is stable when it is added.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                gate_overflow[lane] <= '0;
+                late_outputs[lane]  <= '0;
+                late_sources[lane]  <= '0;
+            end
+            step_mismatch   <= '0;
+            realignments    <= '0;
+            mismatch_seen   <= 1'b0;
+            reset_seen      <= 1'b0;
+            aligned_before  <= 1'b0;
+        end else begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (counter_clear) begin
+                    gate_overflow[lane] <= '0;
+                    late_outputs[lane]  <= '0;
+                    late_sources[lane]  <= '0;
+                end else begin
+                    if (solve_window)
+                        gate_overflow[lane] <= add_saturating(gate_overflow[lane], {23'd0, window_drops[lane]});
+                    if (output_late[lane])
+                        late_outputs[lane] <= add_saturating(late_outputs[lane], 32'd1);
+                    if (source_late[lane])
+                        late_sources[lane] <= add_saturating(late_sources[lane], 32'd1);
+                end
+            end
+
+            if (counter_clear) begin
+                step_mismatch <= '0;
+                realignments  <= '0;
+            end else begin
+                if (solve_mismatch)  step_mismatch <= add_saturating(step_mismatch, 32'd1);
+                if (solve_realigned) realignments  <= add_saturating(realignments, 32'd1);
+            end
+
+            if (solve_realigned) aligned_before <= 1'b1;
+
+            if (status_clear) begin
+                mismatch_seen <= 1'b0;
+                reset_seen    <= 1'b0;
+            end else begin
+                if (solve_mismatch)                      mismatch_seen <= 1'b1;
+                if (solve_realigned && aligned_before)  reset_seen    <= 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Register port
+    // ------------------------------------------------------------------------
+    logic        waiting_read;
+    logic        waiting_engine;
+    logic [31:0] lane_word;
+    logic [31:0] global_word;
+
+    always_comb begin
+        case (held_address[3:2])
+            2'd0:    lane_word = {8'd0, leg_pairs[address_lane]};
+            2'd1:    lane_word = gate_overflow[address_lane];
+            2'd2:    lane_word = late_outputs[address_lane];
+            default: lane_word = late_sources[address_lane];
+        endcase
+        case (held_address[3:2])
+            2'd0:    global_word = {28'd0, reset_seen, mismatch_seen, solve_sample_down, solve_aligned};
+            2'd1:    global_word = '0;
+            2'd2:    global_word = step_mismatch;
+            default: global_word = realignments;
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reg_done       <= 1'b0;
+            reg_status     <= STATUS_OK;
+            reg_read_data  <= '0;
+            waiting_read   <= 1'b0;
+            waiting_engine <= 1'b0;
+            param_write    <= 1'b0;
+            param_read     <= 1'b0;
+            source_written <= 1'b0;
+            counter_clear  <= 1'b0;
+            status_clear   <= 1'b0;
+            for (int lane = 0; lane < LANES; lane++) leg_pairs[lane] <= '0;
+        end else begin
+            reg_done       <= 1'b0;
+            param_write    <= 1'b0;
+            param_read     <= 1'b0;
+            source_written <= 1'b0;
+            counter_clear  <= 1'b0;
+            status_clear   <= 1'b0;
+
+            // Requests wait for the engines' clear sweep after reset, which
+            // lasts 16 cycles and keeps reg_done inside 32.
+            if (reg_request) begin
+                waiting_read <= 1'b1;
+            end else if (waiting_read && !waiting_engine && (&engine_ready)) begin
+                waiting_read  <= 1'b0;
+                reg_status    <= STATUS_OK;
+                reg_read_data <= '0;
+                if (is_source) begin
+                    if (held_write && !lane_halted) begin
+                        reg_status <= STATUS_LANE_RUNNING;
+                        reg_done   <= 1'b1;
+                    end else if (held_write) begin
+                        param_write    <= 1'b1;
+                        source_written <= 1'b1;
+                        reg_done       <= 1'b1;
+                    end else begin
+                        param_read     <= 1'b1;
+                        waiting_engine <= 1'b1;
+                        waiting_read   <= 1'b1;
+                    end
+                end else if (is_lane_block && held_address[7:4] == 4'h8) begin
+                    if (held_write && held_address[3:2] != 2'd0) begin
+                        reg_status <= STATUS_READ_ONLY;
+                    end else if (held_write && !lane_halted) begin
+                        reg_status <= STATUS_LANE_RUNNING;
+                    end else if (held_write) begin
+                        leg_pairs[address_lane] <= held_data[23:0] & 24'h77_7777;
+                    end else begin
+                        reg_read_data <= lane_word;
+                    end
+                    reg_done <= 1'b1;
+                end else if (is_global && held_address[7:4] == 4'h0) begin
+                    if (held_write && held_address[3:2] == 2'd1) begin
+                        counter_clear <= held_data[0];
+                        status_clear  <= held_data[1];
+                    end else if (held_write) begin
+                        reg_status <= STATUS_READ_ONLY;
+                    end else begin
+                        reg_read_data <= global_word;
+                    end
+                    reg_done <= 1'b1;
+                end else begin
+                    reg_status <= STATUS_BAD_ADDRESS;
+                    reg_done   <= 1'b1;
+                end
+            end
+
+            if (waiting_engine && (|engine_read_done)) begin
+                waiting_engine <= 1'b0;
+                waiting_read   <= 1'b0;
+                reg_read_data  <= engine_read_done[0] ? engine_read_data[0] : engine_read_data[1];
+                reg_done       <= 1'b1;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,374 @@
+// ============================================================================
+// tb_io_chain.sv  Sampler to DAC pins with stub lanes, latency and reset
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tb_io_chain;
+
+    localparam int    LANES  = 6;
+    localparam int    BUDGET = 80;
+    localparam real   SAMPLE_HALF = 10.0 / 3.0;
+    localparam real   SOLVE_HALF  = 50.0 / 9.0;
+    localparam real   MEM_HALF    = 5.0;
+    localparam real   LIMIT_NS    = 2500.0;
+    localparam real   BOUND_NS    = 2450.1;
+
+    // ------------------------------------------------------------------------
+    // Clocks and resets
+    // ------------------------------------------------------------------------
+    logic clk_sample = 1'b0;
+    logic clk_solve  = 1'b0;
+    logic clk_mem    = 1'b0;
+    logic rst_sample_n = 1'b0;
+    logic rst_solve_n  = 1'b0;
+    logic rst_mem_n    = 1'b0;
+    real  mem_offset   = 3.0;
+
+    initial forever #(SAMPLE_HALF) clk_sample = ~clk_sample;
+    initial forever #(SOLVE_HALF)  clk_solve  = ~clk_solve;
+    initial begin
+        void'($value$plusargs("mem_offset=%f", mem_offset));
+        #(mem_offset);
+        forever #(MEM_HALF) clk_mem = ~clk_mem;
+    end
+
+    // ------------------------------------------------------------------------
+    // Design under test
+    // ------------------------------------------------------------------------
+    logic [47:0] gate_pins = '0;
+    logic        window_pulse;
+    logic [15:0] window_number;
+    logic [7:0]  sample_index;
+    logic [8:0]  window_drops [LANES];
+    logic [23:0] leg_pairs    [LANES];
+    logic        record_valid [LANES];
+    logic [17:0] record_data  [LANES];
+    logic        record_ready [LANES];
+    logic        record_open  [LANES];
+
+    gate_sampler sampler (.*);
+
+    logic [6:0] solve_phase;
+    logic       solve_aligned, solve_window, solve_mismatch, solve_realigned, solve_sample_down;
+    logic [6:0] mem_phase;
+    logic       mem_aligned, mem_window, mem_mismatch, mem_realigned, mem_sample_down;
+
+    step_timing timing (.*);
+
+    logic        output_valid [LANES];
+    logic [17:0] output_value [LANES][4];
+    logic        lane_running [LANES];
+    logic        output_late  [LANES];
+    logic [17:0] crossed_value [24];
+    logic        crossed_strobe;
+
+    output_crossing crossing (.*);
+
+    logic        reg_request = 1'b0;
+    logic        reg_write = 1'b0;
+    logic [23:0] reg_address = '0;
+    logic [31:0] reg_write_data = '0;
+    logic        reg_done;
+    logic [7:0]  reg_status;
+    logic [31:0] reg_read_data;
+    logic [23:0] dac_data;
+    logic [3:0]  dac_sclk;
+    logic        dac_cs_n;
+    logic        dac_ldac_n;
+
+    dac_outputs dacs (
+        .clk(clk_mem), .rst_n(rst_mem_n), .crossed_value(crossed_value), .crossed_strobe(crossed_strobe),
+        .mem_phase(mem_phase), .mem_aligned(mem_aligned), .mem_mismatch(mem_mismatch),
+        .mem_realigned(mem_realigned), .mem_sample_down(mem_sample_down), .*);
+
+    // ------------------------------------------------------------------------
+    // Stub lanes
+    // ------------------------------------------------------------------------
+    // Each lane pops every word, starts a step on a token and publishes
+    // BUDGET cycles later. Output o of lane l in window w has the upper
+    // 18 bits (w mod 1000) * 24 + 4 l + o.
+    int          errors = 0;
+    int          records_seen [LANES];
+    logic [20:0] record_log [$];
+    int          step_count [LANES];
+    logic [15:0] step_window [LANES];
+    int          step_cycle [LANES];
+    logic        stepping [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : stubs
+        assign record_ready[lane] = 1'b1;
+        assign lane_running[lane] = 1'b1;
+        assign leg_pairs[lane]    = (lane == 0) ? 24'h00_0010 : 24'h00_0000;
+
+        always @(posedge clk_solve) begin
+            output_valid[lane] <= 1'b0;
+            if (record_valid[lane]) begin
+                record_log.push_back({3'(lane), record_data[lane]});
+                if (record_data[lane][17]) begin
+                    stepping[lane]    <= 1'b1;
+                    step_cycle[lane]  <= 1;
+                    step_window[lane] <= record_data[lane][15:0];
+                end
+            end
+            if (stepping[lane]) begin
+                if (step_cycle[lane] == BUDGET) begin
+                    stepping[lane]     <= 1'b0;
+                    output_valid[lane] <= 1'b1;
+                    for (int index = 0; index < 4; index++)
+                        output_value[lane][index] <= 18'((int'(step_window[lane]) % 1000) * 24 + 4 * lane + index);
+                end
+                step_cycle[lane] <= step_cycle[lane] + 1;
+            end
+        end
+
+        initial begin
+            stepping[lane] = 1'b0;
+            output_valid[lane] = 1'b0;
+            for (int index = 0; index < 4; index++) output_value[lane][index] = '0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // DAC receiver
+    // ------------------------------------------------------------------------
+    // Bits are taken on rising serial clock edges inside chip select. A load
+    // pulse copies the last complete frame and is matched with its window.
+    logic [15:0] shifting [24];
+    int          bit_count;
+    logic [15:0] frame_word [24];
+    logic        frame_complete = 1'b0;
+    int          loads = 0;
+    real         load_time [$];
+    int          load_window [$];
+
+    always @(posedge dac_sclk[0]) begin
+        if (!dac_cs_n) begin
+            for (int channel = 0; channel < 24; channel++)
+                shifting[channel] = {shifting[channel][14:0], dac_data[channel]};
+            bit_count++;
+        end
+    end
+
+    logic frame_open = 1'b0;
+
+    always @(negedge dac_cs_n) begin
+        bit_count = 0;
+        frame_open = 1'b1;
+    end
+
+    always @(posedge dac_cs_n) if (frame_open) begin
+        frame_open = 1'b0;
+        if (bit_count != 16) begin
+            $display("frame of %0d bits at %0t", bit_count, $time);
+            errors++;
+        end
+        for (int channel = 0; channel < 24; channel++) frame_word[channel] = shifting[channel];
+        frame_complete = 1'b1;
+    end
+
+    always @(negedge dac_ldac_n) begin
+        int window;
+        if (!dac_cs_n) begin
+            $display("load pulse inside a frame at %0t", $time);
+            errors++;
+        end
+        window = -1;
+        if (frame_complete && frame_word[0] != 16'h8000) begin
+            window = (int'(frame_word[0]) - 32768) / 24;
+            for (int channel = 0; channel < 24; channel++) begin
+                if (int'(frame_word[channel]) - 32768 != window * 24 + channel) begin
+                    $display("load at %0t: channel %0d word %h, expected window %0d", $time, channel,
+                             frame_word[channel], window);
+                    errors++;
+                end
+            end
+        end
+        loads++;
+        load_time.push_back($realtime);
+        load_window.push_back(window);
+    end
+
+    // ------------------------------------------------------------------------
+    // Gate driver
+    // ------------------------------------------------------------------------
+    // Just after a sample clock edge sample_index names the capture of the
+    // edge before, so a pin changed half a period before the next edge is
+    // sample sample_index + 2.
+    real edge_time [$];
+    int  edge_window [$];
+
+    task automatic drive_at(input int index, input int lane, input logic [7:0] vector, input bit remember);
+        int target;
+        target = (index + 148) % 150;
+        do begin
+            @(posedge clk_sample);
+            #0.1;
+        end while (sample_index != 8'(target));
+        #(SAMPLE_HALF - 0.1);
+        gate_pins[8*lane +: 8] = vector;
+        if (remember) begin
+            edge_time.push_back($realtime);
+            edge_window.push_back((index < 2) ? int'(window_number) + 1 : int'(window_number));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+    task automatic check_records(input int lane, input logic [17:0] expected [$], input string what);
+        logic [17:0] got [$];
+        got = {};
+        for (int index = 0; index < record_log.size(); index++) begin
+            logic [20:0] entry;
+            entry = record_log[index];
+            if (entry[20:18] == 3'(lane) && !entry[17]) got.push_back(entry[17:0]);
+        end
+        if (got.size() != expected.size()) begin
+            $display("%s: lane %0d has %0d records, expected %0d", what, lane, got.size(), expected.size());
+            errors++;
+        end else begin
+            foreach (got[index]) if (got[index] !== expected[index]) begin
+                $display("%s: lane %0d record %0d is %h, expected %h", what, lane, index, got[index],
+                         expected[index]);
+                errors++;
+            end
+        end
+    endtask
+
+    task automatic check_tokens(input int lane, input int first, input string what);
+        int expected;
+        expected = first;
+        for (int index = 0; index < record_log.size(); index++) begin
+            logic [20:0] entry;
+            entry = record_log[index];
+            if (entry[20:18] != 3'(lane) || !entry[17]) continue;
+            if (entry[17:0] !== {2'b10, 16'(expected)}) begin
+                $display("%s: token %h, expected window %0d", what, entry[17:0], expected);
+                errors++;
+            end
+            expected++;
+        end
+    endtask
+
+    task automatic check_latency(input string what, output real worst);
+        worst = 0.0;
+        foreach (edge_time[index]) begin
+            int found;
+            found = 0;
+            foreach (load_time[load]) if (load_window[load] == edge_window[index] % 1000 && found == 0) begin
+                real latency;
+                latency = load_time[load] - edge_time[index];
+                found = 1;
+                if (latency > worst) worst = latency;
+                $display("%s: edge of window %0d loaded after %.1f ns", what, edge_window[index], latency);
+                if (latency > BOUND_NS || latency > LIMIT_NS) begin
+                    $display("%s: latency %.1f ns over the bound", what, latency);
+                    errors++;
+                end
+            end
+            if (!found) begin
+                $display("%s: no load pulse for window %0d", what, edge_window[index]);
+                errors++;
+            end
+        end
+    endtask
+
+    initial begin
+        logic [17:0] expected [$];
+        real worst;
+        int loads_before;
+
+        foreach (records_seen[lane]) records_seen[lane] = 0;
+        #100;
+        @(posedge clk_sample) rst_sample_n = 1'b1;
+        @(posedge clk_solve)  rst_solve_n  = 1'b1;
+        @(posedge clk_mem)    rst_mem_n    = 1'b1;
+
+        // traffic: edges in sample 0 of windows 3 to 6, one shoot-through
+        wait (window_number == 16'd2);
+        drive_at(0, 0, 8'h01, 1);
+        drive_at(77, 0, 8'h05, 0);
+        drive_at(149, 1, 8'h80, 0);
+        drive_at(0, 0, 8'h03, 1);
+        drive_at(5, 0, 8'h00, 0);
+        drive_at(0, 0, 8'h10, 1);
+        drive_at(0, 1, 8'h00, 1);
+        wait (window_number == 16'd10);
+
+        expected = {18'h0_0001, 18'h0_4d05, 18'h1_0003, 18'h0_0500, 18'h0_0010};
+        check_records(0, expected, "traffic");
+        expected = {18'h0_9580, 18'h0_0000};
+        check_records(1, expected, "traffic");
+        check_tokens(0, 0, "traffic");
+        check_latency("traffic", worst);
+        $display("worst latency before the reset %.1f ns", worst);
+        if (!solve_aligned || !mem_aligned) begin
+            $display("counters not aligned");
+            errors++;
+        end
+
+        // sample-domain reset alone, in the middle of a window
+        do @(posedge clk_sample); while (sample_index != 8'd60);
+        edge_time = {};
+        edge_window = {};
+        load_time = {};
+        load_window = {};
+        rst_sample_n = 1'b0;
+        repeat (5) @(posedge clk_sample);
+        loads_before = loads;
+        rst_sample_n = 1'b1;
+        #400;
+        if (mem_aligned || solve_aligned) begin
+            $display("counters still aligned after the sample reset");
+            errors++;
+        end
+        if (loads != loads_before) begin
+            $display("load pulse while held after the sample reset");
+            errors++;
+        end
+        record_log = {};
+        drive_at(0, 0, 8'h02, 1);
+        drive_at(0, 0, 8'h00, 1);
+        wait (window_number == 16'd6);
+        expected = {18'h0_0002, 18'h0_0000};
+        check_records(0, expected, "after reset");
+        check_tokens(0, 0, "after reset");
+        check_latency("after reset", worst);
+        $display("worst latency after the reset %.1f ns", worst);
+        if (!solve_aligned || !mem_aligned) begin
+            $display("counters not aligned after the reset");
+            errors++;
+        end
+
+        // the first frame after each alignment repeats the reset words
+        if (dacs.step_mismatch != 0 || dacs.stale_frames != 2 || dacs.realignments != 2) begin
+            $display("mem counters: mismatch %0d, stale %0d, realignments %0d", dacs.step_mismatch,
+                     dacs.stale_frames, dacs.realignments);
+            errors++;
+        end
+        if (!dacs.reset_seen) begin
+            $display("sample reset not reported in the mem domain");
+            errors++;
+        end
+        foreach (output_late[lane]) if (crossing.published_before[lane] !== 1'b1) begin
+            $display("lane %0d not publishing", lane);
+            errors++;
+        end
+        $display("%s tb_io_chain", errors == 0 ? "PASS" : "FAIL");
+        $finish;
+    end
+
+    initial begin
+        #60000;
+        $display("FAIL tb_io_chain: time-out");
+        $finish;
+    end
+
+    // late outputs must never happen with a budget of 80
+    always @(posedge clk_solve) foreach (output_late[lane]) if (output_late[lane] === 1'b1) begin
+        $display("lane %0d output late at %0t", lane, $time);
+        errors++;
+    end
+
+endmodule
