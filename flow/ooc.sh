@@ -30,10 +30,17 @@ done
 yosys -q -l "$out/synth.log" -p "read_slang ${parameters[*]} $(echo $sources) --top $top; \
     synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/synth.stat.txt stat"
 
+# clocks other than FREQ_MHZ, as OOC_CLOCKS="port=MHz ..."
+: > "$out/clocks.py"
+for clock in ${OOC_CLOCKS:-}; do
+    echo "ctx.addClock('${clock%%=*}', ${clock#*=})" >> "$out/clocks.py"
+done
+
 # place and route
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$out/$top.json" --out-of-context --freq "$frequency" \
-    --placer static --seed "${OOC_SEED:-1}" --threads "${OOC_THREADS:-3}" \
+    --pre-pack "$out/clocks.py" \
+    --placer "${OOC_PLACER:-static}" --seed "${OOC_SEED:-1}" --threads "${OOC_THREADS:-3}" \
     --report "$out/report.json" --log "$out/pnr.log" --quiet
 
 # summary

@@ -63,8 +63,11 @@ module grassbird_top (
     logic       pll_b_lock;
     logic [3:0] domain_reset;
 
-    // Driven by the system registers once the host bridge is in place.
-    assign domain_reset = '0;
+    logic [1:0] host_domain_reset;
+
+    // The host can reset the solve and sample domains alone. The mem and usb
+    // domains hold the bridge itself and are reset only from the board.
+    assign domain_reset = {2'b00, host_domain_reset};
 
     clock_reset clocks (
         .clk_ref_25   (clk_ref_25),
@@ -85,12 +88,185 @@ module grassbird_top (
     // ========================================================================
     // Gate samplers (sample domain)
     // ========================================================================
-    // Instances go here. gate_in is not read until they are wired.
+    localparam int LANES = 6;
+
+    logic        window_pulse;
+    logic [15:0] window_number;
+    logic [7:0]  sample_index;
+    logic [8:0]  window_drops [LANES];
+    logic [23:0] leg_pairs    [LANES];
+    logic        record_valid [LANES];
+    logic [17:0] record_data  [LANES];
+    logic        record_ready [LANES];
+    logic        record_open  [LANES];
+
+    gate_sampler #(.LANES(LANES)) sampler (
+        .clk_sample    (clk_sample),
+        .rst_sample_n  (rst_sample_n),
+        .gate_pins     (gate_in),
+        .window_pulse  (window_pulse),
+        .window_number (window_number),
+        .sample_index  (sample_index),
+        .window_drops  (window_drops),
+        .leg_pairs     (leg_pairs),
+        .clk_solve     (clk_solve),
+        .rst_solve_n   (rst_solve_n),
+        .record_valid  (record_valid),
+        .record_data   (record_data),
+        .record_ready  (record_ready),
+        .record_open   (record_open)
+    );
 
     // ========================================================================
-    // Solver lanes and scenario control (solve domain)
+    // Step counters (solve and mem domains)
     // ========================================================================
-    // Instances go here.
+    logic [6:0] solve_phase;
+    logic       solve_aligned;
+    logic       solve_window;
+    logic       solve_mismatch;
+    logic       solve_realigned;
+    logic       solve_sample_down;
+    logic [6:0] mem_phase;
+    logic       mem_aligned;
+    logic       mem_window;
+    logic       mem_mismatch;
+    logic       mem_realigned;
+    logic       mem_sample_down;
+
+    step_timing timing (
+        .clk_sample        (clk_sample),
+        .rst_sample_n      (rst_sample_n),
+        .window_pulse      (window_pulse),
+        .sample_index      (sample_index),
+        .clk_solve         (clk_solve),
+        .rst_solve_n       (rst_solve_n),
+        .solve_phase       (solve_phase),
+        .solve_aligned     (solve_aligned),
+        .solve_window      (solve_window),
+        .solve_mismatch    (solve_mismatch),
+        .solve_realigned   (solve_realigned),
+        .solve_sample_down (solve_sample_down),
+        .clk_mem           (clk_mem),
+        .rst_mem_n         (rst_mem_n),
+        .mem_phase         (mem_phase),
+        .mem_aligned       (mem_aligned),
+        .mem_window        (mem_window),
+        .mem_mismatch      (mem_mismatch),
+        .mem_realigned     (mem_realigned),
+        .mem_sample_down   (mem_sample_down)
+    );
+
+    // ========================================================================
+    // Solve-domain register fan-out
+    // ========================================================================
+    localparam int SOLVE_UNITS = LANES + 1;
+
+    logic                         solve_reg_request;
+    logic                         solve_reg_write;
+    logic [7:0]                   solve_reg_region;
+    logic [23:0]                  solve_reg_address;
+    logic [31:0]                  solve_reg_write_data;
+    logic                         solve_reg_done;
+    logic [7:0]                   solve_reg_status;
+    logic [31:0]                  solve_reg_read_data;
+    logic [SOLVE_UNITS-1:0]       unit_request;
+    logic                         unit_write;
+    logic [23:0]                  unit_address;
+    logic [31:0]                  unit_write_data;
+    logic [SOLVE_UNITS-1:0]       unit_done;
+    logic [SOLVE_UNITS-1:0][7:0]  unit_status;
+    logic [SOLVE_UNITS-1:0][31:0] unit_read_data;
+
+    solve_region_decoder #(.UNITS(SOLVE_UNITS)) solve_decoder (
+        .clk             (clk_solve),
+        .rst_n           (rst_solve_n),
+        .host_request    (solve_reg_request),
+        .host_write      (solve_reg_write),
+        .host_region     (solve_reg_region),
+        .host_address    (solve_reg_address),
+        .host_write_data (solve_reg_write_data),
+        .host_done       (solve_reg_done),
+        .host_status     (solve_reg_status),
+        .host_read_data  (solve_reg_read_data),
+        .unit_request    (unit_request),
+        .unit_write      (unit_write),
+        .unit_address    (unit_address),
+        .unit_write_data (unit_write_data),
+        .unit_done       (unit_done),
+        .unit_status     (unit_status),
+        .unit_read_data  (unit_read_data)
+    );
+
+    // ========================================================================
+    // Solver lanes (solve domain)
+    // ========================================================================
+    logic        source_request [LANES];
+    logic [15:0] source_window  [LANES];
+    logic        source_valid   [LANES];
+    logic [35:0] source_start   [LANES][4];
+    logic [35:0] source_change  [LANES][4];
+    logic        output_valid   [LANES];
+    logic [15:0] output_window  [LANES];
+    logic [17:0] output_value   [LANES][4];
+    logic        lane_running   [LANES];
+    logic        lane_fault     [LANES];
+    logic        output_late    [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+        solver_lane #(.LANE(lane)) solver (
+            .clk            (clk_solve),
+            .rst            (~rst_solve_n),
+            .reg_request    (unit_request[lane]),
+            .reg_write      (unit_write),
+            .reg_address    (unit_address),
+            .reg_write_data (unit_write_data),
+            .reg_done       (unit_done[lane]),
+            .reg_status     (unit_status[lane]),
+            .reg_read_data  (unit_read_data[lane]),
+            .record_valid   (record_valid[lane]),
+            .record_data    (record_data[lane]),
+            .record_ready   (record_ready[lane]),
+            .source_request (source_request[lane]),
+            .source_window  (source_window[lane]),
+            .source_valid   (source_valid[lane]),
+            .source_start   (source_start[lane]),
+            .source_change  (source_change[lane]),
+            .output_valid   (output_valid[lane]),
+            .output_window  (output_window[lane]),
+            .output_value   (output_value[lane]),
+            .lane_running   (lane_running[lane]),
+            .lane_fault     (lane_fault[lane])
+        );
+    end
+
+    // ========================================================================
+    // Scenario control and source generators (solve domain)
+    // ========================================================================
+    scenario_control #(.LANES(LANES)) scenario (
+        .clk               (clk_solve),
+        .rst_n             (rst_solve_n),
+        .reg_request       (unit_request[LANES]),
+        .reg_write         (unit_write),
+        .reg_address       (unit_address),
+        .reg_write_data    (unit_write_data),
+        .reg_done          (unit_done[LANES]),
+        .reg_status        (unit_status[LANES]),
+        .reg_read_data     (unit_read_data[LANES]),
+        .lane_running      (lane_running),
+        .source_request    (source_request),
+        .source_window     (source_window),
+        .source_valid      (source_valid),
+        .source_start      (source_start),
+        .source_change     (source_change),
+        .leg_pairs         (leg_pairs),
+        .window_drops      (window_drops),
+        .solve_window      (solve_window),
+        .solve_aligned     (solve_aligned),
+        .solve_mismatch    (solve_mismatch),
+        .solve_realigned   (solve_realigned),
+        .solve_sample_down (solve_sample_down),
+        .output_late       (output_late)
+    );
 
     // ========================================================================
     // Interlock and scope-trigger monitors (solve domain), not built
@@ -98,14 +274,55 @@ module grassbird_top (
     assign trigger_out = '0;
 
     // ========================================================================
-    // DAC scaling and serializers (mem domain)
+    // Output crossing, DAC scaling and serializers (mem domain)
     // ========================================================================
-    // Idle levels until the DAC units are wired: chip select and load high,
-    // serial clocks and data low.
-    assign dac_data   = '0;
-    assign dac_sclk   = '0;
-    assign dac_cs_n   = 1'b1;
-    assign dac_ldac_n = 1'b1;
+    logic [17:0] crossed_value [4*LANES];
+    logic        crossed_strobe;
+    logic        mem_reg_request;
+    logic        mem_reg_write;
+    logic [23:0] mem_reg_address;
+    logic [31:0] mem_reg_write_data;
+    logic        mem_reg_done;
+    logic [7:0]  mem_reg_status;
+    logic [31:0] mem_reg_read_data;
+
+    output_crossing #(.LANES(LANES)) outputs (
+        .clk_solve      (clk_solve),
+        .rst_solve_n    (rst_solve_n),
+        .output_valid   (output_valid),
+        .output_value   (output_value),
+        .lane_running   (lane_running),
+        .solve_phase    (solve_phase),
+        .solve_aligned  (solve_aligned),
+        .output_late    (output_late),
+        .clk_mem        (clk_mem),
+        .rst_mem_n      (rst_mem_n),
+        .crossed_value  (crossed_value),
+        .crossed_strobe (crossed_strobe)
+    );
+
+    dac_outputs dacs (
+        .clk             (clk_mem),
+        .rst_n           (rst_mem_n),
+        .reg_request     (mem_reg_request),
+        .reg_write       (mem_reg_write),
+        .reg_address     (mem_reg_address),
+        .reg_write_data  (mem_reg_write_data),
+        .reg_done        (mem_reg_done),
+        .reg_status      (mem_reg_status),
+        .reg_read_data   (mem_reg_read_data),
+        .crossed_value   (crossed_value),
+        .crossed_strobe  (crossed_strobe),
+        .mem_phase       (mem_phase),
+        .mem_aligned     (mem_aligned),
+        .mem_mismatch    (mem_mismatch),
+        .mem_realigned   (mem_realigned),
+        .mem_sample_down (mem_sample_down),
+        .dac_data        (dac_data),
+        .dac_sclk        (dac_sclk),
+        .dac_cs_n        (dac_cs_n),
+        .dac_ldac_n      (dac_ldac_n)
+    );
 
     // ========================================================================
     // Capture and SDRAM controller (mem domain), not built
@@ -125,12 +342,49 @@ module grassbird_top (
     // ========================================================================
     // Host bridge, decoder and registers (usb and mem domains)
     // ========================================================================
-    // Idle levels until the bridge is wired: strobes high, data bus released.
-    assign usb_data   = 'z;
-    assign usb_rd_n   = 1'b1;
-    assign usb_wr_n   = 1'b1;
-    assign usb_oe_n   = 1'b1;
-    assign usb_siwu_n = 1'b1;
+    logic [7:0] usb_data_out;
+    logic       usb_data_oe;
+    logic       link_up;
+
+    assign usb_data = usb_data_oe ? usb_data_out : 'z;
+
+    host_bridge bridge (
+        .usb_clk              (usb_clk),
+        .usb_data_in          (usb_data),
+        .usb_data_out         (usb_data_out),
+        .usb_data_oe          (usb_data_oe),
+        .usb_rxf_n            (usb_rxf_n),
+        .usb_txe_n            (usb_txe_n),
+        .usb_rd_n             (usb_rd_n),
+        .usb_wr_n             (usb_wr_n),
+        .usb_oe_n             (usb_oe_n),
+        .usb_siwu_n           (usb_siwu_n),
+        .rst_usb_n            (rst_usb_n),
+        .clk_mem              (clk_mem),
+        .rst_mem_n            (rst_mem_n),
+        .mem_reg_request      (mem_reg_request),
+        .mem_reg_write        (mem_reg_write),
+        .mem_reg_address      (mem_reg_address),
+        .mem_reg_write_data   (mem_reg_write_data),
+        .mem_reg_done         (mem_reg_done),
+        .mem_reg_status       (mem_reg_status),
+        .mem_reg_read_data    (mem_reg_read_data),
+        .clk_solve            (clk_solve),
+        .rst_solve_n          (rst_solve_n),
+        .solve_reg_request    (solve_reg_request),
+        .solve_reg_write      (solve_reg_write),
+        .solve_reg_region     (solve_reg_region),
+        .solve_reg_address    (solve_reg_address),
+        .solve_reg_write_data (solve_reg_write_data),
+        .solve_reg_done       (solve_reg_done),
+        .solve_reg_status     (solve_reg_status),
+        .solve_reg_read_data  (solve_reg_read_data),
+        .pll_a_lock           (pll_a_lock),
+        .pll_b_lock           (pll_b_lock),
+        .rst_sample_n         (rst_sample_n),
+        .link_up              (link_up),
+        .domain_reset         (host_domain_reset)
+    );
 
     // ========================================================================
     // Flash access (mem domain), not built
@@ -145,7 +399,21 @@ module grassbird_top (
     // ========================================================================
     // Status
     // ========================================================================
-    assign status_led[0] = pll_a_lock & pll_b_lock;
-    assign status_led[1] = 1'b0;
+    logic any_fault;
+
+    // Inputs of units that are not built, and tags kept for debug, are not
+    // read yet.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused;
+    assign unused = interlock_n ^ flash_miso ^ (^window_number) ^ mem_window;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_comb begin
+        any_fault = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) any_fault |= lane_fault[lane];
+    end
+
+    assign status_led[0] = pll_a_lock & pll_b_lock & link_up;
+    assign status_led[1] = any_fault;
 
 endmodule

@@ -1,0 +1,257 @@
+.. ============================================================================
+.. netlist.rst  Network description and coefficient generator
+.. ============================================================================
+
+Network Description and Coefficient Generator
+=============================================
+
+The coefficient generator reads a network description, finds every electrical connection that the switches
+can form, discretizes each connection exactly over one 1 us step and writes the coefficient image and its
+metadata. The floating-point reference simulates the same ideal-switch network with located events, and the
+controller models make the gate waveforms of the test cases. All of them are Python tools in the repository.
+
+Network description
+-------------------
+
+A network is a YAML file with the top-level keys listed in the following table. Node names are free text, and
+the ground node is named by ``ground``.
+
+============  ===================================================================================
+Key           Contents
+============  ===================================================================================
+name          network name, copied into the metadata
+ground        name of the reference node
+sources       up to 4 independent sources, in operand order
+elements      resistors, inductors and capacitors, states in the order listed
+switches      up to 12 transistors and diodes, switch ``k`` in the order listed
+gates         lane gate input (0 to 7) and the transistor it drives
+legs          up to 4 pairs of gate inputs that must not be on together
+outputs       up to 4 outputs, each a node-pair voltage, an element current or a state
+lane          optional ``band``, ``retry_limit`` and ``cycle_budget``
+============  ===================================================================================
+
+Every entry has a ``name``, unique in the network, and sources, elements and switches have a ``kind``. The
+other fields are listed in the following table. Every two-terminal item has ``nodes: [a, b]``.
+A voltage source sets ``v(a) - v(b)``, a current source drives its current from ``a`` through itself to ``b``,
+and an element current flows from ``a`` to ``b``.
+
+===========  ==========================================================================================
+Entry        Fields
+===========  ==========================================================================================
+source       ``kind`` (voltage or current), ``offset``, ``amplitude``, ``frequency`` (Hz), ``phase``
+             (degrees, sine), ``range: [low, high]``, ``full_scale``
+resistor     ``value`` (ohm)
+inductor     ``value`` (H), optional ``resistance`` in series, ``full_scale`` (A), ``initial``
+capacitor    ``value`` (F), optional ``esr`` in series, ``full_scale`` (V), ``initial``
+transistor   ``nodes: [drain, source]``, forward current from drain to source
+diode        ``nodes: [anode, cathode]``, ``voltage_full_scale``, ``current_full_scale``
+output       ``voltage: [a, b]``, ``current: element`` or ``state: element``, and ``full_scale``
+===========  ==========================================================================================
+
+A source is a sine ``offset + amplitude * sin(2 pi f t + phase)`` when its amplitude is nonzero and a constant
+otherwise. Its waveform must lie within its declared range, and the range within its full scale. The range is
+used to decide which monitors are dead.
+
+Switch model
+------------
+
+Switches are ideal. Devices between the same two nodes form one *position* (a transistor and its antiparallel
+diode, or paralleled dice), and a position conducts while any of its devices is on. A conducting position is
+an ideal short, entered in the nodal analysis as a current unknown with zero voltage. An open position is
+removed. A connection is the set of conducting positions, and every valid switch vector maps to the set of
+its connection.
+
+A diode-only position whose current is zero for every state and source value counts as open. This happens
+when the position lies in a cutset with open switches and inductors, as when one diode of a bridge pair is
+still on after its partner has turned off. The monitor of such a diode is then its voltage, so the consistency
+check turns it off.
+
+The monitor of diode ``k`` is the forward current of its position when the position conducts and the forward
+voltage (anode minus cathode) when it is open. Each diode declares a current and a voltage full scale, and a set
+scales the monitor rows of the diode with the one that fits the state of its position. ``BAND`` is counted in
+LSBs of whichever full scale applies.
+
+State space of a connection
+---------------------------
+
+The states are every inductor current and capacitor voltage, in the order of the description, so ``n`` is the
+same in every set. The generator writes modified nodal equations with every capacitor as a voltage branch of
+value ``vC`` and every inductor as a current ``iL``:
+
+.. code-block:: text
+
+   M w = N x + Q u           w: node voltages, source, position and capacitor currents
+   D dx/dt = S w             D = diag(L, C)
+
+A singular ``M`` has two kinds of null space. Its left null space gives constraints ``K x + J u = 0`` on the
+states (capacitor loops and inductor cutsets). A constraint with ``K = 0`` and ``J`` nonzero is a source loop
+or a source cutset, and the connection is not listed. Its right null space holds loop currents and floating
+potentials. The part of them that moves the states is fixed by the time derivative of the constraints, which
+gives
+
+.. code-block:: text
+
+   dx/dt = A x + B u + Bd du/dt
+
+The part that does not move the states is fixed by the limit of equal small conductances across open positions
+and equal small resistances in conducting ones, which is the least-squares solution over open-position voltages
+and conducting-position currents. It sets the potential of nodes that float between open switches (the AC nodes
+of a bridge with every diode off) and the current split in a loop of conducting positions.
+
+A state that a connection constrains can jump when the connection is entered. The jump conserves flux in an
+inductor cutset and charge in a capacitor loop, and it is the projection ``x+ = P x + Pu u``. The generator folds
+it into every row, so the lane needs no separate step:
+
+.. code-block:: text
+
+   Phi = expm(A h) P
+   G0  = expm(A h) Pu + integral over [0, h] of expm(A (h - s)) B ds
+   G1  = integral over [0, h] of expm(A (h - s)) (B s/h + Bd/h) ds
+   C   = Cw P,   Du = Cw Pu + Dw         (monitor and output rows)
+
+The three integrals are read from one matrix exponential of the augmented matrix
+``[[A h, B h, Bd], [0, 0, I], [0, 0, 0]]`` of size ``n + 2m``. A monitor or output that follows ``du/dt`` is
+refused, because the fresh rows have no ``du`` column.
+
+Valid vectors and sets
+----------------------
+
+The generator takes every transistor pattern that a gate vector respecting the legs can give, with every diode
+pattern, and lists a vector as valid when its connection is listed and every dead monitor has the sign that the
+vector requires. A monitor is dead in a set when its ``C`` row is zero (every scaled coefficient below
+``1e-9``) and the bounds of ``Du u`` over the box of declared source ranges do not straddle zero. A monitor that
+is zero for every source value meets both signs. Sets are numbered in ascending order of the position mask of
+their connection. Closed positions that join both terminals of a capacitor, counted outside its ESR, are a
+shoot-through and are not listed.
+
+The generator refuses a network with more than 12 states (13 with ``--states-max 13``), 4 sources, 12
+switches, 8 gate inputs, 4 outputs or 4 legs, a node with one terminal, a node group without a path to ground,
+a source loop in every connection, more sets than the lane holds at its batch count, more than 24 quads, or a
+coefficient that no shift brings into 18 bits.
+
+Rows, quads and batches
+-----------------------
+
+Every row is scaled to its quantities (``a * FS(v[j]) / FS(row)``) and rounded half away from zero. A plain row
+takes the largest shift for which every coefficient fits 18 bits. A fresh monitor row takes the largest shift
+for which every ``c[j] = floor((r[j] + 256) / 512)`` fits, with ``r[j] = round(a[j] * 2**(19 + sh))``. Its
+CHI and CLO words are equal, and its CEXT words hold ``e[j] = r[j] - 512 c[j]``.
+
+Each set holds ``ceil(n / 4)`` state quads, ``ceil(outputs / 2)`` output quads and one monitor quad per live
+monitor, in that order. The batch count ``B`` is the smallest of 1, 2 and 4 for which ``6 B`` quads hold the set
+with the most quads. With an odd output count the upper half of the last output quad is unused.
+
+Commutation hints
+-----------------
+
+The hints are derived from the topology. The stiff graph joins the nodes of every voltage source and every
+capacitor with its ESR. A diode outside the transistor's own position is a commutation partner of transistor
+``T`` when its anode lies in the stiff component of the drain and its cathode in that of the source. The
+partners form both the turn-off mask and the turn-on mask. The own diode is the first diode in the position of
+``T`` that is antiparallel to it.
+
+Image and metadata
+------------------
+
+The image follows the write order of the coefficient image section. All 12 hints and all 4 sources are written,
+unused ones as zero with source mode 0, and the coefficient memories are written multiplier by multiplier from
+address 0 to ``32 B S - 1`` for ``S`` sets. Source registers hold ``round(value * 2**35 / FS)`` for offset and
+amplitude, ``round(phase / 360 * 2**32)`` and ``round(f * 1 us * 2**32)``.
+
+``meta.json`` holds, besides the fields of the coefficient image section, the keys listed in the following table.
+
+====================  ==========================================================================
+Key                   Contents
+====================  ==========================================================================
+shape, report         n, m, w, batches, sets, live monitors, quads, set capacity
+full_scale            full scale per state, source and output name, voltage and current per diode
+valid_vectors         decimal switch vector (string) to set
+sets                  per set the conducting positions, live and dead monitors and every placed row
+hints                 per transistor the turn-off and turn-on masks and the own diode
+sources               register values (mode, offset, amplitude, phase, frequency) and range
+switch_init           consistent vector at t = 0 for the initial gate vector and states
+rejected_connections  position mask and reason of every connection left out
+checks                largest rounding error of the written words, in coefficient LSBs
+windows               number of windows of the case
+====================  ==========================================================================
+
+Floating-point reference
+------------------------
+
+The reference uses the per-connection ``A``, ``B``, ``Bd``, ``P``, ``Pu`` and monitor rows of the generator in
+double precision. Sources are the continuous sines and constants of the register values, carried as oscillator
+states, so the solution between events is one matrix exponential of the augmented system and needs no time
+step. Gate edges are applied at their exact picosecond times from ``gates.txt`` through the same hints as the
+lane. Every interval up to the next edge or window boundary, at most 1 us, is checked for a monitor that leaves
+its allowed sign, and is searched on 16 points when the end slopes show a dip. The crossing is located by Brent's
+method on the exact solution to ``1e-13 s`` and taken ``2e-13 s`` past the root.
+
+After every switching the vector is settled with the lane's rules (an on diode needs a current that is not
+negative, an off diode a voltage that is not positive). A value within ``1e-9`` of full scale is judged by its
+slope and then its curvature. A switching that would make the states jump is judged by the impulse that the
+jump drives through every monitor, so a transistor that interrupts an inductor current turns on the diode that
+takes it over. Inconsistent diodes are flipped together, and a cycle falls back to the nearest consistent
+valid vector.
+
+The accuracy of the reference is set by double-precision matrix exponentials. Against the analytic RC step
+(3,000 steps) and RL sine response (4,000 steps) its states agree to within ``2e-14`` of full scale, and the
+turn-off and turn-on of a half-wave RL rectifier agree with the analytic roots to ``1e-12 s``. The unit tests
+hold these to ``1e-10`` and ``1e-9`` of full scale. Two crossings of one monitor closer than
+1/16 of an interval are missed unless the end slopes show them.
+
+Test cases
+----------
+
+The test networks are listed in the following table with the figures that the generator and the reference
+reported for a 100 ms run (100,000 windows). Live is the largest number of live monitors in one set, and the
+reference time is for one core.
+
+===================  ==  ==  ==  ====  =====  =======  ======  ===========  ===========
+Case                 n   m   w   Sets  B      Live     Quads   Transitions  Reference
+===================  ==  ==  ==  ====  =====  =======  ======  ===========  ===========
+buck_dcm             2   1   4   3     1      1        4       39,872       43 s
+inverter_rl          3   4   11  27    1      4        6       28,870       41 s
+inverter_rl_dt500    3   4   11  27    1      4        6       28,858       40 s
+bridge_rc            2   1   4   5     1      4        6       40           26 s
+full_size            12  4   20  6     4      8        13      12,852       44 s
+===================  ==  ==  ==  ====  =====  =======  ======  ===========  ===========
+
+The buck converter (48 V to 12 V at 0.5 A, 22 uH, 100 uF, 100 kHz) is closed by a voltage-mode PI controller
+that samples the output once per period, with a 5 ms soft start and a 100 ns minimum pulse. The inverter runs
+regular-sampled sine-triangle PWM at 16 kHz with a modulation index of 0.9 at 50 Hz, against a 150 V back-EMF,
+with 2 us or 500 ns of dead time. The bridge runs from 325 V peak through 1 mH. The full-size network is a
+grid-tied half bridge at 10 kHz with 1 us of dead time. Every controller clock is offset and detuned by some
+tens of ppm from the simulator, so its edges fall at every phase of the gate sampler.
+
+``tools/cases.py`` builds ``build/cases/<case>/`` for every folder of ``tests/cases`` and keeps content-hash
+stamps, so it redoes only the stages whose inputs or tools changed. ``tools/compare_events.py`` pairs every
+reference transition with the nearest model transition of the same switch and new state (one to one, within
+20 us), and fails when less than 99% of the reference transitions lie within one gate sample (6.667 ns) or an
+input is missing or cannot be parsed.
+
+Generator decisions
+-------------------
+
+The lane and image sections leave the following points open, and the generator decides them as listed.
+
+1. A conducting position is an ideal short and an open one is removed. Devices between the same two nodes share
+   one position.
+2. A diode-only position that can carry no current counts as open, so its monitor is a voltage.
+3. Floating potentials and loops of conducting positions are fixed by equal leakage across open positions and
+   equal resistance in conducting ones.
+4. Every inductor and capacitor keeps its state in every set. Cutsets and loops are handled by the projection
+   folded into ``Phi``, ``G0``, ``C`` and ``Du``, so the isolated star of the inverter keeps three currents.
+5. ``du/dt`` terms of the state equation are folded into ``G1``. A monitor or output that depends on ``du/dt``
+   is refused.
+6. Closed positions across a capacitor (outside its ESR) or forming a source loop are a shoot-through, and
+   their connections are not listed.
+7. A diode has a voltage and a current full scale, used by the sets in which its position is open or conducts.
+8. Coefficients are rounded half away from zero. The shift of a fresh row is chosen on the main coefficient of
+   the extension formula.
+9. Sets are numbered by ascending position mask. Output quads are ``ceil(outputs / 2)``.
+10. ``BAND`` defaults to ``2**17`` LSBs, ``RETRY_LIMIT`` to 3 and ``CYCLE_BUDGET`` to 80.
+11. The keys of ``valid_vectors`` are decimal strings, and ``ref_trace.txt`` holds the network's own outputs,
+    which can be fewer than four.
+12. A gate edge can produce, through the hints, a vector that is not valid (a commutation at zero current while
+    every other leg is open). The lane then latches a fault, while the reference settles to the nearest valid
+    vector.

@@ -1,0 +1,390 @@
+# ============================================================================
+# test_coefgen.py  Coefficient generator unit tests
+# ============================================================================
+
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+import yaml
+from scipy.integrate import solve_ivp
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "tools"))
+import coefgen  # noqa: E402
+import netlist  # noqa: E402
+from netlist import NetlistError  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+NETWORKS = ["buck_dcm", "inverter_rl", "bridge_rc", "full_size"]
+
+
+def load_text(name):
+    return yaml.safe_load((CASES / name / "network.yaml").read_text())
+
+
+@pytest.fixture(scope="module")
+def generators():
+    return {name: coefgen.Generator(netlist.parse(load_text(name))) for name in NETWORKS}
+
+
+# ----------------------------------------------------------------------------
+# Lane arithmetic, written out from the lane rules
+# ----------------------------------------------------------------------------
+def sat36(value):
+    return max(-(2 ** 35), min(2 ** 35 - 1, value))
+
+
+def plain_result(coefficients, shift, operands):
+    hi = [max(-(2 ** 17), min(2 ** 17 - 1, (v + 2 ** 17) >> 18)) for v in operands]
+    acc = sum(c * h for c, h in zip(coefficients, hi))
+    if shift <= 8:
+        return sat36(acc << (8 - shift))
+    return sat36((acc + 2 ** (shift - 9)) >> (shift - 8))
+
+
+def fresh_result(main, extension, shift, operands):
+    hf = [v >> 18 for v in operands]
+    lf = [(v >> 1) & (2 ** 17 - 1) for v in operands]
+    acc_hi = sum(c * h for c, h in zip(main, hf))
+    acc_lo = sum(c * low for c, low in zip(main, lf))
+    acc_ext = sum(e * h for e, h in zip(extension, hf))
+    z = acc_hi * 2 ** 17 + acc_lo + acc_ext * 2 ** 8
+    return sat36((z + 2 ** (8 + shift)) >> (9 + shift))
+
+
+def to_q(value, full_scale):
+    return round(value / full_scale * 2 ** 35)
+
+
+# ----------------------------------------------------------------------------
+# Design review DR-2 row
+# ----------------------------------------------------------------------------
+def dr2_errors(row, vc, source):
+    """Errors in volts of the fresh row with and without its extension at one operand point."""
+    full_scale = 500.0
+    operands = [to_q(vc, full_scale), to_q(source, full_scale)]
+    exact = sum(a * v for a, v in zip(row, operands))
+    shift, main, extension = coefgen.fresh_row(row)
+    fresh = fresh_result(main, extension, shift, operands)
+    mantissa = fresh_result(main, [0] * len(main), shift, operands)
+    lsb = full_scale / 2 ** 35
+    return (fresh - exact) * lsb, (mantissa - exact) * lsb
+
+
+def test_dr2_off_diode_row():
+    k = 100.0 / 100.05
+    vc = 325.0
+    fresh_error, mantissa_error = dr2_errors([-k, 1.0], vc, k * vc)
+    assert abs(fresh_error) <= 500.0 * 2.0 ** -21
+    assert 1.0e-3 <= abs(mantissa_error) <= 1.4e-3
+    slope = 50e-3 / 1e-6
+    assert 20e-9 <= abs(mantissa_error) / slope <= 28e-9
+
+
+def test_dr2_bridge_row(generators):
+    """The all-off set of the bridge holds the same row, halved by the floating AC nodes."""
+    generator = generators["bridge_rc"]
+    data = generator.sets[0]
+    assert data.mask == 0
+    row = data.row_values[(coefgen.ROLE_CHI, 0)]
+    k = 100.0 / 100.05
+    assert row[1] == pytest.approx(-k / 2, rel=1e-12)
+    assert row[2] == pytest.approx(0.5, rel=1e-12)
+    shift, main, extension = coefgen.fresh_row(list(row))
+    vc, source = 325.0, k * 325.0
+    operands = [0, to_q(vc, 500.0), to_q(source, 500.0), 0]
+    exact = sum(a * v for a, v in zip(row, operands))
+    fresh = fresh_result(main, extension, shift, operands)
+    assert abs(fresh - exact) * 500.0 / 2 ** 35 <= 500.0 * 2.0 ** -21
+
+
+def test_fresh_row_fields():
+    for row in ([0.3, -0.7, 1e-6], [127.9, 0.0], [1.0 / 3.0, -2.0 / 3.0]):
+        shift, main, extension = coefgen.fresh_row(row)
+        assert all(abs(c) <= 2 ** 17 - 1 for c in main)
+        assert all(-256 <= e <= 255 for e in extension)
+        wider = [(coefgen.round_away(a * 2.0 ** (20 + shift)) + 256) >> 9 for a in row]
+        assert shift == 31 or any(abs(c) > 2 ** 17 - 1 for c in wider)
+
+
+def test_plain_shift_is_largest():
+    for row in ([0.5, -0.25], [1e-4, 3e-5], [100.0], [0.0, 0.0]):
+        shift, coefficients = coefgen.plain_row(row)
+        assert all(abs(c) <= 2 ** 17 - 1 for c in coefficients)
+        if shift < 31:
+            assert any(abs(coefgen.round_away(a * 2.0 ** (11 + shift))) > 2 ** 17 - 1 for a in row)
+
+
+def test_coefficient_overflow_refused():
+    with pytest.raises(NetlistError):
+        coefgen.plain_row([200.0])
+
+
+# ----------------------------------------------------------------------------
+# Refusals
+# ----------------------------------------------------------------------------
+def rc_ladder(capacitors):
+    text = {"name": "ladder", "ground": "0",
+            "sources": [{"name": "v", "kind": "voltage", "nodes": ["in", "0"], "offset": 1.0,
+                         "range": [0.0, 2.0], "full_scale": 10.0}],
+            "elements": [], "switches": [], "gates": [], "legs": [],
+            "outputs": [{"name": "out", "voltage": ["n1", "0"], "full_scale": 10.0}]}
+    previous = "in"
+    for i in range(1, capacitors + 1):
+        text["elements"].append({"name": f"r{i}", "kind": "resistor", "nodes": [previous, f"n{i}"], "value": 10.0})
+        text["elements"].append({"name": f"c{i}", "kind": "capacitor", "nodes": [f"n{i}", "0"],
+                                 "value": 1e-6, "full_scale": 10.0})
+        previous = f"n{i}"
+    return text
+
+
+def refused(text, match, states_max=12):
+    with pytest.raises(NetlistError, match=match):
+        network = netlist.parse(text, states_max)
+        coefgen.Generator(network, states_max)
+
+
+def test_refuse_states():
+    refused(rc_ladder(13), "13 states")
+    generator = coefgen.Generator(netlist.parse(rc_ladder(13), 13), 13)
+    assert generator.network.n == 13 and generator.network.width == 15
+
+
+def test_refuse_sources():
+    text = load_text("full_size")
+    text["sources"].append({"name": "extra", "kind": "current", "nodes": ["p", "n"], "offset": 0.0,
+                            "range": [0.0, 1.0], "full_scale": 10.0})
+    refused(text, "5 sources")
+
+
+def test_refuse_switches():
+    text = load_text("full_size")
+    text["switches"].append({"name": "d_extra", "kind": "diode", "nodes": ["cl", "p"],
+                             "voltage_full_scale": 1000.0, "current_full_scale": 100.0})
+    refused(text, "13 switches")
+
+
+def test_refuse_sets():
+    text = rc_ladder(2)
+    text["outputs"] = [{"name": "out", "voltage": ["n1", "0"], "full_scale": 10.0}]
+    for i in range(6):
+        text["elements"].append({"name": f"rd{i}", "kind": "resistor", "nodes": [f"d{i}", "0"], "value": 10.0})
+        text["switches"].append({"name": f"dd{i}", "kind": "diode", "nodes": ["n2", f"d{i}"],
+                                 "voltage_full_scale": 10.0, "current_full_scale": 10.0})
+    refused(text, "connections need coefficient sets")
+
+
+def test_refuse_gates():
+    text = load_text("inverter_rl")
+    text["gates"].append({"input": 8, "transistor": "t_ah"})
+    refused(text, "gate input 8")
+
+
+def test_refuse_outputs():
+    text = load_text("buck_dcm")
+    text["outputs"].append({"name": "extra", "voltage": ["in", "gnd"], "full_scale": 100.0})
+    refused(text, "5 outputs")
+
+
+def test_refuse_floating_node():
+    text = load_text("buck_dcm")
+    text["elements"].append({"name": "rfloat", "kind": "resistor", "nodes": ["x1", "x2"], "value": 1.0})
+    refused(text, "floating node")
+    text = load_text("buck_dcm")
+    text["elements"].append({"name": "rstub", "kind": "resistor", "nodes": ["out", "stub"], "value": 1.0})
+    refused(text, "floating node stub")
+
+
+def test_refuse_source_loop():
+    text = load_text("buck_dcm")
+    text["sources"].append({"name": "vin2", "kind": "voltage", "nodes": ["in", "gnd"], "offset": 47.0,
+                            "range": [40.0, 56.0], "full_scale": 100.0})
+    refused(text, "source loop")
+
+
+def test_refuse_source_derivative():
+    text = load_text("buck_dcm")
+    text["elements"].append({"name": "cin", "kind": "capacitor", "nodes": ["in", "gnd"], "value": 1e-6,
+                             "full_scale": 100.0})
+    text["outputs"][3] = {"name": "icin", "current": "cin", "full_scale": 20.0}
+    refused(text, "source derivative")
+
+
+# ----------------------------------------------------------------------------
+# Discretization against a fine-step integration
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("name", ["buck_dcm", "full_size", "bridge_rc"])
+def test_discretization_exact(generators, name):
+    generator = generators[name]
+    network = generator.network
+    n, m = network.n, network.m
+    rng = np.random.default_rng(7)
+    for data in generator.sets:
+        connection = generator.analyzer.analyze(data.mask)
+        scale_x = np.array([s.full_scale for s in network.states])
+        scale_u = np.array([s.full_scale for s in network.sources])
+        x0 = connection.P @ (rng.uniform(-0.3, 0.3, n) * scale_x)
+        u0 = rng.uniform(-0.3, 0.3, m) * scale_u
+        du = rng.uniform(-0.01, 0.01, m) * scale_u
+
+        def rate(t, x):
+            u = u0 + du * t / netlist.STEP
+            return connection.A @ x + connection.B @ u + connection.Bd @ (du / netlist.STEP)
+        start = connection.P @ x0 + connection.Pu @ u0
+        solution = solve_ivp(rate, (0.0, netlist.STEP), start, method="DOP853", rtol=1e-12, atol=1e-12 * scale_x.max())
+        fine = solution.y[:, -1]
+        exact = data.phi @ x0 + data.g0 @ u0 + data.g1 @ du
+        assert np.max(np.abs((fine - exact) / scale_x)) < 1e-9, f"set {data.index}"
+
+
+# ----------------------------------------------------------------------------
+# Placement, roles and descriptors in the written image
+# ----------------------------------------------------------------------------
+def read_image(lines):
+    writes = []
+    for line in lines:
+        if line.startswith("#"):
+            continue
+        region, offset, data = line.split()
+        assert region in ("lane", "source") and len(offset) == 6 and len(data) == 8
+        writes.append((region, int(offset, 16), int(data, 16)))
+    return writes
+
+
+def signed18(word):
+    return word - (1 << 18) if word & (1 << 17) else word
+
+
+@pytest.mark.parametrize("name", NETWORKS)
+def test_placement(generators, name):
+    generator = generators[name]
+    network = generator.network
+    n, w, batches = network.n, network.width, generator.batches
+    writes = read_image(generator.image_lines(0))
+    lane = [(offset, data) for region, offset, data in writes if region == "lane"]
+
+    # write order and shape
+    assert [offset for offset, _ in lane[:4]] == [0x08, 0x0C, 0x18, 0x1C]
+    shape = lane[0][1]
+    assert shape & 0xF == n and (shape >> 4) & 7 == network.m and (shape >> 8) & 0x1F == w
+    assert [1, 2, 4][(shape >> 14) & 3] == batches
+    table = {(offset - 0x200000) // 4: data for offset, data in lane if 0x200000 <= offset < 0x204000}
+    assert len(table) == 4096
+    memory = {}
+    for offset, data in lane:
+        if 0x100000 <= offset < 0x200000:
+            p, address = divmod((offset - 0x100000) // 4, 1024)
+            memory[(p, address)] = data
+    sets = len(generator.sets)
+    assert len(memory) == 24 * sets * batches * 32
+    assert sets * batches <= 32
+
+    # topology table
+    for vector, entry in table.items():
+        if vector in generator.valid:
+            assert entry == 0x20 | generator.set_of_mask[generator.valid[vector]]
+        else:
+            assert entry == 0
+
+    # quads in every set
+    for data in generator.sets:
+        expected = [("STATE", i) for i in range(n)]
+        rows = []
+        for batch in range(batches):
+            base = (data.index * batches + batch) * 32
+            for p in range(24):
+                words = [memory[(p, base + c)] for c in range(32)]
+                assert all(word < (1 << 18) for word in words)
+                assert words[w:31] == [0] * (31 - w)
+                role, index, shift = words[31] >> 15, (words[31] >> 11) & 0xF, (words[31] >> 6) & 0x1F
+                assert words[31] & 0x3F == 0
+                if role == 0:
+                    assert words == [0] * 32
+                rows.append((batch, p, role, index, shift, [signed18(x) for x in words[:w]]))
+        ordered = [r for r in rows if r[2] != 0]
+        quad_of = {}
+        for batch, p, role, index, shift, values in ordered:
+            quad_of.setdefault(batch * 6 + p // 4, []).append((p % 4, role, index, shift, values))
+        quads = [quad_of[q] for q in sorted(quad_of)]
+        assert sorted(quad_of) == list(range(len(quads)))
+        state_quads = (n + 3) // 4
+        output_quads = (len(network.outputs) + 1) // 2
+        assert len(quads) == state_quads + output_quads + len(data.live)
+        for q in range(state_quads):
+            for position, role, index, shift, values in quads[q]:
+                assert role == coefgen.ROLE_STATE and index == 4 * q + position
+        for q in range(output_quads):
+            for position, role, index, shift, values in quads[state_quads + q]:
+                assert role == [coefgen.ROLE_OUT, coefgen.ROLE_KOUT][position % 2]
+                assert index == 2 * q + position // 2
+        for q, k in enumerate(data.live):
+            quad = quads[state_quads + output_quads + q]
+            assert [(position, role, index) for position, role, index, _, _ in quad] == [
+                (0, coefgen.ROLE_KROW, k), (1, coefgen.ROLE_CHI, k), (2, coefgen.ROLE_CLO, k),
+                (3, coefgen.ROLE_CEXT, k)]
+            assert quad[1][3] == quad[2][3] == quad[3][3]
+            assert quad[1][4] == quad[2][4]
+            assert all(-256 <= e <= 255 for e in quad[3][4])
+            target = data.row_values[(coefgen.ROLE_CHI, k)]
+            combined = np.array(quad[1][4]) * 512 + np.array(quad[3][4])
+            assert np.max(np.abs(combined / 2.0 ** (19 + quad[1][3]) - target)) <= 0.5 * 2.0 ** -(19 + quad[1][3])
+        for quad in quads:
+            for position, role, index, shift, values in quad:
+                if role in (coefgen.ROLE_STATE, coefgen.ROLE_KROW, coefgen.ROLE_OUT, coefgen.ROLE_KOUT):
+                    target = data.row_values[(role, index)]
+                    assert np.max(np.abs(np.array(values) / 2.0 ** (10 + shift) - target)) <= 0.5 * 2.0 ** -(10 + shift)
+                    if shift < 31:
+                        assert np.max(np.abs(target)) * 2.0 ** (11 + shift) > 2 ** 17 - 1.5
+
+
+def test_case_figures(generators):
+    """Shapes of the test networks, as the lane must hold them."""
+    figures = {name: generators[name].report() for name in NETWORKS}
+    assert figures["inverter_rl"]["sets"] == 27 and figures["inverter_rl"]["batches"] == 1
+    assert figures["full_size"]["n"] == 12 and figures["full_size"]["m"] == 4
+    assert figures["full_size"]["batches"] == 4
+    assert len(generators["full_size"].network.switches) == 12
+    for name in NETWORKS:
+        assert figures[name]["sets"] <= figures[name]["set_capacity"]
+
+
+def test_hints(generators):
+    inverter = generators["inverter_rl"]
+    names = [s.name for s in inverter.network.switches]
+    for upper, lower in (("t_ah", "d_al"), ("t_al", "d_ah"), ("t_bh", "d_bl"), ("t_cl", "d_ch")):
+        hint = inverter.hints[names.index(upper)]
+        assert hint["turn_off"] == 1 << names.index(lower) == hint["turn_on"]
+    buck = generators["buck_dcm"]
+    assert buck.hints[0] == {"turn_off": 2, "turn_on": 2, "own_diode": None}
+
+
+# ----------------------------------------------------------------------------
+# Image rows under the lane arithmetic
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("name", NETWORKS)
+def test_rows_under_lane_arithmetic(generators, name):
+    """Every written row, evaluated as the lane does, matches the float row at a random operand."""
+    generator = generators[name]
+    network = generator.network
+    w, batches = network.width, generator.batches
+    rng = np.random.default_rng(11)
+    for data in generator.sets:
+        for p, batch, role, index, shift in generator.placement[data.index]:
+            base = (data.index * batches + batch) * 32
+            words = [signed18(x) for x in generator.memory[p][base:base + w]]
+            key = (coefgen.ROLE_CHI, index) if role in (coefgen.ROLE_CLO, coefgen.ROLE_CEXT) else (role, index)
+            limit = int(2 ** 34 / max(1.0, np.sum(np.abs(data.row_values[key]))))
+            operands = [int(v) for v in rng.integers(-limit, limit, size=w)]
+            scaled = np.array(operands, dtype=float)
+            if role in (coefgen.ROLE_STATE, coefgen.ROLE_KROW, coefgen.ROLE_OUT, coefgen.ROLE_KOUT):
+                target = data.row_values[(role, index)]
+                result = plain_result(words, shift, operands)
+                bound = (np.sum(np.abs(target)) + 1.0) * 2 ** 17 + 2 ** (shift - 8 if shift > 8 else 0)
+                assert abs(result - target @ scaled) <= bound
+            elif role == coefgen.ROLE_CHI:
+                target = data.row_values[(coefgen.ROLE_CHI, index)]
+                extension = [signed18(x) for x in generator.memory[p + 2][base:base + w]]
+                result = fresh_result(words, extension, shift, operands)
+                assert abs(result - target @ scaled) <= 2 ** 14

@@ -1,0 +1,585 @@
+#!/usr/bin/env python3
+# ============================================================================
+# coefgen.py  Coefficient image generator for one solver lane
+# ============================================================================
+
+import argparse
+import os
+import json
+import math
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+# small matrices, so one BLAS thread avoids oversubscribing the machine
+for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import numpy as np
+from scipy.linalg import expm
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist  # noqa: E402
+from netlist import STEP, NetlistError  # noqa: E402
+
+MAX_SETS = 32
+QUADS_PER_BATCH = 6
+MULTIPLIERS = 24
+MEMORY_WORDS = 1024
+TABLE_ENTRIES = 4096
+COEFFICIENT_MAX = 2 ** 17 - 1
+LIVE_TOLERANCE = 1e-9
+CLEAN_TOLERANCE = 1e-12
+
+ROLE_UNUSED, ROLE_STATE, ROLE_KROW, ROLE_CHI, ROLE_CLO, ROLE_CEXT, ROLE_OUT, ROLE_KOUT = range(8)
+ROLE_NAMES = ["unused", "STATE", "KROW", "CHI", "CLO", "CEXT", "OUT", "KOUT"]
+
+DEFAULT_BAND = 2 ** 17
+DEFAULT_RETRY_LIMIT = 3
+DEFAULT_CYCLE_BUDGET = 80
+
+# lane register offsets
+SHAPE, BAND, SWITCH_INIT, DEVICE_KIND, GATE_MAP = 0x08, 0x0C, 0x10, 0x18, 0x1C
+HINT, STATE, COEFF, TOPOLOGY = 0x40, 0x010000, 0x100000, 0x200000
+SOURCE_STRIDE = 0x20
+
+
+# ----------------------------------------------------------------------------
+# Fixed-point rows
+# ----------------------------------------------------------------------------
+def round_away(value):
+    """Round half away from zero."""
+    return int(math.copysign(math.floor(abs(value) + 0.5), value))
+
+
+def plain_row(values):
+    """STATE, KROW, OUT and KOUT rows: largest shift that keeps every coefficient in 18 bits."""
+    for shift in range(31, -1, -1):
+        coefficients = [round_away(a * 2.0 ** (10 + shift)) for a in values]
+        if all(abs(c) <= COEFFICIENT_MAX for c in coefficients):
+            return shift, coefficients
+    raise NetlistError(f"coefficient {max(abs(a) for a in values):.6g} too large for an 18-bit row")
+
+
+def fresh_row(values):
+    """CHI, CLO and CEXT rows: main coefficient and 9-bit extension."""
+    for shift in range(31, -1, -1):
+        wide = [round_away(a * 2.0 ** (19 + shift)) for a in values]
+        main = [(r + 256) >> 9 for r in wide]
+        if all(abs(c) <= COEFFICIENT_MAX for c in main):
+            extension = [r - 512 * c for r, c in zip(wide, main)]
+            return shift, main, extension
+    raise NetlistError(f"coefficient {max(abs(a) for a in values):.6g} too large for a monitor row")
+
+
+def descriptor(role, index, shift):
+    return (role << 15) | (index << 11) | (shift << 6)
+
+
+def word18(value):
+    return value & 0x3FFFF
+
+
+# ----------------------------------------------------------------------------
+# Discretization
+# ----------------------------------------------------------------------------
+def discretize(connection, n, m, h=STEP):
+    """Phi, G0 and G1 over one step with sources linear in the step."""
+    size = n + 2 * m
+    augmented = np.zeros((size, size))
+    augmented[:n, :n] = connection.A * h
+    augmented[:n, n:n + m] = connection.B * h
+    augmented[:n, n + m:] = connection.Bd
+    augmented[n:n + m, n + m:] = np.eye(m)
+    exponential = expm(augmented)
+    transition = exponential[:n, :n]
+    phi = transition @ connection.P
+    g0 = transition @ connection.Pu + exponential[:n, n:n + m]
+    g1 = exponential[:n, n + m:]
+    return phi, g0, g1
+
+
+def clean(matrix, tolerance=CLEAN_TOLERANCE):
+    result = np.array(matrix, dtype=float)
+    result[np.abs(result) < tolerance] = 0.0
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Generator
+# ----------------------------------------------------------------------------
+@dataclass
+class SetData:
+    index: int
+    mask: int
+    phi: np.ndarray
+    g0: np.ndarray
+    g1: np.ndarray
+    live: list
+    dead: dict
+    rows: list = field(default_factory=list)
+    quads: list = field(default_factory=list)
+
+
+class Generator:
+    def __init__(self, network, states_max=netlist.MAX_STATES):
+        self.network = network
+        self.states_max = states_max
+        self.analyzer = netlist.Analyzer(network)
+        lane = network.lane
+        self.band = int(lane.get("band", DEFAULT_BAND))
+        self.retry_limit = int(lane.get("retry_limit", DEFAULT_RETRY_LIMIT))
+        self.cycle_budget = int(lane.get("cycle_budget", DEFAULT_CYCLE_BUDGET))
+        if not 0 <= self.retry_limit <= 15 or not 0 <= self.cycle_budget <= 255:
+            raise NetlistError("retry_limit or cycle_budget out of its register field")
+        if not 0 <= self.band < 2 ** 32:
+            raise NetlistError("band out of its register field")
+        net = network
+        self.column_scale = np.array([s.full_scale for s in net.states]
+                                     + [s.full_scale for s in net.sources] * 2)
+        self._vectors()
+        self._sets()
+        self._layout()
+        self._hints()
+        self._registers()
+
+    # scaled quantity rows ---------------------------------------------------
+    def monitor_scale(self, k, mask):
+        switch = self.network.switches[k]
+        closed = mask >> switch.position & 1
+        return switch.current_full_scale if closed else switch.voltage_full_scale
+
+    def scaled_quantity(self, quantity, scale):
+        cx, cu, cd = quantity
+        net = self.network
+        sx = np.array([s.full_scale for s in net.states])
+        su = np.array([s.full_scale for s in net.sources])
+        return cx * sx / scale, cu * su / scale, cd * su / scale
+
+    # valid vectors ----------------------------------------------------------
+    def dead_sign(self, connection, k):
+        cx, cu, cd = self.scaled_quantity(connection.monitor[k], self.monitor_scale(k, connection.mask))
+        if np.max(np.abs(cd), initial=0.0) > LIVE_TOLERANCE:
+            name = self.network.switches[k].name
+            raise NetlistError(f"monitor of {name} follows a source derivative in connection "
+                               f"{connection.mask:#x}: add a resistance in series")
+        if np.max(np.abs(cx), initial=0.0) > LIVE_TOLERANCE:
+            return None
+        physical = connection.monitor[k][1]
+        low, high = netlist.source_bounds(self.network, physical)
+        scale = self.monitor_scale(k, connection.mask)
+        tolerance = LIVE_TOLERANCE * scale
+        if abs(low) <= tolerance and abs(high) <= tolerance:
+            return "0"
+        if low >= -tolerance:
+            return "+"
+        if high <= tolerance:
+            return "-"
+        return None
+
+    def _vectors(self):
+        net = self.network
+        self.valid = {}
+        self.rejected = {}
+        self.dead_signs = {}
+        diodes = net.diodes()
+        for transistors in netlist.transistor_vectors(net):
+            for diode_bits in netlist.diode_vectors(net):
+                vector = transistors | diode_bits
+                mask = self.analyzer.effective_mask(vector)
+                connection = self.analyzer.analyze(mask)
+                if not connection.valid:
+                    self.rejected.setdefault(mask, connection.reason)
+                    continue
+                if mask not in self.dead_signs:
+                    self.dead_signs[mask] = {k: self.dead_sign(connection, k) for k in diodes}
+                signs = self.dead_signs[mask]
+                consistent = True
+                for k in diodes:
+                    sign = signs[k]
+                    if sign is None or sign == "0":
+                        continue
+                    on = vector >> k & 1
+                    if (on and sign != "+") or (not on and sign != "-"):
+                        consistent = False
+                        break
+                if consistent:
+                    self.valid[vector] = mask
+        if not self.valid:
+            reasons = sorted(set(self.rejected.values()))
+            raise NetlistError("no consistent switch vector: " + ", ".join(reasons))
+
+    def _sets(self):
+        net = self.network
+        n, m = net.n, net.m
+        masks = sorted(set(self.valid.values()))
+        if len(masks) > MAX_SETS:
+            raise NetlistError(f"{len(masks)} connections need coefficient sets, the lane holds {MAX_SETS}")
+        self.set_of_mask = {mask: i for i, mask in enumerate(masks)}
+        self.sets = []
+        for index, mask in enumerate(masks):
+            connection = self.analyzer.analyze(mask)
+            phi, g0, g1 = discretize(connection, n, m)
+            signs = self.dead_signs[mask]
+            live = [k for k in net.diodes() if signs[k] is None]
+            dead = {k: signs[k] for k in net.diodes() if signs[k] is not None}
+            data = SetData(index, mask, phi, g0, g1, live, dead)
+            increment = np.hstack([phi - np.eye(n), g0, g1])
+            for i in range(n):
+                data.rows.append((ROLE_STATE, i, self._scale_row(increment[i], net.states[i].full_scale)))
+            for o, output in enumerate(net.outputs):
+                fresh, change = self._quantity_rows(connection.output[o], increment, output.full_scale,
+                                                    f"output {output.name}")
+                data.rows.append((ROLE_OUT, o, fresh))
+                data.rows.append((ROLE_KOUT, o, change))
+            for k in live:
+                scale = self.monitor_scale(k, mask)
+                fresh, change = self._quantity_rows(connection.monitor[k], increment, scale,
+                                                    f"monitor {net.switches[k].name}")
+                data.rows.append((ROLE_KROW, k, change))
+                data.rows.append((ROLE_CHI, k, fresh))
+            self.sets.append(data)
+
+    def _scale_row(self, physical, row_scale):
+        return clean(physical * self.column_scale / row_scale)
+
+    def _quantity_rows(self, quantity, increment, row_scale, what):
+        cx, cu, cd = quantity
+        m = self.network.m
+        fs_u = np.array([s.full_scale for s in self.network.sources])
+        if np.max(np.abs(cd * fs_u / row_scale), initial=0.0) > LIVE_TOLERANCE:
+            raise NetlistError(f"{what} follows a source derivative: add a resistance in series")
+        fresh = np.concatenate([cx, cu, np.zeros(m)])
+        change = cx @ increment + np.concatenate([np.zeros(len(cx) + m), cu])
+        return self._scale_row(fresh, row_scale), self._scale_row(change, row_scale)
+
+    # placement --------------------------------------------------------------
+    def _layout(self):
+        net = self.network
+        n, w = net.n, net.width
+        self.quad_counts = []
+        for data in self.sets:
+            rows = {(role, index): values for role, index, values in data.rows}
+            quads = []
+            for first in range(0, n, 4):
+                quads.append([(ROLE_STATE, i) if i < n else None for i in range(first, first + 4)])
+            outputs = len(net.outputs)
+            for first in range(0, outputs, 2):
+                quad = [(ROLE_OUT, first), (ROLE_KOUT, first)]
+                quad += [(ROLE_OUT, first + 1), (ROLE_KOUT, first + 1)] if first + 1 < outputs else [None, None]
+                quads.append(quad)
+            for k in data.live:
+                quads.append([(ROLE_KROW, k), (ROLE_CHI, k), (ROLE_CLO, k), (ROLE_CEXT, k)])
+            data.quads = quads
+            data.row_values = rows
+            self.quad_counts.append(len(quads))
+        most = max(self.quad_counts)
+        for batches in (1, 2, 4):
+            if most <= batches * QUADS_PER_BATCH:
+                break
+        else:
+            raise NetlistError(f"{most} quads, a lane has at most {4 * QUADS_PER_BATCH}")
+        self.batches = batches
+        capacity = MAX_SETS // batches
+        if len(self.sets) > capacity:
+            raise NetlistError(f"{len(self.sets)} sets at {batches} batches, the lane holds {capacity}")
+        if w > (21 if self.states_max > netlist.MAX_STATES else 20) or w > 31:
+            raise NetlistError(f"operand width {w} exceeds the lane's columns")
+
+        # coefficient memories
+        words = len(self.sets) * batches * 32
+        self.memory = [[0] * words for _ in range(MULTIPLIERS)]
+        self.placement = []
+        for data in self.sets:
+            placed = []
+            for quad_index, quad in enumerate(data.quads):
+                batch, slot = divmod(quad_index, QUADS_PER_BATCH)
+                base = (data.index * batches + batch) * 32
+                if quad[0] and quad[0][0] == ROLE_KROW:
+                    k = quad[0][1]
+                    change = data.row_values[(ROLE_KROW, k)]
+                    fresh = data.row_values[(ROLE_CHI, k)]
+                    shift_change, change_words = plain_row(change)
+                    shift_fresh, main, extension = fresh_row(fresh)
+                    contents = [(ROLE_KROW, shift_change, change_words), (ROLE_CHI, shift_fresh, main),
+                                (ROLE_CLO, shift_fresh, main), (ROLE_CEXT, shift_fresh, extension)]
+                    for position, (role, shift, values) in enumerate(contents):
+                        self._place(4 * slot + position, base, role, k, shift, values)
+                        placed.append((4 * slot + position, batch, role, k, shift))
+                    continue
+                for position, entry in enumerate(quad):
+                    if entry is None:
+                        continue
+                    role, index = entry
+                    shift, values = plain_row(data.row_values[entry])
+                    self._place(4 * slot + position, base, role, index, shift, values)
+                    placed.append((4 * slot + position, batch, role, index, shift))
+            self.placement.append(placed)
+
+    def _place(self, multiplier, base, role, index, shift, values):
+        memory = self.memory[multiplier]
+        for column, value in enumerate(values):
+            memory[base + column] = word18(value)
+        memory[base + 31] = descriptor(role, index, shift)
+
+    # hints ------------------------------------------------------------------
+    def _hints(self):
+        """Commutation partners of every transistor through voltage sources and capacitors."""
+        net = self.network
+        parent = {node: node for node in net.nodes}
+
+        def find(node):
+            while parent[node] != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        stiff = [s.nodes for s in net.sources if s.kind == "voltage"]
+        stiff += [s.terminals for s in net.states if s.kind == "capacitor"]
+        for a, b in stiff:
+            parent[find(a)] = find(b)
+        self.hints = {}
+        for t in net.transistors():
+            drain, source = net.switches[t].nodes
+            position = net.switches[t].position
+            own = None
+            partners = 0
+            for k in net.diodes():
+                diode = net.switches[k]
+                anode, cathode = diode.nodes
+                if diode.position == position:
+                    if own is None and anode == source and cathode == drain:
+                        own = k
+                    continue
+                if find(anode) == find(drain) and find(cathode) == find(source):
+                    partners |= 1 << k
+            self.hints[t] = {"turn_off": partners, "turn_on": partners, "own_diode": own}
+
+    def hint_word(self, t):
+        hint = self.hints[t]
+        word = hint["turn_off"] | (hint["turn_on"] << 12)
+        if hint["own_diode"] is not None:
+            word |= (hint["own_diode"] << 24) | (1 << 28)
+        return word
+
+    # registers --------------------------------------------------------------
+    def _registers(self):
+        net = self.network
+        self.source_registers = []
+        for source in net.sources:
+            scale = 2.0 ** 35 / source.full_scale
+            mode = 2 if source.amplitude != 0.0 else 1
+            self.source_registers.append({
+                "mode": mode,
+                "offset": round_away(source.offset * scale),
+                "amplitude": round_away(source.amplitude * scale) if mode == 2 else 0,
+                "phase": round_away(source.phase / 360.0 * 2.0 ** 32) % 2 ** 32,
+                "frequency": round_away(source.frequency * STEP * 2.0 ** 32) % 2 ** 32,
+            })
+        self.initial_states = [round_away(s.initial / s.full_scale * 2.0 ** 35) for s in net.states]
+
+    # ------------------------------------------------------------------------
+    def batch_code(self):
+        return {1: 0, 2: 1, 4: 2}[self.batches]
+
+    def shape_word(self):
+        net = self.network
+        return (net.n | (net.m << 4) | (net.width << 8) | (self.batch_code() << 14)
+                | (self.retry_limit << 16) | (self.cycle_budget << 24))
+
+    def device_kind_word(self):
+        word = 0
+        for k, switch in enumerate(self.network.switches):
+            word |= (1 if switch.kind == "transistor" else 2) << (2 * k)
+        return word
+
+    def gate_map_word(self):
+        word = 0
+        for g, target in enumerate(self.network.gates):
+            word |= (15 if target is None else target) << (4 * g)
+        return word
+
+    def image_lines(self, switch_init):
+        net = self.network
+        lines = [f"# {net.name} coefficient image, generated by tools/coefgen.py",
+                 f"# n {net.n} m {net.m} w {net.width} batches {self.batches} sets {len(self.sets)}"]
+
+        def lane(offset, data):
+            lines.append(f"lane {offset:06x} {data & 0xFFFFFFFF:08x}")
+
+        def source(offset, data):
+            lines.append(f"source {offset:06x} {data & 0xFFFFFFFF:08x}")
+
+        lane(SHAPE, self.shape_word())
+        lane(BAND, self.band)
+        lane(DEVICE_KIND, self.device_kind_word())
+        lane(GATE_MAP, self.gate_map_word())
+        for t in range(netlist.MAX_SWITCHES):
+            lane(HINT + 4 * t, self.hint_word(t) if t in self.hints else 0)
+        lane(SWITCH_INIT, switch_init)
+        for i, value in enumerate(self.initial_states):
+            raw = value & (2 ** 36 - 1)
+            lane(STATE + 8 * i, raw & 0xFFFFFFFF)
+            lane(STATE + 8 * i + 4, raw >> 32)
+        for j in range(netlist.MAX_SOURCES):
+            reg = self.source_registers[j] if j < net.m else {"mode": 0, "offset": 0, "amplitude": 0,
+                                                               "phase": 0, "frequency": 0}
+            base = j * SOURCE_STRIDE
+            offset = reg["offset"] & (2 ** 36 - 1)
+            amplitude = reg["amplitude"] & (2 ** 36 - 1)
+            source(base + 0x00, reg["mode"])
+            source(base + 0x04, offset & 0xFFFFFFFF)
+            source(base + 0x08, offset >> 32)
+            source(base + 0x0C, amplitude & 0xFFFFFFFF)
+            source(base + 0x10, amplitude >> 32)
+            source(base + 0x14, reg["phase"])
+            source(base + 0x18, reg["frequency"])
+        for vector in range(TABLE_ENTRIES):
+            mask = self.valid.get(vector)
+            lane(TOPOLOGY + 4 * vector, 0 if mask is None else 0x20 | self.set_of_mask[mask])
+        for p in range(MULTIPLIERS):
+            for address, word in enumerate(self.memory[p]):
+                lane(COEFF + (p * MEMORY_WORDS + address) * 4, word)
+        return lines
+
+    def report(self):
+        net = self.network
+        live = [len(data.live) for data in self.sets]
+        return {
+            "n": net.n, "m": net.m, "w": net.width,
+            "live_monitors_max": max(live), "quads_max": max(self.quad_counts),
+            "batches": self.batches, "sets": len(self.sets), "set_capacity": MAX_SETS // self.batches,
+            "valid_vectors": len(self.valid),
+        }
+
+    def meta(self, switch_init):
+        net = self.network
+        full_scale = {}
+        for s in net.states:
+            full_scale[s.name] = s.full_scale
+        for s in net.sources:
+            full_scale[s.name] = s.full_scale
+        for o in net.outputs:
+            full_scale[o.name] = o.full_scale
+        for k in net.diodes():
+            full_scale[net.switches[k].name] = {"voltage": net.switches[k].voltage_full_scale,
+                                                "current": net.switches[k].current_full_scale}
+        sets = []
+        for data in self.sets:
+            sets.append({
+                "set": data.index,
+                "closed_positions": [p for p in range(len(net.positions)) if data.mask >> p & 1],
+                "live": data.live,
+                "dead": {str(k): sign for k, sign in data.dead.items()},
+                "quads": len(data.quads),
+                "rows": [{"multiplier": p, "batch": b, "role": ROLE_NAMES[r], "index": i, "shift": s}
+                         for p, b, r, i, s in self.placement[data.index]],
+            })
+        return {
+            "network": net.name,
+            "generator": "tools/coefgen.py",
+            "step_s": STEP,
+            "shape": {"n": net.n, "m": net.m, "w": net.width, "batches": self.batches,
+                      "batch_code": self.batch_code(), "sets": len(self.sets)},
+            "report": self.report(),
+            "band": self.band,
+            "retry_limit": self.retry_limit,
+            "cycle_budget": self.cycle_budget,
+            "switch_init": switch_init,
+            "states": [{"name": s.name, "kind": s.kind, "full_scale": s.full_scale, "initial": s.initial,
+                        "initial_q": q} for s, q in zip(net.states, self.initial_states)],
+            "sources": [dict({"name": s.name, "kind": s.kind, "full_scale": s.full_scale,
+                              "range": list(s.range)}, **reg)
+                        for s, reg in zip(net.sources, self.source_registers)],
+            "monitors": [{"index": k, "name": net.switches[k].name,
+                          "voltage_full_scale": net.switches[k].voltage_full_scale,
+                          "current_full_scale": net.switches[k].current_full_scale} for k in net.diodes()],
+            "outputs": [{"name": o.name, "full_scale": o.full_scale} for o in net.outputs],
+            "switches": [{"name": s.name, "kind": s.kind, "position": s.position, "nodes": list(s.nodes)}
+                         for s in net.switches],
+            "positions": [list(p) for p in net.positions],
+            "gate_map": [15 if g is None else g for g in net.gates],
+            "legs": [list(leg) for leg in net.legs],
+            "hints": {str(t): h for t, h in self.hints.items()},
+            "full_scale": full_scale,
+            "valid_vectors": {str(v): self.set_of_mask[mask] for v, mask in sorted(self.valid.items())},
+            "sets": sets,
+            "rejected_connections": {f"{mask:#x}": reason for mask, reason in sorted(self.rejected.items())},
+            "checks": self.checks(),
+        }
+
+    def checks(self):
+        """Re-reads the placed words and compares them with the float rows."""
+        worst_plain = 0.0
+        worst_fresh = 0.0
+        for data in self.sets:
+            for p, batch, role, index, shift in self.placement[data.index]:
+                base = (data.index * self.batches + batch) * 32
+                words = self.memory[p][base:base + self.network.width]
+                values = [w - (1 << 18) if w & (1 << 17) else w for w in words]
+                if role in (ROLE_STATE, ROLE_KROW, ROLE_OUT, ROLE_KOUT):
+                    target = data.row_values[(role, index)]
+                    error = np.max(np.abs(np.array(values) / 2.0 ** (10 + shift) - target), initial=0.0)
+                    worst_plain = max(worst_plain, error * 2.0 ** (10 + shift))
+                elif role == ROLE_CEXT:
+                    target = data.row_values[(ROLE_CHI, index)]
+                    mains = self.memory[p - 2][base:base + self.network.width]
+                    mains = [w - (1 << 18) if w & (1 << 17) else w for w in mains]
+                    combined = np.array(mains) * 512 + np.array(values)
+                    error = np.max(np.abs(combined / 2.0 ** (19 + shift) - target), initial=0.0)
+                    worst_fresh = max(worst_fresh, error * 2.0 ** (19 + shift))
+        return {"plain_rounding_lsb_max": worst_plain, "fresh_rounding_lsb_max": worst_fresh,
+                "source_derivative_terms": "none"}
+
+
+# ----------------------------------------------------------------------------
+# Initial switch vector
+# ----------------------------------------------------------------------------
+def transistor_pattern(network, gate_vector):
+    vector = 0
+    for g, target in enumerate(network.gates):
+        if target is not None and gate_vector >> g & 1:
+            vector |= 1 << target
+    return vector
+
+
+def initial_vector(generator, gate_vector):
+    import reference
+    net = generator.network
+    x0 = np.array([s.initial for s in net.states])
+    model = reference.Plant(net, generator.analyzer, generator.source_registers, set(generator.valid))
+    return model.settle(transistor_pattern(net, gate_vector), x0, 0.0)
+
+
+def write_case(network_path, out_dir, gate_vector=0, states_max=netlist.MAX_STATES):
+    network = netlist.load(network_path, states_max)
+    generator = Generator(network, states_max)
+    switch_init = initial_vector(generator, gate_vector)
+    out = Path(out_dir)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "image.txt").write_text("\n".join(generator.image_lines(switch_init)) + "\n")
+    (out / "meta.json").write_text(json.dumps(generator.meta(switch_init), indent=1) + "\n")
+    return generator
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Coefficient image generator")
+    parser.add_argument("network", help="network description (YAML)")
+    parser.add_argument("--out", required=True, help="output folder for image.txt and meta.json")
+    parser.add_argument("--initial-gates", default="00", help="gate vector at t = 0, hex")
+    parser.add_argument("--states-max", type=int, default=netlist.MAX_STATES, choices=(12, 13))
+    args = parser.parse_args(argv)
+    try:
+        generator = write_case(args.network, args.out, int(args.initial_gates, 16), args.states_max)
+    except NetlistError as error:
+        print(f"coefgen: {args.network}: {error}", file=sys.stderr)
+        return 1
+    report = generator.report()
+    print(f"{generator.network.name}: " + " ".join(f"{key} {value}" for key, value in report.items()))
+    for data in generator.sets:
+        print(f"  set {data.index:2d} positions {data.mask:#06x} live {data.live} quads {len(data.quads)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
