@@ -52,15 +52,19 @@ Two helper operations are used below. ``sat36(v)`` clamps ``v`` to the 36-bit ra
 Operand vector and rows
 -----------------------
 
-A pass broadcasts the operand vector ``v = [x[0..n-1], u[0..m-1], du[0..m-1]]`` one element per cycle to every
-row multiplier. Its width is ``w = n + 2m``, at most 20 (21 after the field update). Column ``j`` of a row is
-the coefficient of ``v[j]``. For a segment that starts at time ``t`` within the step, the source operands are
-``u[j] = sat36(u0[j] + round16(du[j] * t))``, where ``u0`` is the source at the window start.
+A pass broadcasts the operand vector ``v = [x[0..n-1], u[0..m-1], sat36(du[0..m-1] * 2**8)]`` one element per
+cycle to every row multiplier. Its width is ``w = n + 2m``, at most 20 (21 after the field update). Column ``j``
+of a row is the coefficient of ``v[j]``. For a segment that starts at time ``t`` within the step, the source
+operands are ``u[j] = sat36(u0[j] + round16(du[j] * t))``, where ``u0`` is the source at the window start. The
+source change is broadcast scaled by ``2**8`` because it is a few thousandths of full scale per step, and an
+18-bit rounding of the unscaled value (1.9 mV in 500 V) would move a source-driven crossing by tens of
+nanoseconds. The coefficients of the ``du`` columns are scaled by ``2**-8`` to match.
 
 For a set with state matrix ``A`` and input matrix ``B``, the generator computes the exact discretization over
 one step ``h = 1 us`` with sources linear within the step: ``Phi = exp(A h)``,
 ``G0 = integral over [0, h] of exp(A (h - s)) B ds`` and ``G1 = integral over [0, h] of exp(A (h - s)) B (s/h) ds``.
-Then ``x(t + h) - x(t) = (Phi - I) x + G0 u + G1 du``. The row kinds are listed in the following table.
+Then ``x(t + h) - x(t) = (Phi - I) x + G0 u + G1 du``. The row kinds are listed in the following table, with the
+``du`` columns before their ``2**-8`` scaling.
 
 ======  ========================  =================================================================
 Role    Name                      Columns ``x``, ``u``, ``du``
@@ -71,7 +75,13 @@ Role    Name                      Columns ``x``, ``u``, ``du``
 5       CEXT ``k``                extension of the CHI and CLO coefficients
 6       OUT ``o``                 ``[Cout[o], Dout[o], 0]``, the fresh output value
 7       KOUT ``o``                ``Cout[o] [Phi - I, G0, G1] + [0, 0, Dout[o]]``, the output change
+8       CURV ``i``                row ``i`` of ``[Phi - I - A h, G0 - B h, G1]``, the state curvature
 ======  ========================  =================================================================
+
+The curvature row is the state increment less its first-order part, so the state within a step is placed on a
+parabola through the segment start, its slope there and the end of the step. A straight line through the two
+ends leaves a bias at every event that does not cancel. On the buck converter in discontinuous conduction it
+moved the output voltage by 0.23 V (2 %) and the diode turn-off by about 100 ns.
 
 All values are in the scaled units of their quantities, so a coefficient ``a`` between state ``x[j]`` and
 monitor ``y[k]`` is ``a_physical * FS(x[j]) / FS(y[k])``.
@@ -115,17 +125,17 @@ Each of the 24 row multipliers reads its own 1024 x 18 memory, one EBR. The word
 sets. Columns 0 to ``w - 1`` hold coefficients, columns ``w`` to 30 are zero, and column 31 holds the multiplier's
 descriptor for that set and batch. The descriptor fields are listed in the following table.
 
-========  ======  ===============================================================
+========  ======  ========================================================================
 Bits      Field   Meaning
-========  ======  ===============================================================
-17:15     role    0 unused, 1 STATE, 2 KROW, 3 CHI, 4 CLO, 5 CEXT, 6 OUT, 7 KOUT
-14:11     index   state ``i``, monitor ``k`` or output ``o``
-10:6      sh      row shift
-5:0       --      zero
-========  ======  ===============================================================
+========  ======  ========================================================================
+17:14     role    0 unused, 1 STATE, 2 KROW, 3 CHI, 4 CLO, 5 CEXT, 6 OUT, 7 KOUT, 8 CURV
+13:10     index   state ``i``, monitor ``k`` or output ``o``
+9:5       sh      row shift
+4:0       --      zero
+========  ======  ========================================================================
 
 The multipliers form six quads, and multiplier ``p`` is position ``p mod 4`` of quad ``p / 4``. A quad has one
-of three layouts. A state quad holds up to four STATE rows. A monitor quad holds KROW, CHI, CLO and CEXT of one
+of three layouts. A state quad holds STATE ``i``, CURV ``i``, STATE ``j`` and CURV ``j``. A monitor quad holds KROW, CHI, CLO and CEXT of one
 monitor in positions 0 to 3, and its CEXT coefficients are zero when the row needs no extension. An output quad
 holds OUT ``a``, KOUT ``a``, OUT ``b`` and KOUT ``b``. The generator places the state quads first, then the output
 quads, then one monitor quad for every live monitor of the set, and fills ``B`` batches of six quads in that
@@ -156,8 +166,8 @@ sources ``u0`` and ``du`` of the window. The edge records of the window are proc
 with sample index ``k`` has the time ``t_g = (k * 65536 + 75) / 150`` (integer division). The step runs as
 follows, with the segment start ``t = 0``, the event count ``e = 0`` and the operands of the segment at ``t``.
 
-1. *Pass.* The active rows of set ``c`` are evaluated at the segment start, giving ``dx``, ``y0``, ``dy``,
-   ``out0`` and ``dout``.
+1. *Pass.* The active rows of set ``c`` are evaluated at the segment start, giving ``dx``, ``ec``, ``y0``,
+   ``dy``, ``out0`` and ``dout``.
 2. *Consistency check.* For every live monitor ``k`` of diode ``k``, the judged value is ``dy[k]`` if
    ``|y0[k]| <= BAND`` and ``y0[k]`` otherwise. The diode is inconsistent if it is on and the judged value is
    negative, or off and the judged value is positive. Judging a near-zero monitor by its slope avoids flipping a
@@ -171,16 +181,20 @@ follows, with the segment start ``t = 0``, the event count ``e = 0`` and the ope
    earliest candidate wins. An edge record wins a tie, and among diodes the lowest index wins. Without a
    candidate the step is finished.
 4. *Event limit.* If three events have already been accepted in this step, the step is cut (cause FOURTH).
-5. *Rollback.* The state rolls back to the event by ``x[i] = sat36(x[i] + round16(dx[i] * tau))``, and
-   ``t = t + tau``.
+5. *Rollback.* With ``g = round16(tau * (65536 - tau))``, the state rolls back to the event by
+   ``x[i] = sat36(x[i] + round16(dx[i] * tau) - round16(ec[i] * g))``, where ``ec`` is the curvature row result,
+   and ``t = t + tau``.
 6. *Switch update.* An edge record applies its gate vector through the gate map and the hints. A diode
    crossing flips that diode.
 7. *Lookup.* If the new vector is invalid in the table, or the record carries the shoot-through flag, the lane
    keeps ``s`` and ``c``, latches a lane fault, counts the cause, treats the event as consumed and repeats the
    pass at ``t`` in the old set. Otherwise the event is accepted, ``e`` is raised, and the lane continues at
    step 1 with the new vector and set at ``t``.
-8. *Finish.* With ``r = 65536 - t``, the end state is ``x[i] = sat36(x[i] + round16(dx[i] * r))`` and the
-   output is ``out[o] = sat36(out0[o] + round16(dout[o] * r))``, both from the last accepted segment.
+8. *Finish.* With ``r = 65536 - t`` and ``g = round16(r * (65536 - r))``, the end state is
+   ``x[i] = sat36(x[i] + round16(dx[i] * r) - round16(ec[i] * g))`` and the output is
+   ``out[o] = sat36(out0[o] + round16(dout[o] * r))``, both from the last accepted segment. A step without an
+   event has ``r = 65536`` and ``g = 0``, so its end state is exact. The output is interpolated on a straight line,
+   which errs by less than one DAC code on the test networks.
 
 A step is cut when it would need a fourth event, exceeds the retry limit or runs out of cycles. A cut step is
 finished from its last accepted segment (step 8) and counted by cause. Its time is never stretched. The gate
