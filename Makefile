@@ -15,7 +15,7 @@ test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module grassbird_top $(RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module grassbird_top tb/common/ehxplll_model.sv $(RTL)
 
 # ----------------------------------------------------------------------------
 # Implementation

@@ -154,9 +154,13 @@ Offset      Name              Access  Reset   Bits
 0x80C       REALIGNMENTS      RO      0       31:0 loads of the solve step counter, saturating
 ==========  ================  ======  ======  ========================================================
 
-The counters are 32 bits and saturate. A clear wins over an increment in the same cycle. GATE_OVERFLOW grows
-once per window, by the words dropped in the window before. Requests that arrive in the first 16 cycles after
-a solve reset are answered when the source memories have been cleared, within 20 cycles of the release.
+The counters are 32 bits and saturate. They are updated in turn, each once in every 20 solve cycles, so an
+event is counted within 22 cycles of its pulse, and a read returns the count as of the last update of that
+counter. A clear wins over an event in the same cycle. GATE_OVERFLOW grows once per window, by the words dropped
+in the window before, except that the words dropped in the cycle that queues a window's token are counted with
+the next window. Requests that arrive in the first 16 cycles after a solve reset are answered when the source
+memories have been cleared, within 20 cycles of the release for a source or LEG_PAIRS access and within 42
+cycles for a counter read.
 
 DAC Registers
 =============
@@ -164,7 +168,10 @@ DAC Registers
 Region ``0x30`` is in the mem domain and is reset by the mem reset. Channel ``c`` (0 to 23) has four registers at
 ``c * 0x10``, and the frame status registers sit at ``0x400``. An offset not listed is refused with BAD_ADDRESS,
 and a write to a read-only register with READ_ONLY. Writes take effect at the next scaling, and never in the
-middle of one channel's word. The registers are listed in the following table.
+middle of one channel's word. A SOURCE write is taken one mem cycle later than a GAIN or OFFSET write, so a
+write made in the last cycle before a scaling can leave that scaling with the old SOURCE and the new GAIN or
+OFFSET. Every access is answered in the third mem cycle after the request. The registers are listed in the
+following table.
 
 =================  ================  ======  ===============  =================================================
 Offset             Name              Access  Reset            Bits

@@ -4,7 +4,7 @@
 
 module dac_outputs #(
     parameter int UNITS       = 4,
-    parameter int FRAME_PHASE = 5,
+    parameter int FRAME_PHASE = 6,
     parameter bit IN_IO_CELL  = 1'b1
 ) (
     input  logic        clk,
@@ -150,6 +150,7 @@ module dac_outputs #(
     // Register port
     // ------------------------------------------------------------------------
     logic        pending;
+    logic        selecting;
     logic        held_write;
     logic [23:0] held_address;
     logic [17:0] held_data;
@@ -164,20 +165,27 @@ module dac_outputs #(
     assign is_status  = (held_address[23:5] == 19'h00020) && (held_address[4:2] <= 3'd5) &&
                         (held_address[1:0] == 2'b00);
 
+    // The channel fields are selected into registers one cycle before the
+    // answer, because the 24-way multiplexer and the field select do not
+    // fit in one mem cycle together.
     logic [4:0]  read_source;
     logic [17:0] read_gain;
     logic [15:0] read_offset;
+    logic [15:0] read_word;
 
-    assign read_source = channel_source[channel];
-    assign read_gain   = channel_gain[channel];
-    assign read_offset = channel_offset[channel];
+    always_ff @(posedge clk) begin
+        read_source <= channel_source[channel];
+        read_gain   <= channel_gain[channel];
+        read_offset <= channel_offset[channel];
+        read_word   <= channel_word[channel];
+    end
 
     always_comb begin
         case (held_address[3:2])
             2'd0:    channel_read = {26'd0, read_source[1:0], 1'b0, read_source[4:2]};
             2'd1:    channel_read = {{14{read_gain[17]}}, read_gain};
             2'd2:    channel_read = {{16{read_offset[15]}}, read_offset};
-            default: channel_read = {16'd0, channel_word[channel]};
+            default: channel_read = {16'd0, read_word};
         endcase
         case (held_address[4:2])
             3'd0:    status_read = {28'd0, reset_seen, mismatch_seen, mem_sample_down, mem_aligned};
@@ -192,6 +200,7 @@ module dac_outputs #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending       <= 1'b0;
+            selecting     <= 1'b0;
             held_write    <= 1'b0;
             held_address  <= '0;
             held_data     <= '0;
@@ -210,11 +219,14 @@ module dac_outputs #(
             counter_clear <= 1'b0;
             status_clear  <= 1'b0;
 
+            selecting <= 1'b0;
             if (reg_request) begin
-                pending      <= 1'b1;
+                selecting    <= 1'b1;
                 held_write   <= reg_write;
                 held_address <= reg_address;
                 held_data    <= reg_write_data[17:0];
+            end else if (selecting) begin
+                pending       <= 1'b1;
             end else if (pending) begin
                 pending       <= 1'b0;
                 reg_done      <= 1'b1;

@@ -5,7 +5,7 @@
 module dac_unit #(
     parameter int CHANNELS    = 6,
     parameter int SOURCES     = 24,
-    parameter int FRAME_PHASE = 5,
+    parameter int FRAME_PHASE = 6,
     parameter bit IN_IO_CELL  = 1'b1
 ) (
     input  logic        clk,
@@ -38,11 +38,16 @@ module dac_unit #(
 
     localparam int HALF = CHANNELS / 2;
 
-    function automatic logic [15:0] scale(input logic signed [35:0] product, input logic signed [15:0] offset);
-        logic signed [20:0] rounded;
-        logic signed [21:0] value;
-        rounded = 21'((product + 36'sh8000) >>> 16);
-        value   = 22'(rounded) + 22'(offset);
+    // (p + 2**15) >> 16 plus the offset is one sum, because the offset
+    // lands above the rounding bits
+    function automatic logic signed [21:0] offset_sum(input logic signed [35:0] product,
+                                                      input logic signed [15:0] offset);
+        logic signed [37:0] sum;
+        sum = 38'(product) + {{6{offset[15]}}, offset, 16'h8000};
+        return 22'(sum >>> 16);
+    endfunction
+
+    function automatic logic [15:0] clamp_word(input logic signed [21:0] value);
         if (value > 22'sd32767)       return 16'hFFFF;
         else if (value < -22'sd32768) return 16'h0000;
         else                          return {~value[15], value[14:0]};
@@ -52,7 +57,7 @@ module dac_unit #(
     // Scaling on two multipliers
     // ------------------------------------------------------------------------
     // Channels c and c + 3 go through the two multipliers together, one pair
-    // per cycle. All six words are committed in one cycle, four cycles after
+    // per cycle. All six words are committed in one cycle, five cycles after
     // the strobe, so a frame never mixes two steps.
     logic [1:0]         select_count;
     logic               select_active;
@@ -61,6 +66,8 @@ module dac_unit #(
     logic [2:0]         pair_1;
     logic               active_2;
     logic [2:0]         pair_2;
+    logic               active_3;
+    logic [2:0]         pair_3;
     logic signed [17:0] operand_a;
     logic signed [17:0] operand_b;
     logic signed [17:0] gain_a;
@@ -71,18 +78,34 @@ module dac_unit #(
     logic signed [15:0] offset_b_2;
     logic signed [35:0] product_a;
     logic signed [35:0] product_b;
+    logic signed [21:0] value_a;
+    logic signed [21:0] value_b;
     logic [15:0]        work [CHANNELS];
     logic [15:0]        word_a;
     logic [15:0]        word_b;
     logic               committed;
 
+    logic [1:0] select_next;
     logic [4:0] source_a;
     logic [4:0] source_b;
 
-    assign source_a      = channel_source[select_pair];
-    assign source_b      = channel_source[select_pair + 3'(HALF)];
     assign select_active = crossed_strobe | (select_count != 2'd0);
     assign select_pair   = crossed_strobe ? 3'd0 : {1'b0, select_count};
+
+    always_comb begin
+        if (crossed_strobe)                     select_next = 2'd1;
+        else if (select_count == 2'(HALF - 1))  select_next = 2'd0;
+        else if (select_count != 2'd0)          select_next = select_count + 2'd1;
+        else                                    select_next = 2'd0;
+    end
+
+    // The source indices of the next pair are registered a cycle ahead, so
+    // the 24-way operand multiplexer starts from a flop. Between strobes
+    // they hold pair 0, which the next strobe selects.
+    always_ff @(posedge clk) begin
+        source_a <= channel_source[{1'b0, select_next}];
+        source_b <= channel_source[{1'b0, select_next} + 3'(HALF)];
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -91,14 +114,16 @@ module dac_unit #(
             pair_1       <= '0;
             active_2     <= 1'b0;
             pair_2       <= '0;
+            active_3     <= 1'b0;
+            pair_3       <= '0;
         end else begin
-            if (crossed_strobe)                                 select_count <= 2'd1;
-            else if (select_count == 2'(HALF - 1))             select_count <= 2'd0;
-            else if (select_count != 2'd0)                     select_count <= select_count + 2'd1;
+            select_count <= select_next;
             active_1 <= select_active;
             pair_1   <= select_pair;
             active_2 <= active_1;
             pair_2   <= pair_1;
+            active_3 <= active_2;
+            pair_3   <= pair_2;
         end
     end
 
@@ -114,10 +139,13 @@ module dac_unit #(
         product_b  <= operand_b * gain_b;
         offset_a_2 <= offset_a_1;
         offset_b_2 <= offset_b_1;
+
+        value_a    <= offset_sum(product_a, offset_a_2);
+        value_b    <= offset_sum(product_b, offset_b_2);
     end
 
-    assign word_a = scale(product_a, offset_a_2);
-    assign word_b = scale(product_b, offset_b_2);
+    assign word_a = clamp_word(value_a);
+    assign word_b = clamp_word(value_b);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -127,11 +155,11 @@ module dac_unit #(
             end
             committed <= 1'b0;
         end else begin
-            if (active_2) begin
-                work[pair_2]                <= word_a;
-                work[pair_2 + 3'(HALF)]     <= word_b;
+            if (active_3) begin
+                work[pair_3]                <= word_a;
+                work[pair_3 + 3'(HALF)]     <= word_b;
             end
-            if (active_2 && pair_2 == 3'(HALF - 1)) begin
+            if (active_3 && pair_3 == 3'(HALF - 1)) begin
                 for (int channel = 0; channel < CHANNELS; channel++) begin
                     if (channel == HALF - 1)          ready_word[channel] <= word_a;
                     else if (channel == CHANNELS - 1) ready_word[channel] <= word_b;

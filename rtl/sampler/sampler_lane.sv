@@ -73,75 +73,91 @@ module sampler_lane (
     // only one slot is free the token is kept and the record dropped.
     logic [17:0] entries [4];
     logic [1:0]  head;
+    logic [1:0]  tail;
     logic [2:0]  count;
     logic        pop;
-    logic [2:0]  free;
+    logic        room_two;
+    logic        room_one;
     logic        take_record;
     logic        take_token;
     logic [1:0]  dropped;
     logic [1:0]  first_slot;
     logic [1:0]  second_slot;
 
-    assign fifo_valid = (count != 3'd0);
-    assign fifo_data  = entries[head];
-    assign pop        = fifo_valid & fifo_ready;
-    assign free       = 3'd4 - (count - {2'b00, pop});
+    // The head word is offered to the FIFO straight from the queue, and
+    // goes to the skid register when the FIFO refuses it. The queue pops
+    // whenever the skid register is empty, and the free slots are counted
+    // without the pop of the same cycle, so the queue logic never waits on
+    // wr_ready, whose full compare is combinational.
+    logic        skid_valid;
+    logic [17:0] skid_word;
+
+    assign pop        = (count != 3'd0) & ~skid_valid;
+    assign fifo_valid = skid_valid | (count != 3'd0);
+    assign fifo_data  = skid_valid ? skid_word : entries[head];
+    assign room_two   = (count <= 3'd2);
+    assign room_one   = (count == 3'd3);
 
     always_comb begin
-        take_record = 1'b0;
-        take_token  = 1'b0;
-        if (free >= 3'd2) begin
-            take_record = record_due;
-            take_token  = token_due;
-        end else if (free == 3'd1) begin
-            take_token  = token_due;
-            take_record = record_due & ~token_due;
-        end
+        take_record = record_due & (room_two | (room_one & ~token_due));
+        take_token  = token_due & (room_two | room_one);
         dropped = 2'({1'b0, record_due} + {1'b0, token_due} - {1'b0, take_record} - {1'b0, take_token});
     end
 
-    assign first_slot  = head + count[1:0];
+    assign first_slot  = tail;
     assign second_slot = first_slot + 2'd1;
 
     always_ff @(posedge clk) begin
         if (take_record) entries[first_slot] <= record_word;
         if (take_token)  entries[take_record ? second_slot : first_slot] <= token_word;
+        if (!skid_valid) skid_word <= entries[head];
     end
 
     // The queue is emptied while the FIFO is closed by either reset, and
     // nothing is counted then, because the lane side is not running.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head  <= '0;
-            count <= '0;
+            head       <= '0;
+            tail       <= '0;
+            count      <= '0;
+            skid_valid <= 1'b0;
         end else if (!fifo_active) begin
-            head  <= '0;
-            count <= '0;
+            head       <= '0;
+            tail       <= '0;
+            count      <= '0;
+            skid_valid <= 1'b0;
         end else begin
-            head  <= head + {1'b0, pop};
-            count <= count - {2'b00, pop} + {2'b00, take_record} + {2'b00, take_token};
+            head       <= head + {1'b0, pop};
+            tail       <= tail + {1'b0, take_record} + {1'b0, take_token};
+            count      <= count - {2'b00, pop} + {2'b00, take_record} + {2'b00, take_token};
+            skid_valid <= fifo_valid & ~fifo_ready;
         end
     end
 
     // ------------------------------------------------------------------------
     // Drop count per window
     // ------------------------------------------------------------------------
-    // window_drops changes only on the cycle that queues the token, which
-    // also sends the window pulse, so the solve domain can copy it then.
+    // window_drops changes only on the edge that ends the token cycle, which
+    // also toggles the window pulse, so the solve domain can copy it when
+    // the pulse arrives. The drops of a cycle are added one cycle later to
+    // keep the queue logic out of the adder path, so the words dropped in
+    // the token cycle itself are counted in the next window.
     logic [8:0] drops_so_far;
-    logic [1:0] dropped_counted;
-
-    assign dropped_counted = fifo_active ? dropped : 2'd0;
+    logic [1:0] dropped_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            dropped_last <= '0;
             drops_so_far <= '0;
             window_drops <= '0;
-        end else if (token_due) begin
-            drops_so_far <= '0;
-            window_drops <= drops_so_far + {7'd0, dropped_counted};
         end else begin
-            drops_so_far <= drops_so_far + {7'd0, dropped_counted};
+            dropped_last <= fifo_active ? dropped : 2'd0;
+            if (token_due) begin
+                drops_so_far <= '0;
+                window_drops <= drops_so_far + {7'd0, dropped_last};
+            end else begin
+                drops_so_far <= drops_so_far + {7'd0, dropped_last};
+            end
         end
     end
 

@@ -47,12 +47,6 @@ module scenario_control #(
     localparam int ENGINES          = 2;
     localparam int LANES_PER_ENGINE = 3;
 
-    function automatic logic [31:0] add_saturating(input logic [31:0] count, input logic [31:0] amount);
-        logic [32:0] sum;
-        sum = {1'b0, count} + {1'b0, amount};
-        return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
-    endfunction
-
     // ------------------------------------------------------------------------
     // Request latch and address decode
     // ------------------------------------------------------------------------
@@ -92,8 +86,8 @@ module scenario_control #(
     // ------------------------------------------------------------------------
     // Source engines and table
     // ------------------------------------------------------------------------
-    logic [11:0] table_address [ENGINES];
-    logic [26:0] table_data    [ENGINES];
+    logic [9:0]  table_address [ENGINES];
+    logic [71:0] table_data    [ENGINES];
 
     quarter_sine_rom #(.TABLE_FILE(TABLE_FILE)) sine_table (
         .clk       (clk),
@@ -186,56 +180,53 @@ module scenario_control #(
     // ------------------------------------------------------------------------
     // Counters and status
     // ------------------------------------------------------------------------
-    logic [31:0] gate_overflow  [LANES];
-    logic [31:0] late_outputs   [LANES];
-    logic [31:0] late_sources   [LANES];
-    logic [31:0] step_mismatch;
-    logic [31:0] realignments;
+    // Bank indices: GATE_OVERFLOW 0 to 5, OUTPUT_LATE 6 to 11, SOURCE_LATE
+    // 12 to 17, STEP_MISMATCH 18 and REALIGNMENTS 19.
     logic        mismatch_seen;
     logic        reset_seen;
     logic        aligned_before;
     logic        counter_clear;
     logic        status_clear;
+    logic        counter_read;
+    logic [4:0]  counter_index;
+    logic        counter_done;
+    logic [31:0] counter_data;
+    logic [5:0]  drops_valid;
+    logic [19:0] counter_events;
 
     // window_drops changes only on the sample cycle that sends the window
-    // pulse, and solve_window comes at least two solve cycles later, so the
-    // value is stable when it is added.
+    // pulse and then holds for the whole window, and solve_window comes two
+    // to four solve cycles later, so the copy needs no synchronizer.
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            drops_valid[lane]         = solve_window;
+            counter_events[6 + lane]  = output_late[lane];
+            counter_events[12 + lane] = source_late[lane];
+        end
+        counter_events[5:0] = '0;
+        counter_events[18]  = solve_mismatch;
+        counter_events[19]  = solve_realigned;
+    end
+
+    counter_bank #(.COUNTERS(20), .AMOUNTS(LANES)) counters (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .clear        (counter_clear),
+        .amount_valid (drops_valid),
+        .amount       (window_drops),
+        .event_pulse  (counter_events),
+        .read_request (counter_read),
+        .read_index   (counter_index),
+        .read_done    (counter_done),
+        .read_data    (counter_data)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int lane = 0; lane < LANES; lane++) begin
-                gate_overflow[lane] <= '0;
-                late_outputs[lane]  <= '0;
-                late_sources[lane]  <= '0;
-            end
-            step_mismatch   <= '0;
-            realignments    <= '0;
-            mismatch_seen   <= 1'b0;
-            reset_seen      <= 1'b0;
-            aligned_before  <= 1'b0;
+            mismatch_seen  <= 1'b0;
+            reset_seen     <= 1'b0;
+            aligned_before <= 1'b0;
         end else begin
-            for (int lane = 0; lane < LANES; lane++) begin
-                if (counter_clear) begin
-                    gate_overflow[lane] <= '0;
-                    late_outputs[lane]  <= '0;
-                    late_sources[lane]  <= '0;
-                end else begin
-                    if (solve_window)
-                        gate_overflow[lane] <= add_saturating(gate_overflow[lane], {23'd0, window_drops[lane]});
-                    if (output_late[lane])
-                        late_outputs[lane] <= add_saturating(late_outputs[lane], 32'd1);
-                    if (source_late[lane])
-                        late_sources[lane] <= add_saturating(late_sources[lane], 32'd1);
-                end
-            end
-
-            if (counter_clear) begin
-                step_mismatch <= '0;
-                realignments  <= '0;
-            end else begin
-                if (solve_mismatch)  step_mismatch <= add_saturating(step_mismatch, 32'd1);
-                if (solve_realigned) realignments  <= add_saturating(realignments, 32'd1);
-            end
-
             if (solve_realigned) aligned_before <= 1'b1;
 
             if (status_clear) begin
@@ -253,21 +244,21 @@ module scenario_control #(
     // ------------------------------------------------------------------------
     logic        waiting_read;
     logic        waiting_engine;
-    logic [31:0] lane_word;
-    logic [31:0] global_word;
+    logic        waiting_counter;
+    logic        counter_register;
+    logic [4:0]  counter_select;
+
+    // LEG_PAIRS and TIMING_STATUS are registers, every other word of the
+    // lane counters and timing counters comes from the bank
+    assign counter_register = is_lane_block ? (held_address[3:2] != 2'd0) : (held_address[3:2] >= 2'd2);
 
     always_comb begin
-        case (held_address[3:2])
-            2'd0:    lane_word = {8'd0, leg_pairs[address_lane]};
-            2'd1:    lane_word = gate_overflow[address_lane];
-            2'd2:    lane_word = late_outputs[address_lane];
-            default: lane_word = late_sources[address_lane];
-        endcase
-        case (held_address[3:2])
-            2'd0:    global_word = {28'd0, reset_seen, mismatch_seen, solve_sample_down, solve_aligned};
-            2'd1:    global_word = '0;
-            2'd2:    global_word = step_mismatch;
-            default: global_word = realignments;
+        case ({is_lane_block, held_address[3:2]})
+            3'b1_01: counter_select = 5'(address_lane);
+            3'b1_10: counter_select = 5'd6 + 5'(address_lane);
+            3'b1_11: counter_select = 5'd12 + 5'(address_lane);
+            3'b0_10: counter_select = 5'd18;
+            default: counter_select = 5'd19;
         endcase
     end
 
@@ -278,6 +269,9 @@ module scenario_control #(
             reg_read_data  <= '0;
             waiting_read   <= 1'b0;
             waiting_engine <= 1'b0;
+            waiting_counter <= 1'b0;
+            counter_read   <= 1'b0;
+            counter_index  <= '0;
             param_write    <= 1'b0;
             param_read     <= 1'b0;
             source_written <= 1'b0;
@@ -286,6 +280,7 @@ module scenario_control #(
             for (int lane = 0; lane < LANES; lane++) leg_pairs[lane] <= '0;
         end else begin
             reg_done       <= 1'b0;
+            counter_read   <= 1'b0;
             param_write    <= 1'b0;
             param_read     <= 1'b0;
             source_written <= 1'b0;
@@ -296,7 +291,7 @@ module scenario_control #(
             // lasts 16 cycles and keeps reg_done inside 32.
             if (reg_request) begin
                 waiting_read <= 1'b1;
-            end else if (waiting_read && !waiting_engine && (&engine_ready)) begin
+            end else if (waiting_read && !waiting_engine && !waiting_counter && (&engine_ready)) begin
                 waiting_read  <= 1'b0;
                 reg_status    <= STATUS_OK;
                 reg_read_data <= '0;
@@ -320,24 +315,44 @@ module scenario_control #(
                         reg_status <= STATUS_LANE_RUNNING;
                     end else if (held_write) begin
                         leg_pairs[address_lane] <= held_data[23:0] & 24'h77_7777;
-                    end else begin
-                        reg_read_data <= lane_word;
                     end
-                    reg_done <= 1'b1;
+                    if (!held_write && counter_register) begin
+                        counter_read    <= 1'b1;
+                        counter_index   <= counter_select;
+                        waiting_counter <= 1'b1;
+                        waiting_read    <= 1'b1;
+                    end else begin
+                        if (!held_write) reg_read_data <= {8'd0, leg_pairs[address_lane]};
+                        reg_done <= 1'b1;
+                    end
                 end else if (is_global && held_address[7:4] == 4'h0) begin
                     if (held_write && held_address[3:2] == 2'd1) begin
                         counter_clear <= held_data[0];
                         status_clear  <= held_data[1];
                     end else if (held_write) begin
                         reg_status <= STATUS_READ_ONLY;
-                    end else begin
-                        reg_read_data <= global_word;
                     end
-                    reg_done <= 1'b1;
+                    if (!held_write && counter_register) begin
+                        counter_read    <= 1'b1;
+                        counter_index   <= counter_select;
+                        waiting_counter <= 1'b1;
+                        waiting_read    <= 1'b1;
+                    end else begin
+                        if (!held_write && held_address[3:2] == 2'd0)
+                            reg_read_data <= {28'd0, reset_seen, mismatch_seen, solve_sample_down, solve_aligned};
+                        reg_done <= 1'b1;
+                    end
                 end else begin
                     reg_status <= STATUS_BAD_ADDRESS;
                     reg_done   <= 1'b1;
                 end
+            end
+
+            if (waiting_counter && counter_done) begin
+                waiting_counter <= 1'b0;
+                waiting_read    <= 1'b0;
+                reg_read_data   <= counter_data;
+                reg_done        <= 1'b1;
             end
 
             if (waiting_engine && (|engine_read_done)) begin

@@ -28,9 +28,9 @@ module source_engine #(
     output logic [35:0]        source_change [LANES][4],
     output logic [LANES-1:0]   source_late,
 
-    // quarter-wave table port
-    output logic [11:0]        table_address,
-    input  logic [26:0]        table_data
+    // packed quarter-wave table port
+    output logic [9:0]         table_address,
+    input  logic [71:0]        table_data
 );
 
     localparam int ENTRIES = 4 * LANES;
@@ -46,10 +46,11 @@ module source_engine #(
 
     localparam logic [27:0] FULL_SCALE = 28'h800_0000;
 
+    // in range exactly when bits 39 to 35 agree
     function automatic logic [35:0] saturate36(input logic signed [39:0] value);
-        if (value > 40'sh07_FFFF_FFFF)       return 36'h7_FFFF_FFFF;
-        else if (value < -40'sh08_0000_0000) return 36'h8_0000_0000;
-        else                                 return value[35:0];
+        if (value[39:35] == 5'b00000 || value[39:35] == 5'b11111) return value[35:0];
+        else if (value[39])                                       return 36'h8_0000_0000;
+        else                                                      return 36'h7_FFFF_FFFF;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -336,26 +337,69 @@ module source_engine #(
     end
 
     // ------------------------------------------------------------------------
-    // Offsets 2 to 4: table reads and interpolation operands
+    // Offsets 2 to 5: table read and interpolation operands
     // ------------------------------------------------------------------------
-    logic [12:0] table_next_2;
-    logic [27:0] entry_3;
-    logic [27:0] entry_next;
-    logic [27:0] difference;
+    // Word i >> 2 gives S[i] = base + m * delta + e[m] and S[i + 1] with
+    // m = i & 3, so one read serves the sample. Entry 4096 is 2**27 and is
+    // substituted, with a zero difference, because its fraction is zero.
+    logic [71:0]        word_4;
+    logic [26:0]        word_base;
+    logic [15:0]        word_delta;
+    logic signed [8:0]  word_e2;
+    logic signed [8:0]  word_e3;
+    logic signed [10:0] word_e4;
+    logic [1:0]         position;
+    logic signed [11:0] spread_now;
+    logic signed [11:0] spread_next;
+    logic [17:0]        delta_times;
+    logic [27:0]        difference;
+    logic signed [18:0] step_5;
+    logic [27:0]        entry_6;
 
-    assign table_next_2 = table_index_2 + 13'd1;
+    assign table_address = table_index_2[11:2];
+
+    always_ff @(posedge clk) begin
+        if (tag_valid[3]) word_4 <= table_data;
+    end
+
+    assign word_base  = word_4[26:0];
+    assign word_delta = word_4[42:27];
+    assign word_e2    = word_4[51:43];
+    assign word_e3    = word_4[60:52];
+    assign word_e4    = word_4[71:61];
+    assign position   = table_index_2[1:0];
 
     always_comb begin
-        if (tag_valid[3]) table_address = table_next_2[12] ? 12'hFFF : table_next_2[11:0];
-        else                 table_address = table_index_2[12] ? 12'hFFF : table_index_2[11:0];
+        case (position)
+            2'd0: begin
+                spread_now  = '0;
+                spread_next = '0;
+                delta_times = '0;
+            end
+            2'd1: begin
+                spread_now  = '0;
+                spread_next = 12'(word_e2);
+                delta_times = 18'(word_delta);
+            end
+            2'd2: begin
+                spread_now  = 12'(word_e2);
+                spread_next = 12'(word_e3);
+                delta_times = {1'b0, word_delta, 1'b0};
+            end
+            default: begin
+                spread_now  = 12'(word_e3);
+                spread_next = 12'(word_e4);
+                delta_times = 18'(word_delta) + {1'b0, word_delta, 1'b0};
+            end
+        endcase
+        difference = table_index_2[12] ? 28'd0 :
+                     28'($signed({12'd0, word_delta}) + 28'(spread_next) - 28'(spread_now));
     end
 
     always_ff @(posedge clk) begin
-        if (tag_valid[3]) entry_3 <= table_index_2[12] ? FULL_SCALE : {1'b0, table_data};
+        if (tag_valid[4]) step_5 <= $signed({1'b0, delta_times}) + 19'(spread_now);
+        if (tag_valid[5]) entry_6 <= table_index_2[12] ? FULL_SCALE : {1'b0, word_base} + 28'(step_5);
     end
-
-    assign entry_next = table_next_2[12] ? FULL_SCALE : {1'b0, table_data};
-    assign difference = entry_next - entry_3;
 
     // ------------------------------------------------------------------------
     // Multiplier
@@ -429,7 +473,7 @@ module source_engine #(
     logic [28:0] magnitude;
 
     assign interp_step = 18'((product + interp_start) >>> 18);
-    assign magnitude   = {1'b0, entry_3} + {11'd0, interp_step};
+    assign magnitude   = {1'b0, entry_6} + {11'd0, interp_step};
 
     always_ff @(posedge clk) begin
         if (tag_valid[6]) sine_6 <= negate_2 ? -magnitude : magnitude;
@@ -483,8 +527,14 @@ module source_engine #(
     logic [35:0]        start_value  [ENTRIES];
     logic [35:0]        change_value [ENTRIES];
 
-    assign next_old = next_memory[tag_index[15]];
-    assign change   = 40'($signed(value_15)) - 40'($signed(next_old));
+    // The old next value is read at offset 14, one cycle ahead of its use.
+    // The write of the sample before lands at its own offset 15, five
+    // cycles earlier, so the read never misses it.
+    always_ff @(posedge clk) begin
+        if (tag_valid[14]) next_old <= next_memory[tag_index[14]];
+    end
+
+    assign change = 40'($signed(value_15)) - 40'($signed(next_old));
 
     always_ff @(posedge clk) begin
         if (sweeping)             next_memory[sweep[3:0]]        <= '0;

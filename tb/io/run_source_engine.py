@@ -3,6 +3,7 @@
 # run_source_engine.py  Runs the source engine testbench and checks answers
 # ============================================================================
 
+import os
 import random
 import re
 import subprocess
@@ -44,7 +45,7 @@ def words(source):
 
 
 def main():
-    build = ROOT / "build" / "io" / "source_engine"
+    build = ROOT / os.environ.get("IO_BUILD", "build/io") / "source_engine"
     build.mkdir(parents=True, exist_ok=True)
     seed = int(sys.argv[1]) if len(sys.argv) > 1 else 1
     sources = draw_sources(seed)

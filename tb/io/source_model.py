@@ -2,20 +2,18 @@
 # source_model.py  Source generator arithmetic of the specification
 # ============================================================================
 
+import importlib.util
 import math
 from pathlib import Path
 
-TABLE_FILE = Path(__file__).resolve().parents[2] / "rtl" / "scenario" / "quarter_sine.mem"
+TABLE_SCRIPT = Path(__file__).resolve().parents[2] / "rtl" / "scenario" / "quarter_sine_table.py"
 
 
-def load_table():
-    values = [int(line, 16) for line in TABLE_FILE.read_text().splitlines()
-              if line.strip() and not line.startswith("//")]
-    assert len(values) == 4096, f"{TABLE_FILE} has {len(values)} entries"
-    return values + [2 ** 27]
+def formula_table():
+    return [round(2 ** 27 * math.sin(math.pi / 2 * i / 4096)) for i in range(4097)]
 
 
-TABLE = load_table()
+TABLE = formula_table()
 
 
 def signed(value, bits):
@@ -55,7 +53,15 @@ def window_values(mode, offset, ampl, phase, frequency, window):
 
 
 def check_table():
-    for i, value in enumerate(TABLE):
-        if value != round(2 ** 27 * math.sin(math.pi / 2 * i / 4096)):
-            return f"table entry {i} is {value}"
+    """The packed memory file must rebuild the formula's entries exactly."""
+    spec = importlib.util.spec_from_file_location("quarter_sine_table", TABLE_SCRIPT)
+    packer = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(packer)
+    lines = [line for line in packer.OUTPUT.read_text().splitlines() if line.strip() and not line.startswith("//")]
+    if len(lines) != packer.WORDS:
+        return f"{packer.OUTPUT} has {len(lines)} words"
+    rebuilt = packer.unpack([int(line, 16) for line in lines])
+    for i, (value, wanted) in enumerate(zip(rebuilt, TABLE)):
+        if value != wanted:
+            return f"table entry {i} rebuilds as {value}, not {wanted}"
     return None

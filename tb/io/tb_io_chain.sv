@@ -12,7 +12,7 @@ module tb_io_chain;
     localparam real   SOLVE_HALF  = 50.0 / 9.0;
     localparam real   MEM_HALF    = 5.0;
     localparam real   LIMIT_NS    = 2500.0;
-    localparam real   BOUND_NS    = 2450.1;
+    localparam real   BOUND_NS    = 2460.1;
 
     // ------------------------------------------------------------------------
     // Clocks and resets
@@ -96,14 +96,17 @@ module tb_io_chain;
     int          step_cycle [LANES];
     logic        stepping [LANES];
 
+    logic stall_lane_2 = 1'b0;
+    logic checking_outputs = 1'b1;
+
     for (genvar lane = 0; lane < LANES; lane++) begin : stubs
-        assign record_ready[lane] = 1'b1;
+        assign record_ready[lane] = (lane == 2) ? ~stall_lane_2 : 1'b1;
         assign lane_running[lane] = 1'b1;
         assign leg_pairs[lane]    = (lane == 0) ? 24'h00_0010 : 24'h00_0000;
 
         always @(posedge clk_solve) begin
             output_valid[lane] <= 1'b0;
-            if (record_valid[lane]) begin
+            if (record_valid[lane] && record_ready[lane]) begin
                 record_log.push_back({3'(lane), record_data[lane]});
                 if (record_data[lane][17]) begin
                     stepping[lane]    <= 1'b1;
@@ -174,7 +177,7 @@ module tb_io_chain;
             errors++;
         end
         window = -1;
-        if (frame_complete && frame_word[0] != 16'h8000) begin
+        if (frame_complete && frame_word[0] != 16'h8000 && checking_outputs) begin
             window = (int'(frame_word[0]) - 32768) / 24;
             for (int channel = 0; channel < 24; channel++) begin
                 if (int'(frame_word[channel]) - 32768 != window * 24 + channel) begin
@@ -212,6 +215,66 @@ module tb_io_chain;
             edge_window.push_back((index < 2) ? int'(window_number) + 1 : int'(window_number));
         end
     endtask
+
+    // ------------------------------------------------------------------------
+    // Held-data crossings
+    // ------------------------------------------------------------------------
+    // The drop counts and the output snapshot cross without a synchronizer
+    // on their bits. Each must have been stable for HELD_CYCLES destination
+    // periods at the edge that copies it, and must not change at that edge.
+    localparam int  HELD_CYCLES = 3;
+    localparam real SOLVE_NS    = 2.0 * SOLVE_HALF;
+    localparam real MEM_NS      = 2.0 * MEM_HALF;
+
+    logic [9*LANES-1:0]  drops_flat;
+    logic [18*24-1:0]    snapshot_flat;
+    real                 drops_changed = -1.0e9;
+    real                 snapshot_changed = -1.0e9;
+    int                  drop_copies = 0;
+    int                  snapshot_copies = 0;
+    real                 drops_margin = 1.0e9;
+    real                 snapshot_margin = 1.0e9;
+    int                  drops_total [LANES];
+
+    // Changes are looked for just after every source clock edge.
+    always @(posedge clk_sample) begin
+        logic [9*LANES-1:0] now;
+        #0.01;
+        for (int lane = 0; lane < LANES; lane++) now[9*lane +: 9] = window_drops[lane];
+        if (now !== drops_flat) drops_changed = $realtime - 0.01;
+        drops_flat = now;
+    end
+
+    always @(posedge clk_solve) begin
+        logic [18*24-1:0] now;
+        #0.01;
+        for (int index = 0; index < 24; index++) now[18*index +: 18] = crossing.snapshot[index];
+        if (now !== snapshot_flat) snapshot_changed = $realtime - 0.01;
+        snapshot_flat = now;
+    end
+
+    always @(posedge clk_solve) if (solve_window === 1'b1) begin
+        real held_for;
+        held_for = $realtime - drops_changed;
+        if (held_for < 1000.0) drop_copies++;
+        if (held_for < drops_margin) drops_margin = held_for;
+        if (held_for < HELD_CYCLES * SOLVE_NS - 0.001) begin
+            $display("drop counts copied %.2f ns after they changed at %0t", held_for, $time);
+            errors++;
+        end
+        foreach (drops_total[lane]) drops_total[lane] += int'(window_drops[lane]);
+    end
+
+    always @(posedge clk_mem) if (crossing.arrived === 1'b1) begin
+        real held_for;
+        held_for = $realtime - snapshot_changed;
+        if (held_for < 1000.0) snapshot_copies++;
+        if (held_for < snapshot_margin) snapshot_margin = held_for;
+        if (held_for < HELD_CYCLES * MEM_NS - 0.001) begin
+            $display("snapshot copied %.2f ns after it changed at %0t", held_for, $time);
+            errors++;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Checks
@@ -274,12 +337,84 @@ module tb_io_chain;
         end
     endtask
 
+    // Every word of lane 2 after the last token it read is either read later
+    // or counted as dropped, and the words that are read keep their order.
+    task automatic overflow_test();
+        int          first_window;
+        int          last_window;
+        int          records_driven;
+        int          drops_before;
+        int          records_read;
+        int          tokens_read;
+        int          last_sample;
+        logic [7:0]  vector;
+
+        checking_outputs = 1'b0;
+        do @(posedge clk_solve); while (!(record_valid[2] && record_data[2][17]));
+        first_window = int'(record_data[2][15:0]);
+        @(posedge clk_solve);
+        record_log = {};
+        drops_before = drops_total[2];
+        stall_lane_2 = 1'b1;
+
+        records_driven = 0;
+        vector = 8'h00;
+        for (int sample = 10; sample < 110; sample++) begin
+            vector = ~vector;
+            drive_at(sample, 2, vector, 0);
+            records_driven++;
+        end
+        repeat (2) @(posedge window_pulse);
+        stall_lane_2 = 1'b0;
+        repeat (3) @(posedge window_pulse);
+        do @(posedge clk_solve); while (!(record_valid[2] && record_data[2][17]));
+        last_window = int'(record_data[2][15:0]);
+        @(posedge clk_solve);
+        repeat (2) @(posedge window_pulse);
+        repeat (8) @(posedge clk_solve);
+
+        records_read = 0;
+        tokens_read = 0;
+        last_sample = -1;
+        foreach (record_log[index]) begin
+            logic [20:0] entry;
+            entry = record_log[index];
+            if (entry[20:18] != 3'd2) continue;
+            if (entry[17]) begin
+                if (int'(entry[15:0]) <= last_window) tokens_read++;
+                last_sample = -1;
+            end else begin
+                records_read++;
+                if (int'(entry[15:8]) <= last_sample) begin
+                    $display("overflow: record of sample %0d after sample %0d", entry[15:8], last_sample);
+                    errors++;
+                end
+                last_sample = int'(entry[15:8]);
+            end
+        end
+        $display("overflow: %0d records and %0d tokens read, %0d words dropped, %0d records and %0d tokens sent",
+                 records_read, tokens_read, drops_total[2] - drops_before, records_driven, last_window - first_window);
+        if (drops_total[2] == drops_before) begin
+            $display("overflow: no drop counted");
+            errors++;
+        end
+        if (records_read + tokens_read + drops_total[2] - drops_before != records_driven + last_window - first_window) begin
+            $display("overflow: words read and dropped do not add up to the words sent");
+            errors++;
+        end
+        foreach (drops_total[lane]) if (lane != 2 && drops_total[lane] != 0) begin
+            $display("overflow: lane %0d counted %0d drops", lane, drops_total[lane]);
+            errors++;
+        end
+    endtask
+
     initial begin
         logic [17:0] expected [$];
         real worst;
         int loads_before;
 
         foreach (records_seen[lane]) records_seen[lane] = 0;
+        foreach (drops_total[lane]) drops_total[lane] = 0;
         #100;
         @(posedge clk_sample) rst_sample_n = 1'b1;
         @(posedge clk_solve)  rst_solve_n  = 1'b1;
@@ -355,18 +490,28 @@ module tb_io_chain;
             $display("lane %0d not publishing", lane);
             errors++;
         end
+
+        // overflow: lane 2 stops reading while 100 edges arrive in one window
+        overflow_test();
+
+        $display("held data: %0d changed drop counts copied, least %.2f ns held; %0d changed snapshots copied, least %.2f ns held",
+                 drop_copies, drops_margin, snapshot_copies, snapshot_margin);
+        if (drop_copies < 2 || snapshot_copies < 10) begin
+            $display("too few held-data copies checked");
+            errors++;
+        end
         $display("%s tb_io_chain", errors == 0 ? "PASS" : "FAIL");
         $finish;
     end
 
     initial begin
-        #60000;
+        #80000;
         $display("FAIL tb_io_chain: time-out");
         $finish;
     end
 
     // late outputs must never happen with a budget of 80
-    always @(posedge clk_solve) foreach (output_late[lane]) if (output_late[lane] === 1'b1) begin
+    always @(posedge clk_solve) foreach (output_late[lane]) if (output_late[lane] === 1'b1 && checking_outputs) begin
         $display("lane %0d output late at %0t", lane, $time);
         errors++;
     end

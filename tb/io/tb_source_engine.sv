@@ -25,15 +25,15 @@ module tb_source_engine;
     logic [35:0] source_start  [LANES][4];
     logic [35:0] source_change [LANES][4];
     logic [LANES-1:0] source_late;
-    logic [11:0] table_address;
-    logic [26:0] table_data;
-    logic [26:0] unused_data;
+    logic [9:0]  table_address;
+    logic [71:0] table_data;
+    logic [71:0] unused_data;
 
     always #5.555 clk = ~clk;
 
     quarter_sine_rom rom (
         .clk(clk), .address_a(table_address), .data_a(table_data),
-        .address_b(12'd0), .data_b(unused_data));
+        .address_b(10'd0), .data_b(unused_data));
 
     source_engine #(.LANES(LANES)) dut (.*);
 
