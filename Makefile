@@ -50,7 +50,7 @@ accuracy:
 	$(PYTHON) tools/accuracy.py --windows 100000
 
 long:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_top.py --long
+	GRASSBIRD_LONG=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_top.py
 
 faults:
 	$(PYTHON) tools/faults.py run

@@ -22,4 +22,7 @@ power-electronics HIL simulator requirements, and the agreed architecture is the
 .. include:: spec/host_link.rst
 .. include:: spec/host_link_model.rst
 .. include:: spec/image.rst
+.. include:: spec/netlist.rst
+.. include:: spec/model.rst
+.. include:: spec/verification.rst
 .. include:: spec/pins.rst

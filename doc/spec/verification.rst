@@ -1,0 +1,146 @@
+.. ============================================================================
+.. verification.rst  Top-level testbench and test plan
+.. ============================================================================
+
+Verification
+============
+
+Testbench
+---------
+
+The top-level testbench runs the whole image in Verilator (``--timing``) with a C++ harness in ``tb/top``. It
+sees the device only at its pins and registers, and it takes every expected value from this specification or
+from the bit-exact model. The parts of the testbench are listed in the following table.
+
+=====================  ===========================================================================================
+Part                   Function
+=====================  ===========================================================================================
+PLL model              Behavioural EHXPLLL. It measures the reference period, locks after 8 us and places every
+                       output edge from one origin in integer picoseconds, with the phase given by CPHASE and FPHASE
+                       relative to the feedback output. It can be held out of lock to reset the mem domain alone.
+Bridge model           FT245 synchronous FIFO. It drives the 60 MHz usb clock with a drift of up to 1,000 ppm and
+                       a jitter of up to 400 ps, moves RXF#, TXE# and data 5 ns after the rising edge, drives the
+                       bus 3 ns after OE# falls and releases it 3 ns after OE# rises. It injects RXF# and TXE#
+                       stalls and cable pulls, and flags every strobe that breaks the 245 protocol.
+Host model             Frame encoder and reply parser with CRC-16/CCITT-FALSE, sequence numbers, a reply timeout
+                       with resend, OPEN_SESSION after draining the link, and the image loader.
+DAC receiver           24 shift registers clocked by the rising edge of the serial clock of their group (channel
+                       ``c`` on serial clock ``c / 6``) while the chip select is low. A frame must have exactly
+                       16 bits and the data must be stable 3 ns either side of each sampling edge. The load line
+                       copies every input register to the output and records the time and the 24 words.
+Gate driver            Drives a case's gate waveform so that each edge is first taken by the sample of the
+                       sampler rule, half a sample period before that sample's clock edge.
+Lane expectation       The bit-exact model lane and source generator. Every register write that the host makes
+                       to a lane or its sources is also applied to the model, which then runs on the edge records
+                       that the sampler rule gives for the driven waveform.
+=====================  ===========================================================================================
+
+The serial clock edge that the DACs sample on and the mapping of channels to serial clocks are not stated
+elsewhere in this specification. The testbench takes the rising edge and channel ``c`` on serial clock ``c / 6``.
+
+Time alignment
+--------------
+
+Three figures tie the testbench's time to the device's windows. Each is measured once per run, and only
+the top-level ports and the two lane ports named here are observed.
+
+* *Sample instants.* A single gate edge is driven half a period before a known edge of the sample clock, and
+  the sample index and window of its edge record are read from the record port of the lane (``record_data``
+  with its window token). Every later sample instant follows at 20/3 ns.
+* *Window 0.* The window of a case's step 0 is the first window that the lane publishes on its output port
+  (``output_window``) after RUN. The gate waveform of a case is delayed by two windows, so that no edge can fall
+  before RUN has taken effect and the model and the lane see the same records.
+* *Load delay.* A spare lane runs a two-set switch image whose output 0 steps from code ``0x8000`` to
+  ``0xFFFF`` when gate 0 rises. The time from the end of the window of that edge to the first load pulse showing
+  it fixes which window every load pulse carries, for every lane.
+
+A constant offset of the sampler (an edge stamped one sample late in every window) is absorbed by the first
+figure, so it is caught only by the latency test.
+
+Test plan
+---------
+
+Each test group runs in its own process. Every check prints a PASS or FAIL line, and a group ends with the line
+``N passed, N failed``. The checks and the design-review faults they cover are listed in the following table.
+
+==================  ==================================================================  ===========
+Group               Checks                                                              Covers
+==================  ==================================================================  ===========
+unit                CRC check value ``0x29B1``, request encoder, reply parser against   --
+                    stale, corrupted and foreign replies, image reader
+link                OPEN_SESSION, write and read of SCRATCH, BAD_COMMAND for unknown    --
+                    codes and reserved bits, BAD_ADDRESS for unaligned, unmapped and
+                    unbuilt regions, READ_ONLY, bridge protocol
+link_faults         RXF# and TXE# stalls, dropped CRC error and its counter, short      DR-5
+                    frames of 1, 5, 9 and 13 bytes followed at once by a whole frame,
+                    inter-byte timeout and its counter, a write whose ack is lost is
+                    answered from the saved reply and not executed again (a repeated
+                    COUNTER_CLEAR would restart the step count), a retried read gets
+                    the saved word, a restarted host program is executed after
+                    OPEN_SESSION, the same bytes without OPEN_SESSION are a retry
+drift               Link traffic with stalls at +1,000 and -1,000 ppm and 400 ps        --
+                    jitter of the usb clock
+cases               Buck, inverter and diode bridge on lanes 0 to 2 against the model:  DR-1, DR-2,
+                    sampler records, published outputs, every DAC word of every step,   DR-3
+                    counters, STATUS and SWITCH_VECTOR after a halt, events per step
+cable               Cable pull in the middle of a request and of a reply, an idle       DR-5
+                    pull, link resumes without reset or new session, load pulse every
+                    1 us throughout, and the running lane bit-exact over the run
+latency             Gate edge in sample 0 and in sample 149 to the load pulse that      DR-6
+                    shows it, limit 2.5 us for sample 0, the lane bit-exact, DAC
+                    SOURCE, GAIN and OFFSET against the DAC word formula, WORD,
+                    FRAMES, READ_ONLY and BAD_ADDRESS in the DAC region
+directed            Three events and a retry in one step on every test network, shoot-  DR-1, DR-4,
+                    through from sample 149 into sample 0 of the next window, retry     DR-9
+                    limit reached, a vector with no table entry, LANE_RUNNING for
+                    coefficient, table, shape, state and source writes to a running
+                    lane with nothing written, all against the model and the faults
+                    and counters that the specification fixes
+resets              Sample reset: lanes and load pulse held, status bit, gate edge at   DR-5, DR-6
+                    the release, lanes resume without a fault, latency after it.
+                    Mem reset (PLL B out of lock): a retried read executed again,
+                    solvers publish every window, registers at reset values, load
+                    pulse resumes. Usb reset (cable pull): first request after the
+                    plug-in answered at once, pull counted. Solve reset: IN_RESET for
+                    lane and scenario access, status bit, DAC keeps its words, the
+                    first access after the release (sent in the same burst) answered
+                    IN_RESET or with reset values, lane reloads and runs
+==================  ==================================================================  ===========
+
+The three-event steps are found with the model. The model runs the case window by window, and in every window
+without records of its own a copy of the lane tries three gate edges at random samples, with the case's vector
+restored in sample 0 of the next window. The first trial that takes three events and a retry in its step is
+driven on the device. The test fails when no trial qualifies, and it then reports the most events and retries
+that any trial reached.
+
+Every check is shown to fail on a bad expectation. A planted run flips one bit of one expected DAC word, adds
+one to an expected counter, adds a record to an expected window, flips one bit of an expected published output,
+lowers the latency limit to 1 us, expects the wrong CRC check value and expects a count that a re-executed
+COUNTER_CLEAR would give. The wrapper fails unless each named check reports FAIL in its planted run.
+
+Image loading
+-------------
+
+The image of a case does not hold ``LEG_PAIRS``, so the loader writes it from the legs of the case metadata
+before RUN (pair ``p`` from the ``p``-th leg, unused pairs zero).
+
+A CI run skips the coefficient and topology words that are zero, because a lane memory is zero after
+configuration and is written only by the host. The full load, in which every line of the image is written, is
+selected with ``--full-load`` and is part of the long run. A short run uses an inter-byte timeout of 2,000 mem
+cycles, written to FRAME_TIMEOUT, and the long run keeps the default of 131,072.
+
+Running
+-------
+
+``make -C tb/top`` builds the testbench into ``build/top_tb``, and ``COVERAGE=1`` builds it with line coverage.
+``python3 -m pytest tests/test_top.py`` builds it, runs every group and every planted run three at a time, and
+fails on any FAIL line, a missing closing line or a crash. The environment variable ``GRASSBIRD_LONG=1`` runs
+100,000 windows per network with the full load and the default frame timeout, outside CI. A group can also be
+run alone (``build/top_tb/obj_plain/Vgrassbird_top --tests cases --windows 1000``).
+
+Coverage
+--------
+
+With ``GRASSBIRD_COVERAGE=1`` every group writes a ``coverage.dat`` file, and
+``tb/top/coverage_summary.py build/top_tb/run/*/coverage.dat`` gives the share of RTL lines hit, per file and in
+total, against the release target of 90%.

@@ -1,0 +1,336 @@
+// ============================================================================
+// lane_run.cpp  Running a case on a lane and checking it against the model
+// ============================================================================
+
+#include "lane_run.h"
+
+#include <algorithm>
+#include <cstdio>
+#include <map>
+#include <stdexcept>
+
+#include "directed_image.h"
+#include "tests.h"
+
+namespace {
+
+std::string window_text(int64_t window) { return "window " + std::to_string(window); }
+
+}  // namespace
+
+std::vector<GateChange> delay_changes(const std::vector<GateChange>& changes, int windows) {
+    std::vector<GateChange> delayed;
+    for (auto& change : changes) {
+        uint64_t time = change.time_ps == 0 ? 0 : change.time_ps + static_cast<uint64_t>(windows) * US;
+        delayed.push_back({time, change.vector});
+    }
+    return delayed;
+}
+
+bool read_case(const Options& options, const std::string& name, int lane, LaneRun& run, std::string& error) {
+    std::string dir = options.cases + "/" + name;
+    run.name = name;
+    run.lane = lane;
+    run.image = read_image(dir + "/image.txt", lane, error);
+    if (run.image.empty()) return false;
+    auto changes = read_gates(dir + "/gates.txt", error);
+    if (changes.empty()) return false;
+    run.changes = delay_changes(changes, GATE_DELAY_WINDOWS);
+    try {
+        run.legs = grassbird::read_legs(dir + "/meta.json");
+    } catch (const std::exception& failure) {
+        error = failure.what();
+        return false;
+    }
+    return true;
+}
+
+bool load_lane(Bench& bench, LaneRun& run) {
+    bench.expected[run.lane] = std::make_unique<ExpectedLane>();
+    bench.expected[run.lane]->legs = run.legs;
+    std::string error;
+    uint64_t duration = 0;
+    bool ok = bench.load(run.lane, run.image, !bench.options.full_load, error, &duration);
+
+    // LEG_PAIRS is not part of the image, so the loader writes it from the
+    // legs of the case before RUN
+    bool has_legs = false;
+    for (auto& write : run.image) has_legs |= write.address == address::source(run.lane, 0x80);
+    if (ok && !has_legs && !run.legs.empty()) {
+        uint32_t pairs = 0;
+        for (size_t p = 0; p < run.legs.size() && p < 4; ++p)
+            pairs |= (static_cast<uint32_t>(run.legs[p].first & 7) << (8 * p)) |
+                     (static_cast<uint32_t>(run.legs[p].second & 7) << (8 * p + 4));
+        Transaction legs = bench.write(address::source(run.lane, 0x80), pairs);
+        ok = legs.answered && legs.status == status::OK;
+        if (!ok) error = "LEG_PAIRS write " + std::string(legs.answered ? status::name(legs.status) : "not answered");
+    }
+    char text[128];
+    std::snprintf(text, sizeof text, "%zu image lines in %.1f us of simulated time%s", run.image.size(),
+                  duration / 1e6, bench.options.full_load ? "" : ", zero memory words skipped");
+    bench.results.check(ok, run.name + ".load", ok ? text : error);
+    return ok;
+}
+
+bool start_lane(Bench& bench, LaneRun& run) {
+    LaneProbe& probe = bench.probes[run.lane];
+    bench.gates->set(run.lane, run.changes.front().vector);
+    bench.kernel->run_for(2 * US);
+    size_t published = probe.published.size();
+
+    Transaction start = bench.write(address::lane(run.lane, lane_register::CONTROL),
+                                    lane_register::RUN | lane_register::FAULT_CLEAR | lane_register::COUNTER_CLEAR);
+    if (!bench.results.check(start.answered && start.status == status::OK, run.name + ".run",
+                             start.answered ? status::name(start.status) : "no reply"))
+        return false;
+
+    // window 0 is the first window the lane publishes after RUN
+    bool seen = bench.kernel->run_until([&] { return probe.published.size() > published; }, 4 * US);
+    if (!bench.results.check(probe.found && seen, run.name + ".first_step",
+                             !probe.found ? "no probe on the output port of lane " + std::to_string(run.lane)
+                                          : seen ? "" : "no step published within 4 us of RUN"))
+        return false;
+    run.first_window = bench.unwrap_window(probe.published[published].window);
+    run.published_at = probe.published[published].time;
+
+    // the delayed waveform must start after now
+    uint64_t earliest = UINT64_MAX;
+    for (auto& change : run.changes)
+        if (change.time_ps) {
+            earliest = bench.time_base.sample_time(run.first_window * 150 + case_sample(change.time_ps));
+            break;
+        }
+    bool in_time = earliest > bench.kernel->now() + 100 * NS;
+    if (!bench.results.check(in_time, run.name + ".gates_in_time",
+                             in_time ? "" : "first gate edge due before it can be driven"))
+        return false;
+    bench.gates->play(run.lane, run.changes, bench.time_base, run.first_window);
+    return true;
+}
+
+bool measure_load_delay(Bench& bench, int lane) {
+    LaneRun run;
+    run.name = "load_delay";
+    run.lane = lane;
+    run.image = make_switch_image(lane, SwitchImage());
+    run.changes = {{0, 0x00}};
+    if (!load_lane(bench, run) || !start_lane(bench, run)) return false;
+    bench.expected[lane].reset();
+
+    int64_t window = bench.time_base.sample_at(bench.kernel->now()) / 150 + 2;
+    bench.gates->set_at(bench.time_base.sample_time(window * 150) - static_cast<uint64_t>(SAMPLE_PERIOD_PS / 2), lane,
+                        0x01);
+    uint64_t window_end = bench.time_base.sample_time((window + 1) * 150);
+    size_t seen = bench.dac->loads.size();
+    const LoadPulse* shown = nullptr;
+    bench.kernel->run_until([&] {
+        for (size_t k = seen; k < bench.dac->loads.size(); ++k)
+            if (bench.dac->loads[k].words[4 * lane] == 0xFFFF) {
+                shown = &bench.dac->loads[k];
+                return true;
+            }
+        return false;
+    }, 8 * US);
+    if (!bench.results.check(shown && shown->time > window_end, "load_delay.measured",
+                             shown ? "" : "a gate edge on lane " + std::to_string(lane) + " never reached its DAC"))
+        return false;
+    bench.load_delay = static_cast<int64_t>(shown->time - window_end);
+    char text[96];
+    std::snprintf(text, sizeof text, "the load pulse of a window comes %.3f us after the window ends",
+                  bench.load_delay / 1e6);
+    bench.results.note(text);
+    return true;
+}
+
+void run_windows(Bench& bench, const LaneRun& run, int windows) {
+    uint64_t end = bench.time_base.sample_time((run.first_window + windows + 3) * 150);
+    if (end > bench.kernel->now()) bench.kernel->run_for(end - bench.kernel->now());
+}
+
+LaneOutcome finish_lane(Bench& bench, LaneRun& run, const std::string& tag) {
+    LaneOutcome result;
+    Results& results = bench.results;
+    const Options& options = bench.options;
+    const std::string name = tag;
+    ExpectedLane& expected = *bench.expected[run.lane];
+    LaneProbe& probe = bench.probes[run.lane];
+
+    // halt without telling the model, then count the steps taken
+    Transaction halt = bench.host->write(address::lane(run.lane, lane_register::CONTROL), 0);
+    bench.kernel->run_for(3 * US);
+    Transaction steps = bench.host->read(address::lane(run.lane, lane_register::COUNTERS));
+    if (!results.check(halt.answered && halt.status == status::OK && steps.answered && steps.status == status::OK,
+                       name + ".halt", halt.answered && steps.answered ? "" : "halt or STEPS read not answered"))
+        return result;
+    run.steps = static_cast<int>(steps.data);
+    expected.run_case(run.changes, run.steps);
+    int windows = static_cast<int>(expected.steps.size());
+    if (!results.check(windows == run.steps && windows > 0, name + ".model_ran",
+                       "model stepped " + std::to_string(windows) + " of " + std::to_string(run.steps) +
+                       " windows"))
+        return result;
+
+    // events per step
+    std::map<int, int> histogram;
+    int retries = 0, cuts = 0;
+    for (auto& step : expected.steps) {
+        ++histogram[step.events];
+        retries += step.retries;
+        cuts += step.cut != grassbird::kCutNone;
+    }
+    std::string table;
+    for (auto& entry : histogram) table += " " + std::to_string(entry.first) + ":" + std::to_string(entry.second);
+    results.note(name + ": " + std::to_string(windows) + " steps, events per step (events:steps)" + table +
+                 ", " + std::to_string(retries) + " retries, " + std::to_string(cuts) + " cuts");
+
+    // sampler records, split into windows by their tokens
+    {
+        std::map<int64_t, std::vector<uint32_t>> actual;
+        std::vector<uint32_t> pending;
+        for (auto& record : probe.records) {
+            if (record.word & 0x20000) {
+                actual[bench.unwrap_window(static_cast<uint16_t>(record.word))] = pending;
+                pending.clear();
+            } else {
+                pending.push_back(record.word);
+            }
+        }
+        std::string detail;
+        for (int k = 0; k < windows && detail.empty(); ++k) {
+            std::vector<uint32_t> want;
+            for (auto& record : expected.records[k]) want.push_back(grassbird::encode_record(record));
+            if (k == windows / 2 && planted(options, "record")) want.push_back(0x00100);
+            auto found = actual.find(run.first_window + k);
+            if (found == actual.end()) detail = window_text(k) + ": no token";
+            else if (found->second != want) {
+                detail = window_text(k) + ": records";
+                for (auto w : found->second) detail += " " + hex(w, 5);
+                detail += ", expected";
+                for (auto w : want) detail += " " + hex(w, 5);
+            }
+        }
+        results.check(detail.empty(), name + ".sampler_records", detail);
+    }
+
+    // published outputs at the lane port
+    {
+        std::map<int64_t, const PublishedStep*> actual;
+        for (auto& step : probe.published) actual[bench.unwrap_window(step.window)] = &step;
+        std::string detail;
+        for (int k = 0; k < windows && detail.empty(); ++k) {
+            auto found = actual.find(run.first_window + k);
+            if (found == actual.end()) {
+                detail = window_text(k) + ": not published";
+                continue;
+            }
+            for (int o = 0; o < 4 && detail.empty(); ++o) {
+                int32_t want = static_cast<int32_t>(expected.steps[k].output[o] >> 18);
+                if (k == windows / 2 && o == 0 && planted(options, "output")) want ^= 1;
+                if (found->second->value[o] != want)
+                    detail = window_text(k) + " output " + std::to_string(o) + ": " +
+                             std::to_string(found->second->value[o]) + ", expected " + std::to_string(want);
+            }
+        }
+        results.check(detail.empty(), name + ".published_outputs", detail);
+    }
+
+    // DAC words at the pins, every channel of the lane in every window
+    {
+        auto channels = grassbird::default_dac_channels();
+        std::vector<std::array<uint16_t, 4>> want(windows);
+        for (int k = 0; k < windows; ++k)
+            for (int o = 0; o < 4; ++o) {
+                auto& channel = channels[4 * run.lane + o];
+                want[k][o] = grassbird::dac_word(expected.steps[k].output[channel.output], channel.gain,
+                                                 channel.offset);
+            }
+        if (planted(options, "dac")) want[windows / 2][0] ^= 0x0001;
+
+        // the load pulse of window 0 comes load_delay after it ends; without
+        // that figure the offset with the fewest differences is taken
+        auto& loads = bench.dac->loads;
+        size_t first = 0;
+        int offsets = 4;
+        if (bench.load_delay >= 0) {
+            uint64_t due = bench.time_base.sample_time((run.first_window + 1) * 150) + bench.load_delay - 1 * NS;
+            while (first < loads.size() && loads[first].time < due) ++first;
+            offsets = 1;
+        } else {
+            while (first < loads.size() && loads[first].time < run.published_at) ++first;
+        }
+        int best_offset = -1, best_mismatches = windows * 4 + 1;
+        for (int offset = 0; offset < offsets; ++offset) {
+            int mismatches = 0;
+            for (int k = 0; k < windows; ++k) {
+                size_t index = first + offset + k;
+                if (index >= loads.size()) {
+                    mismatches += 4;
+                    continue;
+                }
+                for (int o = 0; o < 4; ++o) mismatches += loads[index].words[4 * run.lane + o] != want[k][o];
+            }
+            if (mismatches < best_mismatches) {
+                best_mismatches = mismatches;
+                best_offset = offset;
+            }
+        }
+        std::string detail;
+        for (int k = 0; k < windows && detail.empty(); ++k) {
+            size_t index = first + best_offset + k;
+            if (index >= loads.size()) {
+                detail = window_text(k) + ": no load pulse";
+                break;
+            }
+            for (int o = 0; o < 4 && detail.empty(); ++o) {
+                uint16_t got = loads[index].words[4 * run.lane + o];
+                if (got != want[k][o])
+                    detail = window_text(k) + " channel " + std::to_string(4 * run.lane + o) + ": " +
+                             hex(got, 4) + ", expected " + hex(want[k][o], 4);
+            }
+        }
+        if (!detail.empty()) detail += " (" + std::to_string(best_mismatches) + " words differ)";
+        results.check(detail.empty(), name + ".dac_words", detail);
+        if (detail.empty() && first + best_offset < loads.size()) {
+            uint64_t window_end = bench.time_base.sample_time((run.first_window + 1) * 150);
+            char text[128];
+            std::snprintf(text, sizeof text, "%d windows x 4 channels bit-exact, load pulse %.3f us after its window ends",
+                          windows, (static_cast<double>(loads[first + best_offset].time) - window_end) / 1e6);
+            results.note(name + ": " + text);
+        }
+    }
+
+    // counters and status after the halt
+    auto counters = bench.read_counters(run.lane);
+    if (results.check(counters.has_value(), name + ".counters_read", counters ? "" : "a counter read was refused")) {
+        result.counters = *counters;
+        std::string detail;
+        for (int c = 0; c < grassbird::kCounterCount; ++c) {
+            uint32_t want = expected.lane.counter(static_cast<grassbird::Counter>(c));
+            if (c == grassbird::kEvents && planted(options, "counter")) ++want;
+            if ((*counters)[c] != want && detail.size() < 300)
+                detail += std::string(detail.empty() ? "" : ", ") + grassbird::kCounterNames[c] + " " +
+                          std::to_string((*counters)[c]) + " expected " + std::to_string(want);
+        }
+        results.check(detail.empty(), name + ".counters", detail);
+        char text[160];
+        std::snprintf(text, sizeof text, "%s: STEPS %u EVENTS %u GATE %u DIODE %u RETRIES %u CUTS %u/%u/%u",
+                      name.c_str(), (*counters)[grassbird::kSteps], (*counters)[grassbird::kEvents],
+                      (*counters)[grassbird::kGateEvents], (*counters)[grassbird::kDiodeEvents],
+                      (*counters)[grassbird::kRetries], (*counters)[grassbird::kCutFourth],
+                      (*counters)[grassbird::kCutRetry], (*counters)[grassbird::kCutCycles]);
+        results.note(text);
+    }
+
+    Transaction lane_status = bench.host->read(address::lane(run.lane, lane_register::STATUS));
+    Transaction vector = bench.host->read(address::lane(run.lane, lane_register::SWITCH_VECTOR));
+    uint32_t want_status = (expected.lane.fault() ? 2u : 0u) | (static_cast<uint32_t>(expected.lane.fault_cause()) << 8);
+    uint32_t want_vector = expected.lane.vector() | (static_cast<uint32_t>(expected.lane.set()) << 16);
+    results.check(lane_status.answered && (lane_status.data & 0xFF03) == want_status, name + ".status",
+                  "STATUS " + hex(lane_status.data) + ", expected fault and cause " + hex(want_status));
+    results.check(vector.answered && (vector.data & 0x1F0FFF) == want_vector, name + ".switch_vector",
+                  "SWITCH_VECTOR " + hex(vector.data) + ", expected " + hex(want_vector));
+    result.read = counters.has_value() && lane_status.answered && vector.answered;
+    result.status = lane_status.data;
+    result.vector = vector.data;
+    return result;
+}

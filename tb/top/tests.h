@@ -1,0 +1,23 @@
+// ============================================================================
+// tests.h  Top-level test groups
+// ============================================================================
+
+#pragma once
+
+#include "bench.h"
+
+using TestFunction = void (*)(const Options&, Results&);
+
+void test_unit(const Options& options, Results& results);
+void test_link(const Options& options, Results& results);
+void test_link_faults(const Options& options, Results& results);
+void test_cable(const Options& options, Results& results);
+void test_drift(const Options& options, Results& results);
+void test_cases(const Options& options, Results& results);
+void test_latency(const Options& options, Results& results);
+void test_directed(const Options& options, Results& results);
+void test_resets(const Options& options, Results& results);
+
+// shared steps of the groups
+bool bridge_clean(Bench& bench, const std::string& name);
+bool planted(const Options& options, const char* name);
