@@ -2,8 +2,13 @@
 # test_coefgen.py  Coefficient generator unit tests
 # ============================================================================
 
+import os
 import sys
 from pathlib import Path
+
+# small matrices, so one BLAS thread avoids oversubscribing the machine
+for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
 
 import numpy as np
 import pytest
@@ -207,7 +212,7 @@ def test_refuse_source_loop():
 def test_refuse_source_derivative():
     text = load_text("buck_dcm")
     text["elements"].append({"name": "cin", "kind": "capacitor", "nodes": ["in", "gnd"], "value": 1e-6,
-                             "full_scale": 100.0})
+                             "full_scale": 100.0, "initial": 48.0})
     text["outputs"][3] = {"name": "icin", "current": "cin", "full_scale": 20.0}
     refused(text, "source derivative")
 
@@ -215,7 +220,7 @@ def test_refuse_source_derivative():
 # ----------------------------------------------------------------------------
 # Discretization against a fine-step integration
 # ----------------------------------------------------------------------------
-@pytest.mark.parametrize("name", ["buck_dcm", "full_size", "bridge_rc"])
+@pytest.mark.parametrize("name", ["buck_dcm", "full_size", "bridge_rc", "inverter_rl"])
 def test_discretization_exact(generators, name):
     generator = generators[name]
     network = generator.network
@@ -237,6 +242,146 @@ def test_discretization_exact(generators, name):
         fine = solution.y[:, -1]
         exact = data.phi @ x0 + data.g0 @ u0 + data.g1 @ du
         assert np.max(np.abs((fine - exact) / scale_x)) < 1e-9, f"set {data.index}"
+
+
+# ----------------------------------------------------------------------------
+# Curvature rows and the scaled source change
+# ----------------------------------------------------------------------------
+STIFF = pytest.mark.xfail(strict=True, reason="the 100 ns snubber of full_size leaves the start with "
+                                              "ten times its step increment, and the parabola overshoots")
+
+
+@pytest.mark.parametrize("name", ["buck_dcm", "bridge_rc", pytest.param("full_size", marks=STIFF)])
+def test_parabola_within_step(generators, name):
+    """STATE and CURV rows put the state on a parabola that meets the exact path at both ends and
+    leaves the start with its slope, so within the step it beats the straight line."""
+    generator = generators[name]
+    network = generator.network
+    n, m = network.n, network.m
+    scale_x = np.array([s.full_scale for s in network.states])
+    scale_u = np.array([s.full_scale for s in network.sources])
+    rng = np.random.default_rng(5)
+    for data in generator.sets:
+        connection = data.connection
+        x0 = connection.P @ (rng.uniform(-0.3, 0.3, n) * scale_x) + connection.Pu @ np.zeros(m)
+        u0 = rng.uniform(0.1, 0.3, m) * scale_u
+        du = np.zeros(m)
+        operand = np.concatenate([x0 / scale_x, u0 / scale_u, du / scale_u * coefgen.CHANGE_GAIN])
+        dx = np.array([data.row_values[(coefgen.ROLE_STATE, i)] @ operand for i in range(n)]) * scale_x
+        ec = np.array([data.row_values[(coefgen.ROLE_CURV, i)] @ operand for i in range(n)]) * scale_x
+        slope = (connection.A @ x0 + connection.B @ u0) * netlist.STEP
+        assert np.max(np.abs((dx - ec - slope) / scale_x)) < 1e-12
+        worst_parabola = worst_line = 0.0
+        for sigma in (0.25, 0.5, 0.75):
+            exact = expm_path(connection, x0, u0, sigma * netlist.STEP)
+            parabola = x0 + dx * sigma - ec * sigma * (1 - sigma)
+            line = x0 + dx * sigma
+            worst_parabola = max(worst_parabola, np.max(np.abs((parabola - exact) / scale_x)))
+            worst_line = max(worst_line, np.max(np.abs((line - exact) / scale_x)))
+        assert worst_parabola <= worst_line + 1e-15, f"set {data.index}"
+
+
+@pytest.mark.parametrize("name", ["buck_dcm", "bridge_rc", "full_size"])
+def test_fitted_parabola_within_step(name):
+    """The least-squares curvature keeps both ends and beats the straight line on every network."""
+    generator = coefgen.Generator(netlist.parse(load_text(name)), curvature="fit")
+    network = generator.network
+    n, m = network.n, network.m
+    scale_x = np.array([s.full_scale for s in network.states])
+    scale_u = np.array([s.full_scale for s in network.sources])
+    rng = np.random.default_rng(5)
+    for data in generator.sets:
+        connection = data.connection
+        x0 = connection.P @ (rng.uniform(-0.3, 0.3, n) * scale_x)
+        u0 = rng.uniform(0.1, 0.3, m) * scale_u
+        operand = np.concatenate([x0 / scale_x, u0 / scale_u, np.zeros(m)])
+        dx = np.array([data.row_values[(coefgen.ROLE_STATE, i)] @ operand for i in range(n)]) * scale_x
+        ec = np.array([data.row_values[(coefgen.ROLE_CURV, i)] @ operand for i in range(n)]) * scale_x
+        parabola = [x0 + dx * sigma - ec * sigma * (1 - sigma) for sigma in (0.25, 0.5, 0.75)]
+        exact = [expm_path(connection, x0, u0, sigma * netlist.STEP) for sigma in (0.25, 0.5, 0.75)]
+        line = [x0 + dx * sigma for sigma in (0.25, 0.5, 0.75)]
+        worst_parabola = max(np.max(np.abs((a - b) / scale_x)) for a, b in zip(parabola, exact))
+        worst_line = max(np.max(np.abs((a - b) / scale_x)) for a, b in zip(line, exact))
+        assert worst_parabola <= worst_line + 1e-15, f"set {data.index}"
+
+
+def expm_path(connection, x0, u0, t):
+    from scipy.linalg import expm
+    n, m = len(x0), len(u0)
+    augmented = np.zeros((n + m, n + m))
+    augmented[:n, :n] = connection.A * t
+    augmented[:n, n:] = connection.B * t
+    return (expm(augmented) @ np.concatenate([x0, u0]))[:n]
+
+
+def test_change_columns_scaled(generators):
+    generator = generators["bridge_rc"]
+    network = generator.network
+    n, m = network.n, network.m
+    for data in generator.sets:
+        for i in range(n):
+            row = data.row_values[(coefgen.ROLE_STATE, i)]
+            expected = data.g1[i] * network.sources[0].full_scale / network.states[i].full_scale / 256.0
+            assert row[n + m] == pytest.approx(expected, rel=1e-12, abs=1e-18)
+
+
+def test_fast_source_refused():
+    text = load_text("bridge_rc")
+    text["sources"][0]["frequency"] = 2000.0
+    refused(text, "more than 1/256 of its full scale")
+
+
+# ----------------------------------------------------------------------------
+# Dependent states
+# ----------------------------------------------------------------------------
+def test_star_cutset_removes_a_state(generators):
+    network = generators["inverter_rl"].network
+    assert [s.name for s in network.states] == ["la", "lb"]
+    assert np.allclose(network.expand_x[2], [-1.0, -1.0]) and not network.expand_u.any()
+    text = load_text("inverter_rl")
+    text["outputs"] = [{"name": "ic", "current": "lc", "full_scale": 100.0}]
+    generator = coefgen.Generator(netlist.parse(text))
+    free = [data for data in generator.sets if np.allclose(data.connection.P, np.eye(2))]
+    assert free
+    for data in free:
+        cx, cu, cd = data.connection.output[0]
+        assert np.allclose(cx, [-1.0, -1.0]) and np.allclose(cu, 0.0, atol=1e-12) and np.allclose(cd, 0.0, atol=1e-12)
+
+
+def test_capacitor_loop_removes_a_state():
+    text = rc_ladder(2)
+    text["elements"].append({"name": "cp", "kind": "capacitor", "nodes": ["n2", "0"], "value": 2e-6,
+                             "full_scale": 10.0})
+    text["outputs"] = [{"name": "vcp", "state": "cp", "full_scale": 10.0}]
+    generator = coefgen.Generator(netlist.parse(text))
+    network = generator.network
+    assert [s.name for s in network.states] == ["c1", "c2"]
+    assert np.allclose(network.expand_x[2], [0.0, 1.0])
+    # the paralleled capacitors act as one of 3 uF
+    connection = generator.sets[0].connection
+    assert connection.A[1, 1] == pytest.approx(-1.0 / (10.0 * 3e-6), rel=1e-9)
+
+
+def test_initial_values_must_meet_constraints():
+    text = load_text("inverter_rl")
+    text["elements"][0]["initial"] = 1.0
+    refused(text, "initial values break the constraint that removes lc")
+
+
+# ----------------------------------------------------------------------------
+# Hints at zero current
+# ----------------------------------------------------------------------------
+def test_zero_current_turn_off_is_listed(generators):
+    """t_ah turning off while every other leg is open names d_al, whose position carries no current."""
+    generator = generators["inverter_rl"]
+    names = [s.name for s in generator.network.switches]
+    alone = 1 << names.index("t_ah")
+    assert alone in generator.valid
+    result = generator.apply_gates(alone, 0)
+    assert result == 1 << names.index("d_al")
+    assert generator.valid[result] == generator.valid[0] == 0
+    for name in NETWORKS:
+        assert generators[name].checks()["hinted_vectors_not_listed"] == 0, name
 
 
 # ----------------------------------------------------------------------------
@@ -298,8 +443,8 @@ def test_placement(generators, name):
                 words = [memory[(p, base + c)] for c in range(32)]
                 assert all(word < (1 << 18) for word in words)
                 assert words[w:31] == [0] * (31 - w)
-                role, index, shift = words[31] >> 15, (words[31] >> 11) & 0xF, (words[31] >> 6) & 0x1F
-                assert words[31] & 0x3F == 0
+                role, index, shift = words[31] >> 14, (words[31] >> 10) & 0xF, (words[31] >> 5) & 0x1F
+                assert words[31] & 0x1F == 0
                 if role == 0:
                     assert words == [0] * 32
                 rows.append((batch, p, role, index, shift, [signed18(x) for x in words[:w]]))
@@ -309,12 +454,13 @@ def test_placement(generators, name):
             quad_of.setdefault(batch * 6 + p // 4, []).append((p % 4, role, index, shift, values))
         quads = [quad_of[q] for q in sorted(quad_of)]
         assert sorted(quad_of) == list(range(len(quads)))
-        state_quads = (n + 3) // 4
+        state_quads = (n + 1) // 2
         output_quads = (len(network.outputs) + 1) // 2
         assert len(quads) == state_quads + output_quads + len(data.live)
         for q in range(state_quads):
             for position, role, index, shift, values in quads[q]:
-                assert role == coefgen.ROLE_STATE and index == 4 * q + position
+                assert role == [coefgen.ROLE_STATE, coefgen.ROLE_CURV][position % 2]
+                assert index == 2 * q + position // 2
         for q in range(output_quads):
             for position, role, index, shift, values in quads[state_quads + q]:
                 assert role == [coefgen.ROLE_OUT, coefgen.ROLE_KOUT][position % 2]
@@ -332,7 +478,7 @@ def test_placement(generators, name):
             assert np.max(np.abs(combined / 2.0 ** (19 + quad[1][3]) - target)) <= 0.5 * 2.0 ** -(19 + quad[1][3])
         for quad in quads:
             for position, role, index, shift, values in quad:
-                if role in (coefgen.ROLE_STATE, coefgen.ROLE_KROW, coefgen.ROLE_OUT, coefgen.ROLE_KOUT):
+                if role in coefgen.PLAIN_ROLES:
                     target = data.row_values[(role, index)]
                     assert np.max(np.abs(np.array(values) / 2.0 ** (10 + shift) - target)) <= 0.5 * 2.0 ** -(10 + shift)
                     if shift < 31:
@@ -343,6 +489,7 @@ def test_case_figures(generators):
     """Shapes of the test networks, as the lane must hold them."""
     figures = {name: generators[name].report() for name in NETWORKS}
     assert figures["inverter_rl"]["sets"] == 27 and figures["inverter_rl"]["batches"] == 1
+    assert figures["inverter_rl"]["n"] == 2 and figures["inverter_rl"]["quads_max"] == 6
     assert figures["full_size"]["n"] == 12 and figures["full_size"]["m"] == 4
     assert figures["full_size"]["batches"] == 4
     assert len(generators["full_size"].network.switches) == 12
@@ -378,7 +525,7 @@ def test_rows_under_lane_arithmetic(generators, name):
             limit = int(2 ** 34 / max(1.0, np.sum(np.abs(data.row_values[key]))))
             operands = [int(v) for v in rng.integers(-limit, limit, size=w)]
             scaled = np.array(operands, dtype=float)
-            if role in (coefgen.ROLE_STATE, coefgen.ROLE_KROW, coefgen.ROLE_OUT, coefgen.ROLE_KOUT):
+            if role in coefgen.PLAIN_ROLES:
                 target = data.row_values[(role, index)]
                 result = plain_result(words, shift, operands)
                 bound = (np.sum(np.abs(target)) + 1.0) * 2 ** 17 + 2 ** (shift - 8 if shift > 8 else 0)

@@ -5,8 +5,13 @@
 import json
 import math
 import subprocess
+import os
 import sys
 from pathlib import Path
+
+# small matrices, so one BLAS thread avoids oversubscribing the machine
+for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
 
 import numpy as np
 import pytest
@@ -210,3 +215,50 @@ def test_cases_short(tmp_path):
                              "--out", str(tmp_path)], capture_output=True, text=True, timeout=900)
     assert result.returncode == 0 and result.stdout == ""
     assert before == {p: p.stat().st_mtime_ns for p in tmp_path.glob("*/*.txt")}
+
+
+# ----------------------------------------------------------------------------
+# Sampled gate edges and the float lane
+# ----------------------------------------------------------------------------
+def test_sampled_edges():
+    edges = [(0, 0x00), (1, 0x01), (6000, 0x03), (6666, 0x01), (20000, 0x00), (20001, 0x04), (1000000, 0x05)]
+    result = reference.sampled_edges(edges)
+    step = 1e-6 / 150
+    # 1 ps and 6000 ps fall in sample 1, 6666 ps in sample 1 too, 20000 ps in sample 3
+    assert [v for _, v in result] == [0x01, 0x00, 0x04, 0x05]
+    assert result[0][0] == pytest.approx(step, rel=1e-12)
+    assert result[1][0] == pytest.approx(3 * step, rel=1e-12)
+    assert result[2][0] == pytest.approx(4 * step, rel=1e-12)
+    assert result[3][0] == 1e-6
+
+
+FLOAT_LANE = ROOT / "tools" / "float_lane.py"
+
+
+def test_float_lane_start_up(tmp_path):
+    """Leg a alone turns off at zero current, and the float lane keeps its events within one sample."""
+    windows = 4000
+    result = subprocess.run([sys.executable, str(CASE_BUILDER), "inverter_rl_start", "--windows", str(windows),
+                             "--out", str(tmp_path)], capture_output=True, text=True, timeout=900)
+    assert result.returncode == 0, result.stdout + result.stderr
+    case = tmp_path / "inverter_rl_start"
+    network = ROOT / "tests" / "cases" / "inverter_rl" / "network.yaml"
+    result = subprocess.run([sys.executable, str(FLOAT_LANE), str(case), "--network", str(network),
+                             "--windows", str(windows), "--out", str(case / "float")],
+                            capture_output=True, text=True, timeout=900)
+    assert result.returncode == 0, result.stdout + result.stderr
+    counters = dict(line.split() for line in (case / "float" / "counters.txt").read_text().split("\n") if line)
+    assert counters["invalid_vector"] == "0" and counters["first_fault"] == "0"
+    events = [line.split() for line in (case / "float" / "events.txt").read_text().split("\n") if line]
+    names = [s["name"] for s in json.loads((case / "meta.json").read_text())["switches"]]
+    # a zero-current turn-off of t_ah while legs b and c are still held off
+    assert any(names[int(k)] == "d_al" and s == "1" and kind == "G" and int(w) < 2000 for w, _, k, s, kind in events)
+    compared = run_compare(case / "ref_events.txt", case / "float" / "events.txt")
+    assert compared.returncode == 0, compared.stdout
+
+
+def test_float_lane_refuses_bad_case(tmp_path):
+    result = subprocess.run([sys.executable, str(FLOAT_LANE), str(tmp_path), "--network",
+                             str(ROOT / "tests" / "cases" / "buck_dcm" / "network.yaml"), "--windows", "10",
+                             "--out", str(tmp_path / "float")], capture_output=True, text=True, timeout=300)
+    assert result.returncode == 2 and "FAIL" in result.stderr

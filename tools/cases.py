@@ -69,7 +69,7 @@ def build_case(folder, out, force=False, log=print, windows=None):
 
         def make_simulation():
             plant = reference.Plant(network, generator.analyzer, generator.source_registers,
-                                    set(generator.valid))
+                                    set(generator.valid), generator.dead_diodes())
             x0 = np.array([s.initial for s in network.states])
             vector = plant.settle(0, x0, 0.0)
             return reference.Simulation(plant, generator.hints, plant.project(vector, x0, 0.0), vector)

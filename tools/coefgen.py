@@ -31,8 +31,12 @@ COEFFICIENT_MAX = 2 ** 17 - 1
 LIVE_TOLERANCE = 1e-9
 CLEAN_TOLERANCE = 1e-12
 
-ROLE_UNUSED, ROLE_STATE, ROLE_KROW, ROLE_CHI, ROLE_CLO, ROLE_CEXT, ROLE_OUT, ROLE_KOUT = range(8)
-ROLE_NAMES = ["unused", "STATE", "KROW", "CHI", "CLO", "CEXT", "OUT", "KOUT"]
+ROLE_UNUSED, ROLE_STATE, ROLE_KROW, ROLE_CHI, ROLE_CLO, ROLE_CEXT, ROLE_OUT, ROLE_KOUT, ROLE_CURV = range(9)
+ROLE_NAMES = ["unused", "STATE", "KROW", "CHI", "CLO", "CEXT", "OUT", "KOUT", "CURV"]
+PLAIN_ROLES = (ROLE_STATE, ROLE_KROW, ROLE_OUT, ROLE_KOUT, ROLE_CURV)
+
+# the lane broadcasts du * 2**8, so du columns carry 2**-8
+CHANGE_GAIN = 2 ** 8
 
 DEFAULT_BAND = 2 ** 17
 DEFAULT_RETRY_LIMIT = 3
@@ -73,7 +77,7 @@ def fresh_row(values):
 
 
 def descriptor(role, index, shift):
-    return (role << 15) | (index << 11) | (shift << 6)
+    return (role << 14) | (index << 10) | (shift << 5)
 
 
 def word18(value):
@@ -99,6 +103,39 @@ def discretize(connection, n, m, h=STEP):
     return phi, g0, g1
 
 
+def curvature(connection, phi, g0, g1, h=STEP):
+    """Increment less h times the slope at the segment start, after the entry projection."""
+    n = phi.shape[0]
+    slope_x = connection.A @ connection.P * h
+    slope_u = (connection.A @ connection.Pu + connection.B) * h
+    return phi - np.eye(n) - slope_x, g0 - slope_u, g1 - connection.Bd
+
+
+def fitted_curvature(connection, increment, h=STEP, points=48):
+    """Curvature of the parabola through both ends that is nearest the exact path in least squares."""
+    n = increment.shape[0]
+    m = (increment.shape[1] - n) // 2
+    size = n + 2 * m
+    augmented = np.zeros((size, size))
+    augmented[:n, :n] = connection.A * h
+    augmented[:n, n:n + m] = connection.B * h
+    augmented[:n, n + m:] = connection.Bd
+    augmented[n:n + m, n + m:] = np.eye(m)
+    entry = np.eye(size)
+    entry[:n, :n] = connection.P
+    entry[:n, n:n + m] = connection.Pu
+    start = np.hstack([np.eye(n), np.zeros((n, 2 * m))])
+    nodes, weights = np.polynomial.legendre.leggauss(points)
+    nodes, weights = (nodes + 1.0) / 2.0, weights / 2.0
+    moment = np.zeros((n, size))
+    for sigma, weight in zip(nodes, weights):
+        path = (expm(augmented * sigma) @ entry)[:n]
+        moment += weight * sigma * (1.0 - sigma) * (path - start - increment * sigma)
+    # the integral of (sigma (1 - sigma))**2 over one step is 1/30
+    bend = -30.0 * moment
+    return bend[:, :n], bend[:, n:n + m], bend[:, n + m:]
+
+
 def clean(matrix, tolerance=CLEAN_TOLERANCE):
     result = np.array(matrix, dtype=float)
     result[np.abs(result) < tolerance] = 0.0
@@ -119,11 +156,13 @@ class SetData:
     dead: dict
     rows: list = field(default_factory=list)
     quads: list = field(default_factory=list)
+    connection: object = None
 
 
 class Generator:
-    def __init__(self, network, states_max=netlist.MAX_STATES):
+    def __init__(self, network, states_max=netlist.MAX_STATES, curvature="taylor"):
         self.network = network
+        self.curvature = curvature
         self.states_max = states_max
         self.analyzer = netlist.Analyzer(network)
         lane = network.lane
@@ -135,12 +174,18 @@ class Generator:
         if not 0 <= self.band < 2 ** 32:
             raise NetlistError("band out of its register field")
         net = network
-        self.column_scale = np.array([s.full_scale for s in net.states]
-                                     + [s.full_scale for s in net.sources] * 2)
+        self.column_scale = np.array([s.full_scale for s in net.states] + [s.full_scale for s in net.sources]
+                                     + [s.full_scale / CHANGE_GAIN for s in net.sources])
+        for source in net.sources:
+            change = abs(source.amplitude) * 2 * math.pi * source.frequency * STEP
+            if change * CHANGE_GAIN >= source.full_scale:
+                raise NetlistError(f"source {source.name} changes by {change:.4g} in a step, more than "
+                                   f"1/{CHANGE_GAIN} of its full scale")
         self._vectors()
         self._sets()
         self._layout()
         self._hints()
+        self._hint_results()
         self._registers()
 
     # scaled quantity rows ---------------------------------------------------
@@ -200,6 +245,9 @@ class Generator:
                     if sign is None or sign == "0":
                         continue
                     on = vector >> k & 1
+                    # an on diode whose position can carry no current sits at zero current
+                    if on and not mask >> net.switches[k].position & 1:
+                        continue
                     if (on and sign != "+") or (not on and sign != "-"):
                         consistent = False
                         break
@@ -225,8 +273,14 @@ class Generator:
             dead = {k: signs[k] for k in net.diodes() if signs[k] is not None}
             data = SetData(index, mask, phi, g0, g1, live, dead)
             increment = np.hstack([phi - np.eye(n), g0, g1])
+            if self.curvature == "fit":
+                bend = np.hstack(fitted_curvature(connection, increment))
+            else:
+                bend = np.hstack(curvature(connection, phi, g0, g1))
+            data.connection = connection
             for i in range(n):
                 data.rows.append((ROLE_STATE, i, self._scale_row(increment[i], net.states[i].full_scale)))
+                data.rows.append((ROLE_CURV, i, self._scale_row(bend[i], net.states[i].full_scale)))
             for o, output in enumerate(net.outputs):
                 fresh, change = self._quantity_rows(connection.output[o], increment, output.full_scale,
                                                     f"output {output.name}")
@@ -261,8 +315,10 @@ class Generator:
         for data in self.sets:
             rows = {(role, index): values for role, index, values in data.rows}
             quads = []
-            for first in range(0, n, 4):
-                quads.append([(ROLE_STATE, i) if i < n else None for i in range(first, first + 4)])
+            for first in range(0, n, 2):
+                quad = [(ROLE_STATE, first), (ROLE_CURV, first)]
+                quad += [(ROLE_STATE, first + 1), (ROLE_CURV, first + 1)] if first + 1 < n else [None, None]
+                quads.append(quad)
             outputs = len(net.outputs)
             for first in range(0, outputs, 2):
                 quad = [(ROLE_OUT, first), (ROLE_KOUT, first)]
@@ -335,7 +391,7 @@ class Generator:
             return node
 
         stiff = [s.nodes for s in net.sources if s.kind == "voltage"]
-        stiff += [s.terminals for s in net.states if s.kind == "capacitor"]
+        stiff += [s.terminals for s in net.storage if s.kind == "capacitor"]
         for a, b in stiff:
             parent[find(a)] = find(b)
         self.hints = {}
@@ -354,6 +410,52 @@ class Generator:
                 if find(anode) == find(drain) and find(cathode) == find(source):
                     partners |= 1 << k
             self.hints[t] = {"turn_off": partners, "turn_on": partners, "own_diode": own}
+
+    def apply_gates(self, vector, gate_vector):
+        """Switch vector after a gate record, turn-off masks before turn-on masks."""
+        net = self.network
+        target = transistor_pattern(net, gate_vector)
+        transistors = sum(1 << t for t in net.transistors())
+        result = (vector & ~transistors) | target
+        turned_off = vector & ~result & transistors
+        turned_on = result & ~vector & transistors
+        for t in net.transistors():
+            own = self.hints[t]["own_diode"]
+            if turned_off >> t & 1 and (own is None or not vector >> own & 1):
+                result |= self.hints[t]["turn_off"]
+        for t in net.transistors():
+            if turned_on >> t & 1:
+                result &= ~self.hints[t]["turn_on"]
+        return result
+
+    def _hint_results(self):
+        """Valid vectors and gate vectors whose hinted result is not in the table."""
+        net = self.network
+        twins = [(a, b) for a, first in enumerate(net.switches) for b, second in enumerate(net.switches)
+                 if a < b and first.position == second.position and first.nodes == second.nodes]
+
+        def together(vector):
+            return all((vector >> a & 1) == (vector >> b & 1) for a, b in twins)
+
+        legal = [g for g in range(1 << netlist.MAX_GATES)
+                 if not any(g >> a & 1 and g >> b & 1 for a, b in net.legs)
+                 and not any(g >> i & 1 for i in range(netlist.MAX_GATES) if net.gates[i] is None)]
+        self.hint_invalid = []
+        self.hint_invalid_apart = 0
+        for vector in sorted(self.valid):
+            for gate_vector in legal:
+                result = self.apply_gates(vector, gate_vector)
+                if result in self.valid:
+                    continue
+                # paralleled dice that switch apart are counted on their own
+                if together(vector) and together(transistor_pattern(net, gate_vector)):
+                    self.hint_invalid.append((vector, gate_vector, result))
+                else:
+                    self.hint_invalid_apart += 1
+
+    def dead_diodes(self):
+        """Diodes without monitor rows, per position mask of a set."""
+        return {data.mask: set(data.dead) for data in self.sets}
 
     def hint_word(self, t):
         hint = self.hints[t]
@@ -504,6 +606,10 @@ class Generator:
             "full_scale": full_scale,
             "valid_vectors": {str(v): self.set_of_mask[mask] for v, mask in sorted(self.valid.items())},
             "sets": sets,
+            "removed_states": [{"name": s.name, "kind": s.kind,
+                                "states": [float(v) + 0.0 for v in net.expand_x[i]],
+                                "sources": [float(v) + 0.0 for v in net.expand_u[i]]}
+                               for i, s in enumerate(net.storage) if s not in net.states],
             "rejected_connections": {f"{mask:#x}": reason for mask, reason in sorted(self.rejected.items())},
             "checks": self.checks(),
         }
@@ -517,7 +623,7 @@ class Generator:
                 base = (data.index * self.batches + batch) * 32
                 words = self.memory[p][base:base + self.network.width]
                 values = [w - (1 << 18) if w & (1 << 17) else w for w in words]
-                if role in (ROLE_STATE, ROLE_KROW, ROLE_OUT, ROLE_KOUT):
+                if role in PLAIN_ROLES:
                     target = data.row_values[(role, index)]
                     error = np.max(np.abs(np.array(values) / 2.0 ** (10 + shift) - target), initial=0.0)
                     worst_plain = max(worst_plain, error * 2.0 ** (10 + shift))
@@ -529,7 +635,10 @@ class Generator:
                     error = np.max(np.abs(combined / 2.0 ** (19 + shift) - target), initial=0.0)
                     worst_fresh = max(worst_fresh, error * 2.0 ** (19 + shift))
         return {"plain_rounding_lsb_max": worst_plain, "fresh_rounding_lsb_max": worst_fresh,
-                "source_derivative_terms": "none"}
+                "source_derivative_terms": "none", "hinted_vectors_not_listed": len(self.hint_invalid),
+                "hinted_vectors_not_listed_dice_apart": self.hint_invalid_apart,
+                "hinted_vectors_not_listed_examples": [f"{v:03x} gates {g:02x} -> {r:03x}"
+                                                       for v, g, r in self.hint_invalid[:8]]}
 
 
 # ----------------------------------------------------------------------------
@@ -547,7 +656,8 @@ def initial_vector(generator, gate_vector):
     import reference
     net = generator.network
     x0 = np.array([s.initial for s in net.states])
-    model = reference.Plant(net, generator.analyzer, generator.source_registers, set(generator.valid))
+    model = reference.Plant(net, generator.analyzer, generator.source_registers, set(generator.valid),
+                            generator.dead_diodes())
     return model.settle(transistor_pattern(net, gate_vector), x0, 0.0)
 
 
@@ -578,6 +688,8 @@ def main(argv=None):
     print(f"{generator.network.name}: " + " ".join(f"{key} {value}" for key, value in report.items()))
     for data in generator.sets:
         print(f"  set {data.index:2d} positions {data.mask:#06x} live {data.live} quads {len(data.quads)}")
+    for vector, gate_vector, result in generator.hint_invalid:
+        print(f"  warning: vector {vector:03x} with gates {gate_vector:02x} hints to {result:03x}, which is not listed")
     return 0
 
 

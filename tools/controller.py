@@ -112,21 +112,27 @@ def gated_leg(transitions, dead_time, initial_high):
 
 def sine_triangle(config, gate_pairs, angle_step):
     dead_time = float(config["dead_time_ns"]) * 1e-9
+    enable = [float(t) * 1e-6 for t in config.get("leg_enable_us", [0.0] * len(gate_pairs))]
     events = []
     initial = 0
     for leg, (upper_gate, lower_gate) in enumerate(gate_pairs):
         transitions = leg_switching(config, -leg * angle_step)
         upper, lower = gated_leg(transitions, dead_time, initial_high=False)
-        initial |= 1 << lower_gate
-        for t, level in upper:
-            events.append((round(t / PS), upper_gate, level))
-        for t, level in lower:
-            events.append((round(t / PS), lower_gate, level))
-        for gate in config.get("paralleled", {}).get(upper_gate, []):
-            events += [(round(t / PS), gate, level) for t, level in upper]
-        for gate in config.get("paralleled", {}).get(lower_gate, []):
-            events += [(round(t / PS), gate, level) for t, level in lower]
-            initial |= 1 << gate
+        lower = [(0.0, 1)] + lower
+        upper_gates = [upper_gate] + config.get("paralleled", {}).get(upper_gate, [])
+        lower_gates = [lower_gate] + config.get("paralleled", {}).get(lower_gate, [])
+        for gates, edges in ((upper_gates, upper), (lower_gates, lower)):
+            # a leg held off until its enable time starts at the level its PWM has then
+            level = 0
+            for t, high in edges:
+                if t <= enable[leg]:
+                    level = high
+                    continue
+                events += [(round(t / PS), gate, high) for gate in gates]
+            if level and enable[leg] == 0.0:
+                initial |= sum(1 << gate for gate in gates)
+            elif level:
+                events += [(round(enable[leg] / PS), gate, 1) for gate in gates]
     events.sort()
     vector = initial
     changes = [(0, vector)]

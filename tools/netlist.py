@@ -83,7 +83,7 @@ class Network:
     name: str
     ground: str
     sources: list
-    states: list
+    storage: list
     resistors: list
     switches: list
     positions: list
@@ -92,6 +92,10 @@ class Network:
     outputs: list
     nodes: list
     lane: dict = field(default_factory=dict)
+    states: list = field(default_factory=list)
+    expand_x: np.ndarray = None
+    expand_u: np.ndarray = None
+    constraints: list = field(default_factory=list)
 
     @property
     def n(self):
@@ -210,8 +214,6 @@ def parse(text, states_max=MAX_STATES):
         if abs(initial) >= full_scale:
             raise NetlistError(f"{where}: initial value reaches the full scale")
         states.append(State(element_name, kind, element_name, (a, b), value, full_scale, initial, terminals))
-    if len(states) > states_max:
-        raise NetlistError(f"{len(states)} states, the lane takes at most {states_max}")
 
     # switches and positions
     switches, positions = [], []
@@ -303,6 +305,9 @@ def parse(text, states_max=MAX_STATES):
     network = Network(name, ground, sources, states, resistors, switches, positions, gates, legs,
                       outputs, nodes, dict(text.get("lane") or {}))
     check_connectivity(network)
+    reduce_states(network)
+    if network.n > states_max:
+        raise NetlistError(f"{network.n} states, the lane takes at most {states_max}")
     return network
 
 
@@ -316,7 +321,7 @@ def check_connectivity(network):
             node = parent[node]
         return node
 
-    branches = [item.nodes for item in network.sources + network.states + network.resistors]
+    branches = [item.nodes for item in network.sources + network.storage + network.resistors]
     branches += list(network.positions)
     for a, b in branches:
         terminals[a] += 1
@@ -330,6 +335,144 @@ def check_connectivity(network):
     for node in network.nodes:
         if find(node) != find(network.ground):
             raise NetlistError(f"floating node {node}: no path to ground {network.ground}")
+
+
+# ----------------------------------------------------------------------------
+# Dependent states
+# ----------------------------------------------------------------------------
+def _groups(nodes, joined):
+    parent = {node: node for node in nodes}
+
+    def find(node):
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    for a, b in joined:
+        parent[find(a)] = find(b)
+    return find
+
+
+def structural_constraints(network):
+    """Rows [K, J] with K x + J u = 0 in every connection the switches can form."""
+    storage, sources = network.storage, network.sources
+    count, m = len(storage), len(sources)
+    rows = []
+
+    # inductor cutsets: stay cutsets with every position closed
+    joined = [r.nodes for r in network.resistors] + list(network.positions)
+    joined += [s.nodes for s in storage if s.kind == "capacitor"]
+    joined += [s.nodes for s in sources if s.kind == "voltage"]
+    find = _groups(network.nodes, joined)
+    groups = sorted({find(node) for node in network.nodes})
+    for group in groups:
+        row = np.zeros(count + m)
+        for i, state in enumerate(storage):
+            if state.kind == "inductor":
+                a, b = state.nodes
+                row[i] += (find(a) == group) - (find(b) == group)
+        for j, source in enumerate(sources):
+            if source.kind == "current":
+                a, b = source.nodes
+                row[count + j] += (find(a) == group) - (find(b) == group)
+        if np.any(row):
+            rows.append(row)
+
+    # capacitor loops: stay loops with every position open
+    branches = [(i, s.nodes) for i, s in enumerate(storage) if s.kind == "capacitor"]
+    branches += [(count + j, s.nodes) for j, s in enumerate(sources) if s.kind == "voltage"]
+    parent, potential = {}, {}
+    tree = {node: [] for node in network.nodes}
+    for column, (a, b) in branches:
+        tree[a].append((b, column, 1.0))
+        tree[b].append((a, column, -1.0))
+    for root in network.nodes:
+        if root in potential:
+            continue
+        potential[root] = np.zeros(count + m)
+        stack = [root]
+        while stack:
+            node = stack.pop()
+            for other, column, sign in tree[node]:
+                if other in potential:
+                    continue
+                # v(other) = v(node) - sign * branch voltage, with the branch voltage v(a) - v(b)
+                potential[other] = potential[node].copy()
+                potential[other][column] -= sign
+                parent[other] = column
+                stack.append(other)
+    for column, (a, b) in branches:
+        if parent.get(a) == column or parent.get(b) == column:
+            continue
+        row = potential[a] - potential[b]
+        row[column] -= 1.0
+        if np.any(np.abs(row) > 1e-12):
+            rows.append(row)
+
+    if not rows:
+        return np.zeros((0, count + m))
+    matrix = np.array(rows)
+    # independent rows only
+    singular = np.linalg.svd(matrix, compute_uv=False)
+    rank = int(np.sum(singular > RANK_TOLERANCE * max(singular[0], 1.0)))
+    basis = []
+    for row in matrix:
+        trial = np.array(basis + [row])
+        if np.linalg.matrix_rank(trial, tol=RANK_TOLERANCE) > len(basis):
+            basis.append(row)
+        if len(basis) == rank:
+            break
+    return np.array(basis)
+
+
+def reduce_states(network):
+    """Drops one state per structural constraint, the last listed one that it holds."""
+    storage = network.storage
+    count, m = len(storage), len(network.sources)
+    constraints = structural_constraints(network)
+    removed = []
+    K, J = constraints[:, :count].copy(), constraints[:, count:].copy()
+    if K.shape[0]:
+        if np.any(np.all(np.abs(K) < RANK_TOLERANCE, axis=1)):
+            raise NetlistError("a source loop or source cutset in every connection")
+        # row-reduce from the last state back, so earlier states are kept
+        work = np.hstack([K, J])
+        for r in range(work.shape[0]):
+            for column in range(count - 1, -1, -1):
+                if column in removed:
+                    continue
+                pivot = max(range(r, work.shape[0]), key=lambda q: abs(work[q, column]))
+                if abs(work[pivot, column]) > RANK_TOLERANCE:
+                    work[[r, pivot]] = work[[pivot, r]]
+                    work[r] /= work[r, column]
+                    for q in range(work.shape[0]):
+                        if q != r:
+                            work[q] -= work[q, column] * work[r]
+                    removed.append(column)
+                    break
+            else:
+                raise NetlistError("a source loop or source cutset in every connection")
+        K, J = work[:, :count], work[:, count:]
+    kept = [i for i in range(count) if i not in removed]
+    expand_x = np.zeros((count, len(kept)))
+    expand_u = np.zeros((count, m))
+    for column, i in enumerate(kept):
+        expand_x[i, column] = 1.0
+    for r, i in enumerate(removed):
+        expand_x[i] = -K[r, kept]
+        expand_u[i] = -J[r]
+    network.states = [storage[i] for i in kept]
+    network.expand_x, network.expand_u = expand_x, expand_u
+    network.constraints = [(storage[i].name, K[r], J[r]) for r, i in enumerate(removed)]
+
+    # initial values must meet the constraints at t = 0
+    x0 = np.array([s.initial for s in storage])
+    u0 = np.array([s.offset + s.amplitude * math.sin(math.radians(s.phase)) for s in network.sources])
+    for r, i in enumerate(removed):
+        residue = K[r] @ x0 + J[r] @ u0
+        if abs(residue) > 1e-9 * storage[i].full_scale:
+            raise NetlistError(f"initial values break the constraint that removes {storage[i].name}")
 
 
 # ----------------------------------------------------------------------------
@@ -372,8 +515,8 @@ class Analyzer:
         self.node_index = {node: i - 1 for i, node in enumerate(network.nodes)}
         self.nodes = len(network.nodes) - 1
         self.voltage_sources = [j for j, s in enumerate(network.sources) if s.kind == "voltage"]
-        self.capacitors = [i for i, s in enumerate(network.states) if s.kind == "capacitor"]
-        self.inductors = [i for i, s in enumerate(network.states) if s.kind == "inductor"]
+        self.capacitors = [i for i, s in enumerate(network.storage) if s.kind == "capacitor"]
+        self.inductors = [i for i, s in enumerate(network.storage) if s.kind == "inductor"]
         self.cache = {}
         self.effective = {}
 
@@ -419,7 +562,7 @@ class Analyzer:
 
     def _analyze(self, mask):
         net = self.network
-        n, m = net.n, net.m
+        n, m = len(net.storage), net.m
         closed = [p for p in range(len(net.positions)) if mask >> p & 1]
         opened = [p for p in range(len(net.positions)) if not mask >> p & 1]
 
@@ -461,9 +604,9 @@ class Analyzer:
         for p in closed:
             leave(M, columns[("pos", p)], *net.positions[p])
         for i in self.capacitors:
-            leave(M, columns[("cap", i)], *net.states[i].nodes)
+            leave(M, columns[("cap", i)], *net.storage[i].nodes)
         for i in self.inductors:
-            leave(N, i, *net.states[i].nodes)
+            leave(N, i, *net.storage[i].nodes)
             N[:self.nodes, i] *= -1.0
         for j, source in enumerate(net.sources):
             if source.kind == "current":
@@ -484,16 +627,16 @@ class Analyzer:
             self._stamp(M, row, b, -1.0)
         for i in self.capacitors:
             row = columns[("cap", i)]
-            a, b = net.states[i].nodes
+            a, b = net.storage[i].nodes
             self._stamp(M, row, a, 1.0)
             self._stamp(M, row, b, -1.0)
             N[row, i] = 1.0
 
         # state derivatives: D xdot = S w
         S = np.zeros((n, q))
-        D = np.array([s.value for s in net.states])
+        D = np.array([s.value for s in net.storage])
         for i in self.inductors:
-            a, b = net.states[i].nodes
+            a, b = net.storage[i].nodes
             self._stamp(S, i, a, 1.0)
             self._stamp(S, i, b, -1.0)
         for i in self.capacitors:
@@ -528,10 +671,10 @@ class Analyzer:
             a, b = net.positions[p]
             parent[find(a)] = find(b)
         for i in self.capacitors:
-            a, b = net.states[i].terminals
+            a, b = net.storage[i].terminals
             if find(a) == find(b):
                 connection.valid = False
-                connection.reason = f"closed switches short capacitor {net.states[i].name}"
+                connection.reason = f"closed switches short capacitor {net.storage[i].name}"
                 return connection
         Mp = np.linalg.pinv(M, rcond=RANK_TOLERANCE)
         R = _null_space(M)
@@ -541,7 +684,7 @@ class Analyzer:
         K = L.T @ N
         J = L.T @ Q
         if L.shape[1]:
-            scale_x = np.array([s.full_scale for s in net.states])
+            scale_x = np.array([s.full_scale for s in net.storage])
             scale_u = np.array([s.full_scale for s in net.sources])
             trivial = _null_space((K * scale_x[None, :]).T) if n else np.eye(L.shape[1])
             if trivial.shape[1]:
@@ -643,15 +786,15 @@ class Analyzer:
             if output.kind == "voltage":
                 wrow = voltage_row(*output.target)
             elif output.kind == "state":
-                xrow[[s.name for s in net.states].index(output.target)] = 1.0
+                xrow[[s.name for s in net.storage].index(output.target)] = 1.0
             else:
                 target = output.target
-                state_names = [s.name for s in net.states]
+                state_names = [s.name for s in net.storage]
                 resistor_names = [r.name for r in net.resistors]
                 source_names = [s.name for s in net.sources]
                 if target in state_names:
                     i = state_names.index(target)
-                    if net.states[i].kind == "inductor":
+                    if net.storage[i].kind == "inductor":
                         xrow[i] = 1.0
                     else:
                         wrow[columns[("cap", i)]] = 1.0
@@ -665,7 +808,31 @@ class Analyzer:
                     else:
                         urow[j] = 1.0
             connection.output.append(quantity(wrow, xrow, urow))
-        return connection
+        return reduced(net, connection)
+
+
+
+def reduced(network, connection):
+    """Connection in the kept states, with x = expand_x x_kept + expand_u u."""
+    T, Tu = network.expand_x, network.expand_u
+    kept = [i for i, s in enumerate(network.storage) if s in network.states]
+    select = np.eye(len(network.storage))[kept]
+    A, B, Bd, P, Pu = connection.A, connection.B, connection.Bd, connection.P, connection.Pu
+    connection.A = select @ A @ T
+    connection.B = select @ (A @ Tu + B)
+    connection.Bd = select @ Bd
+    connection.P = select @ P @ T
+    connection.Pu = select @ (P @ Tu + Pu)
+
+    def quantity(values):
+        cx, cu, cd = values
+        return cx @ T, cx @ Tu + cu, cd
+
+    connection.monitor = {k: quantity(q) for k, q in connection.monitor.items()}
+    connection.position_current = {p: quantity(q) for p, q in connection.position_current.items()}
+    connection.output = [quantity(q) for q in connection.output]
+    connection.impulse = {k: (K @ T, K @ Tu + J) for k, (K, J) in connection.impulse.items()}
+    return connection
 
 
 # ----------------------------------------------------------------------------

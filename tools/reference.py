@@ -26,6 +26,7 @@ TIME_TOLERANCE = 1e-13
 VALUE_TOLERANCE = 1e-9
 SUBDIVISIONS = 16
 SETTLE_LIMIT = 16
+SAMPLES_PER_WINDOW = 150
 
 
 # ----------------------------------------------------------------------------
@@ -75,10 +76,11 @@ class SetModel:
 
 
 class Plant:
-    def __init__(self, network, analyzer, source_registers, valid_vectors):
+    def __init__(self, network, analyzer, source_registers, valid_vectors, dead=None):
         self.network = network
         self.analyzer = analyzer
         self.valid_vectors = valid_vectors
+        self.dead = dead or {}
         self.diodes = network.diodes()
         n, m = network.n, network.m
 
@@ -147,11 +149,21 @@ class Plant:
                 judged[i] = curve[i]
         return judged
 
+    def exempt(self, vector):
+        """On diodes that can carry no current and have no monitor rows, which the lane never judges."""
+        mask = self.analyzer.effective_mask(vector)
+        dead = self.dead.get(mask, ())
+        return np.array([bool(vector >> k & 1) and not mask >> self.network.switches[k].position & 1
+                         and k in dead for k in self.diodes], dtype=bool)
+
     def inconsistent(self, vector, x, t):
         judged = self.judge(vector, x, t)
+        exempt = self.exempt(vector)
         flips = 0
         for i, k in enumerate(self.diodes):
             on = vector >> k & 1
+            if exempt[i]:
+                continue
             if (on and judged[i] < 0) or (not on and judged[i] > 0):
                 flips |= 1 << k
         return flips
@@ -260,7 +272,9 @@ class Simulation:
         """Signed monitor values, negative where the diode state is violated."""
         values = model.monitor @ zeta
         signs = np.array([1.0 if self.vector >> k & 1 else -1.0 for k in self.plant.diodes])
-        return values * signs, model.monitor_scale * VALUE_TOLERANCE
+        values = values * signs
+        values[self.plant.exempt(self.vector)] = 1.0
+        return values, model.monitor_scale * VALUE_TOLERANCE
 
     def first_crossing(self, model, zeta0, tau_end):
         """Earliest monitor crossing in (0, tau_end], or None."""
@@ -274,7 +288,7 @@ class Simulation:
             signs = np.array([1.0 if self.vector >> k & 1 else -1.0 for k in self.plant.diodes])
             d0 = (model.monitor @ (model.F @ zeta0)) * signs
             d1 = (model.monitor @ (model.F @ zeta1)) * signs
-            suspect = (d0 < 0) & (d1 > 0)
+            suspect = (d0 < 0) & (d1 > 0) & ~self.plant.exempt(self.vector)
             if not np.any(suspect):
                 return None
         # sample the interval to bracket the first violation
@@ -336,8 +350,28 @@ class Simulation:
         self.switch_to(hinted(self.network, self.hints, self.vector, gate_vector), self.t)
 
 
-def run(network, analyzer, registers, valid, hints, x0, edges, windows, trace=None):
-    plant = Plant(network, analyzer, registers, valid)
+def sampled_edges(edges):
+    """Gate changes at the sample that first sees them, as the lane receives them."""
+    result = []
+    seen = edges[0][1]
+    i = 1
+    while i < len(edges):
+        sample = (3 * edges[i][0] + 19999) // 20000
+        vector = edges[i][1]
+        while i + 1 < len(edges) and (3 * edges[i + 1][0] + 19999) // 20000 == sample:
+            i += 1
+            vector = edges[i][1]
+        i += 1
+        if vector == seen:
+            continue
+        seen = vector
+        window, index = divmod(sample, SAMPLES_PER_WINDOW)
+        result.append((window * STEP + index * STEP / SAMPLES_PER_WINDOW, vector))
+    return result
+
+
+def run(network, analyzer, registers, valid, hints, x0, edges, windows, trace=None, sampled=True, dead=None):
+    plant = Plant(network, analyzer, registers, valid, dead)
     initial_gates = edges[0][1]
     target = 0
     for g, t in enumerate(network.gates):
@@ -345,11 +379,12 @@ def run(network, analyzer, registers, valid, hints, x0, edges, windows, trace=No
             target |= 1 << t
     vector0 = plant.settle(target, np.array(x0, dtype=float), 0.0)
     simulation = Simulation(plant, hints, plant.project(vector0, np.array(x0, dtype=float), 0.0), vector0)
-    pending = [(t_ps * 1e-12, g) for t_ps, g in edges[1:]]
+    pending = sampled_edges(edges) if sampled else [(t_ps * 1e-12, g) for t_ps, g in edges[1:]]
     index = 0
     for window in range(windows + 1):
         boundary = window * STEP
-        while index < len(pending) and pending[index][0] <= boundary:
+        # an edge on a boundary belongs to the window that it opens
+        while index < len(pending) and pending[index][0] < boundary:
             edge_time, gate_vector = pending[index]
             simulation.advance_to(edge_time)
             simulation.gate(gate_vector)
@@ -367,12 +402,15 @@ def main(argv=None):
     parser.add_argument("case", help="case folder with meta.json and gates.txt")
     parser.add_argument("--network", required=True, help="network description (YAML)")
     parser.add_argument("--windows", type=int, required=True)
+    parser.add_argument("--exact-gates", action="store_true",
+                        help="apply gate edges at their own times instead of their sample times")
     args = parser.parse_args(argv)
     case = Path(args.case)
     meta = json.loads((case / "meta.json").read_text())
     network = netlist.load(args.network, max(netlist.MAX_STATES, meta["shape"]["n"]))
     analyzer = netlist.Analyzer(network)
     valid = {int(v) for v in meta["valid_vectors"]}
+    dead = {sum(1 << p for p in data["closed_positions"]): {int(k) for k in data["dead"]} for data in meta["sets"]}
     hints = {int(t): h for t, h in meta["hints"].items()}
     registers = meta["sources"]
     x0 = [s["initial"] for s in meta["states"]]
@@ -381,7 +419,8 @@ def main(argv=None):
     with open(case / "ref_trace.txt", "w") as handle:
         def trace(window, x, outputs):
             handle.write(f"{window} " + " ".join(f"{v:.12e}" for v in list(x) + list(outputs)) + "\n")
-        simulation = run(network, analyzer, registers, valid, hints, x0, edges, args.windows, trace)
+        simulation = run(network, analyzer, registers, valid, hints, x0, edges, args.windows, trace,
+                         not args.exact_gates, dead)
     with open(case / "ref_events.txt", "w") as handle:
         for t, k, state in simulation.events:
             handle.write(f"{t:.15e} {k} {state}\n")

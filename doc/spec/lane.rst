@@ -15,9 +15,10 @@ state of every device, and bit ``k`` belongs to switch ``k``.
 
 A *coefficient set* holds the discretized network for one electrical connection. Several switch vectors can map
 to one set, because a transistor and its antiparallel diode both close the same position. The topology table
-maps each of the 4096 switch vectors to a set, or marks it invalid. Current direction, monitor signs, live flags
-and hints are taken from the switch vector and never from the set index, so a lane stores the 27 connections of
-a three-phase bridge (three legs, each high, low or open) in its 32 sets.
+maps each of the 4096 switch vectors to a set, or marks it invalid. Current direction, monitor signs and hints
+are taken from the switch vector and never from the set index, so a lane stores the 27 connections of a
+three-phase bridge (three legs, each high, low or open) in its 32 sets. Only the live flags belong to the set,
+because whether a monitor can change sign depends on the connection alone.
 
 Every diode ``k`` has a monitor ``y[k]``, which is its forward current when its position conducts and its
 forward voltage when the position is open. A diode that is on must have ``y[k] >= 0`` and a diode that is off
@@ -168,13 +169,15 @@ follows, with the segment start ``t = 0``, the event count ``e = 0`` and the ope
 
 1. *Pass.* The active rows of set ``c`` are evaluated at the segment start, giving ``dx``, ``ec``, ``y0``,
    ``dy``, ``out0`` and ``dout``.
-2. *Consistency check.* For every live monitor ``k`` of diode ``k``, the judged value is ``dy[k]`` if
-   ``|y0[k]| <= BAND`` and ``y0[k]`` otherwise. The diode is inconsistent if it is on and the judged value is
-   negative, or off and the judged value is positive. Judging a near-zero monitor by its slope avoids flipping a
-   diode that turns on at zero current but reads a small rounding residue below zero. If every monitor is
-   consistent the segment is accepted. Otherwise every inconsistent diode is flipped, the retry count of the
-   event is raised, the new vector is looked up, and the pass is repeated at the same point. When the retry
-   count exceeds ``RETRY_LIMIT`` the step is cut (cause RETRY).
+2. *Consistency check.* A live monitor ``k`` of diode ``k`` has a forbidden sign when the diode is on and
+   ``y0[k] < 0``, or off and ``y0[k] > 0``. A monitor with a forbidden sign is inconsistent if
+   ``|y0[k]| > BAND``, or if ``|y0[k]| <= BAND`` and ``dy[k]`` has the forbidden sign too. A monitor with an
+   allowed sign is consistent. Judging a near-zero monitor by its slope avoids flipping a diode that turns on
+   at zero current but reads a small rounding residue below zero, and a monitor on the allowed side is left
+   to the detection below so that it is timed. If every monitor is consistent the segment is accepted.
+   Otherwise every inconsistent diode is flipped, the retry count of the event is raised, the new vector is
+   looked up, and the pass is repeated at the same point. When the retry count exceeds ``RETRY_LIMIT`` the
+   step is cut (cause RETRY).
 3. *Detection.* A live monitor crosses if the diode is on with ``y0 >= 0`` and ``y1 = y0 + dy < 0``, or off with
    ``y0 <= 0`` and ``y1 > 0``. Its fraction is ``tau = min(65535, floor(|y0| * 65536 / |dy|))``, and it is a
    candidate if ``t + tau < 65536``. The next unprocessed edge record is a candidate with ``tau = t_g - t``. The

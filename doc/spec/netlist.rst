@@ -50,7 +50,9 @@ output       ``voltage: [a, b]``, ``current: element`` or ``state: element``, an
 
 A source is a sine ``offset + amplitude * sin(2 pi f t + phase)`` when its amplitude is nonzero and a constant
 otherwise. Its waveform must lie within its declared range, and the range within its full scale. The range is
-used to decide which monitors are dead.
+used to decide which monitors are dead. A sine must change by less than 1/256 of its full scale in one step
+(``amplitude * 2 pi f * 1 us``), because the lane broadcasts the source change times ``2**8`` and would
+saturate it.
 
 Switch model
 ------------
@@ -74,9 +76,8 @@ LSBs of whichever full scale applies.
 State space of a connection
 ---------------------------
 
-The states are every inductor current and capacitor voltage, in the order of the description, so ``n`` is the
-same in every set. The generator writes modified nodal equations with every capacitor as a voltage branch of
-value ``vC`` and every inductor as a current ``iL``:
+The generator writes modified nodal equations with every capacitor as a voltage branch of value ``vC`` and
+every inductor as a current ``iL``:
 
 .. code-block:: text
 
@@ -98,9 +99,31 @@ and equal small resistances in conducting ones, which is the least-squares solut
 and conducting-position currents. It sets the potential of nodes that float between open switches (the AC nodes
 of a bridge with every diode off) and the current split in a loop of conducting positions.
 
-A state that a connection constrains can jump when the connection is entered. The jump conserves flux in an
-inductor cutset and charge in a capacitor loop, and it is the projection ``x+ = P x + Pu u``. The generator folds
-it into every row, so the lane needs no separate step:
+Choice of states
+----------------
+
+A lane has the same ``n`` in every set, so the states are chosen once for the network. A constraint that holds
+in every connection removes a state. Such a constraint is an inductor cutset that remains when every position
+is closed (the isolated star of a three-phase load, where ``ia + ib + ic = 0``) or a capacitor loop that remains
+when every position is open (two capacitors in parallel without ESR, or a capacitor directly across a voltage
+source). Opening positions only adds cutsets and closing them only adds loops, so these constraints hold in
+every connection that the switches can form. The generator finds them on the graph of the network, with
+resistors, capacitors, voltage sources and every position joined for the cutsets, and with capacitors and
+voltage sources alone for the loops.
+
+The constraints are row-reduced from the last state of the description back, so each removes the last listed
+state that it holds and the earlier states are kept. The removed states are expressed through the kept ones and
+the sources as ``x_all = T x + Tu u``. Every matrix of a connection is formed over all inductors and capacitors
+and then restricted to the kept states (``A T``, ``A Tu + B``, ``P T``, ``P Tu + Pu``), and every monitor,
+output and impulse row is multiplied by ``T`` and ``Tu``. An output or monitor that names a removed state is
+therefore written through the kept ones, as ``ic = -ia - ib`` in the inverter. The initial values of the
+description must meet the constraints at ``t = 0``, and a network whose initial values break one is refused.
+The inverter keeps ``ia`` and ``ib``, so it has ``n = 2`` and each of its 27 sets fits one batch.
+
+A constraint that holds in some connections only (an inductor in series with an open position, or a phase
+current of a star with both other legs open) keeps its state, which can then jump when the connection is
+entered. The jump conserves flux in an inductor cutset and charge in a capacitor loop, and it is the projection
+``x+ = P x + Pu u``. The generator folds it into every row, so the lane needs no separate step:
 
 .. code-block:: text
 
@@ -113,33 +136,49 @@ The three integrals are read from one matrix exponential of the augmented matrix
 ``[[A h, B h, Bd], [0, 0, I], [0, 0, 0]]`` of size ``n + 2m``. A monitor or output that follows ``du/dt`` is
 refused, because the fresh rows have no ``du`` column.
 
+The curvature row is the increment less ``h`` times the slope at the segment start, taken after the projection:
+
+.. code-block:: text
+
+   CURV = [Phi - I - A h P,  G0 - A h Pu - B h,  G1 - Bd]
+
+It equals the lane's row ``[Phi - I - A h, G0 - B h, G1]`` wherever the set projects nothing and no state
+follows ``du/dt``. Where a set projects (the buck converter with its diode off, the inverter with an open leg),
+the projected state is the current whose zero crossing has just been located, so the two forms differ by the
+residue of that crossing only.
+
 Valid vectors and sets
 ----------------------
 
 The generator takes every transistor pattern that a gate vector respecting the legs can give, with every diode
 pattern, and lists a vector as valid when its connection is listed and every dead monitor has the sign that the
-vector requires. A monitor is dead in a set when its ``C`` row is zero (every scaled coefficient below
-``1e-9``) and the bounds of ``Du u`` over the box of declared source ranges do not straddle zero. A monitor that
-is zero for every source value meets both signs. Sets are numbered in ascending order of the position mask of
-their connection. Closed positions that join both terminals of a capacitor, counted outside its ESR, are a
-shoot-through and are not listed.
+vector requires. An on diode whose position counts as open because it can carry no current is exempt, because an
+ideal diode in a cutset of open switches sits at zero current, which meets its rule. Its vector maps to the set of
+the open position, so the lane simulates the same connection as for the vector with the diode off. A monitor is
+dead in a set when its ``C`` row is zero (every scaled coefficient below ``1e-9``) and the bounds of ``Du u`` over
+the box of declared source ranges do not straddle zero. A monitor that is zero for every source value meets both
+signs. Sets are numbered in ascending order of the position mask of their connection. Closed positions that join
+both terminals of a capacitor, counted outside its ESR, are a shoot-through and are not listed.
 
-The generator refuses a network with more than 12 states (13 with ``--states-max 13``), 4 sources, 12
+The generator refuses a network with more than 12 kept states (13 with ``--states-max 13``), 4 sources, 12
 switches, 8 gate inputs, 4 outputs or 4 legs, a node with one terminal, a node group without a path to ground,
-a source loop in every connection, more sets than the lane holds at its batch count, more than 24 quads, or a
-coefficient that no shift brings into 18 bits.
+a source loop or source cutset in every connection, initial values that break a constraint, a sine that changes
+too fast, more sets than the lane holds at its batch count, more than 24 quads, or a coefficient that no shift
+brings into 18 bits.
 
 Rows, quads and batches
 -----------------------
 
-Every row is scaled to its quantities (``a * FS(v[j]) / FS(row)``) and rounded half away from zero. A plain row
-takes the largest shift for which every coefficient fits 18 bits. A fresh monitor row takes the largest shift
-for which every ``c[j] = floor((r[j] + 256) / 512)`` fits, with ``r[j] = round(a[j] * 2**(19 + sh))``. Its
-CHI and CLO words are equal, and its CEXT words hold ``e[j] = r[j] - 512 c[j]``.
+Every row is scaled to its quantities (``a * FS(v[j]) / FS(row)``, with ``FS(du[j]) = FS(u[j]) / 2**8`` for the
+source-change columns) and rounded half away from zero. A plain row takes the largest shift for which every
+coefficient fits 18 bits. A fresh monitor row takes the largest shift for which every ``c[j] = floor((r[j] + 256)
+/ 512)`` fits, with ``r[j] = round(a[j] * 2**(19 + sh))``. Its CHI and CLO words are equal, and its CEXT words
+hold ``e[j] = r[j] - 512 c[j]``.
 
-Each set holds ``ceil(n / 4)`` state quads, ``ceil(outputs / 2)`` output quads and one monitor quad per live
-monitor, in that order. The batch count ``B`` is the smallest of 1, 2 and 4 for which ``6 B`` quads hold the set
-with the most quads. With an odd output count the upper half of the last output quad is unused.
+Each set holds ``ceil(n / 2)`` state quads, ``ceil(outputs / 2)`` output quads and one monitor quad per live
+monitor, in that order. State quad ``q`` holds STATE and CURV of states ``2q`` and ``2q + 1``. The batch count
+``B`` is the smallest of 1, 2 and 4 for which ``6 B`` quads hold the set with the most quads. With an odd state
+or output count the upper half of the last state or output quad is unused.
 
 Commutation hints
 -----------------
@@ -149,6 +188,18 @@ capacitor with its ESR. A diode outside the transistor's own position is a commu
 ``T`` when its anode lies in the stiff component of the drain and its cathode in that of the source. The
 partners form both the turn-off mask and the turn-on mask. The own diode is the first diode in the position of
 ``T`` that is antiparallel to it.
+
+The generator applies every legal gate vector to every valid vector with the lane's rule (turn-off masks
+first, then turn-on masks) and counts the results that are not in the table (``hinted_vectors_not_listed`` in
+the checks). Vectors in which paralleled dice of one position disagree, or gate vectors that switch them apart,
+are counted separately (``hinted_vectors_not_listed_dice_apart``). A transistor that turns off while a
+paralleled die of its position stays on applies its turn-off mask although the position still conducts, which
+gives a shorted leg. The test networks drive paralleled dice together, so only the first count must be zero.
+
+Without the zero-current exemption the inverter has 12 such results, each a transistor turning off at zero
+current while both other legs are open (``t_ah`` alone gives ``d_al`` alone). With it, every first count of the
+test networks is zero. The lane then keeps the diode bit on until a gate edge of its leg clears it or a
+connection in which the position can conduct judges its current.
 
 Image and metadata
 ------------------
@@ -170,8 +221,10 @@ sets                  per set the conducting positions, live and dead monitors a
 hints                 per transistor the turn-off and turn-on masks and the own diode
 sources               register values (mode, offset, amplitude, phase, frequency) and range
 switch_init           consistent vector at t = 0 for the initial gate vector and states
+removed_states        per removed state its row of ``T`` over the kept states and of ``Tu``
 rejected_connections  position mask and reason of every connection left out
-checks                largest rounding error of the written words, in coefficient LSBs
+checks                largest rounding error of the written words, in coefficient LSBs, and the
+                      counts of hinted vectors that are not listed
 windows               number of windows of the case
 ====================  ==========================================================================
 
@@ -180,18 +233,23 @@ Floating-point reference
 
 The reference uses the per-connection ``A``, ``B``, ``Bd``, ``P``, ``Pu`` and monitor rows of the generator in
 double precision. Sources are the continuous sines and constants of the register values, carried as oscillator
-states, so the solution between events is one matrix exponential of the augmented system and needs no time
-step. Gate edges are applied at their exact picosecond times from ``gates.txt`` through the same hints as the
-lane. Every interval up to the next edge or window boundary, at most 1 us, is checked for a monitor that leaves
-its allowed sign, and is searched on 16 points when the end slopes show a dip. The crossing is located by Brent's
-method on the exact solution to ``1e-13 s`` and taken ``2e-13 s`` past the root.
+states, so the solution between events is one matrix exponential of the augmented system and needs no time step.
+Gate edges are applied at the time of the sample that first sees them, with the sampler rule of the test-case
+formats (edges within one sample merge into the last vector, and a change back to the vector already seen is
+dropped), through the same hints as the lane. The reference therefore drives the plant with the gate waveform that
+the lane receives, and the comparison measures the solver alone. An edge on a window boundary belongs to the
+window that it opens. ``--exact-gates`` applies every edge at its own picosecond time instead. Every interval up
+to the next edge or window boundary, at most 1 us, is checked for a monitor that leaves its allowed sign, and is
+searched on 16 points when the end slopes show a dip. The crossing is located by Brent's method on the exact
+solution to ``1e-13 s`` and taken ``2e-13 s`` past the root.
 
 After every switching the vector is settled with the lane's rules (an on diode needs a current that is not
 negative, an off diode a voltage that is not positive). A value within ``1e-9`` of full scale is judged by its
 slope and then its curvature. A switching that would make the states jump is judged by the impulse that the
 jump drives through every monitor, so a transistor that interrupts an inductor current turns on the diode that
 takes it over. Inconsistent diodes are flipped together, and a cycle falls back to the nearest consistent
-valid vector.
+valid vector. As in the lane, an on diode whose position can carry no current and whose monitor is dead in the
+set is left on, because the lane has no rows to judge it.
 
 The accuracy of the reference is set by double-precision matrix exponentials. Against the analytic RC step
 (3,000 steps) and RL sine response (4,000 steps) its states agree to within ``2e-14`` of full scale, and the
@@ -203,31 +261,53 @@ Test cases
 ----------
 
 The test networks are listed in the following table with the figures that the generator and the reference
-reported for a 100 ms run (100,000 windows). Live is the largest number of live monitors in one set, and the
-reference time is for one core.
+reported for a 100 ms run (100,000 windows). Live is the largest number of live monitors in one set, Quads the
+largest number of quads in one set, and the reference time is for one core.
 
 ===================  ==  ==  ==  ====  =====  =======  ======  ===========  ===========
 Case                 n   m   w   Sets  B      Live     Quads   Transitions  Reference
 ===================  ==  ==  ==  ====  =====  =======  ======  ===========  ===========
-buck_dcm             2   1   4   3     1      1        4       39,872       43 s
-inverter_rl          3   4   11  27    1      4        6       28,870       41 s
-inverter_rl_dt500    3   4   11  27    1      4        6       28,858       40 s
-bridge_rc            2   1   4   5     1      4        6       40           26 s
-full_size            12  4   20  6     4      8        13      12,852       44 s
+buck_dcm             2   1   4   3     1      1        4       39,872       52 s
+inverter_rl          2   4   10  27    1      4        6       28,872       45 s
+inverter_rl_dt500    2   4   10  27    1      4        6       28,858       42 s
+inverter_rl_start    2   4   10  27    1      4        6       28,551       46 s
+bridge_rc            2   1   4   5     1      4        6       40           31 s
+full_size            12  4   20  6     4      8        16      12,852       55 s
 ===================  ==  ==  ==  ====  =====  =======  ======  ===========  ===========
 
 The buck converter (48 V to 12 V at 0.5 A, 22 uH, 100 uF, 100 kHz) is closed by a voltage-mode PI controller
 that samples the output once per period, with a 5 ms soft start and a 100 ns minimum pulse. The inverter runs
 regular-sampled sine-triangle PWM at 16 kHz with a modulation index of 0.9 at 50 Hz, against a 150 V back-EMF,
-with 2 us or 500 ns of dead time. The bridge runs from 325 V peak through 1 mH. The full-size network is a
-grid-tied half bridge at 10 kHz with 1 us of dead time. Every controller clock is offset and detuned by some
-tens of ppm from the simulator, so its edges fall at every phase of the gate sampler.
+with 2 us or 500 ns of dead time. The start-up case runs the 2 us inverter with leg a alone for 2 ms, and legs
+b and c join at 2 ms and 4 ms, so transistors of leg a turn off at zero current while both other legs are open.
+The bridge runs from 325 V peak through 1 mH. The full-size network is a grid-tied half bridge at 10 kHz with
+1 us of dead time. Every controller clock is offset and detuned by some tens of ppm from the simulator, so its
+edges fall at every phase of the gate sampler.
 
 ``tools/cases.py`` builds ``build/cases/<case>/`` for every folder of ``tests/cases`` and keeps content-hash
 stamps, so it redoes only the stages whose inputs or tools changed. ``tools/compare_events.py`` pairs every
 reference transition with the nearest model transition of the same switch and new state (one to one, within
 20 us), and fails when less than 99% of the reference transitions lie within one gate sample (6.667 ns) or an
 input is missing or cannot be parsed.
+
+Floating-point lane
+-------------------
+
+``tools/float_lane.py`` runs the step algorithm of the lane on a built case in double precision, with the exact
+rows of the generator before rounding, so the error of the algorithm can be told apart from the error of the
+fixed-point arithmetic. It follows the lane step by step: the sampler rule for the records, the pass, the
+consistency check with ``BAND``, detection with a linear fraction, the rollback, the switch update with the
+hints, the lookup, the finish, the three-event limit, the retry limit and the boundary application after a
+cut. Gate records are taken at ``k / 150`` of the step and fractions are not rounded. Sources are the exact
+register sines at the window boundaries, linear within the window. No cycle budget is applied. It writes
+``events.txt`` in the format of the bit-exact model (times rounded to ``2**-16`` of a step), ``trace.txt`` in the
+format of ``ref_trace.txt`` from window 1 on, and ``counters.txt``.
+
+Three options select variants of the algorithm for diagnosis. ``--rollback linear`` drops the curvature term
+from the rollback and the finish. ``--curvature fit`` replaces the curvature rows with those of the parabola
+through both ends of the step that is nearest the exact path in least squares (``-30`` times the integral of
+the path's deviation from the straight line, weighted by ``s (1 - s)``). ``--judge wrong-sign`` takes the slope
+of a monitor within ``BAND`` only when the monitor has the sign that its diode state forbids.
 
 Generator decisions
 -------------------
@@ -239,8 +319,9 @@ The lane and image sections leave the following points open, and the generator d
 2. A diode-only position that can carry no current counts as open, so its monitor is a voltage.
 3. Floating potentials and loops of conducting positions are fixed by equal leakage across open positions and
    equal resistance in conducting ones.
-4. Every inductor and capacitor keeps its state in every set. Cutsets and loops are handled by the projection
-   folded into ``Phi``, ``G0``, ``C`` and ``Du``, so the isolated star of the inverter keeps three currents.
+4. A cutset of inductors or a loop of capacitors that holds in every connection removes the last listed state
+   that it holds. Constraints of some connections only are handled by the projection folded into ``Phi``,
+   ``G0``, ``C`` and ``Du``.
 5. ``du/dt`` terms of the state equation are folded into ``G1``. A monitor or output that depends on ``du/dt``
    is refused.
 6. Closed positions across a capacitor (outside its ESR) or forming a source loop are a shoot-through, and
@@ -248,10 +329,14 @@ The lane and image sections leave the following points open, and the generator d
 7. A diode has a voltage and a current full scale, used by the sets in which its position is open or conducts.
 8. Coefficients are rounded half away from zero. The shift of a fresh row is chosen on the main coefficient of
    the extension formula.
-9. Sets are numbered by ascending position mask. Output quads are ``ceil(outputs / 2)``.
+9. Sets are numbered by ascending position mask. State quads are ``ceil(n / 2)`` and output quads
+   ``ceil(outputs / 2)``.
 10. ``BAND`` defaults to ``2**17`` LSBs, ``RETRY_LIMIT`` to 3 and ``CYCLE_BUDGET`` to 80.
 11. The keys of ``valid_vectors`` are decimal strings, and ``ref_trace.txt`` holds the network's own outputs,
     which can be fewer than four.
-12. A gate edge can produce, through the hints, a vector that is not valid (a commutation at zero current while
-    every other leg is open). The lane then latches a fault, while the reference settles to the nearest valid
-    vector.
+12. An on diode whose position can carry no current meets its rule, so a transistor that turns off at zero
+    current while the other legs are open gives a listed vector. The reference leaves such a diode on when its
+    monitor is dead, as the lane does.
+13. The curvature row is taken after the entry projection and includes ``Bd``, as given in the state-space
+    section. A sine that changes by 1/256 of its full scale in one step is refused.
+14. The reference applies gate edges at their sample times.

@@ -1,0 +1,71 @@
+# ============================================================================
+# test_lane.py  Solver lane RTL against the bit-exact model
+# ============================================================================
+
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+BENCH = ROOT / "build" / "lane_tb" / "obj" / "tb_lane"
+UNIT = ROOT / "build" / "model" / "test_model"
+CASES = ROOT / "build" / "cases"
+CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
+
+DIRECTED = ["three_events_retry", "fourth_event_boundary", "no_table_entry", "retry_limit", "shoot_through",
+            "retry_at_start", "invalid_switch_init", "boundary_after_cut",
+            "cycle_cut", "run_at_token", "lane_running", "overflow", "counter_clear"]
+NETWORKS = ["buck_dcm", "bridge_rc", "inverter_rl", "full_size"]
+
+
+@pytest.fixture(scope="module", autouse=True)
+def build():
+    for target in (["make", "-C", str(ROOT / "model"), "-j3"], ["make", "-C", str(ROOT / "tb" / "lane")]):
+        result = subprocess.run(target, capture_output=True, text=True, timeout=1800)
+        assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
+
+
+def run_bench(*arguments, timeout=1800):
+    result = subprocess.run([str(BENCH), *arguments], capture_output=True, text=True, timeout=timeout)
+    found = CLOSING.findall(result.stdout)
+    assert found, "no closing line:\n" + result.stdout[-3000:] + result.stderr[-3000:]
+    passed, failed = map(int, found[-1])
+    return result, passed, failed
+
+
+@pytest.mark.parametrize("name", DIRECTED)
+def test_directed(name):
+    result, passed, failed = run_bench("--directed", name)
+    assert failed == 0 and passed > 0 and f"PASS {name}" in result.stdout, result.stdout[-3000:]
+
+
+@pytest.mark.parametrize("name", NETWORKS)
+def test_network(name):
+    case = CASES / name
+    if not (case / "image.txt").exists():
+        subprocess.run([sys.executable, str(ROOT / "tools" / "cases.py"), name], check=True, timeout=1800)
+    result, passed, failed = run_bench("--case", str(case), "--windows", "2000")
+    assert failed == 0 and passed > 1000, result.stdout[-3000:]
+
+
+@pytest.mark.parametrize("name", ["buck_dcm", "inverter_rl"])
+def test_network_paced(name):
+    case = CASES / name
+    if not (case / "image.txt").exists():
+        subprocess.run([sys.executable, str(ROOT / "tools" / "cases.py"), name], check=True, timeout=1800)
+    result, passed, failed = run_bench("--case", str(case), "--windows", "5000", "--paced")
+    assert failed == 0 and passed > 5000, result.stdout[-3000:]
+
+
+def test_swing(tmp_path):
+    subprocess.run([str(UNIT), "--write-case", str(tmp_path), "3000"], check=True, timeout=60)
+    result, passed, failed = run_bench("--case", str(tmp_path), "--windows", "3000", "--seed", "7")
+    assert failed == 0 and passed > 1000, result.stdout[-3000:]
+
+
+def test_unknown_directed_case_fails():
+    result, passed, failed = run_bench("--directed", "no_such_case")
+    assert failed == 1 and result.returncode != 0

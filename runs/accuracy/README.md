@@ -1,4 +1,6 @@
-# Event-time accuracy, first comparison
+# Event-time accuracy
+
+## First comparison, bit-exact model
 
 The five test cases were built with `python3 tools/cases.py` (100,000 windows each) and run through the
 bit-exact model runner as it stood (`build/model/grassbird_model --case build/cases/<case> --windows 100000`),
@@ -46,3 +48,97 @@ shift of `du` with matching coefficients) removes this error. The fresh monitor 
 
 Not run: the RTL lane and the top-level testbench against these cases, and any run with a final cycle table.
 The float emulation was a diagnosis script and is not part of the repository.
+
+## Float lane after the curvature change
+
+Commit f1d0b30 ("Place the state on a parabola within a step and scale the source-change operand") changed the
+lane algorithm for two of the three causes above. The generator now writes the curvature rows (STATE and CURV of
+two states per state quad), the `du` columns times `2**-8` and the 4-bit role field, and it removes states that
+a cutset or loop fixes in every connection, so the inverter has `n = 2` and keeps its 27 sets in one batch. The
+cases were rebuilt with `python3 tools/cases.py` (100,000 windows each) and run through the new float lane, which
+is the step algorithm of the lane in double precision on the exact rows, without a cycle budget, so its misses
+are errors of the algorithm alone.
+
+```
+python3 tools/float_lane.py build/cases/<case> --network tests/cases/<network>/network.yaml \
+        --windows 100000 --rollback linear|parabolic --out build/accuracy/s3/<case>/<variant>
+python3 tools/compare_events.py build/cases/<case>/ref_events.txt build/accuracy/s3/<case>/<variant>/events.txt
+```
+
+The share of reference transitions within one gate sample (6.667 ns) is listed in the following table. Linear
+is the rollback and finish of the first comparison, parabolic the one of f1d0b30. The reference takes every gate
+edge at its sample time, as decided below, and the last two columns repeat the comparison against a reference
+that takes the edges at their own times (`tools/reference.py --exact-gates`).
+
+| Case              | Transitions | Linear   | Parabolic | Misses, parabolic | Linear, exact edges | Parabolic, exact edges |
+|-------------------|-------------|----------|-----------|-------------------|---------------------|------------------------|
+| buck_dcm          | 39,872      | 75.053 % | 100.000 % | 0                 | 75.015 %            | 93.592 %               |
+| inverter_rl       | 28,872      | 99.744 % | 100.000 % | 0                 | 99.737 %            | 99.740 %               |
+| inverter_rl_dt500 | 28,858      | 99.598 % | 99.595 %  | 117 (58 B, 59 D)  | 99.570 %            | 99.574 %               |
+| inverter_rl_start | 28,551      | 99.737 % | 99.986 %  | 4                 | 99.671 %            | 99.674 %               |
+| bridge_rc         | 40          | 85.000 % | 85.000 %  | 6                 | 85.000 %            | 85.000 %               |
+| full_size         | 12,852      | 75.988 % | 78.307 %  | 2,788             | 75.521 %            | 76.471 %               |
+
+Two variants that the specification does not have were run for diagnosis, with parabolic rollback and sampled
+edges. Fitted curvature is `--curvature fit` and the wrong-sign judge is `--judge wrong-sign`.
+
+| Case              | Lane as specified | Fitted curvature | Wrong-sign judge | Both      |
+|-------------------|-------------------|------------------|------------------|-----------|
+| buck_dcm          | 100.000 %         | 100.000 %        | 100.000 %        | 100.000 % |
+| inverter_rl       | 100.000 %         | 100.000 %        | 100.000 %        | 100.000 % |
+| inverter_rl_dt500 | 99.595 %          | 99.595 %         | 99.595 %         | 99.595 %  |
+| inverter_rl_start | 99.986 %          | 99.986 %         | 100.000 %        | 100.000 % |
+| bridge_rc         | 85.000 %          | 85.000 %         | 100.000 %        | 100.000 % |
+| full_size         | 78.307 %          | 86.010 %         | 77.786 %         | 86.010 %  |
+
+**Curvature rows.** With linear rollback the float lane reproduces the bias of the first comparison (buck
+`vC` 12.2689 V at window 90,010 against 12.0333 V in the reference). With the parabola it gives 12.0330 V, and
+every diode turn-off of the buck converter falls within one sample. The fix is f1d0b30.
+
+**Gate sampling in the reference.** Against exact edge times the buck converter still misses 2,555 diode
+turn-offs, by 7 to 24 ns in steady state and by up to 250 ns during the soft start. The lane sees every edge up to one sample late, so the on time of a pulse is off by up
+to 6.7 ns, and the turn-off of the diode moves by that error times `(Vin - Vout) / Vout = 3` plus the delay of
+the off edge. Before the turn-off at 50.038027 ms the on time is 5.3 ns longer, and the turn-off is 21.7 ns late. The plant amplifies the
+resolution of the sampler, so no 150 MHz sampler meets 99 % on this network against exact times. The reference
+now applies each edge at its sample time with the sampler rule, so the comparison measures the solver, and
+`--exact-gates` keeps the old timing for comparison.
+
+```
+  miss   t     344.471072 us  switch  1 -> 0  error -105.640 ns (D)     exact edges, soft start
+compare_events: PASS share 100.000 % against 99.0 %                       sampled edges
+```
+
+**Consistency band at slow crossings.** The bridge misses 6 of 40 transitions with every rollback. Each is a
+turn-on near the peak or a turn-off at zero current placed at the start of its window, 9 to 38 ns early
+(`43563.037506 us switch 0 -> 1 error -37.506 ns`). The monitor lies within `BAND` of zero at the boundary
+(`2**17` LSB is 1.9 mV at 500 V, 38 ns at 50 mV/us), so the check judges it by its slope and flips the diode at
+`t = 0` instead of leaving the crossing to detection. Taking the slope only when the residue has the sign that
+the diode state forbids (on with `y0 < 0`, off with `y0 > 0`) keeps the protection against a small negative
+current after a turn-on and removes every bridge miss. This needs a change of step 2 of the lane algorithm.
+
+**Three-event limit.** inverter_rl_dt500 has 39 windows with four gate records, when two legs commutate with
+500 ns of dead time in one window. The fourth record is applied at the boundary, 6.7 to 480 ns late (58 B
+misses), and the current error that it leaves decays with `L / R = 2.5 ms`, so 59 later zero-current turn-offs
+move by up to 1.1 us. This is the limit of three events per step that the requirements set, and the case
+passes.
+
+**Stiff states at full size.** full_size fails with every variant. Its snubber (10 ohm, 10 nF) has a 100 ns
+time constant, so after a commutation the slope at the segment start is about ten step increments, and the
+parabola through the start, that slope and the end of the step overshoots by more than the increment. The
+diodes of both positions chatter (55,977 retries, 119,372 model transitions against 12,852). The least-squares
+curvature keeps both ends of the step and stops the chatter (13,668 transitions, 86.0 %), and gives the same
+events as the specified row on the other networks. The remaining misses come from the linear detection, which
+cannot follow a 100 ns transient within a 1 us step. full_size is not one of the three networks that the
+99 % target names, and its cycle budget keeps it from resolving events within a step in any case.
+
+**Commutation at zero current.** inverter_rl_start switches leg a alone for 2 ms, so its transistors turn off at
+zero current while legs b and c are open, and the turn-off hint names a diode that cannot conduct. The table
+lacked 12 such vectors before the generator change, and the float lane latched the invalid-vector fault 5 times
+in the first 2,500 windows (`invalid_vector 5`, `first_fault 1`). With the vectors listed it latched none in
+100,000 windows. The reference leaves such a diode on as the lane does, because neither judges a dead monitor.
+The 4 misses left are one band flip at 1.047007 ms (three switches, 7.1 ns early) and a zero-current diode at
+60.311510 ms that the lane clears at a gate record 10 ns before the reference turns it off.
+
+Not run: the bit-exact model and the lane RTL against f1d0b30 (both are still to be updated), any run with a
+cycle budget, and the fixed-point error of the new rows. The float lane figures are an upper bound on what the
+bit-exact model can reach with the same algorithm.
