@@ -77,6 +77,31 @@ def load_ports(netlist, top):
     return ports
 
 
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:logic|wire)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*(//.*)?$")
+
+
+def load_source_ports(path):
+    """Ports from the header of a SystemVerilog top module, one per line."""
+    text = open(path).read()
+    header = text[text.index("module "):text.index(");")]
+    ports = {}
+    for line in header.splitlines()[1:]:
+        if not line.strip() or line.strip().startswith("//"):
+            continue
+        match = PORT.match(line)
+        if not match:
+            raise LpfError(f"unparsed port line in {path}: {line.strip()}")
+        direction, high, low, name = match.group(1), match.group(2), match.group(3), match.group(4)
+        if high is None:
+            ports[name] = direction
+        else:
+            for index in range(int(low), int(high) + 1):
+                ports[f"{name}[{index}]"] = direction
+    if not ports:
+        raise LpfError(f"no port found in {path}")
+    return ports
+
+
 def unquote(word):
     return word[1:-1] if len(word) >= 2 and word[0] == word[-1] == '"' else word
 
@@ -188,7 +213,9 @@ def check(ports, lpf, pins):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the LPF against the top-level ports and the bank plan.")
-    parser.add_argument("--netlist", required=True, help="yosys JSON netlist holding the top module")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--netlist", help="yosys JSON netlist holding the top module")
+    source.add_argument("--top-source", help="SystemVerilog file whose module header lists the ports")
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--top", default=None)
     parser.add_argument("--database", default=os.environ.get("TRELLIS_IODB", DEFAULT_DATABASE))
@@ -196,7 +223,10 @@ def main():
 
     try:
         pins = load_pins(args.database)
-        ports = load_ports(args.netlist, args.top)
+        if args.netlist:
+            ports = load_ports(args.netlist, args.top)
+        else:
+            ports = load_source_ports(args.top_source)
         errors = check(ports, parse_lpf(args.lpf), pins)
     except (OSError, KeyError, ValueError, LpfError) as error:
         print(f"check_pins: {error}", file=sys.stderr)
