@@ -150,6 +150,8 @@ def apply(row, destination):
         shutil.rmtree(destination)
     ignore = shutil.ignore_patterns(".git", "build", "__pycache__")
     shutil.copytree(ROOT, destination, ignore=ignore, symlinks=False)
+    if not row["file"]:
+        return 0, ""
     target = destination / row["file"]
     lines = target.read_text().splitlines(keepends=True)
     bare = [line.rstrip("\n") for line in lines]
@@ -163,8 +165,24 @@ def apply(row, destination):
     return index + 1, digest
 
 
-def run(rows, build):
+def baseline(rows, build):
+    """Each check must pass on an unmodified copy, or a caught fault means nothing."""
     failures = 0
+    for check in sorted({row["check"] for row in rows}):
+        copy = build / "baseline"
+        apply({"file": "", "line": 0, "original": None, "planted": None}, copy)
+        result = subprocess.run(check.split(), cwd=copy, capture_output=True, text=True,
+                                timeout=1800)
+        state = "passes" if result.returncode == 0 else "FAILS"
+        print(f"baseline check '{check}' exit {result.returncode} {state}")
+        if result.returncode != 0:
+            failures += 1
+            print(result.stdout[-2000:] + result.stderr[-2000:])
+    return failures
+
+
+def run(rows, build):
+    failures = baseline(rows, build)
     for row in rows:
         copy = build / row["id"]
         line, digest = apply(row, copy)
@@ -212,7 +230,7 @@ def main():
         return 0
     chosen = [row for row in rows if not arguments.ids or row["id"] in arguments.ids]
     failures = run(chosen, Path(arguments.build))
-    print(f"{len(chosen) - failures} passed, {failures} failed")
+    print(f"{len(chosen) - failures} caught or passing, {failures} missed or failing")
     return 1 if failures else 0
 
 
