@@ -1,0 +1,191 @@
+.. ============================================================================
+.. model.rst  Bit-exact lane model, runner and cycle count
+.. ============================================================================
+
+Bit-Exact Model
+===============
+
+The bit-exact model is a C++17 library that computes every lane quantity as the Solver Lane section specifies
+and counts the solve cycles of every step by the cycle table of the Lane Microarchitecture section. It holds the
+lane registers and memories, so a coefficient image is loaded into it by the same register writes that the host
+makes, and every descriptor, coefficient and table entry is decoded as the lane decodes it. The command-line
+runner, the lane testbench and the top-level testbench use the same library. It is built with g++ at ``-O2``
+without machine-specific options, and products wider than 64 bits are formed in 128-bit integers.
+
+Computation
+-----------
+
+A step starts when the lane takes the window token. The model buffers the edge records of the window (16 at
+most, later ones are counted in OVERFLOW), takes ``u0`` and ``du`` from the source generator, and runs the step
+algorithm of the Solver Lane section. Each pass evaluates the STATE, CURV, KROW, OUT and KOUT rows on the rounded
+operands and every fresh monitor from its three partial products, with ``du`` broadcast as ``sat36(du * 2**8)``.
+The consistency check, the detection with its exact division and tie rules, the parabolic rollback, the switch
+update through the gate map and hints, the table lookup, the three-event and retry limits, the invalid-vector
+and shoot-through faults and the finish follow that section and the decisions of the Lane Microarchitecture
+section. After a cut, the last kept record of the window is applied at the boundary.
+
+The source generator interpolates the quarter-wave table ``S[i]`` and gives ``u(k)`` for step ``k``, counted
+from the first step after RUN. The DAC word of a channel is formed from the upper 18 bits of its output as the
+Outputs section specifies. Gate waveforms are turned into edge records by the sampler rule, an edge at ``t_ps``
+being first seen at sample ``ceil(3 t_ps / 20000)``. Changes within one sample form one record, a record is
+written only when the sampled vector differs from the previous sample, and its shoot-through flag is set when
+both gates of a leg are on.
+
+Interfaces
+----------
+
+The library is declared in ``model/grassbird_model.h``. Its parts are listed in the following table.
+
+==========================  ===================================================================================
+Part                        Use
+==========================  ===================================================================================
+``Lane``                    ``write`` and ``read`` at lane register offsets return the register port status,
+                            ``push`` takes one 18-bit FIFO word and returns the step result at a token
+``SourceGenerator``         registers of one lane's four sources, ``sample(k)`` gives ``u0`` and ``du``
+``StepResult``              window, events, retries, cut cause, cycles, switch vector and set, outputs,
+                            states and the switch changes of the step
+``load_image``              applies an image file's writes to a lane and its sources, stops at a refused write
+``sample_gates``            edge records of every window from a gate waveform and the legs
+``dac_word``                DAC code of one output for a gain and offset
+``CycleCosts``              the stage costs of the cycle table
+``event_budget``            cycles of the first pass, events, retries and finish for a shape
+==========================  ===================================================================================
+
+The runner ``build/model/grassbird_model`` takes the options listed in the following table.
+
+=========================  ===========================================================================
+Option                     Meaning
+=========================  ===========================================================================
+``--case DIR``             case folder with ``image.txt``, ``meta.json`` and ``gates.txt``
+``--windows N``            number of windows simulated from window 0
+``--out DIR``              folder for ``events.txt``, ``steps.txt``, ``dac.txt`` and ``counters.txt``
+``--lane L``               lane whose DAC channels carry the outputs, 0 by default
+``--cycle-budget C``       overrides the CYCLE_BUDGET field of the image's SHAPE write
+``--events-table``         prints the events-per-step table for ``--case``, for ``--n``, ``--m``,
+                           ``--live`` and ``--outputs``, or for every shape
+=========================  ===========================================================================
+
+The runner reads only the ``legs`` list of the metadata. An image line that does not parse, a refused write or
+an unsorted gate waveform stops it with the file and line. Image contents that the lane would use in an
+unexpected way (a monitor quad out of order, a row outside its quad kind, a duplicate row) are printed as
+warnings, and the run goes on as the lane would. It runs 100,000 windows of a test network in about one second.
+
+The output files carry one line per window or per switch change, as listed in the following table.
+
+=================  ===================================================================================
+File               Line
+=================  ===================================================================================
+``events.txt``     ``window t16 switch state kind``, one per switch bit changed by an accepted segment
+``steps.txt``      ``window events retries cut cycles vector out0..out3 x0..x(n-1)``
+``dac.txt``        ``window`` and the 24 DAC words in hex
+``counters.txt``   ``name value`` for every lane counter, then FAULT and FAULT_CAUSE
+=================  ===================================================================================
+
+A switch change is listed when a segment is accepted, against the vector of the previous accepted segment, with
+the kind of the event it belongs to (``G`` gate record, ``D`` diode crossing). Consistency flips carry the kind
+of their event, and flips at the start of a step without an event are listed as ``D`` at ``t16 = 0``. A vector
+applied at the boundary after a cut is listed as ``B`` at ``t16 = 0`` of the next window, when that step accepts
+it. The vector of ``steps.txt`` is SWITCH_VECTOR after the step, so it includes a boundary application, and the
+event count includes an event accepted at its lookup whose pass was then cut.
+
+Cycle accounting
+----------------
+
+The model counts every step from cycle 1, the cycle after the source answer, to the publish cycle, which is the
+value of CYCLES_LAST. The constants of ``CycleCosts`` are listed in the following table, with ``w`` the operand
+width, ``n`` the states, ``m`` the sources, ``M`` the monitor quads of a batch and ``C`` its crossing monitors.
+
+========================  =====  ===========================================================================
+Constant                  Value  Use
+========================  =====  ===========================================================================
+``pass_fixed``            11     each batch of a pass costs ``w + M + 11``
+``divide``                9      per crossing monitor of a batch that divides
+``retry_issue``           3      a retry pass is issued 3 cycles after DECIDE
+``event_issue``           5      the pass after an event, ``n + m <= 5``
+``event_issue_wide``      7      the pass after an event, ``max(7, n + m)`` when ``n + m > 5``
+``finish``                11     publish ``n + 11`` after DECIDE, one batch
+``finish_multi``          16     publish ``w + n + 16`` after DECIDE, more batches
+``cut_before_pass``       13     publish ``n + 13`` after the cycle the cut pass would have issued in
+``cut_retry``             17     publish ``w + n + 17`` after DECIDE for the retry limit
+``reload``                3      a reload of batch 0 adds ``w + 3``
+``guard_pass``            17     budget check per batch, ``w + 17``
+``no_state``              1      added to events and finishes when ``n = 0``
+========================  =====  ===========================================================================
+
+A batch divides when one of its monitors crosses and no monitor of the pass up to that batch is inconsistent.
+With more than one batch an event issues its pass ``w + 5`` cycles later than with one. A cut before a pass
+reloads batch 0 only when that pass follows an inconsistent pass, because an event has already reloaded it.
+
+Events per step
+---------------
+
+The events that fit a step follow from the cycle table and the budget check. The following table gives, for
+four outputs and a budget of 80 cycles, the cycles of a step without events, with one and three gate events, and
+with three diode events that each need one retry and one division, and the number of gate events and of diode
+events with a retry that the budget check lets through.
+
+====  ====  ====  ====  ===  ========  =======  =======  ==============  =========  ============
+n     m     d     w     B    no event  1 gate   3 gate   3 diode, retry  gates, 80  diodes, 80
+====  ====  ====  ====  ===  ========  =======  =======  ==============  =========  ============
+2     1     1     4     1    30        51       93       177             2          0
+2     1     4     4     2    57        105      201      339             0          0
+2     4     1     10    1    36        65       123      225             1          0
+2     4     4     10    2    75        143      279      453             0          0
+4     1     1     6     1    34        57       103      193             1          0
+4     1     4     6     2    65        119      227      377             0          0
+4     4     1     12    1    40        72       136      244             1          0
+4     4     4     12    2    83        158      308      494             0          0
+8     1     1     10    2    78        145      279      444             0          0
+8     4     4     16    2    99        190      372      582             0          0
+12    1     1     14    2    94        177      343      532             0          0
+12    4     12    20    4    185       362      716      1160            0          0
+====  ====  ====  ====  ===  ========  =======  =======  ==============  =========  ============
+
+The test networks, with their own output counts, are listed in the following table.
+
+===============  ====  ====  ====  =======  ===  ========  =======  =======  ==============  =========  ==========
+Network          n     m     d     outputs  B    no event  1 gate   3 gate   3 diode, retry  gates, 80  diodes, 80
+===============  ====  ====  ====  =======  ===  ========  =======  =======  ==============  =========  ==========
+buck_dcm         2     1     1     4        1    30        51       93       177             2          0
+bridge_rc        2     1     4     2        1    33        57       105      198             1          0
+inverter_rl      2     4     4     2        1    39        71       135      246             1          0
+full_size        12    4     8     4        4    181       354      700      1132            0          0
+===============  ====  ====  ====  =======  ===  ========  =======  =======  ==============  =========  ==========
+
+No shape completes a diode event whose new segment needs a retry within 80 cycles, because the retry pass is
+budget checked with six monitor quads in each batch. The retry pass of buck_dcm would publish in cycle 79, but
+its issue cycle 50 plus the check term ``w + 17 + n + 11`` is 84. On the bridge a diode pair turns on together,
+so the second diode of every commutation is found by a retry, the step is cut, and both diodes turn on at the
+start of the next step.
+
+Decisions
+---------
+
+The model fixes the following points, which the Solver Lane and Lane Microarchitecture sections leave open or
+state for the earlier row layout.
+
+1. STATE, CURV, OUT and KOUT rows are found by role and index in any batch and quad of the set, the lowest batch
+   and position first. A monitor quad is a quad whose position 0 has role KROW, in any batch.
+2. The source index of a step counts steps from RUN, so it keeps counting when the 16-bit window number wraps.
+   ``du`` is ``sat36(u(k + 1) - u(k))``.
+3. Meta ``legs`` is a list of pairs of lane gate inputs. A pair whose two inputs are equal is unused.
+
+Verification
+------------
+
+The unit tests (``build/model/test_model``, run by ``tests/test_model.py``) check the row arithmetic at its
+corners, the division and tie rules, the consistency band, the parabola, the sine table against the
+double-precision sine within ``2**-24`` of the amplitude, the sampler rule, the DAC words, the register port, the
+hints, the directed steps with their cycle counts, and a two-state network against a double-precision
+computation. With ``--perturb`` every check is judged against a wrong expectation and must fail.
+
+The lane testbench (``tb/lane``, run by ``tests/test_lane.py``) loads an image into ``solver_lane`` through its
+register port and into the model, feeds the records and tokens of each window through a first-word-fall-through
+FIFO with random gaps between words, answers ``source_request`` after 1 to 8 cycles from the model's source
+generator, and compares ``output_window`` and ``output_value`` of every step. In the first 64 windows, every
+hundredth window and the last, it also reads OUTPUT, STATE, SWITCH_VECTOR, STATUS and every counter and compares
+status and data. It stops at the first mismatch and names the window, the quantity, the expected value and the
+value read. Directed cases cover three events with a retry in one step, a fourth event, a vector without a table
+entry, the retry limit at an event and at the step start, an invalid SWITCH_INIT, shoot-through records inside a
+window and at its end, the boundary application after a cut, a cut by cycles, RUN at a token, writes refused with
+LANE_RUNNING, record overflow and counter clearing.
