@@ -246,7 +246,7 @@ void SourceGenerator::sample(uint32_t window, int64_t start[kSources], int64_t c
 uint16_t dac_word(int64_t output, int32_t gain, int32_t offset)
 {
     int64_t hi = output >> 18;
-    int64_t value = ((hi * gain + (1 << 15)) >> 16) + offset;
+    int64_t value = ((hi * gain + (1 << 17)) >> 18) + offset;
     value = std::clamp<int64_t>(value, -32768, 32767);
     return uint16_t(value + 32768);
 }

@@ -342,10 +342,13 @@ uint16_t Lane::inconsistent(const Segment& segment) const
     for (int k = 0; k < kSwitches; ++k) {
         if (!((live >> k) & 1)) continue;
         int64_t y0 = segment.y0[k];
-        int64_t magnitude = y0 < 0 ? -y0 : y0;
-        int64_t judged = magnitude <= int64_t(band_) ? segment.dy[k] : y0;
+        int64_t dy = segment.dy[k];
         bool on = (segment.vector >> k) & 1;
-        if ((on && judged < 0) || (!on && judged > 0)) mask |= uint16_t(1u << k);
+        bool forbidden = on ? y0 < 0 : y0 > 0;
+        if (!forbidden) continue;
+        int64_t magnitude = y0 < 0 ? -y0 : y0;
+        bool slope_forbidden = on ? dy < 0 : dy > 0;
+        if (magnitude > int64_t(band_) || slope_forbidden) mask |= uint16_t(1u << k);
     }
     return mask;
 }

@@ -302,6 +302,12 @@ void test_band()
     segment.y0[0] = 3;
     segment.dy[0] = -1000;
     check_equal("band keeps a falling off-diode", lane.inconsistent(segment), 0);
+    segment.vector = 0x001;
+    segment.set = 1;
+    segment.y0[0] = 3;
+    segment.dy[0] = -1000;
+    check_equal("allowed side is left to detection", lane.inconsistent(segment), 0);
+    check_equal("allowed side crosses", lane.crossing(segment), 1);
 
     TestNetwork zero_band = ramp_network(RampOptions{false, false, 3, 255, 0});
     SourceGenerator sources_b;
@@ -390,7 +396,7 @@ void test_dac()
     check_equal("DAC zero", dac_word(0, 1 << 16, 0), 0x8000);
     check_equal("DAC full scale", dac_word(kMax36, 1 << 16, 0), 0xFFFF);
     check_equal("DAC negative full scale", dac_word(kMin36, 1 << 16, 0), 0x0000);
-    check_equal("DAC one hi LSB", dac_word(int64_t(4) << 18, 1 << 16, 0), 0x8004);
+    check_equal("DAC four hi LSBs", dac_word(int64_t(4) << 18, 1 << 16, 0), 0x8001);
     check_equal("DAC negative rounding", dac_word(-(int64_t(1) << 18), 1 << 15, 0), 0x8000);
     check_equal("DAC offset", dac_word(0, 1 << 16, -100), 0x8000 - 100);
     check_equal("DAC clamp", dac_word(kMax36, 1 << 17, 0), 0xFFFF);
@@ -400,11 +406,11 @@ void test_dac()
     outputs[3][1] = -(int64_t(7) << 18);
     channels[20].gain = 1 << 15;
     auto words = dac_words(outputs, channels);
-    check_equal("DAC words of lane 3", words[13], 0x8000 - 7);
+    check_equal("DAC words of lane 3", words[13], 0x8000 - 2);
     check_equal("DAC words other channel", words[12], 0x8000);
     channels[20].lane = 3;
     channels[20].output = 1;
-    check_equal("DAC words with a selected source and gain", dac_words(outputs, channels)[20], 0x8000 - 3);
+    check_equal("DAC words with a selected source and gain", dac_words(outputs, channels)[20], 0x8000 - 1);
 }
 
 // ----------------------------------------------------------------------------

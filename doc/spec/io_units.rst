@@ -37,10 +37,11 @@ selected output and scales them to a 16-bit word.
 .. code-block:: text
 
    hi     = out[35:18]                                  (signed 18 bits)
-   value  = clamp(((hi * GAIN + 2**15) >> 16) + OFFSET, -32768, 32767)
+   value  = clamp(((hi * GAIN + 2**17) >> 18) + OFFSET, -32768, 32767)
    word   = value + 32768                               (offset binary, DAC code)
 
-``GAIN`` is a signed Q2.16 number in 18 bits and ``OFFSET`` a signed 16-bit number. By default channel ``c``
+``GAIN`` is a signed Q2.16 number in 18 bits and ``OFFSET`` a signed 16-bit number. A gain of 1.0 maps the
+output's full scale to the DAC's full range. By default channel ``c``
 selects output ``c mod 4`` of lane ``c / 4`` with a gain of 1.0 and an offset of 0.
 
 All 24 DACs share one chip select and one load line, and each group of six channels shares a serial clock.

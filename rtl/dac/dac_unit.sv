@@ -38,13 +38,13 @@ module dac_unit #(
 
     localparam int HALF = CHANNELS / 2;
 
-    // (p + 2**15) >> 16 plus the offset is one sum, because the offset
+    // (p + 2**17) >> 18 plus the offset is one sum, because the offset
     // lands above the rounding bits
     function automatic logic signed [21:0] offset_sum(input logic signed [35:0] product,
                                                       input logic signed [15:0] offset);
         logic signed [37:0] sum;
-        sum = 38'(product) + {{6{offset[15]}}, offset, 16'h8000};
-        return 22'(sum >>> 16);
+        sum = 38'(product) + {{4{offset[15]}}, offset, 18'h20000};
+        return 22'(sum >>> 18);
     endfunction
 
     function automatic logic [15:0] clamp_word(input logic signed [21:0] value);

@@ -45,7 +45,7 @@ module tb_dac_scaling;
                                                   input logic signed [15:0] offset);
         longint scaled;
         longint sum;
-        scaled = (longint'(value) * longint'(gain) + 64'sd32768) >>> 16;
+        scaled = (longint'(value) * longint'(gain) + 64'sd131072) >>> 18;
         sum = scaled + longint'(offset);
         if (sum > 32767)  sum = 32767;
         if (sum < -32768) sum = -32768;

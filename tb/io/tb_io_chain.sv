@@ -87,7 +87,7 @@ module tb_io_chain;
     // ------------------------------------------------------------------------
     // Each lane pops every word, starts a step on a token and publishes
     // BUDGET cycles later. Output o of lane l in window w has the upper
-    // 18 bits (w mod 1000) * 24 + 4 l + o.
+    // 18 bits 4 ((w mod 1000) * 24 + 4 l + o), which a gain of 1.0 scales by a quarter.
     int          errors = 0;
     int          records_seen [LANES];
     logic [20:0] record_log [$];
@@ -119,7 +119,7 @@ module tb_io_chain;
                     stepping[lane]     <= 1'b0;
                     output_valid[lane] <= 1'b1;
                     for (int index = 0; index < 4; index++)
-                        output_value[lane][index] <= 18'((int'(step_window[lane]) % 1000) * 24 + 4 * lane + index);
+                        output_value[lane][index] <= 18'(4 * ((int'(step_window[lane]) % 1000) * 24 + 4 * lane + index));
                 end
                 step_cycle[lane] <= step_cycle[lane] + 1;
             end

@@ -1,0 +1,30 @@
+# ============================================================================
+# test_io.py  Sampler, scenario control and DAC testbenches
+# ============================================================================
+
+import subprocess
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def test_io_benches():
+    result = subprocess.run(["bash", "tb/io/run_io_benches.sh"], cwd=ROOT, capture_output=True,
+                            text=True, timeout=1800)
+    text = result.stdout + result.stderr
+    verdicts = [line for line in text.splitlines() if line.startswith(("PASS", "FAIL"))]
+    assert verdicts, "the I/O testbenches printed no verdict\n" + text[-3000:]
+    failed = [line for line in verdicts if line.startswith("FAIL")]
+    assert result.returncode == 0 and not failed, "\n".join(failed) + "\n" + text[-3000:]
+
+
+def test_host_smoke():
+    result = subprocess.run(["make", "-f", "tb/host/smoke.mk", "host-smoke"], cwd=ROOT,
+                            capture_output=True, text=True, timeout=1800)
+    assert result.returncode == 0, (result.stdout + result.stderr)[-3000:]
+
+
+def test_host_smoke_catches_planted_fault():
+    result = subprocess.run(["make", "-f", "tb/host/smoke.mk", "host-smoke-planted"], cwd=ROOT,
+                            capture_output=True, text=True, timeout=1800)
+    assert result.returncode == 0, (result.stdout + result.stderr)[-3000:]
