@@ -6,13 +6,13 @@
 #                full-length runs, accuracy runs and the bitstream
 
 PYTHON     ?= python3
-JOBS       ?= 4
+JOBS       ?= 6
 RTL        := $(sort $(wildcard rtl/*/*.sv))
 
 .PHONY: test lint synth pack pnr seeds ooc model accuracy long bitstream release faults clean
 
 test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+	$(PYTHON) -m pytest -q -p no:cacheprovider -n $(JOBS) tests
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module grassbird_top tb/common/ehxplll_model.sv $(RTL)

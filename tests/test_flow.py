@@ -4,6 +4,7 @@
 
 import re
 import subprocess
+import time
 from pathlib import Path
 
 import pytest
@@ -33,8 +34,17 @@ def test_lint_whole_design():
 
 @pytest.fixture(scope="module")
 def packed():
-    result = run(["make", "-f", "flow/flow.mk", "FLOW_BUILD=build/flow", "pins", "pack"], 3000)
-    assert result.returncode == 0, (result.stdout + result.stderr)[-4000:]
+    # The session start launched synthesis and pack in the background.
+    code_file = BUILD / "ci.rc"
+    deadline = time.time() + 3000
+    while not code_file.exists() and time.time() < deadline:
+        time.sleep(10)
+    if not code_file.exists():
+        result = run(["make", "-f", "flow/flow.mk", "FLOW_BUILD=build/flow", "pins", "pack"], 3000)
+        assert result.returncode == 0, (result.stdout + result.stderr)[-4000:]
+    else:
+        code = code_file.read_text().strip()
+        assert code == "0", f"synthesis and pack exit {code}:\n" + (BUILD / "ci.log").read_text()[-4000:]
     return (BUILD / "pack.log").read_text()
 
 

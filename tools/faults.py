@@ -168,8 +168,8 @@ def apply(row, destination):
 def baseline(rows, build):
     """Each check must pass on an unmodified copy, or a caught fault means nothing."""
     failures = 0
-    for check in sorted({row["check"] for row in rows}):
-        copy = build / "baseline"
+    for index, check in enumerate(sorted({row["check"] for row in rows})):
+        copy = build / f"baseline-{'-'.join(row['id'] for row in rows)}-{index}"
         apply({"file": "", "line": 0, "original": None, "planted": None}, copy)
         result = subprocess.run(check.split(), cwd=copy, capture_output=True, text=True,
                                 timeout=1800)
