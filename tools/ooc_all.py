@@ -16,22 +16,24 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# unit, top module, default target MHz, other clocks
+# unit, top module, default target MHz, other clocks, parameters. I/O-cell
+# registers cannot be packed without pins, so those units are timed with
+# fabric registers in their place.
 UNITS = [
-    ("lane",     "solver_lane",      120, ""),
-    ("sampler",  "gate_sampler",     200, "clk_solve=120"),
-    ("scenario", "scenario_control", 120, ""),
-    ("crossing", "output_crossing",  133, "clk_solve=120"),
-    ("timing",   "step_timing",      133, "clk_sample=200 clk_solve=120"),
-    ("dac",      "dac_outputs",      133, ""),
-    ("host",     "host_bridge",      133, "usb_clk=80 clk_solve=120"),
+    ("lane",     "solver_lane",      120, "",                             []),
+    ("sampler",  "gate_sampler",     200, "clk_solve=120",                ["IN_IO_CELL=0"]),
+    ("scenario", "scenario_control", 120, "",                             []),
+    ("crossing", "output_crossing",  133, "clk_solve=120",                []),
+    ("timing",   "step_timing",      133, "clk_sample=200 clk_solve=120", []),
+    ("dac",      "dac_outputs",      133, "",                             ["IN_IO_CELL=0"]),
+    ("host",     "host_bridge",      133, "usb_clk=80 clk_solve=120",     []),
 ]
 
 
-def run(unit, top, frequency, clocks, build, seed):
+def run(unit, top, frequency, clocks, parameters, build, seed):
     environment = dict(os.environ, OOC_BUILD=str(build), OOC_CLOCKS=clocks,
                        OOC_SEED=str(seed), OOC_THREADS="1")
-    result = subprocess.run(["flow/ooc.sh", unit, top, str(frequency)], cwd=ROOT,
+    result = subprocess.run(["flow/ooc.sh", unit, top, str(frequency), *parameters], cwd=ROOT,
                             env=environment, capture_output=True, text=True)
     return unit, result.returncode, result.stdout + result.stderr
 
