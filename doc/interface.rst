@@ -140,7 +140,8 @@ Offset              Name              Access  Reset   Halted   Bits
 
 The halves of OFFSET and AMPL are stored as they are written, and the value is complete after both writes,
 which the host makes while the lane is halted. Every accepted source write restarts the lane's sources at
-PHASE, which takes up to about 60 solve cycles. The timing registers are listed in the following table.
+PHASE, which takes about 40 solve cycles while no running lane is being served. Running lanes are served
+first, so a restart can take up to about 150 cycles. The timing registers are listed in the following table.
 
 ==========  ================  ======  ======  ========================================================
 Offset      Name              Access  Reset   Bits
@@ -158,20 +159,22 @@ The counters are 32 bits and saturate. They are updated in turn, each once in ev
 event is counted within 22 cycles of its pulse, and a read returns the count as of the last update of that
 counter. A clear wins over an event in the same cycle. GATE_OVERFLOW grows once per window, by the words dropped
 in the window before, except that the words dropped in the cycle that queues a window's token are counted with
-the next window. Requests that arrive in the first 16 cycles after a solve reset are answered when the source
-memories have been cleared, within 20 cycles of the release for a source or LEG_PAIRS access and within 42
-cycles for a counter read.
+the next window. A source register access that arrives in the first 24 cycles after a solve reset is answered
+when the source memories have been cleared, within 30 cycles of the release. The other registers are served
+at once, and a counter read is answered within 24 cycles.
 
 DAC Registers
 =============
 
 Region ``0x30`` is in the mem domain and is reset by the mem reset. Channel ``c`` (0 to 23) has four registers at
 ``c * 0x10``, and the frame status registers sit at ``0x400``. An offset not listed is refused with BAD_ADDRESS,
-and a write to a read-only register with READ_ONLY. Writes take effect at the next scaling, and never in the
-middle of one channel's word. A SOURCE write is taken one mem cycle later than a GAIN or OFFSET write, so a
-write made in the last cycle before a scaling can leave that scaling with the old SOURCE and the new GAIN or
-OFFSET. Every access is answered in the third mem cycle after the request. The registers are listed in the
-following table.
+and a write to a read-only register with READ_ONLY. The settings of a channel are read together in one cycle,
+so a scaling sees every earlier write and none that is answered later. A write takes effect at the first
+scaling whose strobe comes after the cycle in which its ``reg_done`` is high. Channel registers are served only
+while no unit scales, which lasts six mem cycles from the strobe. A write is answered in the third mem cycle
+after the request and a channel read in the fourth, either up to six cycles later when it meets a scaling. A
+counter read is answered within 14 cycles. Requests in the first six cycles after the mem reset wait while the
+reset values are written into the channel memories. The registers are listed in the following table.
 
 =================  ================  ======  ===============  =================================================
 Offset             Name              Access  Reset            Bits
@@ -180,7 +183,7 @@ Offset             Name              Access  Reset            Bits
                                              ``c mod 4``
 0x004 + 0x10 c     GAIN              RW      ``0x10000``      17:0 signed Q2.16, read sign-extended
 0x008 + 0x10 c     OFFSET            RW      0                15:0 signed, read sign-extended
-0x00C + 0x10 c     WORD              RO      ``0x8000``       15:0 word committed for the next frame
+0x00C + 0x10 c     WORD              RO      ``0x8000``       15:0 word of the last scaling, sent by the next frame
 0x400              DAC_STATUS        RO      0                0 mem step counter aligned, 1 sample domain down,
                                                               2 mismatch seen (sticky), 3 realigned after a
                                                               loss of alignment (sticky)

@@ -82,13 +82,13 @@ Signal                 Domain  Meaning
 Source generators
 -----------------
 
-Scenario control computes the sources of the source formula of the Solver Lane section with two engines, one
-for lanes 0 to 2 and one for lanes 3 to 5. Each engine has one 18 x 18 multiplier. The quarter-wave table is
-stored packed, four entries to a 72-bit word, in four DP16KD of 1024 x 18 read through both ports, one port per
-engine. Word ``j`` holds the fields in the following table, and entry ``4j + m`` is rebuilt exactly as
-``base + m * delta + e[m]`` with ``e[0] = e[1] = 0``. One read therefore gives both ``S[i]`` and ``S[i + 1]``,
-entry 4096 (``2**27``) included, so the table values are those of the formula and nothing is approximated.
-Entry 4096 read as ``S[i]`` (phase exactly a quarter turn) is substituted with a zero difference.
+Scenario control computes the sources of the source formula of the Solver Lane section with one engine for all
+six lanes. The engine has two 18 x 18 multipliers. The quarter-wave table is stored packed, four entries to a
+72-bit word, in four DP16KD of 1024 x 18, of which the engine reads one port. Word ``j`` holds the fields in the
+following table, and entry ``4j + m`` is rebuilt exactly as ``base + m * delta + e[m]`` with ``e[0] = e[1] =
+0``. One read therefore gives both ``S[i]`` and ``S[i + 1]``, entry 4096 (``2**27``) included, so the table
+values are those of the formula and nothing is approximated. Entry 4096 read as ``S[i]`` (phase exactly a
+quarter turn) is substituted with a zero difference.
 
 =======  ======  ===============================================  ================
 Bits     Field   Value                                            Range in table
@@ -103,31 +103,73 @@ Bits     Field   Value                                            Range in table
 The table file is written by its generator script in the scenario folder, which refuses a field that does not
 fit, and is checked against it. The source engine testbench rebuilds all 4097 entries from the file and
 compares them with the formula. The word is read at offset 2 of a sample. The difference
-``S[i + 1] - S[i] = delta + e[m + 1] - e[m]`` goes to the multiplier at offset 4, and ``S[i]`` is added up over
-offsets 4 and 5. The amplitude product
-``AMPL * s`` is formed from four signed 18 x 18 products, because the unsigned low halves are fed as signed
-numbers and their top bits are made good in the start value of the accumulator.
+``S[i + 1] - S[i] = delta + e[m + 1] - e[m]`` goes to a multiplier at offset 4, and ``S[i]`` is added up over
+offsets 4 and 5. The amplitude product ``AMPL * s`` is formed from four signed 18 x 18 products, because the
+unsigned low halves are fed as signed numbers and their top bits are made good in a correction term. Every term
+of the sum except the lowest product is a multiple of ``2**18``, so the sum is kept in units of ``2**18`` and the
+lowest product enters shifted right by 18, which loses no carry.
 
-An engine starts one sample every five cycles. A sample takes 16 cycles from its start to its write-back, and
-the multiplier serves the interpolation of one sample and the four amplitude products of the one before in
-every five cycles. For each source the engine keeps ``u(k)`` and ``du(k) = sat36(u(k + 1) - u(k))`` in
-registers wired to the lane ports, and ``u(k + 1)`` in LUT RAM. When a lane pulses ``source_request``, the
-registers are valid and ``source_valid`` is high in the next cycle with ``source_start = u(k)`` and
-``source_change = du(k)``. The values stay in place for at least 15 cycles, but only the ``source_valid`` cycle is
-guaranteed. The engine then moves the lane's four sources on by one window (four samples, 20 cycles plus the
-pipeline), so three lanes that ask together are all ready again within 80 cycles, inside the 90-cycle step.
-A request that finds its lane not ready waits, and one answered more than 8 cycles after it was made is counted
-in ``SOURCE_LATE``.
+The engine starts one sample every three cycles, and every stage register is written once per sample. A sample
+takes 15 cycles from its start to its write-back. The multiplier schedule repeats every three cycles and is
+given in the following table, with the offset of the sample whose operands are loaded.
+
+======  ===============================  ===============================
+Slot    First multiplier                 Second multiplier
+======  ===============================  ===============================
+1       difference x fraction (4)        AMPL low x sine low (7)
+2       AMPL low x sine high (8)         AMPL high x sine low (8)
+0       idle                             AMPL high x sine high (9)
+======  ===============================  ===============================
+
+For each source the engine keeps ``u(k)`` and ``du(k) = sat36(u(k + 1) - u(k))`` in
+registers wired to the lane ports, and its other values in the memories of the following table. The phase
+memory holds the phase of ``u(k + 1)``, so a shift adds ``FREQUENCY`` to it once and a restart loads
+``PHASE``.
+
+=====================================  ==============  =================================================
+Values of each source                  Memory          Read
+=====================================  ==============  =================================================
+MODE, OFFSET_HI, AMPL_HI, phase        LUT RAM         offset 0, host on cycles that start no sample
+OFFSET_LO, AMPL_LO                     low DP16KD      AMPL_LO at offset 5 (slot 2), OFFSET_LO at
+                                                       offset 10 (slot 1), host in slot 0
+``u(k + 1)``, PHASE, FREQUENCY         step DP16KD     ``u(k + 1)`` at offset 12 (slot 0), PHASE or
+                                                       FREQUENCY in slot 1 for the next start, host in
+                                                       slot 2
+=====================================  ==============  =================================================
+
+The two DP16KD are not cleared after a reset. A word of OFFSET_LO, AMPL_LO, PHASE or FREQUENCY that has not
+been written since the reset reads as zero, because a written bit per word in LUT RAM drives the synchronous
+reset of the RAM output register. ``u(k + 1)`` is written by the first half of every restart before a shift
+reads it. A host write of PHASE or FREQUENCY that meets the write-back of ``u(k + 1)`` is held for one cycle.
+
+When a lane pulses ``source_request``, the registers are valid and ``source_valid`` is high in the next cycle
+with ``source_start = u(k)`` and ``source_change = du(k)``. The values stay in place for at least 15 cycles, but
+only the ``source_valid`` cycle is guaranteed. The engine then moves the lane's four sources on by one window,
+four samples in 12 cycles. Shift jobs go before restarts, and one follows another without a gap. A job is picked
+only in slot 0, so the PHASE or FREQUENCY word of its first sample is fetched in slot 1 and registered once more
+before the sample starts, because the output of a DP16KD comes too late to feed an adder. The jobs of one step
+run back to back from the first pick, at most 3 cycles after the first request, so every lane is ready again
+within 90 cycles of its own request, one step. The last sample starts at most 75 cycles after the first request
+and is written back 15 cycles later. A lane asks again 86 to 94 cycles after its last request, because it pops
+its token in solve phase 0 to 4. When it asks before it is ready, the answer comes in the cycle after the ready
+cycle, at most 5 cycles after the request, and so in the same step phase as the answer before. The lane counts
+its step from the answer, so its step then starts as it would after a pop in the phase of the step before, which
+lies in 0 to 4, and ``CYCLE_BUDGET`` still ends by phase 84. A restart job of a halted lane that has started
+when the others ask delays their jobs by up to 24 cycles, and their answers can then come later than this. A
+request that finds its lane not ready waits, and one answered more than 8 cycles after it was made is counted in
+``SOURCE_LATE``.
 
 A source restarts at ``PHASE`` whenever its lane is halted: after reset, when ``lane_running`` falls, and after
-any write to the lane's source registers. A restart loads ``u(0)`` and then ``u(1)``, eight samples or about
-56 cycles, or about 155 cycles after a reset, when the memories are cleared first and all three lanes of an
-engine restart. The first request after RUN
-gets window 0. ``source_window`` is not used, so a source advances one window per answered request. A read
-of ``PHASE`` returns the phase of the window that the next request will get.
+any write to the lane's source registers. A restart loads ``u(0)`` and then ``u(1)``, eight samples or about 40
+cycles when no running lane is being served, or about 170 cycles after a reset, when the LUT RAM is cleared
+first and all six lanes restart. The first request after RUN gets window 0. ``source_window`` is not used, so a
+source advances one window per answered request. A read of ``PHASE`` returns the phase memory minus
+``FREQUENCY``, the phase of the window that the next request will get. While a restart runs it can return
+``PHASE - FREQUENCY`` for about 12 cycles.
 
-After a solve reset the engines clear their parameter memories for 16 cycles. Register requests that arrive
-meanwhile are answered when the clear is done, within 20 cycles of the release, and a counter read within 42.
+After a solve reset the engine clears its LUT RAM for 24 cycles. Source register requests that
+arrive meanwhile are answered when the clear is done, within 30 cycles of the release. The other registers of
+the region do not wait, and a counter read is answered within 24 cycles.
 
 Event counters
 --------------
@@ -155,22 +197,30 @@ A lane pops its token in solve phase 0 to 4, because the token is written to the
 cycles after the window pulse and both crossings take two to four solve cycles. A lane must therefore publish
 no later than ``CYCLE_BUDGET`` cycles after the pop, counting the pop cycle as cycle 0, with ``CYCLE_BUDGET`` at
 most 80. The phases are parameters (``SNAPSHOT_PHASE`` of the output crossing, ``FRAME_PHASE`` of the DAC units).
-A budget of up to 82 cycles is served by phases 87 and 9, at a worst-case latency of 2,490 ns.
+Frame phase 9 leaves no spare mem cycle in the latency budget, so a larger budget cannot be served.
 
 DAC frame
 ---------
 
-The mem side of the crossing strobes the 24 values into the DAC units. Each unit scales channels ``c`` and
-``c + 3`` together on its two multipliers, one pair per cycle, with the DAC word rule of the outputs section.
-The product is rounded and offset in one sum, ``(hi * GAIN + OFFSET * 2**16 + 2**15) >> 16``, which is
-registered before the clamp, so the six words of a unit are committed in one cycle, five cycles after the
-strobe. A frame takes the committed words at its start, so a frame never mixes two steps. The strobe arrives in
-mem phase 95 to 100 of the step that the window pulse started (phase 100 is phase 0 of the next), so the words
-are committed by the end of phase 5.
+The mem side of the crossing strobes the 24 values into the DAC units. Each unit scales its six channels in
+turn on one multiplier, channel 0 in the strobe cycle and channel 5 five cycles later, with the DAC word rule of
+the outputs section. The settings of a channel are held in LUT RAM and read in the cycle before its turn, and
+those of channel 0 are read on every idle cycle, so the strobe cycle already has them. The source is read as a
+one-hot select of the 24 crossed values. A channel passes four registers: the selected value, the product, the
+rounded and offset sum and the clamped word. The sum is ``(p >> 18) + p[17] + OFFSET`` for the product ``p``,
+which equals the rounding of the outputs section and needs one 23-bit adder.
 
-The frame starts in mem phase 6 of every step while ``mem_aligned`` is high. All four units run the same frame,
+The clamped words wait in work registers, and all six enter the frame registers together, eight cycles after
+the strobe, so a frame never mixes two steps. A commit that meets a running frame, or the cycle in which one
+starts, waits for the end of that frame, which sends the previous words. The strobe arrives in mem phase 95 to
+100 of the step that the window pulse started (phase 100 is phase 0 of the next), so the words are committed by
+the end of phase 8. The settings read port is shared with the register port, which is served only while no
+unit scales. For six cycles after a mem reset the reset values are written into the settings, and a strobe in
+those cycles is ignored.
+
+The frame starts in mem phase 9 of every step while ``mem_aligned`` is high. All four units run the same frame,
 and unit 0 drives ``dac_cs_n`` and ``dac_ldac_n``. Every pin is driven by an I/O-cell output register, so the
-table gives the pin values after the mem clock edge that ends frame cycle ``c`` (cycle 0 is mem phase 6).
+table gives the pin values after the mem clock edge that ends frame cycle ``c`` (cycle 0 is mem phase 9).
 
 ============  ============  ===============  ================  ==============
 Cycle ``c``   ``dac_cs_n``  ``dac_sclk``     ``dac_data``      ``dac_ldac_n``
@@ -189,7 +239,8 @@ The DAC takes bit ``15 - k`` on the rising serial-clock edge at the end of cycle
 10 ns after the last, and the load line falls 10 ns after chip select rises and stays low for 20 ns. These
 margins are assumed to cover the DAC's setup, hold, chip-select and load timing, which must be checked against
 the DAC part and the board skew. The load instant is the falling edge of ``dac_ldac_n`` at the end of frame
-cycle 33, mem phase 39, which is the start of mem phase 40.
+cycle 33, mem phase 42, which is the start of mem phase 43. The frame words stay in their registers, and a
+one-hot bit select walks from bit 15 to bit 0, so a frame that finds no new commit sends the same words again.
 
 The first frame after an alignment repeats the words already committed (``0x8000`` after a mem reset), because
 no snapshot has arrived yet, and is counted in ``STALE_FRAMES``. So is every frame that starts without a new
@@ -210,7 +261,7 @@ Gate edge to the capture of sample 0            sample  1       6.7       6.7
 Samples 1 to 149 of window ``k``                sample  149     993.3     1,000.0
 Second flop, edge detect, token queued (152)    sample  3       20.0      1,020.0
 Window pulse into mem, mem phase 0              mem     2 to 4  40.0      1,060.0
-Mem phase 0 to phase 40 of the next step        mem     140     1,400.0   2,460.0
+Mem phase 0 to phase 43 of the next step        mem     143     1,430.0   2,490.0
 ==============================================  ======  ======  ========  ==========
 
 ==============================================  ======  ======  ========  ==========
@@ -223,18 +274,18 @@ Lane compute, ``CYCLE_BUDGET``                  solve   80      888.9     1,986.
 Output capture, phase 84                        solve   1       11.1      1,997.8
 Snapshot, end of phase 85                       solve   1       11.1      2,008.9
 Snapshot pulse into mem, strobe                 mem     2 to 4  40.0      2,048.9
-Scaling and commit, end of mem phase 5 or less  mem     6       60.0      2,108.9
+Scaling and commit, end of mem phase 8 or less  mem     9       90.0      2,138.9
 ==============================================  ======  ======  ========  ==========
 
 The solve path is not a sum of independent worst cases, because the mem phase of the strobe is bounded from
 both counters at once: the strobe comes at least 94.7 and at most 100.9 mem cycles after mem phase 0, so it
-always lands in phase 95 to 100 and the commit in phase 5 at the latest. The worst-case delay from a gate edge
-in sample 0 to the load pulse is therefore 2,460.0 ns, 40.0 ns inside the requirement of 2.5 us, and the best
-case is 2,433.3 ns. An edge seen in sample ``j`` is loaded ``j * 6.67`` ns sooner, so the plant delay runs from
-about 1.44 us to 2.46 us over the window, and is the same in every window.
+always lands in phase 95 to 100 and the commit in phase 8 at the latest. The worst-case delay from a gate edge
+in sample 0 to the load pulse is therefore 2,490.0 ns, 10.0 ns inside the requirement of 2.5 us, and the best
+case is 2,463.3 ns. An edge seen in sample ``j`` is loaded ``j * 6.67`` ns sooner, so the plant delay runs from
+about 1.47 us to 2.49 us over the window, and is the same in every window.
 
 The chain testbench (sampler, step counters, stub lanes publishing 80 cycles after the pop, output crossing
-and DAC units) measured 2,438.6 to 2,446.4 ns for edges driven 3.3 ns before the capture of sample 0, with the
+and DAC units) measured 2,468.6 to 2,476.4 ns for edges driven 3.3 ns before the capture of sample 0, with the
 mem clock started 0, 3, 5 and 7.5 ns after the others.
 
 Sample-domain reset alone
@@ -247,7 +298,7 @@ no snapshot is taken and no frame or load pulse is sent, although a frame alread
 lanes see no token until window 0 of the restarted sampler closes, so they compute no step. At the first window
 pulse after the release both counters are loaded again, which counts a realignment and sets the sticky
 ``realigned`` status bit in ``TIMING_STATUS`` and ``DAC_STATUS``, so the event is reported as a reset and not as a
-mismatch. The first load pulse after the release comes about 1.45 us after the close of window 0, and it
+mismatch. The first load pulse after the release comes about 1.48 us after the close of window 0, and it
 repeats the last words (counted stale). The outputs of window 0 are loaded by the next one, with the latency
 above. A running lane continues from its state, with window numbers restarting at zero.
 

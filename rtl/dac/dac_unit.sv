@@ -5,7 +5,8 @@
 module dac_unit #(
     parameter int CHANNELS    = 6,
     parameter int SOURCES     = 24,
-    parameter int FRAME_PHASE = 6,
+    parameter int FIRST       = 0,
+    parameter int FRAME_PHASE = 9,
     parameter bit IN_IO_CELL  = 1'b1
 ) (
     input  logic        clk,
@@ -15,17 +16,26 @@ module dac_unit #(
     input  logic [17:0] crossed_value [SOURCES],
     input  logic        crossed_strobe,
 
-    // channel settings
-    input  logic [CHANNELS-1:0][4:0]  channel_source,
-    input  logic [CHANNELS-1:0][17:0] channel_gain,
-    input  logic [CHANNELS-1:0][15:0] channel_offset,
+    // channel settings, written and read by the register port
+    input  logic        sweeping,
+    input  logic        setting_write,
+    input  logic [2:0]  setting_fields,
+    input  logic [2:0]  setting_channel,
+    input  logic [4:0]  setting_source,
+    input  logic [17:0] setting_gain,
+    input  logic [15:0] setting_offset,
+    input  logic        setting_read,
+    output logic [4:0]  held_source,
+    output logic [17:0] held_gain,
+    output logic [15:0] held_offset,
+    output logic [15:0] held_word,
+    output logic        settings_busy,
 
     // step timing
     input  logic [6:0]  mem_phase,
     input  logic        frame_enable,
 
     // status
-    output logic [CHANNELS-1:0][15:0] ready_word,
     output logic        frame_start,
     output logic        frame_stale,
 
@@ -36,139 +46,196 @@ module dac_unit #(
     output logic        dac_ldac_n
 );
 
-    localparam int HALF = CHANNELS / 2;
+    localparam int LAST = CHANNELS - 1;
 
-    // (p + 2**17) >> 18 plus the offset is one sum, because the offset
-    // lands above the rounding bits
-    function automatic logic signed [21:0] offset_sum(input logic signed [35:0] product,
+    // (p + 2**17) >> 18 is p >> 18 plus bit 17 of p. Bit 17 enters both
+    // operands below the sum, so it becomes the carry into bit 1 and the
+    // rounding and the offset need one 23-bit adder. upper is p[35:17].
+    function automatic logic signed [21:0] offset_sum(input logic signed [18:0] upper,
                                                       input logic signed [15:0] offset);
-        logic signed [37:0] sum;
-        sum = 38'(product) + {{4{offset[15]}}, offset, 18'h20000};
-        return 22'(sum >>> 18);
+        logic signed [22:0] sum;
+        sum = {{4{upper[18]}}, upper} + {{6{offset[15]}}, offset, upper[0]};
+        return 22'(sum >>> 1);
     endfunction
 
+    // in range exactly when bits 21 to 15 agree
     function automatic logic [15:0] clamp_word(input logic signed [21:0] value);
-        if (value > 22'sd32767)       return 16'hFFFF;
-        else if (value < -22'sd32768) return 16'h0000;
-        else                          return {~value[15], value[14:0]};
+        if (value[21:15] == 7'h00 || value[21:15] == 7'h7F) return {~value[15], value[14:0]};
+        else if (value[21])                                return 16'h0000;
+        else                                               return 16'hFFFF;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Scaling on two multipliers
+    // Channel settings in LUT RAM
     // ------------------------------------------------------------------------
-    // Channels c and c + 3 go through the two multipliers together, one pair
-    // per cycle. All six words are committed in one cycle, five cycles after
-    // the strobe, so a frame never mixes two steps.
-    logic [1:0]         select_count;
-    logic               select_active;
-    logic [2:0]         select_pair;
-    logic               active_1;
-    logic [2:0]         pair_1;
-    logic               active_2;
-    logic [2:0]         pair_2;
-    logic               active_3;
-    logic [2:0]         pair_3;
-    logic signed [17:0] operand_a;
-    logic signed [17:0] operand_b;
-    logic signed [17:0] gain_a;
-    logic signed [17:0] gain_b;
-    logic signed [15:0] offset_a_1;
-    logic signed [15:0] offset_b_1;
-    logic signed [15:0] offset_a_2;
-    logic signed [15:0] offset_b_2;
-    logic signed [35:0] product_a;
-    logic signed [35:0] product_b;
-    logic signed [21:0] value_a;
-    logic signed [21:0] value_b;
-    logic [15:0]        work [CHANNELS];
-    logic [15:0]        word_a;
-    logic [15:0]        word_b;
-    logic               committed;
+    // The memories have no reset, so the register port sweeps the reset
+    // values into every channel after a reset. The source index is
+    // lane * 4 + output.
+    logic [4:0]  source_memory [CHANNELS];
+    logic [17:0] gain_memory   [CHANNELS];
+    logic [15:0] offset_memory [CHANNELS];
+    logic [15:0] word_memory   [CHANNELS];
+    logic [4:0]  write_source;
 
-    logic [1:0] select_next;
-    logic [4:0] source_a;
-    logic [4:0] source_b;
+    assign write_source = sweeping ? 5'(FIRST + 32'(setting_channel)) : setting_source;
 
-    assign select_active = crossed_strobe | (select_count != 2'd0);
-    assign select_pair   = crossed_strobe ? 3'd0 : {1'b0, select_count};
-
-    always_comb begin
-        if (crossed_strobe)                     select_next = 2'd1;
-        else if (select_count == 2'(HALF - 1))  select_next = 2'd0;
-        else if (select_count != 2'd0)          select_next = select_count + 2'd1;
-        else                                    select_next = 2'd0;
+    always_ff @(posedge clk) begin
+        if (setting_write && setting_fields[0]) source_memory[setting_channel] <= write_source;
+        if (setting_write && setting_fields[1]) gain_memory[setting_channel]   <= setting_gain;
+        if (setting_write && setting_fields[2]) offset_memory[setting_channel] <= setting_offset;
     end
 
-    // The source indices of the next pair are registered a cycle ahead, so
-    // the 24-way operand multiplexer starts from a flop. Between strobes
-    // they hold pair 0, which the next strobe selects.
+    // ------------------------------------------------------------------------
+    // Scaling on one multiplier
+    // ------------------------------------------------------------------------
+    // One channel enters per cycle from the strobe on, and the last word is
+    // loaded into the frame registers eight cycles after the strobe. The
+    // settings of channel 0 are read on every idle cycle, so the strobe
+    // cycle already has them.
+    logic               issuing;
+    logic [2:0]         issue_channel;
+    logic               issue;
+    logic [2:0]         read_channel;
+    logic [4:0]         read_source;
+    logic [17:0]        read_gain;
+    logic [15:0]        read_offset;
+    logic [SOURCES-1:0] entry_select;
+    logic [17:0]        entry_gain;
+    logic [15:0]        entry_offset;
+
+    assign issue         = crossed_strobe | issuing;
+    assign settings_busy = issue | sweeping;
+
+    always_comb begin
+        if (crossed_strobe)                                 read_channel = 3'd1;
+        else if (issuing && issue_channel != 3'(LAST))      read_channel = issue_channel + 3'd1;
+        else if (setting_read && !issuing)                  read_channel = setting_channel;
+        else                                                read_channel = 3'd0;
+    end
+
+    assign read_source = source_memory[read_channel];
+    assign read_gain   = gain_memory[read_channel];
+    assign read_offset = offset_memory[read_channel];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issuing       <= 1'b0;
+            issue_channel <= '0;
+        end else if (crossed_strobe && !sweeping) begin
+            issuing       <= 1'b1;
+            issue_channel <= 3'd1;
+        end else if (issuing) begin
+            issuing       <= (issue_channel != 3'(LAST));
+            issue_channel <= issue_channel + 3'd1;
+        end
+    end
+
+    // A host read takes the read port for one cycle, so channel 0 is read
+    // again on the next idle cycle. The register port reads only while
+    // settings_busy is low.
     always_ff @(posedge clk) begin
-        source_a <= channel_source[{1'b0, select_next}];
-        source_b <= channel_source[{1'b0, select_next} + 3'(HALF)];
+        if (!setting_read || issue) begin
+            for (int index = 0; index < SOURCES; index++) entry_select[index] <= (read_source == 5'(index));
+            entry_gain   <= read_gain;
+            entry_offset <= read_offset;
+        end
+        if (setting_read) begin
+            held_source <= read_source;
+            held_gain   <= read_gain;
+            held_offset <= read_offset;
+            held_word   <= word_memory[read_channel];
+        end
+    end
+
+    logic               valid_a;
+    logic [2:0]         channel_a;
+    logic signed [17:0] operand_a;
+    logic signed [17:0] gain_a;
+    logic signed [15:0] offset_a;
+    logic               valid_b;
+    logic [2:0]         channel_b;
+    logic signed [18:0] product_b;
+    logic signed [15:0] offset_b;
+    logic               valid_c;
+    logic [2:0]         channel_c;
+    logic signed [21:0] value_c;
+    logic [15:0]        word_c;
+
+    // The source is decoded one-hot a cycle ahead, so the 24-way select is
+    // an AND-OR, which takes fewer LUTs than a binary multiplexer. Lanes 6
+    // and 7 match no source and give zero.
+    logic [17:0] selected;
+
+    always_comb begin
+        selected = '0;
+        for (int index = 0; index < SOURCES; index++)
+            selected = selected | (crossed_value[index] & {18{entry_select[index]}});
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            select_count <= '0;
-            active_1     <= 1'b0;
-            pair_1       <= '0;
-            active_2     <= 1'b0;
-            pair_2       <= '0;
-            active_3     <= 1'b0;
-            pair_3       <= '0;
+            valid_a <= 1'b0;
+            valid_b <= 1'b0;
+            valid_c <= 1'b0;
         end else begin
-            select_count <= select_next;
-            active_1 <= select_active;
-            pair_1   <= select_pair;
-            active_2 <= active_1;
-            pair_2   <= pair_1;
-            active_3 <= active_2;
-            pair_3   <= pair_2;
+            valid_a <= issue & ~sweeping;
+            valid_b <= valid_a;
+            valid_c <= valid_b;
         end
     end
 
     always_ff @(posedge clk) begin
-        operand_a  <= (32'(source_a) < SOURCES) ? crossed_value[source_a] : 18'd0;
-        operand_b  <= (32'(source_b) < SOURCES) ? crossed_value[source_b] : 18'd0;
-        gain_a     <= channel_gain[select_pair];
-        gain_b     <= channel_gain[select_pair + 3'(HALF)];
-        offset_a_1 <= channel_offset[select_pair];
-        offset_b_1 <= channel_offset[select_pair + 3'(HALF)];
+        channel_a <= crossed_strobe ? 3'd0 : issue_channel;
+        operand_a <= selected;
+        gain_a    <= entry_gain;
+        offset_a  <= entry_offset;
 
-        product_a  <= operand_a * gain_a;
-        product_b  <= operand_b * gain_b;
-        offset_a_2 <= offset_a_1;
-        offset_b_2 <= offset_b_1;
+        channel_b <= channel_a;
+        product_b <= 19'((36'(operand_a) * 36'(gain_a)) >>> 17);
+        offset_b  <= offset_a;
 
-        value_a    <= offset_sum(product_a, offset_a_2);
-        value_b    <= offset_sum(product_b, offset_b_2);
+        channel_c <= channel_b;
+        value_c   <= offset_sum(product_b, offset_b);
     end
 
-    assign word_a = clamp_word(value_a);
-    assign word_b = clamp_word(value_b);
+    // The sweep writes the reset word through the clamp, which has a LUT
+    // input to spare on every bit.
+    assign word_c = sweeping ? 16'h8000 : clamp_word(value_c);
+
+    always_ff @(posedge clk) begin
+        if (sweeping || valid_c) word_memory[sweeping ? setting_channel : channel_c] <= word_c;
+    end
+
+    // ------------------------------------------------------------------------
+    // Commit
+    // ------------------------------------------------------------------------
+    // The words wait in work registers until the last one is scaled, and
+    // all six enter the frame registers together. A commit that meets a
+    // running frame waits for its end, so a frame never mixes two steps.
+    logic [15:0] work [CHANNELS];
+    logic        last_word;
+    logic        commit_due;
+    logic        commit_waiting;
+    logic        commit;
+    logic        committed;
+    logic        framing;
+
+    assign last_word  = valid_c & (channel_c == 3'(LAST));
+    assign commit_due = last_word | commit_waiting;
+    assign commit     = commit_due & ~framing & ~frame_start;
+
+    always_ff @(posedge clk) begin
+        if (valid_c) work[channel_c] <= word_c;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int channel = 0; channel < CHANNELS; channel++) begin
-                work[channel]       <= 16'h8000;
-                ready_word[channel] <= 16'h8000;
-            end
-            committed <= 1'b0;
+            commit_waiting <= 1'b0;
+            committed      <= 1'b0;
         end else begin
-            if (active_3) begin
-                work[pair_3]                <= word_a;
-                work[pair_3 + 3'(HALF)]     <= word_b;
-            end
-            if (active_3 && pair_3 == 3'(HALF - 1)) begin
-                for (int channel = 0; channel < CHANNELS; channel++) begin
-                    if (channel == HALF - 1)          ready_word[channel] <= word_a;
-                    else if (channel == CHANNELS - 1) ready_word[channel] <= word_b;
-                    else                              ready_word[channel] <= work[channel];
-                end
-                committed <= 1'b1;
-            end else if (frame_start) begin
-                committed <= 1'b0;
-            end
+            commit_waiting <= commit_due & ~commit;
+            if (commit)           committed <= 1'b1;
+            else if (frame_start) committed <= 1'b0;
         end
     end
 
@@ -179,9 +246,11 @@ module dac_unit #(
     // the frame cycle, so it rises on odd cycles 1 to 31, and data moves only
     // on even cycles, half a serial period away from every rising edge.
     // Chip select rises on cycle 32 and the load line is low on 33 and 34.
+    // The frame words stay in place and a one-hot bit select walks down
+    // them, so a frame that finds no new commit sends the same words again.
     logic [5:0]  frame_cycle;
-    logic        framing;
-    logic [15:0] shift [CHANNELS];
+    logic [15:0] frame_word [CHANNELS];
+    logic [15:0] bit_select;
     logic [6:0]  frame_phase_now;
 
     assign frame_phase_now = 7'(FRAME_PHASE);
@@ -192,18 +261,26 @@ module dac_unit #(
         if (!rst_n) begin
             frame_cycle <= '0;
             framing     <= 1'b0;
-            for (int channel = 0; channel < CHANNELS; channel++) shift[channel] <= '0;
-        end else begin
-            if (frame_start) begin
-                framing     <= 1'b1;
-                frame_cycle <= 6'd1;
-                for (int channel = 0; channel < CHANNELS; channel++) shift[channel] <= ready_word[channel];
-            end else if (framing) begin
-                frame_cycle <= frame_cycle + 6'd1;
-                if (frame_cycle == 6'd35) framing <= 1'b0;
-                if (!frame_cycle[0] && frame_cycle <= 6'd30)
-                    for (int channel = 0; channel < CHANNELS; channel++) shift[channel] <= shift[channel] << 1;
+            bit_select  <= 16'h8000;
+        end else if (frame_start) begin
+            framing     <= 1'b1;
+            frame_cycle <= 6'd1;
+        end else if (framing) begin
+            frame_cycle <= frame_cycle + 6'd1;
+            if (frame_cycle[0] && frame_cycle <= 6'd29) bit_select <= bit_select >> 1;
+            if (frame_cycle == 6'd35) begin
+                framing    <= 1'b0;
+                bit_select <= 16'h8000;
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int channel = 0; channel < CHANNELS; channel++) frame_word[channel] <= 16'h8000;
+        end else if (commit) begin
+            for (int channel = 0; channel < LAST; channel++) frame_word[channel] <= work[channel];
+            frame_word[LAST] <= last_word ? word_c : work[LAST];
         end
     end
 
@@ -213,14 +290,9 @@ module dac_unit #(
     logic                sclk_next;
     logic                cs_n_next;
     logic                ldac_n_next;
-    logic                moving;
-
-    assign moving = framing & ~frame_cycle[0] & (frame_cycle <= 6'd30);
 
     for (genvar channel = 0; channel < CHANNELS; channel++) begin : bits
-        assign data_next[channel] = frame_start ? ready_word[channel][15] :
-                                    moving      ? shift[channel][14] :
-                                                  framing & shift[channel][15];
+        assign data_next[channel] = (frame_start | framing) & (|(frame_word[channel] & bit_select));
     end
 
     assign sclk_next   = framing & frame_cycle[0] & (frame_cycle <= 6'd31);

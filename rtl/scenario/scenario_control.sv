@@ -44,9 +44,6 @@ module scenario_control #(
     localparam logic [7:0] STATUS_READ_ONLY    = 8'h03;
     localparam logic [7:0] STATUS_LANE_RUNNING = 8'h04;
 
-    localparam int ENGINES          = 2;
-    localparam int LANES_PER_ENGINE = 3;
-
     // ------------------------------------------------------------------------
     // Request latch and address decode
     // ------------------------------------------------------------------------
@@ -84,73 +81,61 @@ module scenario_control #(
     assign lane_halted    = is_lane_block && !lane_running[address_lane];
 
     // ------------------------------------------------------------------------
-    // Source engines and table
+    // Source engine and table
     // ------------------------------------------------------------------------
-    logic [9:0]  table_address [ENGINES];
-    logic [71:0] table_data    [ENGINES];
+    logic [9:0]       table_address;
+    logic [71:0]      table_data;
+    logic             engine_ready;
+    logic             engine_read_done;
+    logic [31:0]      engine_read_data;
+    logic [LANES-1:0] restart;
+    logic             param_write;
+    logic             param_read;
+    logic [LANES-1:0] source_late;
+
+    logic [LANES-1:0] source_request_bits;
+    logic [LANES-1:0] source_valid_bits;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            source_request_bits[lane] = source_request[lane];
+            source_valid[lane]        = source_valid_bits[lane];
+        end
+    end
+
+    // One engine serves every lane, so the second port of the table is idle.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [71:0] unused_table;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     quarter_sine_rom #(.TABLE_FILE(TABLE_FILE)) sine_table (
         .clk       (clk),
-        .address_a (table_address[0]),
-        .data_a    (table_data[0]),
-        .address_b (table_address[1]),
-        .data_b    (table_data[1])
+        .address_a (table_address),
+        .data_a    (table_data),
+        .address_b (10'd0),
+        .data_b    (unused_table)
     );
 
-    logic [ENGINES-1:0] engine_ready;
-    logic [ENGINES-1:0] engine_read_done;
-    logic [31:0]        engine_read_data [ENGINES];
-    logic [LANES-1:0]   restart;
-    logic               param_write;
-    logic               param_read;
-    logic               engine_select;
-    logic [3:0]         param_source;
-    logic [LANES-1:0]   source_late;
-
-    logic [1:0]         engine_lane;
-
-    assign engine_select = (address_lane >= 3'd3);
-    assign engine_lane   = 2'(address_lane - (engine_select ? 3'd3 : 3'd0));
-    assign param_source  = {engine_lane[1:0], address_source};
-
-    for (genvar engine = 0; engine < ENGINES; engine++) begin : engines
-        localparam int FIRST = engine * LANES_PER_ENGINE;
-
-        logic [LANES_PER_ENGINE-1:0] request;
-        logic [LANES_PER_ENGINE-1:0] valid;
-        logic [LANES_PER_ENGINE-1:0] late;
-        logic [35:0]                 start  [LANES_PER_ENGINE][4];
-        logic [35:0]                 change [LANES_PER_ENGINE][4];
-
-        for (genvar local_lane = 0; local_lane < LANES_PER_ENGINE; local_lane++) begin : lanes
-            assign request[local_lane]            = source_request[FIRST + local_lane];
-            assign source_valid[FIRST + local_lane] = valid[local_lane];
-            assign source_late[FIRST + local_lane]  = late[local_lane];
-            assign source_start[FIRST + local_lane]  = start[local_lane];
-            assign source_change[FIRST + local_lane] = change[local_lane];
-        end
-
-        source_engine #(.LANES(LANES_PER_ENGINE)) generator (
-            .clk            (clk),
-            .rst_n          (rst_n),
-            .param_write    (param_write & (engine_select == 1'(engine))),
-            .param_source   (param_source),
-            .param_field    (address_field),
-            .param_data     (held_data),
-            .read_request   (param_read & (engine_select == 1'(engine))),
-            .read_done      (engine_read_done[engine]),
-            .read_data      (engine_read_data[engine]),
-            .ready          (engine_ready[engine]),
-            .restart        (restart[FIRST +: LANES_PER_ENGINE]),
-            .source_request (request),
-            .source_valid   (valid),
-            .source_start   (start),
-            .source_change  (change),
-            .source_late    (late),
-            .table_address  (table_address[engine]),
-            .table_data     (table_data[engine])
-        );
-    end
+    source_engine #(.LANES(LANES)) generator (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .param_write    (param_write),
+        .param_source   ({address_lane, address_source}),
+        .param_field    (address_field),
+        .param_data     (held_data),
+        .read_request   (param_read),
+        .read_done      (engine_read_done),
+        .read_data      (engine_read_data),
+        .ready          (engine_ready),
+        .restart        (restart),
+        .source_request (source_request_bits),
+        .source_valid   (source_valid_bits),
+        .source_start   (source_start),
+        .source_change  (source_change),
+        .source_late    (source_late),
+        .table_address  (table_address),
+        .table_data     (table_data)
+    );
 
     // The lane's own step count is used instead of source_window, so a
     // source always advances one window per answered request.
@@ -287,11 +272,11 @@ module scenario_control #(
             counter_clear  <= 1'b0;
             status_clear   <= 1'b0;
 
-            // Requests wait for the engines' clear sweep after reset, which
-            // lasts 16 cycles and keeps reg_done inside 32.
+            // Source requests wait for the engine's clear sweep after reset,
+            // which lasts 24 cycles. The other registers do not.
             if (reg_request) begin
                 waiting_read <= 1'b1;
-            end else if (waiting_read && !waiting_engine && !waiting_counter && (&engine_ready)) begin
+            end else if (waiting_read && !waiting_engine && !waiting_counter && (engine_ready || !is_source)) begin
                 waiting_read  <= 1'b0;
                 reg_status    <= STATUS_OK;
                 reg_read_data <= '0;
@@ -355,10 +340,10 @@ module scenario_control #(
                 reg_done        <= 1'b1;
             end
 
-            if (waiting_engine && (|engine_read_done)) begin
+            if (waiting_engine && engine_read_done) begin
                 waiting_engine <= 1'b0;
                 waiting_read   <= 1'b0;
-                reg_read_data  <= engine_read_done[0] ? engine_read_data[0] : engine_read_data[1];
+                reg_read_data  <= engine_read_data;
                 reg_done       <= 1'b1;
             end
         end

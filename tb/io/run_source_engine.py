@@ -23,8 +23,8 @@ def draw_sources(seed):
     corner_ampl = [2 ** 35 - 1, -(2 ** 35), 2 ** 34, -1, 0, 1]
     corner_offset = [2 ** 35 - 1, -(2 ** 35), 0, 12345]
     corner_phase = [0, 2 ** 30, 2 ** 31, 3 * 2 ** 30, 2 ** 30 - 1, 0xFFFFFFFF, 2 ** 30 + 2 ** 18]
-    for index in range(12):
-        mode = [2, 2, 2, 2, 2, 2, 2, 1, 0, 2, 3, 2][index]
+    for index in range(24):
+        mode = [2, 2, 2, 2, 2, 2, 2, 1, 0, 2, 3, 2][index % 12]
         ampl = corner_ampl[index] if index < len(corner_ampl) else signed_random(generator, 36)
         offset = corner_offset[index % 4] if index % 3 == 0 else signed_random(generator, 36)
         phase = corner_phase[index] if index < len(corner_phase) else generator.getrandbits(32)
@@ -59,7 +59,8 @@ def main():
 
     image = build / "tb_source_engine.vvp"
     subprocess.run(["iverilog", "-g2012", "-o", str(image), "-s", "tb_source_engine",
-                    str(ROOT / "tb/io/tb_source_engine.sv"), str(ROOT / "rtl/scenario/source_engine.sv"),
+                    str(ROOT / "tb/io/tb_source_engine.sv"),
+                    os.environ.get("ENGINE_SOURCE", str(ROOT / "rtl/scenario/source_engine.sv")),
                     str(ROOT / "rtl/scenario/quarter_sine_rom.sv")], check=True, cwd=ROOT)
     result = subprocess.run(["vvp", "-n", str(image), f"+parameters={parameter_file}"],
                             capture_output=True, text=True, cwd=ROOT, timeout=600)
@@ -81,7 +82,7 @@ def main():
                 print(f"lane {lane} source {source} window {window}: got {got}, expected {expected}")
     verdict = re.findall(r"^(PASS|FAIL) tb_source_engine", result.stdout, re.MULTILINE)
     print(f"{answers} answers, {mismatches} mismatches, testbench {verdict}")
-    if verdict != ["PASS"] or mismatches or answers != 3 * 4 * 24:
+    if verdict != ["PASS"] or mismatches or answers != 6 * 4 * 24:
         print(result.stdout[-2000:])
         return 1
     print("PASS source engine")

@@ -81,6 +81,31 @@ module tb_dac_scaling;
         status = reg_status;
     endtask
 
+    // ------------------------------------------------------------------------
+    // Step counter and frame receiver
+    // ------------------------------------------------------------------------
+    bit          stepping = 1'b0;
+    int          frames_seen = 0;
+    int          bits_seen;
+    logic [15:0] shifting    [CHANNELS];
+    logic [15:0] frame_words [CHANNELS];
+    logic [15:0] old_words   [CHANNELS];
+
+    always @(posedge clk) if (stepping) mem_phase <= (mem_phase == 7'd99) ? 7'd0 : mem_phase + 7'd1;
+
+    always @(negedge dac_cs_n) bits_seen = 0;
+
+    always @(posedge dac_sclk[0]) if (!dac_cs_n) begin
+        for (int channel = 0; channel < CHANNELS; channel++)
+            shifting[channel] = {shifting[channel][14:0], dac_data[channel]};
+        bits_seen++;
+    end
+
+    always @(posedge dac_cs_n) if (bits_seen == 16) begin
+        frame_words = shifting;
+        frames_seen++;
+    end
+
     logic signed [17:0] gain   [CHANNELS];
     logic signed [15:0] offset [CHANNELS];
     logic [4:0]         source [CHANNELS];
@@ -120,9 +145,25 @@ module tb_dac_scaling;
                 endcase
             end
 
-            @(posedge clk) crossed_strobe <= 1'b1;
-            @(posedge clk) crossed_strobe <= 1'b0;
-            repeat (8) @(posedge clk);
+            // a register read meets the strobe at a different cycle in every
+            // round, and must wait for the scaling without changing it
+            fork
+                begin
+                    repeat (round % 5) @(posedge clk);
+                    crossed_strobe <= 1'b1;
+                    @(posedge clk) crossed_strobe <= 1'b0;
+                end
+                begin
+                    logic [31:0] read_gain;
+                    logic [7:0]  read_status;
+                    access(1'b0, 24'((round % CHANNELS) * 16 + 4), '0, read_gain, read_status);
+                    if (read_status != 8'h00 || read_gain !== 32'(gain[round % CHANNELS])) begin
+                        $display("round %0d: GAIN read during the scaling gave %h", round, read_gain);
+                        errors++;
+                    end
+                end
+            join
+            repeat (10) @(posedge clk);
 
             for (int channel = 0; channel < CHANNELS; channel++) begin
                 logic [15:0] wanted;
@@ -141,6 +182,66 @@ module tb_dac_scaling;
                     errors++;
                 end
             end
+        end
+
+        // A strobe that lands just before a frame starts is scaled during
+        // that frame. The frame must send the words before it, the next
+        // frame the new ones.
+        mem_aligned <= 1'b1;
+        stepping    = 1'b1;
+        wait (frames_seen == 1);
+        for (int channel = 0; channel < CHANNELS; channel++) old_words[channel] = frame_words[channel];
+        for (int index = 0; index < 24; index++) crossed_value[index] = 18'($urandom());
+        wait (mem_phase == 7'(dut.FRAME_PHASE - 3));
+        @(posedge clk) crossed_strobe <= 1'b1;
+        @(posedge clk) crossed_strobe <= 1'b0;
+        wait (frames_seen == 2);
+        for (int channel = 0; channel < CHANNELS; channel++)
+            if (frame_words[channel] !== old_words[channel]) begin
+                $display("frame during the scaling: channel %0d sent %h, expected the old word %h", channel,
+                         frame_words[channel], old_words[channel]);
+                errors++;
+            end
+        wait (frames_seen == 3);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            logic [15:0] wanted;
+            wanted = expected_word(crossed_value[source[channel]], gain[channel], offset[channel]);
+            if (frame_words[channel] !== wanted) begin
+                $display("frame after the scaling: channel %0d sent %h, expected %h", channel, frame_words[channel],
+                         wanted);
+                errors++;
+            end
+        end
+        stepping    = 1'b0;
+        mem_aligned <= 1'b0;
+
+        // the counters saturate and clear
+        // the preset is repeated over a whole scan, because a scan that read
+        // the counter before the preset writes the old value back
+        repeat (5) begin
+            @(negedge clk);
+            dut.counts[0] = 32'hFFFF_FFFE;
+        end
+        repeat (3) begin
+            @(posedge clk) mem_mismatch <= 1'b1;
+            @(posedge clk) mem_mismatch <= 1'b0;
+            repeat (6) @(posedge clk);
+        end
+        access(1'b0, 24'h000408, '0, result, status);
+        if (status != 8'h00 || result != 32'hFFFF_FFFF) begin
+            $display("STEP_MISMATCH reads %h status %h, expected saturation", result, status);
+            errors++;
+        end
+        access(1'b1, 24'h000404, 32'h1, result, status);
+        access(1'b0, 24'h000408, '0, result, status);
+        if (status != 8'h00 || result != 32'h0) begin
+            $display("STEP_MISMATCH reads %h after the clear", result);
+            errors++;
+        end
+        access(1'b0, 24'h000400, '0, result, status);
+        if (result[2] !== 1'b1) begin
+            $display("DAC_STATUS %h, mismatch not seen", result);
+            errors++;
         end
 
         // a write to WORD is refused

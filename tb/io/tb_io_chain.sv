@@ -12,7 +12,7 @@ module tb_io_chain;
     localparam real   SOLVE_HALF  = 50.0 / 9.0;
     localparam real   MEM_HALF    = 5.0;
     localparam real   LIMIT_NS    = 2500.0;
-    localparam real   BOUND_NS    = 2460.1;
+    localparam real   BOUND_NS    = 2490.1;
 
     // ------------------------------------------------------------------------
     // Clocks and resets
@@ -154,6 +154,27 @@ module tb_io_chain;
     end
 
     logic frame_open = 1'b0;
+
+    // Data of a group may never move on the mem edge that raises its serial
+    // clock, so it changes half a serial period away from every rising edge.
+    logic [23:0] data_before = '0;
+    logic [3:0]  sclk_before = '0;
+    int          data_moves = 0;
+
+    always @(posedge clk_mem) begin
+        #0.5;
+        for (int unit = 0; unit < 4; unit++) begin
+            if (dac_data[6*unit +: 6] !== data_before[6*unit +: 6]) begin
+                data_moves++;
+                if (dac_sclk[unit] === 1'b1 && sclk_before[unit] === 1'b0) begin
+                    $display("DAC data of unit %0d moved with a rising serial clock at %0t", unit, $time);
+                    errors++;
+                end
+            end
+        end
+        data_before = dac_data;
+        sclk_before = dac_sclk;
+    end
 
     always @(negedge dac_cs_n) begin
         bit_count = 0;
@@ -408,8 +429,29 @@ module tb_io_chain;
         end
     endtask
 
+    task automatic dac_read(input logic [23:0] address, output logic [31:0] data);
+        int cycles;
+        @(posedge clk_mem);
+        reg_request <= 1'b1;
+        reg_write   <= 1'b0;
+        reg_address <= address;
+        @(posedge clk_mem);
+        reg_request <= 1'b0;
+        cycles = 0;
+        while (reg_done !== 1'b1 && cycles < 64) begin
+            @(posedge clk_mem);
+            cycles++;
+        end
+        if (reg_done !== 1'b1 || reg_status != 8'h00) begin
+            $display("DAC read of %h: done %b status %h", address, reg_done, reg_status);
+            errors++;
+        end
+        data = reg_read_data;
+    endtask
+
     initial begin
         logic [17:0] expected [$];
+        logic [31:0] mismatches, realignments, stale_frames, dac_status;
         real worst;
         int loads_before;
 
@@ -451,6 +493,8 @@ module tb_io_chain;
         load_window = {};
         rst_sample_n = 1'b0;
         repeat (5) @(posedge clk_sample);
+        // a frame already started is completed
+        while (dacs.units[0].serializer.framing === 1'b1) @(posedge clk_mem);
         loads_before = loads;
         rst_sample_n = 1'b1;
         #400;
@@ -477,12 +521,16 @@ module tb_io_chain;
         end
 
         // the first frame after each alignment repeats the reset words
-        if (dacs.step_mismatch != 0 || dacs.stale_frames != 2 || dacs.realignments != 2) begin
-            $display("mem counters: mismatch %0d, stale %0d, realignments %0d", dacs.step_mismatch,
-                     dacs.stale_frames, dacs.realignments);
+        dac_read(24'h408, mismatches);
+        dac_read(24'h40C, realignments);
+        dac_read(24'h410, stale_frames);
+        dac_read(24'h400, dac_status);
+        if (mismatches != 0 || stale_frames != 2 || realignments != 2) begin
+            $display("mem counters: mismatch %0d, stale %0d, realignments %0d", mismatches, stale_frames,
+                     realignments);
             errors++;
         end
-        if (!dacs.reset_seen) begin
+        if (!dac_status[3]) begin
             $display("sample reset not reported in the mem domain");
             errors++;
         end
@@ -496,6 +544,10 @@ module tb_io_chain;
 
         $display("held data: %0d changed drop counts copied, least %.2f ns held; %0d changed snapshots copied, least %.2f ns held",
                  drop_copies, drops_margin, snapshot_copies, snapshot_margin);
+        if (data_moves < 100) begin
+            $display("only %0d DAC data changes seen", data_moves);
+            errors++;
+        end
         if (drop_copies < 2 || snapshot_copies < 10) begin
             $display("too few held-data copies checked");
             errors++;

@@ -136,6 +136,24 @@ module tb_scenario_counters;
             $display("first read after reset: %h status %h", result, status);
             errors++;
         end
+
+        // a source read right after reset waits for the clear sweep
+        repeat (3) @(posedge clk);
+        rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        rst_n = 1'b1;
+        longest = 0;
+        access(1'b0, 24'h000534, '0, result, status);
+        if (status != 8'h00 || result != 0 || longest > 32) begin
+            $display("PHASE read after reset: %h status %h in %0d cycles", result, status, longest);
+            errors++;
+        end
+        $display("source read after reset answered in %0d cycles", longest);
+        access(1'b0, 24'h000524, '0, result, status);
+        if (status != 8'h00 || result != 0) begin
+            $display("OFFSET_LO read after reset: %h status %h", result, status);
+            errors++;
+        end
         check_counters("after reset");
 
         // windows with drops, late outputs, and a burst of three mismatches
