@@ -1,0 +1,267 @@
+.. ============================================================================
+.. lane_micro.rst  Solver lane microarchitecture and cycle costs
+.. ============================================================================
+
+Lane Microarchitecture
+======================
+
+A lane is built from six quads of four row multipliers, one monitor unit, one interpolator and a sequencer.
+Each quad owns its four coefficient memories, its descriptors and four 41-bit accumulators. The snapshot
+memory holds the operand vectors of the step, and the topology table maps a switch vector to its set. The
+monitor unit and the interpolator reach the row sums of any quad through one registered quad read port, and
+they share its two rounding shifters. The interpolator borrows the first two multipliers of quad 0 whenever a
+pass is not using them. Every stage has a fixed cost, so the bit-exact model reproduces the cycle count of a
+step, and with it every CYCLES cut.
+
+Datapath
+--------
+
+The units of a lane are listed in the following table.
+
+=================  ==========================================================================================
+Unit               Function
+=================  ==========================================================================================
+Quad (6)           four 18 x 18 multipliers, each with its 1024 x 18 coefficient memory, the descriptor of the
+                   current batch, and one accumulator per row
+Operand former     turns the broadcast operand into its rounded, floor and low forms, one register stage
+Quad read port     registered 6:1 selection of the four row sums, shifts and monitor index of one quad
+Monitor unit       fresh-monitor combine, two rounding shifters, consistency and crossing judgement, one
+                   radix-4 divider, candidate selection
+Interpolator       ``sat36(base + round16(slope * fraction))``, one item a cycle, on the multipliers of
+                   positions 0 and 1 of quad 0
+Sequencer          step control, switch update through the hints, table lookups, cycle count and budget check
+Record buffer      32 entries of sample time, gate vector and shoot-through flag
+=================  ==========================================================================================
+
+Every rounding shift of the lane has the same form, ``sat36((X + 2**(s-1)) >> s)`` for ``s >= 1`` and ``X``
+for ``s = 0``. A STATE, KROW, OUT or KOUT row is shifted with ``X = acc * 2**8`` and ``s = sh``, which is the
+row arithmetic of the specification for both signs of ``8 - sh``. The fresh monitor value is shifted with
+``X = floor(z / 2**8)`` and ``s = sh + 1``, which equals ``(z + 2**(8+sh)) >> (9+sh)``. The shifter forms
+``floor(2X / 2**s)`` in its first stage and adds the round bit in its second.
+
+Pass pipeline
+-------------
+
+A pass over one batch reads the descriptor word (column 31) in its first issue cycle and one column in each
+of the next ``w`` cycles. The stages of column ``j`` are listed in the following table, counted from the
+descriptor cycle ``k = 0``.
+
+=============================  ===================  ========================================================
+Stage                          Cycle                Action
+=============================  ===================  ========================================================
+Column read                    ``j + 1``            coefficient and snapshot addresses
+Memory output                  ``j + 2``            coefficient and operand words registered, operand bypass
+Multiplier operands            ``j + 3``            rounding increment, per-row operand form, registered
+Product                        ``j + 4``            36-bit product registered
+Accumulate                     ``j + 5``            accumulator updated, cleared for column 0
+Sums final                     ``w + 5``            every accumulator of the batch holds its row sum
+=============================  ===================  ========================================================
+
+The monitor unit then reads the monitor quads of the batch (position 0 with role KROW) one a cycle, lowest
+quad first, from cycle ``w + 5``. A quad read in cycle ``Q`` is combined (``z``) and its KROW sum shifted in
+``Q + 1``, its fresh value shifted in ``Q + 2`` and ``Q + 3``, compared in ``Q + 4`` and judged in ``Q + 5``.
+With ``M`` monitor quads in the batch the flips are final in cycle ``w + M + 10``. When a monitor of the batch
+crosses and no monitor of the pass so far is inconsistent, the divider then serves every crossing monitor in
+turn, nine cycles each, and keeps the earliest candidate.
+
+Interpolator
+------------
+
+The interpolator runs states ``0`` to ``n - 1`` and then either the sources (rollback) or the four outputs
+(finish). An item issued in cycle ``I`` finds its row by descriptor in ``I``, reads its quad in ``I + 1``,
+selects its row in ``I + 2``, is shifted in ``I + 3`` and ``I + 4``, multiplied in ``I + 5``, summed in
+``I + 6`` and ``I + 7``, and written in ``I + 8``.
+The slope splits into ``hi = slope[35:18]``, ``lo = slope[16:0]`` and ``slope[17]``, so both products fit
+signed 18 x 18 multipliers and
+
+.. code-block:: text
+
+   round16(slope * f) = 4 * (hi * f) + ((lo * f + slope[17] * f * 2**17 + 2**15) >> 16)
+
+Slope and base pass through the two rounding shifters for every item. An output item shifts its KOUT row as
+the slope and the OUT row before it as the base, so it takes one slot. A state item shifts its STATE row and
+passes the state itself with shift 0, which leaves a 36-bit value unchanged. A source item passes ``du`` and
+``u0`` of the window with shift 0 and multiplies by the segment time ``t``.
+
+Memories
+--------
+
+The memories of a lane are listed in the following table.
+
+==================  ===========  =====  ===================================================================
+Memory              Size         EBR    Use
+==================  ===========  =====  ===================================================================
+Coefficients        24 x 1024    24     one per multiplier, written from the register port while halted
+                    x 18
+Topology table      4096 x 6     2      written from the register port while halted
+Snapshot            512 x 36     1      operand vectors of the step, in two banks
+Record buffer       32 x 25      --     distributed memory
+Monitor entries     8 x 76       --     distributed memory, magnitudes of crossing monitors
+==================  ===========  =====  ===================================================================
+
+The snapshot memory holds the operand vectors as listed in the following table. Column ``j`` of a pass reads
+``x`` and ``u`` from the bank of the segment and ``du`` from the change area.
+
+=============  ===============================================================
+Address        Contents
+=============  ===============================================================
+0 to 15        bank 0, state ``x[i]`` at ``i``
+16 to 19       bank 0, source ``u[j]`` at the segment time
+32 to 47       bank 1, states
+48 to 51       bank 1, sources
+64 to 67       source change ``du[j]`` of the window
+=============  ===============================================================
+
+A rollback writes the state and sources of the new segment into the other bank, so the bank of the last
+accepted segment holds its operand vector until the step ends. The finish writes the end state into the bank
+after it, which is the bank of the next step. The STATE registers address the bank of the last boundary.
+
+Cycle table
+-----------
+
+The step counts solve cycles from cycle 1, the cycle after the source answer, up to and including the publish
+cycle, in which the outputs are registered (``output_valid`` follows in the next cycle). ``CYCLES_LAST`` is
+the count of the publish cycle. The costs below hold for one batch and ``n >= 1``, and the changes for the
+other cases follow the table. ``M`` is the number of monitor quads of a batch of the set, ``C`` the number of
+its crossing monitors when the batch divides, and ``D`` the cycle of DECIDE, which follows the last batch.
+
+==============================  ===========================================================================
+Stage                           Cost
+==============================  ===========================================================================
+First pass                      issued in cycle 1
+Pass, each batch                ``w + M + 11`` cycles from issue to the next issue or DECIDE, plus ``9 C``
+                                when the batch divides
+Retry                           next pass issued in ``D + 3``
+Event, ``n + m <= 5``           next pass issued in ``D + 6``, the new states and sources reach the pass
+                                through the operand bypass
+Event, ``n + m > 5``            next pass issued in ``D + max(8, n + m + 1)``
+Finish                          publish in ``D + n + 12``
+Cut before a pass               the pass would have issued in cycle ``c``, publish in ``c + n + 14``
+Cut for the retry limit         publish in ``D + w + n + 18``, which includes a reload of batch 0
+==============================  ===========================================================================
+
+A cut finish whose row sums are no longer in the accumulators reloads batch 0 of the last accepted segment
+first, which adds ``w + 3`` cycles. This happens after a cut for the retry limit and after a cut before a pass
+that follows an inconsistent pass. A consumed event (invalid vector or shoot-through record) costs the same as
+an accepted one.
+
+With ``B > 1`` batches every batch costs its own ``w + M + 11``, and batch 0 is reloaded before every event
+and every finish, so an event issues its next pass in ``D + w + 5 + E`` and a finish publishes in
+``D + w + n + 17``, where ``E`` is the event delay of the table (6, or ``max(8, n + m + 1)``). With ``n = 0`` the interpolator starts in
+DECIDE instead of one cycle earlier, so an event and a finish each cost one cycle more.
+
+The budget check runs in the cycle before every pass issue except the first pass of the step and the
+reloads. The step is cut (cause CYCLES) when the pass issue cycle ``c`` satisfies
+
+.. code-block:: text
+
+   c + B (w + 17) + n + 12 > CYCLE_BUDGET           one batch, n >= 1
+   c + B (w + 17) + n + 13 > CYCLE_BUDGET           one batch, n = 0
+   c + B (w + 17) + w + n + 17 > CYCLE_BUDGET       B > 1
+
+which is the publish cycle of that pass followed by the finish, with six monitor quads in each batch and no
+division. A cut step can therefore end after ``CYCLE_BUDGET`` by its divisions, and by the reload when its row
+sums were lost.
+
+Events per step
+---------------
+
+A step with ``E`` events, ``R`` retries and ``X`` divided crossing monitors, one batch, costs
+
+.. code-block:: text
+
+   cycles = 1 + (1 + E + R)(w + M + 11) + E * De + 3 R + 9 X + n + 12
+
+with ``De = 6`` for ``n + m <= 5``. The test shapes are listed in the following table against a compute window
+of 80 cycles. Three events with one retry each are counted with a division for every event.
+
+=====================  ===  ===  ===  ===  ========  =======  ========  ==================  ==========
+Shape                  n    m    w    M    no event  1 event  3 events  3 events, 3 retries  shortfall
+=====================  ===  ===  ===  ===  ========  =======  ========  ==================  ==========
+buck_dcm               2    1    4    1    31        53       97        181                 101
+bridge_rc, 2 live      2    1    4    2    32        55       101       188                 108
+bridge_rc, 4 live      2    1    4    4    34        59       109       202                 122
+n = 4, m = 2, 1 live   4    2    8    1    37        65       121       217                 137
+n = 4, m = 2, 4 live   4    2    8    4    40        71       133       238                 158
+=====================  ===  ===  ===  ===  ========  =======  ========  ==================  ==========
+
+Within 80 cycles a lane resolves two gate events on buck_dcm and bridge_rc with two live monitors, and one
+gate event on the other shapes. One event with a division and a retry needs 81 cycles on buck_dcm. The
+requirement of three events per step is therefore not met by this pipeline at the 120 MHz out-of-context
+target, and the shortfall column gives the missing cycles for three events with one retry each. The pass
+overhead of ``M + 11`` cycles (five for the multiply pipeline, five for the monitor pipeline, one for DECIDE)
+and the nine cycles of each division are the main terms. Every memory output is registered before it steers
+logic, because the memory's clock-to-output alone takes about half of a 120 MHz cycle, and the table word of a
+retry therefore reaches the sequencer one cycle later than the multiply pipeline would need.
+
+Resources
+---------
+
+The resources of one lane, from ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --out-of-context`` on the
+LFE5U-85F, are listed in the following table against the lane budget of the architecture.
+
+==================  ==========  ========  ===========================================================
+Resource            Lane        Budget    Main users
+==================  ==========  ========  ===========================================================
+TRELLIS_COMB        RESOURCE_COMB   5,000     sequencer 2,900, monitor unit 1,900, quads 1,900, quad read
+                                          port and coefficient readback 1,000, registers and counters
+                                          1,900
+TRELLIS_FF          RESOURCE_FF     --        pipeline registers, sources, descriptors, counters
+DP16KD              27          27        24 coefficient, 2 topology, 1 snapshot
+MULT18X18D          24          24        6 quads of 4
+==================  ==========  ========  ===========================================================
+
+The lane needs about twice the LUT budget. Six lanes take about 64,000 of the 83,640 LUT4 of the device,
+which with the other units of the architecture (about 17,600) leaves almost no margin, so the lane LUT count is
+a known issue. The shared quad read port and the monitor unit already replace per-quad shifters, checks and
+dividers, which cost about 16,900 per lane in the first version.
+
+Register port
+-------------
+
+Every register access is answered five cycles after ``reg_request``. A write is decoded in the cycle after
+the request and performed in the next. A write marked halted in the register
+table, and a read of COEFF, TOPOLOGY or STATE, is refused with LANE_RUNNING while the lane runs, because the
+memories' read ports belong to the sequencer then. A write of CONTROL with RUN set while the lane is halted
+loads SWITCH_INIT, makes it the fallback vector with set 0, and selects the bank of the STATE registers.
+Clearing RUN lets the step in progress finish, and ``lane_running`` stays high until it has.
+
+Decisions
+---------
+
+The lane algorithm leaves the following points open. The lane and the bit-exact model implement them as stated.
+
+1. The step starts with the table entry of the current vector, read before cycle 1. An invalid entry makes
+   the lane use the fallback vector and set (the last accepted segment of the previous step), count
+   INVALID_VECTOR and latch fault 1. After RUN the fallback is SWITCH_INIT with set 0.
+2. ``u(0) = u0``, and every segment that starts at ``t`` reads ``u(t) = sat36(u0 + round16(du * t))``.
+3. A monitor is live when position 0 of its quad has role KROW. Its index is that descriptor's index, and its
+   fresh value is formed from positions 1, 2 and 3 with the shift of position 1. The floor form of the operand
+   feeds position 1 with role CHI and position 3 with role CEXT, the low form feeds position 2 with role CLO,
+   and every other row takes the rounded form.
+4. ``dx[i]`` is the STATE row with index ``i`` at the lowest position of quads 0 to 3 of batch 0. ``out0[o]``
+   is the OUT row with index ``o`` at the lowest even position of batch 0, and ``dout[o]`` is the row in the
+   position after it. A state without a row keeps its value, and an output without a row is 0.
+5. ``y1 = y0 + dy`` is exact (37 bits). A crossing needs ``|dy| > |y0|``, so ``tau`` never reaches 65,536.
+6. The edge fraction is ``max(0, t_g - t)``.
+7. A gate record drives transistor ``GATE_MAP[g]`` from gate input ``g`` when it is below 12, and a later gate
+   input wins when two name the same transistor. The diodes in the turn-off masks of the transistors that
+   turn off (own diode absent, index 12 or more, or off in the old vector) are set, then the diodes in the
+   turn-on masks of the transistors that turn on are cleared. DEVICE_KIND is stored and read back only.
+8. RETRIES counts every inconsistent check, including the one that exceeds RETRY_LIMIT. The retry count
+   restarts at every event. Every RETRY cut latches fault 2.
+9. When the flipped vector of a consistency check is invalid, the lane counts INVALID_VECTOR, latches fault 1
+   and continues with the vector and set of the last accepted segment of the step (the fallback when there is
+   none). The next pass is a retry pass and is budget checked.
+10. An invalid vector or a shoot-through record after an event keeps the rollback and the new time, keeps the
+    vector and set, and does not count toward the three events.
+11. A cut step is finished from its last accepted segment, with that segment's start state, row sums and
+    ``r = 65536 - t``. When no segment of the step was accepted, the step is finished from the step-start
+    state at ``t = 0`` in the fallback vector and set, without a consistency check.
+12. After a cut the window's last kept record, unless it carries the shoot-through flag, is applied to the
+    vector of the last accepted segment through the hints. A valid result becomes the vector of the next step,
+    an invalid one is counted as INVALID_VECTOR with fault 1 and the vector stays. A shoot-through last record
+    is neither applied nor counted again. This costs no step cycles. Boundary applications are not events.
+13. At most 16 records of a window are kept. Later ones are counted in OVERFLOW and dropped, and the last kept
+    record is the window's last record. A sample index above 149 gives an undefined time.
+14. STATUS bits 31:16 hold the window of the last finished step, and OUTPUT holds its outputs.

@@ -1,0 +1,163 @@
+// ============================================================================
+// lane_mac.sv  Column-broadcast multiply-accumulate array
+// ============================================================================
+
+module lane_mac (
+    input  logic               clk,
+
+    // coefficient memories
+    input  logic [23:0]        coeff_write,
+    input  logic [9:0]         coeff_write_address,
+    input  logic [17:0]        coeff_write_data,
+    input  logic [9:0]         coeff_read_address,
+    input  logic [4:0]         coeff_read_select,
+    output logic [17:0]        coeff_read_data,
+
+    // pass, aligned with the memory output
+    input  logic               descriptor_load,
+    input  logic               column_valid,
+    input  logic               column_first,
+    input  logic               column_last,
+    // bit 0 of the operand is below every operand form
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic signed [35:0] operand,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic               sums_ready,
+    output logic               sums_ready_soon,
+
+    // interpolation multipliers
+    input  logic               override,
+    input  logic signed [17:0] override_a [2],
+    input  logic signed [17:0] override_b [2],
+    output logic signed [35:0] product_out [2],
+
+    // descriptors of every row
+    output logic [2:0]         slot_role  [24],
+    output logic [3:0]         slot_index [24],
+
+    // row sums of one quad, registered
+    input  logic [2:0]         read_quad,
+    output logic signed [40:0] read_sum   [4],
+    output logic [4:0]         read_shift [4],
+    output logic [3:0]         read_index
+);
+
+    // ------------------------------------------------------------------------
+    // Operand forms
+    // ------------------------------------------------------------------------
+    logic signed [17:0] operand_round;
+    logic signed [17:0] operand_floor;
+    logic signed [17:0] operand_low;
+    logic               operand_half;
+
+    // The memory output goes straight into registers, because the memory's
+    // clock-to-output takes half the cycle. The rounding increment (round
+    // half up on bit 17, clamped at the top) follows in the operand cycle.
+    always_ff @(posedge clk) begin
+        operand_floor <= operand[35:18];
+        operand_half  <= operand[17];
+        operand_low   <= {1'b0, operand[17:1]};
+    end
+
+    always_comb begin
+        if (operand_half && operand_floor != 18'sd131071)
+            operand_round = operand_floor + 18'sd1;
+        else
+            operand_round = operand_floor;
+    end
+
+    // the last column's sum is final four cycles after its operand
+    logic [3:0] last_pipe;
+    always_ff @(posedge clk) last_pipe <= {last_pipe[2:0], column_valid & column_last};
+    assign sums_ready      = last_pipe[3];
+    assign sums_ready_soon = last_pipe[2];
+
+    // ------------------------------------------------------------------------
+    // Quads
+    // ------------------------------------------------------------------------
+    logic [17:0]        quad_coeff   [6][4];
+    logic signed [35:0] quad_product [6][2];
+    logic [2:0]         quad_role    [6][4];
+    logic [3:0]         quad_index   [6][4];
+    logic [4:0]         quad_shift   [6][4];
+    logic signed [40:0] quad_sum     [6][4];
+
+    for (genvar q = 0; q < 6; q++) begin : quads
+        logic               quad_override;
+        logic signed [17:0] quad_override_a [2];
+        logic signed [17:0] quad_override_b [2];
+
+        // only quad 0 lends two multipliers to the interpolator
+        if (q == 0) begin : lender
+            assign quad_override   = override;
+            assign quad_override_a = override_a;
+            assign quad_override_b = override_b;
+        end else begin : keeper
+            assign quad_override   = 1'b0;
+            assign quad_override_a = '{default: '0};
+            assign quad_override_b = '{default: '0};
+        end
+
+        lane_quad quad (
+            .clk                 (clk),
+            .coeff_write         (coeff_write[4*q +: 4]),
+            .coeff_write_address (coeff_write_address),
+            .coeff_write_data    (coeff_write_data),
+            .coeff_read_address  (coeff_read_address),
+            .coeff_held          (quad_coeff[q]),
+            .descriptor_load     (descriptor_load),
+            .column_valid        (column_valid),
+            .column_first        (column_first),
+            .operand_round       (operand_round),
+            .operand_floor       (operand_floor),
+            .operand_low         (operand_low),
+            .override            (quad_override),
+            .override_a          (quad_override_a),
+            .override_b          (quad_override_b),
+            .product_out         (quad_product[q]),
+            .role                (quad_role[q]),
+            .index               (quad_index[q]),
+            .shift               (quad_shift[q]),
+            .accumulator         (quad_sum[q])
+        );
+
+        for (genvar p = 0; p < 4; p++) begin : slots
+            assign slot_role[4*q + p]  = quad_role[q][p];
+            assign slot_index[4*q + p] = quad_index[q][p];
+        end
+    end
+
+    assign product_out     = quad_product[0];
+    always_comb begin
+        coeff_read_data = '0;
+        for (int q = 0; q < 6; q++)
+            for (int p = 0; p < 4; p++)
+                if (coeff_read_select == 5'(4 * q + p)) coeff_read_data = coeff_read_data | quad_coeff[q][p];
+    end
+
+    // ------------------------------------------------------------------------
+    // Quad read port
+    // ------------------------------------------------------------------------
+    // one-hot AND-OR selection keeps the six-way port at four LUTs a bit
+    always_ff @(posedge clk) begin
+        logic signed [40:0] sum   [4];
+        logic [4:0]         shift [4];
+        logic [3:0]         index;
+        sum   = '{default: '0};
+        shift = '{default: '0};
+        index = '0;
+        for (int q = 0; q < 6; q++) begin
+            if (read_quad == 3'(q)) begin
+                for (int p = 0; p < 4; p++) begin
+                    sum[p]   = sum[p]   | quad_sum[q][p];
+                    shift[p] = shift[p] | quad_shift[q][p];
+                end
+                index = index | quad_index[q][0];
+            end
+        end
+        read_sum   <= sum;
+        read_shift <= shift;
+        read_index <= index;
+    end
+
+endmodule

@@ -1,0 +1,134 @@
+// ============================================================================
+// lane_quad.sv  Four row multipliers with their coefficient memories
+// ============================================================================
+
+module lane_quad (
+    input  logic               clk,
+
+    // coefficient memories
+    input  logic [3:0]         coeff_write,
+    input  logic [9:0]         coeff_write_address,
+    input  logic [17:0]        coeff_write_data,
+    input  logic [9:0]         coeff_read_address,
+    output logic [17:0]        coeff_held [4],
+
+    // pass, aligned with the memory output
+    input  logic               descriptor_load,
+    input  logic               column_valid,
+    input  logic               column_first,
+
+    // broadcast operand, one cycle after the memory output
+    input  logic signed [17:0] operand_round,
+    input  logic signed [17:0] operand_floor,
+    input  logic signed [17:0] operand_low,
+
+    // interpolation use of positions 0 and 1
+    input  logic               override,
+    input  logic signed [17:0] override_a [2],
+    input  logic signed [17:0] override_b [2],
+    output logic signed [35:0] product_out [2],
+
+    // descriptors and row sums
+    output logic [2:0]         role  [4],
+    output logic [3:0]         index [4],
+    output logic [4:0]         shift [4],
+    output logic signed [40:0] accumulator [4]
+);
+
+    localparam logic [2:0] ROLE_CHI  = 3'd3;
+    localparam logic [2:0] ROLE_CLO  = 3'd4;
+    localparam logic [2:0] ROLE_CEXT = 3'd5;
+
+    // ------------------------------------------------------------------------
+    // Coefficient memories
+    // ------------------------------------------------------------------------
+    // packed, so each memory's read register stays inside its block RAM
+    logic [3:0][17:0] coeff_read_data;
+    // Written only while the lane is halted and read only while it runs, so
+    // a read never meets a write and needs no collision logic.
+    (* no_rw_check *) logic [17:0] coeff_memory_0 [1024];
+    (* no_rw_check *) logic [17:0] coeff_memory_1 [1024];
+    (* no_rw_check *) logic [17:0] coeff_memory_2 [1024];
+    (* no_rw_check *) logic [17:0] coeff_memory_3 [1024];
+
+    always_ff @(posedge clk) begin
+        if (coeff_write[0]) coeff_memory_0[coeff_write_address] <= coeff_write_data;
+        coeff_read_data[0] <= coeff_memory_0[coeff_read_address];
+    end
+    always_ff @(posedge clk) begin
+        if (coeff_write[1]) coeff_memory_1[coeff_write_address] <= coeff_write_data;
+        coeff_read_data[1] <= coeff_memory_1[coeff_read_address];
+    end
+    always_ff @(posedge clk) begin
+        if (coeff_write[2]) coeff_memory_2[coeff_write_address] <= coeff_write_data;
+        coeff_read_data[2] <= coeff_memory_2[coeff_read_address];
+    end
+    always_ff @(posedge clk) begin
+        if (coeff_write[3]) coeff_memory_3[coeff_write_address] <= coeff_write_data;
+        coeff_read_data[3] <= coeff_memory_3[coeff_read_address];
+    end
+
+    // ------------------------------------------------------------------------
+    // Descriptors
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (descriptor_load) begin
+            for (int p = 0; p < 4; p++) begin
+                role[p]  <= coeff_read_data[p][17:15];
+                index[p] <= coeff_read_data[p][14:11];
+                shift[p] <= coeff_read_data[p][10:6];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Multiply and accumulate
+    // ------------------------------------------------------------------------
+    // The fresh-monitor operand forms are wired only where the monitor quad
+    // layout puts CHI, CLO and CEXT; every other row takes the rounded form.
+    logic signed [17:0] coeff_delayed [4];
+    logic signed [17:0] mult_a [4];
+    logic signed [17:0] mult_b [4];
+    logic signed [35:0] product [4];
+    logic [2:0] valid_pipe;
+    logic [1:0] first_pipe;
+
+    always_ff @(posedge clk) begin
+        valid_pipe <= {valid_pipe[1:0], column_valid};
+        first_pipe <= {first_pipe[0], column_first & column_valid};
+    end
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 4; p++) begin
+            coeff_delayed[p] <= coeff_read_data[p];
+
+            if (override && p < 2) begin
+                mult_a[p] <= override_a[p[0]];
+                mult_b[p] <= override_b[p[0]];
+            end else begin
+                mult_a[p] <= coeff_delayed[p];
+                mult_b[p] <= operand_round;
+                if (p == 1 && role[p] == ROLE_CHI)  mult_b[p] <= operand_floor;
+                if (p == 2 && role[p] == ROLE_CLO)  mult_b[p] <= operand_low;
+                if (p == 3 && role[p] == ROLE_CEXT) mult_b[p] <= operand_floor;
+            end
+
+            product[p] <= mult_a[p] * mult_b[p];
+
+            // cleared one cycle ahead of the first product, so no adder input mux
+            if (first_pipe[1])
+                accumulator[p] <= '0;
+            else if (valid_pipe[2])
+                accumulator[p] <= accumulator[p] + 41'(product[p]);
+        end
+    end
+
+    // the register port reads the memory words one cycle after the pass does
+    for (genvar p = 0; p < 4; p++) begin : held
+        assign coeff_held[p] = coeff_delayed[p];
+    end
+
+    assign product_out[0] = product[0];
+    assign product_out[1] = product[1];
+
+endmodule

@@ -1,0 +1,1080 @@
+// ============================================================================
+// lane_sequencer.sv  Step control, interpolation and event selection
+// ============================================================================
+
+module lane_sequencer (
+    input  logic               clk,
+    input  logic               rst,
+
+    // configuration, static while running
+    input  logic [3:0]         state_count,
+    input  logic [2:0]         source_count,
+    input  logic [4:0]         width,
+    input  logic [1:0]         batch_code,
+    input  logic [3:0]         retry_limit,
+    input  logic [7:0]         cycle_budget,
+    input  logic [3:0]         gate_map [8],
+    input  logic [28:0]        hint [12],
+    input  logic [11:0]        switch_init,
+    input  logic               run,
+    input  logic               run_start,
+    output logic               busy,
+    output logic               state_bank,
+
+    // records
+    input  logic               token_available,
+    input  logic [15:0]        token_window,
+    output logic               token_accept,
+    input  logic               record_pending,
+    input  logic [15:0]        head_time,
+    input  logic [7:0]         head_gate,
+    input  logic               head_shoot,
+    input  logic               last_valid,
+    input  logic [7:0]         last_gate,
+    input  logic               last_shoot,
+    output logic               record_advance,
+    output logic               record_discard,
+
+    // sources
+    output logic               source_request,
+    output logic [15:0]        source_window,
+    input  logic               source_valid,
+    input  logic [35:0]        source_start  [4],
+    input  logic [35:0]        source_change [4],
+
+    // multiply-accumulate array
+    output logic [9:0]         coeff_read_address,
+    output logic               descriptor_load,
+    output logic               column_valid,
+    output logic               column_first,
+    output logic               column_last,
+    output logic               check_enable,
+    output logic               override,
+    output logic signed [17:0] override_a [2],
+    output logic signed [17:0] override_b [2],
+    input  logic signed [35:0] product_in [2],
+    output logic [11:0]        switches,
+    input  logic [2:0]         slot_role  [24],
+    input  logic [3:0]         slot_index [24],
+    output logic [2:0]         interp_read_quad,
+    input  logic signed [40:0] read_sum   [4],
+    input  logic [4:0]         read_shift [4],
+
+    // monitor unit
+    output logic               pass_start,
+    output logic               divide_allowed,
+    output logic [16:0]        time_now,
+    input  logic               monitor_done,
+    input  logic [11:0]        monitor_flips,
+    input  logic               monitor_inconsistent,
+    input  logic               best_valid,
+    input  logic [19:0]        best_key,
+    input  logic [16:0]        best_time,
+    input  logic               best_after_edge,
+    output logic [16:0]        edge_fraction,
+    output logic signed [49:0] interp_value,
+    output logic [5:0]         interp_shift,
+    input  logic signed [35:0] shift_result,
+    output logic signed [49:0] interp_base_value,
+    output logic [5:0]         interp_base_shift,
+    input  logic signed [35:0] base_shift_result,
+    output logic               operand_bypass,
+    output logic signed [35:0] bypass_value,
+
+    // snapshot memory
+    output logic [8:0]         snapshot_read_address,
+    input  logic [35:0]        snapshot_read_data,
+    output logic               snapshot_write,
+    output logic [8:0]         snapshot_write_address,
+    output logic [35:0]        snapshot_write_data,
+
+    // topology table
+    output logic [11:0]        topology_address,
+    input  logic [5:0]         topology_data,
+
+    // step results
+    output logic               output_valid,
+    output logic [15:0]        output_window,
+    output logic [35:0]        output_value [4],
+    output logic [15:0]        last_window,
+    output logic [4:0]         current_set,
+    output logic [11:0]        current_vector,
+
+    // counter and fault events
+    output logic               count_step,
+    output logic               count_event,
+    output logic               count_gate_event,
+    output logic               count_diode_event,
+    output logic               count_retry,
+    output logic               count_cut_fourth,
+    output logic               count_cut_retry,
+    output logic               count_cut_cycles,
+    output logic               count_invalid,
+    output logic               count_shoot,
+    output logic [15:0]        step_cycles,
+    output logic               fault_event,
+    output logic [7:0]         fault_cause
+);
+
+    localparam logic [2:0] ROLE_STATE = 3'd1;
+    localparam logic [2:0] ROLE_OUT   = 3'd6;
+
+    localparam logic [8:0] CHANGE_BASE = 9'd64;
+
+    typedef enum logic [4:0] {
+        IDLE,
+        SOURCE_WAIT,
+        PASS_ISSUE,
+        PASS_WAIT,
+        RELOAD_WAIT,
+        DECIDE,
+        TABLE_WAIT,
+        RETRY_LOOKUP,
+        EVENT_START,
+        EVENT_LOOKUP,
+        EVENT_WAIT,
+        FINISH_START,
+        FINISH_RUN,
+        FINISH_WAIT,
+        PUBLISH,
+        BOUNDARY
+    } step_state_t;
+
+    typedef enum logic [1:0] {
+        CUT_NONE,
+        CUT_FOURTH,
+        CUT_RETRY,
+        CUT_CYCLES
+    } cut_t;
+
+    typedef enum logic [1:0] {
+        MODE_ROLLBACK,
+        MODE_FINISH
+    } interp_mode_t;
+
+    typedef enum logic [1:0] {
+        ITEM_STATE,
+        ITEM_SOURCE,
+        ITEM_OUTPUT
+    } item_t;
+
+    step_state_t step_state;
+
+    // ------------------------------------------------------------------------
+    // Shape and fixed costs
+    // ------------------------------------------------------------------------
+    logic [2:0]  batches;
+    logic [5:0]  state_source;
+    logic [5:0]  event_delay;
+    logic [5:0]  finish_items;
+    logic [9:0]  check_cost;
+    logic signed [16:0] cycle_limit;
+    logic        multi_batch;
+    logic        early_start;
+    logic        bypass_fits;
+
+    // The pass after a rollback takes its first n + m operands straight from
+    // the interpolator when they arrive exactly in column order (six cycles).
+    // Otherwise it waits until they are in the snapshot memory and the two
+    // borrowed multipliers are free again.
+    // registered, because SHAPE holds still while the lane runs
+    always_ff @(posedge clk) begin
+        int after_event;
+        batches      <= 3'd1 << batch_code;
+        multi_batch  <= (batch_code != 2'd0);
+        state_source <= 6'(state_count) + 6'(source_count);
+        bypass_fits  <= (6'(state_count) + 6'(source_count) <= 6'd5);
+        after_event  = 8;
+        if (int'(state_count) + int'(source_count) + 1 > after_event) after_event = int'(state_count) + int'(source_count) + 1;
+        event_delay  <= (6'(state_count) + 6'(source_count) <= 6'd5) ? 6'd6 : 6'(after_event);
+        early_start  <= (batch_code == 2'd0) && (state_count != 4'd0);
+        finish_items <= 6'(state_count) + 6'd4;
+        check_cost   <= ((10'(width) + 10'd17) << batch_code) + 10'(state_count)
+                      + ((batch_code != 2'd0) ? 10'(width) + 10'd17 : (state_count != 4'd0) ? 10'd12 : 10'd13);
+        cycle_limit  <= 17'(cycle_budget) - 17'(check_cost);
+    end
+
+    // ------------------------------------------------------------------------
+    // Step registers
+    // ------------------------------------------------------------------------
+    logic [11:0] vector, vector_candidate;
+    logic [4:0]  set;
+    logic [11:0] fallback_vector, accepted_vector;
+    logic [4:0]  fallback_set, accepted_set;
+    logic [16:0] accepted_time;
+    logic        bank, accepted_bank, start_bank;
+    logic        accepted_valid, results_accepted;
+    logic [1:0]  event_count;
+    logic [4:0]  retry_count;
+    cut_t        cut;
+    logic [15:0] cycle;
+    logic [15:0] window;
+    logic [35:0] start_value  [4];
+    logic [35:0] change_value [4];
+
+    logic [1:0]  batch;
+    logic [4:0]  column;
+    logic [5:0]  wait_count;
+    logic [11:0] flip_mask;
+    logic        any_inconsistent;
+    logic        reload_to_finish;
+    logic        checking;
+    logic        after_rollback;
+    logic        winner_edge;
+    logic [15:0] winner_fraction;
+    logic [16:0] winner_time;
+
+    assign switches       = vector;
+    assign current_set    = set;
+    assign current_vector = vector;
+    assign busy           = (step_state != IDLE);
+
+    // ------------------------------------------------------------------------
+    // Gate application through the hints
+    // ------------------------------------------------------------------------
+    logic [11:0] gate_vector_in;
+    logic [7:0]  gate_in;
+    logic [11:0] gated_vector;
+    logic [11:0] edge_vector;
+    logic [16:0] edge_time;
+    logic [16:0] time_left, accepted_left;
+    logic        finishing;
+
+    assign finishing      = (step_state == FINISH_START) || (step_state == FINISH_RUN) ||
+                            (step_state == FINISH_WAIT)  || (step_state == PUBLISH);
+    assign gate_vector_in = finishing ? accepted_vector : vector;
+    assign gate_in        = finishing ? last_gate : head_gate;
+
+    // Static maps from GATE_MAP and the hints, registered: the gate input
+    // that drives each transistor (the highest one wins), and the turn-off
+    // and turn-on masks transposed so each diode is one AND-OR over the
+    // transistors.
+    logic [11:0] driven_mask;
+    logic [2:0]  driver [12];
+    logic [11:0] off_column [12];
+    logic [11:0] on_column [12];
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 12; k++) begin
+            logic       found;
+            logic [2:0] gate;
+            found = 1'b0;
+            gate  = '0;
+            for (int g = 0; g < 8; g++)
+                if (gate_map[g] == 4'(k)) begin
+                    found = 1'b1;
+                    gate  = 3'(g);
+                end
+            driven_mask[k] <= found;
+            driver[k]      <= gate;
+            for (int t = 0; t < 12; t++) begin
+                off_column[k][t] <= hint[t][k];
+                on_column[k][t]  <= hint[t][12 + k];
+            end
+        end
+    end
+
+    // Three register stages: inputs, switch changes, masks applied. The
+    // result settles three cycles after the vector or the record changes,
+    // well before the next decision reads it.
+    logic [11:0] gate_vector_held;
+    logic [7:0]  gate_held;
+    logic [11:0] driven_held, turning_off_held, turning_on_held;
+
+    always_ff @(posedge clk) begin
+        gate_vector_held <= gate_vector_in;
+        gate_held        <= gate_in;
+        for (int k = 0; k < 12; k++) begin
+            logic own_on;
+            logic driven;
+            own_on = hint[k][28] && (hint[k][27:24] < 4'd12) && gate_vector_held[hint[k][27:24]];
+            driven = driven_mask[k] ? gate_held[driver[k]] : gate_vector_held[k];
+            driven_held[k]      <= driven;
+            turning_off_held[k] <= gate_vector_held[k] && !driven && !own_on;
+            turning_on_held[k]  <= !gate_vector_held[k] && driven;
+        end
+    end
+
+    always_comb
+        for (int d = 0; d < 12; d++)
+            gated_vector[d] = (driven_held[d] || |(turning_off_held & off_column[d])) &&
+                              !(|(turning_on_held & on_column[d]));
+
+    always_ff @(posedge clk) begin
+        edge_vector   <= gated_vector;
+        edge_fraction <= (17'(head_time) >= time_now) ? 17'(head_time) - time_now : 17'd0;
+        edge_time     <= (17'(head_time) >= time_now) ? 17'(head_time) : time_now;
+        time_left     <= 17'd65536 - time_now;
+        accepted_left <= 17'd65536 - accepted_time;
+    end
+
+    // ------------------------------------------------------------------------
+    // Winner of the detection, decided in DECIDE
+    // ------------------------------------------------------------------------
+    logic        take_edge, take_diode;
+    logic [15:0] decide_fraction;
+    logic [16:0] decide_time;
+    logic [11:0] decide_vector;
+
+    assign take_edge       = record_pending && (!best_valid || best_after_edge);
+    assign decide_time     = take_edge ? edge_time : best_time;
+    assign take_diode      = !take_edge && best_valid;
+    assign decide_fraction = take_edge ? edge_fraction[15:0] : best_key[19:4];
+    assign decide_vector   = take_edge ? edge_vector : (vector ^ (12'd1 << best_key[3:0]));
+
+    // ------------------------------------------------------------------------
+    // Interpolation: sat36(base + round16(slope * fraction)), one item a cycle
+    // ------------------------------------------------------------------------
+    interp_mode_t interp_mode;
+    logic        interp_active;
+    logic [5:0]  interp_item;
+    logic [5:0]  interp_count;
+    logic        interp_read_bank, interp_write_bank;
+    logic [16:0] interp_fraction;
+    logic [16:0] interp_source_fraction;
+    logic        interp_launch;
+    interp_mode_t interp_launch_mode;
+    logic        interp_launch_accepted;
+    logic        interp_stop;
+    logic        decide_event, decide_finish;
+
+    // decide_event and decide_finish are the outcomes of a consistent DECIDE
+    always_comb begin
+        decide_event  = 1'b0;
+        decide_finish = 1'b0;
+        if (step_state == DECIDE && !any_inconsistent) begin
+            if (!take_edge && !take_diode)  decide_finish = 1'b1;
+            else if (event_count == 2'd3)   decide_finish = 1'b1;
+            else                            decide_event  = 1'b1;
+        end
+    end
+
+    // The state items are the same for a rollback and a finish, so a
+    // consistent single-batch pass starts them one cycle before DECIDE.
+    logic speculate;
+    logic speculate_allowed;
+
+    always_ff @(posedge clk)
+        speculate_allowed <= early_start && checking && step_state == PASS_WAIT && !any_inconsistent;
+
+    assign speculate = speculate_allowed && step_state == PASS_WAIT && monitor_done && !monitor_inconsistent;
+
+    always_comb begin
+        interp_launch          = 1'b0;
+        interp_launch_mode     = MODE_ROLLBACK;
+        interp_launch_accepted = 1'b0;
+        if (speculate) begin
+            interp_launch = 1'b1;
+        end else if (step_state == DECIDE && !early_start && (decide_event || decide_finish) && !multi_batch) begin
+            interp_launch      = 1'b1;
+            interp_launch_mode = decide_finish ? MODE_FINISH : MODE_ROLLBACK;
+        end else if (step_state == EVENT_START) begin
+            interp_launch = 1'b1;
+        end else if (step_state == FINISH_RUN) begin
+            interp_launch          = 1'b1;
+            interp_launch_mode     = MODE_FINISH;
+            interp_launch_accepted = 1'b1;
+        end
+    end
+
+    assign interp_stop = (step_state == DECIDE) && any_inconsistent;
+
+    // stage 0: item decode and row search
+    item_t       s0_kind;
+    logic [3:0]  s0_index;
+    logic [8:0]  s0_destination;
+    logic        s0_found;
+    logic [2:0]  s0_quad;
+    logic [1:0]  s0_slot;
+
+    logic [15:0] state_match;
+    logic [11:0] output_match;
+
+    // interp_in_states and interp_rest count the items, so the row search
+    // starts from flops. The descriptor comparisons of an item are made in
+    // the cycle before it, for the index it will have.
+    logic       interp_in_states;
+    logic [3:0] interp_rest;
+    logic [3:0] match_index;
+    logic       ahead_in_states;
+    logic [5:0] ahead_item;
+    logic [3:0] ahead_rest;
+
+    // ahead_* describe the item after the one in stage 0
+    assign match_index = !interp_active ? 4'd0 : ahead_in_states ? 4'(ahead_item) : ahead_rest;
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 16; p++)
+            state_match[p] <= (slot_role[p] == ROLE_STATE) && (slot_index[p] == match_index);
+        for (int p = 0; p < 12; p++)
+            output_match[p] <= (slot_role[2 * p] == ROLE_OUT) && (slot_index[2 * p] == match_index);
+    end
+
+    always_comb begin
+        s0_kind        = ITEM_STATE;
+        s0_index       = 4'(interp_item);
+        s0_destination = {3'b000, interp_write_bank, 1'b0, 4'(interp_item)};
+        if (!interp_in_states) begin
+            s0_index = interp_rest;
+            if (interp_mode == MODE_ROLLBACK) begin
+                s0_kind        = ITEM_SOURCE;
+                s0_destination = {3'b000, interp_write_bank, 1'b1, interp_rest};
+            end else begin
+                s0_kind        = ITEM_OUTPUT;
+                s0_destination = 9'(interp_rest);
+            end
+        end
+
+
+        s0_found = 1'b0;
+        s0_quad  = '0;
+        s0_slot  = '0;
+        if (s0_kind == ITEM_STATE) begin
+            for (int p = 15; p >= 0; p--)
+                if (state_match[p]) begin
+                    s0_found = 1'b1;
+                    s0_quad  = 3'(p / 4);
+                    s0_slot  = 2'(p % 4);
+                end
+        end else if (s0_kind == ITEM_OUTPUT) begin
+            for (int p = 11; p >= 0; p--)
+                if (output_match[p]) begin
+                    s0_found = 1'b1;
+                    s0_quad  = 3'(p / 2);
+                    s0_slot  = {p[0], 1'b0};
+                end
+        end
+    end
+
+    // stages 1 to 4: quad read, row select, rounding shift, multiplier operands
+    logic        s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid, s7_valid, s8_valid;
+    item_t       s1_kind, s2_kind, s3_kind, s4_kind, s5_kind, s6_kind, s7_kind, s8_kind;
+    logic [1:0]  s1_index, s2_index;
+    logic [8:0]  s1_destination, s2_destination, s3_destination, s4_destination, s5_destination;
+    logic [8:0]  s6_destination, s7_destination, s8_destination;
+    logic        s1_found, s2_found;
+    logic [1:0]  s1_slot, s2_slot;
+    logic signed [35:0] s2_base, s5_base, s6_base;
+    logic [16:0] s5_fraction, s6_fraction;
+    logic        s5_carry_bit, s6_carry_bit;
+
+    always_ff @(posedge clk) begin
+        s1_valid       <= interp_active && !interp_stop;
+        s1_kind        <= s0_kind;
+        s1_index       <= s0_index[1:0];
+        s1_destination <= s0_destination;
+        s1_found       <= s0_found;
+        s1_slot        <= s0_slot;
+
+        s2_valid       <= s1_valid;
+        s2_kind        <= s1_kind;
+        s2_index       <= s1_index;
+        s2_destination <= s1_destination;
+        s2_found       <= s1_found;
+        s2_slot        <= s1_slot;
+        s2_base        <= snapshot_read_data;
+
+        s3_valid       <= s2_valid;
+        s3_kind        <= s2_kind;
+        s3_destination <= s2_destination;
+
+        s4_valid       <= s3_valid;
+        s4_kind        <= s3_kind;
+        s4_destination <= s3_destination;
+    end
+
+    // the quad the next cycle reads, for the registered read select
+    assign interp_read_quad = s0_quad;
+
+    // Slope and base go through the two shared shifters for every item: row
+    // sums with their row shift, the state base and the source values with
+    // shift 0, which passes them unchanged. The multiplier operands then come
+    // straight from the shifters.
+    always_ff @(posedge clk) begin
+        logic [1:0] slope_slot;
+        logic [1:0] base_slot;
+        slope_slot = (s2_kind == ITEM_OUTPUT) ? {s2_slot[1], 1'b1} : s2_slot;
+        base_slot  = {s2_slot[1], 1'b0};
+        interp_value      <= '0;
+        interp_shift      <= '0;
+        interp_base_value <= '0;
+        interp_base_shift <= '0;
+        case (s2_kind)
+            ITEM_SOURCE: begin
+                interp_value      <= 50'($signed(change_value[s2_index]));
+                interp_base_value <= 50'($signed(start_value[s2_index]));
+            end
+            ITEM_STATE: begin
+                interp_base_value <= 50'(s2_base);
+                if (s2_found) begin
+                    interp_value <= {read_sum[slope_slot][40], read_sum[slope_slot], 8'b0};
+                    interp_shift <= {1'b0, read_shift[slope_slot]};
+                end
+            end
+            default: begin
+                if (s2_found) begin
+                    interp_value      <= {read_sum[slope_slot][40], read_sum[slope_slot], 8'b0};
+                    interp_shift      <= {1'b0, read_shift[slope_slot]};
+                    interp_base_value <= {read_sum[base_slot][40], read_sum[base_slot], 8'b0};
+                    interp_base_shift <= {1'b0, read_shift[base_slot]};
+                end
+            end
+        endcase
+    end
+
+    logic signed [35:0] s4_slope;
+    logic signed [35:0] s4_base_value;
+    logic [16:0]        s4_fraction;
+
+    assign s4_slope      = shift_result;
+    assign s4_base_value = base_shift_result;
+    assign s4_fraction   = (s4_kind == ITEM_SOURCE) ? interp_source_fraction : interp_fraction;
+
+    assign override      = s4_valid;
+    assign override_a[0] = s4_slope[35:18];
+    assign override_a[1] = {1'b0, s4_slope[16:0]};
+    assign override_b[0] = 18'(s4_fraction);
+    assign override_b[1] = 18'(s4_fraction);
+
+    // stages 5 to 8: products, partial sums, saturation, write
+    logic signed [37:0] s7_sum_high;
+    logic        [17:0] s7_sum_low;
+    logic signed [35:0] s8_value;
+    logic signed [38:0] final_sum;
+
+    assign final_sum = 39'(s7_sum_high) + 39'(s7_sum_low);
+
+    always_ff @(posedge clk) begin
+        s5_valid <= s4_valid;
+        s6_valid <= s5_valid;
+        s7_valid <= s6_valid;
+        s8_valid <= s7_valid;
+
+        s5_kind        <= s4_kind;
+        s5_destination <= s4_destination;
+        s5_base        <= s4_base_value;
+        s5_carry_bit   <= s4_slope[17];
+        s5_fraction    <= s4_fraction;
+
+        s6_kind        <= s5_kind;
+        s6_destination <= s5_destination;
+        s6_base        <= s5_base;
+        s6_carry_bit   <= s5_carry_bit;
+        s6_fraction    <= s5_fraction;
+
+        s7_kind        <= s6_kind;
+        s7_destination <= s6_destination;
+        s7_sum_high    <= (38'(product_in[0]) <<< 2) + 38'(s6_base);
+        s7_sum_low     <= 18'((34'(product_in[1]) + (s6_carry_bit ? (34'(s6_fraction) << 17) : 34'd0) + 34'd32768) >> 16);
+
+        s8_kind        <= s7_kind;
+        s8_destination <= s7_destination;
+        if (final_sum[38:35] != {4{final_sum[38]}})
+            s8_value <= final_sum[38] ? {1'b1, 35'b0} : {1'b0, {35{1'b1}}};
+        else
+            s8_value <= final_sum[35:0];
+    end
+
+    logic [35:0] output_register [4];
+
+    always_ff @(posedge clk) begin
+        if (s8_valid && s8_kind == ITEM_OUTPUT) output_register[s8_destination[1:0]] <= s8_value;
+    end
+
+    // step-start copies of u(0) and du, one a cycle from cycle 1
+    logic        copy_active;
+    logic [1:0]  copy_index;
+    logic        copy_change;
+
+    always_comb begin
+        if (copy_active) begin
+            snapshot_write         = 1'b1;
+            snapshot_write_address = copy_change ? CHANGE_BASE + 9'(copy_index) : {3'b000, bank, 1'b1, 2'b00, copy_index};
+            snapshot_write_data    = copy_change ? change_value[copy_index] : start_value[copy_index];
+        end else begin
+            snapshot_write         = s8_valid && (s8_kind != ITEM_OUTPUT);
+            snapshot_write_address = s8_destination;
+            snapshot_write_data    = s8_value;
+        end
+    end
+
+    assign bypass_value = s8_value;
+
+    // issue control
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            interp_active <= 1'b0;
+        end else if (interp_launch) begin
+            interp_mode       <= interp_launch_mode;
+            interp_item       <= '0;
+            interp_in_states  <= (state_count != 4'd0);
+            interp_rest       <= '0;
+            ahead_item        <= 6'd1;
+            ahead_in_states   <= (state_count > 4'd1);
+            ahead_rest        <= (state_count == 4'd0) ? 4'd1 : 4'd0;
+            interp_active     <= 1'b1;
+            interp_count      <= (interp_launch_mode == MODE_FINISH) ? finish_items : state_source;
+            interp_read_bank  <= interp_launch_accepted ? accepted_bank : bank;
+            interp_write_bank <= interp_launch_accepted ? !accepted_bank : !bank;
+            if (interp_launch_accepted) interp_fraction <= accepted_left;
+        end else if (interp_active) begin
+            interp_item   <= interp_item + 6'd1;
+            if (interp_in_states) interp_in_states <= (interp_item + 6'd1 < 6'(state_count));
+            else                  interp_rest      <= interp_rest + 4'd1;
+            ahead_item <= ahead_item + 6'd1;
+            if (ahead_in_states) ahead_in_states <= (ahead_item + 6'd1 < 6'(state_count));
+            else                 ahead_rest      <= ahead_rest + 4'd1;
+            // A speculative run never stops at DECIDE: a finish needs at least
+            // five items, and the spare item of a one-item rollback writes an
+            // unused source location.
+            interp_active <= (interp_item + 6'd1 < interp_count || (early_start && step_state == DECIDE))
+                             && !interp_stop;
+        end
+
+        // the outcome of DECIDE fixes the mode and the fractions of a started run
+        if (decide_event) begin
+            interp_fraction        <= 17'(decide_fraction);
+            interp_source_fraction <= decide_time;
+        end
+        if (decide_finish) begin
+            interp_fraction <= time_left;
+            if (early_start) begin
+                interp_mode  <= MODE_FINISH;
+                interp_count <= finish_items;
+            end
+        end
+        if (step_state == EVENT_START) begin
+            interp_fraction        <= 17'(winner_fraction);
+            interp_source_fraction <= winner_time;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Column issue
+    // ------------------------------------------------------------------------
+    logic [4:0] column_index;
+    logic [8:0] column_address;
+
+    assign column_index = column - 5'd1;
+
+    // the operand address of a column is formed in the cycle before it is read
+    always_ff @(posedge clk) begin
+        if (6'(column) < 6'(state_count))
+            column_address <= {3'b000, bank, 1'b0, 4'(column)};
+        else if (6'(column) < state_source)
+            column_address <= {3'b000, bank, 1'b1, 4'(6'(column) - 6'(state_count))};
+        else
+            column_address <= CHANGE_BASE + 9'(6'(column) - state_source);
+    end
+
+    logic       issuing;
+    logic [4:0] batch_block;
+
+    assign issuing            = (step_state == PASS_ISSUE);
+    assign batch_block        = (set << batch_code) | 5'(batch);
+    assign coeff_read_address = {batch_block, (column == 5'd0) ? 5'd31 : column_index};
+
+    always_ff @(posedge clk) begin
+        column_valid    <= issuing && (column != 5'd0);
+        column_first    <= (column == 5'd1);
+        column_last     <= (column == width);
+        descriptor_load <= issuing && (column == 5'd0);
+        operand_bypass  <= issuing && after_rollback && (column != 5'd0) && (6'(column_index) < state_source);
+    end
+
+    always_comb begin
+        if (issuing && column != 5'd0)
+            snapshot_read_address = column_address;
+        else
+            snapshot_read_address = {3'b000, interp_read_bank, 1'b0, s0_index};
+    end
+
+    assign check_enable   = checking;
+    assign divide_allowed = !any_inconsistent;
+
+    // ------------------------------------------------------------------------
+    // Topology address
+    // ------------------------------------------------------------------------
+    always_comb begin
+        case (step_state)
+            IDLE, SOURCE_WAIT: topology_address = vector;
+            DECIDE:            topology_address = vector ^ flip_mask;
+            PUBLISH:           topology_address = edge_vector;
+            default:           topology_address = vector_candidate;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Step control
+    // ------------------------------------------------------------------------
+    logic        head_shoot_latched;
+    logic        topology_valid;
+    logic [4:0]  topology_set;
+    logic [5:0]  topology_held;
+    step_state_t lookup_state;
+    logic [1:0]  table_wait;
+    logic [2:0]  lookup_lag;
+    logic        check_fail;
+    logic [15:0] next_cycle;
+    logic        boundary_apply;
+
+    // The table word is registered before it steers anything, because the
+    // memory's clock-to-output takes half the cycle.
+    always_ff @(posedge clk) topology_held <= topology_data;
+
+    assign topology_valid = topology_held[5];
+    assign topology_set   = topology_held[4:0];
+    assign next_cycle     = cycle + 16'd1;
+
+    // Cut before a pass that, with six monitor quads and the finish, would end
+    // past the budget. The comparison is made a cycle ahead for the issue
+    // cycle, cycle + 1, because the count advances every cycle of a step.
+    always_ff @(posedge clk) check_fail <= ($signed({1'b0, cycle + 16'd2}) > cycle_limit);
+
+    always_ff @(posedge clk) begin
+        token_accept      <= 1'b0;
+        source_request    <= 1'b0;
+        record_advance    <= 1'b0;
+        record_discard    <= 1'b0;
+        output_valid      <= 1'b0;
+        pass_start        <= 1'b0;
+        count_step        <= 1'b0;
+        count_event       <= 1'b0;
+        count_gate_event  <= 1'b0;
+        count_diode_event <= 1'b0;
+        count_retry       <= 1'b0;
+        count_cut_fourth  <= 1'b0;
+        count_cut_retry   <= 1'b0;
+        count_cut_cycles  <= 1'b0;
+        count_invalid     <= 1'b0;
+        count_shoot       <= 1'b0;
+        fault_event       <= 1'b0;
+
+        if (step_state != IDLE && step_state != SOURCE_WAIT && !cycle[15])
+            cycle <= next_cycle;
+
+        // u(0) for every source, then du for every source
+        if (copy_active) begin
+            if (3'(copy_index) + 3'd1 < source_count) begin
+                copy_index <= copy_index + 2'd1;
+            end else begin
+                copy_index  <= '0;
+                copy_change <= 1'b1;
+                copy_active <= !copy_change;
+            end
+        end
+
+        case (step_state)
+            IDLE: begin
+                if (run && token_available && !token_accept) begin
+                    token_accept   <= 1'b1;
+                    window         <= token_window;
+                    source_request <= 1'b1;
+                    source_window  <= token_window;
+                    step_state     <= SOURCE_WAIT;
+                end
+            end
+
+            // the vector has been in the table address since IDLE
+            SOURCE_WAIT: begin
+                if (source_valid) begin
+                    start_value      <= source_start;
+                    change_value     <= source_change;
+                    cycle            <= 16'd1;
+                    copy_index       <= '0;
+                    copy_change      <= 1'b0;
+                    copy_active      <= (source_count != 3'd0);
+                    event_count      <= '0;
+                    retry_count      <= '0;
+                    accepted_valid   <= 1'b0;
+                    results_accepted <= 1'b0;
+                    time_now         <= '0;
+                    start_bank       <= bank;
+                    cut              <= CUT_NONE;
+                    after_rollback   <= 1'b0;
+                    if (topology_valid) begin
+                        set <= topology_set;
+                    end else begin
+                        vector        <= fallback_vector;
+                        set           <= fallback_set;
+                        count_invalid <= 1'b1;
+                        fault_event   <= 1'b1;
+                        fault_cause   <= 8'd1;
+                    end
+                    begin_check_pass();
+                end
+            end
+
+            PASS_ISSUE: begin
+                if (column == 5'd0 && batch == 2'd0) results_accepted <= 1'b0;
+                column <= column + 5'd1;
+                if (column == width) begin
+                    after_rollback <= 1'b0;
+                    if (checking) begin
+                        step_state <= PASS_WAIT;
+                    end else begin
+                        wait_count <= 6'd2;
+                        step_state <= RELOAD_WAIT;
+                    end
+                end
+            end
+
+            PASS_WAIT: begin
+                if (monitor_done) begin
+                    flip_mask        <= flip_mask | monitor_flips;
+                    any_inconsistent <= any_inconsistent | monitor_inconsistent;
+                    if (3'(batch) + 3'd1 < batches) begin
+                        batch      <= batch + 2'd1;
+                        column     <= '0;
+                        step_state <= PASS_ISSUE;
+                    end else begin
+                        checking   <= 1'b0;
+                        step_state <= DECIDE;
+                    end
+                end
+            end
+
+            // batch zero again in the accumulators before rows are read
+            RELOAD_WAIT: begin
+                wait_count <= wait_count - 6'd1;
+                if (wait_count == 6'd1) begin
+                    results_accepted <= 1'b1;
+                    step_state       <= reload_to_finish ? FINISH_RUN : EVENT_START;
+                end
+            end
+
+            DECIDE: begin
+                if (any_inconsistent) begin
+                    vector_candidate <= vector ^ flip_mask;
+                    count_retry      <= 1'b1;
+                    retry_count      <= retry_count + 5'd1;
+                    if (retry_count + 5'd1 > 5'(retry_limit)) begin
+                        cut             <= CUT_RETRY;
+                        count_cut_retry <= 1'b1;
+                        fault_event     <= 1'b1;
+                        fault_cause     <= 8'd2;
+                        step_state      <= FINISH_START;
+                    end else begin
+                        lookup_state <= RETRY_LOOKUP;
+                        table_wait   <= 2'd1;
+                        step_state   <= TABLE_WAIT;
+                    end
+                end else begin
+                    accepted_valid   <= 1'b1;
+                    accepted_vector  <= vector;
+                    accepted_set     <= set;
+                    accepted_bank    <= bank;
+                    accepted_time    <= time_now;
+                    results_accepted <= !multi_batch;
+                    winner_edge      <= take_edge;
+                    winner_fraction  <= decide_fraction;
+                    winner_time      <= decide_time;
+                    vector_candidate <= decide_vector;
+                    head_shoot_latched <= head_shoot;
+                    if (decide_finish) begin
+                        if (take_edge || take_diode) begin
+                            cut              <= CUT_FOURTH;
+                            count_cut_fourth <= 1'b1;
+                        end
+                        if (multi_batch) begin
+                            begin_reload(1'b1);
+                        end else begin
+                            wait_count <= finish_items + (early_start ? 6'd7 : 6'd8);
+                            step_state <= FINISH_WAIT;
+                        end
+                    end else if (multi_batch) begin
+                        begin_reload(1'b0);
+                    end else begin
+                        if (take_edge) record_advance <= 1'b1;
+                        time_now     <= decide_time;
+                        lookup_state <= EVENT_LOOKUP;
+                        lookup_lag   <= early_start ? 3'd4 : 3'd3;
+                        table_wait   <= 2'd2;
+                        step_state   <= TABLE_WAIT;
+                    end
+                end
+            end
+
+            // the table is addressed in the state before, or in the first
+            // cycle here for an event decided in DECIDE
+            TABLE_WAIT: begin
+                table_wait <= table_wait - 2'd1;
+                if (table_wait == 2'd1) step_state <= lookup_state;
+            end
+
+            RETRY_LOOKUP: begin
+                if (topology_valid) begin
+                    vector <= vector_candidate;
+                    set    <= topology_set;
+                end else begin
+                    vector        <= accepted_valid ? accepted_vector : fallback_vector;
+                    set           <= accepted_valid ? accepted_set : fallback_set;
+                    count_invalid <= 1'b1;
+                    fault_event   <= 1'b1;
+                    fault_cause   <= 8'd1;
+                end
+                pass_or_cut();
+            end
+
+            EVENT_START: begin
+                if (winner_edge) record_advance <= 1'b1;
+                time_now     <= winner_time;
+                lookup_state <= EVENT_LOOKUP;
+                lookup_lag   <= 3'd2;
+                table_wait   <= 2'd1;
+                step_state   <= TABLE_WAIT;
+            end
+
+            EVENT_LOOKUP: begin
+                if (winner_edge && head_shoot_latched) begin
+                    count_shoot <= 1'b1;
+                    fault_event <= 1'b1;
+                    fault_cause <= 8'd3;
+                end else if (!topology_valid) begin
+                    count_invalid <= 1'b1;
+                    fault_event   <= 1'b1;
+                    fault_cause   <= 8'd1;
+                end else begin
+                    vector      <= vector_candidate;
+                    set         <= topology_set;
+                    event_count <= event_count + 2'd1;
+                    count_event <= 1'b1;
+                    if (winner_edge) count_gate_event  <= 1'b1;
+                    else             count_diode_event <= 1'b1;
+                end
+                retry_count    <= '0;
+                bank           <= !bank;
+                after_rollback <= bypass_fits;
+                // the rollback run started lookup_lag cycles before the pass
+                // may issue
+                wait_count <= event_delay - 6'(lookup_lag);
+                step_state <= EVENT_WAIT;
+            end
+
+            EVENT_WAIT: begin
+                wait_count <= wait_count - 6'd1;
+                if (wait_count == 6'd1) pass_or_cut();
+            end
+
+            // restore the last accepted segment and evaluate it again
+            FINISH_START: begin
+                after_rollback <= 1'b0;
+                if (accepted_valid) begin
+                    vector <= accepted_vector;
+                    set    <= accepted_set;
+                    bank   <= accepted_bank;
+                end else begin
+                    vector          <= fallback_vector;
+                    set             <= fallback_set;
+                    bank            <= start_bank;
+                    accepted_vector <= fallback_vector;
+                    accepted_set    <= fallback_set;
+                    accepted_bank   <= start_bank;
+                    accepted_time   <= '0;
+                end
+                if (results_accepted)
+                    step_state <= FINISH_RUN;
+                else
+                    begin_reload(1'b1);
+            end
+
+            FINISH_RUN: begin
+                wait_count <= finish_items + 6'd8;
+                step_state <= FINISH_WAIT;
+            end
+
+            FINISH_WAIT: begin
+                wait_count <= wait_count - 6'd1;
+                if (wait_count == 6'd1) step_state <= PUBLISH;
+            end
+
+            PUBLISH: begin
+                output_valid    <= 1'b1;
+                output_window   <= window;
+                output_value    <= output_register;
+                last_window     <= window;
+                count_step      <= 1'b1;
+                step_cycles     <= cycle;
+                if (cut == CUT_CYCLES) count_cut_cycles <= 1'b1;
+                state_bank      <= !accepted_bank;
+                bank            <= !accepted_bank;
+                fallback_vector <= accepted_vector;
+                fallback_set    <= accepted_set;
+                set             <= accepted_set;
+                vector          <= accepted_vector;
+                vector_candidate <= edge_vector;
+                record_discard  <= 1'b1;
+                boundary_apply  <= (cut != CUT_NONE) && last_valid && !last_shoot;
+                lookup_state    <= BOUNDARY;
+                table_wait      <= 2'd1;
+                step_state      <= TABLE_WAIT;
+            end
+
+            // the window's last gate vector after a cut, kept only when valid
+            BOUNDARY: begin
+                if (boundary_apply) begin
+                    if (topology_valid) begin
+                        vector <= vector_candidate;
+                        set    <= topology_set;
+                    end else begin
+                        count_invalid <= 1'b1;
+                        fault_event   <= 1'b1;
+                        fault_cause   <= 8'd1;
+                    end
+                end
+                step_state <= IDLE;
+            end
+
+            default: step_state <= IDLE;
+        endcase
+
+        if (run_start) begin
+            vector          <= switch_init;
+            fallback_vector <= switch_init;
+            fallback_set    <= '0;
+            set             <= '0;
+            bank            <= state_bank;
+        end
+
+        if (rst) begin
+            step_state   <= IDLE;
+            state_bank   <= 1'b0;
+            bank         <= 1'b0;
+            checking     <= 1'b0;
+            copy_active  <= 1'b0;
+            cycle        <= '0;
+            last_window  <= '0;
+            vector       <= '0;
+            set          <= '0;
+            output_value <= '{default: '0};
+        end
+    end
+
+    task automatic begin_check_pass();
+        batch            <= '0;
+        column           <= '0;
+        flip_mask        <= '0;
+        any_inconsistent <= 1'b0;
+        checking         <= 1'b1;
+        pass_start       <= 1'b1;
+        step_state       <= PASS_ISSUE;
+    endtask
+
+    task automatic begin_reload(input logic to_finish_run);
+        batch            <= '0;
+        column           <= '0;
+        checking         <= 1'b0;
+        reload_to_finish <= to_finish_run;
+        step_state       <= PASS_ISSUE;
+    endtask
+
+    task automatic pass_or_cut();
+        if (check_fail) begin
+            cut        <= CUT_CYCLES;
+            step_state <= FINISH_START;
+        end else begin
+            begin_check_pass();
+        end
+    endtask
+
+endmodule
