@@ -152,12 +152,15 @@ Topology table and hints
 
 The topology table has 4096 entries of 6 bits, indexed by the switch vector. Bit 5 is the valid flag and bits
 4 to 0 are the set. The lane configuration holds a device kind for every switch (none, transistor or diode), a
-gate map that names the transistor driven by each of the lane's 8 gate inputs, and a hint for every transistor.
-The hint holds an own-diode index with a present flag, a turn-off mask and a turn-on mask.
+gate map that names the transistor driven by each of the lane's 8 gate inputs, and a hint for every switch.
+The hint holds an own-diode index with a present flag, an on mask (bits 11:0) and an off mask (bits 23:12).
 
 When transistor ``T`` turns off and its own diode is absent or off in the old vector, it carried forward
-current, so the diodes in its turn-off mask are switched on. When transistor ``T`` turns on, the diodes in its
-turn-on mask are switched off. Any remaining inconsistency is found by the consistency check.
+current, so the diodes in its on mask are switched on. When transistor ``T`` turns on, the diodes in its off
+mask are switched off. When diode ``D`` turns on at a crossing, the diodes in its on mask are switched on, and
+when it turns off, the diodes in its off mask are switched off. A diode's masks name its series partners (the
+diode of the other leg of a rectifier bridge, for example), which would otherwise be found one retry later.
+Any remaining inconsistency is found by the consistency check.
 
 Step algorithm
 --------------
@@ -188,7 +191,7 @@ follows, with the segment start ``t = 0``, the event count ``e = 0`` and the ope
    ``x[i] = sat36(x[i] + round16(dx[i] * tau) - round16(ec[i] * g))``, where ``ec`` is the curvature row result,
    and ``t = t + tau``.
 6. *Switch update.* An edge record applies its gate vector through the gate map and the hints. A diode
-   crossing flips that diode.
+   crossing flips that diode and applies its hint.
 7. *Lookup.* If the new vector is invalid in the table, or the record carries the shoot-through flag, the lane
    keeps ``s`` and ``c``, latches a lane fault, counts the cause, treats the event as consumed and repeats the
    pass at ``t`` in the old set. Otherwise the event is accepted, ``e`` is raised, and the lane continues at
@@ -209,7 +212,9 @@ Cycle budget
 ------------
 
 The lane counts solve cycles from the start of each step. Before it starts a pass, it checks that the pass and
-the finish fit in the remaining budget ``CYCLE_BUDGET``, and cuts the step (cause CYCLES) otherwise. The costs
+the finish fit in the remaining budget ``CYCLE_BUDGET``, and cuts the step (cause CYCLES) otherwise. The check
+takes the pass cost for ``MONITOR_QUADS`` monitor quads, the largest number in any batch of any set of the
+image, which the generator writes into ``SHAPE``. The costs
 of every stage are fixed and given in the cycle table of the lane microarchitecture, so the bit-exact model
 reproduces the cut exactly.
 
@@ -233,13 +238,14 @@ Offset        Name            Access  Halted   Fields
 0x00_0000     CONTROL         RW      no       0 RUN, 1 FAULT_CLEAR (write 1), 2 COUNTER_CLEAR (write 1)
 0x00_0004     STATUS          RO      --       0 running, 1 fault, 15:8 first fault cause, 31:16 window
 0x00_0008     SHAPE           RW      halted   3:0 n, 6:4 m, 12:8 w, 15:14 batch code (0: 1, 1: 2, 2: 4),
-                                                 19:16 RETRY_LIMIT, 31:24 CYCLE_BUDGET
+                                                 19:16 RETRY_LIMIT, 22:20 MONITOR_QUADS,
+                                                 31:24 CYCLE_BUDGET
 0x00_000C     BAND            RW      halted   31:0 consistency band, in monitor LSBs
 0x00_0010     SWITCH_INIT     RW      halted   11:0 switch vector taken when RUN is set
 0x00_0014     SWITCH_VECTOR   RO      --       11:0 current vector, 20:16 current set
 0x00_0018     DEVICE_KIND     RW      halted   2 bits per switch, 0 none, 1 transistor, 2 diode
 0x00_001C     GATE_MAP        RW      halted   4 bits per gate input, transistor index, 15 unused
-0x00_0040+4T  HINT[T]         RW      halted   11:0 turn-off mask, 23:12 turn-on mask, 27:24 own diode,
+0x00_0040+4k  HINT[k]         RW      halted   11:0 on mask, 23:12 off mask, 27:24 own diode,
                                                  28 own diode present
 0x00_0080     STEPS           RO      --       counter
 0x00_0084     EVENTS          RO      --       counter
