@@ -412,9 +412,21 @@ def test_placement(generators, name):
 
     # write order and shape
     assert [offset for offset, _ in lane[:4]] == [0x08, 0x0C, 0x18, 0x1C]
+    assert [offset for offset, _ in lane[4:17]] == [0x40 + 4 * k for k in range(12)] + [0x10]
     shape = lane[0][1]
     assert shape & 0xF == n and (shape >> 4) & 7 == network.m and (shape >> 8) & 0x1F == w
     assert [1, 2, 4][(shape >> 14) & 3] == batches
+    assert (shape >> 16) & 0xF == generator.retry_limit and shape >> 24 == generator.cycle_budget
+
+    # scenario writes: four sources, then LEG_PAIRS
+    scenario = [(offset, data) for region, offset, data in writes if region == "source"]
+    assert [offset for offset, _ in scenario] == [0x20 * j + f for j in range(4) for f in range(0, 0x1C, 4)] + [0x80]
+    pairs = scenario[-1][1]
+    legs = [((pairs >> 8 * q) & 7, (pairs >> 8 * q + 4) & 7) for q in range(4)]
+    assert pairs & 0x88888888 == 0
+    assert [leg for leg in legs if leg[0] != leg[1]] == [tuple(leg) for leg in network.legs]
+    last_source = max(i for i, (region, _, _) in enumerate(writes) if region == "source")
+    assert writes[last_source + 1][:2] == ("lane", 0x200000)
     table = {(offset - 0x200000) // 4: data for offset, data in lane if 0x200000 <= offset < 0x204000}
     assert len(table) == 4096
     memory = {}
@@ -434,6 +446,7 @@ def test_placement(generators, name):
             assert entry == 0
 
     # quads in every set
+    monitor_quads = 0
     for data in generator.sets:
         expected = [("STATE", i) for i in range(n)]
         rows = []
@@ -449,6 +462,9 @@ def test_placement(generators, name):
                     assert words == [0] * 32
                 rows.append((batch, p, role, index, shift, [signed18(x) for x in words[:w]]))
         ordered = [r for r in rows if r[2] != 0]
+        for batch in range(batches):
+            monitors = sum(1 for r in ordered if r[0] == batch and r[2] == coefgen.ROLE_KROW)
+            monitor_quads = max(monitor_quads, monitors)
         quad_of = {}
         for batch, p, role, index, shift, values in ordered:
             quad_of.setdefault(batch * 6 + p // 4, []).append((p % 4, role, index, shift, values))
@@ -484,6 +500,9 @@ def test_placement(generators, name):
                     if shift < 31:
                         assert np.max(np.abs(target)) * 2.0 ** (11 + shift) > 2 ** 17 - 1.5
 
+    # MONITOR_QUADS is the largest count of KROW descriptors in one batch of one set
+    assert (shape >> 20) & 7 == monitor_quads > 0
+
 
 def test_case_figures(generators):
     """Shapes of the test networks, as the lane must hold them."""
@@ -502,9 +521,81 @@ def test_hints(generators):
     names = [s.name for s in inverter.network.switches]
     for upper, lower in (("t_ah", "d_al"), ("t_al", "d_ah"), ("t_bh", "d_bl"), ("t_cl", "d_ch")):
         hint = inverter.hints[names.index(upper)]
-        assert hint["turn_off"] == 1 << names.index(lower) == hint["turn_on"]
+        assert hint["on"] == 1 << names.index(lower) == hint["off"]
     buck = generators["buck_dcm"]
-    assert buck.hints[0] == {"turn_off": 2, "turn_on": 2, "own_diode": None}
+    assert buck.hints[0] == {"on": 2, "off": 2, "own_diode": None}
+
+
+def mask_names(generator, mask):
+    names = [s.name for s in generator.network.switches]
+    return {names[k] for k in range(len(names)) if mask >> k & 1}
+
+
+def test_diode_masks(generators):
+    """Series partners of the bridge, paralleled dice at full size, none where a partner is not certain."""
+    bridge = generators["bridge_rc"]
+    partners = {"d1": {"d3", "d4"}, "d2": {"d3", "d4"}, "d3": {"d1", "d2"}, "d4": {"d1", "d2"}}
+    for d in bridge.network.diodes():
+        name = bridge.network.switches[d].name
+        assert mask_names(bridge, bridge.hints[d]["off"]) == partners[name]
+        # d1 turning on beside a zero-current d3 must not take d4 along, which would short the link
+        assert bridge.hints[d]["on"] == 0
+    full = generators["full_size"]
+    for d in full.network.diodes():
+        switch = full.network.switches[d]
+        twins = {s.name for s in full.network.switches
+                 if s.kind == "diode" and s.position == switch.position and s.name != switch.name}
+        assert mask_names(full, full.hints[d]["on"]) == twins == mask_names(full, full.hints[d]["off"])
+    for name in ("inverter_rl", "buck_dcm"):
+        generator = generators[name]
+        assert all(generator.hints[d]["on"] == generator.hints[d]["off"] == 0 for d in generator.network.diodes())
+
+
+# ----------------------------------------------------------------------------
+# Diode flips through the written hints
+# ----------------------------------------------------------------------------
+def image_hint_faults(writes):
+    """Listed vectors and diodes whose own flip is listed but whose hinted flip, from the image, is not."""
+    lane = {offset: data for region, offset, data in writes if region == "lane"}
+    kinds = [(lane[0x18] >> 2 * k) & 3 for k in range(12)]
+    hints = [lane[0x40 + 4 * k] for k in range(12)]
+    listed = {v for v in range(4096) if lane[0x200000 + 4 * v] & 0x20}
+    faults, flips = [], 0
+    for vector in sorted(listed):
+        for d in (k for k in range(12) if kinds[k] == 2):
+            if vector ^ (1 << d) not in listed:
+                continue
+            flips += 1
+            if vector >> d & 1:
+                result = vector & ~(1 << d) & ~(hints[d] >> 12 & 0xFFF)
+            else:
+                result = vector | 1 << d | (hints[d] & 0xFFF)
+            if result not in listed:
+                faults.append((vector, d, result))
+    return faults, flips
+
+
+@pytest.mark.parametrize("name", NETWORKS)
+def test_diode_flips_stay_listed(generators, name):
+    """Every diode flip that the table lists from a listed vector is still listed after its hint."""
+    generator = generators[name]
+    writes = read_image(generator.image_lines(0))
+    faults, flips = image_hint_faults(writes)
+    assert flips > 0
+    assert faults == [], [f"{v:03x} diode {d} -> {r:03x}" for v, d, r in faults[:8]]
+    assert generator.checks()["diode_flips_not_listed"] == 0
+
+
+def test_diode_flip_check_catches_bad_mask(generators):
+    """The bridge with d4 in the on mask of d1: d1 turning on beside d3 gives d1 d3 d4, a shorted link."""
+    bridge = generators["bridge_rc"]
+    writes = read_image(bridge.image_lines(0))
+    planted = [(r, o, d | (1 << 3) if (r, o) == ("lane", 0x40) else d) for r, o, d in writes]
+    faults, _ = image_hint_faults(planted)
+    assert (0b0100, 0, 0b1101) in faults
+    masks = dict(bridge.hints)
+    masks[0] = dict(masks[0], on=1 << 3)
+    assert (0b0100, 0, 0b1101) in coefgen.diode_flip_faults(bridge.valid, [0], masks)
 
 
 # ----------------------------------------------------------------------------

@@ -46,6 +46,7 @@ DEFAULT_CYCLE_BUDGET = 80
 SHAPE, BAND, SWITCH_INIT, DEVICE_KIND, GATE_MAP = 0x08, 0x0C, 0x10, 0x18, 0x1C
 HINT, STATE, COEFF, TOPOLOGY = 0x40, 0x010000, 0x100000, 0x200000
 SOURCE_STRIDE = 0x20
+LEG_PAIRS = 0x80
 
 
 # ----------------------------------------------------------------------------
@@ -409,7 +410,69 @@ class Generator:
                     continue
                 if find(anode) == find(drain) and find(cathode) == find(source):
                     partners |= 1 << k
-            self.hints[t] = {"turn_off": partners, "turn_on": partners, "own_diode": own}
+            self.hints[t] = {"on": partners, "off": partners, "own_diode": own}
+        self._diode_hints()
+
+    def conducts(self, vector, k):
+        """Whether the position of switch k can carry current in the connection of vector."""
+        return bool(self.analyzer.effective_mask(vector) >> self.network.switches[k].position & 1)
+
+    def _diode_hints(self):
+        """Series partners and paralleled dice of every diode, kept only where the table allows them."""
+        net = self.network
+        diodes = net.diodes()
+        self.diode_mask_dropped = {}
+        for d in diodes:
+            switch = net.switches[d]
+            twins = sum(1 << k for k in diodes if k != d and net.switches[k].position == switch.position
+                        and net.switches[k].nodes == switch.nodes)
+            group = (1 << d) | twins
+            others = [k for k in diodes if net.switches[k].position != switch.position]
+            on_needed, on_wrong, off_needed, off_wrong = 0, 0, 0, 0
+            for vector in self.valid:
+                if vector & group == 0:
+                    # turn-on: a partner is needed where the diode alone would carry no current
+                    raised = vector | group
+                    if raised not in self.valid:
+                        continue
+                    alone = self.conducts(raised, d)
+                    for e in others:
+                        if vector >> e & 1:
+                            continue
+                        joined = raised | 1 << e
+                        if not alone and joined in self.valid and self.conducts(joined, d):
+                            on_needed |= 1 << e
+                        else:
+                            on_wrong |= 1 << e
+                elif vector & group == group:
+                    # turn-off: a partner goes with it when it is left without a current path
+                    lowered = vector & ~group
+                    if lowered not in self.valid:
+                        continue
+                    for e in others:
+                        if not vector >> e & 1 or not self.conducts(vector, e):
+                            continue
+                        if self.conducts(lowered, e):
+                            off_wrong |= 1 << e
+                        else:
+                            off_needed |= 1 << e
+            candidates = {"on": twins | (on_needed & ~on_wrong), "off": twins | (off_needed & ~off_wrong)}
+            hint = {"on": 0, "off": 0, "own_diode": None}
+            for kind in ("on", "off"):
+                hint[kind] = self._safe_mask(d, kind, candidates[kind])
+                self.diode_mask_dropped[(d, kind)] = candidates[kind] & ~hint[kind]
+            self.hints[d] = hint
+
+    def _safe_mask(self, d, kind, candidates):
+        """Largest part of the candidates that never turns a listed diode flip into an unlisted one."""
+        bits = [k for k in range(netlist.MAX_SWITCHES) if candidates >> k & 1]
+        subsets = sorted(range(1 << len(bits)), key=lambda s: (-bin(s).count("1"), s))
+        for subset in subsets:
+            mask = sum(1 << bits[i] for i in range(len(bits)) if subset >> i & 1)
+            masks = {d: {"on": 0, "off": 0, kind: mask}}
+            if not diode_flip_faults(self.valid, [d], masks):
+                return mask
+        return 0
 
     def apply_gates(self, vector, gate_vector):
         """Switch vector after a gate record, turn-off masks before turn-on masks."""
@@ -422,11 +485,15 @@ class Generator:
         for t in net.transistors():
             own = self.hints[t]["own_diode"]
             if turned_off >> t & 1 and (own is None or not vector >> own & 1):
-                result |= self.hints[t]["turn_off"]
+                result |= self.hints[t]["on"]
         for t in net.transistors():
             if turned_on >> t & 1:
-                result &= ~self.hints[t]["turn_on"]
+                result &= ~self.hints[t]["off"]
         return result
+
+    def apply_diode(self, vector, d):
+        """Switch vector after a crossing of diode d."""
+        return diode_flip(vector, d, self.hints[d])
 
     def _hint_results(self):
         """Valid vectors and gate vectors whose hinted result is not in the table."""
@@ -452,14 +519,15 @@ class Generator:
                     self.hint_invalid.append((vector, gate_vector, result))
                 else:
                     self.hint_invalid_apart += 1
+        self.diode_flip_invalid = diode_flip_faults(self.valid, self.network.diodes(), self.hints)
 
     def dead_diodes(self):
         """Diodes without monitor rows, per position mask of a set."""
         return {data.mask: set(data.dead) for data in self.sets}
 
-    def hint_word(self, t):
-        hint = self.hints[t]
-        word = hint["turn_off"] | (hint["turn_on"] << 12)
+    def hint_word(self, k):
+        hint = self.hints[k]
+        word = hint["on"] | (hint["off"] << 12)
         if hint["own_diode"] is not None:
             word |= (hint["own_diode"] << 24) | (1 << 28)
         return word
@@ -484,10 +552,27 @@ class Generator:
     def batch_code(self):
         return {1: 0, 2: 1, 4: 2}[self.batches]
 
+    def monitor_quads(self):
+        """Largest number of monitor quads in one batch of any set."""
+        most = 0
+        for placed in self.placement:
+            per_batch = {}
+            for p, batch, role, index, shift in placed:
+                if role == ROLE_KROW:
+                    per_batch[batch] = per_batch.get(batch, 0) + 1
+            most = max([most] + list(per_batch.values()))
+        return most
+
     def shape_word(self):
         net = self.network
         return (net.n | (net.m << 4) | (net.width << 8) | (self.batch_code() << 14)
-                | (self.retry_limit << 16) | (self.cycle_budget << 24))
+                | (self.retry_limit << 16) | (self.monitor_quads() << 20) | (self.cycle_budget << 24))
+
+    def leg_pairs_word(self):
+        word = 0
+        for p, (a, b) in enumerate(self.network.legs):
+            word |= (a & 7) << (8 * p) | (b & 7) << (8 * p + 4)
+        return word
 
     def device_kind_word(self):
         word = 0
@@ -516,8 +601,8 @@ class Generator:
         lane(BAND, self.band)
         lane(DEVICE_KIND, self.device_kind_word())
         lane(GATE_MAP, self.gate_map_word())
-        for t in range(netlist.MAX_SWITCHES):
-            lane(HINT + 4 * t, self.hint_word(t) if t in self.hints else 0)
+        for k in range(netlist.MAX_SWITCHES):
+            lane(HINT + 4 * k, self.hint_word(k) if k in self.hints else 0)
         lane(SWITCH_INIT, switch_init)
         for i, value in enumerate(self.initial_states):
             raw = value & (2 ** 36 - 1)
@@ -536,6 +621,7 @@ class Generator:
             source(base + 0x10, amplitude >> 32)
             source(base + 0x14, reg["phase"])
             source(base + 0x18, reg["frequency"])
+        source(LEG_PAIRS, self.leg_pairs_word())
         for vector in range(TABLE_ENTRIES):
             mask = self.valid.get(vector)
             lane(TOPOLOGY + 4 * vector, 0 if mask is None else 0x20 | self.set_of_mask[mask])
@@ -550,6 +636,7 @@ class Generator:
         return {
             "n": net.n, "m": net.m, "w": net.width,
             "live_monitors_max": max(live), "quads_max": max(self.quad_counts),
+            "monitor_quads": self.monitor_quads(),
             "batches": self.batches, "sets": len(self.sets), "set_capacity": MAX_SETS // self.batches,
             "valid_vectors": len(self.valid),
         }
@@ -582,7 +669,8 @@ class Generator:
             "generator": "tools/coefgen.py",
             "step_s": STEP,
             "shape": {"n": net.n, "m": net.m, "w": net.width, "batches": self.batches,
-                      "batch_code": self.batch_code(), "sets": len(self.sets)},
+                      "batch_code": self.batch_code(), "sets": len(self.sets),
+                      "monitor_quads": self.monitor_quads()},
             "report": self.report(),
             "band": self.band,
             "retry_limit": self.retry_limit,
@@ -602,7 +690,8 @@ class Generator:
             "positions": [list(p) for p in net.positions],
             "gate_map": [15 if g is None else g for g in net.gates],
             "legs": [list(leg) for leg in net.legs],
-            "hints": {str(t): h for t, h in self.hints.items()},
+            "leg_pairs": self.leg_pairs_word(),
+            "hints": {str(k): h for k, h in sorted(self.hints.items())},
             "full_scale": full_scale,
             "valid_vectors": {str(v): self.set_of_mask[mask] for v, mask in sorted(self.valid.items())},
             "sets": sets,
@@ -638,7 +727,32 @@ class Generator:
                 "source_derivative_terms": "none", "hinted_vectors_not_listed": len(self.hint_invalid),
                 "hinted_vectors_not_listed_dice_apart": self.hint_invalid_apart,
                 "hinted_vectors_not_listed_examples": [f"{v:03x} gates {g:02x} -> {r:03x}"
-                                                       for v, g, r in self.hint_invalid[:8]]}
+                                                       for v, g, r in self.hint_invalid[:8]],
+                "diode_flips_not_listed": len(self.diode_flip_invalid),
+                "diode_flips_not_listed_examples": [f"{v:03x} diode {d} -> {r:03x}"
+                                                    for v, d, r in self.diode_flip_invalid[:8]]}
+
+
+# ----------------------------------------------------------------------------
+# Diode hints
+# ----------------------------------------------------------------------------
+def diode_flip(vector, d, hint):
+    if vector >> d & 1:
+        return vector & ~(1 << d) & ~hint["off"]
+    return vector | (1 << d) | hint["on"]
+
+
+def diode_flip_faults(valid, diodes, hints):
+    """Valid vectors and diodes whose own flip is listed but whose hinted flip is not."""
+    faults = []
+    for vector in sorted(valid):
+        for d in diodes:
+            if vector ^ (1 << d) not in valid:
+                continue
+            result = diode_flip(vector, d, hints[d])
+            if result not in valid:
+                faults.append((vector, d, result))
+    return faults
 
 
 # ----------------------------------------------------------------------------
@@ -688,6 +802,12 @@ def main(argv=None):
     print(f"{generator.network.name}: " + " ".join(f"{key} {value}" for key, value in report.items()))
     for data in generator.sets:
         print(f"  set {data.index:2d} positions {data.mask:#06x} live {data.live} quads {len(data.quads)}")
+    names = [s.name for s in generator.network.switches]
+    for d in generator.network.diodes():
+        hint = generator.hints[d]
+        on = " ".join(names[k] for k in range(len(names)) if hint["on"] >> k & 1) or "-"
+        off = " ".join(names[k] for k in range(len(names)) if hint["off"] >> k & 1) or "-"
+        print(f"  diode {names[d]}: on mask {on}, off mask {off}")
     for vector, gate_vector, result in generator.hint_invalid:
         print(f"  warning: vector {vector:03x} with gates {gate_vector:02x} hints to {result:03x}, which is not listed")
     return 0

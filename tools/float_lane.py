@@ -93,13 +93,14 @@ class Segment:
 
 
 class FloatLane:
-    def __init__(self, generator, meta, parabolic=True, judge="band"):
+    def __init__(self, generator, meta, parabolic=True, judge="forbidden", diode_hints=True):
         net = generator.network
         self.generator = generator
         self.n, self.m = net.n, net.m
         self.outputs = len(net.outputs)
         self.parabolic = parabolic
         self.judge = judge
+        self.diode_hints = diode_hints
         self.band = meta["band"] / 2.0 ** 35
         self.retry_limit = meta["retry_limit"]
         self.valid = {vector: generator.set_of_mask[mask] for vector, mask in generator.valid.items()}
@@ -119,8 +120,8 @@ class FloatLane:
         self.boundary_pending = False
         self.out = np.zeros(self.outputs)
         self.counters = dict.fromkeys(["steps", "events", "gate_events", "diode_events", "retries",
-                                       "cut_fourth", "cut_retry", "cut_guard", "invalid_vector",
-                                       "shoot_through"], 0)
+                                       "diode_event_retries", "cut_fourth", "cut_retry", "cut_guard",
+                                       "invalid_vector", "shoot_through"], 0)
         self.first_fault = None
 
     def source(self, window):
@@ -155,8 +156,8 @@ class FloatLane:
             y0 = segment.y0[slot]
             on = segment.vector >> k & 1
             judged = segment.dy[slot] if abs(y0) <= self.band else y0
-            # the wrong-sign rule takes the slope only for a residue of the sign that the state forbids
-            if self.judge == "wrong-sign" and (y0 >= 0 if on else y0 <= 0):
+            # the lane takes the slope only for a residue of the sign that the state forbids
+            if self.judge == "forbidden" and (y0 >= 0 if on else y0 <= 0):
                 judged = y0
             if (on and judged < 0) or (not on and judged > 0):
                 flips |= 1 << k
@@ -196,6 +197,7 @@ class FloatLane:
         kind = "B" if self.boundary_pending else "D"
         self.boundary_pending = False
         retries = events = next_record = passes = 0
+        after_diode = False
         accepted = fallback = None
         cut = None
         while True:
@@ -212,6 +214,8 @@ class FloatLane:
             if flips:
                 retries += 1
                 self.counters["retries"] += 1
+                if after_diode:
+                    self.counters["diode_event_retries"] += 1
                 if retries > self.retry_limit:
                     cut = "retry"
                     self.fault(2)
@@ -256,13 +260,17 @@ class FloatLane:
                     self.fault(3)
                     continue
             else:
-                following = vector ^ (1 << diode)
+                if self.diode_hints:
+                    following = self.generator.apply_diode(vector, diode)
+                else:
+                    following = vector ^ (1 << diode)
                 kind = "D"
             if following not in self.valid:
                 self.counters["invalid_vector"] += 1
                 self.fault(1)
                 continue
             events += 1
+            after_diode = diode is not None
             self.counters["events"] += 1
             self.counters["gate_events" if diode is None else "diode_events"] += 1
             vector, set_index = following, self.valid[following]
@@ -295,11 +303,11 @@ class FloatLane:
         return changes
 
 
-def run(case, network_path, windows, parabolic, out, curvature="taylor", judge="band"):
+def run(case, network_path, windows, parabolic, out, curvature="taylor", judge="forbidden", diode_hints=True):
     meta = json.loads((case / "meta.json").read_text())
     network = netlist.load(network_path, max(netlist.MAX_STATES, meta["shape"]["n"]))
     generator = coefgen.Generator(network, max(netlist.MAX_STATES, meta["shape"]["n"]), curvature)
-    lane = FloatLane(generator, meta, parabolic, judge)
+    lane = FloatLane(generator, meta, parabolic, judge, diode_hints)
     records = sample_gates(read_gates(case / "gates.txt"), [tuple(leg) for leg in meta["legs"]], windows)
     out.mkdir(parents=True, exist_ok=True)
     with open(out / "events.txt", "w") as events, open(out / "trace.txt", "w") as trace:
@@ -324,18 +332,22 @@ def main(argv=None):
     parser.add_argument("--rollback", choices=("parabolic", "linear"), default="parabolic")
     parser.add_argument("--curvature", choices=("taylor", "fit"), default="taylor",
                         help="curvature rows of the lane (taylor) or the least-squares parabola (fit)")
-    parser.add_argument("--judge", choices=("band", "wrong-sign"), default="band",
-                        help="slope within the band (band) or only for a residue of the forbidden sign")
+    parser.add_argument("--judge", choices=("forbidden", "either"), default="forbidden",
+                        help="slope within the band only for a residue of the forbidden sign (lane), or for "
+                             "either sign")
+    parser.add_argument("--diode-hints", choices=("on", "off"), default="on",
+                        help="apply the hint of a crossing diode (on) or flip the diode alone (off)")
     parser.add_argument("--out", type=Path, required=True, help="folder for events.txt, trace.txt, counters.txt")
     args = parser.parse_args(argv)
     started = time.time()
     try:
         lane = run(args.case, args.network, args.windows, args.rollback == "parabolic", args.out, args.curvature,
-                   args.judge)
+                   args.judge, args.diode_hints == "on")
     except (OSError, ValueError, KeyError, netlist.NetlistError) as error:
         print(f"float_lane: FAIL {error}", file=sys.stderr)
         return 2
-    print(f"{args.case.name} ({args.rollback}, {args.curvature}, {args.judge}): {args.windows} windows, "
+    print(f"{args.case.name} ({args.rollback}, {args.curvature}, {args.judge}, diode hints {args.diode_hints}): "
+          f"{args.windows} windows, "
           + ", ".join(f"{k} {v}" for k, v in lane.counters.items())
           + f", {time.time() - started:.1f} s")
     return 0

@@ -239,10 +239,10 @@ def hinted(network, hints, vector, gate_vector):
             result &= ~(1 << t)
             own = hint["own_diode"]
             if own is None or not vector >> own & 1:
-                result |= hint["turn_off"]
+                result |= hint["on"]
         elif now and not was:
             result |= 1 << t
-            result &= ~hint["turn_on"]
+            result &= ~hint["off"]
     return result
 
 

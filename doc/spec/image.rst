@@ -20,11 +20,25 @@ offset   6 hex digits  byte offset within the region
 data     8 hex digits  the 32-bit word to write
 =======  ============  ===================================================================
 
-The writes come in this order: ``SHAPE``, ``BAND``, ``DEVICE_KIND``, ``GATE_MAP``, the hints, ``SWITCH_INIT``,
-the initial states, the sources, the topology table (every entry, invalid ones as zero) and the coefficient
-memories (every word of every multiplier up to the last used set). The loader then sets ``RUN``. The same image
-loaded twice gives the same lane contents, because every word is written.
+The writes come in this order: ``SHAPE``, ``BAND``, ``DEVICE_KIND``, ``GATE_MAP``, ``HINT[0]`` to ``HINT[11]``
+(diodes included), ``SWITCH_INIT``, the initial states, the sources, ``LEG_PAIRS``, the topology table (every
+entry, invalid ones as zero) and the coefficient memories (every word of every multiplier up to the last used
+set). The loader then sets ``RUN``. The same image loaded twice gives the same lane contents, because every word
+is written.
+
+``LEG_PAIRS`` belongs to the lane's gate sampler, which flags a record as a shoot-through when both gates of a
+pair are on. It is written as a ``source`` line at offset ``0x80`` from the legs of the network, one byte per
+pair, as listed in the following table. A pair whose two gates are equal is unused, so the bytes of absent legs
+are written as zero.
+
+=========  ==============================================
+Bits       Field
+=========  ==============================================
+8p+2:8p    gate ``a`` of leg ``p``, ``p`` from 0 to 3
+8p+6:8p+4  gate ``b`` of leg ``p``
+others     zero
+=========  ==============================================
 
 The metadata file is JSON and holds the network name, the shape, the full scale and name of every state,
-source, monitor and output, the switch names and kinds, the gate map, the legs, the list of valid switch
-vectors with their sets, and the generator's checks.
+source, monitor and output, the switch names and kinds, the gate map, the legs and their ``LEG_PAIRS`` word, the
+hint of every switch, the list of valid switch vectors with their sets, and the generator's checks.

@@ -183,18 +183,61 @@ or output count the upper half of the last state or output quad is unused.
 Commutation hints
 -----------------
 
-The hints are derived from the topology. The stiff graph joins the nodes of every voltage source and every
-capacitor with its ESR. A diode outside the transistor's own position is a commutation partner of transistor
-``T`` when its anode lies in the stiff component of the drain and its cathode in that of the source. The
-partners form both the turn-off mask and the turn-on mask. The own diode is the first diode in the position of
+The transistor hints are derived from the topology. The stiff graph joins the nodes of every voltage source and
+every capacitor with its ESR. A diode outside the transistor's own position is a commutation partner of
+transistor ``T`` when its anode lies in the stiff component of the drain and its cathode in that of the source.
+The partners form both the on mask and the off mask of ``T``. The own diode is the first diode in the position of
 ``T`` that is antiparallel to it.
 
-The generator applies every legal gate vector to every valid vector with the lane's rule (turn-off masks
-first, then turn-on masks) and counts the results that are not in the table (``hinted_vectors_not_listed`` in
-the checks). Vectors in which paralleled dice of one position disagree, or gate vectors that switch them apart,
-are counted separately (``hinted_vectors_not_listed_dice_apart``). A transistor that turns off while a
-paralleled die of its position stays on applies its turn-off mask although the position still conducts, which
-gives a shorted leg. The test networks drive paralleled dice together, so only the first count must be zero.
+The diode hints are derived from the listed vectors and the connection of each, and a bit is written only where
+the partner is certain. A diode and its paralleled dice (the other diodes of its position with the same anode
+and cathode) form its group, and the dice are placed in both masks, because they share one monitor value and
+cross together. A diode ``E`` of another position is needed at a turn-on from a listed vector (with the group
+and ``E`` off, and the flip of the group listed) when the group can carry no current after the flip, and with
+``E`` on as well the vector is listed and the group conducts. ``E`` is a candidate for the on mask when it is
+needed from at least one such vector and from every one, so a vector in which the group conducts alone, or in
+which ``E`` gives it no path, rules ``E`` out.
+
+``E`` is a candidate for the off mask when, over every listed vector with the group on, ``E`` on and its position
+conducting, and the group's turn-off listed, ``E`` can carry no current once the group is off in at least one
+such vector and still conducts in none. Such a diode would otherwise be found at zero current, and the next pass
+would turn it off by a retry.
+
+The candidates then meet the table. For every listed vector from which the diode's own flip is listed, the
+flip with the mask applied must be listed too. Every listed vector counts, including those with an on diode at
+zero current, because the lane can hold one while another diode crosses. The largest subset of the candidates
+that passes is written, and the check is repeated on the whole image (``diode_flips_not_listed`` in the checks,
+which must be zero). A flip that the table does not list without a mask (``d2`` turning on beside ``d1`` in the
+bridge, which shorts the link) is a lane fault whatever the mask holds, and is not counted.
+
+The masks of the test networks are listed in the following table.
+
+===========  ================  =============  ===================
+Network      Diode             On mask        Off mask
+===========  ================  =============  ===================
+buck_dcm     D1                none           none
+bridge_rc    d1, d2            none           d3, d4
+bridge_rc    d3, d4            none           d1, d2
+inverter_rl every diode       none           none
+full_size    d_h1, d_h2        the other die  the other die
+full_size    d_l1, d_l2        the other die  the other die
+full_size    d_c1 to d_c4      the other 3    the other 3
+===========  ================  =============  ===================
+
+The bridge gets no on mask. From the vector with every diode off, ``d1`` turning on needs ``d4``, but from the
+listed vector with ``d3`` alone on at zero current, ``d1`` conducts through the source and ``ls``, and ``d1``,
+``d3`` and ``d4`` together short the link capacitor, which is not listed. The partner of a turn-on is therefore
+still found by one retry. The off mask of ``d1`` holds ``d3`` as well as ``d4``, because after the overlap of
+``d1`` and ``d3`` on the source loop, ``d3`` is left without a path too. The inverter gets no diode mask, because
+a phase current returns through either of the other legs and the transistors decide which.
+
+The generator applies every legal gate vector to every valid vector with the lane's rule (the on masks of the
+transistors that turn off first, then the off masks of those that turn on) and counts the results that are not
+in the table (``hinted_vectors_not_listed`` in the checks). Vectors in which paralleled dice of one position
+disagree, or gate vectors that switch them apart, are counted separately
+(``hinted_vectors_not_listed_dice_apart``). A transistor that turns off while a paralleled die of its position
+stays on applies its on mask although the position still conducts, which gives a shorted leg. The test networks
+drive paralleled dice together, so only the first count must be zero.
 
 Without the zero-current exemption the inverter has 12 such results, each a transistor turning off at zero
 current while both other legs are open (``t_ah`` alone gives ``d_al`` alone). With it, every first count of the
@@ -206,7 +249,9 @@ Image and metadata
 
 The image follows the write order of the coefficient image section. All 12 hints and all 4 sources are written,
 unused ones as zero with source mode 0, and the coefficient memories are written multiplier by multiplier from
-address 0 to ``32 B S - 1`` for ``S`` sets. Source registers hold ``round(value * 2**35 / FS)`` for offset and
+address 0 to ``32 B S - 1`` for ``S`` sets. ``MONITOR_QUADS`` in ``SHAPE`` is the largest number of monitor quads
+that one batch of one set holds as placed (4 on the bridge, the inverter and full_size, 1 on the buck converter).
+``LEG_PAIRS`` holds the legs of the description in their order, one per byte, and its unused bytes are zero. Source registers hold ``round(value * 2**35 / FS)`` for offset and
 amplitude, ``round(phase / 360 * 2**32)`` and ``round(f * 1 us * 2**32)``.
 
 ``meta.json`` holds, besides the fields of the coefficient image section, the keys listed in the following table.
@@ -214,17 +259,18 @@ amplitude, ``round(phase / 360 * 2**32)`` and ``round(f * 1 us * 2**32)``.
 ====================  ==========================================================================
 Key                   Contents
 ====================  ==========================================================================
-shape, report         n, m, w, batches, sets, live monitors, quads, set capacity
+shape, report         n, m, w, batches, sets, live monitors, quads, monitor quads, set capacity
 full_scale            full scale per state, source and output name, voltage and current per diode
 valid_vectors         decimal switch vector (string) to set
 sets                  per set the conducting positions, live and dead monitors and every placed row
-hints                 per transistor the turn-off and turn-on masks and the own diode
+hints                 per switch the on mask, the off mask and the own diode
+leg_pairs             the word written to ``LEG_PAIRS``
 sources               register values (mode, offset, amplitude, phase, frequency) and range
 switch_init           consistent vector at t = 0 for the initial gate vector and states
 removed_states        per removed state its row of ``T`` over the kept states and of ``Tu``
 rejected_connections  position mask and reason of every connection left out
 checks                largest rounding error of the written words, in coefficient LSBs, and the
-                      counts of hinted vectors that are not listed
+                      counts of hinted vectors and hinted diode flips that are not listed
 windows               number of windows of the case
 ====================  ==========================================================================
 
@@ -297,17 +343,20 @@ Floating-point lane
 rows of the generator before rounding, so the error of the algorithm can be told apart from the error of the
 fixed-point arithmetic. It follows the lane step by step: the sampler rule for the records, the pass, the
 consistency check with ``BAND``, detection with a linear fraction, the rollback, the switch update with the
-hints, the lookup, the finish, the three-event limit, the retry limit and the boundary application after a
-cut. Gate records are taken at ``k / 150`` of the step and fractions are not rounded. Sources are the exact
-register sines at the window boundaries, linear within the window. No cycle budget is applied. It writes
-``events.txt`` in the format of the bit-exact model (times rounded to ``2**-16`` of a step), ``trace.txt`` in the
-format of ``ref_trace.txt`` from window 1 on, and ``counters.txt``.
+gate and diode hints, the lookup, the finish, the three-event limit, the retry limit and the boundary application
+after a cut. Gate records are taken at ``k / 150`` of the step and fractions are not rounded. Sources are the
+exact register sines at the window boundaries, linear within the window. No cycle budget is applied, so a retry
+costs no time and shows only in the counters. It writes ``events.txt`` in the format of the bit-exact model (times
+rounded to ``2**-16`` of a step), ``trace.txt`` in the format of ``ref_trace.txt`` from window 1 on, and
+``counters.txt``, which counts besides the lane counters the retries of passes that follow an accepted diode
+event (``diode_event_retries``).
 
-Three options select variants of the algorithm for diagnosis. ``--rollback linear`` drops the curvature term
+Four options select variants of the algorithm for diagnosis. ``--rollback linear`` drops the curvature term
 from the rollback and the finish. ``--curvature fit`` replaces the curvature rows with those of the parabola
 through both ends of the step that is nearest the exact path in least squares (``-30`` times the integral of
-the path's deviation from the straight line, weighted by ``s (1 - s)``). ``--judge wrong-sign`` takes the slope
-of a monitor within ``BAND`` only when the monitor has the sign that its diode state forbids.
+the path's deviation from the straight line, weighted by ``s (1 - s)``). ``--judge either`` takes the slope of a
+monitor within ``BAND`` whatever its sign, as the consistency check did before it was limited to the forbidden
+sign. ``--diode-hints off`` flips a crossing diode alone, as the lane did before diodes had hints.
 
 Generator decisions
 -------------------
@@ -340,3 +389,10 @@ The lane and image sections leave the following points open, and the generator d
 13. The curvature row is taken after the entry projection and includes ``Bd``, as given in the state-space
     section. A sine that changes by 1/256 of its full scale in one step is refused.
 14. The reference applies gate edges at their sample times.
+15. A diode mask holds the paralleled dice of the diode and the diodes of other positions that are certain
+    partners over every listed vector, cut down to the largest part that keeps every listed diode flip listed.
+    Vectors with an on diode at zero current take part in that check. The reference does not apply diode
+    masks, because it settles every switching by the diode rules.
+16. ``MONITOR_QUADS`` is counted on the placed quads, per batch, over every set.
+17. ``LEG_PAIRS`` is written into the image as a scenario write after the sources, from the legs in the order of
+    the description.

@@ -142,3 +142,62 @@ The 4 misses left are one band flip at 1.047007 ms (three switches, 7.1 ns early
 Not run: the bit-exact model and the lane RTL against f1d0b30 (both are still to be updated), any run with a
 cycle budget, and the fixed-point error of the new rows. The float lane figures are an upper bound on what the
 bit-exact model can reach with the same algorithm.
+
+## Float lane with diode hints
+
+Commit 42b4ecb ("Give diodes a hint for their series partners, and let the budget check take the image's largest
+monitor-quad count") gave every diode an on mask and an off mask. The generator now derives them (the Commutation
+hints section of the specification) and writes them into `HINT[k]`, and the float lane applies the hint of a
+crossing diode. The cases were rebuilt with `python3 tools/cases.py` on the working tree over 42b4ecb
+(`git log --oneline -1` gave `42b4ecb` for every run below). The gate waveforms and the reference events came out
+byte for byte as before, because the reference settles every switching by the diode rules and applies no diode
+mask. Each case was then run for 100,000 windows against the sampled-edge reference.
+
+```
+python3 tools/float_lane.py build/cases/<case> --network tests/cases/<network>/network.yaml \
+        --windows 100000 [--diode-hints off] --out build/hints/spec_{off,on}/<case>
+python3 tools/compare_events.py build/cases/<case>/ref_events.txt build/hints/spec_{off,on}/<case>/events.txt
+```
+
+The float lane had fallen behind bba994f. Its default still judged a monitor within `BAND` by its slope on
+either side, and the rule of the specification was the diagnosis option `--judge wrong-sign`. The default is now
+the specified rule, and `--judge either` keeps the old one. Before is `--diode-hints off`, which gave the same
+`events.txt` on every case as the float lane of 42b4ecb run with `--judge wrong-sign`. The float lane has no
+cycle-budget model, so a retry costs no time in it, and only the runs without a budget were made. The results
+are listed in the following table. Retries after D counts the retries of the passes that follow an accepted
+diode event.
+
+| Case              | Transitions | Share, before | Share, after | Retries, before | Retries, after | Retries after D, before | Retries after D, after |
+|-------------------|-------------|---------------|--------------|-----------------|----------------|-------------------------|------------------------|
+| buck_dcm          | 39,872      | 100.000 %     | 100.000 %    | 0               | 0              | 0                       | 0                      |
+| inverter_rl       | 28,872      | 100.000 %     | 100.000 %    | 0               | 0              | 0                       | 0                      |
+| inverter_rl_dt500 | 28,858      | 99.595 %      | 99.595 %     | 0               | 0              | 0                       | 0                      |
+| inverter_rl_start | 28,551      | 100.000 %     | 100.000 %    | 158             | 158            | 116                     | 116                    |
+| bridge_rc         | 40          | 100.000 %     | 100.000 %    | 20              | 10             | 20                      | 10                     |
+| full_size         | 12,852      | 77.786 %      | 78.307 %     | 57,609          | 28,450         | 28,280                  | 55                     |
+
+**Masks found.** The bridge has off masks only (`d1` and `d2` take `d3` and `d4` off, `d3` and `d4` take `d1`
+and `d2` off), so each of its 10 turn-offs now lands on the empty vector without a retry, and each of its 10
+turn-ons still finds the partner diode by one retry. full_size has its paralleled dice in both masks, which
+removes the chatter in which the dice of one position followed each other one retry at a time (28,280 retries
+after diode events down to 55). The buck converter and the inverter have no diode mask, because their diodes
+have no certain partner. The inverter's 116 retries after diode events in the start-up case are zero-current
+diodes that a later connection judges, which no mask can name.
+
+**Bridge turn-on.** Masks that pair `d1` with `d4` and `d2` with `d3` on turn-on remove the remaining 10 bridge
+retries (`retries 0`, 100 % within one sample, run for diagnosis only). They are not written, because from a
+listed vector with one diode on at zero current they give a shorted link, which the table does not list:
+
+```
+table faults with on masks: [('001', 2, '007'), ('002', 3, '00b'), ('004', 0, '00d'), ('008', 1, '00e')]
+```
+
+A lane rule that applies a diode's mask only when the hinted vector is listed, and flips the diode alone
+otherwise, would allow these masks at the cost of a second table lookup.
+
+**full_size.** The share rose from 77.786 % to 78.307 % and the model transitions that pair with no reference
+transition fell from 111,056 to 106,528. The case still fails for the stiff snubber state described above.
+
+Not run: the bit-exact model and the lane RTL with diode hints (both still to follow), any run with a cycle
+budget, and the bit-exact model on the rebuilt images, whose loader refuses the new `LEG_PAIRS` write
+(`grassbird_model: image line 52: source write at 000080 refused with status 0x02`).
