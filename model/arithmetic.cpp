@@ -186,6 +186,11 @@ int64_t sine_value(uint32_t phase)
 
 Status SourceGenerator::write(uint32_t offset, uint32_t data)
 {
+    // the sampler's leg pairs share the lane's part of scenario control
+    if (offset == 0x80) {
+        leg_pairs = data & 0x7777'7777u;
+        return kOk;
+    }
     int j = int(offset / 0x20);
     uint32_t field = offset % 0x20;
     if (offset & 3 || j >= kSources) return kBadAddress;
@@ -205,6 +210,10 @@ Status SourceGenerator::write(uint32_t offset, uint32_t data)
 
 Status SourceGenerator::read(uint32_t offset, uint32_t& data) const
 {
+    if (offset == 0x80) {
+        data = leg_pairs;
+        return kOk;
+    }
     int j = int(offset / 0x20);
     uint32_t field = offset % 0x20;
     if (offset & 3 || j >= kSources) return kBadAddress;

@@ -186,6 +186,7 @@ public:
     void sample(uint32_t window, int64_t start[kSources], int64_t change[kSources]) const;
 
     std::array<SourceRegisters, kSources> source{};
+    uint32_t leg_pairs = 0;
 };
 
 // ----------------------------------------------------------------------------
