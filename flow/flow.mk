@@ -72,6 +72,10 @@ $(FLOW_SEEDDIR)/$(FLOW_TOP).config: $(FLOW_SEEDDIR)/pnr.sha $(FLOW_BUILD)/pins.t
 
 $(FLOW_SEEDDIR)/timing.txt: $(FLOW_SEEDDIR)/$(FLOW_TOP).config
 	python3 tools/timing_report.py $(FLOW_SEEDDIR)/report.json $(FLOW_CLOCKS) > $@.tmp || (cat $@.tmp; rm -f $@.tmp; false)
+	@# nextpnr prints hold results only as violations, so the log is searched for them.
+	@if grep -q "Hold/min time violation" $(FLOW_SEEDDIR)/pnr.log; then \
+	    grep -A12 "Hold/min time violation" $(FLOW_SEEDDIR)/pnr.log | head -40; echo "timing: hold FAIL"; rm -f $@.tmp; false; \
+	else echo "hold: no violation in the nextpnr log" >> $@.tmp; fi
 	mv $@.tmp $@
 	@cat $@
 
