@@ -9,9 +9,9 @@ A lane is built from six quads of four row multipliers, one monitor unit, one in
 Each quad owns its four coefficient memories, its descriptors and four 41-bit accumulators. The snapshot
 memory holds the operand vectors of the step, and the topology table maps a switch vector to its set. The
 monitor unit and the interpolator reach the row sums of any quad through one registered quad read port, and
-they share its two rounding shifters. The interpolator borrows the first two multipliers of quad 0 whenever a
-pass is not using them. Every stage has a fixed cost, so the bit-exact model reproduces the cycle count of a
-step, and with it every CYCLES cut.
+they share its two rounding shifters. The interpolator places the states on the parabola of the curvature rows
+and borrows the four multipliers of quad 0 whenever a pass is not using them. Every stage has a fixed cost, so
+the bit-exact model reproduces the cycle count of a step, and with it every CYCLES cut.
 
 Datapath
 --------
@@ -27,15 +27,15 @@ Operand former     turns the broadcast operand into its rounded, floor and low f
 Quad read port     registered 6:1 selection of the four row sums, shifts and monitor index of one quad
 Monitor unit       fresh-monitor combine, two rounding shifters, consistency and crossing judgement, one
                    radix-4 divider, candidate selection
-Interpolator       ``sat36(base + round16(slope * fraction))``, one item a cycle, on the multipliers of
-                   positions 0 and 1 of quad 0
+Interpolator       ``sat36(base + round16(slope * f) - round16(curve * g))``, one item a cycle, on the four
+                   multipliers of quad 0, with the parabola weight ``g`` formed on position 0 of quad 1
 Sequencer          step control, switch update through the hints, table lookups, cycle count and budget check
 Record buffer      32 entries of sample time, gate vector and shoot-through flag
 =================  ==========================================================================================
 
 Every rounding shift of the lane has the same form, ``sat36((X + 2**(s-1)) >> s)`` for ``s >= 1`` and ``X``
-for ``s = 0``. A STATE, KROW, OUT or KOUT row is shifted with ``X = acc * 2**8`` and ``s = sh``, which is the
-row arithmetic of the specification for both signs of ``8 - sh``. The fresh monitor value is shifted with
+for ``s = 0``. A STATE, CURV, KROW, OUT or KOUT row is shifted with ``X = acc * 2**8`` and ``s = sh``, which
+is the row arithmetic of the specification for both signs of ``8 - sh``. The fresh monitor value is shifted with
 ``X = floor(z / 2**8)`` and ``s = sh + 1``, which equals ``(z + 2**(8+sh)) >> (9+sh)``. The shifter forms
 ``floor(2X / 2**s)`` in its first stage and adds the round bit in its second.
 
@@ -69,19 +69,22 @@ Interpolator
 
 The interpolator runs states ``0`` to ``n - 1`` and then either the sources (rollback) or the four outputs
 (finish). An item issued in cycle ``I`` finds its row by descriptor in ``I``, reads its quad in ``I + 1``,
-selects its row in ``I + 2``, is shifted in ``I + 3`` and ``I + 4``, multiplied in ``I + 5``, summed in
-``I + 6`` and ``I + 7``, and written in ``I + 8``.
-The slope splits into ``hi = slope[35:18]``, ``lo = slope[16:0]`` and ``slope[17]``, so both products fit
-signed 18 x 18 multipliers and
+selects its rows in ``I + 2``, is shifted in ``I + 3`` and ``I + 4``, multiplied in ``I + 5``, forms its
+partial sums in ``I + 6``, its two rounded terms in ``I + 7`` and their difference with saturation in
+``I + 8``, and is written in ``I + 9``. The fraction ``f`` is ``tau`` for a rollback and ``r`` for a finish,
+and the weight ``g = round16(f * (65536 - f))`` is formed on position 0 of quad 1 in the cycle after ``f`` is
+set, three cycles before the first item needs it. A slope splits into ``hi = slope[35:18]``,
+``lo = slope[16:0]`` and ``slope[17]``, so every product fits a signed 18 x 18 multiplier and
 
 .. code-block:: text
 
    round16(slope * f) = 4 * (hi * f) + ((lo * f + slope[17] * f * 2**17 + 2**15) >> 16)
 
-Slope and base pass through the two rounding shifters for every item. An output item shifts its KOUT row as
-the slope and the OUT row before it as the base, so it takes one slot. A state item shifts its STATE row and
-passes the state itself with shift 0, which leaves a 36-bit value unchanged. A source item passes ``du`` and
-``u0`` of the window with shift 0 and multiplies by the segment time ``t``.
+and the curvature term is formed the same way with ``g``. A state item shifts its STATE row as the slope and
+the CURV row in the next position as the curvature, and takes the state itself from the snapshot memory. An
+output item shifts its KOUT row as the slope and the OUT row before it as the base, so it takes one slot, and
+has no curvature. A source item passes ``du`` and ``u0`` of the window through the shifters with shift 0, which
+leaves a 36-bit value unchanged, and multiplies by the segment time ``t``.
 
 Memories
 --------
@@ -109,7 +112,7 @@ Address        Contents
 16 to 19       bank 0, source ``u[j]`` at the segment time
 32 to 47       bank 1, states
 48 to 51       bank 1, sources
-64 to 67       source change ``du[j]`` of the window
+64 to 67       scaled source change ``sat36(du[j] * 2**8)`` of the window
 =============  ===============================================================
 
 A rollback writes the state and sources of the new segment into the other bank, so the bank of the last
@@ -132,12 +135,12 @@ First pass                      issued in cycle 1
 Pass, each batch                ``w + M + 11`` cycles from issue to the next issue or DECIDE, plus ``9 C``
                                 when the batch divides
 Retry                           next pass issued in ``D + 3``
-Event, ``n + m <= 5``           next pass issued in ``D + 6``, the new states and sources reach the pass
+Event, ``n + m <= 6``           next pass issued in ``D + 7``, the new states and sources reach the pass
                                 through the operand bypass
-Event, ``n + m > 5``            next pass issued in ``D + max(8, n + m + 1)``
-Finish                          publish in ``D + n + 12``
-Cut before a pass               the pass would have issued in cycle ``c``, publish in ``c + n + 14``
-Cut for the retry limit         publish in ``D + w + n + 18``, which includes a reload of batch 0
+Event, ``n + m > 6``            next pass issued in ``D + max(9, n + m + 1)``
+Finish                          publish in ``D + n + 13``
+Cut before a pass               the pass would have issued in cycle ``c``, publish in ``c + n + 15``
+Cut for the retry limit         publish in ``D + w + n + 19``, which includes a reload of batch 0
 ==============================  ===========================================================================
 
 A cut finish whose row sums are no longer in the accumulators reloads batch 0 of the last accepted segment
@@ -145,23 +148,24 @@ first, which adds ``w + 3`` cycles. This happens after a cut for the retry limit
 that follows an inconsistent pass. A consumed event (invalid vector or shoot-through record) costs the same as
 an accepted one.
 
-With ``B > 1`` batches every batch costs its own ``w + M + 11``, and batch 0 is reloaded before every event
-and every finish, so an event issues its next pass in ``D + w + 5 + E`` and a finish publishes in
-``D + w + n + 17``, where ``E`` is the event delay of the table (6, or ``max(8, n + m + 1)``). With ``n = 0`` the interpolator starts in
-DECIDE instead of one cycle earlier, so an event and a finish each cost one cycle more.
+With ``B > 1`` batches every batch costs its own ``w + M + 11``, and batch 0 is reloaded before every event and
+every finish, so an event issues its next pass in ``D + w + 5 + E`` and a finish publishes in
+``D + w + n + 18``, where ``E`` is the event delay of the table (7, or ``max(9, n + m + 1)``). With ``n = 0``
+the interpolator starts in DECIDE instead of one cycle earlier, so an event and a finish each cost one cycle
+more.
 
 The budget check runs in the cycle before every pass issue except the first pass of the step and the
 reloads. The step is cut (cause CYCLES) when the pass issue cycle ``c`` satisfies
 
 .. code-block:: text
 
-   c + B (w + 17) + n + 12 > CYCLE_BUDGET           one batch, n >= 1
-   c + B (w + 17) + n + 13 > CYCLE_BUDGET           one batch, n = 0
-   c + B (w + 17) + w + n + 17 > CYCLE_BUDGET       B > 1
+   c + B (w + 11 + Q) + n + 13 > CYCLE_BUDGET           one batch, n >= 1
+   c + B (w + 11 + Q) + n + 14 > CYCLE_BUDGET           one batch, n = 0
+   c + B (w + 11 + Q) + w + n + 18 > CYCLE_BUDGET       B > 1
 
-which is the publish cycle of that pass followed by the finish, with six monitor quads in each batch and no
-division. A cut step can therefore end after ``CYCLE_BUDGET`` by its divisions, and by the reload when its row
-sums were lost.
+with ``Q`` the MONITOR_QUADS field of SHAPE. This is the publish cycle of that pass followed by the finish, with
+``Q`` monitor quads in each batch and no division, so a step can end after ``CYCLE_BUDGET`` by nine cycles for
+each division of its last pass, and a cut step also by the reload when its row sums were lost.
 
 Events per step
 ---------------
@@ -170,61 +174,66 @@ A step with ``E`` events, ``R`` retries and ``X`` divided crossing monitors, one
 
 .. code-block:: text
 
-   cycles = 1 + (1 + E + R)(w + M + 11) + E * De + 3 R + 9 X + n + 12
+   cycles = 1 + (1 + E + R)(w + M + 11) + E * De + 3 R + 9 X + n + 13
 
-with ``De = 6`` for ``n + m <= 5``. The test shapes are listed in the following table against a compute window
+with ``De = 7`` for ``n + m <= 6``. The test shapes are listed in the following table against a compute window
 of 80 cycles. Three events with one retry each are counted with a division for every event.
 
-=====================  ===  ===  ===  ===  ========  =======  ========  ==================  ==========
-Shape                  n    m    w    M    no event  1 event  3 events  3 events, 3 retries  shortfall
-=====================  ===  ===  ===  ===  ========  =======  ========  ==================  ==========
-buck_dcm               2    1    4    1    31        53       97        181                 101
-bridge_rc, 2 live      2    1    4    2    32        55       101       188                 108
-bridge_rc, 4 live      2    1    4    4    34        59       109       202                 122
-n = 4, m = 2, 1 live   4    2    8    1    37        65       121       217                 137
-n = 4, m = 2, 4 live   4    2    8    4    40        71       133       238                 158
-=====================  ===  ===  ===  ===  ========  =======  ========  ==================  ==========
+=====================  ===  ===  ===  ===  ========  =======  ========  ====================  =========
+Shape                  n    m    w    M    no event  1 event  3 events  3 events, 3 retries   shortfall
+=====================  ===  ===  ===  ===  ========  =======  ========  ====================  =========
+buck_dcm               2    1    4    1    32        55       101       185                   105
+bridge_rc, 2 live      2    1    4    2    33        57       105       192                   112
+bridge_rc, 4 live      2    1    4    4    35        61       113       206                   126
+n = 4, m = 2, 1 live   4    2    8    1    38        65       119       215                   135
+n = 4, m = 2, 4 live   4    2    8    4    41        71       131       236                   156
+=====================  ===  ===  ===  ===  ========  =======  ========  ====================  =========
 
-Within 80 cycles a lane resolves two gate events on buck_dcm and bridge_rc with two live monitors, and one
-gate event on the other shapes. One event with a division and a retry needs 81 cycles on buck_dcm. The
+Within 80 cycles a lane resolves two gate events on buck_dcm and one on the other shapes. One event with a
+division and a retry needs 83 cycles on buck_dcm. The
 requirement of three events per step is therefore not met by this pipeline at the 120 MHz out-of-context
 target, and the shortfall column gives the missing cycles for three events with one retry each. The pass
 overhead of ``M + 11`` cycles (five for the multiply pipeline, five for the monitor pipeline, one for DECIDE)
 and the nine cycles of each division are the main terms. Every memory output is registered before it steers
-logic, because the memory's clock-to-output alone takes about half of a 120 MHz cycle, and the table word of a
-retry therefore reaches the sequencer one cycle later than the multiply pipeline would need.
+logic, because the memory's clock-to-output alone takes about half of a 120 MHz cycle, and this adds one cycle
+to every retry.
 
 Resources
 ---------
 
-The resources of one lane, from ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --out-of-context`` on the
-LFE5U-85F, are listed in the following table against the lane budget of the architecture.
+The resources of one lane, from ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --out-of-context`` (LFE5U-85F,
+CABGA381, speed 8, static placer) at a 120 MHz target, are listed in the following table against the lane
+budget of the architecture.
 
-==================  ==========  ========  ===========================================================
-Resource            Lane        Budget    Main users
-==================  ==========  ========  ===========================================================
-TRELLIS_COMB        RESOURCE_COMB   5,000     sequencer 2,900, monitor unit 1,900, quads 1,900, quad read
-                                          port and coefficient readback 1,000, registers and counters
-                                          1,900
-TRELLIS_FF          RESOURCE_FF     --        pipeline registers, sources, descriptors, counters
+==================  ==========  ========  ==============================================================
+Resource            Lane        Budget    Use
+==================  ==========  ========  ==============================================================
+TRELLIS_COMB        10,385      5,000     7,165 LUT4, 1,258 CCU2C carry cells (two each), distributed RAM
+TRELLIS_FF          7,839       --        pipeline registers, sources, descriptors, counters
 DP16KD              27          27        24 coefficient, 2 topology, 1 snapshot
 MULT18X18D          24          24        6 quads of 4
-==================  ==========  ========  ===========================================================
+==================  ==========  ========  ==============================================================
 
-The lane needs about twice the LUT budget. Six lanes take about 64,000 of the 83,640 LUT4 of the device,
-which with the other units of the architecture (about 17,600) leaves almost no margin, so the lane LUT count is
-a known issue. The shared quad read port and the monitor unit already replace per-quad shifters, checks and
-dividers, which cost about 16,900 per lane in the first version.
+Out of context the lane reaches between 115 and 129 MHz, depending on the placer seed, so the 120 MHz target is
+met on some seeds only. The paths that remain are the operand rounding into the multiplier operands of quad 0,
+which also carry the interpolator's operands, and the register port decode. The lane needs about twice the LUT
+budget: six lanes take about 62,300 of the 83,640 TRELLIS_COMB of the device, which leaves about 21,300 for the
+other units of the architecture (about 17,600 planned), so the lane LUT count is a known issue. The shared quad read port
+and monitor unit already replace per-quad shifters, checks and dividers, which took about 16,900 per lane in
+the first version. The largest remaining parts are the sequencer (switch update through the hints, row search,
+interpolator control), the monitor unit, the six quads (accumulators and operand selection), and the quad read
+port with the coefficient readback.
 
 Register port
 -------------
 
-Every register access is answered five cycles after ``reg_request``. A write is decoded in the cycle after
-the request and performed in the next. A write marked halted in the register
-table, and a read of COEFF, TOPOLOGY or STATE, is refused with LANE_RUNNING while the lane runs, because the
-memories' read ports belong to the sequencer then. A write of CONTROL with RUN set while the lane is halted
-loads SWITCH_INIT, makes it the fallback vector with set 0, and selects the bank of the STATE registers.
-Clearing RUN lets the step in progress finish, and ``lane_running`` stays high until it has.
+Every register access is answered six cycles after ``reg_request`` (``reg_done`` is high in that cycle). The
+address is decoded in the cycle after the request, its status decided in the next, and a write performed in the
+one after that. Read data passes three register stages. A write marked halted in the register table, and a read
+of COEFF, TOPOLOGY or STATE, is refused with LANE_RUNNING while the lane runs, because the memories' read ports
+belong to the sequencer then. A write of CONTROL with RUN set while the lane is halted loads SWITCH_INIT, makes
+it the fallback vector with set 0, and selects the bank of the STATE registers. Clearing RUN lets the step in
+progress finish, and ``lane_running`` stays high until it has.
 
 Decisions
 ---------
@@ -239,15 +248,20 @@ The lane algorithm leaves the following points open. The lane and the bit-exact 
    fresh value is formed from positions 1, 2 and 3 with the shift of position 1. The floor form of the operand
    feeds position 1 with role CHI and position 3 with role CEXT, the low form feeds position 2 with role CLO,
    and every other row takes the rounded form.
-4. ``dx[i]`` is the STATE row with index ``i`` at the lowest position of quads 0 to 3 of batch 0. ``out0[o]``
-   is the OUT row with index ``o`` at the lowest even position of batch 0, and ``dout[o]`` is the row in the
-   position after it. A state without a row keeps its value, and an output without a row is 0.
+4. ``dx[i]`` is the STATE row with index ``i`` at the lowest position of batch 0, and ``ec[i]`` is the row in
+   the odd position of the same pair (the CURV row of the state quad layout). ``out0[o]`` is the OUT row with
+   index ``o`` at the lowest even position of batch 0, and ``dout[o]`` is the row in the position after it. A
+   state without a row keeps its value, and an output without a row is 0. State, CURV, OUT and KOUT rows in
+   batches after the first are not read, so an image whose state or output rows spill into batch 1 (the full-size
+   network) is outside what this lane implements.
 5. ``y1 = y0 + dy`` is exact (37 bits). A crossing needs ``|dy| > |y0|``, so ``tau`` never reaches 65,536.
 6. The edge fraction is ``max(0, t_g - t)``.
 7. A gate record drives transistor ``GATE_MAP[g]`` from gate input ``g`` when it is below 12, and a later gate
-   input wins when two name the same transistor. The diodes in the turn-off masks of the transistors that
-   turn off (own diode absent, index 12 or more, or off in the old vector) are set, then the diodes in the
-   turn-on masks of the transistors that turn on are cleared. DEVICE_KIND is stored and read back only.
+   input wins when two name the same transistor. The diodes in the on masks of the transistors that turn off
+   (own diode absent, index 12 or more, or off in the old vector) are set, then the diodes in the off masks of
+   the transistors that turn on are cleared. A crossing diode that turns on sets its on mask, and one that turns
+   off clears its off mask, after its own flip. Consistency flips apply no hints. DEVICE_KIND is stored and
+   read back only.
 8. RETRIES counts every inconsistent check, including the one that exceeds RETRY_LIMIT. The retry count
    restarts at every event. Every RETRY cut latches fault 2.
 9. When the flipped vector of a consistency check is invalid, the lane counts INVALID_VECTOR, latches fault 1
@@ -265,3 +279,5 @@ The lane algorithm leaves the following points open. The lane and the bit-exact 
 13. At most 16 records of a window are kept. Later ones are counted in OVERFLOW and dropped, and the last kept
     record is the window's last record. A sample index above 149 gives an undefined time.
 14. STATUS bits 31:16 hold the window of the last finished step, and OUTPUT holds its outputs.
+15. A FOURTH cut is counted in CUT_FOURTH and latches no fault. Each cut step counts one cut, by the cause that
+    ended it, and the counters are updated in the cycle the cause is found (CUT_CYCLES in the publish cycle).

@@ -26,13 +26,17 @@ module lane_mac (
     output logic               sums_ready_soon,
 
     // interpolation multipliers
-    input  logic               override,
-    input  logic signed [17:0] override_a [2],
-    input  logic signed [17:0] override_b [2],
-    output logic signed [35:0] product_out [2],
+    input  logic [3:0]         borrow,
+    input  logic signed [17:0] override_a [4],
+    input  logic signed [17:0] override_b [4],
+    output logic signed [35:0] product_out [4],
+    input  logic               curve_override,
+    input  logic signed [17:0] curve_a,
+    input  logic signed [17:0] curve_b,
+    output logic signed [35:0] curve_product,
 
     // descriptors of every row
-    output logic [2:0]         slot_role  [24],
+    output logic [3:0]         slot_role  [24],
     output logic [3:0]         slot_index [24],
 
     // row sums of one quad, registered
@@ -45,26 +49,19 @@ module lane_mac (
     // ------------------------------------------------------------------------
     // Operand forms
     // ------------------------------------------------------------------------
-    logic signed [17:0] operand_round;
     logic signed [17:0] operand_floor;
     logic signed [17:0] operand_low;
     logic               operand_half;
 
     // The memory output goes straight into registers, because the memory's
-    // clock-to-output takes half the cycle. The rounding increment (round
-    // half up on bit 17, clamped at the top) follows in the operand cycle.
+    // clock-to-output takes half the cycle. Each quad forms the rounding
+    // increment itself in the operand cycle, which keeps the fanout short.
     always_ff @(posedge clk) begin
         operand_floor <= operand[35:18];
         operand_half  <= operand[17];
         operand_low   <= {1'b0, operand[17:1]};
     end
 
-    always_comb begin
-        if (operand_half && operand_floor != 18'sd131071)
-            operand_round = operand_floor + 18'sd1;
-        else
-            operand_round = operand_floor;
-    end
 
     // the last column's sum is final four cycles after its operand
     logic [3:0] last_pipe;
@@ -76,24 +73,29 @@ module lane_mac (
     // Quads
     // ------------------------------------------------------------------------
     logic [17:0]        quad_coeff   [6][4];
-    logic signed [35:0] quad_product [6][2];
-    logic [2:0]         quad_role    [6][4];
+    logic signed [35:0] quad_product [6][4];
+    logic [3:0]         quad_role    [6][4];
     logic [3:0]         quad_index   [6][4];
     logic [4:0]         quad_shift   [6][4];
     logic signed [40:0] quad_sum     [6][4];
 
     for (genvar q = 0; q < 6; q++) begin : quads
-        logic               quad_override;
-        logic signed [17:0] quad_override_a [2];
-        logic signed [17:0] quad_override_b [2];
+        logic [3:0]         quad_override;
+        logic signed [17:0] quad_override_a [4];
+        logic signed [17:0] quad_override_b [4];
 
-        // only quad 0 lends two multipliers to the interpolator
+        // quad 0 lends its multipliers to the interpolator, and position 0 of
+        // quad 1 forms the parabola weight
         if (q == 0) begin : lender
-            assign quad_override   = override;
+            assign quad_override   = borrow;
             assign quad_override_a = override_a;
             assign quad_override_b = override_b;
+        end else if (q == 1) begin : weigher
+            assign quad_override   = {3'b000, curve_override};
+            assign quad_override_a = '{curve_a, 18'sd0, 18'sd0, 18'sd0};
+            assign quad_override_b = '{curve_b, 18'sd0, 18'sd0, 18'sd0};
         end else begin : keeper
-            assign quad_override   = 1'b0;
+            assign quad_override   = '0;
             assign quad_override_a = '{default: '0};
             assign quad_override_b = '{default: '0};
         end
@@ -108,10 +110,10 @@ module lane_mac (
             .descriptor_load     (descriptor_load),
             .column_valid        (column_valid),
             .column_first        (column_first),
-            .operand_round       (operand_round),
+            .operand_half        (operand_half),
             .operand_floor       (operand_floor),
             .operand_low         (operand_low),
-            .override            (quad_override),
+            .borrow            (quad_override),
             .override_a          (quad_override_a),
             .override_b          (quad_override_b),
             .product_out         (quad_product[q]),
@@ -128,6 +130,7 @@ module lane_mac (
     end
 
     assign product_out     = quad_product[0];
+    assign curve_product   = quad_product[1][0];
     always_comb begin
         coeff_read_data = '0;
         for (int q = 0; q < 6; q++)

@@ -11,7 +11,7 @@ module lane_monitor (
     input  logic               start_soon,
     input  logic               pass_start,
     input  logic               divide_allowed,
-    input  logic [2:0]         slot_role [24],
+    input  logic [3:0]         slot_role [24],
     output logic               done,
     output logic [11:0]        flip_mask,
     output logic               inconsistent,
@@ -42,7 +42,7 @@ module lane_monitor (
     output logic signed [35:0] base_shift_result
 );
 
-    localparam logic [2:0] ROLE_KROW = 3'd2;
+    localparam logic [3:0] ROLE_KROW = 4'd2;
 
     typedef enum logic [2:0] {
         IDLE,
@@ -225,15 +225,17 @@ module lane_monitor (
 
     // judge stage
     logic diode_on;
-    logic judged_negative, judged_positive;
     logic monitor_inconsistent, monitor_crossing;
     logic [3:0] judged_index;
 
     assign judged_index    = index_pipe[3];
     assign diode_on        = (judged_index < 4'd12) && switches[judged_index];
-    assign judged_negative = in_band ? change_negative : fresh_negative;
-    assign judged_positive = in_band ? !(change_negative || change_zero) : !(fresh_negative || fresh_zero);
-    assign monitor_inconsistent = diode_on ? judged_negative : judged_positive;
+    // A monitor is inconsistent only with the forbidden sign, and inside the
+    // band only when its slope has the forbidden sign too.
+    logic fresh_forbidden, change_forbidden;
+    assign fresh_forbidden  = diode_on ? fresh_negative  : !(fresh_negative || fresh_zero);
+    assign change_forbidden = diode_on ? change_negative : !(change_negative || change_zero);
+    assign monitor_inconsistent = fresh_forbidden && (!in_band || change_forbidden);
     assign monitor_crossing     = diode_on ? (!fresh_negative && next_negative)
                                            : ((fresh_negative || fresh_zero) && !next_negative && !next_zero);
 
@@ -264,13 +266,22 @@ module lane_monitor (
     logic        candidate_take;
     logic [7:0]  crossing_left;
 
-    logic [7:0] divide_pending;
-    assign divide_pending = (monitor_state == DECIDE) ? crossing : crossing_left;
+    // The entry to divide next comes from flops: the first crossing entry of
+    // the sweep (entries are written in order), then the lowest one left.
+    logic [2:0] first_entry;
+    logic [2:0] lowest_left;
 
-    always_comb begin
-        divide_entry = '0;
-        for (int e = 7; e >= 0; e--) if (divide_pending[e]) divide_entry = 3'(e);
+    // no entry left, registered: crossing_left holds still for eight cycles
+    // before the division that reads this
+    logic left_empty;
+
+    always_ff @(posedge clk) begin
+        left_empty  <= (crossing_left == 8'd0);
+        lowest_left <= '0;
+        for (int e = 7; e >= 0; e--) if (crossing_left[e]) lowest_left <= 3'(e);
     end
+
+    assign divide_entry = (monitor_state == DECIDE) ? first_entry : lowest_left;
 
     assign divide_source  = entry[divide_entry];
     logic [16:0] candidate_time;
@@ -299,8 +310,8 @@ module lane_monitor (
             divide_load = divide_go;
             done        = !divide_go;
         end else if (monitor_state == DIVIDE && divide_count == 4'd8) begin
-            divide_load = (crossing_left != 8'd0);
-            done        = (crossing_left == 8'd0);
+            divide_load = !left_empty;
+            done        = left_empty;
         end
     end
 
@@ -356,7 +367,7 @@ module lane_monitor (
                     divide_count  <= '0;
                     divide_index  <= divide_source[113:110];
                     crossing_left <= crossing_left & ~(8'd1 << divide_entry);
-                    if (crossing_left == 8'd0) monitor_state <= IDLE;
+                    if (left_empty) monitor_state <= IDLE;
                 end
             end
             default: monitor_state <= IDLE;
@@ -367,7 +378,10 @@ module lane_monitor (
                 inconsistent            <= 1'b1;
                 flip_mask[judged_index] <= 1'b1;
             end
-            if (monitor_crossing) crossing[sequence_pipe[4]] <= 1'b1;
+            if (monitor_crossing) begin
+                crossing[sequence_pipe[4]] <= 1'b1;
+                if (crossing == 8'd0) first_entry <= sequence_pipe[4];
+            end
         end
 
         if (pass_start) best_valid <= 1'b0;

@@ -18,26 +18,26 @@ module lane_quad (
     input  logic               column_first,
 
     // broadcast operand, one cycle after the memory output
-    input  logic signed [17:0] operand_round,
+    input  logic               operand_half,
     input  logic signed [17:0] operand_floor,
     input  logic signed [17:0] operand_low,
 
-    // interpolation use of positions 0 and 1
-    input  logic               override,
-    input  logic signed [17:0] override_a [2],
-    input  logic signed [17:0] override_b [2],
-    output logic signed [35:0] product_out [2],
+    // interpolation use of the multipliers
+    input  logic [3:0]         borrow,
+    input  logic signed [17:0] override_a [4],
+    input  logic signed [17:0] override_b [4],
+    output logic signed [35:0] product_out [4],
 
     // descriptors and row sums
-    output logic [2:0]         role  [4],
+    output logic [3:0]         role  [4],
     output logic [3:0]         index [4],
     output logic [4:0]         shift [4],
     output logic signed [40:0] accumulator [4]
 );
 
-    localparam logic [2:0] ROLE_CHI  = 3'd3;
-    localparam logic [2:0] ROLE_CLO  = 3'd4;
-    localparam logic [2:0] ROLE_CEXT = 3'd5;
+    localparam logic [3:0] ROLE_CHI  = 4'd3;
+    localparam logic [3:0] ROLE_CLO  = 4'd4;
+    localparam logic [3:0] ROLE_CEXT = 4'd5;
 
     // ------------------------------------------------------------------------
     // Coefficient memories
@@ -74,9 +74,9 @@ module lane_quad (
     always_ff @(posedge clk) begin
         if (descriptor_load) begin
             for (int p = 0; p < 4; p++) begin
-                role[p]  <= coeff_read_data[p][17:15];
-                index[p] <= coeff_read_data[p][14:11];
-                shift[p] <= coeff_read_data[p][10:6];
+                role[p]  <= coeff_read_data[p][17:14];
+                index[p] <= coeff_read_data[p][13:10];
+                shift[p] <= coeff_read_data[p][9:5];
             end
         end
     end
@@ -84,6 +84,15 @@ module lane_quad (
     // ------------------------------------------------------------------------
     // Multiply and accumulate
     // ------------------------------------------------------------------------
+    // round half up on bit 17, clamped at the top
+    logic signed [17:0] operand_round;
+    always_comb begin
+        if (operand_half && operand_floor != 18'sd131071)
+            operand_round = operand_floor + 18'sd1;
+        else
+            operand_round = operand_floor;
+    end
+
     // The fresh-monitor operand forms are wired only where the monitor quad
     // layout puts CHI, CLO and CEXT; every other row takes the rounded form.
     logic signed [17:0] coeff_delayed [4];
@@ -102,9 +111,9 @@ module lane_quad (
         for (int p = 0; p < 4; p++) begin
             coeff_delayed[p] <= coeff_read_data[p];
 
-            if (override && p < 2) begin
-                mult_a[p] <= override_a[p[0]];
-                mult_b[p] <= override_b[p[0]];
+            if (borrow[p]) begin
+                mult_a[p] <= override_a[p];
+                mult_b[p] <= override_b[p];
             end else begin
                 mult_a[p] <= coeff_delayed[p];
                 mult_b[p] <= operand_round;
@@ -128,7 +137,6 @@ module lane_quad (
         assign coeff_held[p] = coeff_delayed[p];
     end
 
-    assign product_out[0] = product[0];
-    assign product_out[1] = product[1];
+    assign product_out = product;
 
 endmodule

@@ -12,6 +12,7 @@ module lane_sequencer (
     input  logic [4:0]         width,
     input  logic [1:0]         batch_code,
     input  logic [3:0]         retry_limit,
+    input  logic [2:0]         monitor_quads_max,
     input  logic [7:0]         cycle_budget,
     input  logic [3:0]         gate_map [8],
     input  logic [28:0]        hint [12],
@@ -49,12 +50,16 @@ module lane_sequencer (
     output logic               column_first,
     output logic               column_last,
     output logic               check_enable,
-    output logic               override,
-    output logic signed [17:0] override_a [2],
-    output logic signed [17:0] override_b [2],
-    input  logic signed [35:0] product_in [2],
+    output logic [3:0]         borrow,
+    output logic signed [17:0] override_a [4],
+    output logic signed [17:0] override_b [4],
+    input  logic signed [35:0] product_in [4],
+    output logic               curve_override,
+    output logic signed [17:0] curve_a,
+    output logic signed [17:0] curve_b,
+    input  logic signed [35:0] curve_product,
     output logic [11:0]        switches,
-    input  logic [2:0]         slot_role  [24],
+    input  logic [3:0]         slot_role  [24],
     input  logic [3:0]         slot_index [24],
     output logic [2:0]         interp_read_quad,
     input  logic signed [40:0] read_sum   [4],
@@ -116,8 +121,8 @@ module lane_sequencer (
     output logic [7:0]         fault_cause
 );
 
-    localparam logic [2:0] ROLE_STATE = 3'd1;
-    localparam logic [2:0] ROLE_OUT   = 3'd6;
+    localparam logic [3:0] ROLE_STATE = 4'd1;
+    localparam logic [3:0] ROLE_OUT   = 4'd6;
 
     localparam logic [8:0] CHANGE_BASE = 9'd64;
 
@@ -174,7 +179,7 @@ module lane_sequencer (
     logic        bypass_fits;
 
     // The pass after a rollback takes its first n + m operands straight from
-    // the interpolator when they arrive exactly in column order (six cycles).
+    // the interpolator when they arrive exactly in column order (seven cycles).
     // Otherwise it waits until they are in the snapshot memory and the two
     // borrowed multipliers are free again.
     // registered, because SHAPE holds still while the lane runs
@@ -183,14 +188,14 @@ module lane_sequencer (
         batches      <= 3'd1 << batch_code;
         multi_batch  <= (batch_code != 2'd0);
         state_source <= 6'(state_count) + 6'(source_count);
-        bypass_fits  <= (6'(state_count) + 6'(source_count) <= 6'd5);
-        after_event  = 8;
+        bypass_fits  <= (6'(state_count) + 6'(source_count) <= 6'd6);
+        after_event  = 9;
         if (int'(state_count) + int'(source_count) + 1 > after_event) after_event = int'(state_count) + int'(source_count) + 1;
-        event_delay  <= (6'(state_count) + 6'(source_count) <= 6'd5) ? 6'd6 : 6'(after_event);
+        event_delay  <= (6'(state_count) + 6'(source_count) <= 6'd6) ? 6'd7 : 6'(after_event);
         early_start  <= (batch_code == 2'd0) && (state_count != 4'd0);
         finish_items <= 6'(state_count) + 6'd4;
-        check_cost   <= ((10'(width) + 10'd17) << batch_code) + 10'(state_count)
-                      + ((batch_code != 2'd0) ? 10'(width) + 10'd17 : (state_count != 4'd0) ? 10'd12 : 10'd13);
+        check_cost   <= ((10'(width) + 10'd11 + 10'(monitor_quads_max)) << batch_code) + 10'(state_count)
+                      + ((batch_code != 2'd0) ? 10'(width) + 10'd18 : (state_count != 4'd0) ? 10'd13 : 10'd14);
         cycle_limit  <= 17'(cycle_budget) - 17'(check_cost);
     end
 
@@ -211,6 +216,7 @@ module lane_sequencer (
     logic [15:0] window;
     logic [35:0] start_value  [4];
     logic [35:0] change_value [4];
+    logic [35:0] change_scaled [4];
 
     logic [1:0]  batch;
     logic [4:0]  column;
@@ -387,7 +393,7 @@ module lane_sequencer (
     logic [2:0]  s0_quad;
     logic [1:0]  s0_slot;
 
-    logic [15:0] state_match;
+    logic [23:0] state_match;
     logic [11:0] output_match;
 
     // interp_in_states and interp_rest count the items, so the row search
@@ -404,7 +410,7 @@ module lane_sequencer (
     assign match_index = !interp_active ? 4'd0 : ahead_in_states ? 4'(ahead_item) : ahead_rest;
 
     always_ff @(posedge clk) begin
-        for (int p = 0; p < 16; p++)
+        for (int p = 0; p < 24; p++)
             state_match[p] <= (slot_role[p] == ROLE_STATE) && (slot_index[p] == match_index);
         for (int p = 0; p < 12; p++)
             output_match[p] <= (slot_role[2 * p] == ROLE_OUT) && (slot_index[2 * p] == match_index);
@@ -430,7 +436,7 @@ module lane_sequencer (
         s0_quad  = '0;
         s0_slot  = '0;
         if (s0_kind == ITEM_STATE) begin
-            for (int p = 15; p >= 0; p--)
+            for (int p = 23; p >= 0; p--)
                 if (state_match[p]) begin
                     s0_found = 1'b1;
                     s0_quad  = 3'(p / 4);
@@ -454,9 +460,10 @@ module lane_sequencer (
     logic [8:0]  s6_destination, s7_destination, s8_destination;
     logic        s1_found, s2_found;
     logic [1:0]  s1_slot, s2_slot;
-    logic signed [35:0] s2_base, s5_base, s6_base;
+    logic signed [35:0] s2_base, s3_base, s4_base, s5_base, s6_base;
     logic [16:0] s5_fraction, s6_fraction;
     logic        s5_carry_bit, s6_carry_bit;
+    logic        s5_curve_bit, s6_curve_bit;
 
     always_ff @(posedge clk) begin
         s1_valid       <= interp_active && !interp_stop;
@@ -477,19 +484,22 @@ module lane_sequencer (
         s3_valid       <= s2_valid;
         s3_kind        <= s2_kind;
         s3_destination <= s2_destination;
+        s3_base        <= s2_base;
 
         s4_valid       <= s3_valid;
         s4_kind        <= s3_kind;
         s4_destination <= s3_destination;
+        s4_base        <= s3_base;
     end
 
     // the quad the next cycle reads, for the registered read select
     assign interp_read_quad = s0_quad;
 
-    // Slope and base go through the two shared shifters for every item: row
-    // sums with their row shift, the state base and the source values with
-    // shift 0, which passes them unchanged. The multiplier operands then come
-    // straight from the shifters.
+    // The two shared shifters carry, for a state, its STATE and CURV rows
+    // (the CURV row follows the STATE row in the quad), for an output its KOUT
+    // and OUT rows, and for a source du and u0 with shift 0, which passes a
+    // 36-bit value unchanged. The multiplier operands then come straight from
+    // the shifters, and the state itself bypasses them.
     always_ff @(posedge clk) begin
         logic [1:0] slope_slot;
         logic [1:0] base_slot;
@@ -505,10 +515,11 @@ module lane_sequencer (
                 interp_base_value <= 50'($signed(start_value[s2_index]));
             end
             ITEM_STATE: begin
-                interp_base_value <= 50'(s2_base);
                 if (s2_found) begin
-                    interp_value <= {read_sum[slope_slot][40], read_sum[slope_slot], 8'b0};
-                    interp_shift <= {1'b0, read_shift[slope_slot]};
+                    interp_value      <= {read_sum[slope_slot][40], read_sum[slope_slot], 8'b0};
+                    interp_shift      <= {1'b0, read_shift[slope_slot]};
+                    interp_base_value <= {read_sum[{s2_slot[1], 1'b1}][40], read_sum[{s2_slot[1], 1'b1}], 8'b0};
+                    interp_base_shift <= {1'b0, read_shift[{s2_slot[1], 1'b1}]};
                 end
             end
             default: begin
@@ -523,62 +534,106 @@ module lane_sequencer (
     end
 
     logic signed [35:0] s4_slope;
+    logic signed [35:0] s4_curve;
     logic signed [35:0] s4_base_value;
     logic [16:0]        s4_fraction;
 
     assign s4_slope      = shift_result;
-    assign s4_base_value = base_shift_result;
+    assign s4_curve      = (s4_kind == ITEM_STATE) ? base_shift_result : 36'sd0;
+    assign s4_base_value = (s4_kind == ITEM_STATE) ? s4_base : base_shift_result;
     assign s4_fraction   = (s4_kind == ITEM_SOURCE) ? interp_source_fraction : interp_fraction;
 
-    assign override      = s4_valid;
-    assign override_a[0] = s4_slope[35:18];
-    assign override_a[1] = {1'b0, s4_slope[16:0]};
-    assign override_b[0] = 18'(s4_fraction);
-    assign override_b[1] = 18'(s4_fraction);
+    // Parabola weight g = round16(f * (65536 - f)), formed on position 0 of
+    // quad 1 in the cycle after the fraction is set and ready three cycles
+    // later. No pass runs then, and the items never use that multiplier.
+    logic        curve_load, curve_product_ready, curve_capture;
+    logic [14:0] curve_weight;
 
-    // stages 5 to 8: products, partial sums, saturation, write
+    assign curve_override = curve_load;
+    assign curve_a        = 18'(interp_fraction);
+    assign curve_b        = 18'(17'd65536 - interp_fraction);
+
+    always_ff @(posedge clk) begin
+        curve_load          <= (interp_launch && interp_launch_accepted) || decide_event || decide_finish ||
+                               step_state == EVENT_START;
+        curve_product_ready <= curve_load;
+        curve_capture       <= curve_product_ready;
+        if (curve_capture) curve_weight <= 15'((curve_product + 36'sd32768) >>> 16);
+    end
+
+    always_comb begin
+        borrow      = s4_valid ? 4'b1111 : 4'b0000;
+        override_a[0] = s4_slope[35:18];
+        override_a[1] = {1'b0, s4_slope[16:0]};
+        override_a[2] = s4_curve[35:18];
+        override_a[3] = {1'b0, s4_curve[16:0]};
+        override_b[0] = 18'(s4_fraction);
+        override_b[1] = 18'(s4_fraction);
+        override_b[2] = 18'(curve_weight);
+        override_b[3] = 18'(curve_weight);
+    end
+
+    // stages 5 to 9: products, partial sums, the two rounded terms, their
+    // difference with saturation, write
     logic signed [37:0] s7_sum_high;
     logic        [17:0] s7_sum_low;
-    logic signed [35:0] s8_value;
-    logic signed [38:0] final_sum;
+    logic signed [35:0] s7_curve_high;
+    logic        [17:0] s7_curve_low;
+    logic signed [38:0] s8_line;
+    logic signed [36:0] s8_curve;
+    logic signed [39:0] final_sum;
+    logic signed [35:0] s9_value;
+    logic        s9_valid;
+    item_t       s9_kind;
+    logic [8:0]  s9_destination;
 
-    assign final_sum = 39'(s7_sum_high) + 39'(s7_sum_low);
+    assign final_sum = 40'(s8_line) - 40'(s8_curve);
 
     always_ff @(posedge clk) begin
         s5_valid <= s4_valid;
         s6_valid <= s5_valid;
         s7_valid <= s6_valid;
         s8_valid <= s7_valid;
+        s9_valid <= s8_valid;
 
         s5_kind        <= s4_kind;
         s5_destination <= s4_destination;
         s5_base        <= s4_base_value;
         s5_carry_bit   <= s4_slope[17];
+        s5_curve_bit   <= s4_curve[17];
         s5_fraction    <= s4_fraction;
 
         s6_kind        <= s5_kind;
         s6_destination <= s5_destination;
         s6_base        <= s5_base;
         s6_carry_bit   <= s5_carry_bit;
+        s6_curve_bit   <= s5_curve_bit;
         s6_fraction    <= s5_fraction;
 
         s7_kind        <= s6_kind;
         s7_destination <= s6_destination;
         s7_sum_high    <= (38'(product_in[0]) <<< 2) + 38'(s6_base);
         s7_sum_low     <= 18'((34'(product_in[1]) + (s6_carry_bit ? (34'(s6_fraction) << 17) : 34'd0) + 34'd32768) >> 16);
+        s7_curve_high  <= 36'(product_in[2]) <<< 2;
+        s7_curve_low   <= 18'((34'(product_in[3]) + (s6_curve_bit ? (34'(curve_weight) << 17) : 34'd0) + 34'd32768) >> 16);
 
         s8_kind        <= s7_kind;
         s8_destination <= s7_destination;
-        if (final_sum[38:35] != {4{final_sum[38]}})
-            s8_value <= final_sum[38] ? {1'b1, 35'b0} : {1'b0, {35{1'b1}}};
+        s8_line        <= 39'(s7_sum_high) + 39'(s7_sum_low);
+        s8_curve       <= 37'(s7_curve_high) + 37'(s7_curve_low);
+
+        s9_kind        <= s8_kind;
+        s9_destination <= s8_destination;
+        if (final_sum[39:35] != {5{final_sum[39]}})
+            s9_value <= final_sum[39] ? {1'b1, 35'b0} : {1'b0, {35{1'b1}}};
         else
-            s8_value <= final_sum[35:0];
+            s9_value <= final_sum[35:0];
     end
 
     logic [35:0] output_register [4];
 
     always_ff @(posedge clk) begin
-        if (s8_valid && s8_kind == ITEM_OUTPUT) output_register[s8_destination[1:0]] <= s8_value;
+        if (s9_valid && s9_kind == ITEM_OUTPUT) output_register[s9_destination[1:0]] <= s9_value;
     end
 
     // step-start copies of u(0) and du, one a cycle from cycle 1
@@ -590,15 +645,15 @@ module lane_sequencer (
         if (copy_active) begin
             snapshot_write         = 1'b1;
             snapshot_write_address = copy_change ? CHANGE_BASE + 9'(copy_index) : {3'b000, bank, 1'b1, 2'b00, copy_index};
-            snapshot_write_data    = copy_change ? change_value[copy_index] : start_value[copy_index];
+            snapshot_write_data    = copy_change ? change_scaled[copy_index] : start_value[copy_index];
         end else begin
-            snapshot_write         = s8_valid && (s8_kind != ITEM_OUTPUT);
-            snapshot_write_address = s8_destination;
-            snapshot_write_data    = s8_value;
+            snapshot_write         = s9_valid && (s9_kind != ITEM_OUTPUT);
+            snapshot_write_address = s9_destination;
+            snapshot_write_data    = s9_value;
         end
     end
 
-    assign bypass_value = s8_value;
+    assign bypass_value = s9_value;
 
     // issue control
     always_ff @(posedge clk) begin
@@ -714,6 +769,9 @@ module lane_sequencer (
     step_state_t lookup_state;
     logic [1:0]  table_wait;
     logic [2:0]  lookup_lag;
+    logic        hint_pending;
+    logic [3:0]  hint_diode;
+    logic        hint_turning_on;
     logic        check_fail;
     logic [15:0] next_cycle;
     logic        boundary_apply;
@@ -753,6 +811,17 @@ module lane_sequencer (
         if (step_state != IDLE && step_state != SOURCE_WAIT && !cycle[15])
             cycle <= next_cycle;
 
+        // a crossing diode applies its own hint the cycle after DECIDE
+        hint_pending <= 1'b0;
+        if (hint_pending) begin
+            logic [28:0] diode_hint;
+            diode_hint = '0;
+            for (int k = 0; k < 12; k++)
+                diode_hint = diode_hint | ((hint_diode == 4'(k)) ? hint[k] : 29'd0);
+            if (hint_turning_on) vector_candidate <= vector_candidate | diode_hint[11:0];
+            else                 vector_candidate <= vector_candidate & ~diode_hint[23:12];
+        end
+
         // u(0) for every source, then du for every source
         if (copy_active) begin
             if (3'(copy_index) + 3'd1 < source_count) begin
@@ -780,6 +849,10 @@ module lane_sequencer (
                 if (source_valid) begin
                     start_value      <= source_start;
                     change_value     <= source_change;
+                    for (int j = 0; j < 4; j++)
+                        change_scaled[j] <= (source_change[j][35:27] == {9{source_change[j][35]}})
+                                          ? {source_change[j][27:0], 8'b0}
+                                          : (source_change[j][35] ? {1'b1, 35'b0} : {1'b0, {35{1'b1}}});
                     cycle            <= 16'd1;
                     copy_index       <= '0;
                     copy_change      <= 1'b0;
@@ -871,6 +944,9 @@ module lane_sequencer (
                     winner_time      <= decide_time;
                     vector_candidate <= decide_vector;
                     head_shoot_latched <= head_shoot;
+                    hint_pending     <= take_diode && !decide_finish;
+                    hint_diode       <= best_key[3:0];
+                    hint_turning_on  <= !vector[best_key[3:0]];
                     if (decide_finish) begin
                         if (take_edge || take_diode) begin
                             cut              <= CUT_FOURTH;
@@ -879,7 +955,7 @@ module lane_sequencer (
                         if (multi_batch) begin
                             begin_reload(1'b1);
                         end else begin
-                            wait_count <= finish_items + (early_start ? 6'd7 : 6'd8);
+                            wait_count <= finish_items + (early_start ? 6'd8 : 6'd9);
                             step_state <= FINISH_WAIT;
                         end
                     end else if (multi_batch) begin
@@ -888,8 +964,8 @@ module lane_sequencer (
                         if (take_edge) record_advance <= 1'b1;
                         time_now     <= decide_time;
                         lookup_state <= EVENT_LOOKUP;
-                        lookup_lag   <= early_start ? 3'd4 : 3'd3;
-                        table_wait   <= 2'd2;
+                        lookup_lag   <= early_start ? 3'd5 : 3'd4;
+                        table_wait   <= 2'd3;
                         step_state   <= TABLE_WAIT;
                     end
                 end
@@ -979,7 +1055,7 @@ module lane_sequencer (
             end
 
             FINISH_RUN: begin
-                wait_count <= finish_items + 6'd8;
+                wait_count <= finish_items + 6'd9;
                 step_state <= FINISH_WAIT;
             end
 

@@ -70,7 +70,8 @@ module solver_lane #(
         assign gate_map[g] = gate_map_word[4*g +: 4];
     end
 
-    assign lane_running = run || busy;
+    // registered, because it steers every memory port and the record intake
+    always_ff @(posedge clk) lane_running <= !rst && (run || busy);
     assign lane_fault   = fault;
 
     // ------------------------------------------------------------------------
@@ -94,9 +95,7 @@ module solver_lane #(
     logic        register_known;
     logic        register_read_only;
     logic        register_halted;
-    logic [31:0] register_value;
     logic [4:0]  coeff_position;
-    logic [7:0]  status_code;
 
     assign coeff_position = request_address[16:12];
 
@@ -135,27 +134,32 @@ module solver_lane #(
 
     logic [31:0] counter [13];
 
+    // register read selection, one bit per register, decoded ahead of the
+    // read mux so the mux starts from flops
+    logic [32:0] read_select, read_select_held;
+    logic [31:0] read_value [33];
+
     always_comb begin
         register_known     = 1'b1;
         register_read_only = 1'b0;
         register_halted    = 1'b1;
-        register_value     = '0;
+        read_select        = '0;
         case (request_address[15:0])
-            16'h0000: begin register_value = {31'b0, run}; register_halted = 1'b0; end
-            16'h0004: begin register_value = {last_window, fault_first, 6'b0, fault, lane_running}; register_read_only = 1'b1; end
-            16'h0008: register_value = shape;
-            16'h000C: register_value = band;
-            16'h0010: register_value = {20'b0, switch_init};
-            16'h0014: begin register_value = {11'b0, current_set, 4'b0, current_vector}; register_read_only = 1'b1; end
-            16'h0018: register_value = {8'b0, device_kind};
-            16'h001C: register_value = gate_map_word;
+            16'h0000: begin read_select[0] = 1'b1; register_halted = 1'b0; end
+            16'h0004: begin read_select[1] = 1'b1; register_read_only = 1'b1; end
+            16'h0008: read_select[2] = 1'b1;
+            16'h000C: read_select[3] = 1'b1;
+            16'h0010: read_select[4] = 1'b1;
+            16'h0014: begin read_select[5] = 1'b1; register_read_only = 1'b1; end
+            16'h0018: read_select[6] = 1'b1;
+            16'h001C: read_select[7] = 1'b1;
             default: begin
                 if (request_address[15:6] == 10'h001 && request_address[5:2] < 4'd12) begin
                     for (int k = 0; k < 12; k++)
-                        register_value = register_value | ((request_address[5:2] == 4'(k)) ? {3'b0, hint[k]} : 32'd0);
+                        read_select[8 + k] = (request_address[5:2] == 4'(k));
                 end else if (request_address[15:7] == 9'h001 && request_address[6:2] < 5'd13) begin
                     for (int k = 0; k < 13; k++)
-                        register_value = register_value | ((request_address[6:2] == 5'(k)) ? counter[k] : 32'd0);
+                        read_select[20 + k] = (request_address[6:2] == 5'(k));
                     register_read_only = 1'b1;
                 end else begin
                     register_known = 1'b0;
@@ -165,18 +169,19 @@ module solver_lane #(
     end
 
     always_comb begin
-        status_code = STATUS_OK;
-        case (target)
-            TARGET_NONE:     status_code = STATUS_BAD_ADDRESS;
-            TARGET_REGISTER: begin
-                if (!register_known)                              status_code = STATUS_BAD_ADDRESS;
-                else if (request_write && register_read_only)     status_code = STATUS_READ_ONLY;
-                else if (request_write && register_halted && lane_running) status_code = STATUS_LANE_RUNNING;
-            end
-            TARGET_OUTPUT:   if (request_write) status_code = STATUS_READ_ONLY;
-            default:         if (lane_running)  status_code = STATUS_LANE_RUNNING;
-        endcase
+        read_value[0] = {31'b0, run};
+        read_value[1] = {last_window, fault_first, 6'b0, fault, lane_running};
+        read_value[2] = shape;
+        read_value[3] = band;
+        read_value[4] = {20'b0, switch_init};
+        read_value[5] = {11'b0, current_set, 4'b0, current_vector};
+        read_value[6] = {8'b0, device_kind};
+        read_value[7] = gate_map_word;
+        for (int k = 0; k < 12; k++) read_value[8 + k]  = {3'b0, hint[k]};
+        for (int k = 0; k < 13; k++) read_value[20 + k] = counter[k];
     end
+
+    always_ff @(posedge clk) read_select_held <= read_select;
 
     // ------------------------------------------------------------------------
     // Register port sequence: latch, access, answer
@@ -187,18 +192,45 @@ module solver_lane #(
     logic        counter_clear;
     logic        fault_clear;
 
-    // The decoded write is registered and performed in phase 1, which keeps
+    // The decoded write is registered and performed in phase 2, which keeps
     // the address decode off the paths into the memories.
     logic        write_control, write_shape, write_band, write_switch_init, write_device_kind, write_gate_map;
     logic        write_state_low, write_state_high, write_topology;
     logic [23:0] write_coeff;
     logic [11:0] write_hint;
 
-    assign write_enable = request_pending && request_phase == 3'd0 && request_write && status_code == STATUS_OK;
+    // The status is decided in phase 1 from the address decode held in phase
+    // 0, and the write strobes are registered from it for phase 2.
+    logic [7:0] status_held;
+    target_t    target_held;
+    logic       known_held, read_only_held, halted_held;
+
+    always_ff @(posedge clk) begin
+        target_held    <= target;
+        known_held     <= register_known;
+        read_only_held <= register_read_only;
+        halted_held    <= register_halted;
+    end
+
+    always_comb begin
+        status_held = STATUS_OK;
+        case (target_held)
+            TARGET_NONE:     status_held = STATUS_BAD_ADDRESS;
+            TARGET_REGISTER: begin
+                if (!known_held)                                  status_held = STATUS_BAD_ADDRESS;
+                else if (request_write && read_only_held)         status_held = STATUS_READ_ONLY;
+                else if (request_write && halted_held && lane_running) status_held = STATUS_LANE_RUNNING;
+            end
+            TARGET_OUTPUT:   if (request_write) status_held = STATUS_READ_ONLY;
+            default:         if (lane_running)  status_held = STATUS_LANE_RUNNING;
+        endcase
+    end
+
+    assign write_enable = request_pending && request_phase == 3'd1 && request_write && status_held == STATUS_OK;
 
     always_ff @(posedge clk) begin
         logic is_register;
-        is_register       = write_enable && target == TARGET_REGISTER;
+        is_register       = write_enable && target_held == TARGET_REGISTER;
         write_control     <= is_register && request_address[15:0] == 16'h0000;
         write_shape       <= is_register && request_address[15:0] == 16'h0008;
         write_band        <= is_register && request_address[15:0] == 16'h000C;
@@ -207,11 +239,11 @@ module solver_lane #(
         write_gate_map    <= is_register && request_address[15:0] == 16'h001C;
         for (int k = 0; k < 12; k++)
             write_hint[k] <= is_register && request_address[15:6] == 10'h001 && request_address[5:2] == 4'(k);
-        write_state_low   <= write_enable && target == TARGET_STATE && !request_address[2];
-        write_state_high  <= write_enable && target == TARGET_STATE && request_address[2];
+        write_state_low   <= write_enable && target_held == TARGET_STATE && !request_address[2];
+        write_state_high  <= write_enable && target_held == TARGET_STATE && request_address[2];
         for (int p = 0; p < 24; p++)
-            write_coeff[p] <= write_enable && target == TARGET_COEFF && coeff_position == 5'(p);
-        write_topology    <= write_enable && target == TARGET_TOPOLOGY;
+            write_coeff[p] <= write_enable && target_held == TARGET_COEFF && coeff_position == 5'(p);
+        write_topology    <= write_enable && target_held == TARGET_TOPOLOGY;
     end
 
 
@@ -242,14 +274,14 @@ module solver_lane #(
             request_phase   <= 3'd0;
         end else if (request_pending) begin
             request_phase <= request_phase + 3'd1;
-            if (request_phase == 3'd0) reg_status <= status_code;
+            if (request_phase == 3'd1) reg_status <= status_held;
             if (write_control) begin
                 run <= request_data[0];
                 if (request_data[0] && !lane_running) run_start <= 1'b1;
                 fault_clear   <= request_data[1];
                 counter_clear <= request_data[2];
             end
-            if (write_shape)       shape         <= request_data & 32'hFF0F_DF7F;
+            if (write_shape)       shape         <= request_data & 32'hFF7F_DF7F;
             if (write_band)        band          <= request_data;
             if (write_switch_init) switch_init   <= request_data[11:0];
             if (write_device_kind) device_kind   <= request_data[23:0];
@@ -260,7 +292,11 @@ module solver_lane #(
             // read data in three registered steps: register file and output
             // words, then the selection by target, then the answer
             if (request_phase == 3'd2) begin
-                register_held <= register_value;
+                logic [31:0] selected;
+                selected = '0;
+                for (int k = 0; k < 33; k++)
+                    selected = selected | (read_select_held[k] ? read_value[k] : 32'd0);
+                register_held <= selected;
                 output_held   <= output_full[request_address[4:3]];
             end
             if (request_phase == 3'd3) begin
@@ -401,12 +437,15 @@ module solver_lane #(
     logic               descriptor_load;
     logic               column_valid, column_first, column_last;
     logic               sums_ready, sums_ready_soon, check_enable;
-    logic               override;
-    logic signed [17:0] override_a [2];
-    logic signed [17:0] override_b [2];
-    logic signed [35:0] product [2];
+    logic [3:0]         borrow;
+    logic signed [17:0] override_a [4];
+    logic signed [17:0] override_b [4];
+    logic signed [35:0] product [4];
+    logic               curve_override;
+    logic signed [17:0] curve_a, curve_b;
+    logic signed [35:0] curve_product;
     logic [11:0]        switches;
-    logic [2:0]         slot_role  [24];
+    logic [3:0]         slot_role  [24];
     logic [3:0]         slot_index [24];
     logic [2:0]         read_quad, interp_read_quad;
     logic signed [40:0] read_sum   [4];
@@ -444,10 +483,14 @@ module solver_lane #(
         .operand             (operand_bypass ? bypass_value : snapshot_read_data),
         .sums_ready          (sums_ready),
         .sums_ready_soon     (sums_ready_soon),
-        .override            (override),
+        .borrow            (borrow),
         .override_a          (override_a),
         .override_b          (override_b),
         .product_out         (product),
+        .curve_override      (curve_override),
+        .curve_a             (curve_a),
+        .curve_b             (curve_b),
+        .curve_product       (curve_product),
         .slot_role           (slot_role),
         .slot_index          (slot_index),
         .read_quad           (read_quad),
@@ -529,6 +572,7 @@ module solver_lane #(
         .width                  (shape[12:8]),
         .batch_code             (shape[15:14]),
         .retry_limit            (shape[19:16]),
+        .monitor_quads_max      (shape[22:20]),
         .cycle_budget           (shape[31:24]),
         .gate_map               (gate_map),
         .hint                   (hint),
@@ -560,10 +604,14 @@ module solver_lane #(
         .column_first           (column_first),
         .column_last            (column_last),
         .check_enable           (check_enable),
-        .override               (override),
+        .borrow               (borrow),
         .override_a             (override_a),
         .override_b             (override_b),
         .product_in             (product),
+        .curve_override         (curve_override),
+        .curve_a                (curve_a),
+        .curve_b                (curve_b),
+        .curve_product          (curve_product),
         .switches               (switches),
         .slot_role              (slot_role),
         .slot_index             (slot_index),

@@ -405,7 +405,11 @@ module grassbird_top (
     // read yet.
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;
-    assign unused = interlock_n ^ flash_miso ^ (^window_number) ^ mem_window;
+
+    always_comb begin
+        unused = interlock_n ^ flash_miso ^ (^window_number) ^ mem_window;
+        for (int lane = 0; lane < LANES; lane++) unused ^= record_open[lane] ^ (^output_window[lane]);
+    end
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin

@@ -11,7 +11,7 @@ MASK36 = (1 << 36) - 1
 MAX36 = (1 << 35) - 1
 MIN36 = -(1 << 35)
 
-ROLE_STATE, ROLE_KROW, ROLE_CHI, ROLE_CLO, ROLE_CEXT, ROLE_OUT, ROLE_KOUT = 1, 2, 3, 4, 5, 6, 7
+ROLE_STATE, ROLE_KROW, ROLE_CHI, ROLE_CLO, ROLE_CEXT, ROLE_OUT, ROLE_KOUT, ROLE_CURV = 1, 2, 3, 4, 5, 6, 7, 8
 
 
 def sat36(v):
@@ -44,7 +44,8 @@ def record_time(k):
 
 class Lane:
     def __init__(self, n, m, w, batch_code, retry_limit, cycle_budget, band, gate_map, hints,
-                 switch_init, coeff, topology, states):
+                 switch_init, coeff, topology, states, monitor_quads=6):
+        self.monitor_quads = monitor_quads
         self.n, self.m, self.w = n, m, w
         self.B = 1 << batch_code
         self.retry_limit = retry_limit
@@ -70,15 +71,15 @@ class Lane:
 
     def evaluate(self, c, v, batches=None):
         """Rows of set c at operand vector v. Returns state, output and monitor results."""
-        dx, out0, dout = {}, {}, {}
+        dx, out0, dout, rows = {}, {}, {}, {}
         monitors = []
         for b in (range(self.B) if batches is None else batches):
             batch_monitors = []
             for q in range(6):
                 desc = [self.coeff[4 * q + r][((c * self.B + b) & 31) * 32 + 31] for r in range(4)]
-                role = [d >> 15 & 7 for d in desc]
-                index = [d >> 11 & 15 for d in desc]
-                sh = [d >> 6 & 31 for d in desc]
+                role = [d >> 14 & 15 for d in desc]
+                index = [d >> 10 & 15 for d in desc]
+                sh = [d >> 5 & 31 for d in desc]
                 acc = [0] * 4
                 for r in range(4):
                     for j in range(self.w):
@@ -91,6 +92,8 @@ class Lane:
                             op = operand_round(v[j])
                         acc[r] += cw * op
                 for r in range(4):
+                    if b == 0:
+                        rows[4 * q + r] = row_result(acc[r], sh[r])
                     if b == 0 and role[r] == ROLE_STATE:
                         dx[(4 * q + r)] = (index[r], row_result(acc[r], sh[r]))
                     if b == 0 and role[r] in (ROLE_OUT, ROLE_KOUT):
@@ -101,13 +104,23 @@ class Lane:
                     dy = row_result(acc[0], sh[0])
                     batch_monitors.append((index[0], y0, dy))
             monitors.append(batch_monitors)
-        return dx, out0, dout, monitors
+        self.rows = rows
+        return (dx, rows), out0, dout, monitors
 
     def state_slope(self, dx, i):
+        dx, rows = dx
         for p in sorted(dx):
-            if p < 16 and dx[p][0] == i:
-                return dx[p][1]
-        return 0
+            if dx[p][0] == i:
+                return dx[p][1], rows.get(p | 1, 0)
+        return 0, 0
+
+    def move(self, x, dx, i, f):
+        slope, curve = self.state_slope(dx, i)
+        g = round16(f * (65536 - f))
+        result = sat36(x + round16(slope * f) - round16(curve * g))
+        if DEBUG:
+            print('  MOVE i=%d x=%d slope=%d curve=%d f=%d g=%d -> %d' % (i, x, slope, curve, f, g, result))
+        return result
 
     def output_pair(self, out0, dout, o):
         for p in sorted(out0):
@@ -142,7 +155,7 @@ class Lane:
 
     def event_delay(self):
         nm = self.n + self.m
-        return 6 if nm <= 5 else max(8, nm + 1)
+        return 7 if nm <= 6 else max(9, nm + 1)
 
     def reload(self):
         return self.w + 3 if self.B > 1 else 0
@@ -150,10 +163,13 @@ class Lane:
     # ------------------------------------------------------------------ step
     def step(self, records, u0, du):
         n, m, w = self.n, self.m, self.w
+        if DEBUG:
+            print('STEP n=%d' % n)
         nf = n + 4
         cnt = self.counters
         start_x = list(self.x[:n])
-        v = self.x[:n] + list(u0[:m]) + list(du[:m])
+        duv = [sat36(d * 256) for d in du[:m]]
+        v = self.x[:n] + list(u0[:m]) + duv
         s = self.s
         valid, c = self.lookup(s)
         if not valid:
@@ -185,8 +201,9 @@ class Lane:
                 batch_incons = False
                 for (k, y0, dy) in bm:
                     on = s >> k & 1
-                    judged = dy if -self.band <= y0 <= self.band else y0
-                    if (on and judged < 0) or (not on and judged > 0):
+                    forbidden = y0 < 0 if on else y0 > 0
+                    slope_forbidden = dy < 0 if on else dy > 0
+                    if forbidden and (abs(y0) > self.band or slope_forbidden):
                         inconsistent |= 1 << k
                         batch_incons = True
                     y1 = y0 + dy
@@ -247,15 +264,15 @@ class Lane:
                 cnt['cut_fourth'] += 1
             if winner is None or cut == 'fourth':
                 if self.B > 1:
-                    publish = decide + self.reload() + 1 + nf + 9
+                    publish = decide + self.reload() + 1 + nf + 10
                 else:
-                    publish = (decide if self.early() else decide + 1) + nf + 8
+                    publish = (decide if self.early() else decide + 1) + nf + 9
                 break
             kind, tau, k = winner
             tn = t + tau
-            xs = [sat36(v[i] + round16(self.state_slope(dx, i) * tau)) for i in range(n)]
+            xs = [self.move(v[i], dx, i, tau) for i in range(n)]
             us = [sat36(u0[j] + round16(du[j] * tn)) for j in range(m)]
-            v = xs + us + list(du[:m])
+            v = xs + us + duv
             t = tn
             if kind == 'G':
                 shoot, _, gate = records[rec]
@@ -264,6 +281,11 @@ class Lane:
             else:
                 shoot = 0
                 s2 = s ^ (1 << k)
+                h = self.hints[k]
+                if s2 >> k & 1:
+                    s2 |= h & 0xFFF
+                else:
+                    s2 &= ~(h >> 12 & 0xFFF) & 0xFFF
             ok, c2 = self.lookup(s2)
             if kind == 'G' and shoot:
                 cnt['shoot'] += 1
@@ -291,18 +313,18 @@ class Lane:
         # finish from the last accepted segment
         if publish is None:
             if accepted is None:
-                accepted = (self.fallback_s, self.fallback_c, start_x + list(u0[:m]) + list(du[:m]), 0)
+                accepted = (self.fallback_s, self.fallback_c, start_x + list(u0[:m]) + duv, 0)
             sa, ca, va, ta = accepted
             if results_ok:
                 finish_run = finish_start + 1
             else:
                 results = self.evaluate(ca, va, batches=[0])[:3]
                 finish_run = finish_start + 1 + w + 3
-            publish = finish_run + nf + 9
+            publish = finish_run + nf + 10
         sa, ca, va, ta = accepted
         dx, out0, dout = results
         r = 65536 - ta
-        self.x = [sat36(va[i] + round16(self.state_slope(dx, i) * r)) for i in range(n)] + self.x[n:]
+        self.x = [self.move(va[i], dx, i, r) for i in range(n)] + self.x[n:]
         self.out = []
         for o in range(4):
             base, slope = self.output_pair(out0, dout, o)
@@ -325,9 +347,9 @@ class Lane:
 
     def check_fail(self, issue):
         if self.B > 1:
-            cost = self.B * (self.w + 17) + self.w + self.n + 17
+            cost = self.B * (self.w + 11 + self.monitor_quads) + self.w + self.n + 18
         else:
-            cost = self.w + 17 + self.n + (12 if self.early() else 13)
+            cost = self.w + 11 + self.monitor_quads + self.n + (13 if self.early() else 14)
         return issue + cost > self.cycle_budget
 
     def fault(self, cause):

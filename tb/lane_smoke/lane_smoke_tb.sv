@@ -89,6 +89,12 @@ module lane_smoke_tb;
                  dut.best_key[3:0], dut.sequencer.edge_fraction, dut.sequencer.record_pending,
                  dut.sequencer.time_now, dut.sequencer.vector, dut.sequencer.set);
     always @(posedge clk) if (debug && dut.output_valid) $display("PUBLISH window=%0d", dut.output_window);
+    always @(posedge clk) if (debug && dut.sequencer.s4_valid)
+        $display("  S4 kind=%0d dest=%0d slope=%0d curve=%0d base=%0d f=%0d g=%0d", dut.sequencer.s4_kind,
+                 dut.sequencer.s4_destination, dut.sequencer.s4_slope, dut.sequencer.s4_curve,
+                 dut.sequencer.s4_base_value, dut.sequencer.s4_fraction, dut.sequencer.curve_weight);
+    always @(posedge clk) if (debug && dut.sequencer.s9_valid)
+        $display("  S9 dest=%0d value=%0d", dut.sequencer.s9_destination, dut.sequencer.s9_value);
     always @(posedge clk) if (debug && dut.monitor.valid_pipe[3])
         $display("  MON idx=%0d y0=%0d dy=%0d seq=%0d", dut.monitor.index_pipe[2], dut.monitor.fresh_value,
                  dut.monitor.change_aligned, dut.monitor.sequence_pipe[3]);
@@ -124,6 +130,20 @@ module lane_smoke_tb;
             dut.best_valid && dut.sequencer.record_pending && edge_at_best != dut.edge_fraction) begin
             assertion_failures++;
             $display("ASSERT edge fraction changed between the candidate and DECIDE");
+        end
+    end
+
+    // a state item uses the parabola weight of its own fraction
+    always @(posedge clk) begin
+        longint f;
+        longint g;
+        if (dut.sequencer.s4_valid && dut.sequencer.s4_kind == dut.sequencer.ITEM_STATE) begin
+            f = longint'(dut.sequencer.s4_fraction);
+            g = (f * (65536 - f) + 32768) >>> 16;
+            if (longint'(dut.sequencer.curve_weight) != g) begin
+                assertion_failures++;
+                $display("ASSERT parabola weight %0d for fraction %0d, expected %0d", dut.sequencer.curve_weight, f, g);
+            end
         end
     end
 

@@ -39,7 +39,7 @@ def word18(v):
 
 
 def descriptor(role, index, sh):
-    return (role << 15) | (index << 11) | (sh << 6)
+    return (role << 14) | (index << 10) | (sh << 5)
 
 
 class Case:
@@ -57,10 +57,12 @@ class Case:
         self.coeff = [[0] * 1024 for _ in range(24)]
         sets = 32 >> batch_code
         used_sets = min(sets, 4)
+        self.monitor_quads = 0
         for c in range(used_sets):
+            self.monitor_quads_used = [0] * self.B
             quads = []
-            for i in range(0, n, 4):
-                quads.append(('state', list(range(i, min(n, i + 4)))))
+            for i in range(0, n, 2):
+                quads.append(('state', list(range(i, min(n, i + 2)))))
             for o in range(0, outputs, 2):
                 quads.append(('out', list(range(o, min(outputs, o + 2)))))
             live = [k for k in monitors if rng.random() < 0.8]
@@ -73,7 +75,8 @@ class Case:
                 block = (c * self.B + b) * 32
                 rows = []
                 if quad[0] == 'state':
-                    rows = [(1, i, rng.randint(*state_shift), coeff_bits) for i in quad[1]]
+                    for i in quad[1]:
+                        rows += [(1, i, rng.randint(*state_shift), coeff_bits), (8, i, rng.randint(*state_shift), coeff_bits)]
                 elif quad[0] == 'out':
                     for o in quad[1]:
                         rows += [(6, o, rng.randint(4, 20), coeff_bits), (7, o, rng.randint(8, 24), coeff_bits)]
@@ -81,12 +84,15 @@ class Case:
                     sh = rng.randint(0, 12)
                     rows = [(2, quad[1], rng.randint(4, 20), coeff_bits), (3, quad[1], sh, coeff_bits),
                             (4, quad[1], sh, coeff_bits), (5, quad[1], sh, 9)]
+                if quad[0] == 'mon':
+                    self.monitor_quads_used[b] += 1
                 for r, (role, index, sh, bits) in enumerate(rows):
                     p = 4 * q + r
                     self.coeff[p][block + 31] = descriptor(role, index, sh)
                     for j in range(self.w):
                         lim = (1 << (bits - 1)) - 1
                         self.coeff[p][block + j] = word18(rng.randint(-lim - 1, lim))
+            self.monitor_quads = max([self.monitor_quads] + self.monitor_quads_used)
         self.topology = [0] * 4096
         for s in range(4096):
             if switches and rng.random() < 0.05:
@@ -95,6 +101,8 @@ class Case:
         self.gate_map = [4 + g if g < 4 and switches else 15 for g in range(8)]
         self.hints = [0] * 12
         if switches:
+            for k in range(0, 4):
+                self.hints[k] = (rng.choice([0, 1 << ((k + 1) % 4)]) << 12) | rng.choice([0, 1 << ((k + 2) % 4)])
             for k in range(4, 8):
                 off = rng.choice([0, 1 << (k - 4)])
                 on = rng.choice([0, 1 << (k - 4)])
@@ -106,7 +114,7 @@ class Case:
 
     def image(self, f):
         shape = (self.n | self.m << 4 | self.w << 8 | self.batch_code << 14 | self.retry_limit << 16
-                 | self.budget << 24)
+                 | self.monitor_quads << 20 | self.budget << 24)
         f.write('W 000008 %08x\n' % shape)
         f.write('W 00000c %08x\n' % self.band)
         f.write('W 000018 %08x\n' % 0x0055AA)
@@ -136,7 +144,8 @@ def run_case(binary, name, case, steps, rng, record_rate, source_scale):
     script = os.path.join(BUILD, name, 'script.txt')
     result = os.path.join(BUILD, name, 'result.txt')
     lane = Lane(case.n, case.m, case.w, case.batch_code, case.retry_limit, case.budget, case.band,
-                case.gate_map, case.hints, case.switch_init, case.coeff, case.topology, case.states)
+                case.gate_map, case.hints, case.switch_init, case.coeff, case.topology, case.states,
+                case.monitor_quads)
     expected = []
     with open(script, 'w') as f:
         case.image(f)
