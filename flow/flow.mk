@@ -12,6 +12,7 @@ FLOW_LPF     ?= constraints/grassbird.lpf
 FLOW_SEED    ?= 1
 FLOW_SEEDS   ?= 1 2 3 4
 FLOW_THREADS ?= 3
+FLOW_FLOORPLAN ?= flow/floorplan.py
 
 FLOW_DEVICE  := --85k --package CABGA381 --speed 8
 FLOW_STAMP   := python3 flow/stamp.py
@@ -61,12 +62,13 @@ pack: $(FLOW_BUILD)/pack.log
 # Place and route
 # ----------------------------------------------------------------------------
 $(FLOW_SEEDDIR)/pnr.sha: $(FLOW_NETLIST) flow-force
-	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" \
+	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_FLOORPLAN) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" \
 	    "=$$(nextpnr-ecp5 --version 2>&1)"
 
 $(FLOW_SEEDDIR)/$(FLOW_TOP).config: $(FLOW_SEEDDIR)/pnr.sha $(FLOW_BUILD)/pins.txt
 	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
-	    --placer static --seed $(FLOW_SEED) --threads $(FLOW_THREADS) \
+	    --placer static --router router2 --seed $(FLOW_SEED) --threads $(FLOW_THREADS) \
+	    $(if $(FLOW_FLOORPLAN),--pre-place $(FLOW_FLOORPLAN)) \
 	    --report $(FLOW_SEEDDIR)/report.json --write $(FLOW_SEEDDIR)/routed.json --textcfg $@.tmp --log $(FLOW_SEEDDIR)/pnr.log --quiet
 	mv $@.tmp $@
 
