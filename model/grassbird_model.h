@@ -106,15 +106,15 @@ struct CycleCosts {
     int pass_fixed = 11;
     int divide = 9;
     int retry_issue = 3;
-    int event_issue = 5;
-    int event_issue_wide = 7;
-    int event_narrow = 5;
-    int finish = 11;
-    int finish_multi = 16;
-    int cut_before_pass = 13;
-    int cut_retry = 17;
+    int event_issue = 7;
+    int event_issue_wide = 9;
+    int event_narrow = 6;
+    int event_reload = 5;
+    int finish = 13;
+    int finish_multi = 18;
+    int cut_before_pass = 15;
+    int cut_retry = 19;
     int reload = 3;
-    int guard_pass = 17;
     int no_state = 1;
 
     int batch(int width, int monitor_quads, int crossings) const
@@ -123,12 +123,24 @@ struct CycleCosts {
     }
     int event_delay(int states, int sources) const
     {
-        return states + sources <= event_narrow ? event_issue : std::max(event_issue_wide, states + sources);
+        return states + sources <= event_narrow ? event_issue : std::max(event_issue_wide, states + sources + 1);
     }
-    int guard(int batches, int width, int states) const
+
+    // DECIDE to the next pass issue, and DECIDE to publish
+    int event_after(int batches, int width, int states, int sources) const
     {
-        int tail = batches > 1 ? width + states + finish_multi : states + finish + (states == 0 ? no_state : 0);
-        return batches * (width + guard_pass) + tail;
+        int delay = event_delay(states, sources);
+        return batches > 1 ? width + event_reload + delay : delay + (states == 0 ? no_state : 0);
+    }
+    int finish_after(int batches, int width, int states) const
+    {
+        return batches > 1 ? width + states + finish_multi : states + finish + (states == 0 ? no_state : 0);
+    }
+
+    // budget term added to the issue cycle of a checked pass
+    int guard(int batches, int width, int states, int monitor_quads) const
+    {
+        return batches * (width + pass_fixed + monitor_quads) + finish_after(batches, width, states);
     }
 };
 
@@ -296,6 +308,7 @@ public:
     int width() const { return (shape_ >> 8) & 0x1F; }
     int batches() const;
     int retry_limit() const { return (shape_ >> 16) & 0xF; }
+    int monitor_quads() const { return (shape_ >> 20) & 0x7; }
     int cycle_budget() const { return (shape_ >> 24) & 0xFF; }
     int set_count() const { return 32 / batches(); }
     const SetLayout& layout(int set) const { return layouts_[set]; }
@@ -308,6 +321,7 @@ public:
     uint16_t inconsistent(const Segment& segment) const;
     uint16_t crossing(const Segment& segment) const;
     uint16_t apply_gates(uint16_t vector, uint8_t gates) const;
+    uint16_t apply_crossing(uint16_t vector, int diode) const;
 
     CycleCosts costs;
 
@@ -394,6 +408,6 @@ struct EventBudget {
 
 int batches_for(int states, int live_monitors, int outputs = kOutputs);
 EventBudget event_budget(const CycleCosts& costs, int states, int sources, int live_monitors, int budget,
-                         int outputs = kOutputs);
+                         int outputs = kOutputs, int monitor_quads = -1);
 
 }  // namespace grassbird

@@ -415,6 +415,15 @@ uint16_t Lane::apply_gates(uint16_t vector, uint8_t gates) const
     return next & 0xFFF;
 }
 
+uint16_t Lane::apply_crossing(uint16_t vector, int diode) const
+{
+    uint16_t next = vector ^ uint16_t(1u << diode);
+    uint32_t hint = hint_[diode];
+    if ((next >> diode) & 1) next |= uint16_t(hint & 0xFFF);
+    else next &= uint16_t(~((hint >> 12) & 0xFFF));
+    return next & 0xFFF;
+}
+
 // ----------------------------------------------------------------------------
 // Record FIFO
 // ----------------------------------------------------------------------------
@@ -459,9 +468,9 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
     int b_count = batches();
     int budget = cycle_budget();
     int limit = retry_limit();
-    int extra = n == 0 ? costs.no_state : 0;
-    int finish_tail = (b_count > 1 ? w + n + costs.finish_multi : n + costs.finish) + extra;
-    int event_delay = costs.event_delay(n, m) + (b_count > 1 ? w + 5 : 0) + extra;
+    int finish_tail = costs.finish_after(b_count, w, n);
+    int event_delay = costs.event_after(b_count, w, n, m);
+    int guard_term = costs.guard(b_count, w, n, monitor_quads());
     int reload = w + costs.reload;
 
     int time = 0;
@@ -493,9 +502,9 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
 
     while (true) {
         // budget check before every pass after the first
-        if (!first && (issue + costs.guard(b_count, w, n) > budget || ++guard > 4096)) {
+        if (!first && (issue + guard_term > budget || ++guard > 4096)) {
             cut = kCutByCycles;
-            publish = issue + n + costs.cut_before_pass + extra;
+            publish = issue + n + costs.cut_before_pass;
             if (after_inconsistent) publish += reload;
             break;
         }
@@ -527,7 +536,7 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
             if (retry_count > limit) {
                 cut = kCutByRetry;
                 latch_fault(kFaultRetry);
-                publish = decide + w + n + costs.cut_retry + extra;
+                publish = decide + w + n + costs.cut_retry;
                 break;
             }
             uint16_t flipped = vector ^ flips;
@@ -584,7 +593,7 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
             ++next_record;
             kind = 'G';
         } else {
-            next = vector ^ uint16_t(1u << candidate.diode);
+            next = apply_crossing(vector, candidate.diode);
             kind = 'D';
         }
         int next_set = 0;
@@ -660,22 +669,24 @@ int batches_for(int states, int live_monitors, int outputs)
 }
 
 EventBudget event_budget(const CycleCosts& costs, int states, int sources, int live_monitors, int budget,
-                         int outputs)
+                         int outputs, int monitor_quads)
 {
     EventBudget result{};
     int n = states, w = states + 2 * sources;
     int b_count = batches_for(states, live_monitors, outputs);
-    int extra = n == 0 ? costs.no_state : 0;
-    int finish_tail = (b_count > 1 ? w + n + costs.finish_multi : n + costs.finish) + extra;
-    int event_delay = costs.event_delay(n, sources) + (b_count > 1 ? w + 5 : 0) + extra;
+    int finish_tail = costs.finish_after(b_count, w, n);
+    int event_delay = costs.event_after(b_count, w, n, sources);
 
     // monitor quads follow the state and output quads, six quads to a batch
     int pass = 0;
+    int largest = 0;
     int quad = (n + 1) / 2 + (outputs + 1) / 2;
     for (int b = 0; b < b_count; ++b) {
         int monitors = std::max(0, std::min(6 * b + 6, quad + live_monitors) - std::max(6 * b, quad));
         pass += costs.batch(w, monitors, 0);
+        largest = std::max(largest, monitors);
     }
+    if (monitor_quads < 0) monitor_quads = largest;
     result.batches = b_count;
     result.pass = pass;
     result.no_event = 1 + pass + finish_tail;
@@ -683,7 +694,7 @@ EventBudget event_budget(const CycleCosts& costs, int states, int sources, int l
     result.diode_event = costs.divide + event_delay + pass;
     result.retry = costs.retry_issue + pass;
 
-    auto fits = [&](int issue) { return issue + costs.guard(b_count, w, n) <= budget; };
+    auto fits = [&](int issue) { return issue + costs.guard(b_count, w, n, monitor_quads) <= budget; };
     int decide = 1 + pass;
     while (result.gate_events < 64 && fits(decide + event_delay)) {
         decide += event_delay + pass;

@@ -97,9 +97,9 @@ void print_budget_header()
                 "pass", "none", "gate", "diode", "retry", "1 gate", "3 gate", "3d+3r", "gates", "d+r");
 }
 
-void print_budget(int n, int m, int d, int outputs, int budget)
+void print_budget(int n, int m, int d, int outputs, int budget, int monitor_quads = -1)
 {
-    EventBudget e = event_budget(CycleCosts(), n, m, d, budget, outputs);
+    EventBudget e = event_budget(CycleCosts(), n, m, d, budget, outputs, monitor_quads);
     std::printf("%3d %3d %3d %3d %3d %3d %6d %5d %5d %5d %5d %5d %6d %6d %6d %6d %6d\n", n, m, d, outputs, n + 2 * m, e.batches,
                 budget, e.pass, e.no_event, e.gate_event, e.diode_event, e.retry, e.no_event + e.gate_event,
                 e.no_event + 3 * e.gate_event, e.no_event + 3 * (e.diode_event + e.retry), e.gate_events,
@@ -119,7 +119,7 @@ int events_table(const Options& options)
                 if (lane.layout(c).out[o].multiplier >= 0) outputs = std::max(outputs, o + 1);
         }
         print_budget_header();
-        print_budget(lane.states(), lane.sources(), live, outputs, lane.cycle_budget());
+        print_budget(lane.states(), lane.sources(), live, outputs, lane.cycle_budget(), lane.monitor_quads());
         return 0;
     }
 

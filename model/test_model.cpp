@@ -423,7 +423,7 @@ void test_registers()
     Lane lane = load(net, sources);
     uint32_t data = 0;
     check_equal("SHAPE read back", lane.read(reg::kShape, data) == kOk ? data : 0,
-                1 | (2 << 4) | (5 << 8) | (3 << 16) | (255u << 24));
+                1 | (2 << 4) | (5 << 8) | (3 << 16) | (3 << 20) | (255u << 24));
     lane.read(reg::kState + 4, data);
     check_equal("STATE high sign-extended", int32_t(data), -3);
     lane.read(reg::kTopology + 4 * 0x1B, data);
@@ -476,6 +476,37 @@ void test_hints()
     check_equal("unmapped gates ignored", lane.apply_gates(0x001, 0xFD), 0x001);
 }
 
+void test_crossing_hints()
+{
+    // diode 0 names diode 2 in its on mask, diode 2 names diode 1 in its off mask
+    RampOptions options;
+    options.retry_on_first = false;
+    TestNetwork net = ramp_network(options);
+    net.hint[0] = make_hint(0x004, 0x000, -1);
+    net.hint[2] = make_hint(0x000, 0x002, -1);
+    SourceGenerator sources;
+    Lane lane = load(net, sources);
+    check_equal("crossing on sets the on mask", lane.apply_crossing(0x000, 0), 0x005);
+    check_equal("crossing off leaves the on mask", lane.apply_crossing(0x005, 0), 0x004);
+    check_equal("crossing off clears the off mask", lane.apply_crossing(0x006, 2), 0x000);
+    check_equal("crossing on leaves the off mask", lane.apply_crossing(0x002, 2), 0x006);
+    check_equal("crossing without a hint", lane.apply_crossing(0x001, 1), 0x003);
+
+    // The hint switches diode 2 on with diode 0 at 1/8, where the ramp would reach it only at 3/4.
+    lane.write(reg::kControl, 1);
+    StepResult step = run_window(lane, sources, 0, {});
+    check_equal("hinted events", step.events, 2);
+    check_equal("hinted retries", step.retries, 0);
+    check_equal("hinted final vector", step.vector, 0x007);
+    check_equal("hinted changes listed", step.changes.size(), 3);
+    if (step.changes.size() == 3) {
+        check_equal("hinted diode with its crossing", step.changes[1].index * 65536 + step.changes[1].time,
+                    2 * 65536 + step.changes[0].time);
+        check_equal("hinted change kind", step.changes[1].kind, 'D');
+        check_near("diode 1 at 3/8", step.changes[2].time, 24576, 2);
+    }
+}
+
 // ----------------------------------------------------------------------------
 // Directed steps
 // ----------------------------------------------------------------------------
@@ -501,12 +532,13 @@ void test_three_events_and_retry()
     check_near("output 2 holds set 7", double(step.output[2]) / std::ldexp(1, 35), 7.0 / 8, 1e-5);
 
     // Five passes of 5 + 3 + 11 cycles, three crossing monitors divided in the first pass and one after
-    // the retry, three events of 5 cycles, one retry of 3 and the finish of n + 11.
+    // the retry, three events of 7 cycles, one retry of 3 and the finish of n + 13.
     CycleCosts costs;
     int pass = costs.batch(5, 3, 0);
-    int expected = 1 + 5 * pass + 4 * costs.divide + 3 * costs.event_issue + costs.retry_issue + 1 + costs.finish;
+    int expected = 1 + 5 * pass + 4 * costs.divide + 3 * costs.event_after(1, 5, 1, 2) + costs.retry_issue +
+                   costs.finish_after(1, 5, 1);
     check_equal("cycle count", step.cycles, expected);
-    check_equal("cycle count by hand", step.cycles, 162);
+    check_equal("cycle count by hand", step.cycles, 170);
     check_equal("EVENTS counter", lane.counter(kEvents), 3);
     check_equal("GATE_EVENTS counter", lane.counter(kGateEvents), 1);
     check_equal("DIODE_EVENTS counter", lane.counter(kDiodeEvents), 2);
@@ -608,12 +640,14 @@ void test_cycle_cut()
     check_equal("cycle cut", step.cut, kCutByCycles);
 
     // The first event is accepted at its lookup, and the budget check before its pass cuts the step,
-    // because 52 + (5 + 17) + 1 + 11 exceeds 80.
+    // because 54 + (5 + 11 + 3) + 1 + 13 exceeds 80.
     check_equal("events within 80 cycles", step.events, 1);
     CycleCosts costs;
     int issue = 1 + costs.batch(5, 3, 3) + costs.event_issue;
-    check_equal("cut pass issue cycle", issue, 52);
+    check_equal("cut pass issue cycle", issue, 54);
+    check_equal("budget term", costs.guard(1, 5, 1, 3), 33);
     check_equal("cycle count of the cut step", step.cycles, issue + 1 + costs.cut_before_pass);
+    check_equal("cycle count of the cut step by hand", step.cycles, 70);
     check_equal("boundary applies the gate", step.vector, 0x008);
     check_equal("CUT_CYCLES", lane.counter(kCutCycles), 1);
 }
@@ -762,6 +796,7 @@ int main(int argc, char** argv)
     test_dac();
     test_registers();
     test_hints();
+    test_crossing_hints();
     test_three_events_and_retry();
     test_curvature();
     test_fourth_event();

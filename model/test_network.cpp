@@ -70,10 +70,15 @@ std::vector<ImageWrite> TestNetwork::image() const
     std::vector<std::array<uint32_t, kMemoryWords>> memory(kMultipliers);
     for (auto& words : memory) words.fill(0);
 
+    // largest monitor-quad count of any batch of any set, for the SHAPE field MONITOR_QUADS
+    std::map<int, int> quads_in_block;
+    int monitor_quads = 0;
+
     auto put_row = [&](int set, int slot, int role, int index, const std::vector<int32_t>& c, int shift) {
         int batch = slot / kMultipliers;
         int p = slot % kMultipliers;
         if (batch >= batches) throw std::runtime_error("test network rows do not fit the batches");
+        if (role == kRoleKrow) monitor_quads = std::max(monitor_quads, ++quads_in_block[set * batches + batch]);
         int base = (set * batches + batch) * 32;
         for (int j = 0; j < w && j < int(c.size()); ++j) memory[p][base + j] = uint32_t(c[j]) & 0x3FFFF;
         memory[p][base + 31] = descriptor(role, index, shift);
@@ -132,7 +137,8 @@ std::vector<ImageWrite> TestNetwork::image() const
     auto source_write = [&](uint32_t offset, uint32_t data) { writes.push_back({false, offset, data, int(writes.size()) + 1}); };
 
     lane_write(reg::kShape, uint32_t(states) | (uint32_t(sources) << 4) | (uint32_t(w) << 8) | (uint32_t(code) << 14) |
-                                (uint32_t(retry_limit) << 16) | (uint32_t(cycle_budget) << 24));
+                                (uint32_t(retry_limit) << 16) | (uint32_t(monitor_quads & 7) << 20) |
+                                (uint32_t(cycle_budget) << 24));
     lane_write(reg::kBand, band);
     uint32_t kinds = 0;
     for (int k = 0; k < kSwitches; ++k) kinds |= uint32_t(kind[k] & 3) << (2 * k);

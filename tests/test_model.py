@@ -184,11 +184,11 @@ def test_events_table():
     pass_cycles, none, gate, diode, retry, one_gate, three_gate, three_diode, gates, diodes = fields[7:]
     assert (n, m, d, outputs, w, batches, budget) == (4, 1, 2, 4, 6, 1, 200)
     assert pass_cycles == 6 + 2 + 11
-    assert (none, gate, diode, retry) == (1 + 19 + 4 + 11, 5 + 19, 9 + 5 + 19, 3 + 19)
-    assert (one_gate, three_gate, three_diode) == (35 + 24, 35 + 3 * 24, 35 + 3 * (33 + 22))
-    # pass issues 25, 49, ... 145 pass the check c + 23 + 4 + 11 <= 200, and 169 does not
+    assert (none, gate, diode, retry) == (1 + 19 + 4 + 13, 7 + 19, 9 + 7 + 19, 3 + 19)
+    assert (one_gate, three_gate, three_diode) == (37 + 26, 37 + 3 * 26, 37 + 3 * (35 + 22))
+    # pass issues 27, 53, ... 157 pass the check c + (6 + 11 + 2) + 4 + 13 <= 200, and 183 does not
     assert gates == 6
-    # diode events with a retry: retry passes issue at 56 and 111, and the third at 166 is cut
+    # diode events with a retry: retry passes issue at 58 and 115, and the third at 175 is cut
     assert diodes == 2
 
     sweep = subprocess.run([str(RUNNER), "--events-table"], capture_output=True, text=True, timeout=60)

@@ -22,7 +22,9 @@ operands and every fresh monitor from its three partial products, with ``du`` br
 The consistency check, the detection with its exact division and tie rules, the parabolic rollback, the switch
 update through the gate map and hints, the table lookup, the three-event and retry limits, the invalid-vector
 and shoot-through faults and the finish follow that section and the decisions of the Lane Microarchitecture
-section. After a cut, the last kept record of the window is applied at the boundary.
+section. A gate record applies the masks of the transistors it switches, and a crossing diode applies its own
+on mask when it turns on and its own off mask when it turns off. After a cut, the last kept record of the window
+is applied at the boundary.
 
 The source generator interpolates the quarter-wave table ``S[i]`` and gives ``u(k)`` for step ``k``, counted
 from the first step after RUN. The DAC word of a channel is formed from the upper 18 bits of its output as the
@@ -93,28 +95,35 @@ Cycle accounting
 
 The model counts every step from cycle 1, the cycle after the source answer, to the publish cycle, which is the
 value of CYCLES_LAST. The constants of ``CycleCosts`` are listed in the following table, with ``w`` the operand
-width, ``n`` the states, ``m`` the sources, ``M`` the monitor quads of a batch and ``C`` its crossing monitors.
+width, ``n`` the states, ``m`` the sources, ``M`` the monitor quads of a batch, ``C`` its crossing monitors and
+``D`` the DECIDE cycle of a pass.
 
 ========================  =====  ===========================================================================
 Constant                  Value  Use
 ========================  =====  ===========================================================================
 ``pass_fixed``            11     each batch of a pass costs ``w + M + 11``
 ``divide``                9      per crossing monitor of a batch that divides
-``retry_issue``           3      a retry pass is issued 3 cycles after DECIDE
-``event_issue``           5      the pass after an event, ``n + m <= 5``
-``event_issue_wide``      7      the pass after an event, ``max(7, n + m)`` when ``n + m > 5``
-``finish``                11     publish ``n + 11`` after DECIDE, one batch
-``finish_multi``          16     publish ``w + n + 16`` after DECIDE, more batches
-``cut_before_pass``       13     publish ``n + 13`` after the cycle the cut pass would have issued in
-``cut_retry``             17     publish ``w + n + 17`` after DECIDE for the retry limit
+``retry_issue``           3      a retry pass is issued in ``D + 3``
+``event_issue``           7      the pass after an event is issued in ``D + 7`` when ``n + m <= 6``
+``event_issue_wide``      9      otherwise in ``D + max(9, n + m + 1)``
+``event_narrow``          6      the largest ``n + m`` with the short event delay
+``event_reload``          5      with more batches an event issues its pass ``w + 5`` cycles later
+``finish``                13     publish in ``D + n + 13``, one batch
+``finish_multi``          18     publish in ``D + w + n + 18``, more batches
+``cut_before_pass``       15     publish ``n + 15`` after the cycle the cut pass would have issued in
+``cut_retry``             19     publish in ``D + w + n + 19`` for the retry limit
 ``reload``                3      a reload of batch 0 adds ``w + 3``
-``guard_pass``            17     budget check per batch, ``w + 17``
-``no_state``              1      added to events and finishes when ``n = 0``
+``no_state``              1      added to every event and finish when ``n = 0`` with one batch
 ========================  =====  ===========================================================================
 
-A batch divides when one of its monitors crosses and no monitor of the pass up to that batch is inconsistent.
-With more than one batch an event issues its pass ``w + 5`` cycles later than with one. A cut before a pass
-reloads batch 0 only when that pass follows an inconsistent pass, because an event has already reloaded it.
+The first pass is issued in cycle 1. A batch divides when one of its monitors crosses and no monitor of the pass
+up to that batch is inconsistent. A cut before a pass reloads batch 0 only when that pass follows an inconsistent
+pass, because the accumulators still hold the last accepted segment after an event. The budget check before a
+pass issued in cycle ``c`` cuts the step when
+``c + B (w + 11 + Q) + F > CYCLE_BUDGET``, where ``Q`` is the MONITOR_QUADS field of SHAPE and ``F`` is the finish
+term (``n + 13``, ``n + 14`` for ``n = 0``, or ``w + n + 18`` with more batches). The check is skipped for the first
+pass of a step. A step therefore ends after CYCLE_BUDGET by nine cycles for each division of its last pass, and by
+the reload when its row sums were lost.
 
 Events per step
 ---------------
@@ -122,41 +131,45 @@ Events per step
 The events that fit a step follow from the cycle table and the budget check. The following table gives, for
 four outputs and a budget of 80 cycles, the cycles of a step without events, with one and three gate events, and
 with three diode events that each need one retry and one division, and the number of gate events and of diode
-events with a retry that the budget check lets through.
+events with a retry that the budget check lets through. ``Q`` is taken as the largest monitor-quad count of a
+batch of the shape, as the generator writes it. The figures are printed by ``grassbird_model --events-table``.
 
 ====  ====  ====  ====  ===  ========  =======  =======  ==============  =========  ============
 n     m     d     w     B    no event  1 gate   3 gate   3 diode, retry  gates, 80  diodes, 80
 ====  ====  ====  ====  ===  ========  =======  =======  ==============  =========  ============
-2     1     1     4     1    30        51       93       177             2          0
-2     1     4     4     2    57        105      201      339             0          0
-2     4     1     10    1    36        65       123      225             1          0
-2     4     4     10    2    75        143      279      453             0          0
-4     1     1     6     1    34        57       103      193             1          0
-4     1     4     6     2    65        119      227      377             0          0
-4     4     1     12    1    40        72       136      244             1          0
-4     4     4     12    2    83        158      308      494             0          0
-8     1     1     10    2    78        145      279      444             0          0
-8     4     4     16    2    99        190      372      582             0          0
-12    1     1     14    2    94        177      343      532             0          0
-12    4     12    20    4    185       362      716      1160            0          0
+2     1     1     4     1    32        55       101      185             2          0
+2     1     4     4     2    59        109      209      347             0          0
+2     4     1     10    1    38        67       125      227             1          0
+2     4     4     10    2    77        145      281      455             0          0
+4     1     1     6     1    36        61       111      201             1          0
+4     1     4     6     2    67        123      235      385             0          0
+4     4     1     12    1    42        75       141      249             1          0
+4     4     4     12    2    85        161      313      499             0          0
+8     1     1     10    2    80        148      284      449             0          0
+8     4     4     16    2    101       193      377      587             0          0
+12    1     1     14    2    96        180      348      537             0          0
+12    4     12    20    4    187       365      721      1165            0          0
 ====  ====  ====  ====  ===  ========  =======  =======  ==============  =========  ============
 
-The test networks, with their own output counts, are listed in the following table.
+The test networks, with their own output counts and the MONITOR_QUADS of their images, are listed in the
+following table. The two other inverter cases share the shape of inverter_rl.
 
 ===============  ====  ====  ====  =======  ===  ========  =======  =======  ==============  =========  ==========
 Network          n     m     d     outputs  B    no event  1 gate   3 gate   3 diode, retry  gates, 80  diodes, 80
 ===============  ====  ====  ====  =======  ===  ========  =======  =======  ==============  =========  ==========
-buck_dcm         2     1     1     4        1    30        51       93       177             2          0
-bridge_rc        2     1     4     2        1    33        57       105      198             1          0
-inverter_rl      2     4     4     2        1    39        71       135      246             1          0
-full_size        12    4     8     4        4    181       354      700      1132            0          0
+buck_dcm         2     1     1     4        1    32        55       101      185             2          0
+bridge_rc        2     1     4     2        1    35        61       113      206             1          0
+inverter_rl      2     4     4     2        1    41        73       137      248             1          0
+full_size        12    4     8     4        4    183       357      705      1137            0          0
 ===============  ====  ====  ====  =======  ===  ========  =======  =======  ==============  =========  ==========
 
-No shape completes a diode event whose new segment needs a retry within 80 cycles, because the retry pass is
-budget checked with six monitor quads in each batch. The retry pass of buck_dcm would publish in cycle 79, but
-its issue cycle 50 plus the check term ``w + 17 + n + 11`` is 84. On the bridge a diode pair turns on together,
-so the second diode of every commutation is found by a retry, the step is cut, and both diodes turn on at the
-start of the next step.
+No shape completes a diode event whose new segment needs a retry within 80 cycles. On buck_dcm the retry pass
+would be issued in cycle 52, and 52 plus the check term ``(w + 11 + Q) + n + 13 = 31`` is 83. On the bridge the
+two diodes of a pair turn on within one step. The pass after the first of them divides twice, so the second
+diode's event is accepted at its lookup, the pass after it would issue in cycle 80 and is cut, and the step
+publishes in cycle 97. The second diode is then switched on by the consistency check at the start of the next
+step. In 100,000 windows the model counts 30 diode events, 10 retries and 10 CYCLES cuts on bridge_rc, against
+30 retries and 20 cuts with the diode hints cleared.
 
 Decisions
 ---------
@@ -165,10 +178,19 @@ The model fixes the following points, which the Solver Lane and Lane Microarchit
 state for the earlier row layout.
 
 1. STATE, CURV, OUT and KOUT rows are found by role and index in any batch and quad of the set, the lowest batch
-   and position first. A monitor quad is a quad whose position 0 has role KROW, in any batch.
+   and position first. A monitor quad is a quad whose position 0 has role KROW, in any batch. The lane reads
+   these rows from batch 0 only, so the model and the lane differ on an image whose state or output rows spill
+   into batch 1, such as full_size.
 2. The source index of a step counts steps from RUN, so it keeps counting when the 16-bit window number wraps.
    ``du`` is ``sat36(u(k + 1) - u(k))``.
 3. Meta ``legs`` is a list of pairs of lane gate inputs. A pair whose two inputs are equal is unused.
+4. A cut step is finished from its last accepted segment, with that segment's start state, row sums and time,
+   as the Solver Lane section states. When no segment of the step was accepted, the step is finished from the
+   step-start state at ``t = 0`` in the fallback vector and set, and no pass is checked for it. The lane does the
+   same.
+5. The step-start lookup falls back to the vector and set of the last accepted segment of the previous step
+   (SWITCH_INIT with set 0 after RUN). The boundary application after a cut is looked up after the publish cycle
+   and costs no step cycles. A shoot-through last record is not applied at the boundary and not counted there.
 
 Verification
 ------------
@@ -176,16 +198,20 @@ Verification
 The unit tests (``build/model/test_model``, run by ``tests/test_model.py``) check the row arithmetic at its
 corners, the division and tie rules, the consistency band, the parabola, the sine table against the
 double-precision sine within ``2**-24`` of the amplitude, the sampler rule, the DAC words, the register port, the
-hints, the directed steps with their cycle counts, and a two-state network against a double-precision
-computation. With ``--perturb`` every check is judged against a wrong expectation and must fail.
+hints of gate records and of diode crossings, the directed steps with their cycle counts, and a two-state network
+against a double-precision computation. With ``--perturb`` every check is judged against a wrong expectation and must fail.
 
 The lane testbench (``tb/lane``, run by ``tests/test_lane.py``) loads an image into ``solver_lane`` through its
 register port and into the model, feeds the records and tokens of each window through a first-word-fall-through
 FIFO with random gaps between words, answers ``source_request`` after 1 to 8 cycles from the model's source
-generator, and compares ``output_window`` and ``output_value`` of every step. In the first 64 windows, every
+generator, and compares ``output_window``, ``output_value`` and the cycle count of every step. The cycle count is
+the number of cycles from the source answer to ``output_valid``, less one, which must equal the model's
+CYCLES_LAST. In the first 64 windows, every
 hundredth window and the last, it also reads OUTPUT, STATE, SWITCH_VECTOR, STATUS and every counter and compares
 status and data. It stops at the first mismatch and names the window, the quantity, the expected value and the
 value read. Directed cases cover three events with a retry in one step, a fourth event, a vector without a table
 entry, the retry limit at an event and at the step start, an invalid SWITCH_INIT, shoot-through records inside a
-window and at its end, the boundary application after a cut, a cut by cycles, RUN at a token, writes refused with
-LANE_RUNNING, record overflow and counter clearing.
+window and at its end, the boundary application after a cut, a cut by cycles, diode hints in both directions,
+an image of two batches, a network without states, RUN at a token, writes refused with LANE_RUNNING, record overflow and counter clearing. The network cases run
+2,000 windows each, and full_size is listed as an expected failure because the lane does not read rows outside
+batch 0.

@@ -99,6 +99,7 @@ public:
                 top_->source_change[j] = uint64_t(change[j]) & 0xFFFFFFFFFull;
             }
             source_pending_ = false;
+            answers_.push_back(cycle_);
         }
 
         top_->clk = 0;
@@ -258,6 +259,14 @@ public:
         } else {
             expect_true("source_request before the step", false, window);
         }
+        // Cycle 1 of a step follows the source answer, and output_valid follows the publish cycle.
+        if (!answers_.empty()) {
+            expect("step cycles (source answer to output_valid, less one)", uint64_t(result.cycles),
+                   got.cycle - answers_.front() - 1, window);
+            answers_.pop_front();
+        } else {
+            expect_true("source answer before the step", false, window);
+        }
         if (!token_cycles_.empty()) {
             latency_.push_back({long(got.cycle - token_cycles_.front()), result.cycles});
             token_cycles_.pop_front();
@@ -323,6 +332,7 @@ public:
     std::deque<Output> outputs_;
     std::deque<uint16_t> requests_;
     std::deque<uint64_t> token_cycles_;
+    std::deque<uint64_t> answers_;
     std::vector<std::pair<long, int>> latency_;
     int gap_percent_ = 20;
     uint64_t cycle_ = 0;
@@ -571,6 +581,60 @@ const std::vector<Directed>& directed_cases()
              bench.window(1, {{0, 0x01, false}}, true);
              step = bench.window(2, {{60, 0x00, false}, {61, 0x02, false}, {62, 0x00, false}, {63, 0x03, false}}, true);
              bench.window(3, {}, true);
+         }},
+        {"diode_hints",
+         [](Bench& bench) {
+             // Diode 0 turning on also switches diode 1 on, and diode 2 turning off also switches
+             // diode 1 off, each a retry too early, so both mask directions reach the retry path.
+             TestNetwork net = swing_network(40);
+             net.hint[0] = make_hint(0x002, 0x000, -1);
+             net.hint[2] = make_hint(0x000, 0x002, -1);
+             bench.load(net.image());
+             bench.start();
+             for (int w = 0; w < 120; ++w) bench.window(uint16_t(w), {}, w < 8 || w % 10 == 0);
+             bench.expect("model diode events", 18, bench.model_.counter(kDiodeEvents), 119);
+             bench.expect("model retries from the hints", 6, bench.model_.counter(kRetries), 119);
+         }},
+        {"two_batches",
+         [](Bench& bench) {
+             // an empty second batch: every pass costs a second w + 11, and events and finishes reload batch 0
+             TestNetwork net = ramp_network();
+             net.batches = 2;
+             bench.load(net.image());
+             bench.start();
+             StepResult step = bench.window(0, {{100, 0x01, false}}, true);
+             bench.expect("model events", 3, step.events, 0);
+             bench.window(1, {}, true);
+             bench.window(2, {{3, 0x00, false}}, true);
+         }},
+        {"no_states",
+         [](Bench& bench) {
+             // n = 0: a sine source alone crosses the threshold of diode 0 in both directions
+             TestNetwork net;
+             net.states = 0;
+             net.sources = 1;
+             net.band = 1 << 17;
+             net.kind = {kDiode, kTransistor};
+             net.gate[0] = 1;
+             net.source[0].mode = 2;
+             net.source[0].amplitude = fixed36(0.5);
+             net.source[0].frequency = uint32_t(4294967296.0 / 16);
+             for (int c = 0; c < 4; ++c) {
+                 TestSet set;
+                 set.monitor[0] = {1, 0};
+                 set.monitor_change[0] = {0, 1};
+                 set.output[0] = {0.5, 0};
+                 set.output_change[0] = {0, 0.5};
+                 set.output[1] = {0, 0};
+                 net.sets.push_back(set);
+             }
+             for (int vector = 0; vector < 4; ++vector) net.table[uint16_t(vector)] = vector;
+             bench.load(net.image());
+             bench.start();
+             for (int w = 0; w < 40; ++w)
+                 bench.window(uint16_t(w), w % 5 == 2 ? std::vector<EdgeRecord>{{70, 0x01, false}}
+                                                      : std::vector<EdgeRecord>{{30, 0x00, false}}, w < 8);
+             bench.expect_true("model diode events", bench.model_.counter(kDiodeEvents) >= 4, 39);
          }},
         {"counter_clear",
          [](Bench& bench) {
