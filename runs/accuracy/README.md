@@ -201,3 +201,37 @@ transition fell from 111,056 to 106,528. The case still fails for the stiff snub
 Not run: the bit-exact model and the lane RTL with diode hints (both still to follow), any run with a cycle
 budget, and the bit-exact model on the rebuilt images, whose loader refuses the new `LEG_PAIRS` write
 (`grassbird_model: image line 52: source write at 000080 refused with status 0x02`).
+
+## Bit-exact model with the lane's cycle table
+
+The bit-exact model at commit 90b482f, which agrees with the lane RTL bit for bit and cycle for cycle, was run
+with `python3 tools/accuracy.py --windows 100000` in a clean checkout of that commit. Each case runs with the
+`CYCLE_BUDGET` of 80 that its image sets. The share of reference transitions within one gate sample (6.667 ns)
+is listed in the following table against both references, with the misses after each share.
+
+| Case              | Sampled edges    | Exact edges      | Cut steps | Retries |
+|-------------------|------------------|------------------|-----------|---------|
+| buck_dcm          | 99.293 % (282)   | 93.507 % (2,589) | 3         | 0       |
+| inverter_rl       | 97.025 % (859)   | 96.990 % (869)   | 593       | 86      |
+| inverter_rl_dt500 | 73.782 % (7,566) | 73.581 % (7,624) | 4,909     | 75      |
+| bridge_rc         | 7.500 % (37)     | 7.500 % (37)     | 10        | 10      |
+| inverter_rl_start | 95.667 % (1,237) | 95.632 % (1,247) | 1,782     | 2,441   |
+| full_size         | 0.187 % (12,828) | 0.062 % (12,844) | 10,236    | 6,822   |
+
+Only buck_dcm meets 99 %, and only against the reference with sampled edges. The float lane, which runs the
+same algorithm without a cycle budget, reaches 100 % on buck_dcm, inverter_rl and bridge_rc and 99.595 % on
+inverter_rl_dt500, so the difference is the cycle budget. A cut step applies its remaining edges at the next
+boundary, and the error decays with the network's time constants, so each cut moves many later events.
+
+**Bridge.** Every turn-on of a diode pair needs one retry, because the on masks that would name the partner
+diode are unsafe (see the diode hints above). The retry pass does not fit the budget after the crossing's
+division, so the step is cut and the pair turns on at the next boundary. Each turn-off now fits, because the
+off masks take the partner diode off without a retry.
+
+**Inverter with 500 ns dead time.** Two legs often commutate in one window, which needs four events. At a pass
+cost of `w + M + 11 = 25` cycles, one gate event and its pass already take 55 of the 80 cycles.
+
+**Exact edges.** On buck_dcm the sampler's resolution of 6.667 ns is amplified by `(Vin - Vout) / Vout = 3` in the
+diode turn-off time, so 93.5 % is the figure against exact edge times. The requirement's 99 % against exact edges
+cannot be met there by any 150 MHz sampler, which is recorded as a contradiction between two figures of the
+specification.
