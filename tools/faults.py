@@ -15,6 +15,7 @@ run    applies every row in turn, runs the row's check on the copy and
 import argparse
 import csv
 import hashlib
+import os
 import random
 import re
 import shutil
@@ -165,6 +166,11 @@ def apply(row, destination):
     return index + 1, digest
 
 
+# A check that is itself a pytest run must not start the suite's shared builds
+# (whole-design synthesis among them) inside the copy.
+CHECK_ENVIRONMENT = dict(os.environ, GRASSBIRD_NO_PREBUILD="1")
+
+
 def baseline(rows, build):
     """Each check must pass on an unmodified copy, or a caught fault means nothing."""
     failures = 0
@@ -172,7 +178,7 @@ def baseline(rows, build):
         copy = build / f"baseline-{'-'.join(row['id'] for row in rows)}-{index}"
         apply({"file": "", "line": 0, "original": None, "planted": None}, copy)
         result = subprocess.run(check.split(), cwd=copy, capture_output=True, text=True,
-                                timeout=1800)
+                                timeout=1800, env=CHECK_ENVIRONMENT)
         state = "passes" if result.returncode == 0 else "FAILS"
         print(f"baseline check '{check}' exit {result.returncode} {state}")
         if result.returncode != 0:
@@ -188,7 +194,7 @@ def run(rows, build):
         line, digest = apply(row, copy)
         command = row["check"].split()
         result = subprocess.run(command, cwd=copy, capture_output=True, text=True,
-                                timeout=1800)
+                                timeout=1800, env=CHECK_ENVIRONMENT)
         caught = result.returncode != 0
         state = "caught" if caught else "MISSED"
         print(f"{row['id']} {row['file']}:{line} {row['operator']} "
