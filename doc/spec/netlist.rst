@@ -218,7 +218,7 @@ Network      Diode             On mask        Off mask
 buck_dcm     D1                none           none
 bridge_rc    d1, d2            none           d3, d4
 bridge_rc    d3, d4            none           d1, d2
-inverter_rl every diode       none           none
+inverter_rl  every diode       none           none
 full_size    d_h1, d_h2        the other die  the other die
 full_size    d_l1, d_l2        the other die  the other die
 full_size    d_c1 to d_c4      the other 3    the other 3
