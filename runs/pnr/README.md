@@ -78,7 +78,7 @@ monitor unit are the largest parts) and to keep the sampler out of the lane regi
 The placement of run 3 with the floorplan was written by a placement-only run of the same netlist and settings
 (`--no-route --timing-allow-fail --write`, a diagnostic run whose estimates matched the first one to the
 hundredth of a MHz). `runs/pnr/placement_run3.png` shows it, drawn by `tools/placement_png.py`, one pixel block
-per tile. The legend numbers are lanes 0 to 5 (0 to 5), scenario control (6), DAC units (7), samplers (8),
+per tile. The legend numbers are lanes 0, 2, 1, 3, 4 and 5 (0 to 5), scenario control (6), DAC units (7), samplers (8),
 host bridge (9), clocks and resets (10), output crossing (11), step counters (12) and the solve register
 decoder (13). The sampler (8) is pressed between lanes 0, 2 and 4 and the centre, far from its pins on the left
 edge, which explains its lower estimate.
