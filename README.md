@@ -76,8 +76,8 @@ target reached. The known issues that follow list everything else.
 | Host-link ordering and replay model-checked | 569,226 and 4,249 states, no error | `doc/spec/host_link_model.rst`, commit eee0ff2 | met |
 | Planted faults caught | 4 of 4 | `tests/faults/table.csv`, CI | met |
 | Top-level testbench line coverage 90% | 90.2% (before the lane revision) | `doc/spec/verification.rst`, commit 6b2d85b | not remeasured |
-| CI wall time about 20 minutes | 10 min 20 s for `.ci/run` | clean clone of commit e376a38 | met |
-| CI test results | 161 passed, 5 failed, 2 expected failures; the 5 failed groups hold only the checks of known issues 4, 6 and 12, which later commits mark as expected failures | same | open |
+| CI wall time about 20 minutes | 10 min 3 s for `.ci/run` with an empty HOME | clean clone of commit 7dd020d | met |
+| CI test results | 161 passed, 7 expected failures (five top-level groups holding only the checks of known issues 4, 6 and 12, the full-size lane case of item 7, and the full-size float-lane accuracy test) | same | met, with the listed misses |
 
 
 ## Known issues
