@@ -9,7 +9,7 @@ PYTHON     ?= python3
 JOBS       ?= 6
 RTL        := $(sort $(wildcard rtl/*/*.sv))
 
-.PHONY: test lint synth pack pnr seeds ooc model accuracy long bitstream release faults clean
+.PHONY: test lint synth pack pnr route-once seeds ooc model accuracy long bitstream release faults clean
 
 test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider -n $(JOBS) tests
@@ -30,6 +30,9 @@ pack:
 
 pnr:
 	$(FLOW) timing bitstream FLOW_SEED=1
+
+route-once:
+	$(FLOW) route-once FLOW_SEED=1
 
 seeds:
 	for seed in 1 2 3 4; do $(FLOW) timing FLOW_SEED=$$seed > build/flow/seed$$seed.out 2>&1 & done; wait

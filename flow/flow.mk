@@ -20,7 +20,7 @@ FLOW_NETLIST := $(FLOW_BUILD)/$(FLOW_TOP).json
 FLOW_SEEDDIR := $(FLOW_BUILD)/seed$(FLOW_SEED)
 FLOW_CLOCKS  := --expect clk_solve=90 --expect clk_sample=150 --expect clk_mem=100 --expect usb_clk=60
 
-.PHONY: synth pack pins pnr timing bitstream pnr-seeds flow-force
+.PHONY: synth pack pins pnr timing bitstream pnr-seeds route-once flow-force
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -86,6 +86,47 @@ timing: $(FLOW_SEEDDIR)/timing.txt
 
 pnr-seeds:
 	for seed in $(FLOW_SEEDS); do $(MAKE) -f flow/flow.mk timing FLOW_SEED=$$seed || status=1; done; exit $${status:-0}
+
+# ----------------------------------------------------------------------------
+# Route once, before closure
+# ----------------------------------------------------------------------------
+# The same run with --timing-allow-fail, so a routed image and its figures
+# exist while clocks still fail. Its timing table lists every failing clock
+# with its worst path and does not stop the target. The signoff runs above
+# never take this option.
+FLOW_ROUTEDIR := $(FLOW_BUILD)/route$(FLOW_SEED)
+
+$(FLOW_ROUTEDIR)/pnr.sha: $(FLOW_NETLIST) flow-force
+	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_FLOORPLAN) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" \
+	    "=$$(nextpnr-ecp5 --version 2>&1)"
+
+$(FLOW_ROUTEDIR)/$(FLOW_TOP).config: $(FLOW_ROUTEDIR)/pnr.sha $(FLOW_BUILD)/pins.txt
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
+	    --placer static --router router2 --seed $(FLOW_SEED) --threads $(FLOW_THREADS) --timing-allow-fail \
+	    $(if $(FLOW_FLOORPLAN),--pre-place $(FLOW_FLOORPLAN)) \
+	    --report $(FLOW_ROUTEDIR)/report.json --write $(FLOW_ROUTEDIR)/routed.json --textcfg $@.tmp \
+	    --log $(FLOW_ROUTEDIR)/pnr.log --quiet
+	mv $@.tmp $@
+
+$(FLOW_ROUTEDIR)/timing.txt: $(FLOW_ROUTEDIR)/$(FLOW_TOP).config
+	@# exit 1 is a timing miss, which this run records; 2 is a broken report
+	python3 tools/timing_report.py --paths $(FLOW_ROUTEDIR)/report.json $(FLOW_CLOCKS) > $@.tmp; \
+	    test $$? -le 1 || (cat $@.tmp; rm -f $@.tmp; false)
+	@if grep -q "Hold/min time violation" $(FLOW_ROUTEDIR)/pnr.log; then \
+	    echo "hold: violations in the nextpnr log" >> $@.tmp; \
+	    grep -A12 "Hold/min time violation" $(FLOW_ROUTEDIR)/pnr.log | head -40 >> $@.tmp; \
+	else echo "hold: no violation in the nextpnr log" >> $@.tmp; fi
+	mv $@.tmp $@
+	@cat $@
+
+$(FLOW_ROUTEDIR)/$(FLOW_TOP).bit: $(FLOW_ROUTEDIR)/timing.txt
+	ecppack --compress $(FLOW_ROUTEDIR)/$(FLOW_TOP).config $@.tmp
+	mv $@.tmp $@
+
+$(FLOW_ROUTEDIR)/placement.png: $(FLOW_ROUTEDIR)/timing.txt
+	python3 tools/placement_png.py $(FLOW_ROUTEDIR)/routed.json $@
+
+route-once: $(FLOW_ROUTEDIR)/$(FLOW_TOP).bit $(FLOW_ROUTEDIR)/placement.png
 
 # ----------------------------------------------------------------------------
 # Bitstream

@@ -137,6 +137,21 @@ def test_timing_report_fails_on_long_crossing(tmp_path):
     assert result.returncode == 1 and "crossing clk_sample -> clk_solve" in result.stdout
 
 
+def test_timing_report_lists_worst_paths():
+    result = run(PYTHON, "tools/timing_report.py", "--paths", CASES / "report_pass.json", *EXPECT)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "Worst paths" in result.stdout and "  from " in result.stdout
+
+
+def test_timing_report_fails_on_empty_path(tmp_path):
+    report = json.loads((CASES / "report_pass.json").read_text())
+    report["critical_paths"][0]["path"] = []
+    path = tmp_path / "report.json"
+    path.write_text(json.dumps(report))
+    result = run(PYTHON, "tools/timing_report.py", "--paths", path, *EXPECT)
+    assert result.returncode == 2 and "has no steps" in result.stderr
+
+
 def test_timing_report_fails_on_unreadable_file(tmp_path):
     path = tmp_path / "report.json"
     path.write_text('{"fmax": ')

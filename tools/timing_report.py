@@ -51,6 +51,22 @@ def parse_expect(items):
     return expected
 
 
+def worst_paths(paths):
+    lines = []
+    for path in paths:
+        steps = path.get("path")
+        if not isinstance(steps, list) or not steps:
+            raise ReportError(f"critical path {path.get('from')} -> {path.get('to')} has no steps")
+        start, end = steps[0]["from"], steps[-1]["to"]
+        logic = sum(float(step["delay"]) for step in steps if step.get("type") != "routing")
+        routing = sum(float(step["delay"]) for step in steps if step.get("type") == "routing")
+        lines.append(f"{clock_name(path['from'])} -> {clock_name(path['to'])}: {path_delay(path):.3f} ns "
+                     f"({logic:.3f} logic, {routing:.3f} routing, {len(steps)} steps)")
+        lines.append(f"  from {start['cell']} ({start['loc'][0]},{start['loc'][1]}) {start['port']}")
+        lines.append(f"  to   {end['cell']} ({end['loc'][0]},{end['loc'][1]}) {end['port']}")
+    return lines
+
+
 def summarize(report, expected, crossing_limit):
     failures = []
     lines = []
@@ -130,6 +146,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--expect", action="append", default=[], metavar="CLOCK=MHZ",
                         help="a clock that must be in the report with this target")
+    parser.add_argument("--paths", action="store_true", help="also print the worst path of each clock pair")
     parser.add_argument("--crossing-limit", type=float, default=None, metavar="NS",
                         help="largest routed crossing delay, default the shorter period of its two clocks")
     args = parser.parse_args()
@@ -140,6 +157,8 @@ def main():
         if not isinstance(report, dict):
             raise ReportError("report is not a JSON object")
         lines, failures = summarize(report, parse_expect(args.expect), args.crossing_limit)
+        if args.paths:
+            lines += ["", "Worst paths"] + worst_paths(section(report, "critical_paths"))
     except (OSError, json.JSONDecodeError, ReportError) as error:
         print(f"timing_report: {args.report}: {error}", file=sys.stderr)
         return 2
