@@ -117,13 +117,22 @@ struct CycleCosts {
     int reload = 3;
     int no_state = 1;
 
+    // alternative lanes, model only
+    int event_wide_extra = 1;
+    bool speculate = false;
+    int column_start = 1;
+    int sum_offset = 5;
+    int interpolate_lead = 9;
+    int sign_lead = 10;
+
     int batch(int width, int monitor_quads, int crossings) const
     {
         return width + monitor_quads + pass_fixed + divide * crossings;
     }
     int event_delay(int states, int sources) const
     {
-        return states + sources <= event_narrow ? event_issue : std::max(event_issue_wide, states + sources + 1);
+        return states + sources <= event_narrow ? event_issue
+                                                : std::max(event_issue_wide, states + sources + event_wide_extra);
     }
 
     // DECIDE to the next pass issue, and DECIDE to publish
@@ -142,7 +151,34 @@ struct CycleCosts {
     {
         return batches * (width + pass_fixed + monitor_quads) + finish_after(batches, width, states);
     }
+
+    // Speculation on known times, one batch only. The du columns go first, the pass of a pending gate edge
+    // is issued from the row sums before DECIDE, and otherwise the finish is interpolated before DECIDE.
+    int speculative_event_delay(int states, int sources) const
+    {
+        return std::max(retry_issue, event_delay(states, sources) - sources);
+    }
+    int speculative_issue(int width, int sources) const
+    {
+        return width + std::max(column_start, sum_offset + interpolate_lead - column_start - sources);
+    }
+    int sign_decide(int sums_final, int items, int plain_decide, int crossings) const
+    {
+        return crossings ? std::max(sums_final + items, plain_decide - 1) + crossings - 1 + sign_lead : plain_decide;
+    }
+    int speculative_publish(int issue, int decide, int width, int states) const
+    {
+        return std::max(decide + 1, issue + width + sum_offset + states + finish + 1 + (states == 0 ? no_state : 0));
+    }
+    int speculative_guard(int width, int states, int monitor_quads) const
+    {
+        return speculative_publish(0, width + pass_fixed + monitor_quads, width, states);
+    }
 };
+
+// Lane variants of the model: the present lane, a pipeline built for the 90 MHz solve clock, and
+// speculation on known times on either pipeline.
+CycleCosts lane_costs(bool pipeline90, bool speculate);
 
 // ----------------------------------------------------------------------------
 // Edge records and window tokens
@@ -409,5 +445,11 @@ struct EventBudget {
 int batches_for(int states, int live_monitors, int outputs = kOutputs);
 EventBudget event_budget(const CycleCosts& costs, int states, int sources, int live_monitors, int budget,
                          int outputs = kOutputs, int monitor_quads = -1);
+
+// Cycle count of one scripted step of one batch: each letter is the outcome of a pass, G a gate event,
+// D a diode event with one division, R an inconsistent pass, F the finish. Returns the publish cycle, or
+// -1 when the budget check cuts the step, and the events accepted before the end.
+int scripted_cycles(const CycleCosts& costs, int states, int sources, int monitor_quads, int guard_quads,
+                    int budget, const std::string& script, int* events = nullptr);
 
 }  // namespace grassbird

@@ -15,6 +15,32 @@ const char* const kCounterNames[kCounterCount] = {
 
 const char* const kCutNames[4] = {"-", "FOURTH", "RETRY", "CYCLES"};
 
+CycleCosts lane_costs(bool pipeline90, bool speculate)
+{
+    CycleCosts costs;
+    costs.speculate = speculate;
+    if (!pipeline90) return costs;
+
+    // Stages merged for the 90 MHz solve clock, two radix-4 steps of the divider per cycle
+    costs.pass_fixed = 5;
+    costs.divide = 5;
+    costs.retry_issue = 2;
+    costs.event_issue = 3;
+    costs.event_issue_wide = 4;
+    costs.event_wide_extra = -5;
+    costs.event_reload = 2;
+    costs.finish = 7;
+    costs.finish_multi = 9;
+    costs.cut_before_pass = 9;
+    costs.cut_retry = 10;
+    costs.reload = 0;
+    costs.column_start = 0;
+    costs.sum_offset = 2;
+    costs.interpolate_lead = 4;
+    costs.sign_lead = 4;
+    return costs;
+}
+
 Lane::Lane(CycleCosts costs_in)
     : costs(costs_in), memory_(kMultipliers), layouts_(32), coefficient_(kMultipliers)
 {
@@ -472,6 +498,12 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
     int event_delay = costs.event_after(b_count, w, n, m);
     int guard_term = costs.guard(b_count, w, n, monitor_quads());
     int reload = w + costs.reload;
+    bool speculate = costs.speculate && b_count == 1;
+    if (speculate) {
+        event_delay = costs.speculative_event_delay(n, m);
+        guard_term = costs.speculative_guard(w, n, monitor_quads());
+    }
+    int earliest_decide = 0;
 
     int time = 0;
     int retry_count = 0;
@@ -528,6 +560,15 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
             decide += costs.batch(w, layout.monitor_quads[b], consistent_so_far ? divided : 0);
         }
 
+        // A kept speculative pass decides after the pass it was issued from.
+        int plain_decide = issue + costs.batch(w, layout.monitor_quads[0], 0);
+        int sums_final = issue + w + costs.sum_offset;
+        if (speculate) {
+            decide = std::max(decide, earliest_decide);
+            plain_decide = std::max(plain_decide, earliest_decide);
+            earliest_decide = 0;
+        }
+
         // consistency check
         if (flips) {
             ++retry_count;
@@ -568,13 +609,24 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
         // detection
         const EdgeRecord* record = next_record < records_.size() ? &records_[next_record] : nullptr;
         Candidate candidate = detect(segment, record);
-        if (!candidate.found) {
-            publish = decide + finish_tail;
-            break;
+        int speculative_pass = 0;
+        if (speculate) {
+            // The divider runs only when a diode can win, and sign tests on the interpolator clear the
+            // crossings that fall after the known time (the gate edge, or the step end).
+            int crossings = 0;
+            for (int k = 0; k < kSwitches; ++k) crossings += (crosses >> k) & 1;
+            bool gate_known = record && result.events < 3;
+            if (result.events == 3) decide = plain_decide;
+            else if (!candidate.found || candidate.record)
+                decide = costs.sign_decide(sums_final, gate_known ? n + m : n + kOutputs, plain_decide, crossings);
+            if (gate_known && candidate.record) {
+                int start = issue + costs.speculative_issue(w, m);
+                if (start + guard_term <= budget) speculative_pass = start;
+            }
         }
-        if (result.events == 3) {
-            cut = kCutByFourth;
-            publish = decide + finish_tail;
+        if (!candidate.found || result.events == 3) {
+            publish = speculate ? costs.speculative_publish(issue, decide, w, n) : decide + finish_tail;
+            if (candidate.found) cut = kCutByFourth;
             break;
         }
 
@@ -582,6 +634,10 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
         for (int i = 0; i < n; ++i) x[i] = sat36(x[i] + parabola(segment.dx[i], segment.ec[i], candidate.tau));
         time += candidate.tau;
         issue = decide + event_delay;
+        if (speculative_pass && speculative_pass < issue) {
+            issue = speculative_pass;
+            earliest_decide = decide + 1;
+        }
         retry_count = 0;
 
         // switch update and lookup
@@ -668,6 +724,43 @@ int batches_for(int states, int live_monitors, int outputs)
     return 0;
 }
 
+int scripted_cycles(const CycleCosts& costs, int states, int sources, int monitor_quads, int guard_quads,
+                    int budget, const std::string& script, int* events)
+{
+    int n = states, m = sources, w = states + 2 * sources;
+    bool speculate = costs.speculate;
+    int event_delay = speculate ? costs.speculative_event_delay(n, m) : costs.event_after(1, w, n, m);
+    int guard_term = speculate ? costs.speculative_guard(w, n, guard_quads) : costs.guard(1, w, n, guard_quads);
+    int issue = 1, earliest_decide = 0, accepted = 0;
+    if (events) *events = 0;
+    for (size_t k = 0; k < script.size(); ++k) {
+        if (k > 0 && issue + guard_term > budget) return -1;
+        char outcome = script[k];
+        int plain = std::max(issue + costs.batch(w, monitor_quads, 0), earliest_decide);
+        earliest_decide = 0;
+        if (outcome == 'R') {
+            issue = plain + costs.retry_issue;
+        } else if (outcome == 'D') {
+            issue = std::max(issue + costs.batch(w, monitor_quads, 1), plain) + event_delay;
+            if (events) *events = ++accepted;
+        } else if (outcome == 'G') {
+            int next = plain + event_delay;
+            int start = issue + costs.speculative_issue(w, m);
+            if (speculate && start + guard_term <= budget && start < next) {
+                next = start;
+                earliest_decide = plain + 1;
+            }
+            issue = next;
+            if (events) *events = ++accepted;
+        } else if (outcome == 'F') {
+            return speculate ? costs.speculative_publish(issue, plain, w, n) : plain + costs.finish_after(1, w, n);
+        } else {
+            return -1;
+        }
+    }
+    return -1;
+}
+
 EventBudget event_budget(const CycleCosts& costs, int states, int sources, int live_monitors, int budget,
                          int outputs, int monitor_quads)
 {
@@ -688,6 +781,30 @@ EventBudget event_budget(const CycleCosts& costs, int states, int sources, int l
     }
     if (monitor_quads < 0) monitor_quads = largest;
     result.batches = b_count;
+
+    // speculation follows the step rules through a scripted step
+    if (costs.speculate && b_count == 1) {
+        auto cycles = [&](const std::string& script) {
+            return scripted_cycles(costs, n, sources, largest, monitor_quads, 1 << 20, script);
+        };
+        auto fitting = [&](const std::string& unit) {
+            int count = 0;
+            std::string script = unit;
+            while (count < 64 && scripted_cycles(costs, n, sources, largest, monitor_quads, budget, script + "F") > 0) {
+                ++count;
+                script += unit;
+            }
+            return count;
+        };
+        result.pass = pass;
+        result.no_event = cycles("F");
+        result.gate_event = cycles("GF") - result.no_event;
+        result.diode_event = cycles("DF") - result.no_event;
+        result.retry = cycles("RF") - result.no_event;
+        result.gate_events = fitting("G");
+        result.diode_events_with_retry = fitting("DR");
+        return result;
+    }
     result.pass = pass;
     result.no_event = 1 + pass + finish_tail;
     result.gate_event = event_delay + pass;

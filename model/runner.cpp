@@ -26,6 +26,10 @@ struct Options {
     int cycle_budget = -1;
     bool events_table = false;
     int states = -1, sources = -1, live = -1, outputs = kOutputs;
+    bool pipeline90 = false;
+    bool speculate = false;
+
+    CycleCosts costs() const { return lane_costs(pipeline90, speculate); }
 };
 
 [[noreturn]] void usage(const char* message)
@@ -33,8 +37,9 @@ struct Options {
     std::fprintf(stderr,
                  "grassbird_model: %s\n"
                  "usage: grassbird_model --case DIR --windows N --out DIR [--lane L] [--cycle-budget C]\n"
+                 "                       [--pipeline90] [--speculate]\n"
                  "       grassbird_model --events-table [--case DIR | --n N --m M --live D [--outputs O]]\n"
-                 "                       [--cycle-budget C]\n",
+                 "                       [--cycle-budget C] [--pipeline90] [--speculate]\n",
                  message);
     std::exit(2);
 }
@@ -62,6 +67,8 @@ Options parse(int argc, char** argv)
         else if (option == "--lane") options.lane = int(number(value(), "--lane"));
         else if (option == "--cycle-budget") options.cycle_budget = int(number(value(), "--cycle-budget"));
         else if (option == "--events-table") options.events_table = true;
+        else if (option == "--pipeline90") options.pipeline90 = true;
+        else if (option == "--speculate") options.speculate = true;
         else if (option == "--n") options.states = int(number(value(), "--n"));
         else if (option == "--m") options.sources = int(number(value(), "--m"));
         else if (option == "--live") options.live = int(number(value(), "--live"));
@@ -97,9 +104,9 @@ void print_budget_header()
                 "pass", "none", "gate", "diode", "retry", "1 gate", "3 gate", "3d+3r", "gates", "d+r");
 }
 
-void print_budget(int n, int m, int d, int outputs, int budget, int monitor_quads = -1)
+void print_budget(const CycleCosts& costs, int n, int m, int d, int outputs, int budget, int monitor_quads = -1)
 {
-    EventBudget e = event_budget(CycleCosts(), n, m, d, budget, outputs, monitor_quads);
+    EventBudget e = event_budget(costs, n, m, d, budget, outputs, monitor_quads);
     std::printf("%3d %3d %3d %3d %3d %3d %6d %5d %5d %5d %5d %5d %6d %6d %6d %6d %6d\n", n, m, d, outputs, n + 2 * m, e.batches,
                 budget, e.pass, e.no_event, e.gate_event, e.diode_event, e.retry, e.no_event + e.gate_event,
                 e.no_event + 3 * e.gate_event, e.no_event + 3 * (e.diode_event + e.retry), e.gate_events,
@@ -109,7 +116,7 @@ void print_budget(int n, int m, int d, int outputs, int budget, int monitor_quad
 int events_table(const Options& options)
 {
     if (!options.case_dir.empty()) {
-        Lane lane;
+        Lane lane(options.costs());
         SourceGenerator sources;
         load_case(options, lane, sources);
         int live = 0, outputs = 0;
@@ -119,7 +126,8 @@ int events_table(const Options& options)
                 if (lane.layout(c).out[o].multiplier >= 0) outputs = std::max(outputs, o + 1);
         }
         print_budget_header();
-        print_budget(lane.states(), lane.sources(), live, outputs, lane.cycle_budget(), lane.monitor_quads());
+        print_budget(options.costs(), lane.states(), lane.sources(), live, outputs, lane.cycle_budget(),
+                     lane.monitor_quads());
         return 0;
     }
 
@@ -128,13 +136,13 @@ int events_table(const Options& options)
     if (options.states >= 0) {
         int n = options.states, m = std::max(options.sources, 0), d = std::max(options.live, 0);
         if (batches_for(n, d, options.outputs) == 0) usage("the rows do not fit four batches");
-        print_budget(n, m, d, options.outputs, budget);
+        print_budget(options.costs(), n, m, d, options.outputs, budget);
         return 0;
     }
     for (int n = 1; n <= kMaxStates; ++n)
         for (int m = 1; m <= kSources; ++m)
             for (int d = 0; d <= kSwitches; ++d)
-                if (batches_for(n, d, options.outputs)) print_budget(n, m, d, options.outputs, budget);
+                if (batches_for(n, d, options.outputs)) print_budget(options.costs(), n, m, d, options.outputs, budget);
     return 0;
 }
 
@@ -166,7 +174,7 @@ int run_case(const Options& options)
     if (options.windows < 1) usage("--windows must be at least 1");
 
     auto begin = std::chrono::steady_clock::now();
-    Lane lane;
+    Lane lane(options.costs());
     SourceGenerator sources;
     load_case(options, lane, sources);
     std::vector<Leg> legs = read_legs(options.case_dir + "/meta.json");

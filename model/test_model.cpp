@@ -652,6 +652,83 @@ void test_cycle_cut()
     check_equal("CUT_CYCLES", lane.counter(kCutCycles), 1);
 }
 
+void test_lane_variants()
+{
+    // Every variant computes the same step as the present lane and differs only in its cycle count.
+    SourceGenerator sources;
+    Lane present = load(ramp_network(), sources);
+    present.write(reg::kControl, 1);
+    StepResult reference = run_window(present, sources, 0, {{100, 0x01, false}});
+
+    int cycles[4] = {};
+    for (int variant = 1; variant < 4; ++variant) {
+        bool pipeline90 = variant & 1, speculate = variant & 2;
+        std::string name = std::string(pipeline90 ? "pipeline90 " : "") + (speculate ? "speculate " : "");
+        Lane lane(lane_costs(pipeline90, speculate));
+        std::string message = load_image(ramp_network().image(), lane, sources);
+        check_true(name + "image loads", message.empty());
+        lane.write(reg::kControl, 1);
+        StepResult step = run_window(lane, sources, 0, {{100, 0x01, false}});
+        check_equal(name + "events", step.events, reference.events);
+        check_equal(name + "retries", step.retries, reference.retries);
+        check_equal(name + "vector", step.vector, reference.vector);
+        check_true(name + "states and outputs", step.state == reference.state && step.output == reference.output);
+        bool same_changes = step.changes.size() == reference.changes.size();
+        for (size_t k = 0; same_changes && k < step.changes.size(); ++k)
+            same_changes = step.changes[k].time == reference.changes[k].time &&
+                           step.changes[k].index == reference.changes[k].index;
+        check_true(name + "changes", same_changes);
+        cycles[variant] = step.cycles;
+    }
+
+    // Passes of 5 + 3 + 5, four divisions of 5, three events of 3, one retry of 2, finish of n + 7
+    check_equal("pipeline90 cycle count by hand", cycles[1], 1 + 5 * 13 + 4 * 5 + 3 * 3 + 2 + 8);
+
+    // The diode events issue 7 - m = 5 cycles after DECIDE. The gate edge's pass issues w + 13 - m = 16
+    // cycles after the pass before it, and the finish publishes w + 5 + n + 14 = 25 cycles after its issue.
+    CycleCosts costs = lane_costs(false, true);
+    int second = 1 + costs.batch(5, 3, 3) + 5;
+    int third = second + costs.batch(5, 3, 0) + costs.retry_issue;
+    int fourth = third + costs.batch(5, 3, 1) + 5;
+    int fifth = fourth + costs.speculative_issue(5, 2);
+    check_equal("speculative gate pass issue", fifth - fourth, 16);
+    check_equal("speculate cycle count", cycles[2], fifth + 25);
+    check_equal("speculate cycle count by hand", cycles[2], 148);
+    check_true("both variants are the shortest", cycles[3] < cycles[1] && cycles[3] < cycles[2]);
+}
+
+void test_scripted_steps()
+{
+    // Without speculation the scripted step agrees with the closed form of the events table.
+    int mismatches = 0, shapes = 0;
+    for (int pipeline90 = 0; pipeline90 < 2; ++pipeline90) {
+        CycleCosts costs = lane_costs(pipeline90, false);
+        for (int n = 1; n <= kMaxStates; ++n)
+            for (int m = 1; m <= kSources; ++m)
+                for (int d = 0; d <= kSwitches; ++d) {
+                    if (batches_for(n, d) != 1) continue;
+                    ++shapes;
+                    EventBudget e = event_budget(costs, n, m, d, 80);
+                    int quads = d;
+                    auto cycles = [&](const char* script) {
+                        return scripted_cycles(costs, n, m, quads, quads, 1 << 20, script);
+                    };
+                    if (cycles("F") != e.no_event || cycles("GF") != e.no_event + e.gate_event ||
+                        cycles("DRDRDRF") != e.no_event + 3 * (e.diode_event + e.retry))
+                        ++mismatches;
+                }
+    }
+    check_true("scripted shapes", shapes > 40);
+    check_equal("scripted steps against the closed form", mismatches, 0);
+
+    // The present costs are those of the lane RTL.
+    CycleCosts present = lane_costs(false, false), plain;
+    check_equal("present lane costs", present.guard(1, 4, 2, 1) * 1000 + present.event_after(1, 10, 2, 4) * 10 +
+                                          present.finish_after(2, 20, 12),
+                plain.guard(1, 4, 2, 1) * 1000 + plain.event_after(1, 10, 2, 4) * 10 + plain.finish_after(2, 20, 12));
+    check_equal("budget cut in a script", scripted_cycles(present, 2, 1, 1, 1, 80, "DRF"), -1);
+}
+
 void test_fallback_finish()
 {
     // The start vector oscillates, so the retry limit cuts the step before any segment is accepted
@@ -803,6 +880,8 @@ int main(int argc, char** argv)
     test_retry_limit();
     test_invalid_and_shoot_through();
     test_cycle_cut();
+    test_lane_variants();
+    test_scripted_steps();
     test_run_at_token();
     test_fallback_finish();
     test_two_state();

@@ -31,12 +31,13 @@ def run(command, **options):
 def share(text):
     match = re.search(r"within 6\.667 ns\s+(\d+)\s+\(([\d.]+) %\)", text)
     misses = re.search(r"^misses\s+(\d+)", text, re.M)
-    if not match or not misses:
+    kinds = re.search(r"^misses by kind\s+B (\d+)\s+D (\d+)\s+G (\d+)\s+unmatched (\d+)", text, re.M)
+    if not match or not misses or not kinds:
         raise RuntimeError("compare_events printed no share:\n" + text[-2000:])
-    return float(match.group(2)), int(misses.group(1))
+    return float(match.group(2)), int(misses.group(1)), tuple(int(kinds.group(k)) for k in range(1, 5))
 
 
-def one_case(case, windows, out):
+def one_case(case, windows, out, variant):
     folder = ROOT / "build" / "cases" / case
     network = ROOT / "tests" / "cases" / case / "network.yaml"
     if not network.exists():
@@ -50,7 +51,7 @@ def one_case(case, windows, out):
     if code:
         raise RuntimeError(f"{case}: exact-edge reference failed\n{text[-2000:]}")
     model = out / case / "model"
-    code, text = run([MODEL, "--case", folder, "--windows", windows, "--out", model])
+    code, text = run([MODEL, "--case", folder, "--windows", windows, "--out", model, *variant])
     if code:
         raise RuntimeError(f"{case}: model failed\n{text[-2000:]}")
     results = {}
@@ -70,8 +71,14 @@ def main():
     parser.add_argument("--windows", type=int, default=100000)
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--out", default=str(ROOT / "build" / "accuracy"))
+    parser.add_argument("--pipeline90", action="store_true",
+                        help="model the lane pipeline built for the 90 MHz solve clock")
+    parser.add_argument("--speculate", action="store_true",
+                        help="model speculation on gate edges and the step end")
     parser.add_argument("cases", nargs="*", default=CASES)
     arguments = parser.parse_args()
+    variant = [flag for flag, on in (("--pipeline90", arguments.pipeline90),
+                                     ("--speculate", arguments.speculate)) if on]
 
     out = Path(arguments.out)
     code, text = run([sys.executable, "tools/cases.py", *arguments.cases,
@@ -83,8 +90,9 @@ def main():
         sys.exit("accuracy: model build failed\n" + text[-3000:])
 
     with ThreadPoolExecutor(arguments.jobs) as pool:
-        rows = list(pool.map(lambda case: one_case(case, arguments.windows, out), arguments.cases))
+        rows = list(pool.map(lambda case: one_case(case, arguments.windows, out, variant), arguments.cases))
 
+    print(f"Lane variant: {' '.join(variant) or 'present'}")
     print(f"{'Case':<20} {'Sampled edges':>16} {'Exact edges':>16} {'Cut steps':>10} {'Retries':>8}")
     failed = 0
     for case, results, counters in rows:
@@ -96,6 +104,15 @@ def main():
             failed += 1
             line += "  below 99 %"
         print(line)
+
+    print()
+    print(f"{'Case':<20} {'Misses B':>9} {'D':>6} {'G':>6} {'Unmatched':>10} "
+          f"{'FOURTH':>7} {'CYCLES':>7} {'RETRY':>6} {'Cycles max':>11}")
+    for case, results, counters in rows:
+        b, d, g, unmatched = results["sampled"][2]
+        print(f"{case:<20} {b:>9} {d:>6} {g:>6} {unmatched:>10} {counters.get('CUT_FOURTH', '?'):>7} "
+              f"{counters.get('CUT_CYCLES', '?'):>7} {counters.get('CUT_RETRY', '?'):>6} "
+              f"{counters.get('CYCLES_MAX', '?'):>11}")
     print(f"{len(rows) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -142,6 +142,10 @@ def main(argv=None):
     print(f"model events       {result['model']}")
     print(f"within 6.667 ns    {result['within']}  ({100.0 * result['share']:.3f} %)")
     print(f"misses             {len(result['misses'])}")
+    kinds = {kind: 0 for kind in ("B", "D", "G", "-")}
+    for miss in result["misses"]:
+        kinds[miss[4]] += 1
+    print(f"misses by kind     B {kinds['B']}  D {kinds['D']}  G {kinds['G']}  unmatched {kinds['-']}")
     print(f"unmatched model    {len(result['unmatched_model'])}")
     for t, k, s, error, kind in result["misses"][:args.list]:
         text = "unmatched" if error is None else f"error {error * 1e9:+.3f} ns ({kind})"
