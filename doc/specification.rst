@@ -24,5 +24,6 @@ power-electronics HIL simulator requirements, and the agreed architecture is the
 .. include:: spec/image.rst
 .. include:: spec/netlist.rst
 .. include:: spec/model.rst
+.. include:: spec/alternatives.rst
 .. include:: spec/verification.rst
 .. include:: spec/pins.rst

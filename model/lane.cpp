@@ -26,8 +26,8 @@ CycleCosts lane_costs(bool pipeline90, bool speculate)
     costs.divide = 5;
     costs.retry_issue = 2;
     costs.event_issue = 3;
-    costs.event_issue_wide = 4;
-    costs.event_wide_extra = -5;
+    costs.event_issue_wide = 5;
+    costs.event_wide_extra = -3;
     costs.event_reload = 2;
     costs.finish = 7;
     costs.finish_multi = 9;

@@ -50,7 +50,9 @@ Part                        Use
 ``sample_gates``            edge records of every window from a gate waveform and the legs
 ``dac_word``                DAC code of one output for a gain and offset
 ``CycleCosts``              the stage costs of the cycle table
+``lane_costs``              the costs of the present lane or of an alternative of the Lane Alternatives section
 ``event_budget``            cycles of the first pass, events, retries and finish for a shape
+``scripted_cycles``         cycle count of one step of one batch from a list of pass outcomes
 ==========================  ===================================================================================
 
 The runner ``build/model/grassbird_model`` takes the options listed in the following table.
@@ -65,6 +67,8 @@ Option                     Meaning
 ``--cycle-budget C``       overrides the CYCLE_BUDGET field of the image's SHAPE write
 ``--events-table``         prints the events-per-step table for ``--case``, for ``--n``, ``--m``,
                            ``--live`` and ``--outputs``, or for every shape
+``--pipeline90``           costs of the pipeline for the 90 MHz solve clock (Lane Alternatives)
+``--speculate``            speculation on known times (Lane Alternatives), with either pipeline
 =========================  ===========================================================================
 
 The runner reads only the ``legs`` list of the metadata. An image line that does not parse, a refused write or
@@ -114,6 +118,12 @@ Constant                  Value  Use
 ``cut_retry``             19     publish in ``D + w + n + 19`` for the retry limit
 ``reload``                3      a reload of batch 0 adds ``w + 3``
 ``no_state``              1      added to every event and finish when ``n = 0`` with one batch
+``event_wide_extra``      1      the wide event delay is ``max(event_issue_wide, n + m + event_wide_extra)``
+``speculate``             false  speculation on known times, alternatives only
+``column_start``          1      first column read after the issue cycle, used by speculation
+``sum_offset``            5      final row sums read in ``c + w + sum_offset``, used by speculation
+``interpolate_lead``      9      an interpolator item feeds the column read this many cycles after its issue
+``sign_lead``             10     a sign test on the interpolator reaches DECIDE this many cycles after its issue
 ========================  =====  ===========================================================================
 
 The first pass is issued in cycle 1. A batch divides when one of its monitors crosses and no monitor of the pass
@@ -124,6 +134,13 @@ pass issued in cycle ``c`` cuts the step when
 term (``n + 13``, ``n + 14`` for ``n = 0``, or ``w + n + 18`` with more batches). The check is skipped for the first
 pass of a step. A step therefore ends after CYCLE_BUDGET by nine cycles for each division of its last pass, and by
 the reload when its row sums were lost.
+
+The options ``--pipeline90`` and ``--speculate`` replace these constants and rules by those of the Lane
+Alternatives section. They change only the cycle count of a step and the cuts that follow from it, and the lane
+RTL implements neither. Without them the runner, the testbenches and ``tools/accuracy.py`` use the present costs.
+With ``--speculate`` the events table follows the step rules through ``scripted_cycles`` for sets of one batch,
+and the unit tests check that ``scripted_cycles`` gives the closed form of the table for the present lane and for
+``--pipeline90`` on every shape of one batch.
 
 Events per step
 ---------------

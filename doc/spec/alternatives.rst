@@ -1,0 +1,306 @@
+.. ============================================================================
+.. alternatives.rst  Lane pipeline alternatives for the cycle budget
+.. ============================================================================
+
+Lane Alternatives
+=================
+
+The present lane (Lane Microarchitecture section) resolves two gate events on buck_dcm and one event on the other
+test networks within the compute window of 80 solve cycles. Three events with one retry each need 185 to 248
+cycles, and the event-time target of 99 % within one gate sample is met only on buck_dcm. Two further
+microarchitectures were built as options of the bit-exact model and run on every test network. They exist in the
+model only. No RTL, synthesis or place and route of either was made, so their resource and timing figures below
+are estimates.
+
+The options are ``--pipeline90`` (attempt 2) and ``--speculate`` (attempt 3) of the runner ``grassbird_model``
+and of ``tools/accuracy.py``. Both options can be given together. Without them the model is the present lane,
+bit and cycle exact against the lane RTL. Every option computes the same states, outputs and event times for
+a step that is not cut, so only the cycle count and with it the cuts differ.
+
+Lower bound
+-----------
+
+Any lane with one broadcast column a cycle needs ``w`` cycles to issue a pass, and the next pass can start only
+when the decision that it depends on is made. For a retry, that decision is the flip vector, and its set comes
+from the topology table. The stages between the address of the last column and the address of the first column
+of the next pass are listed in the following table with the delays of the Project Trellis timing database for
+speed grade 8 (slow corner) and about 1 ns for each routed net. One solve cycle is 11.1 ns.
+
+===================  ======  ========================================================================
+Stage                Cycles  Reason it cannot be removed
+===================  ======  ========================================================================
+Memory read          1       The 24 x 1024 x 18 coefficients need EBR. A DP16KD registers its address,
+                             and its output follows the clock by 4.10 ns.
+Multiply and         1       The MULT18X18D takes 3.05 ns from its input register to P, and a 41-bit
+accumulate                   carry chain about 1.8 ns. With the 4.10 ns of the memory and two routed
+                             nets they leave no margin in one cycle, so the coefficient is registered
+                             at the multiplier.
+Monitor compare      1       The fresh value combines three row sums (two 58-bit adds, 4.6 ns), and its
+                             sign, the sign of ``y0 + dy`` and the band test follow. This cannot share
+                             a cycle with the multiply and accumulate.
+Decide               1       The flip vector or the winning candidate forms the new switch vector and
+                             addresses the topology table (EBR). The table output drives the address of
+                             the next pass directly, so the lookup ends in the next pass's first cycle.
+===================  ======  ========================================================================
+
+A pass therefore lasts at least ``w + 4`` cycles from its issue to the next issue. A diode event adds the
+division and the rollback before the state columns of the next pass. A reciprocal by table and multiplier takes
+at least two cycles, and the rollback (``g = round16(tau (65536 - tau))`` and then ``dx tau - ec g``) at least
+two more. The ``m`` columns of ``du`` do not depend on ``tau`` and can be issued meanwhile, so an event adds at
+least ``max(0, 4 - m)`` cycles. The outputs of the finish are linear in the row sums with the known remainder
+``r = 65536 - t``, so they can be formed before the decision and publish one cycle after it. With every monitor
+judged in parallel, three diode events with one retry each (seven passes) take at least
+
+.. code-block:: text
+
+   cycles >= 1 + 7 (w + 4) + 3 max(0, 4 - m) + 1
+
+and with the monitor quads judged one a cycle, as in every lane of this section, ``7 (M - 1)`` more. The operand
+width is ``w = n + 2m`` (Solver Lane section, operand vector). The bound for the test shapes is listed in the
+following table.
+
+=================  ===  ===  ===  ===  ======================  ======================  ===========
+Shape              n    m    w    M    bound, monitors         bound, one quad         window
+                                       in parallel             a cycle
+=================  ===  ===  ===  ===  ======================  ======================  ===========
+buck_dcm           2    1    4    1    67                      67                      80
+bridge_rc          2    1    4    4    67                      88                      80
+inverter_rl        2    4    10   4    100                     121                     80
+=================  ===  ===  ===  ===  ======================  ======================  ===========
+
+No single-issue pipeline meets three events with one retry each on inverter_rl at 90 MHz, because its seven passes
+alone take 70 column cycles. A broadcast of one ``du`` column instead of four (``w = 7``) would give 79 with
+parallel monitors, which is not the operand format of the lane. On bridge_rc the bound holds only with four
+monitor units, about 5,000 LUTs more per lane than the shared one. Double-column issue needs two multipliers
+per row and so at most 12 rows, and every test network has 16 to 24 rows, so it is not pursued.
+
+Attempt 2, pipeline for the 90 MHz solve clock
+----------------------------------------------
+
+The present lane is registered for its out-of-context target of 120 MHz (8.3 ns), a third above the solve clock.
+Attempt 2 keeps its units and its one shared monitor unit, and merges stages that fit in one 11.1 ns cycle. The
+changes are listed in the following table, with the estimated path of each merged stage.
+
+=========================  =======  ======  ==================================================================
+Stage                      Present  90 MHz  Path of the merged stage
+=========================  =======  ======  ==================================================================
+Descriptor read            1        0       read on the second EBR port with column 0
+Memory output and          2        1       EBR 4.10 + route 1.0 into the multiplier input register. The
+operand form                                snapshot is read a cycle ahead, so the operand former works in
+                                            parallel, and its register drives the role select (0.18) and
+                                            the fanout (1.5), 5.2 ns
+Product and accumulate     2        1       MULT18X18D 3.05 + route 1.0 + 41-bit add 1.8 + clear 0.2, 6.1 ns
+Quad read and combine      2        1       6:1 select 1.6 + route 1.0 + two 58-bit adds 4.6, 7.6 ns
+Rounding shift             2        1       three 4:1 levels 2.8 + 36-bit round 1.7 + saturation 0.4
+                                            + route 1.5, 6.8 ns
+Compare and judge          2        1       37-bit add 1.7 + band compare in parallel + two LUT levels
+                                            + route 2.0, 5.7 ns
+Table lookup to issue      3        2       EBR 4.10 + route 1.0 into the set register, 5.3 ns
+Division                   9        5       two radix-4 steps per cycle, each three 38-bit subtracts 1.7
+                                            + select 0.5 + route 0.8, 6.0 ns
+Interpolator               9        4       find and read quad 3.5, select and shift 6.8, multiply and
+                                            partial sums 6.1, rounded terms, difference and saturation 6.0 ns
+=========================  =======  ======  ==================================================================
+
+The slowest merged stage is estimated at 7.6 ns, which leaves 3.5 ns of the solve period for routing beyond the
+estimate. The unit target of the lane must then drop from 120 MHz to about 100 MHz, so the margin that the other
+units keep for the whole image is smaller for the lane. The model constants of attempt 2 are listed in the
+following table against those of the present lane.
+
+==================  =======  =========  ====================================================================
+Constant            Present  Attempt 2  Change
+==================  =======  =========  ====================================================================
+pass_fixed          11       5          descriptor, three multiply stages and three monitor stages merged
+divide              9        5          radix-16 division
+retry_issue         3        2          table output not registered before the address
+event_issue         7        3          interpolator 9 to 4 stages, first column read at issue
+event_issue_wide    9        5          ``max(5, n + m - 3)``, four cycles shorter as the narrow case
+finish              13       7          interpolator
+cut_before_pass     15       9          interpolator
+cut_retry           19       10         interpolator and reload
+finish_multi        18       9          interpolator and reload
+event_reload        5        2          reload of batch 0 three cycles shorter
+reload              3        0          reload of batch 0 costs ``w``
+==================  =======  =========  ====================================================================
+
+Attempt 3, speculation on known times
+-------------------------------------
+
+Most events of the test networks happen at known times: a gate edge, whose sample time is in its record, and the
+end of the step. Attempt 3 starts the work for such an event from the row sums, before the monitors of the pass
+are judged, and keeps it when the judgement agrees. It can be built on either pipeline. The rules are as follows.
+
+1. The ``du`` columns of a pass are broadcast first, then the states and then the sources. The ``du`` values
+   are fixed for the window, so the pass after a diode event issues ``m`` cycles earlier, but never earlier
+   than a retry pass (``max(retry_issue, E - m)`` after DECIDE).
+2. When the set has one batch, fewer than three events have been accepted and a record is pending, the
+   interpolator starts the rollback to the edge as soon as the state sums are final, and the pass of the new
+   vector at the edge issues ``w + max(c0, S + L - c0 - m)`` cycles after the pass at ``t``. A pass issued in
+   ``c`` reads its first column in ``c + c0`` and its final row sums in ``c + w + S``, and an interpolator item
+   issued in ``I`` feeds the column read in ``I + L`` (``c0 = 1``, ``S = 5``, ``L = 9`` in the present pipeline,
+   and ``0``, ``2``, ``4`` in attempt 2). Its budget is checked at its issue.
+3. The pass is kept when the pass at ``t`` is consistent and the record wins. A crossing monitor is then tested
+   for ``|y0| 65536 < tau_g |dy|`` on the interpolator, which is the exact condition for ``tau < tau_g``, and
+   the divider runs only when a monitor crosses before the edge. Otherwise the pass is dropped at DECIDE, and the
+   retry or diode event follows at its own time. A kept pass decides no earlier than one cycle after the pass
+   it was issued from.
+4. Without a pending record, or after three events, the interpolator forms the finish instead. A step with no
+   candidate, or one cut for a fourth event, publishes in ``max(D + 1, c + w + S + n + finish + 1)`` for a pass
+   issued in ``c`` that decides in ``D``. Crossings after the step end are cleared by the same test against
+   ``r``, and after three events no division is made.
+5. The budget check before a pass issued in ``c`` cuts the step when the publish of that pass with ``Q`` monitor
+   quads, no division and this finish exceeds CYCLE_BUDGET.
+
+The monitor unit and the interpolator both read row sums while a speculative pass accumulates, so attempt 3 needs
+a register for every row sum (984 flip-flops) and a second quad read port for the interpolator. The sign test
+needs the sum ``y0 2**16 + dy tau`` before rounding from the interpolator, which it forms already for a source
+item. Cut steps and sets of more than one batch follow the rules of the pipeline beneath.
+
+Events per step
+---------------
+
+A step with three gate events costs ``1 + 4P + 3E + F`` in the present lane, where the pass ``P`` and the event
+``E`` dominate. The cycles of the test shapes against the window of 80 cycles are listed in the following tables
+(``grassbird_model --events-table --case build/cases/<case>`` with the options of each attempt, and ``--n 2 --m 1
+--live 2 --outputs 2`` for the bridge with two live monitors). The diode column counts three diode events, each
+with one division and one retry. Gates and diodes give the events that the budget check lets through.
+
+The present lane is listed in the following table.
+
+=====================  ====  ========  ======  =======  ==============  =========  =====  ======
+Shape                  pass  no event  1 gate  3 gate   3 diode, retry  shortfall  gates  diodes
+=====================  ====  ========  ======  =======  ==============  =========  =====  ======
+buck_dcm               16    32        55      101      185             105        2      0
+bridge_rc, 2 live      17    33        57      105      192             112        1      0
+bridge_rc, 4 live      19    35        61      113      206             126        1      0
+inverter_rl            25    41        73      137      248             168        1      0
+=====================  ====  ========  ======  =======  ==============  =========  =====  ======
+
+Attempt 2 is listed in the following table.
+
+=====================  ====  ========  ======  =======  ==============  =========  =====  ======
+Shape                  pass  no event  1 gate  3 gate   3 diode, retry  shortfall  gates  diodes
+=====================  ====  ========  ======  =======  ==============  =========  =====  ======
+buck_dcm               10    20        33      59       110             30         4      2
+bridge_rc, 2 live      11    21        35      63       117             37         4      1
+bridge_rc, 4 live      13    23        39      71       131             51         3      1
+inverter_rl            19    29        51      95       173             93         2      1
+=====================  ====  ========  ======  =======  ==============  =========  =====  ======
+
+Attempt 3 on the present pipeline is listed in the following table.
+
+=====================  ====  ========  ======  =======  ==============  =========  =====  ======
+Shape                  pass  no event  1 gate  3 gate   3 diode, retry  shortfall  gates  diodes
+=====================  ====  ========  ======  =======  ==============  =========  =====  ======
+buck_dcm               16    26        42      74       176             96         3      1
+bridge_rc, 2 live      17    26        42      74       182             102        3      1
+bridge_rc, 4 live      19    26        42      74       194             114        3      0
+inverter_rl            25    32        51      89       227             147        2      0
+=====================  ====  ========  ======  =======  ==============  =========  =====  ======
+
+Attempt 3 on the pipeline of attempt 2 is listed in the following table.
+
+=====================  ====  ========  ======  =======  ==============  =========  =====  ======
+Shape                  pass  no event  1 gate  3 gate   3 diode, retry  shortfall  gates  diodes
+=====================  ====  ========  ======  =======  ==============  =========  =====  ======
+buck_dcm               10    17        26      44       104             24         7      2
+bridge_rc, 2 live      11    17        26      44       110             30         7      2
+bridge_rc, 4 live      13    17        26      44       122             42         7      1
+inverter_rl            19    23        35      59       164             84         4      1
+=====================  ====  ========  ======  =======  ==============  =========  =====  ======
+
+Attempt 3 on the pipeline of attempt 2 fits three gate events on every test shape, with 21 cycles to spare on
+inverter_rl. Three diode events with one retry each fit on none. The speculation does not shorten a diode event,
+whose time is known only after the division. buck_dcm still lacks 24 cycles, and its lower bound leaves only 13
+cycles of the window, so every stage of a pass and of an event would have to reach its bound.
+
+Event-time accuracy
+-------------------
+
+Each attempt was run over 100,000 windows (100 ms) of every test network with ``python3 tools/accuracy.py
+--windows 100000 [--pipeline90] [--speculate]``. The share of reference transitions within one gate sample
+(6.667 ns) against the reference with sampled edges is listed in the following table, with the misses after it.
+
+=================  ================  ================  ================  ==================
+Case               Present           Attempt 2         Attempt 3         Attempts 2 and 3
+=================  ================  ================  ================  ==================
+buck_dcm           99.293 % (282)    100.000 % (0)     99.388 % (244)    100.000 % (0)
+inverter_rl        97.025 % (859)    99.934 % (19)     99.816 % (53)     99.948 % (15)
+inverter_rl_dt500  73.782 % (7,566)  98.794 % (348)    98.773 % (354)    99.588 % (119)
+bridge_rc          7.500 % (37)      17.500 % (33)     7.500 % (37)      17.500 % (33)
+=================  ================  ================  ================  ==================
+
+The misses by kind (B boundary application after a cut, D diode event) and the cut steps by cause are listed in
+the following table. No run had a G miss or an unmatched transition except the present lane (4, 10 and 35
+unmatched, 3 G on inverter_rl_dt500).
+
+=================  ====================  ==================  ==================  ==================
+Case               Present               Attempt 2           Attempt 3           Attempts 2 and 3
+                   B / D, cuts           B / D, cuts         B / D, cuts         B / D, cuts
+=================  ====================  ==================  ==================  ==================
+buck_dcm           4 / 274, 3 C          0 / 0, none         2 / 242, 1 C        0 / 0, none
+inverter_rl        781 / 68, 593 C       0 / 19, 8 C         15 / 38, 15 C       0 / 15, 4 C
+inverter_rl_dt500  7,478 / 50, 4,909 C   285 / 63, 158 C     291 / 63, 164 C     58 / 61, 39 F
+bridge_rc          0 / 37, 10 C          0 / 33, none        0 / 37, 10 C        0 / 33, none
+=================  ====================  ==================  ==================  ==================
+
+C counts CYCLES cuts and F counts FOURTH cuts.
+
+Against the reference with exact edge times, buck_dcm reaches 93.602 % with attempt 2 and with both attempts,
+because the converter amplifies the sample resolution of the gate inputs in its diode turn-off times. This is the
+contradiction between the two figures of the specification that the present lane already records, and no solver
+change affects it. The other cases are within 0.2 % of their sampled-edge figures.
+
+Causes of the remaining misses
+------------------------------
+
+**Fourth event.** With both attempts every cut on inverter_rl_dt500 is a FOURTH cut. Its 39 windows hold four
+gate records, when two legs commutate with 500 ns of dead time in one window, and the fourth record is applied at
+the boundary (58 B misses) and moves 61 later zero-current turn-offs. The float lane without a budget gives the
+same figure (99.595 %, 117 misses), so this is the requirement's own limit of three events and the case passes.
+
+**Three events with a diode.** The 4 CYCLES cuts left on inverter_rl are steps with three events, the first a
+zero-current diode turn-off, whose pass after the event the speculation cannot start early. The third event is
+accepted at its lookup and its pass does not fit, which leaves 15 D misses.
+
+**Fixed-point state of the bridge.** bridge_rc has no cut and no retry with attempt 2, and every diode of the
+bridge still turns on or off 7 to 17 ns late (``13779.583937 us switch 2 -> 1 error +12.041 ns``). At window
+13,779 the model's event falls at ``t16`` 39,058 and the float lane's at 38,269. The capacitor voltage of the
+model ends each charging interval 0.5 to 0.9 mV (about ``2**-20`` of its 500 V full scale) above that of the float
+lane, which runs the same algorithm in double precision on the exact rows (301.557869 V against 301.557335 V after
+window 13,778). The diode voltage then moves by about 45 mV/us, so this error is 12 ns. It comes from the 18-bit
+operands and coefficients of the state rows, not from the cycle budget, and no pipeline change removes it. With
+only 40 transitions in 100 ms, bridge_rc meets 99 % only without a single miss. Its fix belongs to the row
+arithmetic (for example the three-partial-product form of the fresh monitor rows for the STATE rows), which was
+not tried.
+
+Cost
+----
+
+The resource changes per lane are estimated in the following table. They are not synthesized. Each COMB counts
+six times in the image, which does not route at the present size.
+
+==============================  ===================  ===========  ==========  ===========================
+Change                          COMB                 FF           MULT18      Clock
+==============================  ===================  ===========  ==========  ===========================
+Attempt 2, radix-16 divider     about +300           --           0           unit target about 100 MHz
+Attempt 2, merged stages        about +50            about -300   0           worst stage 7.6 ns estimated
+Attempt 3, quad read port       about +450           about +170   0           as the pipeline beneath
+Attempt 3, row-sum registers    --                   +984         0
+Attempt 3, sequencer            about +250           about +60    0
+==============================  ===================  ===========  ==========  ===========================
+
+Both attempts together add about 1,050 COMB to a lane of 10,385, about 6,300 in the image, and no multiplier or
+EBR.
+
+Conclusion
+----------
+
+Attempt 3 on the pipeline of attempt 2 is the best of the three attempts. It meets 99 % within one gate sample on
+buck_dcm (100.000 %), inverter_rl (99.948 %) and inverter_rl_dt500 (99.588 %) against the reference with sampled
+edges, and fails on bridge_rc (17.500 %), where the misses come from the fixed-point state and not from the cycle
+budget. No attempt meets three events with one retry each within 80 cycles on any test network. The best figures
+are 104 cycles on buck_dcm, 122 on bridge_rc and 164 on inverter_rl, against lower bounds of 67, 88 and 121 with
+one monitor quad judged a cycle. On inverter_rl the target is out of reach for any single-issue pipeline at 90 MHz
+(at least 100 cycles). The three-events target therefore stays a known issue with these figures and causes. Both
+attempts exist only in the bit-exact model, and the lane RTL implements the present lane.
