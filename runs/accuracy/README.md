@@ -235,3 +235,70 @@ cost of `w + M + 11 = 25` cycles, one gate event and its pass already take 55 of
 diode turn-off time, so 93.5 % is the figure against exact edge times. The requirement's 99 % against exact edges
 cannot be met there by any 150 MHz sampler, which is recorded as a contradiction between two figures of the
 specification.
+
+## Attempt 2, pipeline for the 90 MHz solve clock
+
+The present lane misses the three-events target and the 99 % target on three of the four networks because its
+steps are cut by the cycle budget. Attempt 2 (Lane Alternatives section of the specification) merges the stages of
+the lane that fit one 11.1 ns solve cycle, divides two radix-4 steps a cycle and shortens the interpolator from nine
+stages to four. It exists in the bit-exact model only (`--pipeline90`). It was run at commit 8d2238e with
+
+```
+python3 tools/accuracy.py --windows 100000 --jobs 4 --pipeline90 buck_dcm inverter_rl inverter_rl_dt500 bridge_rc
+```
+
+| Case              | Sampled edges     | Exact edges      | Cut steps  | Misses B / D | Before (sampled)  |
+|-------------------|-------------------|------------------|------------|--------------|-------------------|
+| buck_dcm          | 100.000 % (0)     | 93.602 % (2,551) | 0          | 0 / 0        | 99.293 % (282)    |
+| inverter_rl       | 99.934 % (19)     | 99.744 % (74)    | 8 CYCLES   | 0 / 19       | 97.025 % (859)    |
+| inverter_rl_dt500 | 98.794 % (348)    | 98.773 % (354)   | 158 CYCLES | 285 / 63     | 73.782 % (7,566)  |
+| bridge_rc         | 17.500 % (33)     | 17.500 % (33)    | 0          | 0 / 33       | 7.500 % (37)      |
+
+```
+inverter_rl_dt500      98.794 %  348    98.773 %  354        158        1  below 99 %
+  miss   t   13779.583937 us  switch  2 -> 1  error +12.041 ns (D)          bridge_rc, no cut
+```
+
+A pass costs `w + M + 5` instead of `w + M + 11`, so two gate events fit the window on inverter_rl. The 158 cut
+steps of inverter_rl_dt500 are windows with three or more gate records, in which the third event is accepted at
+its lookup and the pass after it does not fit. The bridge has no
+cut and no retry left, and each of its diodes still switches 7 to 17 ns late. Its capacitor voltage ends each
+charging interval 0.5 to 0.9 mV above that of the float lane (301.557869 V against 301.557335 V after window
+13,778), which is an error of the fixed-point state rows and not of the cycle budget.
+
+## Attempt 3, speculation on known times
+
+Attempt 3 issues the pass of a pending gate edge from the row sums before the monitors of the pass before it are
+judged, keeps it when that pass is consistent and no monitor crosses before the edge (a sign test on the
+interpolator), interpolates the finish early when no record is pending, and broadcasts the `du` columns first. It
+exists in the bit-exact model only (`--speculate`) and was run at commit 8d2238e on the present pipeline and on
+that of attempt 2.
+
+```
+python3 tools/accuracy.py --windows 100000 --jobs 4 --speculate buck_dcm inverter_rl inverter_rl_dt500 bridge_rc
+python3 tools/accuracy.py --windows 100000 --jobs 4 --pipeline90 --speculate buck_dcm inverter_rl inverter_rl_dt500 bridge_rc
+```
+
+| Case              | Present pipeline  | Cuts       | Attempt 2 pipeline | Exact edges      | Cuts       | Misses B / D |
+|-------------------|-------------------|------------|--------------------|------------------|------------|--------------|
+| buck_dcm          | 99.388 % (244)    | 1 CYCLES   | 100.000 % (0)      | 93.602 % (2,551) | 0          | 0 / 0        |
+| inverter_rl       | 99.816 % (53)     | 15 CYCLES  | 99.948 % (15)      | 99.754 % (71)    | 4 CYCLES   | 0 / 15       |
+| inverter_rl_dt500 | 98.773 % (354)    | 164 CYCLES | 99.588 % (119)     | 99.581 % (121)   | 39 FOURTH  | 58 / 61      |
+| bridge_rc         | 7.500 % (37)      | 10 CYCLES  | 17.500 % (33)      | 17.500 % (33)    | 0          | 0 / 33       |
+
+On the present pipeline the speculation shortens a gate event from 32 to 19 cycles on inverter_rl, but the
+diode events and the retries keep their cost. A single cut on buck_dcm still moves 242 later diode turn-offs, and
+the bridge keeps its 10 cuts after the crossing that needs a retry. On the pipeline of attempt 2 three gate events
+fit in 59 cycles on inverter_rl, and every cut on inverter_rl_dt500 is a FOURTH cut. Those 39 windows hold four
+gate records, and the float lane without a budget misses the same events (99.595 %, 117 misses), so 99.588 % is
+the requirement's own limit of three events. The 4 CYCLES cuts of inverter_rl are steps of three events that
+start with a zero-current diode turn-off.
+
+Attempt 3 on the pipeline of attempt 2 is the best figure. It meets 99 % on buck_dcm, inverter_rl and
+inverter_rl_dt500 against sampled edges and fails on bridge_rc for the fixed-point state. No attempt fits three
+events with one retry each in 80 cycles (104 cycles at best on buck_dcm). Neither attempt exists in RTL, and the
+lane testbench was not run against either. The RTL and the default model were checked unchanged with
+`make -C model && GRASSBIRD_NO_PREBUILD=1 python3 -m pytest -q -n 3 tests/test_model.py tests/test_lane.py`
+(38 passed, 1 expected failure), and `python3 tools/accuracy.py --windows 100000` without options at commit
+8d2238e reproduced the table of 90b482f above digit for digit. The same runs made one commit earlier (99501b7,
+which differs only in the wide event delay of attempt 2, unused by these shapes) gave identical tables.
