@@ -71,8 +71,8 @@ target reached. The known issues that follow list everything else.
 | Unit timing, a third above the device clock | every unit met but the lane (115.2 of 120 MHz) | `runs/ooc/README.md`, commit 45c8ed9 | missed for the lane |
 | Gate edge to load pulse at most 2.5 µs | 2,490 ns worst case by the budget, 2,468.6 to 2,476.4 ns measured in the I/O chain testbench | `doc/spec/io_timing.rst`, commit caacd50 | met |
 | Lane RTL equals the bit-exact model | bit and cycle exact on 16 directed cases and 20,000 windows of five networks | lane testbench, commit 90b482f | met |
-| Three events plus one retry per event in a step | buck_dcm fits two gate events, the others one; three events with retries need 185 to 236 of 80 cycles | `doc/spec/lane_micro.rst`, `doc/spec/model.rst`, commit 90b482f | missed |
-| 99% of event times within one gate sample | buck_dcm 99.29% (sampled edges), 93.51% (exact edges); inverter 97.03%; bridge 7.5% | `runs/accuracy/README.md`, commit 90b482f | missed |
+| Three events plus one retry per event in a step | buck_dcm fits two gate events, the others one; three events with retries need 185 to 248 of 80 cycles, 104 to 164 in the best of three attempts | `doc/spec/lane_micro.rst`, `doc/spec/alternatives.rst`, commits 90b482f and 8d2238e | missed after three attempts |
+| 99% of event times within one gate sample | buck_dcm 99.29% (sampled edges), 93.51% (exact edges); inverter 97.03%; bridge 7.5%. Best attempt in the model: 100.0%, 99.95%, 99.59% (dt500), bridge 17.5% | `runs/accuracy/README.md`, commits 90b482f and 8d2238e | missed after three attempts |
 | Host-link ordering and replay model-checked | 569,226 and 4,249 states, no error | `doc/spec/host_link_model.rst`, commit eee0ff2 | met |
 | Planted faults caught | 4 of 4 | `tests/faults/table.csv`, CI | met |
 | Top-level testbench line coverage 90% | 90.2% (before the lane revision) | `doc/spec/verification.rst`, commit 6b2d85b | not remeasured |
@@ -90,15 +90,24 @@ target reached. The known issues that follow list everything else.
 3. **Lane unit timing.** 115.2 MHz on seed 1 against 120 MHz (128.8 MHz on seed 3). The path is the operand
    rounding into the multiplier inputs of quad 0. Registering it costs one cycle per pass and is not done.
 4. **Events per step.** Three events with a retry each do not fit the compute window of 80 cycles on any test
-   network (185 to 236 cycles needed, `doc/spec/lane_micro.rst`). A pass costs `w + M + 11` cycles. At full size
-   (four batches) no event is resolved within a step, as the architecture already recorded. One design has been
-   tried. The top-level directed test of three events plus a retry fails on all three networks and stays in.
-5. **Event-time accuracy.** Only buck_dcm reaches 99%, and only against the reference with sampled gate edges
-   (`runs/accuracy/README.md`). The float lane, which runs the same algorithm without a cycle budget, reaches 100%
-   on buck_dcm, inverter_rl and bridge_rc, so cut steps cause the misses. On buck_dcm against exact gate edges the
-   plant multiplies the 6.667 ns sampler resolution by `(Vin - Vout) / Vout = 3` in the diode turn-off, so 99%
-   within one sample cannot be reached by a 150 MHz sampler there (93.5%). The two figures of the specification
-   contradict each other on that network, and the target is kept.
+   network, after three attempts (`doc/spec/lane_micro.rst` and `doc/spec/alternatives.rst`, model runs at commit
+   8d2238e). The present lane needs 185 to 248 cycles, a pipeline built for the 90 MHz solve clock (attempt 2)
+   110 to 173, and speculation on known times on that pipeline (attempt 3) 104 to 164. The lower bound for any
+   single-issue pipeline at 90 MHz with one monitor quad judged a cycle is 67 (buck_dcm), 88 (bridge_rc) and 121
+   (inverter_rl) cycles, so on inverter_rl the target is out of reach of the architecture's column-broadcast lane.
+   At full size (four batches) no event is resolved within a step, as the architecture already recorded.
+   Attempts 2 and 3 exist in the bit-exact model only. The top-level directed test of three events plus a retry
+   fails on all three networks and stays in.
+5. **Event-time accuracy.** The lane reaches 99% within one gate sample only on buck_dcm, and only against the
+   reference with sampled gate edges (`runs/accuracy/README.md`, commit 90b482f): buck_dcm 99.29%, inverter_rl
+   97.03%, inverter_rl_dt500 73.78%, bridge_rc 7.5%. Steps cut by the cycle budget cause the misses on buck_dcm and
+   the inverters. Attempts 2 and 3 together, in the bit-exact model only, reach 100.0%, 99.95% and 99.59% on
+   those three networks (commit 8d2238e), but need about 1,050 more COMB per lane and a lane unit target of about
+   100 MHz instead of 120. On bridge_rc every diode still switches 7 to 17 ns late without any cut (17.5%), because
+   the fixed-point state ends each charging interval 0.5 to 0.9 mV above the float lane's. On buck_dcm against
+   exact gate edges the plant multiplies the 6.667 ns sampler resolution by `(Vin - Vout) / Vout = 3` in the
+   diode turn-off, so 99% within one sample cannot be reached by a 150 MHz sampler there (93.5%). The two figures
+   of the specification contradict each other on that network, and the target is kept.
 6. **Steps can publish after the budget.** The budget check leaves out divisions and the cost of a cut, so a step
    can end at up to 97 cycles (bridge_rc) and the DAC then shows the previous window's value for that step. The
    top-level test of inverter_rl's DAC words fails at window 55 for this reason and stays in. An exact rule that
