@@ -92,15 +92,25 @@ module lane_records (
     logic [24:0] ring [32];
     logic [4:0]  write_pointer;
     logic [4:0]  head_pointer;
-    logic [4:0]  last_pointer;
+    logic [4:0]  window_end;
     logic [4:0]  collected;
     logic [4:0]  remaining;
+    logic        keep_record;
+    logic [8:0]  written_last, window_last;
 
+    assign keep_record = convert_done && collected != 5'd16;
+
+    // The last record written is also held in flops, which saves a second
+    // read port on the ring for the window's last record.
     always_ff @(posedge clk) begin
-        if (convert_done && collected != 5'd16)
+        if (keep_record) begin
             ring[write_pointer] <= {convert_shoot, quotient, convert_gate};
+            written_last        <= {convert_shoot, convert_gate};
+        end
     end
 
+    // The step consumes its window from the head, so the head plus the
+    // records remaining is always the end of the window taken with the token.
     always_ff @(posedge clk) begin
         overflow <= 1'b0;
         if (rst || clear || !running) begin
@@ -121,13 +131,14 @@ module lane_records (
             if (pop_token) begin
                 remaining    <= collected;
                 last_valid   <= (collected != 5'd0);
-                last_pointer <= write_pointer - 5'd1;
-                collected    <= convert_done && collected != 5'd16 ? 5'd1 : 5'd0;
+                window_end   <= write_pointer;
+                window_last  <= written_last;
+                collected    <= keep_record ? 5'd1 : 5'd0;
             end else if (record_advance) begin
                 head_pointer <= head_pointer + 5'd1;
                 remaining    <= remaining - 5'd1;
             end else if (record_discard) begin
-                head_pointer <= head_pointer + remaining;
+                head_pointer <= window_end;
                 remaining    <= '0;
             end
         end
@@ -138,16 +149,16 @@ module lane_records (
     assign token_window    = record_data[15:0];
 
 
-    // The head and last records are registered off the distributed memory.
-    // They settle one cycle after a pointer moves, long before the next
-    // decision that reads them.
+    // The head record is registered off the distributed memory. It settles
+    // one cycle after the pointer moves, long before the next decision that
+    // reads it, and the last record follows the token a cycle later too.
     always_ff @(posedge clk) begin
         record_pending <= (remaining != 5'd0);
         head_shoot <= ring[head_pointer][24];
         head_time  <= ring[head_pointer][23:8];
         head_gate  <= ring[head_pointer][7:0];
-        last_shoot <= ring[last_pointer][24];
-        last_gate  <= ring[last_pointer][7:0];
+        last_shoot <= window_last[8];
+        last_gate  <= window_last[7:0];
     end
 
 endmodule

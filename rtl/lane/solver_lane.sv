@@ -46,10 +46,11 @@ module solver_lane #(
     // Configuration registers
     // ------------------------------------------------------------------------
     logic        run;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] shape;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [31:0] band;
     logic [11:0] switch_init;
-    logic [23:0] device_kind;
     logic [31:0] gate_map_word;
     logic [28:0] hint [12];
     logic [3:0]  gate_map [8];
@@ -77,188 +78,166 @@ module solver_lane #(
     // ------------------------------------------------------------------------
     // Register port decode
     // ------------------------------------------------------------------------
-    typedef enum logic [3:0] {
-        TARGET_NONE,
-        TARGET_REGISTER,
-        TARGET_STATE,
-        TARGET_OUTPUT,
-        TARGET_COEFF,
-        TARGET_TOPOLOGY
-    } target_t;
-
     logic        request_pending;
     logic        request_write;
     logic [23:0] request_address;
     logic [31:0] request_data;
     logic [2:0]  request_phase;
-    target_t     target;
-    logic        register_known;
-    logic        register_read_only;
-    logic        register_halted;
     logic [4:0]  coeff_position;
+    logic [15:0] offset;
+    logic [3:0]  counter_index;
+    logic [3:0]  shadow_entry;
 
     assign coeff_position = request_address[16:12];
+    assign offset         = request_address[15:0];
+    assign counter_index  = request_address[5:2];
 
+    // Hints and the other host-only words are read back from a copy in
+    // distributed memory: hints 0 to 11, then BAND, SHAPE, GATE_MAP and
+    // DEVICE_KIND.
+    assign shadow_entry = request_address[6] ? request_address[5:2]
+                                             : {2'b11, request_address[4], request_address[3] ^ request_address[2]};
+
+    localparam int READ_CONTROL     = 0;
+    localparam int READ_STATUS      = 1;
+    localparam int READ_VECTOR      = 2;
+    localparam int READ_SWITCH_INIT = 3;
+    localparam int READ_GATE_MAP    = 4;   // all ones until GATE_MAP is written
+    localparam int READ_SHADOW      = 5;
+    localparam int READ_COUNTER     = 6;
+    localparam int READ_CYCLES_LAST = 7;
+    localparam int READ_CYCLES_MAX  = 8;
+    localparam int READ_STATE_LOW   = 9;
+    localparam int READ_STATE_HIGH  = 10;
+    localparam int READ_OUTPUT_LOW  = 11;
+    localparam int READ_OUTPUT_HIGH = 15;
+    localparam int READ_COEFF       = 19;
+    localparam int READ_TOPOLOGY    = 20;
+    localparam int READ_SOURCES     = 21;
+
+    logic        is_register, is_state, is_output, is_coeff, is_topology;
+    logic        register_known, register_read_only, register_halted;
+    logic        counter_read, shadow_offset;
+    logic [READ_SOURCES-1:0] read_select;
+    logic [15:0] shadow_written;
+
+    // Address fields that steer the status and the read are decoded in the
+    // cycle after the request and held, so later stages start from flops.
     always_comb begin
-        target = TARGET_NONE;
-        if (request_address[1:0] == 2'b00) begin
-            if (request_address[23:16] == 8'h00)
-                target = TARGET_REGISTER;
-            else if (request_address[23:16] == 8'h01 && request_address[15:7] == '0)
-                target = TARGET_STATE;
-            else if (request_address[23:16] == 8'h02 && request_address[15:5] == '0)
-                target = TARGET_OUTPUT;
-            else if (request_address[23:20] == 4'h1 && request_address[19:17] == 3'b000 && coeff_position < 5'd24)
-                target = TARGET_COEFF;
-            else if (request_address[23:20] == 4'h2 && request_address[19:14] == '0)
-                target = TARGET_TOPOLOGY;
+        logic aligned, hint_offset, counter_offset, low_offset;
+        aligned        = request_address[1:0] == 2'b00;
+        is_register    = aligned && request_address[23:16] == 8'h00;
+        is_state       = aligned && request_address[23:16] == 8'h01 && request_address[15:7] == '0;
+        is_output      = aligned && request_address[23:16] == 8'h02 && request_address[15:5] == '0;
+        is_coeff       = aligned && request_address[23:20] == 4'h1 && request_address[19:17] == 3'b000
+                      && coeff_position < 5'd24;
+        is_topology    = aligned && request_address[23:20] == 4'h2 && request_address[19:14] == '0;
+
+        low_offset     = offset[15:5] == '0;
+        hint_offset    = offset[15:6] == 10'h001 && offset[5:2] < 4'd12;
+        counter_offset = offset[15:7] == 9'h001 && offset[6:2] < 5'd13;
+
+        register_known     = low_offset || hint_offset || counter_offset;
+        register_read_only = counter_offset || (low_offset && (offset[4:2] == 3'd1 || offset[4:2] == 3'd5));
+        register_halted    = !(low_offset && offset[4:2] == 3'd0);
+        shadow_offset      = hint_offset || (low_offset && (offset[4:2] == 3'd2 || offset[4:2] == 3'd3
+                                                     || offset[4:2] == 3'd6 || offset[4:2] == 3'd7));
+        counter_read       = is_register && !request_write && counter_offset && counter_index != 4'd10
+                          && counter_index != 4'd11;
+
+        read_select = '0;
+        read_select[READ_CONTROL]     = low_offset && offset[4:2] == 3'd0;
+        read_select[READ_STATUS]      = low_offset && offset[4:2] == 3'd1;
+        read_select[READ_SWITCH_INIT] = low_offset && offset[4:2] == 3'd4;
+        read_select[READ_VECTOR]      = low_offset && offset[4:2] == 3'd5;
+        read_select[READ_GATE_MAP]    = low_offset && offset[4:2] == 3'd7 && !shadow_written[14];
+        read_select[READ_SHADOW]      = shadow_offset && shadow_written[shadow_entry];
+        read_select[READ_COUNTER]     = counter_offset && counter_index != 4'd10 && counter_index != 4'd11;
+        read_select[READ_CYCLES_LAST] = counter_offset && counter_index == 4'd10;
+        read_select[READ_CYCLES_MAX]  = counter_offset && counter_index == 4'd11;
+        read_select = read_select & {READ_SOURCES{is_register}};
+        read_select[READ_STATE_LOW]   = is_state && !request_address[2];
+        read_select[READ_STATE_HIGH]  = is_state && request_address[2];
+        for (int o = 0; o < 4; o++) begin
+            read_select[READ_OUTPUT_LOW + o]  = is_output && request_address[4:3] == 2'(o) && !request_address[2];
+            read_select[READ_OUTPUT_HIGH + o] = is_output && request_address[4:3] == 2'(o) && request_address[2];
         end
+        read_select[READ_COEFF]       = is_coeff;
+        read_select[READ_TOPOLOGY]    = is_topology;
     end
 
-    // counters
-    typedef enum logic [3:0] {
-        COUNT_STEPS,
-        COUNT_EVENTS,
-        COUNT_GATE_EVENTS,
-        COUNT_DIODE_EVENTS,
-        COUNT_RETRIES,
-        COUNT_CUT_FOURTH,
-        COUNT_CUT_RETRY,
-        COUNT_CUT_CYCLES,
-        COUNT_INVALID,
-        COUNT_SHOOT,
-        COUNT_CYCLES_LAST,
-        COUNT_CYCLES_MAX,
-        COUNT_OVERFLOW
-    } counter_t;
+    logic                    register_held, state_held, output_held;
+    logic                    known_held, read_only_held, halted_held;
+    logic                    counter_read_held, shadow_held;
+    logic [READ_SOURCES-1:0] read_select_held;
 
-    logic [31:0] counter [13];
-
-    // register read selection, one bit per register, decoded ahead of the
-    // read mux so the mux starts from flops
-    logic [32:0] read_select, read_select_held;
-    logic [31:0] read_value [33];
-
-    always_comb begin
-        register_known     = 1'b1;
-        register_read_only = 1'b0;
-        register_halted    = 1'b1;
-        read_select        = '0;
-        case (request_address[15:0])
-            16'h0000: begin read_select[0] = 1'b1; register_halted = 1'b0; end
-            16'h0004: begin read_select[1] = 1'b1; register_read_only = 1'b1; end
-            16'h0008: read_select[2] = 1'b1;
-            16'h000C: read_select[3] = 1'b1;
-            16'h0010: read_select[4] = 1'b1;
-            16'h0014: begin read_select[5] = 1'b1; register_read_only = 1'b1; end
-            16'h0018: read_select[6] = 1'b1;
-            16'h001C: read_select[7] = 1'b1;
-            default: begin
-                if (request_address[15:6] == 10'h001 && request_address[5:2] < 4'd12) begin
-                    for (int k = 0; k < 12; k++)
-                        read_select[8 + k] = (request_address[5:2] == 4'(k));
-                end else if (request_address[15:7] == 9'h001 && request_address[6:2] < 5'd13) begin
-                    for (int k = 0; k < 13; k++)
-                        read_select[20 + k] = (request_address[6:2] == 5'(k));
-                    register_read_only = 1'b1;
-                end else begin
-                    register_known = 1'b0;
-                end
-            end
-        endcase
+    always_ff @(posedge clk) begin
+        register_held     <= is_register;
+        state_held        <= is_state;
+        output_held       <= is_output;
+        known_held        <= register_known;
+        read_only_held    <= register_read_only;
+        halted_held       <= register_halted;
+        counter_read_held <= counter_read;
+        shadow_held       <= shadow_offset;
+        read_select_held  <= read_select;
     end
-
-    always_comb begin
-        read_value[0] = {31'b0, run};
-        read_value[1] = {last_window, fault_first, 6'b0, fault, lane_running};
-        read_value[2] = shape;
-        read_value[3] = band;
-        read_value[4] = {20'b0, switch_init};
-        read_value[5] = {11'b0, current_set, 4'b0, current_vector};
-        read_value[6] = {8'b0, device_kind};
-        read_value[7] = gate_map_word;
-        for (int k = 0; k < 12; k++) read_value[8 + k]  = {3'b0, hint[k]};
-        for (int k = 0; k < 13; k++) read_value[20 + k] = counter[k];
-    end
-
-    always_ff @(posedge clk) read_select_held <= read_select;
 
     // ------------------------------------------------------------------------
-    // Register port sequence: latch, access, answer
+    // Register port sequence: latch, decode, status, access, read, answer
     // ------------------------------------------------------------------------
     logic        run_start;
     logic        write_enable;
     logic [31:0] state_low;
     logic        counter_clear;
     logic        fault_clear;
+    logic [7:0]  status_decided;
+    logic        status_ok;
+
+    always_comb begin
+        status_decided = STATUS_OK;
+        if (register_held) begin
+            if (!known_held)                                           status_decided = STATUS_BAD_ADDRESS;
+            else if (request_write && read_only_held)                  status_decided = STATUS_READ_ONLY;
+            else if (request_write && halted_held && lane_running)     status_decided = STATUS_LANE_RUNNING;
+        end else if (output_held) begin
+            if (request_write) status_decided = STATUS_READ_ONLY;
+        end else if (state_held || read_select_held[READ_COEFF] || read_select_held[READ_TOPOLOGY]) begin
+            if (lane_running)  status_decided = STATUS_LANE_RUNNING;
+        end else begin
+            status_decided = STATUS_BAD_ADDRESS;
+        end
+    end
+
+    assign write_enable = request_pending && request_phase == 3'd1 && request_write && status_decided == STATUS_OK;
 
     // The decoded write is registered and performed in phase 2, which keeps
     // the address decode off the paths into the memories.
     logic        write_control, write_shape, write_band, write_switch_init, write_device_kind, write_gate_map;
-    logic        write_state_low, write_state_high, write_topology;
+    logic        write_shadow, write_state_low, write_state_high, write_topology;
     logic [23:0] write_coeff;
     logic [11:0] write_hint;
 
-    // The status is decided in phase 1 from the address decode held in phase
-    // 0, and the write strobes are registered from it for phase 2.
-    logic [7:0] status_held;
-    target_t    target_held;
-    logic       known_held, read_only_held, halted_held;
-
     always_ff @(posedge clk) begin
-        target_held    <= target;
-        known_held     <= register_known;
-        read_only_held <= register_read_only;
-        halted_held    <= register_halted;
-    end
-
-    always_comb begin
-        status_held = STATUS_OK;
-        case (target_held)
-            TARGET_NONE:     status_held = STATUS_BAD_ADDRESS;
-            TARGET_REGISTER: begin
-                if (!known_held)                                  status_held = STATUS_BAD_ADDRESS;
-                else if (request_write && read_only_held)         status_held = STATUS_READ_ONLY;
-                else if (request_write && halted_held && lane_running) status_held = STATUS_LANE_RUNNING;
-            end
-            TARGET_OUTPUT:   if (request_write) status_held = STATUS_READ_ONLY;
-            default:         if (lane_running)  status_held = STATUS_LANE_RUNNING;
-        endcase
-    end
-
-    assign write_enable = request_pending && request_phase == 3'd1 && request_write && status_held == STATUS_OK;
-
-    always_ff @(posedge clk) begin
-        logic is_register;
-        is_register       = write_enable && target_held == TARGET_REGISTER;
-        write_control     <= is_register && request_address[15:0] == 16'h0000;
-        write_shape       <= is_register && request_address[15:0] == 16'h0008;
-        write_band        <= is_register && request_address[15:0] == 16'h000C;
-        write_switch_init <= is_register && request_address[15:0] == 16'h0010;
-        write_device_kind <= is_register && request_address[15:0] == 16'h0018;
-        write_gate_map    <= is_register && request_address[15:0] == 16'h001C;
+        logic to_register;
+        to_register       = write_enable && register_held;
+        write_control     <= to_register && offset == 16'h0000;
+        write_shape       <= to_register && offset == 16'h0008;
+        write_band        <= to_register && offset == 16'h000C;
+        write_switch_init <= to_register && offset == 16'h0010;
+        write_device_kind <= to_register && offset == 16'h0018;
+        write_gate_map    <= to_register && offset == 16'h001C;
         for (int k = 0; k < 12; k++)
-            write_hint[k] <= is_register && request_address[15:6] == 10'h001 && request_address[5:2] == 4'(k);
-        write_state_low   <= write_enable && target_held == TARGET_STATE && !request_address[2];
-        write_state_high  <= write_enable && target_held == TARGET_STATE && request_address[2];
+            write_hint[k] <= to_register && offset[15:6] == 10'h001 && offset[5:2] == 4'(k);
+        write_shadow      <= to_register && shadow_held;
+        write_state_low   <= write_enable && state_held && !request_address[2];
+        write_state_high  <= write_enable && state_held && request_address[2];
         for (int p = 0; p < 24; p++)
-            write_coeff[p] <= write_enable && target_held == TARGET_COEFF && coeff_position == 5'(p);
-        write_topology    <= write_enable && target_held == TARGET_TOPOLOGY;
+            write_coeff[p] <= write_enable && read_select_held[READ_COEFF] && coeff_position == 5'(p);
+        write_topology    <= write_enable && read_select_held[READ_TOPOLOGY];
     end
 
-
-    // memory words for the register port, held one cycle off the memory outputs
-    logic [31:0] register_held, read_held;
-    logic [35:0] output_held;
-    logic [35:0] snapshot_held;
-    logic [17:0] coeff_held;
-    logic [5:0]  topology_held;
-
-    always_ff @(posedge clk) begin
-        snapshot_held <= snapshot_read_data;
-        coeff_held    <= coeff_read_data;
-        topology_held <= topology_read_data;
-    end
+    logic [31:0] read_word, read_held;
 
     always_ff @(posedge clk) begin
         reg_done      <= 1'b0;
@@ -274,7 +253,10 @@ module solver_lane #(
             request_phase   <= 3'd0;
         end else if (request_pending) begin
             request_phase <= request_phase + 3'd1;
-            if (request_phase == 3'd1) reg_status <= status_held;
+            if (request_phase == 3'd1) begin
+                reg_status <= status_decided;
+                status_ok  <= status_decided == STATUS_OK;
+            end
             if (write_control) begin
                 run <= request_data[0];
                 if (request_data[0] && !lane_running) run_start <= 1'b1;
@@ -284,37 +266,15 @@ module solver_lane #(
             if (write_shape)       shape         <= request_data & 32'hFF7F_DF7F;
             if (write_band)        band          <= request_data;
             if (write_switch_init) switch_init   <= request_data[11:0];
-            if (write_device_kind) device_kind   <= request_data[23:0];
             if (write_gate_map)    gate_map_word <= request_data;
             for (int k = 0; k < 12; k++)
                 if (write_hint[k]) hint[k] <= request_data[28:0];
             if (write_state_low)   state_low     <= request_data;
-            // read data in three registered steps: register file and output
-            // words, then the selection by target, then the answer
-            if (request_phase == 3'd2) begin
-                logic [31:0] selected;
-                selected = '0;
-                for (int k = 0; k < 33; k++)
-                    selected = selected | (read_select_held[k] ? read_value[k] : 32'd0);
-                register_held <= selected;
-                output_held   <= output_full[request_address[4:3]];
-            end
-            if (request_phase == 3'd3) begin
-                case (target)
-                    TARGET_REGISTER: read_held <= register_held;
-                    TARGET_STATE:    read_held <= request_address[2] ? {{28{snapshot_held[35]}}, snapshot_held[35:32]}
-                                                                     : snapshot_held[31:0];
-                    TARGET_OUTPUT:   read_held <= request_address[2] ? {{28{output_held[35]}}, output_held[35:32]}
-                                                                     : output_held[31:0];
-                    TARGET_COEFF:    read_held <= {14'b0, coeff_held};
-                    TARGET_TOPOLOGY: read_held <= {26'b0, topology_held};
-                    default:         read_held <= '0;
-                endcase
-            end
+            if (request_phase == 3'd3) read_held <= status_ok ? read_word : 32'd0;
             if (request_phase == 3'd4) begin
                 request_pending <= 1'b0;
                 reg_done        <= 1'b1;
-                reg_read_data   <= (reg_status == STATUS_OK) ? read_held : 32'd0;
+                reg_read_data   <= read_held;
             end
         end
 
@@ -324,12 +284,42 @@ module solver_lane #(
             shape           <= '0;
             band            <= '0;
             switch_init     <= '0;
-            device_kind     <= '0;
             gate_map_word   <= 32'hFFFF_FFFF;
             hint            <= '{default: '0};
             reg_status      <= STATUS_OK;
             reg_read_data   <= '0;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Shadow words for read back
+    // ------------------------------------------------------------------------
+    // A word reads as its reset value, zero, until it is written after reset,
+    // because the memory itself is not reset.
+    logic [31:0] shadow_memory [16];
+    logic [31:0] shadow_write_data;
+
+    always_comb begin
+        shadow_write_data = request_data;
+        if (!offset[6]) begin
+            if (offset[4:2] == 3'd2) shadow_write_data = request_data & 32'hFF7F_DF7F;
+            if (offset[4:2] == 3'd6) shadow_write_data = request_data & 32'h00FF_FFFF;
+        end else begin
+            shadow_write_data = request_data & 32'h1FFF_FFFF;
+        end
+    end
+
+    always_ff @(posedge clk)
+        if (write_shadow) shadow_memory[shadow_entry] <= shadow_write_data;
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 12; k++)
+            if (write_hint[k]) shadow_written[k] <= 1'b1;
+        if (write_band)        shadow_written[12] <= 1'b1;
+        if (write_shape)       shadow_written[13] <= 1'b1;
+        if (write_gate_map)    shadow_written[14] <= 1'b1;
+        if (write_device_kind) shadow_written[15] <= 1'b1;
+        if (rst) shadow_written <= '0;
     end
 
     // ------------------------------------------------------------------------
@@ -342,29 +332,6 @@ module solver_lane #(
     logic [7:0]  fault_cause;
     logic        overflow;
 
-    function automatic logic [31:0] saturating_increment(input logic [31:0] value);
-        return (value == 32'hFFFF_FFFF) ? value : value + 32'd1;
-    endfunction
-
-    always_ff @(posedge clk) begin
-        if (count_step)        counter[COUNT_STEPS]        <= saturating_increment(counter[COUNT_STEPS]);
-        if (count_event)       counter[COUNT_EVENTS]       <= saturating_increment(counter[COUNT_EVENTS]);
-        if (count_gate_event)  counter[COUNT_GATE_EVENTS]  <= saturating_increment(counter[COUNT_GATE_EVENTS]);
-        if (count_diode_event) counter[COUNT_DIODE_EVENTS] <= saturating_increment(counter[COUNT_DIODE_EVENTS]);
-        if (count_retry)       counter[COUNT_RETRIES]      <= saturating_increment(counter[COUNT_RETRIES]);
-        if (count_cut_fourth)  counter[COUNT_CUT_FOURTH]   <= saturating_increment(counter[COUNT_CUT_FOURTH]);
-        if (count_cut_retry)   counter[COUNT_CUT_RETRY]    <= saturating_increment(counter[COUNT_CUT_RETRY]);
-        if (count_cut_cycles)  counter[COUNT_CUT_CYCLES]   <= saturating_increment(counter[COUNT_CUT_CYCLES]);
-        if (count_invalid)     counter[COUNT_INVALID]      <= saturating_increment(counter[COUNT_INVALID]);
-        if (count_shoot)       counter[COUNT_SHOOT]        <= saturating_increment(counter[COUNT_SHOOT]);
-        if (overflow)          counter[COUNT_OVERFLOW]     <= saturating_increment(counter[COUNT_OVERFLOW]);
-        if (count_step) begin
-            counter[COUNT_CYCLES_LAST] <= 32'(step_cycles);
-            if (32'(step_cycles) > counter[COUNT_CYCLES_MAX]) counter[COUNT_CYCLES_MAX] <= 32'(step_cycles);
-        end
-        if (rst || counter_clear) counter <= '{default: '0};
-    end
-
     always_ff @(posedge clk) begin
         if (fault_event && !fault) begin
             fault       <= 1'b1;
@@ -374,6 +341,124 @@ module solver_lane #(
             fault       <= 1'b0;
             fault_first <= '0;
         end
+    end
+
+    // cycle counts of the steps
+    logic [15:0] cycles_last, cycles_max;
+
+    always_ff @(posedge clk) begin
+        if (count_step) begin
+            cycles_last <= step_cycles;
+            if (step_cycles > cycles_max) cycles_max <= step_cycles;
+        end
+        if (rst || counter_clear) begin
+            cycles_last <= '0;
+            cycles_max  <= '0;
+        end
+    end
+
+    // The event counters live in distributed memory at their register index
+    // and share one saturating incrementer. An event sets its pending bit,
+    // and in the next cycle the lowest pending counter is read, raised and
+    // written back. Entry 15 is never written and stays zero: a counter
+    // cleared by COUNTER_CLEAR or reset is read from it on its next update,
+    // so the clear needs no sweep.
+    localparam logic [3:0] ZERO_ENTRY = 4'd15;
+
+    logic [31:0] counter_memory [16];
+    logic [15:0] count_pulse, count_pending, count_pending_next, count_cleared, count_cleared_next;
+    logic [3:0]  update_index, update_read_index;
+    logic        update_write, update_increment;
+    logic [32:0] update_sum;
+
+    initial for (int k = 0; k < 16; k++) counter_memory[k] = '0;
+
+    assign count_pulse = {3'b000, overflow, 2'b00, count_shoot, count_invalid, count_cut_cycles, count_cut_retry,
+                          count_cut_fourth, count_retry, count_diode_event, count_gate_event, count_event, count_step};
+
+    assign update_sum = {1'b0, counter_memory[update_read_index]} + 33'(update_increment);
+
+    always_ff @(posedge clk)
+        if (update_write && !update_sum[32]) counter_memory[update_index] <= update_sum[31:0];
+
+    // A counter read takes the incrementer in phase 2, so its pending count is
+    // in the word it reads in phase 3.
+    always_comb begin
+        logic [15:0] served;
+        served = '0;
+        if (update_write) served[update_index] = 1'b1;
+        count_pending_next = count_pulse | (count_pending & ~(served & {16{update_increment}}));
+        count_cleared_next = count_cleared & ~served;
+        if (rst || counter_clear) begin
+            count_pending_next = '0;
+            count_cleared_next = '1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        logic [3:0] next_index;
+        logic       next_write, next_increment;
+        next_index     = '0;
+        next_write     = 1'b0;
+        next_increment = 1'b0;
+        if (request_pending && (request_phase == 3'd1 || request_phase == 3'd2) && counter_read_held) begin
+            next_index     = counter_index;
+            next_write     = request_phase == 3'd1;
+            next_increment = count_pending_next[counter_index];
+        end else begin
+            for (int k = 15; k >= 0; k--) begin
+                if (count_pending_next[k]) begin
+                    next_index     = 4'(k);
+                    next_write     = 1'b1;
+                    next_increment = 1'b1;
+                end
+            end
+        end
+        update_index      <= next_index;
+        update_read_index <= count_cleared_next[next_index] ? ZERO_ENTRY : next_index;
+        update_write      <= next_write;
+        update_increment  <= next_increment;
+        count_pending     <= count_pending_next;
+        count_cleared     <= count_cleared_next;
+    end
+
+    // ------------------------------------------------------------------------
+    // Read selection
+    // ------------------------------------------------------------------------
+    // one-hot AND-OR over flops and memory outputs, zeroed for a refused access
+    logic [35:0] snapshot_held;
+    logic [17:0] coeff_held;
+    logic [5:0]  topology_held;
+
+    always_ff @(posedge clk) begin
+        snapshot_held <= snapshot_read_data;
+        coeff_held    <= coeff_read_data;
+        topology_held <= topology_read_data;
+    end
+
+    always_comb begin
+        logic [31:0] value [READ_SOURCES];
+        value = '{default: '0};
+        value[READ_CONTROL]     = {31'b0, run};
+        value[READ_STATUS]      = {last_window, fault_first, 6'b0, fault, lane_running};
+        value[READ_VECTOR]      = {11'b0, current_set, 4'b0, current_vector};
+        value[READ_SWITCH_INIT] = {20'b0, switch_init};
+        value[READ_GATE_MAP]    = 32'hFFFF_FFFF;
+        value[READ_SHADOW]      = shadow_memory[shadow_entry];
+        value[READ_COUNTER]     = counter_memory[update_read_index];
+        value[READ_CYCLES_LAST] = {16'b0, cycles_last};
+        value[READ_CYCLES_MAX]  = {16'b0, cycles_max};
+        value[READ_STATE_LOW]   = snapshot_held[31:0];
+        value[READ_STATE_HIGH]  = {{28{snapshot_held[35]}}, snapshot_held[35:32]};
+        for (int o = 0; o < 4; o++) begin
+            value[READ_OUTPUT_LOW + o]  = output_full[o][31:0];
+            value[READ_OUTPUT_HIGH + o] = {{28{output_full[o][35]}}, output_full[o][35:32]};
+        end
+        value[READ_COEFF]       = {14'b0, coeff_held};
+        value[READ_TOPOLOGY]    = {26'b0, topology_held};
+        read_word = '0;
+        for (int s = 0; s < READ_SOURCES; s++)
+            read_word = read_word | (read_select_held[s] ? value[s] : 32'd0);
     end
 
     // ------------------------------------------------------------------------
