@@ -366,7 +366,7 @@ module solver_lane #(
     localparam logic [3:0] ZERO_ENTRY = 4'd15;
 
     logic [31:0] counter_memory [16];
-    logic [15:0] count_pulse, count_pending, count_pending_next, count_cleared, count_cleared_next;
+    logic [15:0] count_pulse, count_pending, count_candidate, count_cleared, count_served;
     logic [3:0]  update_index, update_read_index;
     logic        update_write, update_increment;
     logic [32:0] update_sum;
@@ -376,23 +376,27 @@ module solver_lane #(
     assign count_pulse = {3'b000, overflow, 2'b00, count_shoot, count_invalid, count_cut_cycles, count_cut_retry,
                           count_cut_fourth, count_retry, count_diode_event, count_gate_event, count_event, count_step};
 
-    assign update_sum = {1'b0, counter_memory[update_read_index]} + 33'(update_increment);
+    assign update_read_index = count_cleared[update_index] ? ZERO_ENTRY : update_index;
+    assign update_sum        = {1'b0, counter_memory[update_read_index]} + 33'(update_increment);
 
     always_ff @(posedge clk)
         if (update_write && !update_sum[32]) counter_memory[update_index] <= update_sum[31:0];
 
-    // A counter read takes the incrementer in phase 2, so its pending count is
-    // in the word it reads in phase 3.
     always_comb begin
-        logic [15:0] served;
-        served = '0;
-        if (update_write) served[update_index] = 1'b1;
-        count_pending_next = count_pulse | (count_pending & ~(served & {16{update_increment}}));
-        count_cleared_next = count_cleared & ~served;
-        if (rst || counter_clear) begin
-            count_pending_next = '0;
-            count_cleared_next = '1;
-        end
+        count_served = '0;
+        if (update_write) count_served[update_index] = 1'b1;
+        count_candidate = count_pulse | (count_pending & ~(count_served & {16{update_increment}}));
+    end
+
+    // A counter read takes the incrementer in phase 2 and keeps the result,
+    // so every event up to phase 1 is in the word it returns. The read holds
+    // back the other counters for one cycle only, which keeps a pending event
+    // ahead of the next event of its counter.
+    logic [31:0] counter_word;
+
+    always_ff @(posedge clk) begin
+        if (request_phase == 3'd2) counter_word <= update_sum[31:0];
+        if (request_phase == 3'd2 && update_sum[32]) counter_word <= '1;
     end
 
     always_ff @(posedge clk) begin
@@ -401,25 +405,29 @@ module solver_lane #(
         next_index     = '0;
         next_write     = 1'b0;
         next_increment = 1'b0;
-        if (request_pending && (request_phase == 3'd1 || request_phase == 3'd2) && counter_read_held) begin
+        if (request_pending && request_phase == 3'd1 && counter_read_held) begin
             next_index     = counter_index;
-            next_write     = request_phase == 3'd1;
-            next_increment = count_pending_next[counter_index];
+            next_write     = 1'b1;
+            next_increment = count_candidate[counter_index];
         end else begin
             for (int k = 15; k >= 0; k--) begin
-                if (count_pending_next[k]) begin
+                if (count_candidate[k]) begin
                     next_index     = 4'(k);
                     next_write     = 1'b1;
                     next_increment = 1'b1;
                 end
             end
         end
-        update_index      <= next_index;
-        update_read_index <= count_cleared_next[next_index] ? ZERO_ENTRY : next_index;
-        update_write      <= next_write;
-        update_increment  <= next_increment;
-        count_pending     <= count_pending_next;
-        count_cleared     <= count_cleared_next;
+        update_index     <= next_index;
+        update_write     <= next_write;
+        update_increment <= next_increment;
+        count_pending    <= count_candidate;
+        count_cleared    <= count_cleared & ~count_served;
+        if (rst || counter_clear) begin
+            update_write  <= 1'b0;
+            count_pending <= '0;
+            count_cleared <= '1;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -445,7 +453,7 @@ module solver_lane #(
         value[READ_SWITCH_INIT] = {20'b0, switch_init};
         value[READ_GATE_MAP]    = 32'hFFFF_FFFF;
         value[READ_SHADOW]      = shadow_memory[shadow_entry];
-        value[READ_COUNTER]     = counter_memory[update_read_index];
+        value[READ_COUNTER]     = counter_word;
         value[READ_CYCLES_LAST] = {16'b0, cycles_last};
         value[READ_CYCLES_MAX]  = {16'b0, cycles_max};
         value[READ_STATE_LOW]   = snapshot_held[31:0];
