@@ -208,32 +208,62 @@ budget of the architecture.
 ==================  ==========  ========  ==============================================================
 Resource            Lane        Budget    Use
 ==================  ==========  ========  ==============================================================
-TRELLIS_COMB        10,385      5,000     7,165 LUT4, 1,258 CCU2C carry cells (two each), distributed RAM
-TRELLIS_FF          7,839       --        pipeline registers, sources, descriptors, counters
+TRELLIS_COMB        9,439       5,000     6,537 LUT4, 1,093 CCU2C carry cells (two each), distributed RAM
+TRELLIS_FF          7,487       --        pipeline registers, sources, descriptors, counters
 DP16KD              27          27        24 coefficient, 2 topology, 1 snapshot
 MULT18X18D          24          24        6 quads of 4
 ==================  ==========  ========  ==============================================================
 
-Out of context the lane reaches between 115 and 129 MHz, depending on the placer seed, so the 120 MHz target is
-met on some seeds only. The paths that remain are the operand rounding into the multiplier operands of quad 0,
-which also carry the interpolator's operands, and the register port decode. The lane needs about twice the LUT
-budget: six lanes take about 62,300 of the 83,640 TRELLIS_COMB of the device, which leaves about 21,300 for the
-other units of the architecture (about 17,600 planned), so the lane LUT count is a known issue. The shared quad read port
-and monitor unit already replace per-quad shifters, checks and dividers, which took about 16,900 per lane in
-the first version. The largest remaining parts are the sequencer (switch update through the hints, row search,
-interpolator control), the monitor unit, the six quads (accumulators and operand selection), and the quad read
-port with the coefficient readback.
+Out of context the lane reaches 111.4 MHz on placer seed 1 and 112.7 MHz on seed 2, so the 120 MHz target is not
+met. The worst path on seed 1 is the operand rounding into the multiplier operands of quad 0, which also carry the
+interpolator's operands. On seed 2 it is the counter update of the register port, from the selected counter
+through the cleared-counter address select, the counter memory and the incrementer's carry. The lane needs about
+twice the LUT budget: six lanes take about 56,600 of the 83,640 TRELLIS_COMB of the device, which leaves about
+27,000 for the other units of the architecture (about 17,600 planned), so the lane LUT count is a known issue. The
+shared quad read port and monitor unit already replace per-quad shifters, checks and dividers, which took about
+16,900 per lane in the first version. The largest remaining parts are the sequencer (switch update through the
+hints, row search, interpolator control), the monitor unit, the six quads (accumulators and operand selection),
+and the quad read port with the coefficient readback.
 
 Register port
 -------------
 
-Every register access is answered six cycles after ``reg_request`` (``reg_done`` is high in that cycle). The
-address is decoded in the cycle after the request, its status decided in the next, and a write performed in the
-one after that. Read data passes three register stages. A write marked halted in the register table, and a read
-of COEFF, TOPOLOGY or STATE, is refused with LANE_RUNNING while the lane runs, because the memories' read ports
-belong to the sequencer then. A write of CONTROL with RUN set while the lane is halted loads SWITCH_INIT, makes
-it the fallback vector with set 0, and selects the bank of the STATE registers. Clearing RUN lets the step in
-progress finish, and ``lane_running`` stays high until it has.
+Every register access is answered six cycles after ``reg_request`` (``reg_done`` is high in that cycle). Counting
+the cycle after the request as phase 0, the address is decoded in phase 0, the status is decided in phase 1 and a
+write is performed in phase 2. The read data is selected in phase 3 from the registers, the held snapshot,
+coefficient and topology words and the two register memories below, and it leaves in phase 4. A write marked
+halted in the register table, and a read of COEFF, TOPOLOGY or STATE, is refused with LANE_RUNNING while the lane
+runs, because the memories' read ports belong to the sequencer then. A write of CONTROL with RUN set while the
+lane is halted loads SWITCH_INIT, makes it the fallback vector with set 0, and selects the bank of the STATE
+registers. Clearing RUN lets the step in progress finish, and ``lane_running`` stays high until it has.
+
+The register port keeps two distributed memories of 16 words of 32 bits, which are listed in the following
+table.
+
+================  ======================================================  ===================================
+Memory            Words                                                   Use
+================  ======================================================  ===================================
+Counters          the counter at offset ``0x80 + 4c`` at word ``c``,      the eleven event counters
+                  word 15 always zero
+Read-back copy    HINT[0] to HINT[11] at words 0 to 11, then BAND,        the value a read of these
+                  SHAPE, GATE_MAP and DEVICE_KIND                         registers returns
+================  ======================================================  ===================================
+
+A write of a copied register also writes its word, with the bits that read as zero cleared. A word that has not
+been written since the last reset reads as the register's reset value, because the memory itself is not reset.
+CYCLES_LAST and CYCLES_MAX are registers. The other eleven counters share one saturating incrementer. A counter
+event sets the counter's pending bit, and in the next cycle the lowest pending counter is read, incremented unless
+it holds ``2**32 - 1``, and written back. COUNTER_CLEAR and a reset drop the pending events and mark every counter
+cleared. A cleared counter reads word 15 in place of its own until its next update, so the clear needs no pass over
+the memory.
+
+A counter read takes the incrementer for its own counter in phase 2 and returns the result, so it includes every
+event raised up to phase 1. The other counters wait one cycle for it. A pending bit holds one event, so the next
+event of a counter must not come before the pending one is written back. The lane raises at most two counter events
+in a cycle, and the only counter raised twice within a few cycles is INVALID_VECTOR, at the boundary after a step
+and at the start of the next, at least two cycles apart. At most STEPS and CUT_CYCLES are pending ahead of it then
+(OVERFLOW comes last in the order), so even with a counter read in between it is written back no later than the
+cycle of its next event.
 
 Decisions
 ---------
