@@ -388,6 +388,14 @@ module solver_lane #(
         count_candidate = count_pulse | (count_pending & ~(count_served & {16{update_increment}}));
     end
 
+    // Two events of one counter must be written back one by one. The
+    // schedule keeps them apart, and the simulation stops if it ever fails.
+`ifdef VERILATOR
+    always_ff @(posedge clk)
+        if (!rst && !counter_clear && |(count_pulse & count_pending & ~(count_served & {16{update_increment}})))
+            $error("counter event lost: pulse %h pending %h", count_pulse, count_pending);
+`endif
+
     // A counter read takes the incrementer in phase 2 and keeps the result,
     // so every event up to phase 1 is in the word it returns. The read holds
     // back the other counters for one cycle only, which keeps a pending event

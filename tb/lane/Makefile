@@ -14,7 +14,7 @@ BENCH    := $(ROOT)/tb/lane/tb_lane.cpp $(EXTRA)
 $(BUILD)/tb_lane: $(RTL) $(MODEL) $(BENCH) $(wildcard $(ROOT)/model/*.h)
 	@test -f $(RTL_DIR)/solver_lane.sv || { echo "missing $(RTL_DIR)/solver_lane.sv"; exit 1; }
 	@mkdir -p $(BUILD)
-	verilator --cc --exe --build -j $(JOBS) --top-module solver_lane -Wno-fatal \
+	verilator --cc --exe --build --assert -j $(JOBS) --top-module solver_lane -Wno-fatal \
 	    -Mdir $(BUILD) -o tb_lane \
 	    -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model" \
 	    $(RTL) $(BENCH) $(MODEL)
