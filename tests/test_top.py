@@ -29,21 +29,17 @@ PLANTS = {
     "dac,counter,record,output,latency": (
         "latency", ["latency.dac_words", "latency.counters", "latency.sampler_records",
                     "latency.published_outputs", "latency.gate_edge_to_load_pulse"]),
+    "dac_reset": ("resets", ["resets.dac_interface", "reset.mem.cut_frame.dac_after"]),
 }
 
 # Failing checks that the README lists as known issues, with the item number.
 KNOWN_FAILURES = {
-    "load_delay.measured": "12, the load-delay probe image has not followed the lane revision",
-    "latency.gate_edge_to_load_pulse": "12, measured through the load-delay probe",
     "directed.three_events_pattern.buck_dcm": "4, three events plus a retry do not fit 80 cycles",
     "directed.three_events_pattern.inverter_rl": "4, three events plus a retry do not fit 80 cycles",
     "directed.three_events_pattern.bridge_rc": "4, three events plus a retry do not fit 80 cycles",
     "directed.inverter_rl.dac_words": "6, a step publishes after the budget",
     "cable.inverter_rl.dac_words": "6, a step publishes after the budget",
     "inverter_rl.dac_words": "6, a step publishes after the budget",
-    "reset.sample.first_edge_after": "12, measured through the load-delay probe",
-    "reset.sample.latency_after": "12, measured through the load-delay probe",
-    "resets.dac_interface": "12, a mem reset cuts a DAC frame short",
 }
 
 VERDICT = re.compile(r"^(PASS|FAIL) (\S+?)(?::|$)", re.MULTILINE)
@@ -105,6 +101,48 @@ def test_group(outputs, group):
     # and is reported, but does not stop the landing of other work.
     pytest.xfail("; ".join(f"{line[5:]} (known issue: {KNOWN_FAILURES[name]})"
                            for line, name in zip(failures, names)))
+
+
+FIELDS = ["steps", "events", "gate", "diode", "retries", "fourth", "retry", "cycles", "cycles_max", "per_step"]
+TABLE_LINE = re.compile(r"^\s+events_per_step\s+(\S+)\s+(.*)$", re.MULTILINE)
+
+
+def events_table(output):
+    """Events per step of every network from the lane counters, or an error."""
+    rows = {}
+    for name, rest in TABLE_LINE.findall(output):
+        if name == "network":
+            continue
+        values = rest.split()
+        if len(values) != len(FIELDS) or not all(re.fullmatch(r"[0-9.]+", value) for value in values):
+            raise ValueError(f"{name}: unparsed events-per-step line: {rest}")
+        row = dict(zip(FIELDS, (float(value) if "." in value else int(value) for value in values)))
+        if row["steps"] == 0 or row["events"] != row["gate"] + row["diode"] or \
+                abs(row["per_step"] - row["events"] / row["steps"]) > 0.0005:
+            raise ValueError(f"{name}: inconsistent events-per-step line: {rest}")
+        rows[name] = row
+    missing = [name for name in NETWORKS if name not in rows]
+    if missing:
+        raise ValueError(f"no events-per-step line for {', '.join(missing)}")
+    return rows
+
+
+def test_events_per_step_table(outputs):
+    output = outputs[("cases", None)]
+    try:
+        rows = events_table(output)
+    except ValueError as error:
+        pytest.fail(f"{error}\n" + output[-3000:])
+    print("\n".join(f"{name}: {row}" for name, row in rows.items()))
+
+
+def test_events_per_step_table_rejects_bad_lines():
+    good = "\n".join(f"     events_per_step  {name}  1000 500 400 100 3 0 0 2 79 0.500" for name in NETWORKS)
+    assert set(events_table(good)) == set(NETWORKS)
+    for bad in (good.replace("inverter_rl", "other"), good.replace("0.500", "n/a", 1),
+                good.replace(" 400 ", " 399 ", 1), good.replace("buck_dcm  1000", "buck_dcm  counters not read")):
+        with pytest.raises(ValueError):
+            events_table(bad)
 
 
 @pytest.mark.parametrize("plant", list(PLANTS))

@@ -297,6 +297,17 @@ std::optional<std::array<uint32_t, grassbird::kCounterCount>> Bench::read_counte
 }
 
 // Holds one PLL out of lock, which resets only the domains it clocks.
+int Bench::pll_locked(const std::string& instance) {
+    for (auto& entry : *context->scopeNameMap()) {
+        std::string name = entry.first;
+        if (name.size() < instance.size() || name.compare(name.size() - instance.size(), instance.size(), instance))
+            continue;
+        if (VerilatedVar* variable = entry.second->varFind("locked"))
+            return *static_cast<uint8_t*>(variable->datap()) ? 1 : 0;
+    }
+    return -1;
+}
+
 bool Bench::pll_unlock(const std::string& instance, bool unlock) {
     for (auto& entry : *context->scopeNameMap()) {
         std::string name = entry.first;

@@ -178,6 +178,7 @@ public:
     bool find_probes();
     bool calibrate(int lane);
     bool pll_unlock(const std::string& instance, bool unlock);
+    int pll_locked(const std::string& instance);   // 1 locked, 0 not, -1 no such PLL model
     const PllOutput* sample_clock() const;
 
     // every OK write to a lane or its sources also goes to the expectation

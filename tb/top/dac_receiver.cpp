@@ -68,21 +68,45 @@ bool DacReceiver::monitor() {
             error("channel " + std::to_string(channel) + " hold " + std::to_string(now - edge) + " ps");
     }
 
-    // chip select closes a frame of exactly 16 bits
+    // chip select closes a frame of exactly 16 bits, or one cut by a mem reset
     if (!cs_n_ && cs_n) {
         ++frames;
-        for (int channel = 0; channel < CHANNELS; ++channel) {
-            if (bits_[channel] != 16)
-                error("channel " + std::to_string(channel) + " frame of " + std::to_string(bits_[channel]) +
-                      " bits");
-            else
+        bool cut = false;
+        for (int channel = 0; channel < CHANNELS; ++channel) cut |= bits_[channel] != 16;
+        if (cut && now <= cut_allowed_until) {
+            // worst DAC: the partial shift register is taken as a word
+            ++cut_frames;
+            for (int channel = 0; channel < CHANNELS; ++channel) {
                 input[channel] = static_cast<uint16_t>(shift_[channel]);
+                corrupt_[channel] = true;
+            }
+        } else if (cut) {
+            for (int channel = 0; channel < CHANNELS; ++channel) {
+                if (bits_[channel] != 16)
+                    error("channel " + std::to_string(channel) + " frame of " + std::to_string(bits_[channel]) +
+                          " bits");
+                else
+                    input[channel] = static_cast<uint16_t>(shift_[channel]);
+            }
+        } else if (ignore_whole_after_cut && corrupt_[0]) {
+            ignore_whole_after_cut = false;
+        } else {
+            for (int channel = 0; channel < CHANNELS; ++channel) {
+                input[channel] = static_cast<uint16_t>(shift_[channel]);
+                corrupt_[channel] = false;
+            }
         }
     }
 
     // the load line copies every input register to its output
     if (ldac_n_ && !ldac_n) {
         if (!cs_n) error("load pulse inside a frame");
+        for (int channel = 0; channel < CHANNELS; ++channel)
+            if (corrupt_[channel]) {
+                error("load pulse copies channel " + std::to_string(channel) +
+                      " from a cut frame before a whole frame rewrote it");
+                break;
+            }
         output = input;
         loads.push_back(LoadPulse{now, output});
     }

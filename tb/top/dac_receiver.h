@@ -34,6 +34,14 @@ public:
     std::vector<std::string> errors;
     uint64_t frames = 0;
 
+    // A mem reset may cut the frame in progress short. The bench names the
+    // latest time at which such a frame can end, and a cut frame leaves every
+    // input register corrupt until a whole frame rewrites it. The load line
+    // must never copy a corrupt input register.
+    uint64_t cut_allowed_until = 0;
+    uint64_t cut_frames = 0;
+    bool ignore_whole_after_cut = false;   // planted: a design that loads without rewriting
+
 private:
     bool monitor();
     void error(const std::string& what);
@@ -48,4 +56,5 @@ private:
     std::array<uint64_t, 4> sampled_{};
     std::array<uint32_t, CHANNELS> shift_{};
     std::array<int, CHANNELS> bits_{};
+    std::array<bool, CHANNELS> corrupt_{};
 };

@@ -10,11 +10,13 @@
 #include "host_model.h"
 
 // One transistor on gate 0 selects set 1, whose output 0 equals source 0;
-// set 0 gives output 0 of zero. Output 1 equals source 0 in both sets.
+// set 0 gives output 0 of zero. Output 1 equals source 0 in both sets. The
+// source sits at full scale, so the DAC word of output 0 steps from 0x8000
+// to 0xFFFF at a gain of 1.0.
 struct SwitchImage {
     int     retry_limit = 3;
     int     cycle_budget = 80;
-    int64_t source_level = int64_t(1) << 33;
+    int64_t source_level = (int64_t(1) << 35) - 1;
     bool    second_vector_valid = true;
 };
 

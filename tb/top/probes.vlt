@@ -12,3 +12,4 @@ public_flat_rd -module "solver_lane" -var "output_window"
 public_flat_rd -module "solver_lane" -var "output_value"
 public_flat_rd -module "solver_lane" -var "LANE"
 public_flat_rw -module "EHXPLLL" -var "force_unlock"
+public_flat_rd -module "EHXPLLL" -var "locked"

@@ -59,7 +59,30 @@ void test_cases(const Options& options, Results& results) {
 
     int windows = case_windows(options);
     run_windows(bench, *started.back(), windows);
-    for (auto* run : started) finish_lane(bench, *run, run->name);
+    std::vector<LaneOutcome> outcomes;
+    for (auto* run : started) outcomes.push_back(finish_lane(bench, *run, run->name));
+
+    // events per step from the lane counters, one line per network
+    results.note("events_per_step  network       steps   events     gate    diode  retries   fourth    retry"
+                 "   cycles  cycles_max  per_step");
+    for (size_t i = 0; i < started.size(); ++i) {
+        const auto& counter = outcomes[i].counters;
+        char line[256];
+        if (!outcomes[i].read) {
+            std::snprintf(line, sizeof line, "events_per_step  %-12s  counters not read", started[i]->name.c_str());
+        } else {
+            double per_step = counter[grassbird::kSteps]
+                                  ? static_cast<double>(counter[grassbird::kEvents]) / counter[grassbird::kSteps]
+                                  : 0.0;
+            std::snprintf(line, sizeof line,
+                          "events_per_step  %-12s %6u %8u %8u %8u %8u %8u %8u %8u %11u %9.3f",
+                          started[i]->name.c_str(), counter[grassbird::kSteps], counter[grassbird::kEvents],
+                          counter[grassbird::kGateEvents], counter[grassbird::kDiodeEvents],
+                          counter[grassbird::kRetries], counter[grassbird::kCutFourth], counter[grassbird::kCutRetry],
+                          counter[grassbird::kCutCycles], counter[grassbird::kCyclesMax], per_step);
+        }
+        results.note(line);
+    }
     bridge_clean(bench, "cases");
 }
 
@@ -240,7 +263,8 @@ void test_latency(const Options& options, Results& results) {
 
     // the first load pulse after each edge whose word shows it
     const int channel = 4 * LANE;
-    double worst_first = 0, worst_last = 0;
+    double best_first = 1e9, worst_first = 0, worst_last = 0;
+    int measured_first = 0;
     std::string detail;
     for (auto& edge : edges) {
         int64_t global = run.first_window * 150 + edge.first;
@@ -257,13 +281,18 @@ void test_latency(const Options& options, Results& results) {
             break;
         }
         double latency = (static_cast<double>(shown->time) - static_cast<double>(earliest_edge)) / 1e3;
-        if (edge.first % 150 == 0) worst_first = std::max(worst_first, latency);
-        else worst_last = std::max(worst_last, latency);
+        if (edge.first % 150 == 0) {
+            best_first = std::min(best_first, latency);
+            worst_first = std::max(worst_first, latency);
+            ++measured_first;
+        } else {
+            worst_last = std::max(worst_last, latency);
+        }
     }
     double limit = planted(options, "latency") ? 1000.0 : 2500.0;
-    char text[160];
-    std::snprintf(text, sizeof text, "edge in sample 0: %.1f ns, edge in sample 149: %.1f ns, limit %.0f ns",
-                  worst_first, worst_last, limit);
+    char text[200];
+    std::snprintf(text, sizeof text, "%d edges in sample 0: %.1f to %.1f ns, edge in sample 149: %.1f ns, "
+                  "limit %.0f ns", measured_first, measured_first ? best_first : 0.0, worst_first, worst_last, limit);
     results.check(detail.empty() && worst_first > 0 && worst_first <= limit, "latency.gate_edge_to_load_pulse",
                   detail.empty() ? text : detail);
     finish_lane(bench, run, "latency");

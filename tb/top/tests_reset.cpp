@@ -63,6 +63,16 @@ std::string load_gaps(const std::vector<LoadPulse>& loads, size_t from, size_t t
     return "";
 }
 
+// PLL B out of lock for `hold`, then back in lock; returns false when the
+// PLL model has no lock control or does not lock again
+bool mem_reset(Bench& bench, uint64_t hold) {
+    bench.dac->cut_allowed_until = bench.kernel->now() + 100 * NS;
+    if (!bench.pll_unlock("pll_b", true)) return false;
+    bench.kernel->run_for(hold);
+    bench.pll_unlock("pll_b", false);
+    return bench.kernel->run_until([&] { return bench.pll_locked("pll_b") == 1; }, 20 * US);
+}
+
 bool start_switch_lane(Bench& bench, LaneRun& run, const std::string& name) {
     run = LaneRun();
     run.name = name;
@@ -74,9 +84,10 @@ bool start_switch_lane(Bench& bench, LaneRun& run, const std::string& name) {
 
 // gate 0 of the switch lane toggles in sample 0 of a few windows; returns
 // the worst edge to load pulse time, or a negative value
-double measure_latency(Bench& bench, int toggles, std::string& detail) {
+double measure_latency(Bench& bench, int toggles, std::string& detail, double& best) {
     const int channel = 4 * SWITCH_LANE;
     double worst = 0;
+    best = 1e9;
     uint8_t vector = bench.gates->lane_vector(SWITCH_LANE);
     for (int i = 0; i < toggles; ++i) {
         int64_t window = bench.time_base.sample_at(bench.kernel->now()) / 150 + 2;
@@ -103,6 +114,7 @@ double measure_latency(Bench& bench, int toggles, std::string& detail) {
         }
         double latency = (static_cast<double>(bench.dac->loads.back().time) - static_cast<double>(earliest)) / 1e3;
         worst = std::max(worst, latency);
+        best = std::min(best, latency);
         bench.kernel->run_for(2 * US);
     }
     return worst;
@@ -113,6 +125,7 @@ double measure_latency(Bench& bench, int toggles, std::string& detail) {
 void test_resets(const Options& options, Results& results) {
     Bench bench(options, results);
     if (!bench.power_up()) return;
+    bench.dac->ignore_whole_after_cut = planted(options, "dac_reset");
     bench.host->open_session();
     if (!bench.calibrate(CALIBRATION_LANE)) return;
 
@@ -163,10 +176,12 @@ void test_resets(const Options& options, Results& results) {
                       "reset.sample.lanes_resume", "STEPS " + outcome(steps_c) + ", STATUS " + outcome(fault));
         if (calibrated) {
             std::string detail;
-            double worst = measure_latency(bench, 6, detail);
+            double best = 0;
+            double worst = measure_latency(bench, 6, detail, best);
             double limit = planted(options, "latency") ? 1000.0 : 2500.0;
-            char text[96];
-            std::snprintf(text, sizeof text, "edge in sample 0 to load pulse %.1f ns, limit %.0f ns", worst, limit);
+            char text[128];
+            std::snprintf(text, sizeof text, "6 edges in sample 0 to load pulse %.1f to %.1f ns, limit %.0f ns",
+                          worst > 0 ? best : 0.0, worst, limit);
             results.check(worst > 0 && worst <= limit, "reset.sample.latency_after", detail.empty() ? text : detail);
         }
         std::string gaps = load_gaps(bench.dac->loads, loads_after_release, bench.dac->loads.size());
@@ -195,6 +210,7 @@ void test_resets(const Options& options, Results& results) {
             bench.kernel->run_until([&] { return bench.bridge->received.size() >= 9; }, 10 * US);
             lost.assign(bench.bridge->received.begin(), bench.bridge->received.end());
             bench.bridge->received.clear();
+            bench.dac->cut_allowed_until = bench.kernel->now() + 100 * NS;
             unlocked = bench.pll_unlock("pll_b", true);
             bench.kernel->run_for(3 * US);
             bench.pll_unlock("pll_b", false);
@@ -225,6 +241,61 @@ void test_resets(const Options& options, Results& results) {
         bench.kernel->run_for(5 * US);
         std::string gaps = load_gaps(bench.dac->loads, bench.dac->loads.size() - 4, bench.dac->loads.size());
         results.check(bench.dac->loads.size() > loads_before && gaps.empty(), "reset.mem.load_pulse_resumes", gaps);
+    }
+
+    // ------------------------------------------------------------------------
+    // Mem domain reset in the middle of a frame and of a load pulse
+    // ------------------------------------------------------------------------
+    // Frame cycle c starts c * 10 ns after chip select falls. Cycle 15 is in
+    // the data bits and cycle 33 in the load pulse.
+    {
+        struct Cut {
+            const char* name;
+            uint64_t after_select;
+            bool frame_cut;
+        };
+        const Cut cuts[] = {{"frame", 155 * NS, true}, {"load_pulse", 335 * NS, false}};
+        const int lane_channel = 4 * SWITCH_LANE + 1;
+        for (auto& cut : cuts) {
+            std::string name = std::string("reset.mem.cut_") + cut.name;
+            auto* top = bench.kernel->top();
+            bench.kernel->run_until([&] { return top->dac_cs_n; }, 2 * US);
+            bool framing = bench.kernel->run_until([&] { return !top->dac_cs_n; }, 2 * US);
+            bench.kernel->run_for(cut.after_select);
+            bool in_place = framing && (cut.frame_cut ? !top->dac_cs_n : (top->dac_cs_n && !top->dac_ldac_n));
+            uint64_t cuts_before = bench.dac->cut_frames;
+            uint64_t frames_before = bench.dac->frames;
+            size_t loads_before = bench.dac->loads.size();
+            bool relocked = mem_reset(bench, 1 * US);
+            uint64_t cut_frames = bench.dac->cut_frames - cuts_before;
+            results.check(in_place && relocked && cut_frames == (cut.frame_cut ? 1u : 0u), name + ".placed",
+                          std::string(in_place ? "" : "reset missed its frame cycle, ") +
+                          (relocked ? "" : "PLL B did not lock again, ") + std::to_string(cut_frames) +
+                          " frames cut");
+
+            // pins idle from the reset to the lock, then loads resume
+            bench.kernel->run_for(50 * NS);
+            size_t loads_in_reset = bench.dac->loads.size();
+            bool idle = bench.dac->frames == frames_before + (cut.frame_cut ? 1 : 0) && loads_in_reset == loads_before;
+            bench.kernel->run_for(6 * US);
+            auto& loads = bench.dac->loads;
+            std::string detail = load_gaps(loads, loads_in_reset + 1, loads.size());
+            if (loads.size() < loads_in_reset + 4) detail = std::to_string(loads.size() - loads_in_reset) +
+                                                            " load pulses within 6 us of the lock";
+
+            // the first load after the reset carries the reset words or a
+            // step committed since the release, the later ones the lane
+            for (size_t k = loads_in_reset; k < loads.size() && detail.empty(); ++k) {
+                const auto& words = loads[k].words;
+                bool reset_words = std::all_of(words.begin(), words.end(), [](uint16_t w) { return w == 0x8000; });
+                if (words[lane_channel] != 0xFFFF && !(k == loads_in_reset && reset_words))
+                    detail = "load " + std::to_string(k - loads_in_reset + 1) + " after the reset, channel " +
+                             std::to_string(lane_channel) + " " + hex(words[lane_channel], 4) +
+                             ", expected 0xffff" + (k == loads_in_reset ? " or the reset words" : "");
+            }
+            results.check(idle && detail.empty(), name + ".dac_after",
+                          idle ? detail : "frame or load pulse while the mem domain was in reset");
+        }
     }
 
     // ------------------------------------------------------------------------
