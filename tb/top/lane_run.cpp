@@ -289,6 +289,32 @@ LaneOutcome finish_lane(Bench& bench, LaneRun& run, const std::string& tag) {
             }
         }
         if (!detail.empty()) detail += " (" + std::to_string(best_mismatches) + " words differ)";
+        // every differing word with the step's cycles and port times
+        std::map<int64_t, uint64_t> publish_time, pop_time;
+        if (options.verbose) {
+            for (auto& step : probe.published) publish_time[bench.unwrap_window(step.window)] = step.time;
+            for (auto& record : probe.records)
+                if (record.word & 0x20000)
+                    pop_time[bench.unwrap_window(static_cast<uint16_t>(record.word))] = record.time;
+        }
+        for (int k = 0; k < windows && options.verbose; ++k) {
+            size_t index = first + best_offset + k;
+            if (index >= loads.size()) break;
+            for (int o = 0; o < 4; ++o)
+                if (loads[index].words[4 * run.lane + o] != want[k][o]) {
+                    auto& step = expected.steps[k];
+                    double window_end = static_cast<double>(
+                        bench.time_base.sample_time((run.first_window + k + 1) * 150));
+                    std::printf("%s window %d channel %d: %04x, expected %04x, previous %04x, model cycles %d "
+                                "events %d retries %d cut %d, token popped %.1f ns and step published %.1f ns "
+                                "after the window end\n",
+                                name.c_str(), k, 4 * run.lane + o, loads[index].words[4 * run.lane + o],
+                                want[k][o], k ? want[k - 1][o] : 0, step.cycles, step.events, step.retries,
+                                static_cast<int>(step.cut),
+                                (static_cast<double>(pop_time[run.first_window + k]) - window_end) / 1e3,
+                                (static_cast<double>(publish_time[run.first_window + k]) - window_end) / 1e3);
+                }
+        }
         results.check(detail.empty(), name + ".dac_words", detail);
         if (detail.empty() && first + best_offset < loads.size()) {
             uint64_t window_end = bench.time_base.sample_time((run.first_window + 1) * 150);
