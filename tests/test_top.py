@@ -2,6 +2,7 @@
 # test_top.py  Self-checking top-level testbench in Verilator
 # ============================================================================
 
+import fcntl
 import os
 import re
 import subprocess
@@ -52,8 +53,12 @@ def ensure_cases():
             subprocess.run([sys.executable, str(ROOT / "tools" / "cases.py"), name], check=True, timeout=1800)
 
 
+def log_path(group, plant=None):
+    return BUILD / "run" / (group + ("_plant" if plant else "")) / "log.txt"
+
+
 def run_group(group, plant=None):
-    out = BUILD / "run" / (group + ("_plant" if plant else ""))
+    out = log_path(group, plant).parent
     out.mkdir(parents=True, exist_ok=True)
     command = [str(BINARY), "--tests", group, "--cases", str(CASES), "--out", str(out)]
     if LONG:
@@ -68,20 +73,41 @@ def run_group(group, plant=None):
         output = result.stdout + result.stderr
     except subprocess.TimeoutExpired as expired:
         output = (expired.stdout or b"").decode() + "\nTIMEOUT"
-    (out / "log.txt").write_text(output)
+    log_path(group, plant).write_text(output)
     return output
 
 
-@pytest.fixture(scope="module")
-def outputs():
+def run_all():
     ensure_cases()
     build = subprocess.run(["make", "-C", str(ROOT / "tb" / "top"), f"COVERAGE={int(COVERAGE)}", "JOBS=3"],
                            capture_output=True, text=True, timeout=1800)
     assert build.returncode == 0, build.stdout[-3000:] + build.stderr[-3000:]
-    jobs = [(group, None) for group in GROUPS] + [(group, plant) for plant, (group, _) in PLANTS.items()]
     with ThreadPoolExecutor(max_workers=3) as pool:
-        results = list(pool.map(lambda job: run_group(*job), jobs))
-    return {job: text for job, text in zip(jobs, results)}
+        results = list(pool.map(lambda job: run_group(*job), JOBS))
+    return {job: text for job, text in zip(JOBS, results)}
+
+
+JOBS = [(group, None) for group in GROUPS] + [(group, plant) for plant, (group, _) in PLANTS.items()]
+
+
+@pytest.fixture(scope="module")
+def outputs():
+    # Every xdist worker builds this fixture. The first one of the session
+    # runs the groups and the others wait for it and read its logs, because
+    # parallel runs would share the build and the run folders.
+    session = os.environ.get("PYTEST_XDIST_TESTRUNUID")
+    if not session:
+        return run_all()
+    (BUILD / "run").mkdir(parents=True, exist_ok=True)
+    stamp = BUILD / "run" / "session.txt"
+    with open(BUILD / "run" / "session.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if stamp.exists() and stamp.read_text() == session:
+            return {job: log_path(*job).read_text() for job in JOBS}
+        stamp.unlink(missing_ok=True)
+        results = run_all()
+        stamp.write_text(session)
+        return results
 
 
 @pytest.mark.parametrize("group", GROUPS)
@@ -137,9 +163,9 @@ def test_events_per_step_table(outputs):
 
 
 def test_events_per_step_table_rejects_bad_lines():
-    good = "\n".join(f"     events_per_step  {name}  1000 500 400 100 3 0 0 2 79 0.500" for name in NETWORKS)
+    good = "\n".join(f"     events_per_step  {name}  1000 500 400 100 3 0 0 2 79 0.5000" for name in NETWORKS)
     assert set(events_table(good)) == set(NETWORKS)
-    for bad in (good.replace("inverter_rl", "other"), good.replace("0.500", "n/a", 1),
+    for bad in (good.replace("inverter_rl", "other"), good.replace("0.5000", "n/a", 1),
                 good.replace(" 400 ", " 399 ", 1), good.replace("buck_dcm  1000", "buck_dcm  counters not read")):
         with pytest.raises(ValueError):
             events_table(bad)

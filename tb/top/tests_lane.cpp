@@ -75,7 +75,7 @@ void test_cases(const Options& options, Results& results) {
                                   ? static_cast<double>(counter[grassbird::kEvents]) / counter[grassbird::kSteps]
                                   : 0.0;
             std::snprintf(line, sizeof line,
-                          "events_per_step  %-12s %6u %8u %8u %8u %8u %8u %8u %8u %11u %9.3f",
+                          "events_per_step  %-12s %6u %8u %8u %8u %8u %8u %8u %8u %11u %9.4f",
                           started[i]->name.c_str(), counter[grassbird::kSteps], counter[grassbird::kEvents],
                           counter[grassbird::kGateEvents], counter[grassbird::kDiodeEvents],
                           counter[grassbird::kRetries], counter[grassbird::kCutFourth], counter[grassbird::kCutRetry],
