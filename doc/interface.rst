@@ -195,5 +195,6 @@ Offset             Name              Access  Reset            Bits
 0x414              FRAMES            RO      0                31:0 frames sent
 =================  ================  ======  ===============  =================================================
 
-The counters are 32 bits and saturate. The first frame after every alignment is stale, because its step has
-not been computed yet.
+The counters are 32 bits and saturate. The first frame after an alignment is stale, because its step has not
+been computed yet. After a mem reset it is not stale when a step was committed between the release and the
+frame.

@@ -104,6 +104,14 @@ usb       Both usb crossing FIFOs are emptied and the decoder drops a partial re
           state is kept in mem, so a retried request gets its saved reply. No other domain sees it.
 ========  =========================================================================================
 
+A mem reset sets the DAC pins to their idle levels at once, so a frame in progress is cut short and a load
+pulse in progress ends early. A DAC can take the bits of a cut frame into its input register, and the load line
+must never copy such a word to an output. Chip select and the load line therefore stay high from the reset until
+the first frame after the release. That frame is whole, and its load pulse is the first after the reset, so every
+input register has been rewritten before it is loaded. The frame carries the last step committed since the
+release, or the reset word ``0x8000`` on every channel when there is none, and the outputs keep their last words
+until its load pulse. A load pulse cut short copies the words of the whole frame before it, or nothing.
+
 Crossing blocks
 ---------------
 

@@ -242,9 +242,11 @@ the DAC part and the board skew. The load instant is the falling edge of ``dac_l
 cycle 33, mem phase 42, which is the start of mem phase 43. The frame words stay in their registers, and a
 one-hot bit select walks from bit 15 to bit 0, so a frame that finds no new commit sends the same words again.
 
-The first frame after an alignment repeats the words already committed (``0x8000`` after a mem reset), because
-no snapshot has arrived yet, and is counted in ``STALE_FRAMES``. So is every frame that starts without a new
-commit.
+The first frame after an alignment repeats the words already committed, because no snapshot has arrived yet,
+and is counted in ``STALE_FRAMES``. So is every frame that starts without a new commit. The solve counter stays
+aligned through a mem reset, so a snapshot can be committed between the release and the first frame, which then
+carries that step and is not stale. Otherwise it carries the reset word ``0x8000``, as after power-up. The pins
+during a mem reset follow the rule of the Clocks and Resets section.
 
 Latency budget
 --------------
@@ -284,9 +286,18 @@ in sample 0 to the load pulse is therefore 2,490.0 ns, 10.0 ns inside the requir
 case is 2,463.3 ns. An edge seen in sample ``j`` is loaded ``j * 6.67`` ns sooner, so the plant delay runs from
 about 1.47 us to 2.49 us over the window, and is the same in every window.
 
+The token pop in solve phase 0 to 4 assumes that the lane takes the token as soon as it arrives. A lane divides
+the sample time of every record by 150, two quotient bits a cycle, and does not take a token in the nine cycles
+of a division. A record in the last samples of a window therefore delays the token, and the step then starts
+late while its budget is still counted from its own start. The top-level testbench saw tokens popped up to 200
+ns after the window end instead of 66.7 ns, and steps of 71 to 77 cycles then missed the snapshot and were
+loaded one step late. The solve path above does not hold for such windows.
+
 The chain testbench (sampler, step counters, stub lanes publishing 80 cycles after the pop, output crossing
 and DAC units) measured 2,468.6 to 2,476.4 ns for edges driven 3.3 ns before the capture of sample 0, with the
-mem clock started 0, 3, 5 and 7.5 ns after the others.
+mem clock started 0, 3, 5 and 7.5 ns after the others. The top-level testbench measures from the capture of
+sample 149 of the window before, which is the worst case, and found 2,476.7 ns for all six sample-0 edges of the
+latency group and 2,480.0 ns for all six after a sample reset.
 
 Sample-domain reset alone
 -------------------------

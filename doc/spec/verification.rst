@@ -27,7 +27,10 @@ Host model             Frame encoder and reply parser with CRC-16/CCITT-FALSE, s
 DAC receiver           24 shift registers clocked by the rising edge of the serial clock of their group (channel
                        ``c`` on serial clock ``c / 6``) while the chip select is low. A frame must have exactly
                        16 bits and the data must be stable 3 ns either side of each sampling edge. The load line
-                       copies every input register to the output and records the time and the 24 words.
+                       copies every input register to the output and records the time and the 24 words. A frame
+                       that ends within 100 ns of a loss of lock of PLL B may be cut short. Its partial word is
+                       taken into every input register, as the worst DAC would, and a load pulse before a whole
+                       frame has rewritten it is an error.
 Gate driver            Drives a case's gate waveform so that each edge is first taken by the sample of the
                        sampler rule, half a sample period before that sample's clock edge.
 Lane expectation       The bit-exact model lane and source generator. Every register write that the host makes
@@ -100,8 +103,12 @@ resets              Sample reset: lanes and load pulse held, status bit, gate ed
                     the release, lanes resume without a fault, latency after it.
                     Mem reset (PLL B out of lock): a retried read executed again,
                     solvers publish every window, registers at reset values, load
-                    pulse resumes. Usb reset (cable pull): first request after the
-                    plug-in answered at once, pull counted. Solve reset: IN_RESET for
+                    pulse resumes. Mem reset in frame cycle 15 and in the load
+                    pulse (cycle 33): one frame cut in the first, pins idle until
+                    the lock returns, the first load after it with the reset
+                    words or a lane step, the lane's words after that. Usb reset
+                    (cable pull): first request after the plug-in answered at once,
+                    pull counted. Solve reset: IN_RESET for
                     lane and scenario access, status bit, DAC keeps its words, the
                     first access after the release (sent in the same burst) answered
                     IN_RESET or with reset values, lane reloads and runs
@@ -115,8 +122,9 @@ that any trial reached.
 
 Every check is shown to fail on a bad expectation. A planted run flips one bit of one expected DAC word, adds
 one to an expected counter, adds a record to an expected window, flips one bit of an expected published output,
-lowers the latency limit to 1 us, expects the wrong CRC check value and expects a count that a re-executed
-COUNTER_CLEAR would give. The wrapper fails unless each named check reports FAIL in its planted run.
+lowers the latency limit to 1 us, expects the wrong CRC check value, expects a count that a re-executed
+COUNTER_CLEAR would give, and hides from the DAC receiver the whole frame that follows a cut one. The wrapper
+fails unless each named check reports FAIL in its planted run.
 
 Image loading
 -------------
@@ -134,13 +142,62 @@ Running
 
 ``make -C tb/top`` builds the testbench into ``build/top_tb``, and ``COVERAGE=1`` builds it with line coverage.
 ``python3 -m pytest tests/test_top.py`` builds it, runs every group and every planted run three at a time, and
-fails on any FAIL line, a missing closing line or a crash. The environment variable ``GRASSBIRD_LONG=1`` runs
-100,000 windows per network with the full load and the default frame timeout, outside CI. A group can also be
-run alone (``build/top_tb/obj_plain/Vgrassbird_top --tests cases --windows 1000``).
+fails on any FAIL line, a missing closing line or a crash. Under ``pytest -n`` the first worker runs the groups
+and the others read its logs. ``--verbose`` prints every DAC word that differs from the model, with the model's
+cycle count of its step and the times at which the lane popped the window's token and published the step. The
+environment variable ``GRASSBIRD_LONG=1`` runs 100,000 windows per network with the full load and the default
+frame timeout, outside CI. A group can also be run alone (``build/top_tb/obj_plain/Vgrassbird_top --tests cases
+--windows 1000``).
 
 Coverage
 --------
 
 With ``GRASSBIRD_COVERAGE=1`` every group writes a ``coverage.dat`` file, and
 ``tb/top/coverage_summary.py build/top_tb/run/*/coverage.dat`` gives the share of RTL lines hit, per file and in
-total, against the release target of 90%.
+total, against the release target of 90%. A line counts when it carries a line or branch point of Verilator and
+any of its points was hit.
+
+The nine groups, built with ``COVERAGE=1`` at commit 294d297 and run with 1,000 windows per network, hit 926 of
+982 RTL lines, which is 94.3% and meets the target. The RTL of that commit is the RTL of commit 1c64590. The
+files below 90% are listed in the following table. The lines missed there are host reads of the source
+registers, the global and counter registers of scenario control and the saturation of a source sum, none of
+which a group exercises.
+
+====================================  =====  =====  =======
+File                                  Lines    Hit  Covered
+====================================  =====  =====  =======
+``rtl/scenario/scenario_control.sv``     46     38    82.6%
+``rtl/scenario/source_engine.sv``       139    124    89.2%
+``rtl/scenario/counter_bank.sv``         28     25    89.3%
+====================================  =====  =====  =======
+
+Events per step
+---------------
+
+After each network run the cases group reads the lane counters over the host link and prints one line per
+network. The events per step are EVENTS divided by STEPS, and the counters equal those of the bit-exact model
+in every run below. The figures of the CI run (1,000 windows) and of a run of 20,000 windows
+(``Vgrassbird_top --tests cases --windows 20000``), both at commit d113625, are given in the following table.
+
+===========  =======  ======  ======  =====  =====  =======  ==========  ==========  =========
+Network      Windows  STEPS   EVENTS  GATE   DIODE  RETRIES  CUT_CYCLES  CYCLES_MAX  Per step
+===========  =======  ======  ======  =====  =====  =======  ==========  ==========  =========
+buck_dcm       1,000   1,009     180    137     43        0           3          77     0.1784
+inverter_rl    1,000   1,022     191    187      4        6           7          85     0.1869
+bridge_rc      1,000   1,035       0      0      0        0           0          35     0.0000
+buck_dcm      20,000  20,009   5,881  3,937  1,944        0           3          77     0.2939
+inverter_rl   20,000  20,022   3,853  3,834     19       22         129          85     0.1924
+bridge_rc     20,000  20,035       6      0      6        2           2          97     0.0003
+===========  =======  ======  ======  =====  =====  =======  ==========  ==========  =========
+
+CUT_FOURTH and CUT_RETRY are zero in every run. STEPS exceeds the windows because a lane runs from RUN until
+its halt. No step of the 20,000-window run took more than two events, and the model counts 180 steps with two
+events on buck_dcm, 104 on inverter_rl and 2 on bridge_rc. bridge_rc has no event in the first 1,000 windows,
+because its source starts at zero phase and first exceeds the capacitor's initial 300 V after 3.75 ms.
+
+The 20,000-window run fails ``dac_words`` on every network. Of the 100 windows whose words are those of the
+window before, 98 (23 on buck_dcm, 75 on inverter_rl) are steps of 71 to 77 cycles whose token was popped up to
+200 ns after the window end instead of 66.7 ns, and two (one each on inverter_rl and bridge_rc) are steps of
+85 and 97 cycles. The late token follows a gate record in the last samples of the window, as the Latency budget
+section describes.
+
