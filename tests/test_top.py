@@ -2,6 +2,7 @@
 # test_top.py  Self-checking top-level testbench in Verilator
 # ============================================================================
 
+import fcntl
 import os
 import re
 import subprocess
@@ -29,21 +30,17 @@ PLANTS = {
     "dac,counter,record,output,latency": (
         "latency", ["latency.dac_words", "latency.counters", "latency.sampler_records",
                     "latency.published_outputs", "latency.gate_edge_to_load_pulse"]),
+    "dac_reset": ("resets", ["resets.dac_interface", "reset.mem.cut_frame.dac_after"]),
 }
 
 # Failing checks that the README lists as known issues, with the item number.
 KNOWN_FAILURES = {
-    "load_delay.measured": "12, the load-delay probe image has not followed the lane revision",
-    "latency.gate_edge_to_load_pulse": "12, measured through the load-delay probe",
     "directed.three_events_pattern.buck_dcm": "4, three events plus a retry do not fit 80 cycles",
     "directed.three_events_pattern.inverter_rl": "4, three events plus a retry do not fit 80 cycles",
     "directed.three_events_pattern.bridge_rc": "4, three events plus a retry do not fit 80 cycles",
     "directed.inverter_rl.dac_words": "6, a step publishes after the budget",
     "cable.inverter_rl.dac_words": "6, a step publishes after the budget",
     "inverter_rl.dac_words": "6, a step publishes after the budget",
-    "reset.sample.first_edge_after": "12, measured through the load-delay probe",
-    "reset.sample.latency_after": "12, measured through the load-delay probe",
-    "resets.dac_interface": "12, a mem reset cuts a DAC frame short",
 }
 
 VERDICT = re.compile(r"^(PASS|FAIL) (\S+?)(?::|$)", re.MULTILINE)
@@ -56,8 +53,12 @@ def ensure_cases():
             subprocess.run([sys.executable, str(ROOT / "tools" / "cases.py"), name], check=True, timeout=1800)
 
 
+def log_path(group, plant=None):
+    return BUILD / "run" / (group + ("_plant" if plant else "")) / "log.txt"
+
+
 def run_group(group, plant=None):
-    out = BUILD / "run" / (group + ("_plant" if plant else ""))
+    out = log_path(group, plant).parent
     out.mkdir(parents=True, exist_ok=True)
     command = [str(BINARY), "--tests", group, "--cases", str(CASES), "--out", str(out)]
     if LONG:
@@ -72,20 +73,41 @@ def run_group(group, plant=None):
         output = result.stdout + result.stderr
     except subprocess.TimeoutExpired as expired:
         output = (expired.stdout or b"").decode() + "\nTIMEOUT"
-    (out / "log.txt").write_text(output)
+    log_path(group, plant).write_text(output)
     return output
 
 
-@pytest.fixture(scope="module")
-def outputs():
+def run_all():
     ensure_cases()
     build = subprocess.run(["make", "-C", str(ROOT / "tb" / "top"), f"COVERAGE={int(COVERAGE)}", "JOBS=3"],
                            capture_output=True, text=True, timeout=1800)
     assert build.returncode == 0, build.stdout[-3000:] + build.stderr[-3000:]
-    jobs = [(group, None) for group in GROUPS] + [(group, plant) for plant, (group, _) in PLANTS.items()]
     with ThreadPoolExecutor(max_workers=3) as pool:
-        results = list(pool.map(lambda job: run_group(*job), jobs))
-    return {job: text for job, text in zip(jobs, results)}
+        results = list(pool.map(lambda job: run_group(*job), JOBS))
+    return {job: text for job, text in zip(JOBS, results)}
+
+
+JOBS = [(group, None) for group in GROUPS] + [(group, plant) for plant, (group, _) in PLANTS.items()]
+
+
+@pytest.fixture(scope="module")
+def outputs():
+    # Every xdist worker builds this fixture. The first one of the session
+    # runs the groups and the others wait for it and read its logs, because
+    # parallel runs would share the build and the run folders.
+    session = os.environ.get("PYTEST_XDIST_TESTRUNUID")
+    if not session:
+        return run_all()
+    (BUILD / "run").mkdir(parents=True, exist_ok=True)
+    stamp = BUILD / "run" / "session.txt"
+    with open(BUILD / "run" / "session.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if stamp.exists() and stamp.read_text() == session:
+            return {job: log_path(*job).read_text() for job in JOBS}
+        stamp.unlink(missing_ok=True)
+        results = run_all()
+        stamp.write_text(session)
+        return results
 
 
 @pytest.mark.parametrize("group", GROUPS)
@@ -105,6 +127,48 @@ def test_group(outputs, group):
     # and is reported, but does not stop the landing of other work.
     pytest.xfail("; ".join(f"{line[5:]} (known issue: {KNOWN_FAILURES[name]})"
                            for line, name in zip(failures, names)))
+
+
+FIELDS = ["steps", "events", "gate", "diode", "retries", "fourth", "retry", "cycles", "cycles_max", "per_step"]
+TABLE_LINE = re.compile(r"^\s+events_per_step\s+(\S+)\s+(.*)$", re.MULTILINE)
+
+
+def events_table(output):
+    """Events per step of every network from the lane counters, or an error."""
+    rows = {}
+    for name, rest in TABLE_LINE.findall(output):
+        if name == "network":
+            continue
+        values = rest.split()
+        if len(values) != len(FIELDS) or not all(re.fullmatch(r"[0-9.]+", value) for value in values):
+            raise ValueError(f"{name}: unparsed events-per-step line: {rest}")
+        row = dict(zip(FIELDS, (float(value) if "." in value else int(value) for value in values)))
+        if row["steps"] == 0 or row["events"] != row["gate"] + row["diode"] or \
+                abs(row["per_step"] - row["events"] / row["steps"]) > 0.0005:
+            raise ValueError(f"{name}: inconsistent events-per-step line: {rest}")
+        rows[name] = row
+    missing = [name for name in NETWORKS if name not in rows]
+    if missing:
+        raise ValueError(f"no events-per-step line for {', '.join(missing)}")
+    return rows
+
+
+def test_events_per_step_table(outputs):
+    output = outputs[("cases", None)]
+    try:
+        rows = events_table(output)
+    except ValueError as error:
+        pytest.fail(f"{error}\n" + output[-3000:])
+    print("\n".join(f"{name}: {row}" for name, row in rows.items()))
+
+
+def test_events_per_step_table_rejects_bad_lines():
+    good = "\n".join(f"     events_per_step  {name}  1000 500 400 100 3 0 0 2 79 0.5000" for name in NETWORKS)
+    assert set(events_table(good)) == set(NETWORKS)
+    for bad in (good.replace("inverter_rl", "other"), good.replace("0.5000", "n/a", 1),
+                good.replace(" 400 ", " 399 ", 1), good.replace("buck_dcm  1000", "buck_dcm  counters not read")):
+        with pytest.raises(ValueError):
+            events_table(bad)
 
 
 @pytest.mark.parametrize("plant", list(PLANTS))
