@@ -5,7 +5,10 @@
 # two DSP rows' halves and two EBR rows' halves, so its 24 multipliers and 27
 # block RAMs sit close to its own logic. Bands of neighbouring lanes overlap
 # by one DSP or EBR row, because a lane needs one block RAM more than half a
-# row holds. The other units are left to the placer.
+# row holds. The gate samplers are kept to a strip by their pins on the left
+# edge, which the lanes leave free, because the placer otherwise presses them
+# between the left lanes and the centre. The other units are left to the
+# placer.
 
 HALF = 63
 BANDS = {0: (0, 47), 1: (0, 47), 2: (24, 71), 3: (24, 71), 4: (48, 95), 5: (48, 95)}
@@ -14,8 +17,21 @@ BANDS = {0: (0, 47), 1: (0, 47), 2: (24, 71), 3: (24, 71), 4: (48, 95), 5: (48, 
 LAST_X = 125
 LAST_Y = 94
 
+# gate pins sit in rows 11 to 86 of column 0, and the input registers in
+# their I/O cells stay where the pins put them
+SAMPLER = (1, 5, 12, 92)
+FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
+ctx.createRectangularRegion("sampler", *SAMPLER)
+count = 0
+for name, cell in ctx.cells:
+    if name.startswith("sampler.") and str(cell.type) in FABRIC:
+        ctx.constrainCellToRegion(name, "sampler")
+        count += 1
+print(f"floorplan: sampler x {SAMPLER[0]}..{SAMPLER[2]} y {SAMPLER[1]}..{SAMPLER[3]}, {count} cells")
+
 for lane, (top, bottom) in BANDS.items():
-    left, right = (0, HALF) if lane % 2 == 0 else (HALF + 1, LAST_X)
+    left, right = (SAMPLER[2] + 1, HALF) if lane % 2 == 0 else (HALF + 1, LAST_X)
     bottom = min(bottom, LAST_Y)
     region = f"lane{lane}"
     ctx.createRectangularRegion(region, left, top, right, bottom)

@@ -286,12 +286,10 @@ in sample 0 to the load pulse is therefore 2,490.0 ns, 10.0 ns inside the requir
 case is 2,463.3 ns. An edge seen in sample ``j`` is loaded ``j * 6.67`` ns sooner, so the plant delay runs from
 about 1.47 us to 2.49 us over the window, and is the same in every window.
 
-The token pop in solve phase 0 to 4 assumes that the lane takes the token as soon as it arrives. A lane divides
-the sample time of every record by 150, two quotient bits a cycle, and does not take a token in the nine cycles
-of a division. A record in the last samples of a window therefore delays the token, and the step then starts
-late while its budget is still counted from its own start. The top-level testbench saw tokens popped up to 200
-ns after the window end instead of 66.7 ns, and steps of 71 to 77 cycles then missed the snapshot and were
-loaded one step late. The solve path above does not hold for such windows.
+The token pop in solve phase 0 to 4 assumes that the lane takes the token as soon as it arrives. A lane takes
+one word of its record FIFO every cycle. The sample time of a record comes from two 16-entry tables in one cycle,
+and a record still being written when its window's token is taken is kept in that window, so records never
+delay a token.
 
 The chain testbench (sampler, step counters, stub lanes publishing 80 cycles after the pop, output crossing
 and DAC units) measured 2,468.6 to 2,476.4 ns for edges driven 3.3 ns before the capture of sample 0, with the

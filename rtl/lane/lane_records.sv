@@ -31,58 +31,49 @@ module lane_records (
 );
 
     // ------------------------------------------------------------------------
-    // Sample time t = (k * 65536 + 75) / 150, two quotient bits a cycle
+    // Sample time t = (k * 65536 + 75) / 150, by table in one cycle
     // ------------------------------------------------------------------------
-    logic        converting;
-    logic [2:0]  convert_count;
-    logic [8:0]  remainder;
-    logic [15:0] dividend_low;
+    // The quotient is the sum of two 16-entry tables on the high and low
+    // nibble of k, kept with five fraction bits and floored. Every k from 0
+    // to 255 gives the exact quotient this way, so the intake takes a word
+    // every cycle and never holds a token back.
+    typedef logic [21:0] part_table_t [16];
+
+    function automatic part_table_t high_parts();
+        for (int a = 0; a < 16; a++) high_parts[a] = 22'((longint'(a) * 16 * 65536 * 32) / 150);
+    endfunction
+
+    function automatic part_table_t low_parts();
+        for (int b = 0; b < 16; b++) low_parts[b] = 22'(((longint'(b) * 65536 + 75) * 32) / 150);
+    endfunction
+
+    localparam part_table_t HIGH_PART = high_parts();
+    localparam part_table_t LOW_PART  = low_parts();
+
     logic [15:0] quotient;
     logic        convert_shoot;
     logic [7:0]  convert_gate;
     logic        convert_done;
-
-    logic [8:0]  step_one, step_two;
-    logic        bit_one, bit_two;
-
-    always_comb begin
-        logic [9:0] trial;
-        trial    = {remainder, dividend_low[15]};
-        bit_one  = (trial >= 10'd150);
-        step_one = bit_one ? 9'(trial - 10'd150) : trial[8:0];
-        trial    = {step_one, dividend_low[14]};
-        bit_two  = (trial >= 10'd150);
-        step_two = bit_two ? 9'(trial - 10'd150) : trial[8:0];
-    end
+    // the fraction bits and the bit above 16 are dropped
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [21:0] time_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     logic pop_record;
     logic pop_token;
 
-    assign pop_record   = running && record_valid && !record_data[17] && !converting && !convert_done;
+    assign pop_record   = running && record_valid && !record_data[17];
     assign pop_token    = running && record_valid &&  record_data[17] && token_accept;
     assign record_ready = !running || pop_record || pop_token;
+    assign time_sum     = HIGH_PART[record_data[15:12]] + LOW_PART[record_data[11:8]];
 
     always_ff @(posedge clk) begin
         convert_done <= 1'b0;
-        if (rst || !running) begin
-            converting <= 1'b0;
-        end else if (pop_record) begin
-            converting    <= 1'b1;
-            convert_count <= '0;
-            remainder     <= {1'b0, record_data[15:8]};
-            dividend_low  <= 16'd75;
-            quotient      <= '0;
+        if (!rst && pop_record) begin
+            convert_done  <= 1'b1;
+            quotient      <= time_sum[20:5];
             convert_shoot <= record_data[16];
             convert_gate  <= record_data[7:0];
-        end else if (converting) begin
-            remainder     <= step_two;
-            dividend_low  <= {dividend_low[13:0], 2'b00};
-            quotient      <= {quotient[13:0], bit_one, bit_two};
-            convert_count <= convert_count + 3'd1;
-            if (convert_count == 3'd7) begin
-                converting   <= 1'b0;
-                convert_done <= 1'b1;
-            end
         end
     end
 
@@ -128,12 +119,13 @@ module lane_records (
                     overflow <= 1'b1;
                 end
             end
+            // a record kept with the token came ahead of it in the FIFO
             if (pop_token) begin
-                remaining    <= collected;
-                last_valid   <= (collected != 5'd0);
-                window_end   <= write_pointer;
-                window_last  <= written_last;
-                collected    <= keep_record ? 5'd1 : 5'd0;
+                remaining    <= collected + 5'(keep_record);
+                last_valid   <= (collected != 5'd0) || keep_record;
+                window_end   <= write_pointer + 5'(keep_record);
+                window_last  <= keep_record ? {convert_shoot, convert_gate} : written_last;
+                collected    <= '0;
             end else if (record_advance) begin
                 head_pointer <= head_pointer + 5'd1;
                 remaining    <= remaining - 5'd1;
@@ -144,8 +136,7 @@ module lane_records (
         end
     end
 
-    // A token waits until the record ahead of it is in the buffer.
-    assign token_available = running && record_valid && record_data[17] && !converting && !convert_done;
+    assign token_available = running && record_valid && record_data[17];
     assign token_window    = record_data[15:0];
 
 
