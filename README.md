@@ -69,13 +69,14 @@ target reached. The known issues that follow list everything else.
 | Whole image placed and routed once | placed, router2 did not converge | `runs/pnr/README.md`, run 3 | missed |
 | solve 90, sample 150, mem 100, usb 60 MHz | placement estimates 71.2, 93.3, 91.7, 168.4 MHz, no routed figure | `runs/pnr/README.md`, run 3 | missed |
 | Unit timing, a third above the device clock | every unit met but the lane (115.2 of 120 MHz) | `runs/ooc/README.md`, commit 45c8ed9 | missed for the lane |
-| Gate edge to load pulse at most 2.5 µs | 2,490 ns worst case by the budget, 2,468.6 to 2,476.4 ns measured in the I/O chain testbench | `doc/spec/io_timing.rst`, commit caacd50 | met |
+| Gate edge to load pulse at most 2.5 µs | 2,490 ns worst case by the budget; 2,468.6 to 2,476.4 ns in the I/O chain testbench (commit caacd50); 2,476.7 ns for all six sample-0 edges at the top level, 2,480.0 ns after a sample reset | `doc/spec/io_timing.rst`, `doc/spec/verification.rst`, commit a2e7af5 | met |
 | Lane RTL equals the bit-exact model | bit and cycle exact on 16 directed cases and 20,000 windows of five networks | lane testbench, commit 90b482f | met |
 | Three events plus one retry per event in a step | buck_dcm fits two gate events, the others one; three events with retries need 185 to 248 of 80 cycles, 104 to 164 in the best of three attempts | `doc/spec/lane_micro.rst`, `doc/spec/alternatives.rst`, commits 90b482f and 8d2238e | missed after three attempts |
 | 99% of event times within one gate sample | buck_dcm 99.29% (sampled edges), 93.51% (exact edges); inverter 97.03%; bridge 7.5%. Best attempt in the model: 100.0%, 99.95%, 99.59% (dt500), bridge 17.5% | `runs/accuracy/README.md`, commits 90b482f and 8d2238e | missed after three attempts |
 | Host-link ordering and replay model-checked | 569,226 and 4,249 states, no error | `doc/spec/host_link_model.rst`, commit eee0ff2 | met |
 | Planted faults caught | 4 of 4 | `tests/faults/table.csv`, CI | met |
-| Top-level testbench line coverage 90% | 90.2% (before the lane revision) | `doc/spec/verification.rst`, commit 6b2d85b | not remeasured |
+| Top-level testbench line coverage 90% | 94.3% (926 of 982 lines; scenario control 82.6%) | `doc/spec/verification.rst`, RTL of commit 1c64590 | met |
+| Events per step seen at the top level (20,000 windows) | buck_dcm 0.294, inverter_rl 0.192, bridge_rc 0.0003 events per step; at most two events in a step, CYCLES_MAX 77, 85 and 97 | `doc/spec/verification.rst`, commit d113625 | recorded |
 | CI wall time about 20 minutes | 10 min 3 s for `.ci/run` with an empty HOME | clean clone of commit 7dd020d | met |
 | CI test results | 161 passed, 7 expected failures (five top-level groups holding only the checks of known issues 4, 6 and 12, the full-size lane case of item 7, and the full-size float-lane accuracy test) | same | met, with the listed misses |
 
@@ -125,13 +126,15 @@ target reached. The known issues that follow list everything else.
 11. **Decoder model blind spot.** The pipeline model does not catch a retry match on the sequence number alone,
     because every modelled host changes its sequence number and opens a session first
     (`doc/spec/host_link_model.rst`).
-12. **Top-level testbench failures** other than items 4 and 6. The load-delay probe, a two-set switch image on
-    lane 5 that the testbench builds itself, no longer reaches its DAC since the lane revision, so the top-level
-    gate-edge-to-load-pulse measurement and the two latency checks after a sample reset fail with it (the figure
-    of 2,446.7 ns came from the run before the revision, commit 6b2d85b). One DAC frame is cut short when PLL B
-    loses lock, and the specification does not say whether a mem reset may cut a frame. `tests/test_top.py` marks
-    a group as an expected failure only when every failing check of the group is in its list of these known
-    issues, so the checks still run and any other failure fails CI.
+12. **Steps loaded one window late in long runs.** In the top-level cases group over 20,000 windows (commit
+    6a079dd) every DAC word of buck_dcm matches the model, inverter_rl differs in 9 windows and bridge_rc in one.
+    Two of them are item 6 (steps of 85 and 97 cycles). In the other eight a step of exactly 80 cycles starts one
+    solve cycle late, because a record that arrives with the window's token is taken first (token popped 77.8 ns
+    instead of 66.7 ns after the window end), and it publishes 988.9 ns after the window end, past the snapshot.
+    The budget check counts cycles from the step's own start, not from the window, so it cannot see the late
+    start. The CI runs of 1,000 windows pass. `tests/test_top.py` marks a group as an expected failure only when
+    every failing check of the group is in its list of known issues, so the checks still run and any other
+    failure fails CI.
 13. **Thin margins.** The gate-edge-to-load-pulse budget leaves 10 ns, so `CYCLE_BUDGET` cannot exceed 80, and a
     source answer can come up to 5 cycles late when all six lanes ask together (argued harmless in
     `doc/spec/io_timing.rst`, checked only by testbench).
