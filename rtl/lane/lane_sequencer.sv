@@ -216,7 +216,10 @@ module lane_sequencer (
     logic [15:0] window;
     logic [35:0] start_value  [4];
     logic [35:0] change_value [4];
-    logic [35:0] change_scaled [4];
+    logic [3:0]  change_clamp;
+    logic        copy_active;
+    logic [1:0]  copy_index;
+    logic        copy_change;
 
     logic [1:0]  batch;
     logic [4:0]  column;
@@ -492,6 +495,18 @@ module lane_sequencer (
         s4_base        <= s3_base;
     end
 
+    // The copies at the step start and the source items share one read of
+    // u(0) and du. The copies end by cycle 9 and the first source item
+    // reaches stage 2 after the first pass, so the two never meet.
+    logic [1:0]  source_select;
+    logic [35:0] start_selected, change_selected;
+    logic        clamp_selected;
+
+    assign source_select   = copy_active ? copy_index : s2_index;
+    assign start_selected  = start_value[source_select];
+    assign change_selected = change_value[source_select];
+    assign clamp_selected  = change_clamp[source_select];
+
     // the quad the next cycle reads, for the registered read select
     assign interp_read_quad = s0_quad;
 
@@ -511,8 +526,8 @@ module lane_sequencer (
         interp_base_shift <= '0;
         case (s2_kind)
             ITEM_SOURCE: begin
-                interp_value      <= 50'($signed(change_value[s2_index]));
-                interp_base_value <= 50'($signed(start_value[s2_index]));
+                interp_value      <= 50'($signed(change_selected));
+                interp_base_value <= 50'($signed(start_selected));
             end
             ITEM_STATE: begin
                 if (s2_found) begin
@@ -637,15 +652,22 @@ module lane_sequencer (
     end
 
     // step-start copies of u(0) and du, one a cycle from cycle 1
-    logic        copy_active;
-    logic [1:0]  copy_index;
-    logic        copy_change;
+    logic [35:0] copy_value;
+
+    always_comb begin
+        if (!copy_change)
+            copy_value = start_selected;
+        else if (clamp_selected)
+            copy_value = change_selected[35] ? {1'b1, 35'b0} : {1'b0, {35{1'b1}}};
+        else
+            copy_value = {change_selected[27:0], 8'b0};
+    end
 
     always_comb begin
         if (copy_active) begin
             snapshot_write         = 1'b1;
             snapshot_write_address = copy_change ? CHANGE_BASE + 9'(copy_index) : {3'b000, bank, 1'b1, 2'b00, copy_index};
-            snapshot_write_data    = copy_change ? change_scaled[copy_index] : start_value[copy_index];
+            snapshot_write_data    = copy_value;
         end else begin
             snapshot_write         = s9_valid && (s9_kind != ITEM_OUTPUT);
             snapshot_write_address = s9_destination;
@@ -850,9 +872,7 @@ module lane_sequencer (
                     start_value      <= source_start;
                     change_value     <= source_change;
                     for (int j = 0; j < 4; j++)
-                        change_scaled[j] <= (source_change[j][35:27] == {9{source_change[j][35]}})
-                                          ? {source_change[j][27:0], 8'b0}
-                                          : (source_change[j][35] ? {1'b1, 35'b0} : {1'b0, {35{1'b1}}});
+                        change_clamp[j] <= (source_change[j][35:27] != {9{source_change[j][35]}});
                     cycle            <= 16'd1;
                     copy_index       <= '0;
                     copy_change      <= 1'b0;
