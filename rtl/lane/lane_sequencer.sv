@@ -254,14 +254,10 @@ module lane_sequencer (
     assign gate_vector_in = finishing ? accepted_vector : vector;
     assign gate_in        = finishing ? last_gate : head_gate;
 
-    // Static maps from GATE_MAP and the hints, registered: the gate input
-    // that drives each transistor (the highest one wins), and the turn-off
-    // and turn-on masks transposed so each diode is one AND-OR over the
-    // transistors.
+    // Static map from GATE_MAP, registered: the gate input that drives each
+    // transistor (the highest one wins)
     logic [11:0] driven_mask;
     logic [2:0]  driver [12];
-    logic [11:0] off_column [12];
-    logic [11:0] on_column [12];
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 12; k++) begin
@@ -276,19 +272,23 @@ module lane_sequencer (
                 end
             driven_mask[k] <= found;
             driver[k]      <= gate;
-            for (int t = 0; t < 12; t++) begin
-                off_column[k][t] <= hint[t][k];
-                on_column[k][t]  <= hint[t][12 + k];
-            end
         end
     end
 
     // Three register stages: inputs, switch changes, masks applied. The
     // result settles three cycles after the vector or the record changes,
-    // well before the next decision reads it.
+    // well before the next decision reads it. A crossing diode borrows the
+    // last two stages in DECIDE for its own hint, which leaves edge_vector
+    // wrong for the two cycles after, when no state reads it.
     logic [11:0] gate_vector_held;
     logic [7:0]  gate_held;
     logic [11:0] driven_held, turning_off_held, turning_on_held;
+    logic        hint_load;
+    logic [11:0] diode_bit;
+    logic        diode_turning_on;
+
+    assign diode_bit        = 12'd1 << best_key[3:0];
+    assign diode_turning_on = !(|(vector & diode_bit));
 
     always_ff @(posedge clk) begin
         gate_vector_held <= gate_vector_in;
@@ -302,12 +302,25 @@ module lane_sequencer (
             turning_off_held[k] <= gate_vector_held[k] && !driven && !own_on;
             turning_on_held[k]  <= !gate_vector_held[k] && driven;
         end
+        if (hint_load) begin
+            driven_held      <= vector ^ diode_bit;
+            turning_off_held <= diode_turning_on ? diode_bit : 12'd0;
+            turning_on_held  <= diode_turning_on ? 12'd0 : diode_bit;
+        end
     end
 
+    // on masks of the switches turning off, off masks of those turning on
     always_comb
-        for (int d = 0; d < 12; d++)
-            gated_vector[d] = (driven_held[d] || |(turning_off_held & off_column[d])) &&
-                              !(|(turning_on_held & on_column[d]));
+        for (int d = 0; d < 12; d++) begin
+            logic set_bit, clear_bit;
+            set_bit   = 1'b0;
+            clear_bit = 1'b0;
+            for (int t = 0; t < 12; t++) begin
+                set_bit   = set_bit   | (turning_off_held[t] & hint[t][d]);
+                clear_bit = clear_bit | (turning_on_held[t]  & hint[t][12 + d]);
+            end
+            gated_vector[d] = (driven_held[d] || set_bit) && !clear_bit;
+        end
 
     always_ff @(posedge clk) begin
         edge_vector   <= gated_vector;
@@ -357,6 +370,8 @@ module lane_sequencer (
             else                            decide_event  = 1'b1;
         end
     end
+
+    assign hint_load = decide_event && take_diode;
 
     // The state items are the same for a rollback and a finish, so a
     // consistent single-batch pass starts them one cycle before DECIDE.
@@ -792,8 +807,6 @@ module lane_sequencer (
     logic [1:0]  table_wait;
     logic [2:0]  lookup_lag;
     logic        hint_pending;
-    logic [3:0]  hint_diode;
-    logic        hint_turning_on;
     logic        check_fail;
     logic [15:0] next_cycle;
     logic        boundary_apply;
@@ -834,15 +847,8 @@ module lane_sequencer (
             cycle <= next_cycle;
 
         // a crossing diode applies its own hint the cycle after DECIDE
-        hint_pending <= 1'b0;
-        if (hint_pending) begin
-            logic [28:0] diode_hint;
-            diode_hint = '0;
-            for (int k = 0; k < 12; k++)
-                diode_hint = diode_hint | ((hint_diode == 4'(k)) ? hint[k] : 29'd0);
-            if (hint_turning_on) vector_candidate <= vector_candidate | diode_hint[11:0];
-            else                 vector_candidate <= vector_candidate & ~diode_hint[23:12];
-        end
+        hint_pending <= hint_load;
+        if (hint_pending) vector_candidate <= gated_vector;
 
         // u(0) for every source, then du for every source
         if (copy_active) begin
@@ -964,9 +970,6 @@ module lane_sequencer (
                     winner_time      <= decide_time;
                     vector_candidate <= decide_vector;
                     head_shoot_latched <= head_shoot;
-                    hint_pending     <= take_diode && !decide_finish;
-                    hint_diode       <= best_key[3:0];
-                    hint_turning_on  <= !vector[best_key[3:0]];
                     if (decide_finish) begin
                         if (take_edge || take_diode) begin
                             cut              <= CUT_FOURTH;
