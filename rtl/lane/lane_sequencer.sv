@@ -173,7 +173,10 @@ module lane_sequencer (
     logic [5:0]  event_delay;
     logic [5:0]  finish_items;
     logic [9:0]  check_cost;
-    logic signed [16:0] cycle_limit;
+    // the budget less the check cost, below 256 when not negative
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [10:0] cycle_limit;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        multi_batch;
     logic        early_start;
     logic        bypass_fits;
@@ -195,8 +198,8 @@ module lane_sequencer (
         early_start  <= (batch_code == 2'd0) && (state_count != 4'd0);
         finish_items <= 6'(state_count) + 6'd4;
         check_cost   <= ((10'(width) + 10'd11 + 10'(monitor_quads_max)) << batch_code) + 10'(state_count)
-                      + ((batch_code != 2'd0) ? 10'(width) + 10'd18 : (state_count != 4'd0) ? 10'd13 : 10'd14);
-        cycle_limit  <= 17'(cycle_budget) - 17'(check_cost);
+                      + ((batch_code != 2'd0) ? 10'(width) + 10'd20 : (state_count != 4'd0) ? 10'd15 : 10'd16);
+        cycle_limit  <= 11'(cycle_budget) - 11'(check_cost);
     end
 
     // ------------------------------------------------------------------------
@@ -230,8 +233,6 @@ module lane_sequencer (
     logic        checking;
     logic        after_rollback;
     logic        winner_edge;
-    logic [15:0] winner_fraction;
-    logic [16:0] winner_time;
 
     assign switches       = vector;
     assign current_set    = set;
@@ -619,6 +620,12 @@ module lane_sequencer (
 
     assign final_sum = 40'(s8_line) - 40'(s8_curve);
 
+    // (product + carry * 2**17 + 2**15) >> 16 to 18 bits, as one carry chain:
+    // a - ~b is a + b + 1
+    function automatic logic [17:0] low_term(input logic [18:0] product_bits, input logic [16:0] carry);
+        return 18'((product_bits - ~{carry, 2'b00}) >> 1);
+    endfunction
+
     always_ff @(posedge clk) begin
         s5_valid <= s4_valid;
         s6_valid <= s5_valid;
@@ -643,9 +650,9 @@ module lane_sequencer (
         s7_kind        <= s6_kind;
         s7_destination <= s6_destination;
         s7_sum_high    <= (38'(product_in[0]) <<< 2) + 38'(s6_base);
-        s7_sum_low     <= 18'((34'(product_in[1]) + (s6_carry_bit ? (34'(s6_fraction) << 17) : 34'd0) + 34'd32768) >> 16);
+        s7_sum_low     <= low_term(product_in[1][33:15], s6_carry_bit ? s6_fraction : 17'd0);
         s7_curve_high  <= 36'(product_in[2]) <<< 2;
-        s7_curve_low   <= 18'((34'(product_in[3]) + (s6_curve_bit ? (34'(curve_weight) << 17) : 34'd0) + 34'd32768) >> 16);
+        s7_curve_low   <= low_term(product_in[3][33:15], s6_curve_bit ? 17'(curve_weight) : 17'd0);
 
         s8_kind        <= s7_kind;
         s8_destination <= s7_destination;
@@ -723,7 +730,9 @@ module lane_sequencer (
                              && !interp_stop;
         end
 
-        // the outcome of DECIDE fixes the mode and the fractions of a started run
+        // The outcome of DECIDE fixes the mode and the fractions of a started
+        // run. An event with several batches starts its run after the reload,
+        // and nothing writes the two fractions in between.
         if (decide_event) begin
             interp_fraction        <= 17'(decide_fraction);
             interp_source_fraction <= decide_time;
@@ -734,10 +743,6 @@ module lane_sequencer (
                 interp_mode  <= MODE_FINISH;
                 interp_count <= finish_items;
             end
-        end
-        if (step_state == EVENT_START) begin
-            interp_fraction        <= 17'(winner_fraction);
-            interp_source_fraction <= winner_time;
         end
     end
 
@@ -821,8 +826,11 @@ module lane_sequencer (
 
     // Cut before a pass that, with six monitor quads and the finish, would end
     // past the budget. The comparison is made a cycle ahead for the issue
-    // cycle, cycle + 1, because the count advances every cycle of a step.
-    always_ff @(posedge clk) check_fail <= ($signed({1'b0, cycle + 16'd2}) > cycle_limit);
+    // cycle, cycle + 1, because the count advances every cycle of a step, and
+    // the limit carries that cycle and the one of the comparison. A limit
+    // that is not negative is below 256.
+    always_ff @(posedge clk)
+        check_fail <= cycle_limit[10] || (cycle[15:8] != 8'd0) || (cycle[7:0] > 8'(cycle_limit));
 
     always_ff @(posedge clk) begin
         token_accept      <= 1'b0;
@@ -966,8 +974,6 @@ module lane_sequencer (
                     accepted_time    <= time_now;
                     results_accepted <= !multi_batch;
                     winner_edge      <= take_edge;
-                    winner_fraction  <= decide_fraction;
-                    winner_time      <= decide_time;
                     vector_candidate <= decide_vector;
                     head_shoot_latched <= head_shoot;
                     if (decide_finish) begin
@@ -1017,7 +1023,7 @@ module lane_sequencer (
 
             EVENT_START: begin
                 if (winner_edge) record_advance <= 1'b1;
-                time_now     <= winner_time;
+                time_now     <= interp_source_fraction;
                 lookup_state <= EVENT_LOOKUP;
                 lookup_lag   <= 3'd2;
                 table_wait   <= 2'd1;
