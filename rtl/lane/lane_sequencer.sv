@@ -255,26 +255,13 @@ module lane_sequencer (
     assign gate_vector_in = finishing ? accepted_vector : vector;
     assign gate_in        = finishing ? last_gate : head_gate;
 
-    // Static map from GATE_MAP, registered: the gate input that drives each
-    // transistor (the highest one wins)
-    logic [11:0] driven_mask;
-    logic [2:0]  driver [12];
+    // GATE_MAP decoded and registered, one transistor mask per gate input
+    logic [11:0] gate_drives [8];
 
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < 12; k++) begin
-            logic       found;
-            logic [2:0] gate;
-            found = 1'b0;
-            gate  = '0;
-            for (int g = 0; g < 8; g++)
-                if (gate_map[g] == 4'(k)) begin
-                    found = 1'b1;
-                    gate  = 3'(g);
-                end
-            driven_mask[k] <= found;
-            driver[k]      <= gate;
-        end
-    end
+    always_ff @(posedge clk)
+        for (int g = 0; g < 8; g++)
+            for (int k = 0; k < 12; k++)
+                gate_drives[g][k] <= (gate_map[g] == 4'(k));
 
     // Three register stages: inputs, switch changes, masks applied. The
     // result settles three cycles after the vector or the record changes,
@@ -298,7 +285,9 @@ module lane_sequencer (
             logic own_on;
             logic driven;
             own_on = hint[k][28] && (hint[k][27:24] < 4'd12) && gate_vector_held[hint[k][27:24]];
-            driven = driven_mask[k] ? gate_held[driver[k]] : gate_vector_held[k];
+            driven = gate_vector_held[k];
+            for (int g = 0; g < 8; g++)
+                if (gate_drives[g][k]) driven = gate_held[g];
             driven_held[k]      <= driven;
             turning_off_held[k] <= gate_vector_held[k] && !driven && !own_on;
             turning_on_held[k]  <= !gate_vector_held[k] && driven;
