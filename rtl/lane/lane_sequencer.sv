@@ -557,9 +557,12 @@ module lane_sequencer (
     logic signed [35:0] s4_curve;
     logic signed [35:0] s4_base_value;
     logic [16:0]        s4_fraction;
+    logic [14:0]        s4_weight;
 
+    // Only a state has a curvature term. The other items zero its weight,
+    // which leaves the borrowed operands free of an extra multiplexer.
     assign s4_slope      = shift_result;
-    assign s4_curve      = (s4_kind == ITEM_STATE) ? base_shift_result : 36'sd0;
+    assign s4_curve      = base_shift_result;
     assign s4_base_value = (s4_kind == ITEM_STATE) ? s4_base : base_shift_result;
     assign s4_fraction   = (s4_kind == ITEM_SOURCE) ? interp_source_fraction : interp_fraction;
 
@@ -581,6 +584,8 @@ module lane_sequencer (
         if (curve_capture) curve_weight <= 15'((curve_product + 36'sd32768) >>> 16);
     end
 
+    assign s4_weight = (s4_kind == ITEM_STATE) ? curve_weight : 15'd0;
+
     always_comb begin
         borrow      = s4_valid ? 4'b1111 : 4'b0000;
         override_a[0] = s4_slope[35:18];
@@ -589,8 +594,8 @@ module lane_sequencer (
         override_a[3] = {1'b0, s4_curve[16:0]};
         override_b[0] = 18'(s4_fraction);
         override_b[1] = 18'(s4_fraction);
-        override_b[2] = 18'(curve_weight);
-        override_b[3] = 18'(curve_weight);
+        override_b[2] = 18'(s4_weight);
+        override_b[3] = 18'(s4_weight);
     end
 
     // stages 5 to 9: products, partial sums, the two rounded terms, their
@@ -600,14 +605,14 @@ module lane_sequencer (
     logic signed [35:0] s7_curve_high;
     logic        [17:0] s7_curve_low;
     logic signed [38:0] s8_line;
-    logic signed [36:0] s8_curve;
+    logic signed [18:0] s8_low;
     logic signed [39:0] final_sum;
     logic signed [35:0] s9_value;
     logic        s9_valid;
     item_t       s9_kind;
     logic [8:0]  s9_destination;
 
-    assign final_sum = 40'(s8_line) - 40'(s8_curve);
+    assign final_sum = 40'(s8_line) + 40'(s8_low);
 
     // (product + carry * 2**17 + 2**15) >> 16 to 18 bits, as one carry chain:
     // a - ~b is a + b + 1
@@ -626,7 +631,7 @@ module lane_sequencer (
         s5_destination <= s4_destination;
         s5_base        <= s4_base_value;
         s5_carry_bit   <= s4_slope[17];
-        s5_curve_bit   <= s4_curve[17];
+        s5_curve_bit   <= s4_curve[17] && s4_kind == ITEM_STATE;
         s5_fraction    <= s4_fraction;
 
         s6_kind        <= s5_kind;
@@ -645,8 +650,9 @@ module lane_sequencer (
 
         s8_kind        <= s7_kind;
         s8_destination <= s7_destination;
-        s8_line        <= 39'(s7_sum_high) + 39'(s7_sum_low);
-        s8_curve       <= 37'(s7_curve_high) + 37'(s7_curve_low);
+        // high parts and low parts apart, so the low difference is a short chain
+        s8_line        <= 39'(s7_sum_high) - 39'(s7_curve_high);
+        s8_low         <= $signed({1'b0, s7_sum_low}) - $signed({1'b0, s7_curve_low});
 
         s9_kind        <= s8_kind;
         s9_destination <= s8_destination;
