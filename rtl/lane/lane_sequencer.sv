@@ -207,8 +207,12 @@ module lane_sequencer (
     // ------------------------------------------------------------------------
     logic [11:0] vector, vector_candidate;
     logic [4:0]  set;
-    logic [11:0] fallback_vector, accepted_vector;
-    logic [4:0]  fallback_set, accepted_set;
+    // The fallback vector and set of the decisions are the accepted ones:
+    // PUBLISH and RUN leave them equal at every step start, and only a
+    // consistent DECIDE changes them within the step, after which
+    // accepted_valid is set.
+    logic [11:0] accepted_vector;
+    logic [4:0]  accepted_set;
     logic [16:0] accepted_time;
     logic        bank, accepted_bank, start_bank;
     logic        accepted_valid, results_accepted;
@@ -897,8 +901,8 @@ module lane_sequencer (
                     if (topology_valid) begin
                         set <= topology_set;
                     end else begin
-                        vector        <= fallback_vector;
-                        set           <= fallback_set;
+                        vector        <= accepted_vector;
+                        set           <= accepted_set;
                         count_invalid <= 1'b1;
                         fault_event   <= 1'b1;
                         fault_cause   <= 8'd1;
@@ -1007,8 +1011,8 @@ module lane_sequencer (
                     vector <= vector_candidate;
                     set    <= topology_set;
                 end else begin
-                    vector        <= accepted_valid ? accepted_vector : fallback_vector;
-                    set           <= accepted_valid ? accepted_set : fallback_set;
+                    vector        <= accepted_vector;
+                    set           <= accepted_set;
                     count_invalid <= 1'b1;
                     fault_event   <= 1'b1;
                     fault_cause   <= 8'd1;
@@ -1059,18 +1063,14 @@ module lane_sequencer (
             // restore the last accepted segment and evaluate it again
             FINISH_START: begin
                 after_rollback <= 1'b0;
+                vector <= accepted_vector;
+                set    <= accepted_set;
                 if (accepted_valid) begin
-                    vector <= accepted_vector;
-                    set    <= accepted_set;
-                    bank   <= accepted_bank;
+                    bank <= accepted_bank;
                 end else begin
-                    vector          <= fallback_vector;
-                    set             <= fallback_set;
-                    bank            <= start_bank;
-                    accepted_vector <= fallback_vector;
-                    accepted_set    <= fallback_set;
-                    accepted_bank   <= start_bank;
-                    accepted_time   <= '0;
+                    bank          <= start_bank;
+                    accepted_bank <= start_bank;
+                    accepted_time <= '0;
                 end
                 if (results_accepted)
                     step_state <= FINISH_RUN;
@@ -1098,8 +1098,6 @@ module lane_sequencer (
                 if (cut == CUT_CYCLES) count_cut_cycles <= 1'b1;
                 state_bank      <= !accepted_bank;
                 bank            <= !accepted_bank;
-                fallback_vector <= accepted_vector;
-                fallback_set    <= accepted_set;
                 set             <= accepted_set;
                 vector          <= accepted_vector;
                 vector_candidate <= edge_vector;
@@ -1130,8 +1128,8 @@ module lane_sequencer (
 
         if (run_start) begin
             vector          <= switch_init;
-            fallback_vector <= switch_init;
-            fallback_set    <= '0;
+            accepted_vector <= switch_init;
+            accepted_set    <= '0;
             set             <= '0;
             bank            <= state_bank;
         end
