@@ -470,8 +470,9 @@ module lane_sequencer (
     logic [1:0]  s1_index, s2_index;
     logic [8:0]  s1_destination, s2_destination, s3_destination, s4_destination, s5_destination;
     logic [8:0]  s6_destination, s7_destination, s8_destination;
-    logic        s1_found, s2_found;
-    logic [1:0]  s1_slot, s2_slot;
+    logic        s1_found;
+    logic [1:0]  s1_slot;
+    logic [3:0]  s2_slope_select, s2_base_select;
     logic signed [35:0] s2_base, s3_base, s4_base, s5_base, s6_base;
     logic [16:0] s5_fraction, s6_fraction;
     logic        s5_carry_bit, s6_carry_bit;
@@ -489,8 +490,13 @@ module lane_sequencer (
         s2_kind        <= s1_kind;
         s2_index       <= s1_index;
         s2_destination <= s1_destination;
-        s2_found       <= s1_found;
-        s2_slot        <= s1_slot;
+        // one-hot row selects, none for a source or a missing row
+        for (int i = 0; i < 4; i++) begin
+            s2_slope_select[i] <= s1_found && s1_kind != ITEM_SOURCE &&
+                                  2'(i) == ((s1_kind == ITEM_OUTPUT) ? {s1_slot[1], 1'b1} : s1_slot);
+            s2_base_select[i]  <= s1_found && s1_kind != ITEM_SOURCE &&
+                                  2'(i) == {s1_slot[1], s1_kind == ITEM_STATE};
+        end
         s2_base        <= snapshot_read_data;
 
         s3_valid       <= s2_valid;
@@ -525,36 +531,29 @@ module lane_sequencer (
     // 36-bit value unchanged. The multiplier operands then come straight from
     // the shifters, and the state itself bypasses them.
     always_ff @(posedge clk) begin
-        logic [1:0] slope_slot;
-        logic [1:0] base_slot;
-        slope_slot = (s2_kind == ITEM_OUTPUT) ? {s2_slot[1], 1'b1} : s2_slot;
-        base_slot  = {s2_slot[1], 1'b0};
-        interp_value      <= '0;
-        interp_shift      <= '0;
-        interp_base_value <= '0;
-        interp_base_shift <= '0;
-        case (s2_kind)
-            ITEM_SOURCE: begin
-                interp_value      <= 50'($signed(change_selected));
-                interp_base_value <= 50'($signed(start_selected));
-            end
-            ITEM_STATE: begin
-                if (s2_found) begin
-                    interp_value      <= {read_sum[slope_slot][40], read_sum[slope_slot], 8'b0};
-                    interp_shift      <= {1'b0, read_shift[slope_slot]};
-                    interp_base_value <= {read_sum[{s2_slot[1], 1'b1}][40], read_sum[{s2_slot[1], 1'b1}], 8'b0};
-                    interp_base_shift <= {1'b0, read_shift[{s2_slot[1], 1'b1}]};
-                end
-            end
-            default: begin
-                if (s2_found) begin
-                    interp_value      <= {read_sum[slope_slot][40], read_sum[slope_slot], 8'b0};
-                    interp_shift      <= {1'b0, read_shift[slope_slot]};
-                    interp_base_value <= {read_sum[base_slot][40], read_sum[base_slot], 8'b0};
-                    interp_base_shift <= {1'b0, read_shift[base_slot]};
-                end
-            end
-        endcase
+        logic signed [40:0] slope_sum, base_sum;
+        logic [4:0]         slope_shift, base_shift;
+        slope_sum   = '0;
+        base_sum    = '0;
+        slope_shift = '0;
+        base_shift  = '0;
+        for (int i = 0; i < 4; i++) begin
+            slope_sum   = slope_sum   | (s2_slope_select[i] ? read_sum[i]   : 41'sd0);
+            slope_shift = slope_shift | (s2_slope_select[i] ? read_shift[i] : 5'd0);
+            base_sum    = base_sum    | (s2_base_select[i]  ? read_sum[i]   : 41'sd0);
+            base_shift  = base_shift  | (s2_base_select[i]  ? read_shift[i] : 5'd0);
+        end
+        if (s2_kind == ITEM_SOURCE) begin
+            interp_value      <= 50'($signed(change_selected));
+            interp_shift      <= '0;
+            interp_base_value <= 50'($signed(start_selected));
+            interp_base_shift <= '0;
+        end else begin
+            interp_value      <= {slope_sum[40], slope_sum, 8'b0};
+            interp_shift      <= {1'b0, slope_shift};
+            interp_base_value <= {base_sum[40], base_sum, 8'b0};
+            interp_base_shift <= {1'b0, base_shift};
+        end
     end
 
     logic signed [35:0] s4_slope;
