@@ -467,7 +467,7 @@ module lane_sequencer (
     // stages 1 to 4: quad read, row select, rounding shift, multiplier operands
     logic        s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid, s7_valid, s8_valid;
     item_t       s1_kind, s2_kind, s3_kind, s4_kind, s5_kind, s6_kind, s7_kind, s8_kind;
-    logic [1:0]  s1_index, s2_index;
+    logic [1:0]  s1_index;
     logic [8:0]  s1_destination, s2_destination, s3_destination, s4_destination, s5_destination;
     logic [8:0]  s6_destination, s7_destination, s8_destination;
     logic        s1_found;
@@ -488,7 +488,6 @@ module lane_sequencer (
 
         s2_valid       <= s1_valid;
         s2_kind        <= s1_kind;
-        s2_index       <= s1_index;
         s2_destination <= s1_destination;
         // one-hot row selects, none for a source or a missing row
         for (int i = 0; i < 4; i++) begin
@@ -511,16 +510,13 @@ module lane_sequencer (
     end
 
     // The copies at the step start and the source items share one read of
-    // u(0) and du. The copies end by cycle 9 and the first source item
+    // u(0) and du. The copies end by cycle 8 and the first source item
     // reaches stage 2 after the first pass, so the two never meet.
     logic [1:0]  source_select;
     logic [35:0] start_selected, change_selected;
-    logic        clamp_selected;
 
-    assign source_select   = copy_active ? copy_index : s2_index;
     assign start_selected  = start_value[source_select];
     assign change_selected = change_value[source_select];
-    assign clamp_selected  = change_clamp[source_select];
 
     // the quad the next cycle reads, for the registered read select
     assign interp_read_quad = s0_quad;
@@ -671,28 +667,68 @@ module lane_sequencer (
         if (s9_valid && s9_kind == ITEM_OUTPUT) output_register[s9_destination[1:0]] <= s9_value;
     end
 
-    // step-start copies of u(0) and du, one a cycle from cycle 1
-    logic [35:0] copy_value;
+    // ------------------------------------------------------------------------
+    // Step-start copies of u(0) and du, one a cycle from cycle 1
+    // ------------------------------------------------------------------------
+    logic        copy_load;
+    logic        copy_active_next, copy_change_next;
+    logic [1:0]  copy_index_next;
+    logic        take_start, take_change, take_high, take_low;
 
+    assign copy_load = (step_state == SOURCE_WAIT) && source_valid;
+
+    // u(0) for every source, then du for every source
     always_comb begin
-        if (!copy_change)
-            copy_value = start_selected;
-        else if (clamp_selected)
-            copy_value = change_selected[35] ? {1'b1, 35'b0} : {1'b0, {35{1'b1}}};
-        else
-            copy_value = {change_selected[27:0], 8'b0};
+        copy_active_next = copy_active;
+        copy_change_next = copy_change;
+        copy_index_next  = copy_index;
+        if (copy_active) begin
+            if (3'(copy_index) + 3'd1 < source_count) begin
+                copy_index_next = copy_index + 2'd1;
+            end else begin
+                copy_index_next  = '0;
+                copy_change_next = 1'b1;
+                copy_active_next = !copy_change;
+            end
+        end
+        if (copy_load) begin
+            copy_index_next  = '0;
+            copy_change_next = 1'b0;
+            copy_active_next = (source_count != 3'd0);
+        end
+        if (rst) copy_active_next = 1'b0;
+    end
+
+    // The source select and the form of the copy are registered ahead from
+    // the next counter values, because the copy feeds the snapshot write
+    // port directly.
+    always_ff @(posedge clk) begin
+        logic clamp_next, negative_next;
+        clamp_next    = change_clamp[copy_index_next];
+        negative_next = change_value[copy_index_next][35];
+        copy_active   <= copy_active_next;
+        copy_change   <= copy_change_next;
+        copy_index    <= copy_index_next;
+        source_select <= copy_active_next ? copy_index_next : s1_index;
+        take_start    <= copy_active_next && !copy_change_next;
+        take_change   <= copy_active_next && copy_change_next && !clamp_next;
+        take_high     <= copy_active_next && copy_change_next && clamp_next && !negative_next;
+        take_low      <= copy_active_next && copy_change_next && clamp_next && negative_next;
     end
 
     always_comb begin
         if (copy_active) begin
             snapshot_write         = 1'b1;
             snapshot_write_address = copy_change ? CHANGE_BASE + 9'(copy_index) : {3'b000, bank, 1'b1, 2'b00, copy_index};
-            snapshot_write_data    = copy_value;
         end else begin
             snapshot_write         = s9_valid && (s9_kind != ITEM_OUTPUT);
             snapshot_write_address = s9_destination;
-            snapshot_write_data    = s9_value;
         end
+        snapshot_write_data = ({36{take_start}}  & start_selected) |
+                              ({36{take_change}} & {change_selected[27:0], 8'b0}) |
+                              ({36{take_high}}   & {1'b0, {35{1'b1}}}) |
+                              ({36{take_low}}    & {1'b1, 35'b0}) |
+                              ({36{!copy_active}} & s9_value);
     end
 
     assign bypass_value = s9_value;
@@ -856,17 +892,6 @@ module lane_sequencer (
         hint_pending <= hint_load;
         if (hint_pending) vector_candidate <= gated_vector;
 
-        // u(0) for every source, then du for every source
-        if (copy_active) begin
-            if (3'(copy_index) + 3'd1 < source_count) begin
-                copy_index <= copy_index + 2'd1;
-            end else begin
-                copy_index  <= '0;
-                copy_change <= 1'b1;
-                copy_active <= !copy_change;
-            end
-        end
-
         case (step_state)
             IDLE: begin
                 if (run && token_available && !token_accept) begin
@@ -886,9 +911,6 @@ module lane_sequencer (
                     for (int j = 0; j < 4; j++)
                         change_clamp[j] <= (source_change[j][35:27] != {9{source_change[j][35]}});
                     cycle            <= 16'd1;
-                    copy_index       <= '0;
-                    copy_change      <= 1'b0;
-                    copy_active      <= (source_count != 3'd0);
                     event_count      <= '0;
                     retry_count      <= '0;
                     accepted_valid   <= 1'b0;
@@ -1138,7 +1160,6 @@ module lane_sequencer (
             state_bank   <= 1'b0;
             bank         <= 1'b0;
             checking     <= 1'b0;
-            copy_active  <= 1'b0;
             cycle        <= '0;
             last_window  <= '0;
             vector       <= '0;
