@@ -377,13 +377,13 @@ module lane_sequencer (
 
     assign speculate = speculate_allowed && step_state == PASS_WAIT && monitor_done && !monitor_inconsistent;
 
+    // A speculative start is applied last in the issue control, so the late
+    // monitor_done steers only the final selection of each issue register.
     always_comb begin
         interp_launch          = 1'b0;
         interp_launch_mode     = MODE_ROLLBACK;
         interp_launch_accepted = 1'b0;
-        if (speculate) begin
-            interp_launch = 1'b1;
-        end else if (step_state == DECIDE && !early_start && (decide_event || decide_finish) && !multi_batch) begin
+        if (step_state == DECIDE && !early_start && (decide_event || decide_finish) && !multi_batch) begin
             interp_launch      = 1'b1;
             interp_launch_mode = decide_finish ? MODE_FINISH : MODE_ROLLBACK;
         end else if (step_state == EVENT_START) begin
@@ -762,6 +762,20 @@ module lane_sequencer (
             // unused source location.
             interp_active <= (interp_item + 6'd1 < interp_count || (early_start && step_state == DECIDE))
                              && !interp_stop;
+        end
+
+        if (speculate && !rst) begin
+            interp_mode       <= MODE_ROLLBACK;
+            interp_item       <= '0;
+            interp_in_states  <= (state_count != 4'd0);
+            interp_rest       <= '0;
+            ahead_item        <= 6'd1;
+            ahead_in_states   <= (state_count > 4'd1);
+            ahead_rest        <= (state_count == 4'd0) ? 4'd1 : 4'd0;
+            interp_active     <= 1'b1;
+            interp_count      <= state_source;
+            interp_read_bank  <= bank;
+            interp_write_bank <= !bank;
         end
 
         // The outcome of DECIDE fixes the mode and the fractions of a started
