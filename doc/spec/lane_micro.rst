@@ -208,21 +208,21 @@ budget of the architecture.
 ==================  ==========  ========  ==============================================================
 Resource            Lane        Budget    Use
 ==================  ==========  ========  ==============================================================
-TRELLIS_COMB        10,385      5,000     7,165 LUT4, 1,258 CCU2C carry cells (two each), distributed RAM
-TRELLIS_FF          7,839       --        pipeline registers, sources, descriptors, counters
+TRELLIS_COMB        9,762       5,000     6,614 LUT4, 1,224 CCU2C carry cells (two each), distributed RAM
+TRELLIS_FF          7,423       --        pipeline registers, sources, descriptors, counters
 DP16KD              27          27        24 coefficient, 2 topology, 1 snapshot
 MULT18X18D          24          24        6 quads of 4
 ==================  ==========  ========  ==============================================================
 
-Out of context the lane reaches between 115 and 129 MHz, depending on the placer seed, so the 120 MHz target is
-met on some seeds only. The paths that remain are the operand rounding into the multiplier operands of quad 0,
-which also carry the interpolator's operands, and the register port decode. The lane needs about twice the LUT
-budget: six lanes take about 62,300 of the 83,640 TRELLIS_COMB of the device, which leaves about 21,300 for the
-other units of the architecture (about 17,600 planned), so the lane LUT count is a known issue. The shared quad read port
-and monitor unit already replace per-quad shifters, checks and dividers, which took about 16,900 per lane in
-the first version. The largest remaining parts are the sequencer (switch update through the hints, row search,
-interpolator control), the monitor unit, the six quads (accumulators and operand selection), and the quad read
-port with the coefficient readback.
+Out of context the lane reaches 128.5, 119.5 and 124.5 MHz on placer seeds 1, 2 and 3, so the 120 MHz target
+is met on some seeds only. The paths that remain are the operand rounding into the multiplier operands of quad 0,
+which also carry the interpolator's operands, and the monitor's crossing judgement into the divider. The lane
+needs about twice the LUT budget: six lanes take about 58,600 of the 83,640 TRELLIS_COMB of the device, which
+leaves about 25,100 for the other units of the architecture (about 17,600 planned), so the lane LUT count is a
+known issue. The shared quad read port and monitor unit already replace per-quad shifters, checks and dividers,
+which took about 16,900 per lane in the first version. The largest remaining parts are the sequencer (switch
+update through the hints, row search, interpolator control), the monitor unit, the six quads (accumulators and
+operand selection), and the quad read port with the coefficient readback.
 
 Register port
 -------------
