@@ -207,10 +207,9 @@ module lane_sequencer (
     // ------------------------------------------------------------------------
     logic [11:0] vector, vector_candidate;
     logic [4:0]  set;
-    // The fallback vector and set of the decisions are the accepted ones:
-    // PUBLISH and RUN leave them equal at every step start, and only a
-    // consistent DECIDE changes them within the step, after which
-    // accepted_valid is set.
+    // The accepted vector and set also serve as the fallback, because PUBLISH
+    // and RUN leave the two equal at every step start, and only a consistent
+    // DECIDE, which sets accepted_valid, changes them within a step.
     logic [11:0] accepted_vector;
     logic [4:0]  accepted_set;
     logic [16:0] accepted_time;
@@ -612,8 +611,8 @@ module lane_sequencer (
 
     assign final_sum = 40'(s8_line) + 40'(s8_low);
 
-    // (product + carry * 2**17 + 2**15) >> 16 to 18 bits, as one carry chain:
-    // a - ~b is a + b + 1
+    // Rounded low term in one carry chain, since a - ~b equals a + b + 1
+    // (18 bits of (product + carry * 2**17 + 2**15) >> 16).
     function automatic logic [17:0] low_term(input logic [18:0] product_bits, input logic [16:0] carry);
         return 18'((product_bits - ~{carry, 2'b00}) >> 1);
     endfunction
