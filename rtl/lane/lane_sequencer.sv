@@ -173,7 +173,10 @@ module lane_sequencer (
     logic [5:0]  event_delay;
     logic [5:0]  finish_items;
     logic [9:0]  check_cost;
-    logic signed [16:0] cycle_limit;
+    // the budget less the check cost, below 256 when not negative
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [10:0] cycle_limit;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        multi_batch;
     logic        early_start;
     logic        bypass_fits;
@@ -195,8 +198,8 @@ module lane_sequencer (
         early_start  <= (batch_code == 2'd0) && (state_count != 4'd0);
         finish_items <= 6'(state_count) + 6'd4;
         check_cost   <= ((10'(width) + 10'd11 + 10'(monitor_quads_max)) << batch_code) + 10'(state_count)
-                      + ((batch_code != 2'd0) ? 10'(width) + 10'd18 : (state_count != 4'd0) ? 10'd13 : 10'd14);
-        cycle_limit  <= 17'(cycle_budget) - 17'(check_cost);
+                      + ((batch_code != 2'd0) ? 10'(width) + 10'd20 : (state_count != 4'd0) ? 10'd15 : 10'd16);
+        cycle_limit  <= 11'(cycle_budget) - 11'(check_cost);
     end
 
     // ------------------------------------------------------------------------
@@ -204,8 +207,11 @@ module lane_sequencer (
     // ------------------------------------------------------------------------
     logic [11:0] vector, vector_candidate;
     logic [4:0]  set;
-    logic [11:0] fallback_vector, accepted_vector;
-    logic [4:0]  fallback_set, accepted_set;
+    // The accepted vector and set also serve as the fallback, because PUBLISH
+    // and RUN leave the two equal at every step start, and only a consistent
+    // DECIDE, which sets accepted_valid, changes them within a step.
+    logic [11:0] accepted_vector;
+    logic [4:0]  accepted_set;
     logic [16:0] accepted_time;
     logic        bank, accepted_bank, start_bank;
     logic        accepted_valid, results_accepted;
@@ -216,7 +222,10 @@ module lane_sequencer (
     logic [15:0] window;
     logic [35:0] start_value  [4];
     logic [35:0] change_value [4];
-    logic [35:0] change_scaled [4];
+    logic [3:0]  change_clamp;
+    logic        copy_active;
+    logic [1:0]  copy_index;
+    logic        copy_change;
 
     logic [1:0]  batch;
     logic [4:0]  column;
@@ -227,8 +236,6 @@ module lane_sequencer (
     logic        checking;
     logic        after_rollback;
     logic        winner_edge;
-    logic [15:0] winner_fraction;
-    logic [16:0] winner_time;
 
     assign switches       = vector;
     assign current_set    = set;
@@ -251,41 +258,28 @@ module lane_sequencer (
     assign gate_vector_in = finishing ? accepted_vector : vector;
     assign gate_in        = finishing ? last_gate : head_gate;
 
-    // Static maps from GATE_MAP and the hints, registered: the gate input
-    // that drives each transistor (the highest one wins), and the turn-off
-    // and turn-on masks transposed so each diode is one AND-OR over the
-    // transistors.
-    logic [11:0] driven_mask;
-    logic [2:0]  driver [12];
-    logic [11:0] off_column [12];
-    logic [11:0] on_column [12];
+    // GATE_MAP decoded and registered, one transistor mask per gate input
+    logic [11:0] gate_drives [8];
 
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < 12; k++) begin
-            logic       found;
-            logic [2:0] gate;
-            found = 1'b0;
-            gate  = '0;
-            for (int g = 0; g < 8; g++)
-                if (gate_map[g] == 4'(k)) begin
-                    found = 1'b1;
-                    gate  = 3'(g);
-                end
-            driven_mask[k] <= found;
-            driver[k]      <= gate;
-            for (int t = 0; t < 12; t++) begin
-                off_column[k][t] <= hint[t][k];
-                on_column[k][t]  <= hint[t][12 + k];
-            end
-        end
-    end
+    always_ff @(posedge clk)
+        for (int g = 0; g < 8; g++)
+            for (int k = 0; k < 12; k++)
+                gate_drives[g][k] <= (gate_map[g] == 4'(k));
 
     // Three register stages: inputs, switch changes, masks applied. The
     // result settles three cycles after the vector or the record changes,
-    // well before the next decision reads it.
+    // well before the next decision reads it. A crossing diode borrows the
+    // last two stages in DECIDE for its own hint, which leaves edge_vector
+    // wrong for the two cycles after, when no state reads it.
     logic [11:0] gate_vector_held;
     logic [7:0]  gate_held;
     logic [11:0] driven_held, turning_off_held, turning_on_held;
+    logic        hint_load;
+    logic [11:0] diode_bit;
+    logic        diode_turning_on;
+
+    assign diode_bit        = 12'd1 << best_key[3:0];
+    assign diode_turning_on = !(|(vector & diode_bit));
 
     always_ff @(posedge clk) begin
         gate_vector_held <= gate_vector_in;
@@ -294,17 +288,32 @@ module lane_sequencer (
             logic own_on;
             logic driven;
             own_on = hint[k][28] && (hint[k][27:24] < 4'd12) && gate_vector_held[hint[k][27:24]];
-            driven = driven_mask[k] ? gate_held[driver[k]] : gate_vector_held[k];
+            driven = gate_vector_held[k];
+            for (int g = 0; g < 8; g++)
+                if (gate_drives[g][k]) driven = gate_held[g];
             driven_held[k]      <= driven;
             turning_off_held[k] <= gate_vector_held[k] && !driven && !own_on;
             turning_on_held[k]  <= !gate_vector_held[k] && driven;
         end
+        if (hint_load) begin
+            driven_held      <= vector ^ diode_bit;
+            turning_off_held <= diode_turning_on ? diode_bit : 12'd0;
+            turning_on_held  <= diode_turning_on ? 12'd0 : diode_bit;
+        end
     end
 
+    // on masks of the switches turning off, off masks of those turning on
     always_comb
-        for (int d = 0; d < 12; d++)
-            gated_vector[d] = (driven_held[d] || |(turning_off_held & off_column[d])) &&
-                              !(|(turning_on_held & on_column[d]));
+        for (int d = 0; d < 12; d++) begin
+            logic set_bit, clear_bit;
+            set_bit   = 1'b0;
+            clear_bit = 1'b0;
+            for (int t = 0; t < 12; t++) begin
+                set_bit   = set_bit   | (turning_off_held[t] & hint[t][d]);
+                clear_bit = clear_bit | (turning_on_held[t]  & hint[t][12 + d]);
+            end
+            gated_vector[d] = (driven_held[d] || set_bit) && !clear_bit;
+        end
 
     always_ff @(posedge clk) begin
         edge_vector   <= gated_vector;
@@ -355,6 +364,8 @@ module lane_sequencer (
         end
     end
 
+    assign hint_load = decide_event && take_diode;
+
     // The state items are the same for a rollback and a finish, so a
     // consistent single-batch pass starts them one cycle before DECIDE.
     logic speculate;
@@ -365,13 +376,12 @@ module lane_sequencer (
 
     assign speculate = speculate_allowed && step_state == PASS_WAIT && monitor_done && !monitor_inconsistent;
 
+    // a speculative start is made by the issue control below
     always_comb begin
         interp_launch          = 1'b0;
         interp_launch_mode     = MODE_ROLLBACK;
         interp_launch_accepted = 1'b0;
-        if (speculate) begin
-            interp_launch = 1'b1;
-        end else if (step_state == DECIDE && !early_start && (decide_event || decide_finish) && !multi_batch) begin
+        if (step_state == DECIDE && !early_start && (decide_event || decide_finish) && !multi_batch) begin
             interp_launch      = 1'b1;
             interp_launch_mode = decide_finish ? MODE_FINISH : MODE_ROLLBACK;
         end else if (step_state == EVENT_START) begin
@@ -455,11 +465,12 @@ module lane_sequencer (
     // stages 1 to 4: quad read, row select, rounding shift, multiplier operands
     logic        s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid, s7_valid, s8_valid;
     item_t       s1_kind, s2_kind, s3_kind, s4_kind, s5_kind, s6_kind, s7_kind, s8_kind;
-    logic [1:0]  s1_index, s2_index;
+    logic [1:0]  s1_index;
     logic [8:0]  s1_destination, s2_destination, s3_destination, s4_destination, s5_destination;
     logic [8:0]  s6_destination, s7_destination, s8_destination;
-    logic        s1_found, s2_found;
-    logic [1:0]  s1_slot, s2_slot;
+    logic        s1_found;
+    logic [1:0]  s1_slot;
+    logic [3:0]  s2_slope_select, s2_base_select;
     logic signed [35:0] s2_base, s3_base, s4_base, s5_base, s6_base;
     logic [16:0] s5_fraction, s6_fraction;
     logic        s5_carry_bit, s6_carry_bit;
@@ -475,10 +486,14 @@ module lane_sequencer (
 
         s2_valid       <= s1_valid;
         s2_kind        <= s1_kind;
-        s2_index       <= s1_index;
         s2_destination <= s1_destination;
-        s2_found       <= s1_found;
-        s2_slot        <= s1_slot;
+        // one-hot row selects, none for a source or a missing row
+        for (int i = 0; i < 4; i++) begin
+            s2_slope_select[i] <= s1_found && s1_kind != ITEM_SOURCE &&
+                                  2'(i) == ((s1_kind == ITEM_OUTPUT) ? {s1_slot[1], 1'b1} : s1_slot);
+            s2_base_select[i]  <= s1_found && s1_kind != ITEM_SOURCE &&
+                                  2'(i) == {s1_slot[1], s1_kind == ITEM_STATE};
+        end
         s2_base        <= snapshot_read_data;
 
         s3_valid       <= s2_valid;
@@ -492,6 +507,15 @@ module lane_sequencer (
         s4_base        <= s3_base;
     end
 
+    // The copies at the step start and the source items share one read of
+    // u(0) and du. The copies end by cycle 8 and the first source item
+    // reaches stage 2 after the first pass, so the two never meet.
+    logic [1:0]  source_select;
+    logic [35:0] start_selected, change_selected;
+
+    assign start_selected  = start_value[source_select];
+    assign change_selected = change_value[source_select];
+
     // the quad the next cycle reads, for the registered read select
     assign interp_read_quad = s0_quad;
 
@@ -501,45 +525,41 @@ module lane_sequencer (
     // 36-bit value unchanged. The multiplier operands then come straight from
     // the shifters, and the state itself bypasses them.
     always_ff @(posedge clk) begin
-        logic [1:0] slope_slot;
-        logic [1:0] base_slot;
-        slope_slot = (s2_kind == ITEM_OUTPUT) ? {s2_slot[1], 1'b1} : s2_slot;
-        base_slot  = {s2_slot[1], 1'b0};
-        interp_value      <= '0;
-        interp_shift      <= '0;
-        interp_base_value <= '0;
-        interp_base_shift <= '0;
-        case (s2_kind)
-            ITEM_SOURCE: begin
-                interp_value      <= 50'($signed(change_value[s2_index]));
-                interp_base_value <= 50'($signed(start_value[s2_index]));
-            end
-            ITEM_STATE: begin
-                if (s2_found) begin
-                    interp_value      <= {read_sum[slope_slot][40], read_sum[slope_slot], 8'b0};
-                    interp_shift      <= {1'b0, read_shift[slope_slot]};
-                    interp_base_value <= {read_sum[{s2_slot[1], 1'b1}][40], read_sum[{s2_slot[1], 1'b1}], 8'b0};
-                    interp_base_shift <= {1'b0, read_shift[{s2_slot[1], 1'b1}]};
-                end
-            end
-            default: begin
-                if (s2_found) begin
-                    interp_value      <= {read_sum[slope_slot][40], read_sum[slope_slot], 8'b0};
-                    interp_shift      <= {1'b0, read_shift[slope_slot]};
-                    interp_base_value <= {read_sum[base_slot][40], read_sum[base_slot], 8'b0};
-                    interp_base_shift <= {1'b0, read_shift[base_slot]};
-                end
-            end
-        endcase
+        logic signed [40:0] slope_sum, base_sum;
+        logic [4:0]         slope_shift, base_shift;
+        slope_sum   = '0;
+        base_sum    = '0;
+        slope_shift = '0;
+        base_shift  = '0;
+        for (int i = 0; i < 4; i++) begin
+            slope_sum   = slope_sum   | (s2_slope_select[i] ? read_sum[i]   : 41'sd0);
+            slope_shift = slope_shift | (s2_slope_select[i] ? read_shift[i] : 5'd0);
+            base_sum    = base_sum    | (s2_base_select[i]  ? read_sum[i]   : 41'sd0);
+            base_shift  = base_shift  | (s2_base_select[i]  ? read_shift[i] : 5'd0);
+        end
+        if (s2_kind == ITEM_SOURCE) begin
+            interp_value      <= 50'($signed(change_selected));
+            interp_shift      <= '0;
+            interp_base_value <= 50'($signed(start_selected));
+            interp_base_shift <= '0;
+        end else begin
+            interp_value      <= {slope_sum[40], slope_sum, 8'b0};
+            interp_shift      <= {1'b0, slope_shift};
+            interp_base_value <= {base_sum[40], base_sum, 8'b0};
+            interp_base_shift <= {1'b0, base_shift};
+        end
     end
 
     logic signed [35:0] s4_slope;
     logic signed [35:0] s4_curve;
     logic signed [35:0] s4_base_value;
     logic [16:0]        s4_fraction;
+    logic [14:0]        s4_weight;
 
+    // Only a state has a curvature term. The other items zero its weight,
+    // which leaves the borrowed operands free of an extra multiplexer.
     assign s4_slope      = shift_result;
-    assign s4_curve      = (s4_kind == ITEM_STATE) ? base_shift_result : 36'sd0;
+    assign s4_curve      = base_shift_result;
     assign s4_base_value = (s4_kind == ITEM_STATE) ? s4_base : base_shift_result;
     assign s4_fraction   = (s4_kind == ITEM_SOURCE) ? interp_source_fraction : interp_fraction;
 
@@ -561,6 +581,8 @@ module lane_sequencer (
         if (curve_capture) curve_weight <= 15'((curve_product + 36'sd32768) >>> 16);
     end
 
+    assign s4_weight = (s4_kind == ITEM_STATE) ? curve_weight : 15'd0;
+
     always_comb begin
         borrow      = s4_valid ? 4'b1111 : 4'b0000;
         override_a[0] = s4_slope[35:18];
@@ -569,8 +591,8 @@ module lane_sequencer (
         override_a[3] = {1'b0, s4_curve[16:0]};
         override_b[0] = 18'(s4_fraction);
         override_b[1] = 18'(s4_fraction);
-        override_b[2] = 18'(curve_weight);
-        override_b[3] = 18'(curve_weight);
+        override_b[2] = 18'(s4_weight);
+        override_b[3] = 18'(s4_weight);
     end
 
     // stages 5 to 9: products, partial sums, the two rounded terms, their
@@ -580,14 +602,20 @@ module lane_sequencer (
     logic signed [35:0] s7_curve_high;
     logic        [17:0] s7_curve_low;
     logic signed [38:0] s8_line;
-    logic signed [36:0] s8_curve;
+    logic signed [18:0] s8_low;
     logic signed [39:0] final_sum;
     logic signed [35:0] s9_value;
     logic        s9_valid;
     item_t       s9_kind;
     logic [8:0]  s9_destination;
 
-    assign final_sum = 40'(s8_line) - 40'(s8_curve);
+    assign final_sum = 40'(s8_line) + 40'(s8_low);
+
+    // Rounded low term in one carry chain, since a - ~b equals a + b + 1
+    // (18 bits of (product + carry * 2**17 + 2**15) >> 16).
+    function automatic logic [17:0] low_term(input logic [18:0] product_bits, input logic [16:0] carry);
+        return 18'((product_bits - ~{carry, 2'b00}) >> 1);
+    endfunction
 
     always_ff @(posedge clk) begin
         s5_valid <= s4_valid;
@@ -600,7 +628,7 @@ module lane_sequencer (
         s5_destination <= s4_destination;
         s5_base        <= s4_base_value;
         s5_carry_bit   <= s4_slope[17];
-        s5_curve_bit   <= s4_curve[17];
+        s5_curve_bit   <= s4_curve[17] && s4_kind == ITEM_STATE;
         s5_fraction    <= s4_fraction;
 
         s6_kind        <= s5_kind;
@@ -613,14 +641,15 @@ module lane_sequencer (
         s7_kind        <= s6_kind;
         s7_destination <= s6_destination;
         s7_sum_high    <= (38'(product_in[0]) <<< 2) + 38'(s6_base);
-        s7_sum_low     <= 18'((34'(product_in[1]) + (s6_carry_bit ? (34'(s6_fraction) << 17) : 34'd0) + 34'd32768) >> 16);
+        s7_sum_low     <= low_term(product_in[1][33:15], s6_carry_bit ? s6_fraction : 17'd0);
         s7_curve_high  <= 36'(product_in[2]) <<< 2;
-        s7_curve_low   <= 18'((34'(product_in[3]) + (s6_curve_bit ? (34'(curve_weight) << 17) : 34'd0) + 34'd32768) >> 16);
+        s7_curve_low   <= low_term(product_in[3][33:15], s6_curve_bit ? 17'(curve_weight) : 17'd0);
 
         s8_kind        <= s7_kind;
         s8_destination <= s7_destination;
-        s8_line        <= 39'(s7_sum_high) + 39'(s7_sum_low);
-        s8_curve       <= 37'(s7_curve_high) + 37'(s7_curve_low);
+        // high parts and low parts apart, so the low difference is a short chain
+        s8_line        <= 39'(s7_sum_high) - 39'(s7_curve_high);
+        s8_low         <= $signed({1'b0, s7_sum_low}) - $signed({1'b0, s7_curve_low});
 
         s9_kind        <= s8_kind;
         s9_destination <= s8_destination;
@@ -636,27 +665,90 @@ module lane_sequencer (
         if (s9_valid && s9_kind == ITEM_OUTPUT) output_register[s9_destination[1:0]] <= s9_value;
     end
 
-    // step-start copies of u(0) and du, one a cycle from cycle 1
-    logic        copy_active;
-    logic [1:0]  copy_index;
-    logic        copy_change;
+    // ------------------------------------------------------------------------
+    // Step-start copies of u(0) and du, one a cycle from cycle 1
+    // ------------------------------------------------------------------------
+    logic        copy_load;
+    logic        copy_active_next, copy_change_next;
+    logic [1:0]  copy_index_next;
+    logic        take_start, take_change, take_high, take_low;
+
+    assign copy_load = (step_state == SOURCE_WAIT) && source_valid;
+
+    // u(0) for every source, then du for every source
+    always_comb begin
+        copy_active_next = copy_active;
+        copy_change_next = copy_change;
+        copy_index_next  = copy_index;
+        if (copy_active) begin
+            if (3'(copy_index) + 3'd1 < source_count) begin
+                copy_index_next = copy_index + 2'd1;
+            end else begin
+                copy_index_next  = '0;
+                copy_change_next = 1'b1;
+                copy_active_next = !copy_change;
+            end
+        end
+        if (copy_load) begin
+            copy_index_next  = '0;
+            copy_change_next = 1'b0;
+            copy_active_next = (source_count != 3'd0);
+        end
+        if (rst) copy_active_next = 1'b0;
+    end
+
+    // The source select and the form of the copy are registered ahead from
+    // the next counter values, because the copy feeds the snapshot write
+    // port directly.
+    always_ff @(posedge clk) begin
+        logic clamp_next, negative_next;
+        clamp_next    = change_clamp[copy_index_next];
+        negative_next = change_value[copy_index_next][35];
+        copy_active   <= copy_active_next;
+        copy_change   <= copy_change_next;
+        copy_index    <= copy_index_next;
+        source_select <= copy_active_next ? copy_index_next : s1_index;
+        take_start    <= copy_active_next && !copy_change_next;
+        take_change   <= copy_active_next && copy_change_next && !clamp_next;
+        take_high     <= copy_active_next && copy_change_next && clamp_next && !negative_next;
+        take_low      <= copy_active_next && copy_change_next && clamp_next && negative_next;
+    end
 
     always_comb begin
         if (copy_active) begin
             snapshot_write         = 1'b1;
             snapshot_write_address = copy_change ? CHANGE_BASE + 9'(copy_index) : {3'b000, bank, 1'b1, 2'b00, copy_index};
-            snapshot_write_data    = copy_change ? change_scaled[copy_index] : start_value[copy_index];
         end else begin
             snapshot_write         = s9_valid && (s9_kind != ITEM_OUTPUT);
             snapshot_write_address = s9_destination;
-            snapshot_write_data    = s9_value;
         end
+        snapshot_write_data = ({36{take_start}}  & start_selected) |
+                              ({36{take_change}} & {change_selected[27:0], 8'b0}) |
+                              ({36{take_high}}   & {1'b0, {35{1'b1}}}) |
+                              ({36{take_low}}    & {1'b1, 35'b0}) |
+                              ({36{!copy_active}} & s9_value);
     end
 
     assign bypass_value = s9_value;
 
     // issue control
     always_ff @(posedge clk) begin
+        // An idle interpolator holds the start values of a speculative run,
+        // so monitor_done only has to raise interp_active. Nothing reads these
+        // registers while no item is in flight.
+        if (!interp_active) begin
+            interp_mode       <= MODE_ROLLBACK;
+            interp_item       <= '0;
+            interp_in_states  <= (state_count != 4'd0);
+            interp_rest       <= '0;
+            ahead_item        <= 6'd1;
+            ahead_in_states   <= (state_count > 4'd1);
+            ahead_rest        <= (state_count == 4'd0) ? 4'd1 : 4'd0;
+            interp_count      <= state_source;
+            interp_read_bank  <= bank;
+            interp_write_bank <= !bank;
+        end
+
         if (rst) begin
             interp_active <= 1'b0;
         end else if (interp_launch) begin
@@ -686,7 +778,11 @@ module lane_sequencer (
                              && !interp_stop;
         end
 
-        // the outcome of DECIDE fixes the mode and the fractions of a started run
+        if (speculate && !rst) interp_active <= 1'b1;
+
+        // The outcome of DECIDE fixes the mode and the fractions of a started
+        // run. An event with several batches starts its run after the reload,
+        // and nothing writes the two fractions in between.
         if (decide_event) begin
             interp_fraction        <= 17'(decide_fraction);
             interp_source_fraction <= decide_time;
@@ -697,10 +793,6 @@ module lane_sequencer (
                 interp_mode  <= MODE_FINISH;
                 interp_count <= finish_items;
             end
-        end
-        if (step_state == EVENT_START) begin
-            interp_fraction        <= 17'(winner_fraction);
-            interp_source_fraction <= winner_time;
         end
     end
 
@@ -770,8 +862,6 @@ module lane_sequencer (
     logic [1:0]  table_wait;
     logic [2:0]  lookup_lag;
     logic        hint_pending;
-    logic [3:0]  hint_diode;
-    logic        hint_turning_on;
     logic        check_fail;
     logic [15:0] next_cycle;
     logic        boundary_apply;
@@ -786,8 +876,11 @@ module lane_sequencer (
 
     // Cut before a pass that, with six monitor quads and the finish, would end
     // past the budget. The comparison is made a cycle ahead for the issue
-    // cycle, cycle + 1, because the count advances every cycle of a step.
-    always_ff @(posedge clk) check_fail <= ($signed({1'b0, cycle + 16'd2}) > cycle_limit);
+    // cycle, cycle + 1, because the count advances every cycle of a step, and
+    // the limit carries that cycle and the one of the comparison. A limit
+    // that is not negative is below 256.
+    always_ff @(posedge clk)
+        check_fail <= cycle_limit[10] || (cycle[15:8] != 8'd0) || (cycle[7:0] > 8'(cycle_limit));
 
     always_ff @(posedge clk) begin
         token_accept      <= 1'b0;
@@ -812,26 +905,8 @@ module lane_sequencer (
             cycle <= next_cycle;
 
         // a crossing diode applies its own hint the cycle after DECIDE
-        hint_pending <= 1'b0;
-        if (hint_pending) begin
-            logic [28:0] diode_hint;
-            diode_hint = '0;
-            for (int k = 0; k < 12; k++)
-                diode_hint = diode_hint | ((hint_diode == 4'(k)) ? hint[k] : 29'd0);
-            if (hint_turning_on) vector_candidate <= vector_candidate | diode_hint[11:0];
-            else                 vector_candidate <= vector_candidate & ~diode_hint[23:12];
-        end
-
-        // u(0) for every source, then du for every source
-        if (copy_active) begin
-            if (3'(copy_index) + 3'd1 < source_count) begin
-                copy_index <= copy_index + 2'd1;
-            end else begin
-                copy_index  <= '0;
-                copy_change <= 1'b1;
-                copy_active <= !copy_change;
-            end
-        end
+        hint_pending <= hint_load;
+        if (hint_pending) vector_candidate <= gated_vector;
 
         case (step_state)
             IDLE: begin
@@ -850,13 +925,8 @@ module lane_sequencer (
                     start_value      <= source_start;
                     change_value     <= source_change;
                     for (int j = 0; j < 4; j++)
-                        change_scaled[j] <= (source_change[j][35:27] == {9{source_change[j][35]}})
-                                          ? {source_change[j][27:0], 8'b0}
-                                          : (source_change[j][35] ? {1'b1, 35'b0} : {1'b0, {35{1'b1}}});
+                        change_clamp[j] <= (source_change[j][35:27] != {9{source_change[j][35]}});
                     cycle            <= 16'd1;
-                    copy_index       <= '0;
-                    copy_change      <= 1'b0;
-                    copy_active      <= (source_count != 3'd0);
                     event_count      <= '0;
                     retry_count      <= '0;
                     accepted_valid   <= 1'b0;
@@ -868,8 +938,8 @@ module lane_sequencer (
                     if (topology_valid) begin
                         set <= topology_set;
                     end else begin
-                        vector        <= fallback_vector;
-                        set           <= fallback_set;
+                        vector        <= accepted_vector;
+                        set           <= accepted_set;
                         count_invalid <= 1'b1;
                         fault_event   <= 1'b1;
                         fault_cause   <= 8'd1;
@@ -881,7 +951,9 @@ module lane_sequencer (
             PASS_ISSUE: begin
                 if (column == 5'd0 && batch == 2'd0) results_accepted <= 1'b0;
                 column <= column + 5'd1;
+                // cleared here rather than at monitor_done, which arrives late
                 if (column == width) begin
+                    column         <= '0;
                     after_rollback <= 1'b0;
                     if (checking) begin
                         step_state <= PASS_WAIT;
@@ -898,7 +970,6 @@ module lane_sequencer (
                     any_inconsistent <= any_inconsistent | monitor_inconsistent;
                     if (3'(batch) + 3'd1 < batches) begin
                         batch      <= batch + 2'd1;
-                        column     <= '0;
                         step_state <= PASS_ISSUE;
                     end else begin
                         checking   <= 1'b0;
@@ -940,13 +1011,8 @@ module lane_sequencer (
                     accepted_time    <= time_now;
                     results_accepted <= !multi_batch;
                     winner_edge      <= take_edge;
-                    winner_fraction  <= decide_fraction;
-                    winner_time      <= decide_time;
                     vector_candidate <= decide_vector;
                     head_shoot_latched <= head_shoot;
-                    hint_pending     <= take_diode && !decide_finish;
-                    hint_diode       <= best_key[3:0];
-                    hint_turning_on  <= !vector[best_key[3:0]];
                     if (decide_finish) begin
                         if (take_edge || take_diode) begin
                             cut              <= CUT_FOURTH;
@@ -983,8 +1049,8 @@ module lane_sequencer (
                     vector <= vector_candidate;
                     set    <= topology_set;
                 end else begin
-                    vector        <= accepted_valid ? accepted_vector : fallback_vector;
-                    set           <= accepted_valid ? accepted_set : fallback_set;
+                    vector        <= accepted_vector;
+                    set           <= accepted_set;
                     count_invalid <= 1'b1;
                     fault_event   <= 1'b1;
                     fault_cause   <= 8'd1;
@@ -994,7 +1060,7 @@ module lane_sequencer (
 
             EVENT_START: begin
                 if (winner_edge) record_advance <= 1'b1;
-                time_now     <= winner_time;
+                time_now     <= interp_source_fraction;
                 lookup_state <= EVENT_LOOKUP;
                 lookup_lag   <= 3'd2;
                 table_wait   <= 2'd1;
@@ -1035,18 +1101,14 @@ module lane_sequencer (
             // restore the last accepted segment and evaluate it again
             FINISH_START: begin
                 after_rollback <= 1'b0;
+                vector <= accepted_vector;
+                set    <= accepted_set;
                 if (accepted_valid) begin
-                    vector <= accepted_vector;
-                    set    <= accepted_set;
-                    bank   <= accepted_bank;
+                    bank <= accepted_bank;
                 end else begin
-                    vector          <= fallback_vector;
-                    set             <= fallback_set;
-                    bank            <= start_bank;
-                    accepted_vector <= fallback_vector;
-                    accepted_set    <= fallback_set;
-                    accepted_bank   <= start_bank;
-                    accepted_time   <= '0;
+                    bank          <= start_bank;
+                    accepted_bank <= start_bank;
+                    accepted_time <= '0;
                 end
                 if (results_accepted)
                     step_state <= FINISH_RUN;
@@ -1074,8 +1136,6 @@ module lane_sequencer (
                 if (cut == CUT_CYCLES) count_cut_cycles <= 1'b1;
                 state_bank      <= !accepted_bank;
                 bank            <= !accepted_bank;
-                fallback_vector <= accepted_vector;
-                fallback_set    <= accepted_set;
                 set             <= accepted_set;
                 vector          <= accepted_vector;
                 vector_candidate <= edge_vector;
@@ -1106,8 +1166,8 @@ module lane_sequencer (
 
         if (run_start) begin
             vector          <= switch_init;
-            fallback_vector <= switch_init;
-            fallback_set    <= '0;
+            accepted_vector <= switch_init;
+            accepted_set    <= '0;
             set             <= '0;
             bank            <= state_bank;
         end
@@ -1117,7 +1177,6 @@ module lane_sequencer (
             state_bank   <= 1'b0;
             bank         <= 1'b0;
             checking     <= 1'b0;
-            copy_active  <= 1'b0;
             cycle        <= '0;
             last_window  <= '0;
             vector       <= '0;
