@@ -46,23 +46,6 @@ module lane_mac (
     output logic [3:0]         read_index
 );
 
-    // ------------------------------------------------------------------------
-    // Operand forms
-    // ------------------------------------------------------------------------
-    logic signed [17:0] operand_floor;
-    logic signed [17:0] operand_low;
-    logic               operand_half;
-
-    // The memory output goes straight into registers, because the memory's
-    // clock-to-output takes half the cycle. Each quad forms the rounding
-    // increment itself in the operand cycle, which keeps the fanout short.
-    always_ff @(posedge clk) begin
-        operand_floor <= operand[35:18];
-        operand_half  <= operand[17];
-        operand_low   <= {1'b0, operand[17:1]};
-    end
-
-
     // the last column's sum is final four cycles after its operand
     logic [3:0] last_pipe;
     always_ff @(posedge clk) last_pipe <= {last_pipe[2:0], column_valid & column_last};
@@ -86,6 +69,8 @@ module lane_mac (
 
         // quad 0 lends its multipliers to the interpolator, and position 0 of
         // quad 1 forms the parabola weight
+        localparam logic [3:0] BORROWED = (q == 0) ? 4'b1111 : (q == 1) ? 4'b0001 : 4'b0000;
+
         if (q == 0) begin : lender
             assign quad_override   = borrow;
             assign quad_override_a = override_a;
@@ -100,7 +85,20 @@ module lane_mac (
             assign quad_override_b = '{default: '0};
         end
 
-        lane_quad quad (
+        // Operand forms, one copy a quad. The memory output goes straight
+        // into these registers because the memory's clock-to-output takes
+        // half the cycle. Keep stops yosys merging the copies, so each can
+        // be placed beside its own multipliers.
+        logic signed [17:0] operand_floor;
+        logic signed [17:0] operand_low;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            operand_floor <= operand[35:18];
+            operand_low   <= {1'b0, operand[17:1]};
+        end
+
+        lane_quad #(.BORROWED(BORROWED)) quad (
             .clk                 (clk),
             .coeff_write         (coeff_write[4*q +: 4]),
             .coeff_write_address (coeff_write_address),
@@ -110,10 +108,10 @@ module lane_mac (
             .descriptor_load     (descriptor_load),
             .column_valid        (column_valid),
             .column_first        (column_first),
-            .operand_half        (operand_half),
+            .operand_half        (operand_low[16]),
             .operand_floor       (operand_floor),
             .operand_low         (operand_low),
-            .borrow            (quad_override),
+            .borrow              (quad_override),
             .override_a          (quad_override_a),
             .override_b          (quad_override_b),
             .product_out         (quad_product[q]),
@@ -131,36 +129,66 @@ module lane_mac (
 
     assign product_out     = quad_product[0];
     assign curve_product   = quad_product[1][0];
-    always_comb begin
-        coeff_read_data = '0;
-        for (int q = 0; q < 6; q++)
-            for (int p = 0; p < 4; p++)
-                if (coeff_read_select == 5'(4 * q + p)) coeff_read_data = coeff_read_data | quad_coeff[q][p];
+    // ------------------------------------------------------------------------
+    // Coefficient readback
+    // ------------------------------------------------------------------------
+    // One-hot AND-OR in pairs, kept so that each LUT takes two words and
+    // the OR of the twelve pairs takes four LUTs a bit.
+    logic [23:0] coeff_hot;
+
+    always_comb
+        for (int p = 0; p < 24; p++) coeff_hot[p] = (coeff_read_select == 5'(p));
+
+    for (genvar b = 0; b < 18; b++) begin : readback
+        (* keep *) logic [11:0] pair;
+        for (genvar k = 0; k < 12; k++) begin : pairs
+            assign pair[k] = (coeff_hot[2*k]     & quad_coeff[k/2][2*(k%2)][b]) |
+                             (coeff_hot[2*k + 1] & quad_coeff[k/2][2*(k%2) + 1][b]);
+        end
+        assign coeff_read_data[b] = |pair;
     end
 
     // ------------------------------------------------------------------------
     // Quad read port
     // ------------------------------------------------------------------------
-    // one-hot AND-OR selection keeps the six-way port at four LUTs a bit
-    always_ff @(posedge clk) begin
-        logic signed [40:0] sum   [4];
-        logic [4:0]         shift [4];
-        logic [3:0]         index;
-        sum   = '{default: '0};
-        shift = '{default: '0};
-        index = '0;
-        for (int q = 0; q < 6; q++) begin
-            if (read_quad == 3'(q)) begin
-                for (int p = 0; p < 4; p++) begin
-                    sum[p]   = sum[p]   | quad_sum[q][p];
-                    shift[p] = shift[p] | quad_shift[q][p];
-                end
-                index = index | quad_index[q][0];
-            end
-        end
-        read_sum   <= sum;
-        read_shift <= shift;
-        read_index <= index;
+    // Each bit is a 6:1 mux of three chained LUTs. The first passes
+    // read_quad[0] on unless quad 4 or 5 is read, the second then picks
+    // quad 2 or 3 by it, and the last picks quad 0 or 1. Quads 6 and 7 read
+    // zero through the synchronous reset.
+    localparam int WORD = 4 * 40 + 4 * 5 + 4;
+
+    logic [WORD-1:0] quad_word [6];
+    logic [WORD-1:0] read_word;
+    logic            read_upper;
+    logic            read_none;
+
+    for (genvar q = 0; q < 6; q++) begin : words
+        assign quad_word[q] = {quad_index[q][0],
+                               quad_shift[q][3], quad_shift[q][2], quad_shift[q][1], quad_shift[q][0],
+                               quad_sum[q][3][39:0], quad_sum[q][2][39:0], quad_sum[q][1][39:0],
+                               quad_sum[q][0][39:0]};
     end
+
+    assign read_upper = read_quad[2] | read_quad[1];
+    assign read_none  = read_quad[2] & read_quad[1];
+
+    for (genvar b = 0; b < WORD; b++) begin : port
+        (* keep *) logic high, middle;
+        assign high   = read_quad[2] ? (read_quad[0] ? quad_word[5][b] : quad_word[4][b]) : read_quad[0];
+        assign middle = read_quad[1] ? (high ? quad_word[3][b] : quad_word[2][b]) : high;
+
+        always_ff @(posedge clk) begin
+            if (read_none)
+                read_word[b] <= 1'b0;
+            else
+                read_word[b] <= read_upper ? middle : (middle ? quad_word[1][b] : quad_word[0][b]);
+        end
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : fields
+        assign read_sum[p]   = 41'($signed(read_word[40*p +: 40]));
+        assign read_shift[p] = read_word[160 + 5*p +: 5];
+    end
+    assign read_index = read_word[180 +: 4];
 
 endmodule

@@ -2,7 +2,10 @@
 // lane_quad.sv  Four row multipliers with their coefficient memories
 // ============================================================================
 
-module lane_quad (
+module lane_quad #(
+    // positions whose multiplier the interpolator can borrow
+    parameter logic [3:0] BORROWED = 4'b1111
+) (
     input  logic               clk,
 
     // coefficient memories
@@ -71,6 +74,10 @@ module lane_quad (
     // ------------------------------------------------------------------------
     // Descriptors
     // ------------------------------------------------------------------------
+    // one flag a position for the unrounded forms, so the operand select
+    // needs no role compare
+    logic [3:0] unrounded;
+
     always_ff @(posedge clk) begin
         if (descriptor_load) begin
             for (int p = 0; p < 4; p++) begin
@@ -78,20 +85,23 @@ module lane_quad (
                 index[p] <= coeff_read_data[p][13:10];
                 shift[p] <= coeff_read_data[p][9:5];
             end
+            unrounded <= {coeff_read_data[3][17:14] == ROLE_CEXT, coeff_read_data[2][17:14] == ROLE_CLO,
+                          coeff_read_data[1][17:14] == ROLE_CHI, 1'b0};
         end
     end
 
     // ------------------------------------------------------------------------
     // Multiply and accumulate
     // ------------------------------------------------------------------------
-    // round half up on bit 17, clamped at the top
+    // Round half up on bit 17. Only 131071 + 1 overflows, to 131072, and
+    // inverting that word gives the clamp value 131071 with one LUT level.
+    logic signed [18:0] round_sum;
+    logic               round_over;
     logic signed [17:0] operand_round;
-    always_comb begin
-        if (operand_half && operand_floor != 18'sd131071)
-            operand_round = operand_floor + 18'sd1;
-        else
-            operand_round = operand_floor;
-    end
+
+    assign round_sum     = {operand_floor[17], operand_floor} + 19'(operand_half);
+    assign round_over    = !round_sum[18] && round_sum[17];
+    assign operand_round = round_sum[17:0] ^ {18{round_over}};
 
     // The fresh-monitor operand forms are wired only where the monitor quad
     // layout puts CHI, CLO and CEXT; every other row takes the rounded form.
@@ -102,6 +112,10 @@ module lane_quad (
     logic [2:0] valid_pipe;
     logic [1:0] first_pipe;
 
+    // A sum of at most 31 products of magnitude 2**34 or less stays below
+    // 2**39, so 40 bits hold every row sum.
+    logic signed [39:0] sum [4];
+
     always_ff @(posedge clk) begin
         valid_pipe <= {valid_pipe[1:0], column_valid};
         first_pipe <= {first_pipe[0], column_first & column_valid};
@@ -111,25 +125,28 @@ module lane_quad (
         for (int p = 0; p < 4; p++) begin
             coeff_delayed[p] <= coeff_read_data[p];
 
-            if (borrow[p]) begin
+            if (BORROWED[p] && borrow[p]) begin
                 mult_a[p] <= override_a[p];
                 mult_b[p] <= override_b[p];
             end else begin
                 mult_a[p] <= coeff_delayed[p];
-                mult_b[p] <= operand_round;
-                if (p == 1 && role[p] == ROLE_CHI)  mult_b[p] <= operand_floor;
-                if (p == 2 && role[p] == ROLE_CLO)  mult_b[p] <= operand_low;
-                if (p == 3 && role[p] == ROLE_CEXT) mult_b[p] <= operand_floor;
+                if (!unrounded[p])  mult_b[p] <= operand_round;
+                else if (p == 2)    mult_b[p] <= operand_low;
+                else                mult_b[p] <= operand_floor;
             end
 
             product[p] <= mult_a[p] * mult_b[p];
 
             // cleared one cycle ahead of the first product, so no adder input mux
             if (first_pipe[1])
-                accumulator[p] <= '0;
+                sum[p] <= '0;
             else if (valid_pipe[2])
-                accumulator[p] <= accumulator[p] + 41'(product[p]);
+                sum[p] <= sum[p] + 40'(product[p]);
         end
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : sums
+        assign accumulator[p] = 41'(sum[p]);
     end
 
     // the register port reads the memory words one cycle after the pass does
