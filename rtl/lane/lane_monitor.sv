@@ -120,20 +120,11 @@ module lane_monitor (
     logic signed [49:0] fresh_sum;
     logic signed [35:0] change_value, change_aligned, fresh_value;
 
-    // z >> 8 = acc1 * 2**9 + acc3 + (acc2 >> 8), added through one carry-save
-    // level so only one carry chain is left in the stage
-    logic signed [49:0] fresh_a, fresh_b, fresh_c, fresh_carry_save;
-    logic        [49:0] fresh_xor;
-    logic        [48:0] fresh_majority;
-
-    always_comb begin
-        fresh_a          = {read_sum[1], 9'b0};
-        fresh_b          = 50'(read_sum[3]);
-        fresh_c          = 50'(read_sum[2] >>> 8);
-        fresh_xor        = fresh_a ^ fresh_b ^ fresh_c;
-        fresh_majority   = 49'((fresh_a & fresh_b) | (fresh_a & fresh_c) | (fresh_b & fresh_c));
-        fresh_carry_save = $signed(fresh_xor) + $signed({fresh_majority, 1'b0});
-    end
+    // z >> 8 = acc1 * 2**9 + acc3 + (acc2 >> 8), as two carry chains. The
+    // upper chain starts at bit 9, so its carry follows the lower one by a
+    // few cells and the stage stays about one chain long.
+    logic signed [41:0] fresh_low;
+    assign fresh_low = 42'(read_sum[3]) + 42'(read_sum[2] >>> 8);
 
     always_ff @(posedge clk) begin
         valid_pipe       <= {valid_pipe[3:0], issue};
@@ -144,7 +135,7 @@ module lane_monitor (
         end
         index_pipe[0] <= read_index;
         fresh_shift_pipe <= {1'b0, read_shift[1]} + 6'd1;
-        fresh_sum      <= fresh_carry_save;
+        fresh_sum      <= {read_sum[1], 9'b0} + 50'(fresh_low);
     end
 
     // read registers hold the issued quad one cycle after issue
@@ -200,63 +191,58 @@ module lane_monitor (
     end
 
     // compare stage
-    logic signed [36:0] band_high, band_low, next_value;
-    logic        in_band;
     logic        fresh_negative, fresh_zero;
     logic        change_negative, change_zero;
-    logic        next_negative, next_zero;
     logic [35:0] fresh_magnitude, change_magnitude;
 
-    assign band_high  = {5'b0, band};
-    assign band_low   = -{5'b0, band};
-    assign next_value = 37'(fresh_value) + 37'(change_aligned);
-
     always_ff @(posedge clk) begin
-        in_band          <= (37'(fresh_value) <= band_high) && (37'(fresh_value) >= band_low);
         fresh_negative   <= fresh_value[35];
         fresh_zero       <= (fresh_value == 36'sd0);
         change_negative  <= change_aligned[35];
         change_zero      <= (change_aligned == 36'sd0);
-        next_negative    <= next_value[36];
-        next_zero        <= (next_value == 37'sd0);
         fresh_magnitude  <= fresh_value[35]    ? 36'(-fresh_value)    : 36'(fresh_value);
         change_magnitude <= change_aligned[35] ? 36'(-change_aligned) : 36'(change_aligned);
     end
 
     // judge stage
     logic diode_on;
+    logic in_band, beyond;
     logic monitor_inconsistent, monitor_crossing;
     logic [3:0] judged_index;
 
-    assign judged_index    = index_pipe[3];
-    assign diode_on        = (judged_index < 4'd12) && switches[judged_index];
+    assign judged_index = index_pipe[3];
+    assign diode_on     = (judged_index < 4'd12) && switches[judged_index];
+
+    // |y0| <= BAND, and |dy| > |y0|, which with the signs of y0 and dy
+    // decides the sign of y1 = y0 + dy
+    assign in_band = (fresh_magnitude[35:32] == 4'd0) && (fresh_magnitude[31:0] <= band);
+    assign beyond  = change_magnitude > fresh_magnitude;
+
     // A monitor is inconsistent only with the forbidden sign, and inside the
     // band only when its slope has the forbidden sign too.
     logic fresh_forbidden, change_forbidden;
     assign fresh_forbidden  = diode_on ? fresh_negative  : !(fresh_negative || fresh_zero);
     assign change_forbidden = diode_on ? change_negative : !(change_negative || change_zero);
     assign monitor_inconsistent = fresh_forbidden && (!in_band || change_forbidden);
-    assign monitor_crossing     = diode_on ? (!fresh_negative && next_negative)
-                                           : ((fresh_negative || fresh_zero) && !next_negative && !next_zero);
+    assign monitor_crossing     = beyond && (diode_on ? (!fresh_negative && change_negative)
+                                                      : ((fresh_negative || fresh_zero) &&
+                                                         !(change_negative || change_zero)));
 
-    // crossing monitors wait here for the divider, with three times |dy|
-    // already formed so the divider loads without an adder
-    logic [113:0] entry [8];
-    logic [7:0]   crossing;
-    logic [37:0]  change_triple;
-
-    assign change_triple = {2'b00, change_magnitude} + {1'b0, change_magnitude, 1'b0};
+    // crossing monitors wait here for the divider
+    logic [75:0] entry [8];
+    logic [7:0]  crossing;
 
     always_ff @(posedge clk) begin
         if (valid_pipe[4])
-            entry[sequence_pipe[4]] <= {judged_index, fresh_magnitude, change_magnitude, change_triple};
+            entry[sequence_pipe[4]] <= {judged_index, fresh_magnitude, change_magnitude};
     end
 
     // ------------------------------------------------------------------------
     // Divider sweep over the crossing monitors
     // ------------------------------------------------------------------------
     logic [2:0]  divide_entry;
-    logic [113:0] divide_source;
+    logic [75:0] divide_source;
+    logic [37:0] divide_triple;
     logic [3:0]  divide_index;
     logic [3:0]  divide_count;
     logic        divide_load;
@@ -284,6 +270,7 @@ module lane_monitor (
     assign divide_entry = (monitor_state == DECIDE) ? first_entry : lowest_left;
 
     assign divide_source  = entry[divide_entry];
+    assign divide_triple  = {2'b00, divide_source[35:0]} + {1'b0, divide_source[35:0], 1'b0};
     logic [16:0] candidate_time;
 
     assign candidate_time    = time_now + 17'(quotient);
@@ -294,9 +281,9 @@ module lane_monitor (
     lane_divider divider (
         .clk         (clk),
         .load        (divide_load),
-        .numerator          (divide_source[109:74]),
-        .denominator        (divide_source[73:38]),
-        .denominator_triple (divide_source[37:0]),
+        .numerator          (divide_source[71:36]),
+        .denominator        (divide_source[35:0]),
+        .denominator_triple (divide_triple),
         .quotient    (quotient)
     );
 
@@ -349,7 +336,7 @@ module lane_monitor (
             end
             DECIDE: begin
                 crossing_left <= crossing & ~(8'd1 << divide_entry);
-                divide_index  <= divide_source[113:110];
+                divide_index  <= divide_source[75:72];
                 divide_count  <= '0;
                 monitor_state <= divide_go ? DIVIDE : IDLE;
             end
@@ -365,7 +352,7 @@ module lane_monitor (
                         best_after_edge <= (17'(quotient) >= edge_fraction);
                     end
                     divide_count  <= '0;
-                    divide_index  <= divide_source[113:110];
+                    divide_index  <= divide_source[75:72];
                     crossing_left <= crossing_left & ~(8'd1 << divide_entry);
                     if (left_empty) monitor_state <= IDLE;
                 end

@@ -9,17 +9,31 @@ module lane_shift (
     output logic signed [35:0] result
 );
 
+    // ------------------------------------------------------------------------
     // Stage 1: shift by one less than asked, keep the round bit in bit 0
-    logic signed [50:0] doubled;
-    logic signed [37:0] shifted;
+    // ------------------------------------------------------------------------
+    // Largest step first, so each later level is only as wide as the bits
+    // that can still reach the output. Bits 37:36 of the shifted word equal
+    // the sign whenever the value fits, and saturation covers the rest, so
+    // only bits 35:0 are formed.
+    logic        [50:0] level [7];
     logic        [13:0] sign_match;
     logic        [14:0] fits_from;
-    logic signed [37:0] stage_value;
+    logic        [35:0] stage_value;
     logic               stage_fits;
     logic               stage_negative;
 
-    assign doubled = {value, 1'b0};
-    assign shifted = 38'(doubled >>> shift);
+    always_comb begin
+        level[6] = {value, 1'b0};
+        for (int l = 5; l >= 0; l--)
+            for (int k = 0; k < 51; k++)
+                if (!shift[l])
+                    level[l][k] = level[l + 1][k];
+                else if (k + (1 << l) <= 50)
+                    level[l][k] = level[l + 1][k + (1 << l)];
+                else
+                    level[l][k] = value[49];
+    end
 
     // value fits in 36 + s bits when bits 35 + s to 48 match the sign
     always_comb begin
@@ -31,22 +45,27 @@ module lane_shift (
     end
 
     always_ff @(posedge clk) begin
-        stage_value    <= shifted;
+        stage_value    <= level[0][35:0];
         stage_fits     <= (shift >= 6'd14) ? 1'b1 : fits_from[shift[3:0]];
         stage_negative <= value[49];
     end
 
+    // ------------------------------------------------------------------------
     // Stage 2: round half up and saturate, registered by the user
-    logic signed [36:0] rounded;
-    assign rounded = 37'((stage_value + 38'sd1) >>> 1);
+    // ------------------------------------------------------------------------
+    // Only the largest positive word overflows, to 2**35, and inverting that
+    // word gives the positive limit.
+    logic [35:0] rounded;
+    logic        overflow;
+
+    assign rounded  = {stage_negative, stage_value[35:1]} + 36'(stage_value[0]);
+    assign overflow = !stage_negative && rounded[35];
 
     always_comb begin
         if (!stage_fits)
             result = stage_negative ? {1'b1, 35'b0} : {1'b0, {35{1'b1}}};
-        else if (rounded[36:35] == 2'b01)
-            result = {1'b0, {35{1'b1}}};
         else
-            result = rounded[35:0];
+            result = rounded ^ {36{overflow}};
     end
 
 endmodule
