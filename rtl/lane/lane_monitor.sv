@@ -231,6 +231,7 @@ module lane_monitor (
     // crossing monitors wait here for the divider
     logic [75:0] entry [8];
     logic [7:0]  crossing;
+    logic        crossing_any;
 
     always_ff @(posedge clk) begin
         if (valid_pipe[4])
@@ -288,7 +289,9 @@ module lane_monitor (
     );
 
     logic divide_go;
-    assign divide_go = (crossing != 8'd0) && !inconsistent && divide_allowed;
+    // crossing_any mirrors crossing != 0 in a flop, which keeps the wide OR
+    // out of the divider load
+    assign divide_go = crossing_any && !inconsistent && divide_allowed;
 
     always_comb begin
         divide_load = 1'b0;
@@ -312,6 +315,7 @@ module lane_monitor (
                     flip_mask       <= '0;
                     inconsistent    <= 1'b0;
                     crossing        <= '0;
+                    crossing_any    <= 1'b0;
                     pending         <= remaining;
                     sequence_number <= issue ? 3'd1 : 3'd0;
                     if (issue && remaining != 6'd0) begin
@@ -367,7 +371,8 @@ module lane_monitor (
             end
             if (monitor_crossing) begin
                 crossing[sequence_pipe[4]] <= 1'b1;
-                if (crossing == 8'd0) first_entry <= sequence_pipe[4];
+                crossing_any               <= 1'b1;
+                if (!crossing_any) first_entry <= sequence_pipe[4];
             end
         end
 
