@@ -93,15 +93,14 @@ module lane_quad #(
     // ------------------------------------------------------------------------
     // Multiply and accumulate
     // ------------------------------------------------------------------------
-    // Round half up on bit 17. Only 131071 + 1 overflows, to 131072, and
-    // inverting that word gives the clamp value 131071 with one LUT level.
+    // Round half up on bit 17. Only 131071 + 1 overflows, and that case
+    // loads the clamp value through the register's synchronous set and
+    // reset, so the sum feeds the multiplier operand without a clamp mux.
     logic signed [18:0] round_sum;
     logic               round_over;
-    logic signed [17:0] operand_round;
 
-    assign round_sum     = {operand_floor[17], operand_floor} + 19'(operand_half);
-    assign round_over    = !round_sum[18] && round_sum[17];
-    assign operand_round = round_sum[17:0] ^ {18{round_over}};
+    assign round_sum  = {operand_floor[17], operand_floor} + 19'(operand_half);
+    assign round_over = !round_sum[18] && round_sum[17];
 
     // The fresh-monitor operand forms are wired only where the monitor quad
     // layout puts CHI, CLO and CEXT; every other row takes the rounded form.
@@ -130,10 +129,13 @@ module lane_quad #(
                 mult_b[p] <= override_b[p];
             end else begin
                 mult_a[p] <= coeff_delayed[p];
-                if (!unrounded[p])  mult_b[p] <= operand_round;
+                if (!unrounded[p])  mult_b[p] <= round_sum[17:0];
                 else if (p == 2)    mult_b[p] <= operand_low;
                 else                mult_b[p] <= operand_floor;
             end
+
+            if (round_over && !unrounded[p] && !(BORROWED[p] && borrow[p]))
+                mult_b[p] <= 18'sd131071;
 
             product[p] <= mult_a[p] * mult_b[p];
 
