@@ -129,6 +129,7 @@ module lane_mac (
 
     assign product_out     = quad_product[0];
     assign curve_product   = quad_product[1][0];
+
     // ------------------------------------------------------------------------
     // Coefficient readback
     // ------------------------------------------------------------------------
@@ -151,10 +152,10 @@ module lane_mac (
     // ------------------------------------------------------------------------
     // Quad read port
     // ------------------------------------------------------------------------
-    // Each bit is a 6:1 mux of three chained LUTs. The first passes
-    // read_quad[0] on unless quad 4 or 5 is read, the second then picks
-    // quad 2 or 3 by it, and the last picks quad 0 or 1. Quads 6 and 7 read
-    // zero through the synchronous reset.
+    // Each bit is a 6:1 mux of three chained LUTs. The first picks quad 4
+    // or 5 and otherwise passes read_quad[0] on, the second picks quad 2 or
+    // 3 by that bit, and the last picks quad 0 or 1. Quads 6 and 7 read zero
+    // through the synchronous reset.
     localparam int WORD = 4 * 40 + 4 * 5 + 4;
 
     logic [WORD-1:0] quad_word [6];
@@ -173,7 +174,7 @@ module lane_mac (
     assign read_none  = read_quad[2] & read_quad[1];
 
     for (genvar b = 0; b < WORD; b++) begin : port
-        (* keep *) logic high, middle;
+        logic high, middle;
         assign high   = read_quad[2] ? (read_quad[0] ? quad_word[5][b] : quad_word[4][b]) : read_quad[0];
         assign middle = read_quad[1] ? (high ? quad_word[3][b] : quad_word[2][b]) : high;
 

@@ -213,8 +213,10 @@ module lane_monitor (
     assign judged_index = index_pipe[3];
     assign diode_on     = (judged_index < 4'd12) && switches[judged_index];
 
-    // |y0| <= BAND, and |dy| > |y0|, which with the signs of y0 and dy
-    // decides the sign of y1 = y0 + dy
+    // Both compares work on the registered magnitudes. BAND is written only
+    // while the lane is halted, so reading it a stage later than before
+    // changes nothing. With the signs of y0 and dy, |dy| > |y0| decides the
+    // sign of y1 = y0 + dy without forming it.
     assign in_band = (fresh_magnitude[35:32] == 4'd0) && (fresh_magnitude[31:0] <= band);
     assign beyond  = change_magnitude > fresh_magnitude;
 
@@ -270,8 +272,10 @@ module lane_monitor (
 
     assign divide_entry = (monitor_state == DECIDE) ? first_entry : lowest_left;
 
+    // three times |dy| for the divider, formed on the way out of the entry
     assign divide_source  = entry[divide_entry];
     assign divide_triple  = {2'b00, divide_source[35:0]} + {1'b0, divide_source[35:0], 1'b0};
+
     logic [16:0] candidate_time;
 
     assign candidate_time    = time_now + 17'(quotient);
@@ -288,9 +292,9 @@ module lane_monitor (
         .quotient    (quotient)
     );
 
+    // crossing_any is crossing != 0 held in a flop, which keeps the OR of
+    // eight bits out of the divider load
     logic divide_go;
-    // crossing_any mirrors crossing != 0 in a flop, which keeps the wide OR
-    // out of the divider load
     assign divide_go = crossing_any && !inconsistent && divide_allowed;
 
     always_comb begin

@@ -111,8 +111,9 @@ module lane_quad #(
     logic [2:0] valid_pipe;
     logic [1:0] first_pipe;
 
-    // A sum of at most 31 products of magnitude 2**34 or less stays below
-    // 2**39, so 40 bits hold every row sum.
+    // A pass has at most 31 columns and no product exceeds 2**34 in
+    // magnitude, so a row sum stays below 2**39 and fits in 40 bits. The
+    // accumulator port sign-extends it to 41.
     logic signed [39:0] sum [4];
 
     always_ff @(posedge clk) begin
