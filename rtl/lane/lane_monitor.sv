@@ -191,44 +191,44 @@ module lane_monitor (
     end
 
     // compare stage
+    logic signed [36:0] band_high, band_low, next_value;
+    logic        in_band;
     logic        fresh_negative, fresh_zero;
     logic        change_negative, change_zero;
+    logic        next_negative, next_zero;
     logic [35:0] fresh_magnitude, change_magnitude;
 
+    assign band_high  = {5'b0, band};
+    assign band_low   = -{5'b0, band};
+    assign next_value = 37'(fresh_value) + 37'(change_aligned);
+
     always_ff @(posedge clk) begin
+        in_band          <= (37'(fresh_value) <= band_high) && (37'(fresh_value) >= band_low);
         fresh_negative   <= fresh_value[35];
         fresh_zero       <= (fresh_value == 36'sd0);
         change_negative  <= change_aligned[35];
         change_zero      <= (change_aligned == 36'sd0);
+        next_negative    <= next_value[36];
+        next_zero        <= (next_value == 37'sd0);
         fresh_magnitude  <= fresh_value[35]    ? 36'(-fresh_value)    : 36'(fresh_value);
         change_magnitude <= change_aligned[35] ? 36'(-change_aligned) : 36'(change_aligned);
     end
 
     // judge stage
     logic diode_on;
-    logic in_band, beyond;
     logic monitor_inconsistent, monitor_crossing;
     logic [3:0] judged_index;
 
-    assign judged_index = index_pipe[3];
-    assign diode_on     = (judged_index < 4'd12) && switches[judged_index];
-
-    // Both compares work on the registered magnitudes. BAND is written only
-    // while the lane is halted, so reading it a stage later than before
-    // changes nothing. With the signs of y0 and dy, |dy| > |y0| decides the
-    // sign of y1 = y0 + dy without forming it.
-    assign in_band = (fresh_magnitude[35:32] == 4'd0) && (fresh_magnitude[31:0] <= band);
-    assign beyond  = change_magnitude > fresh_magnitude;
-
+    assign judged_index    = index_pipe[3];
+    assign diode_on        = (judged_index < 4'd12) && switches[judged_index];
     // A monitor is inconsistent only with the forbidden sign, and inside the
     // band only when its slope has the forbidden sign too.
     logic fresh_forbidden, change_forbidden;
     assign fresh_forbidden  = diode_on ? fresh_negative  : !(fresh_negative || fresh_zero);
     assign change_forbidden = diode_on ? change_negative : !(change_negative || change_zero);
     assign monitor_inconsistent = fresh_forbidden && (!in_band || change_forbidden);
-    assign monitor_crossing     = beyond && (diode_on ? (!fresh_negative && change_negative)
-                                                      : ((fresh_negative || fresh_zero) &&
-                                                         !(change_negative || change_zero)));
+    assign monitor_crossing     = diode_on ? (!fresh_negative && next_negative)
+                                           : ((fresh_negative || fresh_zero) && !next_negative && !next_zero);
 
     // crossing monitors wait here for the divider
     logic [75:0] entry [8];
