@@ -62,6 +62,22 @@ module lane_mac (
     logic [4:0]         quad_shift   [6][4];
     logic signed [40:0] quad_sum     [6][4];
 
+    // Operand forms, one copy for each pair of quads. The memory output goes
+    // straight into these registers because the memory's clock-to-output
+    // takes half the cycle. Keep stops yosys merging the copies, so each can
+    // be placed beside its own multipliers, and the two quads of a pair
+    // share one rounding increment.
+    for (genvar c = 0; c < 3; c++) begin : operand_copies
+        logic signed [17:0] floor;
+        logic signed [17:0] low;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            floor <= operand[35:18];
+            low   <= {1'b0, operand[17:1]};
+        end
+    end
+
     for (genvar q = 0; q < 6; q++) begin : quads
         logic [3:0]         quad_override;
         logic signed [17:0] quad_override_a [4];
@@ -85,18 +101,11 @@ module lane_mac (
             assign quad_override_b = '{default: '0};
         end
 
-        // Operand forms, one copy a quad. The memory output goes straight
-        // into these registers because the memory's clock-to-output takes
-        // half the cycle. Keep stops yosys merging the copies, so each can
-        // be placed beside its own multipliers.
         logic signed [17:0] operand_floor;
         logic signed [17:0] operand_low;
 
-        (* keep *)
-        always_ff @(posedge clk) begin
-            operand_floor <= operand[35:18];
-            operand_low   <= {1'b0, operand[17:1]};
-        end
+        assign operand_floor = operand_copies[q / 2].floor;
+        assign operand_low   = operand_copies[q / 2].low;
 
         lane_quad #(.BORROWED(BORROWED)) quad (
             .clk                 (clk),
