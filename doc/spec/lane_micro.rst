@@ -208,27 +208,27 @@ budget of the architecture.
 ==================  ==========  ========  ==============================================================
 Resource            Lane        Budget    Use
 ==================  ==========  ========  ==============================================================
-TRELLIS_COMB        10,134      5,000     6,914 LUT4, 1,278 CCU2C carry cells (two each), distributed RAM
-TRELLIS_FF          8,052       --        pipeline registers, sources, descriptors, counters
+TRELLIS_COMB        10,067      5,000     6,913 LUT4, 1,251 CCU2C carry cells (two each), distributed RAM
+TRELLIS_FF          7,911       --        pipeline registers, sources, descriptors, counters
 DP16KD              27          27        24 coefficient, 2 topology, 1 snapshot
 MULT18X18D          24          24        6 quads of 4
 ==================  ==========  ========  ==============================================================
 
 The lane meets the 120 MHz target out of context on three placer seeds, as listed in the following table.
 
-====  ========  ========  ==================================================================
+====  ========  ========  ========================================================================
 Seed  Fmax MHz  Slack ns  Worst path
-====  ========  ========  ==================================================================
-1     131.58    0.733     interpolator base operand through the shift levels of shifter b
-2     129.55    0.614     snapshot memory output into the operand registers of quad 1
-3     134.21    0.882     register port address through the coefficient readback
-====  ========  ========  ==================================================================
+====  ========  ========  ========================================================================
+1     121.33    0.091     monitor inconsistent flag through ``done`` into the interpolator start
+2     126.26    0.413     monitor divide count through ``done`` into the interpolator count
+3     135.08    0.930     retry count through the retry cut into the table lookup state
+====  ========  ========  ========================================================================
 
-Every quad registers its own copy of the operand forms, so the rounding increment and the operand select sit
-beside the quad's multipliers. The three worst paths are mostly routing, and the snapshot path spends 4.26 ns
-in the memory's clock-to-output. The lane needs about twice the LUT budget: six lanes take about 60,800 of the
-83,640 TRELLIS_COMB of the device, which leaves about 22,800 for the other units of the architecture (about
-17,600 planned), so the lane LUT count is a known issue. The shared quad read port and monitor unit already
+Every pair of quads registers its own copy of the operand forms and shares one rounding increment, so the
+increment and the operand select sit beside the multipliers they feed. The worst paths are control paths and
+mostly routing. The lane needs about twice the LUT budget: six lanes take about 60,400 of the 83,640
+TRELLIS_COMB of the device, which leaves about 23,200 for the other units of the architecture (about 17,600
+planned), so the lane LUT count is a known issue. The shared quad read port and monitor unit already
 replace per-quad shifters, checks and dividers, which took about 16,900 per lane in the first version. The
 largest remaining parts are the sequencer (switch update through the hints, row search, interpolator control),
 the monitor unit with its two shifters, the six quads (accumulators and operand selection), and the quad read
