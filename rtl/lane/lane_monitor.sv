@@ -120,20 +120,11 @@ module lane_monitor (
     logic signed [49:0] fresh_sum;
     logic signed [35:0] change_value, change_aligned, fresh_value;
 
-    // z >> 8 = acc1 * 2**9 + acc3 + (acc2 >> 8), added through one carry-save
-    // level so only one carry chain is left in the stage
-    logic signed [49:0] fresh_a, fresh_b, fresh_c, fresh_carry_save;
-    logic        [49:0] fresh_xor;
-    logic        [48:0] fresh_majority;
-
-    always_comb begin
-        fresh_a          = {read_sum[1], 9'b0};
-        fresh_b          = 50'(read_sum[3]);
-        fresh_c          = 50'(read_sum[2] >>> 8);
-        fresh_xor        = fresh_a ^ fresh_b ^ fresh_c;
-        fresh_majority   = 49'((fresh_a & fresh_b) | (fresh_a & fresh_c) | (fresh_b & fresh_c));
-        fresh_carry_save = $signed(fresh_xor) + $signed({fresh_majority, 1'b0});
-    end
+    // z >> 8 = acc1 * 2**9 + acc3 + (acc2 >> 8), as two carry chains. The
+    // upper chain starts at bit 9, so its carry follows the lower one by a
+    // few cells and the stage stays about one chain long.
+    logic signed [41:0] fresh_low;
+    assign fresh_low = 42'(read_sum[3]) + 42'(read_sum[2] >>> 8);
 
     always_ff @(posedge clk) begin
         valid_pipe       <= {valid_pipe[3:0], issue};
@@ -144,7 +135,7 @@ module lane_monitor (
         end
         index_pipe[0] <= read_index;
         fresh_shift_pipe <= {1'b0, read_shift[1]} + 6'd1;
-        fresh_sum      <= fresh_carry_save;
+        fresh_sum      <= {read_sum[1], 9'b0} + 50'(fresh_low);
     end
 
     // read registers hold the issued quad one cycle after issue
@@ -239,24 +230,22 @@ module lane_monitor (
     assign monitor_crossing     = diode_on ? (!fresh_negative && next_negative)
                                            : ((fresh_negative || fresh_zero) && !next_negative && !next_zero);
 
-    // crossing monitors wait here for the divider, with three times |dy|
-    // already formed so the divider loads without an adder
-    logic [113:0] entry [8];
-    logic [7:0]   crossing;
-    logic [37:0]  change_triple;
-
-    assign change_triple = {2'b00, change_magnitude} + {1'b0, change_magnitude, 1'b0};
+    // crossing monitors wait here for the divider
+    logic [75:0] entry [8];
+    logic [7:0]  crossing;
+    logic        crossing_any;
 
     always_ff @(posedge clk) begin
         if (valid_pipe[4])
-            entry[sequence_pipe[4]] <= {judged_index, fresh_magnitude, change_magnitude, change_triple};
+            entry[sequence_pipe[4]] <= {judged_index, fresh_magnitude, change_magnitude};
     end
 
     // ------------------------------------------------------------------------
     // Divider sweep over the crossing monitors
     // ------------------------------------------------------------------------
     logic [2:0]  divide_entry;
-    logic [113:0] divide_source;
+    logic [75:0] divide_source;
+    logic [37:0] divide_triple;
     logic [3:0]  divide_index;
     logic [3:0]  divide_count;
     logic        divide_load;
@@ -283,7 +272,10 @@ module lane_monitor (
 
     assign divide_entry = (monitor_state == DECIDE) ? first_entry : lowest_left;
 
+    // three times |dy| for the divider, formed on the way out of the entry
     assign divide_source  = entry[divide_entry];
+    assign divide_triple  = {2'b00, divide_source[35:0]} + {1'b0, divide_source[35:0], 1'b0};
+
     logic [16:0] candidate_time;
 
     assign candidate_time    = time_now + 17'(quotient);
@@ -294,14 +286,16 @@ module lane_monitor (
     lane_divider divider (
         .clk         (clk),
         .load        (divide_load),
-        .numerator          (divide_source[109:74]),
-        .denominator        (divide_source[73:38]),
-        .denominator_triple (divide_source[37:0]),
+        .numerator          (divide_source[71:36]),
+        .denominator        (divide_source[35:0]),
+        .denominator_triple (divide_triple),
         .quotient    (quotient)
     );
 
+    // crossing_any is crossing != 0 held in a flop, which keeps the OR of
+    // eight bits out of the divider load
     logic divide_go;
-    assign divide_go = (crossing != 8'd0) && !inconsistent && divide_allowed;
+    assign divide_go = crossing_any && !inconsistent && divide_allowed;
 
     always_comb begin
         divide_load = 1'b0;
@@ -325,6 +319,7 @@ module lane_monitor (
                     flip_mask       <= '0;
                     inconsistent    <= 1'b0;
                     crossing        <= '0;
+                    crossing_any    <= 1'b0;
                     pending         <= remaining;
                     sequence_number <= issue ? 3'd1 : 3'd0;
                     if (issue && remaining != 6'd0) begin
@@ -349,7 +344,7 @@ module lane_monitor (
             end
             DECIDE: begin
                 crossing_left <= crossing & ~(8'd1 << divide_entry);
-                divide_index  <= divide_source[113:110];
+                divide_index  <= divide_source[75:72];
                 divide_count  <= '0;
                 monitor_state <= divide_go ? DIVIDE : IDLE;
             end
@@ -365,7 +360,7 @@ module lane_monitor (
                         best_after_edge <= (17'(quotient) >= edge_fraction);
                     end
                     divide_count  <= '0;
-                    divide_index  <= divide_source[113:110];
+                    divide_index  <= divide_source[75:72];
                     crossing_left <= crossing_left & ~(8'd1 << divide_entry);
                     if (left_empty) monitor_state <= IDLE;
                 end
@@ -380,7 +375,8 @@ module lane_monitor (
             end
             if (monitor_crossing) begin
                 crossing[sequence_pipe[4]] <= 1'b1;
-                if (crossing == 8'd0) first_entry <= sequence_pipe[4];
+                crossing_any               <= 1'b1;
+                if (!crossing_any) first_entry <= sequence_pipe[4];
             end
         end
 
