@@ -95,6 +95,11 @@ enum Role { kUnused = 0, kRoleState = 1, kRoleKrow = 2, kRoleChi = 3, kRoleClo =
 
 constexpr int kSourceChangeShift = 8;
 
+// Extended state rows (model only): the STATE descriptor flag, and the first column of the second pair of
+// words, the main coefficients in the STATE memory and the extension in the memory of its CURV row
+constexpr uint32_t kExtensionFlag = 1u << 4;
+constexpr int kExtensionColumn = 16;
+
 uint32_t descriptor(int role, int index, int shift);
 
 enum DeviceKind { kNone = 0, kTransistor = 1, kDiode = 2 };
@@ -120,6 +125,7 @@ struct CycleCosts {
     // alternative lanes, model only
     int event_wide_extra = 1;
     bool speculate = false;
+    bool extended_state = false;
     int column_start = 1;
     int sum_offset = 5;
     int interpolate_lead = 9;
@@ -176,9 +182,9 @@ struct CycleCosts {
     }
 };
 
-// Lane variants of the model: the present lane, a pipeline built for the 90 MHz solve clock, and
-// speculation on known times on either pipeline.
-CycleCosts lane_costs(bool pipeline90, bool speculate);
+// Lane variants of the model: the present lane, a pipeline built for the 90 MHz solve clock,
+// speculation on known times on either pipeline, and state rows in the three-product form.
+CycleCosts lane_costs(bool pipeline90, bool speculate, bool extended_state = false);
 
 // ----------------------------------------------------------------------------
 // Edge records and window tokens
@@ -284,6 +290,7 @@ struct RowSlot {
     int multiplier = -1;
     int batch = 0;
     int shift = 0;
+    int extension = -1;
 };
 
 struct MonitorQuad {
@@ -300,6 +307,7 @@ struct SetLayout {
     std::vector<MonitorQuad> monitors;
     std::array<int, 4> monitor_quads{};
     uint16_t live = 0;
+    bool extended = false;
 };
 
 struct Segment {
@@ -362,6 +370,7 @@ public:
     CycleCosts costs;
 
 private:
+    CycleCosts step_costs() const;
     struct Candidate {
         bool found = false;
         bool record = false;

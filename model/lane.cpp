@@ -15,10 +15,11 @@ const char* const kCounterNames[kCounterCount] = {
 
 const char* const kCutNames[4] = {"-", "FOURTH", "RETRY", "CYCLES"};
 
-CycleCosts lane_costs(bool pipeline90, bool speculate)
+CycleCosts lane_costs(bool pipeline90, bool speculate, bool extended_state)
 {
     CycleCosts costs;
     costs.speculate = speculate;
+    costs.extended_state = extended_state;
     if (!pipeline90) return costs;
 
     // Stages merged for the 90 MHz solve clock, two radix-4 steps of the divider per cycle
@@ -39,6 +40,25 @@ CycleCosts lane_costs(bool pipeline90, bool speculate)
     costs.interpolate_lead = 4;
     costs.sign_lead = 4;
     return costs;
+}
+
+// A state slope of extended rows is combined from three row sums, as a fresh monitor value, one
+// interpolator stage more before its shift.
+CycleCosts Lane::step_costs() const
+{
+    CycleCosts adjusted = costs;
+    bool extended = false;
+    for (int c = 0; c < set_count(); ++c) extended = extended || layouts_[c].extended;
+    if (!extended) return adjusted;
+    ++adjusted.event_issue;
+    ++adjusted.event_issue_wide;
+    ++adjusted.event_wide_extra;
+    ++adjusted.finish;
+    ++adjusted.finish_multi;
+    ++adjusted.cut_before_pass;
+    ++adjusted.cut_retry;
+    ++adjusted.interpolate_lead;
+    return adjusted;
 }
 
 Lane::Lane(CycleCosts costs_in)
@@ -266,6 +286,16 @@ void Lane::decode_layouts()
                                                              : layout.kout[index[k]];
                     if (target.multiplier >= 0) problem(c, b, q, "row appears twice");
                     else target = slot;
+
+                    // an extended STATE row takes its extension from the CURV memory beside it
+                    bool extended = costs.extended_state && role[k] == kRoleState &&
+                                    (memory_[4 * q + k][base] & kExtensionFlag);
+                    if (extended && k % 2 == 0 && role[k + 1] == kRoleCurv) {
+                        target.extension = 4 * q + k + 1;
+                        layout.extended = true;
+                    } else if (extended) {
+                        problem(c, b, q, "extended STATE row without a CURV row beside it");
+                    }
                     bool paired = k % 2 == 0 ? role[k + 1] == role[k] + 1 + (state_role ? 6 : 0) &&
                                                    index[k + 1] == index[k]
                                              : role[k - 1] == role[k] - 1 - (state_role ? 6 : 0) &&
@@ -331,7 +361,11 @@ Segment Lane::pass(int set, uint16_t vector, const std::array<int64_t, kMaxState
         return acc;
     };
     auto shifted = [&](const RowSlot& slot) -> int64_t {
-        return slot.multiplier < 0 ? 0 : row_rounded(row(slot.multiplier, slot.batch), rounded, w, slot.shift);
+        if (slot.multiplier < 0) return 0;
+        if (slot.extension >= 0)
+            return row_fresh(row(slot.multiplier, slot.batch), row(slot.multiplier, slot.batch) + kExtensionColumn,
+                             row(slot.extension, slot.batch) + kExtensionColumn, v, w, slot.shift);
+        return row_rounded(row(slot.multiplier, slot.batch), rounded, w, slot.shift);
     };
 
     for (int i = 0; i < n; ++i) {
@@ -485,6 +519,7 @@ std::optional<StepResult> Lane::push(uint32_t word, const SourceGenerator& sourc
 StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int64_t change[kSources])
 {
     prepare();
+    const CycleCosts costs = step_costs();
     StepResult result;
     result.window = window;
 
@@ -497,12 +532,19 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
     int finish_tail = costs.finish_after(b_count, w, n);
     int event_delay = costs.event_after(b_count, w, n, m);
     int guard_term = costs.guard(b_count, w, n, monitor_quads());
+    bool extended = false;
+    for (int c = 0; c < set_count(); ++c) extended = extended || layouts_[c].extended;
     int reload = w + costs.reload;
     bool speculate = costs.speculate && b_count == 1;
     if (speculate) {
         event_delay = costs.speculative_event_delay(n, m);
         guard_term = costs.speculative_guard(w, n, monitor_quads());
     }
+
+    // Extended state rows take w more columns after the pass, into shadow accumulators, and the
+    // interpolator waits for their sums.
+    int extension_wait = extended ? std::max(0, w + costs.sum_offset - monitor_quads() - costs.pass_fixed) : 0;
+    guard_term += speculate && extended ? w : extension_wait;
     int earliest_decide = 0;
 
     int time = 0;
@@ -563,6 +605,9 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
         // A kept speculative pass decides after the pass it was issued from.
         int plain_decide = issue + costs.batch(w, layout.monitor_quads[0], 0);
         int sums_final = issue + w + costs.sum_offset;
+        int extra = layout.extended ? w : 0;
+        int columns_done = issue + w + extra + 1;
+        int ready = std::max(decide, issue + w + extra + costs.sum_offset);
         if (speculate) {
             decide = std::max(decide, earliest_decide);
             plain_decide = std::max(plain_decide, earliest_decide);
@@ -591,7 +636,7 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
                 vector = consistent_vector_;
                 set = consistent_set_;
             }
-            issue = decide + costs.retry_issue;
+            issue = std::max(decide + costs.retry_issue, columns_done);
             after_inconsistent = true;
             continue;
         }
@@ -620,12 +665,12 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
             else if (!candidate.found || candidate.record)
                 decide = costs.sign_decide(sums_final, gate_known ? n + m : n + kOutputs, plain_decide, crossings);
             if (gate_known && candidate.record) {
-                int start = issue + costs.speculative_issue(w, m);
+                int start = issue + extra + costs.speculative_issue(w, m);
                 if (start + guard_term <= budget) speculative_pass = start;
             }
         }
         if (!candidate.found || result.events == 3) {
-            publish = speculate ? costs.speculative_publish(issue, decide, w, n) : decide + finish_tail;
+            publish = speculate ? costs.speculative_publish(issue + extra, decide, w, n) : ready + finish_tail;
             if (candidate.found) cut = kCutByFourth;
             break;
         }
@@ -633,7 +678,7 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
         // rollback
         for (int i = 0; i < n; ++i) x[i] = sat36(x[i] + parabola(segment.dx[i], segment.ec[i], candidate.tau));
         time += candidate.tau;
-        issue = decide + event_delay;
+        issue = (speculate ? decide : ready) + event_delay;
         if (speculative_pass && speculative_pass < issue) {
             issue = speculative_pass;
             earliest_decide = decide + 1;

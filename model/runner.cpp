@@ -28,8 +28,9 @@ struct Options {
     int states = -1, sources = -1, live = -1, outputs = kOutputs;
     bool pipeline90 = false;
     bool speculate = false;
+    bool extended_state = false;
 
-    CycleCosts costs() const { return lane_costs(pipeline90, speculate); }
+    CycleCosts costs() const { return lane_costs(pipeline90, speculate, extended_state); }
 };
 
 [[noreturn]] void usage(const char* message)
@@ -37,9 +38,9 @@ struct Options {
     std::fprintf(stderr,
                  "grassbird_model: %s\n"
                  "usage: grassbird_model --case DIR --windows N --out DIR [--lane L] [--cycle-budget C]\n"
-                 "                       [--pipeline90] [--speculate]\n"
+                 "                       [--pipeline90] [--speculate] [--extended-state]\n"
                  "       grassbird_model --events-table [--case DIR | --n N --m M --live D [--outputs O]]\n"
-                 "                       [--cycle-budget C] [--pipeline90] [--speculate]\n",
+                 "                       [--cycle-budget C] [--pipeline90] [--speculate] [--extended-state]\n",
                  message);
     std::exit(2);
 }
@@ -69,6 +70,7 @@ Options parse(int argc, char** argv)
         else if (option == "--events-table") options.events_table = true;
         else if (option == "--pipeline90") options.pipeline90 = true;
         else if (option == "--speculate") options.speculate = true;
+        else if (option == "--extended-state") options.extended_state = true;
         else if (option == "--n") options.states = int(number(value(), "--n"));
         else if (option == "--m") options.sources = int(number(value(), "--m"));
         else if (option == "--live") options.live = int(number(value(), "--live"));

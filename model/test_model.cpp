@@ -848,6 +848,57 @@ void test_two_state()
     check_true("du bound is tighter than an unscaled operand", bound < 0.4 * 65536);
 }
 
+void test_extended_state()
+{
+    // A dominant column leaves the small ones a few bits of an 18-bit row, as in the charging sets of the
+    // diode bridge. The extended form carries them to 2^-21 of full scale.
+    const std::vector<double> row = {-1.5e-4, -4.997072e-3, 4.999623e-3, 0.0};
+    TestNetwork net;
+    net.states = 2;
+    net.sources = 1;
+    TestSet set;
+    set.state[0] = row;
+    set.state[1] = {0.0, 0.0, 0.0, 0.0};
+    net.sets.push_back(set);
+    net.table[0] = 0;
+    SourceGenerator sources;
+    Lane plain = load(net, sources);
+    Lane extended(lane_costs(false, false, true));
+    load_image(net.image(), extended, sources);
+
+    int shift = row_shift(row, true);
+    std::vector<int32_t> main, extension;
+    fresh_coefficients(row, shift, main, extension);
+    auto coefficient = [&](Lane& lane, int p, int address, uint32_t word) {
+        lane.write(reg::kCoefficient + 4 * (p * kMemoryWords + address), word & 0x3FFFF);
+    };
+    for (Lane* lane : {&plain, &extended}) {
+        for (int j = 0; j < 4; ++j) {
+            coefficient(*lane, 0, j, uint32_t(main[j]));
+            coefficient(*lane, 0, kExtensionColumn + j, uint32_t(main[j]));
+            coefficient(*lane, 1, kExtensionColumn + j, uint32_t(extension[j]));
+        }
+        coefficient(*lane, 0, 31, descriptor(kRoleState, 0, shift) | kExtensionFlag);
+    }
+    check_true("extended image decodes", extended.image_problems().empty());
+
+    // 300 V of 500 V on both voltage columns, 10 A of 100 A
+    std::array<int64_t, kMaxStates> x{};
+    x[0] = lsb(0.1);
+    x[1] = lsb(0.6);
+    int64_t start[kSources] = {lsb(0.6)}, change[kSources] = {0};
+    double exact = row[0] * double(x[0]) + row[1] * double(x[1]) + row[2] * double(start[0]);
+    double extended_error = std::fabs(double(extended.pass(0, 0, x, 0, start, change).dx[0]) - exact);
+    double plain_error = std::fabs(double(plain.pass(0, 0, x, 0, start, change).dx[0]) - exact);
+    check_near("extended state row within 2^-21", extended_error / 16384.0, 0, 1);
+    check_true("plain state row off by more than 2^-21", plain_error > 16384.0);
+    check_true("extended state row ten times closer", extended_error * 10 < plain_error);
+
+    int64_t v[32] = {x[0], x[1], start[0], 0};
+    check_equal("extended state row is the fresh form", extended.pass(0, 0, x, 0, start, change).dx[0],
+                row_fresh(main.data(), main.data(), extension.data(), v, 4, shift));
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -885,6 +936,7 @@ int main(int argc, char** argv)
     test_run_at_token();
     test_fallback_finish();
     test_two_state();
+    test_extended_state();
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;

@@ -626,3 +626,76 @@ def test_rows_under_lane_arithmetic(generators, name):
                 extension = [signed18(x) for x in generator.memory[p + 2][base:base + w]]
                 result = fresh_result(words, extension, shift, operands)
                 assert abs(result - target @ scaled) <= 2 ** 14
+
+
+# ----------------------------------------------------------------------------
+# Extended state rows (model option)
+# ----------------------------------------------------------------------------
+def charging_set(generator):
+    """Set of the bridge with d1 and d4 on, whose inductor row holds vs - vC."""
+    return next(data for data in generator.sets if data.mask == 0x9)
+
+
+def state_row_error(generator, data, index, operands, extended):
+    """Error of a written STATE row at one operand point, in LSBs, and its shift."""
+    base = data.index * generator.batches * 32
+    p, shift = next((p, s) for p, b, role, i, s in generator.placement[data.index]
+                    if role == coefgen.ROLE_STATE and i == index)
+    w = generator.network.width
+    main = [signed18(x) for x in generator.memory[p][base:base + w]]
+    exact = data.row_values[(coefgen.ROLE_STATE, index)] @ np.array(operands, dtype=float)
+    if not extended:
+        return plain_result(main, shift, operands) - exact, shift
+    start = base + coefgen.EXTENSION_COLUMN
+    assert [signed18(x) for x in generator.memory[p][start:start + w]] == main
+    extension = [signed18(x) for x in generator.memory[p + 1][start:start + w]]
+    return fresh_result(main, extension, shift, operands) - exact, shift
+
+
+def extended_bound(width, shift):
+    """The 27-bit coefficient errs by 2^-(20 + sh) and the dropped extension of the low operand bits by
+    2^-(19 + sh), each times an operand below 2^35, and the result rounds once."""
+    return width * 2.0 ** (16 - shift) * 1.5 + 1
+
+
+def test_extended_state_rows_bridge(generators):
+    """At vs = vC = 300 V and 10 A the 18-bit inductor row errs by about 0.6 uA a step, which adds up over
+    the 2.7 ms of a charging interval, and the extended one by a few LSBs."""
+    plain = generators["bridge_rc"]
+    extended = coefgen.Generator(netlist.parse(load_text("bridge_rc")), state_rows="extended")
+    w = extended.network.width
+    operands = [to_q(10.0, 100.0), to_q(300.0, 500.0), to_q(300.0, 500.0), 0]
+    plain_error, _ = state_row_error(plain, charging_set(plain), 0, operands, False)
+    extended_error, shift = state_row_error(extended, charging_set(extended), 0, operands, True)
+    lsb_ampere = 100.0 / 2 ** 35
+    assert 0.3e-6 <= abs(plain_error) * lsb_ampere <= 1.5e-6
+    assert abs(extended_error) <= extended_bound(w, shift) < abs(plain_error) / 5
+    rng = np.random.default_rng(5)
+    for data in extended.sets:
+        for index in range(extended.network.n):
+            for _ in range(20):
+                operands = [int(v) for v in rng.integers(-2 ** 34, 2 ** 34, size=w)]
+                error, shift = state_row_error(extended, data, index, operands, True)
+                assert abs(error) <= extended_bound(w, shift)
+
+
+def test_extended_state_rows_leave_other_words(generators):
+    """Only the STATE words, their descriptors and the columns from 16 on differ from the lane's form."""
+    plain = generators["bridge_rc"]
+    extended = coefgen.Generator(netlist.parse(load_text("bridge_rc")), state_rows="extended")
+    flagged = 0
+    for p in range(coefgen.MULTIPLIERS):
+        for address, (before, after) in enumerate(zip(plain.memory[p], extended.memory[p])):
+            column = address % 32
+            if before == after or column >= coefgen.EXTENSION_COLUMN and column < 31:
+                continue
+            descriptor = extended.memory[p][address - column + 31]
+            assert (descriptor >> 14) & 15 == coefgen.ROLE_STATE, (p, address)
+            flagged += column == 31 and bool(after & coefgen.EXTENSION_FLAG)
+    assert flagged == extended.network.n * len(extended.sets)
+    assert extended.meta(0)["state_rows"] == "extended" and "state_rows" not in plain.meta(0)
+
+
+def test_extended_state_rows_refused_when_wide():
+    with pytest.raises(NetlistError, match="no room for extended state rows"):
+        coefgen.Generator(netlist.parse(load_text("full_size")), state_rows="extended")

@@ -37,8 +37,8 @@ def share(text):
     return float(match.group(2)), int(misses.group(1)), tuple(int(kinds.group(k)) for k in range(1, 5))
 
 
-def one_case(case, windows, out, variant):
-    folder = ROOT / "build" / "cases" / case
+def one_case(case, windows, out, variant, cases):
+    folder = cases / case
     network = ROOT / "tests" / "cases" / case / "network.yaml"
     if not network.exists():
         network = ROOT / "tests" / "cases" / case.split("_dt")[0].replace("_start", "") / "network.yaml"
@@ -75,24 +75,51 @@ def main():
                         help="model the lane pipeline built for the 90 MHz solve clock")
     parser.add_argument("--speculate", action="store_true",
                         help="model speculation on gate edges and the step end")
-    parser.add_argument("cases", nargs="*", default=CASES)
+    parser.add_argument("--extended-state", metavar="CASES",
+                        help="model option of that name, with images of extended state rows for the cases "
+                             "listed (comma-separated, or all)")
+    parser.add_argument("--cycle-budget", type=int, help="overrides the CYCLE_BUDGET of every image")
+    parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
+    # full_size has w = 20, which leaves no columns for extended state rows
+    extended = set()
+    if arguments.extended_state:
+        extended = set(arguments.extended_state.split(","))
+        if extended == {"all"}:
+            extended = set(CASES) - {"full_size"}
+        unknown = extended - set(CASES)
+        if unknown:
+            sys.exit("accuracy: no case " + ", ".join(sorted(unknown)))
+    arguments.cases = arguments.cases or CASES
     variant = [flag for flag, on in (("--pipeline90", arguments.pipeline90),
-                                     ("--speculate", arguments.speculate)) if on]
+                                     ("--speculate", arguments.speculate),
+                                     ("--extended-state", extended)) if on]
+    if arguments.cycle_budget is not None:
+        variant += ["--cycle-budget", arguments.cycle_budget]
 
+    # extended images go to their own folder, so the lane's own images stay built
     out = Path(arguments.out)
-    code, text = run([sys.executable, "tools/cases.py", *arguments.cases,
-                      "--windows", arguments.windows])
-    if code:
-        sys.exit("accuracy: case build failed\n" + text[-3000:])
+    folders = {}
+    for state_rows, names in (("plain", [c for c in arguments.cases if c not in extended]),
+                              ("extended", [c for c in arguments.cases if c in extended])):
+        if not names:
+            continue
+        cases = ROOT / "build" / ("cases" if state_rows == "plain" else "cases_extended")
+        code, text = run([sys.executable, "tools/cases.py", *names, "--windows", arguments.windows,
+                          "--out", cases, "--state-rows", state_rows])
+        if code:
+            sys.exit("accuracy: case build failed\n" + text[-3000:])
+        folders.update({name: cases for name in names})
     code, text = run(["make", "-C", "model"])
     if code or not MODEL.exists():
         sys.exit("accuracy: model build failed\n" + text[-3000:])
 
     with ThreadPoolExecutor(arguments.jobs) as pool:
-        rows = list(pool.map(lambda case: one_case(case, arguments.windows, out, variant), arguments.cases))
+        rows = list(pool.map(lambda case: one_case(case, arguments.windows, out, variant, folders[case]),
+                             arguments.cases))
 
-    print(f"Lane variant: {' '.join(variant) or 'present'}")
+    print(f"Lane variant: {' '.join(str(flag) for flag in variant) or 'present'}"
+          + (f", extended state rows on {', '.join(sorted(extended))}" if extended else ""))
     print(f"{'Case':<20} {'Sampled edges':>16} {'Exact edges':>16} {'Cut steps':>10} {'Retries':>8}")
     failed = 0
     for case, results, counters in rows:

@@ -46,7 +46,7 @@ def case_files(folder):
     return network_path, control
 
 
-def build_case(folder, out, force=False, log=print, windows=None):
+def build_case(folder, out, force=False, log=print, windows=None, state_rows="plain"):
     network_path, control = case_files(folder)
     if windows is not None:
         control = dict(control, duration_us=windows)
@@ -58,14 +58,15 @@ def build_case(folder, out, force=False, log=print, windows=None):
     states_max = int(control.get("states_max", netlist.MAX_STATES))
 
     # image, metadata and gates
-    image_key = digest([network_path, folder / "controller.yaml"] + tools, str(windows))
+    image_key = digest([network_path, folder / "controller.yaml"] + tools,
+                       str(windows) + ("" if state_rows == "plain" else state_rows))
     image_outputs = [out / name for name in ("image.txt", "meta.json", "gates.txt")]
     network = netlist.load(network_path, states_max)
     if force or stamps.get("image") != image_key or not all(p.exists() for p in image_outputs):
         started = time.time()
         for stale in [out / "ref_events.txt", out / "ref_trace.txt"]:
             stale.unlink(missing_ok=True)
-        generator = coefgen.Generator(network, states_max)
+        generator = coefgen.Generator(network, states_max, state_rows=state_rows)
 
         def make_simulation():
             plant = reference.Plant(network, generator.analyzer, generator.source_registers,
@@ -105,6 +106,8 @@ def main(argv=None):
     parser.add_argument("--force", action="store_true")
     parser.add_argument("--windows", type=int, help="shorter run than the controller file sets")
     parser.add_argument("--out", type=Path, default=BUILD, help="folder that receives one folder per case")
+    parser.add_argument("--state-rows", choices=coefgen.STATE_ROWS, default="plain",
+                        help="state rows of the images, extended only for the model option of that name")
     args = parser.parse_args(argv)
     folders = sorted(p for p in CASES.iterdir() if (p / "controller.yaml").exists())
     if args.names:
@@ -116,7 +119,7 @@ def main(argv=None):
     failed = []
     for folder in folders:
         try:
-            build_case(folder, args.out / folder.name, args.force, windows=args.windows)
+            build_case(folder, args.out / folder.name, args.force, windows=args.windows, state_rows=args.state_rows)
         except (netlist.NetlistError, RuntimeError, ValueError) as error:
             print(f"cases: {folder.name}: {error}", file=sys.stderr)
             failed.append(folder.name)

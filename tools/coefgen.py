@@ -33,6 +33,12 @@ CLEAN_TOLERANCE = 1e-12
 
 ROLE_UNUSED, ROLE_STATE, ROLE_KROW, ROLE_CHI, ROLE_CLO, ROLE_CEXT, ROLE_OUT, ROLE_KOUT, ROLE_CURV = range(9)
 ROLE_NAMES = ["unused", "STATE", "KROW", "CHI", "CLO", "CEXT", "OUT", "KOUT", "CURV"]
+STATE_ROWS = ("plain", "extended")
+
+# extended state rows, which the lane RTL does not implement: the second pair of a STATE row in columns
+# EXTENSION_COLUMN on, and a flag in the STATE descriptor
+EXTENSION_COLUMN = 16
+EXTENSION_FLAG = 1 << 4
 PLAIN_ROLES = (ROLE_STATE, ROLE_KROW, ROLE_OUT, ROLE_KOUT, ROLE_CURV)
 
 # the lane broadcasts du * 2**8, so du columns carry 2**-8
@@ -161,9 +167,12 @@ class SetData:
 
 
 class Generator:
-    def __init__(self, network, states_max=netlist.MAX_STATES, curvature="taylor"):
+    def __init__(self, network, states_max=netlist.MAX_STATES, curvature="taylor", state_rows="plain"):
         self.network = network
         self.curvature = curvature
+        if state_rows not in STATE_ROWS:
+            raise NetlistError(f"state rows must be one of {', '.join(STATE_ROWS)}")
+        self.state_rows = state_rows
         self.states_max = states_max
         self.analyzer = netlist.Analyzer(network)
         lane = network.lane
@@ -342,6 +351,8 @@ class Generator:
             raise NetlistError(f"{len(self.sets)} sets at {batches} batches, the lane holds {capacity}")
         if w > (21 if self.states_max > netlist.MAX_STATES else 20) or w > 31:
             raise NetlistError(f"operand width {w} exceeds the lane's columns")
+        if self.state_rows == "extended" and EXTENSION_COLUMN + w > 31:
+            raise NetlistError(f"operand width {w} leaves no room for extended state rows")
 
         # coefficient memories
         words = len(self.sets) * batches * 32
@@ -368,16 +379,29 @@ class Generator:
                     if entry is None:
                         continue
                     role, index = entry
-                    shift, values = plain_row(data.row_values[entry])
-                    self._place(4 * slot + position, base, role, index, shift, values)
-                    placed.append((4 * slot + position, batch, role, index, shift))
+                    multiplier = 4 * slot + position
+                    if role == ROLE_STATE and self.state_rows == "extended":
+                        # main words on the floor and low operands, extension words in the CURV memory
+                        shift, values, extension = fresh_row(data.row_values[entry])
+                        self._place(multiplier, base, role, index, shift, values, EXTENSION_FLAG)
+                        self._place_extension(multiplier, base, values)
+                        self._place_extension(multiplier + 1, base, extension)
+                    else:
+                        shift, values = plain_row(data.row_values[entry])
+                        self._place(multiplier, base, role, index, shift, values)
+                    placed.append((multiplier, batch, role, index, shift))
             self.placement.append(placed)
 
-    def _place(self, multiplier, base, role, index, shift, values):
+    def _place(self, multiplier, base, role, index, shift, values, flags=0):
         memory = self.memory[multiplier]
         for column, value in enumerate(values):
             memory[base + column] = word18(value)
-        memory[base + 31] = descriptor(role, index, shift)
+        memory[base + 31] = descriptor(role, index, shift) | flags
+
+    def _place_extension(self, multiplier, base, values):
+        memory = self.memory[multiplier]
+        for column, value in enumerate(values):
+            memory[base + EXTENSION_COLUMN + column] = word18(value)
 
     # hints ------------------------------------------------------------------
     def _hints(self):
@@ -664,7 +688,7 @@ class Generator:
                 "rows": [{"multiplier": p, "batch": b, "role": ROLE_NAMES[r], "index": i, "shift": s}
                          for p, b, r, i, s in self.placement[data.index]],
             })
-        return {
+        meta = {
             "network": net.name,
             "generator": "tools/coefgen.py",
             "step_s": STEP,
@@ -702,6 +726,10 @@ class Generator:
             "rejected_connections": {f"{mask:#x}": reason for mask, reason in sorted(self.rejected.items())},
             "checks": self.checks(),
         }
+        # written for the extended form only, so the metadata of the lane's own form stays as it was
+        if self.state_rows != "plain":
+            meta["state_rows"] = self.state_rows
+        return meta
 
     def checks(self):
         """Re-reads the placed words and compares them with the float rows."""
@@ -712,14 +740,21 @@ class Generator:
                 base = (data.index * self.batches + batch) * 32
                 words = self.memory[p][base:base + self.network.width]
                 values = [w - (1 << 18) if w & (1 << 17) else w for w in words]
-                if role in PLAIN_ROLES:
+                extended = role == ROLE_STATE and self.memory[p][base + 31] & EXTENSION_FLAG
+                if role in PLAIN_ROLES and not extended:
                     target = data.row_values[(role, index)]
                     error = np.max(np.abs(np.array(values) / 2.0 ** (10 + shift) - target), initial=0.0)
                     worst_plain = max(worst_plain, error * 2.0 ** (10 + shift))
-                elif role == ROLE_CEXT:
-                    target = data.row_values[(ROLE_CHI, index)]
-                    mains = self.memory[p - 2][base:base + self.network.width]
-                    mains = [w - (1 << 18) if w & (1 << 17) else w for w in mains]
+                elif role == ROLE_CEXT or extended:
+                    target = data.row_values[(ROLE_CHI if role == ROLE_CEXT else ROLE_STATE, index)]
+                    if extended:
+                        mains = values
+                        start = base + EXTENSION_COLUMN
+                        values = [w - (1 << 18) if w & (1 << 17) else w
+                                  for w in self.memory[p + 1][start:start + self.network.width]]
+                    else:
+                        mains = self.memory[p - 2][base:base + self.network.width]
+                        mains = [w - (1 << 18) if w & (1 << 17) else w for w in mains]
                     combined = np.array(mains) * 512 + np.array(values)
                     error = np.max(np.abs(combined / 2.0 ** (19 + shift) - target), initial=0.0)
                     worst_fresh = max(worst_fresh, error * 2.0 ** (19 + shift))
@@ -775,9 +810,9 @@ def initial_vector(generator, gate_vector):
     return model.settle(transistor_pattern(net, gate_vector), x0, 0.0)
 
 
-def write_case(network_path, out_dir, gate_vector=0, states_max=netlist.MAX_STATES):
+def write_case(network_path, out_dir, gate_vector=0, states_max=netlist.MAX_STATES, state_rows="plain"):
     network = netlist.load(network_path, states_max)
-    generator = Generator(network, states_max)
+    generator = Generator(network, states_max, state_rows=state_rows)
     switch_init = initial_vector(generator, gate_vector)
     out = Path(out_dir)
     out.mkdir(parents=True, exist_ok=True)
@@ -792,9 +827,14 @@ def main(argv=None):
     parser.add_argument("--out", required=True, help="output folder for image.txt and meta.json")
     parser.add_argument("--initial-gates", default="00", help="gate vector at t = 0, hex")
     parser.add_argument("--states-max", type=int, default=netlist.MAX_STATES, choices=(12, 13))
+    parser.add_argument("--state-rows", choices=STATE_ROWS, default="plain",
+                        help="state rows of 18-bit coefficients (plain), or in the three-product form of the "
+                             "fresh monitor rows with a second pair of words in columns 16 on (extended), which "
+                             "the lane RTL does not implement")
     args = parser.parse_args(argv)
     try:
-        generator = write_case(args.network, args.out, int(args.initial_gates, 16), args.states_max)
+        generator = write_case(args.network, args.out, int(args.initial_gates, 16), args.states_max,
+                               args.state_rows)
     except NetlistError as error:
         print(f"coefgen: {args.network}: {error}", file=sys.stderr)
         return 1
