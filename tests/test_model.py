@@ -206,3 +206,44 @@ def test_events_table_matches_steps(tmp_path):
     run_case(case, tmp_path / "out", 50)
     first = (tmp_path / "out" / "steps.txt").read_text().splitlines()[0].split()
     assert first[1] == "0" and int(first[4]) == none
+
+
+def test_runner_extended_state(tmp_path):
+    """An image with extended state rows runs with and without the option, and the option moves the
+    bridge's turn-on at window 13,779 by about 12 ns."""
+    case = ensure_case("bridge_rc")
+    extended = tmp_path / "extended"
+    result = subprocess.run([sys.executable, str(ROOT / "tools" / "coefgen.py"),
+                             str(ROOT / "tests" / "cases" / "bridge_rc" / "network.yaml"), "--out", str(extended),
+                             "--state-rows", "extended"], capture_output=True, text=True, timeout=600)
+    assert result.returncode == 0, result.stderr
+    (extended / "gates.txt").write_text((case / "gates.txt").read_text())
+    times = {}
+    for name, folder, extra in (("plain", case, []), ("extended", extended, ["--extended-state"]),
+                                ("ignored", extended, [])):
+        result = run_case(folder, tmp_path / name, 14000, "--pipeline90", *extra)
+        assert result.returncode == 0 and "image:" not in result.stderr, result.stderr
+        totals, counters = read_outputs(tmp_path / name, 14000, 2)
+        assert counters["CUT_CYCLES"] == 0 and counters["DIODE_EVENTS"] > 0
+        times[name] = [int(line.split()[1]) for line in (tmp_path / name / "events.txt").read_text().splitlines()
+                       if line.startswith("13779 ")]
+    assert times["plain"] and times["extended"] and times["ignored"]
+    shift_ns = (times["plain"][0] - times["extended"][0]) * 1000.0 / 65536
+    assert 8.0 <= shift_ns <= 16.0, times
+
+
+def test_float_lane_fixed_point_matches_runner(tmp_path):
+    """The float lane with every part of the fixed-point arithmetic gives the runner's events on the bridge,
+    which the pipeline of attempt 2 steps without a cut."""
+    case = ensure_case("bridge_rc")
+    windows = 17000
+    result = run_case(case, tmp_path / "model", windows, "--pipeline90")
+    assert result.returncode == 0, result.stderr
+    result = subprocess.run([sys.executable, str(ROOT / "tools" / "float_lane.py"), str(case), "--network",
+                             str(ROOT / "tests" / "cases" / "bridge_rc" / "network.yaml"), "--windows", str(windows),
+                             "--fixed", "all", "--out", str(tmp_path / "float")],
+                            capture_output=True, text=True, timeout=600)
+    assert result.returncode == 0, result.stderr
+    model = (tmp_path / "model" / "events.txt").read_text().splitlines()
+    assert len(model) >= 8
+    assert (tmp_path / "float" / "events.txt").read_text().splitlines() == model
