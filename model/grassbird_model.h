@@ -370,7 +370,6 @@ public:
     CycleCosts costs;
 
 private:
-    CycleCosts step_costs() const;
     struct Candidate {
         bool found = false;
         bool record = false;

@@ -42,25 +42,6 @@ CycleCosts lane_costs(bool pipeline90, bool speculate, bool extended_state)
     return costs;
 }
 
-// A state slope of extended rows is combined from three row sums, as a fresh monitor value, one
-// interpolator stage more before its shift.
-CycleCosts Lane::step_costs() const
-{
-    CycleCosts adjusted = costs;
-    bool extended = false;
-    for (int c = 0; c < set_count(); ++c) extended = extended || layouts_[c].extended;
-    if (!extended) return adjusted;
-    ++adjusted.event_issue;
-    ++adjusted.event_issue_wide;
-    ++adjusted.event_wide_extra;
-    ++adjusted.finish;
-    ++adjusted.finish_multi;
-    ++adjusted.cut_before_pass;
-    ++adjusted.cut_retry;
-    ++adjusted.interpolate_lead;
-    return adjusted;
-}
-
 Lane::Lane(CycleCosts costs_in)
     : costs(costs_in), memory_(kMultipliers), layouts_(32), coefficient_(kMultipliers)
 {
@@ -519,7 +500,6 @@ std::optional<StepResult> Lane::push(uint32_t word, const SourceGenerator& sourc
 StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int64_t change[kSources])
 {
     prepare();
-    const CycleCosts costs = step_costs();
     StepResult result;
     result.window = window;
 
@@ -541,10 +521,12 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
         guard_term = costs.speculative_guard(w, n, monitor_quads());
     }
 
-    // Extended state rows take w more columns after the pass, into shadow accumulators, and the
-    // interpolator waits for their sums.
-    int extension_wait = extended ? std::max(0, w + costs.sum_offset - monitor_quads() - costs.pass_fixed) : 0;
-    guard_term += speculate && extended ? w : extension_wait;
+    // Extended state rows take w more columns after the pass into shadow accumulators, and one adder
+    // then combines the three sums of each state into its slope, a state a cycle. The interpolator waits
+    // for the slopes when they come after DECIDE.
+    int extension = extended ? w + n : 0;
+    guard_term += speculate ? extension
+                            : std::max(0, extension + costs.sum_offset - monitor_quads() - costs.pass_fixed);
     int earliest_decide = 0;
 
     int time = 0;
@@ -605,8 +587,8 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
         // A kept speculative pass decides after the pass it was issued from.
         int plain_decide = issue + costs.batch(w, layout.monitor_quads[0], 0);
         int sums_final = issue + w + costs.sum_offset;
-        int extra = layout.extended ? w : 0;
-        int columns_done = issue + w + extra + 1;
+        int extra = layout.extended ? w + n : 0;
+        int columns_done = issue + w + (layout.extended ? w : 0) + 1;
         int ready = std::max(decide, issue + w + extra + costs.sum_offset);
         if (speculate) {
             decide = std::max(decide, earliest_decide);
