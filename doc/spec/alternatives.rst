@@ -304,3 +304,175 @@ are 104 cycles on buck_dcm, 122 on bridge_rc and 164 on inverter_rl, against low
 one monitor quad judged a cycle. On inverter_rl the target is out of reach for any single-issue pipeline at 90 MHz
 (at least 100 cycles). The three-events target therefore stays a known issue with these figures and causes. Both
 attempts exist only in the bit-exact model, and the lane RTL implements the present lane.
+
+Extended state rows
+-------------------
+
+The misses of bridge_rc that attempts 2 and 3 leave come from the 18-bit words of the STATE rows, and no
+generator change removes them. STATE rows in the three-product form of the fresh monitor rows do, and they were
+built as an option of the generator and of the bit-exact model (``--state-rows extended`` and
+``--extended-state``). No RTL, synthesis or place and route of them was made, so their cost below is an estimate.
+
+Cause
+~~~~~
+
+The float lane takes each part of the lane's fixed-point arithmetic alone with ``--fixed`` (Network Description
+and Coefficient Generator section, floating-point lane). Its runs over 100,000 windows of bridge_rc against the
+reference with sampled edges are listed in the following table. With every part taken it gives the events of the
+bit-exact model with ``--pipeline90`` digit for digit, because that run has no cut.
+
+=========================================  ==========  ===================  ===================
+Parts taken in fixed point                 Within      Turn-on error (ns)   Turn-off error (ns)
+=========================================  ==========  ===================  ===================
+none                                       40 of 40    -0.05 to +0.06       -0.07 to +0.01
+STATE and CURV words                       4 of 40     -1.27 to +12.21      +5.93 to +15.46
+STATE and CURV operands, 18 bits           40 of 40    -1.97 to +1.34       -2.55 to +5.41
+monitor rows                               40 of 40    -0.21 to +0.03       -0.08 to +0.07
+output rows                                40 of 40    -0.05 to +0.06       -0.07 to +0.01
+storage, rollback and finish rounding      40 of 40    -0.05 to +0.04       -0.07 to 0.00
+times in ``2**-16`` of a step              40 of 40    -0.05 to +0.04       -0.07 to -0.01
+sources of the scenario generator          40 of 40    -0.03 to +0.06       -0.07 to +0.02
+all but the STATE and CURV words           40 of 40    -1.93 to +1.19       -2.40 to +5.47
+all                                        7 of 40     -1.29 to +12.04      +6.63 to +16.97
+=========================================  ==========  ===================  ===================
+
+The words alone leave a bias. The capacitor voltage ends every charging interval 0.64 to 0.87 mV above that of
+the float lane, with the same sign in all ten half-cycles, and the error of the inductor current grows through an
+interval (-0.05 mA at window 14,000, -0.46 mA at 15,000 and -0.58 mA at 16,000, between the turn-on at window
+13,779 and the turn-off at 16,223). The 18-bit operands alone give a random walk. Their capacitor error at the
+turn-offs lies between -0.12 and +0.08 mV with both signs, and their current error changes sign within an
+interval (+0.08 mA at window 14,500, -0.20 mA at 16,000). A diode turns off at zero current while the current
+falls by about 37 mA/us, so 0.2 mA moves it by 5.4 ns, and it turns on near the peak while its voltage rises by
+about 45 mV/us.
+
+A diagnosis script over the float lane (not in the repository) took the words of single rows and columns alone.
+Only the STATE rows of the two charging sets (d1 and d4 on, or d2 and d3) matter. Their words alone place 4 of 40
+events within one sample. The words of the set with every diode off alone place all 40, with the turn-ons 1.3 to
+3.5 ns early, and the CURV rows alone move no event by more than 0.01 ns. The STATE rows of the set with d1 and d4
+on are listed in the following table in scaled units, with the written word, its rounding error in LSBs of the row
+and the events within one sample when that column of both charging sets alone is taken in fixed point.
+
+==========  ======  ================  =========  ===========  ==========
+Row         Column  Coefficient       Word       Error (LSB)  Within
+==========  ======  ================  =========  ===========  ==========
+iL, sh 14   iL      -1.510264e-4      -2,534     -0.197       36 of 40
+iL, sh 14   vC      -4.997072e-3      -83,837    -0.050       40 of 40
+iL, sh 14   vs      +4.999623e-3      +83,880    +0.240       20 of 40
+iL, sh 14   du      +9.765135e-6      +164       +0.168       40 of 40
+vC, sh 18   iL      +4.252827e-4      +114,161   +0.047       40 of 40
+vC, sh 18   vC      -2.232844e-5      -5,994     -0.256       38 of 40
+vC, sh 18   vs      +1.063237e-6      +285       -0.411       20 of 40
+vC, sh 18   du      +1.384443e-9      0          -0.372       40 of 40
+==========  ======  ================  =========  ===========  ==========
+
+In the inductor row the source and the capacitor voltage nearly cancel, because the inductor sees a few volts of
+300 V. Their words err by 0.19 LSB together, which at 300 V and 10 A makes the row 0.58 uA a step too large
+(200 LSBs, a unit test of the generator). Over the 2,700 steps of a charging interval that is about 1.6 mA before
+the capacitor feeds it back. In the capacitor row the inductor current sets the shift, so the capacitor and source
+columns keep 13 and 9 significant bits. Diagnosis runs with wider words show what the rows need. Two more bits put
+every event within one sample, but with 18-bit operands events still move by up to 5.5 ns. Four more bits with
+35-bit operands leave 0.45 ns, and the 27-bit words and 35-bit operands of the fresh monitor form leave 0.06 ns.
+
+Generator changes
+~~~~~~~~~~~~~~~~~
+
+The changes that need no RTL were judged as listed in the following table. The full scales were run with every part
+of the fixed-point arithmetic taken, and the other figures come from the diagnosis script with the words alone.
+
+================================  ===================================================================================
+Change                            Result
+================================  ===================================================================================
+Full scales of iL and vC          50, 100 and 200 A with 400, 500 and 1,000 V place at best 24 of 40 (100 A,
+                                  1,000 V), and 25 A saturates the inductor current (28.75 A in the first
+                                  interval). Scaling moves the bias but does not remove it.
+Rounding                          Every word is already rounded to nearest. The two cancelling words of the inductor
+                                  row sum to 43 against 42.81, the nearest integer, so no choice of floor and
+                                  ceiling helps there, and that row alone places 22 of 40.
+Splitting a dominant term         Only a source can be split, onto a second source at ``2**-8`` of its amplitude,
+                                  for two more columns a pass. Exact source columns with 18-bit state columns place
+                                  26 of 40.
+Shift                             The generator takes the largest shift already, and the dominant column sets it.
+State order                       bridge_rc removes no state, and the order does not change which columns share a
+                                  row.
+================================  ===================================================================================
+
+Extended form
+~~~~~~~~~~~~~
+
+An extended STATE row is formed as a fresh monitor value (Solver Lane section, row arithmetic), from its main words
+on the floor form of the operand, the same words on its low form and 9-bit extensions on the floor form. The
+generator writes the main words in columns 0 to ``w - 1`` of the STATE memory and again in columns 16 to
+``15 + w``, the extensions in columns 16 to ``15 + w`` of the CURV memory beside it, and sets bit 4 of the STATE
+descriptor. Every other word of the image stays as it was. After the ``w`` columns of a pass the sequencer
+broadcasts ``w`` more columns at addresses ``16 + j``, in which the STATE multiplier takes the low form and the
+CURV multiplier the floor form, each into a shadow accumulator of its own. One adder then combines the three sums
+of each state into a slope register, a state a cycle, as the monitor unit combines a fresh value, and the
+interpolator takes the slope of a state from that register. No quad, multiplier or EBR is added, and every set
+keeps its batches. The form needs ``w <= 15``, which every test network but full_size (``w = 20``) meets, and the
+generator refuses it otherwise. The present lane ignores bit 4 and runs an extended image with the main words on
+the rounded operand.
+
+The slopes are ready ``w + n`` cycles after the row sums. The model lets the interpolator wait when they come
+after DECIDE, which is ``max(0, w + n - M - 6)`` cycles in the present pipeline and ``max(0, w + n - M - 3)`` in
+that of attempt 2. That is none on bridge_rc, none and 2 cycles on buck_dcm and 2 and 5 cycles on inverter_rl.
+With speculation the interpolator starts ``w + n`` cycles later. A retry pass issues no earlier than the end of
+the second group of columns, which no test shape reaches. The events table of the runner leaves these costs out.
+
+Two earlier forms were run and not kept. Each state in a quad of its own (STATE, low, extension and CURV) gives
+bridge_rc and inverter_rl seven quads and two batches, and with attempts 2 and 3 bridge_rc then placed 2 of 40
+events within one sample. Combining the sums in an interpolator stage of its own cost a cycle at every event and
+finish, and on the present pipeline bridge_rc fell from 3 to 2 of 40.
+
+Results
+~~~~~~~
+
+Each configuration was run over 100,000 windows with ``python3 tools/accuracy.py --windows 100000`` and the options
+named, with extended rows on bridge_rc alone (``--extended-state bridge_rc``) or on every network that fits
+(``--extended-state all``). The share of reference transitions within one gate sample against the reference with
+sampled edges is listed in the following table, with the misses after it.
+
+=================  ================  ================  ================  ================  ================
+Case               Present           Present,          Attempts 2 and 3  Attempts 2 and    Attempts 2 and
+                                     extended                            3, extended       3, extended
+                                     bridge_rc                           bridge_rc         all
+=================  ================  ================  ================  ================  ================
+buck_dcm           99.293 % (282)    99.293 % (282)    100.000 % (0)     100.000 % (0)     100.000 % (0)
+inverter_rl        97.025 % (859)    97.025 % (859)    99.948 % (15)     99.948 % (15)     99.952 % (14)
+inverter_rl_dt500  73.782 % (7,566)  73.782 % (7,566)  99.588 % (119)    99.588 % (119)    98.794 % (348)
+bridge_rc          7.500 % (37)      75.000 % (10)     17.500 % (33)     100.000 % (0)     100.000 % (0)
+inverter_rl_start  95.667 % (1,237)  95.667 % (1,237)  99.264 % (210)    99.264 % (210)    99.282 % (205)
+full_size          0.187 % (12,828)  0.187 % (12,828)  0.187 % (12,828)  0.187 % (12,828)  0.187 % (12,828)
+=================  ================  ================  ================  ================  ================
+
+With attempts 2 and 3 and extended rows on bridge_rc every event of the bridge falls within 0.24 ns of the
+reference, and all four networks of the requirement meet 99 % against sampled edges. Against exact edges only
+buck_dcm misses (93.602 %), which is the recorded contradiction between the two figures of the specification. On
+the present pipeline the bridge keeps its 10 CYCLES cuts after each pair turn-on, and their 10 misses remain.
+Extended rows on the inverters cost cycles on the pipeline of attempt 2, where their slopes come 5 cycles after
+DECIDE, and inverter_rl_dt500 then loses 158 steps to CYCLES cuts (98.794 %). Extended rows therefore belong only
+to the images that need them, which the generator decides per image. Without a cycle budget
+(``--cycle-budget 255 --extended-state all``) every network but full_size comes within 0.04 % of the float lane's
+figures, and bridge_rc gives 100.000 % against 17.500 % with its plain rows. full_size has no extended image and is unchanged.
+
+Cost
+~~~~
+
+The resource changes per lane are estimated in the following table for extended rows on state quads 0 and 1 (up
+to four states). They are not synthesized. Each further state quad adds about 170 COMB and 280 FF.
+
+=========================================  ============  ============  ==========  ==========
+Change                                     COMB          FF            MULT18      EBR
+=========================================  ============  ============  ==========  ==========
+Eight shadow accumulators (39 and 31 bit)  about +290    +280          0           0
+Combine adder and four 58-bit slopes       about +120    +232          0           0
+Interpolator slope select                  about +60     --            0           0
+Second column group, operand form select   about +60     about +10     0           0
+=========================================  ============  ============  ==========  ==========
+
+That is about 530 COMB and 520 FF per lane, about 3,200 COMB in the image, which does not route at the present
+size. The shadow accumulators repeat the path of the main ones, and the combine adder works on registered sums
+with a whole cycle, so no new critical path is expected.
+
+With extended rows on bridge_rc and attempts 2 and 3, the event-time target is met on all four networks of the
+requirement against sampled edges, at about 1,580 COMB per lane for the three changes together. None of them
+exists in RTL, and the lane RTL implements the present lane.

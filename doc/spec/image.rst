@@ -41,4 +41,6 @@ others     zero
 
 The metadata file is JSON and holds the network name, the shape, the full scale and name of every state,
 source, monitor and output, the switch names and kinds, the gate map, the legs and their ``LEG_PAIRS`` word, the
-hint of every switch, the list of valid switch vectors with their sets, and the generator's checks.
+hint of every switch, the list of valid switch vectors with their sets, and the generator's checks. The metadata
+of an image with extended state rows, which only the bit-exact model executes (Lane Alternatives section), also
+holds the key ``state_rows`` with the value ``extended``. The key is absent for an image of the lane's own form.

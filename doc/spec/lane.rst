@@ -102,6 +102,12 @@ For STATE, KROW, OUT and KOUT rows the operand is rounded to 18 bits and the row
 The generator sets ``c[j] = round(a[j] * 2**(10 + sh))`` with the largest ``sh`` for which every ``|c[j]|`` of
 the row is at most ``2**17 - 1``.
 
+Every word of a row is rounded to the same step ``2**-(10 + sh)``, which the largest coefficient sets, so a
+column much smaller than that keeps only a few significant bits. The error of a STATE row repeats at every step
+with similar operands, so it adds up over an interval rather than averaging out. On bridge_rc it moves the diode
+events by up to 17 ns, which the Lane Alternatives section analyzes together with the extended form that removes
+the error.
+
 A fresh monitor value ``y0[k]`` is formed from three partial products so that it is right to ``2**-21`` of its
 full scale, because a diode voltage near a slow crossing must be timed within one gate sample.
 

@@ -254,6 +254,12 @@ that one batch of one set holds as placed (4 on the bridge, the inverter and ful
 ``LEG_PAIRS`` holds the legs of the description in their order, one per byte, and its unused bytes are zero. Source registers hold ``round(value * 2**35 / FS)`` for offset and
 amplitude, ``round(phase / 360 * 2**32)`` and ``round(f * 1 us * 2**32)``.
 
+``--state-rows extended`` writes every STATE row in the extended form of the Lane Alternatives section, which the
+lane RTL does not implement, for the bit-exact model's option of that name. It needs ``w <= 15`` and is refused
+otherwise. ``tools/cases.py --state-rows extended --out build/cases_extended`` builds the cases with it, and
+``tools/accuracy.py --extended-state CASES`` runs the model with the option on those cases and the lane's own
+images on the others.
+
 ``meta.json`` holds, besides the fields of the coefficient image section, the keys listed in the following table.
 
 ====================  ==========================================================================
@@ -357,6 +363,26 @@ through both ends of the step that is nearest the exact path in least squares (`
 the path's deviation from the straight line, weighted by ``s (1 - s)``). ``--judge either`` takes the slope of a
 monitor within ``BAND`` whatever its sign, as the consistency check did before it was limited to the forbidden
 sign. ``--diode-hints off`` flips a crossing diode alone, as the lane did before diodes had hints.
+
+``--fixed`` takes parts of the lane's fixed-point arithmetic into the float lane, alone or together, so the error
+of each part can be measured. The parts are listed in the following table. ``--fixed all`` takes every part, and
+the float lane then gives the events of the bit-exact model digit for digit on a run without cuts (bridge_rc with
+``--pipeline90``, held by a test of the model).
+
+======================  ======================================================================================
+Part                    Taken as the lane takes it
+======================  ======================================================================================
+state-coefficients      the written words and shifts of the STATE and CURV rows
+state-operands          the operands of the STATE and CURV rows rounded to 18 bits
+monitor-rows            the KROW rows and the fresh monitor rows, words, operand forms and results
+output-rows             the OUT and KOUT rows, words, operand forms and results
+storage                 row results and states in Q1.35, and the rollback and finish with ``round16``
+time                    fractions, edge times and the segment time in ``2**-16`` of a step
+sources                 ``u0`` and ``du`` from the scenario generator's sine table, ``u(t)`` with ``round16``
+======================  ======================================================================================
+
+A case built with extended state rows (Lane Alternatives section) is read with them, and its STATE rows then take
+the three-product form when both state parts are taken.
 
 Generator decisions
 -------------------

@@ -302,3 +302,83 @@ lane testbench was not run against either. The RTL and the default model were ch
 (38 passed, 1 expected failure), and `python3 tools/accuracy.py --windows 100000` without options at commit
 8d2238e reproduced the table of 90b482f above digit for digit. The same runs made one commit earlier (99501b7,
 which differs only in the wide event delay of attempt 2, unused by these shapes) gave identical tables.
+
+## Fixed-point state of the diode bridge
+
+With attempts 2 and 3, bridge_rc had no cut and no retry left and still placed only 7 of its 40 events within one
+gate sample, every diode switching up to 17 ns late. The float lane now takes each part of the lane's fixed-point
+arithmetic alone (`--fixed`, commit 7b2ebb2), and with every part it gives the events of the bit-exact model with
+`--pipeline90` digit for digit, which a test of the model holds.
+
+```
+python3 tools/float_lane.py build/cases/bridge_rc --network tests/cases/bridge_rc/network.yaml \
+        --windows 100000 --fixed <parts> --out build/diag/<run>
+```
+
+| Parts in fixed point             | Within   | Turn-on (ns)     | Turn-off (ns)    |
+|----------------------------------|----------|------------------|------------------|
+| none                             | 40 of 40 | -0.05 to +0.06   | -0.07 to +0.01   |
+| state-coefficients               | 4 of 40  | -1.27 to +12.21  | +5.93 to +15.46  |
+| state-operands                   | 40 of 40 | -1.97 to +1.34   | -2.55 to +5.41   |
+| monitor-rows                     | 40 of 40 | -0.21 to +0.03   | -0.08 to +0.07   |
+| storage, time, sources, outputs  | 40 of 40 | within 0.07      | within 0.07      |
+| all                              | 7 of 40  | -1.29 to +12.04  | +6.63 to +16.97  |
+
+**Cause.** The words of the STATE rows of the two charging sets place the error, and it is a bias. The capacitor
+voltage ends every charging interval 0.64 to 0.87 mV above the float lane's, in all ten half-cycles, and the
+inductor current error grows through each interval (-0.05 mA at window 14,000 to -0.58 mA at 16,000). In the
+inductor row the source and capacitor columns nearly cancel, and their words (83,880 and -83,837 at shift 14) err by
+0.19 LSB together, so at 300 V and 10 A the row is 0.58 uA a step too large over the 2,700 steps of an interval.
+In the capacitor row the inductor column (114,161) leaves the capacitor and source columns 13 and 9 significant
+bits. The 18-bit operands alone give a random walk of up to 5.4 ns, and the monitor rows, storage, time and
+sources are below 0.25 ns. The CURV rows and the set with every diode off move no event out of the sample. The
+split by row and column was made with a diagnosis script over the float lane, which is not in the repository.
+
+**Generator changes.** None reaches 99 %. Full scales of 50 to 200 A and 400 to 1,000 V place at best 24 of 40,
+the words are already rounded to nearest and the cancelling pair already sums to the nearest integer, splitting
+the source terms onto a scaled second source leaves 26 of 40 with 18-bit state columns, and the shifts are already
+the largest. The bridge needs about four more coefficient bits and 35-bit operands (0.45 ns in a diagnosis run).
+
+**Fix, an RTL option.** Extended state rows (commits 1c48830 and 2b9e8a8) form every STATE row as a fresh
+monitor value, from a second group of `w` columns (addresses 16 on) into two shadow accumulators per state and one
+combine adder, with no new multiplier, quad or EBR (Lane Alternatives section, extended state rows). The generator
+writes them with `--state-rows extended`, and the model runs them with `--extended-state`. The lane RTL does not
+implement them, and its own images are unchanged. The cases were regenerated with `python3 tools/cases.py` and
+came out byte for byte as before.
+
+```
+python3 tools/accuracy.py --windows 100000 --jobs 3
+python3 tools/accuracy.py --windows 100000 --jobs 3 --pipeline90 --speculate --extended-state bridge_rc
+```
+
+All runs at commit 2b9e8a8. Share within one gate sample against the reference with sampled edges, misses after
+it. Before and after without options are the same table digit for digit, also against exact edges.
+
+| Case              | Before, present  | After, present   | Present, extended bridge_rc | Attempts 2 and 3 | Attempts 2 and 3, extended bridge_rc |
+|-------------------|------------------|------------------|-----------------------------|------------------|--------------------------------------|
+| buck_dcm          | 99.293 % (282)   | 99.293 % (282)   | 99.293 % (282)              | 100.000 % (0)    | 100.000 % (0)                        |
+| inverter_rl       | 97.025 % (859)   | 97.025 % (859)   | 97.025 % (859)              | 99.948 % (15)    | 99.948 % (15)                        |
+| inverter_rl_dt500 | 73.782 % (7,566) | 73.782 % (7,566) | 73.782 % (7,566)            | 99.588 % (119)   | 99.588 % (119)                       |
+| bridge_rc         | 7.500 % (37)     | 7.500 % (37)     | 75.000 % (10)               | 17.500 % (33)    | 100.000 % (0)                        |
+| inverter_rl_start | 95.667 % (1,237) | 95.667 % (1,237) | 95.667 % (1,237)            | 99.264 % (210)   | 99.264 % (210)                       |
+| full_size         | 0.187 % (12,828) | 0.187 % (12,828) | 0.187 % (12,828)            | 0.187 % (12,828) | 0.187 % (12,828)                     |
+
+```
+bridge_rc              100.000 %    0   100.000 %    0          0        0
+buck_dcm               100.000 %    0    93.602 % 2551          0        0  below 99 %
+5 passed, 1 failed
+```
+
+With attempts 2 and 3 and extended rows on bridge_rc the four networks of the requirement meet 99 % against
+sampled edges, and the bridge's events lie within 0.24 ns of the reference. buck_dcm still misses against exact
+edges (93.602 %), the recorded contradiction. On the present pipeline the bridge keeps the 10 CYCLES cuts after
+its pair turn-ons. Extended rows on every network (`--extended-state all`) cost inverter_rl_dt500 158 CYCLES cuts
+on the pipeline of attempt 2 (98.794 %), because its slopes come 5 cycles after DECIDE, so they belong only to the
+images that need them. Without a cycle budget (`--cycle-budget 255`) bridge_rc gives 17.500 % with plain rows and
+100.000 % with extended ones.
+
+The lane testbench passed bit and cycle exact on the lane's own images (`make -C model -j3 && make -C tb/lane
+JOBS=3 && GRASSBIRD_NO_PREBUILD=1 python3 -m pytest -q -n 3 tests/test_lane.py tests/test_model.py
+tests/test_coefgen.py`: 88 passed, 2 expected failures, full_size in both). Not run: any RTL, synthesis or place and
+route of the extended rows, whose cost of about 530 COMB and 520 FF per lane is an estimate, the top-level
+testbench, and an extended image on the lane RTL. The model's events table leaves out the costs of extended rows.
