@@ -72,7 +72,7 @@ target reached. The known issues that follow list everything else.
 | Gate edge to load pulse at most 2.5 µs | 2,490 ns worst case by the budget; 2,468.6 to 2,476.4 ns in the I/O chain testbench (commit caacd50); 2,476.7 ns for all six sample-0 edges at the top level, 2,480.0 ns after a sample reset | `doc/spec/io_timing.rst`, `doc/spec/verification.rst`, commit a2e7af5 | met |
 | Lane RTL equals the bit-exact model | bit and cycle exact on 16 directed cases and 20,000 windows of five networks | lane testbench, commit 90b482f | met |
 | Three events plus one retry per event in a step | buck_dcm fits two gate events, the others one; three events with retries need 185 to 248 of 80 cycles, 104 to 164 in the best of three attempts | `doc/spec/lane_micro.rst`, `doc/spec/alternatives.rst`, commits 90b482f and 8d2238e | missed after three attempts |
-| 99% of event times within one gate sample | buck_dcm 99.29% (sampled edges), 93.51% (exact edges); inverter 97.03%; bridge 7.5%. Best attempt in the model: 100.0%, 99.95%, 99.59% (dt500), bridge 17.5% | `runs/accuracy/README.md`, commits 90b482f and 8d2238e | missed after three attempts |
+| 99% of event times within one gate sample | buck_dcm 99.29% (sampled edges), 93.51% (exact edges); inverter 97.03%; bridge 7.5%. Best attempt, in the model only: 100.0%, 99.95%, 99.59% (dt500), bridge 100.0% with extended state rows | `runs/accuracy/README.md`, commits 90b482f, 8d2238e and 2b9e8a8 | missed after three attempts |
 | Host-link ordering and replay model-checked | 569,226 and 4,249 states, no error | `doc/spec/host_link_model.rst`, commit eee0ff2 | met |
 | Planted faults caught | 4 of 4 | `tests/faults/table.csv`, CI | met |
 | Top-level testbench line coverage 90% | 94.3% (926 of 982 lines; scenario control 82.6%) | `doc/spec/verification.rst`, RTL of commit 1c64590 | met |
@@ -102,13 +102,15 @@ target reached. The known issues that follow list everything else.
 5. **Event-time accuracy.** The lane reaches 99% within one gate sample only on buck_dcm, and only against the
    reference with sampled gate edges (`runs/accuracy/README.md`, commit 90b482f): buck_dcm 99.29%, inverter_rl
    97.03%, inverter_rl_dt500 73.78%, bridge_rc 7.5%. Steps cut by the cycle budget cause the misses on buck_dcm and
-   the inverters. Attempts 2 and 3 together, in the bit-exact model only, reach 100.0%, 99.95% and 99.59% on
-   those three networks (commit 8d2238e), but need about 1,050 more COMB per lane and a lane unit target of about
-   100 MHz instead of 120. On bridge_rc every diode still switches 7 to 17 ns late without any cut (17.5%), because
-   the fixed-point state ends each charging interval 0.5 to 0.9 mV above the float lane's. On buck_dcm against
-   exact gate edges the plant multiplies the 6.667 ns sampler resolution by `(Vin - Vout) / Vout = 3` in the
-   diode turn-off, so 99% within one sample cannot be reached by a 150 MHz sampler there (93.5%). The two figures
-   of the specification contradict each other on that network, and the target is kept.
+   the inverters. On bridge_rc the STATE rows' 18-bit coefficients of the two charging sets add a bias that ends
+   every charging interval 0.64 to 0.87 mV high, so each diode switches 7 to 17 ns late (found with the float
+   lane's `--fixed` switches, commit 2b9e8a8). In the bit-exact model only, attempts 2 and 3 with extended state
+   rows on bridge_rc reach 100.0%, 99.95%, 99.59% and 100.0% on the four networks (`doc/spec/alternatives.rst`),
+   at an estimated cost of about 1,600 COMB per lane and a lane unit target of about 100 MHz instead of 120. On
+   buck_dcm against exact gate edges the plant multiplies the 6.667 ns sampler resolution by
+   `(Vin - Vout) / Vout = 3` in the diode turn-off, so 99% within one sample cannot be reached by a 150 MHz sampler
+   there (93.5%). The two figures of the specification contradict each other on that network, and the target is
+   kept.
 6. **Steps can publish after the budget.** The budget check leaves out divisions and the cost of a cut, so a step
    can end at up to 97 cycles (bridge_rc) and the DAC then shows the previous window's value for that step. The
    top-level test of inverter_rl's DAC words fails at window 55 for this reason and stays in. An exact rule that
