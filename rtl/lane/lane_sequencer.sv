@@ -217,6 +217,7 @@ module lane_sequencer (
     logic        accepted_valid, results_accepted;
     logic [1:0]  event_count;
     logic [4:0]  retry_count;
+    logic        retry_at_limit;
     cut_t        cut;
     logic [15:0] cycle;
     logic [15:0] window;
@@ -929,6 +930,7 @@ module lane_sequencer (
                     cycle            <= 16'd1;
                     event_count      <= '0;
                     retry_count      <= '0;
+                    retry_at_limit   <= (retry_limit == 4'd0);
                     accepted_valid   <= 1'b0;
                     results_accepted <= 1'b0;
                     time_now         <= '0;
@@ -992,7 +994,8 @@ module lane_sequencer (
                     vector_candidate <= vector ^ flip_mask;
                     count_retry      <= 1'b1;
                     retry_count      <= retry_count + 5'd1;
-                    if (retry_count + 5'd1 > 5'(retry_limit)) begin
+                    retry_at_limit   <= (5'(retry_count + 5'd2) > 5'(retry_limit));
+                    if (retry_at_limit) begin
                         cut             <= CUT_RETRY;
                         count_cut_retry <= 1'b1;
                         fault_event     <= 1'b1;
@@ -1085,6 +1088,7 @@ module lane_sequencer (
                     else             count_diode_event <= 1'b1;
                 end
                 retry_count    <= '0;
+                retry_at_limit <= (retry_limit == 4'd0);
                 bank           <= !bank;
                 after_rollback <= bypass_fits;
                 // the rollback run started lookup_lag cycles before the pass

@@ -376,7 +376,6 @@ module solver_lane #(
     assign count_pulse = {3'b000, overflow, 2'b00, count_shoot, count_invalid, count_cut_cycles, count_cut_retry,
                           count_cut_fourth, count_retry, count_diode_event, count_gate_event, count_event, count_step};
 
-    assign update_read_index = count_cleared[update_index] ? ZERO_ENTRY : update_index;
     assign update_sum        = {1'b0, counter_memory[update_read_index]} + 33'(update_increment);
 
     always_ff @(posedge clk)
@@ -426,8 +425,10 @@ module solver_lane #(
                 end
             end
         end
-        update_index     <= next_index;
-        update_write     <= next_write;
+        // the cleared-counter select is made here, off the memory read path
+        update_index      <= next_index;
+        update_read_index <= (count_cleared[next_index] && !count_served[next_index]) ? ZERO_ENTRY : next_index;
+        update_write      <= next_write;
         update_increment <= next_increment;
         count_pending    <= count_candidate;
         count_cleared    <= count_cleared & ~count_served;
