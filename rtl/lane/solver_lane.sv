@@ -407,31 +407,31 @@ module solver_lane #(
     end
 
     always_ff @(posedge clk) begin
-        logic [3:0] next_index;
-        logic       next_write, next_increment;
-        next_index     = '0;
-        next_write     = 1'b0;
-        next_increment = 1'b0;
+        logic [3:0]  next_index;
+        logic        next_write, next_increment, next_cleared;
+        logic [15:0] lowest, still_cleared;
+        // the lowest pending counter, isolated on a carry chain and encoded
+        // by OR trees, which keeps the selection a few levels deep
+        still_cleared = count_cleared & ~count_served;
+        lowest        = count_candidate & (~count_candidate + 16'd1);
         if (request_pending && request_phase == 3'd1 && counter_read_held) begin
             next_index     = counter_index;
             next_write     = 1'b1;
             next_increment = count_candidate[counter_index];
+            next_cleared   = still_cleared[counter_index];
         end else begin
-            for (int k = 15; k >= 0; k--) begin
-                if (count_candidate[k]) begin
-                    next_index     = 4'(k);
-                    next_write     = 1'b1;
-                    next_increment = 1'b1;
-                end
-            end
+            next_index     = {|(lowest & 16'hFF00), |(lowest & 16'hF0F0), |(lowest & 16'hCCCC), |(lowest & 16'hAAAA)};
+            next_write     = |count_candidate;
+            next_increment = next_write;
+            next_cleared   = |(lowest & still_cleared);
         end
         // the cleared-counter select is made here, off the memory read path
         update_index      <= next_index;
-        update_read_index <= (count_cleared[next_index] && !count_served[next_index]) ? ZERO_ENTRY : next_index;
+        update_read_index <= next_cleared ? ZERO_ENTRY : next_index;
         update_write      <= next_write;
         update_increment <= next_increment;
         count_pending    <= count_candidate;
-        count_cleared    <= count_cleared & ~count_served;
+        count_cleared    <= still_cleared;
         if (rst || counter_clear) begin
             update_write  <= 1'b0;
             count_pending <= '0;
