@@ -360,13 +360,14 @@ module solver_lane #(
     // The event counters live in distributed memory at their register index
     // and share one saturating incrementer. An event sets its pending bit,
     // and in the next cycle the lowest pending counter is read, raised and
-    // written back. Entry 15 is never written and stays zero: a counter
+    // written back. A pending bit is dropped when its counter is picked, so
+    // the pick never waits on the write. Entry 15 is never written and stays zero: a counter
     // cleared by COUNTER_CLEAR or reset is read from it on its next update,
     // so the clear needs no sweep.
     localparam logic [3:0] ZERO_ENTRY = 4'd15;
 
     logic [31:0] counter_memory [16];
-    logic [15:0] count_pulse, count_pending, count_candidate, count_cleared, count_served;
+    logic [15:0] count_pulse, count_pending, count_candidate, count_cleared;
     logic [3:0]  update_index, update_read_index;
     logic        update_write, update_increment;
     logic [32:0] update_sum;
@@ -381,17 +382,13 @@ module solver_lane #(
     always_ff @(posedge clk)
         if (update_write && !update_sum[32]) counter_memory[update_index] <= update_sum[31:0];
 
-    always_comb begin
-        count_served = '0;
-        if (update_write) count_served[update_index] = 1'b1;
-        count_candidate = count_pulse | (count_pending & ~(count_served & {16{update_increment}}));
-    end
+    assign count_candidate = count_pulse | count_pending;
 
     // Two events of one counter must be written back one by one. The
     // schedule keeps them apart, and the simulation stops if it ever fails.
 `ifdef VERILATOR
     always_ff @(posedge clk)
-        if (!rst && !counter_clear && |(count_pulse & count_pending & ~(count_served & {16{update_increment}})))
+        if (!rst && !counter_clear && |(count_pulse & count_pending))
             $error("counter event lost: pulse %h pending %h", count_pulse, count_pending);
 `endif
 
@@ -409,29 +406,30 @@ module solver_lane #(
     always_ff @(posedge clk) begin
         logic [3:0]  next_index;
         logic        next_write, next_increment, next_cleared;
-        logic [15:0] lowest, still_cleared;
+        logic [15:0] lowest, picked;
         // the lowest pending counter, isolated on a carry chain and encoded
         // by OR trees, which keeps the selection a few levels deep
-        still_cleared = count_cleared & ~count_served;
-        lowest        = count_candidate & (~count_candidate + 16'd1);
+        lowest = count_candidate & (~count_candidate + 16'd1);
         if (request_pending && request_phase == 3'd1 && counter_read_held) begin
+            picked         = 16'(1) << counter_index;
             next_index     = counter_index;
             next_write     = 1'b1;
             next_increment = count_candidate[counter_index];
-            next_cleared   = still_cleared[counter_index];
+            next_cleared   = count_cleared[counter_index];
         end else begin
+            picked         = lowest;
             next_index     = {|(lowest & 16'hFF00), |(lowest & 16'hF0F0), |(lowest & 16'hCCCC), |(lowest & 16'hAAAA)};
             next_write     = |count_candidate;
             next_increment = next_write;
-            next_cleared   = |(lowest & still_cleared);
+            next_cleared   = |(lowest & count_cleared);
         end
         // the cleared-counter select is made here, off the memory read path
         update_index      <= next_index;
         update_read_index <= next_cleared ? ZERO_ENTRY : next_index;
         update_write      <= next_write;
         update_increment <= next_increment;
-        count_pending    <= count_candidate;
-        count_cleared    <= still_cleared;
+        count_pending    <= count_candidate & ~(picked & {16{next_increment}});
+        count_cleared    <= count_cleared & ~(picked & {16{next_write}});
         if (rst || counter_clear) begin
             update_write  <= 1'b0;
             count_pending <= '0;
