@@ -266,6 +266,7 @@ struct SwitchChange {
 
 struct StepResult {
     uint16_t window = 0;
+    int start_offset = 0;
     int events = 0;
     int retries = 0;
     Cut cut = kCutNone;
@@ -320,10 +321,11 @@ public:
     Status write(uint32_t offset, uint32_t data);
     Status read(uint32_t offset, uint32_t& data) const;
 
-    // record FIFO: a token of a running lane runs its step with these sources
+    // record FIFO: a token of a running lane runs its step with these sources, starting start_offset
+    // cycles after the earliest start phase
     std::optional<StepResult> push(uint32_t word, const int64_t start[kSources],
-                                   const int64_t change[kSources]);
-    std::optional<StepResult> push(uint32_t word, const SourceGenerator& sources);
+                                   const int64_t change[kSources], int start_offset = 0);
+    std::optional<StepResult> push(uint32_t word, const SourceGenerator& sources, int start_offset = 0);
 
     // state
     bool running() const { return run_; }
@@ -375,7 +377,8 @@ private:
     void latch_fault(FaultCause cause);
     bool lookup(uint16_t vector, int& set) const;
     Candidate detect(const Segment& segment, const EdgeRecord* record) const;
-    StepResult step(uint16_t window, const int64_t start[kSources], const int64_t change[kSources]);
+    StepResult step(uint16_t window, const int64_t start[kSources], const int64_t change[kSources],
+                    int start_offset);
 
     // configuration
     uint32_t shape_ = 0;

@@ -453,7 +453,8 @@ uint16_t Lane::apply_crossing(uint16_t vector, int diode) const
 // ----------------------------------------------------------------------------
 // Record FIFO
 // ----------------------------------------------------------------------------
-std::optional<StepResult> Lane::push(uint32_t word, const int64_t start[kSources], const int64_t change[kSources])
+std::optional<StepResult> Lane::push(uint32_t word, const int64_t start[kSources], const int64_t change[kSources],
+                                     int start_offset)
 {
     if (!run_) return std::nullopt;
     if (!is_token(word)) {
@@ -466,33 +467,36 @@ std::optional<StepResult> Lane::push(uint32_t word, const int64_t start[kSources
         run_started_ = true;
         run_window_ = window;
     }
-    StepResult result = step(window, start, change);
+    StepResult result = step(window, start, change, start_offset);
     records_.clear();
     ++step_index_;
     return result;
 }
 
-std::optional<StepResult> Lane::push(uint32_t word, const SourceGenerator& sources)
+std::optional<StepResult> Lane::push(uint32_t word, const SourceGenerator& sources, int start_offset)
 {
     int64_t start[kSources], change[kSources];
     sources.sample(step_index_, start, change);
-    return push(word, start, change);
+    return push(word, start, change, start_offset);
 }
 
 // ----------------------------------------------------------------------------
 // Step
 // ----------------------------------------------------------------------------
-StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int64_t change[kSources])
+StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int64_t change[kSources],
+                      int start_offset)
 {
     prepare();
     StepResult result;
     result.window = window;
+    result.start_offset = start_offset;
 
     int n = std::min(states(), kMaxStates);
     int m = std::min(sources(), kSources);
     int w = width();
     int b_count = batches();
-    int budget = cycle_budget();
+    // A late start takes its cycles off the budget, so the publish keeps its solve phase.
+    int budget = cycle_budget() - start_offset;
     int limit = retry_limit();
     int finish_tail = costs.finish_after(b_count, w, n);
     int event_delay = costs.event_after(b_count, w, n, m);

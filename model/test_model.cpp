@@ -652,6 +652,29 @@ void test_cycle_cut()
     check_equal("CUT_CYCLES", lane.counter(kCutCycles), 1);
 }
 
+void test_late_start()
+{
+    // The check before the pass issued in cycle 54 costs 54 + 33 = 87 (see the cycle cut above), so at a
+    // budget of 87 that pass goes on for a step started on time, and every cycle of a late start comes off
+    // the budget.
+    auto first_step = [](int budget, int offset) {
+        RampOptions options;
+        options.cycle_budget = budget;
+        SourceGenerator sources;
+        Lane lane = load(ramp_network(options), sources);
+        lane.write(reg::kControl, 1);
+        lane.push(encode_record({100, 0x01, false}), sources);
+        std::optional<StepResult> step = lane.push(encode_token(0), sources, offset);
+        return step ? *step : StepResult();
+    };
+    check_equal("on time, the check on the boundary lets the pass go on", first_step(87, 0).cycles, 100);
+    check_equal("one cycle late, the same check cuts", first_step(87, 1).cycles, 70);
+    check_equal("one cycle late with one more cycle of budget", first_step(88, 1).cycles, 100);
+    check_equal("seven cycles late on the boundary", first_step(94, 7).cycles, 100);
+    check_equal("seven cycles late, one cycle short", first_step(93, 7).cycles, 70);
+    check_equal("start offset in the step result", first_step(93, 7).start_offset, 7);
+}
+
 void test_lane_variants()
 {
     // Every variant computes the same step as the present lane and differs only in its cycle count.
@@ -880,6 +903,7 @@ int main(int argc, char** argv)
     test_retry_limit();
     test_invalid_and_shoot_through();
     test_cycle_cut();
+    test_late_start();
     test_lane_variants();
     test_scripted_steps();
     test_run_at_token();

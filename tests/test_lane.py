@@ -17,7 +17,7 @@ CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
 
 DIRECTED = ["three_events_retry", "fourth_event_boundary", "no_table_entry", "retry_limit", "shoot_through",
             "retry_at_start", "invalid_switch_init", "boundary_after_cut", "diode_hints", "two_batches", "no_states",
-            "cycle_cut", "run_at_token", "lane_running", "overflow", "counter_clear"]
+            "cycle_cut", "late_start", "budget_boundary", "run_at_token", "lane_running", "overflow", "counter_clear"]
 
 # The lane reads STATE, CURV, OUT and KOUT rows from batch 0 only, so the four-batch image is a known miss.
 NETWORKS = ["buck_dcm", "bridge_rc", "inverter_rl", "inverter_rl_dt500", "inverter_rl_start",
@@ -68,6 +68,28 @@ def test_swing(tmp_path):
     subprocess.run([str(UNIT), "--write-case", str(tmp_path), "3000"], check=True, timeout=60)
     result, passed, failed = run_bench("--case", str(tmp_path), "--windows", "3000", "--seed", "7")
     assert failed == 0 and passed > 1000, result.stdout[-3000:]
+
+
+def test_budget_compare_planted():
+    # The boundary case must fail on a lane whose budget check cuts at equality.
+    planted = ROOT / "build" / "lane_planted"
+    rtl = planted / "rtl"
+    rtl.mkdir(parents=True, exist_ok=True)
+    for source in (ROOT / "rtl" / "lane").glob("*.sv"):
+        text = source.read_text()
+        if source.name == "lane_sequencer.sv":
+            compare = "(cycle[7:0] > 8'(cycle_limit))"
+            assert text.count(compare) == 1, "budget compare not found in lane_sequencer.sv"
+            text = text.replace(compare, "(cycle[7:0] >= 8'(cycle_limit))")
+        target = rtl / source.name
+        if not target.exists() or target.read_text() != text:
+            target.write_text(text)
+    built = subprocess.run(["make", "-C", str(ROOT / "tb" / "lane"), f"RTL_DIR={rtl}", f"BUILD={planted / 'obj'}"],
+                           capture_output=True, text=True, timeout=1800)
+    assert built.returncode == 0, built.stdout[-4000:] + built.stderr[-4000:]
+    result = subprocess.run([str(planted / "obj" / "tb_lane"), "--directed", "budget_boundary"],
+                            capture_output=True, text=True, timeout=600)
+    assert result.returncode != 0 and "FAIL budget_boundary budget " in result.stdout, result.stdout[-3000:]
 
 
 def test_unknown_directed_case_fails():

@@ -150,14 +150,13 @@ only in slot 0, so the PHASE or FREQUENCY word of its first sample is fetched in
 before the sample starts, because the output of a DP16KD comes too late to feed an adder. The jobs of one step
 run back to back from the first pick, at most 3 cycles after the first request, so every lane is ready again
 within 90 cycles of its own request, one step. The last sample starts at most 75 cycles after the first request
-and is written back 15 cycles later. A lane asks again 86 to 94 cycles after its last request, because it pops
-its token in solve phase 0 to 4. When it asks before it is ready, the answer comes in the cycle after the ready
-cycle, at most 5 cycles after the request, and so in the same step phase as the answer before. The lane counts
-its step from the answer, so its step then starts as it would after a pop in the phase of the step before, which
-lies in 0 to 4, and ``CYCLE_BUDGET`` still ends by phase 84. A restart job of a halted lane that has started
-when the others ask delays their jobs by up to 24 cycles, and their answers can then come later than this. A
-request that finds its lane not ready waits, and one answered more than 8 cycles after it was made is counted in
-``SOURCE_LATE``.
+and is written back 15 cycles later. A lane asks again 86 to 94 cycles after its last request, because it takes
+its token in solve phase 1 to 5 (see Step deadline). When it asks before it is ready, the answer comes in the
+cycle after the ready cycle, at most 5 cycles after the request, and so in the same step phase as the answer
+before. That step starts up to four cycles late, and its budget check takes them off ``CYCLE_BUDGET``. A restart
+job of a halted lane that has started when the others ask delays their jobs by up to 24 cycles, and their answers
+can then come later than this. A request that finds its lane not ready waits, and one answered more than 8 cycles
+after it was made is counted in ``SOURCE_LATE``.
 
 A source restarts at ``PHASE`` whenever its lane is halted: after reset, when ``lane_running`` falls, and after
 any write to the lane's source registers. A restart loads ``u(0)`` and then ``u(1)``, eight samples or about 40
@@ -193,11 +192,57 @@ snapshot in the cycle after the pulse arrives, without a synchronizer on the dat
 lane that published in the previous step, is still running and has not published by the end of phase 84 is
 counted in ``OUTPUT_LATE``, and its previous outputs go into the snapshot. A halted lane keeps its last outputs.
 
-A lane pops its token in solve phase 0 to 4, because the token is written to the record FIFO one or two sample
-cycles after the window pulse and both crossings take two to four solve cycles. A lane must therefore publish
-no later than ``CYCLE_BUDGET`` cycles after the pop, counting the pop cycle as cycle 0, with ``CYCLE_BUDGET`` at
-most 80. The phases are parameters (``SNAPSHOT_PHASE`` of the output crossing, ``FRAME_PHASE`` of the DAC units).
-Frame phase 9 leaves no spare mem cycle in the latency budget, so a larger budget cannot be served.
+The phases are parameters (``SNAPSHOT_PHASE`` of the output crossing, ``FRAME_PHASE`` of the DAC units). Frame
+phase 9 leaves no spare mem cycle in the latency budget, so a later snapshot cannot be served.
+
+Step deadline
+-------------
+
+The snapshot of phase 85 takes a lane's outputs when ``output_valid`` is high by phase 84, so the publish cycle
+of every step must lie in phase 83 at the latest. Cycle 1 of a step, the cycle after its source answer, comes in
+a solve phase that varies from step to step. The budget check therefore counts the cycles by which a step starts
+after the earliest start, and every step gets the same deadline in solve phases.
+
+The phases of a step start are listed in the following table for a counter aligned on a window pulse whose
+synchronizer took its toggle at the first solve edge.
+
+===============================  =======  ==========================================================================
+Event                            Phase    Spread
+===============================  =======  ==========================================================================
+Window pulse arrives             1        the alignment defines it, later pulses arrive in phase 0 to 2
+Token seen (``record_valid``)    1 to 4   the pulse toggles on sample edge 152 and the token is written on edge
+                                          153, or 154 behind a record of sample 149, so its write pointer crosses
+                                          at the pulse's solve edge or up to two edges later, and one edge later
+                                          still when its synchronizer resolves late
+Token taken, ``source_request``  2 to 5   the cycle after the token is seen
+Source answer                    3 to 10  1 to 5 cycles after the request
+Cycle 1                          4 to 11  the cycle after the answer
+===============================  =======  ==========================================================================
+
+The earliest start is phase 4. A counter aligned on a pulse whose synchronizer resolved a cycle late sees every
+later token one phase earlier, so cycle 1 can then also come in phase 3. The start offset of a step whose cycle 1
+is in phase ``p`` is
+
+.. code-block:: text
+
+   s = p - 4     for p from 5 to 89 while solve_aligned is high
+   s = 0         otherwise
+
+``grassbird_top`` forms ``s`` for the next cycle from ``solve_phase`` (port ``start_delay`` of every lane), and
+the lane keeps the value of its source-answer cycle for the step. The budget check of the Lane
+Microarchitecture section cuts before a pass issued in cycle ``c`` when ``c + s`` plus the cost of the pass and
+the finish exceeds ``CYCLE_BUDGET``. A pass that is let through and its finish then publish by cycle
+``CYCLE_BUDGET - s``, which lies in phase ``CYCLE_BUDGET + 3`` or earlier, so ``CYCLE_BUDGET`` must be at most 80.
+At 80 such a step raises ``output_valid`` by phase 84 however late it starts. The table gives ``s`` up to 7. A
+source answer held back by a restart job, or a lane still busy with an overrunning step, gives a larger offset,
+and the step is cut that much sooner. A cycle 1 in phase 0 to 2 would belong to a lane more than 85 cycles
+behind its window, which is late in any case, and it gets no offset.
+
+The check reserves one pass without division and the finish after it. A division in that pass, and the cut that
+follows it when the next check fails after an event or a retry, are not reserved, so such a step can still
+publish after phase 83 and is then counted in ``OUTPUT_LATE``. A cut before the pass that follows an event
+publishes in ``D + E + n + 15`` for the DECIDE cycle ``D`` and the event delay ``E``, nine cycles after the finish
+that the check before had reserved when ``E = 7``.
 
 DAC frame
 ---------
@@ -270,13 +315,13 @@ Mem phase 0 to phase 43 of the next step        mem     143     1,430.0   2,490.
 Solve path                                      Clock   Cycles  ns        Ends at ns
 ==============================================  ======  ======  ========  ==========
 Token queued, edge 152 (from above)             sample                    1,020.0
-Window pulse into solve, solve phase 1          solve   2 to 4  44.4      1,064.4
-Token pop, solve phase 0 to 4                   solve   3       33.3      1,097.8
-Lane compute, ``CYCLE_BUDGET``                  solve   80      888.9     1,986.7
-Output capture, phase 84                        solve   1       11.1      1,997.8
-Snapshot, end of phase 85                       solve   1       11.1      2,008.9
-Snapshot pulse into mem, strobe                 mem     2 to 4  40.0      2,048.9
-Scaling and commit, end of mem phase 8 or less  mem     9       90.0      2,138.9
+Window pulse into solve, end of phase 1         solve   2 to 4  44.4      1,064.4
+Cycle 1 of the step, phase 4 plus ``s``         solve   3       33.3      1,097.8
+Lane compute to the publish cycle, phase 83     solve   79      877.8     1,975.6
+``output_valid``, phase 84                      solve   1       11.1      1,986.7
+Snapshot, end of phase 85                       solve   1       11.1      1,997.8
+Snapshot pulse into mem, strobe                 mem     2 to 4  40.0      2,037.8
+Scaling and commit, end of mem phase 8 or less  mem     9       90.0      2,127.8
 ==============================================  ======  ======  ========  ==========
 
 The solve path is not a sum of independent worst cases, because the mem phase of the strobe is bounded from
@@ -286,8 +331,8 @@ in sample 0 to the load pulse is therefore 2,490.0 ns, 10.0 ns inside the requir
 case is 2,463.3 ns. An edge seen in sample ``j`` is loaded ``j * 6.67`` ns sooner, so the plant delay runs from
 about 1.47 us to 2.49 us over the window, and is the same in every window.
 
-The token pop in solve phase 0 to 4 assumes that the lane takes the token as soon as it arrives. A lane takes
-one word of its record FIFO every cycle. The sample time of a record comes from two 16-entry tables in one cycle,
+The start phases of the Step deadline section assume that the lane takes the token as soon as it arrives. A lane
+takes one word of its record FIFO every cycle. The sample time of a record comes from two 16-entry tables in one cycle,
 and a record still being written when its window's token is taken is kept in that window, so records never
 delay a token.
 

@@ -212,7 +212,10 @@ Cycle budget
 ------------
 
 The lane counts solve cycles from the start of each step. Before it starts a pass, it checks that the pass and
-the finish fit in the remaining budget ``CYCLE_BUDGET``, and cuts the step (cause CYCLES) otherwise. The check
+the finish fit in the remaining budget, and cuts the step (cause CYCLES) otherwise. The budget is
+``CYCLE_BUDGET`` less the cycles by which the step started after the earliest start phase, so a step that keeps
+it publishes by the same solve phase however late its token or source answer came (Step deadline of the I/O
+Timing section). The check
 takes the pass cost for ``MONITOR_QUADS`` monitor quads, the largest number in any batch of any set of the
 image, which the generator writes into ``SHAPE``. The costs
 of every stage are fixed and given in the cycle table of the lane microarchitecture, so the bit-exact model

@@ -159,13 +159,17 @@ reloads. The step is cut (cause CYCLES) when the pass issue cycle ``c`` satisfie
 
 .. code-block:: text
 
-   c + B (w + 11 + Q) + n + 13 > CYCLE_BUDGET           one batch, n >= 1
-   c + B (w + 11 + Q) + n + 14 > CYCLE_BUDGET           one batch, n = 0
-   c + B (w + 11 + Q) + w + n + 18 > CYCLE_BUDGET       B > 1
+   c + s + B (w + 11 + Q) + n + 13 > CYCLE_BUDGET           one batch, n >= 1
+   c + s + B (w + 11 + Q) + n + 14 > CYCLE_BUDGET           one batch, n = 0
+   c + s + B (w + 11 + Q) + w + n + 18 > CYCLE_BUDGET       B > 1
 
-with ``Q`` the MONITOR_QUADS field of SHAPE. This is the publish cycle of that pass followed by the finish, with
-``Q`` monitor quads in each batch and no division, so a step can end after ``CYCLE_BUDGET`` by nine cycles for
-each division of its last pass, and a cut step also by the reload when its row sums were lost.
+with ``Q`` the MONITOR_QUADS field of SHAPE and ``s`` the start offset of the step, the number of cycles by which
+its cycle 1 comes after solve phase 4 (Step deadline of the I/O Timing section). The lane takes ``s`` from its
+``start_delay`` port in the cycle of the source answer, and it does not change the cycle count of the step. The
+left side is the publish cycle of that pass followed by the finish, with ``Q`` monitor quads in each batch and no
+division, moved on by ``s``. A step can therefore end after ``CYCLE_BUDGET - s`` by nine cycles for each
+division of its last pass, a step cut before the pass that follows an event by ``E + 2`` cycles, and a cut step
+also by the reload when its row sums were lost.
 
 Events per step
 ---------------

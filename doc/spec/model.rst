@@ -42,10 +42,11 @@ The library is declared in ``model/grassbird_model.h``. Its parts are listed in 
 Part                        Use
 ==========================  ===================================================================================
 ``Lane``                    ``write`` and ``read`` at lane register offsets return the register port status,
-                            ``push`` takes one 18-bit FIFO word and returns the step result at a token
+                            ``push`` takes one 18-bit FIFO word and returns the step result at a token, with
+                            the start offset ``s`` of that step as an optional argument (0 by default)
 ``SourceGenerator``         registers of one lane's four sources, ``sample(k)`` gives ``u0`` and ``du``
-``StepResult``              window, events, retries, cut cause, cycles, switch vector and set, outputs,
-                            states and the switch changes of the step
+``StepResult``              window, start offset, events, retries, cut cause, cycles, switch vector and set,
+                            outputs, states and the switch changes of the step
 ``load_image``              applies an image file's writes to a lane and its sources, stops at a refused write
 ``sample_gates``            edge records of every window from a gate waveform and the legs
 ``dac_word``                DAC code of one output for a gain and offset
@@ -130,10 +131,12 @@ The first pass is issued in cycle 1. A batch divides when one of its monitors cr
 up to that batch is inconsistent. A cut before a pass reloads batch 0 only when that pass follows an inconsistent
 pass, because the accumulators still hold the last accepted segment after an event. The budget check before a
 pass issued in cycle ``c`` cuts the step when
-``c + B (w + 11 + Q) + F > CYCLE_BUDGET``, where ``Q`` is the MONITOR_QUADS field of SHAPE and ``F`` is the finish
-term (``n + 13``, ``n + 14`` for ``n = 0``, or ``w + n + 18`` with more batches). The check is skipped for the first
-pass of a step. A step therefore ends after CYCLE_BUDGET by nine cycles for each division of its last pass, and by
-the reload when its row sums were lost.
+``c + s + B (w + 11 + Q) + F > CYCLE_BUDGET``, where ``s`` is the start offset of the step, ``Q`` is the
+MONITOR_QUADS field of SHAPE and ``F`` is the finish term (``n + 13``, ``n + 14`` for ``n = 0``, or ``w + n + 18``
+with more batches). The check is skipped for the first pass of a step. A step therefore ends after
+``CYCLE_BUDGET - s`` by nine cycles for each division of its last pass, by ``E + 2`` when it is cut before the pass
+that follows an event, and by the reload when its row sums were lost. The runner and the accuracy tools start
+every step with ``s = 0``.
 
 The options ``--pipeline90`` and ``--speculate`` replace these constants and rules by those of the Lane
 Alternatives section. They change only the cycle count of a step and the cuts that follow from it, and the lane
@@ -221,7 +224,10 @@ against a double-precision computation. With ``--perturb`` every check is judged
 The lane testbench (``tb/lane``, run by ``tests/test_lane.py``) loads an image into ``solver_lane`` through its
 register port and into the model, feeds the records and tokens of each window through a first-word-fall-through
 FIFO with random gaps between words, answers ``source_request`` after 1 to 8 cycles from the model's source
-generator, and compares ``output_window``, ``output_value`` and the cycle count of every step. The cycle count is
+generator with a start offset on ``start_delay`` (random ``start_delay`` values in every other cycle), and
+compares ``output_window``, ``output_value`` and the cycle count of every step. The network cases draw the offset
+of every step: 0 in half of the steps, 1 to 7 (the latest start of the I/O timing) in four in ten, and 8 to 127
+in the rest. The directed cases start on time unless they name an offset. The cycle count is
 the number of cycles from the source answer to ``output_valid``, less one, which must equal the model's
 CYCLES_LAST. In the first 64 windows, every
 hundredth window and the last, it also reads OUTPUT, STATE, SWITCH_VECTOR, STATUS and every counter and compares
@@ -229,6 +235,16 @@ status and data. It stops at the first mismatch and names the window, the quanti
 value read. Directed cases cover three events with a retry in one step, a fourth event, a vector without a table
 entry, the retry limit at an event and at the step start, an invalid SWITCH_INIT, shoot-through records inside a
 window and at its end, the boundary application after a cut, a cut by cycles, diode hints in both directions,
-an image of two batches, a network without states, RUN at a token, writes refused with LANE_RUNNING, record overflow and counter clearing. The network cases run
+an image of two batches, a network without states, RUN at a token, writes refused with LANE_RUNNING, record overflow and counter clearing.
+Two more pin the budget check. ``late_start`` runs the same windows at offsets 0, 1, 7, 40 and 127.
+``budget_boundary`` finds on the model the smallest ``CYCLE_BUDGET`` whose first check lets the step go on (87 on
+the ramp network) and runs the lane at that budget and one below and above it, on time and with offset 7 at a
+budget seven higher, so a compare of ``>=`` in place of ``>`` or an offset taken one cycle off fails it.
+``tests/test_lane.py`` builds a lane with that compare planted and requires this case to fail.
+
+The top-level testbench gives the model the start offset that each step had in the design. It records the solve
+phase of the step counter in the source-answer cycle of every step and derives ``s`` by the rule of the Step
+deadline section, so the design's own ``start_delay`` is checked through the cuts it causes. A step without a
+recorded answer fails the check ``step_starts`` of its case. The network cases run
 2,000 windows each, and full_size is listed as an expected failure because the lane does not read rows outside
 batch 0.

@@ -40,6 +40,7 @@ module lane_sequencer (
     output logic               source_request,
     output logic [15:0]        source_window,
     input  logic               source_valid,
+    input  logic [6:0]         start_delay,
     input  logic [35:0]        source_start  [4],
     input  logic [35:0]        source_change [4],
 
@@ -173,7 +174,9 @@ module lane_sequencer (
     logic [5:0]  event_delay;
     logic [5:0]  finish_items;
     logic [9:0]  check_cost;
-    // the budget less the check cost, below 256 when not negative
+    logic [6:0]  start_offset;
+    // the budget less the check cost and the late start, below 256 when
+    // not negative
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [10:0] cycle_limit;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -185,7 +188,8 @@ module lane_sequencer (
     // the interpolator when they arrive exactly in column order (seven cycles).
     // Otherwise it waits until they are in the snapshot memory and the two
     // borrowed multipliers are free again.
-    // registered, because SHAPE holds still while the lane runs
+    // registered, because SHAPE holds still while the lane runs and the
+    // start offset from cycle 1 on
     always_ff @(posedge clk) begin
         int after_event;
         batches      <= 3'd1 << batch_code;
@@ -199,7 +203,7 @@ module lane_sequencer (
         finish_items <= 6'(state_count) + 6'd4;
         check_cost   <= ((10'(width) + 10'd11 + 10'(monitor_quads_max)) << batch_code) + 10'(state_count)
                       + ((batch_code != 2'd0) ? 10'(width) + 10'd20 : (state_count != 4'd0) ? 10'd15 : 10'd16);
-        cycle_limit  <= 11'(cycle_budget) - 11'(check_cost);
+        cycle_limit  <= 11'(cycle_budget) - 11'(check_cost) - 11'(start_offset);
     end
 
     // ------------------------------------------------------------------------
@@ -875,10 +879,10 @@ module lane_sequencer (
     assign next_cycle     = cycle + 16'd1;
 
     // Cut before a pass that, with six monitor quads and the finish, would end
-    // past the budget. The comparison is made a cycle ahead for the issue
-    // cycle, cycle + 1, because the count advances every cycle of a step, and
-    // the limit carries that cycle and the one of the comparison. A limit
-    // that is not negative is below 256.
+    // past the budget less the late start of the step. The comparison is
+    // made a cycle ahead for the issue cycle, cycle + 1, because the count
+    // advances every cycle of a step, and the limit carries that cycle and
+    // the one of the comparison. A limit that is not negative is below 256.
     always_ff @(posedge clk)
         check_fail <= cycle_limit[10] || (cycle[15:8] != 8'd0) || (cycle[7:0] > 8'(cycle_limit));
 
@@ -927,6 +931,7 @@ module lane_sequencer (
                     for (int j = 0; j < 4; j++)
                         change_clamp[j] <= (source_change[j][35:27] != {9{source_change[j][35]}});
                     cycle            <= 16'd1;
+                    start_offset     <= start_delay;
                     event_count      <= '0;
                     retry_count      <= '0;
                     accepted_valid   <= 1'b0;
@@ -1178,6 +1183,7 @@ module lane_sequencer (
             bank         <= 1'b0;
             checking     <= 1'b0;
             cycle        <= '0;
+            start_offset <= '0;
             last_window  <= '0;
             vector       <= '0;
             set          <= '0;

@@ -26,6 +26,7 @@ module solver_lane #(
     output logic        source_request,
     output logic [15:0] source_window,
     input  logic        source_valid,
+    input  logic [6:0]  start_delay,
     input  logic [35:0] source_start  [4],
     input  logic [35:0] source_change [4],
 
@@ -697,6 +698,7 @@ module solver_lane #(
         .source_request         (source_request),
         .source_window          (source_window),
         .source_valid           (source_valid),
+        .start_delay            (start_delay),
         .source_start           (source_start),
         .source_change          (source_change),
         .coeff_read_address     (sequencer_coeff_address),

@@ -211,6 +211,19 @@ module grassbird_top (
     logic        lane_running   [LANES];
     logic        lane_fault     [LANES];
     logic        output_late    [LANES];
+    logic [6:0]  start_delay;
+
+    // The late start of a step whose cycle 1 is the next cycle, its solve
+    // phase less 4 in phases 5 to 89 and 0 otherwise. It is formed from the
+    // phase of the cycle before, so every lane takes it from a register.
+    always_ff @(posedge clk_solve or negedge rst_solve_n) begin
+        if (!rst_solve_n)
+            start_delay <= '0;
+        else if (solve_aligned && solve_phase >= 7'd3 && solve_phase <= 7'd87)
+            start_delay <= solve_phase - 7'd2;
+        else
+            start_delay <= '0;
+    end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : lanes
         solver_lane #(.LANE(lane)) solver (
@@ -229,6 +242,7 @@ module grassbird_top (
             .source_request (source_request[lane]),
             .source_window  (source_window[lane]),
             .source_valid   (source_valid[lane]),
+            .start_delay    (start_delay),
             .source_start   (source_start[lane]),
             .source_change  (source_change[lane]),
             .output_valid   (output_valid[lane]),

@@ -2,6 +2,7 @@
 // tb_lane.cpp  Solver lane testbench against the bit-exact model
 // ============================================================================
 
+#include <array>
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
@@ -39,7 +40,7 @@ struct Output {
 // ----------------------------------------------------------------------------
 class Bench {
 public:
-    Bench(const std::string& name, uint64_t seed) : name_(name), random_(seed)
+    Bench(const std::string& name, uint64_t seed) : name_(name), random_(seed), offset_random_(seed + 1)
     {
         context_ = std::make_unique<VerilatedContext>();
         top_ = std::make_unique<Vsolver_lane>(context_.get());
@@ -48,6 +49,7 @@ public:
         top_->reg_request = 0;
         top_->record_valid = 0;
         top_->source_valid = 0;
+        top_->start_delay = 0;
         for (int c = 0; c < 16; ++c) tick();
         top_->rst = 0;
         for (int c = 0; c < 4; ++c) tick();
@@ -89,9 +91,14 @@ public:
         top_->record_valid = present;
         top_->record_data = present ? fifo_.front() : uint32_t(random_() & 0x3FFFF);
 
+        // The offset is valid only with the answer, so other cycles carry noise.
         bool answer = source_pending_ && source_due_ == cycle_;
         top_->source_valid = answer;
+        top_->start_delay = uint8_t(random_() & 0x7F);
         if (answer) {
+            if (start_offsets_.empty()) throw std::logic_error("source answer without a chosen start offset");
+            top_->start_delay = uint8_t(start_offsets_.front());
+            start_offsets_.pop_front();
             int64_t start[kSources], change[kSources];
             sources_.sample(source_index_, start, change);
             for (int j = 0; j < kSources; ++j) {
@@ -203,19 +210,39 @@ public:
         run_started_ = false;
     }
 
+    // Start offset of the next step: the fixed one, or a random one. Half the steps start on time, most
+    // others 1 to 7 cycles late (7 is the latest start of the I/O timing), and one in ten later still.
+    int next_offset()
+    {
+        if (fixed_offset_ >= 0) return fixed_offset_;
+        uint64_t draw = offset_random_() % 100;
+        if (draw < 50) return 0;
+        if (draw < 90) return 1 + int(offset_random_() % 7);
+        return 8 + int(offset_random_() % 120);
+    }
+
+    // the token of a window, with the model's step at the given start offset
+    std::optional<StepResult> push_token(uint16_t number, int offset)
+    {
+        fifo_.push_back(encode_token(number));
+        start_offsets_.push_back(offset);
+        ++offset_counts_[offset == 0 ? 0 : offset <= 7 ? 1 : 2];
+        return model_.push(encode_token(number), sources_, offset);
+    }
+
     // push one window and compare its step
-    StepResult window(uint16_t number, const std::vector<EdgeRecord>& records, bool compare_registers)
+    StepResult window(uint16_t number, const std::vector<EdgeRecord>& records, bool compare_registers,
+                      int offset = -1)
     {
         for (const EdgeRecord& record : records) {
             fifo_.push_back(encode_record(record));
             model_.push(encode_record(record), sources_);
         }
-        fifo_.push_back(encode_token(number));
         if (!run_started_) {
             run_window_ = number;
             run_started_ = true;
         }
-        std::optional<StepResult> result = model_.push(encode_token(number), sources_);
+        std::optional<StepResult> result = push_token(number, offset >= 0 ? offset : next_offset());
         if (!result) throw std::logic_error("the model did not step");
 
         for (int c = 0; c < 20000 && outputs_.empty(); ++c) tick();
@@ -333,6 +360,9 @@ public:
     std::deque<uint16_t> requests_;
     std::deque<uint64_t> token_cycles_;
     std::deque<uint64_t> answers_;
+    std::deque<int> start_offsets_;
+    std::array<int, 3> offset_counts_{};
+    int fixed_offset_ = 0;
     std::vector<std::pair<long, int>> latency_;
     int gap_percent_ = 20;
     uint64_t cycle_ = 0;
@@ -342,6 +372,7 @@ public:
 private:
     std::string name_;
     std::mt19937_64 random_;
+    std::mt19937_64 offset_random_;
     bool reg_done_ = false;
     uint8_t reg_status_ = 0;
     uint32_t reg_read_data_ = 0;
@@ -386,9 +417,8 @@ void run_paced(Bench& bench, const std::vector<std::vector<EdgeRecord>>& records
             bench.tick();
             bench.drain(expected);
         }
-        bench.fifo_.push_back(encode_token(uint16_t(w)));
         if (w == 0) bench.mark_run(0);
-        std::optional<StepResult> result = bench.model_.push(encode_token(uint16_t(w)), bench.sources_);
+        std::optional<StepResult> result = bench.push_token(uint16_t(w), bench.next_offset());
         if (!result) throw std::logic_error("the model did not step");
         expected.push_back(*result);
         bench.drain(expected);
@@ -400,10 +430,11 @@ void run_paced(Bench& bench, const std::vector<std::vector<EdgeRecord>>& records
     bench.expect("steps still unpublished", 0, expected.size(), windows - 1);
 }
 
-void run_case(const std::string& directory, int windows, int read_every, uint64_t seed, bool paced)
+void run_case(const std::string& directory, int windows, int read_every, uint64_t seed, bool paced, int offset)
 {
     std::string name = directory.substr(directory.find_last_of('/') + 1);
     Bench bench(name, seed);
+    bench.fixed_offset_ = offset;
     std::vector<ImageWrite> image = read_image(directory + "/image.txt");
     std::vector<Leg> legs = read_legs(directory + "/meta.json");
     std::vector<std::vector<EdgeRecord>> records = sample_gates(read_gates(directory + "/gates.txt"), legs, windows);
@@ -422,6 +453,9 @@ void run_case(const std::string& directory, int windows, int read_every, uint64_
     std::printf("%s: %d windows, %u events, %u retries, %u cuts compared\n", name.c_str(), windows,
                 bench.model_.counter(kEvents), bench.model_.counter(kRetries),
                 bench.model_.counter(kCutFourth) + bench.model_.counter(kCutRetry) + bench.model_.counter(kCutCycles));
+    std::printf("%s: start offsets 0 in %d steps, 1 to 7 in %d, 8 to 127 in %d, %u CYCLES cuts\n", name.c_str(),
+                bench.offset_counts_[0], bench.offset_counts_[1], bench.offset_counts_[2],
+                bench.model_.counter(kCutCycles));
 }
 
 // ----------------------------------------------------------------------------
@@ -497,6 +531,59 @@ const std::vector<Directed>& directed_cases()
              StepResult step = bench.window(0, {{100, 0x01, false}}, true);
              bench.expect("model cut", kCutByCycles, step.cut, 0);
              bench.window(1, {}, true);
+         }},
+        {"late_start",
+         [](Bench& bench) {
+             // the same windows on time, one cycle late, at the latest start of the I/O timing and far behind
+             RampOptions options;
+             options.cycle_budget = 80;
+             ramp_run(bench, options);
+             uint16_t number = 0;
+             for (int offset : {0, 1, 7, 40, 127}) {
+                 bench.window(number++, {{100, 0x01, false}}, true, offset);
+                 bench.window(number++, {{3, 0x00, false}}, true, offset);
+             }
+         }},
+        {"budget_boundary",
+         [](Bench& bench) {
+             // The smallest budget whose first check, after the first event, lets the step go on is found on a
+             // scratch model.
+             // The lane then runs at that budget, one below and one above, on time and seven cycles late.
+             auto first_step = [](int budget, int offset) {
+                 RampOptions options;
+                 options.cycle_budget = budget;
+                 Lane scratch;
+                 SourceGenerator sources;
+                 std::string refused = load_image(ramp_network(options).image(), scratch, sources);
+                 if (!refused.empty()) throw std::logic_error(refused);
+                 scratch.write(reg::kControl, 1);
+                 scratch.push(encode_record({100, 0x01, false}), sources);
+                 return *scratch.push(encode_token(0), sources, offset);
+             };
+             StepResult first_cut = first_step(1, 0);
+             int boundary = 2;
+             while (boundary < 240 && first_step(boundary, 0).cycles == first_cut.cycles) ++boundary;
+             bench.expect("model cut at the first check", kCutByCycles, first_cut.cut);
+             bench.expect("model events before the first check", 1, first_cut.events);
+             bench.expect("model retries before the first check", 0, first_cut.retries);
+             bench.expect_true("boundary budget found", boundary < 240);
+             std::printf("budget_boundary: the check after the first event is on the boundary at CYCLE_BUDGET %d\n",
+                         boundary);
+
+             for (int offset : {0, 7}) {
+                 for (int budget = boundary + offset - 1; budget <= boundary + offset + 1; ++budget) {
+                     Bench lane("budget_boundary budget " + std::to_string(budget) + " offset " +
+                                    std::to_string(offset), 1);
+                     RampOptions options;
+                     options.cycle_budget = budget;
+                     ramp_run(lane, options);
+                     StepResult step = lane.window(0, {{100, 0x01, false}}, true, offset);
+                     lane.expect("model cut at the first check", budget - offset < boundary,
+                                 step.cycles == first_cut.cycles, 0);
+                     lane.window(1, {}, true, offset);
+                     lane.halt_and_check(1);
+                 }
+             }
          }},
         {"run_at_token",
          [](Bench& bench) {
@@ -652,9 +739,10 @@ const std::vector<Directed>& directed_cases()
 [[noreturn]] void usage()
 {
     std::fprintf(stderr,
-                 "usage: tb_lane --case DIR [--windows N] [--read-every K] [--seed S] [--paced]\n"
+                 "usage: tb_lane --case DIR [--windows N] [--read-every K] [--seed S] [--paced] [--offset C]\n"
                  "       tb_lane --directed [NAME]\n"
-                 "Each check stops the run at the first mismatch.\n");
+                 "Each check stops the run at the first mismatch. Case steps start at random offsets unless\n"
+                 "--offset fixes one (0 to 127).\n");
     std::exit(2);
 }
 
@@ -666,6 +754,7 @@ int main(int argc, char** argv)
     bool run_directed = false;
     int windows = 2000, read_every = 100;
     bool paced = false;
+    int offset = -1;
     uint64_t seed = 1;
     for (int i = 1; i < argc; ++i) {
         std::string option = argv[i];
@@ -678,6 +767,10 @@ int main(int argc, char** argv)
         else if (option == "--read-every") read_every = std::atoi(value());
         else if (option == "--seed") seed = std::strtoull(value(), nullptr, 0);
         else if (option == "--paced") paced = true;
+        else if (option == "--offset") {
+            offset = std::atoi(value());
+            if (offset < 0 || offset > 127) usage();
+        }
         else if (option == "--directed") {
             run_directed = true;
             if (i + 1 < argc && argv[i + 1][0] != '-') directed = argv[++i];
@@ -706,7 +799,7 @@ int main(int argc, char** argv)
                 ++failed;
             }
         } else {
-            run_case(case_dir, windows, read_every, seed, paced);
+            run_case(case_dir, windows, read_every, seed, paced, offset);
         }
     } catch (const Mismatch& mismatch) {
         std::printf("FAIL %s\n", mismatch.what());

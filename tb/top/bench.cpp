@@ -76,9 +76,23 @@ void LaneProbe::attach(const void* scope_handle, const std::string& name) {
     output_valid_ = find("output_valid");
     output_window_ = find("output_window");
     output_value_ = find("output_value");
+    source_valid_ = find("source_valid");
+    source_window_ = find("source_window");
+    start_delay_ = find("start_delay");
     found = clock_ && record_valid_ && record_ready_ && record_data_ && output_valid_ && output_window_ &&
-            output_value_;
+            output_value_ && source_valid_ && source_window_ && start_delay_;
     scope = name;
+}
+
+void LaneProbe::attach_phase(const void* phase, const void* aligned) {
+    solve_phase_ = phase;
+    solve_aligned_ = aligned;
+}
+
+// Cycle 1 follows the answer, so it is one phase on. The phase wraps at 90.
+int start_offset(int phase, bool aligned) {
+    int first = (phase + 1) % 90;
+    return aligned && first >= 5 ? first - 4 : 0;
 }
 
 void LaneProbe::sample(uint64_t now) {
@@ -87,11 +101,18 @@ void LaneProbe::sample(uint64_t now) {
     if (clock && !clock_before_) {
         if (pop_before_) records.push_back({now, data_before_});
         if (publish_before_) published.push_back({now, window_before_, value_before_});
+        if (answer_before_)
+            starts.push_back({now, source_window_before_, phase_before_, aligned_before_, delay_before_});
     }
     clock_before_ = clock;
     pop_before_ = read_variable(record_valid_) && read_variable(record_ready_);
     data_before_ = static_cast<uint32_t>(read_variable(record_data_));
     publish_before_ = read_variable(output_valid_);
+    answer_before_ = read_variable(source_valid_);
+    source_window_before_ = static_cast<uint16_t>(read_variable(source_window_));
+    phase_before_ = solve_phase_ ? static_cast<int>(read_variable(solve_phase_)) : -1;
+    aligned_before_ = solve_aligned_ && read_variable(solve_aligned_);
+    delay_before_ = static_cast<int>(read_variable(start_delay_));
     window_before_ = static_cast<uint16_t>(read_variable(output_window_));
     for (int o = 0; o < 4; ++o) value_before_[o] = sign18(read_variable(output_value_, o));
 }
@@ -106,7 +127,7 @@ void ExpectedLane::mirror(uint32_t address_value, uint32_t data) {
     else if (region == 0x18) sources.write(offset & 0xFF, data);
 }
 
-void ExpectedLane::run_case(const std::vector<GateChange>& changes, int windows) {
+void ExpectedLane::run_case(const std::vector<GateChange>& changes, int windows, const std::vector<int>& offsets) {
     std::vector<grassbird::GateChange> model_changes;
     for (auto& change : changes)
         model_changes.push_back({static_cast<int64_t>(change.time_ps), change.vector});
@@ -114,7 +135,8 @@ void ExpectedLane::run_case(const std::vector<GateChange>& changes, int windows)
     steps.clear();
     for (int window = 0; window < windows; ++window) {
         for (auto& record : records[window]) lane.push(grassbird::encode_record(record), sources);
-        auto result = lane.push(grassbird::encode_token(static_cast<uint16_t>(window)), sources);
+        int offset = static_cast<size_t>(window) < offsets.size() ? offsets[window] : 0;
+        auto result = lane.push(grassbird::encode_token(static_cast<uint16_t>(window)), sources, offset);
         if (!result) break;
         steps.push_back(*result);
     }
@@ -200,6 +222,16 @@ bool Bench::find_probes() {
         if (VerilatedVar* parameter = lanes[i].second->varFind("LANE"))
             index = static_cast<int>(read_variable(parameter));
         if (index >= 0 && index < 6) probes[index].attach(lanes[i].second, lanes[i].first);
+    }
+
+    // the solve step counter, for the phase of every step start
+    for (auto& entry : *names) {
+        const VerilatedScope* scope = entry.second;
+        if (!scope->varsp()) continue;
+        const void* phase = scope->varFind("solve_phase");
+        const void* aligned = scope->varFind("solve_aligned");
+        if (phase && aligned)
+            for (auto& probe : probes) probe.attach_phase(phase, aligned);
     }
     return !lanes.empty();
 }

@@ -101,13 +101,28 @@ struct PublishedStep {
     std::array<int32_t, 4> value;
 };
 
+// cycle 1 of a step: the edge after the source answer, the solve phase of the answer cycle and the
+// lane's start_delay input in that cycle
+struct StepStart {
+    uint64_t time;
+    uint16_t window;
+    int phase;
+    bool aligned;
+    int delay;
+};
+
+// start offset of a step whose cycle 1 is in solve phase `phase`, by the rule of the I/O timing
+int start_offset(int phase, bool aligned);
+
 class LaneProbe {
 public:
     bool found = false;
     std::string scope;
     std::vector<PortRecord> records;
     std::vector<PublishedStep> published;
+    std::vector<StepStart> starts;
     void attach(const void* scope_handle, const std::string& name);
+    void attach_phase(const void* phase, const void* aligned);
     void sample(uint64_t now);
 
 private:
@@ -118,7 +133,17 @@ private:
     const void* output_valid_ = nullptr;
     const void* output_window_ = nullptr;
     const void* output_value_ = nullptr;
+    const void* source_valid_ = nullptr;
+    const void* source_window_ = nullptr;
+    const void* start_delay_ = nullptr;
+    const void* solve_phase_ = nullptr;
+    const void* solve_aligned_ = nullptr;
     bool clock_before_ = false;
+    bool answer_before_ = false;
+    uint16_t source_window_before_ = 0;
+    int phase_before_ = 0;
+    bool aligned_before_ = false;
+    int delay_before_ = 0;
     bool pop_before_ = false;
     bool publish_before_ = false;
     uint32_t data_before_ = 0;
@@ -149,7 +174,8 @@ public:
     std::vector<std::vector<grassbird::EdgeRecord>> records;
 
     void mirror(uint32_t address, uint32_t data);
-    void run_case(const std::vector<GateChange>& changes, int windows);
+    // offsets[k] is the start offset of window k, 0 where it is missing
+    void run_case(const std::vector<GateChange>& changes, int windows, const std::vector<int>& offsets = {});
 };
 
 // ----------------------------------------------------------------------------

@@ -163,7 +163,33 @@ LaneOutcome finish_lane(Bench& bench, LaneRun& run, const std::string& tag) {
                        name + ".halt", halt.answered && steps.answered ? "" : "halt or STEPS read not answered"))
         return result;
     run.steps = static_cast<int>(steps.data);
-    expected.run_case(run.changes, run.steps);
+
+    // the start offset of every step by the rule, which start_delay must equal
+    std::vector<int> offsets(static_cast<size_t>(std::max(run.steps, 0)), 0);
+    {
+        std::map<int64_t, const StepStart*> start_of;
+        for (auto& start : probe.starts) start_of[bench.unwrap_window(start.window)] = &start;
+        std::map<int, int> histogram;
+        std::string detail;
+        for (int k = 0; k < run.steps; ++k) {
+            auto found = start_of.find(run.first_window + k);
+            if (found == start_of.end() || found->second->phase < 0) {
+                if (detail.empty())
+                    detail = window_text(k) + (found == start_of.end() ? ": no source answer" : ": no solve phase");
+                continue;
+            }
+            offsets[k] = start_offset(found->second->phase, found->second->aligned);
+            ++histogram[offsets[k]];
+            if (detail.empty() && found->second->delay != offsets[k])
+                detail = window_text(k) + ": start_delay " + std::to_string(found->second->delay) + " in solve phase " +
+                         std::to_string(found->second->phase) + ", expected " + std::to_string(offsets[k]);
+        }
+        results.check(detail.empty(), name + ".step_starts", detail);
+        std::string table;
+        for (auto& entry : histogram) table += " " + std::to_string(entry.first) + ":" + std::to_string(entry.second);
+        results.note(name + ": start offsets (offset:steps)" + table);
+    }
+    expected.run_case(run.changes, run.steps, offsets);
     int windows = static_cast<int>(expected.steps.size());
     if (!results.check(windows == run.steps && windows > 0, name + ".model_ran",
                        "model stepped " + std::to_string(windows) + " of " + std::to_string(run.steps) +
@@ -306,11 +332,11 @@ LaneOutcome finish_lane(Bench& bench, LaneRun& run, const std::string& tag) {
                     double window_end = static_cast<double>(
                         bench.time_base.sample_time((run.first_window + k + 1) * 150));
                     std::printf("%s window %d channel %d: %04x, expected %04x, previous %04x, model cycles %d "
-                                "events %d retries %d cut %d, token popped %.1f ns and step published %.1f ns "
-                                "after the window end\n",
+                                "start offset %d events %d retries %d cut %d, token popped %.1f ns and step "
+                                "published %.1f ns after the window end\n",
                                 name.c_str(), k, 4 * run.lane + o, loads[index].words[4 * run.lane + o],
-                                want[k][o], k ? want[k - 1][o] : 0, step.cycles, step.events, step.retries,
-                                static_cast<int>(step.cut),
+                                want[k][o], k ? want[k - 1][o] : 0, step.cycles, step.start_offset, step.events,
+                                step.retries, static_cast<int>(step.cut),
                                 (static_cast<double>(pop_time[run.first_window + k]) - window_end) / 1e3,
                                 (static_cast<double>(publish_time[run.first_window + k]) - window_end) / 1e3);
                 }

@@ -1,6 +1,6 @@
 `verilator_config
 // ============================================================================
-// probes.vlt  Lane ports read by the testbench for time alignment
+// probes.vlt  Lane ports and step phase read by the testbench
 // ============================================================================
 
 public_flat_rd -module "solver_lane" -var "clk"
@@ -10,6 +10,11 @@ public_flat_rd -module "solver_lane" -var "record_data"
 public_flat_rd -module "solver_lane" -var "output_valid"
 public_flat_rd -module "solver_lane" -var "output_window"
 public_flat_rd -module "solver_lane" -var "output_value"
+public_flat_rd -module "solver_lane" -var "source_valid"
+public_flat_rd -module "solver_lane" -var "source_window"
+public_flat_rd -module "solver_lane" -var "start_delay"
+public_flat_rd -module "step_timing" -var "solve_phase"
+public_flat_rd -module "step_timing" -var "solve_aligned"
 public_flat_rd -module "solver_lane" -var "LANE"
 public_flat_rw -module "EHXPLLL" -var "force_unlock"
 public_flat_rd -module "EHXPLLL" -var "locked"
