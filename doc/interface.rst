@@ -160,8 +160,8 @@ event is counted within 22 cycles of its pulse, and a read returns the count as 
 counter. A clear wins over an event in the same cycle. GATE_OVERFLOW grows once per window, by the words dropped
 in the window before, except that the words dropped in the cycle that queues a window's token are counted with
 the next window. A lane step whose token or source answer comes late has its budget shortened by the same number
-of cycles, so OUTPUT_LATE counts only steps whose last pass divided, whose cut came after an event or a retry, or
-whose first pass and finish alone end after the snapshot. CYCLES_LAST and CYCLES_MAX still count from the step's own start. A source
+of cycles, so OUTPUT_LATE counts only steps whose last pass divided, whose cut came after a retry, or whose first
+pass and finish alone end after the snapshot. CYCLES_LAST and CYCLES_MAX still count from the step's own start. A source
 register access that arrives in the first 24 cycles after a solve reset is answered
 when the source memories have been cleared, within 30 cycles of the release. The other registers are served
 at once, and a counter read is answered within 24 cycles.

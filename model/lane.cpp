@@ -634,6 +634,18 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
             break;
         }
 
+        // An event whose pass the budget check would cut is not taken. The step is finished from this segment
+        // at once, which saves the event delay and the cut, and a shoot-through record is still reported.
+        if (!speculate && decide + event_delay + guard_term > budget) {
+            if (candidate.record && record->shoot_through) {
+                count(kShootThrough);
+                latch_fault(kFaultShootThrough);
+            }
+            publish = decide + finish_tail;
+            cut = kCutByCycles;
+            break;
+        }
+
         // rollback
         for (int i = 0; i < n; ++i) x[i] = sat36(x[i] + parabola(segment.dx[i], segment.ec[i], candidate.tau));
         time += candidate.tau;

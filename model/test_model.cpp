@@ -639,22 +639,23 @@ void test_cycle_cut()
     StepResult step = run_window(lane, sources, 0, {{100, 0x01, false}});
     check_equal("cycle cut", step.cut, kCutByCycles);
 
-    // The first event is accepted at its lookup, and the budget check before its pass cuts the step,
-    // because 54 + (5 + 11 + 3) + 1 + 13 exceeds 80.
-    check_equal("events within 80 cycles", step.events, 1);
+    // The pass after the first event would issue in cycle 54, and 54 + (5 + 11 + 3) + 1 + 13 exceeds 80, so
+    // the event is not taken and the step is finished from the first pass at its DECIDE in cycle 47.
+    check_equal("events within 80 cycles", step.events, 0);
     CycleCosts costs;
-    int issue = 1 + costs.batch(5, 3, 3) + costs.event_issue;
+    int decide = 1 + costs.batch(5, 3, 3);
+    int issue = decide + costs.event_issue;
     check_equal("cut pass issue cycle", issue, 54);
     check_equal("budget term", costs.guard(1, 5, 1, 3), 33);
-    check_equal("cycle count of the cut step", step.cycles, issue + 1 + costs.cut_before_pass);
-    check_equal("cycle count of the cut step by hand", step.cycles, 70);
+    check_equal("cycle count of the cut step", step.cycles, decide + costs.finish_after(1, 5, 1));
+    check_equal("cycle count of the cut step by hand", step.cycles, 61);
     check_equal("boundary applies the gate", step.vector, 0x008);
     check_equal("CUT_CYCLES", lane.counter(kCutCycles), 1);
 }
 
 void test_late_start()
 {
-    // The check before the pass issued in cycle 54 costs 54 + 33 = 87 (see the cycle cut above), so at a
+    // The check for the pass issued in cycle 54 costs 54 + 33 = 87 (see the cycle cut above), so at a
     // budget of 87 that pass goes on for a step started on time, and every cycle of a late start comes off
     // the budget.
     auto first_step = [](int budget, int offset) {
@@ -668,10 +669,10 @@ void test_late_start()
         return step ? *step : StepResult();
     };
     check_equal("on time, the check on the boundary lets the pass go on", first_step(87, 0).cycles, 100);
-    check_equal("one cycle late, the same check cuts", first_step(87, 1).cycles, 70);
+    check_equal("one cycle late, the same check cuts", first_step(87, 1).cycles, 61);
     check_equal("one cycle late with one more cycle of budget", first_step(88, 1).cycles, 100);
     check_equal("seven cycles late on the boundary", first_step(94, 7).cycles, 100);
-    check_equal("seven cycles late, one cycle short", first_step(93, 7).cycles, 70);
+    check_equal("seven cycles late, one cycle short", first_step(93, 7).cycles, 61);
     check_equal("start offset in the step result", first_step(93, 7).start_offset, 7);
 }
 

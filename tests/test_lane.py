@@ -17,7 +17,8 @@ CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
 
 DIRECTED = ["three_events_retry", "fourth_event_boundary", "no_table_entry", "retry_limit", "shoot_through",
             "retry_at_start", "invalid_switch_init", "boundary_after_cut", "diode_hints", "two_batches", "no_states",
-            "cycle_cut", "late_start", "budget_boundary", "run_at_token", "lane_running", "overflow", "counter_clear"]
+            "cycle_cut", "late_start", "budget_boundary",
+            "cut_at_shoot_through", "run_at_token", "lane_running", "overflow", "counter_clear"]
 
 # The lane reads STATE, CURV, OUT and KOUT rows from batch 0 only, so the four-batch image is a known miss.
 NETWORKS = ["buck_dcm", "bridge_rc", "inverter_rl", "inverter_rl_dt500", "inverter_rl_start",
@@ -70,17 +71,18 @@ def test_swing(tmp_path):
     assert failed == 0 and passed > 1000, result.stdout[-3000:]
 
 
-def test_budget_compare_planted():
+@pytest.mark.parametrize("limit", ["cycle_limit", "event_limit"])
+def test_budget_compare_planted(limit):
     # The boundary case must fail on a lane whose budget check cuts at equality.
-    planted = ROOT / "build" / "lane_planted"
+    planted = ROOT / "build" / f"lane_planted_{limit}"
     rtl = planted / "rtl"
     rtl.mkdir(parents=True, exist_ok=True)
     for source in (ROOT / "rtl" / "lane").glob("*.sv"):
         text = source.read_text()
         if source.name == "lane_sequencer.sv":
-            compare = "(cycle[7:0] > 8'(cycle_limit))"
-            assert text.count(compare) == 1, "budget compare not found in lane_sequencer.sv"
-            text = text.replace(compare, "(cycle[7:0] >= 8'(cycle_limit))")
+            compare = f"(cycle[7:0] > 8'({limit}))"
+            assert text.count(compare) == 1, f"budget compare on {limit} not found in lane_sequencer.sv"
+            text = text.replace(compare, f"(cycle[7:0] >= 8'({limit}))")
         target = rtl / source.name
         if not target.exists() or target.read_text() != text:
             target.write_text(text)

@@ -238,11 +238,10 @@ source answer held back by a restart job, or a lane still busy with an overrunni
 and the step is cut that much sooner. A cycle 1 in phase 0 to 2 would belong to a lane more than 85 cycles
 behind its window, which is late in any case, and it gets no offset.
 
-The check reserves one pass without division and the finish after it. A division in that pass, and the cut that
-follows it when the next check fails after an event or a retry, are not reserved, so such a step can still
-publish after phase 83 and is then counted in ``OUTPUT_LATE``. A cut before the pass that follows an event
-publishes in ``D + E + n + 15`` for the DECIDE cycle ``D`` and the event delay ``E``, nine cycles after the finish
-that the check before had reserved when ``E = 7``.
+The check reserves one pass without division and the finish after it. An event whose pass would not fit is
+not taken, and the step is finished at once from the segment before it, which the check before had reserved.
+A division in the last pass, and the retry and reload of a cut after an inconsistent pass, are not reserved, so
+such a step can still publish after phase 83 and is then counted in ``OUTPUT_LATE``.
 
 DAC frame
 ---------

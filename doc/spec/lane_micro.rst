@@ -139,6 +139,7 @@ Event, ``n + m <= 6``           next pass issued in ``D + 7``, the new states an
                                 through the operand bypass
 Event, ``n + m > 6``            next pass issued in ``D + max(9, n + m + 1)``
 Finish                          publish in ``D + n + 13``
+Cut at an event                 publish in ``D + n + 13``, as the finish
 Cut before a pass               the pass would have issued in cycle ``c``, publish in ``c + n + 15``
 Cut for the retry limit         publish in ``D + w + n + 19``, which includes a reload of batch 0
 ==============================  ===========================================================================
@@ -155,7 +156,8 @@ the interpolator starts in DECIDE instead of one cycle earlier, so an event and 
 more.
 
 The budget check runs in the cycle before every pass issue except the first pass of the step and the
-reloads. The step is cut (cause CYCLES) when the pass issue cycle ``c`` satisfies
+reloads, and in DECIDE for the pass that an event would issue. The step is cut (cause CYCLES) when the pass
+issue cycle ``c`` satisfies
 
 .. code-block:: text
 
@@ -167,9 +169,15 @@ with ``Q`` the MONITOR_QUADS field of SHAPE and ``s`` the start offset of the st
 its cycle 1 comes after solve phase 4 (Step deadline of the I/O Timing section). The lane takes ``s`` from its
 ``start_delay`` port in the cycle of the source answer, and it does not change the cycle count of the step. The
 left side is the publish cycle of that pass followed by the finish, with ``Q`` monitor quads in each batch and no
-division, moved on by ``s``. A step can therefore end after ``CYCLE_BUDGET - s`` by nine cycles for each
-division of its last pass, a step cut before the pass that follows an event by ``E + 2`` cycles, and a cut step
-also by the reload when its row sums were lost.
+division, moved on by ``s``.
+
+An event is checked in its DECIDE cycle ``D`` for the pass it would issue in ``c = D + E'``, with ``E'`` the event
+cost above (``7``, ``max(9, n + m + 1)``, one more for ``n = 0``, or ``w + 5 + E`` for ``B > 1``). When that
+pass would be cut, the event is not taken and the step is finished from the segment just accepted (cut at an
+event). This costs no more than the finish that the check before that pass reserved, where a cut before the
+pass would publish ``E' + 2`` cycles later. The check before a pass then cuts only retry passes, because the
+pass after an event, consumed or not, was checked in its DECIDE. A step can end after ``CYCLE_BUDGET - s`` by nine cycles for each division of its
+last pass, and by the retry and reload costs when it is cut after an inconsistent pass.
 
 Events per step
 ---------------
@@ -314,3 +322,6 @@ The lane algorithm leaves the following points open. The lane and the bit-exact 
 14. STATUS bits 31:16 hold the window of the last finished step, and OUTPUT holds its outputs.
 15. A FOURTH cut is counted in CUT_FOURTH and latches no fault. Each cut step counts one cut, by the cause that
     ended it, and the counters are updated in the cycle the cause is found (CUT_CYCLES in the publish cycle).
+16. An event that is cut at its DECIDE is not counted in EVENTS and its vector is not looked up. When its winner
+    is a shoot-through record, SHOOT_THROUGH is counted and fault 3 latched in DECIDE, because the record is
+    otherwise reported only when it is applied. A fourth event is cut by FOURTH first.

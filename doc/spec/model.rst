@@ -133,10 +133,11 @@ pass, because the accumulators still hold the last accepted segment after an eve
 pass issued in cycle ``c`` cuts the step when
 ``c + s + B (w + 11 + Q) + F > CYCLE_BUDGET``, where ``s`` is the start offset of the step, ``Q`` is the
 MONITOR_QUADS field of SHAPE and ``F`` is the finish term (``n + 13``, ``n + 14`` for ``n = 0``, or ``w + n + 18``
-with more batches). The check is skipped for the first pass of a step. A step therefore ends after
-``CYCLE_BUDGET - s`` by nine cycles for each division of its last pass, by ``E + 2`` when it is cut before the pass
-that follows an event, and by the reload when its row sums were lost. The runner and the accuracy tools start
-every step with ``s = 0``.
+with more batches). The check is skipped for the first pass of a step. The pass that an event would issue is
+checked in its DECIDE, and when it would be cut the event is not taken and the step is finished from the segment
+just accepted (cut at an event of the cycle table). A step therefore ends after ``CYCLE_BUDGET - s`` by nine
+cycles for each division of its last pass, and by the retry and reload when it is cut after an inconsistent
+pass. The runner and the accuracy tools start every step with ``s = 0``.
 
 The options ``--pipeline90`` and ``--speculate`` replace these constants and rules by those of the Lane
 Alternatives section. They change only the cycle count of a step and the cuts that follow from it, and the lane
@@ -236,11 +237,12 @@ value read. Directed cases cover three events with a retry in one step, a fourth
 entry, the retry limit at an event and at the step start, an invalid SWITCH_INIT, shoot-through records inside a
 window and at its end, the boundary application after a cut, a cut by cycles, diode hints in both directions,
 an image of two batches, a network without states, RUN at a token, writes refused with LANE_RUNNING, record overflow and counter clearing.
-Two more pin the budget check. ``late_start`` runs the same windows at offsets 0, 1, 7, 40 and 127.
+Three more pin the budget check. ``late_start`` runs the same windows at offsets 0, 1, 7, 40 and 127.
 ``budget_boundary`` finds on the model the smallest ``CYCLE_BUDGET`` whose first check lets the step go on (87 on
 the ramp network) and runs the lane at that budget and one below and above it, on time and with offset 7 at a
 budget seven higher, so a compare of ``>=`` in place of ``>`` or an offset taken one cycle off fails it.
-``tests/test_lane.py`` builds a lane with that compare planted and requires this case to fail.
+``tests/test_lane.py`` builds a lane with each of the two compares (before a pass and at an event) planted that
+way and requires this case to fail. ``cut_at_shoot_through`` cuts a step at a shoot-through record.
 
 The top-level testbench gives the model the start offset that each step had in the design. It records the solve
 phase of the step counter in the source-answer cycle of every step and derives ``s`` by the rule of the Step

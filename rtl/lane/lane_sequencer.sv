@@ -175,10 +175,12 @@ module lane_sequencer (
     logic [5:0]  finish_items;
     logic [9:0]  check_cost;
     logic [6:0]  start_offset;
+    logic [6:0]  event_cost;
     // the budget less the check cost and the late start, below 256 when
-    // not negative
+    // not negative, and the same for the pass after an event
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [10:0] cycle_limit;
+    logic signed [10:0] event_limit;
     /* verilator lint_on UNUSEDSIGNAL */
     logic        multi_batch;
     logic        early_start;
@@ -204,6 +206,9 @@ module lane_sequencer (
         check_cost   <= ((10'(width) + 10'd11 + 10'(monitor_quads_max)) << batch_code) + 10'(state_count)
                       + ((batch_code != 2'd0) ? 10'(width) + 10'd20 : (state_count != 4'd0) ? 10'd15 : 10'd16);
         cycle_limit  <= 11'(cycle_budget) - 11'(check_cost) - 11'(start_offset);
+        event_cost   <= multi_batch ? 7'(width) + 7'd5 + 7'(event_delay)
+                                    : 7'(event_delay) + ((state_count == 4'd0) ? 7'd1 : 7'd0);
+        event_limit  <= cycle_limit - 11'(event_cost) + 11'sd1;
     end
 
     // ------------------------------------------------------------------------
@@ -356,14 +361,17 @@ module lane_sequencer (
     logic        interp_launch_accepted;
     logic        interp_stop;
     logic        decide_event, decide_finish;
+    logic        event_fail;
 
-    // decide_event and decide_finish are the outcomes of a consistent DECIDE
+    // decide_event and decide_finish are the outcomes of a consistent DECIDE.
+    // An event whose pass the budget check would cut finishes at once.
     always_comb begin
         decide_event  = 1'b0;
         decide_finish = 1'b0;
         if (step_state == DECIDE && !any_inconsistent) begin
             if (!take_edge && !take_diode)  decide_finish = 1'b1;
             else if (event_count == 2'd3)   decide_finish = 1'b1;
+            else if (event_fail)            decide_finish = 1'b1;
             else                            decide_event  = 1'b1;
         end
     end
@@ -886,6 +894,10 @@ module lane_sequencer (
     always_ff @(posedge clk)
         check_fail <= cycle_limit[10] || (cycle[15:8] != 8'd0) || (cycle[7:0] > 8'(cycle_limit));
 
+    // the same check for the pass after an event decided in the next cycle
+    always_ff @(posedge clk)
+        event_fail <= event_limit[10] || (cycle[15:8] != 8'd0) || (cycle[7:0] > 8'(event_limit));
+
     always_ff @(posedge clk) begin
         token_accept      <= 1'b0;
         source_request    <= 1'b0;
@@ -1019,9 +1031,16 @@ module lane_sequencer (
                     vector_candidate <= decide_vector;
                     head_shoot_latched <= head_shoot;
                     if (decide_finish) begin
-                        if (take_edge || take_diode) begin
+                        if ((take_edge || take_diode) && event_count == 2'd3) begin
                             cut              <= CUT_FOURTH;
                             count_cut_fourth <= 1'b1;
+                        end else if (take_edge || take_diode) begin
+                            cut <= CUT_CYCLES;
+                            if (take_edge && head_shoot) begin
+                                count_shoot <= 1'b1;
+                                fault_event <= 1'b1;
+                                fault_cause <= 8'd3;
+                            end
                         end
                         if (multi_batch) begin
                             begin_reload(1'b1);

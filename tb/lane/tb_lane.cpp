@@ -546,8 +546,8 @@ const std::vector<Directed>& directed_cases()
          }},
         {"budget_boundary",
          [](Bench& bench) {
-             // The smallest budget whose first check, after the first event, lets the step go on is found on a
-             // scratch model.
+             // The smallest budget whose first check, for the pass after the first event, lets the step go on is
+             // found on a scratch model.
              // The lane then runs at that budget, one below and one above, on time and seven cycles late.
              auto first_step = [](int budget, int offset) {
                  RampOptions options;
@@ -564,10 +564,10 @@ const std::vector<Directed>& directed_cases()
              int boundary = 2;
              while (boundary < 240 && first_step(boundary, 0).cycles == first_cut.cycles) ++boundary;
              bench.expect("model cut at the first check", kCutByCycles, first_cut.cut);
-             bench.expect("model events before the first check", 1, first_cut.events);
+             bench.expect("model events when the first check cuts", 0, first_cut.events);
              bench.expect("model retries before the first check", 0, first_cut.retries);
              bench.expect_true("boundary budget found", boundary < 240);
-             std::printf("budget_boundary: the check after the first event is on the boundary at CYCLE_BUDGET %d\n",
+             std::printf("budget_boundary: the check for the pass after the first event is on the boundary at CYCLE_BUDGET %d\n",
                          boundary);
 
              for (int offset : {0, 7}) {
@@ -584,6 +584,18 @@ const std::vector<Directed>& directed_cases()
                      lane.halt_and_check(1);
                  }
              }
+         }},
+        {"cut_at_shoot_through",
+         [](Bench& bench) {
+             // a shoot-through record that wins a pass the budget check cuts is still counted
+             RampOptions options;
+             options.retry_on_first = false;
+             options.cycle_budget = 60;
+             ramp_run(bench, options);
+             StepResult step = bench.window(0, {{10, 0x03, true}, {12, 0x01, false}}, true);
+             bench.expect("model cut", kCutByCycles, step.cut, 0);
+             bench.expect("model shoot-through", 1, bench.model_.counter(kShootThrough), 0);
+             bench.window(1, {}, true, 7);
          }},
         {"run_at_token",
          [](Bench& bench) {
@@ -689,8 +701,10 @@ const std::vector<Directed>& directed_cases()
              net.batches = 2;
              bench.load(net.image());
              bench.start();
+             // The pass after the third event would end past a budget of 255, so that event is not taken.
              StepResult step = bench.window(0, {{100, 0x01, false}}, true);
-             bench.expect("model events", 3, step.events, 0);
+             bench.expect("model events", 2, step.events, 0);
+             bench.expect("model cut", kCutByCycles, step.cut, 0);
              bench.window(1, {}, true);
              bench.window(2, {{3, 0x00, false}}, true);
          }},
