@@ -38,9 +38,6 @@ KNOWN_FAILURES = {
     "directed.three_events_pattern.buck_dcm": "4, three events plus a retry do not fit 80 cycles",
     "directed.three_events_pattern.inverter_rl": "4, three events plus a retry do not fit 80 cycles",
     "directed.three_events_pattern.bridge_rc": "4, three events plus a retry do not fit 80 cycles",
-    "directed.inverter_rl.dac_words": "6, a step publishes after the budget",
-    "cable.inverter_rl.dac_words": "6, a step publishes after the budget",
-    "inverter_rl.dac_words": "6, a step publishes after the budget",
 }
 
 VERDICT = re.compile(r"^(PASS|FAIL) (\S+?)(?::|$)", re.MULTILINE)

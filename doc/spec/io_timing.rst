@@ -239,7 +239,8 @@ and the step is cut that much sooner. A cycle 1 in phase 0 to 2 would belong to 
 behind its window, which is late in any case, and it gets no offset.
 
 The check reserves one pass without division and the finish after it. An event whose pass would not fit is
-not taken, and the step is finished at once from the segment before it, which the check before had reserved.
+not taken, and the step is finished at once from the segment in which it was found, as the check before had
+reserved.
 A division in the last pass, and the retry and reload of a cut after an inconsistent pass, are not reserved, so
 such a step can still publish after phase 83 and is then counted in ``OUTPUT_LATE``.
 
