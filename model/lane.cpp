@@ -468,7 +468,8 @@ uint16_t Lane::apply_crossing(uint16_t vector, int diode) const
 // ----------------------------------------------------------------------------
 // Record FIFO
 // ----------------------------------------------------------------------------
-std::optional<StepResult> Lane::push(uint32_t word, const int64_t start[kSources], const int64_t change[kSources])
+std::optional<StepResult> Lane::push(uint32_t word, const int64_t start[kSources], const int64_t change[kSources],
+                                     int start_offset)
 {
     if (!run_) return std::nullopt;
     if (!is_token(word)) {
@@ -481,33 +482,36 @@ std::optional<StepResult> Lane::push(uint32_t word, const int64_t start[kSources
         run_started_ = true;
         run_window_ = window;
     }
-    StepResult result = step(window, start, change);
+    StepResult result = step(window, start, change, start_offset);
     records_.clear();
     ++step_index_;
     return result;
 }
 
-std::optional<StepResult> Lane::push(uint32_t word, const SourceGenerator& sources)
+std::optional<StepResult> Lane::push(uint32_t word, const SourceGenerator& sources, int start_offset)
 {
     int64_t start[kSources], change[kSources];
     sources.sample(step_index_, start, change);
-    return push(word, start, change);
+    return push(word, start, change, start_offset);
 }
 
 // ----------------------------------------------------------------------------
 // Step
 // ----------------------------------------------------------------------------
-StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int64_t change[kSources])
+StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int64_t change[kSources],
+                      int start_offset)
 {
     prepare();
     StepResult result;
     result.window = window;
+    result.start_offset = start_offset;
 
     int n = std::min(states(), kMaxStates);
     int m = std::min(sources(), kSources);
     int w = width();
     int b_count = batches();
-    int budget = cycle_budget();
+    // A late start takes its cycles off the budget, so the publish keeps its solve phase.
+    int budget = cycle_budget() - start_offset;
     int limit = retry_limit();
     int finish_tail = costs.finish_after(b_count, w, n);
     int event_delay = costs.event_after(b_count, w, n, m);
@@ -654,6 +658,18 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
         if (!candidate.found || result.events == 3) {
             publish = speculate ? costs.speculative_publish(issue + extra, decide, w, n) : ready + finish_tail;
             if (candidate.found) cut = kCutByFourth;
+            break;
+        }
+
+        // An event whose pass the budget check would cut is not taken. The step is finished from this segment
+        // at once, which saves the event delay and the cut, and a shoot-through record is still reported.
+        if (!speculate && decide + event_delay + guard_term > budget) {
+            if (candidate.record && record->shoot_through) {
+                count(kShootThrough);
+                latch_fault(kFaultShootThrough);
+            }
+            publish = decide + finish_tail;
+            cut = kCutByCycles;
             break;
         }
 

@@ -40,6 +40,7 @@ module lane_sequencer (
     output logic               source_request,
     output logic [15:0]        source_window,
     input  logic               source_valid,
+    input  logic [6:0]         start_delay,
     input  logic [35:0]        source_start  [4],
     input  logic [35:0]        source_change [4],
 
@@ -173,9 +174,13 @@ module lane_sequencer (
     logic [5:0]  event_delay;
     logic [5:0]  finish_items;
     logic [9:0]  check_cost;
-    // the budget less the check cost, below 256 when not negative
+    logic [6:0]  start_offset;
+    logic [6:0]  event_cost;
+    // the budget less the check cost and the late start, below 256 when
+    // not negative, and the same for the pass after an event
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [10:0] cycle_limit;
+    logic signed [10:0] event_limit;
     /* verilator lint_on UNUSEDSIGNAL */
     logic        multi_batch;
     logic        early_start;
@@ -185,7 +190,8 @@ module lane_sequencer (
     // the interpolator when they arrive exactly in column order (seven cycles).
     // Otherwise it waits until they are in the snapshot memory and the two
     // borrowed multipliers are free again.
-    // registered, because SHAPE holds still while the lane runs
+    // registered, because SHAPE holds still while the lane runs and the
+    // start offset from cycle 1 on
     always_ff @(posedge clk) begin
         int after_event;
         batches      <= 3'd1 << batch_code;
@@ -199,7 +205,10 @@ module lane_sequencer (
         finish_items <= 6'(state_count) + 6'd4;
         check_cost   <= ((10'(width) + 10'd11 + 10'(monitor_quads_max)) << batch_code) + 10'(state_count)
                       + ((batch_code != 2'd0) ? 10'(width) + 10'd20 : (state_count != 4'd0) ? 10'd15 : 10'd16);
-        cycle_limit  <= 11'(cycle_budget) - 11'(check_cost);
+        cycle_limit  <= 11'(cycle_budget) - 11'(check_cost) - 11'(start_offset);
+        event_cost   <= multi_batch ? 7'(width) + 7'd5 + 7'(event_delay)
+                                    : 7'(event_delay) + ((state_count == 4'd0) ? 7'd1 : 7'd0);
+        event_limit  <= cycle_limit - 11'(event_cost) + 11'sd1;
     end
 
     // ------------------------------------------------------------------------
@@ -353,14 +362,17 @@ module lane_sequencer (
     logic        interp_launch_accepted;
     logic        interp_stop;
     logic        decide_event, decide_finish;
+    logic        event_fail;
 
-    // decide_event and decide_finish are the outcomes of a consistent DECIDE
+    // decide_event and decide_finish are the outcomes of a consistent DECIDE.
+    // An event whose pass the budget check would cut finishes at once.
     always_comb begin
         decide_event  = 1'b0;
         decide_finish = 1'b0;
         if (step_state == DECIDE && !any_inconsistent) begin
             if (!take_edge && !take_diode)  decide_finish = 1'b1;
             else if (event_count == 2'd3)   decide_finish = 1'b1;
+            else if (event_fail)            decide_finish = 1'b1;
             else                            decide_event  = 1'b1;
         end
     end
@@ -876,12 +888,16 @@ module lane_sequencer (
     assign next_cycle     = cycle + 16'd1;
 
     // Cut before a pass that, with six monitor quads and the finish, would end
-    // past the budget. The comparison is made a cycle ahead for the issue
-    // cycle, cycle + 1, because the count advances every cycle of a step, and
-    // the limit carries that cycle and the one of the comparison. A limit
-    // that is not negative is below 256.
+    // past the budget less the late start of the step. The comparison is
+    // made a cycle ahead for the issue cycle, cycle + 1, because the count
+    // advances every cycle of a step, and the limit carries that cycle and
+    // the one of the comparison. A limit that is not negative is below 256.
     always_ff @(posedge clk)
         check_fail <= cycle_limit[10] || (cycle[15:8] != 8'd0) || (cycle[7:0] > 8'(cycle_limit));
+
+    // the same check for the pass after an event decided in the next cycle
+    always_ff @(posedge clk)
+        event_fail <= event_limit[10] || (cycle[15:8] != 8'd0) || (cycle[7:0] > 8'(event_limit));
 
     always_ff @(posedge clk) begin
         token_accept      <= 1'b0;
@@ -928,6 +944,7 @@ module lane_sequencer (
                     for (int j = 0; j < 4; j++)
                         change_clamp[j] <= (source_change[j][35:27] != {9{source_change[j][35]}});
                     cycle            <= 16'd1;
+                    start_offset     <= start_delay;
                     event_count      <= '0;
                     retry_count      <= '0;
                     retry_at_limit   <= (retry_limit == 4'd0);
@@ -1017,9 +1034,16 @@ module lane_sequencer (
                     vector_candidate <= decide_vector;
                     head_shoot_latched <= head_shoot;
                     if (decide_finish) begin
-                        if (take_edge || take_diode) begin
+                        if ((take_edge || take_diode) && event_count == 2'd3) begin
                             cut              <= CUT_FOURTH;
                             count_cut_fourth <= 1'b1;
+                        end else if (take_edge || take_diode) begin
+                            cut <= CUT_CYCLES;
+                            if (take_edge && head_shoot) begin
+                                count_shoot <= 1'b1;
+                                fault_event <= 1'b1;
+                                fault_cause <= 8'd3;
+                            end
                         end
                         if (multi_batch) begin
                             begin_reload(1'b1);
@@ -1182,6 +1206,7 @@ module lane_sequencer (
             bank         <= 1'b0;
             checking     <= 1'b0;
             cycle        <= '0;
+            start_offset <= '0;
             last_window  <= '0;
             vector       <= '0;
             set          <= '0;
