@@ -2,6 +2,7 @@
 # test_lane.py  Solver lane RTL against the bit-exact model
 # ============================================================================
 
+import os
 import re
 import subprocess
 import sys
@@ -97,3 +98,14 @@ def test_budget_compare_planted(limit):
 def test_unknown_directed_case_fails():
     result, passed, failed = run_bench("--directed", "no_such_case")
     assert failed == 1 and result.returncode != 0
+
+
+def test_smoke_random_images():
+    # Random images against the lane reference of the smoke testbench, with
+    # its checks on the snapshot port, the gate pipeline and the parabola weight.
+    result = subprocess.run([sys.executable, str(ROOT / "tb" / "lane_smoke" / "run_smoke.py")], cwd=ROOT,
+                            capture_output=True, text=True, timeout=1800,
+                            env={**os.environ, "LANE_SMOKE_BUILD": str(ROOT / "build" / "lane" / "smoke")})
+    verdicts = re.findall(r"^(\w+): (PASS|FAIL)", result.stdout, re.MULTILINE)
+    assert result.returncode == 0 and len(verdicts) == 4 and all(v == "PASS" for _, v in verdicts), \
+        result.stdout[-3000:] + result.stderr[-3000:]

@@ -389,7 +389,8 @@ module lane_sequencer (
 
     assign speculate = speculate_allowed && step_state == PASS_WAIT && monitor_done && !monitor_inconsistent;
 
-    // a speculative start is made by the issue control below
+    // A speculative start is applied last in the issue control, so the late
+    // monitor_done steers only the final selection of each issue register.
     always_comb begin
         interp_launch          = 1'b0;
         interp_launch_mode     = MODE_ROLLBACK;
@@ -746,22 +747,6 @@ module lane_sequencer (
 
     // issue control
     always_ff @(posedge clk) begin
-        // An idle interpolator holds the start values of a speculative run,
-        // so monitor_done only has to raise interp_active. Nothing reads these
-        // registers while no item is in flight.
-        if (!interp_active) begin
-            interp_mode       <= MODE_ROLLBACK;
-            interp_item       <= '0;
-            interp_in_states  <= (state_count != 4'd0);
-            interp_rest       <= '0;
-            ahead_item        <= 6'd1;
-            ahead_in_states   <= (state_count > 4'd1);
-            ahead_rest        <= (state_count == 4'd0) ? 4'd1 : 4'd0;
-            interp_count      <= state_source;
-            interp_read_bank  <= bank;
-            interp_write_bank <= !bank;
-        end
-
         if (rst) begin
             interp_active <= 1'b0;
         end else if (interp_launch) begin
@@ -791,7 +776,19 @@ module lane_sequencer (
                              && !interp_stop;
         end
 
-        if (speculate && !rst) interp_active <= 1'b1;
+        if (speculate && !rst) begin
+            interp_mode       <= MODE_ROLLBACK;
+            interp_item       <= '0;
+            interp_in_states  <= (state_count != 4'd0);
+            interp_rest       <= '0;
+            ahead_item        <= 6'd1;
+            ahead_in_states   <= (state_count > 4'd1);
+            ahead_rest        <= (state_count == 4'd0) ? 4'd1 : 4'd0;
+            interp_active     <= 1'b1;
+            interp_count      <= state_source;
+            interp_read_bank  <= bank;
+            interp_write_bank <= !bank;
+        end
 
         // The outcome of DECIDE fixes the mode and the fractions of a started
         // run. An event with several batches starts its run after the reload,
@@ -970,9 +967,7 @@ module lane_sequencer (
             PASS_ISSUE: begin
                 if (column == 5'd0 && batch == 2'd0) results_accepted <= 1'b0;
                 column <= column + 5'd1;
-                // cleared here rather than at monitor_done, which arrives late
                 if (column == width) begin
-                    column         <= '0;
                     after_rollback <= 1'b0;
                     if (checking) begin
                         step_state <= PASS_WAIT;
@@ -989,6 +984,7 @@ module lane_sequencer (
                     any_inconsistent <= any_inconsistent | monitor_inconsistent;
                     if (3'(batch) + 3'd1 < batches) begin
                         batch      <= batch + 2'd1;
+                        column     <= '0;
                         step_state <= PASS_ISSUE;
                     end else begin
                         checking   <= 1'b0;

@@ -269,6 +269,18 @@ class Lane:
                     publish = (decide if self.early() else decide + 1) + nf + 9
                 break
             kind, tau, k = winner
+            # an event whose pass the budget check would cut is not taken
+            if self.B > 1:
+                next_issue = decide + self.reload() + 2 + self.event_delay()
+            else:
+                next_issue = (decide if self.early() else decide + 1) + self.event_delay()
+            if self.check_fail(next_issue):
+                if kind == 'G' and records[rec][0]:
+                    cnt['shoot'] += 1
+                    self.fault(3)
+                cut = 'cycles'
+                publish = decide + (w + nf + 14 if self.B > 1 else nf + 9)
+                break
             tn = t + tau
             xs = [self.move(v[i], dx, i, tau) for i in range(n)]
             us = [sat36(u0[j] + round16(du[j] * tn)) for j in range(m)]

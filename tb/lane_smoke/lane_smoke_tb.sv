@@ -21,6 +21,7 @@ module lane_smoke_tb;
     logic        source_request;
     logic [15:0] source_window;
     logic        source_valid = 1'b0;
+    logic [6:0]  start_delay = '0;
     logic [35:0] source_start  [4];
     logic [35:0] source_change [4];
     logic        output_valid;
