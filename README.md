@@ -111,11 +111,14 @@ target reached. The known issues that follow list everything else.
    `(Vin - Vout) / Vout = 3` in the diode turn-off, so 99% within one sample cannot be reached by a 150 MHz sampler
    there (93.5%). The two figures of the specification contradict each other on that network, and the target is
    kept.
-6. **Steps can publish after the budget.** The budget check leaves out divisions and the cost of a cut, so a step
-   can end at up to 97 cycles (bridge_rc) and the DAC then shows the previous window's value for that step. The
-   top-level test of inverter_rl's DAC words fails at window 55 for this reason and stays in. An exact rule that
+6. **Steps can publish after the budget.** The budget check leaves out divisions, so a step whose last pass
+   divides can end after CYCLE_BUDGET, by nine cycles a division. The top-level cases run over 20,000 windows
+   (commit 56c1c92) has one such step, bridge_rc window 3296 at 88 cycles, whose DAC word shows the previous
+   window's value, so that long run fails and stays in. The CI runs of 1,000 windows pass. An exact rule that
    reserves the cut's reload before every pass was tried; it kept every step within 80 cycles but left the
-   inverter networks with no event resolved, so it was not taken.
+   inverter networks with no event resolved, so it was not taken. The budget now counts from the window
+   (a start offset from the solve phase) and also runs before the pass of an event, which removed the other
+   late steps of that run (see `doc/spec/io_timing.rst`, Step deadline).
 7. **Four-batch images.** The lane reads state and output rows from batch 0 only, so the full-size synthetic
    network does not run on the RTL (an expected failure of the lane test). The model handles it.
 8. **Bridge turn-on needs a retry.** A diode's on mask would name its series partner, but from a listed vector with
@@ -128,18 +131,10 @@ target reached. The known issues that follow list everything else.
 11. **Decoder model blind spot.** The pipeline model does not catch a retry match on the sequence number alone,
     because every modelled host changes its sequence number and opens a session first
     (`doc/spec/host_link_model.rst`).
-12. **Steps loaded one window late in long runs.** In the top-level cases group over 20,000 windows (commit
-    6a079dd) every DAC word of buck_dcm matches the model, inverter_rl differs in 9 windows and bridge_rc in one.
-    Two of them are item 6 (steps of 85 and 97 cycles). In the other eight a step of exactly 80 cycles starts one
-    solve cycle late, because a record that arrives with the window's token is taken first (token popped 77.8 ns
-    instead of 66.7 ns after the window end), and it publishes 988.9 ns after the window end, past the snapshot.
-    The budget check counts cycles from the step's own start, not from the window, so it cannot see the late
-    start. The CI runs of 1,000 windows pass. `tests/test_top.py` marks a group as an expected failure only when
-    every failing check of the group is in its list of known issues, so the checks still run and any other
-    failure fails CI.
-13. **Thin margins.** The gate-edge-to-load-pulse budget leaves 10 ns, so `CYCLE_BUDGET` cannot exceed 80, and a
-    source answer can come up to 5 cycles late when all six lanes ask together (argued harmless in
-    `doc/spec/io_timing.rst`, checked only by testbench).
-14. **Release items not run:** full-length Verilator runs, line coverage on the final RTL, the smoke test on the
+12. **Thin margins.** The gate-edge-to-load-pulse budget leaves 10 ns, so `CYCLE_BUDGET` cannot exceed 80. A
+    step that starts late (a record ahead of the token, or a source answer up to 5 cycles late when all six lanes
+    ask together) gets fewer cycles, because its budget counts from the earliest start (checked by the top-level
+    `step_starts` checks, not by a proof).
+13. **Release items not run:** full-length Verilator runs, line coverage on the final RTL, the smoke test on the
     synthesized netlist, the four-state Icarus run after reset, and `make release` from a clean checkout.
 
