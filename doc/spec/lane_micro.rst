@@ -220,31 +220,31 @@ budget of the architecture.
 ==================  ==========  ========  ==============================================================
 Resource            Lane        Budget    Use
 ==================  ==========  ========  ==============================================================
-TRELLIS_COMB        10,067      5,000     6,913 LUT4, 1,251 CCU2C carry cells (two each), distributed RAM
-TRELLIS_FF          7,911       --        pipeline registers, sources, descriptors, counters
+TRELLIS_COMB        8,677       5,000     distributed RAM included
+TRELLIS_FF          7,147       --        pipeline registers, sources, descriptors
 DP16KD              27          27        24 coefficient, 2 topology, 1 snapshot
 MULT18X18D          24          24        6 quads of 4
 ==================  ==========  ========  ==============================================================
 
-The lane meets the 120 MHz target out of context on three placer seeds, as listed in the following table.
+The lane meets the 120 MHz target out of context on three placer seeds, as listed in the following table
+(commit eb42d8d).
 
 ====  ========  ========  ========================================================================
 Seed  Fmax MHz  Slack ns  Worst path
 ====  ========  ========  ========================================================================
-1     121.33    0.091     monitor inconsistent flag through ``done`` into the interpolator start
-2     126.26    0.413     monitor divide count through ``done`` into the interpolator count
-3     135.08    0.930     retry count through the retry cut into the table lookup state
+1     127.10    0.465     monitor divide count into the interpolator mode
+2     127.84    0.511     step state into the flip mask reset
+3     121.05    0.072     monitor divide count into the interpolator mode
 ====  ========  ========  ========================================================================
 
 Every pair of quads registers its own copy of the operand forms and shares one rounding increment, so the
-increment and the operand select sit beside the multipliers they feed. The worst paths are control paths and
-mostly routing. The lane needs about twice the LUT budget: six lanes take about 60,400 of the 83,640
-TRELLIS_COMB of the device, which leaves about 23,200 for the other units of the architecture (about 17,600
-planned), so the lane LUT count is a known issue. The shared quad read port and monitor unit already
-replace per-quad shifters, checks and dividers, which took about 16,900 per lane in the first version. The
-largest remaining parts are the sequencer (switch update through the hints, row search, interpolator control),
-the monitor unit with its two shifters, the six quads (accumulators and operand selection), and the quad read
-port with the coefficient readback.
+increment and the operand select sit beside the multipliers they feed. The counters and the read-back words of
+the register port live in distributed memory. The worst paths are control paths and mostly routing. The lane
+needs about 1.7 times the LUT budget: six lanes take about 52,100 of the 83,640 TRELLIS_COMB of the device,
+which leaves about 31,500 for the other units of the architecture (about 17,600 planned), so the lane LUT count
+is a known issue. The largest remaining parts are the sequencer (about 2,800 COMB: switch update through the
+hints, source and interpolator selection, row search), the monitor unit with its two shifters and the divider
+(about 1,900), the six quads (about 1,660) and the quad read port with the coefficient readback (about 890).
 
 Register port
 -------------

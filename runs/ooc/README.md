@@ -41,3 +41,33 @@ path at the cost of one cycle per pass, which is not done yet.
 
 The crossing delays within each unit are at most 2.9 ns against a limit of one period of the faster clock.
 The seeds other than 1 were not run at this commit.
+
+## Lane after the area and timing work
+
+The lane was cut in its register port (counters and read-back words in distributed memory, a one-cycle sample
+time), its sequencer (shared source reads, hints through the gate-mask stages, narrower compares) and its
+datapath (operand registers per quad pair, 40-bit sums, a narrower read port and monitor), and timed again with
+`flow/ooc.sh lane solver_lane 120` on seeds 1 to 3 side by side at commit eb42d8d.
+
+| Commit | COMB | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| 45c8ed9 (above) | 10,385 | 7,839 | 115.18 | -- | 128.8 |
+| 7f242ba, three area branches merged | not recorded | not recorded | 114.59 | 100.57 | 106.89 |
+| eb42d8d | 8,677 | 7,147 | 127.10 | 127.84 | 121.05 |
+
+The merged branches first lost timing on two new paths: the retry count through the retry-limit compare into the
+fault event, and the counter pick through the cleared select, the counter memory and the incrementer into the
+write enable. Both selects are now decided a cycle ahead, the lowest pending counter is picked by a carry chain
+and OR trees, and a pending bit is dropped when its counter is picked (commits d1c9b2b, a07bebc, 191defa). The
+worst paths left are control paths, mostly routing:
+
+```
+seed 1  clk -> clk: 7.868 ns (2.015 logic, 5.853 routing, 21 steps)
+  from monitor.divide_count_TRELLIS_FF_Q_3 (63,43) Q
+  to   sequencer.interp_mode_TRELLIS_FF_Q (45,66) DI
+seed 3  clk -> clk: 8.261 ns (2.015 logic, 6.246 routing, 21 steps)
+```
+
+The lane now meets its unit target of 120 MHz on all three seeds, seed 3 by 0.07 ns. The other units were not
+timed again at this commit. Their RTL did not change, apart from the start-offset register that the top level
+now feeds to every lane.
