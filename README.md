@@ -68,7 +68,7 @@ target reached. The known issues that follow list everything else.
 | Customer LUT estimate, 47,600 | about 72,300 COMB | same | missed |
 | Whole image placed and routed once | placed, router2 did not converge | `runs/pnr/README.md`, run 3 | missed |
 | solve 90, sample 150, mem 100, usb 60 MHz | placement estimates 71.2, 93.3, 91.7, 168.4 MHz, no routed figure | `runs/pnr/README.md`, run 3 | missed |
-| Unit timing, a third above the device clock | every unit met but the lane (115.2 of 120 MHz) | `runs/ooc/README.md`, commit 45c8ed9 | missed for the lane |
+| Unit timing, a third above the device clock | every unit met; the lane at 127.1, 127.8 and 121.1 MHz on seeds 1 to 3 against 120 | `runs/ooc/README.md`, commits 45c8ed9 (other units) and eb42d8d (lane) | met |
 | Gate edge to load pulse at most 2.5 µs | 2,490 ns worst case by the budget; 2,468.6 to 2,476.4 ns in the I/O chain testbench (commit caacd50); 2,476.7 ns for all six sample-0 edges at the top level, 2,480.0 ns after a sample reset | `doc/spec/io_timing.rst`, `doc/spec/verification.rst`, commit a2e7af5 | met |
 | Lane RTL equals the bit-exact model | bit and cycle exact on 16 directed cases and 20,000 windows of five networks | lane testbench, commit 90b482f | met |
 | Three events plus one retry per event in a step | buck_dcm fits two gate events, the others one; three events with retries need 185 to 248 of 80 cycles, 104 to 164 in the best of three attempts | `doc/spec/lane_micro.rst`, `doc/spec/alternatives.rst`, commits 90b482f and 8d2238e | missed after three attempts |
@@ -86,10 +86,11 @@ target reached. The known issues that follow list everything else.
 1. **Whole image not routed.** At 86% of the LUTs router2 did not converge and router1 did not come close
    (`runs/pnr/README.md`, runs 1 to 3). The cause is the lane's area. No routed Fmax, worst path or hold result
    exists, the bitstream was not packed, and the seeds were not run.
-2. **Lane area.** About 10,400 COMB per lane against the estimate of 5,000 (`runs/ooc/README.md`). The sequencer's
-   hint logic and row search, the shared monitor unit and the quads are the largest parts.
-3. **Lane unit timing.** 115.2 MHz on seed 1 against 120 MHz (128.8 MHz on seed 3). The path is the operand
-   rounding into the multiplier inputs of quad 0. Registering it costs one cycle per pass and is not done.
+2. **Lane area.** 8,677 COMB per lane against the estimate of 5,000 (`runs/ooc/README.md`, commit eb42d8d), down
+   from 10,385. The sequencer (about 2,800), the monitor unit with its shifters and divider (about 1,900), the six
+   quads (about 1,660) and the quad read port (about 890) are the largest parts.
+3. **Lane unit timing** is met on seeds 1 to 3 (127.1, 127.8 and 121.1 MHz against 120), but seed 3 has only
+   0.07 ns of slack, on a control path from the divider count into the interpolator mode.
 4. **Events per step.** Three events with a retry each do not fit the compute window of 80 cycles on any test
    network, after three attempts (`doc/spec/lane_micro.rst` and `doc/spec/alternatives.rst`, model runs at commit
    8d2238e). The present lane needs 185 to 248 cycles, a pipeline built for the 90 MHz solve clock (attempt 2)
