@@ -5,9 +5,10 @@
 # two DSP rows' halves and two EBR rows' halves, so its 24 multipliers and 27
 # block RAMs sit close to its own logic. Bands of neighbouring lanes overlap
 # by one DSP or EBR row, because a lane needs one block RAM more than half a
-# row holds. A strip by the gate pins on the left edge is left free of
-# lanes for the samplers, which the placer otherwise presses between the left
-# lanes and the centre. The other units are left to the placer.
+# row holds. The other units are left to the placer. A strip kept free for
+# the gate samplers by their pins, with or without a sampler region, left the
+# static placer in strict legalisation for over 30 minutes, so the lanes keep
+# the whole half of the die.
 
 HALF = 63
 BANDS = {0: (0, 47), 1: (0, 47), 2: (24, 71), 3: (24, 71), 4: (48, 95), 5: (48, 95)}
@@ -16,14 +17,8 @@ BANDS = {0: (0, 47), 1: (0, 47), 2: (24, 71), 3: (24, 71), 4: (48, 95), 5: (48, 
 LAST_X = 125
 LAST_Y = 94
 
-# The gate pins sit in rows 11 to 86 of column 0. The left lanes leave the
-# columns up to SAMPLER_EDGE to the samplers. The samplers themselves are not
-# constrained: with a sampler region as well, the static placer's strict
-# legalisation did not finish within 30 minutes.
-SAMPLER_EDGE = 12
-
 for lane, (top, bottom) in BANDS.items():
-    left, right = (SAMPLER_EDGE + 1, HALF) if lane % 2 == 0 else (HALF + 1, LAST_X)
+    left, right = (0, HALF) if lane % 2 == 0 else (HALF + 1, LAST_X)
     bottom = min(bottom, LAST_Y)
     region = f"lane{lane}"
     ctx.createRectangularRegion(region, left, top, right, bottom)

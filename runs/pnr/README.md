@@ -82,3 +82,36 @@ per tile. The legend numbers are lanes 0, 2, 1, 3, 4 and 5 (0 to 5), scenario co
 host bridge (9), clocks and resets (10), output crossing (11), step counters (12) and the solve register
 decoder (13). The sampler (8) is pressed between lanes 0, 2 and 4 and the centre, far from its pins on the left
 edge, which explains its lower estimate.
+
+## Run 4: run 3 routed longer (stopped)
+
+The run-3 netlist and floorplan were routed again with `--timing-allow-fail` to see whether router2 converges
+when it is given time, once with its default weights and once with `--router2-alt-weights`. The default weights
+went from 90,825 overused wires in iteration 2 to 62,958 in iteration 4 and back up to 88,993 in iteration 12.
+The alternate weights fell more slowly and settled near 52,000 (85,066 in iteration 1, 56,982 in iteration 8,
+51,480 in iteration 20, 52,111 in iteration 24, about 2.5 minutes an iteration). Both runs were stopped.
+
+## Run 5: smaller lanes, floorplan variants (not routed)
+
+The netlist of commit 6a079dd, with the lane register port in distributed memory, took 66,644 of the 83,640
+TRELLIS_COMB (79%), 54,118 TRELLIS_FF, 170 DP16KD and 150 MULT18X18D after pack.
+
+| Variant | Placer | Result |
+|---|---|---|
+| samplers in a region by their pins, left lanes from column 13 | static | strict legalisation unfinished after 32 minutes, stopped |
+| left lanes from column 13, samplers free | static | strict legalisation unfinished after 35 minutes, stopped |
+| no floorplan | static | placed; router2 72,969 overused wires in iteration 3, 66,907 in iteration 5, stopped |
+| no floorplan | HeAP, `--placer-heap-beta 0.75` | placed; router2 135,625 and 108,609 in iterations 1 and 2, stopped |
+
+Placement estimates without the floorplan were 65.57 MHz (solve), 121.71 MHz (sample), 81.14 MHz (mem) and
+175.50 MHz (usb). The floorplan of commit 2d7667f (left lanes from column 13) therefore never completes a
+placement and must not be used; `make route-once` runs without it.
+
+A run with `--router2-heatmap` on the same placement gave the congestion of iteration 2 by net and by tile.
+Of 220,604 overused wire uses, 31% are on the lanes' multiply-accumulate nets (multiplier operands, products,
+coefficient words and row sums), 53% on other lane nets (register-port data, hints, quad read-port selects and
+sums, operand bypass) and 16% on the other units. By tile the overuse sits in rows 21 to 36, around the DSP row
+at y = 34 and the block RAM row at y = 22, in the centre of the die. The cause is the density of the lanes'
+multiplier and block RAM interfaces: 150 of 156 multipliers and 170 of 208 block RAMs are used, and each
+multiplier is fed and drained through fabric registers (coefficient, operands, product), so every multiplier
+brings about 110 fabric nets into its DSP row.
