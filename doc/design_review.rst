@@ -34,21 +34,24 @@ The findings are listed in the following table.
        vector, cycle-accurate model before the RTL. The full-size shortfall is recorded with its arithmetic.
      - Events-per-step table of the model; top-level test of three events plus a retry in one step on each
        test network; full-size run reporting its events per step.
-     - open: the model's table shows three events with one retry each need 185 to 236 cycles against 80 (commit 90b482f)
+     - open: three events with one retry each need 185 to 248 cycles against 80 in the present lane and 104 to 164
+       in the best of two further attempts in the model (commits 90b482f and 8d2238e)
    * - DR-2
      - An 18-bit mantissa for 100/100.05 (load over load plus ESR) errs by 1.2 mV at 325 V, which is 25 ns at
        50 mV/us, with the same sign at every turn-on.
      - high
      - Fresh monitor values use a 9-bit coefficient extension and a split operand, right to 2^-21 of full scale.
      - Generator unit test of that row; model against the reference on the diode bridge with ESR.
-     - row test passes (tests/test_coefgen.py, commit 6454163); the bridge run is below 99% for cut steps (commit 90b482f)
+     - row test passes (tests/test_coefgen.py, commit 6454163); the bridge run is below 99% for cut steps and for
+       the 18-bit STATE rows, 100% in the model with extended state rows (commits 90b482f and 2b9e8a8)
    * - DR-3
      - A source held at the step midpoint hides source-driven diode turn-ons, about 49% of the bridge's events
        outside 6.7 ns.
      - high
      - Sources are sampled at every boundary and linear within the step. The rows take the source change.
      - Event-time run on the diode bridge, at least 99% within one gate sample.
-     - open: bridge at 7.5% within one sample, cut steps (commit 90b482f)
+     - open: bridge at 7.5% within one sample on the lane (commit 90b482f), 100% in the model only with attempts
+       2 and 3 and extended state rows (commit 2b9e8a8)
    * - DR-4
      - A lower gate rising in sample 149 and the upper gate falling in sample 0 of the next window leaves a
        shorted leg at the boundary with no table entry.
@@ -72,7 +75,8 @@ The findings are listed in the following table.
      - Lanes and the load pulse are held, the step counters realign to the first token, and lock loss comes from
        the PLL LOCK outputs.
      - Top-level test of a sample reset in mid-traffic with the latency checked after it.
-     - open: the sample reset test passes its realignment checks, but two reset latency checks fail (commit 90b482f)
+     - closed: the sample reset test passes its realignment checks and its latency checks, 2,480.0 ns after the
+       reset (commit a2e7af5)
    * - DR-7
      - ecppack alone gives no fallback to the golden image, and erasing the top sector removes it silently.
      - high
