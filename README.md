@@ -44,6 +44,7 @@ Results that take longer are make targets run outside CI. `make release` runs th
 | Target | What it does |
 |---|---|
 | `make pnr` | Full place and route on seed 1 with the floorplan, timing and hold check, bitstream |
+| `make route-once` | The same run with `--timing-allow-fail`, which records a routed image, its failing clocks and worst paths before closure |
 | `make seeds` | Place and route on seeds 1 to 4 side by side, one summary |
 | `make ooc` | Every unit alone out of context at its unit target |
 | `make model` | The Murphi models (needs the `rumur` package) |
