@@ -77,10 +77,8 @@ monitor unit are the largest parts) and to keep the sampler out of the lane regi
 
 The placement of run 3 with the floorplan was written by a placement-only run of the same netlist and settings
 (`--no-route --timing-allow-fail --write`, a diagnostic run whose estimates matched the first one to the
-hundredth of a MHz). `runs/pnr/placement_run3.png` shows it, drawn by `tools/placement_png.py`, one pixel block
-per tile. The legend numbers are lanes 0, 2, 1, 3, 4 and 5 (0 to 5), scenario control (6), DAC units (7), samplers (8),
-host bridge (9), clocks and resets (10), output crossing (11), step counters (12) and the solve register
-decoder (13). The sampler (8) is pressed between lanes 0, 2 and 4 and the centre, far from its pins on the left
+hundredth of a MHz). Its picture, drawn by `tools/placement_png.py` with one pixel block per tile, was replaced
+by the picture of run 6, which shows the same floorplan. In run 3 the sampler is pressed between lanes 0, 2 and 4 and the centre, far from its pins on the left
 edge, which explains its lower estimate.
 
 ## Run 4: run 3 routed longer (stopped)
@@ -104,8 +102,8 @@ TRELLIS_COMB (79%), 54,118 TRELLIS_FF, 170 DP16KD and 150 MULT18X18D after pack.
 | no floorplan | HeAP, `--placer-heap-beta 0.75` | placed; router2 135,625 and 108,609 in iterations 1 and 2, stopped |
 
 Placement estimates without the floorplan were 65.57 MHz (solve), 121.71 MHz (sample), 81.14 MHz (mem) and
-175.50 MHz (usb). The floorplan of commit 2d7667f (left lanes from column 13) therefore never completes a
-placement and must not be used; `make route-once` runs without it.
+175.50 MHz (usb). The floorplan of commit 2d7667f (left lanes from column 13) never completed a placement, so
+the floorplan went back to the lane halves of run 3 (commit 76fd203).
 
 A run with `--router2-heatmap` on the same placement gave the congestion of iteration 2 by net and by tile.
 Of 220,604 overused wire uses, 31% are on the lanes' multiply-accumulate nets (multiplier operands, products,
@@ -115,3 +113,38 @@ at y = 34 and the block RAM row at y = 22, in the centre of the die. The cause i
 multiplier and block RAM interfaces: 150 of 156 multipliers and 170 of 208 block RAMs are used, and each
 multiplier is fed and drained through fabric registers (coefficient, operands, product), so every multiplier
 brings about 110 fabric nets into its DSP row.
+
+## Run 6: lanes after the area work (not routed)
+
+The netlist of commit d069160 (the lane of 8,677 COMB, with the sequencer change that commit eb42d8d later
+reverted) took 62,043 of the 83,640 TRELLIS_COMB (74%), 52,253 TRELLIS_FF, 170 DP16KD and 150 MULT18X18D after
+pack. It was placed with `--placer static --seed 1` and routed with router2 and `--timing-allow-fail`, once
+without a floorplan (as `make route-once FLOW_FLOORPLAN=`) and once with the lane halves of `flow/floorplan.py`
+(as `make route-once`). The overused wires by router2 iteration are listed in the following table.
+
+| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| No floorplan | 117,036 | 81,894 | 65,809 | 60,064 | 58,418 | 60,270 | | | | | | |
+| Lane halves | 107,547 | 71,579 | 51,678 | 40,188 | 34,149 | 31,182 | 29,160 | 29,220 | 30,125 | 31,142 | 31,904 | 33,844 |
+
+The placement estimates are listed in the following table against run 3.
+
+| Clock | Target MHz | Run 3, lane halves | No floorplan | Lane halves |
+|---|---|---|---|---|
+| solve | 90 | 71.15 | 57.03 | 79.11 |
+| mem | 100 | 91.65 | 70.16 | 88.28 |
+| sample | 150 | 93.28 | 129.13 | 93.19 |
+| usb | 60 | 168.44 | 142.63 | 185.91 |
+
+The lane halves cut the overuse to about half of the unplanned placement, but router2 turned back up after
+iteration 7 in this run too, and both runs were stopped. `runs/pnr/placement_run6.png` shows the placement with
+the lane halves, from a placement-only run of the same netlist and settings (`--no-route --write`, estimates
+identical to the routed run), drawn by `tools/placement_png.py`. The legend numbers are lanes 1, 2, 0, 4, 3 and 5
+(0 to 5), scenario control (6), DAC units (7), samplers (8), host bridge (9), clocks and resets (10), output
+crossing (11), step counters (12) and the solve register decoder (13).
+
+No run has routed the whole image, so no routed Fmax, critical path, hold result or bitstream exists. At 74% of
+the LUTs the congestion of run 5 remains: the DSP and block RAM rows carry about 110 fabric nets for every
+multiplier. The next steps are the multipliers' own input and output registers and the block RAMs' output
+registers in place of the fabric registers around them (one hop less on every operand, coefficient and product
+net), and a coefficient readback that does not tap all 24 coefficient memories of a lane.
