@@ -78,8 +78,8 @@ target reached. The known issues that follow list everything else.
 | Planted faults caught | 4 of 4 | `tests/faults/table.csv`, CI | met |
 | Top-level testbench line coverage 90% | 94.3% (926 of 982 lines; scenario control 82.6%) | `doc/spec/verification.rst`, RTL of commit 1c64590 | met |
 | Events per step seen at the top level (20,000 windows) | buck_dcm 0.294, inverter_rl 0.192, bridge_rc 0.0003 events per step; at most two events in a step, CYCLES_MAX 77, 85 and 97 | `doc/spec/verification.rst`, commit d113625 | recorded |
-| CI wall time about 20 minutes | 10 min 3 s for `.ci/run` with an empty HOME | clean clone of commit 7dd020d | met |
-| CI test results | 161 passed, 7 expected failures (five top-level groups holding only the checks of known issues 4, 6 and 12, the full-size lane case of item 7, and the full-size float-lane accuracy test) | same | met, with the listed misses |
+| CI wall time about 20 minutes | 12 min 3 s for `.ci/run` with an empty HOME (9 min 33 s of tests) | clean clone of commit 217fa16 | met |
+| CI test results | 181 passed, 3 expected failures: the top-level directed group holding only the three-events checks of known issue 4, the full-size lane case of item 7, and the full-size float-lane accuracy test | same | met, with the listed misses |
 
 
 ## Known issues
