@@ -177,27 +177,27 @@ Events per step
 After each network run the cases group reads the lane counters over the host link and prints one line per
 network. The events per step are EVENTS divided by STEPS, and the counters equal those of the bit-exact model
 in every run below. The figures of the CI run (1,000 windows) and of a run of 20,000 windows
-(``Vgrassbird_top --tests cases --windows 20000``), both at commit d113625, are given in the following table.
+(``Vgrassbird_top --tests cases --windows 20000``), both at commit da15f9e, are given in the following table.
 
 ===========  =======  ======  ======  =====  =====  =======  ==========  ==========  =========
 Network      Windows  STEPS   EVENTS  GATE   DIODE  RETRIES  CUT_CYCLES  CYCLES_MAX  Per step
 ===========  =======  ======  ======  =====  =====  =======  ==========  ==========  =========
-buck_dcm       1,000   1,009     180    137     43        0           3          77     0.1784
-inverter_rl    1,000   1,022     191    187      4        6           7          85     0.1869
+buck_dcm       1,000   1,009     177    134     43        0           3          77     0.1754
+inverter_rl    1,000   1,022     184    184      0        6           7          76     0.1800
 bridge_rc      1,000   1,035       0      0      0        0           0          35     0.0000
-buck_dcm      20,000  20,009   5,881  3,937  1,944        0           3          77     0.2939
-inverter_rl   20,000  20,022   3,853  3,834     19       22         129          85     0.1924
-bridge_rc     20,000  20,035       6      0      6        2           2          97     0.0003
+buck_dcm      20,000  20,009   5,878  3,934  1,944        0           3          77     0.2938
+inverter_rl   20,000  20,022   3,724  3,724      0       22         129          80     0.1860
+bridge_rc     20,000  20,035       4      0      4        2           2          88     0.0002
 ===========  =======  ======  ======  =====  =====  =======  ==========  ==========  =========
 
 CUT_FOURTH and CUT_RETRY are zero in every run. STEPS exceeds the windows because a lane runs from RUN until
-its halt. No step of the 20,000-window run took more than two events, and the model counts 180 steps with two
-events on buck_dcm, 104 on inverter_rl and 2 on bridge_rc. bridge_rc has no event in the first 1,000 windows,
-because its source starts at zero phase and first exceeds the capacitor's initial 300 V after 3.75 ms.
+its halt. An event whose pass the budget check would cut is not taken and not counted, so no step of these
+runs resolves more than two events and CUT_CYCLES counts those steps. bridge_rc has no event in the first 1,000
+windows, because its source starts at zero phase and first exceeds the capacitor's initial 300 V after 3.75 ms.
 
-The 20,000-window run fails ``dac_words`` on every network. Of the 100 windows whose words are those of the
-window before, 98 (23 on buck_dcm, 75 on inverter_rl) are steps of 71 to 77 cycles whose token was popped up to
-200 ns after the window end instead of 66.7 ns, and two (one each on inverter_rl and bridge_rc) are steps of
-85 and 97 cycles. The late token follows a gate record in the last samples of the window, as the Latency budget
-section describes.
+The 1,000-window run passes every check. The 20,000-window run fails ``dac_words`` in one window: bridge_rc
+window 3296, a step of 88 cycles whose last pass divides and which publishes 1,066.7 ns after the window end,
+past the snapshot. The budget check leaves out divisions, as the Step deadline section states. At commit d113625,
+before the record intake took a word every cycle and before the step deadline counted from the window, the same
+run had 100 such windows (98 late tokens behind records of the last samples, and steps of 85 and 97 cycles).
 

@@ -77,7 +77,7 @@ target reached. The known issues that follow list everything else.
 | Host-link ordering and replay model-checked | 569,226 and 4,249 states, no error | `doc/spec/host_link_model.rst`, commit eee0ff2 | met |
 | Planted faults caught | 4 of 4 | `tests/faults/table.csv`, CI | met |
 | Top-level testbench line coverage 90% | 94.3% (926 of 982 lines; scenario control 82.6%) | `doc/spec/verification.rst`, RTL of commit 1c64590 | met |
-| Events per step seen at the top level (20,000 windows) | buck_dcm 0.294, inverter_rl 0.192, bridge_rc 0.0003 events per step; at most two events in a step, CYCLES_MAX 77, 85 and 97 | `doc/spec/verification.rst`, commit d113625 | recorded |
+| Events per step seen at the top level (20,000 windows) | buck_dcm 0.294, inverter_rl 0.186, bridge_rc 0.0002 events per step; at most two events in a step, CYCLES_MAX 77, 80 and 88 | `doc/spec/verification.rst`, commit da15f9e | recorded |
 | CI wall time about 20 minutes | 12 min 3 s for `.ci/run` with an empty HOME (9 min 33 s of tests) | clean clone of commit 217fa16 | met |
 | CI test results | 181 passed, 3 expected failures: the top-level directed group holding only the three-events checks of known issue 4, the full-size lane case of item 7, and the full-size float-lane accuracy test | same | met, with the listed misses |
 
@@ -117,7 +117,7 @@ target reached. The known issues that follow list everything else.
    kept.
 6. **Steps can publish after the budget.** The budget check leaves out divisions, so a step whose last pass
    divides can end after CYCLE_BUDGET, by nine cycles a division. The top-level cases run over 20,000 windows
-   (commit 56c1c92) has one such step, bridge_rc window 3296 at 88 cycles, whose DAC word shows the previous
+   (commit da15f9e) has one such step, bridge_rc window 3296 at 88 cycles, whose DAC word shows the previous
    window's value, so that long run fails and stays in. The CI runs of 1,000 windows pass. An exact rule that
    reserves the cut's reload before every pass was tried; it kept every step within 80 cycles but left the
    inverter networks with no event resolved, so it was not taken. The budget now counts from the window
