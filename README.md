@@ -67,7 +67,7 @@ target reached. The known issues that follow list everything else.
 | Every port on its planned bank with an I/O standard | 146 port bits, 0 errors | `tools/check_pins.py`, CI | met |
 | Design fits the device (pack) | 62,043 of 83,640 COMB (74%), 52,253 FF, 150 of 156 MULT18, 170 of 208 EBR | `runs/pnr/README.md`, run 6, commit d069160 | met, but not routable yet |
 | Customer LUT estimate, 47,600 | about 62,000 COMB | same | missed |
-| Whole image placed and routed once | placed; router2 stalls at about 29,000 overused wires with the floorplan | `runs/pnr/README.md`, runs 3 to 6 | missed |
+| Whole image placed and routed once | placed; router2 at 24,734 overused wires after 29 iterations, still falling, when stopped | `runs/pnr/README.md`, runs 3 to 6 | missed |
 | solve 90, sample 150, mem 100, usb 60 MHz | placement estimates 79.1, 93.2, 88.3, 185.9 MHz, no routed figure | `runs/pnr/README.md`, run 6 | missed |
 | Unit timing, a third above the device clock | every unit met; the lane at 127.1, 127.8 and 121.1 MHz on seeds 1 to 3 against 120 | `runs/ooc/README.md`, commits 45c8ed9 (other units) and eb42d8d (lane) | met |
 | Gate edge to load pulse at most 2.5 µs | 2,490 ns worst case by the budget; 2,468.6 to 2,476.4 ns in the I/O chain testbench (commit caacd50); 2,476.7 ns for all six sample-0 edges at the top level, 2,480.0 ns after a sample reset | `doc/spec/io_timing.rst`, `doc/spec/verification.rst`, commit a2e7af5 | met |
@@ -85,8 +85,9 @@ target reached. The known issues that follow list everything else.
 ## Known issues
 
 1. **Whole image not routed.** At 74% of the LUTs (run 6, commit d069160) router2 fell to 29,160 overused wires
-   with the lane floorplan and then turned back up; without it, it stalled near 58,000 (`runs/pnr/README.md`,
-   runs 1 to 6). A router2 heatmap puts the congestion in the DSP and block RAM rows, where every multiplier
+   with the lane floorplan and then turned back up, and without it stalled near 58,000. With
+   `--router2-alt-weights` it was still falling at 24,734 after 29 iterations when the run was stopped
+   (`runs/pnr/README.md`, runs 1 to 6). A router2 heatmap puts the congestion in the DSP and block RAM rows, where every multiplier
    brings about 110 fabric nets (operands, coefficient, product, sums). No routed Fmax, worst path or hold
    result exists, the bitstream was not packed, and the seeds were not run.
 2. **Lane area.** 8,677 COMB per lane against the estimate of 5,000 (`runs/ooc/README.md`, commit eb42d8d), down

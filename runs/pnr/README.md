@@ -137,7 +137,10 @@ The placement estimates are listed in the following table against run 3.
 | usb | 60 | 168.44 | 142.63 | 185.91 |
 
 The lane halves cut the overuse to about half of the unplanned placement, but router2 turned back up after
-iteration 7 in this run too, and both runs were stopped. `runs/pnr/placement_run6.png` shows the placement with
+iteration 7 in this run too, and both runs were stopped. The same placement was then routed with
+`--router2-alt-weights`, which fell steadily but slowly: 69,159 overused wires in iteration 1, 33,285 in
+iteration 9, 27,571 in iteration 18 and 24,734 in iteration 29, about 300 fewer an iteration at about one minute
+an iteration. It was stopped there, at the end of the session, still falling. `runs/pnr/placement_run6.png` shows the placement with
 the lane halves, from a placement-only run of the same netlist and settings (`--no-route --write`, estimates
 identical to the routed run), drawn by `tools/placement_png.py`. The legend numbers are lanes 1, 2, 0, 4, 3 and 5
 (0 to 5), scenario control (6), DAC units (7), samplers (8), host bridge (9), clocks and resets (10), output
