@@ -15,7 +15,7 @@ test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider -n $(JOBS) tests
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module grassbird_top tb/common/ehxplll_model.sv $(RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module grassbird_top tb/common/ehxplll_model.sv tb/common/mult18x18d_model.sv $(RTL)
 
 # ----------------------------------------------------------------------------
 # Implementation

@@ -27,7 +27,8 @@ for setting in "$@"; do
 done
 
 # synthesis
-yosys -q -l "$out/synth.log" -p "read_slang ${parameters[*]} $(echo $sources) --top $top; \
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+yosys -q -l "$out/synth.log" -p "read_slang -v $cells ${parameters[*]} $(echo $sources) --top $top; \
     synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/synth.stat.txt stat"
 
 # clocks other than FREQ_MHZ, as OOC_CLOCKS="port=MHz ..."

@@ -15,9 +15,13 @@ TOP = ROOT / "rtl" / "top"
 TESTBENCHES = ROOT / "tb" / "common"
 MODULES = ["reset_sync", "sync_bit", "pulse_sync", "async_fifo"]
 PLL_MODEL = TESTBENCHES / "ehxplll_model.sv"
+MULTIPLIER_MODEL = TESTBENCHES / "mult18x18d_model.sv"
+LANE = ROOT / "rtl" / "lane"
 
 
 def design_sources(name):
+    if name == "lane_multiplier":
+        return [LANE / "lane_multiplier.sv", MULTIPLIER_MODEL]
     sources = sorted(COMMON.glob("*.sv"))
     if name == "clock_reset":
         sources += [TOP / "clock_reset.sv", PLL_MODEL]
@@ -30,11 +34,11 @@ def tool(name):
     return path
 
 
-def run_testbench(name, workdir, sources=None, plusargs=()):
+def run_testbench(name, workdir, sources=None, plusargs=(), defines=()):
     sources = sources or design_sources(name)
     image = workdir / f"{name}.vvp"
     subprocess.run(
-        [tool("iverilog"), "-g2012", "-Wall", "-o", str(image), "-s", f"tb_{name}",
+        [tool("iverilog"), "-g2012", "-Wall", *defines, "-o", str(image), "-s", f"tb_{name}",
          str(TESTBENCHES / f"tb_{name}.sv"), *map(str, sources)],
         check=True, capture_output=True, text=True, timeout=120)
     result = subprocess.run([tool("vvp"), "-n", str(image), *plusargs],
@@ -67,6 +71,7 @@ CASES = [
     ("async_fifo", ("+slow_read",)),
     ("async_fifo", ("+slow_write",)),
     ("clock_reset", ()),
+    ("lane_multiplier", ()),
 ]
 
 
@@ -91,6 +96,8 @@ FAULTS = [
     ("sync_bit", "stage[0] <= d;", "stage[0] <= d | 1'b1;"),
     ("clock_reset", ".CLKOS_DIV        (3),", ".CLKOS_DIV        (4),"),
     ("clock_reset", "rst_n_ext & pll_b_lock & ~domain_reset[2]", "rst_n_ext & pll_b_lock & ~domain_reset[1]"),
+    ("lane_multiplier", '.REG_OUTPUT_CLK   ("CLK0"),', '.REG_OUTPUT_CLK   ("NONE"),'),
+    ("lane_multiplier", ".SIGNEDB(1'b1)", ".SIGNEDB(1'b0)"),
 ]
 
 
@@ -104,3 +111,8 @@ def test_planted_fault_is_caught(module, original, planted, tmp_path):
     sources = [faulty] + [p for p in design_sources(module) if p.name != faulty.name]
     result, verdicts = run_testbench(module, tmp_path, sources=sources)
     assert verdicts != ["PASS"], "planted fault was not caught"
+
+
+def test_multiplier_model_refuses_unmodelled_setting(tmp_path):
+    result, verdicts = run_testbench("lane_multiplier", tmp_path, defines=("-DUNMODELLED_SETTING",))
+    assert verdicts == [] and "not modelled" in result.stdout + result.stderr, result.stdout[-2000:]

@@ -28,7 +28,8 @@ def run(command, timeout):
 
 def test_lint_whole_design():
     result = run(["verilator", "--lint-only", "-Wall", "-Wno-DECLFILENAME",
-                  "--top-module", "grassbird_top", "tb/common/ehxplll_model.sv", *RTL], 600)
+                  "--top-module", "grassbird_top", "tb/common/ehxplll_model.sv",
+                  "tb/common/mult18x18d_model.sv", *RTL], 600)
     assert result.returncode == 0, result.stderr[-4000:]
 
 

@@ -46,16 +46,16 @@ A pass over one batch reads the descriptor word (column 31) in its first issue c
 of the next ``w`` cycles. The stages of column ``j`` are listed in the following table, counted from the
 descriptor cycle ``k = 0``.
 
-=============================  ===================  ========================================================
+=============================  ===================  ================================================================
 Stage                          Cycle                Action
-=============================  ===================  ========================================================
+=============================  ===================  ================================================================
 Column read                    ``j + 1``            coefficient and snapshot addresses
 Memory output                  ``j + 2``            coefficient and operand words registered, operand bypass
-Multiplier operands            ``j + 3``            rounding increment, per-row operand form, registered
-Product                        ``j + 4``            36-bit product registered
+Multiplier operands            ``j + 3``            rounding increment, per-row operand form, registered in the DSP
+Product                        ``j + 4``            36-bit product registered in the DSP
 Accumulate                     ``j + 5``            accumulator updated, cleared for column 0
 Sums final                     ``w + 5``            every accumulator of the batch holds its row sum
-=============================  ===================  ========================================================
+=============================  ===================  ================================================================
 
 The monitor unit then reads the monitor quads of the batch (position 0 with role KROW) one a cycle, lowest
 quad first, from cycle ``w + 5``. A quad read in cycle ``Q`` is combined (``z``) and its KROW sum shifted in

@@ -7,7 +7,7 @@ RTL_DIR  ?= $(ROOT)/rtl/lane
 BUILD    ?= $(ROOT)/build/lane_tb/obj
 JOBS     ?= 3
 
-RTL      := $(wildcard $(RTL_DIR)/*.sv) $(wildcard $(ROOT)/rtl/common/*.sv)
+RTL      := $(wildcard $(RTL_DIR)/*.sv) $(wildcard $(ROOT)/rtl/common/*.sv) $(ROOT)/tb/common/mult18x18d_model.sv
 MODEL    := $(addprefix $(ROOT)/model/,arithmetic.cpp lane.cpp files.cpp test_network.cpp)
 BENCH    := $(ROOT)/tb/lane/tb_lane.cpp $(EXTRA)
 

@@ -16,14 +16,15 @@ from lane_reference import Lane, signed  # noqa: E402
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..'))
 BUILD = os.environ.get('LANE_SMOKE_BUILD', os.path.join(ROOT, 'build', 'lane', 'smoke'))
-SOURCES = ['lane_shift.sv', 'lane_divider.sv', 'lane_quad.sv', 'lane_mac.sv', 'lane_monitor.sv', 'lane_records.sv',
-           'lane_sequencer.sv', 'solver_lane.sv']
+SOURCES = ['lane_shift.sv', 'lane_divider.sv', 'lane_multiplier.sv', 'lane_quad.sv', 'lane_mac.sv', 'lane_monitor.sv',
+           'lane_records.sv', 'lane_sequencer.sv', 'solver_lane.sv']
 
 
 def build():
     os.makedirs(BUILD, exist_ok=True)
     rtl = os.environ.get('LANE_RTL', os.path.join(ROOT, 'rtl', 'lane'))
     files = [os.path.join(rtl, f) for f in SOURCES]
+    files.append(os.path.join(ROOT, 'tb', 'common', 'mult18x18d_model.sv'))
     files.append(os.path.join(ROOT, 'tb', 'lane_smoke', 'lane_smoke_tb.sv'))
     cmd = ['verilator', '--binary', '--timing', '-j', '3', '-Wno-fatal', '-Wno-lint', '-Wno-style', '-Wno-TIMESCALEMOD',
            '--top-module', 'lane_smoke_tb', '-Mdir', os.path.join(BUILD, 'obj')] + files

@@ -16,7 +16,7 @@ RTL       := $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/h
                $(wildcard $(ROOT)/rtl/scenario/*.sv) $(wildcard $(ROOT)/rtl/dac/*.sv) \
                $(wildcard $(ROOT)/rtl/top/*.sv))
 
-MODELS    := $(wildcard $(ROOT)/tb/top/sim_models/*.sv)
+MODELS    := $(wildcard $(ROOT)/tb/top/sim_models/*.sv) $(ROOT)/tb/common/mult18x18d_model.sv
 TESTBENCH := $(wildcard $(ROOT)/tb/top/*.cpp)
 LIBRARY   := $(ROOT)/model/arithmetic.cpp $(ROOT)/model/lane.cpp $(ROOT)/model/files.cpp
 HEADERS   := $(wildcard $(ROOT)/tb/top/*.h) $(ROOT)/model/grassbird_model.h
