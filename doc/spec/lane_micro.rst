@@ -51,7 +51,7 @@ Stage                          Cycle                Action
 =============================  ===================  ================================================================
 Column read                    ``j + 1``            coefficient and snapshot addresses
 Memory output                  ``j + 2``            coefficient and operand words registered, operand bypass
-Multiplier operands            ``j + 3``            rounding increment, per-row operand form, registered in the DSP
+Multiplier operands            ``j + 3``            rounding increment, per-row operand form, registered
 Product                        ``j + 4``            36-bit product registered in the DSP
 Accumulate                     ``j + 5``            accumulator updated, cleared for column 0
 Sums final                     ``w + 5``            every accumulator of the batch holds its row sum

@@ -1,10 +1,13 @@
 // ============================================================================
-// lane_multiplier.sv  Row multiplier with its registers in the DSP
+// lane_multiplier.sv  Row multiplier with its product register in the DSP
 // ============================================================================
-// The operand and product registers are the MULT18X18D's own, so no fabric
-// register sits between the operand logic, the DSP block and the row adder.
-// The global set/reset is off and the registers start undefined. The row
-// sums are cleared ahead of the first product, so no start value is read.
+// The product register is the MULT18X18D's output register, so the product
+// goes from the DSP straight to the row adder. The operand registers stay in
+// the fabric, because nextpnr times a DSP with input registers on only some
+// operands as if it had none, and the quad's operand logic needs its whole
+// cycle. The global set/reset is off and the product register starts
+// undefined. The row sums are cleared ahead of the first product, so no
+// start value is read.
 
 module lane_multiplier (
     input  logic               clk,
@@ -15,12 +18,8 @@ module lane_multiplier (
 
     /* verilator lint_off PINCONNECTEMPTY */
     MULT18X18D #(
-        .REG_INPUTA_CLK   ("CLK0"),
-        .REG_INPUTA_CE    ("CE0"),
-        .REG_INPUTA_RST   ("RST0"),
-        .REG_INPUTB_CLK   ("CLK0"),
-        .REG_INPUTB_CE    ("CE0"),
-        .REG_INPUTB_RST   ("RST0"),
+        .REG_INPUTA_CLK   ("NONE"),
+        .REG_INPUTB_CLK   ("NONE"),
         .REG_INPUTC_CLK   ("NONE"),
         .REG_PIPELINE_CLK ("NONE"),
         .REG_OUTPUT_CLK   ("CLK0"),

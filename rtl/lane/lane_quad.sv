@@ -94,7 +94,8 @@ module lane_quad #(
     // Multiply and accumulate
     // ------------------------------------------------------------------------
     // Round half up on bit 17. Only 131071 + 1 overflows, and that case
-    // takes the clamp value.
+    // loads the clamp value through the register's synchronous set and
+    // reset, so the sum feeds the multiplier operand without a clamp mux.
     logic signed [18:0] round_sum;
     logic               round_over;
 
@@ -120,21 +121,22 @@ module lane_quad #(
         first_pipe <= {first_pipe[0], column_first & column_valid};
     end
 
-    always_ff @(posedge clk)
-        for (int p = 0; p < 4; p++) coeff_delayed[p] <= coeff_read_data[p];
-
-    // operands, registered inside the multiplier
-    always_comb begin
+    always_ff @(posedge clk) begin
         for (int p = 0; p < 4; p++) begin
+            coeff_delayed[p] <= coeff_read_data[p];
+
             if (BORROWED[p] && borrow[p]) begin
-                mult_a[p] = override_a[p];
-                mult_b[p] = override_b[p];
+                mult_a[p] <= override_a[p];
+                mult_b[p] <= override_b[p];
             end else begin
-                mult_a[p] = coeff_delayed[p];
-                if (unrounded[p])    mult_b[p] = (p == 2) ? operand_low : operand_floor;
-                else if (round_over) mult_b[p] = 18'sd131071;
-                else                 mult_b[p] = round_sum[17:0];
+                mult_a[p] <= coeff_delayed[p];
+                if (!unrounded[p])  mult_b[p] <= round_sum[17:0];
+                else if (p == 2)    mult_b[p] <= operand_low;
+                else                mult_b[p] <= operand_floor;
             end
+
+            if (round_over && !unrounded[p] && !(BORROWED[p] && borrow[p]))
+                mult_b[p] <= 18'sd131071;
         end
     end
 

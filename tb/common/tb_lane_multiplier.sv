@@ -46,7 +46,10 @@ module tb_lane_multiplier;
                 b = 18'($urandom);
             end
             expected.push_back(36'(a) * 36'(b));
-            if (cycle >= 2) begin
+
+            // one cycle of latency: the new operands must not show yet
+            #1;
+            if (cycle >= 1) begin
                 if (product !== expected[0]) begin
                     errors++;
                     $display("ERROR cycle %0d: product %0d, expected %0d", cycle, product, expected[0]);
@@ -55,7 +58,7 @@ module tb_lane_multiplier;
                 void'(expected.pop_front());
             end
         end
-        if (errors == 0 && checked == 1998) $display("PASS tb_lane_multiplier: %0d products", checked);
+        if (errors == 0 && checked == 1999) $display("PASS tb_lane_multiplier: %0d products", checked);
         else $display("FAIL tb_lane_multiplier: %0d errors in %0d products", errors, checked);
         $finish;
     end

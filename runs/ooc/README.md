@@ -71,3 +71,37 @@ seed 3  clk -> clk: 8.261 ns (2.015 logic, 6.246 routing, 21 steps)
 The lane now meets its unit target of 120 MHz on all three seeds, seed 3 by 0.07 ns. The other units were not
 timed again at this commit. Their RTL did not change, apart from the start-offset register that the top level
 now feeds to every lane.
+
+## Lane with the product register in the DSP
+
+Every row multiplier (`lane_multiplier`) now uses the MULT18X18D's output register for its product, in place of
+36 fabric registers, so the product goes from the DSP straight to the row adder. Three arrangements were timed
+with `flow/ooc.sh lane solver_lane 120` on seeds 1 to 5 side by side. The seeds 4 and 5 of the earlier lane were
+run at commit 8ed5fb4 for the comparison.
+
+| Registers in the DSP | COMB | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|---|---|
+| none (commit 8ed5fb4) | 8,677 | 7,147 | 127.10 | 127.84 | 121.05 | 134.28 | 125.33 |
+| operands and product (commit 8635151) | 8,696 | 5,455 | 129.70 | 110.45 | 124.42 | 121.27 | 116.90 |
+| operand A and product | 8,661 | -- | 110.94 | 112.74 | 115.57 | not run | not run |
+| product only (this commit) | 8,661 | 6,283 | 122.76 | 132.05 | 133.94 | 129.05 | 131.60 |
+
+With both operands in the DSP, the quad's shared rounding carry and the clamp select reach the DSP input in the
+same cycle. Seed 5 failed on that path (2.39 ns of it one route between two multipliers of one quad placed 34
+columns apart), and seed 2 on a sequencer control path. With operand A alone in the DSP, nextpnr times the block
+with the delays of one without input registers (its timing class depends on both input registers), so the
+interpolator's override of quad 0 was timed through the whole multiplier and failed on every seed run. Keeping
+both operand registers in the fabric and the product register in the DSP meets the target on all five seeds.
+The worst paths are control paths again, mostly routing:
+
+```
+seed 1  monitor.inconsistent -> sequencer.flip_mask LSR        1.94 ns logic, 6.20 ns routing
+seed 2  monitor.divide_count -> sequencer.batch LSR            2.12 ns logic, 5.45 ns routing
+seed 3  read_select_held -> write_hint DI                      1.65 ns logic, 5.81 ns routing
+seed 4  output_held -> write_band DI                           1.65 ns logic, 6.09 ns routing
+seed 5  sequencer.step_state -> sequencer.fault_event DI       1.48 ns logic, 6.12 ns routing
+```
+
+The register arrangement of the DSP block is not checked against hardware. The behavioural MULT18X18D used in
+simulation models the output register from the Lattice sysDSP description, and its testbench checks the product
+and its one-cycle latency.
