@@ -102,6 +102,6 @@ seed 4  output_held -> write_band DI                           1.65 ns logic, 6.
 seed 5  sequencer.step_state -> sequencer.fault_event DI       1.48 ns logic, 6.12 ns routing
 ```
 
-The register arrangement of the DSP block is not checked against hardware. The behavioural MULT18X18D used in
-simulation models the output register from the Lattice sysDSP description, and its testbench checks the product
-and its one-cycle latency.
+The register arrangement of the DSP block is not checked against hardware or against a vendor simulation model.
+The behavioural MULT18X18D used in simulation is the project's own, with the output register as a plain register
+after a signed multiply, and its testbench checks the product and its one-cycle latency.
