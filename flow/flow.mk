@@ -94,18 +94,20 @@ pnr-seeds:
 # exist while clocks still fail. Its timing table lists every failing clock
 # with its worst path and does not stop the target. The signoff runs above
 # never take this option.
-FLOW_ROUTEDIR := $(FLOW_BUILD)/route$(FLOW_SEED)
+FLOW_ROUTE_TAG ?=
+FLOW_ROUTEDIR  := $(FLOW_BUILD)/route$(FLOW_SEED)$(FLOW_ROUTE_TAG)
+FLOW_ROUTER    ?= router2
 # router2's alternate weights kept reducing the overused wires where the
 # default weights turned back up after seven iterations (runs/pnr, run 6)
 FLOW_ROUTE_OPTS ?= --router2-alt-weights
 
 $(FLOW_ROUTEDIR)/pnr.sha: $(FLOW_NETLIST) flow-force
 	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_FLOORPLAN) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" \
-	    "=$(FLOW_ROUTE_OPTS)" "=$$(nextpnr-ecp5 --version 2>&1)"
+	    "=$(FLOW_ROUTER) $(FLOW_ROUTE_OPTS)" "=$$(nextpnr-ecp5 --version 2>&1)"
 
 $(FLOW_ROUTEDIR)/$(FLOW_TOP).config: $(FLOW_ROUTEDIR)/pnr.sha $(FLOW_BUILD)/pins.txt
 	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
-	    --placer static --router router2 $(FLOW_ROUTE_OPTS) --seed $(FLOW_SEED) --threads $(FLOW_THREADS) --timing-allow-fail \
+	    --placer static --router $(FLOW_ROUTER) $(FLOW_ROUTE_OPTS) --seed $(FLOW_SEED) --threads $(FLOW_THREADS) --timing-allow-fail \
 	    $(if $(FLOW_FLOORPLAN),--pre-place $(FLOW_FLOORPLAN)) \
 	    --report $(FLOW_ROUTEDIR)/report.json --write $(FLOW_ROUTEDIR)/routed.json --textcfg $@.tmp \
 	    --log $(FLOW_ROUTEDIR)/pnr.log --quiet

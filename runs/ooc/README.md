@@ -84,7 +84,7 @@ run at commit 8ed5fb4 for the comparison.
 | none (commit 8ed5fb4) | 8,677 | 7,147 | 127.10 | 127.84 | 121.05 | 134.28 | 125.33 |
 | operands and product (commit 8635151) | 8,696 | 5,455 | 129.70 | 110.45 | 124.42 | 121.27 | 116.90 |
 | operand A and product | 8,661 | -- | 110.94 | 112.74 | 115.57 | not run | not run |
-| product only (this commit) | 8,661 | 6,283 | 122.76 | 132.05 | 133.94 | 129.05 | 131.60 |
+| product only (commit b5bd0e4) | 8,661 | 6,283 | 122.76 | 132.05 | 133.94 | 129.05 | 131.60 |
 
 With both operands in the DSP, the quad's shared rounding carry and the clamp select reach the DSP input in the
 same cycle. Seed 5 failed on that path (2.39 ns of it one route between two multipliers of one quad placed 34
