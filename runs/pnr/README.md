@@ -151,3 +151,35 @@ the LUTs the congestion of run 5 remains: the DSP and block RAM rows carry about
 multiplier. The next steps are the multipliers' own input and output registers and the block RAMs' output
 registers in place of the fabric registers around them (one hop less on every operand, coefficient and product
 net), and a coefficient readback that does not tap all 24 coefficient memories of a lane.
+
+## Run 7: product registers in the DSP blocks, router1 and router2 (not routed yet)
+
+Two netlists were placed with the lane halves of `flow/floorplan.py` and `--placer static`, and routed with
+`--timing-allow-fail` as `make route-once`. The first (commit 8635151) registered both multiplier operands and
+the product inside every MULT18X18D, the second (commit b5bd0e4, the lane of this tree) only the product. The
+utilization after pack is listed in the following table against run 6.
+
+| Netlist | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|
+| run 6, commit d069160 | 62,043 (74%) | 52,253 | 170 | 150 |
+| operands and product in the DSP, commit 8635151 | 62,100 (74%) | 42,101 | 170 | 150 |
+| product in the DSP, commit b5bd0e4 | 61,917 (74%) | 47,069 | 170 | 150 |
+
+The overused wires of router2 with `--router2-alt-weights` are listed by iteration in the following table.
+Without timing-driven placement and routing (`--no-tmdriv`) the same netlist placed with 3.6% less wire
+(621,975 against 645,451).
+
+| Netlist, setting | It. 1 | It. 5 | It. 10 | It. 20 | It. 30 | Lowest | Stopped |
+|---|---|---|---|---|---|---|---|
+| run 6 tree (commit 8ed5fb4), seed 2 | -- | -- | 29,855 | -- | 24,002 (it. 29) | 23,812 (it. 35) | it. 36 |
+| commit 8635151, seed 1 | 65,066 | 34,658 | 28,261 | 22,376 | 21,710 | 20,802 (it. 27) | it. 45, 21,610 |
+| commit b5bd0e4, seed 1 | 64,554 | 36,571 | 26,269 | 21,557 | 20,976 | 19,562 (it. 40) | it. 42, 20,217 |
+| commit b5bd0e4, seed 1, `--no-tmdriv` | 62,259 | 29,892 | 23,303 | -- | -- | -- | running |
+
+The DSP registers lowered the overuse at a given iteration by about a tenth, and router2 still settles near
+20,000 overused wires with timing-driven routing. A heatmap of iterations 1 to 3 (`--router2-heatmap`, commit
+b5bd0e4) shows a global shortage rather than a hot spot. The overuse is spread over every column of the die,
+about 1.5 to 2 times denser in the columns 43 to 61 next to the boundary of the lane halves, where the shared
+units sit. By net at iteration 3 it is 48% other lane nets (sequencer 10%, monitor 8%), 30% lane
+multiply-accumulate nets (row sums 6%, products 5%, coefficients 7%), 9% DAC units (the 24-source select of each
+unit), 4% scenario control and 2.5% samplers.
