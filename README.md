@@ -69,7 +69,7 @@ target reached. The known issues that follow list everything else.
 | Customer LUT estimate, 47,600 | about 62,000 COMB | same | missed |
 | Whole image placed and routed once | placed; router2 at 24,734 overused wires after 29 iterations, still falling, when stopped | `runs/pnr/README.md`, runs 3 to 6 | missed |
 | solve 90, sample 150, mem 100, usb 60 MHz | placement estimates 79.1, 93.2, 88.3, 185.9 MHz, no routed figure | `runs/pnr/README.md`, run 6 | missed |
-| Unit timing, a third above the device clock | every unit met; the lane at 127.1, 127.8 and 121.1 MHz on seeds 1 to 3 against 120 | `runs/ooc/README.md`, commits 45c8ed9 (other units) and eb42d8d (lane) | met |
+| Unit timing, a third above the device clock | every unit met; the lane at 122.8, 132.1, 133.9, 129.1 and 131.6 MHz on seeds 1 to 5 against 120 | `runs/ooc/README.md`, commits 45c8ed9 (other units) and b5bd0e4 (lane) | met |
 | Gate edge to load pulse at most 2.5 µs | 2,490 ns worst case by the budget; 2,468.6 to 2,476.4 ns in the I/O chain testbench (commit caacd50); 2,476.7 ns for all six sample-0 edges at the top level, 2,480.0 ns after a sample reset | `doc/spec/io_timing.rst`, `doc/spec/verification.rst`, commit a2e7af5 | met |
 | Lane RTL equals the bit-exact model | bit and cycle exact on 19 directed cases and 2,000 windows of each of five networks, and the smoke testbench's random images against its own lane reference | lane tests in CI, clean clone of commit 217fa16 | met |
 | Three events plus one retry per event in a step | buck_dcm fits two gate events, the others one; three events with retries need 185 to 248 of 80 cycles, 104 to 164 in the best of three attempts | `doc/spec/lane_micro.rst`, `doc/spec/alternatives.rst`, commits 90b482f and 8d2238e | missed after three attempts |
@@ -90,11 +90,11 @@ target reached. The known issues that follow list everything else.
    (`runs/pnr/README.md`, runs 1 to 6). A router2 heatmap puts the congestion in the DSP and block RAM rows, where every multiplier
    brings about 110 fabric nets (operands, coefficient, product, sums). No routed Fmax, worst path or hold
    result exists, the bitstream was not packed, and the seeds were not run.
-2. **Lane area.** 8,677 COMB per lane against the estimate of 5,000 (`runs/ooc/README.md`, commit eb42d8d), down
+2. **Lane area.** 8,661 COMB per lane against the estimate of 5,000 (`runs/ooc/README.md`, commit b5bd0e4), down
    from 10,385. The sequencer (about 2,800), the monitor unit with its shifters and divider (about 1,900), the six
    quads (about 1,660) and the quad read port (about 890) are the largest parts.
-3. **Lane unit timing** is met on seeds 1 to 3 (127.1, 127.8 and 121.1 MHz against 120), but seed 3 has only
-   0.07 ns of slack, on a control path from the divider count into the interpolator mode.
+3. **Lane unit timing** is met on seeds 1 to 5 (122.8 to 133.9 MHz against 120, commit b5bd0e4), but seed 1
+   has only 0.19 ns of slack, on a control path from the monitor's inconsistent flag into the flip-mask reset.
 4. **Events per step.** Three events with a retry each do not fit the compute window of 80 cycles on any test
    network, after three attempts (`doc/spec/lane_micro.rst` and `doc/spec/alternatives.rst`, model runs at commit
    8d2238e). The present lane needs 185 to 248 cycles, a pipeline built for the 90 MHz solve clock (attempt 2)
