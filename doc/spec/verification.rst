@@ -18,6 +18,10 @@ Part                   Function
 PLL model              Behavioural EHXPLLL. It measures the reference period, locks after 8 us and places every
                        output edge from one origin in integer picoseconds, with the phase given by CPHASE and FPHASE
                        relative to the feedback output. It can be held out of lock to reset the mem domain alone.
+DSP model              Behavioural MULT18X18D (``tb/common``) for the register settings the lane uses, a signed
+                       multiply with the output register on CLK0. Any other register setting stops the simulation
+                       at time zero. Its own testbench checks 2,000 products, the extremes among them, and the
+                       one-cycle latency. It is the project's own model and was not compared with a vendor model.
 Bridge model           FT245 synchronous FIFO. It drives the 60 MHz usb clock with a drift of up to 1,000 ppm and
                        a jitter of up to 400 ps, moves RXF#, TXE# and data 5 ns after the rising edge, drives the
                        bus 3 ns after OE# falls and releases it 3 ns after OE# rises. It injects RXF# and TXE#
