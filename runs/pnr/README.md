@@ -174,10 +174,10 @@ Without timing-driven placement and routing (`--no-tmdriv`) the same netlist pla
 | run 6 tree (commit 8ed5fb4), seed 2 | -- | -- | 29,855 | -- | 24,002 (it. 29) | 23,812 (it. 35) | it. 36 |
 | commit 8635151, seed 1 | 65,066 | 34,658 | 28,261 | 22,376 | 21,710 | 20,802 (it. 27) | it. 45, 21,610 |
 | commit b5bd0e4, seed 1 | 64,554 | 36,571 | 26,269 | 21,557 | 20,976 | 19,562 (it. 40) | it. 42, 20,217 |
-| commit b5bd0e4, seed 1, `--no-tmdriv` | 62,259 | 29,892 | 23,303 | -- | -- | -- | running |
+| commit b5bd0e4, seed 1, `--no-tmdriv` | 62,259 | 29,892 | 23,303 | 19,485 | 17,874 | 17,578 (it. 31) | it. 38, 18,252 |
 
 The DSP registers lowered the overuse at a given iteration by about a tenth, and router2 still settles near
-20,000 overused wires with timing-driven routing. A heatmap of iterations 1 to 3 (`--router2-heatmap`, commit
+20,000 overused wires with timing-driven routing and near 18,000 without. A heatmap of iterations 1 to 3 (`--router2-heatmap`, commit
 b5bd0e4) shows a global shortage rather than a hot spot. The overuse is spread over every column of the die,
 about 1.5 to 2 times denser in the columns 43 to 61 next to the boundary of the lane halves, where the shared
 units sit. By net at iteration 3 it is 48% other lane nets (sequencer 10%, monitor 8%), 30% lane
