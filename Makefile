@@ -32,7 +32,7 @@ pnr:
 	$(FLOW) timing bitstream FLOW_SEED=1
 
 route-once:
-	$(FLOW) route-once FLOW_SEED=1
+	$(FLOW) route-once FLOW_SEED=2
 
 seeds:
 	for seed in 1 2 3 4; do $(FLOW) timing FLOW_SEED=$$seed > build/flow/seed$$seed.out 2>&1 & done; wait

@@ -61,13 +61,18 @@ pack: $(FLOW_BUILD)/pack.log
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
+# router1 completed the image in 2 h 50 min, where router2 settled near
+# 18,000 to 20,000 overused wires with any of its weights (runs/pnr, run 7)
+FLOW_ROUTER    ?= router1
+FLOW_ROUTE_OPTS ?=
+
 $(FLOW_SEEDDIR)/pnr.sha: $(FLOW_NETLIST) flow-force
 	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_FLOORPLAN) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" \
-	    "=$$(nextpnr-ecp5 --version 2>&1)"
+	    "=$(FLOW_ROUTER) $(FLOW_ROUTE_OPTS)" "=$$(nextpnr-ecp5 --version 2>&1)"
 
 $(FLOW_SEEDDIR)/$(FLOW_TOP).config: $(FLOW_SEEDDIR)/pnr.sha $(FLOW_BUILD)/pins.txt
 	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
-	    --placer static --router router2 --seed $(FLOW_SEED) --threads $(FLOW_THREADS) \
+	    --placer static --router $(FLOW_ROUTER) $(FLOW_ROUTE_OPTS) --seed $(FLOW_SEED) --threads $(FLOW_THREADS) \
 	    $(if $(FLOW_FLOORPLAN),--pre-place $(FLOW_FLOORPLAN)) \
 	    --report $(FLOW_SEEDDIR)/report.json --write $(FLOW_SEEDDIR)/routed.json --textcfg $@.tmp --log $(FLOW_SEEDDIR)/pnr.log --quiet
 	mv $@.tmp $@
@@ -96,10 +101,6 @@ pnr-seeds:
 # never take this option.
 FLOW_ROUTE_TAG ?=
 FLOW_ROUTEDIR  := $(FLOW_BUILD)/route$(FLOW_SEED)$(FLOW_ROUTE_TAG)
-FLOW_ROUTER    ?= router2
-# router2's alternate weights kept reducing the overused wires where the
-# default weights turned back up after seven iterations (runs/pnr, run 6)
-FLOW_ROUTE_OPTS ?= --router2-alt-weights
 
 $(FLOW_ROUTEDIR)/pnr.sha: $(FLOW_NETLIST) flow-force
 	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_FLOORPLAN) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" \

@@ -125,6 +125,14 @@ def test_timing_report_fails_on_slow_clock(tmp_path):
     assert result.returncode == 1 and "FAIL clock clk_solve" in result.stdout
 
 
+def test_timing_report_names_input_pin_clock(tmp_path):
+    # a clock from an input pin is reported as $glbnet$NAME$TRELLIS_IO_IN
+    def rename(report):
+        report["fmax"]["$glbnet$usb_clk$TRELLIS_IO_IN"] = report["fmax"].pop("usb_clk")
+    result = report_case(tmp_path, rename)
+    assert result.returncode == 0 and "not in the report" not in result.stdout, result.stdout
+
+
 def test_timing_report_fails_on_missing_clock(tmp_path):
     result = report_case(tmp_path, lambda r: r["fmax"].pop("$glbnet$clk_mem"))
     assert result.returncode == 1 and "clk_mem is not in the report" in result.stdout

@@ -30,7 +30,7 @@ def section(report, name):
 
 def clock_name(edge):
     name = edge.split(" ", 1)[1] if " " in edge else edge
-    return name.removeprefix("$glbnet$")
+    return name.removeprefix("$glbnet$").removesuffix("$TRELLIS_IO_IN")
 
 
 def path_delay(path):

@@ -43,8 +43,8 @@ Results that take longer are make targets run outside CI. `make release` runs th
 
 | Target | What it does |
 |---|---|
-| `make pnr` | Full place and route on seed 1 with the floorplan, timing and hold check, bitstream |
-| `make route-once` | The same run with `--timing-allow-fail`, which records a routed image, its failing clocks and worst paths before closure |
+| `make pnr` | Full place and route (router1) on seed 1 with the floorplan, timing and hold check, bitstream |
+| `make route-once` | Seed 2 with `--timing-allow-fail`, which records a routed image, its failing clocks and worst paths before closure (about three hours) |
 | `make seeds` | Place and route on seeds 1 to 4 side by side, one summary |
 | `make ooc` | Every unit alone out of context at its unit target |
 | `make model` | The Murphi models (needs the `rumur` package) |
@@ -65,10 +65,10 @@ target reached. The known issues that follow list everything else.
 |---|---|---|---|
 | Device, package, speed | LFE5U-85F, CABGA381, speed 8 | `flow/flow.mk` | met |
 | Every port on its planned bank with an I/O standard | 146 port bits, 0 errors | `tools/check_pins.py`, CI | met |
-| Design fits the device (pack) | 62,043 of 83,640 COMB (74%), 52,253 FF, 150 of 156 MULT18, 170 of 208 EBR | `runs/pnr/README.md`, run 6, commit d069160 | met, but not routable yet |
-| Customer LUT estimate, 47,600 | about 62,000 COMB | same | missed |
-| Whole image placed and routed once | placed; router2 at 24,734 overused wires after 29 iterations, still falling, when stopped | `runs/pnr/README.md`, runs 3 to 6 | missed |
-| solve 90, sample 150, mem 100, usb 60 MHz | placement estimates 79.1, 93.2, 88.3, 185.9 MHz, no routed figure | `runs/pnr/README.md`, run 6 | missed |
+| Design fits the device | 61,917 of 83,640 COMB (74%), 47,069 FF, 150 of 156 MULT18, 170 of 208 EBR | `runs/pnr/README.md`, run 7, commit b5bd0e4 | met |
+| Customer LUT estimate, 47,600 | 61,917 COMB | same | missed |
+| Whole image placed and routed once | routed by router1 on seed 2 in 2 h 50 min, bitstream packed, no hold violation printed | `runs/pnr/README.md`, run 7, commit b5bd0e4, `make route-once` | met |
+| solve 90, sample 150, mem 100, usb 60 MHz | routed 100.18, 139.55, 117.01 and 189.72 MHz on seed 2; other seeds not run to the end | `runs/pnr/README.md`, run 7, commit b5bd0e4 | sample missed, others met on one seed |
 | Unit timing, a third above the device clock | every unit met; the lane at 122.8, 132.1, 133.9, 129.1 and 131.6 MHz on seeds 1 to 5 against 120 | `runs/ooc/README.md`, commits 45c8ed9 (other units) and b5bd0e4 (lane) | met |
 | Gate edge to load pulse at most 2.5 µs | 2,490 ns worst case by the budget; 2,468.6 to 2,476.4 ns in the I/O chain testbench (commit caacd50); 2,476.7 ns for all six sample-0 edges at the top level, 2,480.0 ns after a sample reset | `doc/spec/io_timing.rst`, `doc/spec/verification.rst`, commit a2e7af5 | met |
 | Lane RTL equals the bit-exact model | bit and cycle exact on 19 directed cases and 2,000 windows of each of five networks, and the smoke testbench's random images against its own lane reference | lane tests in CI, clean clone of commit 2753b2a | met |
@@ -84,12 +84,13 @@ target reached. The known issues that follow list everything else.
 
 ## Known issues
 
-1. **Whole image not routed.** At 74% of the LUTs (run 6, commit d069160) router2 fell to 29,160 overused wires
-   with the lane floorplan and then turned back up, and without it stalled near 58,000. With
-   `--router2-alt-weights` it was still falling at 24,734 after 29 iterations when the run was stopped
-   (`runs/pnr/README.md`, runs 1 to 6). A router2 heatmap puts the congestion in the DSP and block RAM rows, where every multiplier
-   brings about 110 fabric nets (operands, coefficient, product, sums). No routed Fmax, worst path or hold
-   result exists, the bitstream was not packed, and the seeds were not run.
+1. **Sample clock and seeds.** The whole image is routed once (`make route-once`, router1, seed 2, run 7 of
+   `runs/pnr/README.md`, commit b5bd0e4): solve 100.18, mem 117.01 and usb 189.72 MHz pass, but the sample clock
+   reaches 139.55 of 150 MHz. Its worst path runs from the gate-input registers at the left edge to a sampler
+   lane's record former in the centre of the die, 5.6 ns of 7.2 ns routing. Router1 needed 2 h 50 min. Router2
+   never finished on this image with any of its weights (lowest 17,578 overused wires), so closure runs take
+   router1 and hours each. The signoff seeds (without `--timing-allow-fail`) were not run, and seed 1 was not run
+   to its end.
 2. **Lane area.** 8,661 COMB per lane against the estimate of 5,000 (`runs/ooc/README.md`, commit b5bd0e4), down
    from 10,385. The sequencer (about 2,800), the monitor unit with its shifters and divider (about 1,900), the six
    quads (about 1,660) and the quad read port (about 890) are the largest parts.
@@ -132,7 +133,7 @@ target reached. The known issues that follow list everything else.
    golden and update images, and the field update to 13 states. Their pins are held at inactive levels, and a
    BLOCK_READ is answered BAD_ADDRESS. DR-7, DR-8, DR-10 and SR-6 stay open for this reason.
 10. **Hold timing** is judged only by nextpnr's own analysis, which prints hold results only as violations. The
-    flow fails on any such line, but it has never run on a routed image.
+    flow fails on any such line. The one routed image (run 7) printed none.
 11. **Decoder model blind spot.** The pipeline model does not catch a retry match on the sequence number alone,
     because every modelled host changes its sequence number and opens a session first
     (`doc/spec/host_link_model.rst`).

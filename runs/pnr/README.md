@@ -140,7 +140,7 @@ The lane halves cut the overuse to about half of the unplanned placement, but ro
 iteration 7 in this run too, and both runs were stopped. The same placement was then routed with
 `--router2-alt-weights`, which fell steadily but slowly: 69,159 overused wires in iteration 1, 33,285 in
 iteration 9, 27,571 in iteration 18 and 24,734 in iteration 29, about 300 fewer an iteration at about one minute
-an iteration. It was stopped there, at the end of the session, still falling. `runs/pnr/placement_run6.png` shows the placement with
+an iteration. It was stopped there, at the end of the session, still falling. A placement picture of this run (`placement_run6.png`, since replaced by that of run 7) showed the placement with
 the lane halves, from a placement-only run of the same netlist and settings (`--no-route --write`, estimates
 identical to the routed run), drawn by `tools/placement_png.py`. The legend numbers are lanes 1, 2, 0, 4, 3 and 5
 (0 to 5), scenario control (6), DAC units (7), samplers (8), host bridge (9), clocks and resets (10), output
@@ -152,7 +152,7 @@ multiplier. The next steps are the multipliers' own input and output registers a
 registers in place of the fabric registers around them (one hop less on every operand, coefficient and product
 net), and a coefficient readback that does not tap all 24 coefficient memories of a lane.
 
-## Run 7: product registers in the DSP blocks, router1 and router2 (not routed yet)
+## Run 7: product registers in the DSP blocks, routed by router1
 
 Two netlists were placed with the lane halves of `flow/floorplan.py` and `--placer static`, and routed with
 `--timing-allow-fail` as `make route-once`. The first (commit 8635151) registered both multiplier operands and
@@ -183,3 +183,62 @@ about 1.5 to 2 times denser in the columns 43 to 61 next to the boundary of the 
 units sit. By net at iteration 3 it is 48% other lane nets (sequencer 10%, monitor 8%), 30% lane
 multiply-accumulate nets (row sums 6%, products 5%, coefficients 7%), 9% DAC units (the 24-source select of each
 unit), 4% scenario control and 2.5% samplers.
+
+The netlist of commit b5bd0e4 was then routed with router1, nextpnr's default router for the ECP5, on seeds 1
+and 2, with and without timing-driven placement. Seed 2 with timing-driven placement completed the routing in
+10,208 s (2 h 50 min) of router1 after 13 minutes of annealing refinement, as `make route-once` now runs it
+(`FLOW_SEED=2`, `FLOW_ROUTER=router1`). Router1's queue of unrouted arcs fell slowly and unevenly: 215,905 of
+289,940 after the first pass, 73,418 after 538,000 iterations, 3,448 after 1,008,000, and zero after about
+1,045,000. Seed 1, and seed 1 without timing-driven placement, were still routing when this record was written.
+
+```
+Info: Routing complete.
+Info: Router1 time 10208.42s
+Warning: Max frequency for clock            '$glbnet$clk_sample': 139.55 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock '$glbnet$usb_clk$TRELLIS_IO_IN': 189.72 MHz (PASS at 60.00 MHz)
+Info: Max frequency for clock               '$glbnet$clk_mem': 117.01 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock             '$glbnet$clk_solve': 100.18 MHz (PASS at 90.00 MHz)
+```
+
+The routed figures of every clock, from `tools/timing_report.py` on the routed report, are listed in the following
+table against the placement estimates of the same run.
+
+| Clock | Target MHz | Placement estimate | Routed Fmax | Slack ns | Result |
+|---|---|---|---|---|---|
+| solve | 90 | 75.19 | 100.18 | 1.129 | pass |
+| mem | 100 | 92.43 | 117.01 | 1.454 | pass |
+| sample | 150 | 119.57 | 139.55 | -0.500 | FAIL |
+| usb | 60 | 171.38 | 189.72 | 11.395 | pass |
+
+Every clock crossing is at most 2.91 ns against its limit of one period of the faster clock, and nextpnr printed
+no hold violation. The bitstream packed (`ecppack --compress`, 1,780,165 bytes). The worst path of each clock is
+listed below.
+
+```
+clk_sample -> clk_sample: 7.166 ns (1.582 logic, 5.584 routing, 13 steps)
+  from sampler.gate_second_TRELLIS_FF_Q_12 (4,21) Q
+  to   sampler.lanes[1].lane_records.record_word_TRELLIS_FF_Q_1 (52,39) LSR
+clk_solve -> clk_solve: 9.982 ns (1.475 logic, 8.507 routing, 15 steps)
+  from bridge.bridge.request_crossing.dst_rst_n_TRELLIS_FF_Q (53,19) Q
+  to   lanes[5].solver.sequencer.interp_count_TRELLIS_FF_Q (112,91) DI
+clk_mem -> clk_mem: 8.546 ns (1.395 logic, 7.151 routing, 13 steps)
+  from timing.mem_live_LUT4_B_Z_LUT4_Z_1_C_TRELLIS_FF_Q (60,45) Q
+  to   dac_data[2]$tr_io$IOL (126,11) TXDATA0
+usb_clk -> usb_clk: 5.271 ns (4.263 logic, 1.008 routing, 3 steps)
+  from bridge.reply_fifo.storage.0.0 (69,22) DOB6
+  to   bridge.pins.data_out_TRELLIS_FF_Q_5 (65,16) M
+```
+
+The sample clock fails on a path from the gate-input registers at the left edge (column 4) to the record
+former of a sampler lane placed in the centre of the die (column 52), 5.6 ns of it routing. The record formers
+sit next to the lanes they feed, so the gate words cross half the die inside one 6.67 ns period. A register stage
+on the gate words beside the record formers, or a region for the sampler lanes by the gate banks, is the fix to
+try. The solve clock's worst path is the reset of the request crossing, fanned out to every lane.
+
+`runs/pnr/placement_run7.png` shows this placement, drawn by `tools/placement_png.py` from the routed netlist.
+The legend numbers are lanes 2, 3, 4, 1, 0 and 5 (0 to 5), DAC units (6), scenario control (7), samplers (8),
+host bridge (9), clocks and resets (10), output crossing (11), step timing (12) and the solve register decoder
+(13).
+
+Not run: seeds 3 and 4, the route-once run of the timing-driven seed 1 to its end, a simulation of the routed
+netlist, and any check of the bitstream on hardware.
