@@ -278,7 +278,7 @@ Cost
 ----
 
 The resource changes per lane are estimated in the following table. They are not synthesized. Each COMB counts
-six times in the image, which does not route at the present size.
+six times in the image, which routes at the present size only with router1 and in about three hours.
 
 ==============================  ===================  ===========  ==========  ===========================
 Change                          COMB                 FF           MULT18      Clock
@@ -469,8 +469,8 @@ Interpolator slope select                  about +60     --            0        
 Second column group, operand form select   about +60     about +10     0           0
 =========================================  ============  ============  ==========  ==========
 
-That is about 530 COMB and 520 FF per lane, about 3,200 COMB in the image, which does not route at the present
-size. The shadow accumulators repeat the path of the main ones, and the combine adder works on registered sums
+That is about 530 COMB and 520 FF per lane, about 3,200 COMB in the image, which routes at the present size only
+with router1 and in about three hours. The shadow accumulators repeat the path of the main ones, and the combine adder works on registered sums
 with a whole cycle, so no new critical path is expected.
 
 With extended rows on bridge_rc and attempts 2 and 3, the event-time target is met on all four networks of the
