@@ -71,15 +71,15 @@ target reached. The known issues that follow list everything else.
 | solve 90, sample 150, mem 100, usb 60 MHz | routed 100.18, 139.55, 117.01 and 189.72 MHz on seed 2; other seeds not run to the end | `runs/pnr/README.md`, run 7, commit b5bd0e4 | sample missed, others met on one seed |
 | Unit timing, a third above the device clock | every unit met; the lane at 122.8, 132.1, 133.9, 129.1 and 131.6 MHz on seeds 1 to 5 against 120 | `runs/ooc/README.md`, commits 45c8ed9 (other units) and b5bd0e4 (lane) | met |
 | Gate edge to load pulse at most 2.5 µs | 2,490 ns worst case by the budget; 2,468.6 to 2,476.4 ns in the I/O chain testbench (commit caacd50); 2,476.7 ns for all six sample-0 edges at the top level, 2,480.0 ns after a sample reset | `doc/spec/io_timing.rst`, `doc/spec/verification.rst`, commit a2e7af5 | met |
-| Lane RTL equals the bit-exact model | bit and cycle exact on 19 directed cases and 2,000 windows of each of five networks, and the smoke testbench's random images against its own lane reference | lane tests in CI, clean clone of commit 2753b2a | met |
+| Lane RTL equals the bit-exact model | bit and cycle exact on 19 directed cases and 2,000 windows of each of five networks, and the smoke testbench's random images against its own lane reference | lane tests in CI, clean clone of commit 0985130 | met |
 | Three events plus one retry per event in a step | buck_dcm fits two gate events, the others one; three events with retries need 185 to 248 of 80 cycles, 104 to 164 in the best of three attempts | `doc/spec/lane_micro.rst`, `doc/spec/alternatives.rst`, commits 90b482f and 8d2238e | missed after three attempts |
 | 99% of event times within one gate sample | buck_dcm 99.29% (sampled edges), 93.51% (exact edges); inverter 97.03%; bridge 7.5%. Best attempt, in the model only: 100.0%, 99.95%, 99.59% (dt500), bridge 100.0% with extended state rows | `runs/accuracy/README.md`, commits 90b482f, 8d2238e and 2b9e8a8 | missed after three attempts |
 | Host-link ordering and replay model-checked | 569,226 and 4,249 states, no error | `doc/spec/host_link_model.rst`, commit eee0ff2 | met |
 | Planted faults caught | 4 of 4 | `tests/faults/table.csv`, CI | met |
 | Top-level testbench line coverage 90% | 94.3% (926 of 982 lines; scenario control 82.6%) | `doc/spec/verification.rst`, RTL of commit 1c64590 | met |
 | Events per step seen at the top level (20,000 windows) | buck_dcm 0.294, inverter_rl 0.186, bridge_rc 0.0002 events per step; at most two events in a step, CYCLES_MAX 77, 80 and 88 | `doc/spec/verification.rst`, commit da15f9e | recorded |
-| CI wall time about 20 minutes | 12 min 24 s for `.ci/run` with an empty HOME (9 min 46 s of tests) | clean clone of commit 2753b2a | met |
-| CI test results | 185 passed, 3 expected failures: the top-level directed group holding only the three-events checks of known issue 4, the full-size lane case of item 7, and the full-size float-lane accuracy test | same | met, with the listed misses |
+| CI wall time about 20 minutes | 11 min 42 s for `.ci/run` with an empty HOME (9 min 13 s of tests) | clean clone of commit 0985130 | met |
+| CI test results | 186 passed, 3 expected failures: the top-level directed group holding only the three-events checks of known issue 4, the full-size lane case of item 7, and the full-size float-lane accuracy test | same | met, with the listed misses |
 
 
 ## Known issues
