@@ -68,7 +68,7 @@ target reached. The known issues that follow list everything else.
 | Design fits the device | 61,917 of 83,640 COMB (74%), 47,069 FF, 150 of 156 MULT18, 170 of 208 EBR | `runs/pnr/README.md`, run 7, commit b5bd0e4 | met |
 | Customer LUT estimate, 47,600 | 61,917 COMB | same | missed |
 | Whole image placed and routed once | routed by router1 on seed 2 in 2 h 50 min, bitstream packed, no hold violation printed | `runs/pnr/README.md`, run 7, commit b5bd0e4, `make route-once` | met |
-| solve 90, sample 150, mem 100, usb 60 MHz | routed 100.18, 139.55, 117.01 and 189.72 MHz on seed 2; other seeds not run to the end | `runs/pnr/README.md`, run 7, commit b5bd0e4 | sample missed, others met on one seed |
+| solve 90, sample 150, mem 100, usb 60 MHz | routed 100.18, 139.55, 117.01 and 189.72 MHz on seed 2, and 95.16, 133.73, 117.87 and 186.19 MHz on seed 1 | `runs/pnr/README.md`, run 7, commit b5bd0e4 | sample missed, others met on seeds 1 and 2 |
 | Unit timing, a third above the device clock | every unit met; the lane at 122.8, 132.1, 133.9, 129.1 and 131.6 MHz on seeds 1 to 5 against 120 | `runs/ooc/README.md`, commits 45c8ed9 (other units) and b5bd0e4 (lane) | met |
 | Gate edge to load pulse at most 2.5 µs | 2,490 ns worst case by the budget; 2,468.6 to 2,476.4 ns in the I/O chain testbench (commit caacd50); 2,476.7 ns for all six sample-0 edges at the top level, 2,480.0 ns after a sample reset | `doc/spec/io_timing.rst`, `doc/spec/verification.rst`, commit a2e7af5 | met |
 | Lane RTL equals the bit-exact model | bit and cycle exact on 19 directed cases and 2,000 windows of each of five networks, and the smoke testbench's random images against its own lane reference | lane tests in CI, clean clone of commit 0985130 | met |
@@ -89,8 +89,8 @@ target reached. The known issues that follow list everything else.
    reaches 139.55 of 150 MHz. Its worst path runs from the gate-input registers at the left edge to a sampler
    lane's record former in the centre of the die, 5.6 ns of 7.2 ns routing. Router1 needed 2 h 50 min. Router2
    never finished on this image with any of its weights (lowest 17,578 overused wires), so closure runs take
-   router1 and hours each. The signoff seeds (without `--timing-allow-fail`) were not run, and seed 1 was not run
-   to its end.
+   router1 and hours each. Seed 1 also routed (3 h 23 min), with the sample clock at 133.73 MHz on the same kind
+   of path. The signoff runs (without `--timing-allow-fail`) and seeds 3 and 4 were not run.
 2. **Lane area.** 8,661 COMB per lane against the estimate of 5,000 (`runs/ooc/README.md`, commit b5bd0e4), down
    from 10,385. The sequencer (about 2,800), the monitor unit with its shifters and divider (about 1,900), the six
    quads (about 1,660) and the quad read port (about 890) are the largest parts.

@@ -189,7 +189,8 @@ and 2, with and without timing-driven placement. Seed 2 with timing-driven place
 10,208 s (2 h 50 min) of router1 after 13 minutes of annealing refinement, as `make route-once` now runs it
 (`FLOW_SEED=2`, `FLOW_ROUTER=router1`). Router1's queue of unrouted arcs fell slowly and unevenly: 215,905 of
 289,940 after the first pass, 73,418 after 538,000 iterations, 3,448 after 1,008,000, and zero after about
-1,045,000. Seed 1, and seed 1 without timing-driven placement, were still routing when this record was written.
+1,045,000. Seed 1 completed later, in 12,186 s (3 h 23 min) of router1, with the figures in the second
+table below. Seed 1 without timing-driven placement was still routing when this record was written.
 
 ```
 Info: Routing complete.
@@ -210,8 +211,19 @@ table against the placement estimates of the same run.
 | sample | 150 | 119.57 | 139.55 | -0.500 | FAIL |
 | usb | 60 | 171.38 | 189.72 | 11.395 | pass |
 
-Every clock crossing is at most 2.91 ns against its limit of one period of the faster clock, and nextpnr printed
-no hold violation. The bitstream packed (`ecppack --compress`, 1,780,165 bytes). The worst path of each clock is
+The routed figures of seed 1 (`make route-once FLOW_SEED=1`) are listed in the following table. The sample
+clock fails there on the same kind of path, from the gate-input registers at column 9 to a record former at
+column 51 (7.478 ns, 5.9 ns of it routing).
+
+| Clock | Target MHz | Seed 1 Fmax | Slack ns | Result |
+|---|---|---|---|---|
+| solve | 90 | 95.16 | 0.602 | pass |
+| mem | 100 | 117.87 | 1.516 | pass |
+| sample | 150 | 133.73 | -0.812 | FAIL |
+| usb | 60 | 186.19 | 11.295 | pass |
+
+On seed 2 every clock crossing is at most 2.91 ns against its limit of one period of the faster clock (3.35 ns
+on seed 1), and nextpnr printed no hold violation on either seed. The bitstream packed (`ecppack --compress`, 1,780,165 bytes). The worst path of each clock is
 listed below.
 
 ```
@@ -240,5 +252,5 @@ The legend numbers are lanes 2, 3, 4, 1, 0 and 5 (0 to 5), DAC units (6), scenar
 host bridge (9), clocks and resets (10), output crossing (11), step timing (12) and the solve register decoder
 (13).
 
-Not run: seeds 3 and 4, the route-once run of the timing-driven seed 1 to its end, a simulation of the routed
-netlist, and any check of the bitstream on hardware.
+Not run: seeds 3 and 4, the signoff runs without `--timing-allow-fail`, a simulation of the routed netlist,
+and any check of the bitstream on hardware.
