@@ -94,6 +94,8 @@ place: $(FLOW_PLACEDIR)/timing.txt
 # 18,000 to 20,000 overused wires with any of its weights (runs/pnr, run 7)
 FLOW_ROUTER    ?= router1
 FLOW_ROUTE_OPTS ?=
+FLOW_PLACER    ?= static
+FLOW_PLACER_KEY := $(if $(filter-out static,$(FLOW_PLACER)), --placer $(FLOW_PLACER))
 
 $(FLOW_SEEDDIR)/pnr.sha: $(FLOW_NETLIST) flow-force
 	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_FLOORPLAN) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" \
@@ -133,11 +135,11 @@ FLOW_ROUTEDIR  := $(FLOW_BUILD)/route$(FLOW_SEED)$(FLOW_ROUTE_TAG)
 
 $(FLOW_ROUTEDIR)/pnr.sha: $(FLOW_NETLIST) flow-force
 	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_FLOORPLAN) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" \
-	    "=$(FLOW_ROUTER) $(FLOW_ROUTE_OPTS)" "=$$(nextpnr-ecp5 --version 2>&1)"
+	    "=$(FLOW_ROUTER) $(FLOW_ROUTE_OPTS)$(FLOW_PLACER_KEY)" "=$$(nextpnr-ecp5 --version 2>&1)"
 
 $(FLOW_ROUTEDIR)/$(FLOW_TOP).config: $(FLOW_ROUTEDIR)/pnr.sha $(FLOW_BUILD)/pins.txt
 	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) \
-	    --placer static --router $(FLOW_ROUTER) $(FLOW_ROUTE_OPTS) --seed $(FLOW_SEED) --threads $(FLOW_THREADS) --timing-allow-fail \
+	    --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) $(FLOW_ROUTE_OPTS) --seed $(FLOW_SEED) --threads $(FLOW_THREADS) --timing-allow-fail \
 	    $(if $(FLOW_FLOORPLAN),--pre-place $(FLOW_FLOORPLAN)) \
 	    --report $(FLOW_ROUTEDIR)/report.json --write $(FLOW_ROUTEDIR)/routed.json --textcfg $@.tmp \
 	    --log $(FLOW_ROUTEDIR)/pnr.log --quiet
