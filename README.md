@@ -156,7 +156,10 @@ target reached. The known issues that follow list everything else.
     with 66,935 wires overused after 2 h 26 min, where run 9 at 74% had 342 left, so utilization, the placer's
     estimates and the packing are recorded (`runs/pnr/README.md`) but no routed Fmax, worst path, hold check or
     placement picture. Bringing capture and the monitors to their LUT estimates (item 14) would return about
-    1,400 LUTs, not enough for 77%; the lanes (item 2) are the lever.
+    1,400 LUTs, not enough for 77%; the lanes (item 2) are the lever. Run 11 (`runs/pnr/README.md`, commit 3c2b0ad netlist) placed it on seeds 1, 2 and 3 and on seed 1 without
+    timing-driven placement and routed all four side by side; after about 10,000 s of router1 between 18,389 and
+    39,330 arcs were left and the runs were stopped at the end of the session. The heap placer finds no legal
+    placement at this fill. The cause is the fill (84% against 74% for run 9), so the fix is lane area (item 2).
 12. **Thin margins.** The gate-edge-to-load-pulse budget leaves 3.3 ns with the sampler's transport stage, so
     `CYCLE_BUDGET` cannot exceed 80. A step that starts late gets fewer cycles, because its budget counts from the
     earliest start (checked by the top-level `step_starts` checks, not by a proof).

@@ -290,3 +290,27 @@ capture register, and the trigger pins with the monitors' own trigger register. 
 command inhibit through the power-up wait, and the trigger pins leave from fabric registers.
 
 Not run: seeds other than 2 (run 9) and 1 (run 10), the signoff runs, and any routed figure of either image.
+
+## Run 11: every unit, four placements routed side by side (stopped before the end)
+
+The netlist of commit 3c2b0ad (70,405 of 83,640 COMB, 84%, 53,665 FF, 180 DP16KD, 150 MULT18X18D) was routed
+with `make -f flow/flow.mk route-once FLOW_THREADS=2` in six variants at once. The heap placer (`FLOW_PLACER=heap`,
+with and without `--placer-heap-beta 0.7`) found no legal place for a carry cell after 10,001 attempts and
+stopped, so at this fill only the static placer places the image. The other four placed and reached router1,
+with the figures in the following table (router progress read from each `pnr.log` at commit 60f2241).
+
+| Variant | HPWL after legalisation | solve | sample | mem | usb | Arcs left, router time |
+|---|---|---|---|---|---|---|
+| seed 1 | 851,834 | 62.93 | 120.45 | 85.11 | 173.46 | 39,330 at 9,931 s |
+| seed 2 | 826,345 | 61.79 | 101.50 | 90.20 | 156.96 | 27,996 at 9,808 s |
+| seed 3 | 825,671 | 57.88 | 116.96 | 92.79 | 173.88 | 23,773 at 9,855 s |
+| seed 1, `--no-tmdriv` | 766,067 | 50.07 | 97.22 | 89.81 | 111.42 | 18,389 at 10,240 s |
+
+The clock figures are the placer's estimates in MHz. The queue of every variant fell by 2,000 to 3,000 arcs per
+1,000 s in its last hour, so none would have finished inside the working session, and all were stopped at its
+end. Without timing-driven placement the wire is 10% shorter and the queue the shortest, at the cost of the
+estimates. Run 10, run 11's three static seeds and its untimed variant are the attempts so far to route the
+image at 84% fill in one session. The cause is the fill (run 9 at 74% reached 342 overused wires in 10,845 s),
+so the remedy is area in the lanes (8,661 COMB per lane against the estimate of 5,000), not router settings.
+
+Not run: any routed figure, hold check or placement picture of the image with every unit.
