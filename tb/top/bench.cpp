@@ -298,6 +298,14 @@ int64_t Bench::unwrap_window(uint16_t window) const {
     return window_base_ + delta;
 }
 
+int64_t Bench::unwrap_window(uint16_t window, uint64_t seen_at) const {
+    if (!time_base.known) return unwrap_window(window);
+    int64_t sample = time_base.sample_at(seen_at);
+    int64_t current = sample >= 0 ? sample / 150 : -((149 - sample) / 150);
+    int16_t delta = static_cast<int16_t>(window - static_cast<uint16_t>(current));
+    return current + delta;
+}
+
 Transaction Bench::write(uint32_t address_value, uint32_t data) {
     Transaction result = host->write(address_value, data);
     uint32_t region = address_value >> 24;

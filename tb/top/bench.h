@@ -218,8 +218,12 @@ public:
               uint64_t* duration = nullptr);
     std::optional<std::array<uint32_t, grassbird::kCounterCount>> read_counters(int lane);
 
-    // global sample number of the first sample of a published window
+    // Global window of a 16-bit window number. The first form takes the one
+    // nearest the calibration, so it holds for 32,768 windows after it. The
+    // second takes the one nearest the window in progress when the number was
+    // seen at a port, which holds for runs of any length.
     int64_t unwrap_window(uint16_t window) const;
+    int64_t unwrap_window(uint16_t window, uint64_t seen_at) const;
     void dump_coverage();
 
 private:

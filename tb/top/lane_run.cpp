@@ -90,8 +90,9 @@ bool start_lane(Bench& bench, LaneRun& run) {
                              !probe.found ? "no probe on the output port of lane " + std::to_string(run.lane)
                                           : seen ? "" : "no step published within 4 us of RUN"))
         return false;
-    run.first_window = bench.unwrap_window(probe.published[published].window);
-    run.published_at = probe.published[published].time;
+    const PublishedStep& first = probe.published[published];
+    run.first_window = bench.unwrap_window(first.window, first.time);
+    run.published_at = first.time;
 
     // the delayed waveform must start after now
     uint64_t earliest = UINT64_MAX;
@@ -168,7 +169,7 @@ LaneOutcome finish_lane(Bench& bench, LaneRun& run, const std::string& tag) {
     std::vector<int> offsets(static_cast<size_t>(std::max(run.steps, 0)), 0);
     {
         std::map<int64_t, const StepStart*> start_of;
-        for (auto& start : probe.starts) start_of[bench.unwrap_window(start.window)] = &start;
+        for (auto& start : probe.starts) start_of[bench.unwrap_window(start.window, start.time)] = &start;
         std::map<int, int> histogram;
         std::string detail;
         for (int k = 0; k < run.steps; ++k) {
@@ -215,7 +216,7 @@ LaneOutcome finish_lane(Bench& bench, LaneRun& run, const std::string& tag) {
         std::vector<uint32_t> pending;
         for (auto& record : probe.records) {
             if (record.word & 0x20000) {
-                actual[bench.unwrap_window(static_cast<uint16_t>(record.word))] = pending;
+                actual[bench.unwrap_window(static_cast<uint16_t>(record.word), record.time)] = pending;
                 pending.clear();
             } else {
                 pending.push_back(record.word);
@@ -241,7 +242,7 @@ LaneOutcome finish_lane(Bench& bench, LaneRun& run, const std::string& tag) {
     // published outputs at the lane port
     {
         std::map<int64_t, const PublishedStep*> actual;
-        for (auto& step : probe.published) actual[bench.unwrap_window(step.window)] = &step;
+        for (auto& step : probe.published) actual[bench.unwrap_window(step.window, step.time)] = &step;
         std::string detail;
         for (int k = 0; k < windows && detail.empty(); ++k) {
             auto found = actual.find(run.first_window + k);
@@ -318,10 +319,10 @@ LaneOutcome finish_lane(Bench& bench, LaneRun& run, const std::string& tag) {
         // every differing word with the step's cycles and port times
         std::map<int64_t, uint64_t> publish_time, pop_time;
         if (options.verbose) {
-            for (auto& step : probe.published) publish_time[bench.unwrap_window(step.window)] = step.time;
+            for (auto& step : probe.published) publish_time[bench.unwrap_window(step.window, step.time)] = step.time;
             for (auto& record : probe.records)
                 if (record.word & 0x20000)
-                    pop_time[bench.unwrap_window(static_cast<uint16_t>(record.word))] = record.time;
+                    pop_time[bench.unwrap_window(static_cast<uint16_t>(record.word), record.time)] = record.time;
         }
         for (int k = 0; k < windows && options.verbose; ++k) {
             size_t index = first + best_offset + k;

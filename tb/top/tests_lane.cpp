@@ -552,7 +552,8 @@ void test_directed(const Options& options, Results& results) {
             if (&run == &runs[lane] && event_window[lane] >= 0) {
                 auto& published = bench.probes[lane].published;
                 bool seen = false;
-                for (auto& step : published) seen |= bench.unwrap_window(step.window) == run.first_window + event_window[lane];
+                for (auto& step : published)
+                    seen |= bench.unwrap_window(step.window, step.time) == run.first_window + event_window[lane];
                 results.check(outcome.read && outcome.counters[grassbird::kEvents] >= 3 && seen,
                               "directed.three_events." + run.name,
                               "EVENTS " + std::to_string(outcome.counters[grassbird::kEvents]) + ", RETRIES " +

@@ -309,7 +309,7 @@ void test_monitors(const Options& options, Results& results) {
     uint64_t previous = 0;
     for (auto& record : bench.probes[INTERLOCK_LANE].records) {
         if (!(record.word & 0x20000)) continue;
-        int64_t window = bench.unwrap_window(static_cast<uint16_t>(record.word));
+        int64_t window = bench.unwrap_window(static_cast<uint16_t>(record.word), record.time);
         for (auto& span : high_spans)
             if (span.first < record.time && span.second > previous) {
                 forced.push_back(window + 1);
@@ -393,7 +393,8 @@ void test_monitors(const Options& options, Results& results) {
         uint64_t snapshot_end = sample.time - static_cast<uint64_t>(2 * SOLVE_PERIOD_PS);
         while (next_published < published.size() &&
                published[next_published].time + static_cast<uint64_t>(4 * SOLVE_PERIOD_PS) < snapshot_end) {
-            evaluated = bench.unwrap_window(published[next_published].window) - trigger_run.first_window;
+            const PublishedStep& step = published[next_published];
+            evaluated = bench.unwrap_window(step.window, step.time) - trigger_run.first_window;
             ++next_published;
         }
         if (evaluated < 0 || evaluated >= static_cast<int64_t>(model.steps.size())) continue;
