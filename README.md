@@ -185,11 +185,13 @@ target reached. The known issues that follow list everything else.
 19. **Trigger pins leave from fabric registers.** Yosys merges an I/O-cell copy with the monitors' own register,
     which then cannot be packed, so the trigger pins have no fixed pad timing. A scope trigger at 1 µs steps needs
     none, and the status outputs are untimed for the same reason (`doc/spec/io_timing.rst`).
-20. **Full-length top-level runs fail in three groups.** `GRASSBIRD_LONG=1 pytest -n 8 tests/test_top.py` at
-    commit 31c5567 (28 min) passed 23 and failed the groups `cases` (10 checks), `directed` (24) and `cable` (4):
-    sampler records, published outputs and counters differ from the model from the first windows, and the DAC
-    receiver sees no load pulse. The `directed` group fails the same way in its long mode on the tree before the
-    timing fixes and on the tree before the new units (both with `--long --full-load`), and without
-    `--full-load` on the final tree, so the fault lies in the long mode of the testbench or in RTL older than this
-    work, not in the new units. The cause is not found. The long runs of the capture, capture_faults, monitors and
-    flash groups pass, and so does every group in its CI length.
+20. **Full-length top-level runs still miss DAC words in two networks.** Commit abb48f9 unwraps the 16-bit
+    window numbers against the window in progress when a probe saw them, which removed the earlier failures from
+    the first windows. With that commit, `Vgrassbird_top --tests <group> --long --full-load` was run for the
+    `cases` (1,021 s), `directed` (1,230 s) and `cable` (953 s) groups, three at a time on three cores. Every check
+    passed except `dac_words` of inverter_rl (window 2,835, channel 4, 0xa42a against 0xa431, 6 words differ) and
+    bridge_rc (window 3,296, channel 8, 0xc791 against 0xc790, 4 words differ), in each group that runs those
+    networks, and the known `three_events_pattern` miss of item 4. Published outputs and sampler records match
+    the model in those windows, so the difference arises after the lane port. A step published after the
+    snapshot (item 6) is the likely cause, but this was not confirmed. The cause is not found, and the RTL is
+    unchanged. The CI-length suite at the same commit passed (25 passed, 1 expected failure, 289 s).
