@@ -147,7 +147,7 @@ FAULTS = [
     ("capture_record.sv", "assign gap_stops     = recording && !syncing && head_gap;",
      "assign gap_stops     = 1'b0;", "overflow"),
     ("capture_record.sv", "if (!torn && !(write_data_take && !word_valid))", "if (1'b1)", "solve_reset"),
-    ("capture_sampler.sv", "word <= shifted[35] ? 16'h8000 : 16'h7FFF;", "word <= shifted[35] ? 16'h8000 : 16'h7FFE;",
+    ("capture_sampler.sv", "word <= shifted_sign ? 16'h8000 : 16'h7FFF;", "word <= shifted_sign ? 16'h8000 : 16'h7FFE;",
      "single"),
     ("quantity_snapshot.sv", "assign write_bank[lane] = ~current.bank;", "assign write_bank[lane] = current.bank;",
      "single"),
@@ -177,3 +177,48 @@ def test_planted_fault_is_caught(name, original, planted, scenario, tmp_path):
     (sources / name).write_text(text.replace(original, planted))
     result, found = run_scenarios(tmp_path / "build", sources, [scenario])
     assert found.get(scenario) == "FAIL", f"planted fault was not caught: {result.stdout}"
+
+
+# ----------------------------------------------------------------------------
+# Channel formats
+# ----------------------------------------------------------------------------
+# The sampler alone against the format rule, on every amount of both formats
+# and on values sign-extended from every width.
+FORMAT_BENCH = ROOT / "tb" / "capture" / "tb_capture_format.sv"
+
+
+def run_format_bench(build, sampler):
+    build.mkdir(parents=True, exist_ok=True)
+    result = subprocess.run([tool("verilator"), "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                             "--top-module", "tb_capture_format", "-Mdir", str(build / "obj"),
+                             str(FORMAT_BENCH), str(sampler), str(COMMON / "sync_bit.sv")],
+                            capture_output=True, text=True, timeout=600)
+    assert result.returncode == 0, (result.stdout + result.stderr)[-3000:]
+    result = subprocess.run([str(build / "obj" / "Vtb_capture_format")], capture_output=True, text=True,
+                            timeout=600)
+    return result.stdout + result.stderr
+
+
+def test_formats(tmp_path):
+    text = run_format_bench(tmp_path, CAPTURE / "capture_sampler.sv")
+    assert re.search(r"^PASS tb_capture_format", text, re.MULTILINE), text[-3000:]
+
+
+FORMAT_FAULTS = [
+    ("format_reach <= format_field[1] ? 20'd0 : 20'hF_FFFF << format_amount[1];",
+     "format_reach <= format_field[1] ? 20'd0 : 20'hF_FFFE << format_amount[1];"),
+    ("by_4[bit_index] = amount[2] ? by_8[bit_index + 4] : by_8[bit_index];",
+     "by_4[bit_index] = amount[2] ? by_8[bit_index + 3] : by_8[bit_index];"),
+    ("else            format_amount[0] <= scaled_past ? 6'd20 : requested;",
+     "else            format_amount[0] <= scaled_past ? 6'd19 : requested;"),
+]
+
+
+@pytest.mark.parametrize("original,planted", FORMAT_FAULTS)
+def test_format_fault_is_caught(original, planted, tmp_path):
+    text = (CAPTURE / "capture_sampler.sv").read_text()
+    assert text.count(original) == 1, f"fault site not found: {original}"
+    sampler = tmp_path / "capture_sampler.sv"
+    sampler.write_text(text.replace(original, planted))
+    result = run_format_bench(tmp_path / "build", sampler)
+    assert re.search(r"^FAIL tb_capture_format", result, re.MULTILINE), result[-3000:]

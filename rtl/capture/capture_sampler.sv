@@ -95,12 +95,24 @@ module capture_sampler #(
     // Read pipeline
     // ------------------------------------------------------------------------
     // Setting read, snapshot request, two cycles of snapshot latency, shift,
-    // then saturate or mask.
+    // then saturate. The amount is clamped as the setting is read, and the
+    // bits that a scaled word must match against the sign are marked one
+    // cycle before the value arrives.
     logic        setting_valid;
     logic [15:0] setting;
+    logic [5:0]  requested;
+    logic        field_past;
+    logic        scaled_past;
     logic [2:0]  format_valid;
-    logic        format_field [3];
+    logic        format_field  [3];
     logic [5:0]  format_amount [3];
+    logic [19:0] format_reach;
+
+    // Limits 35 and 20 are decoded by hand, because yosys maps a compare
+    // with a constant onto a carry chain.
+    assign requested   = setting[15:10];
+    assign field_past  = requested[5] & (requested[4] | requested[3] | requested[2]);
+    assign scaled_past = requested[5] | (requested[4] & (requested[3] | (requested[2] & (requested[1] | requested[0]))));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -115,26 +127,61 @@ module capture_sampler #(
     end
 
     always_ff @(posedge clk) begin
-        setting          <= channel_table[channel];
-        read_lane        <= setting[2:0];
-        read_index       <= setting[8:3];
-        format_field[0]  <= setting[9];
-        format_amount[0] <= setting[15:10];
+        setting         <= channel_table[channel];
+        read_lane       <= setting[2:0];
+        read_index      <= setting[8:3];
+        format_field[0] <= setting[9];
+        if (setting[9]) format_amount[0] <= field_past  ? 6'd35 : requested;
+        else            format_amount[0] <= scaled_past ? 6'd20 : requested;
         for (int stage = 1; stage < 3; stage++) begin
             format_field[stage]  <= format_field[stage-1];
             format_amount[stage] <= format_amount[stage-1];
         end
+        format_reach <= format_field[1] ? 20'd0 : 20'hF_FFFF << format_amount[1];
     end
 
-    // A scaled channel shifts arithmetically by at most 20 and saturates to
-    // 16 bits. A bit field shifts in zeros and keeps the low 16 bits.
-    logic        shifted_valid;
-    logic        shifted_field;
-    logic [35:0] shifted;
+    // ------------------------------------------------------------------------
+    // Window shift
+    // ------------------------------------------------------------------------
+    // Only the 16 bits of the word are shifted into place. Above bit 35 the
+    // value is filled with its sign (scaled) or zeros (bit field). An amount
+    // of 32 or more is a bit field, so its fill is zero.
+    logic        fill;
     logic [5:0]  amount;
+    logic [46:0] by_32;
+    logic [30:0] by_16;
+    logic [22:0] by_8;
+    logic [18:0] by_4;
+    logic [16:0] by_2;
+    logic [15:0] by_1;
 
-    assign amount = format_field[2] ? ((format_amount[2] > 6'd35) ? 6'd35 : format_amount[2])
-                                    : ((format_amount[2] > 6'd20) ? 6'd20 : format_amount[2]);
+    assign fill   = ~format_field[2] & read_value[35];
+    assign amount = format_amount[2];
+
+    always_comb begin
+        for (int bit_index = 0; bit_index < 47; bit_index++) begin
+            if (bit_index < 4)       by_32[bit_index] = amount[5] ? read_value[bit_index + 32] : read_value[bit_index];
+            else if (bit_index < 36) by_32[bit_index] = read_value[bit_index] & ~amount[5];
+            else                     by_32[bit_index] = fill;
+        end
+        for (int bit_index = 0; bit_index < 31; bit_index++)
+            by_16[bit_index] = amount[4] ? by_32[bit_index + 16] : by_32[bit_index];
+        for (int bit_index = 0; bit_index < 23; bit_index++)
+            by_8[bit_index] = amount[3] ? by_16[bit_index + 8] : by_16[bit_index];
+        for (int bit_index = 0; bit_index < 19; bit_index++)
+            by_4[bit_index] = amount[2] ? by_8[bit_index + 4] : by_8[bit_index];
+        for (int bit_index = 0; bit_index < 17; bit_index++)
+            by_2[bit_index] = amount[1] ? by_4[bit_index + 2] : by_4[bit_index];
+        for (int bit_index = 0; bit_index < 16; bit_index++)
+            by_1[bit_index] = amount[0] ? by_2[bit_index + 1] : by_2[bit_index];
+    end
+
+    // A scaled word saturates when a bit from 15 + amount to 34 differs from
+    // the sign.
+    logic        shifted_valid;
+    logic [15:0] shifted;
+    logic        shifted_sign;
+    logic        shifted_over;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -147,12 +194,11 @@ module capture_sampler #(
     end
 
     always_ff @(posedge clk) begin
-        shifted_field <= format_field[2];
-        if (format_field[2]) shifted <= read_value >> amount;
-        else                 shifted <= 36'($signed(read_value) >>> amount);
-        if (shifted_field)                                              word <= shifted[15:0];
-        else if (shifted[35:15] == '0 || shifted[35:15] == '1)          word <= shifted[15:0];
-        else                                                            word <= shifted[35] ? 16'h8000 : 16'h7FFF;
+        shifted      <= by_1;
+        shifted_sign <= read_value[35];
+        shifted_over <= |((read_value[34:15] ^ {20{read_value[35]}}) & format_reach);
+        if (!shifted_over) word <= shifted;
+        else               word <= shifted_sign ? 16'h8000 : 16'h7FFF;
     end
 
     // ------------------------------------------------------------------------
