@@ -244,18 +244,18 @@ Resources and timing
 --------------------
 
 The resources of the two parts, placed and routed alone on seeds 1 to 3 (run record ``runs/ooc/capture.md``,
-``capture_unit`` at commit 6042a8b, ``quantity_snapshot`` at commit 6741179), are given in the following table
-with the lowest frequency of the three seeds.
+``capture_unit`` at commit 6042a8b, ``quantity_snapshot`` with its OR-merged read port), are given in the
+following table with the lowest frequency of the three seeds.
 
 =====================  ======  ======  =====  ======================================
 Part                   COMB    FF      EBR    Lowest Fmax, target
 =====================  ======  ======  =====  ======================================
 ``capture_unit``       2,287   1,272   3      mem 145.54 of 133, solve 127.31 of 120
-``quantity_snapshot``  1,476   928     6      solve 141.44 of 120
-Total                  3,763   2,200   9
+``quantity_snapshot``  1,371   924     6      solve 156.23 of 120
+Total                  3,658   2,196   9
 =====================  ======  ======  =====  ======================================
 
-The EBR budget of the specification (12) is met. Its LUT budget for capture (2,800) is missed by 963.
+The EBR budget of the specification (12) is met. Its LUT budget for capture (2,800) is missed by 858.
 
 Interface notes
 ---------------

@@ -223,8 +223,6 @@ module quantity_snapshot #(
     logic       address_valid;
     logic [5:0] address;
     logic [2:0] address_lane;
-    logic       value_zero;
-    logic [2:0] value_lane;
     logic       lane_in_range;
     logic [4:0] read_slot;
     tag_t       tag;
@@ -244,8 +242,6 @@ module quantity_snapshot #(
                       && (last_taken ? tag.last_ok : tag.before_ok);
         address       <= {last_taken ? tag.bank : ~tag.bank, read_slot};
         address_lane  <= read_lane;
-        value_zero    <= ~address_valid;
-        value_lane    <= address_lane;
     end
 
     // read_enable only qualifies the request, every cycle reads
@@ -254,17 +250,28 @@ module quantity_snapshot #(
     assign unused_enable = read_enable;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    logic [35:0] lane_value [LANES];
+    // The store of every lane not read returns zero through its output
+    // reset, so the lanes are merged with an OR in place of a multiplexer.
+    logic [35:0]      lane_value [LANES];
+    logic [LANES-1:0] lane_read;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) lane_read[lane] = address_valid && address_lane == 3'(lane);
+    end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : stores
         (* ram_style = "block" *) logic [35:0] store [64];
 
         always_ff @(posedge clk) begin
             if (word_valid[lane]) store[{write_bank[lane], word_slot[lane]}] <= word_value[lane];
-            lane_value[lane] <= store[address];
+            if (lane_read[lane]) lane_value[lane] <= store[address];
+            else                 lane_value[lane] <= '0;
         end
     end
 
-    assign read_value = value_zero ? '0 : lane_value[(32'(value_lane) < LANES) ? value_lane : 3'd0];
+    always_comb begin
+        read_value = '0;
+        for (int lane = 0; lane < LANES; lane++) read_value = read_value | lane_value[lane];
+    end
 
 endmodule

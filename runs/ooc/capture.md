@@ -59,6 +59,22 @@ seed 1  clk: 8.96 ns (2.19 logic, 6.76 routing)
 The scrub now registers its decision and writes one cycle after its read, and a word in that cycle takes
 precedence (commit 6741179). The table above is that version.
 
+## Snapshot read port
+
+The snapshot chose the read lane's block RAM word with a six-way multiplexer behind the RAM outputs, and zeroed
+it for an unmapped or stale index. Every store now loads zero through the block RAM's synchronous output reset
+when it is not the lane read, so the six outputs are merged with an OR. A valid address always names a lane
+below six, so the read value is the same on every cycle. The three seeds were run again with the commands above,
+before the change at commit c0e67a6 (seed 1 only) and after it.
+
+| Version | Seed 1 | Seed 2 | Seed 3 | COMB | FF | LUT4 | EBR |
+|---|---|---|---|---|---|---|---|
+| c0e67a6 | 141.44 | -- | -- | 1,476 | 928 | 990 | 6 |
+| OR-merged read port | 156.23 | 160.80 | 157.13 | 1,371 | 924 | 885 | 6 |
+
+The snapshot loses 105 COMB and meets 120 MHz with at least 1.93 ns of slack on every seed. Its CCU2C, DPR16X4
+and EBR counts do not change.
+
 ## Worst paths left
 
 ```
@@ -71,7 +87,7 @@ seed 3  clk_solve: 7.86 ns (2.45 logic, 5.41 routing)
 ## Resources
 
 Together the two parts take 3,763 COMB and 9 EBR against the specification's 2,800 LUTs and 12 EBR for capture,
-so the LUT figure is missed by 963. The synthesized counts (`synth_ecp5 -nowidelut`) are 1,489 LUT4, 240 CCU2C
+so the LUT figure is missed by 963. With the OR-merged snapshot read port they take 3,658, missed by 858. The synthesized counts (`synth_ecp5 -nowidelut`) are 1,489 LUT4, 240 CCU2C
 and 34 DPR16X4 for `capture_unit`, and 990 LUT4, 56 CCU2C and 48 DPR16X4 for the snapshot. The largest parts of
 `capture_unit` are the 48-bit write, accepted and trigger counts, the register read multiplexer and the 36-bit
 shifter.
