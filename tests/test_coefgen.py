@@ -322,7 +322,7 @@ def test_change_columns_scaled(generators):
         for i in range(n):
             row = data.row_values[(coefgen.ROLE_STATE, i)]
             expected = data.g1[i] * network.sources[0].full_scale / network.states[i].full_scale / 256.0
-            assert row[n + m] == pytest.approx(expected, rel=1e-12, abs=1e-18)
+            assert row[n + m] == pytest.approx(expected, rel=1e-12, abs=coefgen.CLEAN_TOLERANCE)
 
 
 def test_fast_source_refused():
