@@ -29,9 +29,9 @@ GROUPS = ["unit", "link", "link_faults", "drift", "cable", "cases", "latency", "
 PLANTS = {
     "crc,block": ("unit", ["unit.crc_check_value", "unit.block_reply_parser"]),
     "retry": ("link_faults", ["link.lost_ack_not_executed_twice"]),
-    "dac,counter,record,output,latency": (
+    "dac,counter,record,output,latency,output_late": (
         "latency", ["latency.dac_words", "latency.counters", "latency.sampler_records",
-                    "latency.published_outputs", "latency.gate_edge_to_load_pulse"]),
+                    "latency.published_outputs", "latency.gate_edge_to_load_pulse", "latency.output_late"]),
     "dac_reset": ("resets", ["resets.dac_interface", "reset.mem.cut_frame.dac_after"]),
     "latency": ("phase_drift", ["phase_drift.latency"]),
     "sdram,capture_word,capture_trigger,capture_registers": (

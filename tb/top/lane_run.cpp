@@ -14,7 +14,16 @@
 
 namespace {
 
+constexpr uint32_t OUTPUT_LATE = 0x88;
+constexpr int EARLIEST_START_PHASE = 4;
+constexpr int LAST_VALID_PHASE = 84;
+
 std::string window_text(int64_t window) { return "window " + std::to_string(window); }
+
+// output_valid after phase 84 misses the snapshot of phase 85
+bool published_late(const grassbird::StepResult& step) {
+    return EARLIEST_START_PHASE + step.start_offset + step.cycles > LAST_VALID_PHASE;
+}
 
 }  // namespace
 
@@ -75,6 +84,11 @@ bool load_lane(Bench& bench, LaneRun& run) {
 bool start_lane(Bench& bench, LaneRun& run) {
     LaneProbe& probe = bench.probes[run.lane];
     bench.gates->set(run.lane, run.changes.front().vector);
+    Transaction late = bench.host->read(address::source(run.lane, OUTPUT_LATE));
+    if (!bench.results.check(late.answered && late.status == status::OK, run.name + ".output_late_read",
+                             late.answered ? status::name(late.status) : "no reply"))
+        return false;
+    run.output_late_before = late.data;
     bench.kernel->run_for(2 * US);
     size_t published = probe.published.size();
 
@@ -263,14 +277,23 @@ LaneOutcome finish_lane(Bench& bench, LaneRun& run, const std::string& tag) {
 
     // DAC words at the pins, every channel of the lane in every window
     {
+        // A step published after the snapshot leaves the outputs of the step
+        // before it in the snapshot, as the output crossing specifies.
         auto channels = grassbird::default_dac_channels();
         std::vector<std::array<uint16_t, 4>> want(windows);
-        for (int k = 0; k < windows; ++k)
+        int late_windows = 0;
+        for (int k = 0; k < windows; ++k) {
+            int shown = k > 0 && published_late(expected.steps[k]) ? k - 1 : k;
+            late_windows += shown != k;
             for (int o = 0; o < 4; ++o) {
                 auto& channel = channels[4 * run.lane + o];
-                want[k][o] = grassbird::dac_word(expected.steps[k].output[channel.output], channel.gain,
+                want[k][o] = grassbird::dac_word(expected.steps[shown].output[channel.output], channel.gain,
                                                  channel.offset);
             }
+        }
+        if (late_windows)
+            results.note(name + ": windows whose step was published after the snapshot, showing the step before: " +
+                         std::to_string(late_windows));
         if (planted(options, "dac")) want[windows / 2][0] ^= 0x0001;
 
         // the load pulse of window 0 comes load_delay after it ends; without
@@ -372,6 +395,20 @@ LaneOutcome finish_lane(Bench& bench, LaneRun& run, const std::string& tag) {
                       (*counters)[grassbird::kRetries], (*counters)[grassbird::kCutFourth],
                       (*counters)[grassbird::kCutRetry], (*counters)[grassbird::kCutCycles]);
         results.note(text);
+    }
+
+    // OUTPUT_LATE counts a late step only when the step before it was
+    // published in its own window
+    {
+        uint32_t want = 0;
+        for (size_t k = 1; k < expected.steps.size(); ++k)
+            want += published_late(expected.steps[k]) && !published_late(expected.steps[k - 1]);
+        if (planted(options, "output_late")) ++want;
+        Transaction late = bench.host->read(address::source(run.lane, OUTPUT_LATE));
+        uint32_t counted = late.data - run.output_late_before;
+        results.check(late.answered && late.status == status::OK && counted == want, name + ".output_late",
+                      "OUTPUT_LATE " + std::to_string(run.output_late_before) + " to " + std::to_string(late.data) +
+                          ", expected " + std::to_string(want) + " more");
     }
 
     Transaction lane_status = bench.host->read(address::lane(run.lane, lane_register::STATUS));

@@ -22,6 +22,7 @@ struct LaneRun {
     int64_t first_window = -1;         // global window of model window 0
     uint64_t published_at = 0;
     int steps = 0;
+    uint32_t output_late_before = 0;   // OUTPUT_LATE of the lane before RUN
 };
 
 // image, legs and gates of build/cases/<name>, or an error message
