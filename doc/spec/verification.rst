@@ -101,7 +101,8 @@ drift               Link traffic with stalls at +1,000 and -1,000 ppm and 400 ps
                     jitter of the usb clock
 cases               Buck, inverter and diode bridge on lanes 0 to 2 against the model:  DR-1, DR-2,
                     sampler records, published outputs, every DAC word of every step,   DR-3
-                    counters, STATUS and SWITCH_VECTOR after a halt, events per step
+                    counters, OUTPUT_LATE, STATUS and SWITCH_VECTOR after a halt,
+                    events per step
 cable               Cable pull in the middle of a request and of a reply, an idle       DR-5
                     pull, link resumes without reset or new session, load pulse every
                     1 us throughout, and the running lane bit-exact over the run
@@ -164,6 +165,13 @@ flash               READ_ID, erase of a 4 KB sector of the update region, progra
                     golden region refused with nothing sent to the flash, COMPLETED
 ==================  ==================================================================  ===========
 
+A step whose ``output_valid`` comes after solve phase 84 misses the snapshot of phase 85, and its window's DAC
+words are those of the step before it (Output crossing of the I/O Timing section). The model's cycle count and
+start offset put ``output_valid`` in phase ``4 + s + cycles``, and where that exceeds 84 the DAC check expects
+the words of the step before. Over a run the lane's OUTPUT_LATE must grow by exactly the late steps whose step
+before was published in time, which is the counting rule of the crossing. The log gives the number of windows
+whose words come from the step before.
+
 The three-event steps are found with the model. The model runs the case window by window, and in every window
 without records of its own a copy of the lane tries three gate edges at random samples, with the case's vector
 restored in sample 0 of the next window. The first trial that takes three events and a retry in its step is
@@ -212,16 +220,16 @@ phase. The interlock test drives the pin low in sample 75 of window ``k``. The g
 a window whether the next window is forced, so the first forced window is ``k + 1``, and the test accepts
 ``k`` or ``k + 1`` as the monitors section allows.
 
-Every check is shown to fail on a bad expectation. A planted run flips one bit of one expected DAC word, adds
-one to an expected counter, adds a record to an expected window, flips one bit of an expected published output,
-lowers the latency limit to 1 us, expects the wrong CRC check value, expects a count that a re-executed
-COUNTER_CLEAR would give, and hides from the DAC receiver the whole frame that follows a cut one. For the
-capture, monitor and flash groups it tightens tRCD of the SDRAM model to 30 ns, lowers the flash model's
-shortest clock period to 1 us, expects the window word of a step from the wrong bit, a trigger one step late, a
-trigger pin change one phase late and the first forced window one earlier, changes one bit of the flash page,
-and gives the host check a ring twice its size. A further plant per group adds one to an expected register
-value or count of every other check, or gives the host a write count of zero, so that each block is asked for
-as unwritten. The wrapper fails unless each named check reports FAIL in its planted run.
+Every check is shown to fail on a bad expectation. A planted run flips one bit of one expected DAC word, adds one
+to an expected counter and to the expected OUTPUT_LATE growth, adds a record to an expected window, flips one bit
+of an expected published output, lowers the latency limit to 1 us, expects the wrong CRC check value, expects a
+count that a re-executed COUNTER_CLEAR would give, and hides from the DAC receiver the whole frame that follows a
+cut one. For the capture, monitor and flash groups it tightens tRCD of the SDRAM model to 30 ns, lowers the flash
+model's shortest clock period to 1 us, expects the window word of a step from the wrong bit, a trigger one step
+late, a trigger pin change one phase late and the first forced window one earlier, changes one bit of the flash
+page, and gives the host check a ring twice its size. A further plant per group adds one to an expected register
+value or count of every other check, or gives the host a write count of zero, so that each block is asked for as
+unwritten. The wrapper fails unless each named check reports FAIL in its planted run.
 
 Image loading
 -------------
@@ -329,9 +337,11 @@ its halt. An event whose pass the budget check would cut is not taken and not co
 runs resolves more than two events and CUT_CYCLES counts those steps. bridge_rc has no event in the first 1,000
 windows, because its source starts at zero phase and first exceeds the capacitor's initial 300 V after 3.75 ms.
 
-The 1,000-window run passes every check. The 20,000-window run fails ``dac_words`` in one window: bridge_rc
-window 3296, a step of 88 cycles whose last pass divides and which publishes 1,066.7 ns after the window end,
-past the snapshot. The budget check leaves out divisions, as the Step deadline section states. At commit d113625,
-before the record intake took a word every cycle and before the step deadline counted from the window, the same
-run had 100 such windows (98 late tokens behind records of the last samples, and steps of 85 and 97 cycles).
+The 1,000-window run passes every check. The 20,000-window run failed ``dac_words`` in one window: bridge_rc
+window 3296, a step of 88 cycles whose last pass divides and which publishes 1,066.7 ns after the window end, past
+the snapshot. The budget check leaves out divisions, as the Step deadline section states, and the DACs then show
+the step before. The DAC check has expected those words since commit 5d20ade, and with it the 100,000-window cases
+run passes, with 4 such steps on inverter_rl and 10 on bridge_rc. At commit d113625, before the record intake took
+a word every cycle and before the step deadline counted from the window, the same run had 100 such windows (98
+late tokens behind records of the last samples, and steps of 85 and 97 cycles).
 

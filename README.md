@@ -133,11 +133,12 @@ target reached. The known issues that follow list everything else.
    `(Vin - Vout) / Vout = 3` in the diode turn-off, so 99% within one sample cannot be reached by a 150 MHz sampler
    there (93.5%). The two figures of the specification contradict each other on that network, and the target is
    kept.
-6. **Steps can publish after the budget.** The budget check leaves out divisions, so a step whose last pass
-   divides can end after CYCLE_BUDGET, by nine cycles a division. The top-level cases run over 20,000 windows
-   (commit da15f9e) has one such step, bridge_rc window 3296 at 88 cycles, whose DAC word shows the previous
-   window's value, so that long run fails and stays in. The revised lane's schedule model has an exact check
-   (67,860 scripted steps, none late), but its RTL is not built.
+6. **Steps can publish after the budget.** The budget check leaves out divisions, so a step whose last pass divides
+   can end after CYCLE_BUDGET, by nine cycles a division. Its `output_valid` then misses the snapshot, so for one
+   window the DACs show the step before, as the output crossing specifies, and OUTPUT_LATE counts it. In 100,000
+   windows of the top-level cases run this happens in 4 steps of inverter_rl (one cycle late) and 10 of bridge_rc
+   (nine cycles late), and the testbench expects exactly those words and counts (item 20). The revised lane's
+   schedule model has an exact check (67,860 scripted steps, none late), but its RTL is not built.
 7. **Four-batch images.** The lane reads state and output rows from batch 0 only, so the full-size synthetic
    network does not run on the RTL (an expected failure of the lane test). The model handles it.
 8. **Bridge turn-on needs a retry.** A diode's on mask would name its series partner, but from a listed vector with
@@ -182,19 +183,25 @@ target reached. The known issues that follow list everything else.
     mem reset test runs with the lanes halted. STALE_STEPS counts every step while any lane is halted.
 17. **Quantity snapshot race.** A lane that commits after the snapshot (a step published late, item 6) and then
     sends a number again within about 40 cycles of the next strobe can let capture read that newer, uncommitted
-    word (`doc/spec/capture.rst`).
+    word (`doc/spec/capture.rst`). The DACs read the output crossing, not this snapshot, so the race does not reach
+    them.
 18. **Multiplier model not checked against the tools' model.** The installed yosys ships no simulation model of
     MULT18X18D, so the lane smoke testbench could not be run against one (`runs/lane_smoke/README.md`).
 19. **Trigger pins leave from fabric registers.** Yosys merges an I/O-cell copy with the monitors' own register,
     which then cannot be packed, so the trigger pins have no fixed pad timing. A scope trigger at 1 µs steps needs
     none, and the status outputs are untimed for the same reason (`doc/spec/io_timing.rst`).
-20. **Full-length top-level runs still miss DAC words in two networks.** Commit abb48f9 unwraps the 16-bit
-    window numbers against the window in progress when a probe saw them, which removed the earlier failures from
-    the first windows. With that commit, `Vgrassbird_top --tests <group> --long --full-load` was run for the
-    `cases` (1,021 s), `directed` (1,230 s) and `cable` (953 s) groups, three at a time on three cores. Every check
-    passed except `dac_words` of inverter_rl (window 2,835, channel 4, 0xa42a against 0xa431, 6 words differ) and
-    bridge_rc (window 3,296, channel 8, 0xc791 against 0xc790, 4 words differ), in each group that runs those
-    networks, and the known `three_events_pattern` miss of item 4. Published outputs and sampler records match
-    the model in those windows, so the difference arises after the lane port. A step published after the
-    snapshot (item 6) is the likely cause, but this was not confirmed. The cause is not found, and the RTL is
-    unchanged. The CI-length suite at the same commit passed (25 passed, 1 expected failure, 289 s).
+20. **Full-length top-level runs.** The `dac_words` misses of the long runs at commit abb48f9 were the late steps
+    of item 6, and the testbench expected the wrong words. At commit 18a18a2, `Vgrassbird_top --tests cases --long
+    --full-load --verbose` (2,056 s) still failed on inverter_rl in windows 2,835, 53,665, 60,319 and 80,318 (6
+    words) and on bridge_rc in 4 of its 10 late windows (4 words, the other 6 late windows change no word). Every
+    differing word equalled the word of the step before, and every published output and counter matched the model.
+    Run with the start offset of those steps (1), the model shows in all 14 late steps a last pass in which one
+    crossing monitor divides, and a publish in cycle 80 (inverter_rl) or 88 (bridge_rc) against a budget of 79, so
+    `output_valid` comes after phase 84. The Output Crossing and Step Deadline sections of I/O Timing specify the
+    previous outputs for such a step and say that a division in the last pass is not reserved, so the RTL is as
+    specified and is unchanged. Since commit 5d20ade the DAC check takes the words of the step before wherever the
+    model puts `output_valid` after phase 84, and OUTPUT_LATE must grow by the late steps whose step before was on
+    time (a planted extra count fails it). With that commit the `cases` (1,574 s), `directed` (1,857 s) and `cable`
+    (1,467 s) long runs, three at a time with `--verbose`, passed every check except the known
+    `three_events_pattern` miss of item 4. OUTPUT_LATE grew by 4 on inverter_rl in all three groups and by 10 on
+    bridge_rc in the two that run it.
