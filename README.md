@@ -204,4 +204,6 @@ target reached. The known issues that follow list everything else.
     time (a planted extra count fails it). With that commit the `cases` (1,574 s), `directed` (1,857 s) and `cable`
     (1,467 s) long runs, three at a time with `--verbose`, passed every check except the known
     `three_events_pattern` miss of item 4. OUTPUT_LATE grew by 4 on inverter_rl in all three groups and by 10 on
-    bridge_rc in the two that run it.
+    bridge_rc in the two that run it. The CI-length top-level suite at 5d20ade (`GRASSBIRD_NO_PREBUILD=1 python3
+    -m pytest tests/test_top.py`) gave 25 passed and 1 expected failure in 167 s, with every OUTPUT_LATE check at
+    zero and the planted count caught.
