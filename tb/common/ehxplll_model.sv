@@ -38,6 +38,15 @@ module EHXPLLL #(
     parameter         OUTDIVIDER_MUXB = "DIVB",
     parameter         OUTDIVIDER_MUXC = "DIVC",
     parameter         OUTDIVIDER_MUXD = "DIVD",
+    parameter         CLKOP_TRIM_POL   = "RISING",
+    parameter integer CLKOP_TRIM_DELAY = 0,
+    parameter         CLKOS_TRIM_POL   = "RISING",
+    parameter integer CLKOS_TRIM_DELAY = 0,
+    parameter integer PLL_LOCK_MODE    = 0,
+    parameter integer PLL_LOCK_DELAY   = 200,
+    parameter         REFIN_RESET      = "DISABLED",
+    parameter         SYNC_ENABLE      = "DISABLED",
+    parameter         INT_LOCK_STICKY  = "ENABLED",
     parameter integer LOCK_CYCLES   = 16
 ) (
     input  logic CLKI,
