@@ -15,7 +15,6 @@ FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$ald
 RESET_FLOPS = {"$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$dffsr", "$dffsre"}
 STOPS = FLOPS | {"$memrd", "$memrd_v2", "$mem", "$mem_v2", "EHXPLLL", "MULT18X18D"}
 RESET_NAME = re.compile(r"^(rst\w*|\w*_rst_n|\w*_rst|lane_reset)$")
-CHUNK = 400
 
 
 def bit_names(module):
@@ -26,11 +25,6 @@ def bit_names(module):
             if isinstance(bit, int):
                 names[bit].append((name, None if len(bits) == 1 else index + net.get("offset", 0)))
     return names
-
-
-def reference(name, index):
-    text = f"dut.\\{name} "
-    return text if index is None else f"{text}[{index}]"
 
 
 def public(candidates):
@@ -75,6 +69,9 @@ def main():
                 found.append(cell)
                 continue
             for port, bits in cell["connections"].items():
+                # a tristate's data reaches the pin only while enabled, where the pin check sees it
+                if cell["type"] == "$tribuf" and port == "A":
+                    continue
                 if cell["port_directions"].get(port) == "input":
                     stack.extend(b for b in bits if isinstance(b, int))
         return False if stop_at_reset else found
@@ -118,33 +115,11 @@ def main():
             unit = entry[0].split(".")[0]
             groups[(domain, kind, unit)].append(entry)
 
-    # Checker tasks, one reduction per chunk and a name scan on a hit
-    lines = []
-    checks = collections.defaultdict(list)
-    number = 0
-    for (domain, kind, unit), entries in sorted(groups.items()):
-        entries = sorted(set(entries), key=lambda entry: (entry[0], entry[1] or 0))
-        for start in range(0, len(entries), CHUNK):
-            part = entries[start:start + CHUNK]
-            label = f"{domain} {kind} {unit}"
-            lines.append(f"function automatic void scan_{number}();")
-            for name, index in part:
-                text = name if index is None else f"{name}[{index}]"
-                lines.append(f"    if ((^{reference(name, index)}) === 1'bx) report_unknown(\"{label}\", \"{text}\");")
-            lines.append("endfunction")
-            lines.append("")
-            body = ", ".join(reference(name, index) for name, index in part)
-            checks[domain].append(f"    if ((^{{{body}}}) === 1'bx) begin scan_{number}(); found = 1'b1; end")
-            number += 1
-    for domain in DOMAINS.values():
-        lines.append(f"function automatic bit unknown_{domain}();")
-        lines.append("    bit found = 1'b0;")
-        lines.extend(checks[domain])
-        lines.append("    return found;")
-        lines.append("endfunction")
-        lines.append("")
+    # One line per bit, each group's bits together
     with open(args.output, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+        for (domain, kind, unit), entries in sorted(groups.items()):
+            for name, index in sorted(set(entries), key=lambda entry: (entry[0], entry[1] or 0)):
+                handle.write(f"{domain} {kind} {unit} {name} {'-' if index is None else index}\n")
 
     with open(args.summary, "w") as handle:
         handle.write(f"{'domain':8}{'kind':7}{'unit':12}{'bits':>7}\n")

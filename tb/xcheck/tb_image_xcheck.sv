@@ -93,18 +93,16 @@ module tb_image_xcheck;
     );
 
     // ------------------------------------------------------------------------
-    // Unknown reports
+    // Register list
     // ------------------------------------------------------------------------
     int failures = 0;
-    int reports  = 0;
+    int pin_reports  = 0;
+    string register_list;
 
-    function automatic void report_unknown(input string group, input string name);
-        reports++;
-        if (reports <= REPORT_LIMIT)
-            $display("FAIL unknown %s: %s at %0t ps", group, name, $realtime);
-    endfunction
-
-    `include "registers.svh"
+    initial begin
+        if (!$value$plusargs("registers=%s", register_list)) register_list = "registers.list";
+        $unknown_load(register_list, dut);
+    end
 
     // ------------------------------------------------------------------------
     // Registers, each domain from its settle cycle after its reset
@@ -119,7 +117,7 @@ module tb_image_xcheck;
         solve_cycles = (dut.rst_solve_n === 1'b1) ? solve_cycles + 1 : 0;
         if (solve_cycles > SETTLE_CYCLES) begin
             checks++;
-            if (unknown_solve()) failures++;
+            if ($unknown_scan(0) != 0) failures++;
         end
     end
 
@@ -127,7 +125,7 @@ module tb_image_xcheck;
         sample_cycles = (dut.rst_sample_n === 1'b1) ? sample_cycles + 1 : 0;
         if (sample_cycles > SETTLE_CYCLES) begin
             checks++;
-            if (unknown_sample()) failures++;
+            if ($unknown_scan(1) != 0) failures++;
         end
     end
 
@@ -135,7 +133,7 @@ module tb_image_xcheck;
         mem_cycles = (dut.rst_mem_n === 1'b1) ? mem_cycles + 1 : 0;
         if (mem_cycles > SETTLE_CYCLES) begin
             checks++;
-            if (unknown_mem()) failures++;
+            if ($unknown_scan(2) != 0) failures++;
         end
     end
 
@@ -143,7 +141,7 @@ module tb_image_xcheck;
         usb_cycles = (dut.rst_usb_n === 1'b1) ? usb_cycles + 1 : 0;
         if (usb_cycles > SETTLE_CYCLES) begin
             checks++;
-            if (unknown_usb()) failures++;
+            if ($unknown_scan(3) != 0) failures++;
         end
     end
 
@@ -168,8 +166,8 @@ module tb_image_xcheck;
     task automatic check_pins();
         if (pins_armed && (^pins) === 1'bx) begin
             failures++;
-            reports++;
-            if (reports <= REPORT_LIMIT)
+            pin_reports++;
+            if (pin_reports <= REPORT_LIMIT)
                 $display("FAIL unknown pin at %0t ps: dac %h %h %b %b trig %b led %b sdram %b%b%b%b%b%b %h %h %h %h usb %h %b%b%b%b flash %b%b%b%b",
                          $realtime, dac_data, dac_sclk, dac_cs_n, dac_ldac_n, trigger_out, status_led, sdram_clk,
                          sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_addr,
@@ -315,10 +313,11 @@ module tb_image_xcheck;
             $display("FAIL no check ran (%0d checks, pins armed %b)", checks, pins_armed);
             failures++;
         end
+        if ($unknown_summary() != 0) failures++;
         if (failures == 0)
             $display("PASS four-state run of %0.1f us, %0d checks", $realtime / 1.0e6, checks);
         else
-            $display("FAIL %0d failing checks, %0d unknown reports", failures, reports);
+            $display("FAIL %0d failing checks", failures);
         $finish;
     end
 
