@@ -10,7 +10,7 @@ JOBS       ?= 10
 RTL        := $(sort $(wildcard rtl/*/*.sv))
 PRIMITIVES := $(sort $(wildcard tb/common/*_model.sv))
 
-.PHONY: test lint synth pack pnr route-once seeds ooc model accuracy long bitstream flash-image release faults clean
+.PHONY: test lint synth pack pnr route-once seeds ooc model accuracy long xcheck bitstream flash-image release faults clean
 
 test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider -n $(JOBS) tests
@@ -56,6 +56,9 @@ model:
 accuracy:
 	$(PYTHON) tools/accuracy.py --windows 100000
 
+xcheck:
+	GRASSBIRD_XCHECK=1 $(PYTHON) -m pytest -q -p no:cacheprovider -n 2 tests/test_xcheck.py
+
 long:
 	GRASSBIRD_LONG=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_top.py
 	$(MAKE) -C tb/sdram long
@@ -63,7 +66,7 @@ long:
 faults:
 	$(PYTHON) tools/faults.py run
 
-release: model accuracy long ooc seeds bitstream flash-image
+release: model accuracy long xcheck ooc seeds bitstream flash-image
 
 clean:
 	rm -rf build/*

@@ -9,12 +9,14 @@ import json
 import re
 import sys
 
+sys.setrecursionlimit(200000)
+
 DOMAINS = {"clk_solve": "solve", "clk_sample": "sample", "clk_mem": "mem", "usb_clk": "usb"}
 FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$aldff", "$aldffe", "$dffsr",
          "$dffsre"}
 RESET_FLOPS = {"$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$dffsr", "$dffsre"}
 STOPS = FLOPS | {"$memrd", "$memrd_v2", "$mem", "$mem_v2", "EHXPLLL", "MULT18X18D"}
-RESET_NAME = re.compile(r"^(rst\w*|\w*_rst_n|\w*_rst|lane_reset)$")
+RESET_NAME = re.compile(r"^(rst\w*|\w*_rst_n|\w*_rst|\w*arst_n|lane_reset)$")
 
 
 def bit_names(module):
@@ -31,6 +33,108 @@ def public(candidates):
     visible = [entry for entry in candidates if not entry[0].startswith("$")]
     # the deepest name is the register's own, the others are port aliases
     return min(visible, key=lambda entry: (-entry[0].count("."), len(entry[0]))) if visible else None
+
+
+# ----------------------------------------------------------------------------
+# Three-valued evaluation of a reset control with every reset asserted
+# ----------------------------------------------------------------------------
+class ResetEvaluator:
+    def __init__(self, names, driver):
+        self.names = names
+        self.driver = driver
+        self.bits = {}
+        self.cells = {}
+
+    def bit(self, bit):
+        if bit in ("0", "1"):
+            return int(bit)
+        if not isinstance(bit, int):
+            return None
+        if bit not in self.bits:
+            self.bits[bit] = None
+            self.bits[bit] = self.resolve(bit)
+        return self.bits[bit]
+
+    def resolve(self, bit):
+        for name, _ in self.names[bit]:
+            leaf = name.split(".")[-1]
+            if RESET_NAME.match(leaf):
+                return 0 if leaf.endswith("_n") else 1
+        cell = self.driver.get(bit)
+        if cell is None or cell["type"] not in OPERATORS:
+            return None
+        key = id(cell)
+        if key not in self.cells:
+            self.cells[key] = None
+            self.cells[key] = self.evaluate(cell)
+        output = cell["connections"]["Y"]
+        return self.cells[key][output.index(bit)]
+
+    def operand(self, cell, port, width):
+        bits = [self.bit(bit) for bit in cell["connections"][port]]
+        signed = int(cell["parameters"].get(f"{port}_SIGNED", "0"), 2)
+        fill = bits[-1] if signed and bits else 0
+        return (bits + [fill] * width)[:width]
+
+    def evaluate(self, cell):
+        kind = cell["type"]
+        width = len(cell["connections"]["Y"])
+        if kind == "$mux":
+            a, b = self.operand(cell, "A", width), self.operand(cell, "B", width)
+            select = self.bit(cell["connections"]["S"][0])
+            if select is not None:
+                return b if select else a
+            return [x if x == y else None for x, y in zip(a, b)]
+        if kind in ("$eq", "$ne"):
+            size = max(len(cell["connections"]["A"]), len(cell["connections"]["B"]))
+            a, b = self.operand(cell, "A", size), self.operand(cell, "B", size)
+            if any(x is not None and y is not None and x != y for x, y in zip(a, b)):
+                equal = 0
+            elif all(x is not None and y is not None for x, y in zip(a, b)):
+                equal = 1
+            else:
+                equal = None
+            value = equal if kind == "$eq" or equal is None else 1 - equal
+            return [value] + [0] * (width - 1)
+        a = self.operand(cell, "A", width if kind in ("$not", "$and", "$or", "$xor") else
+                         len(cell["connections"]["A"]))
+        if kind == "$not":
+            return [None if x is None else 1 - x for x in a]
+        if kind in ("$and", "$or", "$xor"):
+            b = self.operand(cell, "B", width)
+            return [OPERATORS[kind](x, y) for x, y in zip(a, b)]
+        if kind in ("$reduce_or", "$reduce_bool", "$logic_not"):
+            value = reduce_or(a)
+            if kind == "$logic_not":
+                value = None if value is None else 1 - value
+            return [value] + [0] * (width - 1)
+        if kind == "$reduce_and":
+            value = 0 if 0 in a else (1 if None not in a else None)
+            return [value] + [0] * (width - 1)
+        b = reduce_or(self.operand(cell, "B", len(cell["connections"]["B"])))
+        value = OPERATORS["$and" if kind == "$logic_and" else "$or"](reduce_or(a), b)
+        return [value] + [0] * (width - 1)
+
+
+def reduce_or(bits):
+    return 1 if 1 in bits else (0 if None not in bits else None)
+
+
+def and3(x, y):
+    return 0 if 0 in (x, y) else (1 if x == y == 1 else None)
+
+
+def or3(x, y):
+    return 1 if 1 in (x, y) else (0 if x == y == 0 else None)
+
+
+def xor3(x, y):
+    return None if None in (x, y) else x ^ y
+
+
+OPERATORS = {"$and": and3, "$or": or3, "$xor": xor3, "$not": None, "$mux": None, "$eq": None, "$ne": None,
+             "$reduce_or": None, "$reduce_bool": None, "$reduce_and": None, "$logic_not": None,
+             "$logic_and": None, "$logic_or": None}
 
 
 def main():
@@ -53,15 +157,13 @@ def main():
                     if isinstance(bit, int):
                         driver[bit] = cell
 
-    def cone(start, stop_at_reset):
+    def cone(start):
         found, seen, stack = [], set(), [bit for bit in start if isinstance(bit, int)]
         while stack:
             bit = stack.pop()
             if bit in seen:
                 continue
             seen.add(bit)
-            if stop_at_reset and any(RESET_NAME.match(name.split(".")[-1]) for name, _ in names[bit]):
-                return True
             cell = driver.get(bit)
             if cell is None:
                 continue
@@ -74,19 +176,20 @@ def main():
                     continue
                 if cell["port_directions"].get(port) == "input":
                     stack.extend(b for b in bits if isinstance(b, int))
-        return False if stop_at_reset else found
+        return found
 
     # Registers behind the output pins
     pin_bits = []
     for port in module["ports"].values():
         if port["direction"] in ("output", "inout"):
             pin_bits.extend(port["bits"])
-    pin_cells = {id(cell) for cell in cone(pin_bits, False) if cell["type"] in FLOPS}
+    pin_cells = {id(cell) for cell in cone(pin_bits) if cell["type"] in FLOPS}
 
     # Every flop bit by domain and kind
     clock_domain = {}
     for name, domain in DOMAINS.items():
         clock_domain[module["netnames"][name]["bits"][0]] = domain
+    reset = ResetEvaluator(names, driver)
     groups = collections.defaultdict(list)
     unnamed = collections.Counter()
     skipped = collections.Counter()
@@ -98,10 +201,12 @@ def main():
             sys.exit(f"flop on an unknown clock: {cell['connections']['CLK']}")
         if id(cell) in pin_cells:
             kind = "pin"
-        elif cell["type"] in RESET_FLOPS:
-            control = cell["connections"].get("ARST") or cell["connections"].get("SRST") or \
-                cell["connections"].get("SET", []) + cell["connections"].get("CLR", [])
-            kind = "state" if cone(control, True) else None
+        elif cell["type"] in RESET_FLOPS and "ARST" in cell["connections"]:
+            asserted = int(cell["parameters"]["ARST_POLARITY"], 2)
+            kind = "state" if reset.bit(cell["connections"]["ARST"][0]) == asserted else None
+        elif cell["type"] in RESET_FLOPS and "SRST" in cell["connections"]:
+            asserted = int(cell["parameters"]["SRST_POLARITY"], 2)
+            kind = "state" if reset.bit(cell["connections"]["SRST"][0]) == asserted else None
         else:
             kind = None
         if kind is None:

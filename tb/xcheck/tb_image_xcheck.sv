@@ -95,8 +95,8 @@ module tb_image_xcheck;
     // ------------------------------------------------------------------------
     // Register list
     // ------------------------------------------------------------------------
-    int failures = 0;
-    int pin_reports  = 0;
+    int failures    = 0;
+    int pin_reports = 0;
     string register_list;
 
     initial begin

@@ -10,7 +10,7 @@
 
 #define DOMAINS      4
 #define NAME_LENGTH  256
-#define SHOWN_BITS   12
+#define SHOWN_LIMIT  200
 
 static const char *domain_names[DOMAINS] = {"solve", "sample", "mem", "usb"};
 
@@ -33,6 +33,7 @@ typedef struct {
     int       width;
     int       lsb;
     int       words;
+    int       reported;
     PLI_UINT32 *mask;
 } entry_t;
 
@@ -42,6 +43,8 @@ static entry_t *entries;
 static int      entry_count;
 static int      missing;
 static int      loaded;
+static int      shown;
+static double   time_unit_us = 1.0e-6;
 
 typedef struct {
     char      name[NAME_LENGTH];
@@ -140,6 +143,9 @@ static PLI_INT32 load_calltf(PLI_BYTE8 *data)
         missing++;
         return 0;
     }
+    int precision = vpi_get(vpiTimePrecision, NULL);
+    time_unit_us = 1.0;
+    for (int i = precision; i < -6; i++) time_unit_us /= 10.0;
     collect(scope, vpiNet);
     collect(scope, vpiReg);
     qsort(nets, net_count, sizeof *nets, by_name);
@@ -197,7 +203,7 @@ static PLI_INT32 scan_calltf(PLI_BYTE8 *data)
 
     s_vpi_time now = {vpiSimTime, 0, 0, 0};
     vpi_get_time(NULL, &now);
-    double time = (double)now.high * 4294967296.0 + now.low;
+    double time = ((double)now.high * 4294967296.0 + now.low) * time_unit_us;
 
     int unknown = 0;
     int previous_group = -1;
@@ -217,16 +223,16 @@ static PLI_INT32 scan_calltf(PLI_BYTE8 *data)
         entry_t *entry = &entries[i];
         s_vpi_value bits = {vpiVectorVal, {0}};
         vpi_get_value(entry->handle, &bits);
-        int shown = 0;
         for (int word = 0; word < entry->words; word++) {
             PLI_UINT32 unknown_bits = bits.value.vector[word].bval & entry->mask[word];
             if (!unknown_bits) continue;
             unknown += __builtin_popcount(unknown_bits);
             group_unknown = 1;
-            if (!groups[group].failing_checks && shown < SHOWN_BITS) {
-                vpi_printf("FAIL unknown %s: %s at %.0f ps\n", groups[group].label, entry->name, time);
-                shown = SHOWN_BITS;
+            if (!entry->reported && shown < SHOWN_LIMIT) {
+                vpi_printf("FAIL unknown %s: %s from %.3f us\n", groups[group].label, entry->name, time);
+                shown++;
             }
+            entry->reported = 1;
         }
     }
 
@@ -241,10 +247,10 @@ static PLI_INT32 summary_calltf(PLI_BYTE8 *data)
 {
     (void)data;
     int failing = missing + !loaded;
-    vpi_printf("%-28s %7s %8s %14s %14s\n", "group", "bits", "failing", "first ps", "last ps");
+    vpi_printf("%-28s %7s %8s %10s %10s\n", "group", "bits", "failing", "first us", "last us");
     for (int i = 0; i < group_count; i++) {
         group_t *group = &groups[i];
-        vpi_printf("%-28s %7d %8d %14.0f %14.0f\n", group->label, group->bits, group->failing_checks,
+        vpi_printf("%-28s %7d %8d %10.3f %10.3f\n", group->label, group->bits, group->failing_checks,
                    group->first_time, group->last_time);
         if (group->failing_checks) failing++;
     }
