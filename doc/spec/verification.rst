@@ -335,3 +335,44 @@ past the snapshot. The budget check leaves out divisions, as the Step deadline s
 before the record intake took a word every cycle and before the step deadline counted from the window, the same
 run had 100 such windows (98 late tokens behind records of the last samples, and steps of 85 and 97 cycles).
 
+
+Four-state run
+--------------
+
+The four-state run simulates the whole image in Icarus, from power-up through the reset sequence of the clock
+and reset plan and a short host session, and checks that no pin, no register that drives a pin and no register
+with a reset value holds an unknown bit after its reset ends. It is made by ``make xcheck`` outside CI, because
+Icarus takes about 15 minutes to compile the image.
+
+Icarus 13 cannot elaborate the RTL. It rejects ``'{default: ...}`` patterns, functions that return an unpacked
+array, ``string`` parameters passed down the hierarchy and unpacked arrays connected element by element to
+ports, in about 25 places in ten files, most of them in the lane. The image is therefore expanded by yosys
+(``read_slang``, ``proc`` and ``bwmuxmap``) into one flat module of plain Verilog, and no RTL file is changed.
+The expansion keeps every register and memory with its reset, and the primitives are simulated by the models
+of ``tb/common``. Each ``if`` becomes a multiplexer, which gives an unknown result on an unknown select where
+the RTL would take the else branch. A ``case`` becomes a ``casez`` table that takes its default on an unknown
+select, as the RTL does.
+
+The checks are listed in the following table. A register drives a pin when it lies in the fan-in of an output
+or bidirectional port. The data input of a tri-state buffer is not followed, because it reaches the pin only
+while the buffer is enabled, where the pin check sees it. A register has a reset value when its asynchronous or
+synchronous reset control, evaluated with every reset net asserted and every other signal unknown, is active.
+Registers without a reset value (datapath registers) and memories are not checked themselves, so an unknown in
+one of them counts only where it reaches a pin or a checked register.
+
+===============================  ===========================================  ===================================
+Item                             Sampled                                      Known from
+===============================  ===========================================  ===================================
+Output and bidirectional pins    falling edge of each of the four clocks      16 cycles of every clock after the
+                                                                              power-up release, then always
+Registers that drive a pin       falling edge of their clock                  16 cycles of their clock after
+                                                                              their domain's reset ends
+Registers with a reset value     falling edge of their clock                  same
+===============================  ===========================================  ===================================
+
+The board reset is held for 1 us, during which both PLL models lock. One gate of every lane toggles every 2.5
+us from 3 us on. At 8 us the host sends 14 requests through a model of the bridge chip. They open a session,
+read and write the system registers and a register of the solve and of the mem region, hold the solve domain
+in reset across one read (answered IN_RESET) and release it, and hold the sample domain in reset for 2 us.
+Every reply is checked. No network is loaded, so the lanes stay halted, and no capture is armed. The SDRAM is
+not modelled and its data pins are pulled up as in the pin plan.
