@@ -376,3 +376,30 @@ read and write the system registers and a register of the solve and of the mem r
 in reset across one read (answered IN_RESET) and release it, and hold the sample domain in reset for 2 us.
 Every reply is checked. No network is loaded, so the lanes stay halted, and no capture is armed. The SDRAM is
 not modelled and its data pins are pulled up as in the pin plan.
+
+The register list holds 90 bits of registers that drive a pin and 16,117 bits of registers with a reset value.
+The other 25,896 register bits, 24,072 of them in the lanes' datapath, have no reset value. The run of
+``make xcheck`` at commit a2b25e0 (26.4 us simulated, 17 min 27 s on two cores with the planted run beside it)
+gives the results in the following table. Every pin and every register that drives one is known from its
+settle cycle on, and every reply of the host session is correct.
+
+===============================  ===========  ==============  ==================================================
+Register                         Unknown      Domain, unit    Cause
+===============================  ===========  ==============  ==================================================
+``seen`` of the six gate         3.08 us to   solve,          Every edge record carries an unknown
+filters                          the end      monitors        shoot-through bit (bit 16), because the sampler
+                                                              reads leg pair 3 from bits 30 to 24 of its 24-bit
+                                                              ``LEG_PAIRS`` copy
+``head_gap``, ``head_match``     1.19 us to   mem, capture    Registered from the step FIFO head on every
+of the capture record            3.59 us                      cycle, while the FIFO is still empty. They are
+                                                              used only with ``head_ready``, so nothing else
+                                                              becomes unknown
+===============================  ===========  ==============  ==================================================
+
+The first row is an RTL fault. The interface document gives ``LEG_PAIRS`` four pairs (bits 30 to 0), and the
+I/O timing section and the RTL keep 24 bits (three pairs), so the fix depends on which is meant and is left
+open. The second is not a functional fault. Both stay as expected failures of the test.
+
+The check was seen to fail on a planted fault. With the reset of ``framing`` removed from the DAC unit, the
+chip select and data pins and the pin registers of all four DAC units were unknown from 1.19 us to 2.17 us,
+until the first frame, and the test reports them.
