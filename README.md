@@ -54,6 +54,7 @@ Results that take longer are make targets run outside CI. `make release` runs th
 | `make accuracy` | Event times of the bit-exact model against the reference, 100 ms per network |
 | `make long` | Full-length top-level testbench runs and the SDRAM controller's 5 s capture and readout streams |
 | `make faults` | Every planted fault against its check |
+| `make xcheck` | Four-state Icarus run of the whole image after reset with a host session, and its planted fault (about 18 minutes, most of it the Icarus compile) |
 | `make flash-image` | Golden and update images assembled with ecpmulti and checked (`flow/flash.mk`) |
 
 `build/` holds every output and is not committed. Packages: scipy, numpy, PyYAML, pytest and pytest-xdist from
@@ -84,6 +85,7 @@ target reached. The known issues that follow list everything else.
 | Scope triggers and interlock at the top level | trigger pins follow the trigger rule on the model's steps in solve phase 1; interlock forces the lane's gates off from the next window, latched until cleared | group `monitors` | met |
 | Golden and update flash image | assembled with ecpmulti and checked (jump table, both images at their addresses, sizes within their regions); the check fails on eight bad files | `tests/test_flash.py`, `make flash-image` | met; booting is not simulated |
 | Host-link ordering and replay model-checked | 569,226 and 5,396 states, no error, with a host that repeats a sequence number with new data; the planted retry matched on the sequence number alone is caught | `doc/spec/host_link_model.rst`, commit 51a462a | met |
+| Four-state run after reset, no unknown pin or register | pins and pin registers known; 8 registers of 16,207 checked bits hold unknowns (6 gate filters from the leg pair 3 fault, 2 capture flags) | `make xcheck`, commit a2b25e0 | missed, see known issue 13 |
 | Planted faults caught | 9 of 9 | `tests/faults/table.csv`, CI | met |
 | Top-level testbench line coverage 90% | 96.2% (1,415 of 1,471 lines) | `doc/spec/verification.rst`, commit 31c5567 | met |
 | Lane RTL equals the bit-exact model | bit and cycle exact on 19 directed cases and 2,000 windows of each of five networks, with every quantity word of every step checked | lane tests in CI | met |
@@ -163,8 +165,18 @@ target reached. The known issues that follow list everything else.
 12. **Thin margins.** The gate-edge-to-load-pulse budget leaves 3.3 ns with the sampler's transport stage, so
     `CYCLE_BUDGET` cannot exceed 80. A step that starts late gets fewer cycles, because its budget counts from the
     earliest start (checked by the top-level `step_starts` checks, not by a proof).
-13. **Release items not run:** the smoke test on the synthesized netlist, the four-state Icarus run of the whole image after reset (the flash access and monitors have their
-    own), the signoff seeds, and `make release` from a clean checkout.
+13. **Release items not run:** the smoke test on the synthesized netlist, the signoff seeds, and `make release`
+    from a clean checkout. The four-state Icarus run of the whole image (`make xcheck`, outside CI because Icarus
+    compiles the image in about 15 minutes, `doc/spec/verification.rst`) was run at commit a2b25e0: 1 passed (the
+    planted DAC reset fault is caught) and 1 expected failure, 17 min 27 s. Every pin and every register that
+    drives one is known from 16 cycles after its reset, and the host session of 14 requests with a solve and a
+    sample reset is answered correctly. Two findings stay listed. The gate sampler reads leg pair 3 from bits 30
+    to 24 of its 24-bit `LEG_PAIRS` copy, so the shoot-through bit of every edge record is unknown in simulation
+    and left to the synthesis tool in hardware. The interface document gives four pairs and the RTL three, so the
+    fix is not chosen. The capture record's `head_gap` and `head_match` flags are unknown until the first step
+    arrives, which is harmless because they are used only with `head_ready`. The run goes through a yosys
+    expansion of the RTL (Icarus 13 rejects about 25 constructs of the RTL), no network is loaded and the SDRAM
+    is not modelled.
 14. **Unit LUT estimates.** Capture takes 3,658 COMB against 2,800 (the 48-bit counts, the register read
     multiplexer and the 36-bit shifter are its largest parts; `runs/ooc/capture.md`), and the six monitors 2,524
     against 2,100, of which the four 36-bit compares a lane take 864 (`runs/ooc/monitor.md`).
