@@ -33,6 +33,8 @@ PLANT_FAULTY = "            frame_cycle <= '0;\n"
 
 
 def run_image(build, sources):
+    # a log left from an earlier run must not stand in for a failed build
+    (build / "run.log").unlink(missing_ok=True)
     command = ["make", "-C", "tb/xcheck", "run", f"BUILD={build}", f"SOURCES={' '.join(map(str, sources))}"]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=5400)
     log = build / "run.log"
