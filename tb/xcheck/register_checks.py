@@ -220,6 +220,10 @@ def main():
             unit = entry[0].split(".")[0]
             groups[(domain, kind, unit)].append(entry)
 
+    # A checked bit that cannot be named in the image cannot be scanned
+    if sum(unnamed.values()) or not groups:
+        sys.exit(f"{sum(unnamed.values())} checked register bits have no name, {len(groups)} groups")
+
     # One line per bit, each group's bits together
     with open(args.output, "w") as handle:
         for (domain, kind, unit), entries in sorted(groups.items()):
@@ -232,8 +236,6 @@ def main():
             handle.write(f"{domain:8}{kind:7}{unit:12}{len(set(entries)):7}\n")
         for domain in DOMAINS.values():
             handle.write(f"{domain:8}{'free':7}{'':12}{skipped[domain]:7}\n")
-            if unnamed[domain]:
-                handle.write(f"{domain:8}{'nameless':7}{'':12}{unnamed[domain]:7}\n")
 
 
 if __name__ == "__main__":
