@@ -381,7 +381,8 @@ The register list holds 90 bits of registers that drive a pin and 16,117 bits of
 The other 25,896 register bits, 24,072 of them in the lanes' datapath, have no reset value. The run of
 ``make xcheck`` at commit a2b25e0 (26.4 us simulated, 17 min 27 s on two cores with the planted run beside it)
 gives the results in the following table. Every pin and every register that drives one is known from its
-settle cycle on, and every reply of the host session is correct.
+settle cycle on, and every reply of the host session is correct. A repeat at commit 3676f5a gave the same
+result.
 
 ===============================  ===========  ==============  ==================================================
 Register                         Unknown      Domain, unit    Cause

@@ -168,7 +168,8 @@ target reached. The known issues that follow list everything else.
 13. **Release items not run:** the smoke test on the synthesized netlist, the signoff seeds, and `make release`
     from a clean checkout. The four-state Icarus run of the whole image (`make xcheck`, outside CI because Icarus
     compiles the image in about 15 minutes, `doc/spec/verification.rst`) was run at commit a2b25e0: 1 passed (the
-    planted DAC reset fault is caught) and 1 expected failure, 17 min 27 s. Every pin and every register that
+    planted DAC reset fault is caught) and 1 expected failure, 17 min 27 s. A repeat at commit 3676f5a, with the
+    image of the same RTL reused and only the planted image rebuilt, gave the same result in 16 min 6 s. Every pin and every register that
     drives one is known from 16 cycles after its reset, and the host session of 14 requests with a solve and a
     sample reset is answered correctly. Two findings stay listed. The gate sampler reads leg pair 3 from bits 30
     to 24 of its 24-bit `LEG_PAIRS` copy, so the shoot-through bit of every edge record is unknown in simulation
