@@ -170,6 +170,31 @@ module lane_sequencer (
     step_state_t step_state;
 
     // ------------------------------------------------------------------------
+    // Short sums and compares
+    // ------------------------------------------------------------------------
+    // Counters and compares of up to eight bits are written out bit by bit.
+    // Yosys maps every $alu to a carry chain, and nextpnr adds a feed-in and
+    // a feed-out cell to each chain, so a short chain costs more COMB than
+    // the same sum in LUTs.
+    function automatic logic [7:0] add8(input logic [7:0] a, input logic [7:0] b, input logic carry_in);
+        logic carry;
+        carry = carry_in;
+        for (int i = 0; i < 8; i++) begin
+            add8[i] = a[i] ^ b[i] ^ carry;
+            carry   = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+        end
+    endfunction
+
+    // a < b, unsigned
+    function automatic logic less8(input logic [7:0] a, input logic [7:0] b);
+        logic result;
+        result = 1'b0;
+        for (int i = 0; i < 8; i++)
+            result = (!a[i] && b[i]) || (!(a[i] ^ b[i]) && result);
+        return result;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Shape and fixed costs
     // ------------------------------------------------------------------------
     logic [2:0]  batches;
@@ -196,16 +221,15 @@ module lane_sequencer (
     // registered, because SHAPE holds still while the lane runs and the
     // start offset from cycle 1 on
     always_ff @(posedge clk) begin
-        int after_event;
+        logic [7:0] items;
         batches      <= 3'd1 << batch_code;
         multi_batch  <= (batch_code != 2'd0);
-        state_source <= 6'(state_count) + 6'(source_count);
-        bypass_fits  <= (6'(state_count) + 6'(source_count) <= 6'd6);
-        after_event  = 9;
-        if (int'(state_count) + int'(source_count) + 1 > after_event) after_event = int'(state_count) + int'(source_count) + 1;
-        event_delay  <= (6'(state_count) + 6'(source_count) <= 6'd6) ? 6'd7 : 6'(after_event);
+        items        = add8(8'(state_count), 8'(source_count), 1'b0);
+        state_source <= 6'(items);
+        bypass_fits  <= less8(items, 8'd7);
+        event_delay  <= less8(items, 8'd7) ? 6'd7 : less8(items, 8'd9) ? 6'd9 : 6'(add8(items, 8'd0, 1'b1));
         early_start  <= (batch_code == 2'd0) && (state_count != 4'd0);
-        finish_items <= 6'(state_count) + 6'd4;
+        finish_items <= 6'(add8(8'(state_count), 8'd4, 1'b0));
         check_cost   <= ((10'(width) + 10'd11 + 10'(monitor_quads_max)) << batch_code) + 10'(state_count)
                       + ((batch_code != 2'd0) ? 10'(width) + 10'd20 : (state_count != 4'd0) ? 10'd15 : 10'd16);
         cycle_limit  <= 11'(cycle_budget) - 11'(check_cost) - 11'(start_offset);
@@ -420,8 +444,7 @@ module lane_sequencer (
     logic [2:0]  s0_quad;
     logic [1:0]  s0_slot;
 
-    logic [23:0] state_match;
-    logic [11:0] output_match;
+    logic [23:0] row_match;
 
     // interp_in_states and interp_rest count the items, so the row search
     // starts from flops. The descriptor comparisons of an item are made in
@@ -436,12 +459,18 @@ module lane_sequencer (
     // ahead_* describe the item after the one in stage 0
     assign match_index = !interp_active ? 4'd0 : ahead_in_states ? 4'(ahead_item) : ahead_rest;
 
-    always_ff @(posedge clk) begin
+    // A state searches every slot for its STATE row, any other item the even
+    // slots for an OUT row, so both share one priority encoder. A source
+    // item searches too, and its result is not used. A run is never launched
+    // while another one issues, so an idle issue stage means item 0 is next.
+    logic match_state;
+
+    assign match_state = interp_active ? ahead_in_states : (state_count != 4'd0);
+
+    always_ff @(posedge clk)
         for (int p = 0; p < 24; p++)
-            state_match[p] <= (slot_role[p] == ROLE_STATE) && (slot_index[p] == match_index);
-        for (int p = 0; p < 12; p++)
-            output_match[p] <= (slot_role[2 * p] == ROLE_OUT) && (slot_index[2 * p] == match_index);
-    end
+            row_match[p] <= (match_state ? (slot_role[p] == ROLE_STATE) : (p % 2 == 0 && slot_role[p] == ROLE_OUT))
+                            && (slot_index[p] == match_index);
 
     always_comb begin
         s0_kind        = ITEM_STATE;
@@ -462,21 +491,12 @@ module lane_sequencer (
         s0_found = 1'b0;
         s0_quad  = '0;
         s0_slot  = '0;
-        if (s0_kind == ITEM_STATE) begin
-            for (int p = 23; p >= 0; p--)
-                if (state_match[p]) begin
-                    s0_found = 1'b1;
-                    s0_quad  = 3'(p / 4);
-                    s0_slot  = 2'(p % 4);
-                end
-        end else if (s0_kind == ITEM_OUTPUT) begin
-            for (int p = 11; p >= 0; p--)
-                if (output_match[p]) begin
-                    s0_found = 1'b1;
-                    s0_quad  = 3'(p / 2);
-                    s0_slot  = {p[0], 1'b0};
-                end
-        end
+        for (int p = 23; p >= 0; p--)
+            if (row_match[p]) begin
+                s0_found = 1'b1;
+                s0_quad  = 3'(p / 4);
+                s0_slot  = 2'(p % 4);
+            end
     end
 
     // stages 1 to 4: quad read, row select, rounding shift, multiplier operands
@@ -702,8 +722,8 @@ module lane_sequencer (
         copy_change_next = copy_change;
         copy_index_next  = copy_index;
         if (copy_active) begin
-            if (3'(copy_index) + 3'd1 < source_count) begin
-                copy_index_next = copy_index + 2'd1;
+            if (less8(add8(8'(copy_index), 8'd0, 1'b1), 8'(source_count))) begin
+                copy_index_next = 2'(add8(8'(copy_index), 8'd0, 1'b1));
             end else begin
                 copy_index_next  = '0;
                 copy_change_next = 1'b1;
@@ -738,7 +758,7 @@ module lane_sequencer (
     always_comb begin
         if (copy_active) begin
             snapshot_write         = 1'b1;
-            snapshot_write_address = copy_change ? CHANGE_BASE + 9'(copy_index) : {3'b000, bank, 1'b1, 2'b00, copy_index};
+            snapshot_write_address = copy_change ? CHANGE_BASE | 9'(copy_index) : {3'b000, bank, 1'b1, 2'b00, copy_index};
         end else begin
             snapshot_write         = s9_valid && (s9_kind != ITEM_OUTPUT);
             snapshot_write_address = s9_destination;
@@ -753,6 +773,10 @@ module lane_sequencer (
     assign bypass_value = s9_value;
 
     // issue control
+    logic [5:0] ahead_next;
+
+    assign ahead_next = 6'(add8(8'(ahead_item), 8'd0, 1'b1));
+
     always_ff @(posedge clk) begin
         if (rst) begin
             interp_active <= 1'b0;
@@ -770,16 +794,17 @@ module lane_sequencer (
             interp_write_bank <= interp_launch_accepted ? !accepted_bank : !bank;
             if (interp_launch_accepted) interp_fraction <= accepted_left;
         end else if (interp_active) begin
-            interp_item   <= interp_item + 6'd1;
-            if (interp_in_states) interp_in_states <= (interp_item + 6'd1 < 6'(state_count));
-            else                  interp_rest      <= interp_rest + 4'd1;
-            ahead_item <= ahead_item + 6'd1;
-            if (ahead_in_states) ahead_in_states <= (ahead_item + 6'd1 < 6'(state_count));
-            else                 ahead_rest      <= ahead_rest + 4'd1;
+            // the item in stage 0 takes over the one ahead of it
+            interp_item      <= ahead_item;
+            interp_in_states <= ahead_in_states;
+            interp_rest      <= ahead_rest;
+            ahead_item <= ahead_next;
+            if (ahead_in_states) ahead_in_states <= less8(8'(ahead_next), 8'(state_count));
+            else                 ahead_rest      <= 4'(add8(8'(ahead_rest), 8'd0, 1'b1));
             // A speculative run never stops at DECIDE: a finish needs at least
             // five items, and the spare item of a one-item rollback writes an
             // unused source location.
-            interp_active <= (interp_item + 6'd1 < interp_count || (early_start && step_state == DECIDE))
+            interp_active <= (less8(8'(ahead_item), 8'(interp_count)) || (early_start && step_state == DECIDE))
                              && !interp_stop;
         end
 
@@ -819,16 +844,16 @@ module lane_sequencer (
     logic [4:0] column_index;
     logic [8:0] column_address;
 
-    assign column_index = column - 5'd1;
+    assign column_index = 5'(add8(8'(column), 8'hFF, 1'b0));
 
     // the operand address of a column is formed in the cycle before it is read
     always_ff @(posedge clk) begin
-        if (6'(column) < 6'(state_count))
+        if (less8(8'(column), 8'(state_count)))
             column_address <= {3'b000, bank, 1'b0, 4'(column)};
-        else if (6'(column) < state_source)
-            column_address <= {3'b000, bank, 1'b1, 4'(6'(column) - 6'(state_count))};
+        else if (less8(8'(column), 8'(state_source)))
+            column_address <= {3'b000, bank, 1'b1, 4'(add8(8'(column), ~8'(state_count), 1'b1))};
         else
-            column_address <= CHANGE_BASE + 9'(6'(column) - state_source);
+            column_address <= CHANGE_BASE | 9'(6'(add8(8'(column), ~8'(state_source), 1'b1)));
     end
 
     logic       issuing;
@@ -843,7 +868,7 @@ module lane_sequencer (
         column_first    <= (column == 5'd1);
         column_last     <= (column == width);
         descriptor_load <= issuing && (column == 5'd0);
-        operand_bypass  <= issuing && after_rollback && (column != 5'd0) && (6'(column_index) < state_source);
+        operand_bypass  <= issuing && after_rollback && (column != 5'd0) && less8(8'(column_index), 8'(state_source));
     end
 
     always_comb begin
@@ -973,7 +998,7 @@ module lane_sequencer (
 
             PASS_ISSUE: begin
                 if (column == 5'd0 && batch == 2'd0) results_accepted <= 1'b0;
-                column <= column + 5'd1;
+                column <= 5'(add8(8'(column), 8'd0, 1'b1));
                 if (column == width) begin
                     after_rollback <= 1'b0;
                     if (checking) begin
@@ -989,8 +1014,8 @@ module lane_sequencer (
                 if (monitor_done) begin
                     flip_mask        <= flip_mask | monitor_flips;
                     any_inconsistent <= any_inconsistent | monitor_inconsistent;
-                    if (3'(batch) + 3'd1 < batches) begin
-                        batch      <= batch + 2'd1;
+                    if (less8(add8(8'(batch), 8'd0, 1'b1), 8'(batches))) begin
+                        batch      <= 2'(add8(8'(batch), 8'd0, 1'b1));
                         column     <= '0;
                         step_state <= PASS_ISSUE;
                     end else begin
@@ -1002,7 +1027,7 @@ module lane_sequencer (
 
             // batch zero again in the accumulators before rows are read
             RELOAD_WAIT: begin
-                wait_count <= wait_count - 6'd1;
+                wait_count <= 6'(add8(8'(wait_count), 8'hFF, 1'b0));
                 if (wait_count == 6'd1) begin
                     results_accepted <= 1'b1;
                     step_state       <= reload_to_finish ? FINISH_RUN : EVENT_START;
@@ -1013,8 +1038,8 @@ module lane_sequencer (
                 if (any_inconsistent) begin
                     vector_candidate <= vector ^ flip_mask;
                     count_retry      <= 1'b1;
-                    retry_count      <= retry_count + 5'd1;
-                    retry_at_limit   <= (5'(retry_count + 5'd2) > 5'(retry_limit));
+                    retry_count      <= 5'(add8(8'(retry_count), 8'd0, 1'b1));
+                    retry_at_limit   <= less8(8'(retry_limit), 8'(5'(add8(8'(retry_count), 8'd2, 1'b0))));
                     if (retry_at_limit) begin
                         cut             <= CUT_RETRY;
                         count_cut_retry <= 1'b1;
@@ -1051,7 +1076,7 @@ module lane_sequencer (
                         if (multi_batch) begin
                             begin_reload(1'b1);
                         end else begin
-                            wait_count <= finish_items + (early_start ? 6'd8 : 6'd9);
+                            wait_count <= 6'(add8(8'(finish_items), 8'd8, !early_start));
                             step_state <= FINISH_WAIT;
                         end
                     end else if (multi_batch) begin
@@ -1070,7 +1095,7 @@ module lane_sequencer (
             // the table is addressed in the state before, or in the first
             // cycle here for an event decided in DECIDE
             TABLE_WAIT: begin
-                table_wait <= table_wait - 2'd1;
+                table_wait <= 2'(add8(8'(table_wait), 8'hFF, 1'b0));
                 if (table_wait == 2'd1) step_state <= lookup_state;
             end
 
@@ -1109,7 +1134,7 @@ module lane_sequencer (
                 end else begin
                     vector      <= vector_candidate;
                     set         <= topology_set;
-                    event_count <= event_count + 2'd1;
+                    event_count <= 2'(add8(8'(event_count), 8'd0, 1'b1));
                     count_event <= 1'b1;
                     if (winner_edge) count_gate_event  <= 1'b1;
                     else             count_diode_event <= 1'b1;
@@ -1120,12 +1145,12 @@ module lane_sequencer (
                 after_rollback <= bypass_fits;
                 // the rollback run started lookup_lag cycles before the pass
                 // may issue
-                wait_count <= event_delay - 6'(lookup_lag);
+                wait_count <= 6'(add8(8'(event_delay), ~8'(lookup_lag), 1'b1));
                 step_state <= EVENT_WAIT;
             end
 
             EVENT_WAIT: begin
-                wait_count <= wait_count - 6'd1;
+                wait_count <= 6'(add8(8'(wait_count), 8'hFF, 1'b0));
                 if (wait_count == 6'd1) pass_or_cut();
             end
 
@@ -1148,12 +1173,12 @@ module lane_sequencer (
             end
 
             FINISH_RUN: begin
-                wait_count <= finish_items + 6'd9;
+                wait_count <= 6'(add8(8'(finish_items), 8'd9, 1'b0));
                 step_state <= FINISH_WAIT;
             end
 
             FINISH_WAIT: begin
-                wait_count <= wait_count - 6'd1;
+                wait_count <= 6'(add8(8'(wait_count), 8'hFF, 1'b0));
                 if (wait_count == 6'd1) step_state <= PUBLISH;
             end
 
