@@ -160,3 +160,35 @@ With a stage per lane that also carries the counter values, and kept copies, the
 crossing loses its 432 mem-side copy flops. The DAC units were not timed again, because their RTL did not change,
 and the read of the snapshot now starts in the solve domain, so that path is judged as a crossing in the whole
 image. Seeds other than 1 were not run.
+
+## Lane sequencer area
+
+The sequencer was cut without a change of behaviour and the lane was timed again with
+`OOC_BUILD=build/ooc/sN OOC_SEED=N OOC_THREADS=1 flow/ooc.sh lane solver_lane 120` on seeds 1 to 3 side by side.
+The results are listed in the following table. The parent commit 18a18a2 was run with the same commands.
+
+| Commit | COMB | FF | EBR | MULT18 | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| 18a18a2 (before) | 8,828 | 6,370 | 27 | 24 | 121.37 | 128.16 | 129.10 |
+| 576abb1 | 8,657 | 6,348 | 27 | 24 | 133.30 | 127.05 | 128.95 |
+
+nextpnr pads every carry chain with a feed-in and a feed-out cell, which is 4 COMB on top of the chain itself.
+The packed lane of 18a18a2 holds 8,442 LUTs and 8,828 COMB, and the difference is almost all chain padding. A
+counter or compare of a few bits therefore costs about twice as much on a chain as in LUTs. The sequencer's sums
+and compares of up to eight bits (column, item, batch, retry and wait counts, their limits and the static shape
+values) are now written bit by bit, which takes its chains from 39 to 20. The wide sums of the interpolator, the
+time differences and the budget limits stay on chains, because their LUT forms came out larger. The STATE and OUT
+row searches also share one priority encoder now.
+
+A first form of the shared search took the launch and speculation signals into the choice of row role, and seed 1
+failed at 118.61 MHz on this path:
+
+```
+sequencer.any_inconsistent -> monitor.inconsistent -> monitor_done -> sequencer.speculate_allowed
+  -> sequencer.row_match DI                    1.65 ns logic, 6.78 ns routing
+```
+
+The role is now taken from the issue stage alone, because a run is never launched while another one issues. This
+was checked in the lane testbench on its 19 directed cases and on four networks over 2,000 windows, with a
+simulation-only monitor that reported no such launch. Seeds 4 and 5 were not run, and the whole image was not
+packed at this commit.
