@@ -230,12 +230,13 @@ module lane_sequencer (
         event_delay  <= less8(items, 8'd7) ? 6'd7 : less8(items, 8'd9) ? 6'd9 : 6'(add8(items, 8'd0, 1'b1));
         early_start  <= (batch_code == 2'd0) && (state_count != 4'd0);
         finish_items <= 6'(add8(8'(state_count), 8'd4, 1'b0));
-        check_cost   <= ((10'(width) + 10'd11 + 10'(monitor_quads_max)) << batch_code) + 10'(state_count)
-                      + ((batch_code != 2'd0) ? 10'(width) + 10'd20 : (state_count != 4'd0) ? 10'd15 : 10'd16);
+        check_cost   <= ((10'(width) + 10'd11 + 10'(monitor_quads_max)) << batch_code)
+                      + 10'(add8(8'(state_count), (batch_code != 2'd0) ? 8'(width) + 8'd20 :
+                                                  (state_count != 4'd0) ? 8'd15 : 8'd16, 1'b0));
         cycle_limit  <= 11'(cycle_budget) - 11'(check_cost) - 11'(start_offset);
-        event_cost   <= multi_batch ? 7'(width) + 7'd5 + 7'(event_delay)
-                                    : 7'(event_delay) + ((state_count == 4'd0) ? 7'd1 : 7'd0);
-        event_limit  <= cycle_limit - 11'(event_cost) + 11'sd1;
+        event_cost   <= multi_batch ? 7'(width) + 7'd4 + 7'(event_delay)
+                                    : 7'(event_delay) - ((state_count != 4'd0) ? 7'd1 : 7'd0);
+        event_limit  <= cycle_limit - 11'(event_cost);
     end
 
     // ------------------------------------------------------------------------
@@ -248,8 +249,9 @@ module lane_sequencer (
     // DECIDE, which sets accepted_valid, changes them within a step.
     logic [11:0] accepted_vector;
     logic [4:0]  accepted_set;
-    logic [16:0] accepted_time;
     logic        bank, accepted_bank, start_bank;
+    // 65536 less the time of the accepted segment, the fraction of its finish
+    logic [16:0] accepted_left;
     logic        accepted_valid, results_accepted;
     logic [1:0]  event_count;
     logic [4:0]  retry_count;
@@ -287,7 +289,7 @@ module lane_sequencer (
     logic [11:0] gated_vector;
     logic [11:0] edge_vector;
     logic [16:0] edge_time;
-    logic [16:0] time_left, accepted_left;
+    logic [16:0] time_left;
     logic        finishing;
 
     assign finishing      = (step_state == FINISH_START) || (step_state == FINISH_RUN) ||
@@ -357,7 +359,6 @@ module lane_sequencer (
         edge_fraction <= (17'(head_time) >= time_now) ? 17'(head_time) - time_now : 17'd0;
         edge_time     <= (17'(head_time) >= time_now) ? 17'(head_time) : time_now;
         time_left     <= 17'd65536 - time_now;
-        accepted_left <= 17'd65536 - accepted_time;
     end
 
     // ------------------------------------------------------------------------
@@ -379,7 +380,7 @@ module lane_sequencer (
     // ------------------------------------------------------------------------
     interp_mode_t interp_mode;
     logic        interp_active;
-    logic [5:0]  interp_item;
+    logic [3:0]  interp_item;
     logic [5:0]  interp_count;
     logic        interp_read_bank, interp_write_bank;
     logic [16:0] interp_fraction;
@@ -795,7 +796,7 @@ module lane_sequencer (
             if (interp_launch_accepted) interp_fraction <= accepted_left;
         end else if (interp_active) begin
             // the item in stage 0 takes over the one ahead of it
-            interp_item      <= ahead_item;
+            interp_item      <= 4'(ahead_item);
             interp_in_states <= ahead_in_states;
             interp_rest      <= ahead_rest;
             ahead_item <= ahead_next;
@@ -915,6 +916,11 @@ module lane_sequencer (
     assign topology_valid = topology_held[5];
     assign topology_set   = topology_held[4:0];
     assign next_cycle     = cycle + 16'd1;
+
+    // finish items and nine cycles, one less after a speculative start
+    logic [5:0] finish_wait;
+
+    assign finish_wait = 6'(add8(8'(finish_items), 8'd8, step_state == FINISH_RUN || !early_start));
 
     // Cut before a pass that, with six monitor quads and the finish, would end
     // past the budget less the late start of the step. The comparison is
@@ -1056,7 +1062,7 @@ module lane_sequencer (
                     accepted_vector  <= vector;
                     accepted_set     <= set;
                     accepted_bank    <= bank;
-                    accepted_time    <= time_now;
+                    accepted_left    <= time_left;
                     results_accepted <= !multi_batch;
                     winner_edge      <= take_edge;
                     vector_candidate <= decide_vector;
@@ -1076,7 +1082,7 @@ module lane_sequencer (
                         if (multi_batch) begin
                             begin_reload(1'b1);
                         end else begin
-                            wait_count <= 6'(add8(8'(finish_items), 8'd8, !early_start));
+                            wait_count <= finish_wait;
                             step_state <= FINISH_WAIT;
                         end
                     end else if (multi_batch) begin
@@ -1164,7 +1170,7 @@ module lane_sequencer (
                 end else begin
                     bank          <= start_bank;
                     accepted_bank <= start_bank;
-                    accepted_time <= '0;
+                    accepted_left <= 17'd65536;
                 end
                 if (results_accepted)
                     step_state <= FINISH_RUN;
@@ -1173,7 +1179,7 @@ module lane_sequencer (
             end
 
             FINISH_RUN: begin
-                wait_count <= 6'(add8(8'(finish_items), 8'd9, 1'b0));
+                wait_count <= finish_wait;
                 step_state <= FINISH_WAIT;
             end
 
