@@ -230,12 +230,12 @@ module lane_sequencer (
         event_delay  <= less8(items, 8'd7) ? 6'd7 : less8(items, 8'd9) ? 6'd9 : 6'(add8(items, 8'd0, 1'b1));
         early_start  <= (batch_code == 2'd0) && (state_count != 4'd0);
         finish_items <= 6'(add8(8'(state_count), 8'd4, 1'b0));
-        check_cost   <= ((10'(width) + 10'd11 + 10'(monitor_quads_max)) << batch_code)
+        check_cost   <= (10'(add8(add8(8'(width), 8'(monitor_quads_max), 1'b0), 8'd11, 1'b0)) << batch_code)
                       + 10'(add8(8'(state_count), (batch_code != 2'd0) ? 8'(width) + 8'd20 :
                                                   (state_count != 4'd0) ? 8'd15 : 8'd16, 1'b0));
         cycle_limit  <= 11'(cycle_budget) - 11'(check_cost) - 11'(start_offset);
-        event_cost   <= multi_batch ? 7'(width) + 7'd4 + 7'(event_delay)
-                                    : 7'(event_delay) - ((state_count != 4'd0) ? 7'd1 : 7'd0);
+        event_cost   <= 7'(add8(8'(event_delay), multi_batch ? add8(8'(width), 8'd4, 1'b0) :
+                                                 (state_count != 4'd0) ? 8'hFF : 8'd0, 1'b0));
         event_limit  <= cycle_limit - 11'(event_cost);
     end
 
