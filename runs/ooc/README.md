@@ -172,6 +172,7 @@ The results are listed in the following table. The parent commit 18a18a2 was run
 | 18a18a2 (before) | 8,828 | 6,370 | 27 | 24 | 121.37 | 128.16 | 129.10 |
 | 576abb1 | 8,657 | 6,348 | 27 | 24 | 133.30 | 127.05 | 128.95 |
 | 0a33bcb | 8,615 | 6,331 | 27 | 24 | 130.48 | 134.54 | 133.73 |
+| 0580f0c | 8,579 | 6,331 | 27 | 24 | 131.04 | 127.21 | 133.53 |
 
 nextpnr pads every carry chain with a feed-in and a feed-out cell, which is 4 COMB on top of the chain itself.
 The packed lane of 18a18a2 holds 8,442 LUTs and 8,828 COMB, and the difference is almost all chain padding. A
@@ -185,7 +186,9 @@ At 0a33bcb the fraction of the accepted segment's finish (65536 less its time) i
 register at the DECIDE that accepts the segment, which holds the same value then, so its own 17-bit chain and the
 accepted time are gone. The two finish waits share one adder, and the +1 of the event limit moves into the static
 event cost. Commit 576abb1 also left two unused bits of `interp_item`, which failed the whole-design lint, and
-0a33bcb narrows it.
+0a33bcb narrows it. At 0580f0c the static event cost and the inner sum of the check cost are in LUTs as well.
+Note that a single change of this size moves the packed count by up to about 15 COMB either way, because abc maps
+the whole lane afresh, so only the placed and routed counts in the table are taken as results.
 
 A first form of the shared search took the launch and speculation signals into the choice of row role, and seed 1
 failed at 118.61 MHz on this path:
@@ -197,13 +200,15 @@ sequencer.any_inconsistent -> monitor.inconsistent -> monitor_done -> sequencer.
 
 The role is now taken from the issue stage alone, because a run is never launched while another one issues. This
 was checked in the lane testbench on its 19 directed cases and on four networks over 2,000 windows, with a
-simulation-only monitor that reported no such launch. The worst paths at 0a33bcb are control paths, mostly
+simulation-only monitor that reported no such launch. The worst paths at 0580f0c are control paths, mostly
 routing:
 
 ```
-seed 1  sequencer.count_event -> write_hint DI                2.57 ns logic, 5.10 ns routing
-seed 2  monitor.divide_count -> sequencer.ahead_rest CE       1.84 ns logic, 5.60 ns routing
-seed 3  read_select_held -> write_coeff DI                    1.65 ns logic, 5.82 ns routing
+seed 1  sequencer.count_cut_fourth -> counter register LSR    2.43 ns logic, 5.20 ns routing
+seed 2  monitor.inconsistent -> sequencer.interp_count DI     1.84 ns logic, 6.03 ns routing
+seed 3  records.overflow -> counter register LSR              2.23 ns logic, 5.26 ns routing
 ```
 
-Seeds 4 and 5 were not run, and the whole image was not packed at these commits.
+At 0580f0c the lane and model tests (46 passed, 1 expected failure), the top-level tests (25 passed, 1 expected
+failure) and the whole-design lint pass. Seeds 4 and 5 were not run, and the whole image was not packed at these
+commits.
