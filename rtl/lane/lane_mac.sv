@@ -11,6 +11,7 @@ module lane_mac (
     input  logic [17:0]        coeff_write_data,
     input  logic [9:0]         coeff_read_address,
     input  logic [4:0]         coeff_read_select,
+    input  logic               coeff_readback,
     output logic [17:0]        coeff_read_data,
 
     // pass, aligned with the memory output
@@ -78,6 +79,11 @@ module lane_mac (
         end
     end
 
+    logic [23:0] coeff_clear;
+
+    always_comb
+        for (int p = 0; p < 24; p++) coeff_clear[p] = coeff_readback && coeff_read_select != 5'(p);
+
     for (genvar q = 0; q < 6; q++) begin : quads
         logic [3:0]         quad_override;
         logic signed [17:0] quad_override_a [4];
@@ -113,6 +119,7 @@ module lane_mac (
             .coeff_write_address (coeff_write_address),
             .coeff_write_data    (coeff_write_data),
             .coeff_read_address  (coeff_read_address),
+            .coeff_read_clear    (coeff_clear[4*q +: 4]),
             .coeff_held          (quad_coeff[q]),
             .descriptor_load     (descriptor_load),
             .column_valid        (column_valid),
@@ -142,20 +149,11 @@ module lane_mac (
     // ------------------------------------------------------------------------
     // Coefficient readback
     // ------------------------------------------------------------------------
-    // One-hot AND-OR in pairs, kept so that each LUT takes two words and
-    // the OR of the twelve pairs takes four LUTs a bit.
-    logic [23:0] coeff_hot;
-
-    always_comb
-        for (int p = 0; p < 24; p++) coeff_hot[p] = (coeff_read_select == 5'(p));
-
-    for (genvar b = 0; b < 18; b++) begin : readback
-        (* keep *) logic [11:0] pair;
-        for (genvar k = 0; k < 12; k++) begin : pairs
-            assign pair[k] = (coeff_hot[2*k]     & quad_coeff[k/2][2*(k%2)][b]) |
-                             (coeff_hot[2*k + 1] & quad_coeff[k/2][2*(k%2) + 1][b]);
-        end
-        assign coeff_read_data[b] = |pair;
+    // While the register port owns the memories, every memory but the one
+    // addressed reads zero through its output reset, so an OR merges them.
+    always_comb begin
+        coeff_read_data = '0;
+        for (int p = 0; p < 24; p++) coeff_read_data = coeff_read_data | quad_coeff[p / 4][p % 4];
     end
 
     // ------------------------------------------------------------------------

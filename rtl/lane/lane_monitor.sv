@@ -191,19 +191,15 @@ module lane_monitor (
     end
 
     // compare stage
-    logic signed [36:0] band_high, band_low, next_value;
-    logic        in_band;
+    logic signed [36:0] next_value;
     logic        fresh_negative, fresh_zero;
     logic        change_negative, change_zero;
     logic        next_negative, next_zero;
     logic [35:0] fresh_magnitude, change_magnitude;
 
-    assign band_high  = {5'b0, band};
-    assign band_low   = -{5'b0, band};
     assign next_value = 37'(fresh_value) + 37'(change_aligned);
 
     always_ff @(posedge clk) begin
-        in_band          <= (37'(fresh_value) <= band_high) && (37'(fresh_value) >= band_low);
         fresh_negative   <= fresh_value[35];
         fresh_zero       <= (fresh_value == 36'sd0);
         change_negative  <= change_aligned[35];
@@ -216,11 +212,15 @@ module lane_monitor (
 
     // judge stage
     logic diode_on;
+    logic in_band;
     logic monitor_inconsistent, monitor_crossing;
     logic [3:0] judged_index;
 
     assign judged_index    = index_pipe[3];
     assign diode_on        = (judged_index < 4'd12) && switches[judged_index];
+    // The band is checked on the magnitude, which matches the signed check
+    // whenever the sign is the forbidden one, the only case that reads it.
+    assign in_band         = fresh_magnitude <= 36'(band);
     // A monitor is inconsistent only with the forbidden sign, and inside the
     // band only when its slope has the forbidden sign too.
     logic fresh_forbidden, change_forbidden;

@@ -13,6 +13,7 @@ module lane_quad #(
     input  logic [9:0]         coeff_write_address,
     input  logic [17:0]        coeff_write_data,
     input  logic [9:0]         coeff_read_address,
+    input  logic [3:0]         coeff_read_clear,
     output logic [17:0]        coeff_held [4],
 
     // pass, aligned with the memory output
@@ -45,7 +46,8 @@ module lane_quad #(
     // ------------------------------------------------------------------------
     // Coefficient memories
     // ------------------------------------------------------------------------
-    // packed, so each memory's read register stays inside its block RAM
+    // Packed, so each memory's read register and its reset stay inside the
+    // block RAM. The register port clears the memories it does not read.
     logic [3:0][17:0] coeff_read_data;
     // Written only while the lane is halted and read only while it runs, so
     // a read never meets a write and needs no collision logic.
@@ -56,19 +58,23 @@ module lane_quad #(
 
     always_ff @(posedge clk) begin
         if (coeff_write[0]) coeff_memory_0[coeff_write_address] <= coeff_write_data;
-        coeff_read_data[0] <= coeff_memory_0[coeff_read_address];
+        if (coeff_read_clear[0]) coeff_read_data[0] <= '0;
+        else                     coeff_read_data[0] <= coeff_memory_0[coeff_read_address];
     end
     always_ff @(posedge clk) begin
         if (coeff_write[1]) coeff_memory_1[coeff_write_address] <= coeff_write_data;
-        coeff_read_data[1] <= coeff_memory_1[coeff_read_address];
+        if (coeff_read_clear[1]) coeff_read_data[1] <= '0;
+        else                     coeff_read_data[1] <= coeff_memory_1[coeff_read_address];
     end
     always_ff @(posedge clk) begin
         if (coeff_write[2]) coeff_memory_2[coeff_write_address] <= coeff_write_data;
-        coeff_read_data[2] <= coeff_memory_2[coeff_read_address];
+        if (coeff_read_clear[2]) coeff_read_data[2] <= '0;
+        else                     coeff_read_data[2] <= coeff_memory_2[coeff_read_address];
     end
     always_ff @(posedge clk) begin
         if (coeff_write[3]) coeff_memory_3[coeff_write_address] <= coeff_write_data;
-        coeff_read_data[3] <= coeff_memory_3[coeff_read_address];
+        if (coeff_read_clear[3]) coeff_read_data[3] <= '0;
+        else                     coeff_read_data[3] <= coeff_memory_3[coeff_read_address];
     end
 
     // ------------------------------------------------------------------------

@@ -581,6 +581,7 @@ module solver_lane #(
         .coeff_write_data    (request_data[17:0]),
         .coeff_read_address  (lane_running ? sequencer_coeff_address : request_address[11:2]),
         .coeff_read_select   (coeff_position),
+        .coeff_readback      (!lane_running),
         .coeff_read_data     (coeff_read_data),
         .descriptor_load     (descriptor_load),
         .column_valid        (column_valid),
