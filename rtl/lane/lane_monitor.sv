@@ -116,7 +116,7 @@ module lane_monitor (
     logic [4:0]  valid_pipe;
     logic [2:0]  sequence_pipe [5];
     logic [3:0]  index_pipe [5];
-    logic [5:0]  fresh_shift_pipe;
+    logic [4:0]  fresh_shift_pipe;
     logic signed [49:0] fresh_sum;
     logic signed [35:0] change_value, change_aligned, fresh_value;
 
@@ -134,7 +134,7 @@ module lane_monitor (
             index_pipe[s]    <= index_pipe[s - 1];
         end
         index_pipe[0] <= read_index;
-        fresh_shift_pipe <= {1'b0, read_shift[1]} + 6'd1;
+        fresh_shift_pipe <= read_shift[1];
         fresh_sum      <= {read_sum[1], 9'b0} + 50'(fresh_low);
     end
 
@@ -157,19 +157,26 @@ module lane_monitor (
     lane_shift shift_a (
         .clk    (clk),
         .value  (shift_a_value),
+        .below  (1'b0),
         .shift  (shift_a_amount),
         .result (shift_a_result)
     );
 
+    // The fresh sum is shifted by one more than its row shift. Its low bit
+    // goes in below the value in place of that extra step, which keeps
+    // every shift under 32 and leaves out the shifter's widest level.
     logic signed [49:0] shift_b_value;
+    logic               shift_b_below;
     logic [5:0]         shift_b_amount;
 
     always_comb begin
         if (valid_pipe[1]) begin
-            shift_b_value  = fresh_sum;
-            shift_b_amount = fresh_shift_pipe;
+            shift_b_value  = {fresh_sum[49], fresh_sum[49:1]};
+            shift_b_below  = fresh_sum[0];
+            shift_b_amount = {1'b0, fresh_shift_pipe};
         end else begin
             shift_b_value  = interp_base_value;
+            shift_b_below  = 1'b0;
             shift_b_amount = interp_base_shift;
         end
     end
@@ -177,6 +184,7 @@ module lane_monitor (
     lane_shift shift_b (
         .clk    (clk),
         .value  (shift_b_value),
+        .below  (shift_b_below),
         .shift  (shift_b_amount),
         .result (shift_b_result)
     );

@@ -5,6 +5,7 @@
 module lane_shift (
     input  logic               clk,
     input  logic signed [49:0] value,
+    input  logic               below,
     input  logic        [5:0]  shift,
     output logic signed [35:0] result
 );
@@ -15,7 +16,8 @@ module lane_shift (
     // Largest step first, so each later level is only as wide as the bits
     // that can still reach the output. Bits 37:36 of the shifted word equal
     // the sign whenever the value fits, and saturation covers the rest, so
-    // only bits 35:0 are formed.
+    // only bits 35:0 are formed. The bit below the value is the round bit of
+    // a shift by zero.
     logic        [50:0] level [7];
     logic        [13:0] sign_match;
     logic        [14:0] fits_from;
@@ -24,7 +26,7 @@ module lane_shift (
     logic               stage_negative;
 
     always_comb begin
-        level[6] = {value, 1'b0};
+        level[6] = {value, below};
         for (int l = 5; l >= 0; l--)
             for (int k = 0; k < 51; k++)
                 if (!shift[l])
