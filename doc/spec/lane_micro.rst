@@ -228,23 +228,21 @@ budget of the architecture.
 ==================  ==========  ========  ==============================================================
 Resource            Lane        Budget    Use
 ==================  ==========  ========  ==============================================================
-TRELLIS_COMB        8,661       5,000     distributed RAM included
-TRELLIS_FF          6,283       --        pipeline registers, sources, descriptors
+TRELLIS_COMB        8,519       5,000     distributed RAM included
+TRELLIS_FF          6,368       --        pipeline registers, sources, descriptors
 DP16KD              27          27        24 coefficient, 2 topology, 1 snapshot
 MULT18X18D          24          24        6 quads of 4, product registered in the block
 ==================  ==========  ========  ==============================================================
 
-The lane meets the 120 MHz target out of context on five placer seeds, as listed in the following table
-(commit b5bd0e4).
+The lane meets the 120 MHz target out of context on three placer seeds, as listed in the following table
+(commit 5a1e208). Seeds 4 and 5 were not run at this commit.
 
 ====  ========  ========  ========================================================================
 Seed  Fmax MHz  Slack ns  Worst path
 ====  ========  ========  ========================================================================
-1     122.76    0.187     monitor inconsistent flag into the flip mask reset
-2     132.05    0.760     monitor divide count into the batch reset
-3     133.94    0.867     register-port read select into the hint write
-4     129.05    0.584     held output into the band write
-5     131.60    0.734     step state into the fault event
+1     126.58    0.433     monitor inconsistent flag into the flip mask reset
+2     135.63    0.960     retry count into the record overflow reset
+3     133.42    0.838     register-port read select into the coefficient write
 ====  ========  ========  ========================================================================
 
 Every pair of quads registers its own copy of the operand forms and shares one rounding increment, so the
@@ -252,12 +250,17 @@ increment and the operand select sit beside the multipliers they feed. The produ
 multiplier is the DSP block's own output register. The operand registers stay in the fabric, because nextpnr
 times a block with only some input registers as if it had none, and with both operands in the block the shared
 rounding carry missed the target on two of five seeds. The counters and the read-back words of the register port
-live in distributed memory. The worst paths are control paths and mostly routing. The lane needs about 1.7 times
-the LUT budget: six lanes take about 52,000 of the 83,640 TRELLIS_COMB of the device, which leaves about 31,600
+live in distributed memory. While the lane is halted, every coefficient memory except the one addressed loads
+zero into its output register through the block RAM reset, so the coefficient readback is an OR of the 24 words.
+The monitor judges the band on the magnitude of y0, which equals the signed test in the only case that reads it,
+a fresh value of the forbidden sign. The fresh sum enters its shifter halved, with its low bit as the round bit of
+a shift by zero, so neither shifter needs a shift of 32. The worst paths are control paths and mostly routing. The lane needs about 1.7 times
+the LUT budget: six lanes take about 51,100 of the 83,640 TRELLIS_COMB of the device, which leaves about 32,500
 for the other units of the architecture (about 17,600 planned), so the lane LUT count
 is a known issue. The largest remaining parts are the sequencer (about 2,800 COMB: switch update through the
-hints, source and interpolator selection, row search), the monitor unit with its two shifters and the divider
-(about 1,900), the six quads (about 1,660) and the quad read port with the coefficient readback (about 890).
+hints, source and interpolator selection, row search), the six quads (about 1,660, of which the 24 row
+accumulators take 960), the monitor unit with its two shifters and the divider (about 1,800) and the quad read
+port with the coefficient readback (about 700).
 
 Register port
 ~~~~~~~~~~~~~

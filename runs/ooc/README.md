@@ -160,3 +160,45 @@ With a stage per lane that also carries the counter values, and kept copies, the
 crossing loses its 432 mem-side copy flops. The DAC units were not timed again, because their RTL did not change,
 and the read of the snapshot now starts in the solve domain, so that path is judged as a crossing in the whole
 image. Seeds other than 1 were not run.
+
+## Lane datapath area
+
+Three cuts were made in the lane's own datapath, outside the sequencer, and each was timed with
+`OOC_BUILD=build/ooc/sN OOC_SEED=N OOC_THREADS=1 flow/ooc.sh lane solver_lane 120` on seeds 1 to 3 side by
+side. The results are listed in the following table, against the lane at commit 18a18a2, which has grown by 167
+COMB since commit b5bd0e4 above.
+
+| Commit | Change | COMB | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| 18a18a2 | before | 8,828 | 6,370 | 121.37 | 128.16 | 129.10 |
+| not committed | the two cuts of 7a77615, and two radix-2 steps a cycle in the divider | 8,429 | 6,332 | 104.24 (**fail**) | 120.13 | 118.64 (**fail**) |
+| 7a77615 | band check on the magnitude, coefficient readback by block RAM output reset | 8,571 | 6,369 | 124.97 | 130.41 | 131.48 |
+| 5a1e208 | fresh sum halved into its shifter | 8,519 | 6,368 | 126.58 | 135.63 | 133.42 |
+
+Every row uses 27 DP16KD and 24 MULT18X18D. The monitor judged the band with two signed 37-bit compares and a
+negated BAND. The band only matters when the fresh value has the forbidden sign, and then the signed test equals
+`|y0| <= BAND`, so the judge stage now compares the magnitude it already holds. The coefficient readback was a
+one-hot AND-OR of 24 words. While the lane is halted, every coefficient memory except the one addressed now loads
+zero into its output register through the block RAM's reset, and the 24 words are merged with an OR. The two cuts
+together save 257 COMB. The fresh row was shifted by its row shift plus one, which kept the shifter's shift-by-32
+level. The fresh sum now enters halved, with its low bit as the round bit of a shift by zero, so both shifters stay
+under 32 and the level drops out (52 COMB).
+
+The divider was also tried with two radix-2 steps a cycle in place of three radix-4 subtractors and the formed
+triple of the divisor. It saved about 140 COMB but put two 38-bit carry chains in series, and it missed the target
+on seeds 2 and 3 on that path (4.1 ns logic, 4.2 to 4.4 ns routing). Seed 1 failed on a sequencer path from the
+step state into the operand take flags (7.76 ns routing). The divider was kept as it was. The worst paths of
+5a1e208 are control paths again, mostly routing:
+
+```
+seed 1  monitor.inconsistent -> sequencer.flip_mask LSR        1.94 ns logic, 5.96 ns routing
+seed 2  sequencer.count_retry -> records.overflow LSR          2.29 ns logic, 5.09 ns routing
+seed 3  read_select_held -> write_coeff DI                     1.66 ns logic, 5.84 ns routing
+```
+
+The lane tests (`tests/test_lane.py`, `tests/test_model.py`) pass at both commits with 46 passed and one
+expected failure. A band check with `<` in place of `<=` passes every lane test, so the case of `|y0|` equal to
+BAND is not covered by them. A fresh low bit tied to zero passes them too, because it moves y0 by one step only on
+a fresh row of shift 0, so the new fresh shift was proved equal to the old one with a yosys miter
+(`sat -prove -seq 2 -set-init-zero` over every fresh sum and row shift), which fails on that fault. The miter is
+not part of the repository. Seeds 4 and 5 and the other units were not run.
