@@ -196,9 +196,14 @@ seed 2  sequencer.count_retry -> records.overflow LSR          2.29 ns logic, 5.
 seed 3  read_select_held -> write_coeff DI                     1.66 ns logic, 5.84 ns routing
 ```
 
-The lane tests (`tests/test_lane.py`, `tests/test_model.py`) pass at both commits with 46 passed and one
-expected failure. A band check with `<` in place of `<=` passes every lane test, so the case of `|y0|` equal to
-BAND is not covered by them. A fresh low bit tied to zero passes them too, because it moves y0 by one step only on
-a fresh row of shift 0, so the new fresh shift was proved equal to the old one with a yosys miter
-(`sat -prove -seq 2 -set-init-zero` over every fresh sum and row shift), which fails on that fault. The miter is
-not part of the repository. Seeds 4 and 5 and the other units were not run.
+The lane tests (`tests/test_lane.py`, `tests/test_model.py`) pass at both commits with 46 passed and one expected
+failure, and the top-level testbench (`tests/test_top.py`) at 5a1e208 with 25 passed and one expected failure. A
+band check with `<` in place of `<=` passes every lane test, so the case of `|y0|` equal to BAND is not covered by
+them. The monitor unit of 7a77615 was therefore compared with that of 18a18a2 by a yosys miter (`miter -equiv`,
+`sat -prove trigger 0 -seq 8 -set-init-zero`, BAND held after the first cycle because the register port refuses it
+while the lane runs). No difference was found within eight cycles of a cleared state, which covers a monitor quad
+from its read to its judgement, and the same check finds the `<` fault. A fresh low bit tied to zero also passes
+the lane tests, because it moves y0 by one step only on a fresh row of shift 0, so the new fresh shift was proved
+equal to the old one with a miter of the two shifters (`sat -prove -seq 2 -set-init-zero` over every fresh sum and
+row shift), which fails on that fault. Neither miter is part of the repository. Seeds 4 and 5 and the other units
+were not run.
