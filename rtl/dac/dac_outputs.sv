@@ -59,31 +59,197 @@ module dac_outputs #(
     end
 
     // ------------------------------------------------------------------------
+    // Scaling control
+    // ------------------------------------------------------------------------
+    // Every unit scales its six channels in step, one channel per cycle from
+    // the strobe on, and the last words are committed eight cycles after the
+    // strobe. The settings of channel 0 are read on every idle cycle, so the
+    // strobe cycle already has them.
+    localparam int LAST = 5;
+
+    logic        setting_read;
+    logic [2:0]  setting_channel;
+    logic        issuing;
+    logic [2:0]  issue_channel;
+    logic        issue;
+    logic        settings_busy;
+    logic [2:0]  read_channel;
+    logic        entry_load;
+
+    assign issue         = crossed_strobe | issuing;
+    assign settings_busy = issue | sweeping;
+
+    always_comb begin
+        if (crossed_strobe)                                 read_channel = 3'd1;
+        else if (issuing && issue_channel != 3'(LAST))      read_channel = issue_channel + 3'd1;
+        else if (setting_read && !issuing)                  read_channel = setting_channel;
+        else                                                read_channel = 3'd0;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issuing       <= 1'b0;
+            issue_channel <= '0;
+        end else if (crossed_strobe && !sweeping) begin
+            issuing       <= 1'b1;
+            issue_channel <= 3'd1;
+        end else if (issuing) begin
+            issuing       <= (issue_channel != 3'(LAST));
+            issue_channel <= issue_channel + 3'd1;
+        end
+    end
+
+    // A host read takes the read port for one cycle, so channel 0 is read
+    // again on the next idle cycle. The register port reads only while
+    // settings_busy is low.
+    assign entry_load = ~setting_read | issue;
+
+    // The operand, product and word stages follow the channel number. The
+    // work register of a channel is written from the word stage's input and
+    // the word memory from its output.
+    logic       valid_a;
+    logic       valid_b;
+    logic       valid_c;
+    logic [2:0] channel_a;
+    logic [2:0] channel_b;
+    logic [2:0] channel_c;
+    logic [5:0] work_load;
+    logic       word_write;
+    logic [2:0] word_channel;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_a <= 1'b0;
+            valid_b <= 1'b0;
+            valid_c <= 1'b0;
+        end else begin
+            valid_a <= issue & ~sweeping;
+            valid_b <= valid_a;
+            valid_c <= valid_b;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        channel_a <= crossed_strobe ? 3'd0 : issue_channel;
+        channel_b <= channel_a;
+        channel_c <= channel_b;
+    end
+
+    always_comb begin
+        for (int channel = 0; channel < 6; channel++)
+            work_load[channel] = valid_b & (channel_b == 3'(channel));
+    end
+
+    assign word_write   = sweeping | valid_c;
+    assign word_channel = sweeping ? setting_channel : channel_c;
+
+    // ------------------------------------------------------------------------
+    // Commit
+    // ------------------------------------------------------------------------
+    // The words wait in work registers until the last one is scaled, and
+    // all six enter the frame registers together. A commit that meets a
+    // running frame waits for its end, so a frame never mixes two steps.
+    logic last_word;
+    logic commit_due;
+    logic commit_waiting;
+    logic commit;
+    logic committed;
+    logic framing;
+    logic frame_start;
+    logic frame_stale;
+
+    assign last_word  = valid_c & (channel_c == 3'(LAST));
+    assign commit_due = last_word | commit_waiting;
+    assign commit     = commit_due & ~framing & ~frame_start;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_waiting <= 1'b0;
+            committed      <= 1'b0;
+        end else begin
+            commit_waiting <= commit_due & ~commit;
+            if (commit)           committed <= 1'b1;
+            else if (frame_start) committed <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame
+    // ------------------------------------------------------------------------
+    // Cycle 0 lowers chip select with bit 15. The serial clock is bit 0 of
+    // the frame cycle, so it rises on odd cycles 1 to 31, and data moves only
+    // on even cycles, half a serial period away from every rising edge.
+    // Chip select rises on cycle 32 and the load line is low on 33 and 34.
+    // The frame words stay in place and a one-hot bit select walks down
+    // them, so a frame that finds no new commit sends the same words again.
+    logic [5:0]  frame_cycle;
+    logic [15:0] bit_select;
+    logic [6:0]  frame_phase_now;
+    logic        data_enable;
+    logic        sclk_next;
+    logic        cs_n_next;
+    logic        ldac_n_next;
+
+    assign frame_phase_now = 7'(FRAME_PHASE);
+    assign frame_start     = mem_aligned & (mem_phase == frame_phase_now);
+    assign frame_stale     = frame_start & ~committed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_cycle <= '0;
+            framing     <= 1'b0;
+            bit_select  <= 16'h8000;
+        end else if (frame_start) begin
+            framing     <= 1'b1;
+            frame_cycle <= 6'd1;
+        end else if (framing) begin
+            frame_cycle <= frame_cycle + 6'd1;
+            if (frame_cycle[0] && frame_cycle <= 6'd29) bit_select <= bit_select >> 1;
+            if (frame_cycle == 6'd35) begin
+                framing    <= 1'b0;
+                bit_select <= 16'h8000;
+            end
+        end
+    end
+
+    assign data_enable = frame_start | framing;
+    assign sclk_next   = framing & frame_cycle[0] & (frame_cycle <= 6'd31);
+    assign cs_n_next   = ~(frame_start | (framing & (frame_cycle <= 6'd31)));
+    assign ldac_n_next = ~(framing & (frame_cycle == 6'd33 || frame_cycle == 6'd34));
+
+    // chip select and load line, placed in the I/O cells
+    if (IN_IO_CELL) begin : io_cell
+        (* syn_useioff *) logic [1:0] pin_register;
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) pin_register <= 2'b11;
+            else        pin_register <= {ldac_n_next, cs_n_next};
+        end
+        assign {dac_ldac_n, dac_cs_n} = pin_register;
+    end else begin : fabric
+        logic [1:0] pin_register;
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) pin_register <= 2'b11;
+            else        pin_register <= {ldac_n_next, cs_n_next};
+        end
+        assign {dac_ldac_n, dac_cs_n} = pin_register;
+    end
+
+    // ------------------------------------------------------------------------
     // Units
     // ------------------------------------------------------------------------
-    logic [UNITS-1:0] frame_start;
-    logic [UNITS-1:0] frame_stale;
-    logic [UNITS-1:0] unit_cs_n;
-    logic [UNITS-1:0] unit_ldac_n;
-    logic [UNITS-1:0] settings_busy;
     logic [UNITS-1:0] unit_write;
-    logic             setting_read;
+    logic [3:0]       read_fields [UNITS];
+    logic [31:0]      unit_read   [UNITS];
     logic [2:0]       setting_fields;
-    logic [2:0]       setting_channel;
     logic [4:0]       setting_source;
     logic [17:0]      setting_gain;
     logic [15:0]      setting_offset;
-    logic [4:0]       held_source [UNITS];
-    logic [17:0]      held_gain   [UNITS];
-    logic [15:0]      held_offset [UNITS];
-    logic [15:0]      held_word   [UNITS];
 
     for (genvar unit = 0; unit < UNITS; unit++) begin : units
-        dac_unit #(.FIRST(6 * unit), .FRAME_PHASE(FRAME_PHASE), .IN_IO_CELL(IN_IO_CELL)) serializer (
+        dac_unit #(.FIRST(6 * unit), .IN_IO_CELL(IN_IO_CELL)) serializer (
             .clk             (clk),
             .rst_n           (rst_n),
             .crossed_value   (crossed_value),
-            .crossed_strobe  (crossed_strobe),
             .sweeping        (sweeping),
             .setting_write   (unit_write[unit]),
             .setting_fields  (setting_fields),
@@ -92,34 +258,21 @@ module dac_outputs #(
             .setting_gain    (setting_gain),
             .setting_offset  (setting_offset),
             .setting_read    (setting_read),
-            .held_source     (held_source[unit]),
-            .held_gain       (held_gain[unit]),
-            .held_offset     (held_offset[unit]),
-            .held_word       (held_word[unit]),
-            .settings_busy   (settings_busy[unit]),
-            .mem_phase       (mem_phase),
-            .frame_enable    (mem_aligned),
-            .frame_start     (frame_start[unit]),
-            .frame_stale     (frame_stale[unit]),
+            .read_fields     (read_fields[unit]),
+            .read_data       (unit_read[unit]),
+            .read_channel    (read_channel),
+            .entry_load      (entry_load),
+            .work_load       (work_load),
+            .word_write      (word_write),
+            .word_channel    (word_channel),
+            .commit          (commit),
+            .data_enable     (data_enable),
+            .bit_select      (bit_select),
+            .sclk_next       (sclk_next),
             .dac_data        (dac_data[6*unit +: 6]),
-            .dac_sclk        (dac_sclk[unit]),
-            .dac_cs_n        (unit_cs_n[unit]),
-            .dac_ldac_n      (unit_ldac_n[unit])
+            .dac_sclk        (dac_sclk[unit])
         );
     end
-
-    // Unit 0 owns the shared chip select and load line. The other units run
-    // the same frame counter from the same phase, so their copies are equal
-    // and are left unconnected.
-    assign dac_cs_n   = unit_cs_n[0];
-    assign dac_ldac_n = unit_ldac_n[0];
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [UNITS-1:0] unused_shared;
-    assign unused_shared = {unit_cs_n[UNITS-1:1], 1'b0} | {unit_ldac_n[UNITS-1:1], 1'b0} |
-                           {frame_start[UNITS-1:1], 1'b0} | {frame_stale[UNITS-1:1], 1'b0} |
-                           {settings_busy[UNITS-1:1], 1'b0};
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // ------------------------------------------------------------------------
     // Counters in LUT RAM
@@ -139,7 +292,7 @@ module dac_outputs #(
     logic [31:0] new_count;
     logic        counter_clear;
 
-    assign counter_events = {frame_start[0], frame_stale[0], mem_realigned, mem_mismatch};
+    assign counter_events = {frame_start, frame_stale, mem_realigned, mem_mismatch};
 
     // The scan reads one counter and writes it back on the next cycle.
     // Consecutive cycles name different counters, so a read never meets
@@ -231,7 +384,7 @@ module dac_outputs #(
     assign is_status  = (held_address[23:5] == 19'h00020) && (held_address[4:2] <= 3'd5) &&
                         (held_address[1:0] == 2'b00);
 
-    assign access       = pending & ~settings_busy[0];
+    assign access       = pending & ~settings_busy;
     assign setting_read = access & target_is_channel & ~held_write;
 
     always_comb begin
@@ -249,12 +402,12 @@ module dac_outputs #(
     end
 
     always_comb begin
-        case (held_address[3:2])
-            2'd0:    channel_read = {26'd0, held_source[target_unit][1:0], 1'b0, held_source[target_unit][4:2]};
-            2'd1:    channel_read = {{14{held_gain[target_unit][17]}}, held_gain[target_unit]};
-            2'd2:    channel_read = {{16{held_offset[target_unit][15]}}, held_offset[target_unit]};
-            default: channel_read = {16'd0, held_word[target_unit]};
-        endcase
+        channel_read = '0;
+        for (int unit = 0; unit < UNITS; unit++) begin
+            for (int field = 0; field < 4; field++)
+                read_fields[unit][field] = (target_unit == 2'(unit)) && (held_address[3:2] == 2'(field));
+            channel_read = channel_read | unit_read[unit];
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

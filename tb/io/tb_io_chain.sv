@@ -287,7 +287,7 @@ module tb_io_chain;
         foreach (drops_total[lane]) drops_total[lane] += int'(window_drops[lane]);
     end
 
-    always @(posedge clk_mem) if (crossing.crossed_strobe === 1'b1 || dacs.units[0].serializer.issuing === 1'b1) begin
+    always @(posedge clk_mem) if (crossing.crossed_strobe === 1'b1 || dacs.issuing === 1'b1) begin
         real held_for;
         held_for = $realtime - snapshot_changed;
         if (held_for < 1000.0) snapshot_copies++;
@@ -495,7 +495,7 @@ module tb_io_chain;
         rst_sample_n = 1'b0;
         repeat (5) @(posedge clk_sample);
         // a frame already started is completed
-        while (dacs.units[0].serializer.framing === 1'b1) @(posedge clk_mem);
+        while (dacs.framing === 1'b1) @(posedge clk_mem);
         loads_before = loads;
         rst_sample_n = 1'b1;
         #400;
