@@ -160,3 +160,33 @@ With a stage per lane that also carries the counter values, and kept copies, the
 crossing loses its 432 mem-side copy flops. The DAC units were not timed again, because their RTL did not change,
 and the read of the snapshot now starts in the solve domain, so that path is judged as a crossing in the whole
 image. Seeds other than 1 were not run.
+
+## DAC units after the area work
+
+The four DAC units were cut in area without a change at their pins or registers. They now share one scaling
+and frame control, because every unit scales its channels in the same cycles and runs the same frame. The fields
+of a channel read are zero in every unit except the one read, so the register port ORs the units together in
+place of a multiplexer. The rounded and offset sum is 19 bits wide, the width its operands need, and the work
+registers are written from the input of the word stage, so all six words enter the frame registers without a
+bypass of the last one. The units were timed with
+`OOC_BUILD=build/ooc_dac/sN OOC_SEED=N OOC_THREADS=1 flow/ooc.sh dac dac_outputs 133 IN_IO_CELL=0` on seeds 1
+to 3 side by side, as the following table lists.
+
+| Commit | COMB | FF | MULT18 | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| 18a18a2, before | 2,967 | 1,977 | 4 | 151.56 | 141.68 | 142.88 |
+| 455f3b4, shared control | 2,556 | 1,847 | 4 | 146.33 | 145.10 | 141.98 |
+
+The target is 133 MHz on mem. The 24-way source select of each unit takes about 270 COMB (15 a bit), the
+one-hot bit select of the frames about 12 a channel and the settings in LUT RAM 90 a unit, so these stay the
+largest parts.
+
+One scaler for all 24 channels does not fit the latency. The strobe lands in mem phase 95 to 100 and the frame
+starts in phase 9, so the words must be committed within 9 cycles of the strobe. A channel takes three stages
+(select, product, clamped word) after it enters, so one multiplier can take at most 9 - 3 = 6 channels, and 24
+channels need four. The frame period of 100 mem cycles does not help, because every channel sends its bit 15
+in the first frame cycle.
+
+The DAC testbenches (`tb/io/run_io_benches.sh`) and the top-level testbench passed at commit 455f3b4
+(`GRASSBIRD_NO_PREBUILD=1 python3 -m pytest tests/test_top.py tests/test_io.py`: 26 passed, 1 expected failure,
+the known three-events check). The routed image was not built with these units.
