@@ -74,17 +74,20 @@ module dac_outputs #(
     logic        issue;
     logic        settings_busy;
     logic [2:0]  read_channel;
+    logic [2:0]  gain_channel;
     logic        entry_load;
 
     assign issue         = crossed_strobe | issuing;
     assign settings_busy = issue | sweeping;
 
     always_comb begin
-        if (crossed_strobe)                                 read_channel = 3'd1;
-        else if (issuing && issue_channel != 3'(LAST))      read_channel = issue_channel + 3'd1;
-        else if (setting_read && !issuing)                  read_channel = setting_channel;
-        else                                                read_channel = 3'd0;
+        if (crossed_strobe)                                 gain_channel = 3'd1;
+        else if (issuing && issue_channel != 3'(LAST))      gain_channel = issue_channel + 3'd1;
+        else                                                gain_channel = 3'd0;
     end
+
+    // the LUT RAM settings share their read port with the register port
+    assign read_channel = (setting_read && !issue) ? setting_channel : gain_channel;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -261,6 +264,7 @@ module dac_outputs #(
             .read_fields     (read_fields[unit]),
             .read_data       (unit_read[unit]),
             .read_channel    (read_channel),
+            .gain_channel    (gain_channel),
             .entry_load      (entry_load),
             .work_load       (work_load),
             .word_write      (word_write),

@@ -28,6 +28,7 @@ module dac_unit #(
 
     // scaling and frame control, shared by the units
     input  logic [2:0]          read_channel,
+    input  logic [2:0]          gain_channel,
     input  logic                entry_load,
     input  logic [CHANNELS-1:0] work_load,
     input  logic                word_write,
@@ -64,7 +65,6 @@ module dac_unit #(
     // values into every channel after a reset. The source index is
     // lane * 4 + output.
     logic [4:0]  source_memory [CHANNELS];
-    logic [17:0] gain_memory   [CHANNELS];
     logic [15:0] offset_memory [CHANNELS];
     logic [15:0] word_memory   [CHANNELS];
     logic [4:0]  write_source;
@@ -73,17 +73,41 @@ module dac_unit #(
 
     always_ff @(posedge clk) begin
         if (setting_write && setting_fields[0]) source_memory[setting_channel] <= write_source;
-        if (setting_write && setting_fields[1]) gain_memory[setting_channel]   <= setting_gain;
         if (setting_write && setting_fields[2]) offset_memory[setting_channel] <= setting_offset;
     end
 
     logic [4:0]  read_source;
-    logic [17:0] read_gain;
     logic [15:0] read_offset;
 
     assign read_source = source_memory[read_channel];
-    assign read_gain   = gain_memory[read_channel];
     assign read_offset = offset_memory[read_channel];
+
+    // ------------------------------------------------------------------------
+    // Gains in block RAM
+    // ------------------------------------------------------------------------
+    // Port A reads the gain of the channel about to enter, channel 0 on idle
+    // cycles, and port B serves the register port and the sweep. The ports
+    // never collide on one address, except in the first sweep cycle, whose
+    // read is unused. Port A skips the cycle of a host gain write, so a
+    // strobe in the next cycle still scales with the old gain.
+    (* ram_style = "block", no_rw_check *) logic [17:0] gain_memory [CHANNELS];
+    logic [17:0] entry_gain;
+    logic [17:0] held_gain;
+    logic        gain_write;
+
+    assign gain_write = setting_write & setting_fields[1];
+
+    always_ff @(posedge clk) begin
+        if (!gain_write || sweeping) entry_gain <= gain_memory[gain_channel];
+    end
+
+    // A host read of another field or unit gives zero, through the reset of
+    // the output register.
+    always_ff @(posedge clk) begin
+        if (gain_write)                         gain_memory[setting_channel] <= setting_gain;
+        else if (setting_read && !read_fields[1]) held_gain <= '0;
+        else                                    held_gain <= gain_memory[setting_channel];
+    end
 
     // ------------------------------------------------------------------------
     // Register read
@@ -91,14 +115,12 @@ module dac_unit #(
     // A host read loads every unit, and each field is zero unless it is the
     // one read from this unit, so the register port ORs the units together.
     logic [4:0]  held_source;
-    logic [17:0] held_gain;
     logic [15:0] held_offset;
     logic [15:0] held_word;
 
     always_ff @(posedge clk) begin
         if (setting_read) begin
             held_source <= read_fields[0] ? read_source : '0;
-            held_gain   <= read_fields[1] ? read_gain : '0;
             held_offset <= read_fields[2] ? read_offset : '0;
             held_word   <= read_fields[3] ? word_memory[read_channel] : '0;
         end
@@ -113,13 +135,11 @@ module dac_unit #(
     // Scaling on one multiplier
     // ------------------------------------------------------------------------
     logic [SOURCES-1:0] entry_select;
-    logic [17:0]        entry_gain;
     logic [15:0]        entry_offset;
 
     always_ff @(posedge clk) begin
         if (entry_load) begin
             for (int index = 0; index < SOURCES; index++) entry_select[index] <= (read_source == 5'(index));
-            entry_gain   <= read_gain;
             entry_offset <= read_offset;
         end
     end
