@@ -81,7 +81,7 @@ module dac_outputs #(
     assign settings_busy = issue | sweeping;
 
     always_comb begin
-        if (crossed_strobe)                                 gain_channel = 3'd1;
+        if (crossed_strobe)                            gain_channel = 3'd1;
         else if (issuing && issue_channel != 3'(LAST))      gain_channel = issue_channel + 3'd1;
         else                                                gain_channel = 3'd0;
     end
@@ -242,6 +242,7 @@ module dac_outputs #(
     // ------------------------------------------------------------------------
     logic [UNITS-1:0] unit_write;
     logic [3:0]       read_fields [UNITS];
+    logic [17:0]      unit_gain   [UNITS];
     logic [31:0]      unit_read   [UNITS];
     logic [2:0]       setting_fields;
     logic [4:0]       setting_source;
@@ -262,6 +263,7 @@ module dac_outputs #(
             .setting_offset  (setting_offset),
             .setting_read    (setting_read),
             .read_fields     (read_fields[unit]),
+            .read_gain       (unit_gain[unit]),
             .read_data       (unit_read[unit]),
             .read_channel    (read_channel),
             .gain_channel    (gain_channel),
@@ -405,14 +407,35 @@ module dac_outputs #(
             unit_write[unit] = sweeping | (access & target_is_channel & held_write & (target_unit == 2'(unit)));
     end
 
+    (* keep *) logic [17:0] gain_read;
+
     always_comb begin
+        gain_read    = '0;
         channel_read = '0;
         for (int unit = 0; unit < UNITS; unit++) begin
             for (int field = 0; field < 4; field++)
                 read_fields[unit][field] = (target_unit == 2'(unit)) && (held_address[3:2] == 2'(field));
+            gain_read    = gain_read | unit_gain[unit];
             channel_read = channel_read | unit_read[unit];
         end
     end
+
+    // The channel fields are zero outside the cycle after their read, so
+    // they are ORed into the read data. The block RAM output of a gain
+    // arrives 4.1 ns into the cycle, so the ORs are kept apart to let it
+    // pass two LUTs only. It is gated by reading, because a held gain
+    // survives a reset.
+    logic                   count_hit;
+    logic [31:0]            status_read;
+    (* keep *) logic [31:0] read_rest;
+    logic [31:0]            read_next;
+
+    assign count_hit   = counting && update_index == held_address[3:2] - 2'd2;
+    assign status_read = {28'd0, reset_seen, mismatch_seen, mem_sample_down, mem_aligned};
+    assign read_rest   = (channel_read & {32{reading}}) | (count_hit ? new_count : '0) |
+                         ((access && target_is_status && !held_write && held_address[4:2] == 3'd0) ?
+                          status_read : '0);
+    assign read_next   = ({{14{gain_read[17]}}, gain_read} & {32{reading}}) | read_rest;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -456,7 +479,7 @@ module dac_outputs #(
             end else if (access) begin
                 pending       <= 1'b0;
                 reg_status    <= STATUS_OK;
-                reg_read_data <= '0;
+                reg_read_data <= read_next;
                 if (target_is_channel) begin
                     if (!held_write) begin
                         reading <= 1'b1;
@@ -468,8 +491,6 @@ module dac_outputs #(
                     if (!held_write && held_address[4:3] != 2'd0) begin
                         counting <= 1'b1;
                     end else begin
-                        if (!held_write && held_address[2] == 1'b0)
-                            reg_read_data <= {28'd0, reset_seen, mismatch_seen, mem_sample_down, mem_aligned};
                         if (held_write && held_address[4:2] == 3'd1) begin
                             counter_clear <= held_data[0];
                             status_clear  <= held_data[1];
@@ -485,13 +506,13 @@ module dac_outputs #(
             end
 
             if (reading) begin
-                reg_read_data <= channel_read;
+                reg_read_data <= read_next;
                 reg_done      <= 1'b1;
             end
 
-            if (counting && update_index == held_address[3:2] - 2'd2) begin
+            if (count_hit) begin
                 counting      <= 1'b0;
-                reg_read_data <= new_count;
+                reg_read_data <= read_next;
                 reg_done      <= 1'b1;
             end
         end

@@ -24,6 +24,7 @@ module dac_unit #(
     input  logic [15:0] setting_offset,
     input  logic        setting_read,
     input  logic [3:0]  read_fields,
+    output logic [17:0] read_gain,
     output logic [31:0] read_data,
 
     // scaling and frame control, shared by the units
@@ -86,10 +87,10 @@ module dac_unit #(
     // Gains in block RAM
     // ------------------------------------------------------------------------
     // Port A reads the gain of the channel about to enter, channel 0 on idle
-    // cycles, and port B serves the register port and the sweep. The ports
-    // never collide on one address, except in the first sweep cycle, whose
-    // read is unused. Port A skips the cycle of a host gain write, so a
-    // strobe in the next cycle still scales with the old gain.
+    // cycles, and port B serves the register port and the sweep. Port A
+    // skips the cycle of a host gain write, so the ports meet on one address
+    // only in the sweep, whose reads are unused, and a strobe in the next
+    // cycle still scales with the old gain.
     (* ram_style = "block", no_rw_check *) logic [17:0] gain_memory [CHANNELS];
     logic [17:0] entry_gain;
     logic [17:0] held_gain;
@@ -101,33 +102,33 @@ module dac_unit #(
         if (!gain_write || sweeping) entry_gain <= gain_memory[gain_channel];
     end
 
-    // A host read of another field or unit gives zero, through the reset of
-    // the output register.
+    // The output of port B is zero after every cycle without a write or a
+    // host read of this gain, through the reset of the output latch. It
+    // holds in the sweep, so a read cut by a reset leaves its value there.
     always_ff @(posedge clk) begin
-        if (gain_write)                         gain_memory[setting_channel] <= setting_gain;
-        else if (setting_read && !read_fields[1]) held_gain <= '0;
-        else                                    held_gain <= gain_memory[setting_channel];
+        if (gain_write)                          gain_memory[setting_channel] <= setting_gain;
+        else if (setting_read && read_fields[1]) held_gain <= gain_memory[setting_channel];
+        else                                     held_gain <= '0;
     end
+
+    assign read_gain = held_gain;
 
     // ------------------------------------------------------------------------
     // Register read
     // ------------------------------------------------------------------------
-    // A host read loads every unit, and each field is zero unless it is the
-    // one read from this unit, so the register port ORs the units together.
+    // Every field is zero except in the cycle after a host read of it, so
+    // the register port ORs the units together.
     logic [4:0]  held_source;
     logic [15:0] held_offset;
     logic [15:0] held_word;
 
     always_ff @(posedge clk) begin
-        if (setting_read) begin
-            held_source <= read_fields[0] ? read_source : '0;
-            held_offset <= read_fields[2] ? read_offset : '0;
-            held_word   <= read_fields[3] ? word_memory[read_channel] : '0;
-        end
+        held_source <= (setting_read && read_fields[0]) ? read_source : '0;
+        held_offset <= (setting_read && read_fields[2]) ? read_offset : '0;
+        held_word   <= (setting_read && read_fields[3]) ? word_memory[read_channel] : '0;
     end
 
     assign read_data = {26'd0, held_source[1:0], 1'b0, held_source[4:2]} |
-                       {{14{held_gain[17]}}, held_gain} |
                        {{16{held_offset[15]}}, held_offset} |
                        {16'd0, held_word};
 
