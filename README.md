@@ -73,7 +73,7 @@ target reached. The known issues that follow list everything else.
 | Design fits the device | 70,427 of 83,640 COMB (84%), 53,665 FF, 150 of 156 MULT18, 180 of 208 EBR | `make pack`, RTL of commit 51d9d7b | met |
 | Fill at which the image has routed, about 77% | 84% with every unit | same | missed, see known issue 11 |
 | Customer LUT estimate, 47,600 | 70,427 COMB | same | missed |
-| Unit LUT estimates | capture 3,658 of 2,800, monitors 2,524 of 2,100 (6 x 350), host bridge 1,837 of 2,400, SDRAM controller 290 of 1,500, DAC units 2,556 of 3,600 (4 x 900, commit 455f3b4), lane 8,661 of 5,000 | `runs/ooc/` records | missed for capture, monitors and the lanes |
+| Unit LUT estimates | capture 3,658 of 2,800, monitors 2,524 of 2,100 (6 x 350), host bridge 1,837 of 2,400, SDRAM controller 290 of 1,500, DAC units 2,481 of 3,600 (4 x 900) with 4 of 4 EBR (commit 8ffb906), lane 8,661 of 5,000 | `runs/ooc/` records | missed for capture, monitors and the lanes |
 | Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash): routed by router1 on seeds 1 and 2, bitstream packed. Run 9 (timing fixes, present units) stopped with 342 wires overused after 10,845 s, run 10 (every unit) with 66,935 after 8,779 s | `runs/pnr/README.md` | open for the image with every unit |
 | solve 90, sample 150, mem 100, usb 60 MHz | run 7: 100.18, 139.55, 117.01 and 189.72 MHz on seed 2, 95.16, 133.73, 117.87 and 186.19 MHz on seed 1 | `runs/pnr/README.md` | sample missed in run 7; not routed with every unit |
 | Unit timing, a third above the device clock | every unit met on seeds 1 to 3: SDRAM controller 165.5 to 170.3 MHz against 133, capture 145.5 (mem) and 127.3 (solve) at worst, quantity snapshot 156.2, monitors 141.8 against 120, flash access 181.5 against 133, host bridge 144.8 against 133; samplers 209.3 against 200 (seed 1); lane 122.8 to 133.9 MHz on seeds 1 to 5 | `runs/ooc/README.md`, `runs/ooc/*.md`, commits b5bd0e4 (lane), ac967d5 (samplers), 3e47c13, 6042a8b, 6741179, 560e2cc, c402449, 2fd3107 | met |

@@ -168,18 +168,39 @@ and frame control, because every unit scales its channels in the same cycles and
 of a channel read are zero in every unit except the one read, so the register port ORs the units together in
 place of a multiplexer. The rounded and offset sum is 19 bits wide, the width its operands need, and the work
 registers are written from the input of the word stage, so all six words enter the frame registers without a
-bypass of the last one. The units were timed with
-`OOC_BUILD=build/ooc_dac/sN OOC_SEED=N OOC_THREADS=1 flow/ooc.sh dac dac_outputs 133 IN_IO_CELL=0` on seeds 1
-to 3 side by side, as the following table lists.
+bypass of the last one. The gains then moved from LUT RAM into one DP16KD a unit, which is the one block RAM that
+the requirements give each unit. Port A reads the gain of the channel about to enter and port B serves the
+register port and the reset sweep.
 
-| Commit | COMB | FF | MULT18 | Seed 1 | Seed 2 | Seed 3 |
-|---|---|---|---|---|---|---|
-| 18a18a2, before | 2,967 | 1,977 | 4 | 151.56 | 141.68 | 142.88 |
-| 455f3b4, shared control | 2,556 | 1,847 | 4 | 146.33 | 145.10 | 141.98 |
+The units were timed with `OOC_BUILD=build/ooc_dac/sN OOC_SEED=N OOC_THREADS=1 flow/ooc.sh dac dac_outputs 133
+IN_IO_CELL=0` on seeds 1 to 3 side by side, as the following table lists. The budget of the requirements is
+3,600 LUTs, 4 block RAMs and 8 multipliers for the four units.
 
-The target is 133 MHz on mem. The 24-way source select of each unit takes about 270 COMB (15 a bit), the
-one-hot bit select of the frames about 12 a channel and the settings in LUT RAM 90 a unit, so these stay the
-largest parts.
+| Commit | COMB | FF | EBR | MULT18 | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| 18a18a2, before | 2,967 | 1,977 | 0 | 4 | 151.56 | 141.68 | 142.88 |
+| 455f3b4, shared control | 2,556 | 1,847 | 0 | 4 | 146.33 | 145.10 | 141.98 |
+| 4897e9a, gains in block RAM | 2,453 | 1,703 | 4 | 4 | 141.22 | 141.70 | 135.12 |
+| 8ffb906, gain read through two LUTs | 2,481 | 1,703 | 4 | 4 | 141.76 | 148.17 | 142.69 |
+
+The block RAM output comes 4.10 ns after the clock, and at commit 4897e9a a host read of a gain reached the read
+data register through four LUTs, which left seed 3 with 0.12 ns of slack:
+
+```
+clk-to-q  4.10  4.10 Source units[3].serializer.gain_memory.0.0.DOA3
+routing   0.95  5.05 Net units[3].serializer.held_gain[3] (64,46) -> (60,48)
+...       4.82 ns logic, 2.58 ns routing, 7.40 ns in all
+```
+
+The gain output is now zero outside the cycle after its own read, through the reset of the output latch, and
+the OR of the four gains and the OR of every other read source are kept as separate nets. Without the second
+kept net (a tree not committed) seeds 2 and 3 failed at 131.01 and 128.29 MHz with three LUTs after the RAM, and
+with it the gain passes the shared gate and the final OR, and every seed meets 133 MHz. The kept net costs 36
+COMB. Seed 3 is now limited by the path from the issue counter through the channel multiplexers, the source
+LUT RAM and the one-hot decode into the source select register (7.01 ns, five LUTs).
+
+The largest parts left are the 24-way source select of each unit, about 270 COMB (15 a bit), the one-hot bit
+select of the frames, about 12 a channel, and the sources, offsets and words in LUT RAM, 60 a unit.
 
 One scaler for all 24 channels does not fit the latency. The strobe lands in mem phase 95 to 100 and the frame
 starts in phase 9, so the words must be committed within 9 cycles of the strobe. A channel takes three stages
@@ -187,6 +208,8 @@ starts in phase 9, so the words must be committed within 9 cycles of the strobe.
 channels need four. The frame period of 100 mem cycles does not help, because every channel sends its bit 15
 in the first frame cycle.
 
-The DAC testbenches (`tb/io/run_io_benches.sh`) and the top-level testbench passed at commit 455f3b4
+The DAC testbenches (`tb/io/run_io_benches.sh`) and the top-level testbench passed at commits 455f3b4 and 8ffb906
 (`GRASSBIRD_NO_PREBUILD=1 python3 -m pytest tests/test_top.py tests/test_io.py`: 26 passed, 1 expected failure,
-the known three-events check). The routed image was not built with these units.
+the known three-events check, each time). The cross-port collisions of the gain RAM are declared free to yosys
+(`no_rw_check`), and they occur only in the sweep, whose reads are unused. No simulation model of DP16KD was
+run, so that claim rests on the RTL's port schedule. The routed image was not built with these units.
