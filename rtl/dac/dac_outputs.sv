@@ -82,8 +82,8 @@ module dac_outputs #(
 
     always_comb begin
         if (crossed_strobe)                            gain_channel = 3'd1;
-        else if (issuing && issue_channel != 3'(LAST))      gain_channel = issue_channel + 3'd1;
-        else                                                gain_channel = 3'd0;
+        else if (issuing && issue_channel != 3'(LAST)) gain_channel = issue_channel + 3'd1;
+        else                                           gain_channel = 3'd0;
     end
 
     // the LUT RAM settings share their read port with the register port
