@@ -208,6 +208,15 @@ starts in phase 9, so the words must be committed within 9 cycles of the strobe.
 channels need four. The frame period of 100 mem cycles does not help, because every channel sends its bit 15
 in the first frame cycle.
 
+The whole design was synthesized and packed with `make -f flow/flow.mk FLOW_BUILD=build/flow FLOW_THREADS=1 pins
+pack` from the trees of commits 18a18a2 and 8ffb906, with the results in the following table. The 30 DAC pin
+flops are placed in IOLOGIC in both, and the pin check reports 146 port bits and no error.
+
+| Commit | COMB | Fill | FF | EBR | MULT18 |
+|---|---|---|---|---|---|
+| 18a18a2 | 70,223 | 84.0% | 53,662 | 180 | 150 |
+| 8ffb906 | 69,734 | 83.4% | 53,388 | 184 | 150 |
+
 The DAC testbenches (`tb/io/run_io_benches.sh`) and the top-level testbench passed at commits 455f3b4 and 8ffb906
 (`GRASSBIRD_NO_PREBUILD=1 python3 -m pytest tests/test_top.py tests/test_io.py`: 26 passed, 1 expected failure,
 the known three-events check, each time). The cross-port collisions of the gain RAM are declared free to yosys
