@@ -422,9 +422,9 @@ module dac_outputs #(
 
     // The channel fields are zero outside the cycle after their read, so
     // they are ORed into the read data. The block RAM output of a gain
-    // arrives 4.1 ns into the cycle, so the ORs are kept apart to let it
-    // pass two LUTs only. It is gated by reading, because a held gain
-    // survives a reset.
+    // arrives 4.1 ns into the cycle, so the two ORs are kept apart and it
+    // passes at most three LUTs. It is gated by reading, because a held
+    // gain survives a reset.
     logic                   count_hit;
     logic [31:0]            status_read;
     (* keep *) logic [31:0] read_rest;

@@ -181,7 +181,7 @@ IN_IO_CELL=0` on seeds 1 to 3 side by side, as the following table lists. The bu
 | 18a18a2, before | 2,967 | 1,977 | 0 | 4 | 151.56 | 141.68 | 142.88 |
 | 455f3b4, shared control | 2,556 | 1,847 | 0 | 4 | 146.33 | 145.10 | 141.98 |
 | 4897e9a, gains in block RAM | 2,453 | 1,703 | 4 | 4 | 141.22 | 141.70 | 135.12 |
-| 8ffb906, gain read through two LUTs | 2,481 | 1,703 | 4 | 4 | 141.76 | 148.17 | 142.69 |
+| 8ffb906, kept ORs on the gain read | 2,481 | 1,703 | 4 | 4 | 141.76 | 148.17 | 142.69 |
 
 The block RAM output comes 4.10 ns after the clock, and at commit 4897e9a a host read of a gain reached the read
 data register through four LUTs, which left seed 3 with 0.12 ns of slack:
@@ -193,10 +193,11 @@ routing   0.95  5.05 Net units[3].serializer.held_gain[3] (64,46) -> (60,48)
 ```
 
 The gain output is now zero outside the cycle after its own read, through the reset of the output latch, and
-the OR of the four gains and the OR of every other read source are kept as separate nets. Without the second
-kept net (a tree not committed) seeds 2 and 3 failed at 131.01 and 128.29 MHz with three LUTs after the RAM, and
-with it the gain passes the shared gate and the final OR, and every seed meets 133 MHz. The kept net costs 36
-COMB. Seed 3 is now limited by the path from the issue counter through the channel multiplexers, the source
+the OR of the four gains and the OR of every other read source are kept as separate nets, so the gain passes at
+most three LUTs (the OR of the units, the gate and the final OR). Two trees were timed on the way and not
+committed. With no kept net, seeds 2 and 3 failed at 131.01 and 128.29 MHz with four and three LUTs after the
+RAM, and with the gain OR alone kept, seed 1 passed by 0.07 ns (134.23, 137.76 and 144.70 MHz). The second kept
+net costs 36 COMB. Seed 3 is now limited by the path from the issue counter through the channel multiplexers, the source
 LUT RAM and the one-hot decode into the source select register (7.01 ns, five LUTs).
 
 The largest parts left are the 24-way source select of each unit, about 270 COMB (15 a bit), the one-hot bit
