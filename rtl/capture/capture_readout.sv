@@ -48,12 +48,15 @@ module capture_readout #(
     // ------------------------------------------------------------------------
     // Request check
     // ------------------------------------------------------------------------
-    logic [25:0] end_unit;
+    // Both limits are powers of two, so they are checked as zero upper bits
+    // or an exact match, in place of a compare on a carry chain.
+    logic [21:0] end_unit;
     logic        length_good;
 
-    assign end_unit    = {5'd0, block_address[24:4]} + {13'd0, block_units};
-    assign length_good = (block_address[3:0] == '0) && (block_units != '0) && (block_units <= 13'd4096)
-                      && (end_unit <= 26'(2**RING_UNITS_LOG2));
+    assign end_unit    = {1'b0, block_address[24:4]} + 22'(block_units);
+    assign length_good = (block_address[3:0] == '0) && (block_units != '0)
+                      && (block_units[12] == 1'b0 || block_units == 13'd4096)
+                      && (end_unit[21:RING_UNITS_LOG2] == '0 || end_unit == 22'(2**RING_UNITS_LOG2));
 
     // ------------------------------------------------------------------------
     // Block state
@@ -91,7 +94,7 @@ module capture_readout #(
     logic chunk_valid;
 
     always_ff @(posedge clk) begin
-        chunk_bursts <= (units_to_request < 13'(CHUNK_UNITS - 32'(next_unit[3:0])))
+        chunk_bursts <= (units_to_request[12:5] == '0 && units_to_request[4:0] < 5'(CHUNK_UNITS - 32'(next_unit[3:0])))
                       ? units_to_request[4:0] : 5'(CHUNK_UNITS - 32'(next_unit[3:0]));
     end
 

@@ -92,8 +92,7 @@ module capture_record #(
     logic        step_triggers;
     logic        step_ends;
     logic        gap_stops;
-    logic [19:0] pre_left;
-    logic [19:0] post_left;
+    logic [19:0] steps_left;
     logic [19:0] post_setting;
     logic        continuous_setting;
     logic        force_pending;
@@ -127,8 +126,8 @@ module capture_record #(
             head_ready <= info_valid & ~take_step & ~took;
             head_match <= (info_epoch == wanted_epoch);
             head_gap   <= (info_dropped != '0);
-            pre_done   <= (pre_left == '0);
-            post_last  <= (post_left == 20'd1);
+            pre_done   <= (steps_left == '0);
+            post_last  <= (steps_left == 20'd1);
             post_none  <= (post_setting == '0);
         end
     end
@@ -144,6 +143,13 @@ module capture_record #(
     assign info_ready  = take_step;
     assign flushing    = (chunk_steps != '0) || writing;
     assign chunk_units = accepted_units + {43'd0, chunk_steps, 2'b00};
+
+    // statistics, saturating on the carry out
+    logic [32:0] overflow_sum;
+    logic [32:0] stale_sum;
+
+    assign overflow_sum = {1'b0, overflow_steps} + 33'(took_dropped);
+    assign stale_sum    = {1'b0, stale_steps} + 33'd1;
 
     assign gap_stops     = recording && !syncing && head_gap;
     assign step_joins    = recording && !gap_stops && (!syncing || head_match);
@@ -166,8 +172,7 @@ module capture_record #(
             stale_steps         <= '0;
             chunk_steps         <= '0;
             discard_words       <= '0;
-            pre_left            <= '0;
-            post_left           <= '0;
+            steps_left          <= '0;
             post_setting        <= '0;
             continuous_setting  <= 1'b0;
             force_pending       <= 1'b0;
@@ -195,7 +200,7 @@ module capture_record #(
                 trigger_window      <= '0;
                 stopped_by_overflow <= 1'b0;
                 stopped_by_reset    <= 1'b0;
-                pre_left            <= pre_trigger;
+                steps_left          <= pre_trigger;
                 post_setting        <= post_trigger;
                 continuous_setting  <= continuous;
                 force_pending       <= 1'b0;
@@ -205,10 +210,8 @@ module capture_record #(
             // statistics, one cycle after the step is taken
             took_dropped <= take_step ? info_dropped : 8'd0;
             took_stale   <= take_step && step_joins && info_stale;
-            if (took_dropped != '0)
-                overflow_steps <= (overflow_steps > 32'hFFFF_FFFF - 32'(took_dropped))
-                                ? 32'hFFFF_FFFF : overflow_steps + 32'(took_dropped);
-            if (took_stale && stale_steps != 32'hFFFF_FFFF) stale_steps <= stale_steps + 32'd1;
+            if (took_dropped != '0) overflow_steps <= overflow_sum[32] ? 32'hFFFF_FFFF : overflow_sum[31:0];
+            if (took_stale && !stale_sum[32]) stale_steps <= stale_sum[31:0];
 
             if (take_step) begin
                 if (gap_stops) begin
@@ -218,14 +221,13 @@ module capture_record #(
                 if (syncing && head_match) syncing <= 1'b0;
                 if (step_joins) begin
                     chunk_steps <= chunk_steps + 3'd1;
-                    if (pre_left != '0) pre_left <= pre_left - 20'd1;
-                    if (state == TRIGGERED && post_left != '0) post_left <= post_left - 20'd1;
+                    if (steps_left != '0) steps_left <= steps_left - 20'd1;
                     if (step_triggers) begin
                         state            <= TRIGGERED;
                         force_pending    <= 1'b0;
                         trigger_position <= chunk_units;
                         trigger_window   <= info_window;
-                        post_left        <= post_setting;
+                        steps_left       <= post_setting;
                     end
                     if (step_ends) state <= STOPPED;
                 end else begin
@@ -282,9 +284,11 @@ module capture_record #(
                 writing       <= 1'b1;
                 torn          <= 1'b0;
             end
+            // No step joins while a chunk is written, so chunk_units is
+            // already the count after it and one adder serves both uses.
             if (write_accept) begin
                 write_request  <= 1'b0;
-                accepted_units <= accepted_units + 48'(write_bursts);
+                accepted_units <= chunk_units;
             end
             if (writing && write_data_take && !word_valid) torn <= 1'b1;
             if (writing && !crossing_up)                   torn <= 1'b1;
