@@ -292,10 +292,13 @@ module capture_record #(
             end
             if (writing && write_data_take && !word_valid) torn <= 1'b1;
             if (writing && !crossing_up)                   torn <= 1'b1;
+            // Only a crossing reset tears a chunk, and no chunk follows it
+            // before the next arm clears both counts, so at a whole chunk's
+            // write_done the accepted count holds whole chunks only.
             if (write_done) begin
                 writing <= 1'b0;
                 if (!torn && !(write_data_take && !word_valid))
-                    written_units <= written_units + 48'(write_bursts);
+                    written_units <= accepted_units;
             end
             if (arm_pending && !writing && chunk_steps == '0) begin
                 accepted_units <= '0;

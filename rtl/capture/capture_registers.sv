@@ -92,21 +92,23 @@ module capture_registers (
     // ========================================================================
     // Channel table
     // ========================================================================
-    // The host copy lives here in LUT RAM. An entry never written reads as
-    // zero, so the memory needs no clearing after a reset.
+    // The host copy lives here in LUT RAM. The load after a reset writes
+    // zero into every entry as it copies it, so the memory needs no reset.
+    // Channel accesses wait for that load like for any other.
     logic [15:0] channel_table [32];
-    logic [31:0] written;
     logic [4:0]  host_channel;
     logic [4:0]  table_address;
     logic [15:0] table_entry;
     logic [4:0]  load_count;
+    logic        clearing;
 
     assign host_channel  = pending_word[4:0];
     assign table_address = loading ? load_count : host_channel;
-    assign table_entry   = written[table_address] ? channel_table[table_address] : 16'h0000;
+    assign table_entry   = clearing ? 16'h0000 : channel_table[table_address];
 
     always_ff @(posedge clk) begin
-        if (execute && channel_access && pending_write) channel_table[host_channel] <= pending_data[15:0];
+        if (clearing || (execute && channel_access && pending_write))
+            channel_table[table_address] <= clearing ? 16'h0000 : pending_data[15:0];
     end
 
     // ------------------------------------------------------------------------
@@ -134,6 +136,7 @@ module capture_registers (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             after_reset     <= 1'b1;
+            clearing        <= 1'b1;
             loading         <= 1'b0;
             load_count      <= '0;
             load_write      <= 1'b0;
@@ -157,6 +160,7 @@ module capture_registers (
                 loading      <= ~load_last;
             end
             if (load_last && !load_start) begin
+                clearing       <= 1'b0;
                 epoch_count    <= epoch_next;
                 settings_epoch <= next_epoch;
             end
@@ -217,7 +221,6 @@ module capture_registers (
             post_trigger   <= '0;
             trigger_source <= '0;
             count_high     <= '0;
-            written        <= '0;
         end else begin
             reg_done      <= execute;
             arm           <= 1'b0;
@@ -231,9 +234,7 @@ module capture_registers (
             end
             if (execute && !pending_write && pending_word == 22'hA) count_high <= written_units[47:32];
             if (execute && pending_write && known && writable) begin
-                if (channel_access) begin
-                    written[host_channel] <= 1'b1;
-                end else begin
+                if (!channel_access) begin
                     case (pending_word[3:0])
                         4'h0: begin
                             arm           <= pending_data[0];

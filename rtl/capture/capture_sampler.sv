@@ -45,7 +45,9 @@ module capture_sampler #(
     // ------------------------------------------------------------------------
     // Written by the loader in the mem domain and read here. Reads of a
     // step are used only when the step's epoch shows the load complete.
-    logic [15:0] channel_table [32];
+    // Block RAM costs no logic, and its registered read is the setting
+    // register of the pipeline.
+    (* ram_style = "block" *) logic [15:0] channel_table [32];
 
     always_ff @(posedge clk_mem) begin
         if (load_write) channel_table[load_channel] <= load_setting;
