@@ -127,13 +127,21 @@ module monitor_unit #(
     // LUT RAM copies, with a written bit per entry in place of a reset
     logic [8:0]         control_copy   [ENTRIES];
     logic [35:0]        threshold_copy [ENTRIES];
-    logic [ENTRIES-1:0] control_written;
-    logic [ENTRIES-1:0] threshold_written;
+    // Only compares have a control entry, and only compares and triggers a
+    // threshold entry, so the other written bits are constant zero.
+    localparam int USED = TOTAL + TRIGGERS;
+
+    logic [TOTAL-1:0]   control_written;
+    logic [USED-1:0]    threshold_written;
+    logic [ENTRIES-1:0] control_known;
+    logic [ENTRIES-1:0] threshold_known;
     logic [8:0]         control_read;
     logic [35:0]        threshold_read;
 
-    assign control_read   = control_written[number]   ? control_copy[number]   : '0;
-    assign threshold_read = threshold_written[number] ? threshold_copy[number] : '0;
+    assign control_known   = ENTRIES'(control_written);
+    assign threshold_known = ENTRIES'(threshold_written);
+    assign control_read    = control_known[number]   ? control_copy[number]   : '0;
+    assign threshold_read  = threshold_known[number] ? threshold_copy[number] : '0;
 
     // held write
     logic                    compare_write;
@@ -145,7 +153,7 @@ module monitor_unit #(
     logic                    renumber_write;
     logic [NUMBER_WIDTH-1:0] write_number;
     logic [31:0]             write_data;
-    logic [TOTAL-1:0]        write_select;
+    logic [USED-1:0]         write_select;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -174,7 +182,7 @@ module monitor_unit #(
     end
 
     always_comb begin
-        for (int n = 0; n < TOTAL; n++) write_select[n] = write_number == NUMBER_WIDTH'(n);
+        for (int n = 0; n < USED; n++) write_select[n] = write_number == NUMBER_WIDTH'(n);
     end
 
     always_ff @(posedge clk) begin
@@ -188,7 +196,7 @@ module monitor_unit #(
     // edge, before a word of the new number can be taken.
     logic [TOTAL-1:0] renumber;
 
-    assign renumber = compare_write && renumber_write ? write_select : '0;
+    assign renumber = compare_write && renumber_write ? write_select[TOTAL-1:0] : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -206,14 +214,16 @@ module monitor_unit #(
                 trigger_end[t]   <= '0;
             end
         end else begin
-            if (high_write)                   staged_high                     <= write_data[3:0];
-            if (compare_write)                control_written[write_number]   <= 1'b1;
-            if (low_write || trigger_write)   threshold_written[write_number] <= 1'b1;
+            if (high_write) staged_high <= write_data[3:0];
+            for (int n = 0; n < USED; n++) begin
+                if ((low_write || trigger_write) && write_select[n]) threshold_written[n] <= 1'b1;
+            end
             for (int n = 0; n < TOTAL; n++) begin
                 if (compare_write && write_select[n]) begin
-                    compare_index[n] <= write_data[5:0];
-                    compare_kind[n]  <= write_data[9:8];
-                    compare_trip[n]  <= write_data[12];
+                    control_written[n] <= 1'b1;
+                    compare_index[n]   <= write_data[5:0];
+                    compare_kind[n]    <= write_data[9:8];
+                    compare_trip[n]    <= write_data[12];
                 end
                 if (low_write && write_select[n]) compare_threshold[n] <= {staged_high, write_data};
             end
