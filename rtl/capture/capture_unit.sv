@@ -112,9 +112,9 @@ module capture_unit #(
     // ========================================================================
     // Crossing FIFOs
     // ========================================================================
-    // 2,048 words (two EBRs) of samples and 32 step records in LUT RAM. The
-    // step records bound the samples in flight, so the sample FIFO never
-    // fills (see the specification, section Capture).
+    // 2,048 words (two EBRs) of samples and 32 step records. The step
+    // records bound the samples in flight, so the sample FIFO never fills
+    // (see the specification, section Capture).
     logic        word_valid;
     logic [15:0] word;
     logic        word_ready;
@@ -123,6 +123,10 @@ module capture_unit #(
     logic [33:0] info;
     logic        info_ready;
     logic        info_active;
+    logic [5:0]  record_slot;
+    logic [5:0]  head_slot;
+    logic        slot_valid;
+    logic        slot_settled;
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(16), .DEPTH_LOG2(11)) sample_fifo (
@@ -140,21 +144,50 @@ module capture_unit #(
         .rd_active (word_active)
     );
 
-    async_fifo #(.WIDTH(34), .DEPTH_LOG2(5)) step_fifo (
+    async_fifo #(.WIDTH(6), .DEPTH_LOG2(5)) step_fifo (
         .wr_clk    (clk_solve),
         .wr_rst_n  (rst_solve_n),
         .wr_valid  (step_valid),
         .wr_ready  (step_ready),
-        .wr_data   (step_info),
+        .wr_data   (record_slot),
         .wr_active (step_active),
         .rd_clk    (clk_mem),
         .rd_rst_n  (rst_mem_n),
-        .rd_valid  (info_valid),
+        .rd_valid  (slot_valid),
         .rd_ready  (info_ready),
-        .rd_data   (info),
+        .rd_data   (head_slot),
         .rd_active (info_active)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // ------------------------------------------------------------------------
+    // Step record store
+    // ------------------------------------------------------------------------
+    // The FIFO carries only the slot of each record, and the records sit in
+    // block RAM. At most 33 are in flight, so 64 slots are never reused
+    // before they are read. The slot at the head is read on every mem edge,
+    // so a record counts as valid from the second cycle its slot is there.
+    (* ram_style = "block" *) logic [33:0] step_records [64];
+
+    always_ff @(posedge clk_solve or negedge rst_solve_n) begin
+        if (!rst_solve_n)                  record_slot <= '0;
+        else if (step_valid && step_ready) record_slot <= record_slot + 6'd1;
+    end
+
+    always_ff @(posedge clk_solve) begin
+        if (step_valid && step_ready) step_records[record_slot] <= step_info;
+    end
+
+    always_ff @(posedge clk_mem) begin
+        info <= step_records[head_slot];
+    end
+
+    always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+        if (!rst_mem_n) slot_settled <= 1'b0;
+        else            slot_settled <= slot_valid & ~info_ready;
+    end
+
+    assign info_valid = slot_valid & slot_settled;
 
     // sample_ready stays high by the bound above, step_active follows
     // sample_active because both FIFOs share their resets
