@@ -6,7 +6,10 @@ module capture_readout #(
     parameter int RING_UNITS_LOG2 = 21
 ) (
     input  logic        clk,
+    // also the synchronous clear of the readout FIFO pointers
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
 
     // block read port
     input  logic        block_request,
@@ -120,9 +123,6 @@ module capture_readout #(
             read_address     <= '0;
             read_bursts      <= '0;
             chunk_valid      <= 1'b0;
-            fill             <= '0;
-            write_pointer    <= '0;
-            read_pointer     <= '0;
             fetched          <= 1'b0;
             have_word        <= 1'b0;
             low_byte         <= 1'b0;
@@ -160,10 +160,7 @@ module capture_readout #(
                 block_count  <= accepted_units;
             end
 
-            // readout FIFO and byte stream
-            if (push) write_pointer <= write_pointer + 1'b1;
-            if (fetch) read_pointer <= read_pointer + 1'b1;
-            fill    <= fill + (DEPTH_LOG2+1)'(push) - (DEPTH_LOG2+1)'(fetch);
+            // byte stream
             fetched <= fetch;
             if (fetched) begin
                 have_word <= 1'b1;
@@ -186,9 +183,6 @@ module capture_readout #(
                 units_to_request <= '0;
                 count_due        <= 1'b0;
                 count_ready      <= 1'b0;
-                fill             <= '0;
-                write_pointer    <= '0;
-                read_pointer     <= '0;
                 fetched          <= 1'b0;
                 have_word        <= 1'b0;
                 low_byte         <= 1'b0;
@@ -219,6 +213,20 @@ module capture_readout #(
     // ------------------------------------------------------------------------
     // Readout FIFO in block RAM
     // ------------------------------------------------------------------------
+    // The pointers have a synchronous clear at a drop, which the reset
+    // joins, so no logic stands in front of them.
+    always_ff @(posedge clk) begin
+        if (!rst_n || drop) begin
+            fill          <= '0;
+            write_pointer <= '0;
+            read_pointer  <= '0;
+        end else begin
+            if (push)  write_pointer <= write_pointer + 1'b1;
+            if (fetch) read_pointer  <= read_pointer + 1'b1;
+            fill <= fill + (DEPTH_LOG2+1)'(push) - (DEPTH_LOG2+1)'(fetch);
+        end
+    end
+
     (* ram_style = "block" *) logic [15:0] fifo [DEPTH];
 
     always_ff @(posedge clk) begin

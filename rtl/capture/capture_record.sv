@@ -6,7 +6,10 @@ module capture_record #(
     parameter int RING_UNITS_LOG2 = 21
 ) (
     input  logic        clk,
+    // also the synchronous clear of the record counts
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
 
     // crossing FIFOs, read sides
     input  logic        info_valid,
@@ -54,6 +57,7 @@ module capture_record #(
 );
 
     logic arm_taken;
+    logic arm_start;
 
     localparam logic [1:0] IDLE      = 2'd0;
     localparam logic [1:0] ARMED     = 2'd1;
@@ -143,6 +147,7 @@ module capture_record #(
     assign info_ready  = take_step;
     assign flushing    = (chunk_steps != '0) || writing;
     assign chunk_units = accepted_units + {43'd0, chunk_steps, 2'b00};
+    assign arm_start   = arm_pending && !writing && chunk_steps == '0;
 
     // statistics, saturating on the carry out
     logic [32:0] overflow_sum;
@@ -166,8 +171,6 @@ module capture_record #(
             stopped_by_overflow <= 1'b0;
             stopped_by_reset    <= 1'b0;
             record_number       <= '0;
-            trigger_position    <= '0;
-            trigger_window      <= '0;
             overflow_steps      <= '0;
             stale_steps         <= '0;
             chunk_steps         <= '0;
@@ -177,7 +180,6 @@ module capture_record #(
             continuous_setting  <= 1'b0;
             force_pending       <= 1'b0;
             wanted_epoch        <= '0;
-            took_dropped        <= '0;
             took_stale          <= 1'b0;
         end else begin
             arm_taken <= 1'b0;
@@ -190,14 +192,12 @@ module capture_record #(
             if (force_trigger && recording)                 force_pending <= 1'b1;
 
             // An arm waits until the chunks of the last record are written.
-            if (arm_pending && !writing && chunk_steps == '0) begin
+            if (arm_start) begin
                 arm_pending         <= 1'b0;
                 arm_taken           <= 1'b1;
                 state               <= ARMED;
                 syncing             <= 1'b1;
                 record_number       <= record_number + 16'd1;
-                trigger_position    <= '0;
-                trigger_window      <= '0;
                 stopped_by_overflow <= 1'b0;
                 stopped_by_reset    <= 1'b0;
                 steps_left          <= pre_trigger;
@@ -208,8 +208,7 @@ module capture_record #(
 
             // one step
             // statistics, one cycle after the step is taken
-            took_dropped <= take_step ? info_dropped : 8'd0;
-            took_stale   <= take_step && step_joins && info_stale;
+            took_stale <= take_step && step_joins && info_stale;
             if (took_dropped != '0) overflow_steps <= overflow_sum[32] ? 32'hFFFF_FFFF : overflow_sum[31:0];
             if (took_stale && !stale_sum[32]) stale_steps <= stale_sum[31:0];
 
@@ -223,11 +222,9 @@ module capture_record #(
                     chunk_steps <= chunk_steps + 3'd1;
                     if (steps_left != '0) steps_left <= steps_left - 20'd1;
                     if (step_triggers) begin
-                        state            <= TRIGGERED;
-                        force_pending    <= 1'b0;
-                        trigger_position <= chunk_units;
-                        trigger_window   <= info_window;
-                        steps_left       <= post_setting;
+                        state         <= TRIGGERED;
+                        force_pending <= 1'b0;
+                        steps_left    <= post_setting;
                     end
                     if (step_ends) state <= STOPPED;
                 end else begin
@@ -274,8 +271,6 @@ module capture_record #(
             write_bursts    <= '0;
             writing         <= 1'b0;
             torn            <= 1'b0;
-            accepted_units  <= '0;
-            written_units   <= '0;
         end else begin
             if (chunk_issue && sdram_ready && crossing_up) begin
                 write_request <= 1'b1;
@@ -284,27 +279,51 @@ module capture_record #(
                 writing       <= 1'b1;
                 torn          <= 1'b0;
             end
-            // No step joins while a chunk is written, so chunk_units is
-            // already the count after it and one adder serves both uses.
             if (write_accept) begin
-                write_request  <= 1'b0;
-                accepted_units <= chunk_units;
+                write_request <= 1'b0;
             end
             if (writing && write_data_take && !word_valid) torn <= 1'b1;
             if (writing && !crossing_up)                   torn <= 1'b1;
+            if (write_done) writing <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Record counts
+    // ------------------------------------------------------------------------
+    // These flops have a synchronous clear at the arm, which the reset
+    // joins, so no logic stands in front of them. The mem reset is held for
+    // two edges after its release, so they are zero when it ends.
+    always_ff @(posedge clk) begin
+        if (!rst_n || arm_start) begin
+            accepted_units   <= '0;
+            written_units    <= '0;
+            trigger_position <= '0;
+            trigger_window   <= '0;
+        end else begin
+            // No step joins while a chunk is written, so chunk_units is
+            // already the count after it and one adder serves both uses.
+            if (write_accept) accepted_units <= chunk_units;
+
             // Only a crossing reset tears a chunk, and no chunk follows it
             // before the next arm clears both counts, so at a whole chunk's
             // write_done the accepted count holds whole chunks only.
             if (write_done) begin
-                writing <= 1'b0;
                 if (!torn && !(write_data_take && !word_valid))
                     written_units <= accepted_units;
             end
-            if (arm_pending && !writing && chunk_steps == '0) begin
-                accepted_units <= '0;
-                written_units  <= '0;
+
+            if (take_step && step_triggers) begin
+                trigger_position <= chunk_units;
+                trigger_window   <= info_window;
             end
         end
+    end
+
+    // statistics input, zero in every cycle without a step
+    always_ff @(posedge clk) begin
+        if (!rst_n || !take_step) took_dropped <= '0;
+        else                      took_dropped <= info_dropped;
     end
 
 endmodule

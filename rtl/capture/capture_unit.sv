@@ -126,7 +126,7 @@ module capture_unit #(
     logic [5:0]  record_slot;
     logic [5:0]  head_slot;
     logic        slot_valid;
-    logic        slot_settled;
+    logic [1:0]  slot_settled;
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(16), .DEPTH_LOG2(11)) sample_fifo (
@@ -165,9 +165,12 @@ module capture_unit #(
     // ------------------------------------------------------------------------
     // The FIFO carries only the slot of each record, and the records sit in
     // block RAM. At most 33 are in flight, so 64 slots are never reused
-    // before they are read. The slot at the head is read on every mem edge,
-    // so a record counts as valid from the second cycle its slot is there.
+    // before they are read. The slot at the head is read on every mem edge
+    // and the read is registered once more, because the block RAM output is
+    // too slow for the step classification. A record therefore counts as
+    // valid from the third cycle its slot is at the head.
     (* ram_style = "block" *) logic [33:0] step_records [64];
+    logic [33:0] record_read;
 
     always_ff @(posedge clk_solve or negedge rst_solve_n) begin
         if (!rst_solve_n)                  record_slot <= '0;
@@ -179,15 +182,16 @@ module capture_unit #(
     end
 
     always_ff @(posedge clk_mem) begin
-        info <= step_records[head_slot];
+        record_read <= step_records[head_slot];
+        info        <= record_read;
     end
 
     always_ff @(posedge clk_mem or negedge rst_mem_n) begin
-        if (!rst_mem_n) slot_settled <= 1'b0;
-        else            slot_settled <= slot_valid & ~info_ready;
+        if (!rst_mem_n) slot_settled <= '0;
+        else            slot_settled <= {slot_settled[0], slot_valid & ~info_ready};
     end
 
-    assign info_valid = slot_valid & slot_settled;
+    assign info_valid = slot_valid & slot_settled[1];
 
     // sample_ready stays high by the bound above, step_active follows
     // sample_active because both FIFOs share their resets
