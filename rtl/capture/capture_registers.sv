@@ -92,24 +92,38 @@ module capture_registers (
     // ========================================================================
     // Channel table
     // ========================================================================
-    // The host copy lives here in LUT RAM. The load after a reset writes
-    // zero into every entry as it copies it, so the memory needs no reset.
-    // Channel accesses wait for that load like for any other.
-    logic [15:0] channel_table [32];
-    logic [4:0]  host_channel;
-    logic [4:0]  table_address;
-    logic [15:0] table_entry;
+    // The host copy is a block RAM with one port for the host and one for
+    // the loader. The load after a reset writes zero into every entry, so
+    // the memory needs no reset, and a read made while it runs is taken as
+    // zero. Channel accesses wait for that load like for any other.
+    (* ram_style = "block", no_rw_check *) logic [15:0] channel_table [32];
+    logic [4:0]  host_address;
+    logic [15:0] host_entry;
+    logic [15:0] load_entry;
     logic [4:0]  load_count;
     logic        clearing;
+    logic        cleared_read;
 
-    assign host_channel  = pending_word[4:0];
-    assign table_address = loading ? load_count : host_channel;
-    assign table_entry   = clearing ? 16'h0000 : channel_table[table_address];
+    // The entry is read with the request, so it is there when the access
+    // runs, and again in every cycle that the access waits.
+    assign host_address = reg_request ? reg_address[6:2] : pending_word[4:0];
 
     always_ff @(posedge clk) begin
-        if (clearing || (execute && channel_access && pending_write))
-            channel_table[table_address] <= clearing ? 16'h0000 : pending_data[15:0];
+        if (execute && channel_access && pending_write) channel_table[host_address] <= pending_data[15:0];
+        host_entry <= channel_table[host_address];
     end
+
+    always_ff @(posedge clk) begin
+        if (clearing) channel_table[load_count] <= 16'h0000;
+        load_entry <= channel_table[load_count];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) cleared_read <= 1'b1;
+        else        cleared_read <= clearing;
+    end
+
+    assign load_setting = cleared_read ? 16'h0000 : load_entry;
 
     // ------------------------------------------------------------------------
     // Loader
@@ -141,7 +155,6 @@ module capture_registers (
             load_count      <= '0;
             load_write      <= 1'b0;
             load_channel    <= '0;
-            load_setting    <= '0;
             trigger_setting <= '0;
             epoch_count     <= '0;
             settings_epoch  <= '0;
@@ -155,7 +168,6 @@ module capture_registers (
             end else if (loading) begin
                 load_write   <= 1'b1;
                 load_channel <= load_count;
-                load_setting <= table_entry;
                 load_count   <= load_count + 5'd1;
                 loading      <= ~load_last;
             end
@@ -180,7 +192,7 @@ module capture_registers (
         writable = 1'b1;
         value    = '0;
         if (channel_access) begin
-            value = {16'h0000, table_entry};
+            value = {16'h0000, cleared_read ? 16'h0000 : host_entry};
         end else if (pending_word[21:4] != '0) begin
             known = 1'b0;
         end else begin
