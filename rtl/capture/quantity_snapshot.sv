@@ -27,14 +27,15 @@ module quantity_snapshot #(
     output logic [35:0]      read_value
 );
 
-    // Numbers 0-12 take slots 0-12 and numbers 16-34 slots 13-31. The
-    // others are never stored and read as zero.
+    // Numbers 0-12 and 16-31 take the slot of their own number, and numbers
+    // 32-34 the free slots 13-15. The others are never stored and read as
+    // zero, so their slot is of no use.
     function automatic logic mapped(input logic [5:0] number);
         return (number <= 6'd12) || (number >= 6'd16 && number <= 6'd34);
     endfunction
 
     function automatic logic [4:0] slot_of(input logic [5:0] number);
-        return (number <= 6'd12) ? number[4:0] : 5'(number - 6'd3);
+        return number[5] ? {3'b011, number[1] | number[0], ~number[0]} : number[4:0];
     endfunction
 
     logic take;
