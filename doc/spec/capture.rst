@@ -27,9 +27,10 @@ Module                   Clock   Function
 Quantity snapshot
 -----------------
 
-The snapshot keeps 32 numbers per lane: states 0 to 12 in slots 0 to 12 and numbers 16 to 34 in slots 13 to 31.
-Numbers 13 to 15 and 35 to 63 are not stored and read as zero, and so do lanes 6 and 7. Each lane has one
-block RAM (DP16KD, 512 x 36) with two banks of 32 words, and a tag per slot in LUT RAM. The tag holds the bank
+The snapshot keeps 32 numbers per lane. Numbers 0 to 12 and 16 to 31 take the slot of their own number, and
+numbers 32 to 34 take the free slots 13 to 15. Numbers 13 to 15 and 35 to 63 are not stored and read as zero,
+and so do lanes 6 and 7. Each lane has one block RAM (DP16KD, 512 x 36) with two banks of 32 words, and a tag
+per slot in LUT RAM. The tag holds the bank
 of the slot's last word, the number of the commit that word belongs to (modulo 16), and whether that word and
 the word before it were written since the reset. A new word goes to the other bank, so the bank of the word
 before it is kept. In solve phase 85 of an aligned step, the snapshot takes the lane's commit count, and
@@ -166,7 +167,10 @@ Eleven steps are 352 words (704 bytes). Block readout requests at most 16 bursts
 to 1.4 steps, but the port allows 64. The step-record FIFO holds 32 steps (33 with its output register),
 which bounds the steps in flight at 32 + 4 + 1 + 1 = 38, so the sample FIFO of 2,048 words (64 steps, two
 DP16KD) never fills and the usable depth is 32 steps, 2.9 times the need. ``async_fifo`` is used for both,
-with its joint reset.
+with its joint reset. The step-record FIFO carries only the 6-bit slot of each record, and the records are
+written into a block RAM of 64 slots in the solve domain. A slot is written again only 64 records later, well
+after the 33 in flight have been read. The mem side reads the slot at the FIFO head on every edge and
+registers the read once more, so a record is used from the third cycle its slot is at the head.
 
 Overflow
 --------
@@ -204,10 +208,11 @@ The crossings of capture are listed in the following table.
 From, to           Signals                                    Block                                 Count
 =================  =========================================  ====================================  =====
 solve, mem         capture samples                            ``async_fifo`` 2,048 x 16             1
-solve, mem         capture step records                       ``async_fifo`` 32 x 34                1
+solve, mem         capture step records                       ``async_fifo`` 32 x 6 of slots, the   1
+                                                              records in block RAM 64 x 34
 mem, solve         settings epoch                             ``sync_bit``, 8 bits gray             1
-mem, solve         channel table and trigger source           LUT RAM and register, read under the  1
-                                                              epoch
+mem, solve         channel table and trigger source           block RAM and register, read under    1
+                                                              the epoch
 =================  =========================================  ====================================  =====
 
 The channel table in the solve domain is written only by the loader, and the epoch moves on after its last
@@ -243,19 +248,21 @@ solve       The snapshot and the sampler return to their reset state, and every 
 Resources and timing
 --------------------
 
-The resources of the two parts, placed and routed alone on seeds 1 to 3 (run record ``runs/ooc/capture.md``,
-``capture_unit`` at commit 6042a8b, ``quantity_snapshot`` with its OR-merged read port), are given in the
-following table with the lowest frequency of the three seeds.
+The resources of the two parts, placed and routed alone on seeds 1 to 3 (run record *Capture unit timing out
+of context*, section Area against the estimate, ``capture_unit`` at commit fb97ea1 and ``quantity_snapshot`` at
+commit 95e98b6), are given in the following table with the lowest frequency of the three seeds.
 
 =====================  ======  ======  =====  ======================================
 Part                   COMB    FF      EBR    Lowest Fmax, target
 =====================  ======  ======  =====  ======================================
-``capture_unit``       2,287   1,272   3      mem 145.54 of 133, solve 127.31 of 120
-``quantity_snapshot``  1,371   924     6      solve 156.23 of 120
-Total                  3,658   2,196   9
+``capture_unit``       1,510   1,198   6      mem 155.13 of 133, solve 137.67 of 120
+``quantity_snapshot``  1,274   924     6      solve 145.41 of 120
+Total                  2,784   2,122   12
 =====================  ======  ======  =====  ======================================
 
-The EBR budget of the specification (12) is met. Its LUT budget for capture (2,800) is missed by 858.
+Both budgets of the specification for capture are met, 2,784 of 2,800 LUTs and 12 of 12 EBR. The block RAMs
+of ``capture_unit`` are the sample FIFO (two), the step records, both copies of the channel table and the
+readout FIFO.
 
 Interface notes
 ---------------

@@ -202,9 +202,10 @@ sample, mem        window pulse                          ``pulse_sync``     1
 solve, mem         lane outputs to the DAC units         held snapshot,     1
                                                          ``pulse_sync``
 solve, mem         capture samples                       ``async_fifo``     1
-solve, mem         capture step records                  ``async_fifo``     1
+solve, mem         capture step records                  ``async_fifo`` of  1
+                                                         slots, block RAM
 mem, solve         capture settings epoch (8-bit Gray)   ``sync_bit``       1
-mem, solve         capture channel table and trigger     LUT RAM read       1
+mem, solve         capture channel table and trigger     block RAM read     1
                    source                                under the epoch
 usb, mem           request bytes                         ``async_fifo``     1
 mem, usb           reply bytes                           ``async_fifo``     1

@@ -164,9 +164,9 @@ Fault clear                         Phase 86, if ``reg_done`` was high by phase 
 ==================================  =================================================================
 
 The settings of the compares and triggers are held in flops for the compares and in LUT RAM copies for
-reading back, which costs far less than a read multiplexer over 24 thresholds. A written bit per entry makes
-an entry read zero until it is first written after a reset. The registers are listed in the Grassbird HIL
-Interface Reference, section Monitor, Trigger and Interlock Registers.
+reading back, which costs far less than a read multiplexer over 24 thresholds. A written bit per entry that
+has a setting makes it read zero until it is first written after a reset. The registers are listed in the
+Grassbird HIL Interface Reference, section Monitor, Trigger and Interlock Registers.
 
 Solve reset alone
 -----------------
@@ -201,7 +201,7 @@ Resources and timing
 
 The unit with its six gate filters was placed and routed alone with ``flow/ooc.sh monitor monitor_unit 120
 IN_IO_CELL=0`` on seeds 1 to 3, as recorded in the run record *Monitor unit timing out of context*. It meets 120
-MHz on all three seeds (141.8 to 147.6 MHz at commit 560e2cc) and takes 2,524 TRELLIS_COMB against the
+MHz on all three seeds (139.8 to 141.6 MHz at commit 1e7ab1e) and takes 2,445 TRELLIS_COMB against the
 requirements' 6 x 350 = 2,100 LUTs. The four signed 36-bit compares of a lane take 144 COMB of carry chain, 864 of
 the 2,100 for six lanes, before a value, a setting or a register is held. The miss is a known issue.
 

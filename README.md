@@ -73,10 +73,10 @@ target reached. The known issues that follow list everything else.
 | Design fits the device | 70,427 of 83,640 COMB (84%), 53,665 FF, 150 of 156 MULT18, 180 of 208 EBR | `make pack`, RTL of commit 51d9d7b | met |
 | Fill at which the image has routed, about 77% | 84% with every unit | same | missed, see known issue 11 |
 | Customer LUT estimate, 47,600 | 70,427 COMB | same | missed |
-| Unit LUT estimates | capture 3,658 of 2,800, monitors 2,524 of 2,100 (6 x 350), host bridge 1,837 of 2,400, SDRAM controller 290 of 1,500, lane 8,661 of 5,000 | `runs/ooc/` records | missed for capture, monitors and the lanes |
+| Unit LUT estimates | capture 2,784 of 2,800 (12 of 12 EBR, commits fb97ea1 and 95e98b6), monitors 2,445 of 2,100 (6 x 350, commit 1e7ab1e), host bridge 1,837 of 2,400, SDRAM controller 290 of 1,500, lane 8,661 of 5,000 | `runs/ooc/` records | met for capture; missed for the monitors and the lanes |
 | Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash): routed by router1 on seeds 1 and 2, bitstream packed. Run 9 (timing fixes, present units) stopped with 342 wires overused after 10,845 s, run 10 (every unit) with 66,935 after 8,779 s | `runs/pnr/README.md` | open for the image with every unit |
 | solve 90, sample 150, mem 100, usb 60 MHz | run 7: 100.18, 139.55, 117.01 and 189.72 MHz on seed 2, 95.16, 133.73, 117.87 and 186.19 MHz on seed 1 | `runs/pnr/README.md` | sample missed in run 7; not routed with every unit |
-| Unit timing, a third above the device clock | every unit met on seeds 1 to 3: SDRAM controller 165.5 to 170.3 MHz against 133, capture 145.5 (mem) and 127.3 (solve) at worst, quantity snapshot 156.2, monitors 141.8 against 120, flash access 181.5 against 133, host bridge 144.8 against 133; samplers 209.3 against 200 (seed 1); lane 122.8 to 133.9 MHz on seeds 1 to 5 | `runs/ooc/README.md`, `runs/ooc/*.md`, commits b5bd0e4 (lane), ac967d5 (samplers), 3e47c13, 6042a8b, 6741179, 560e2cc, c402449, 2fd3107 | met |
+| Unit timing, a third above the device clock | every unit met on seeds 1 to 3: SDRAM controller 165.5 to 170.3 MHz against 133, capture 155.1 (mem) and 137.7 (solve) at worst, quantity snapshot 145.4, monitors 139.8 against 120, flash access 181.5 against 133, host bridge 144.8 against 133; samplers 209.3 against 200 (seed 1); lane 122.8 to 133.9 MHz on seeds 1 to 5 | `runs/ooc/README.md`, `runs/ooc/*.md`, commits b5bd0e4 (lane), ac967d5 (samplers), 3e47c13, fb97ea1 (capture), 95e98b6 (snapshot), 1e7ab1e (monitors), c402449, 2fd3107 | met |
 | Gate edge to load pulse at most 2.5 µs | 2,496.7 ns worst case by the budget with the sampler's transport stage; 2,473.8 to 2,482.6 ns in the I/O chain testbench; 2,486.7 ns at the top level; 2,476.9 to 2,486.5 ns while the mem clock phase drifts | `doc/spec/io_timing.rst`, `doc/design_review.rst` DR-15, commits ef47ba9 and d33157a | met, 3.3 ns margin |
 | Capture of 64 MB/s with 30 MB/s of readout | 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs | `runs/sdram/README.md`, commit a97675b, `make -C tb/sdram long` | met in the SDRAM testbench |
 | SDRAM command timing | no violation in any unit or top-level run; the behavioural SDRAM catches 21 bad sequences and 5 planted controller faults | `tests/test_sdram.py`, `tests/test_top.py` | met |
@@ -155,8 +155,8 @@ target reached. The known issues that follow list everything else.
     did not finish at that fill. The route of the whole image on seed 1 (run 10, RTL of commit 51d9d7b) was stopped
     with 66,935 wires overused after 2 h 26 min, where run 9 at 74% had 342 left, so utilization, the placer's
     estimates and the packing are recorded (`runs/pnr/README.md`) but no routed Fmax, worst path, hold check or
-    placement picture. Bringing capture and the monitors to their LUT estimates (item 14) would return about
-    1,400 LUTs, not enough for 77%; the lanes (item 2) are the lever. Run 11 (`runs/pnr/README.md`, commit 3c2b0ad netlist) placed it on seeds 1, 2 and 3 and on seed 1 without
+    placement picture. Capture and the monitors have since returned 834 COMB in their out-of-context runs
+    (item 14), which is not enough for 77%, and the image was not packed again. The lanes (item 2) are the lever. Run 11 (`runs/pnr/README.md`, commit 3c2b0ad netlist) placed it on seeds 1, 2 and 3 and on seed 1 without
     timing-driven placement and routed all four side by side; after about 10,000 s of router1 between 18,389 and
     39,330 arcs were left and the runs were stopped at the end of the session. The heap placer finds no legal
     placement at this fill. The cause is the fill (84% against 74% for run 9), so the fix is lane area (item 2).
@@ -165,9 +165,12 @@ target reached. The known issues that follow list everything else.
     earliest start (checked by the top-level `step_starts` checks, not by a proof).
 13. **Release items not run:** the smoke test on the synthesized netlist, the four-state Icarus run of the whole image after reset (the flash access and monitors have their
     own), the signoff seeds, and `make release` from a clean checkout.
-14. **Unit LUT estimates.** Capture takes 3,658 COMB against 2,800 (the 48-bit counts, the register read
-    multiplexer and the 36-bit shifter are its largest parts; `runs/ooc/capture.md`), and the six monitors 2,524
-    against 2,100, of which the four 36-bit compares a lane take 864 (`runs/ooc/monitor.md`).
+14. **Monitor LUT estimate.** The six monitors take 2,445 COMB against 2,100 (commit 1e7ab1e, seeds 1 to 3,
+    `runs/ooc/monitor.md`). The 24 signed 36-bit compares take 864 of it in carry chains, the read-back path with
+    its LUT RAM copies about 378 and the eight trigger selections about 150. None of these can shrink further
+    without changing what the host reads or when a compare is evaluated. Capture now meets its estimate, 2,784
+    COMB against 2,800 with 12 of its 12 EBR (`runs/ooc/capture.md`, commits fb97ea1 and 95e98b6), so
+    capture and the monitors together returned 834 COMB toward the fill of item 11.
 15. **SDRAM I/O budget on assumed figures.** Every ECP5 pad delay, the DELAYG step, the SDRAM's tAC and tOH and
     the board flight are assumed (`doc/spec/sdram.rst`), and the read capture margin is 0.28 ns for setup and
     hold at CL2. The output enables are fabric registers raised a cycle early, and the forwarded clock's phase

@@ -93,3 +93,66 @@ and 34 DPR16X4 for `capture_unit`, and 990 LUT4, 56 CCU2C and 48 DPR16X4 for the
 shifter.
 
 Not run: seeds above 3, and the two parts placed together with the rest of the image.
+
+## Area against the estimate
+
+The two parts took 3,539 COMB at commit 18a18a2 (2,168 and 1,371), against the requirements' 2,800 LUTs for
+capture. The capture_unit figure there is lower than the 2,287 of the first table because commit c0e67a6 had
+already narrowed the sampler's shifter. Each step below was timed with the commands at the top of this
+record on seeds 1 to 3 side by side, one thread each, from a `git archive` of the commit named. The capture_unit
+steps are listed in the following table, with Fmax in MHz for seeds 1, 2 and 3.
+
+| Commit | Change | COMB | FF | EBR | mem (133) | solve (120) |
+|---|---|---|---|---|---|---|
+| 18a18a2 | before | 2,168 | 1,272 | 3 | 148.81, 152.58, 159.69 | 202.39, 203.96, 186.05 |
+| ebc5c6f | one adder for the accepted count and the trigger position, one step counter, saturation on the carry, block limits without compares (973af79); solve channel table in block RAM; host table cleared by the load after a reset; write count taken from the accepted count | 1,848 | 1,205 | 4 | 154.23, 160.23, 170.77 | 152.28, 156.10, 151.72 |
+| 4561137 | step records in block RAM, only their slots in the crossing FIFO | 1,786 | 1,184 | 5 | **105.61, 100.98, 97.91** | 152.93, 155.88, 162.15 |
+| 1e7ab1e | record read registered once more; counts cleared at an arm or a drop use the flop's synchronous clear, the reset with it | 1,568 | 1,213 | 5 | 153.09, 170.39, 167.11 | 152.70, 153.56, 142.01 |
+| fb97ea1 | host channel table in block RAM, read with the request | 1,510 | 1,198 | 6 | 157.65, 158.60, 155.13 | 147.95, 137.67, 149.12 |
+
+Commit 4561137 missed the mem target on every seed. The step records came straight out of the block RAM, whose
+output has about 4.1 ns from the clock, into the step classification:
+
+```
+seed 1  clk_mem: 8.43 ns (5.00 logic, 3.43 routing)
+  from step_records DOA8 (clk-to-q 4.10)
+  to   record.stale_sum, through the trigger flag and take_step
+```
+
+The read is now registered once more in fabric flops, so a record counts as valid from the third cycle its slot
+is at the head of the FIFO, and a step is taken at most every fourth cycle. A step arrives once per 100 mem
+cycles, so the slower intake costs nothing.
+
+The largest gain came from the flops. A flop with an asynchronous reset and a synchronous clear needs a LUT in
+front of it, because the slice has one LSR. The record counts, the trigger position and window, the statistics
+input and the readout FIFO pointers now take the reset as part of their synchronous clear, which removed about
+190 LUT4 (yosys on a 48-bit counter: 50 LUT4 with both, 1 with the clear alone). The mem reset is held for two
+edges after its release by `reset_sync`, and the capture testbench holds it for 20, so every such flop is zero
+when the reset ends. Verilator's SYNCASYNCNET warning for those ports is waived at their declarations.
+
+The snapshot numbers its slots so that numbers 0 to 12 and 16 to 31 keep their own number and 32 to 34 take
+the free slots 13 to 15, which removes a subtraction from every lane's input and from the read port. Its runs
+are listed in the following table.
+
+| Commit | COMB | FF | EBR | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| 18a18a2 | 1,371 | 924 | 6 | 156.23 | 160.80 | 157.13 |
+| 95e98b6 | 1,274 | 924 | 6 | 156.37 | 159.39 | 145.41 |
+
+Capture now takes 1,510 + 1,274 = 2,784 COMB and 12 EBR against the estimate of 2,800 LUTs and 12 RAMs, so both
+are met, the RAMs exactly. Every clock meets its target on all three seeds, and the crossing delays are at
+most 4.99 ns (mem to solve) and 1.14 ns (solve to mem) against 7.52 ns. The worst paths left start at block RAM
+outputs or run through the snapshot's tag update:
+
+```
+seed 2  clk_solve:  sampler.channel_table DOB15 -> sampler.format_amount   4.80 ns logic, 2.46 ns routing
+seed 3  clk_mem:    registers.channel_table DOA15 -> reg_read_data         4.46 ns logic, 1.99 ns routing
+seed 3  snapshot:   word_valid -> tags[4].updated                          1.84 ns logic, 5.04 ns routing
+```
+
+Three changes were tried and left out because yosys gave no fewer cells: a one-hot register read multiplexer
+decoded with the request, a synchronous clear of `reg_read_data`, and sweep writes that clear only the two flags
+of a tag. The step-record path still uses `async_fifo` for its slots, and the behaviour at every port, register
+and record is unchanged. The capture unit tests (`tests/test_capture.py`, 35 passed at 95e98b6) were run.
+
+Not run: seeds above 3, and the parts placed with the rest of the image.

@@ -71,3 +71,31 @@ breaks a fixed interface or a register that the host reads, so none was taken.
 The trigger pin registers were not built in a pin-level design, so their packing into IOLOGIC
 (`syn_useioff`) is not checked. The unit is not instantiated in the top level, so the whole-image figures do not
 include it.
+
+## Area after the capture and monitor rework
+
+Two changes were made at commits a314101 and 1e7ab1e, and the unit was timed again with the command above on
+seeds 1 to 3 side by side, one thread each, from a `git archive` of each commit. The written bits are kept only
+for the entries that have a setting (24 control and 28 threshold entries, in place of 32 each) and share one
+write decode with the settings. The trip counters take the reset as part of their host clear, so no LUT stands
+in front of their flops. The results are listed in the following table.
+
+| Commit | COMB | FF | RAMW | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| 18a18a2 (RTL of 560e2cc) | 2,524 | 3,308 | 24 | 147.60 | 141.82 | 142.35 |
+| a314101 | 2,490 | 3,300 | 24 | 143.27 | not run | not run |
+| 1e7ab1e | 2,445 | 3,300 | 24 | 140.11 | 139.78 | 141.58 |
+
+The unit meets 120 MHz on all three seeds, with at least 1.18 ns of slack. The worst path is still a compare's
+carry chain into its hit register (seed 2, 3.32 ns logic, 3.83 ns routing).
+
+The unit stays 345 COMB above the 2,100 of the requirements. Ablations with yosys (`synth_ecp5 -nowidelut`, one
+part replaced by a few gates) size what is left: the 24 compares 864 COMB of carry chain, the read-back path
+with its LUT RAM copies about 378 (144 of them the 24 DPR16X4), the eight trigger selections about 150 and the
+six gate filters about 100. A compare shared between the four compares of a lane cannot meet the rule that a
+commit in phase 84 is evaluated in phase 85, and two multiplexers in front of a shared carry chain cost more
+than the chain. Moving the pending and committed values' load enables out of the renumber branch gave 15 more
+LUT4, not fewer, and was left out. Without changing what the host reads, when a compare is evaluated or how many
+compares a lane has, no further large part was found.
+
+The unit tests (`tests/test_monitor.py`, 21 passed at 1e7ab1e) were run. Seeds above 3 were not.
