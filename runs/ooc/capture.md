@@ -153,6 +153,9 @@ seed 3  snapshot:   word_valid -> tags[4].updated                          1.84 
 Three changes were tried and left out because yosys gave no fewer cells: a one-hot register read multiplexer
 decoded with the request, a synchronous clear of `reg_read_data`, and sweep writes that clear only the two flags
 of a tag. The step-record path still uses `async_fifo` for its slots, and the behaviour at every port, register
-and record is unchanged. The capture unit tests (`tests/test_capture.py`, 35 passed at 95e98b6) were run.
+and record is unchanged. The capture unit tests (`tests/test_capture.py`, 35 passed at 95e98b6) were run. The top-level testbench was
+built at 51447c9 (`make -C tb/top JOBS=3`) and run with `Vgrassbird_top --tests GROUP --cases build/cases --out
+DIR` for the groups capture and capture_faults, with 82 and 62 checks passed and none failed, and with the
+planted expectations of `tests/test_top.py`, which failed 26 and 20 checks, every listed one among them.
 
 Not run: seeds above 3, and the parts placed with the rest of the image.

@@ -98,4 +98,6 @@ than the chain. Moving the pending and committed values' load enables out of the
 LUT4, not fewer, and was left out. Without changing what the host reads, when a compare is evaluated or how many
 compares a lane has, no further large part was found.
 
-The unit tests (`tests/test_monitor.py`, 21 passed at 1e7ab1e) were run. Seeds above 3 were not.
+The unit tests (`tests/test_monitor.py`, 21 passed at 1e7ab1e) were run. The top-level group monitors, run
+with `Vgrassbird_top --tests monitors` built at 51447c9, passed 53 checks with none failed, and its planted run
+failed 11, every listed check among them. Seeds above 3 were not run.
