@@ -106,7 +106,7 @@ steps are listed in the following table, with Fmax in MHz for seeds 1, 2 and 3.
 |---|---|---|---|---|---|---|
 | 18a18a2 | before | 2,168 | 1,272 | 3 | 148.81, 152.58, 159.69 | 202.39, 203.96, 186.05 |
 | ebc5c6f | one adder for the accepted count and the trigger position, one step counter, saturation on the carry, block limits without compares (973af79); solve channel table in block RAM; host table cleared by the load after a reset; write count taken from the accepted count | 1,848 | 1,205 | 4 | 154.23, 160.23, 170.77 | 152.28, 156.10, 151.72 |
-| 4561137 | step records in block RAM, only their slots in the crossing FIFO | 1,786 | 1,184 | 5 | **105.61, 100.98, 97.91** | 152.93, 155.88, 162.15 |
+| 4561137 | step records in block RAM, only their slots in the crossing FIFO | 1,786 | 1,184 | 5 | **118.60, 114.68, 112.75** | 145.24, 143.68, 155.23 |
 | 1e7ab1e | record read registered once more; counts cleared at an arm or a drop use the flop's synchronous clear, the reset with it | 1,568 | 1,213 | 5 | 153.09, 170.39, 167.11 | 152.70, 153.56, 142.01 |
 | fb97ea1 | host channel table in block RAM, read with the request | 1,510 | 1,198 | 6 | 157.65, 158.60, 155.13 | 147.95, 137.67, 149.12 |
 
