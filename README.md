@@ -156,7 +156,8 @@ target reached. The known issues that follow list everything else.
     with 66,935 wires overused after 2 h 26 min, where run 9 at 74% had 342 left, so utilization, the placer's
     estimates and the packing are recorded (`runs/pnr/README.md`) but no routed Fmax, worst path, hold check or
     placement picture. Capture and the monitors have since returned 834 COMB in their out-of-context runs
-    (item 14), which is not enough for 77%, and the image was not packed again. The lanes (item 2) are the lever. Run 11 (`runs/pnr/README.md`, commit 3c2b0ad netlist) placed it on seeds 1, 2 and 3 and on seed 1 without
+    (item 14). The whole image packs at 69,397 COMB (82%) and 183 EBR at commit 51447c9, against 70,223 (83%)
+    and 180 at 18a18a2 (`make -f flow/flow.mk pins pack` on each commit's archive), which is not enough for 77%. The lanes (item 2) are the lever. Run 11 (`runs/pnr/README.md`, commit 3c2b0ad netlist) placed it on seeds 1, 2 and 3 and on seed 1 without
     timing-driven placement and routed all four side by side; after about 10,000 s of router1 between 18,389 and
     39,330 arcs were left and the runs were stopped at the end of the session. The heap placer finds no legal
     placement at this fill. The cause is the fill (84% against 74% for run 9), so the fix is lane area (item 2).

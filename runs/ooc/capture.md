@@ -158,4 +158,9 @@ built at 51447c9 (`make -C tb/top JOBS=3`) and run with `Vgrassbird_top --tests 
 DIR` for the groups capture and capture_faults, with 82 and 62 checks passed and none failed, and with the
 planted expectations of `tests/test_top.py`, which failed 26 and 20 checks, every listed one among them.
 
-Not run: seeds above 3, and the parts placed with the rest of the image.
+The whole image was synthesized and packed (`make -f flow/flow.mk FLOW_BUILD=DIR FLOW_THREADS=1 pins pack`,
+from an archive of each commit) before and after this work. It takes 70,223 COMB, 53,662 FF and 180 EBR at
+18a18a2, and 69,397 COMB (82%), 53,579 FF and 183 EBR at 51447c9, so capture and the monitors return 826 COMB
+in the image against 834 out of context. The pin check passed at 51447c9 (146 port bits, 0 errors).
+
+Not run: seeds above 3, and placement or routing of the parts with the rest of the image.
