@@ -6,7 +6,10 @@ module capture_readout #(
     parameter int RING_UNITS_LOG2 = 21
 ) (
     input  logic        clk,
+    // also the synchronous clear of the readout FIFO pointers
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
 
     // block read port
     input  logic        block_request,
@@ -48,12 +51,15 @@ module capture_readout #(
     // ------------------------------------------------------------------------
     // Request check
     // ------------------------------------------------------------------------
-    logic [25:0] end_unit;
+    // Both limits are powers of two, so they are checked as zero upper bits
+    // or an exact match, in place of a compare on a carry chain.
+    logic [21:0] end_unit;
     logic        length_good;
 
-    assign end_unit    = {5'd0, block_address[24:4]} + {13'd0, block_units};
-    assign length_good = (block_address[3:0] == '0) && (block_units != '0) && (block_units <= 13'd4096)
-                      && (end_unit <= 26'(2**RING_UNITS_LOG2));
+    assign end_unit    = {1'b0, block_address[24:4]} + 22'(block_units);
+    assign length_good = (block_address[3:0] == '0) && (block_units != '0)
+                      && (block_units[12] == 1'b0 || block_units == 13'd4096)
+                      && (end_unit[21:RING_UNITS_LOG2] == '0 || end_unit == 22'(2**RING_UNITS_LOG2));
 
     // ------------------------------------------------------------------------
     // Block state
@@ -91,7 +97,7 @@ module capture_readout #(
     logic chunk_valid;
 
     always_ff @(posedge clk) begin
-        chunk_bursts <= (units_to_request < 13'(CHUNK_UNITS - 32'(next_unit[3:0])))
+        chunk_bursts <= (units_to_request[12:5] == '0 && units_to_request[4:0] < 5'(CHUNK_UNITS - 32'(next_unit[3:0])))
                       ? units_to_request[4:0] : 5'(CHUNK_UNITS - 32'(next_unit[3:0]));
     end
 
@@ -117,9 +123,6 @@ module capture_readout #(
             read_address     <= '0;
             read_bursts      <= '0;
             chunk_valid      <= 1'b0;
-            fill             <= '0;
-            write_pointer    <= '0;
-            read_pointer     <= '0;
             fetched          <= 1'b0;
             have_word        <= 1'b0;
             low_byte         <= 1'b0;
@@ -157,10 +160,7 @@ module capture_readout #(
                 block_count  <= accepted_units;
             end
 
-            // readout FIFO and byte stream
-            if (push) write_pointer <= write_pointer + 1'b1;
-            if (fetch) read_pointer <= read_pointer + 1'b1;
-            fill    <= fill + (DEPTH_LOG2+1)'(push) - (DEPTH_LOG2+1)'(fetch);
+            // byte stream
             fetched <= fetch;
             if (fetched) begin
                 have_word <= 1'b1;
@@ -183,9 +183,6 @@ module capture_readout #(
                 units_to_request <= '0;
                 count_due        <= 1'b0;
                 count_ready      <= 1'b0;
-                fill             <= '0;
-                write_pointer    <= '0;
-                read_pointer     <= '0;
                 fetched          <= 1'b0;
                 have_word        <= 1'b0;
                 low_byte         <= 1'b0;
@@ -216,6 +213,20 @@ module capture_readout #(
     // ------------------------------------------------------------------------
     // Readout FIFO in block RAM
     // ------------------------------------------------------------------------
+    // The pointers have a synchronous clear at a drop, which the reset
+    // joins, so no logic stands in front of them.
+    always_ff @(posedge clk) begin
+        if (!rst_n || drop) begin
+            fill          <= '0;
+            write_pointer <= '0;
+            read_pointer  <= '0;
+        end else begin
+            if (push)  write_pointer <= write_pointer + 1'b1;
+            if (fetch) read_pointer  <= read_pointer + 1'b1;
+            fill <= fill + (DEPTH_LOG2+1)'(push) - (DEPTH_LOG2+1)'(fetch);
+        end
+    end
+
     (* ram_style = "block" *) logic [15:0] fifo [DEPTH];
 
     always_ff @(posedge clk) begin

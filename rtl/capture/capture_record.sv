@@ -6,7 +6,10 @@ module capture_record #(
     parameter int RING_UNITS_LOG2 = 21
 ) (
     input  logic        clk,
+    // also the synchronous clear of the record counts
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
 
     // crossing FIFOs, read sides
     input  logic        info_valid,
@@ -54,6 +57,7 @@ module capture_record #(
 );
 
     logic arm_taken;
+    logic arm_start;
 
     localparam logic [1:0] IDLE      = 2'd0;
     localparam logic [1:0] ARMED     = 2'd1;
@@ -92,8 +96,7 @@ module capture_record #(
     logic        step_triggers;
     logic        step_ends;
     logic        gap_stops;
-    logic [19:0] pre_left;
-    logic [19:0] post_left;
+    logic [19:0] steps_left;
     logic [19:0] post_setting;
     logic        continuous_setting;
     logic        force_pending;
@@ -127,8 +130,8 @@ module capture_record #(
             head_ready <= info_valid & ~take_step & ~took;
             head_match <= (info_epoch == wanted_epoch);
             head_gap   <= (info_dropped != '0);
-            pre_done   <= (pre_left == '0);
-            post_last  <= (post_left == 20'd1);
+            pre_done   <= (steps_left == '0);
+            post_last  <= (steps_left == 20'd1);
             post_none  <= (post_setting == '0);
         end
     end
@@ -144,6 +147,14 @@ module capture_record #(
     assign info_ready  = take_step;
     assign flushing    = (chunk_steps != '0) || writing;
     assign chunk_units = accepted_units + {43'd0, chunk_steps, 2'b00};
+    assign arm_start   = arm_pending && !writing && chunk_steps == '0;
+
+    // statistics, saturating on the carry out
+    logic [32:0] overflow_sum;
+    logic [32:0] stale_sum;
+
+    assign overflow_sum = {1'b0, overflow_steps} + 33'(took_dropped);
+    assign stale_sum    = {1'b0, stale_steps} + 33'd1;
 
     assign gap_stops     = recording && !syncing && head_gap;
     assign step_joins    = recording && !gap_stops && (!syncing || head_match);
@@ -160,19 +171,15 @@ module capture_record #(
             stopped_by_overflow <= 1'b0;
             stopped_by_reset    <= 1'b0;
             record_number       <= '0;
-            trigger_position    <= '0;
-            trigger_window      <= '0;
             overflow_steps      <= '0;
             stale_steps         <= '0;
             chunk_steps         <= '0;
             discard_words       <= '0;
-            pre_left            <= '0;
-            post_left           <= '0;
+            steps_left          <= '0;
             post_setting        <= '0;
             continuous_setting  <= 1'b0;
             force_pending       <= 1'b0;
             wanted_epoch        <= '0;
-            took_dropped        <= '0;
             took_stale          <= 1'b0;
         end else begin
             arm_taken <= 1'b0;
@@ -185,17 +192,15 @@ module capture_record #(
             if (force_trigger && recording)                 force_pending <= 1'b1;
 
             // An arm waits until the chunks of the last record are written.
-            if (arm_pending && !writing && chunk_steps == '0) begin
+            if (arm_start) begin
                 arm_pending         <= 1'b0;
                 arm_taken           <= 1'b1;
                 state               <= ARMED;
                 syncing             <= 1'b1;
                 record_number       <= record_number + 16'd1;
-                trigger_position    <= '0;
-                trigger_window      <= '0;
                 stopped_by_overflow <= 1'b0;
                 stopped_by_reset    <= 1'b0;
-                pre_left            <= pre_trigger;
+                steps_left          <= pre_trigger;
                 post_setting        <= post_trigger;
                 continuous_setting  <= continuous;
                 force_pending       <= 1'b0;
@@ -203,12 +208,9 @@ module capture_record #(
 
             // one step
             // statistics, one cycle after the step is taken
-            took_dropped <= take_step ? info_dropped : 8'd0;
-            took_stale   <= take_step && step_joins && info_stale;
-            if (took_dropped != '0)
-                overflow_steps <= (overflow_steps > 32'hFFFF_FFFF - 32'(took_dropped))
-                                ? 32'hFFFF_FFFF : overflow_steps + 32'(took_dropped);
-            if (took_stale && stale_steps != 32'hFFFF_FFFF) stale_steps <= stale_steps + 32'd1;
+            took_stale <= take_step && step_joins && info_stale;
+            if (took_dropped != '0) overflow_steps <= overflow_sum[32] ? 32'hFFFF_FFFF : overflow_sum[31:0];
+            if (took_stale && !stale_sum[32]) stale_steps <= stale_sum[31:0];
 
             if (take_step) begin
                 if (gap_stops) begin
@@ -218,14 +220,11 @@ module capture_record #(
                 if (syncing && head_match) syncing <= 1'b0;
                 if (step_joins) begin
                     chunk_steps <= chunk_steps + 3'd1;
-                    if (pre_left != '0) pre_left <= pre_left - 20'd1;
-                    if (state == TRIGGERED && post_left != '0) post_left <= post_left - 20'd1;
+                    if (steps_left != '0) steps_left <= steps_left - 20'd1;
                     if (step_triggers) begin
-                        state            <= TRIGGERED;
-                        force_pending    <= 1'b0;
-                        trigger_position <= chunk_units;
-                        trigger_window   <= info_window;
-                        post_left        <= post_setting;
+                        state         <= TRIGGERED;
+                        force_pending <= 1'b0;
+                        steps_left    <= post_setting;
                     end
                     if (step_ends) state <= STOPPED;
                 end else begin
@@ -272,8 +271,6 @@ module capture_record #(
             write_bursts    <= '0;
             writing         <= 1'b0;
             torn            <= 1'b0;
-            accepted_units  <= '0;
-            written_units   <= '0;
         end else begin
             if (chunk_issue && sdram_ready && crossing_up) begin
                 write_request <= 1'b1;
@@ -283,21 +280,50 @@ module capture_record #(
                 torn          <= 1'b0;
             end
             if (write_accept) begin
-                write_request  <= 1'b0;
-                accepted_units <= accepted_units + 48'(write_bursts);
+                write_request <= 1'b0;
             end
             if (writing && write_data_take && !word_valid) torn <= 1'b1;
             if (writing && !crossing_up)                   torn <= 1'b1;
+            if (write_done) writing <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Record counts
+    // ------------------------------------------------------------------------
+    // These flops have a synchronous clear at the arm, which the reset
+    // joins, so no logic stands in front of them. The mem reset is held for
+    // two edges after its release, so they are zero when it ends.
+    always_ff @(posedge clk) begin
+        if (!rst_n || arm_start) begin
+            accepted_units   <= '0;
+            written_units    <= '0;
+            trigger_position <= '0;
+            trigger_window   <= '0;
+        end else begin
+            // No step joins while a chunk is written, so chunk_units is
+            // already the count after it and one adder serves both uses.
+            if (write_accept) accepted_units <= chunk_units;
+
+            // Only a crossing reset tears a chunk, and no chunk follows it
+            // before the next arm clears both counts, so at a whole chunk's
+            // write_done the accepted count holds whole chunks only.
             if (write_done) begin
-                writing <= 1'b0;
                 if (!torn && !(write_data_take && !word_valid))
-                    written_units <= written_units + 48'(write_bursts);
+                    written_units <= accepted_units;
             end
-            if (arm_pending && !writing && chunk_steps == '0) begin
-                accepted_units <= '0;
-                written_units  <= '0;
+
+            if (take_step && step_triggers) begin
+                trigger_position <= chunk_units;
+                trigger_window   <= info_window;
             end
         end
+    end
+
+    // statistics input, zero in every cycle without a step
+    always_ff @(posedge clk) begin
+        if (!rst_n || !take_step) took_dropped <= '0;
+        else                      took_dropped <= info_dropped;
     end
 
 endmodule

@@ -92,22 +92,38 @@ module capture_registers (
     // ========================================================================
     // Channel table
     // ========================================================================
-    // The host copy lives here in LUT RAM. An entry never written reads as
-    // zero, so the memory needs no clearing after a reset.
-    logic [15:0] channel_table [32];
-    logic [31:0] written;
-    logic [4:0]  host_channel;
-    logic [4:0]  table_address;
-    logic [15:0] table_entry;
+    // The host copy is a block RAM with one port for the host and one for
+    // the loader. The load after a reset writes zero into every entry, so
+    // the memory needs no reset, and a read made while it runs is taken as
+    // zero. Channel accesses wait for that load like for any other.
+    (* ram_style = "block", no_rw_check *) logic [15:0] channel_table [32];
+    logic [4:0]  host_address;
+    logic [15:0] host_entry;
+    logic [15:0] load_entry;
     logic [4:0]  load_count;
+    logic        clearing;
+    logic        cleared_read;
 
-    assign host_channel  = pending_word[4:0];
-    assign table_address = loading ? load_count : host_channel;
-    assign table_entry   = written[table_address] ? channel_table[table_address] : 16'h0000;
+    // The entry is read with the request, so it is there when the access
+    // runs, and again in every cycle that the access waits.
+    assign host_address = reg_request ? reg_address[6:2] : pending_word[4:0];
 
     always_ff @(posedge clk) begin
-        if (execute && channel_access && pending_write) channel_table[host_channel] <= pending_data[15:0];
+        if (execute && channel_access && pending_write) channel_table[host_address] <= pending_data[15:0];
+        host_entry <= channel_table[host_address];
     end
+
+    always_ff @(posedge clk) begin
+        if (clearing) channel_table[load_count] <= 16'h0000;
+        load_entry <= channel_table[load_count];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) cleared_read <= 1'b1;
+        else        cleared_read <= clearing;
+    end
+
+    assign load_setting = cleared_read ? 16'h0000 : load_entry;
 
     // ------------------------------------------------------------------------
     // Loader
@@ -134,11 +150,11 @@ module capture_registers (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             after_reset     <= 1'b1;
+            clearing        <= 1'b1;
             loading         <= 1'b0;
             load_count      <= '0;
             load_write      <= 1'b0;
             load_channel    <= '0;
-            load_setting    <= '0;
             trigger_setting <= '0;
             epoch_count     <= '0;
             settings_epoch  <= '0;
@@ -152,11 +168,11 @@ module capture_registers (
             end else if (loading) begin
                 load_write   <= 1'b1;
                 load_channel <= load_count;
-                load_setting <= table_entry;
                 load_count   <= load_count + 5'd1;
                 loading      <= ~load_last;
             end
             if (load_last && !load_start) begin
+                clearing       <= 1'b0;
                 epoch_count    <= epoch_next;
                 settings_epoch <= next_epoch;
             end
@@ -176,7 +192,7 @@ module capture_registers (
         writable = 1'b1;
         value    = '0;
         if (channel_access) begin
-            value = {16'h0000, table_entry};
+            value = {16'h0000, cleared_read ? 16'h0000 : host_entry};
         end else if (pending_word[21:4] != '0) begin
             known = 1'b0;
         end else begin
@@ -217,7 +233,6 @@ module capture_registers (
             post_trigger   <= '0;
             trigger_source <= '0;
             count_high     <= '0;
-            written        <= '0;
         end else begin
             reg_done      <= execute;
             arm           <= 1'b0;
@@ -231,9 +246,7 @@ module capture_registers (
             end
             if (execute && !pending_write && pending_word == 22'hA) count_high <= written_units[47:32];
             if (execute && pending_write && known && writable) begin
-                if (channel_access) begin
-                    written[host_channel] <= 1'b1;
-                end else begin
+                if (!channel_access) begin
                     case (pending_word[3:0])
                         4'h0: begin
                             arm           <= pending_data[0];
