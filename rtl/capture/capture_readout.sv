@@ -6,10 +6,7 @@ module capture_readout #(
     parameter int RING_UNITS_LOG2 = 21
 ) (
     input  logic        clk,
-    // also the synchronous clear of the readout FIFO pointers
-    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
-    /* verilator lint_on SYNCASYNCNET */
 
     // block read port
     input  logic        block_request,
@@ -213,10 +210,12 @@ module capture_readout #(
     // ------------------------------------------------------------------------
     // Readout FIFO in block RAM
     // ------------------------------------------------------------------------
-    // The pointers have a synchronous clear at a drop, which the reset
-    // joins, so no logic stands in front of them.
-    always_ff @(posedge clk) begin
-        if (!rst_n || drop) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill          <= '0;
+            write_pointer <= '0;
+            read_pointer  <= '0;
+        end else if (drop) begin
             fill          <= '0;
             write_pointer <= '0;
             read_pointer  <= '0;

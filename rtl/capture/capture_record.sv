@@ -6,10 +6,7 @@ module capture_record #(
     parameter int RING_UNITS_LOG2 = 21
 ) (
     input  logic        clk,
-    // also the synchronous clear of the record counts
-    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
-    /* verilator lint_on SYNCASYNCNET */
 
     // crossing FIFOs, read sides
     input  logic        info_valid,
@@ -291,11 +288,13 @@ module capture_record #(
     // ------------------------------------------------------------------------
     // Record counts
     // ------------------------------------------------------------------------
-    // These flops have a synchronous clear at the arm, which the reset
-    // joins, so no logic stands in front of them. The mem reset is held for
-    // two edges after its release, so they are zero when it ends.
-    always_ff @(posedge clk) begin
-        if (!rst_n || arm_start) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accepted_units   <= '0;
+            written_units    <= '0;
+            trigger_position <= '0;
+            trigger_window   <= '0;
+        end else if (arm_start) begin
             accepted_units   <= '0;
             written_units    <= '0;
             trigger_position <= '0;
@@ -321,9 +320,10 @@ module capture_record #(
     end
 
     // statistics input, zero in every cycle without a step
-    always_ff @(posedge clk) begin
-        if (!rst_n || !take_step) took_dropped <= '0;
-        else                      took_dropped <= info_dropped;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)          took_dropped <= '0;
+        else if (!take_step) took_dropped <= '0;
+        else                 took_dropped <= info_dropped;
     end
 
 endmodule

@@ -10,10 +10,7 @@ module monitor_unit #(
     parameter bit IN_IO_CELL     = 1'b1
 ) (
     input  logic                      clk,
-    // also the synchronous clear of the trip counters
-    /* verilator lint_off SYNCASYNCNET */
     input  logic                      rst_n,
-    /* verilator lint_on SYNCASYNCNET */
 
     // register ports: monitors (0x40), interlock (0x50)
     input  logic [1:0]                reg_request,
@@ -392,12 +389,11 @@ module monitor_unit #(
 
     assign counter_clear = clear_write && write_data[8];
 
-    // The reset joins the host's synchronous clear, so no logic stands in
-    // front of the counters. The solve reset is held for two edges after
-    // its release, so they are zero when it ends.
-    always_ff @(posedge clk) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            if (!rst_n || counter_clear)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int lane = 0; lane < LANES; lane++) trip_count[lane] <= '0;
+        end else for (int lane = 0; lane < LANES; lane++) begin
+            if (counter_clear)
                 trip_count[lane] <= '0;
             else if (tripped[lane] && trip_count[lane] != 8'hFF)
                 trip_count[lane] <= trip_count[lane] + 8'd1;
