@@ -322,3 +322,16 @@ The DAC testbenches (`tb/io/run_io_benches.sh`) and the top-level testbench pass
 the known three-events check, each time). The cross-port collisions of the gain RAM are declared free to yosys
 (`no_rw_check`), and they occur only in the sweep, whose reads are unused. No simulation model of DP16KD was
 run, so that claim rests on the RTL's port schedule. The routed image was not built with these units.
+
+## Lane after both area cuts
+
+The sequencer cut (branch head 0580f0c) and the datapath cut (5a1e208) were merged at commit 8307adf, and the
+merged lane was timed with `OOC_BUILD=DIR/sN OOC_SEED=N OOC_THREADS=1 flow/ooc.sh lane solver_lane 120` on seeds
+1 to 3 side by side, from a `git archive` of that commit. The two cuts add up, as the following table shows.
+
+| Commit | COMB | FF | EBR | MULT18 | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| 18a18a2 (before both) | 8,828 | 6,370 | 27 | 24 | 121.37 | 128.16 | 129.10 |
+| 8307adf | 8,301 | 6,329 | 27 | 24 | 138.18 | 135.26 | 125.02 |
+
+Seed 3 has the least slack, 0.33 ns against 120 MHz. Seeds 4 and 5 were not run.
