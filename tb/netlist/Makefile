@@ -9,18 +9,21 @@ HERE     := $(ROOT)/tb/netlist
 CELLS    := $(shell yosys-config --datdir)/ecp5
 
 SYNTH    := $(HERE)/synth_netlist.tcl
-GATES    := $(HERE)/ecp5_cells.sv $(HERE)/dp16kd_model.sv
+GATES    := $(HERE)/ecp5_cells.sv $(HERE)/dp16kd_model.sv $(HERE)/tbuf_model.sv
 LANE_RTL := $(sort $(wildcard $(ROOT)/rtl/lane/*.sv) $(wildcard $(ROOT)/rtl/common/*.sv))
 TOP_RTL  := $(sort $(wildcard $(ROOT)/rtl/*/*.sv))
 
-.PHONY: lane smoke planted clean
+.PHONY: lane smoke memory planted clean
 .DELETE_ON_ERROR:
 
 lane: $(BUILD)/lane/obj/tb_lane
 
 smoke: $(BUILD)/smoke_rtl/Vgrassbird_top $(BUILD)/smoke_netlist/Vgrassbird_top
 
-planted: $(BUILD)/lane_planted/obj/tb_lane $(BUILD)/smoke_planted/Vgrassbird_top
+memory: $(BUILD)/memory/obj/tb_memory_shapes
+
+planted: $(BUILD)/lane_planted/obj/tb_lane $(BUILD)/smoke_planted/Vgrassbird_top \
+         $(BUILD)/memory_planted/obj/tb_memory_shapes
 
 # ----------------------------------------------------------------------------
 # Synthesis, as in the device flow
@@ -35,7 +38,12 @@ $(BUILD)/top/grassbird_top_netlist.v: $(TOP_RTL) $(SYNTH)
 	SYNTH_TOP=grassbird_top SYNTH_SOURCES="$(TOP_RTL)" SYNTH_VERILOG=$@ \
 	    yosys -q -l $(dir $@)synth.log -c $(SYNTH)
 
-# Planted faults: lane output 0 and DAC data pin 0 held at zero
+$(BUILD)/memory/memory_shapes_netlist.v: $(HERE)/memory_shapes.sv $(SYNTH)
+	mkdir -p $(dir $@)
+	SYNTH_TOP=memory_shapes SYNTH_SOURCES="$<" SYNTH_VERILOG=$@ yosys -q -l $(dir $@)synth.log -c $(SYNTH)
+
+# Planted faults: lane output 0, DAC data pin 0 and bit 0 of the ROM shape
+# held at zero
 $(BUILD)/lane_planted/solver_lane_netlist.v: $(BUILD)/lane/solver_lane_netlist.v $(HERE)/plant.py
 	mkdir -p $(dir $@)
 	python3 $(HERE)/plant.py $< $@ solver_lane_netlist output_value 71:54
@@ -43,6 +51,21 @@ $(BUILD)/lane_planted/solver_lane_netlist.v: $(BUILD)/lane/solver_lane_netlist.v
 $(BUILD)/top_planted/grassbird_top_netlist.v: $(BUILD)/top/grassbird_top_netlist.v $(HERE)/plant.py
 	mkdir -p $(dir $@)
 	python3 $(HERE)/plant.py $< $@ grassbird_top_netlist dac_data 0:0
+
+$(BUILD)/memory_planted/memory_shapes_netlist.v: $(BUILD)/memory/memory_shapes_netlist.v $(HERE)/plant.py
+	mkdir -p $(dir $@)
+	python3 $(HERE)/plant.py $< $@ memory_shapes_netlist rom_data 0:0
+
+# ----------------------------------------------------------------------------
+# Block RAM shapes against their RTL
+# ----------------------------------------------------------------------------
+$(BUILD)/%/obj/tb_memory_shapes: $(BUILD)/%/memory_shapes_netlist.v $(GATES) $(HERE)/memory_shapes.sv \
+                                 $(HERE)/tb_memory_shapes.sv
+	mkdir -p $(dir $@)
+	verilator --binary --timing -j $(JOBS) --top-module tb_memory_shapes \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD +incdir+$(CELLS) \
+	    -Mdir $(dir $@) -o tb_memory_shapes $(GATES) $(HERE)/memory_shapes.sv $< $(HERE)/tb_memory_shapes.sv \
+	    > $(dir $@)verilator.log 2>&1 || (tail -40 $(dir $@)verilator.log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Lane testbench on the netlist

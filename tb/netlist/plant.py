@@ -9,6 +9,7 @@ import sys
 
 def plant(text, module, port, high, low):
     start = text.index(f"\nmodule {module}(")
+    start = text.index(");", start) + 2
     end = text.index("\nendmodule", start)
     body = text[start:end]
 
@@ -22,7 +23,7 @@ def plant(text, module, port, high, low):
     # Every driver and reader of the port moves to a new net, and the port
     # takes that net with the planted bits cleared.
     name = re.compile(rf"(?<![\w.\\$]){port}(?![\w.])")
-    declaration = re.compile(rf"^(?:module |\s*(?:output|wire|reg)\b.*\b{port};$)")
+    declaration = re.compile(rf"^\s*(?:output|wire|reg)\b.*\b{port};$")
     lines = []
     for line in body.split("\n"):
         lines.append(line if declaration.match(line) else name.sub(f"{port}_planted", line))

@@ -14,7 +14,18 @@
 namespace {
 
 constexpr uint32_t IDENTITY_WORD = 0x47424831;
-constexpr int LOAD_PULSES = 50;
+constexpr int LOAD_PULSES = 100;
+constexpr uint64_t GATE_LEAD = 5 * US;
+
+// In the first 100 steps from rest, vsw of buck_dcm and is of bridge_rc are
+// zero at every step end in the RTL, and bridge_rc has no diode event while
+// its capacitor (vdc) discharges, so those are not required to move.
+struct Network {
+    const char* name;
+    unsigned moving;   // outputs whose DAC word must change
+    bool events;
+};
+const std::vector<Network> NETWORKS = {{"buck_dcm", 0xB, true}, {"bridge_rc", 0x1, false}};
 
 struct Trace {
     std::ofstream file;
@@ -34,7 +45,8 @@ bool answered_ok(const Transaction& transaction) {
 
 // Gate changes of a case are placed on the sample clock that the PLL model
 // reports, half a sample period ahead of an edge. The netlist keeps no lane
-// port to align windows with, so window 0 is the window in progress.
+// port to align windows with, so window 0 is the window in progress, and the
+// quiet start of a waveform is cut to GATE_LEAD.
 bool play_gates(Bench& bench, const LaneRun& run) {
     const PllOutput* clock = bench.sample_clock();
     if (!clock) return false;
@@ -43,7 +55,17 @@ bool play_gates(Bench& bench, const LaneRun& run) {
     base.known = true;
     base.reference_edge = clock->rising_edge(edge);
     base.reference_sample = 0;
-    bench.gates->play(run.lane, run.changes, base, 0);
+
+    std::vector<GateChange> changes = run.changes;
+    uint64_t cut = 0;
+    for (auto& change : changes)
+        if (change.time_ps) {
+            cut = change.time_ps > GATE_LEAD ? change.time_ps - GATE_LEAD : 0;
+            break;
+        }
+    for (auto& change : changes)
+        if (change.time_ps) change.time_ps -= cut;
+    bench.gates->play(run.lane, changes, base, 0);
     return true;
 }
 
@@ -69,16 +91,16 @@ void smoke(const Options& options, Results& results, Trace& trace) {
     results.check(bad.answered && bad.status == status::BAD_ADDRESS, "session.bad_address", outcome(bad));
     trace.line("identity " + hex(identity.data) + " scratch " + hex(back.data));
 
-    // networks on lanes 0 and 1
-    std::vector<LaneRun> runs(2);
-    const char* networks[] = {"buck_dcm", "inverter_rl"};
-    for (int lane = 0; lane < 2; ++lane) {
+    // a switched network on lane 0 and a diode network on lane 1
+    std::vector<LaneRun> runs(NETWORKS.size());
+    for (size_t lane = 0; lane < NETWORKS.size(); ++lane) {
+        const char* name = NETWORKS[lane].name;
         std::string error;
-        bool read = read_case(options, networks[lane], lane, runs[lane], error);
-        results.check(read, std::string(networks[lane]) + ".case", error);
+        bool read = read_case(options, name, static_cast<int>(lane), runs[lane], error);
+        results.check(read, std::string(name) + ".case", error);
         if (!read || !load_lane(bench, runs[lane])) return;
-        Transaction shape = bench.read(address::lane(lane, lane_register::SHAPE));
-        trace.line(std::string(networks[lane]) + " shape " + hex(shape.data));
+        Transaction shape = bench.read(address::lane(static_cast<int>(lane), lane_register::SHAPE));
+        trace.line(std::string(name) + " shape " + hex(shape.data));
     }
 
     // RUN and the gate waveforms
@@ -107,15 +129,15 @@ void smoke(const Options& options, Results& results, Trace& trace) {
     // words of the running lanes at every load pulse
     for (auto& run : runs) {
         std::string changes;
-        bool every = true;
-        for (int channel = 4 * run.lane; channel < 4 * run.lane + 4; ++channel) {
-            int count = 0;
+        bool moved = true;
+        for (int output = 0; output < 4; ++output) {
+            int channel = 4 * run.lane + output, count = 0;
             for (size_t k = loads_before + 1; k < bench.dac->loads.size(); ++k)
                 count += bench.dac->loads[k].words[channel] != bench.dac->loads[k - 1].words[channel];
-            every &= count > 0;
+            if (NETWORKS[run.lane].moving & (1u << output)) moved &= count > 0;
             changes += (changes.empty() ? "" : ", ") + std::to_string(count);
         }
-        results.check(every, run.name + ".dac_words_change", "word changes on its four channels: " + changes);
+        results.check(moved, run.name + ".dac_words_change", "word changes on its four channels: " + changes);
     }
     for (size_t k = loads_before; k < bench.dac->loads.size(); ++k) {
         std::string words;
@@ -139,8 +161,9 @@ void smoke(const Options& options, Results& results, Trace& trace) {
         uint32_t steps = (*counters)[grassbird::kSteps];
         results.check(steps + 20 >= seen && steps <= seen + 20, run.name + ".steps",
                       std::to_string(steps) + " steps for " + std::to_string(seen) + " load pulses");
-        results.check((*counters)[grassbird::kEvents] > 0, run.name + ".events",
-                      std::to_string((*counters)[grassbird::kEvents]) + " events");
+        uint32_t events = (*counters)[grassbird::kEvents];
+        results.check(NETWORKS[run.lane].events ? events > 0 : events == 0, run.name + ".events",
+                      std::to_string(events) + " events");
         Transaction status_word = bench.read(address::lane(run.lane, lane_register::STATUS));
         results.check(answered_ok(status_word) && (status_word.data & 3) == 0, run.name + ".halted_no_fault",
                       outcome(status_word));
