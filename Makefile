@@ -10,10 +10,14 @@ JOBS       ?= 10
 RTL        := $(sort $(wildcard rtl/*/*.sv))
 PRIMITIVES := $(sort $(wildcard tb/common/*_model.sv))
 
-.PHONY: test lint synth pack pnr route-once seeds ooc model accuracy long bitstream flash-image release faults clean
+.PHONY: test lint synth pack pnr route-once seeds ooc model accuracy long bitstream flash-image release faults clean \
+        netlist-lane netlist-smoke
+
+# The netlist tests are marked and left out of CI.
+MARKS      := -o "markers=netlist: simulation of the synthesized netlist, outside CI"
 
 test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider -n $(JOBS) tests
+	$(PYTHON) -m pytest -q -p no:cacheprovider -n $(JOBS) $(MARKS) -m "not netlist" tests
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module grassbird_top $(PRIMITIVES) $(RTL)
@@ -63,7 +67,15 @@ long:
 faults:
 	$(PYTHON) tools/faults.py run
 
-release: model accuracy long ooc seeds bitstream flash-image
+netlist-lane:
+	GRASSBIRD_NO_PREBUILD=1 $(PYTHON) -m pytest -q -p no:cacheprovider -n 4 $(MARKS) -m netlist \
+	    -k "memory or lane" tests/test_netlist.py
+
+netlist-smoke:
+	GRASSBIRD_NO_PREBUILD=1 $(PYTHON) -m pytest -q -p no:cacheprovider $(MARKS) -m netlist \
+	    -k smoke tests/test_netlist.py
+
+release: model accuracy long ooc seeds bitstream flash-image netlist-lane netlist-smoke
 
 clean:
 	rm -rf build/*
