@@ -28,19 +28,21 @@ planted: $(BUILD)/lane_planted/obj/tb_lane $(BUILD)/smoke_planted/Vgrassbird_top
 # ----------------------------------------------------------------------------
 # Synthesis, as in the device flow
 # ----------------------------------------------------------------------------
+# Yosys runs in the repository root, where the ROM file paths of the RTL start.
 $(BUILD)/lane/solver_lane_netlist.v: $(LANE_RTL) $(SYNTH)
 	mkdir -p $(dir $@)
-	SYNTH_TOP=solver_lane SYNTH_SOURCES="$(LANE_RTL)" SYNTH_VERILOG=$@ \
+	cd $(ROOT) && SYNTH_TOP=solver_lane SYNTH_SOURCES="$(LANE_RTL)" SYNTH_VERILOG=$@ \
 	    yosys -q -l $(dir $@)synth.log -c $(SYNTH)
 
 $(BUILD)/top/grassbird_top_netlist.v: $(TOP_RTL) $(SYNTH)
 	mkdir -p $(dir $@)
-	SYNTH_TOP=grassbird_top SYNTH_SOURCES="$(TOP_RTL)" SYNTH_VERILOG=$@ \
+	cd $(ROOT) && SYNTH_TOP=grassbird_top SYNTH_SOURCES="$(TOP_RTL)" SYNTH_VERILOG=$@ \
 	    yosys -q -l $(dir $@)synth.log -c $(SYNTH)
 
 $(BUILD)/memory/memory_shapes_netlist.v: $(HERE)/memory_shapes.sv $(SYNTH)
 	mkdir -p $(dir $@)
-	SYNTH_TOP=memory_shapes SYNTH_SOURCES="$<" SYNTH_VERILOG=$@ yosys -q -l $(dir $@)synth.log -c $(SYNTH)
+	cd $(ROOT) && SYNTH_TOP=memory_shapes SYNTH_SOURCES="$<" SYNTH_VERILOG=$@ \
+	    yosys -q -l $(dir $@)synth.log -c $(SYNTH)
 
 # Planted faults: lane output 0, DAC data pin 0 and bit 0 of the ROM shape
 # held at zero
