@@ -43,6 +43,10 @@ and run the planted faults of `tests/faults/table.csv`, each of which must be ca
 closing line gives the counts.
 
 Results that take longer are make targets run outside CI. `make release` runs them all from a clean checkout.
+The netlist tests of `tests/test_netlist.py` carry the `netlist` marker, which `make test` deselects, because
+synthesis of the whole device takes about 21 minutes and the Verilator build of its netlist about 25 minutes on
+two cores. The lane part alone needs 75 s of synthesis and 5 minutes of Verilator build on three cores before
+its runs, more than CI can add.
 
 | Target | What it does |
 |---|---|
@@ -55,6 +59,8 @@ Results that take longer are make targets run outside CI. `make release` runs th
 | `make long` | Full-length top-level testbench runs and the SDRAM controller's 5 s capture and readout streams |
 | `make faults` | Every planted fault against its check |
 | `make flash-image` | Golden and update images assembled with ecpmulti and checked (`flow/flash.mk`) |
+| `make netlist-lane` | The lane netlist (`synth_ecp5 -nowidelut`, `write_verilog`) in the lane testbench on every directed case and five networks, the block RAM shapes of the design against their RTL, and both on a planted netlist (`tb/netlist/`) |
+| `make netlist-smoke` | A host session at the device pins on the RTL, on the synthesized netlist and on a planted netlist, with the RTL and netlist traces compared line for line |
 
 `build/` holds every output and is not committed. Packages: scipy, numpy, PyYAML, pytest and pytest-xdist from
 PyPI, g++ and make from Debian. Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus come with the machine, and
