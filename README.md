@@ -91,6 +91,7 @@ target reached. The known issues that follow list everything else.
 | Golden and update flash image | assembled with ecpmulti and checked (jump table, both images at their addresses, sizes within their regions); the check fails on eight bad files | `tests/test_flash.py`, `make flash-image` | met; booting is not simulated |
 | Host-link ordering and replay model-checked | 569,226 and 5,396 states, no error, with a host that repeats a sequence number with new data; the planted retry matched on the sequence number alone is caught | `doc/spec/host_link_model.rst`, commit 51a462a | met |
 | Planted faults caught | 9 of 9 | `tests/faults/table.csv`, CI | met |
+| Smoke test passes on the synthesized netlist | 32 of 32 checks on the RTL and on the netlist, traces equal; lane netlist equal to the model on 19 directed cases and five networks | `make netlist-smoke`, `make netlist-lane`, commit 1623027 | met, see known issue 13 |
 | Top-level testbench line coverage 90% | 96.2% (1,415 of 1,471 lines) | `doc/spec/verification.rst`, commit 31c5567 | met |
 | Lane RTL equals the bit-exact model | bit and cycle exact on 19 directed cases and 2,000 windows of each of five networks, with every quantity word of every step checked | lane tests in CI | met |
 | Three events plus one retry per event in a step | present lane: buck_dcm fits two gate events, the others one; the revised lane's schedule model: 3 gate and 3 diode events on buck_dcm, 3 gate and 2 diode on bridge_rc and inverter_rl, none at full size | `doc/spec/lane_micro.rst`, commits 8d2238e and 2b5d318 | missed |
@@ -169,8 +170,20 @@ target reached. The known issues that follow list everything else.
 12. **Thin margins.** The gate-edge-to-load-pulse budget leaves 3.3 ns with the sampler's transport stage, so
     `CYCLE_BUDGET` cannot exceed 80. A step that starts late gets fewer cycles, because its budget counts from the
     earliest start (checked by the top-level `step_starts` checks, not by a proof).
-13. **Release items not run:** the smoke test on the synthesized netlist, the four-state Icarus run of the whole image after reset (the flash access and monitors have their
-    own), the signoff seeds, and `make release` from a clean checkout.
+13. **Release items not run:** the four-state Icarus run of the whole image after reset (the flash access and
+    monitors have their own), the signoff seeds, and `make release` from a clean checkout. The smoke test on the
+    synthesized netlist now runs (`make netlist-smoke`, RTL of commit 1623027): the host session at the pins
+    passes 32 of 32 checks on the RTL and on the netlist, and its trace (100 load pulses with their times and
+    the words of lanes 0 and 1, counters, status and register reads, 107 lines) is the same on both. With DAC
+    data pin 0 held at zero in the netlist it fails `buck_dcm.dac_words_change`. pytest gave 4 passed in 442 s.
+    `make netlist-lane` (lane RTL unchanged since commit 18a18a2) gave 27 passed in 419 s on three workers. The
+    first netlist run failed because the sampler's shoot-through loop read a fourth leg pair from above bit 23
+    of `LEG_PAIRS`, which Verilator reads as zero and synthesis leaves undefined, so every on-edge of gate 0
+    of buck_dcm was flagged as a shoot-through (fixed in commit 1623027, see item 21). The session counts 606
+    DAC frames on the RTL and 605 on the netlist, a difference that was not traced. Both runs use the project's
+    MULT18X18D and DP16KD models, so neither is checked against a model of the tools (item 18), and the
+    front end leaves about 6,600 undefined constants in the whole design (mostly out-of-range array selects)
+    that were not reviewed one by one.
 14. **Unit LUT estimates.** Capture takes 3,658 COMB against 2,800 (the 48-bit counts, the register read
     multiplexer and the 36-bit shifter are its largest parts; `runs/ooc/capture.md`), and the six monitors 2,524
     against 2,100, of which the four 36-bit compares a lane take 864 (`runs/ooc/monitor.md`).
@@ -204,3 +217,7 @@ target reached. The known issues that follow list everything else.
     the model in those windows, so the difference arises after the lane port. A step published after the
     snapshot (item 6) is the likely cause, but this was not confirmed. The cause is not found, and the RTL is
     unchanged. The CI-length suite at the same commit passed (25 passed, 1 expected failure, 289 s).
+21. **Three leg pairs, where four are specified.** `LEG_PAIRS` is kept in 24 bits and the sampler checks pairs 0
+    to 2, while the Grassbird HIL Interface Reference lists pairs 0 to 3 (bits 30:28 for the last). Of the test
+    networks only the full-size synthetic one has four legs, and it does not run on the RTL (item 7). Before commit 1623027 the RTL checked a fourth pair from bits outside the
+    register, which simulated as unused and synthesized as undefined.
