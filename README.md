@@ -179,7 +179,9 @@ target reached. The known issues that follow list everything else.
     `make netlist-lane` (lane RTL unchanged since commit 18a18a2) gave 27 passed in 419 s on three workers. The
     first netlist run failed because the sampler's shoot-through loop read a fourth leg pair from above bit 23
     of `LEG_PAIRS`, which Verilator reads as zero and synthesis leaves undefined, so every on-edge of gate 0
-    of buck_dcm was flagged as a shoot-through (fixed in commit 1623027, see item 21). The session counts 606
+    of buck_dcm was flagged as a shoot-through (fixed in commit 1623027, see item 21). At that commit the RTL
+    session trace is unchanged, `tests/test_top.py` gives 25 passed and 1 expected failure (273 s) and
+    `tests/test_io.py` passes. The session counts 606
     DAC frames on the RTL and 605 on the netlist, a difference that was not traced. Both runs use the project's
     MULT18X18D and DP16KD models, so neither is checked against a model of the tools (item 18), and the
     front end leaves about 6,600 undefined constants in the whole design (mostly out-of-range array selects)
