@@ -77,6 +77,8 @@ bool play_gates(Bench& bench, const LaneRun& run) {
 void smoke(const Options& options, Results& results, Trace& trace) {
     Bench bench(options, results);
     if (!bench.power_up()) return;
+    results.note("DAC frames " + std::to_string(bench.dac->frames) + " and load pulses " +
+                 std::to_string(bench.dac->loads.size()) + " at the end of power-up");
 
     // link and system registers
     Transaction session = bench.host->open_session();
@@ -170,6 +172,9 @@ void smoke(const Options& options, Results& results, Trace& trace) {
         Transaction overflow = bench.read(address::source(run.lane, 0x84));
         trace.line(run.name + " status " + hex(status_word.data) + " gate_overflow " + hex(overflow.data));
     }
+
+    results.note("DAC frames " + std::to_string(bench.dac->frames) + " and load pulses " +
+                 std::to_string(bench.dac->loads.size()) + " at the end of the session");
 
     // pin protocols over the session. The netlist keeps no rst_mem_n for the
     // SDRAM model to follow, which this session never needs, so that one

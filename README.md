@@ -182,7 +182,10 @@ target reached. The known issues that follow list everything else.
     of buck_dcm was flagged as a shoot-through (fixed in commit 1623027, see item 21). At that commit the RTL
     session trace is unchanged, `tests/test_top.py` gives 25 passed and 1 expected failure (273 s) and
     `tests/test_io.py` passes. The session counts 606
-    DAC frames on the RTL and 605 on the netlist, a difference that was not traced. Both runs use the project's
+    DAC frames on the RTL and 605 on the netlist. The extra frame of the RTL comes before the end of power-up (6
+    frames against 5, with 5 load pulses on both), and from there frames and load pulses agree one for one, so
+    the difference lies in the start-up state before the resets release (Verilator starts RTL registers at zero,
+    the netlist flip-flops at their set or reset value). It was not traced further. Both runs use the project's
     MULT18X18D and DP16KD models, so neither is checked against a model of the tools (item 18), and the
     front end leaves about 6,600 undefined constants in the whole design (mostly out-of-range array selects)
     that were not reviewed one by one.
