@@ -49,7 +49,7 @@ window. The count of a window is held from its edge 153 to the next one, and sce
 the window pulse arrives (see Held-data crossings). Words offered while the FIFO is closed by either reset are
 discarded and not counted.
 
-``LEG_PAIRS`` is kept in scenario control (region ``0x18``) and reaches the sample domain through a 24-bit
+``LEG_PAIRS`` is kept in scenario control (region ``0x18``) and reaches the sample domain through a 32-bit
 ``sync_bit``. It can be written only while its lane is halted, and a halted lane discards every record, so the
 bits are settled three sample cycles after the write and long before a later RUN can take effect. The
 registers of scenario control and of the DAC channels are listed in the Grassbird HIL Interface Reference.
@@ -406,7 +406,7 @@ sample, solve      ``live``                                     ``sync_bit``    
 sample, mem        ``live``                                     ``sync_bit``                       1
 sample, solve      per-window drop counts, 9 bits per lane      held a whole window, read on the   6
                                                                 solve window pulse
-solve, sample      ``LEG_PAIRS``, 24 bits per lane              ``sync_bit``, quasi-static         6
+solve, sample      ``LEG_PAIRS``, 32 bits per lane              ``sync_bit``, quasi-static         6
 solve, mem         snapshot of 24 outputs, 18 bits each         held a whole step, read on its     1
                                                                 ``pulse_sync`` pulse
 =================  ===========================================  =================================  =====

@@ -18,7 +18,7 @@ module gate_sampler #(
     output logic [8:0]          window_drops [LANES],
 
     // leg pairs, solve-domain levels written while the lane is halted
-    input  logic [23:0]         leg_pairs [LANES],
+    input  logic [31:0]         leg_pairs [LANES],
 
     // record FIFO read sides, solve domain
     input  logic                clk_solve,
@@ -85,7 +85,7 @@ module gate_sampler #(
     // Lanes
     // ------------------------------------------------------------------------
     for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-        logic [23:0] pairs_synced;
+        logic [31:0] pairs_synced;
         logic        fifo_valid;
         logic        fifo_ready;
         logic        fifo_active;
@@ -121,7 +121,7 @@ module gate_sampler #(
 
         // LEG_PAIRS is written only while the lane is halted and discards its
         // records, so bits that settle on different cycles do no harm.
-        sync_bit #(.WIDTH(24)) pairs_sync (
+        sync_bit #(.WIDTH(32)) pairs_sync (
             .clk   (clk_sample),
             .rst_n (rst_sample_n),
             .d     (leg_pairs[lane]),

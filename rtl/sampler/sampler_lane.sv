@@ -11,7 +11,7 @@ module sampler_lane (
     input  logic [7:0]  sample_index,
     input  logic        window_end,
     input  logic [15:0] window_number,
-    input  logic [23:0] leg_pairs,
+    input  logic [31:0] leg_pairs,
 
     input  logic        fifo_ready,
     input  logic        fifo_active,
@@ -34,12 +34,11 @@ module sampler_lane (
 
     // The flag is an OR of the pair terms. Written as a chain of ifs, it was
     // mapped to a synchronous set of the record flop, which put the whole
-    // compare on its LSR input. LEG_PAIRS holds three pairs, and a fourth
-    // read bits above 23, which simulate as zero but synthesize as undefined.
-    logic [2:0] pair_shorted;
+    // compare on its LSR input.
+    logic [3:0] pair_shorted;
 
     always_comb begin
-        for (int pair = 0; pair < 3; pair++) begin
+        for (int pair = 0; pair < 4; pair++) begin
             logic [2:0] gate_a;
             logic [2:0] gate_b;
             gate_a = leg_pairs[8*pair +: 3];

@@ -27,7 +27,7 @@ module scenario_control #(
     output logic [35:0] source_change  [LANES][4],
 
     // sampler configuration and per-window drop counts
-    output logic [23:0] leg_pairs      [LANES],
+    output logic [31:0] leg_pairs      [LANES],
     input  logic [8:0]  window_drops   [LANES],
 
     // step timing and output crossing
@@ -299,7 +299,7 @@ module scenario_control #(
                     end else if (held_write && !lane_halted) begin
                         reg_status <= STATUS_LANE_RUNNING;
                     end else if (held_write) begin
-                        leg_pairs[address_lane] <= held_data[23:0] & 24'h77_7777;
+                        leg_pairs[address_lane] <= held_data & 32'h7777_7777;
                     end
                     if (!held_write && counter_register) begin
                         counter_read    <= 1'b1;
@@ -307,7 +307,7 @@ module scenario_control #(
                         waiting_counter <= 1'b1;
                         waiting_read    <= 1'b1;
                     end else begin
-                        if (!held_write) reg_read_data <= {8'd0, leg_pairs[address_lane]};
+                        if (!held_write) reg_read_data <= leg_pairs[address_lane];
                         reg_done <= 1'b1;
                     end
                 end else if (is_global && held_address[7:4] == 4'h0) begin

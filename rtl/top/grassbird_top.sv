@@ -94,7 +94,7 @@ module grassbird_top (
     logic [15:0] window_number;
     logic [7:0]  sample_index;
     logic [8:0]  window_drops [LANES];
-    logic [23:0] leg_pairs    [LANES];
+    logic [31:0] leg_pairs    [LANES];
     logic        fifo_valid   [LANES];
     logic [17:0] fifo_data    [LANES];
     logic        fifo_ready   [LANES];

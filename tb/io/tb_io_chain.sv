@@ -41,7 +41,7 @@ module tb_io_chain;
     logic [15:0] window_number;
     logic [7:0]  sample_index;
     logic [8:0]  window_drops [LANES];
-    logic [23:0] leg_pairs    [LANES];
+    logic [31:0] leg_pairs    [LANES];
     logic        record_valid [LANES];
     logic [17:0] record_data  [LANES];
     logic        record_ready [LANES];
@@ -102,7 +102,7 @@ module tb_io_chain;
     for (genvar lane = 0; lane < LANES; lane++) begin : stubs
         assign record_ready[lane] = (lane == 2) ? ~stall_lane_2 : 1'b1;
         assign lane_running[lane] = 1'b1;
-        assign leg_pairs[lane]    = (lane == 0) ? 24'h00_0010 : 24'h00_0000;
+        assign leg_pairs[lane]    = (lane == 0) ? 32'h1000_0000 : 32'h0000_0000;
 
         always @(posedge clk_solve) begin
             output_valid[lane] <= 1'b0;

@@ -29,7 +29,7 @@ module tb_scenario_counters;
     logic        source_valid   [LANES];
     logic [35:0] source_start   [LANES][4];
     logic [35:0] source_change  [LANES][4];
-    logic [23:0] leg_pairs      [LANES];
+    logic [31:0] leg_pairs      [LANES];
     logic [8:0]  window_drops   [LANES];
     logic        solve_window = 1'b0;
     logic        solve_aligned = 1'b1;
@@ -203,9 +203,9 @@ module tb_scenario_counters;
             $display("GATE_OVERFLOW write answered %h", status);
             errors++;
         end
-        access(1'b1, 24'h000280, 32'hFF_FFFF, result, status);
+        access(1'b1, 24'h000280, 32'hFFFF_FFFF, result, status);
         access(1'b0, 24'h000280, '0, result, status);
-        if (status != 8'h00 || result != 32'h77_7777) begin
+        if (status != 8'h00 || result != 32'h7777_7777) begin
             $display("LEG_PAIRS reads %h status %h", result, status);
             errors++;
         end
