@@ -184,7 +184,7 @@ target reached. The known issues that follow list everything else.
     `make netlist-lane` (lane RTL unchanged since commit 18a18a2) gave 27 passed in 419 s on three workers. The
     first netlist run failed because the sampler's shoot-through loop read a fourth leg pair from above bit 23
     of `LEG_PAIRS`, which Verilator reads as zero and synthesis leaves undefined, so every on-edge of gate 0
-    of buck_dcm was flagged as a shoot-through (commit 1623027 limited the loop to the register's three pairs, and commit LEGFIX widened `LEG_PAIRS` to the four pairs of the Interface Reference). At that commit the RTL
+    of buck_dcm was flagged as a shoot-through (commit 1623027 limited the loop to the register's three pairs, and commit f89a09e widened `LEG_PAIRS` to the four pairs of the Interface Reference). At that commit the RTL
     session trace is unchanged, `tests/test_top.py` gives 25 passed and 1 expected failure (273 s) and
     `tests/test_io.py` passes. The session counts 606
     DAC frames on the RTL and 605 on the netlist. The extra frame of the RTL comes before the end of power-up (6
