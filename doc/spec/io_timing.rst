@@ -277,11 +277,13 @@ DAC frame
 
 The mem side of the crossing strobes the 24 values into the DAC units. Each unit scales its six channels in
 turn on one multiplier, channel 0 in the strobe cycle and channel 5 five cycles later, with the DAC word rule of
-the outputs section. The settings of a channel are held in LUT RAM and read in the cycle before its turn, and
-those of channel 0 are read on every idle cycle, so the strobe cycle already has them. The source is read as a
-one-hot select of the 24 snapshot values. A channel passes four registers: the selected value, the product, the
-rounded and offset sum and the clamped word. The sum is ``(p >> 18) + p[17] + OFFSET`` for the product ``p``,
-which equals the rounding of the outputs section and needs one 23-bit adder.
+the outputs section. One issue counter and one frame control serve the four units. The source and offset of a
+channel are held in LUT RAM and its gain in the unit's block RAM (port A for the scaling, port B for the
+register port and the reset sweep). They are read in the cycle before the channel's turn, and those of channel 0
+are read on every idle cycle, so the strobe cycle already has them. The source is read as a one-hot select of
+the 24 snapshot values. A channel passes three registers: the selected value, the product and the clamped word.
+The sum is ``(p >> 18) + p[17] + OFFSET`` for the product ``p``, which equals the rounding of the outputs section
+and needs one 19-bit adder.
 
 The clamped words wait in work registers, and all six enter the frame registers together, eight cycles after
 the strobe, so a frame never mixes two steps. A commit that meets a running frame, or the cycle in which one
