@@ -80,7 +80,7 @@ target reached. The known issues that follow list everything else.
 | Design fits the device | 70,427 of 83,640 COMB (84%), 53,665 FF, 150 of 156 MULT18, 180 of 208 EBR | `make pack`, RTL of commit 51d9d7b | met |
 | Fill at which the image has routed, about 77% | 84% with every unit | same | missed, see known issue 11 |
 | Customer LUT estimate, 47,600 | 70,427 COMB | same | missed |
-| Unit LUT estimates | capture CAP_COMB of 2,800 (12 of 12 EBR, commit CAP_COMMIT), monitors MON_COMB of 2,100 (6 x 350, commit CAP_COMMIT), host bridge 1,837 of 2,400, SDRAM controller 290 of 1,500, DAC units 2,481 of 3,600 (4 x 900) with 4 of 4 EBR (commit 8ffb906), lane 8,301 of 5,000 | `runs/ooc/` records | met for capture; missed for the monitors and the lanes |
+| Unit LUT estimates | capture 2,938 of 2,800 (capture unit 1,664 at commit 65b8d23 and quantity snapshot 1,274 at 95e98b6, 12 of 12 EBR), monitors 2,490 of 2,100 (6 x 350, commit 65b8d23), host bridge 1,837 of 2,400, SDRAM controller 290 of 1,500, DAC units 2,481 of 3,600 (4 x 900) with 4 of 4 EBR (commit 8ffb906), lane 8,301 of 5,000 | `runs/ooc/` records | missed for capture, the monitors and the lanes |
 | Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash): routed by router1 on seeds 1 and 2, bitstream packed. Run 9 (timing fixes, present units) stopped with 342 wires overused after 10,845 s, run 10 (every unit) with 66,935 after 8,779 s | `runs/pnr/README.md` | open for the image with every unit |
 | solve 90, sample 150, mem 100, usb 60 MHz | run 7: 100.18, 139.55, 117.01 and 189.72 MHz on seed 2, 95.16, 133.73, 117.87 and 186.19 MHz on seed 1 | `runs/pnr/README.md` | sample missed in run 7; not routed with every unit |
 | Unit timing, a third above the device clock | every unit met on seeds 1 to 3: SDRAM controller 165.5 to 170.3 MHz against 133, capture 155.1 (mem) and 137.7 (solve) at worst, quantity snapshot 145.4, monitors 139.8 against 120, flash access 181.5 against 133, host bridge 144.8 against 133; samplers 209.3 against 200 (seed 1); lane 125.0 to 138.2 MHz on seeds 1 to 3 (commit 8307adf); DAC units 141.8 to 148.2 MHz against 133 (commit 8ffb906) | `runs/ooc/README.md`, `runs/ooc/*.md`, commits b5bd0e4 (lane), ac967d5 (samplers), 3e47c13, fb97ea1 (capture), 95e98b6 (snapshot), 1e7ab1e (monitors), c402449, 2fd3107 | met |
@@ -203,12 +203,14 @@ target reached. The known issues that follow list everything else.
     arrives, which is harmless because they are used only with `head_ready`. The run goes through a yosys
     expansion of the RTL (Icarus 13 rejects about 25 constructs of the RTL), no network is loaded and the SDRAM
     is not modelled.
-14. **Monitor LUT estimate.** The six monitors take 2,445 COMB against 2,100 (commit 1e7ab1e, seeds 1 to 3,
-    `runs/ooc/monitor.md`). The 24 signed 36-bit compares take 864 of it in carry chains, the read-back path with
-    its LUT RAM copies about 378 and the eight trigger selections about 150. None of these can shrink further
-    without changing what the host reads or when a compare is evaluated. Capture now meets its estimate, 2,784
-    COMB against 2,800 with 12 of its 12 EBR (`runs/ooc/capture.md`, commits fb97ea1 and 95e98b6), so
-    capture and the monitors together returned 834 COMB toward the fill of item 11.
+14. **Capture and monitor LUT estimates.** Capture takes 2,938 COMB against 2,800 (capture unit 1,664 at commit
+    65b8d23, quantity snapshot 1,274 at 95e98b6, with 12 of its 12 EBR) and the six monitors 2,490 against 2,100
+    (commit 65b8d23), on seeds 1 to 3 with the commands of `runs/ooc/capture.md` and `runs/ooc/monitor.md`. The
+    area work had brought capture to 2,784 and the monitors to 2,445 by using the reset also as the synchronous
+    clear of several counters, but synthesis of the whole image then crashed (item 22), and commit 65b8d23 put the
+    asynchronous reset back, which returned 154 and 45 COMB. In the monitors the 24 signed 36-bit compares take 864
+    COMB in carry chains, the read-back path with its LUT RAM copies about 378 and the eight trigger selections
+    about 150.
 15. **SDRAM I/O budget on assumed figures.** Every ECP5 pad delay, the DELAYG step, the SDRAM's tAC and tOH and
     the board flight are assumed (`doc/spec/sdram.rst`), and the read capture margin is 0.28 ns for setup and
     hold at CL2. The output enables are fabric registers raised a cycle early, and the forwarded clock's phase

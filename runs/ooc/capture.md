@@ -164,3 +164,17 @@ from an archive of each commit) before and after this work. It takes 70,223 COMB
 in the image against 834 out of context. The pin check passed at 51447c9 (146 port bits, 0 errors).
 
 Not run: seeds above 3, and placement or routing of the parts with the rest of the image.
+
+## Capture with the asynchronous reset restored
+
+Commit 65b8d23 gave the record counts, the readout FIFO pointers and the dropped-word statistic their
+asynchronous reset again, because synthesis of the whole image crashed while the reset was also their
+synchronous clear. The capture unit was timed again with the commands above on seeds 1 to 3 from an archive of
+that commit. The quantity snapshot did not change.
+
+| Commit | COMB | FF | EBR | mem, seeds 1 to 3 | solve, seeds 1 to 3 |
+|---|---|---|---|---|---|
+| fb97ea1 (reset as synchronous clear) | 1,510 | -- | 6 | 157.65, 158.60, 155.13 | 147.95, 137.67, 149.12 |
+| 65b8d23 | 1,664 | 1,208 | 6 | 158.78, 156.40, 160.36 | 139.92, 149.54, 145.45 |
+
+With the snapshot's 1,274 COMB, capture takes 2,938 COMB against its estimate of 2,800.

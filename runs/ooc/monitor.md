@@ -101,3 +101,9 @@ compares a lane has, no further large part was found.
 The unit tests (`tests/test_monitor.py`, 21 passed at 1e7ab1e) were run. The top-level group monitors, run
 with `Vgrassbird_top --tests monitors` built at 51447c9, passed 53 checks with none failed, and its planted run
 failed 11, every listed check among them. Seeds above 3 were not run.
+
+## Monitors with the asynchronous reset restored
+
+Commit 65b8d23 gave the trip counters their asynchronous reset again (see the capture record). The unit was
+timed again with the command above on seeds 1 to 3 from an archive of that commit: 2,490 COMB and 3,300 FF
+against 2,445 at 1e7ab1e, at 143.27, 139.10 and 144.01 MHz against 120.
