@@ -83,7 +83,7 @@ target reached. The known issues that follow list everything else.
 | Unit LUT estimates | capture 2,938 of 2,800 (capture unit 1,664 at commit 65b8d23 and quantity snapshot 1,274 at 95e98b6, 12 of 12 EBR), monitors 2,490 of 2,100 (6 x 350, commit 65b8d23), host bridge 1,837 of 2,400, SDRAM controller 290 of 1,500, DAC units 2,481 of 3,600 (4 x 900) with 4 of 4 EBR (commit 8ffb906), lane 8,301 of 5,000 | `runs/ooc/` records | missed for capture, the monitors and the lanes |
 | Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash): routed by router1 on seeds 1 and 2, bitstream packed. Run 9 (timing fixes, present units) stopped with 342 wires overused after 10,845 s, run 10 (every unit) with 66,935 after 8,779 s | `runs/pnr/README.md` | open for the image with every unit |
 | solve 90, sample 150, mem 100, usb 60 MHz | run 7: 100.18, 139.55, 117.01 and 189.72 MHz on seed 2, 95.16, 133.73, 117.87 and 186.19 MHz on seed 1 | `runs/pnr/README.md` | sample missed in run 7; not routed with every unit |
-| Unit timing, a third above the device clock | every unit met on seeds 1 to 3: SDRAM controller 165.5 to 170.3 MHz against 133, capture 155.1 (mem) and 137.7 (solve) at worst, quantity snapshot 145.4, monitors 139.8 against 120, flash access 181.5 against 133, host bridge 144.8 against 133; samplers 209.3 against 200 (seed 1); lane 125.0 to 138.2 MHz on seeds 1 to 3 (commit 8307adf); DAC units 141.8 to 148.2 MHz against 133 (commit 8ffb906) | `runs/ooc/README.md`, `runs/ooc/*.md`, commits b5bd0e4 (lane), ac967d5 (samplers), 3e47c13, fb97ea1 (capture), 95e98b6 (snapshot), 1e7ab1e (monitors), c402449, 2fd3107 | met |
+| Unit timing, a third above the device clock | every unit met on seeds 1 to 3: SDRAM controller 165.5 to 170.3 MHz against 133, capture 156.4 (mem) and 139.9 (solve) at worst, quantity snapshot 145.4, monitors 139.1 against 120, flash access 181.5 against 133, host bridge 144.8 against 133; samplers 209.3 against 200 (seed 1); lane 125.0 to 138.2 MHz on seeds 1 to 3 (commit 8307adf); DAC units 141.8 to 148.2 MHz against 133 (commit 8ffb906) | `runs/ooc/README.md`, `runs/ooc/*.md`, commits b5bd0e4 (lane), ac967d5 (samplers), 3e47c13, 65b8d23 (capture, monitors), 95e98b6 (snapshot), c402449, 2fd3107 | met |
 | Gate edge to load pulse at most 2.5 µs | 2,496.7 ns worst case by the budget with the sampler's transport stage; 2,473.8 to 2,482.6 ns in the I/O chain testbench; 2,486.7 ns at the top level; 2,476.9 to 2,486.5 ns while the mem clock phase drifts | `doc/spec/io_timing.rst`, `doc/design_review.rst` DR-15, commits ef47ba9 and d33157a | met, 3.3 ns margin |
 | Capture of 64 MB/s with 30 MB/s of readout | 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs | `runs/sdram/README.md`, commit a97675b, `make -C tb/sdram long` | met in the SDRAM testbench |
 | SDRAM command timing | no violation in any unit or top-level run; the behavioural SDRAM catches 21 bad sequences and 5 planted controller faults | `tests/test_sdram.py`, `tests/test_top.py` | met |
@@ -249,3 +249,20 @@ target reached. The known issues that follow list everything else.
     bridge_rc in the two that run it. The CI-length top-level suite at 5d20ade (`GRASSBIRD_NO_PREBUILD=1 python3
     -m pytest tests/test_top.py`) gave 25 passed and 1 expected failure in 167 s, with every OUTPUT_LATE check at
     zero and the planted count caught.
+21. **Checks that rest on simulation only.** The sequencer's shared row search takes the row role from the issue
+    stage alone (commit 0a33bcb), which holds only if no run is launched while another issues. A monitor in
+    simulation saw no such launch in the 19 directed cases and four networks over 2,000 windows, but no proof
+    covers it. The lane tests do not reach the band check's boundary (`|y0| = BAND`) or the low bit of the fresh
+    monitor sum (commits 7a77615 and 5a1e208): a `<` in place of `<=` and a low bit tied to zero each pass every
+    lane test. Bounded yosys miters of the monitor unit and of the fresh shifter against commit 18a18a2 found no
+    difference and did catch both faults, but the miters are not committed. The DAC units' gain RAM declares
+    cross-port collisions as don't-care, which by the port schedule only the reset sweep can meet, and no
+    simulation model of the block RAM's collision behaviour was run.
+22. **Synthesis crash on a reset used both ways.** Where a register's asynchronous reset net was also used as its
+    synchronous clear (commit 1e7ab1e), yosys crashed in `opt_clean` during `synth_ecp5` of the whole image, with
+    a segmentation fault or a double free, in each of six runs on trees holding that commit; one pack of commit
+    51447c9 on its own branch did complete, so the crash is not certain on every run. Commit 65b8d23 restored the
+    asynchronous resets, and the image of that commit synthesizes and packs (66,062 COMB). Verilator's
+    `SYNCASYNCNET` warning, which the whole-design lint treats as an error, flags the pattern. The cause inside
+    yosys was not traced. The synthesized LUT count of the whole image also varied between two runs of nearly the
+    same RTL (47,221 and 47,533 LUT4), which was not investigated.
