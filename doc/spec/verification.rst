@@ -407,9 +407,9 @@ of the capture record            3.59 us                      cycle, while the F
                                                               becomes unknown
 ===============================  ===========  ==============  ==================================================
 
-The first row is an RTL fault. The interface document gives ``LEG_PAIRS`` four pairs (bits 30 to 0), and the
-I/O timing section and the RTL keep 24 bits (three pairs), so the fix depends on which is meant and is left
-open. The second is not a functional fault. Both stay as expected failures of the test.
+The first row was an RTL fault. The Interface Reference gives ``LEG_PAIRS`` four pairs (bits 30 to 0), and
+commit f89a09e widened the register, its crossing and the sampler's check to 32 bits. The four-state run was not
+repeated after that commit. The second row is not a functional fault, and it keeps the test an expected failure.
 
 The check was seen to fail on a planted fault. With the reset of ``framing`` removed from the DAC unit, the
 chip select and data pins and the pin registers of all four DAC units were unknown from 1.19 us to 2.17 us,
