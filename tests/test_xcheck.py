@@ -19,17 +19,18 @@ pytestmark = pytest.mark.skipif(os.environ.get("GRASSBIRD_XCHECK") != "1",
 
 # Registers known to hold unknown bits after the settle cycles, with the reason
 KNOWN_UNKNOWN = {
-    **{f"monitors.filters[{lane}].filter.seen":
-       "the gate sampler reads leg pair 3 from bits 30:24 of the 24-bit LEG_PAIRS, so the shoot-through flag "
-       "of every record is unknown" for lane in range(6)},
     "capture.record.head_gap": "registered from the step FIFO head before the first step arrives",
     "capture.record.head_match": "registered from the step FIFO head before the first step arrives",
+    **{f"dacs.units[{unit}].serializer.word_c":
+       "reset only for the first write of the sweep, then loaded every cycle from the scaling pipeline, which has "
+       "no reset and carries data only after a strobe; the word memory takes it only in the sweep and for a "
+       "valid channel" for unit in range(4)},
 }
 
 # The chip select loses its reset, so it is unknown until the first frame.
-PLANT_FILE = ROOT / "rtl" / "dac" / "dac_unit.sv"
-PLANT_ORIGINAL = "            frame_cycle <= '0;\n            framing     <= 1'b0;\n"
-PLANT_FAULTY = "            frame_cycle <= '0;\n"
+PLANT_FILE = ROOT / "rtl" / "dac" / "dac_outputs.sv"
+PLANT_ORIGINAL = "            frame_cycle <= '0;\n            framing     <= 1'b0;\n            bit_select  <= 16'h8000;\n"
+PLANT_FAULTY = "            frame_cycle <= '0;\n            bit_select  <= 16'h8000;\n"
 
 
 def run_image(build, sources):

@@ -387,30 +387,35 @@ in reset across one read (answered IN_RESET) and release it, and hold the sample
 Every reply is checked. No network is loaded, so the lanes stay halted, and no capture is armed. The SDRAM is
 not modelled and its data pins are pulled up as in the pin plan.
 
-The register list holds 90 bits of registers that drive a pin and 16,117 bits of registers with a reset value.
-The other 25,896 register bits, 24,072 of them in the lanes' datapath, have no reset value. The run of
-``make xcheck`` at commit a2b25e0 (26.4 us simulated, 17 min 27 s on two cores with the planted run beside it)
-gives the results in the following table. Every pin and every register that drives one is known from its
-settle cycle on, and every reply of the host session is correct. A repeat at commit 3676f5a gave the same
-result.
+At commit a2b25e0 the register list held 90 bits of registers that drive a pin and 16,117 bits of registers
+with a reset value, and the other 25,896 register bits, 24,072 of them in the lanes' datapath, had no reset
+value. The run of ``make xcheck`` at that commit took 17 min 27 s on two cores with the planted run beside it
+(26.4 us simulated), and a repeat at commit 3676f5a gave the same result. The latest run, on the RTL of commit
+e937cdf, gives the results in the following table. In every run each pin and each register that drives one is
+known from its settle cycle on, and every reply of the host session is correct.
 
 ===============================  ===========  ==============  ==================================================
 Register                         Unknown      Domain, unit    Cause
 ===============================  ===========  ==============  ==================================================
-``seen`` of the six gate         3.08 us to   solve,          Every edge record carries an unknown
-filters                          the end      monitors        shoot-through bit (bit 16), because the sampler
-                                                              reads leg pair 3 from bits 30 to 24 of its 24-bit
-                                                              ``LEG_PAIRS`` copy
+``word_c`` of the four DAC       1.19 us to   mem, DAC units  Reset only so that the sweep's first write has the
+units                            the end                      reset word, then loaded on every cycle from the
+                                                              scaling pipeline, which has no reset and carries
+                                                              data only after a strobe. The word memory takes
+                                                              it only in the sweep and for a valid channel
 ``head_gap``, ``head_match``     1.19 us to   mem, capture    Registered from the step FIFO head on every
 of the capture record            3.59 us                      cycle, while the FIFO is still empty. They are
                                                               used only with ``head_ready``, so nothing else
                                                               becomes unknown
 ===============================  ===========  ==============  ==================================================
 
-The first row was an RTL fault. The Interface Reference gives ``LEG_PAIRS`` four pairs (bits 30 to 0), and
-commit f89a09e widened the register, its crossing and the sampler's check to 32 bits. The four-state run was not
-repeated after that commit. The second row is not a functional fault, and it keeps the test an expected failure.
+The run on the RTL of commit e937cdf (``make xcheck``, 1 passed and 1 expected failure in 8 min 22 s, with
+the image of the same RTL reused from an earlier build and the planted image rebuilt) gave the table above. The first run, at
+commit a2b25e0, had also found the ``seen`` flags of the six gate filters unknown from 3.08 us on, because the
+sampler read a fourth leg pair from above bit 23 of its 24-bit ``LEG_PAIRS`` copy. The Interface Reference gives
+four pairs, and commit f89a09e widened the register, its crossing and the sampler's check to 32 bits, after which
+the flags are known. ``word_c`` has been checked since the DAC units were rebuilt at commit 455f3b4. Neither row
+is a functional fault, and they keep the test an expected failure.
 
-The check was seen to fail on a planted fault. With the reset of ``framing`` removed from the DAC unit, the
+The check was seen to fail on a planted fault. With the reset of ``framing`` removed from the DAC units' frame control, the
 chip select and data pins and the pin registers of all four DAC units were unknown from 1.19 us to 2.17 us,
 until the first frame, and the test reports them.

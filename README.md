@@ -199,8 +199,12 @@ target reached. The known issues that follow list everything else.
     planted DAC reset fault is caught) and 1 expected failure, 17 min 27 s. A repeat at commit 3676f5a, with the
     image of the same RTL reused and only the planted image rebuilt, gave the same result in 16 min 6 s. Every pin and every register that
     drives one is known from 16 cycles after its reset, and the host session of 14 requests with a solve and a
-    sample reset is answered correctly. It found the same leg pair fault as the netlist run (the shoot-through bit of every edge record unknown), fixed as above but not run again. The capture record's `head_gap` and `head_match` flags are unknown until the first step
-    arrives, which is harmless because they are used only with `head_ready`. The run goes through a yosys
+    sample reset is answered correctly. It found the same leg pair fault as the netlist run (the shoot-through bit of every edge record unknown). On
+    the RTL of commit e937cdf, after the fix, `make xcheck` gave 1 passed (the planted fault, moved to the DAC
+    frame control) and 1 expected failure in 8 min 22 s: the gate filters are known, and two harmless cases stay
+    listed. The capture record's `head_gap` and `head_match` flags are unknown until the first step arrives and
+    are used only with `head_ready`, and the DAC units' `word_c` follows their unreset scaling pipeline between
+    strobes and is written only in the reset sweep and for a valid channel. The run goes through a yosys
     expansion of the RTL (Icarus 13 rejects about 25 constructs of the RTL), no network is loaded and the SDRAM
     is not modelled.
 14. **Capture and monitor LUT estimates.** Capture takes 2,938 COMB against 2,800 (capture unit 1,664 at commit
