@@ -91,7 +91,7 @@ target reached. The known issues that follow list everything else.
 | Scope triggers and interlock at the top level | trigger pins follow the trigger rule on the model's steps in solve phase 1; interlock forces the lane's gates off from the next window, latched until cleared | group `monitors` | met |
 | Golden and update flash image | assembled with ecpmulti and checked (jump table, both images at their addresses, sizes within their regions); the check fails on eight bad files | `tests/test_flash.py`, `make flash-image` | met; booting is not simulated |
 | Host-link ordering and replay model-checked | 569,226 and 5,396 states, no error, with a host that repeats a sequence number with new data; the planted retry matched on the sequence number alone is caught | `doc/spec/host_link_model.rst`, commit 51a462a | met |
-| Four-state run after reset, no unknown pin or register | pins and pin registers known; 8 registers of 16,207 checked bits hold unknowns (6 gate filters from the leg pair 3 fault, 2 capture flags) | `make xcheck`, commit a2b25e0 | missed, see known issue 13 |
+| Four-state run after reset, no unknown pin or register | pins and pin registers known; 6 checked registers hold unknowns, none used while unknown (2 capture flags, the `word_c` of the 4 DAC units); the leg pair fault of the first run (commit a2b25e0) is fixed | `make xcheck`, RTL of commit e937cdf | missed, see known issue 13 |
 | Planted faults caught | 9 of 9 | `tests/faults/table.csv`, CI | met |
 | Smoke test passes on the synthesized netlist | 32 of 32 checks on the RTL and on the netlist, traces equal; lane netlist equal to the model on 19 directed cases and five networks | `make netlist-smoke`, `make netlist-lane`, commit 1623027 | met, see known issue 13 |
 | Top-level testbench line coverage 90% | 96.2% (1,415 of 1,471 lines) | `doc/spec/verification.rst`, commit 31c5567 | met |
