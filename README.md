@@ -77,9 +77,9 @@ target reached. The known issues that follow list everything else.
 | Device, package, speed | LFE5U-85F, CABGA381, speed 8 | `flow/flow.mk` | met |
 | Every port on its planned bank with an I/O standard | 146 port bits, 0 errors | `tools/check_pins.py`, CI | met |
 | Every unit of the requirements built | lanes, samplers, scenario control, DAC units, capture, SDRAM controller, host bridge, monitors and interlock, flash access | `rtl/` | met; the revised lane and the field update are not built |
-| Design fits the device | 70,427 of 83,640 COMB (84%), 53,665 FF, 150 of 156 MULT18, 180 of 208 EBR | `make pack`, RTL of commit 51d9d7b | met |
-| Fill at which the image has routed, about 77% | 84% with every unit | same | missed, see known issue 11 |
-| Customer LUT estimate, 47,600 | 70,427 COMB | same | missed |
+| Design fits the device | 66,416 of 83,640 COMB (79%), 53,401 FF, 150 of 156 MULT18, 187 of 208 EBR | `make pack`, RTL of commit 0cb012c | met |
+| Fill at which the image has routed, about 77% | 79% with every unit | same | missed, see known issue 11 |
+| Customer LUT estimate, 47,600 | 66,416 COMB | same | missed |
 | Unit LUT estimates | capture 2,938 of 2,800 (capture unit 1,664 at commit 65b8d23 and quantity snapshot 1,274 at 95e98b6, 12 of 12 EBR), monitors 2,490 of 2,100 (6 x 350, commit 65b8d23), host bridge 1,837 of 2,400, SDRAM controller 290 of 1,500, DAC units 2,481 of 3,600 (4 x 900) with 4 of 4 EBR (commit 8ffb906), lane 8,301 of 5,000 | `runs/ooc/` records | missed for capture, the monitors and the lanes |
 | Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash): routed by router1 on seeds 1 and 2, bitstream packed. Run 9 (timing fixes, present units) stopped with 342 wires overused after 10,845 s, run 10 (every unit) with 66,935 after 8,779 s | `runs/pnr/README.md` | open for the image with every unit |
 | solve 90, sample 150, mem 100, usb 60 MHz | run 7: 100.18, 139.55, 117.01 and 189.72 MHz on seed 2, 95.16, 133.73, 117.87 and 186.19 MHz on seed 1 | `runs/pnr/README.md` | sample missed in run 7; not routed with every unit |
