@@ -314,3 +314,28 @@ image at 84% fill in one session. The cause is the fill (run 9 at 74% reached 34
 so the remedy is area in the lanes (8,661 COMB per lane against the estimate of 5,000), not router settings.
 
 Not run: any routed figure, hold check or placement picture of the image with every unit.
+
+## Run 12: every unit after the area work, router1 on seeds 1 and 2 (stopped before the end)
+
+The lanes, the DAC units, capture and the monitors were cut in area without a change of behaviour, and the
+netlist routed here merges the branch heads 0580f0c (sequencer), 8a02a74 (lane datapath), 29ded63 (DAC units),
+b6f399f (netlist simulation with the three-pair sampler loop) and a314101 (capture and monitors before their
+step-record and reset changes). It packs at 66,586 of 83,640 COMB (79.6%), 53,289 FF, 185 DP16KD and 150
+MULT18X18D, against 70,405 (84%) in run 11. The final tree of this work packs at 66,416 COMB (commit 0cb012c) and
+was not routed. Three variants were run side by side with
+`make -f flow/flow.mk route-once FLOW_THREADS=2` (`FLOW_SEED=1`, `FLOW_SEED=2`, and `FLOW_SEED=1` with
+`FLOW_ROUTE_OPTS=--no-tmdriv FLOW_ROUTE_TAG=_notmdriv`). Their figures are listed in the following table.
+
+| Variant | HPWL after legalisation | solve | sample | mem | usb | Arcs left, router time |
+|---|---|---|---|---|---|---|
+| seed 1 | 830,504 | 54.82 | 114.47 | 84.18 | 185.15 | 134,249 at 6,294 s |
+| seed 2 | 806,662 | 67.65 | 101.50 | 89.81 | 136.97 | 99,050 at 6,125 s |
+| seed 1, `--no-tmdriv` | 773,148 | 58.59 | 107.02 | 81.21 | 86.62 | 79,701 at 7,417 s |
+
+The clock figures are the placer's estimates in MHz. At 4.6 points less fill the wire fell by only 2 to 3% from
+run 11 (830,504 against 851,834 on seed 1), and the queues after about 6,000 to 7,000 s are still far above what
+run 9 at 74% left. Run 11's queues were read only at about 10,000 s, so the two runs cannot be compared at equal
+router time. The runs were stopped at the end of the working session.
+
+Not run: any routed figure, hold check or placement picture of the image with every unit, and a route of the
+final tree.
