@@ -333,7 +333,7 @@ was not routed. Three variants were run side by side with
 | seed 1, `--no-tmdriv` | 773,148 | 58.59 | 107.02 | 81.21 | 86.62 | 79,701 at 7,417 s |
 
 The clock figures are the placer's estimates in MHz. At 4.6 points less fill the wire fell by only 2 to 3% from
-run 11 (830,504 against 851,834 on seed 1). The queues fell by about 5,000 to 7,000 arcs in their last 1,000 s.
+run 11 (830,504 against 851,834 on seed 1). The queues fell by about 4,600 to 8,600 arcs per 1,000 s over the last readings.
 Run 11's queues were read only at about 10,000 s, so the two runs cannot be compared at equal router time, and
 none of the three variants was near the end of router1 when it was stopped. The runs were stopped at the end of the working session.
 
