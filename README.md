@@ -81,7 +81,7 @@ target reached. The known issues that follow list everything else.
 | Fill at which the image has routed, about 77% | 79% with every unit | same | missed, see known issue 11 |
 | Customer LUT estimate, 47,600 | 66,416 COMB | same | missed |
 | Unit LUT estimates | capture 2,938 of 2,800 (capture unit 1,664 at commit 65b8d23 and quantity snapshot 1,274 at 95e98b6, 12 of 12 EBR), monitors 2,490 of 2,100 (6 x 350, commit 65b8d23), host bridge 1,837 of 2,400, SDRAM controller 290 of 1,500, DAC units 2,481 of 3,600 (4 x 900) with 4 of 4 EBR (commit 8ffb906), lane 8,301 of 5,000 | `runs/ooc/` records | missed for capture, the monitors and the lanes |
-| Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash): routed by router1 on seeds 1 and 2, bitstream packed. Run 9 (timing fixes, present units) stopped with 342 wires overused after 10,845 s, run 10 (every unit) with 66,935 after 8,779 s | `runs/pnr/README.md` | open for the image with every unit |
+| Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash): routed by router1 on seeds 1 and 2, bitstream packed. With every unit: runs 10 and 11 at 84% and run 12 at 79.6% fill stopped unrouted (run 12: 79,701 to 134,249 arcs left after 6,100 to 7,400 s) | `runs/pnr/README.md` | open for the image with every unit |
 | solve 90, sample 150, mem 100, usb 60 MHz | run 7: 100.18, 139.55, 117.01 and 189.72 MHz on seed 2, 95.16, 133.73, 117.87 and 186.19 MHz on seed 1 | `runs/pnr/README.md` | sample missed in run 7; not routed with every unit |
 | Unit timing, a third above the device clock | every unit met on seeds 1 to 3: SDRAM controller 165.5 to 170.3 MHz against 133, capture 156.4 (mem) and 139.9 (solve) at worst, quantity snapshot 145.4, monitors 139.1 against 120, flash access 181.5 against 133, host bridge 144.8 against 133; samplers 209.3 against 200 (seed 1); lane 125.0 to 138.2 MHz on seeds 1 to 3 (commit 8307adf); DAC units 141.8 to 148.2 MHz against 133 (commit 8ffb906) | `runs/ooc/README.md`, `runs/ooc/*.md`, commits b5bd0e4 (lane), ac967d5 (samplers), 3e47c13, 65b8d23 (capture, monitors), 95e98b6 (snapshot), c402449, 2fd3107 | met |
 | Gate edge to load pulse at most 2.5 µs | 2,496.7 ns worst case by the budget with the sampler's transport stage; 2,473.8 to 2,482.6 ns in the I/O chain testbench; 2,486.7 ns at the top level; 2,476.9 to 2,486.5 ns while the mem clock phase drifts | `doc/spec/io_timing.rst`, `doc/design_review.rst` DR-15, commits ef47ba9 and d33157a | met, 3.3 ns margin |
@@ -162,17 +162,18 @@ target reached. The known issues that follow list everything else.
    extended state rows, term limit `n + m`).
 10. **Hold timing** is judged only by nextpnr's own analysis, which prints hold results only as violations. The
     flow fails on any such line. The routed images of run 7 printed none.
-11. **Whole image with every unit.** With capture, the SDRAM controller, the monitors and the flash access the image packs at 70,427
-    COMB (84%), above the 77% fill at which it has routed. Router1 needed about three hours at 74%, and router2
-    did not finish at that fill. The route of the whole image on seed 1 (run 10, RTL of commit 51d9d7b) was stopped
-    with 66,935 wires overused after 2 h 26 min, where run 9 at 74% had 342 left, so utilization, the placer's
-    estimates and the packing are recorded (`runs/pnr/README.md`) but no routed Fmax, worst path, hold check or
-    placement picture. Capture and the monitors have since returned 834 COMB in their out-of-context runs
-    (item 14). The whole image packs at 69,397 COMB (82%) and 183 EBR at commit 51447c9, against 70,223 (83%)
-    and 180 at 18a18a2 (`make -f flow/flow.mk pins pack` on each commit's archive), which is not enough for 77%. The lanes (item 2) are the lever. Run 11 (`runs/pnr/README.md`, commit 3c2b0ad netlist) placed it on seeds 1, 2 and 3 and on seed 1 without
-    timing-driven placement and routed all four side by side; after about 10,000 s of router1 between 18,389 and
-    39,330 arcs were left and the runs were stopped at the end of the session. The heap placer finds no legal
-    placement at this fill. The cause is the fill (84% against 74% for run 9), so the fix is lane area (item 2).
+11. **Whole image with every unit.** No routed figure exists for the image with capture, the SDRAM controller, the
+    monitors and the flash access. It has routed only without them, at 74 to 77% fill (runs 7 and 9). Run 10
+    (commit 51d9d7b, 84%, seed 1) was stopped with 66,935 wires overused after 2 h 26 min, and run 11 (netlist of
+    commit 3c2b0ad, 84%, seeds 1, 2 and 3 and seed 1 without timing-driven placement) left 18,389 to 39,330 arcs
+    after about 10,000 s of router1. The heap placer finds no legal placement at 84%. The cause is the fill, so the
+    lanes, the DAC units, capture and the monitors were cut in area (items 2 and 14), and the image now packs at
+    66,416 COMB (79%, commit 0cb012c). Run 12 routed a netlist of nearly that tree (79.6%) on seed 1, seed 2 and
+    seed 1 without timing-driven placement, and after 6,100 to 7,400 s of router1 between 79,701 and 134,249 arcs
+    were left when the runs were stopped (`runs/pnr/README.md`). The wire fell by only 2 to 3% against run 11.
+    Four attempts have not routed the image inside a working session, so utilization, the placer's estimates and
+    the router's progress are recorded, but no routed Fmax, worst path, hold check or placement picture. A route
+    needs either a longer run than a session allows or fill near the 74% of run 9, about 4,500 COMB less.
 12. **Thin margins.** The gate-edge-to-load-pulse budget leaves 3.3 ns with the sampler's transport stage, so
     `CYCLE_BUDGET` cannot exceed 80. A step that starts late gets fewer cycles, because its budget counts from the
     earliest start (checked by the top-level `step_starts` checks, not by a proof).
