@@ -163,7 +163,8 @@ target reached. The known issues that follow list everything else.
 10. **Hold timing** is judged only by nextpnr's own analysis, which prints hold results only as violations. The
     flow fails on any such line. The routed images of run 7 printed none.
 11. **Whole image with every unit.** No routed figure exists for the image with capture, the SDRAM controller, the
-    monitors and the flash access. It has routed only without them, at 74 to 77% fill (runs 7 and 9). Run 10
+    monitors and the flash access. The image routed only without them (run 7, 61,917 COMB, 74%), and run 9 at the
+    same fill was stopped with 342 wires overused. Run 10
     (commit 51d9d7b, 84%, seed 1) was stopped with 66,935 wires overused after 2 h 26 min, and run 11 (netlist of
     commit 3c2b0ad, 84%, seeds 1, 2 and 3 and seed 1 without timing-driven placement) left 18,389 to 39,330 arcs
     after about 10,000 s of router1. The heap placer finds no legal placement at 84%. The cause is the fill, so the
@@ -173,7 +174,7 @@ target reached. The known issues that follow list everything else.
     were left when the runs were stopped (`runs/pnr/README.md`). The wire fell by only 2 to 3% against run 11.
     Four attempts have not routed the image inside a working session, so utilization, the placer's estimates and
     the router's progress are recorded, but no routed Fmax, worst path, hold check or placement picture. A route
-    needs either a longer run than a session allows or fill near the 74% of run 9, about 4,500 COMB less.
+    needs either a longer run than a session allows or fill near the 74% of run 7, about 4,500 COMB less.
 12. **Thin margins.** The gate-edge-to-load-pulse budget leaves 3.3 ns with the sampler's transport stage, so
     `CYCLE_BUDGET` cannot exceed 80. A step that starts late gets fewer cycles, because its budget counts from the
     earliest start (checked by the top-level `step_starts` checks, not by a proof).
