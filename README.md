@@ -78,7 +78,7 @@ target reached. The known issues that follow list everything else.
 | Every port on its planned bank with an I/O standard | 146 port bits, 0 errors | `tools/check_pins.py`, CI | met |
 | Every unit of the requirements built | lanes, samplers, scenario control, DAC units, capture, SDRAM controller, host bridge, monitors and interlock, flash access | `rtl/` | met; the revised lane and the field update are not built |
 | Design fits the device | 66,416 of 83,640 COMB (79%), 53,401 FF, 150 of 156 MULT18, 187 of 208 EBR | `make pack`, RTL of commit 0cb012c | met |
-| Fill at which the image has routed, about 77% | 79% with every unit | same | missed, see known issue 11 |
+| Fill at which the image has routed, 74% (run 7) | 79% with every unit | same | missed, see known issue 11 |
 | Customer LUT estimate, 47,600 | 66,416 COMB | same | missed |
 | Unit LUT estimates | capture 2,938 of 2,800 (capture unit 1,664 at commit 65b8d23 and quantity snapshot 1,274 at 95e98b6, 12 of 12 EBR), monitors 2,490 of 2,100 (6 x 350, commit 65b8d23), host bridge 1,837 of 2,400, SDRAM controller 290 of 1,500, DAC units 2,481 of 3,600 (4 x 900) with 4 of 4 EBR (commit 8ffb906), lane 8,301 of 5,000 | `runs/ooc/` records | missed for capture, the monitors and the lanes |
 | Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash): routed by router1 on seeds 1 and 2, bitstream packed. With every unit: runs 10 and 11 at 84% and run 12 at 79.6% fill stopped unrouted (run 12: 79,701 to 134,249 arcs left after 6,100 to 7,400 s) | `runs/pnr/README.md` | open for the image with every unit |
