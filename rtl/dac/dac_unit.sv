@@ -86,11 +86,11 @@ module dac_unit #(
     // ------------------------------------------------------------------------
     // Gains in block RAM
     // ------------------------------------------------------------------------
-    // Port A reads the gain of the channel about to enter, channel 0 on idle
-    // cycles, and port B serves the register port and the sweep. Port A
-    // skips the cycle of a host gain write, so the ports meet on one address
-    // only in the sweep, whose reads are unused, and a strobe in the next
-    // cycle still scales with the old gain.
+    // The scaling port reads the gain of the channel about to enter, channel
+    // 0 on idle cycles, and the register port serves host access and the
+    // sweep. The scaling read skips the cycle of a host gain write, so the
+    // ports meet on one address only in the sweep, whose reads are unused,
+    // and a strobe in the next cycle still scales with the old gain.
     (* ram_style = "block", no_rw_check *) logic [17:0] gain_memory [CHANNELS];
     logic [17:0] entry_gain;
     logic [17:0] held_gain;
@@ -120,7 +120,7 @@ module dac_unit #(
         end
     end
 
-    // The output of port B is zero after every cycle without a write or a
+    // The register port reads zero after every cycle without a write or a
     // host read of this gain, through the reset of the output latch. It
     // holds in the sweep, so a read cut by a reset leaves its value there.
     always_ff @(posedge clk) begin

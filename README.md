@@ -354,7 +354,7 @@ target reached. The known issues that follow list everything else.
     error on a collision outside the sweep, reads a random word on every collision, and reports its sweep
     collisions when the bench ends. Synthesis never defines it, and the DAC units synthesize as before the
     check was added (the `write_verilog` output of `synth_ecp5` is identical). Yosys places the register port
-    on DP16KD port A and the scaling read on port B, the reverse of the names in the RTL. At commit 7d977a1
+    on DP16KD port A and the scaling read on port B, and the RTL names the two by their use, not by DP16KD port. At commit 7d977a1
     `tb/io/run_io_benches.sh` passed with 3 and 11 sweep collisions a unit, and `GRASSBIRD_NO_PREBUILD=1
     python3 -m pytest tests/test_top.py` gave 26 passed and 1 expected failure in 259 s, with 3,709 sweep
     collisions a unit in the resets group (the same at commit 5c089be, 273 s). The RTL session of `make
