@@ -16,7 +16,7 @@ FORMAL = ROOT / "formal" / "lane"
 BUILD = ROOT / "build" / "formal"
 TIMEOUT = 900
 
-PROOFS = [("monitor.sby", "shift"), ("monitor.sby", "judge"), ("sequencer.sby", "")]
+PROOFS = [("monitor.sby", "shift"), ("monitor.sby", "judge"), ("sequencer.sby", ""), ("divider.sby", "")]
 
 # name, RTL file, text, its replacement, proof that must fail
 PLANTED = [
@@ -27,6 +27,8 @@ PLANTED = [
     ("launch_while_issuing", "lane_sequencer.sv",
      "if (step_state == DECIDE && !early_start && (decide_event",
      "if (step_state == DECIDE && (decide_event", ("sequencer.sby", "")),
+    ("quotient_digit", "lane_divider.sv", "quotient  <= {quotient[13:0], 2'd3};",
+     "quotient  <= {quotient[13:0], 2'd2};", ("divider.sby", "")),
 ]
 
 
