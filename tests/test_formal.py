@@ -16,7 +16,8 @@ FORMAL = ROOT / "formal" / "lane"
 BUILD = ROOT / "build" / "formal"
 TIMEOUT = 900
 
-PROOFS = [("monitor.sby", "shift"), ("monitor.sby", "judge"), ("sequencer.sby", ""), ("divider.sby", "")]
+PROOFS = [("monitor.sby", "shift"), ("monitor.sby", "judge"), ("monitor.sby", "crossing"), ("monitor.sby", "select"),
+          ("sequencer.sby", ""), ("divider.sby", "")]
 
 # name, RTL file, text, its replacement, proof that must fail
 PLANTED = [
@@ -27,6 +28,10 @@ PLANTED = [
     ("launch_while_issuing", "lane_sequencer.sv",
      "if (step_state == DECIDE && !early_start && (decide_event",
      "if (step_state == DECIDE && (decide_event", ("sequencer.sby", "")),
+    ("crossing_sign", "lane_monitor.sv", "diode_on ? (!fresh_negative && next_negative)",
+     "diode_on ? (fresh_negative && next_negative)", ("monitor.sby", "crossing")),
+    ("tie_to_later", "lane_monitor.sv", "candidate_key < best_key", "candidate_key[19:4] <= best_key[19:4]",
+     ("monitor.sby", "select")),
     ("quotient_digit", "lane_divider.sv", "quotient  <= {quotient[13:0], 2'd3};",
      "quotient  <= {quotient[13:0], 2'd2};", ("divider.sby", "")),
 ]
