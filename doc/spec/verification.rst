@@ -419,3 +419,73 @@ is a functional fault, and they keep the test an expected failure.
 The check was seen to fail on a planted fault. With the reset of ``framing`` removed from the DAC units' frame control, the
 chip select and data pins and the pin registers of all four DAC units were unknown from 1.19 us to 2.17 us,
 until the first frame, and the test reports them.
+
+Lane proofs
+-----------
+
+Six properties of the lane are proved with sby in CI (``tests/test_formal.py``, ``formal/lane``), each on the
+smallest unit that holds it. Every check takes its reference from the Solver Lane and Lane Microarchitecture
+sections, written in the harness and not copied from the RTL. The checks are listed in the following table.
+
+===========  ====================  ========================================================================  =====
+Check        Unit                  Property                                                                  Depth
+===========  ====================  ========================================================================  =====
+shift        monitor unit          both shifters equal the row arithmetic for every row shift and every      4
+                                   row sum within ``2**39``
+judge        monitor unit          flips and the inconsistent flag equal the consistency check with BAND     8
+crossing     monitor unit,         the divider is loaded once with ``|y0|``, ``|dy|``, ``3 |dy|`` and the    13
+             divider cut           index of every crossing monitor of a batch, in cycles ``M + 5 + 9 j``
+                                   after start, only when no monitor of the pass is inconsistent, and done
+                                   comes in cycle ``M + 5 + 9 C``
+select       monitor unit,         the best candidate of a pass is the earliest fraction read nine cycles    33
+             divider cut           after a load with ``t + tau < 65536``, the lower index winning a tie,
+                                   with ``best_time = t + tau`` and ``best_after_edge = (tau >= f_edge)``
+divider      divider               the quotient read nine cycles after a load is ``floor(n * 2**16 / d)``    3
+                                   for every 36-bit ``n < d``
+sequencer    sequencer             no interpolator run launches while another one issues                     26
+===========  ====================  ========================================================================  =====
+
+Every check is a k-induction proof at full width. The depth is chosen so that the base case reaches the cycle
+in which the planted fault of that check shows, and each check is run on a build-folder copy of the RTL with its
+fault and must fail there with a trace. The faults are a strict band compare (judge), a fresh-sum low bit tied to
+zero (shift), the launch guard removed (sequencer), the sign test of an on diode inverted (crossing), a later
+candidate taking a tie of fractions (select) and a digit 3 recorded as 2 (divider).
+
+The crossing and select checks make the divider a cut point, so its quotient is free in every cycle. The select
+check takes as the fraction of a monitor exactly the quotient of the ninth cycle after its load, which the
+divider check proves, so a read in any other cycle fails. Detection reads ``y0`` and ``dy`` from the shifter
+results, which the shift check proves. The divider check holds no multiplier. It accumulates ``q * d`` in Horner
+form from the digit that each cycle appends to the quotient and asserts ``0 <= n * 4**k - q * d < d`` after every
+step ``k``, with the partial remainder equal to that difference, which after the eighth step is the definition
+of the floor. A direct compare with a division operator or with the product ``q * d`` ran for about two minutes
+without a result, at 36 bits and on an 8-bit copy of the divider alike, and was stopped.
+
+The inputs of each check are free except the interface rules in the following table, each written in the
+harness as an assumption.
+
+=========================  ==========================================  ============================================
+Input                      Assumption                                  Reason
+=========================  ==========================================  ============================================
+``rst``                    asserted in the first cycle                 the units start from reset
+``read_sum``,              sums within ``2**39``, index below 12       at most 21 products of 18-bit words, and a
+``read_index``                                                         monitor names one of the 12 switches
+``start``                  not during a batch, during a reset or in    the sequencer starts a batch ``w + 5``
+                           the six cycles after one                    cycles after its pass issues, and the
+                                                                       judgement pipeline has no reset
+``slot_role``              steady from the cycle before start to done  the descriptors are loaded in the first
+                                                                       issue cycle of the batch
+``divide_allowed``         steady during a batch                       the sequencer updates it at done
+``pass_start``             not during a batch                          raised before the first batch of a pass
+``time_now``               at most 65,536, steady during a pass        moved only between passes
+``edge_fraction``          steady during a pass                        the head record moves within a pass only
+                                                                       when no record is pending, and
+                                                                       ``best_after_edge`` is not read then
+divider load               ``n < d`` and the triple equal to ``3 d``   a crossing has ``|dy| > |y0|``, and the
+                                                                       crossing check proves both
+SHAPE sizes (sequencer)    change only while the lane is halted        written from the register port
+=========================  ==========================================  ============================================
+
+The sequencer's side of the monitor unit's rules is not proved, and the quad that the read port returns is free
+in the monitor checks, so which quads are read is covered by simulation only. At commit 85b6c92,
+``GRASSBIRD_NO_PREBUILD=1 python3 -m pytest -q -p no:cacheprovider -n 1 tests/test_formal.py`` gave 12 passed in
+293 s on one worker, of which the crossing check took 111 s, the select check 45 s and its planted run 64 s.

@@ -219,9 +219,9 @@ module monitor_check (
 
     // The sequencer starts a batch once its sums are final, at least w + 5
     // cycles after a reset, and starts the next one after done. Six cycles
-    // clear the judgement pipeline, which has no reset. The
-    // descriptors of a batch are loaded in its first issue cycle and held
-    // until the next batch issues, and divide_allowed changes only at done.
+    // clear the judgement pipeline, which has no reset. The descriptors of a
+    // batch are loaded in its first issue cycle and held until the next
+    // batch issues, and divide_allowed changes only at done.
     logic [3:0] last_role [24];
     logic       last_allowed;
 
@@ -253,6 +253,8 @@ module monitor_check (
     // ------------------------------------------------------------------------
     // Crossing monitors fed to the divider
     // ------------------------------------------------------------------------
+    // Detection reads y0 and dy from the shifter results, which the SHIFT
+    // task proves equal to the row arithmetic.
     function automatic logic crosses(input logic signed [35:0] y0, input logic signed [35:0] dy, input logic on);
         logic signed [36:0] y1;
         y1 = 37'(y0) + 37'(dy);
@@ -278,6 +280,7 @@ module monitor_check (
     logic [3:0]  expected_index       [8];
     logic [7:0]  served;
     logic [2:0]  crossing_count;
+    logic [2:0]  served_count;
     logic        divides;
     logic [6:0]  decide_at, done_at;
     logic        on_now;
@@ -286,8 +289,6 @@ module monitor_check (
     assign item      = 3'(elapsed - 7'd5);
     assign on_now    = switches[index_pipe[4]];
     assign decide_at = 7'd5 + 7'(quad_count);
-
-    logic [2:0] served_count;
 
     always_comb begin
         crossing_count = '0;
@@ -450,11 +451,9 @@ module monitor_check (
     // Earliest candidate of a pass
     // ------------------------------------------------------------------------
     // The divider is a cut point here, so its quotient is free in every
-    // cycle. The divider task proves the quotient that is read nine cycles
-    // after a load, and this task takes exactly that value as the fraction of
-    // the monitor loaded. A pass opens at pass_start and closes at a free
-    // input, and time_now and edge_fraction hold still while it is open,
-    // because the sequencer moves them only between passes.
+    // cycle. divider.sby proves the quotient that is read nine cycles after
+    // a load, and this task takes exactly that value as the fraction of the
+    // monitor loaded. A pass opens at pass_start and closes at a free input.
     logic        open = 1'b0;
     logic [3:0]  read_age = 4'd0;
     logic [3:0]  divided_index;
@@ -499,7 +498,11 @@ module monitor_check (
         if (pass_start) expected_valid <= 1'b0;
     end
 
-    // A time within the step runs from 0 to 65,536.
+    // A time within the step runs from 0 to 65,536. The sequencer raises
+    // pass_start before the first batch of a pass and moves time_now only
+    // between passes. edge_fraction follows the head record, which moves
+    // within a pass only when no record is pending, and best_after_edge is
+    // not read then.
     always_comb begin
         assume (time_now <= 17'd65536);
         if (busy) assume (!pass_start);
