@@ -481,7 +481,7 @@ module monitor_check (
         else if (pass_close) open <= 1'b0;
 
         if (load) begin
-            read_age   <= 4'd1;
+            read_age      <= 4'd1;
             divided_index <= load_index;
         end else if (reading) begin
             read_age <= 4'd0;
