@@ -486,6 +486,6 @@ SHAPE sizes (sequencer)    change only while the lane is halted        written f
 =========================  ==========================================  ============================================
 
 The sequencer's side of the monitor unit's rules is not proved, and the quad that the read port returns is free
-in the monitor checks, so which quads are read is covered by simulation only. At commit 85b6c92,
+in the monitor checks, so which quads are read is covered by simulation only. At commit a2f5a6f,
 ``GRASSBIRD_NO_PREBUILD=1 python3 -m pytest -q -p no:cacheprovider -n 1 tests/test_formal.py`` gave 12 passed in
-293 s on one worker, of which the crossing check took 111 s, the select check 45 s and its planted run 64 s.
+254 s on one worker, of which the crossing check took 66 s, the select check 46 s and its planted run 47 s.
