@@ -425,7 +425,9 @@ Lane proofs
 
 Six properties of the lane are proved with sby in CI (``tests/test_formal.py``, ``formal/lane``), each on the
 smallest unit that holds it. Every check takes its reference from the Solver Lane and Lane Microarchitecture
-sections, written in the harness and not copied from the RTL. The checks are listed in the following table.
+sections, written in the harness and not copied from the RTL. The checks are listed in the following table, in
+which ``M`` and ``C`` are the monitor quads and crossing monitors of a batch as in the cycle table, ``t`` is
+``time_now`` and ``f_edge`` the edge fraction.
 
 ===========  ====================  ========================================================================  =====
 Check        Unit                  Property                                                                  Depth
