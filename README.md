@@ -331,7 +331,7 @@ target reached. The known issues that follow list everything else.
     bridge_rc in the two that run it. The CI-length top-level suite at 5d20ade (`GRASSBIRD_NO_PREBUILD=1 python3
     -m pytest tests/test_top.py`) gave 25 passed and 1 expected failure in 167 s, with every OUTPUT_LATE check at
     zero and the planted count caught.
-21. **Lane and DAC checks.** Three lane properties that the lane tests did not reach are proved with sby in CI
+21. **Lane and DAC checks.** Six lane properties that the lane tests did not reach are proved with sby in CI
     (`tests/test_formal.py`, `formal/lane/`), each on the smallest unit that holds it, and each proof fails on
     its planted fault in a copy of the RTL. The monitor unit's two shifters equal the row arithmetic of the
     specification for every row shift and every row sum within `2**39`, fresh rows included, and its flips and
@@ -339,14 +339,22 @@ target reached. The known issues that follow list everything else.
     launches no interpolator run while another one issues, which the shared row search of commit 0a33bcb
     needs because it takes item 0 from an idle issue stage (k-induction, depth 26, closed at 20 steps). Its
     inputs are free except the sizes in SHAPE, which are assumed to change only while the lane is halted.
-    The directed lane case `band_edge` puts a monitor at exactly `|y0| = BAND` through a fresh row of shift 0
-    whose sum is odd, so a `<` in place of `<=` and a low bit tied to zero (commits 7a77615 and 5a1e208) now
-    each fail a lane test, and a check bound into the lane testbench stops every lane test on a launch during
-    a run. At commit c42c2ce (RTL of 896bdf2), `GRASSBIRD_NO_PREBUILD=1 python3 -m pytest -q -p no:cacheprovider
-    -n 1 tests/test_formal.py` gave 6 passed in 116 s, and `tests/test_lane.py` with the same options gave 32
-    passed and 1 expected failure (full_size) in 129 s. The CI counts of the Status table were not run again
-    with these seven tests. The monitor unit's crossing detection, divider and candidate selection are covered
-    by simulation only. The DAC units' gain RAM declares
+    The monitor unit loads its divider with `|y0|`, `|dy|`, `3|dy|` and the index of exactly the crossing
+    monitors of a batch, nine cycles apart and only when no monitor of the pass is inconsistent (depth 13).
+    The best candidate of a pass is the earliest in-step quotient read nine cycles after a load, the lower
+    index winning a tie, with `best_time` and the edge tie (depth 33). Both tasks cut the divider, and the
+    divider alone gives `floor(n * 2**16 / d)` for every 36-bit `n < d` nine cycles after its load (depth 3).
+    The planted faults are an inverted crossing sign test, a later candidate winning a tie and a quotient
+    digit 3 recorded as 2. The Lane proofs section of the Verification chapter lists the interface
+    assumptions of the monitor tasks (when a batch may start, the slot roles and `time_now` holding still
+    within a pass), none of which is proved on the sequencer's side, and which quads the read port returns is
+    covered by simulation only. The directed lane case `band_edge` puts a monitor at exactly `|y0| = BAND`
+    through a fresh row of shift 0 whose sum is odd, so a `<` in place of `<=` and a low bit tied to zero
+    (commits 7a77615 and 5a1e208) now each fail a lane test, and a check bound into the lane testbench stops
+    every lane test on a launch during a run. At commit c42c2ce (RTL of 896bdf2) `tests/test_lane.py` gave 32
+    passed and 1 expected failure (full_size) in 129 s with `GRASSBIRD_NO_PREBUILD=1 python3 -m pytest -q -p
+    no:cacheprovider -n 1`, and at commit a2f5a6f `tests/test_formal.py` with the same options gave 12 passed
+    in 254 s. The DAC units' gain RAM declares
     cross-port collisions as don't-care. The scaling read is disabled in every cycle of a register port gain
     write, except in the reset sweep, so only the sweep can meet one (channel 0 on idle cycles, channel 1 with
     a strobe), and the sweep's reads are never used. Built with `GAIN_COLLISION_CHECK` (the I/O benches, the
