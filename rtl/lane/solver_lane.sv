@@ -392,10 +392,19 @@ module solver_lane #(
 
     // Two events of one counter must be written back one by one. The
     // schedule keeps them apart, and the simulation stops if it ever fails.
+    // The check is armed by the first cycle of reset. The device holds rst
+    // from configuration, while a simulator may start it low over random
+    // counter flops.
 `ifdef VERILATOR
-    always_ff @(posedge clk)
-        if (!rst && !counter_clear && |(count_pulse & count_pending))
+    logic count_check_armed;
+
+    initial count_check_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) count_check_armed <= 1'b1;
+        if (count_check_armed && !rst && !counter_clear && |(count_pulse & count_pending))
             $error("counter event lost: pulse %h pending %h", count_pulse, count_pending);
+    end
 `endif
 
     // A counter read takes the incrementer in phase 2 and keeps the result,

@@ -18,8 +18,10 @@ module ODDRX1F #(
     // ------------------------------------------------------------------------
     // Settings outside the model
     // ------------------------------------------------------------------------
-    // The global set/reset is not simulated, so either GSR setting behaves
-    // the same. RST is modelled as a synchronous clear of both halves.
+    // The halves start clear, as configuration leaves them, so Q shows no
+    // edge before the first SCLK edge. A later global set/reset is not
+    // simulated, so either GSR setting behaves the same. RST is modelled as
+    // a synchronous clear of both halves.
     initial begin
         if (GSR != "ENABLED" && GSR != "DISABLED")
             $fatal(1, "ODDRX1F model: GSR setting not modelled");
@@ -31,6 +33,8 @@ module ODDRX1F #(
     logic high_half;
     logic low_held;
     logic low_half;
+
+    initial {high_half, low_held, low_half} = '0;
 
     always_ff @(posedge SCLK) begin
         high_half <= RST ? 1'b0 : D0;
