@@ -22,16 +22,19 @@ COVERAGE = os.environ.get("GRASSBIRD_COVERAGE") == "1"
 VARIANT = "coverage" if COVERAGE else "plain"
 BINARY = BUILD / f"obj_{VARIANT}" / "Vgrassbird_top"
 
-GROUPS = ["unit", "link", "link_faults", "drift", "cable", "cases", "latency", "directed", "resets",
+GROUPS = ["unit", "link", "link_faults", "drift", "cable", "cases", "latency", "directed", "reload", "resets",
           "phase_drift", "capture", "capture_faults", "monitors", "flash"]
 
-# Each planted run corrupts one expectation and must turn these checks to FAIL.
+# Each planted run corrupts one expectation, or the host's reload, and must turn these checks to FAIL.
 PLANTS = {
     "crc,block": ("unit", ["unit.crc_check_value", "unit.block_reply_parser"]),
     "retry": ("link_faults", ["link.lost_ack_not_executed_twice"]),
     "dac,counter,record,output,latency,output_late": (
         "latency", ["latency.dac_words", "latency.counters", "latency.sampler_records",
                     "latency.published_outputs", "latency.gate_edge_to_load_pulse", "latency.output_late"]),
+    "reload_zeros": ("reload", ["reload.second.buck_dcm.published_outputs", "reload.second.buck_dcm.dac_words",
+                                "reload.second.buck_dcm.counters", "reload.second.buck_dcm.switch_vector",
+                                "reload.dac_words_as_fresh"]),
     "dac_reset": ("resets", ["resets.dac_interface", "reset.mem.cut_frame.dac_after"]),
     "latency": ("phase_drift", ["phase_drift.latency"]),
     "sdram,capture_word,capture_trigger,capture_registers": (

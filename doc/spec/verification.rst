@@ -116,6 +116,12 @@ directed            Three events and a retry in one step on every test network, 
                     coefficient, table, shape, state and source writes to a running
                     lane with nothing written, all against the model and the faults
                     and counters that the specification fixes
+reload              Diode bridge run on lane 0, halted, and the buck loaded over it     --
+                    without a reset, while a fresh load of the buck waits on lane 1.
+                    Both bucks run together against a fresh model lane (records,
+                    published outputs, every DAC word, counters, OUTPUT_LATE, STATUS
+                    and SWITCH_VECTOR after a halt), and the two lanes' DAC words
+                    agree window by window and their fault and cause are equal
 resets              Sample reset: lanes and load pulse held, status bit, gate edge at   DR-5, DR-6
                     the release, lanes resume without a fault, latency after it.
                     Mem reset (PLL B out of lock): a retried read executed again,
@@ -241,6 +247,17 @@ A CI run skips the coefficient and topology words that are zero, because a lane 
 configuration and is written only by the host. The full load, in which every line of the image is written, is
 selected with ``--full-load`` and is part of the long run. A short run uses an inter-byte timeout of 2,000 mem
 cycles, written to FRAME_TIMEOUT, and the long run keeps the default of 131,072.
+
+A load over another network must leave every COEFF and TOPOLOGY word of the new image in the lane (Lane registers
+of the Solver Lane section). The reload group writes every register word of the buck image, ``LEG_PAIRS``
+even when it is zero, and every memory word where the buck image differs from the word the bridge left, zeros
+included. The memories then hold what a write of every word leaves, with 257 writes instead of 6,450. The long
+run writes every word. The model lane of the reloaded buck is a fresh one that takes the whole image. The buck's
+waveform is moved earlier by whole windows, so that its first edge comes in window 4 and the 200 windows of a
+short run hold 27 events (20,000 windows in the long run). The planted
+run ``reload_zeros`` skips the zero memory words of the reload instead, which leaves the bridge's words where the
+buck's are zero, and the reloaded lane's published outputs, DAC words, counters and switch vector fail, as does
+the comparison with the fresh lane.
 
 Running
 -------

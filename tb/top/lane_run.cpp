@@ -15,6 +15,7 @@
 namespace {
 
 constexpr uint32_t OUTPUT_LATE = 0x88;
+constexpr uint32_t LEG_PAIRS = 0x80;
 constexpr int EARLIEST_START_PHASE = 4;
 constexpr int LAST_VALID_PHASE = 84;
 
@@ -23,6 +24,24 @@ std::string window_text(int64_t window) { return "window " + std::to_string(wind
 // output_valid after phase 84 misses the snapshot of phase 85
 bool published_late(const grassbird::StepResult& step) {
     return EARLIEST_START_PHASE + step.start_offset + step.cycles > LAST_VALID_PHASE;
+}
+
+uint32_t leg_pairs(const std::vector<grassbird::Leg>& legs) {
+    uint32_t pairs = 0;
+    for (size_t p = 0; p < legs.size() && p < 4; ++p)
+        pairs |= (static_cast<uint32_t>(legs[p].first & 7) << (8 * p)) |
+                 (static_cast<uint32_t>(legs[p].second & 7) << (8 * p + 4));
+    return pairs;
+}
+
+bool image_has_legs(const LaneRun& run) {
+    for (auto& write : run.image)
+        if (write.address == address::source(run.lane, LEG_PAIRS)) return true;
+    return false;
+}
+
+bool memory_word(uint32_t address_value) {
+    return (address_value >> 24) != 0x18 && (address_value & 0xFFFFFF) >= lane_register::COEFF;
 }
 
 }  // namespace
@@ -63,14 +82,8 @@ bool load_lane(Bench& bench, LaneRun& run) {
 
     // LEG_PAIRS is not part of the image, so the loader writes it from the
     // legs of the case before RUN
-    bool has_legs = false;
-    for (auto& write : run.image) has_legs |= write.address == address::source(run.lane, 0x80);
-    if (ok && !has_legs && !run.legs.empty()) {
-        uint32_t pairs = 0;
-        for (size_t p = 0; p < run.legs.size() && p < 4; ++p)
-            pairs |= (static_cast<uint32_t>(run.legs[p].first & 7) << (8 * p)) |
-                     (static_cast<uint32_t>(run.legs[p].second & 7) << (8 * p + 4));
-        Transaction legs = bench.write(address::source(run.lane, 0x80), pairs);
+    if (ok && !image_has_legs(run) && !run.legs.empty()) {
+        Transaction legs = bench.write(address::source(run.lane, LEG_PAIRS), leg_pairs(run.legs));
         ok = legs.answered && legs.status == status::OK;
         if (!ok) error = "LEG_PAIRS write " + std::string(legs.answered ? status::name(legs.status) : "not answered");
     }
@@ -78,6 +91,47 @@ bool load_lane(Bench& bench, LaneRun& run) {
     std::snprintf(text, sizeof text, "%zu image lines in %.1f us of simulated time%s", run.image.size(),
                   duration / 1e6, bench.options.full_load ? "" : ", zero memory words skipped");
     bench.results.check(ok, run.name + ".load", ok ? text : error);
+    return ok;
+}
+
+// The lane memories start at zero and keep their words through a halt, so
+// after the first load they hold the first image. The reload writes every
+// register word and every memory word where the second image differs from
+// that, zeros included, which leaves the memories as a write of every word
+// would. With --full-load it writes every word. LEG_PAIRS is written even
+// when it is zero, because the first network may have set it.
+bool reload_lane(Bench& bench, const LaneRun& before, LaneRun& run, const std::string& tag) {
+    std::map<uint32_t, uint32_t> held;
+    for (auto& write : before.image)
+        if (memory_word(write.address)) held[write.address] = write.data;
+
+    std::vector<ImageWrite> writes;
+    size_t skipped = 0;
+    for (auto& write : run.image) {
+        auto found = held.find(write.address);
+        bool unchanged = write.data == (found == held.end() ? 0u : found->second);
+        bool skip = memory_word(write.address) && unchanged && !bench.options.full_load;
+        if (planted(bench.options, "reload_zeros") && memory_word(write.address) && write.data == 0) skip = true;
+        if (skip) ++skipped;
+        else writes.push_back(write);
+    }
+    if (!image_has_legs(run)) writes.push_back({address::source(run.lane, LEG_PAIRS), leg_pairs(run.legs)});
+
+    // the device takes the writes, and a fresh model lane the whole image
+    bench.expected[run.lane].reset();
+    std::string error;
+    uint64_t duration = 0;
+    bool ok = bench.load(run.lane, writes, false, error, &duration);
+    auto fresh = std::make_unique<ExpectedLane>();
+    fresh->legs = run.legs;
+    for (auto& write : run.image) fresh->mirror(write.address, write.data);
+    if (!image_has_legs(run)) fresh->mirror(address::source(run.lane, LEG_PAIRS), leg_pairs(run.legs));
+    bench.expected[run.lane] = std::move(fresh);
+
+    char text[160];
+    std::snprintf(text, sizeof text, "%zu writes over %s in %.1f us of simulated time, %zu memory words left as they were",
+                  writes.size(), before.name.c_str(), duration / 1e6, skipped);
+    bench.results.check(ok, tag + ".load", ok ? text : error);
     return ok;
 }
 

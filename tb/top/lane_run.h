@@ -30,6 +30,8 @@ bool read_case(const Options& options, const std::string& name, int lane, LaneRu
 std::vector<GateChange> delay_changes(const std::vector<GateChange>& changes, int windows);
 
 bool load_lane(Bench& bench, LaneRun& run);
+// loads run over the network that `before` left on the same lane, halted and without a reset
+bool reload_lane(Bench& bench, const LaneRun& before, LaneRun& run, const std::string& tag);
 bool start_lane(Bench& bench, LaneRun& run);
 
 // halts the lane, runs the model over the same windows and checks records,

@@ -22,6 +22,7 @@ const std::map<std::string, TestFunction>& registry() {
         {"cases",     test_cases},
         {"latency",   test_latency},
         {"directed",  test_directed},
+        {"reload",    test_reload},
         {"resets",    test_resets},
         {"phase_drift", test_phase_drift},
         {"capture",   test_capture},

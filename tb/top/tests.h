@@ -16,6 +16,7 @@ void test_drift(const Options& options, Results& results);
 void test_cases(const Options& options, Results& results);
 void test_latency(const Options& options, Results& results);
 void test_directed(const Options& options, Results& results);
+void test_reload(const Options& options, Results& results);
 void test_resets(const Options& options, Results& results);
 void test_phase_drift(const Options& options, Results& results);
 void test_capture(const Options& options, Results& results);

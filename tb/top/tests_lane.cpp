@@ -301,6 +301,114 @@ void test_latency(const Options& options, Results& results) {
 }
 
 // ----------------------------------------------------------------------------
+// A network loaded over another without a reset
+// ----------------------------------------------------------------------------
+namespace {
+
+constexpr int RELOAD_LANE = 0;
+constexpr int FRESH_LANE = 1;
+const char* const FIRST_NETWORK = "bridge_rc";
+const char* const SECOND_NETWORK = "buck_dcm";
+
+int reload_windows(const Options& options) { return options.long_run ? 20000 : 200; }
+
+// The quiet start of a waveform is cut by whole windows, so its first edge
+// comes two windows after the gate delay and keeps its sample in the window.
+void cut_quiet_start(LaneRun& run) {
+    uint64_t cut = 0;
+    for (auto& change : run.changes)
+        if (change.time_ps) {
+            int64_t windows = static_cast<int64_t>(change.time_ps / US) - GATE_DELAY_WINDOWS - 2;
+            cut = windows > 0 ? static_cast<uint64_t>(windows) * US : 0;
+            break;
+        }
+    for (auto& change : run.changes)
+        if (change.time_ps) change.time_ps -= cut;
+}
+
+// words of a lane's four channels at the load pulse of each window
+std::vector<std::array<uint16_t, 4>> window_words(Bench& bench, const LaneRun& run, int windows) {
+    std::vector<std::array<uint16_t, 4>> words;
+    auto& loads = bench.dac->loads;
+    uint64_t due = bench.time_base.sample_time((run.first_window + 1) * 150) + bench.load_delay - 1 * NS;
+    size_t first = 0;
+    while (first < loads.size() && loads[first].time < due) ++first;
+    for (size_t k = first; k < loads.size() && words.size() < static_cast<size_t>(windows); ++k) {
+        std::array<uint16_t, 4> word{};
+        for (int o = 0; o < 4; ++o) word[o] = loads[k].words[4 * run.lane + o];
+        words.push_back(word);
+    }
+    return words;
+}
+
+}  // namespace
+
+// The second network runs on the reloaded lane and, from a fresh load, on a
+// lane that nothing ran on before. Both are checked against a fresh model
+// lane, and their DAC words are compared window by window.
+void test_reload(const Options& options, Results& results) {
+    Bench bench(options, results);
+    if (!open_bench(bench)) return;
+    if (!results.check(bench.load_delay >= 0, "reload.load_delay",
+                       bench.load_delay >= 0 ? "" : "the load pulse of a window was not measured"))
+        return;
+    int windows = reload_windows(options);
+
+    // fresh load of the second network
+    LaneRun fresh;
+    if (!prepare_case(bench, SECOND_NETWORK, FRESH_LANE, fresh)) return;
+    cut_quiet_start(fresh);
+
+    // first network, run and halted
+    LaneRun first;
+    if (!prepare_case(bench, FIRST_NETWORK, RELOAD_LANE, first) || !start_lane(bench, first)) return;
+    run_windows(bench, first, windows);
+    finish_lane(bench, first, "reload.first." + first.name);
+
+    // second network over it
+    LaneRun second;
+    std::string error;
+    bool read = read_case(options, SECOND_NETWORK, RELOAD_LANE, second, error);
+    results.check(read, "reload.case_files", error);
+    if (!read || !reload_lane(bench, first, second, "reload.second")) return;
+    cut_quiet_start(second);
+
+    if (!start_lane(bench, fresh) || !start_lane(bench, second)) return;
+    run_windows(bench, second, windows);
+    LaneOutcome reloaded = finish_lane(bench, second, "reload.second." + second.name);
+    LaneOutcome reference = finish_lane(bench, fresh, "reload.fresh." + fresh.name);
+
+    // reloaded lane against the fresh one
+    int common = std::min(second.steps, fresh.steps);
+    auto reloaded_words = window_words(bench, second, common);
+    auto fresh_words = window_words(bench, fresh, common);
+    std::string detail;
+    int differing = 0;
+    for (int k = 0; k < common; ++k) {
+        if (static_cast<size_t>(k) >= reloaded_words.size() || static_cast<size_t>(k) >= fresh_words.size()) {
+            if (detail.empty()) detail = "window " + std::to_string(k) + ": no load pulse";
+            break;
+        }
+        for (int o = 0; o < 4; ++o) {
+            if (reloaded_words[k][o] == fresh_words[k][o]) continue;
+            if (detail.empty())
+                detail = "window " + std::to_string(k) + " output " + std::to_string(o) + ": " +
+                         hex(reloaded_words[k][o], 4) + ", fresh load " + hex(fresh_words[k][o], 4);
+            ++differing;
+        }
+    }
+    if (differing) detail += " (" + std::to_string(differing) + " words differ)";
+    results.check(common > 0 && detail.empty(), "reload.dac_words_as_fresh",
+                  detail.empty() ? std::to_string(common) + " windows x 4 channels" : detail);
+
+    // the fresh lane ran longer before its halt, so only fault and cause compare
+    results.check(reloaded.read && reference.read && (reloaded.status & 0xFF03) == (reference.status & 0xFF03),
+                  "reload.status_as_fresh", "STATUS " + hex(reloaded.status) + ", fresh load " +
+                  hex(reference.status));
+    bridge_clean(bench, "reload");
+}
+
+// ----------------------------------------------------------------------------
 // Directed lane cases
 // ----------------------------------------------------------------------------
 namespace {
