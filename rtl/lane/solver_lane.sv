@@ -392,9 +392,9 @@ module solver_lane #(
 
     // Two events of one counter must be written back one by one. The
     // schedule keeps them apart, and the simulation stops if it ever fails.
-    // The check is armed by the first cycle of reset. The device holds rst
-    // from configuration, while a simulator may start it low over random
-    // counter flops.
+    // The check arms on the first cycle with rst high. The device holds rst
+    // from configuration (the lane's reset flop starts at its set value),
+    // while a simulator can start it low over random counter flops.
 `ifdef VERILATOR
     logic count_check_armed;
 
