@@ -299,6 +299,10 @@ monitors           13.0  trigger_phase, interlock_window, monitor_registers     
 flash               3.9  flash_pins, flash_data, flash_registers                      4.8
 ==============  =======  =======================================================  =======
 
+The reload group came later. At commit d4a909d the same command (with ``-q -p no:cacheprovider`` and no ``-n``)
+took 170 s for 28 passed and 1 expected failure, with 13.7 s for the reload group and 12.5 s for its planted run
+``reload_zeros``.
+
 Coverage
 --------
 
