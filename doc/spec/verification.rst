@@ -301,7 +301,9 @@ flash               3.9  flash_pins, flash_data, flash_registers                
 
 The reload group came later. At commit d4a909d the same command (with ``-q -p no:cacheprovider`` and no ``-n``)
 took 170 s for 28 passed and 1 expected failure, with 13.7 s for the reload group and 12.5 s for its planted run
-``reload_zeros``.
+``reload_zeros``. Run once with ``--long --full-load`` on the testbench of that commit, the reload group wrote all
+6,450 words of the buck image over the bridge and passed 67 of 67 checks in 741 s, with 20,003 windows on the
+reloaded buck (5,938 events) and 20,024 on the fresh one.
 
 Coverage
 --------
