@@ -248,9 +248,24 @@ target reached. The known issues that follow list everything else.
     in the build folder that reads the interlock unit's FAULTS and GATES_OFF after the link opens (at commit
     5eda839, zero words skipped) reads 0x13 in both on seed 6 and zero on seeds 7 and 8, so on that seed the gates
     of lanes 0, 1 and 4 are held off. Those latches have no reset by design, start clear at configuration and
-    hold their value until the host clears them, so under a random start they keep the random value. On both loads seeds 2 and 4 stop at 103 ns on the lane's `counter
-    event lost` assertion and seven seeds fail `sdram.commands_and_pins` between 0 and 100 ns, all before the end of
-    power-up, and these were not traced further. Note that a host that skips zero words on a second load keeps the
+    hold their value until the host clears them, so under a random start they keep the random value. Two start-up failures of that session came from start values the device cannot have (commit
+    a58c71a). Seeds 2 and 4 stopped at 103 ns on the lane's `counter event lost` check, because Verilator
+    started each lane's `lane_reset` flop at 0 and its asynchronous set acts only at the first solve edge, so the
+    lane's first cycle ran out of reset over random counter flops. The device starts that flop at its set value
+    and holds it until PLL A locks, so the check now arms on the first cycle with `rst` high. Seeds 1, 3, 5, 6,
+    10, 11 and 13 failed `sdram.commands_and_pins` at 0 or 100 ns, because the ODDRX1F model's two halves
+    started at 1 and showed a rising edge of `sdram_clk` while the pad registers held their start values. The
+    device starts those flops clear, and so does the model now. On seeds 1 to 16 at that commit the session no
+    longer stops or fails the SDRAM check. With zero words skipped, buck_dcm fails `dac_words_change` or
+    `events` on seeds 1, 2, 6, 7, 9, 11, 14 and 15, and with `--full-load` only seed 6 fails, on the interlock
+    latches. Each check still fails on a planted fault in a build-folder copy (a kept `count_pending` stops the
+    run at 11.13 ms, a pad flop reset to 1 fails the SDRAM check at 105 ns). The top-level group `reload`
+    (commit d4a909d) loads buck_dcm over a halted bridge_rc on lane 0 through the host link without a reset,
+    writing every word where the two images differ, zeros included, and matches a fresh load of buck_dcm on
+    lane 1 and the fresh model (67 of 67 checks in 13 s, and in 741 s with every word written in the long run
+    with `--full-load`). Its planted run `reload_zeros`, a reload that skips zero words, fails five checks.
+    At commit d4a909d `tests/test_top.py` gave 28 passed and 1 expected failure in 170 s, and `make
+    netlist-smoke` at commit b7725c1 gave 4 passed in 3,978 s. Note that a host that skips zero words on a second load keeps the
     words of the first network, so a reload must write the whole image.
     The undefined bits that the front end leaves are listed by `tools/undef_report.py` by source line and reviewed
     one by one in `tests/cases/undef_reviewed.txt`. On the RTL of commit 896bdf2, after `proc`, `opt_clean` and
