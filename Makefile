@@ -11,7 +11,7 @@ RTL        := $(sort $(wildcard rtl/*/*.sv))
 PRIMITIVES := $(sort $(wildcard tb/common/*_model.sv))
 
 .PHONY: test lint synth pack pnr route-once congestion seeds ooc model accuracy long xcheck bitstream flash-image release \
-        faults clean netlist-lane netlist-smoke undef lane-restart
+        faults clean netlist-lane netlist-smoke undef lane-restart route-standin
 
 # The netlist tests are marked and left out of CI.
 MARKS      := -o "markers=netlist: simulation of the synthesized netlist, outside CI"
@@ -41,6 +41,17 @@ route-once:
 
 congestion:
 	$(FLOW) place-picture congestion FLOW_SEED=1
+
+# Every unit with five lanes, routed to time the units around the lanes in a
+# full device (tools/standin_top.py)
+STANDIN := build/standin
+
+route-standin:
+	mkdir -p $(STANDIN)
+	$(PYTHON) tools/standin_top.py --lanes 5 rtl/top/grassbird_top.sv $(STANDIN)/grassbird_top.sv
+	$(MAKE) -f flow/flow.mk FLOW_BUILD=$(STANDIN)/flow \
+	    FLOW_SOURCES="$(filter-out rtl/top/grassbird_top.sv,$(RTL)) $(STANDIN)/grassbird_top.sv" \
+	    route-once FLOW_SEED=1 FLOW_THREADS=2
 
 seeds:
 	for seed in 1 2 3 4; do $(FLOW) timing FLOW_SEED=$$seed > build/flow/seed$$seed.out 2>&1 & done; wait

@@ -4,24 +4,37 @@
 # Each lane is kept to one half of the die and to a band of rows that holds
 # two DSP rows' halves and two EBR rows' halves, so its 24 multipliers and 27
 # block RAMs sit close to its own logic. Bands of neighbouring lanes overlap
-# by one DSP or EBR row, because a lane needs one block RAM more than half a
-# row holds. The other units are left to the placer. A strip kept free for
-# the gate samplers by their pins, with or without a sampler region, left the
-# static placer in strict legalisation for over 30 minutes, so the lanes keep
-# the whole half of the die.
+# by one DSP or EBR row. The other units are left to the placer. A strip kept
+# free for the gate samplers by their pins, with or without a sampler region,
+# left the static placer in strict legalisation for over 30 minutes, so the
+# lanes keep the whole half of the die.
 
 import os
 
-HALF = 63
 BANDS = {0: (0, 47), 1: (0, 47), 2: (24, 71), 3: (24, 71), 4: (48, 95), 5: (48, 95)}
 
-# With FLOORPLAN_MAC_ROWS=1 each lane's multiply-accumulate unit, with its 24
-# multipliers and 24 coefficient RAMs, is also kept to the rows from its own
-# DSP row (10, 34, 58) to the EBR row above it (22, 46, 70). Left alone, the
-# placer put the coefficient RAMs of lanes 2 and 3 on rows 46 and 70 and their
-# multipliers on row 34, and the mac nets took a quarter of router2's overuse.
+# FLOORPLAN_BANDS=wide or half gives each lane more rows of its half
+if os.environ.get("FLOORPLAN_BANDS") == "wide":
+    BANDS = {0: (0, 55), 1: (0, 55), 2: (16, 79), 3: (16, 79), 4: (40, 95), 5: (40, 95)}
+elif os.environ.get("FLOORPLAN_BANDS") == "half":
+    BANDS = {lane: (0, 95) for lane in range(6)}
+
+# Each lane's multiply-accumulate unit, with its 24 multipliers and 24
+# coefficient RAMs, is kept to the rows from its own DSP row (10, 34, 58) to
+# the next EBR row (22, 46, 70). Left alone, the placer put the coefficient
+# RAMs of lanes 2 and 3 on rows 46 and 70 and their multipliers on row 34, and
+# the mac nets took a quarter of router2's overuse. FLOORPLAN_MAC_ROWS=0
+# leaves the mac to the lane band, as in the routes before run 14.
 MAC_ROWS = {0: (4, 24), 1: (4, 24), 2: (28, 48), 3: (28, 48), 4: (52, 72), 5: (52, 72)}
-MAC_REGIONS = os.environ.get("FLOORPLAN_MAC_ROWS", "0") == "1"
+MAC_REGIONS = os.environ.get("FLOORPLAN_MAC_ROWS", "1") == "1"
+
+# With mac regions the halves meet after column 61, which leaves 26 block
+# RAMs and 26 multipliers of a row on either side, so a lane's 24 coefficient
+# RAMs fit its mac rows. Split after column 63, the right half holds only 25
+# block RAMs and 24 multipliers a row. A lane's other three block RAMs
+# (snapshot and topology memories) may take any row of the lane's half, as the
+# mac rows leave fewer free sites than three lanes need.
+HALF = 61 if MAC_REGIONS else 63
 
 # yosys names a flop after a net it drives, so a flop of scenario control or
 # of a sampler that feeds a lane can carry the lane's prefix. Such a cell is
@@ -47,6 +60,8 @@ for lane, (top, bottom) in BANDS.items():
         mac_region = f"lane{lane}_mac"
         mac_top, mac_bottom = MAC_ROWS[lane]
         ctx.createRectangularRegion(mac_region, left, mac_top, right, mac_bottom)
+        half_region = f"lane{lane}_half"
+        ctx.createRectangularRegion(half_region, left, 0, right, LAST_Y)
     count = 0
     foreign = 0
     mac_count = 0
@@ -59,6 +74,8 @@ for lane, (top, bottom) in BANDS.items():
         if MAC_REGIONS and name.startswith(mac_prefix):
             ctx.constrainCellToRegion(name, mac_region)
             mac_count += 1
+        elif MAC_REGIONS and str(cell.type) == "DP16KD":
+            ctx.constrainCellToRegion(name, half_region)
         else:
             ctx.constrainCellToRegion(name, region)
         count += 1

@@ -13,6 +13,8 @@ FLOW_SEED    ?= 1
 FLOW_SEEDS   ?= 1 2 3 4
 FLOW_THREADS ?= 3
 FLOW_FLOORPLAN ?= flow/floorplan.py
+# the floorplan settings it reads from the environment
+FLOW_FLOORPLAN_ENV = mac_rows=$(FLOORPLAN_MAC_ROWS) bands=$(FLOORPLAN_BANDS)
 
 FLOW_DEVICE  := --85k --package CABGA381 --speed 8
 FLOW_STAMP   := python3 flow/stamp.py
@@ -68,7 +70,7 @@ pack: $(FLOW_BUILD)/pack.log
 FLOW_PLACEDIR := $(FLOW_BUILD)/place$(FLOW_SEED)$(FLOW_ROUTE_TAG)
 
 $(FLOW_PLACEDIR)/pnr.sha: $(FLOW_NETLIST) flow-force
-	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_FLOORPLAN) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" \
+	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_FLOORPLAN) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" "=$(FLOW_FLOORPLAN_ENV)" \
 	    "=$$(nextpnr-ecp5 --version 2>&1)"
 
 $(FLOW_PLACEDIR)/place.log: $(FLOW_PLACEDIR)/pnr.sha $(FLOW_BUILD)/pins.txt
@@ -130,7 +132,7 @@ FLOW_PLACER    ?= static
 FLOW_PLACER_KEY := $(if $(filter-out static,$(FLOW_PLACER)), --placer $(FLOW_PLACER))
 
 $(FLOW_SEEDDIR)/pnr.sha: $(FLOW_NETLIST) flow-force
-	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_FLOORPLAN) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" \
+	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_FLOORPLAN) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" "=$(FLOW_FLOORPLAN_ENV)" \
 	    "=$(FLOW_ROUTER) $(FLOW_ROUTE_OPTS)" "=$$(nextpnr-ecp5 --version 2>&1)"
 
 $(FLOW_SEEDDIR)/$(FLOW_TOP).config: $(FLOW_SEEDDIR)/pnr.sha $(FLOW_BUILD)/pins.txt
@@ -166,7 +168,7 @@ FLOW_ROUTE_TAG ?=
 FLOW_ROUTEDIR  := $(FLOW_BUILD)/route$(FLOW_SEED)$(FLOW_ROUTE_TAG)
 
 $(FLOW_ROUTEDIR)/pnr.sha: $(FLOW_NETLIST) flow-force
-	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_FLOORPLAN) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" \
+	@$(FLOW_STAMP) $@ $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_FLOORPLAN) "=$(FLOW_DEVICE)" "=$(FLOW_SEED)" "=$(FLOW_FLOORPLAN_ENV)" \
 	    "=$(FLOW_ROUTER) $(FLOW_ROUTE_OPTS)$(FLOW_PLACER_KEY)" "=$$(nextpnr-ecp5 --version 2>&1)"
 
 $(FLOW_ROUTEDIR)/$(FLOW_TOP).config: $(FLOW_ROUTEDIR)/pnr.sha $(FLOW_BUILD)/pins.txt

@@ -33,6 +33,23 @@ def test_lint_whole_design():
     assert result.returncode == 0, result.stderr[-4000:]
 
 
+def test_standin_top_lints(tmp_path):
+    top = tmp_path / "grassbird_top.sv"
+    made = run(["python3", "tools/standin_top.py", "--lanes", "5", "rtl/top/grassbird_top.sv", str(top)], 60)
+    assert made.returncode == 0, made.stderr
+    sources = [path for path in RTL if path != "rtl/top/grassbird_top.sv"]
+    # The lanes left out leave unused and narrower bits, which only warn.
+    result = run(["verilator", "--lint-only", "-Wno-fatal",
+                  "--top-module", "grassbird_top", *PRIMITIVES, *sources, str(top)], 600)
+    assert result.returncode == 0, result.stderr[-4000:]
+
+
+def test_standin_top_refuses_unknown_top(tmp_path):
+    made = run(["python3", "tools/standin_top.py", "--lanes", "5", "rtl/lane/solver_lane.sv",
+                str(tmp_path / "top.sv")], 60)
+    assert made.returncode != 0
+
+
 @pytest.fixture(scope="module")
 def packed():
     # The session start launched synthesis and pack in the background.
