@@ -49,7 +49,7 @@ STANDIN := build/standin
 route-standin:
 	mkdir -p $(STANDIN)
 	$(PYTHON) tools/standin_top.py --lanes 5 rtl/top/grassbird_top.sv $(STANDIN)/grassbird_top.sv
-	$(MAKE) -f flow/flow.mk FLOW_BUILD=$(STANDIN)/flow \
+	FLOORPLAN_MAC_ROWS=1 $(MAKE) -f flow/flow.mk FLOW_BUILD=$(STANDIN)/flow \
 	    FLOW_SOURCES="$(filter-out rtl/top/grassbird_top.sv,$(RTL)) $(STANDIN)/grassbird_top.sv" \
 	    route-once FLOW_SEED=1 FLOW_THREADS=2
 

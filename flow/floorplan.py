@@ -19,14 +19,15 @@ if os.environ.get("FLOORPLAN_BANDS") == "wide":
 elif os.environ.get("FLOORPLAN_BANDS") == "half":
     BANDS = {lane: (0, 95) for lane in range(6)}
 
-# Each lane's multiply-accumulate unit, with its 24 multipliers and 24
-# coefficient RAMs, is kept to the rows from its own DSP row (10, 34, 58) to
-# the next EBR row (22, 46, 70). Left alone, the placer put the coefficient
-# RAMs of lanes 2 and 3 on rows 46 and 70 and their multipliers on row 34, and
-# the mac nets took a quarter of router2's overuse. FLOORPLAN_MAC_ROWS=0
-# leaves the mac to the lane band, as in the routes before run 14.
+# With FLOORPLAN_MAC_ROWS=1 each lane's multiply-accumulate unit, with its 24
+# multipliers and 24 coefficient RAMs, is kept to the rows from its own DSP
+# row (10, 34, 58) to the next EBR row (22, 46, 70). Left alone, the placer
+# put the coefficient RAMs of lanes 2 and 3 on rows 46 and 70 and their
+# multipliers on row 34. The mac rows shorten the placement but did not speed
+# up router1 on the image with every unit (Full place and route, run 14), so
+# they are not the default.
 MAC_ROWS = {0: (4, 24), 1: (4, 24), 2: (28, 48), 3: (28, 48), 4: (52, 72), 5: (52, 72)}
-MAC_REGIONS = os.environ.get("FLOORPLAN_MAC_ROWS", "1") == "1"
+MAC_REGIONS = os.environ.get("FLOORPLAN_MAC_ROWS", "0") == "1"
 
 # With mac regions the halves meet after column 61, which leaves 26 block
 # RAMs and 26 multipliers of a row on either side, so a lane's 24 coefficient
