@@ -64,6 +64,7 @@ its runs, more than CI can add.
 | `make netlist-lane` | The lane netlist (`synth_ecp5 -nowidelut`, `write_verilog`) in the lane testbench on every directed case and five networks, the block RAM shapes of the design against their RTL, and both on a planted netlist (`tb/netlist/`) |
 | `make netlist-smoke` | A host session at the device pins on the RTL, on the synthesized netlist and on a planted netlist, with the RTL and netlist traces compared line for line |
 | `make lane-restart` | The lane testbench from random start values (`+verilator+rand+reset+2`) on seeds 1 to 16 for every directed case and five networks, and each of those networks loaded after each other one (about 6 minutes on one core) |
+| `make route-standin` | Every unit with five lanes (a generated top level), placed with the mac rows and routed by router1 on seed 1 with `--timing-allow-fail`, to time the units around the lanes in a full device while the six-lane image does not route in a session |
 | `make congestion` | Seed 1 placed with the floorplan, its placement picture, and router2's overuse after three iterations by unit and die band (about 65 minutes from an empty build folder) |
 | `make undef` | The undefined-bit sources of the elaborated image against their reviewed list, with a SAT run that proves which of them can reach a register, memory or pin |
 
@@ -85,8 +86,8 @@ target reached. The known issues that follow list everything else.
 | Fill at which the image has routed, 74% (run 7) | 79% with every unit | same | missed, see known issue 11 |
 | Customer LUT estimate, 47,600 | 66,416 COMB | same | missed |
 | Unit LUT estimates | capture 2,938 of 2,800 (capture unit 1,664 at commit 65b8d23 and quantity snapshot 1,274 at 95e98b6, 12 of 12 EBR), monitors 2,490 of 2,100 (6 x 350, commit 65b8d23), host bridge 1,837 of 2,400, SDRAM controller 290 of 1,500, DAC units 2,481 of 3,600 (4 x 900) with 4 of 4 EBR (commit 8ffb906), lane 8,301 of 5,000 | `runs/ooc/` records | missed for capture, the monitors and the lanes |
-| Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash): routed by router1 on seeds 1 and 2, bitstream packed. With every unit: runs 10 and 11 at 84%, run 12 at 79.6% and run 13 at 79% (commit 896bdf2, seven variants, 46,397 to 73,852 arcs left after about 13,800 to 14,600 s of router1) stopped unrouted; placement picture of seed 1 and router2 congestion by unit recorded | `runs/pnr/README.md`, `make congestion` | open for the image with every unit |
-| solve 90, sample 150, mem 100, usb 60 MHz | run 7: 100.18, 139.55, 117.01 and 189.72 MHz on seed 2, 95.16, 133.73, 117.87 and 186.19 MHz on seed 1 | `runs/pnr/README.md` | sample missed in run 7; not routed with every unit |
+| Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash): routed by router1 on seeds 1 and 2, bitstream packed. With every unit: runs 10 and 11 at 84%, run 12 at 79.6%, run 13 at 79% (commit 896bdf2, seven variants, 46,397 to 73,852 arcs left after about 13,800 to 14,600 s of router1) and run 14 (the same netlist with the mac rows, six variants, best 49,022 arcs left at 17,302 s) stopped unrouted. Every unit with five lanes (run 14, 67%) routed by router1 on seed 1 in 10,551 s, bitstream packed | `runs/pnr/README.md`, `make congestion`, `make route-standin` at commit 6ec9937 | missed for the six-lane image after six attempts (known issue 11) |
+| solve 90, sample 150, mem 100, usb 60 MHz | run 7: 100.18, 139.55, 117.01 and 189.72 MHz on seed 2, 95.16, 133.73, 117.87 and 186.19 MHz on seed 1. Every unit with five lanes (run 14, seed 1): 95.38, 115.51, 83.40 and 153.19 MHz | `runs/pnr/README.md`, `make route-standin` at commit 6ec9937 | sample missed in run 7; sample and mem missed with every unit and five lanes; the six-lane image with every unit not routed |
 | Unit timing, a third above the device clock | every unit met on seeds 1 to 3: SDRAM controller 165.5 to 170.3 MHz against 133, capture 156.4 (mem) and 139.9 (solve) at worst, quantity snapshot 145.4, monitors 139.1 against 120, flash access 181.5 against 133, host bridge 144.8 against 133; samplers 209.3 against 200 (seed 1); lane 125.0 to 138.2 MHz on seeds 1 to 5 (commits 8307adf and 896bdf2); DAC units 141.8 to 148.2 MHz against 133 (commit 8ffb906) | `runs/ooc/README.md`, `runs/ooc/*.md`, commits b5bd0e4 (lane), ac967d5 (samplers), 3e47c13, 65b8d23 (capture, monitors), 95e98b6 (snapshot), c402449, 2fd3107 | met |
 | Gate edge to load pulse at most 2.5 µs | 2,496.7 ns worst case by the budget with the sampler's transport stage; 2,473.8 to 2,482.6 ns in the I/O chain testbench; 2,486.7 ns at the top level; 2,476.9 to 2,486.5 ns while the mem clock phase drifts | `doc/spec/io_timing.rst`, `doc/design_review.rst` DR-15, commits ef47ba9 and d33157a | met, 3.3 ns margin |
 | Capture of 64 MB/s with 30 MB/s of readout | 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs | `runs/sdram/README.md`, commit a97675b, `make -C tb/sdram long` | met in the SDRAM testbench |
@@ -101,13 +102,13 @@ target reached. The known issues that follow list everything else.
 | Smoke test passes on the synthesized netlist | 32 of 32 checks on the RTL and on the netlist, traces equal; lane netlist equal to the model on 20 directed cases and five networks | `make netlist-smoke` and `make netlist-lane` on the RTL of commits 1623027 and f89a09e, `make netlist-lane` at 881d609 | met, see known issue 13 |
 | Top-level testbench line coverage 90% | 96.2% (1,415 of 1,471 lines) | `doc/spec/verification.rst`, commit 31c5567 | met |
 | Lane RTL equals the bit-exact model | bit and cycle exact on 21 directed cases and 2,000 windows of each of five networks, with every quantity word of every step checked, also from random start values (seeds 1 and 2 in CI, 1 to 16 in `make lane-restart`) and after an earlier network without a reset (2 pairs in CI, 20 in `make lane-restart`) | lane tests in CI (`make test` at ec6dab3), `make lane-restart` at commit 0712e6b (116 runs, 0 failed) | met |
-| Lane monitor and sequencer properties proved | monitor shifters and consistency judgement equal to the row arithmetic, no interpolator run launched while another issues; 3 of 3 planted faults caught | `tests/test_formal.py`, 6 passed in 116 s on one worker at commit c42c2ce (RTL of 896bdf2) | met |
+| Lane monitor and sequencer properties proved | monitor shifters and consistency judgement equal to the row arithmetic, crossing monitors loaded into the divider, the earliest candidate selected, the divider's quotient exact for every `n < d`, no interpolator run launched while another issues; 6 of 6 planted faults caught | `tests/test_formal.py`, 12 passed in 76 s on three workers at commit 364d86b | met, under the interface assumptions of known issue 21 |
 | Three events plus one retry per event in a step | present lane: buck_dcm fits two gate events, the others one; the revised lane's schedule model: 3 gate and 3 diode events on buck_dcm, 3 gate and 2 diode on bridge_rc and inverter_rl, none at full size | `doc/spec/lane_micro.rst`, commits 8d2238e and 2b5d318 | missed |
 | Revised lane within 7,000 COMB | about 18,700 COMB estimated from primitives | `doc/spec/lane_micro.rst`, commit 2b5d318 | missed (estimate) |
 | 99% of event times within one gate sample | buck_dcm 99.29% (sampled edges), 93.51% (exact edges); inverter 97.03%; bridge 7.5%. Best attempt, in the model only: 100.0%, 99.95%, 99.59% (dt500), bridge 100.0% with extended state rows | `runs/accuracy/README.md`, commits 90b482f, 8d2238e and 2b9e8a8 | missed after three attempts |
 | Events per step seen at the top level (20,000 windows) | buck_dcm 0.294, inverter_rl 0.186, bridge_rc 0.0002 events per step; at most two events in a step, CYCLES_MAX 77, 80 and 88 | `doc/spec/verification.rst`, commit da15f9e | recorded |
-| CI wall time about 20 minutes | 18 min 39 s for `.ci/run` with an empty HOME (16 min 5 s of tests, 419 passed, 2 skipped, 8 expected failures), with no other run beside it | clean clone of commit 2237a72 | met |
-| CI test results | 419 passed, 2 skipped (the four-state run and its planted fault, run by `make xcheck`), the netlist tests deselected (run by `make netlist-lane` and `make netlist-smoke`), 8 expected failures: the top-level directed group holding only the three-events checks (item 4), the full-size lane case (item 7), the full-size parabola test of the generator, and five schedule-model cases of the review that show faults of the revised lane still open (SR-7, SR-11, SR-12, SR-13 and SR-15) | `make test JOBS=4` at commit ec6dab3, 10 min 20 s on 4 workers beside five place-and-route runs | met, with the listed misses |
+| CI wall time about 20 minutes | 18 min 39 s for `.ci/run` with an empty HOME (16 min 5 s of tests, 419 passed, 2 skipped, 8 expected failures), with no other run beside it; 26 min 18 s (22 min 46 s of tests) on a clean clone of commit 6ec9937 beside six place-and-route runs, not timed alone since | clean clones of commits 2237a72 and 6ec9937 | met at 2237a72, not measured alone at 6ec9937 |
+| CI test results | 429 passed, 2 skipped (the four-state run and its planted fault, run by `make xcheck`), the netlist tests deselected (run by `make netlist-lane` and `make netlist-smoke`), 8 expected failures: the top-level directed group holding only the three-events checks (item 4), the full-size lane case (item 7), the full-size parabola test of the generator, and five schedule-model cases of the review that show faults of the revised lane still open (SR-7, SR-11, SR-12, SR-13 and SR-15) | `.ci/run` with an empty HOME on a clean clone of commit 6ec9937 | met, with the listed misses |
 
 ## Known issues
 
@@ -119,7 +120,9 @@ target reached. The known issues that follow list everything else.
    placement-only estimates move by 8 to 11 MHz between near-identical netlists and do not predict the routed
    result. The route of these fixes (run 9, seed 2) cleared its overuse sooner than run 7 but was stopped with 342
    wires still overused after 3 h, so no routed figure exists for them. The signoff runs (without
-   `--timing-allow-fail`) and seeds 3 and 4 were not run.
+   `--timing-allow-fail`) and seeds 3 and 4 were not run. Every unit with five lanes (run 14, seed 1) reached
+   115.51 MHz on a path from a sampler's transport stage at the left edge to its record former at tile 56,76,
+   so the transport stage does not shorten the path enough when the shared units crowd the centre.
 2. **Lane area.** 8,301 COMB per lane against the estimate of 5,000 (`runs/ooc/README.md`, Lane sequencer
    area, Lane datapath area and Lane after both area cuts, commit 8307adf, down from 8,828 at commit 18a18a2). The
    sequencer (about 2,600), the monitor unit with its shifters and divider (about 1,800), the six quads (about
@@ -185,11 +188,20 @@ target reached. The known issues that follow list everything else.
     placer's estimates, the router's progress and the placement picture of seed 1 (`runs/pnr/placement_run13.png`)
     are recorded, but no routed Fmax, worst path or hold check. Router2's congestion maps of that placement
     (`make congestion`) put 71% of the overuse on lane nets and a quarter on the lanes' multiply-accumulate units,
-    whose coefficient RAMs the placer put up to 36 rows from their multipliers (lanes 2 to 5). A floorplan that
-    keeps each mac between its multiplier row and the RAM row above did not legalise, because a RAM row holds only
-    25 sites right of column 64 and a lane needs 27 RAMs. A route needs a floorplan that places each lane's RAMs
-    by its multipliers with room for all 27, fill near the 74% of run 7 (about 4,500 COMB less), or a longer run
-    than a session allows.
+    whose coefficient RAMs the placer put up to 36 rows from their multipliers (lanes 2 to 5). Run 14 kept each
+    mac between its DSP row and the next EBR row (`FLOORPLAN_MAC_ROWS=1`, the halves split after column 61 so
+    that a row holds 26 RAMs on each side). It legalised with about a tenth less wire but ended within 4% of run
+    13, and router1 cleared its queue no faster on six variants (best, seed 1 without timing-driven placement,
+    49,022 arcs left at 17,302 s), so the option is not the default. Synthesis with PFU multiplexers saves only
+    0.4% of the COMB. Six attempts have now missed. The cause is the fill, most of it the lanes (8,301 COMB
+    each against the estimate of 5,000, item 2), so a route of the six-lane image needs about 4,500 COMB less or
+    a run longer than a session. Every unit with five lanes (`make route-standin`,
+    a generated top level, 56,813 COMB, 67%, seed 1 with the mac rows, commit 6ec9937) routed in 10,551 s of
+    router1 with no hold violation: solve 95.38 and usb 153.19 MHz pass, mem 83.40 and sample 115.51 MHz miss.
+    The mem path runs from the host bridge's USB clock monitor across the die to the request FIFO's synchronizer
+    (11.990 ns, 11.055 of it routing), and the sample path from a sampler's transport stage at the left edge to
+    its record former (8.657 ns). Capture, the SDRAM controller and the flash access are on no clock's worst path
+    there. The stand-in is not the product image and says nothing of six lanes (Full place and route, run 14).
 12. **Thin margins.** The gate-edge-to-load-pulse budget leaves 3.3 ns with the sampler's transport stage, so
     `CYCLE_BUDGET` cannot exceed 80. A step that starts late gets fewer cycles, because its budget counts from the
     earliest start (checked by the top-level `step_starts` checks, not by a proof).

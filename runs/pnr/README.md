@@ -407,3 +407,80 @@ lane's band.
 
 Not run: any routed figure of the image with every unit, a route of the commits after 896bdf2 (their only RTL change is
 testbench code inside a synthesis guard), and a route with a corrected mac floorplan.
+
+## Run 14: the mac-row floorplan on every unit, and every unit with five lanes
+
+The netlist of commit 896bdf2 (66,416 COMB, 79%) was placed again with the multiply-accumulate units in their
+own rows (`FLOORPLAN_MAC_ROWS=1`, commit a32734d): each lane's mac in the rows from its DSP row to the next EBR
+row (4 to 24, 28 to 48 and 52 to 72), the halves split after column 61 so that each side of a row holds 26 block
+RAMs and 26 multipliers, and the snapshot and topology RAMs free within the lane's half. The netlist that
+synthesis makes at commit 4195103 has the same cells and connections, and differs only in `src` attributes. The
+variants were run side by side as the `route-once` command line with `--threads 2`, and two of them with the
+lane bands widened (`FLOORPLAN_BANDS=wide`, bands of 56 to 64 rows) or opened to the whole half
+(`FLOORPLAN_BANDS=half`). Their figures are listed in the following table against run 13.
+
+| Variant | HPWL | solve | sample | mem | usb | Arcs left at 3,600 s | at 7,200 s | Last |
+|---|---|---|---|---|---|---|---|---|
+| run 13, seed 1 | 822,192 | 75.83 | 107.60 | 65.65 | 161.68 | 118,066 | 84,368 | 51,285 at 14,047 s |
+| run 13, seed 2 `--no-tmdriv` | 766,682 | 57.64 | 97.22 | 64.52 | 124.88 | 113,920 | 81,869 | 57,086 at 14,545 s |
+| run 13, seed 4 `--no-tmdriv` | 760,819 | 58.02 | 100.31 | 78.00 | 119.33 | 103,213 | 77,122 | 46,397 at 13,790 s |
+| mac rows, seed 1 | 802,394 | 73.18 | 96.64 | 64.11 | 119.69 | 147,429 | 114,038 | 111,344 at 11,037 s |
+| mac rows, seed 2 | 822,775 | 71.56 | 104.12 | 69.73 | 102.10 | 154,911 | 131,004 | 120,536 at 8,956 s |
+| mac rows, seed 3 | 809,377 | 72.20 | 88.67 | 64.11 | 191.75 | 162,908 | 128,830 | 129,922 at 8,020 s |
+| mac rows, seed 1 `--no-tmdriv` | 757,383 | 58.63 | 91.23 | 58.65 | 102.24 | 107,305 | 81,204 | 49,022 at 17,302 s |
+| mac rows, wide bands, seed 1 | 818,407 | 61.70 | 102.16 | 73.12 | 90.52 | 124,062 | 96,729 | 55,379 at 15,571 s |
+| mac rows, whole halves, seed 1 | 803,492 | 67.99 | 101.50 | 79.61 | 121.26 | 144,801 | 111,692 | 101,466 at 9,943 s |
+
+The HPWL is the last one the placer prints and the clocks are its estimates in MHz. The mac rows legalise the
+static placement with less wire (745,753 to 775,280 after the first legalisation against 834,969 to 847,493),
+but the annealing ends within 4% of run 13, and router1 clears its queue no faster. On seed 1 the queue stalled
+near 111,000 arcs, with batches of 1,000 iterations taking up to 844 s, where run 13 had 66,692 at 10,800 s.
+Without timing-driven placement it kept pace with run 13's best seeds and no more. Router2 on the same
+placement (seed 1 without timing-driven placement, four threads) left 118,208, 76,265, 56,203, 47,013, 43,272 and
+42,526 wires overused after iterations 1 to 6 and then rose to 50,372 by iteration 9, against 120,284 to 47,199
+in the first six iterations of run 13's congestion map, so it settles about a tenth lower and does not converge.
+The mac rows therefore stay an option, not the default (commit ee5d10d).
+
+Synthesis without `-nowidelut` was tried on the same RTL (commit 4195103) to see whether the PFU multiplexers
+lower the fill. It packed at 66,147 COMB against 66,416, with 3,972 PFUMX and 51 L6MUX21, so it gains 0.4% and
+was not adopted.
+
+### Every unit with five lanes
+
+Because the image with six lanes does not route within a session, `make route-standin` (commit 6ec9937) builds
+every unit with five lanes from a generated top level (`tools/standin_top.py`, which sets `LANES` to 5 and feeds
+the DAC units zero for the four values of the lane left out), places it with the mac rows and routes it with
+router1 on seed 1, as `make route-once` does. It packs at 56,813 COMB (67%), 45,567 FF, 159 DP16KD and 126
+MULT18X18D. Router1 had 272,913 arcs to route.
+
+Router1 completed the route in 10,551 s (2 h 56 min) after 892,684 iterations, with no hold violation in the
+log, and ecppack wrote the bitstream. The timing table of the run (`tools/timing_report.py --paths`) is listed
+below.
+
+```
+Clock                    Target MHz   Fmax MHz  Slack ns  Result
+clk_mem                      100.00      83.40    -1.990  FAIL
+clk_sample                   150.01     115.51    -1.991  FAIL
+clk_solve                     90.00      95.38     0.627  pass
+usb_clk                       60.00     153.19    10.138  pass
+```
+
+Every clock crossing is within its limit (the longest, mem to usb, 6.688 ns of 10). The worst paths are
+these:
+
+- mem, 11.990 ns: from the host bridge's USB clock monitor (`bridge.monitor.heartbeat_mem`, tile 115,72) to the
+  write-side synchronizer of the request FIFO (tile 77,15), 11.055 ns of it routing across the die.
+- sample, 8.657 ns: from a gate sampler's transport stage (tile 5,20) to its record former (tile 56,76), the
+  path of known issue 1, which the transport stage was meant to shorten.
+- solve, 10.484 ns: from the solve decoder's unit address to the interlock access of the monitors, 25 steps.
+
+Capture, the SDRAM controller and the flash access are on no clock's worst path, so in this placement they do
+not limit a clock, and the solve path that ends in the monitors' register access passes with 0.627 ns. Only the
+worst path of each clock was read, so other mem paths of these units may also miss 100 MHz. The stand-in tells nothing of the lane's own paths
+with six lanes, and its mem and sample paths depend on where the placer puts the shared units, which six lanes
+will move. `runs/pnr/placement_run14_standin.png` shows its placement. The same stand-in without
+timing-driven placement (`FLOW_ROUTE_TAG=nt FLOW_ROUTE_OPTS=--no-tmdriv`) still had 50 arcs left after 8,901 s
+and was stopped.
+
+Not run: a route of the image with six lanes to the end, the signoff runs, the stand-in on other seeds, and any
+fix of the mem and sample paths above.
