@@ -7,8 +7,9 @@ Design Review Record
 =====================
 
 The architecture was reviewed against the requirements before design work by working concrete cases through it.
-A second set of cases was worked through the plan afterwards, and a third through the revised lane of the Lane
-Microarchitecture section (rows SR-7 to SR-18). Every case that held is listed below with its
+A second set of cases was worked through the plan afterwards, a third through the revised lane of the Lane
+Microarchitecture section (rows SR-7 to SR-18), and a fourth through the lean lane that replaces it (rows DR-17
+to DR-21). Every case that held is listed below with its
 severity, the fix taken and the test or run that covers it. A row stays open until that test or run exists and
 passes, and the status column names the commit and run that closed it.
 
@@ -208,6 +209,55 @@ The findings are listed in the following table.
      - A long bit-exact run that compares every carried monitor with C x + D u at each refresh.
      - open: rule derived and worked by hand on buck_dcm (commit 50bdda7); the generator does not report k, e or
        N, and the revised bit-exact model is not built
+   * - DR-17
+     - On the full-size network all eight live monitors change row identity at an event and a fresh row takes
+       three slots, so an event needs 16 cycles of fresh rounds. Two gate events then take about 109 cycles and
+       one gate event with a retry about 93, against 89. Three diode events on bridge_rc and inverter_rl took
+       95 and 97 cycles in the schedule model.
+     - high
+     - The lean lane aims at one gate event at full size, a diode event where the chain can be shortened, and
+       three events of any kind on the test networks, with the schedule model's capacity table in place of the
+       estimate. Three events per step stay the requirement, recorded as missed with the arithmetic.
+     - Capacity table of the lean lane's schedule model in the Lane Microarchitecture section; full_size and
+       twelve_monitors runs with their events per step by kind.
+     - open: lean lane not built
+   * - DR-18
+     - At the sparse-row revision's stage estimates the pair accumulators, row shifters, rollback adders,
+       divider, buses, sequencer and register port come to 10,532 LUT4s, and six lanes with the other units to
+       about 91,400 against 83,640.
+     - high
+     - The rollback is formed in the pair accumulators, the largest blocks are synthesized alone before the lane
+       RTL, and the image fill of 72% of the LUTs with every unit is the hard limit, which leaves a lane 7,000
+       COMB.
+     - Out-of-context lane area on three seeds; the whole image packed with every unit.
+     - open: lean lane not built
+   * - DR-19
+     - Two monitors cross in the last pass at 0.7 and 0.3 of the segment, the first division picks the later
+       one, and the settle round that finds the earlier one was not reserved, so the step publishes up to nine
+       cycles late and the DACs repeat a word.
+     - high
+     - The budget check runs again before every further division round of a pass, and a round that does not fit
+       is not started. The later crossing is caught by the start check of the next step.
+     - Two-crossing scripts in the deadline sweep of the schedule model; a directed lane test at the exact
+       boundary (a step that fits by one cycle and one that misses by one).
+     - open: lean lane not built
+   * - DR-20
+     - At full size a leg's upper gate falls in sample 20 and its lower gate rises in sample 95. The second edge
+       is cut, its vector never passed a consistency check, so the old rule keeps the old topology and latches a
+       lane fault, and the lower switch stays off.
+     - medium
+     - A listed vector that was not taken applies at the next boundary, and the next step's start check settles
+       its diodes, counted. Only an unlisted vector or the retry limit latches the fault.
+     - A directed lane test of that edge pattern at full size; the top-level case of a cut step.
+     - open: lean lane not built
+   * - DR-21
+     - 24 coefficient memories, two for the topology table, one for snapshots and one for hints and row
+       identities come to 28 EBRs against 27, and the field update adds two a lane.
+     - medium
+     - Row identities, refresh intervals and shifts sit in set header words of the coefficient memories, and the
+       hints are per-transistor masks in registers.
+     - The lane's EBR count out of context and in the packed image.
+     - open: lean lane not built
    * - SR-7
      - The expected three gate events and two diode events at full size do not fit the two-column broadcast.
        At n = 12, m = 4 and d = 12 a diode event with no changed monitor issues rollback 3, dense 10, change 8,
