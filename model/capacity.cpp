@@ -1,5 +1,5 @@
 // ============================================================================
-// capacity.cpp  Capacity table and step schedules of the revised lane
+// capacity.cpp  Capacity table and step schedules of the solver lane
 // ============================================================================
 
 #include <algorithm>
@@ -18,6 +18,7 @@ using namespace grassbird;
 namespace {
 
 struct Options {
+    bool revised = false;
     bool table = false;
     bool costs_only = false;
     bool sweep = false;
@@ -25,6 +26,7 @@ struct Options {
     bool have_script = false;
     LaneShape shape;
     ScheduleCosts costs;
+    LeanCosts lean;
     int first_retries = 0;
     int scrub = 1;
     int start_offset = 0;
@@ -34,6 +36,19 @@ struct Options {
 {
     std::fprintf(stderr,
                  "lane_capacity: %s\n"
+                 "usage: lane_capacity [--lane lean|revised] MODE [OPTIONS]\n"
+                 "Lean lane (the default):\n"
+                 "       lane_capacity --table [--optional]\n"
+                 "       lane_capacity --costs --n N --m M --live D [--outputs O]\n"
+                 "       lane_capacity --sweep [--no-budget-check] [--optional]\n"
+                 "       lane_capacity --step SCRIPT --n N --m M --live D [--extended X] [--first-retries R]\n"
+                 "                     [--scrub S] [--offset S] [--window W] [--token T]\n"
+                 "Rows: [--optional] or any of [--extension-words] [--slope-rows] [--fresh-unchanged]\n"
+                 "Costs: [--row-latency L] [--local-latency L] [--test-latency L] [--divide L] [--lookup L]\n"
+                 "       [--shifters K] [--judge-rate K] [--no-speculate] [--no-early-lookup]\n"
+                 "       [--reserve-division] [--no-hold-finish]\n"
+                 "       [--no-start-judgement]\n"
+                 "Revised lane (--lane revised):\n"
                  "usage: lane_capacity --table [--window W] [--operand-file] [--shifters K]\n"
                  "       lane_capacity --costs --n N --m M --live D [--outputs O]\n"
                  "       lane_capacity --sweep [--no-budget-check] [--operand-file]\n"
@@ -67,10 +82,15 @@ Options parse(int argc, char** argv)
             if (i + 1 >= argc) usage((option + " needs a value").c_str());
             return argv[++i];
         };
-        if (option == "--table") options.table = true;
+        if (option == "--lane") {
+            std::string lane = value();
+            if (lane == "revised") options.revised = true;
+            else if (lane != "lean") usage("--lane must be lean or revised");
+        }
+        else if (option == "--table") options.table = true;
         else if (option == "--costs") options.costs_only = true;
         else if (option == "--sweep") options.sweep = true;
-        else if (option == "--no-budget-check") options.costs.budget_check = false;
+        else if (option == "--no-budget-check") options.costs.budget_check = options.lean.budget_check = false;
         else if (option == "--step") {
             options.script = value();
             options.have_script = true;
@@ -83,14 +103,14 @@ Options parse(int argc, char** argv)
         else if (option == "--first-retries") options.first_retries = number(value(), "--first-retries");
         else if (option == "--scrub") options.scrub = number(value(), "--scrub");
         else if (option == "--offset") options.start_offset = number(value(), "--offset");
-        else if (option == "--window") options.costs.window = number(value(), "--window");
-        else if (option == "--shifters") options.costs.shifters = number(value(), "--shifters");
-        else if (option == "--token") options.costs.token = number(value(), "--token");
-        else if (option == "--row-latency") options.costs.row_latency = number(value(), "--row-latency");
-        else if (option == "--test-latency") options.costs.test_latency = number(value(), "--test-latency");
-        else if (option == "--divide") options.costs.divide = number(value(), "--divide");
+        else if (option == "--window") options.costs.window = options.lean.window = number(value(), "--window");
+        else if (option == "--shifters") options.costs.shifters = options.lean.shifters = number(value(), "--shifters");
+        else if (option == "--token") options.costs.token = options.lean.token = number(value(), "--token");
+        else if (option == "--row-latency") options.costs.row_latency = options.lean.row_latency = number(value(), "--row-latency");
+        else if (option == "--test-latency") options.costs.test_latency = options.lean.test_latency = number(value(), "--test-latency");
+        else if (option == "--divide") options.costs.divide = options.lean.divide = number(value(), "--divide");
         else if (option == "--rollback-tail") options.costs.rollback_tail = number(value(), "--rollback-tail");
-        else if (option == "--no-speculate") options.costs.speculate = false;
+        else if (option == "--no-speculate") options.costs.speculate = options.lean.speculate = false;
         else if (option == "--no-dense-monitors") options.costs.dense_monitor_rows = false;
         else if (option == "--operand-file") options.costs.operand_file = true;
         else if (option == "--columns") options.costs.columns = number(value(), "--columns");
@@ -99,7 +119,18 @@ Options parse(int argc, char** argv)
         else if (option == "--no-whole-step-finish") options.costs.whole_step_finish = false;
         else if (option == "--no-grouped-fresh") options.costs.grouped_fresh = false;
         else if (option == "--no-scrub-on-outputs") options.costs.scrub_on_outputs = false;
-        else if (option == "--no-start-judgement") options.costs.start_judgement = false;
+        else if (option == "--no-start-judgement") options.costs.start_judgement = options.lean.start_judgement = false;
+        else if (option == "--optional")
+            options.lean.extension_words = options.lean.slope_rows = options.lean.fresh_unchanged = true;
+        else if (option == "--extension-words") options.lean.extension_words = true;
+        else if (option == "--slope-rows") options.lean.slope_rows = true;
+        else if (option == "--fresh-unchanged") options.lean.fresh_unchanged = true;
+        else if (option == "--local-latency") options.lean.local_latency = number(value(), "--local-latency");
+        else if (option == "--lookup") options.lean.lookup = number(value(), "--lookup");
+        else if (option == "--judge-rate") options.lean.judge_rate = number(value(), "--judge-rate");
+        else if (option == "--no-early-lookup") options.lean.early_lookup = false;
+        else if (option == "--reserve-division") options.lean.reserve_division = true;
+        else if (option == "--no-hold-finish") options.lean.hold_finish = false;
         else usage(("unknown option " + option).c_str());
     }
     if (options.table + options.costs_only + options.have_script + options.sweep != 1)
@@ -110,6 +141,10 @@ Options parse(int argc, char** argv)
     if (options.costs.row_latency < 1 || options.costs.test_latency < 1 || options.costs.divide < 1 ||
         options.costs.rollback_tail < 1)
         usage("a latency must be at least 1");
+    if (!options.revised && (options.lean.row_latency < 4 || options.lean.local_latency < 2 ||
+                             options.lean.lookup < 1 || options.lean.judge_rate < 1 || options.lean.divide < 1 ||
+                             options.lean.test_latency < 1))
+        usage("a lean row latency must be at least 4, a local latency 2, a lookup 1 and a judge rate 1");
     return options;
 }
 
@@ -182,7 +217,8 @@ void print_costs(const LaneSchedule& lane)
 // ----------------------------------------------------------------------------
 // One scripted step
 // ----------------------------------------------------------------------------
-int print_step(const LaneSchedule& lane, const Options& options)
+template <class Lane>
+int print_step(const Lane& lane, const Options& options)
 {
     StepScript script;
     script.events = parse_script(options.script);
@@ -255,6 +291,99 @@ void print_table(const ScheduleCosts& costs)
 }
 
 // ----------------------------------------------------------------------------
+// Lean lane: stage costs and capacity table
+// ----------------------------------------------------------------------------
+void print_lean_costs(const LeanSchedule& lane)
+{
+    const LaneShape& shape = lane.shape();
+    const LeanCosts& costs = lane.costs();
+    const LeanLayout rows = lane.layout();
+    std::printf("shape n %d m %d live %d outputs %d extended %d\n", shape.states, shape.sources, shape.live,
+                shape.outputs, shape.extended);
+    std::printf("row_latency %d\n", costs.row_latency);
+    std::printf("fresh_latency %d\n", costs.row_latency + costs.fresh_combine);
+    std::printf("local_latency %d\n", costs.local_latency);
+    std::printf("operand_lead %d\n", costs.operand_lead);
+    std::printf("shifters %d\n", costs.shifters);
+    std::printf("judge_rate %d\n", costs.judge_rate);
+    std::printf("judge %d\n", costs.judge);
+    std::printf("test_latency %d\n", costs.test_latency);
+    std::printf("pick %d\n", costs.pick);
+    std::printf("divide %d\n", costs.divide);
+    std::printf("lookup %d\n", costs.lookup);
+    std::printf("weight_latency %d\n", costs.weight_latency);
+    std::printf("window %d\n", costs.window);
+    std::printf("token %d\n", costs.token);
+    std::printf("dense_round %d\n", rows.dense_cycles);
+    std::printf("sparse_round %d\n", rows.sparse_cycles);
+    std::printf("dense_change %d\n", rows.dense_change ? 1 : 0);
+    std::printf("extension_dense %d\n", rows.extension_dense);
+    std::printf("extension_round %d\n", rows.extension_round ? 1 : 0);
+    std::printf("fresh_dense %d\n", rows.fresh_dense);
+    std::printf("fresh_round_rows %d\n", rows.fresh_round_rows);
+    std::printf("fresh_rounds %d\n", rows.fresh_rounds);
+    std::printf("slope_dense %d\n", rows.slope_dense);
+    std::printf("slope_rounds %d\n", rows.slope_rounds);
+    std::printf("scrub_rows %d\n", rows.scrub_rows);
+    std::printf("rollback %d\n", lane.rollback_cycles(0));
+    std::printf("rollback_carried %d\n", lane.rollback_cycles(shape.live));
+    std::printf("start_flip_ready %d\n", lane.start_flip_ready());
+    for (int changed = 0; changed <= shape.live; ++changed)
+        std::printf("rounds changed %d %d\n", changed, lane.pass_rounds(changed));
+}
+
+void print_lean_row(const Row& row, const LeanCosts& costs)
+{
+    LaneShape shape{row.states, row.sources, row.live, 4, row.extended};
+    LeanSchedule lane(shape, costs);
+    LeanCosts open = costs;
+    open.window = 1000;
+    LeanSchedule unbounded(shape, open);
+    StepTiming idle = lane.run(StepScript{});
+    std::printf("%-18s %3d %3d %3d %3d %3d %5d", row.name, row.states, row.sources, row.live, row.changed,
+                row.extended, idle.publish);
+    for (int retries = 0; retries <= 1; ++retries)
+        for (Mix mix : {Mix::gate, Mix::diode, Mix::mixed}) {
+            Capacity result = capacity(lane, mix, row.changed, retries, row.paired);
+            StepTiming free = unbounded.run(capacity_script(mix, costs.event_limit, row.changed, retries, row.paired));
+            std::printf("  %d %4d", result.events, free.publish);
+        }
+    std::printf("\n");
+}
+
+// Synthetic shapes take four changed monitors an event and every STATE row extended. The test networks take the
+// largest live, changed and extended counts of one set or one event from the generator's rows
+// (tools/coefgen.py --sparse-dump), and bridge_rc's diodes switch in pairs.
+void print_lean_table(const LeanCosts& costs)
+{
+    const bool optional = costs.extension_words || costs.slope_rows || costs.fresh_unchanged;
+    std::printf("lean window %d token %d shifters %d rows %s%s%s\n", costs.window, costs.token, costs.shifters,
+                optional ? "" : "plain", costs.extension_words ? " extension" : "",
+                std::string(costs.slope_rows ? " slope" : "").append(costs.fresh_unchanged ? " fresh" : "").c_str());
+    std::printf("%-18s %3s %3s %3s %3s %3s %5s", "shape", "n", "m", "d", "c", "x", "idle");
+    for (const char* retry : {"", "+r"})
+        for (const char* kind : {"G", "D", "GDG"}) std::printf("  %-6s", (std::string(kind) + retry).c_str());
+    std::printf("\n");
+
+    std::vector<Row> rows;
+    for (int n = 2; n <= 13; ++n) rows.push_back({n == 13 ? "update" : "states", n, 4, 12, 4, n});
+    rows.push_back({"full, m 1", 12, 1, 12, 4, 12});
+    rows.push_back({"full, d 4", 12, 4, 4, 4, 12});
+    rows.push_back({"full, d 8", 12, 4, 8, 4, 12});
+    rows.push_back({"full, c 1", 12, 4, 12, 1, 12});
+    rows.push_back({"full, c 12", 12, 4, 12, 12, 12});
+    rows.push_back({"n 8, d 8", 8, 4, 8, 4, 8});
+    rows.push_back({"n 4, d 4", 4, 2, 4, 2, 4});
+    rows.push_back({"buck_dcm", 2, 1, 1, 1, 2});
+    rows.push_back({"bridge_rc", 2, 1, 4, 4, 2, true});
+    rows.push_back({"inverter_rl", 2, 4, 4, 4, 2});
+    rows.push_back({"inverter_rl_dt500", 2, 4, 4, 4, 2});
+    rows.push_back({"full_size", 12, 4, 8, 8, 12});
+    rows.push_back({"twelve_monitors", 12, 4, 12, 12, 12});
+    for (const Row& row : rows) print_lean_row(row, costs);
+}
+
+// ----------------------------------------------------------------------------
 // Deadline sweep
 // ----------------------------------------------------------------------------
 // Every shape, scripts of up to four events of both kinds with and without retries, several crossings and
@@ -276,7 +405,8 @@ std::string random_script(uint32_t& seed, int live)
     return text;
 }
 
-int sweep(const ScheduleCosts& costs)
+template <class Lane, class Costs>
+int sweep(const Costs& costs)
 {
     int steps = 0, late = 0, started_late = 0;
     uint32_t seed = 1;
@@ -286,7 +416,7 @@ int sweep(const ScheduleCosts& costs)
                                               "D1/4",       "G1/5,D"};
 
     auto run_shape = [&](const LaneShape& shape, int offset) {
-        LaneSchedule lane(shape, costs);
+        Lane lane(shape, costs);
         std::vector<std::string> texts = scripts;
         for (int k = 0; k < 12; ++k) texts.push_back(random_script(seed, shape.live));
         for (const std::string& text : texts)
@@ -325,11 +455,24 @@ int main(int argc, char** argv)
 {
     Options options = parse(argc, argv);
     try {
+        if (!options.revised) {
+            if (options.table) {
+                print_lean_table(options.lean);
+                return 0;
+            }
+            if (options.sweep) return sweep<LeanSchedule>(options.lean);
+            LeanSchedule lane(options.shape, options.lean);
+            if (options.costs_only) {
+                print_lean_costs(lane);
+                return 0;
+            }
+            return print_step(lane, options);
+        }
         if (options.table) {
             print_table(options.costs);
             return 0;
         }
-        if (options.sweep) return sweep(options.costs);
+        if (options.sweep) return sweep<LaneSchedule>(options.costs);
         LaneSchedule lane(options.shape, options.costs);
         if (options.costs_only) {
             print_costs(lane);

@@ -5,6 +5,7 @@
 #include "lane_schedule.h"
 
 #include <algorithm>
+#include <map>
 #include <stdexcept>
 
 namespace grassbird {
@@ -47,6 +48,12 @@ int IssueTable::reserve(int ready, int length, int group)
     if (static_cast<int>(owner_.size()) < first + length) owner_.resize(first + length, 0);
     for (int cycle = first; cycle < first + length; ++cycle) owner_[cycle] = group;
     return first;
+}
+
+int IssueTable::find(int ready, int length) const
+{
+    IssueTable probe = *this;
+    return probe.reserve(ready, length, -1);
 }
 
 void IssueTable::release(int group, int from)
@@ -783,6 +790,838 @@ StepScript capacity_script(Mix mix, int events, int changed, int retries, bool p
 }
 
 Capacity capacity(const LaneSchedule& lane, Mix mix, int changed, int retries, bool paired)
+{
+    StepTiming timing = lane.run(capacity_script(mix, lane.costs().event_limit, changed, retries, paired));
+    return Capacity{timing.events, timing.publish, timing.end};
+}
+
+}  // namespace grassbird
+
+// ============================================================================
+// Lean lane
+// ============================================================================
+namespace grassbird {
+
+namespace {
+
+int ceil_div_lean(int a, int b) { return (a + b - 1) / b; }
+
+}  // namespace
+
+// ----------------------------------------------------------------------------
+// Pass entry and times
+// ----------------------------------------------------------------------------
+struct LeanEntry {
+    int x_ready = 1;
+    int u_ready = 1;
+    int set_ready = 1;
+    int carried_ready = 1;
+    int fresh = 0;
+    int confirmed = 0;
+    bool first = false;
+    bool at_start = true;
+};
+
+struct LeanPass {
+    int index = 0;
+    int issue = 0;
+    int dx_all = 0;
+    int dy_all = 0;
+    int y0_all = 0;
+    int ec_ready = 0;
+    int judged = 0;
+    int test_ready = 0;
+    int decision = 0;
+    bool at_start = true;
+    bool first = false;
+    std::vector<int> groups;
+};
+
+// A row of a round leaves the pair accumulator into the read port, two shifter stages follow, and the shifters
+// take `shifters` rows a cycle. Rows of a dropped speculation are squashed.
+struct LeanSchedule::Run {
+    IssueTable table;
+    std::vector<std::pair<int, int>> shifted;
+    StepTiming timing;
+    int next_group = 1;
+    int token = 1;
+    int scrub = 0;
+    int passes = 0;
+    LeanPass accepted;
+    bool accepted_rows = true;
+    int held = -1;
+    int pending_pass = -1;
+    int pending_ready = 0;
+    int pending_group = 0;
+    int pending_segment = 0;
+    int pending_latency = 0;
+    std::map<int, int> tests;
+
+    int group() { return next_group++; }
+
+    // The known-time test of a pass waits for the array like any group, so a round that is ready before it is
+    // issued first, and one that becomes ready later waits for it.
+    int take(int ready, int length, int group)
+    {
+        if (pending_pass >= 0 && table.find(ready, length) >= pending_ready) settle();
+        return table.reserve(ready, length, group);
+    }
+    void settle()
+    {
+        if (pending_pass < 0) return;
+        int issue = table.reserve(pending_ready, 1, pending_group);
+        tests[pending_pass] = issue;
+        stage("test", pending_segment, issue, issue, issue + pending_latency);
+        pending_pass = -1;
+    }
+    void stage(const std::string& name, int segment, int first, int last, int ready)
+    {
+        timing.stages.push_back(Stage{name, segment, first, last, ready});
+    }
+    int shift(int earliest, int rate, int group)
+    {
+        for (int cycle = earliest;; ++cycle) {
+            int used = 0;
+            for (const auto& row : shifted)
+                if (row.first == cycle) ++used;
+            if (used < rate) {
+                shifted.emplace_back(cycle, group);
+                return cycle;
+            }
+        }
+    }
+    void drop(const std::vector<int>& groups, size_t first_stage, int from, int segment)
+    {
+        for (int group : groups) {
+            if (pending_pass >= 0 && group == pending_group) pending_pass = -1;
+            table.release(group, from);
+            shifted.erase(std::remove_if(shifted.begin(), shifted.end(),
+                                         [&](const std::pair<int, int>& row) {
+                                             return row.second == group && row.first >= from;
+                                         }),
+                          shifted.end());
+        }
+        if (groups.empty()) return;
+        for (size_t k = first_stage; k < timing.stages.size(); ++k)
+            if (timing.stages[k].name.rfind("dropped ", 0) != 0) timing.stages[k].name = "dropped " + timing.stages[k].name;
+        stage("drop", segment, from, from, from);
+    }
+};
+
+// ----------------------------------------------------------------------------
+// Layout
+// ----------------------------------------------------------------------------
+LeanSchedule::LeanSchedule(LaneShape shape, LeanCosts costs) : shape_(shape), costs_(costs)
+{
+    if (shape_.states < 1 || shape_.states > costs_.pairs + 1) throw std::invalid_argument("states must be 1 to 13");
+    if (shape_.sources < 0 || shape_.sources > 4) throw std::invalid_argument("sources must be 0 to 4");
+    if (shape_.live < 0 || shape_.live > costs_.pairs) throw std::invalid_argument("live monitors must be 0 to 12");
+    if (shape_.outputs < 1 || shape_.outputs > 4) throw std::invalid_argument("outputs must be 1 to 4");
+    if (shape_.extended < 0 || shape_.extended > shape_.states)
+        throw std::invalid_argument("extended rows must be 0 to the states");
+}
+
+int LeanSchedule::held_operand_cycles() const { return shape_.states > costs_.pairs ? 1 : 0; }
+
+// Dense rows take the first slots of the dense round, then the dense monitor-change rows, the extension words,
+// the fresh rows of the monitors (three slots each) and the slope rows. Slope rows that are left take slope
+// rounds, and fresh rows that are left take fresh rounds of four.
+LeanLayout LeanSchedule::layout() const
+{
+    const int n = shape_.states, m = shape_.sources, d = shape_.live;
+    LeanLayout rows;
+    rows.slots = costs_.pairs;
+    rows.dense_cycles = ceil_div_lean(n + 2 * m, costs_.columns) + held_operand_cycles();
+    rows.sparse_cycles = ceil_div_lean(n + m, costs_.columns);
+    const int state_slots = std::min(n, rows.slots);
+    rows.dense_change = state_slots + d <= rows.slots;
+    int free_slots = rows.slots - state_slots - (rows.dense_change ? d : 0);
+    int extension = costs_.extension_words ? std::min(shape_.extended, rows.slots) : 0;
+    if (extension > 0 && extension <= free_slots) {
+        rows.extension_dense = extension;
+        free_slots -= extension;
+    } else if (extension > 0) {
+        rows.extension_round = true;
+    }
+    rows.fresh_dense = std::min(d, free_slots / costs_.fresh_slots);
+    free_slots -= rows.fresh_dense * costs_.fresh_slots;
+    if (costs_.slope_rows) {
+        rows.slope_dense = std::min(n, free_slots);
+        rows.slope_rounds = ceil_div_lean(n - rows.slope_dense, rows.slots);
+    }
+    rows.fresh_round_rows = rows.slots / costs_.fresh_slots;
+    rows.fresh_rounds = ceil_div_lean(d - rows.fresh_dense, rows.fresh_round_rows);
+    rows.scrub_rows = std::max(0, rows.slots - std::min(shape_.outputs, costs_.outputs_rows)) / costs_.fresh_slots;
+    return rows;
+}
+
+int LeanSchedule::changed_monitors(int changed) const
+{
+    return costs_.fresh_unchanged ? shape_.live : std::max(0, std::min(changed, shape_.live));
+}
+
+int LeanSchedule::pass_rounds(int changed) const
+{
+    LeanLayout rows = layout();
+    int fresh = ceil_div_lean(std::max(0, changed_monitors(changed) - rows.fresh_dense), rows.fresh_round_rows);
+    return 1 + (rows.extension_round ? 1 : 0) + (rows.dense_change ? 0 : 1) + fresh + rows.slope_rounds;
+}
+
+// Local products of a rollback: every state on its own pair, the sources and the thirteenth state on the pairs
+// with the least work, and carried monitors on the pairs that hold their change rows.
+int LeanSchedule::rollback_cycles(int carried) const
+{
+    const int n = shape_.states, m = shape_.sources;
+    std::vector<int> load(costs_.pairs, 0);
+    for (int i = 0; i < std::min(n, costs_.pairs); ++i) ++load[i];
+    const bool dense_change = layout().dense_change;
+    for (int k = shape_.live - carried; k < shape_.live; ++k)
+        ++load[dense_change ? std::min(n, costs_.pairs) + k : k];
+    int floating = m + (n > costs_.pairs ? 1 : 0);
+    for (int k = 0; k < floating; ++k) ++*std::min_element(load.begin(), load.end());
+    return *std::max_element(load.begin(), load.end());
+}
+
+// Cycle of the step in which a set flipped at the step start is known, from the end values that an idle step
+// of the same shape judges after its publish. Cycle 1 of a step follows the publish of the step before by two
+// cycles.
+int LeanSchedule::start_flip_ready() const
+{
+    LeanCosts plain = costs_;
+    plain.window = 1000;
+    LeanSchedule before(shape_, plain);
+    StepTiming idle = before.run(StepScript{});
+    return std::max(1, idle.start_judged + costs_.lookup - idle.publish - 1);
+}
+
+// ----------------------------------------------------------------------------
+// One pass
+// ----------------------------------------------------------------------------
+// fresh_before is the number of fresh rounds issued ahead of a sparse change round.
+LeanPass LeanSchedule::schedule_pass(Run& run, const LeanEntry& entry, int segment, int fresh_before) const
+{
+    const int n = shape_.states, m = shape_.sources, d = shape_.live;
+    const int lead = costs_.operand_lead;
+    const int accumulated = costs_.row_latency - 3;
+    const int out = 3;
+    const LeanLayout rows = layout();
+    const int changed = std::min(changed_monitors(entry.fresh), d);
+    LeanPass pass;
+    pass.at_start = entry.at_start;
+
+    std::vector<int> y0(d, entry.first ? 1 : entry.carried_ready);
+    std::vector<int> dy(d, 0);
+    int s_all = 0;
+
+    // dense round: u(t) and du, then x, two columns a cycle
+    int ready = std::max({entry.set_ready, entry.u_ready - lead, entry.x_ready - lead - m});
+    int group = run.group();
+    int first = run.take(ready, rows.dense_cycles, group);
+    int last = first + rows.dense_cycles - 1;
+    pass.groups.push_back(group);
+    pass.issue = first;
+    run.stage("dense", segment, first, last, last + costs_.row_latency);
+    int dense_group = group;
+    int dense_last = last;
+
+    // extension round on the same operand vector, whose words join the state rows before the shift
+    int state_last = last;
+    int state_group = group;
+    if (rows.extension_round) {
+        group = run.group();
+        int extension_first = run.take(ready, rows.dense_cycles, group);
+        state_last = extension_first + rows.dense_cycles - 1;
+        state_group = group;
+        pass.groups.push_back(group);
+        run.stage("extension", segment, extension_first, state_last, state_last + costs_.row_latency + 1);
+    }
+    std::vector<int> dx(n, 0);
+    const int extended = costs_.extension_words ? shape_.extended : 0;
+    for (int i = 0; i < n; ++i) {
+        int combine = i < extended ? costs_.fresh_combine : 0;
+        dx[i] = run.shift(state_last + accumulated, costs_.shifters, state_group) + out + combine;
+    }
+    pass.dx_all = *std::max_element(dx.begin(), dx.end());
+
+    if (rows.dense_change)
+        for (int k = 0; k < d; ++k) dy[k] = run.shift(dense_last + accumulated, costs_.shifters, dense_group) + out;
+    int in_dense = std::min(changed, rows.fresh_dense);
+    for (int k = 0; k < in_dense; ++k)
+        y0[k] = run.shift(dense_last + accumulated, costs_.shifters, dense_group) + out + costs_.fresh_combine;
+    for (int k = 0; k < rows.slope_dense; ++k)
+        s_all = std::max(s_all, run.shift(dense_last + accumulated, costs_.shifters, dense_group) + out);
+
+    // sparse rounds: fresh rounds of the changed monitors around the change round, then the slope rounds
+    const int fresh_rounds = ceil_div_lean(changed - in_dense, rows.fresh_round_rows);
+    const int sparse_ready = std::max({entry.set_ready, entry.u_ready - lead, entry.x_ready - lead - m / 2});
+    int next_fresh = in_dense;
+    auto fresh_round = [&](int index) {
+        int round = run.group();
+        int round_first = run.take(sparse_ready, rows.sparse_cycles, round);
+        int round_last = round_first + rows.sparse_cycles - 1;
+        pass.groups.push_back(round);
+        int done = 0;
+        for (int k = 0; k < rows.fresh_round_rows && next_fresh < changed; ++k, ++next_fresh) {
+            y0[next_fresh] = run.shift(round_last + accumulated, costs_.shifters, round) + out + costs_.fresh_combine;
+            done = std::max(done, y0[next_fresh]);
+        }
+        run.stage("fresh " + std::to_string(index), segment, round_first, round_last, done);
+    };
+    auto change_round = [&]() {
+        // du first, then dx two columns a cycle as the shifters deliver it
+        int change_ready = entry.set_ready;
+        for (int j = 0; j < n; ++j) change_ready = std::max(change_ready, dx[j] - lead - (m + j) / costs_.columns);
+        int round = run.group();
+        int round_first = run.take(change_ready, rows.sparse_cycles, round);
+        int round_last = round_first + rows.sparse_cycles - 1;
+        pass.groups.push_back(round);
+        int done = 0;
+        for (int k = 0; k < d; ++k) {
+            dy[k] = run.shift(round_last + accumulated, costs_.shifters, round) + out;
+            done = std::max(done, dy[k]);
+        }
+        run.stage("change", segment, round_first, round_last, done);
+    };
+    int index = 1;
+    for (; index <= std::min(fresh_before, fresh_rounds); ++index) fresh_round(index);
+    if (!rows.dense_change && d > 0) change_round();
+    for (; index <= fresh_rounds; ++index) fresh_round(index);
+    for (int round = 1; round <= rows.slope_rounds; ++round) {
+        int slope = run.group();
+        int round_first = run.take(sparse_ready, rows.sparse_cycles, slope);
+        int round_last = round_first + rows.sparse_cycles - 1;
+        pass.groups.push_back(slope);
+        int count = std::min(rows.slots, n - rows.slope_dense - (round - 1) * rows.slots);
+        int done = 0;
+        for (int k = 0; k < count; ++k) done = run.shift(round_last + accumulated, costs_.shifters, slope) + out;
+        s_all = std::max(s_all, done);
+        run.stage("slope " + std::to_string(round), segment, round_first, round_last, done);
+    }
+    pass.ec_ready = costs_.slope_rows ? std::max(pass.dx_all, s_all) + costs_.difference : pass.dx_all;
+
+    // serial judgement, two monitors a cycle as their values arrive, and the known-time test on the pairs
+    std::vector<int> arrive(d);
+    for (int k = 0; k < d; ++k) arrive[k] = std::max(y0[k], dy[k]);
+    std::sort(arrive.begin(), arrive.end());
+    int compare_last = pass.dx_all;
+    std::vector<int> compare(d, 0);
+    for (int k = 0; k < d; ++k) {
+        compare[k] = arrive[k];
+        if (k >= costs_.judge_rate) compare[k] = std::max(compare[k], compare[k - costs_.judge_rate] + 1);
+        compare_last = compare[k];
+    }
+    pass.dy_all = d > 0 ? *std::max_element(dy.begin(), dy.end()) : pass.dx_all;
+    pass.y0_all = d > 0 ? *std::max_element(y0.begin(), y0.end()) : 1;
+    pass.judged = d > 0 ? compare_last + costs_.judge : pass.dx_all;
+    pass.first = entry.first;
+    pass.index = run.passes++;
+    if (d > 0) {
+        run.stage("judge", segment, arrive.front(), compare_last, pass.judged);
+        run.settle();
+        int test_group = run.group();
+        pass.groups.push_back(test_group);
+        run.pending_pass = pass.index;
+        run.pending_ready = arrive.back() - lead;
+        run.pending_group = test_group;
+        run.pending_segment = segment;
+        run.pending_latency = costs_.test_latency;
+    }
+    return pass;
+}
+
+// Decision of a pass, once its test has found its cycle
+void LeanSchedule::decide(Run& run, LeanPass& pass, int segment) const
+{
+    if (pass.decision > 0) return;
+    if (shape_.live > 0) {
+        if (!run.tests.count(pass.index)) run.settle();
+        pass.test_ready = run.tests.at(pass.index) + costs_.test_latency;
+    }
+    pass.decision = std::max(pass.judged, pass.test_ready);
+    if (pass.first) pass.decision = std::max(pass.decision, run.token);
+    run.stage("decision", segment, pass.decision, pass.decision, pass.decision);
+}
+
+// The sequencer's round program puts as many fresh rounds ahead of the change round as gives the earliest
+// decision.
+LeanPass LeanSchedule::issue_pass(Run& run, const LeanEntry& entry, int segment) const
+{
+    LeanLayout rows = layout();
+    int changed = std::min(changed_monitors(entry.fresh), shape_.live);
+    int fresh_rounds = ceil_div_lean(std::max(0, changed - rows.fresh_dense), rows.fresh_round_rows);
+    int best = 0, best_decision = 0;
+    if (!rows.dense_change && fresh_rounds > 0)
+        for (int before = 0; before <= fresh_rounds; ++before) {
+            Run trial = run;
+            LeanPass candidate = schedule_pass(trial, entry, segment, before);
+            decide(trial, candidate, segment);
+            int decision = candidate.decision;
+            if (before == 0 || decision < best_decision) {
+                best = before;
+                best_decision = decision;
+            }
+        }
+    return schedule_pass(run, entry, segment, best);
+}
+
+// ----------------------------------------------------------------------------
+// Rollback, finish and reload
+// ----------------------------------------------------------------------------
+// With slope rows the rollback of a segment that does not start at the step start is curved, so the fraction's
+// weight g is formed first and ec g follows dx f in the same accumulators, which no round may take in between.
+void LeanSchedule::schedule_rollback(Run& run, int ready, const LeanPass& pass, int changed, int segment,
+                                     LeanEntry& next, const std::string& name) const
+{
+    const int d = shape_.live;
+    const int lead = costs_.operand_lead;
+    const int carried = d - std::min(changed_monitors(changed), d);
+    const bool curved = costs_.slope_rows && !pass.at_start;
+    const bool merged = layout().dense_change && carried > 0 && pass.dy_all - lead <= ready;
+    int cycles = rollback_cycles(merged ? carried : 0);
+    int start = std::max(ready, (curved ? pass.ec_ready : pass.dx_all) - lead);
+    int group = run.group();
+    if (curved) {
+        int weight = run.take(ready, 1, group);
+        run.stage(name + " weight", segment, weight, weight, weight + costs_.weight_latency);
+        int curve_cycles = ceil_div_lean(shape_.states, costs_.pairs);
+        start = std::max(start, weight + costs_.weight_latency - lead - cycles);
+        int first = run.take(start, cycles + curve_cycles, group);
+        int last = first + cycles + curve_cycles - 1;
+        next.u_ready = first + costs_.local_latency;
+        next.x_ready = last + costs_.local_latency;
+        run.stage(name, segment, first, last, next.x_ready);
+    } else {
+        int first = run.take(start, cycles, group);
+        int last = first + cycles - 1;
+        next.u_ready = first + costs_.local_latency;
+        next.x_ready = last + costs_.local_latency;
+        run.stage(name, segment, first, last, next.x_ready);
+    }
+    next.at_start = false;
+    next.carried_ready = 0;
+    if (merged) {
+        next.carried_ready = next.x_ready;
+    } else if (carried > 0) {
+        int carry = run.take(std::max(ready, pass.dy_all - lead), 1, run.group());
+        next.carried_ready = carry + costs_.local_latency;
+        run.stage(name == "rollback" ? "carry" : name + " carry", segment, carry, carry, next.carried_ready);
+    }
+}
+
+int LeanSchedule::finish_ready(const LeanPass& pass) const
+{
+    return costs_.slope_rows && !pass.at_start ? pass.ec_ready : pass.dx_all;
+}
+
+// Rollback of the states to the step end, the output round on the end state and u0 + du with the scrub rows on
+// its free slots, and the end carry of every monitor, whose values the start check of the next step judges.
+int LeanSchedule::schedule_finish(Run& run, int ready, const LeanPass& pass, int segment) const
+{
+    const int n = shape_.states, m = shape_.sources, d = shape_.live;
+    const int lead = costs_.operand_lead;
+    const LeanLayout rows = layout();
+    const bool curved = costs_.slope_rows && !pass.at_start;
+    int group = run.group();
+    int x_end = 0;
+    int cycles = ceil_div_lean(n, costs_.pairs);
+    int start = std::max(ready, finish_ready(pass) - lead);
+    if (curved) {
+        int weight = run.take(ready, 1, group);
+        start = std::max(start, weight + costs_.weight_latency - lead - cycles);
+        int first = run.take(start, 2 * cycles, group);
+        x_end = first + 2 * cycles - 1 + costs_.local_latency;
+        run.stage("finish", segment, first, first + 2 * cycles - 1, x_end);
+    } else {
+        int first = run.take(start, cycles, group);
+        x_end = first + cycles - 1 + costs_.local_latency;
+        run.stage("finish", segment, first, first + cycles - 1, x_end);
+    }
+
+    int output_group = run.group();
+    int output_first = run.take(x_end - lead - m / costs_.columns, rows.sparse_cycles, output_group);
+    int output_last = output_first + rows.sparse_cycles - 1;
+    int outputs = 0;
+    for (int k = 0; k < shape_.outputs; ++k)
+        outputs = run.shift(output_last + costs_.row_latency - 3, costs_.shifters, output_group) + 3;
+    run.stage("output", segment, output_first, output_last, outputs);
+    int judged_from = outputs;
+    int scrubbed = std::min({run.scrub, rows.scrub_rows, d});
+    for (int k = 0; k < scrubbed; ++k)
+        judged_from = std::max(judged_from, run.shift(output_last + costs_.row_latency - 3, costs_.shifters,
+                                                      output_group) + 3 + costs_.fresh_combine);
+    if (scrubbed > 0) run.stage("scrub", segment, output_first, output_last, judged_from);
+
+    if (d > 0) {
+        int carry = run.take(std::max(ready, pass.dy_all - lead), 1, run.group());
+        run.stage("end carry", segment, carry, carry, carry + costs_.local_latency);
+        judged_from = std::max(judged_from, carry + costs_.local_latency);
+    }
+    run.timing.start_judged = judged_from + ceil_div_lean(d, costs_.judge_rate) - 1 + costs_.judge;
+    return outputs;
+}
+
+// The dense round of the accepted segment again, from its operands in the snapshot, when a later pass has taken
+// the row registers that held its dx
+int LeanSchedule::schedule_reload(Run& run, int ready, const LeanPass& pass, int segment) const
+{
+    const LeanLayout rows = layout();
+    int group = run.group();
+    int rounds = rows.extension_round ? 2 : 1;
+    int first = run.take(ready, rounds * rows.dense_cycles, group);
+    int last = first + rounds * rows.dense_cycles - 1;
+    int dx_all = 0;
+    for (int i = 0; i < shape_.states; ++i)
+        dx_all = run.shift(last + costs_.row_latency - 3, costs_.shifters, group) + 3 +
+                 (rows.extension_round ? costs_.fresh_combine : 0);
+    int ec = dx_all;
+    if (costs_.slope_rows && !pass.at_start)
+        for (int round = 0; round < std::max(1, rows.slope_rounds); ++round) {
+            int slope = run.group();
+            int slope_first = run.take(ready, rows.sparse_cycles, slope);
+            int slope_last = slope_first + rows.sparse_cycles - 1;
+            for (int k = 0; k < std::min(rows.slots, shape_.states); ++k)
+                ec = std::max(ec, run.shift(slope_last + costs_.row_latency - 3, costs_.shifters, slope) + 3 +
+                                      costs_.difference);
+        }
+    run.stage("reload", segment, first, last, ec);
+    return ec;
+}
+
+// Finish from the last accepted segment, reloading its rows when they were overwritten
+int LeanSchedule::fallback(Run& run, int from, int segment) const
+{
+    if (run.held >= 0) return std::max(from + 1, run.held);
+    int ready = from;
+    if (!run.accepted_rows) ready = schedule_reload(run, from, run.accepted, segment) - costs_.operand_lead;
+    int outputs = schedule_finish(run, ready, run.accepted, segment);
+    return std::max(from + 1, outputs);
+}
+
+// ----------------------------------------------------------------------------
+// Budget checks
+// ----------------------------------------------------------------------------
+// Publish cycle of a pass issued now, followed by its decision and the finish from its own segment, or by an
+// inconsistent decision and the finish from the last accepted segment, whichever is later. A speculated pass
+// names the segment that will have been accepted when it decides, with the cycle of that segment's held finish.
+int LeanSchedule::reserve(const Run& run, const LeanEntry& entry, int segment, const LeanPass* accepted,
+                          int held) const
+{
+    if (!costs_.budget_check) return 0;
+    Run trial = run;
+    const int first_group = trial.next_group;
+    const LeanPass issued = issue_pass(trial, entry, segment);
+
+    // The finish is formed ahead of the decision, as the step does it, or, without a held finish and with a
+    // gate pass speculated, only after the decision. Each way moves the decision, so each is counted.
+    int publish = 0;
+    for (bool ahead : {true, false}) {
+        if (ahead && !costs_.speculate) continue;
+        if (!ahead && costs_.speculate && costs_.hold_finish && !costs_.reserve_division) continue;
+        Run way = trial;
+        LeanPass pass = issued;
+        int outputs = 0;
+        if (ahead)
+            outputs = schedule_finish(way, std::max(finish_ready(pass) - costs_.operand_lead, entry.confirmed), pass,
+                                      segment);
+        decide(way, pass, segment);
+        Run consistent = way;
+        if (!ahead || costs_.reserve_division) {
+            int from = pass.decision + (costs_.reserve_division ? costs_.pick + costs_.divide : 0);
+            outputs = std::max(outputs, schedule_finish(consistent, from, pass, segment));
+        }
+        publish = std::max({publish, pass.decision + 1, outputs});
+
+        Run inconsistent = way;
+        std::vector<int> groups;
+        for (int group = first_group; group < inconsistent.next_group; ++group) groups.push_back(group);
+        inconsistent.drop(groups, inconsistent.timing.stages.size(), pass.decision, segment);
+        if (accepted) {
+            inconsistent.accepted = *accepted;
+            inconsistent.accepted_rows = true;
+            inconsistent.held = held;
+        }
+        publish = std::max(publish, fallback(inconsistent, pass.decision, segment));
+    }
+    return publish;
+}
+
+int LeanSchedule::event_reserve(const Run& run, const LeanPass& pass, int tau, int changed, int set_ready,
+                                int segment) const
+{
+    Run trial = run;
+    LeanEntry next;
+    schedule_rollback(trial, std::max(tau - costs_.operand_lead, pass.decision), pass, changed, segment, next,
+                      "rollback");
+    next.set_ready = set_ready;
+    next.fresh = changed;
+    return reserve(trial, next, segment + 1);
+}
+
+// ----------------------------------------------------------------------------
+// Step
+// ----------------------------------------------------------------------------
+StepTiming LeanSchedule::run(const StepScript& script) const
+{
+    const int d = shape_.live;
+    const int lead = costs_.operand_lead;
+    Run run;
+    run.timing.deadline = costs_.window - script.start_offset;
+    run.token = std::max(1, costs_.token - script.start_offset);
+    const int deadline = run.timing.deadline;
+
+    // Scrub rows that found a slot in the output round of the step before are fresh at the step start.
+    run.scrub = script.scrub;
+    LeanEntry entry;
+    entry.fresh = std::min(std::max(0, script.scrub - layout().scrub_rows), d);
+    entry.first = true;
+    int segment = 0;
+    int next_event = 0;
+    int retries_left = script.first_retries;
+    int event_retries = 0;
+
+    // An event counts once the first consistent pass after it is accepted, and toward the limit when taken.
+    int taken = 0;
+    bool unaccepted = false;
+
+    // A monitor with the wrong sign at the step start is found from the end values of the step before, so the
+    // first pass is issued in the flipped set, which is an event at the step start.
+    if (costs_.start_judgement && retries_left > 0 && d > 0) {
+        entry.set_ready = start_flip_ready();
+        entry.fresh = std::min(entry.fresh + 1, d);
+        --retries_left;
+        ++run.timing.retries;
+        ++taken;
+        unaccepted = true;
+        ++event_retries;
+        run.stage("start flip", segment, 1, entry.set_ready - 1, entry.set_ready);
+    }
+
+    // The first pass is not checked, because nothing else can be published. Until a segment is accepted, the
+    // step is finished from the first pass in the fallback set.
+    run.timing.first_fits = reserve(run, entry, segment) <= deadline;
+    LeanPass pass = issue_pass(run, entry, segment);
+    run.accepted = pass;
+    run.accepted_rows = true;
+
+    auto publish_at = [&](int publish, StepEnd end) {
+        run.timing.publish = publish;
+        run.timing.end = end;
+        run.stage("publish", segment, publish, publish, publish);
+    };
+    auto finish_from_accepted = [&](int from, StepEnd end) { publish_at(fallback(run, from, segment), end); };
+
+    for (;;) {
+        const bool consistent = retries_left == 0;
+        const bool more = next_event < static_cast<int>(script.events.size());
+        const bool room = taken < costs_.event_limit;
+        int pending_gate = -1;
+        if (room)
+            for (int k = next_event; k < static_cast<int>(script.events.size()); ++k)
+                if (script.events[k].kind == EventKind::gate) {
+                    pending_gate = k;
+                    break;
+                }
+
+        // The finish of this segment is formed ahead, and held as the fallback of the passes after it. With a
+        // gate record pending, its rollback and pass follow when their check lets them.
+        std::vector<int> finish_groups, speculative;
+        const size_t finish_stages = run.timing.stages.size();
+        bool gate_pass = false;
+        LeanEntry gate_entry;
+        LeanPass gate_times;
+        int finish_outputs = -1;
+        if (costs_.speculate && (pending_gate < 0 || costs_.hold_finish)) {
+            const int before = run.next_group;
+            finish_outputs = schedule_finish(run, std::max(finish_ready(pass) - lead, entry.confirmed), pass,
+                                             segment);
+            for (int group = before; group < run.next_group; ++group) finish_groups.push_back(group);
+        }
+        const size_t speculative_stages = run.timing.stages.size();
+        if (costs_.speculate && pending_gate >= 0) {
+            const int before = run.next_group;
+            const ScriptEvent& gate = script.events[pending_gate];
+            const bool overwrites = pass.index != run.accepted.index;
+            Run trial = run;
+            int spec_ready = std::max(finish_ready(pass) - lead, entry.confirmed);
+            schedule_rollback(trial, spec_ready, pass, gate.changed, segment, gate_entry, "spec rollback");
+            gate_entry.set_ready = spec_ready;
+            gate_entry.fresh = gate.changed;
+            bool fits = reserve(trial, gate_entry, segment + 1, &pass, finish_outputs) <= deadline;
+            if (fits && overwrites && costs_.budget_check) {
+                // The speculated pass takes the row registers of the accepted segment, so an inconsistent
+                // decision of this pass must still leave room for the fallback without them.
+                Run lost = trial;
+                issue_pass(lost, gate_entry, segment + 1);
+                LeanPass current = pass;
+                decide(lost, current, segment);
+                std::vector<int> groups = finish_groups;
+                for (int group = before; group < lost.next_group; ++group) groups.push_back(group);
+                lost.drop(groups, lost.timing.stages.size(), current.decision, segment);
+                lost.accepted_rows = false;
+                fits = fallback(lost, current.decision, segment) <= deadline;
+            }
+            if (fits) {
+                run = trial;
+                gate_times = issue_pass(run, gate_entry, segment + 1);
+                gate_pass = true;
+                if (overwrites) run.accepted_rows = false;
+            }
+            for (int group = before; group < run.next_group; ++group) speculative.push_back(group);
+        }
+        decide(run, pass, segment);
+        const int decision = pass.decision;
+        auto finish_stands = [&](StepEnd end) { publish_at(std::max(decision + 1, finish_outputs), end); };
+
+        // inconsistent pass: flip, look up and pass again at the same point
+        if (!consistent) {
+            std::vector<int> dropped = finish_groups;
+            dropped.insert(dropped.end(), speculative.begin(), speculative.end());
+            run.drop(dropped, finish_stages, decision, segment);
+            --retries_left;
+            ++run.timing.retries;
+            ++event_retries;
+            if (event_retries > costs_.retry_limit) {
+                finish_from_accepted(decision, StepEnd::cut_retry);
+                return run.timing;
+            }
+            LeanEntry retry = entry;
+            retry.first = false;
+            retry.confirmed = 0;
+            retry.carried_ready = pass.y0_all;
+            retry.set_ready = decision + costs_.lookup;
+            retry.fresh = std::min(1, d);
+            if (reserve(run, retry, segment + 1) > deadline) {
+                finish_from_accepted(decision, StepEnd::cut_cycles);
+                return run.timing;
+            }
+            entry = retry;
+            ++segment;
+            pass = issue_pass(run, entry, segment);
+            continue;
+        }
+
+        run.accepted = pass;
+        run.accepted_rows = true;
+        run.held = finish_outputs;
+        if (unaccepted) ++run.timing.events;
+        unaccepted = false;
+
+        // no event left: the finish formed ahead stands
+        if (!more) {
+            if (finish_outputs < 0) finish_outputs = schedule_finish(run, decision, pass, segment);
+            finish_stands(StepEnd::finish);
+            return run.timing;
+        }
+
+        const ScriptEvent& event = script.events[next_event];
+        if (!room) {
+            if (finish_outputs < 0) {
+                finish_from_accepted(decision, StepEnd::cut_fourth);
+                return run.timing;
+            }
+            finish_stands(StepEnd::cut_fourth);
+            return run.timing;
+        }
+
+        if (event.kind == EventKind::gate) {
+            if (!costs_.speculate) {
+                if (event_reserve(run, pass, decision + lead, event.changed, decision, segment) > deadline) {
+                    finish_from_accepted(decision, StepEnd::cut_cycles);
+                    return run.timing;
+                }
+                schedule_rollback(run, decision, pass, event.changed, segment, gate_entry, "rollback");
+                gate_entry.set_ready = decision;
+                gate_entry.fresh = event.changed;
+                gate_times = issue_pass(run, gate_entry, segment + 1);
+                gate_pass = true;
+            }
+            if (!gate_pass) {
+                finish_from_accepted(decision, StepEnd::cut_cycles);
+                return run.timing;
+            }
+            ++taken;
+            unaccepted = true;
+            ++next_event;
+            retries_left = event.retries;
+            event_retries = 0;
+            entry = gate_entry;
+            entry.first = false;
+            entry.confirmed = decision;
+            ++segment;
+            pass = gate_times;
+            continue;
+        }
+
+        // Diode event. The speculated gate pass is dropped, and without a held finish the finish formed ahead
+        // is dropped too. A single crossing before the known time names its diode at the decision, so the
+        // lookup runs beside the division. Two crossings, or a pair, need a test of every monitor against the
+        // winner's time before the flips are known.
+        std::vector<int> dropped = speculative;
+        if (!costs_.hold_finish) dropped.insert(dropped.end(), finish_groups.begin(), finish_groups.end());
+        const bool confirm = event.crossings > 1 || event.kind == EventKind::pair;
+        // the divider starts on the lowest crossing monitor as soon as the judgement flags it, beside the test
+        const int first_tau = std::max(pass.judged + costs_.pick + costs_.divide, decision + 1);
+        if (costs_.budget_check) {
+            Run trial = run;
+            trial.drop(dropped, speculative_stages, decision, segment);
+            int trial_test = trial.table.find(std::max(first_tau - lead, decision), 1);
+            int flips = confirm ? trial_test + costs_.test_latency : costs_.early_lookup ? decision : first_tau;
+            if (event_reserve(trial, pass, first_tau, event.changed, flips + costs_.lookup, segment) > deadline) {
+                run.drop(speculative, speculative_stages, decision, segment);
+                finish_from_accepted(decision, StepEnd::cut_cycles);
+                return run.timing;
+            }
+        }
+        run.drop(dropped, costs_.hold_finish ? speculative_stages : finish_stages, decision, segment);
+        if (!costs_.hold_finish) run.held = -1;
+        int tau = first_tau;
+        run.stage("divide", segment, tau - costs_.divide, tau - 1, tau);
+        int flips_known = costs_.early_lookup ? decision : tau;
+        int divisions_left = event.crossings - 1;
+        if (confirm) {
+            for (;;) {
+                // a round that does not fit with the finish from this segment is not started
+                Run trial = run;
+                int trial_test = trial.take(std::max(tau - lead, decision), 1, trial.group());
+                int trial_done = trial_test + costs_.test_latency;
+                if (divisions_left > 0) trial_done += costs_.pick + costs_.divide;
+                if (costs_.budget_check && fallback(trial, trial_done, segment) > deadline) {
+                    finish_from_accepted(tau, StepEnd::cut_cycles);
+                    return run.timing;
+                }
+                int test = run.take(std::max(tau - lead, decision), 1, run.group());
+                int known = test + costs_.test_latency;
+                if (divisions_left > 0) {
+                    tau = known + costs_.pick + costs_.divide;
+                    --divisions_left;
+                    run.stage("settle", segment, test, tau - 1, tau);
+                    continue;
+                }
+                flips_known = known;
+                run.stage(event.kind == EventKind::pair ? "tie" : "confirm", segment, test, test, known);
+                break;
+            }
+        }
+        if (event_reserve(run, pass, tau, event.changed, flips_known + costs_.lookup, segment) > deadline) {
+            finish_from_accepted(std::max(tau, flips_known), StepEnd::cut_cycles);
+            return run.timing;
+        }
+        LeanEntry next;
+        schedule_rollback(run, std::max(tau - lead, decision), pass, event.changed, segment, next, "rollback");
+        next.set_ready = flips_known + costs_.lookup;
+        next.fresh = event.changed;
+        ++taken;
+        unaccepted = true;
+        ++next_event;
+        retries_left = event.retries;
+        event_retries = 0;
+        entry = next;
+        ++segment;
+        pass = issue_pass(run, entry, segment);
+    }
+}
+
+Capacity capacity(const LeanSchedule& lane, Mix mix, int changed, int retries, bool paired)
 {
     StepTiming timing = lane.run(capacity_script(mix, lane.costs().event_limit, changed, retries, paired));
     return Capacity{timing.events, timing.publish, timing.end};

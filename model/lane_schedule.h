@@ -1,5 +1,5 @@
 // ============================================================================
-// lane_schedule.h  Cycle schedule of the revised solver lane
+// lane_schedule.h  Cycle schedule of the lean and revised solver lanes
 // ============================================================================
 
 #pragma once
@@ -124,6 +124,7 @@ const char* step_end_name(StepEnd end);
 class IssueTable {
 public:
     int reserve(int ready, int length, int group);
+    int find(int ready, int length) const;
     void release(int group, int from);
 
 private:
@@ -194,5 +195,101 @@ struct Capacity {
 };
 
 Capacity capacity(const LaneSchedule& lane, Mix mix, int changed, int retries, bool paired = false);
+
+
+// ----------------------------------------------------------------------------
+// Lean lane
+// ----------------------------------------------------------------------------
+// Stage costs of the lean lane. The latencies are those of the present lane's registered pipeline, which meets
+// its 120 MHz unit target: memory output, operand form, product and accumulator registers, the read port and the
+// two stages of a row shifter.
+struct LeanCosts {
+    int pairs = 12;
+    int columns = 2;
+    int shifters = 2;
+    int row_latency = 8;
+    int fresh_combine = 1;
+    int local_latency = 6;
+    int operand_lead = 1;
+    int judge_rate = 2;
+    int judge = 2;
+    int test_latency = 6;
+    int pick = 1;
+    int divide = 9;
+    int lookup = 3;
+    int weight_latency = 6;
+    int difference = 1;
+    int window = 89;
+    int token = 11;
+    int event_limit = 3;
+    int retry_limit = 3;
+    int fresh_slots = 3;
+    int outputs_rows = 4;
+    bool extension_words = false;
+    bool slope_rows = false;
+    bool fresh_unchanged = false;
+    bool speculate = true;
+    bool early_lookup = true;
+    bool reserve_division = false;
+    bool hold_finish = true;
+    bool start_judgement = true;
+    bool budget_check = true;
+};
+
+// Slot and round of every row kind of a set, as the schedule needs them
+struct LeanLayout {
+    int slots = 12;
+    int dense_cycles = 0;
+    int sparse_cycles = 0;
+    bool dense_change = false;
+    int extension_dense = 0;
+    bool extension_round = false;
+    int fresh_dense = 0;
+    int slope_dense = 0;
+    int slope_rounds = 0;
+    int fresh_round_rows = 4;
+    int fresh_rounds = 0;
+    int scrub_rows = 0;
+};
+
+struct LeanEntry;
+struct LeanPass;
+
+class LeanSchedule {
+public:
+    LeanSchedule(LaneShape shape, LeanCosts costs = LeanCosts());
+
+    LeanLayout layout() const;
+    int held_operand_cycles() const;
+    int rollback_cycles(int carried) const;
+    int pass_rounds(int changed) const;
+    int start_flip_ready() const;
+
+    StepTiming run(const StepScript& script) const;
+
+    const LaneShape& shape() const { return shape_; }
+    const LeanCosts& costs() const { return costs_; }
+
+private:
+    struct Run;
+    LeanPass schedule_pass(Run& run, const LeanEntry& entry, int segment, int fresh_before) const;
+    LeanPass issue_pass(Run& run, const LeanEntry& entry, int segment) const;
+    void decide(Run& run, LeanPass& pass, int segment) const;
+    void schedule_rollback(Run& run, int ready, const LeanPass& pass, int changed, int segment, LeanEntry& next,
+                           const std::string& name) const;
+    int schedule_finish(Run& run, int ready, const LeanPass& pass, int segment) const;
+    int schedule_reload(Run& run, int ready, const LeanPass& pass, int segment) const;
+    int finish_ready(const LeanPass& pass) const;
+    int fallback(Run& run, int from, int segment) const;
+    int reserve(const Run& run, const LeanEntry& entry, int segment, const LeanPass* accepted = nullptr,
+                int held = -1) const;
+    int event_reserve(const Run& run, const LeanPass& pass, int tau, int changed, int set_ready, int segment) const;
+    int changed_monitors(int changed) const;
+
+    LaneShape shape_;
+    LeanCosts costs_;
+};
+
+Capacity capacity(const LeanSchedule& lane, Mix mix, int changed, int retries, bool paired = false);
 
 }  // namespace grassbird

@@ -14,6 +14,7 @@ RUNNER = ROOT / "build" / "model" / "lane_capacity"
 STAGE = re.compile(r"^stage (\d+) (.+) (-?\d+) (-?\d+) (-?\d+)$")
 STEP = re.compile(r"^step publish (\d+) deadline (\d+) events (\d+) retries (\d+) end (\w+)( started-late)?$")
 SWEEP = re.compile(r"^sweep (\d+) steps, (\d+) late, (\d+) started too late$")
+REVISED = ("--lane", "revised")
 
 
 # Workers build one after another, because a link while another worker runs the runner fails with ETXTBSY
@@ -29,7 +30,8 @@ def build():
 
 
 def run(*arguments, expect=0):
-    result = subprocess.run([str(RUNNER), *map(str, arguments)], capture_output=True, text=True, timeout=120)
+    result = subprocess.run([str(RUNNER), *REVISED, *map(str, arguments)], capture_output=True, text=True,
+                            timeout=120)
     assert result.returncode == expect, result.stdout + result.stderr
     return result.stdout
 
@@ -260,7 +262,8 @@ def test_every_check_fails_on_a_wrong_value(name):
 # Budget check and capacity
 # ----------------------------------------------------------------------------
 def run_any(*arguments):
-    result = subprocess.run([str(RUNNER), *map(str, arguments)], capture_output=True, text=True, timeout=120)
+    result = subprocess.run([str(RUNNER), *REVISED, *map(str, arguments)], capture_output=True, text=True,
+                            timeout=120)
     return result.returncode, result.stdout
 
 

@@ -34,7 +34,7 @@ def build():
 
 
 def step(script, n, m, d, *extra):
-    arguments = ["--step", script, "--n", n, "--m", m, "--live", d, *extra]
+    arguments = ["--lane", "revised", "--step", script, "--n", n, "--m", m, "--live", d, *extra]
     result = subprocess.run([str(RUNNER), *map(str, arguments)], capture_output=True, text=True, timeout=120)
     stages = {}
     summary = None
@@ -53,7 +53,7 @@ def step(script, n, m, d, *extra):
 
 
 def costs(n, m, d, *extra):
-    arguments = ["--costs", "--n", n, "--m", m, "--live", d, *extra]
+    arguments = ["--lane", "revised", "--costs", "--n", n, "--m", m, "--live", d, *extra]
     result = subprocess.run([str(RUNNER), *map(str, arguments)], capture_output=True, text=True, timeout=120)
     assert result.returncode == 0, result.stdout + result.stderr
     values = {}
