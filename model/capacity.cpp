@@ -326,7 +326,6 @@ void print_lean_costs(const LeanSchedule& lane)
     std::printf("slope_rounds %d\n", rows.slope_rounds);
     std::printf("scrub_rows %d\n", rows.scrub_rows);
     std::printf("rollback %d\n", lane.rollback_cycles(0));
-    std::printf("rollback_carried %d\n", lane.rollback_cycles(shape.live));
     std::printf("start_flip_ready %d\n", lane.start_flip_ready());
     for (int changed = 0; changed <= shape.live; ++changed)
         std::printf("rounds changed %d %d\n", changed, lane.pass_rounds(changed));

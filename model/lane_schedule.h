@@ -212,7 +212,7 @@ struct LeanCosts {
     int local_latency = 6;
     int operand_lead = 1;
     int judge_rate = 2;
-    int judge = 2;
+    int judge = 3;
     int test_latency = 6;
     int pick = 1;
     int divide = 9;
