@@ -106,8 +106,10 @@ Options parse(int argc, char** argv)
         else if (option == "--window") options.costs.window = options.lean.window = number(value(), "--window");
         else if (option == "--shifters") options.costs.shifters = options.lean.shifters = number(value(), "--shifters");
         else if (option == "--token") options.costs.token = options.lean.token = number(value(), "--token");
-        else if (option == "--row-latency") options.costs.row_latency = options.lean.row_latency = number(value(), "--row-latency");
-        else if (option == "--test-latency") options.costs.test_latency = options.lean.test_latency = number(value(), "--test-latency");
+        else if (option == "--row-latency")
+            options.costs.row_latency = options.lean.row_latency = number(value(), "--row-latency");
+        else if (option == "--test-latency")
+            options.costs.test_latency = options.lean.test_latency = number(value(), "--test-latency");
         else if (option == "--divide") options.costs.divide = options.lean.divide = number(value(), "--divide");
         else if (option == "--rollback-tail") options.costs.rollback_tail = number(value(), "--rollback-tail");
         else if (option == "--no-speculate") options.costs.speculate = options.lean.speculate = false;

@@ -903,7 +903,8 @@ struct LeanSchedule::Run {
         }
         if (groups.empty()) return;
         for (size_t k = first_stage; k < timing.stages.size(); ++k)
-            if (timing.stages[k].name.rfind("dropped ", 0) != 0) timing.stages[k].name = "dropped " + timing.stages[k].name;
+            if (timing.stages[k].name.rfind("dropped ", 0) != 0)
+                timing.stages[k].name = "dropped " + timing.stages[k].name;
         stage("drop", segment, from, from, from);
     }
 };

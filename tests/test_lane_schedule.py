@@ -1,5 +1,5 @@
 # ============================================================================
-# test_lane_schedule.py  Cycle schedule of the revised lane
+# test_lane_schedule.py  Cycle schedules of the lean and revised lanes
 # ============================================================================
 
 import fcntl
@@ -328,15 +328,16 @@ def test_bad_script_is_refused():
 
 
 # ----------------------------------------------------------------------------
-# Capacity table of the design note
+# Capacity table of the withdrawn revision (Lane Alternatives chapter)
 # ----------------------------------------------------------------------------
 NOTE = ROOT / "doc" / "spec" / "lane_micro.rst"
+ALTERNATIVES = ROOT / "doc" / "spec" / "alternatives.rst"
 NOTE_ROW = re.compile(r"^(\S.*?)\s{2,}(\d+)\s+(\d)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)"
                       r"((?:\s+\d \(\d+\)){6})\s+(\d+)\s+(\d+)$")
 
 
 def note_rows(text):
-    section = text[text.index("Capacity\n~~~~~~~~"):]
+    section = text[text.index("Revised lane capacity\n~~~~"):text.index("Revised lane arrays\n~~~~")]
     rows = []
     for line in section.splitlines():
         match = NOTE_ROW.match(line)
@@ -362,11 +363,11 @@ def check_note(rows, expected):
 
 
 def test_note_table_matches_the_runner():
-    check_note(note_rows(NOTE.read_text()), runner_rows())
+    check_note(note_rows(ALTERNATIVES.read_text()), runner_rows())
 
 
 def test_note_check_fails_on_a_changed_cell():
-    rows = note_rows(NOTE.read_text())
+    rows = note_rows(ALTERNATIVES.read_text())
     rows[-1][7] += 1
     with pytest.raises(AssertionError):
         check_note(rows, runner_rows())
@@ -375,7 +376,7 @@ def test_note_check_fails_on_a_changed_cell():
 
 
 # ----------------------------------------------------------------------------
-# Array alternatives of the design note
+# Array alternatives of the withdrawn revision
 # ----------------------------------------------------------------------------
 ARRAYS = {"Two columns": (), "Two columns, packed": ("--packing", 2), "Four columns": ("--columns", 4),
           "Four columns, packed": ("--columns", 4, "--packing", 2)}
@@ -416,7 +417,7 @@ def runner_rows_with(option):
 
 
 def note_arrays(text):
-    section = text[text.index("Array alternatives\n~~~~"):text.index("Limit at full size\n~~~~")]
+    section = text[text.index("Revised lane arrays\n~~~~"):text.index("Revised lane area\n~~~~")]
     rows = {}
     for line in section.splitlines():
         match = ARRAY_ROW.match(line)
@@ -432,11 +433,462 @@ def check_arrays(rows):
 
 
 def test_note_arrays_match_the_runner():
-    check_arrays(note_arrays(NOTE.read_text()))
+    check_arrays(note_arrays(ALTERNATIVES.read_text()))
 
 
 def test_note_arrays_check_fails_on_a_changed_cell():
-    rows = note_arrays(NOTE.read_text())
+    rows = note_arrays(ALTERNATIVES.read_text())
     rows["Four columns"][3] += 1
     with pytest.raises(AssertionError):
         check_arrays(rows)
+
+
+# ============================================================================
+# Lean lane, the runner's default
+# ============================================================================
+def lean_run(*arguments, expect=0):
+    result = subprocess.run([str(RUNNER), *map(str, arguments)], capture_output=True, text=True, timeout=120)
+    if expect is not None:
+        assert result.returncode == expect, result.stdout + result.stderr
+    assert result.returncode in (0, 1), result.stdout + result.stderr
+    return result.stdout
+
+
+def lean_step(script, n, m, d, *extra, expect=0):
+    output = lean_run("--step", script, "--n", n, "--m", m, "--live", d, *extra, expect=expect)
+    stages = {}
+    summary = None
+    for line in output.splitlines():
+        match = STAGE.match(line)
+        if match:
+            key = (int(match.group(1)), match.group(2))
+            if not key[1].startswith("dropped"):
+                stages.setdefault(key, tuple(int(match.group(k)) for k in (3, 4, 5)))
+            continue
+        match = STEP.match(line)
+        assert match, "unparsed line: " + line
+        summary = {"publish": int(match.group(1)), "deadline": int(match.group(2)), "events": int(match.group(3)),
+                   "retries": int(match.group(4)), "end": match.group(5), "started_late": bool(match.group(6))}
+    assert summary is not None, "no step line in:\n" + output
+    return stages, summary
+
+
+def lean_costs(n, m, d, *extra):
+    values = {}
+    for line in lean_run("--costs", "--n", n, "--m", m, "--live", d, *extra).splitlines():
+        fields = line.split()
+        if fields[0] == "shape":
+            continue
+        if fields[0] == "rounds":
+            values[("rounds", int(fields[2]))] = int(fields[3])
+            continue
+        assert len(fields) == 2, "unparsed line: " + line
+        values[fields[0]] = int(fields[1])
+    return values
+
+
+# ----------------------------------------------------------------------------
+# Lean steps
+# ----------------------------------------------------------------------------
+# The buck idle step is worked by hand from the stage costs, and the others pin the schedules that the design note
+# quotes. In the buck idle step the dense round of 2 cycles is usable 8 cycles after its last issue (10), dy leaves
+# the shifters a cycle later (11), three judgement cycles give 14, the test waits in its pending slot at 10 and is
+# usable at 16, which is the decision. The finish goes at dx - 1 (9), the output round at x_end - 1 (14), and its
+# four rows leave two a cycle from 20, so the step publishes at 24.
+LEAN_CASES = {
+    "buck idle": (("-", 2, 1, 1), (), {
+        (0, "dense"): (1, 2, 10),
+        (0, "judge"): (11, 11, 14),
+        (0, "test"): (10, 10, 16),
+        (0, "decision"): (16, 16, 16),
+        (0, "finish"): (9, 9, 15),
+        (0, "output"): (14, 15, 24),
+        (0, "scrub"): (14, 15, 26),
+        (0, "end carry"): (11, 11, 17),
+        "publish": 24, "events": 0, "end": "finish",
+    }),
+    "buck diode": (("D1", 2, 1, 1), (), {
+        (0, "divide"): (15, 23, 24),
+        (0, "rollback"): (23, 23, 29),
+        (1, "dense"): (28, 29, 37),
+        (1, "decision"): (44, 44, 44),
+        "publish": 51, "events": 1, "end": "finish",
+    }),
+    "full size gate": (("G8", 12, 4, 8), (), {
+        (0, "dense"): (1, 10, 18),
+        (0, "change"): (15, 22, 33),
+        (0, "finish"): (23, 23, 29),
+        (0, "spec rollback"): (24, 25, 31),
+        (0, "output"): (26, 33, 42),
+        (0, "test"): (34, 34, 40),
+        (1, "dense"): (36, 45, 53),
+        (1, "fresh 1"): (46, 53, 63),
+        (1, "change"): (54, 61, 72),
+        (1, "fresh 2"): (62, 69, 79),
+        (1, "decision"): (87, 87, 87),
+        "publish": 89, "deadline": 89, "events": 1, "end": "finish",
+    }),
+    "full size gate, late start": (("G8", 12, 4, 8), ("--offset", 1), {
+        "publish": 42, "deadline": 88, "events": 0, "end": "CYCLES",
+    }),
+    "bridge pair": (("P4", 2, 1, 4), (), {
+        (0, "divide"): (16, 24, 25),
+        (0, "tie"): (24, 24, 30),
+        (0, "rollback"): (25, 25, 31),
+        (1, "dense"): (33, 34, 42),
+        (1, "fresh 1"): (35, 36, 47),
+        "events": 1,
+    }),
+    "flip at start": (("-", 12, 4, 12), ("--first-retries", 1), {
+        (0, "start flip"): (1, 11, 12),
+        (0, "dense"): (12, 21, 29),
+        "events": 1, "retries": 1, "end": "finish",
+    }),
+}
+
+
+def lean_case_checks(name, *extra_options):
+    (script, n, m, d), extra, expected = LEAN_CASES[name]
+    stages, summary = lean_step(script, n, m, d, *extra, *extra_options, expect=None)
+    found = dict(stages)
+    found.update(summary)
+    return [(found, key, value) for key, value in expected.items()]
+
+
+def lean_step_any(*arguments):
+    return subprocess.run([str(RUNNER), *map(str, arguments)], capture_output=True, text=True, timeout=120)
+
+
+@pytest.mark.parametrize("name", sorted(LEAN_CASES))
+def test_lean_step_stages(name):
+    for found, key, value in lean_case_checks(name):
+        check(found, key, value)
+
+
+# A changed cost must move at least one checked stage of every case.
+CHANGED_COSTS = [("--row-latency", 9), ("--divide", 10), ("--test-latency", 7), ("--local-latency", 7)]
+
+
+@pytest.mark.parametrize("name", sorted(LEAN_CASES))
+def test_lean_step_checks_fail_with_a_changed_cost(name):
+    failed = 0
+    for option in CHANGED_COSTS:
+        try:
+            for found, key, value in lean_case_checks(name, *option):
+                check(found, key, value)
+        except AssertionError:
+            failed += 1
+    assert failed >= 1, f"{name}: no changed cost moved a checked stage"
+
+
+# ----------------------------------------------------------------------------
+# Stage costs and pass layout of the design note
+# ----------------------------------------------------------------------------
+LEAN_SECTION = "Lean Lane\n---------\n"
+COST_ROW = re.compile(r"^``(\w+)``\s+(\d+)\s")
+
+
+def note_section(text, title, until):
+    start = text.index(LEAN_SECTION)
+    begin = text.index(title + "\n" + "~" * len(title), start)
+    return text[begin:text.index(until + "\n" + "~" * len(until), begin)]
+
+
+def note_stage_costs(text):
+    costs = {}
+    for line in note_section(text, "Stage costs", "Rounds and slots").splitlines():
+        match = COST_ROW.match(line)
+        if match:
+            costs[match.group(1)] = int(match.group(2))
+    return costs
+
+
+def check_stage_costs(costs, *option):
+    assert len(costs) == 14, f"{len(costs)} stage costs in the note"
+    found = lean_costs(12, 4, 8, *option)
+    for field, value in costs.items():
+        check(found, field, value)
+
+
+def test_lean_note_stage_costs_match_the_runner():
+    check_stage_costs(note_stage_costs(NOTE.read_text()))
+
+
+@pytest.mark.parametrize("option", CHANGED_COSTS)
+def test_lean_note_stage_costs_fail_with_a_changed_cost(option):
+    with pytest.raises(AssertionError):
+        check_stage_costs(note_stage_costs(NOTE.read_text()), *option)
+
+
+LAYOUT_SHAPES = {"buck_dcm": (2, 1, 1), "bridge_rc": (2, 1, 4), "inverter_rl": (2, 4, 4), "n 4, d 4": (4, 2, 4),
+                 "n 8, d 4": (8, 4, 4), "n 8, d 8": (8, 4, 8), "full_size": (12, 4, 8), "twelve_mon": (12, 4, 12),
+                 "update": (13, 4, 12)}
+LAYOUT_ROW = re.compile(r"^(\S.*?)\s{2,}(\d+)\s+(\d)\s+(\d+)\s+(\d+)\s+(\d+)\s+(yes|no)\s+(\d+)\s+(\d+)\s+(\d+)"
+                        r"\s+(\d+)\s+(\d+)$")
+
+
+def note_layout(text):
+    rows = {}
+    for line in note_section(text, "Pass layout", "Judgement, test and division").splitlines():
+        match = LAYOUT_ROW.match(line)
+        if match:
+            values = [match.group(k) for k in range(2, 13)]
+            rows[match.group(1)] = [1 if value == "yes" else 0 if value == "no" else int(value) for value in values]
+    return rows
+
+
+def runner_layout(name):
+    n, m, d = LAYOUT_SHAPES[name]
+    found = lean_costs(n, m, d)
+    return [n, m, d, found["dense_round"], found["sparse_round"], found["dense_change"], found["fresh_dense"],
+            found[("rounds", 0)], found[("rounds", 1)], found[("rounds", d)], found["rollback"]]
+
+
+def check_layout(rows):
+    assert sorted(rows) == sorted(LAYOUT_SHAPES), f"layout rows {sorted(rows)}"
+    for name, row in rows.items():
+        assert row == runner_layout(name), f"{name}: note {row} against runner {runner_layout(name)}"
+
+
+def test_lean_note_layout_matches_the_runner():
+    check_layout(note_layout(NOTE.read_text()))
+
+
+def test_lean_note_layout_check_fails_on_a_changed_cell():
+    rows = note_layout(NOTE.read_text())
+    rows["full_size"][-1] += 1
+    with pytest.raises(AssertionError):
+        check_layout(rows)
+
+
+# ----------------------------------------------------------------------------
+# Capacity tables of the design note
+# ----------------------------------------------------------------------------
+LEAN_ROW = re.compile(r"^(\S.*?)\s{2,}(\d+)\s+(\d)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)((?:\s+\d \(\d+\)){6})$")
+
+
+def note_capacity(text):
+    section = note_section(text, "Capacity", "Limits")
+    split = section.index("with every optional row")
+    tables = []
+    for part in (section[:split], section[split:]):
+        rows = []
+        for line in part.splitlines():
+            match = LEAN_ROW.match(line)
+            if match:
+                cells = [int(value) for value in re.findall(r"\d+", match.group(8))]
+                rows.append([match.group(1)] + [int(match.group(k)) for k in range(2, 8)] + cells)
+        tables.append(rows)
+    return tables
+
+
+def lean_table(*option):
+    lines = lean_run("--table", *option).splitlines()
+    assert lines[0].startswith("lean window 89 token 11 shifters 2 rows"), lines[0]
+    rows = []
+    for line in lines[2:]:
+        fields = line.rsplit(None, 18)
+        assert len(fields) == 19, "unparsed line: " + line
+        rows.append([fields[0].strip()] + [int(field) for field in fields[1:]])
+    return rows
+
+
+def check_capacity(tables, *option):
+    plain, optional = tables
+    check_note(plain, lean_table(*option))
+    check_note(optional, lean_table("--optional", *option))
+
+
+def test_lean_note_capacity_matches_the_runner():
+    tables = note_capacity(NOTE.read_text())
+    assert len(tables[0]) == 25 and len(tables[1]) == 25
+    check_capacity(tables)
+
+
+@pytest.mark.parametrize("option", CHANGED_COSTS)
+def test_lean_note_capacity_fails_with_a_changed_cost(option):
+    with pytest.raises(AssertionError):
+        check_capacity(note_capacity(NOTE.read_text()), *option)
+
+
+def test_lean_table_rows():
+    rows = {row[0]: row[1:] for row in lean_table()}
+    # n, m, d, c, x, idle, then events and cycles for G, D, GDG without and with one retry per event
+    assert rows["full_size"][:6] == [12, 4, 8, 8, 12, 42]
+    assert rows["update"][0] == 13
+    assert len([row for row in lean_table() if row[0] == "states"]) == 11
+
+
+# ----------------------------------------------------------------------------
+# Full-size gate event schedule and the effect of shorter stages
+# ----------------------------------------------------------------------------
+SCHEDULE_ROW = re.compile(r"^(\S.*?)\s{2,}(\d+)\s+(\d+)\s+(\d+)\s+(\d+)$")
+
+
+def note_schedule(text):
+    section = note_section(text, "Limits", "Area")
+    table = section[:section.index("The array issues")]
+    rows = {}
+    for line in table.splitlines():
+        match = SCHEDULE_ROW.match(line)
+        if match:
+            key = (int(match.group(2)), match.group(1))
+            rows[key] = tuple(int(match.group(k)) for k in (3, 4, 5))
+    return rows
+
+
+def check_schedule(rows, *option):
+    assert len(rows) == 22, f"{len(rows)} schedule rows in the note"
+    stages, _ = lean_step("G8", 12, 4, 8, *option, expect=None)
+    stages = {key: value for key, value in stages.items()}
+    assert sorted(rows) == sorted(stages), f"stages {sorted(stages)}"
+    for key, value in rows.items():
+        check(stages, key, value)
+
+
+def test_lean_note_schedule_matches_the_runner():
+    check_schedule(note_schedule(NOTE.read_text()))
+
+
+# A gate event divides nothing, so the divider's cost is left out here.
+@pytest.mark.parametrize("option", [option for option in CHANGED_COSTS if option[0] != "--divide"])
+def test_lean_note_schedule_fails_with_a_changed_cost(option):
+    with pytest.raises(AssertionError):
+        check_schedule(note_schedule(NOTE.read_text()), *option)
+
+
+SHORTER = {"present lane": (), "divide 5": ("--divide", 5), "row latency 7": ("--row-latency", 7),
+           "divide 5, row latency 7": ("--divide", 5, "--row-latency", 7)}
+SHORTER_ROW = re.compile(r"^(\S.*?)\s{2,}(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)$")
+
+
+def note_shorter(text):
+    section = note_section(text, "Limits", "Area")
+    table = section[section.index("The effect of shorter stages"):]
+    rows = {}
+    for line in table.splitlines():
+        match = SHORTER_ROW.match(line)
+        if match:
+            rows[match.group(1)] = [int(match.group(k)) for k in range(2, 8)]
+    return rows
+
+
+def shorter_figures(option):
+    rows = {row[0]: row[1:] for row in lean_table(*option)}
+    offsets = [offset for offset in range(12)
+               if lean_step("G8", 12, 4, 8, "--offset", offset, *option, expect=None)[1]["events"] == 1]
+    diode = [lean_step(script, 12, 4, 8, "--window", 1000, *option)[1]["publish"] for script in ("D8", "D0")]
+    return [rows["buck_dcm"][8], rows["bridge_rc"][8], rows["inverter_rl"][8], max(offsets, default=-1), *diode]
+
+
+def check_shorter(rows):
+    assert sorted(rows) == sorted(SHORTER), f"rows {sorted(rows)}"
+    for name, option in SHORTER.items():
+        assert rows[name] == shorter_figures(option), f"{name}: note {rows[name]} against runner"
+
+
+def test_lean_note_shorter_stages_match_the_runner():
+    check_shorter(note_shorter(NOTE.read_text()))
+
+
+def test_lean_note_shorter_stages_check_fails_on_a_changed_cell():
+    rows = note_shorter(NOTE.read_text())
+    rows["divide 5"][4] += 1
+    with pytest.raises(AssertionError):
+        check_shorter(rows)
+
+
+# ----------------------------------------------------------------------------
+# Budget check
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("variant", [(), ("--optional",), ("--no-speculate",), ("--no-hold-finish",),
+                                     ("--reserve-division",), ("--shifters", 1)])
+def test_lean_no_step_publishes_late(variant):
+    result = lean_step_any("--sweep", *variant)
+    match = SWEEP.match(result.stdout.splitlines()[-1])
+    assert match, result.stdout[-500:]
+    steps, late, started_late = (int(match.group(k)) for k in (1, 2, 3))
+    assert steps == 67860
+    assert late == 0 and result.returncode == 0, result.stdout
+    assert 0 <= started_late < steps // 10
+
+
+def test_lean_sweep_fails_without_the_budget_check():
+    result = lean_step_any("--sweep", "--no-budget-check")
+    match = SWEEP.match(result.stdout.splitlines()[-1])
+    assert match, result.stdout[-500:]
+    assert int(match.group(2)) > 0 and result.returncode == 1
+
+
+def test_lean_bad_options_are_refused():
+    assert lean_step_any("--lane", "other", "--table").returncode == 2
+    assert lean_step_any("--step", "G", "--n", 2, "--m", 1, "--live", 1, "--row-latency", 3).returncode == 2
+    assert lean_step_any("--step", "G", "--n", 14, "--m", 1, "--live", 1).returncode == 2
+
+
+# ----------------------------------------------------------------------------
+# Aims of the architecture
+# ----------------------------------------------------------------------------
+def missed(reason):
+    return pytest.mark.xfail(strict=True, reason=reason)
+
+
+NETWORKS = {"buck_dcm": (2, 1, 1, "D1"), "bridge_rc": (2, 1, 4, "P4"), "inverter_rl": (2, 4, 4, "D4")}
+
+
+@pytest.mark.parametrize("name", sorted(NETWORKS))
+def test_three_gate_events_on_the_test_networks(name):
+    n, m, d, _ = NETWORKS[name]
+    _, summary = lean_step("G4,G4,G4", n, m, d)
+    assert summary["events"] == 3, summary
+
+
+@pytest.mark.parametrize("name", [
+    pytest.param("buck_dcm", marks=missed("the diode chain of row latency, judgement, division and rollback takes "
+                                          "27 cycles, so buck_dcm resolves two diode events")),
+    pytest.param("bridge_rc", marks=missed("a pair event adds its tie test before the lookup, so bridge_rc "
+                                           "resolves one pair event")),
+    pytest.param("inverter_rl", marks=missed("inverter_rl resolves one diode event with four changed monitors")),
+])
+def test_three_diode_events_on_the_test_networks(name):
+    n, m, d, event = NETWORKS[name]
+    _, summary = lean_step(",".join([event] * 3), n, m, d)
+    assert summary["events"] == 3, summary
+
+
+@pytest.mark.parametrize("name", [
+    pytest.param(name, marks=missed("with one retry per event every test network resolves one event"))
+    for name in sorted(NETWORKS)])
+def test_three_events_with_a_retry_each(name):
+    n, m, d, _ = NETWORKS[name]
+    _, summary = lean_step("G1/1,G1/1,G1/1", n, m, d)
+    assert summary["events"] == 3, summary
+
+
+def test_full_size_gate_event_at_the_earliest_start():
+    _, summary = lean_step("G8", 12, 4, 8)
+    assert summary["events"] == 1 and summary["publish"] <= summary["deadline"], summary
+
+
+@pytest.mark.parametrize("offset", [
+    pytest.param(offset, marks=missed("the full-size gate event needs all 89 cycles, so a step that starts later "
+                                      "cuts it")) for offset in (1, 7)])
+def test_full_size_gate_event_at_a_late_start(offset):
+    _, summary = lean_step("G8", 12, 4, 8, "--offset", offset)
+    assert summary["events"] == 1, summary
+
+
+@pytest.mark.parametrize("script", [
+    pytest.param("D8", marks=missed("a full-size diode event with eight fresh rows needs 103 cycles")),
+    pytest.param("D0", marks=missed("a full-size diode event with every monitor carried needs 91 cycles")),
+])
+def test_full_size_diode_event(script):
+    _, summary = lean_step(script, 12, 4, 8)
+    assert summary["events"] == 1, summary
+
+
+@pytest.mark.parametrize("script", [pytest.param("G12", marks=missed(
+    "a gate event on twelve_monitors forms twelve fresh rows in three rounds and needs 97 cycles"))])
+def test_twelve_monitors_gate_event(script):
+    _, summary = lean_step(script, 12, 4, 12)
+    assert summary["events"] == 1, summary

@@ -305,6 +305,94 @@ one monitor quad judged a cycle. On inverter_rl the target is out of reach for a
 (at least 100 cycles). The three-events target therefore stays a known issue with these figures and causes. Both
 attempts exist only in the bit-exact model, and the lane RTL implements the present lane.
 
+Revised lane
+------------
+
+The revised lane was the second plan for the solver lane. It kept the 24 multipliers in 12 pairs on the two-column
+broadcast, stored only the state increment dense and took slope, monitor and output rows as sparse
+continuous-time rows on later rounds. Every live monitor had its own judgement unit, every state its own rollback
+adder, and the rollback followed the parabola of the slope rows at every event. It was designed and reviewed in the
+schedule model only and was withdrawn for the lean lane (Lean Lane section), because it resolved no event at full
+size and its logic did not fit the lane's share of the device. Its schedule stays in the model
+(``build/model/lane_capacity --lane revised``), and the figures below are reproduced by it.
+
+Revised lane capacity
+~~~~~~~~~~~~~~~~~~~~~
+
+The capacity of the revised lane is listed in the following table, printed by ``lane_capacity --lane revised
+--table`` (schedule of commit 2b5d318, unchanged since). Each cell gives the events that a step of three scripted
+events resolves before its budget check cuts it, and in parentheses the cycles that the same three events need
+without a deadline. ``G`` is three gate events, ``D`` three diode events and ``GDG`` gate, diode, gate, without and
+with (``r``) one retry per event. ``d`` is the live monitors, ``c`` the monitors whose row identity changes at each
+event, ``x`` the extended STATE rows and ``Idle`` the publish cycle of a step without events, against a window of
+89 cycles. The revised lane counted an event when it was taken.
+
+===========  ==  =  ==  ==  ==  ====  =======  =======  =======  =======  =======  =======  =====  ====
+Shape        n   m  d   c   x   Idle  G        D        GDG      G, r     D, r     GDG, r   Words  Sets
+===========  ==  =  ==  ==  ==  ====  =======  =======  =======  =======  =======  =======  =====  ====
+states       2   4  12  4   2   25    2 (95)   1 (116)  2 (101)  1 (163)  1 (190)  1 (172)  24     32
+states       3   4  12  4   3   32    2 (106)  1 (133)  1 (115)  1 (182)  1 (217)  1 (195)  30     32
+states       4   4  12  4   4   32    2 (106)  1 (133)  1 (115)  1 (182)  1 (217)  1 (195)  30     32
+states       5   4  12  4   5   39    1 (146)  1 (167)  1 (155)  1 (239)  1 (260)  1 (248)  41     24
+states       6   4  12  4   6   39    1 (147)  1 (167)  1 (156)  1 (240)  1 (260)  1 (249)  41     24
+states       7   4  12  4   7   46    0 (172)  0 (199)  0 (181)  0 (292)  0 (319)  0 (301)  50     20
+states       8   4  12  4   8   46    0 (172)  0 (199)  0 (181)  0 (298)  0 (325)  0 (307)  50     20
+states       9   4  12  4   9   54    0 (220)  0 (239)  0 (229)  0 (358)  0 (377)  0 (367)  64     16
+states       10  4  12  4   10  54    0 (221)  0 (239)  0 (230)  0 (359)  0 (377)  0 (368)  64     16
+states       11  4  12  4   11  59    0 (245)  0 (263)  0 (254)  0 (395)  0 (413)  0 (404)  72     14
+states       12  4  12  4   12  59    0 (255)  0 (261)  0 (258)  0 (420)  0 (420)  0 (420)  72     14
+update       13  4  12  4   13  76    0 (324)  0 (330)  0 (327)  0 (510)  0 (510)  0 (510)  91     11
+full, x 0    12  4  12  4   0   48    0 (214)  0 (220)  0 (217)  0 (349)  0 (349)  0 (349)  62     16
+full, d 4    12  4  4   4   12  59    0 (231)  0 (231)  0 (231)  0 (384)  0 (384)  0 (384)  56     18
+full, c 1    12  4  12  1   12  59    0 (255)  0 (261)  0 (258)  0 (420)  0 (420)  0 (420)  72     14
+full, c 12   12  4  12  12  12  59    0 (279)  0 (279)  0 (279)  0 (432)  0 (432)  0 (432)  72     14
+full, m 1    12  1  12  4   12  54    0 (220)  0 (226)  0 (223)  0 (358)  0 (358)  0 (358)  60     17
+n 8, d 8     8   4  8   4   8   45    0 (168)  0 (195)  0 (177)  0 (291)  0 (318)  0 (300)  44     23
+n 4, d 4     4   2  4   2   4   25    2 (90)   2 (100)  2 (94)   1 (153)  1 (163)  1 (157)  17     32
+buck_dcm     2   1  1   1   2   22    3 (65)   3 (82)   3 (71)   2 (110)  2 (127)  2 (116)  8      32
+bridge_rc    2   1  4   4   2   23    3 (71)   2 (95)   3 (79)   2 (122)  1 (146)  2 (130)  10     32
+inverter_rl  2   4  4   4   2   25    3 (79)   2 (97)   3 (85)   2 (142)  1 (160)  1 (148)  15     32
+full_size    12  4  8   8   12  59    0 (255)  0 (255)  0 (255)  0 (408)  0 (408)  0 (408)  64     16
+twelve_mon   12  4  12  12  12  59    0 (279)  0 (279)  0 (279)  0 (432)  0 (432)  0 (432)  72     14
+===========  ==  =  ==  ==  ==  ====  =======  =======  =======  =======  =======  =======  =====  ====
+
+The test networks resolved three gate events each, three diode events on buck_dcm and two on bridge_rc and
+inverter_rl, and the full_size and twelve_monitors networks resolved no event. A full-size diode event issued the
+dense round (10 cycles), the extension round (10), the change round (8), the slope round (8), two fresh rounds (16)
+and the rollback (3), 55 issue cycles before any latency, so one event needed ``36 + 55 + 11 = 102`` cycles.
+
+Revised lane arrays
+~~~~~~~~~~~~~~~~~~~
+
+Packed sparse rows (``--packing 2``) and a four-column broadcast (``--columns 4``) were modelled on the same
+multipliers and EBRs. The figures are listed in the following table. Idle and the cycles an event adds to it come
+from ``lane_capacity --lane revised --step`` with ``--window 1000`` (``G8`` and ``D8`` on full_size, ``P4`` on
+bridge_rc), and the events from ``lane_capacity --lane revised --table`` with the same options, summed over its 24
+shapes.
+
+=========================  ==========  =====  ===========  ============  ====================  =======  ======
+Array                      Extra COMB  Idle   full_size,   twelve_mon,   buck, bridge,         Events,  Taken
+                                              gate, diode  gate, diode   inverter, diode       total
+=========================  ==========  =====  ===========  ============  ====================  =======  ======
+Two columns                0           59     70, 70       78, 78        20, 24, 24            83       yes
+Two columns, packed        1,900       59     57, 57       58, 58        20, 25, 25            82       no
+Four columns               2,200       57     69, 69       77, 77        21, 24, 23            88       no
+Four columns, packed       4,100       46     49, 59       53, 63        21, 23, 25            115      no
+=========================  ==========  =====  ===========  ============  ====================  =======  ======
+
+None of them resolved an event on the full-size networks, and each added logic, so the two-column broadcast was
+kept.
+
+Revised lane area
+~~~~~~~~~~~~~~~~~
+
+The revised lane was estimated stage by stage from ECP5 primitives at about 18,700 COMB a lane (18,732), with 27
+EBRs and 24 multipliers, against a share of 7,000 COMB. Six lanes would have needed about 112,000 COMB of the
+83,640 of the device. The largest parts were the twelve monitor units (4,320), the operand selects (3,024), the
+sequencer (2,000) and the rollback adders (1,848), which are the units built once per monitor or once per state.
+Only the row shifter (407 COMB) and a radix-16 divider step (552) were synthesized alone, with yosys
+``synth_ecp5 -nowidelut``, and no part of the revised lane was built.
+
 Extended state rows
 -------------------
 

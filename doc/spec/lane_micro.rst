@@ -6,9 +6,9 @@ Lane Microarchitecture
 ======================
 
 Two lanes are described in this section. The present lane is the one that the RTL implements and that the
-bit-exact model reproduces cycle for cycle. The revised lane is the design that replaces it, and its cycle
-schedule exists only in the schedule model (``model/lane_schedule.h``). No RTL of the revised lane has been
-written.
+bit-exact model reproduces cycle for cycle. The lean lane is the design that replaces it, and its cycle schedule
+exists only in the schedule model (``model/lane_schedule.h``). No RTL of the lean lane has been written. The
+revised lane that came between them is withdrawn, and its figures are kept in the Lane Alternatives section.
 
 Present Lane
 ------------
@@ -352,559 +352,493 @@ The lane algorithm leaves the following points open. The lane and the bit-exact 
     is a shoot-through record, SHOOT_THROUGH is counted and fault 3 latched in DECIDE, because the record is
     otherwise reported only when it is applied. A fourth event is cut by FOURTH first.
 
-Revised Lane
-------------
+Lean Lane
+---------
 
-The revised lane keeps the 24 multipliers of the present lane and pairs them. Pair ``q`` holds multipliers
-``2q`` and ``2q + 1``, each with its own 1024 x 18 coefficient memory. Two buses broadcast an operand vector two
-columns a cycle, the even column to the even multiplier of every pair and the odd column to the odd one. One such
-broadcast is a round, and the pair that takes one row in a round is its slot. A row on a pair takes its even
-columns on one multiplier and its odd columns on the other, so a dense row of ``w`` columns costs ``ceil(w / 2)``
-cycles whatever the other pairs do. Only the state increment is stored dense. Slope, monitor and output rows are
-the sparse continuous-time rows of the network and ride on later rounds. Every live monitor is judged in
-parallel, one division times the winning crossing, and the rollback and the finish run over all states at once on
-the multipliers that the rounds leave free. A step starts when the previous one publishes.
+The lean lane is the design that replaces the present lane. It keeps the 24 multipliers and 27 EBRs and pairs the
+multipliers. Pair ``q`` holds multipliers ``2q`` and ``2q + 1``, each with its own 1024 x 18 coefficient memory,
+and two buses broadcast an operand vector two columns a cycle, the even column to the even multiplier of every
+pair and the odd column to the odd one. One such broadcast is a round, and the pair that takes a row in a round
+is that row's slot. A row takes its even columns on one multiplier and its odd columns on the other, so a row of
+``w`` columns costs ``ceil(w / 2)`` cycles whatever the other pairs do.
 
-The cycle of every stage follows from the schedule model (``model/lane_schedule.h``), which places every round
-and every local product group of a step on an issue table of the multiplier array, one group a cycle. Its costs
-are the fields of ``ScheduleCosts``, and all figures below come from it at commit 2b5d318. The runner
-``build/model/lane_capacity`` prints the schedule of a scripted step (``--step``), the costs of a shape
-(``--costs``), the capacity table (``--table``) and the deadline sweep (``--sweep``).
+Every pass carries only the dense state increment rows and the monitor change rows. One judgement unit judges the
+live monitors two a cycle, and one divider times the winning crossing. The rollback and the finish are linear,
+``x + round16(f dx)``, and are formed in the pair accumulators, which the multiplier loads with ``x`` before it
+adds ``f dx``. The outputs are formed once a step from the end state. Steps run back to back, and the sequencer
+checks the budget exactly before every pass and before every further division round.
+
+No RTL of the lean lane has been written. The cycle of every stage comes from the schedule model
+(``model/lane_schedule.h``, class ``LeanSchedule``), which places every round and every local product group of a
+step on an issue table of the multiplier array and every row result on the row shifters. Its runner
+``build/model/lane_capacity`` prints the schedule of a scripted step (``--step``), the costs and layout of a shape
+(``--costs``), the capacity table (``--table``) and the deadline sweep (``--sweep``). The lean lane is its default,
+and ``--lane revised`` selects the withdrawn revision of the Lane Alternatives section. All figures of this section
+come from the model at commit ba8609a.
 
 Datapath
 ~~~~~~~~
 
-The units of the revised lane are listed in the following table.
+The units of the lean lane are listed in the following table.
 
 ======================  ===================================================================================
 Unit                    Function
 ======================  ===================================================================================
-Pair (12)               two 18 x 18 multipliers with their coefficient memories, one accumulator for the
-                        sum of both products, operand selects for the bus and for local values
+Pair (12)               two 18 x 18 multipliers with their coefficient memories, one accumulator for the sum
+                        of both products, operand selects (coefficient word or fraction on one input, bus or
+                        the pair's own row register on the other), row registers for ``dx`` and ``dy`` in two
+                        banks
 Buses (2)               the operand vector of a round, two columns a cycle, with the rounded, floor and low
                         forms made before the bus register
-Row shifters (4)        the row shift, rounding and saturation of every row result, four rows a cycle
-Difference (4)          ``ec = dx - s`` behind the shifters, four rows a cycle as the slope rows leave them
-Row registers           ``dx``, slope ``s``, ``ec``, ``dy`` and the monitor curvature of every row
-Monitor units (12)      consistency, crossing, the tests against the known time and the winner's time,
-                        and the carried value of one live monitor each
-Fresh combine (4)       three pair sums into one fresh monitor value
-Divider                 radix 16, two radix-4 steps a cycle, with the winner select in front
-Rollback adders (12)    ``x + round16(dx f) - round16(ec g)`` of one state each, from its own pair, 13
-                        after the field update
-Sequencer               round program of the set, issue occupancy and budget check, hints, topology lookup,
-                        row identities and refresh ages, record buffer and counters
+Row shifters (2)        the read port of the pair accumulators and the row shift, rounding and saturation, two
+                        rows a cycle
+Fresh combine           three pair sums of a fresh row or an extended STATE row added before the shift
+Judgement unit          ``y1 = y0 + dy``, consistency and crossing of two monitors a cycle, and the signs of the
+                        known-time test
+Divider                 the radix-4 divider of the present lane with the winner select in front
+Sequencer               round program of the set, issue table and budget check, hints, topology lookup,
+                        record buffer and counters
 ======================  ===================================================================================
 
-Rounds
-~~~~~~
-
-The rounds of a pass and the rows they carry are listed in the following table. ``w = n + 2m`` as in the Solver
-Lane section. The thirteenth state needs one more cycle (13-state issue scheme below).
-
-=============  ===============================  =====================  ======================================
-Round          Operand vector                   Cycles                 Rows
-=============  ===============================  =====================  ======================================
-Dense          ``u(t)``, ``du``, ``x``          ``ceil(w / 2)``        state increment ``[Phi - I, G0, G1]``
-                                                                       of every state, monitor change rows
-                                                                       as dense rows ``C [Phi - I, G0, G1] +
-                                                                       [0, 0, D]`` when ``n + d <= 12``,
-                                                                       extension words, then slope and fresh
-                                                                       rows on the slots left
-Extension      ``u(t)``, ``du``, ``x``          ``ceil(w / 2)``        extension words that found no slot in
-                                                                       the dense round, then slope and fresh
-                                                                       rows
-Slope          ``u(t)``, ``x``                  ``ceil((n + m) / 2)``  slope rows ``h [A, B]`` that found no
-                                                                       slot before, then fresh rows
-Fresh          ``u(t)``, ``x``                  ``ceil((n + m) / 2)``  fresh rows ``[C, D]`` of four monitors,
-                                                                       three slots each
-Change         ``du``, ``dx``                   ``ceil((n + m) / 2)``  sparse monitor change ``C dx + D du``
-Bend           zero, ``ec``                     ``ceil((n + m) / 2)``  monitor curvature ``C ec`` on the words
-                                                                       of the change rows
-Output         ``u0 + du``, ``x`` at step end   ``ceil((n + m) / 2)``  output rows ``[Cout, Dout]``, and the
-                                                                       scrub rows of the next step
-=============  ===============================  =====================  ======================================
-
-The source part of a dense row is taken from its own columns on ``u(t)`` and ``du``. The split form
-``(G0 u0 + G1 du) + t (G0 du)`` was counted and not taken. It saves the ``m`` cycles of the ``du`` columns but
-needs a round of ``ceil(3m / 2)`` cycles for the two source vectors of every new set, and for a diode event that
-round falls between the lookup and the rollback, when the array is busiest. ``u(t)`` is ready three cycles after
-the rollback starts, before the states, so the source columns go first.
-
-A fresh monitor value needs the three partial products of the Solver Lane section, ``c`` on the floor form, ``c``
-on the low form and the extension ``e`` on the floor form, so a fresh row takes three slots and a round holds
-four. An extended STATE row takes a second slot for its extension words, so at 12 states, where the dense rows
-fill every slot, the extension words take a round of their own on the same operand vector. ``dx`` is broadcast as
-the rounded upper 18 bits of ``sat36(dx * 2**k)``, where the set's ``k`` is the largest gain for which the
-generator finds no ``dx`` beyond full scale over the declared ranges, and the ``dx`` columns of the change rows
-are scaled by ``2**-k`` to match.
-
-Every row has a fixed slot and round, which the generator assigns. Dense rows take the first slots, then come the
-dense monitor rows and extension words, the slope rows and the fresh rows of as many monitors as the last dense
-round has room for. The slope rows that are left fill slope rounds, and the fresh rows that are left fill the
-rest of the last slope round and then fresh rounds of four. The generator places monitors that change together
-at an event in one fresh round, and a pass issues the dense and extension rounds, every slope round, the change
-round and only those fresh rounds that hold a monitor whose row identity changed. The schedule model takes the
-changed monitors of an event to fill the earliest fresh slots, which is the arrangement the generator aims for.
-
-The output round carries the four output rows on four slots, so eight slots are free and take two fresh rows.
-These are the scrub rows. Their operands, the end state and ``u0 + du``, are the state and sources of the next
-step's start, so a scrubbed monitor enters the next step fresh without a round of its own.
-
-The sparse rows reach their operands on the broadcast itself, where a row holds one word for each column of its
-round. A sparse row may therefore have a term on every column of ``x`` and ``u``, up to ``n + m`` terms (16 at
-full size, 17 at 13 states), at no cost in cycles or words. The generator refuses a row with more terms (Rows of
-the revised lane in the Solver Lane section). The full_size network, whose slope rows need up to 11 terms, is
-therefore accepted, and its 72 extended STATE rows and 8 live monitors in each of its six sets set its row of the
-capacity table.
-
-Operand path of the sparse rows
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The indexed operand file per pair was modelled (``--operand-file``) and not taken. With it, every pair holds the
-operand vector in LUT RAM, written from the broadcast, and reads two operands of its own each cycle, so a row of 8
-terms takes 4 cycles (``slot_cycles``) and a row holds at most 8 terms. The operand vector is produced all at once
-by the rollback or the row shifters and can only be written two entries a cycle, so a round on the file ends no
-earlier than ``ceil(n / 2) + 1`` cycles after the vector starts.
-
-The LUTs of the file were estimated from ECP5 primitives. One read port of 32 entries of 36 bits needs two banks
-of nine TRELLIS_DPR16X4, written two entries a cycle, and a 36-bit bank select. A DPR16X4 takes about six
-TRELLIS_COMB (four RAM LUTs and two of the write slice), which nextpnr-ecp5 reported as 31 COMB for five of them
-packed alone. Two read ports per pair then cost about 288 COMB, 3,456 for the lane. The broadcast needs no
-operand storage, because a row word sits at the cycle of its column.
-
-The two paths are compared in the following table (``lane_capacity --table`` with and without
-``--operand-file``). The events are summed over the 24 shapes of the capacity table, six columns each.
-
-=======================  ==========  =============  ===============  =====================================
-Path                     Extra COMB  Events, total  No-event step,   Where it differs
-                                                    full_size
-=======================  ==========  =============  ===============  =====================================
-Broadcast                0           83             59               more events at 2 to 6 states and
-                                                                     on the test networks with a retry
-Operand file             3,456       78             53               refuses full_size (8 terms a row)
-=======================  ==========  =============  ===============  =====================================
-
-Neither path resolves an event at 7 or more states with 12 live monitors, the file costs about half of the lane
-budget and refuses full_size, and the broadcast does better on the test networks, so the broadcast is taken.
+No unit is built once per monitor or once per state beyond the pairs. The rollback, the finish, the carry of a
+monitor and the known-time test are local product groups. Each selects the fraction or the known time on one
+multiplier input and the pair's own row register on the other, and each takes one issue cycle of the array in
+which no round can run, because it uses the pair accumulators.
 
 Stage costs
 ~~~~~~~~~~~
 
-The costs of the stages are the fields of ``ScheduleCosts`` and are listed in the following table. A cycle
-count ``k`` after a stage is the cycle in which its result can be used.
+Every cost is taken from the registered pipeline of the present lane, which meets its 120 MHz unit target, a
+third above the solve clock, so the lean lane can be held to the same target. The costs are listed in the
+following table. A result that is usable in cycle ``k`` is in a register read in that cycle.
 
-===================  =====  ======================================================================================
+===================  =====  =================================================================================
 Field                Value  Stage
-===================  =====  ======================================================================================
-``row_latency``      6      a word issued in cycle ``k`` has its address registered in the memory in ``k``, is in
-                            the multiplier operand register in ``k + 1``, in the DSP product register in ``k + 2``
-                            and in the pair accumulator in ``k + 3``, and the shifter rounds it in ``k + 4`` and
-                            ``k + 5``
-``shifters``         4      rows leave the shifters four a cycle, in the order dense, monitor change, fresh, slope
-``fresh_combine``    1      three pair sums of a fresh row or an extended STATE row added before the shift
-``judge``            2      ``y1 = y0 + dy``, then consistency and crossing of every live monitor
-``test_latency``     4      products ``T |dy|``, their sum and the compare with ``|y0| 2**16``
+===================  =====  =================================================================================
+``row_latency``      8      a column addressed in cycle ``a`` has its words in the memory output registers in
+                            ``a + 1``, its operands formed in ``a + 2``, its product in ``a + 3`` and the pair
+                            sum in ``a + 4``. The read port takes the sum in ``a + 5`` and the two shifter
+                            stages follow, so the row is usable in ``a + 8``.
+``fresh_latency``    9      one cycle more for the fresh combine, as the present lane shifts a fresh value one
+                            cycle after its KROW row
+``shifters``         2      rows leave the shifters two a cycle, as the present lane's two rounding shifters
+``operand_lead``     1      a value usable in cycle ``k`` can be broadcast in a column addressed in ``k - 1``,
+                            through the operand bypass of the present lane
+``local_latency``    6      a local product group issued in ``k`` takes the memory output stage in ``k + 1``,
+                            operand form, product and accumulator, and leaves the accumulator with saturation
+                            into its register, usable in ``k + 6``
+``judge_rate``       2      monitors judged a cycle
+``judge``            3      compare, judge and decide, as the present lane's compare, judge and DECIDE
+``test_latency``     6      the known-time test is a local group whose accumulator is loaded with
+                            ``-|y0| 2**16``, so its sign is usable as any local result
 ``pick``             1      lowest crossing monitor selected into the divider
-``divide``           4      16 quotient bits, four a cycle
-``lookup``           3      new vector through the hints, then the topology table with registered output
-``rollback_weight``  2      ``g = round16(tau (65536 - tau))`` issued, rounded and back in the operand register
-``rollback_tail``    4      ``ec g`` product, two partial sums, difference with saturation
-``source_lead``      3      ``u(t) = sat36(u0 + round16(du t))`` from the rollback start
-``carry_latency``    3      carried monitor value from its last product
-``difference``       1      ``ec = dx - s``
+``divide``           9      the present lane's divider, nine cycles from its load to its quotient
+``lookup``           3      new vector through the hints, then the topology table with registered output, as the
+                            present lane's retry that issues in ``D + 3``
+``weight_latency``   6      ``g = round16(f (65536 - f))`` of a curved rollback, a local product
 ``window``           89     cycles from the step start to the latest publish
 ``token``            11     first cycle in which the first decision may be made
-===================  =====  ======================================================================================
+===================  =====  =================================================================================
 
-A row result is therefore used ``6 + floor(r / 4)`` cycles after the last issue of its round, for the ``r``-th row
-to leave the shifters. The local product groups are listed in the following table with their issue cycles.
+The costs can be changed on the runner's command line (``--row-latency``, ``--divide``, ``--test-latency``,
+``--local-latency``, ``--lookup``, ``--shifters``, ``--judge-rate``), which the Limits section uses.
 
-============  =====================================  ==================================================
-Group         Products                               Issue cycles
-============  =====================================  ==================================================
-Rollback      ``g``, ``u(t)``, ``dx f``, ``ec g``    3, and 4 at 13 states, state usable 6 (7) cycles
-                                                     after the first
-Carry         ``dy f`` and ``C ec g``, 4 a monitor   ``ceil(4 (d - c) / 24)``
-Test          ``T |dy|``, 2 a monitor                1, and 1 for the tie test of a pair
-Finish        as the rollback, ``f = 65536 - t``     3 (4), then the output round, the bend round and
-                                                     the carry of every monitor to the step end
-============  =====================================  ==================================================
+Rounds and slots
+~~~~~~~~~~~~~~~~
 
-Judgement, pick and division
+The rounds of a pass and the rows they carry are listed in the following table. ``w = n + 2m`` as in the Solver
+Lane section. The rows marked optional are added by the generator only where the set leaves the cycles for them.
+
+==========  =============================  =====================  ============================================
+Round       Operand vector                 Cycles                 Rows
+==========  =============================  =====================  ============================================
+Dense       ``u(t)``, ``du``, ``x``        ``ceil(w / 2)``, and   every state increment row, the monitor change
+                                           12 at 13 states        rows where ``n + d <= 12``, then extension
+                                                                  words, fresh rows and slope rows on the slots
+                                                                  left
+Extension   ``u(t)``, ``du``, ``x``        ``ceil(w / 2)``        extension words that found no slot in the
+                                                                  dense round (optional)
+Change      ``du``, ``dx``                 ``ceil((n + m) / 2)``  sparse monitor change ``C dx + D du`` where
+                                                                  ``n + d > 12``
+Fresh       ``u(t)``, ``x``                ``ceil((n + m) / 2)``  fresh rows ``[C, D]`` of four monitors,
+                                                                  three slots each
+Slope       ``u(t)``, ``x``                ``ceil((n + m) / 2)``  slope rows ``h [A, B]`` that found no slot in
+                                                                  the dense round (optional)
+Output      ``u0 + du``, ``x`` at step     ``ceil((n + m) / 2)``  the four output rows, and two scrub rows on
+            end                                                   the eight slots left
+==========  =============================  =====================  ============================================
+
+The words of every round sit in the coefficient memories as the Coefficient memory section of the Solver Lane
+chapter lays them out. The schedule needs only the slot and round of each row kind, which the generator fixes per
+set. State row ``i`` takes slot ``i`` of the dense round. Dense monitor change rows take the next ``d`` slots.
+Extension words, fresh rows of three slots each and slope rows follow in that order. The fresh rows that are left
+take fresh rounds of four, and the slope rows that are left take slope rounds of twelve. A sparse change row takes
+the slot of its monitor's index. The generator places the monitors that change together at an event in the
+earliest fresh slots, so a pass issues only those fresh rounds that hold a changed monitor, and the model takes the
+changed monitors of an event in that order.
+
+The change round broadcasts the ``du`` columns first and then ``dx`` two columns a cycle, which is the rate at
+which the two shifters deliver the state rows, so it can start before the last state row is shifted. A fresh row
+needs ``c`` on the floor and the low form of the operand and the extension ``e`` on the floor form (Solver Lane
+section, row arithmetic), so it takes three slots, and a round of twelve pairs holds four. The rows of a round
+reach the shifters in the order state, dense change, fresh, slope. The sequencer issues as many fresh rounds ahead
+of a sparse change round as gives the earliest decision, which the model finds by trying each.
+
+Pass layout
+~~~~~~~~~~~
+
+The layout of a pass is listed in the following table for the test networks and for larger shapes. The columns
+give the cycles of a dense and of a sparse round, whether the change rows are dense, the fresh rows that fit in
+the dense round, the rounds a pass issues with ``c`` changed monitors, and the issue cycles of the rollback
+without carried monitors. These are the values of ``lane_capacity --costs``.
+
+============  ==  =  ==  =====  ======  ======  ======  ======  ======  ======  ========
+Shape         n   m  d   Dense  Sparse  Change  Fresh   Rounds  Rounds  Rounds  Rollback
+                                        dense   dense   c = 0   c = 1   c = d
+============  ==  =  ==  =====  ======  ======  ======  ======  ======  ======  ========
+buck_dcm      2   1  1   2      2       yes     1       1       1       1       1
+bridge_rc     2   1  4   2      2       yes     2       1       1       2       1
+inverter_rl   2   4  4   5      3       yes     2       1       1       2       1
+n 4, d 4      4   2  4   4      3       yes     1       1       1       2       1
+n 8, d 4      8   4  4   8      6       yes     0       1       2       2       1
+n 8, d 8      8   4  8   8      6       no      1       2       2       4       1
+full_size     12  4  8   10     8       no      0       2       3       4       2
+twelve_mon    12  4  12  10     8       no      0       2       3       5       2
+update        13  4  12  12     9       no      0       2       3       5       2
+============  ==  =  ==  =====  ======  ======  ======  ======  ======  ======  ========
+
+Judgement, test and division
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every live monitor is judged in parallel from ``y0`` and ``dy``, by the consistency and crossing rules of the
-Solver Lane section. A crossing is compared with the known time ``T`` of the pass, which is the next gate record,
-or the step end, less the segment start. A monitor crosses before ``T`` exactly when
-``|y0| * 65536 < T * |dy|``, because ``floor(|y0| * 65536 / |dy|) < T`` for integer ``T``. The test costs two
-products a monitor and one issue cycle, and decides without a division whether the speculated event stands.
+The judgement unit takes the live monitors two a cycle in the order in which their ``y0`` and ``dy`` arrive from
+the shifters, so at full size it keeps pace with the rows. It applies the consistency and crossing rules of the
+Solver Lane section. A crossing is compared with the known time ``T`` of the pass, the next gate record or the
+step end less the segment start. A monitor crosses before ``T`` exactly when ``|y0| * 65536 < T * |dy|``, because
+``floor(|y0| * 65536 / |dy|) < T`` for integer ``T``. The test is one issue cycle of the array once every
+monitor's ``y0`` and ``dy`` are usable. Each pair that holds a change row loads its accumulator with
+``-|y0| 2**16`` and adds ``T |dy|``, and the judgement unit reads the signs. The decision of a pass comes when both
+the judgement and the test are done, and the first decision of a step waits for the window token.
 
-The divider starts on the lowest crossing monitor in the cycle after the judgement, and its result ``tau`` can be
-used ``pick + divide`` (5) cycles after the judgement. When the test shows a single monitor before ``T``, that
-monitor is the winner and no further work is needed. When it shows more, every monitor is tested against the
-winner's ``tau`` in a tie test, a monitor ``k`` below the winner's index against ``tau + 1`` so that the lowest
-index wins a tie. Every monitor that crosses at ``tau`` flips together with the winner. When one crosses earlier,
-it is divided in turn (a settle round of one test cycle, ``test_latency``, ``pick`` and ``divide``, 9 cycles), and
-the result is exact, the ``tau`` and tie rule of the Solver Lane section. The two diodes of a bridge pair that
-turn on together cross at one time, so their event costs the division and one tie test, and the lookup starts
-``test_latency`` cycles after ``tau``. The rollback to ``tau`` does not wait for the tie test.
+The test waits for the array like any group. A round that is ready before it is issued first, and one that becomes
+ready later waits for it, so a long output or dense round can delay a decision by up to its length.
 
-Two other ways of finding the earliest crossing were counted and not taken. A cross-multiplied compare
-``|y0_a| |dy_b| < |y0_b| |dy_a|`` is exact, but two 35 x 35-bit products take 8 multipliers and a 72-bit compare,
-so a tournament over 12 monitors takes four rounds of about five cycles. A short reciprocal estimate needs every
-monitor's ``|dy|`` normalized (a 37-bit leading-one detector and shifter, about 300 COMB each) and still a final
-exact compare. The tie test reuses the test and the divider and costs nothing in the usual single crossing.
+The divider starts on the lowest crossing monitor as soon as the judgement flags it, beside the test, and its
+quotient ``tau`` is usable ``pick + divide`` (10) cycles later. When the test shows a single monitor before ``T``,
+that monitor is the winner, its diode is known at the decision, and the hints and the topology table give the new
+set while the divider runs. When it shows more, every monitor is tested against ``tau`` (a monitor below the
+winner's index against ``tau + 1``, so that the lowest index wins a tie). Those that cross at ``tau`` flip with the
+winner, and one that crosses earlier is divided in turn. Each such round costs one test cycle, ``test_latency``,
+``pick`` and ``divide``, and the budget check runs before it. The two diodes of a bridge pair that turn on together
+cross at one time, so their event costs the division and one tie test, and the lookup starts when the tie test is
+usable.
 
 Rollback and finish
 ~~~~~~~~~~~~~~~~~~~
 
-The rollback of all states to ``tau`` starts when ``tau`` and ``ec`` of the segment are ready. In its first issue
-cycle one multiplier forms ``g`` and eight more form ``u(t)``, in the second every pair forms ``dx f`` (upper and
-lower part), and in the third ``ec g``. Every state is usable six cycles after the first issue cycle. The finish
-is the same group with ``f = 65536 - t``, followed by the output round on the end state and ``u0 + du``, whose four
-rows publish six cycles after its last issue. A segment that starts at the step start and ends at the step end
-has ``g = 0``, so its finish is ``x + dx`` and starts as soon as ``dx`` is ready, without waiting for ``ec``.
+The rollback to an event time starts when ``dx`` and the fraction ``f`` are usable. Every state takes its own pair,
+whose accumulator is loaded with ``x`` and adds both halves of ``f dx`` (the upper 18 bits and the low bits of
+``dx``, as the present interpolator splits a slope). The sources take ``u(t) = sat36(u0 + round16(du t))`` on the
+pairs with the least work, in the first issue cycle, because the dense round broadcasts them first. The thirteenth
+state of the field update also takes a free pair. A rollback therefore takes one issue cycle where
+``n + m <= 12`` and two at full size, and the new segment's sources and states are usable ``local_latency``
+cycles after their issue cycle. A monitor that keeps its row identity is carried as ``y0 + round16(f dy)`` in the
+pair that holds its change row, in the rollback's issue cycle when its change row is dense and in one more cycle
+when it is sparse.
 
-A carried monitor follows the parabola of the states, ``y(f) = y0 + round16(dy f) - round16(C ec g)``, because a
-straight carry drops ``C ec g`` at every event, which is of the order of a quarter of the monitor's curvature over
-a step and far beyond ``2**-21`` of full scale. ``C ec`` comes from the bend round, which broadcasts ``ec`` in the
-place of ``dx`` on the words of the change rows. The bend is issued in the first free cycles after ``ec``, which
-for a diode event are those the division leaves idle, and otherwise right after the rollback, ahead of the next
-pass, because the judgement of that pass waits for the carried values. The carry group then forms four products a
-monitor. A segment that starts at the step start and ends at the step end needs no bend.
+With slope rows the rollback of a segment that does not start at the step start is curved. ``g`` is formed first,
+and ``ec g`` follows ``dx f`` in the same accumulators, in a group that no round can enter, so a curved rollback
+costs at least ``weight_latency`` cycles more than a linear one.
+
+The finish is the rollback to the step end, ``x + round16(r dx)`` with ``r = 65536 - t``, followed by the output
+round on the end state and ``u0 + du``. Its four rows are usable, and the step publishes, ``row_latency`` cycles
+after the last issue cycle of that round plus one for the second pair of rows. The output round has eight free
+slots, which take two fresh rows of the next step's start (the scrub rows), and every monitor is carried to the
+step end in one more issue cycle for the start check of the next step.
+
+The finish of every segment is formed ahead, from the cycle in which its ``dx`` is usable, and is held until a
+later segment is accepted. It serves three ways. It publishes when the pass shows no event, it publishes when an
+event of the pass does not fit, and it is the fallback when a later pass is inconsistent and the step is cut. The
+end state goes into the snapshot bank of the next step and the outputs into a holding register, so a cut after an
+inconsistent pass publishes one cycle after its decision. Without the held finish a pass must reserve its own
+fallback finish, about 17 cycles at full size, and the full-size gate event no longer fits (``--no-hold-finish``).
 
 Speculation
 ~~~~~~~~~~~
 
-Before a pass is decided, the work for its known time is issued. With a gate record pending and fewer than three
-events accepted, the rollback to the record time starts when ``ec`` is ready, the new vector is looked up from the
-record, and the pass of the new set is issued as soon as its states are ready, when its budget check lets it.
-Otherwise the finish is issued. At the decision the speculation stands when the pass is consistent and the test
-shows no monitor before ``T``. When a monitor crosses first, or the pass is inconsistent, the speculative groups
-give up their issue cycles from the decision on. The cycles they used before it are lost. A speculative pass is
-never itself speculated on before the pass it came from is decided. A diode event whose own pass cannot fit even
-after the first division is not taken at the decision, and a speculated finish then stands.
+A gate record is a known time. When one is pending and fewer than three events are taken, its rollback starts
+once ``dx`` is usable and the held finish has been issued, its vector is looked up from the record, and the pass
+of the new set follows when its budget check lets it. The judgement of the segment runs behind them. At the decision
+the speculation stands when the pass is consistent and the test shows no monitor before ``T``. When a monitor
+crosses first, or the pass is inconsistent, the speculated groups give up their issue cycles from the decision on,
+and the cycles they used before it are lost. A diode event has no known time and waits for its division.
 
-Start of a step
-~~~~~~~~~~~~~~~
+A speculated pass writes its rows into the second bank of row registers, so a dropped speculation leaves the
+current segment's ``dx`` and ``dy`` for its diode rollback. When the current pass is itself not yet accepted, the
+other bank still holds the rows of the accepted segment, and the speculated pass overwrites them. The held finish
+of the accepted segment has been formed by then, so nothing needs those rows again. Without a held finish the check
+counts a reload of the accepted segment's dense round from its operands in the snapshot.
 
-Every pass checks every live monitor at its start, and at a step start that check is made from the end values of
-the step before. The finish carries every monitor to the step end, the output round forms the scrub rows, and the
-monitor units judge those end values in the two cycles after the last of them, while the step publishes. A monitor
-with the wrong sign flips there, the hints and the topology table give the new vector, and the first pass of the
-next step is issued in the consistent set. The flip is counted as an event at the step start and as a retry, and
-the flipped monitor is formed fresh in the first pass.
+Start of a step and the window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The end values of an idle step are judged two cycles after its last scrub row, which comes two cycles after the
-publish at full size, and the lookup takes three more, so a flipped set is known in cycle 6 of the next step
-(``start_flip_ready``) and the first pass starts 5 cycles later than without a flip. On the full-size shape with 12
-live monitors and no extension the step with a flip then publishes in cycle 58 of 89. The model takes this figure
-from an idle step of the same shape. A step with events can end its carry later, and its flip then starts later. A
-second inconsistency is found by the first pass and needs a retry pass, which at full size does not fit and is cut
-(CYCLES).
+Steps run back to back. A step starts when the previous one publishes, and its first pass needs only the state,
+vector and set of the previous step and the new sources. The first decision waits for the window token, because a
+later record of the window could be earlier than any crossing. The publish cycle must lie in solve phase 83 at the
+latest (Step deadline of the I/O Timing section), so a step that starts in phase 85 has 89 cycles including its
+publish cycle (``window``), and the token, seen by phase 4 and taken in phase 5, is cycle 11 (``token``). A step
+that starts ``s`` cycles later has ``89 - s`` cycles. The publish phase is that of the present lane, so the latency
+budget does not move.
 
-Monitor refresh and drift
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Every monitor is formed fresh at RUN while the lane is still halted, so the first step after RUN needs no fresh
-round. Within a run a carried value departs from ``C x + D u`` only by the arithmetic of its change rows. The
-``dx`` operand is rounded to 18 bits at the gain ``2**k``, an error of ``2**-(18 + k)`` of the state's full scale,
-and a row word is rounded to ``2**-18`` of the row's largest coefficient, so one segment moves a carried value by
-at most
-
-.. code-block:: text
-
-   e = 1.25 * 2**-(17 + k) * sum over j of |a[j]| + 2**-34
-
-with ``a`` the C coefficients of the row in scaled units. The factor 1.25 takes in the curvature term and
-``2**-34`` the two roundings of ``round16``. The error can keep its sign from step to step, as the state rows'
-words do on bridge_rc, so a monitor may be carried over ``N = floor(2**-21 / e)`` segments between fresh values.
-
-The generator gives every live monitor of a set its refresh interval ``N``, capped at 63, and the sequencer counts
-the age of every carried monitor in segments. A monitor with ``N = 0`` is never carried. It is formed fresh at
-every event, where it counts as a changed monitor, and in every step. A monitor whose age reaches its ``N`` is
-formed fresh at the next event as a changed monitor or by the scrub at the step end, whichever comes first, and the
-scrub takes the oldest monitors first. The scrub rows of the output round take two monitors a step, so in steps
-without events a set keeps within them when the sum of ``1 / max(N, 1)`` over its live monitors is at most 2. A
-set that needs more puts its further scrub rows into the first pass, which costs a fresh round, and in steps with
-events the monitors that reach their age add to the changed monitors of the event.
-
-On buck_dcm the inductor moves by up to (56 - 12) V / 22 uH x 1 us = 2 A a step, 0.1 of its 20 A full scale, so
-the set's gain is ``k <= 3``, and the D1 row in current form (``x0`` with coefficient 1) has ``e = 1.25 * 2**-20``,
-so ``N = 0``. Its one monitor is formed fresh at every event (``c = 1`` already) and scrubbed in every step on the
-output round, which costs no cycle of the capacity table. Within a segment the judged end value ``y0 + dy`` still
-carries one segment's error, which at the diode's slope of 12 V / 22 uH, 0.027 of full scale a step, moves its
-crossing by about 44 ps. A row with ``sum |a| = 1`` and ``k = 7`` has ``e = 1.25 * 2**-24``, so ``N = 6``, and 12
-such monitors need exactly the two scrub rows of the output round.
-
-Back-to-back steps and the window
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A step does not wait for its window token to start. The lane asks for the sources of the next window in its
-publish cycle, or 86 cycles after its previous request if that is later, and cycle 1 of the next step is the cycle
-after the answer. The source engine is ready within 90 cycles of a lane's previous request (Source generators of
-the I/O Timing section), so a request made 86 cycles or more after the one before is answered within 5 cycles and
-is never counted in ``SOURCE_LATE`` on a healthy lane. A step that publishes early therefore lets the next step
-start at most a few cycles before the usual phase. The first pass needs only the state, vector and set of the
-previous step and the new sources. The first decision waits for the window token, because a later record of the
-window could be earlier than any crossing.
-
-The publish cycle must lie in solve phase 83 at the latest (Step deadline of the I/O Timing section). The latest
-publish of the previous step is phase 83, its answer comes in phase 84 and cycle 1 is phase 85, so a step has the
-cycles of phases 85 to 89 and 0 to 83, 89 cycles including its publish cycle (``window``). The token is seen by
-phase 4 and taken in phase 5, which is cycle 11 (``token``). A step that starts ``s`` cycles later than phase 85
-has ``89 - s`` cycles. The publish phase is that of the present lane, so the latency budget does not change.
+Every pass checks every live monitor at its start. At a step start that check is made from the end-carried and
+scrubbed values of the step before, which the judgement unit takes after its publish, so a flipped set is known
+in cycle ``start_flip_ready`` of the next step (10 at full size with 8 live monitors, 12 with 12), and the first
+pass is issued in it. The flip counts as an event at the step start and as a retry.
 
 Budget check
 ~~~~~~~~~~~~
 
-The check is exact, so no step that starts in time publishes after its deadline. It is made at three points,
-each against the deadline ``window - s``.
+The check is exact, so no step that starts in time publishes after its deadline ``window - s``. It is made over the
+issue table and the shifter slots as the step has them, not by a constant per shape, so the RTL must count the
+occupied cycles as well. It runs at three points.
 
-1. *Before a pass.* The sequencer counts forward the cycle in which the pass would publish if it were followed by
-   its decision and the finish from its own segment, starting no earlier than its decision. It cuts the step
-   (cause CYCLES) when that cycle is later than the deadline. A retry pass is checked the same way, and a
-   speculated gate pass that fails the check is not issued, so the finish is speculated in its place.
-2. *At the decision of a diode event.* It counts the first division (and the tie test of a pair), the rollback to
-   ``tau``, the pass of the new set and that pass's own check. When this does not fit, the event is not taken and
-   the speculated finish of the current segment stands.
-3. *When the test shows more than one monitor before the known time.* Before every settle round it counts the next
-   test and division and a finish after them. When this does not fit, the step is finished from the current
-   segment at once, or at the present ``tau``, which the point before had reserved.
+1. *Before a pass.* The sequencer counts forward the publish of the pass followed by its decision and its held
+   finish, and the publish of the fallback after an inconsistent decision. The step is cut (cause CYCLES) when the
+   later of the two passes the deadline. A retry pass is checked the same way, and a speculated gate pass that
+   fails the check is not issued, so the gate event is cut at the decision and applies at the next boundary.
+2. *At the decision of a diode event.* It counts the first division, the tie test of a pair, the rollback and the
+   check of the pass that the event would issue. When this does not fit, the event is not taken and the held
+   finish of the current segment publishes.
+3. *Before every further division round.* It counts the test, the next division and the held finish. A round that
+   does not fit is not started, the step is finished from the current segment, and the later crossing is caught by
+   the start check of the next step.
 
-The count is made over the issue occupancy of the array, as the model makes it, and not by a constant per shape.
-Groups of the segment before (the bend and carry of its carried monitors, the cycles that a dropped speculation
-used before its decision) can still hold cycles when a pass is checked, and a count from an empty table would then
-be early, so the RTL must count the occupied cycles as well.
+A cut gate event applies at the next boundary when its vector is listed, and the start check of the next step
+settles its diodes, counted like any retry. Only an unlisted vector or the retry limit latches a lane fault.
 
-The first pass of a step is not checked, because nothing else can be published. A step whose first pass and
-speculated finish do not fit its cycles started too late, publishes after its deadline and is counted in
-``OUTPUT_LATE``. The no-event step of the capacity table gives the largest start offset that still fits,
-``89 - idle``, which is 30 cycles on full_size and 13 at 13 states with every row extended.
+The architecture has the check before a pass reserve one division ahead of the finish. In the lean lane the
+division never precedes a finish, because the held finish is formed before the decision and a diode event is
+checked at its decision with its division counted, so the pass reserves none. Reserving it anyway
+(``--reserve-division``) costs the full-size gate event and one gate event on every test network and adds
+nothing to the exactness, which the sweep shows in both ways.
+
+The first pass of a step is not checked, because nothing else can be published. A step whose first pass and held
+finish do not fit started too late, publishes after its deadline and is counted in ``OUTPUT_LATE``. The no-event
+step of the capacity table gives the largest start offset that still fits, ``89 - idle``, which is 47 cycles at
+full size without optional rows and 16 with every optional row.
 
 ``lane_capacity --sweep`` runs 67,860 scripted steps over 13 state counts, three source counts, five monitor
-counts, two extension counts and three start offsets (0, 7 and 24), with 17 fixed and 12 random scripts each
-(gate, diode and pair events), with and without a flip at the step start. No step publishes after its deadline,
-and 232 start too late (a start offset of 24 with large shapes or an extension round). With
-``--no-budget-check`` 52,363 publish late, which shows that the sweep fails when the check is missing.
-
-Coefficient store
-~~~~~~~~~~~~~~~~~
-
-Every multiplier keeps its own DP16KD of 1024 words of 18 bits, 24 EBRs for the lane, and all of them are read
-at one address. The generator emits every sparse row as a list of terms (coefficient, operand index, extension)
-with one shift, every set with the identity and refresh interval of each monitor row, and every extended STATE row
-with its extension words. The image packs them as follows.
-
-1. A set takes ``H + D ceil(w / 2) + R ceil((n + m) / 2)`` words at the same base address in every memory, where
-   ``H = 4`` header words, ``D`` counts the dense and extension rounds (one word more each at 13 states), and
-   ``R`` counts the slope, fresh, change and output rounds of the set.
-2. Word ``i`` of a round in memory ``2q + b`` holds the coefficient that the row on pair ``q`` applies to column
-   ``2i + b`` of the round's operand vector, and zero when that row has no term there. The operand index of a term
-   names ``x[j]`` as ``j`` and ``u[j]`` as ``16 + j``, and its column is ``m + j`` or ``j`` in the vectors of the
-   Rounds table. A change row uses the same index with ``dx`` for ``x`` and ``du`` for ``u``.
-3. A fresh row on the pairs ``3p`` to ``3p + 2`` of its round places ``c`` in the memories of the first two pairs
-   and the extension ``e`` in the memories of the third. The extension words of an extended STATE row sit on their
-   own pair in the dense or extension round, at the columns of the row's main words.
-4. The first two header words of memory ``2q`` hold the shifts of the rows on pair ``q``, three 5-bit fields a
-   word, in the order dense, slope, fresh, change, output. The last header word of memories 0 to 3 holds monitors
-   ``3j`` to ``3j + 2`` of the set (a live bit and the 5-bit row identity of the Solver Lane section, six bits
-   each), that of memories 4 to 7 their refresh intervals ``N`` (six bits each), and that of memory 8 the set's
-   gain ``k``.
-
-A monitor is carried over an event only when it is live in both sets with the same identity, and it is formed
-fresh otherwise. The generator's identities change wherever a row changes (on bridge_rc an off diode keeps its
-voltage form but changes its row between sets 1 and 2), so two bits of live and form would not tell the rows
-apart. The sets held by the 24 EBRs are ``min(32, floor(1024 / words))``, listed with the capacity table. A set of
-12 states, 4 sources and 12 live monitors with every STATE row extended takes 72 words, so 14 sets fit, and the
-full_size network (8 live monitors) takes 64 words and 16 sets. Without extension the same shapes take 62 and 54
-words. The test networks take 8 to 15 words, so every one of their 32 sets fits. The topology table keeps its 2
-EBRs and the state snapshots their one, 27 in all. The row identities, intervals and shifts live in the set
-headers, so they need no EBR of their own.
-
-13-state issue scheme
-~~~~~~~~~~~~~~~~~~~~~
-
-At 13 states the dense round has 21 columns, 11 cycles on the two buses, and the thirteenth row has no pair left.
-Every pair keeps the two operands it multiplied in its own cycle of the round, and in one more cycle each pair
-multiplies them by its words of row 12, whose products an adder tree sums. The dense round then takes 12 cycles,
-as listed in the following table for ``m = 4``. An extension round repeats the scheme for the extension words.
-
-======  ==================  ===================  ==========================================================
-Cycle   Even bus            Odd bus              Products
-======  ==================  ===================  ==========================================================
-0       ``u(t)[0]``         ``u(t)[1]``          rows 0 to 11 on pairs 0 to 11, pair 0 keeps its operands
-1       ``u(t)[2]``         ``u(t)[3]``          rows 0 to 11, pair 1 keeps its operands
-2       ``du[0]``           ``du[1]``            rows 0 to 11, pair 2 keeps its operands
-3       ``du[2]``           ``du[3]``            rows 0 to 11, pair 3 keeps its operands
-4 to 9  ``x[0]`` to         ``x[1]`` to          rows 0 to 11, pairs 4 to 9 keep their operands
-        ``x[10]``           ``x[11]``
-10      ``x[12]``           none                 rows 0 to 11, pair 10 keeps its operand
-11      none                none                 row 12 on pairs 0 to 10 from the kept operands
-======  ==================  ===================  ==========================================================
-
-The slope rows take two slope rounds (12 and 1), the rollback takes a fourth issue cycle for the 52 products of
-``dx f`` and ``ec g`` and its states are usable a cycle later. A 13-state set takes 79 words (12 sets) without
-extension and 91 words (11 sets) with every row extended, in the same 24 EBRs, and no multiplier is added. Its
-no-event step takes 63 of 89 cycles without extension and 76 with it, and it resolves no event (capacity table,
-row update).
+counts, two extension counts and three start offsets (0, 7 and 24), with 17 fixed and 12 random scripts each (gate,
+diode and pair events, up to four divisions, up to five retries), with and without a flip at the step start. No
+step publishes after its deadline, and 1,914 start too late. The same holds with ``--optional``, ``--no-speculate``,
+``--no-hold-finish`` and ``--reserve-division``. With ``--no-budget-check`` 54,618 steps publish late, which shows
+that the sweep fails when the check is missing.
 
 Capacity
 ~~~~~~~~
 
-The capacity table is printed by ``build/model/lane_capacity --table`` at commit 2b5d318. Each cell gives the
-events that a step of three scripted events resolves before its budget check cuts it, and in parentheses the
-cycles that the same three events need without a deadline. ``G`` is three gate events, ``D`` three diode events
-and ``GDG`` gate, diode, gate, without and with (``r``) one retry per event. ``d`` is the live monitors, ``c`` the
-monitors whose row identity changes at each event, ``x`` the extended STATE rows and ``Idle`` the publish cycle of
-a step without events. The window is 89 cycles. The synthetic shapes take every STATE row extended, as the
-generator does on full_size, and four changed monitors. The test networks take the largest live, changed and
-extended counts of one set or one event from the generator's rows (``tools/coefgen.py --sparse-dump``), changed
-counted between sets whose switch positions differ in at most two places, and bridge_rc's diode events are pairs.
-The row twelve_mon is the twelve_monitors network of the Netlist section.
+The capacity tables are printed by ``build/model/lane_capacity --table``, without and with ``--optional``. Each
+cell gives the events that a step of three scripted events resolves before its budget check cuts it, and in
+parentheses the cycles that the same three events need without a deadline. An event is resolved when the first
+consistent pass after it is accepted. ``G`` is three gate events, ``D`` three diode events and ``GDG`` gate, diode,
+gate, without and with (``r``) one retry per event. ``d`` is the live monitors, ``c`` the monitors whose row
+identity changes at each event, ``x`` the extended STATE rows and ``Idle`` the publish cycle of a step without
+events, against a window of 89 cycles and a step that starts at the earliest cycle. The synthetic shapes take four
+changed monitors an event and every STATE row extended. The test networks take the largest live, changed and
+extended counts of one set or one event from the generator's rows (``tools/coefgen.py --sparse-dump``), and
+bridge_rc's diode events are pairs. inverter_rl_dt500 runs the network of inverter_rl.
 
-===========  ==  =  ==  ==  ==  ====  =======  =======  =======  =======  =======  =======  =====  ====
-Shape        n   m  d   c   x   Idle  G        D        GDG      G, r     D, r     GDG, r   Words  Sets
-===========  ==  =  ==  ==  ==  ====  =======  =======  =======  =======  =======  =======  =====  ====
-states       2   4  12  4   2   25    2 (95)   1 (116)  2 (101)  1 (163)  1 (190)  1 (172)  24     32
-states       3   4  12  4   3   32    2 (106)  1 (133)  1 (115)  1 (182)  1 (217)  1 (195)  30     32
-states       4   4  12  4   4   32    2 (106)  1 (133)  1 (115)  1 (182)  1 (217)  1 (195)  30     32
-states       5   4  12  4   5   39    1 (146)  1 (167)  1 (155)  1 (239)  1 (260)  1 (248)  41     24
-states       6   4  12  4   6   39    1 (147)  1 (167)  1 (156)  1 (240)  1 (260)  1 (249)  41     24
-states       7   4  12  4   7   46    0 (172)  0 (199)  0 (181)  0 (292)  0 (319)  0 (301)  50     20
-states       8   4  12  4   8   46    0 (172)  0 (199)  0 (181)  0 (298)  0 (325)  0 (307)  50     20
-states       9   4  12  4   9   54    0 (220)  0 (239)  0 (229)  0 (358)  0 (377)  0 (367)  64     16
-states       10  4  12  4   10  54    0 (221)  0 (239)  0 (230)  0 (359)  0 (377)  0 (368)  64     16
-states       11  4  12  4   11  59    0 (245)  0 (263)  0 (254)  0 (395)  0 (413)  0 (404)  72     14
-states       12  4  12  4   12  59    0 (255)  0 (261)  0 (258)  0 (420)  0 (420)  0 (420)  72     14
-update       13  4  12  4   13  76    0 (324)  0 (330)  0 (327)  0 (510)  0 (510)  0 (510)  91     11
-full, x 0    12  4  12  4   0   48    0 (214)  0 (220)  0 (217)  0 (349)  0 (349)  0 (349)  62     16
-full, d 4    12  4  4   4   12  59    0 (231)  0 (231)  0 (231)  0 (384)  0 (384)  0 (384)  56     18
-full, c 1    12  4  12  1   12  59    0 (255)  0 (261)  0 (258)  0 (420)  0 (420)  0 (420)  72     14
-full, c 12   12  4  12  12  12  59    0 (279)  0 (279)  0 (279)  0 (432)  0 (432)  0 (432)  72     14
-full, m 1    12  1  12  4   12  54    0 (220)  0 (226)  0 (223)  0 (358)  0 (358)  0 (358)  60     17
-n 8, d 8     8   4  8   4   8   45    0 (168)  0 (195)  0 (177)  0 (291)  0 (318)  0 (300)  44     23
-n 4, d 4     4   2  4   2   4   25    2 (90)   2 (100)  2 (94)   1 (153)  1 (163)  1 (157)  17     32
-buck_dcm     2   1  1   1   2   22    3 (65)   3 (82)   3 (71)   2 (110)  2 (127)  2 (116)  8      32
-bridge_rc    2   1  4   4   2   23    3 (71)   2 (95)   3 (79)   2 (122)  1 (146)  2 (130)  10     32
-inverter_rl  2   4  4   4   2   25    3 (79)   2 (97)   3 (85)   2 (142)  1 (160)  1 (148)  15     32
-full_size    12  4  8   8   12  59    0 (255)  0 (255)  0 (255)  0 (408)  0 (408)  0 (408)  64     16
-twelve_mon   12  4  12  12  12  59    0 (279)  0 (279)  0 (279)  0 (432)  0 (432)  0 (432)  72     14
-===========  ==  =  ==  ==  ==  ====  =======  =======  =======  =======  =======  =======  =====  ====
+The capacity without the optional rows is listed in the following table.
 
-The test networks resolve three gate events each, three diode events on buck_dcm and two on bridge_rc and
-inverter_rl, and with a retry per event two or one. With 12 live monitors, four of them changed at each event, a
-shape resolves two gate events at 2 to 4 states, one event of any kind at 5 and 6 states, and none from 7 states
-on. The full_size and twelve_monitors networks resolve no event within a step. Measured against the
-specification's three events per step, the revised lane meets it without retries on buck_dcm, meets it for gate
-events and misses one diode event on bridge_rc and inverter_rl, and misses all three at full size and at 13 states.
+=================  ==  =  ==  ==  ==  ====  ========  ========  ========  ========  ========  ========
+Shape              n   m  d   c   x   Idle  G         D         GDG       G, r      D, r      GDG, r
+=================  ==  =  ==  ==  ==  ====  ========  ========  ========  ========  ========  ========
+states             2   4  12  4   2   31    2 (95)    1 (154)   1 (112)   1 (187)   0 (250)   1 (208)
+states             3   4  12  4   3   33    2 (117)   1 (162)   1 (132)   0 (219)   0 (264)   0 (234)
+states             4   4  12  4   4   33    2 (117)   1 (162)   1 (132)   0 (219)   0 (264)   0 (234)
+states             5   4  12  4   5   35    1 (128)   1 (173)   1 (143)   0 (236)   0 (281)   0 (251)
+states             6   4  12  4   6   35    1 (128)   1 (173)   1 (143)   0 (236)   0 (281)   0 (251)
+states             7   4  12  4   7   37    1 (139)   1 (184)   1 (154)   0 (253)   0 (298)   0 (268)
+states             8   4  12  4   8   37    1 (139)   1 (184)   1 (154)   0 (253)   0 (298)   0 (268)
+states             9   4  12  4   9   39    1 (150)   0 (195)   1 (165)   0 (270)   0 (315)   0 (285)
+states             10  4  12  4   10  39    1 (150)   0 (195)   1 (165)   0 (289)   0 (328)   0 (301)
+states             11  4  12  4   11  42    1 (162)   0 (207)   1 (177)   0 (312)   0 (349)   0 (323)
+states             12  4  12  4   12  42    1 (162)   0 (207)   1 (177)   0 (312)   0 (349)   0 (323)
+update             13  4  12  4   13  47    0 (185)   0 (224)   0 (198)   0 (359)   0 (384)   0 (365)
+full, m 1          12  1  12  4   12  41    1 (149)   0 (191)   1 (163)   0 (275)   0 (317)   0 (289)
+full, d 4          12  4  4   4   12  42    1 (159)   0 (195)   1 (171)   0 (297)   0 (333)   0 (309)
+full, d 8          12  4  8   4   12  42    1 (162)   0 (201)   1 (175)   0 (300)   0 (339)   0 (313)
+full, c 1          12  4  12  1   12  42    1 (174)   0 (211)   1 (185)   0 (324)   0 (361)   0 (335)
+full, c 12         12  4  12  12  12  42    0 (215)   0 (249)   0 (224)   0 (357)   0 (397)   0 (369)
+n 8, d 8           8   4  8   4   8   36    1 (132)   1 (177)   1 (147)   0 (240)   0 (285)   0 (255)
+n 4, d 4           4   2  4   2   4   27    3 (85)    1 (125)   2 (99)    1 (157)   1 (197)   1 (171)
+buck_dcm           2   1  1   1   2   24    3 (72)    2 (107)   3 (84)    1 (129)   1 (164)   1 (141)
+bridge_rc          2   1  4   4   2   24    3 (75)    1 (127)   2 (93)    1 (138)   1 (190)   1 (156)
+inverter_rl        2   4  4   4   2   26    3 (80)    1 (125)   2 (96)    1 (158)   1 (201)   1 (173)
+inverter_rl_dt500  2   4  4   4   2   26    3 (80)    1 (125)   2 (96)    1 (158)   1 (201)   1 (173)
+full_size          12  4  8   8   12  42    1 (191)   0 (223)   1 (200)   0 (321)   0 (363)   0 (335)
+twelve_monitors    12  4  12  12  12  42    0 (215)   0 (249)   0 (224)   0 (357)   0 (397)   0 (369)
+=================  ==  =  ==  ==  ==  ====  ========  ========  ========  ========  ========  ========
 
-Array alternatives
-~~~~~~~~~~~~~~~~~~
+The capacity with every optional row (extension words of the ``x`` extended rows, slope rows and a fresh row for
+every live monitor at every event) is listed in the following table.
 
-Three arrangements of the same 24 multipliers and 27 EBRs were modelled against the two-column broadcast with one
-row a slot. With packing (``--packing 2``) two sparse rows of disjoint columns share a slot, which needs a second
-accumulator per pair and a column mask a round in the header. A four-column broadcast (``--columns 4``) splits
-every row over two pairs, or equally over the multipliers as six groups of four, so a round takes half the cycles
-and holds six rows. Both can be combined. The model takes every sparse row to find a disjoint partner, which is
-the best case for packing. The figures are listed in the following table. Idle and the cycles an event adds to it
-come from ``lane_capacity --step`` with ``--window 1000`` on the shapes of the capacity table (``G8`` and ``D8`` on
-full_size, ``P4`` on bridge_rc), and the events from ``lane_capacity --table`` with the same options, summed over
-its 24 shapes.
+=================  ==  =  ==  ==  ==  ====  ========  ========  ========  ========  ========  ========
+Shape              n   m  d   c   x   Idle  G         D         GDG       G, r      D, r      GDG, r
+=================  ==  =  ==  ==  ==  ====  ========  ========  ========  ========  ========  ========
+states             2   4  12  4   2   35    1 (129)   1 (180)   1 (143)   0 (236)   0 (291)   0 (255)
+states             3   4  12  4   3   44    0 (185)   0 (216)   0 (194)   0 (302)   0 (333)   0 (311)
+states             4   4  12  4   4   43    0 (185)   0 (217)   0 (194)   0 (305)   0 (337)   0 (314)
+states             5   4  12  4   5   50    0 (209)   0 (239)   0 (218)   0 (341)   0 (371)   0 (350)
+states             6   4  12  4   6   50    0 (212)   0 (234)   0 (217)   0 (344)   0 (366)   0 (349)
+states             7   4  12  4   7   64    0 (276)   0 (292)   0 (281)   0 (447)   0 (463)   0 (452)
+states             8   4  12  4   8   64    0 (279)   0 (295)   0 (284)   0 (450)   0 (466)   0 (455)
+states             9   4  12  4   9   72    0 (324)   0 (328)   0 (324)   0 (513)   0 (517)   0 (513)
+states             10  4  12  4   10  72    0 (321)   0 (325)   0 (321)   0 (510)   0 (514)   0 (510)
+states             11  4  12  4   11  81    0 (357)   0 (358)   0 (357)   0 (564)   0 (565)   0 (564)
+states             12  4  12  4   12  81    0 (360)   0 (361)   0 (360)   0 (567)   0 (568)   0 (567)
+update             13  4  12  4   13  101   0 (425)   0 (425)   0 (425)   0 (686)   0 (686)   0 (686)
+full, m 1          12  1  12  4   12  70    0 (304)   0 (311)   0 (304)   0 (481)   0 (488)   0 (481)
+full, d 4          12  4  4   4   12  65    0 (296)   0 (296)   0 (296)   0 (455)   0 (455)   0 (455)
+full, d 8          12  4  8   4   12  73    0 (328)   0 (329)   0 (328)   0 (511)   0 (512)   0 (511)
+full, c 1          12  4  12  1   12  81    0 (360)   0 (361)   0 (360)   0 (567)   0 (568)   0 (567)
+full, c 12         12  4  12  12  12  81    0 (360)   0 (361)   0 (360)   0 (567)   0 (568)   0 (567)
+n 8, d 8           8   4  8   4   8   58    0 (255)   0 (271)   0 (260)   0 (408)   0 (424)   0 (413)
+n 4, d 4           4   2  4   2   4   29    2 (119)   1 (151)   1 (128)   1 (194)   0 (226)   1 (203)
+buck_dcm           2   1  1   1   2   25    2 (97)    1 (124)   2 (105)   1 (154)   1 (181)   1 (162)
+bridge_rc          2   1  4   4   2   26    2 (107)   1 (146)   1 (117)   1 (176)   0 (215)   1 (186)
+inverter_rl        2   4  4   4   2   27    2 (115)   1 (151)   1 (125)   1 (193)   0 (229)   1 (203)
+inverter_rl_dt500  2   4  4   4   2   27    2 (115)   1 (151)   1 (125)   1 (193)   0 (229)   1 (203)
+full_size          12  4  8   8   12  73    0 (328)   0 (329)   0 (328)   0 (511)   0 (512)   0 (511)
+twelve_monitors    12  4  12  12  12  81    0 (360)   0 (361)   0 (360)   0 (567)   0 (568)   0 (567)
+=================  ==  =  ==  ==  ==  ====  ========  ========  ========  ========  ========  ========
 
-=========================  ==========  =====  ===========  ============  ====================  =======  ======
-Array                      Extra COMB  Idle   full_size,   twelve_mon,   buck, bridge,         Events,  Taken
-                                              gate, diode  gate, diode   inverter, diode       total
-=========================  ==========  =====  ===========  ============  ====================  =======  ======
-Two columns                0           59     70, 70       78, 78        20, 24, 24            83       yes
-Two columns, packed        1,900       59     57, 57       58, 58        20, 25, 25            82       no
-Four columns               2,200       57     69, 69       77, 77        21, 24, 23            88       no
-Four columns, packed       4,100       46     49, 59       53, 63        21, 23, 25            115      no
-=========================  ==========  =====  ===========  ============  ====================  =======  ======
+Without the optional rows the test networks resolve three gate events each, two diode events on buck_dcm and one on
+bridge_rc and inverter_rl, and two or three of the mixed events. With one retry per event every test network
+resolves one event. At full size the lane resolves one gate event (full_size) and no diode event, and
+twelve_monitors, with twelve fresh rows at its gate event, resolves none. At 13 states no event fits. The optional
+rows lower the capacity of nearly every shape, by one gate event on each test network, and make a 13-state step
+without events miss its window (101 cycles), so the generator must leave them out of every set whose capacity they
+lower, and the accuracy that they buy on bridge_rc (Lane Alternatives section, extended state rows) is then lost.
 
-Packing puts eight fresh rows in a round, which saves a fresh round an event at full size, but the dense, extension,
-slope and change rounds are untouched. The four-column broadcast issues the same products per event, so it only
-shortens the partly filled rounds. Combined they add 32 events over the table, mostly one event of each kind at 7 to
-9 states and at full size without extension words (row full, x 0), and one diode event with a retry on bridge_rc,
-but none on full_size or twelve_monitors, whose STATE rows are all extended. Packing alone loses one mixed event on
-inverter_rl and the four-column broadcast two, because their rounds fall differently against the known times. The
-extra logic is about 1,900 COMB for packing (a second 42-bit accumulator and a mask select per pair), about 2,200
-for the four-column broadcast (two more buses, the adders that join two pair sums, and fresh combines over six
-pairs), and about 4,100 for both. None of them resolves an event on the full-size networks or adds one on buck_dcm
-or inverter_rl, and each takes the lane further from its 7,000 COMB budget, so the two-column broadcast stays.
+The aims of the Grassbird HIL Architecture are met as listed in the following table.
 
-Limit at full size
-~~~~~~~~~~~~~~~~~~
+=====================================  ===================================================  ========
+Aim                                    Figure                                               State
+=====================================  ===================================================  ========
+Three events of the specification      three gate events on the test networks and three     missed
+per step, each with its retries        mixed on buck_dcm, none with a retry per event
+Three events of any kind on the test   three gate events on each, diode events 2 on         missed
+networks                               buck_dcm, 1 on bridge_rc and inverter_rl
+One gate event every step at full      full_size at the earliest start (89 of 89 cycles),   missed
+size                                   none from a start offset of 1, none on
+                                       twelve_monitors (97 cycles)
+A diode event at full size where the   none, 103 cycles with eight fresh rows, 91 with      missed
+chain can be shortened                 every monitor carried
+=====================================  ===================================================  ========
 
-A full-size diode event on the two-column broadcast issues the dense round (10 cycles), the extension round (10),
-the change round (8), the slope round (8), two fresh rounds for the eight changed monitors of full_size (16) and the
-rollback (3), 55 issue cycles before any latency. The first pass issues 36 of them and the finish 11 more, so a
-step with one event already issues ``36 + 55 + 11 = 102`` cycles against 89, and three events need 212. On the
-four-column packed array the dense and extension rounds take 20 cycles, the change, slope and fresh rounds 4, 4 and
-8, and the rollback 3, which is 39 an event, and the first pass and finish take 35, so one event issues in 74
-cycles, which the latencies of the stage table then push past 89, and three events need 152. The issue count alone
-therefore rules out three events at full size on every arrangement of 24 multipliers that was modelled. The
-extension round is the largest single term (10 cycles an event), followed by the fresh rounds of the changed
-monitors. A full-size shape without extension words (row full, x 0) idles in 48 cycles and still resolves no event
-on the two-column broadcast, and the four-column packed array resolves one event there.
+Limits
+~~~~~~
 
-Resources
-~~~~~~~~~
+The schedule of one full-size gate event (``lane_capacity --step G8 --n 12 --m 4 --live 8``) is listed in the
+following table, in the order of the first issue cycle. For the judgement the cycles are those of its compares.
 
-The resources of the revised lane were estimated stage by stage from ECP5 primitives. An adder or compare costs one
-TRELLIS_COMB a bit (a CCU2C holds two bits), a ``k``-input select ``k - 1`` LUT4 a bit with ``-nowidelut``, and a
-DPR16X4 six. Some blocks were written for the estimate and run alone through yosys 0.69 ``synth_ecp5 -nowidelut``.
-The row shifter (407 COMB) and the radix-16 divider step (552) are taken from those runs, and a 41-bit accumulator
-with clear (83) agrees with the count. A monitor judgement block came out at 227 COMB against the 110 counted for
-it, so the monitor units may be larger than listed. The blocks are not in the repository, and no part of the revised
-lane was synthesized. The estimate is listed in the following table against the lane budget.
+=============  =======  =====  ====  ======
+Stage          Segment  First  Last  Usable
+=============  =======  =====  ====  ======
+dense          0        1      10    18
+change         0        15     22    33
+finish         0        23     23    29
+spec rollback  0        24     25    31
+output         0        26     33    42
+scrub          0        26     33    44
+judge          0        30     33    36
+test           0        34     34    40
+end carry      0        35     35    41
+dense          1        36     45    53
+decision       0        40     40    40
+fresh 1        1        46     53    63
+change         1        54     61    72
+fresh 2        1        62     69    79
+judge          1        69     79    82
+finish         1        70     70    76
+end carry      1        71     71    77
+output         1        73     80    89
+scrub          1        73     80    91
+test           1        81     81    87
+decision       1        87     87    87
+publish        1        89     89    89
+=============  =======  =====  ====  ======
+
+The array issues in 76 of the 81 cycles up to the last test. The first pass takes 18 cycles (dense and change
+rounds), the held finish of the first segment 9, the event 36 (rollback 2, dense 10, two fresh rounds 16, change 8),
+the new segment's finish 9, and the tests and end carries 4. The array work is therefore the limit of a full-size
+gate event, and its two fresh rounds are the largest part that the set decides. The test of the first pass waits
+for the output round of the held finish (cycles 26 to 33), and the decision of the gate pass waits for the change
+round and the last fresh round. A start offset of one cycle leaves the step one cycle short.
+
+A full-size diode event cannot start its rollback before its division ends, 10 cycles after the judgement of the
+first pass (cycle 45 against 24 for the gate event), and the cycles in which a gate event runs its speculated pass
+stay idle. The step then publishes in cycle 103 with eight changed monitors, and in cycle 91
+when every monitor keeps its row identity and is carried, which is the most that forming the successor's fresh
+values ahead could save. Every diode event of the test networks pays the same chain of row latency, judgement,
+division and local latency, 27 cycles on buck_dcm, which allows two diode events there. The tie test of a pair on
+bridge_rc and the fresh rows of four changed monitors on inverter_rl add to it, which allows one.
+
+The effect of shorter stages is listed in the following table. The divider of 5 cycles (radix 16) and the row
+path of 7 cycles (memory output straight into the operand register) are the estimates of attempt 2 in the Lane
+Alternatives section at the 90 MHz solve clock, and neither was synthesized, so they are not the model's costs.
+The columns give the diode events of the capacity table, the largest start offset at which the full_size gate
+event fits, and the publish cycle of a full-size diode event without a deadline, with eight changed monitors and
+with none.
+
+==========================  ========  =========  ===========  ============  =============  ============
+Costs                       buck_dcm  bridge_rc  inverter_rl  full_size G,  full_size D,   full_size D,
+                            D         D          D            offset        c = 8          c = 0
+==========================  ========  =========  ===========  ============  =============  ============
+present lane                2         1          1            0             103            91
+divide 5                    2         2          2            0             99             87
+row latency 7               2         2          2            2             100            87
+divide 5, row latency 7     2         2          2            2             96             83
+==========================  ========  =========  ===========  ============  =============  ============
+
+Even with both estimates the test networks miss their third diode event and a full-size diode event fits only when
+no monitor needs a fresh row, so the three-event requirement stays missed with this arithmetic.
+
+Area
+~~~~
+
+The blocks of the lean lane are to be synthesized alone before its RTL is written, and the figures go into the
+following table. None has been synthesized yet, so the table holds no figure.
 
 ===============================================  =====  ==========  ==========  =====  ======
-Stage                                            Count  COMB each   COMB        EBR    MULT18
+Block                                            Count  COMB each   COMB        EBR    MULT18
 ===============================================  =====  ==========  ==========  =====  ======
-Multipliers and coefficient memories             24     --          --          24     24
-Operand selects (5 and 4 inputs, 18 bits)        24     126         3,024       --     --
-Pair accumulators (three inputs, 42 bits)        12     126         1,512       --     --
-Row shifters                                     4      407         1,628       --     --
-``ec = dx - s`` behind the shifters              4      37          148         --     --
-Rollback and finish adders                       12     154         1,848       --     --
-Monitor units (judgement, tests, carry)          12     360         4,320       --     --
-Fresh combine                                    4      116         464         --     --
-Winner select and divider                        1      1,344       1,344       --     --
-Buses (rotating vectors, select, forms)          2      750         1,500       --     --
-Source values ``u(t)``                           4      36          144         --     --
-Sequencer, occupancy and budget check, hints,    1      2,000       2,000       2      --
-topology table, records
-Row identities, refresh ages, request hold-off   1      100         100         --     --
-Register port and counters                       1      700         700         --     --
-State snapshots                                  1      --          --          1      --
-Total                                                               18,732      27     24
+Pair accumulator with operand selects            12     --          --          --     --
+Row shifter                                      2      --          --          --     --
+Judgement unit                                   1      --          --          --     --
+Divider                                          1      --          --          --     --
+Buses                                            2      --          --          --     --
+Sequencer core                                   1      --          --          --     --
+Register port                                    1      --          --          --     --
+Record buffer                                    1      --          --          --     --
+Rest                                             --     --          --          --     --
+Total                                                               --          27     24
 Budget                                                              7,000       27     24
 ===============================================  =====  ==========  ==========  =====  ======
 
-The lane keeps its 24 multipliers and 27 EBRs, but its logic is about 2.7 times the budget, and six lanes would
-need about 112,000 COMB of the 83,640 of the device. The largest parts are the twelve monitor units (4,320), the
-operand selects (3,024), the sequencer (2,000) and the rollback adders (1,848), which are the parallel parts that
-the architecture asks for (every monitor judged at once, every state rolled back at once, every multiplier able
-to take a local operand). Sharing a monitor unit among three monitors and a rollback adder among two states would
-save about 3,800 COMB and cost about two cycles a judgement and one a rollback, which the model can count
-(``judge``, ``rollback_tail``) but which has not been run, and the lane would still be about twice the budget.
-The 13-state update adds a rollback adder, a row register, the kept operands with their selects and the adder tree
-of row 12, about 1,000 COMB (5 %), and no EBR or multiplier.
+The multipliers and the 24 coefficient memories are DSP and EBR primitives, and the topology table (2 EBRs) and the
+state snapshots (1) keep their own memories. The second bank of row registers and the held outputs are flip-flops
+(about 1,000 a lane), and the operand selects grow by the bank select.
 
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The schedule model, its runner and its tests were run (``tests/test_lane_schedule.py``, which builds the runner and
-checks hand-computed steps, every check seen to fail on a wrong value, the deadline sweep, and that the capacity
-table above is the one the runner prints). The revised bit-exact model, the RTL, synthesis and timing of the
-revised lane do not exist, so the latencies of the stage table are design values, the resource figures are
-estimates, and the drift bound is derived and not measured. The generator does not yet report the gain ``k``, the
-drift ``e`` or the refresh interval of a monitor, so only the buck_dcm figures above were worked by hand. The
-model takes records as known at the step start and a gate record as a known time for speculation, does not model
-record overflow, shoot-through records or invalid vectors, and counts a consumed event like an accepted one. It
-takes every changed monitor into the earliest fresh slots and, with packing, every sparse row to a disjoint
-partner. It takes the start judgement of the step before from an idle step of the same shape. The source engine is
-assumed to answer in the cycle after the request, and the hold-off of a request that follows the one before by
-fewer than 86 cycles was not run against the engine.
+The schedule model, its runner and its tests were run (``tests/test_lane_schedule.py``, which checks a step worked
+by hand, the stage costs, the layout, capacity and shorter-stage tables and the schedule above against the runner,
+each check seen to fail on a changed cost or a changed cell, and the deadline sweep). The bit-exact model, the RTL,
+synthesis and timing of the lean lane do not exist, so every cost is a design value taken from the present lane,
+and the area table is empty. The model takes records as known at the step start, does not model record overflow,
+shoot-through records or invalid vectors, and counts a consumed event like an accepted one. It takes the changed
+monitors of an event into the earliest fresh slots, the start check from an idle step of the same shape, and the
+source engine as answering in the cycle after the request. Its list scheduling gives the array to the group that is
+ready first and does not search for a better order, so a shorter stage can occasionally give a later publish.
