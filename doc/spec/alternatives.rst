@@ -359,7 +359,8 @@ twelve_mon   12  4  12  12  12  59    0 (279)  0 (279)  0 (279)  0 (432)  0 (432
 The test networks resolved three gate events each, three diode events on buck_dcm and two on bridge_rc and
 inverter_rl, and the full_size and twelve_monitors networks resolved no event. A full-size diode event issued the
 dense round (10 cycles), the extension round (10), the change round (8), the slope round (8), two fresh rounds (16)
-and the rollback (3), 55 issue cycles before any latency, so one event needed ``36 + 55 + 11 = 102`` cycles.
+and the rollback (3), 55 issue cycles before any latency. With 36 issue cycles for the first pass and 11 for the
+finish, a step with one such event issued ``36 + 55 + 11 = 102`` cycles against 89.
 
 Revised lane arrays
 ~~~~~~~~~~~~~~~~~~~

@@ -433,8 +433,8 @@ Field                Value  Stage
                             ``-|y0| 2**16``, so its sign is usable as any local result
 ``pick``             1      lowest crossing monitor selected into the divider
 ``divide``           9      the present lane's divider, nine cycles from its load to its quotient
-``lookup``           3      new vector through the hints, then the topology table with registered output, as the
-                            present lane's retry that issues in ``D + 3``
+``lookup``           3      new vector through the hints in their per-transistor registers, then the topology
+                            table with registered output, as the present lane's retry that issues in ``D + 3``
 ``weight_latency``   6      ``g = round16(f (65536 - f))`` of a curved rollback, a local product
 ``window``           89     cycles from the step start to the latest publish
 ``token``            11     first cycle in which the first decision may be made
@@ -559,8 +559,10 @@ The finish of every segment is formed ahead, from the cycle in which its ``dx`` 
 later segment is accepted. It serves three ways. It publishes when the pass shows no event, it publishes when an
 event of the pass does not fit, and it is the fallback when a later pass is inconsistent and the step is cut. The
 end state goes into the snapshot bank of the next step and the outputs into a holding register, so a cut after an
-inconsistent pass publishes one cycle after its decision. Without the held finish a pass must reserve its own
-fallback finish, about 17 cycles at full size, and the full-size gate event no longer fits (``--no-hold-finish``).
+inconsistent pass publishes one cycle after its decision. The finish of a pass that is not yet decided is kept
+beside the held one, in the other half of that bank and a second output register, and replaces it when the pass is
+accepted. Without the held finish a pass must reserve its own fallback finish, about 17 cycles at full size, and
+the full-size gate event no longer fits (``--no-hold-finish``).
 
 Speculation
 ~~~~~~~~~~~
@@ -770,11 +772,13 @@ publish        1        89     89    89
 =============  =======  =====  ====  ======
 
 The array issues in 76 of the 81 cycles up to the last test. The first pass takes 18 cycles (dense and change
-rounds), the held finish of the first segment 9, the event 36 (rollback 2, dense 10, two fresh rounds 16, change 8),
-the new segment's finish 9, and the tests and end carries 4. The array work is therefore the limit of a full-size
-gate event, and its two fresh rounds are the largest part that the set decides. The test of the first pass waits
-for the output round of the held finish (cycles 26 to 33), and the decision of the gate pass waits for the change
-round and the last fresh round. A start offset of one cycle leaves the step one cycle short.
+rounds), the held finish of the first segment 9, the event 36 (rollback 2, dense 10, two fresh rounds 16, change
+8), the new segment's finish 9, and the tests and end carries 4. The array work is therefore the limit of a
+full-size gate event, and its two fresh rounds are the largest part that the set decides. The test of the first
+pass waits for the output round of the held finish (cycles 26 to 33), and the decision of the gate pass waits for
+the change round and the last fresh round. A start offset of one cycle leaves the step one cycle short. The
+estimate of 73 cycles for this event in the Grassbird HIL Architecture leaves out the held finish of the first
+segment and the latencies between the rounds, the decision and the outputs.
 
 A full-size diode event cannot start its rollback before its division ends, 10 cycles after the judgement of the
 first pass (cycle 45 against 24 for the gate event), and the cycles in which a gate event runs its speculated pass
@@ -827,8 +831,8 @@ Budget                                                              7,000       
 ===============================================  =====  ==========  ==========  =====  ======
 
 The multipliers and the 24 coefficient memories are DSP and EBR primitives, and the topology table (2 EBRs) and the
-state snapshots (1) keep their own memories. The second bank of row registers and the held outputs are flip-flops
-(about 1,000 a lane), and the operand selects grow by the bank select.
+state snapshots (1) keep their own memories. The second bank of row registers and the two output registers of the
+held finish are flip-flops (about 1,150 a lane), and the operand selects grow by the bank select.
 
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
