@@ -357,10 +357,12 @@ void print_lean_row(const Row& row, const LeanCosts& costs)
 // (tools/coefgen.py --sparse-dump), and bridge_rc's diodes switch in pairs.
 void print_lean_table(const LeanCosts& costs)
 {
-    const bool optional = costs.extension_words || costs.slope_rows || costs.fresh_unchanged;
-    std::printf("lean window %d token %d shifters %d rows %s%s%s\n", costs.window, costs.token, costs.shifters,
-                optional ? "" : "plain", costs.extension_words ? " extension" : "",
-                std::string(costs.slope_rows ? " slope" : "").append(costs.fresh_unchanged ? " fresh" : "").c_str());
+    std::string rows_added;
+    if (costs.extension_words) rows_added += " extension";
+    if (costs.slope_rows) rows_added += " slope";
+    if (costs.fresh_unchanged) rows_added += " fresh";
+    std::printf("lean window %d token %d shifters %d rows%s\n", costs.window, costs.token, costs.shifters,
+                rows_added.empty() ? " plain" : rows_added.c_str());
     std::printf("%-18s %3s %3s %3s %3s %3s %5s", "shape", "n", "m", "d", "c", "x", "idle");
     for (const char* retry : {"", "+r"})
         for (const char* kind : {"G", "D", "GDG"}) std::printf("  %-6s", (std::string(kind) + retry).c_str());
