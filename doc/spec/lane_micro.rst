@@ -402,15 +402,16 @@ Sequencer               round program of the set, issue table and budget check, 
 
 No unit is built once per monitor or once per state beyond the pairs. The rollback, the finish, the carry of a
 monitor and the known-time test are local product groups. Each selects the fraction or the known time on one
-multiplier input and the pair's own row register on the other, and each takes one issue cycle of the array in
-which no round can run, because it uses the pair accumulators.
+multiplier input and the pair's own row register on the other, and each takes issue cycles of the array in which
+no round can run, because it uses the pair accumulators.
 
 Stage costs
 ~~~~~~~~~~~
 
-Every cost is taken from the registered pipeline of the present lane, which meets its 120 MHz unit target, a
-third above the solve clock, so the lean lane can be held to the same target. The costs are listed in the
-following table. A result that is usable in cycle ``k`` is in a register read in that cycle.
+Every latency is taken from the registered pipeline of the present lane, which meets its 120 MHz unit target, a
+third above the solve clock, so the lean lane can be held to the same target. The window and the token follow
+from the Step deadline of the I/O Timing section (Start of a step and the window below). The costs are listed in
+the following table. A result that is usable in cycle ``k`` is in a register read in that cycle.
 
 ===================  =====  =================================================================================
 Field                Value  Stage
