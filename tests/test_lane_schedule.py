@@ -892,3 +892,26 @@ def test_full_size_diode_event(script):
 def test_twelve_monitors_gate_event(script):
     _, summary = lean_step(script, 12, 4, 12)
     assert summary["events"] == 1, summary
+
+
+# ----------------------------------------------------------------------------
+# Division rounds at the exact boundary
+# ----------------------------------------------------------------------------
+# Four divisions in one pass of a buck shape with two live monitors. At a start offset of 19 the third settle
+# round ends the step exactly at its deadline, and at 20 it is not started. At 14 the closing confirm test fits
+# exactly, and at 15 it is not started. Each step publishes in time, and without the check both publish late.
+@pytest.mark.parametrize("offset, settles, confirms, exact", [(19, 3, 0, True), (20, 2, 0, False),
+                                                              (14, 3, 1, True), (15, 3, 0, False)])
+def test_division_round_at_the_exact_boundary(offset, settles, confirms, exact):
+    result = lean_step_any("--step", "D1/0/4", "--n", 2, "--m", 1, "--live", 2, "--offset", offset)
+    names = [line.split()[2] for line in result.stdout.splitlines() if line.startswith("stage ")]
+    _, summary = lean_step("D1/0/4", 2, 1, 2, "--offset", offset)
+    assert (names.count("settle"), names.count("confirm")) == (settles, confirms), names
+    assert summary["publish"] <= summary["deadline"], summary
+    assert (summary["publish"] == summary["deadline"]) == exact, summary
+
+
+@pytest.mark.parametrize("offset", [15, 20])
+def test_division_round_is_late_without_the_check(offset):
+    _, summary = lean_step("D1/0/4", 2, 1, 2, "--offset", offset, "--no-budget-check", expect=1)
+    assert summary["publish"] > summary["deadline"], summary

@@ -636,6 +636,12 @@ step publishes after its deadline, and 1,914 start too late. The same holds with
 ``--no-hold-finish`` and ``--reserve-division``. With ``--no-budget-check`` 54,618 steps publish late, which shows
 that the sweep fails when the check is missing.
 
+The check before a division round is seen at its exact boundary on the buck shape with two live monitors and four
+divisions in one pass (``lane_capacity --step D1/0/4 --n 2 --m 1 --live 2``). At a start offset of 19 the third
+settle round ends the step in its last cycle, and at 20 it is not started and the step publishes 14 cycles early.
+At 14 the closing test of the winner fits exactly, and at 15 it is not started. Without the check both of the later
+steps publish in cycle 100.
+
 Capacity
 ~~~~~~~~
 
