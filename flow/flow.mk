@@ -22,7 +22,7 @@ FLOW_NETLIST := $(FLOW_BUILD)/$(FLOW_TOP).json
 FLOW_SEEDDIR := $(FLOW_BUILD)/seed$(FLOW_SEED)
 FLOW_CLOCKS  := --expect clk_solve=90 --expect clk_sample=150 --expect clk_mem=100 --expect usb_clk=60
 
-.PHONY: synth pack pins place place-picture congestion pnr timing bitstream pnr-seeds route-once flow-force
+.PHONY: synth pack pins place place-picture congestion pnr timing bitstream pnr-seeds route-once crossings flow-force
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -152,7 +152,7 @@ $(FLOW_SEEDDIR)/timing.txt: $(FLOW_SEEDDIR)/$(FLOW_TOP).config
 	@cat $@
 
 pnr: $(FLOW_SEEDDIR)/$(FLOW_TOP).config
-timing: $(FLOW_SEEDDIR)/timing.txt
+timing: $(FLOW_SEEDDIR)/timing.txt $(FLOW_SEEDDIR)/crossings.txt
 
 pnr-seeds:
 	for seed in $(FLOW_SEEDS); do $(MAKE) -f flow/flow.mk timing FLOW_SEED=$$seed || status=1; done; exit $${status:-0}
@@ -197,7 +197,32 @@ $(FLOW_ROUTEDIR)/$(FLOW_TOP).bit: $(FLOW_ROUTEDIR)/timing.txt
 $(FLOW_ROUTEDIR)/placement.png: $(FLOW_ROUTEDIR)/timing.txt
 	python3 tools/placement_png.py $(FLOW_ROUTEDIR)/routed.json $@
 
-route-once: $(FLOW_ROUTEDIR)/$(FLOW_TOP).bit $(FLOW_ROUTEDIR)/placement.png
+route-once: $(FLOW_ROUTEDIR)/$(FLOW_TOP).bit $(FLOW_ROUTEDIR)/placement.png $(FLOW_ROUTEDIR)/crossings.txt
+
+# ----------------------------------------------------------------------------
+# Clock crossings of a routed image
+# ----------------------------------------------------------------------------
+# nextpnr ignores false paths, so it times a crossing as an ordinary path or
+# not at all. The routed design is loaded again to write its delays, and
+# every crossing of flow/crossings.csv is measured from them against its
+# bound. Per-lane counts take the lane count of the top level that was built.
+FLOW_LIST  ?= flow/crossings.csv
+FLOW_LANES ?= $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' $(filter %grassbird_top.sv,$(FLOW_SOURCES)))
+
+.PRECIOUS: $(FLOW_BUILD)/%/routed.sdf
+
+$(FLOW_BUILD)/%/routed.sdf: $(FLOW_BUILD)/%/$(FLOW_TOP).config
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(@D)/routed.json --lpf $(FLOW_LPF) --no-place --no-route \
+	    --threads 1 --sdf $@.tmp --log $(@D)/sdf.log --quiet
+	mv $@.tmp $@
+
+$(FLOW_BUILD)/%/crossings.txt: $(FLOW_BUILD)/%/routed.sdf $(FLOW_LIST) tools/crossing_report.py
+	python3 tools/crossing_report.py $< --list $(FLOW_LIST) --netlist $(FLOW_NETLIST) --lanes $(FLOW_LANES) \
+	    --report $(@D)/report.json > $@.tmp || (cat $@.tmp; rm -f $@.tmp; false)
+	mv $@.tmp $@
+	@cat $@
+
+crossings: $(FLOW_ROUTEDIR)/crossings.txt
 
 # ----------------------------------------------------------------------------
 # Bitstream

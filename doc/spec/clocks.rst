@@ -187,29 +187,90 @@ Block                      Clock     Fmax      LUT4    FF     Largest crossing d
 Clock crossings
 ---------------
 
-The crossings of the image are listed in the following table, which each unit extends as it is built.
-Because nextpnr does not honour false-path constraints, every crossing is checked in the routed report,
-where its largest delay must not exceed the shorter period of its two clocks.
+The crossings of the image are listed in the following table. It is printed by ``tools/crossing_report.py
+--table`` from the crossing list of the flow (``flow/crossings.csv``), which also gives the instance name of
+each synchronizer, and a test keeps the table and the list equal. A source ``pin`` is an input pad, ``pll`` a PLL
+LOCK output, and ``any`` every source of a domain reset. A ``held`` crossing is a register of one domain that the
+other domain reads only while a pulse or an epoch, itself crossing through one of the four blocks, shows the
+register stable. A count per lane is multiplied by the ``LANES`` parameter of the top level that was built.
 
-=================  ====================================  =================  ======================
-From, to           Signals                               Block              Count
-=================  ====================================  =================  ======================
-pin, sample        ``gate_in``                           I/O register and   48
-                                                         second flop
-pin, solve         ``interlock_n``                       ``sync_bit``       1
-sample, solve      edge records and window token         ``async_fifo``     6, one per lane
-sample, mem        window pulse                          ``pulse_sync``     1
-solve, mem         lane outputs to the DAC units         held snapshot,     1
-                                                         ``pulse_sync``
-solve, mem         capture samples                       ``async_fifo``     1
-solve, mem         capture step records                  ``async_fifo`` of  1
-                                                         slots, block RAM
-mem, solve         capture settings epoch (8-bit Gray)   ``sync_bit``       1
-mem, solve         capture channel table and trigger     block RAM read     1
-                   source                                under the epoch
-usb, mem           request bytes                         ``async_fifo``     1
-mem, usb           reply bytes                           ``async_fifo``     1
-mem, each domain   register request and done             ``pulse_sync``     1 pair per unit
-PLL, mem           ``pll_a_lock``, ``pll_b_lock``        ``sync_bit``       2
-any, each domain   reset release                         ``reset_sync``     4
-=================  ====================================  =================  ======================
+================  ====================================================  ================  ============  ===========
+From, to          Signals                                               Block             Count         Bound
+================  ====================================================  ================  ============  ===========
+pin, sample       gate_in                                               ``io_register``   8 per lane    not timed
+pin, solve        interlock_n                                           ``sync_bit``      1             11.111 ns
+pll, mem          pll_a_lock, pll_b_lock                                ``sync_bit``      1             10.000 ns
+sample, solve     edge records and window token                         ``async_fifo``    1 per lane    6.666 ns
+sample, solve     window pulse                                          ``pulse_sync``    1             6.666 ns
+sample, mem       window pulse                                          ``pulse_sync``    1             6.666 ns
+sample, solve     window counter live                                   ``sync_bit``      1             6.666 ns
+sample, mem       window counter live                                   ``sync_bit``      1             6.666 ns
+sample, solve     window drop counts under the window pulse             ``held``          1             6.666 ns
+sample, mem       sample reset status register                          ``sync_bit``      1             6.666 ns
+solve, sample     LEG_PAIRS                                             ``sync_bit``      1 per lane    6.666 ns
+solve, mem        lane outputs to the DAC units                         ``held``          4             10.000 ns
+solve, mem        snapshot strobe                                       ``pulse_sync``    1             10.000 ns
+solve, mem        capture samples                                       ``async_fifo``    1             10.000 ns
+solve, mem        capture step slots                                    ``async_fifo``    1             10.000 ns
+solve, mem        capture step records                                  ``block_ram``     1             not timed
+solve, mem        register response                                     ``pulse_sync``    1             10.000 ns
+solve, mem        register read data and status under the response      ``held``          1             10.000 ns
+solve, mem        solve reset status                                    ``sync_bit``      1             10.000 ns
+solve, mem        solve reset status register                           ``sync_bit``      1             10.000 ns
+mem, solve        capture settings epoch (8-bit Gray)                   ``sync_bit``      1             10.000 ns
+mem, solve        capture channel table                                 ``block_ram``     1             not timed
+mem, solve        capture trigger source under the epoch                ``held``          1             10.000 ns
+mem, usb          reply bytes                                           ``async_fifo``    1             10.000 ns
+mem, solve        register request                                      ``pulse_sync``    1             10.000 ns
+mem, solve        register address and write data under the request     ``held``          1             10.000 ns
+usb, mem          request bytes                                         ``async_fifo``    1             10.000 ns
+usb, mem          usb clock heartbeat                                   ``sync_bit``      1             10.000 ns
+any, solve        reset release                                         ``reset_sync``    1             10.000 ns
+any, sample       reset release                                         ``reset_sync``    1             6.666 ns
+any, mem          reset release                                         ``reset_sync``    1             10.000 ns
+any, usb          reset release                                         ``reset_sync``    1             10.000 ns
+any, usb          usb link reset release                                ``reset_sync``    1             10.000 ns
+================  ====================================================  ================  ============  ===========
+
+Routed check
+------------
+
+Every crossing is checked in the routed image, where its largest delay must not exceed the shorter period of its
+two clocks. The bound of a pad or a PLL output is the period of the destination clock, and that of a reset
+release the shorter of the destination and mem periods, because the reset requests come from mem registers.
+nextpnr ignores false-path constraints, so it times a crossing as an ordinary path or, between unrelated clocks,
+not at all, and its report holds only the worst path of each clock pair.
+
+After every route (the ``timing`` and ``route-once`` targets of the flow, and so ``make pnr``, ``make seeds``,
+``make route-once`` and ``make route-standin``) the flow loads the routed design into nextpnr again and writes its
+delays as an SDF file (``routed.sdf``). ``tools/crossing_report.py`` builds the timing graph from it, finds every
+timed flop input whose data starts at a register, pad or PLL output of another domain, and writes
+``crossings.txt`` beside the route. The delay of a path is the clock-to-output time of its source, the logic and
+routing on the way and the setup time of the first flop, each at the largest of nextpnr's three values, as nextpnr
+composes its own critical paths. Each cross-clock path of nextpnr's report must come out of the graph with the
+same delay to within 2 ps. The names of a flop are taken from the synthesized netlist, including those of every
+instance whose equal flops yosys merged into it.
+
+The check fails in the cases given in the following table.
+
+=====================================================================================  ======
+Case                                                                                   Exit
+=====================================================================================  ======
+A flop takes data from another domain and matches no line of the list                   1
+A line finds more or fewer synchronizer instances than its count                       1
+A timed crossing of a line is slower than its bound, or a line without bound is timed  1
+A cross-clock path of nextpnr's report is measured differently                         1
+The SDF file holds a line of unknown form, ends inside a statement or is missing       2
+The list, the netlist or the report cannot be read, or a timed cell has no clock       2
+=====================================================================================  ======
+
+Three kinds of crossing are found and counted but have no routed delay. The storage of an ``async_fifo`` and a
+block RAM with a port in each domain have no timing arc from the write clock to the read data in nextpnr, so
+they rest on the FIFO's pointer synchronizers and on the capture epoch. The gate inputs are captured in I/O cell
+registers, whose pad input is not timed. A pad read by a register of its own synchronous interface (USB FIFO,
+SDRAM, flash) is not a crossing and is only counted, because the interface budgets of I/O Timing cover it.
+
+When a routed design is loaded again, nextpnr does not restore the timing class of its carry cells, so the arcs
+from a carry input can differ by a few tens of picoseconds from those the router used. A crossing path through a
+carry chain would differ by as much, and the comparison with nextpnr's report shows any such difference on the
+worst path of each clock pair.
