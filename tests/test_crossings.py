@@ -1,0 +1,163 @@
+# ============================================================================
+# test_crossings.py  Crossing list and the routed crossing check
+# ============================================================================
+
+import csv
+import json
+import math
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "crossings"
+LIST = ROOT / "flow" / "crossings.csv"
+DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
+COMMON = [f"rtl/common/{name}.sv" for name in ("reset_sync", "sync_bit", "pulse_sync", "async_fifo")]
+
+
+def run(command, timeout=300):
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+
+
+def check(sdf, listing, netlist, report=None):
+    command = [sys.executable, "tools/crossing_report.py", str(sdf), "--list", str(listing),
+               "--netlist", str(netlist)]
+    if report:
+        command += ["--report", str(report)]
+    return run(command)
+
+
+def periods():
+    text = (ROOT / "constraints" / "grassbird.lpf").read_text()
+    found = {}
+    for name, frequency in re.findall(r'FREQUENCY (?:PORT|NET)\s+"(\w+)"\s+([\d.]+) MHZ', text):
+        found[name.removeprefix("clk_").removesuffix("_clk")] = 1000.0 / float(frequency)
+    return found
+
+# ----------------------------------------------------------------------------
+# Crossing list of the image
+# ----------------------------------------------------------------------------
+
+def test_clocks_chapter_table_is_the_list():
+    result = run([sys.executable, "tools/crossing_report.py", "--table", "--list", str(LIST)])
+    assert result.returncode == 0, result.stderr
+    chapter = (ROOT / "doc" / "spec" / "clocks.rst").read_text()
+    assert result.stdout.strip() in chapter, "the Clock crossings table differs from flow/crossings.csv"
+
+
+def test_bounds_are_the_shorter_clock_period():
+    clock = periods()
+    for number, row in enumerate(csv.DictReader(LIST.open()), start=2):
+        if row["block"] in ("block_ram", "io_register"):
+            assert row["bound_ns"] == "-", f"line {number}: a block RAM or I/O register is not timed"
+            continue
+        # Reset requests come from the mem domain's system registers.
+        involved = {row["destination"], "mem" if row["source"] == "any" else row["source"]} & set(clock)
+        bound = math.floor(min(clock[name] for name in involved) * 1000) / 1000
+        assert row["bound_ns"] == f"{bound:.3f}", f"line {number}: bound {row['bound_ns']}, expected {bound:.3f}"
+
+# ----------------------------------------------------------------------------
+# Routed two-clock design
+# ----------------------------------------------------------------------------
+
+@pytest.fixture(scope="module")
+def routed(tmp_path_factory):
+    work = tmp_path_factory.mktemp("two_clocks")
+    netlist, routed_json = work / "two_clocks.json", work / "routed.json"
+    lpf = str(CASES / "two_clocks.lpf")
+    sources = " ".join(COMMON + [str(CASES / "two_clocks.sv")])
+    steps = [
+        ["yosys", "-q", "-p", f"read_slang {sources} --top two_clocks; "
+                              f"synth_ecp5 -nowidelut -top two_clocks -json {netlist}"],
+        ["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--lpf", lpf, "--seed", "1", "--threads", "1",
+         "--report", str(work / "report.json"), "--write", str(routed_json), "--quiet"],
+        ["nextpnr-ecp5", *DEVICE, "--json", str(routed_json), "--lpf", lpf, "--no-place", "--no-route",
+         "--threads", "1", "--sdf", str(work / "routed.sdf"), "--quiet"],
+    ]
+    for step in steps:
+        result = run(step)
+        assert result.returncode == 0, f"{step[0]} failed:\n{result.stderr[-3000:]}"
+    return work
+
+
+def edited_list(tmp_path, change):
+    rows = list(csv.DictReader((CASES / "two_clocks.csv").open()))
+    rows = [row for row in map(change, rows) if row is not None]
+    path = tmp_path / "list.csv"
+    with path.open("w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=list(rows[0]), lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+    return path
+
+
+def test_two_clock_design_passes(routed):
+    result = check(routed / "routed.sdf", CASES / "two_clocks.csv", routed / "two_clocks.json",
+                   routed / "report.json")
+    print(result.stdout)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert ", 0 unlisted," in result.stdout
+    compared = [line for line in result.stdout.splitlines() if re.match(r"(fast|slow) -> ", line)]
+    assert len(compared) == 2 and all(" pass " in line for line in compared), compared
+
+
+def test_missing_crossing_fails(routed):
+    result = check(routed / "routed.sdf", CASES / "two_clocks_missing.csv", routed / "two_clocks.json")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL unlisted slow -> fast crossing at level_sync.stage" in result.stdout
+
+
+def test_listed_crossing_not_found_fails(routed, tmp_path):
+    listing = edited_list(tmp_path, lambda row: {**row, "instance": "level_copy"}
+                          if row["instance"] == "level_sync" else row)
+    result = check(routed / "routed.sdf", listing, routed / "two_clocks.json")
+    assert result.returncode == 1
+    assert "0 of 1 sync_bit instances found" in result.stdout
+
+
+def test_delay_over_bound_fails(routed, tmp_path):
+    listing = edited_list(tmp_path, lambda row: {**row, "bound_ns": "0.500"}
+                          if row["instance"] == "words" else row)
+    result = check(routed / "routed.sdf", listing, routed / "two_clocks.json")
+    assert result.returncode == 1
+    assert re.search(r"FAIL line 4 \(words\): \d+\.\d+ ns over 0\.500", result.stdout), result.stdout
+
+
+def test_cut_report_fails(routed, tmp_path):
+    lines = (routed / "routed.sdf").read_text().splitlines(keepends=True)
+    cut = tmp_path / "cut.sdf"
+    cut.write_text("".join(lines[:len(lines) // 2]))
+    result = check(cut, CASES / "two_clocks.csv", routed / "two_clocks.json")
+    assert result.returncode == 2
+    assert "cut short" in result.stderr
+
+
+def test_unparsed_line_fails(routed, tmp_path):
+    text = (routed / "routed.sdf").read_text().replace("(ABSOLUTE\n", "(ABSOLUTE\n (PATHPULSE A F (1))\n", 1)
+    foreign = tmp_path / "foreign.sdf"
+    foreign.write_text(text)
+    result = check(foreign, CASES / "two_clocks.csv", routed / "two_clocks.json")
+    assert result.returncode == 2
+    assert "unparsed line" in result.stderr
+
+
+def test_missing_report_fails(routed, tmp_path):
+    result = check(routed / "routed.sdf", CASES / "two_clocks.csv", routed / "two_clocks.json",
+                   tmp_path / "report.json")
+    assert result.returncode == 2
+
+
+def test_disagreement_with_nextpnr_fails(routed, tmp_path):
+    report = json.loads((routed / "report.json").read_text())
+    crossing = next(path for path in report["critical_paths"]
+                    if path["from"] != path["to"] and "<async>" not in (path["from"], path["to"]))
+    crossing["path"][1]["delay"] += 0.1
+    altered = tmp_path / "report.json"
+    altered.write_text(json.dumps(report))
+    result = check(routed / "routed.sdf", CASES / "two_clocks.csv", routed / "two_clocks.json", altered)
+    assert result.returncode == 1
+    assert "FAIL nextpnr's worst" in result.stdout
