@@ -64,6 +64,7 @@ FLOW_OPERATORS = {
     "speed_grade": _swap(r"--speed 8", "--speed 6"),
     "package": _swap(r"--package CABGA381", "--package CABGA256"),
     "seed": _swap(r"--seed (\d+)", lambda m: f"--seed {int(m.group(1)) + 1}"),
+    "double_bound": _swap(r",(\d+\.\d+)$", lambda m: f",{float(m.group(1)) * 2:.3f}"),
 }
 
 
