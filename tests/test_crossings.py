@@ -13,6 +13,8 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "tools"))
+import crossing_report  # noqa: E402
 CASES = ROOT / "tests" / "cases" / "crossings"
 LIST = ROOT / "flow" / "crossings.csv"
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
@@ -59,6 +61,53 @@ def test_bounds_are_the_shorter_clock_period():
         involved = {row["destination"], "mem" if row["source"] == "any" else row["source"]} & set(clock)
         bound = math.floor(min(clock[name] for name in involved) * 1000) / 1000
         assert row["bound_ns"] == f"{bound:.3f}", f"line {number}: bound {row['bound_ns']}, expected {bound:.3f}"
+
+def test_flow_checks_crossings_after_every_route(tmp_path):
+    for target in ("timing", "route-once"):
+        result = run(["make", "-n", "-f", "flow/flow.mk", f"FLOW_BUILD={tmp_path}", target])
+        assert result.returncode == 0, result.stderr
+        calls = [line for line in result.stdout.splitlines() if "tools/crossing_report.py" in line]
+        assert calls and "--lanes 6" in calls[0] and "--report" in result.stdout, f"{target}: {calls}"
+
+# ----------------------------------------------------------------------------
+# Judgement on hand-made paths
+# ----------------------------------------------------------------------------
+
+def judged(tmp_path, lines, crossings, names):
+    listing = tmp_path / "list.csv"
+    listing.write_text("source,destination,signals,block,instance,count,per_lane,bound_ns\n" + "".join(lines))
+    return crossing_report.judge(crossing_report.read_list(listing, None), crossings, names)
+
+
+def path(source, destination, cell, delay=1.0, pin="M", kind="register"):
+    return {"source": source, "destination": destination, "cell": cell, "pin": pin, "origin": "x",
+            "delay": delay, "kind": kind}
+
+
+def test_fifo_without_a_pointer_synchronizer_is_not_found(tmp_path):
+    crossings = [path("a", "b", "f.wr_ptr_sync.stage_TRELLIS_FF_Q"),
+                 path("b", "a", "f.rd_ptr_sync.stage_TRELLIS_FF_Q"),
+                 path("a", "b", "f.wr_up_sync.stage_TRELLIS_FF_Q"),
+                 path("b", "a", "f.rd_up_sync.stage_TRELLIS_FF_Q")]
+    line = ["a,b,words,async_fifo,f,1,no,5.000\n"]
+    assert judged(tmp_path, line, crossings, {})[1] == []
+    lines, failures = judged(tmp_path, line, crossings[:3], {})
+    assert any("f has no rd_up_sync" in failure for failure in failures), failures
+    assert any("0 of 1 async_fifo instances found" in failure for failure in failures), failures
+
+
+def test_merged_reset_flop_counts_for_each_instance(tmp_path):
+    names = {"r.chain_TRELLIS_FF_Q": ["rtl/common/reset_sync.sv:15", "r.chain", "s.chain"]}
+    crossings = [path("pin", "a", "r.chain_TRELLIS_FF_Q", pin="LSR", kind="pin")]
+    lines, failures = judged(tmp_path, ["any,a,resets,reset_sync,r|s,2,no,5.000\n"], crossings, names)
+    assert not failures, failures
+
+
+def test_held_crossing_in_the_wrong_direction_is_unlisted(tmp_path):
+    crossings = [path("b", "a", "word_TRELLIS_FF_Q")]
+    lines, failures = judged(tmp_path, ["a,b,held word,held,word,1,no,5.000\n"], crossings, {})
+    assert any(failure.startswith("unlisted b -> a crossing at word_TRELLIS_FF_Q") for failure in failures)
+    assert any("0 of 1 held instances found" in failure for failure in failures)
 
 # ----------------------------------------------------------------------------
 # Routed two-clock design

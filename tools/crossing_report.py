@@ -10,16 +10,24 @@ import re
 import sys
 from collections import defaultdict, deque
 
-# First synchronizer flops of each block, after the instance name
+# First synchronizer flops of each block, after the instance name. An
+# instance counts as found only with the parts its block always keeps,
+# because yosys merges equal reset flops across instances. The acknowledge
+# of a pulse_sync goes when its busy output is not used.
 INDEX = r"(?:\[\d+\])*"
 FIRST_FLOPS = {
     "sync_bit": rf"\.stage{INDEX}",
     "reset_sync": rf"\.chain{INDEX}",
-    "pulse_sync": rf"\.(?:toggle_sync\.stage|ack_sync\.stage|src_reset\.chain|dst_reset\.chain){INDEX}",
-    "async_fifo": rf"\.(?:(?:wr_ptr|rd_ptr|wr_up|rd_up)_sync\.stage|(?:wr|rd)_reset\.chain|rd_data|storage\.\S+){INDEX}",
+    "pulse_sync": rf"\.(?:(?P<part>toggle_sync|ack_sync)\.stage|(?:src|dst)_reset\.chain){INDEX}",
+    "async_fifo": rf"\.(?:(?P<part>(?:wr_ptr|rd_ptr|wr_up|rd_up)_sync)\.stage|(?:wr|rd)_reset\.chain|rd_data"
+                  rf"|storage\.\S+){INDEX}",
     "block_ram": r"\.\S+",
     "held": "",
     "io_register": "",
+}
+PARTS = {
+    "pulse_sync": {"toggle_sync"},
+    "async_fifo": {"wr_ptr_sync", "rd_ptr_sync", "wr_up_sync", "rd_up_sync"},
 }
 # Blocks whose instance holds synchronizers in both directions
 BOTH_WAYS = ("pulse_sync", "async_fifo")
@@ -355,23 +363,24 @@ def row_instances(row, crossing, names):
     wanted = (row["source"], row["destination"])
     if row["block"] == "reset_sync" and row["source"] == "any":
         if crossing["destination"] != row["destination"] or crossing["pin"] != "LSR":
-            return set()
+            return {}
     elif crossing["kind"] in ("pin", "pll"):
         if row["source"] != crossing["kind"] or row["destination"] != crossing["destination"]:
-            return set()
+            return {}
     elif pair != wanted and not (row["block"] in BOTH_WAYS and pair == wanted[::-1]):
-        return set()
-    found = set()
+        return {}
+    found = defaultdict(set)
     for name in crossing_names(crossing, names):
         match = row["regex"].fullmatch(name)
         if match:
-            found.add(match.group(1))
+            found[match.group(1)].add(match.groupdict().get("part"))
     return found
 
 
 def judge(rows, crossings, names):
     failures = []
-    found = {id(row): defaultdict(int) for row in rows}
+    found = {id(row): defaultdict(set) for row in rows}
+    paths = {id(row): 0 for row in rows}
     worst = {id(row): None for row in rows}
     unlisted = []
     interface = 0
@@ -382,8 +391,9 @@ def judge(rows, crossings, names):
             if not instances:
                 continue
             matched = True
-            for instance in instances:
-                found[id(row)][instance] += 1
+            paths[id(row)] += 1
+            for instance, parts in instances.items():
+                found[id(row)][instance] |= parts
             if crossing["delay"] is not None and (worst[id(row)] is None
                                                    or crossing["delay"] > worst[id(row)]["delay"]):
                 worst[id(row)] = crossing
@@ -399,10 +409,14 @@ def judge(rows, crossings, names):
     lines = [f"{'Line':>4}  {'From':<6} {'To':<6} {'Block':<11} {'Found':>7} {'Paths':>6} "
              f"{'Delay ns':>9} {'Bound ns':>9}  {'Result':<6}  Signals"]
     for row in rows:
-        instances = found[id(row)]
-        paths = sum(instances.values())
+        needed = PARTS.get(row["block"], set())
+        instances = [name for name, parts in found[id(row)].items() if needed <= parts]
         path = worst[id(row)]
         result = "pass"
+        for name, parts in sorted(found[id(row)].items()):
+            if not needed <= parts:
+                failures.append(f"line {row['line']} ({row['signals']}): {name} has no "
+                                f"{', '.join(sorted(needed - parts))}")
         if len(instances) != row["expected"]:
             result = "FAIL"
             failures.append(f"line {row['line']} ({row['signals']}): {len(instances)} of {row['expected']} "
@@ -420,7 +434,7 @@ def judge(rows, crossings, names):
         bound_text = "--" if row["bound"] is None else f"{row['bound']:.3f}"
         found_text = f"{len(instances)}/{row['expected']}"
         lines.append(f"{row['line']:>4}  {row['source']:<6} {row['destination']:<6} {row['block']:<11} "
-                     f"{found_text:>7} {paths:>6} {delay_text:>9} {bound_text:>9}  {result:<6}  {row['signals']}")
+                     f"{found_text:>7} {paths[id(row)]:>6} {delay_text:>9} {bound_text:>9}  {result:<6}  {row['signals']}")
     lines += ["", "Worst path of each line"]
     for row in rows:
         path = worst[id(row)]

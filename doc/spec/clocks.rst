@@ -238,8 +238,8 @@ Routed check
 Every crossing is checked in the routed image, where its largest delay must not exceed the shorter period of its
 two clocks. The bound of a pad or a PLL output is the period of the destination clock, and that of a reset
 release the shorter of the destination and mem periods, because the reset requests come from mem registers.
-nextpnr ignores false-path constraints, so it times a crossing as an ordinary path or, between unrelated clocks,
-not at all, and its report holds only the worst path of each clock pair.
+nextpnr ignores false-path constraints and times a crossing as an ordinary path, and its report holds only the
+worst path of each clock pair.
 
 After every route (the ``timing`` and ``route-once`` targets of the flow, and so ``make pnr``, ``make seeds``,
 ``make route-once`` and ``make route-standin``) the flow loads the routed design into nextpnr again and writes its
@@ -249,20 +249,25 @@ timed flop input whose data starts at a register, pad or PLL output of another d
 routing on the way and the setup time of the first flop, each at the largest of nextpnr's three values, as nextpnr
 composes its own critical paths. Each cross-clock path of nextpnr's report must come out of the graph with the
 same delay to within 2 ps. The names of a flop are taken from the synthesized netlist, including those of every
-instance whose equal flops yosys merged into it.
+instance whose equal flops yosys merged into it. Because the reset synchronizers of several FIFOs and pulse
+crossings are merged in this way, an ``async_fifo`` counts as found only with its own pointer and up
+synchronizers, and a ``pulse_sync`` with its toggle synchronizer. Its acknowledge synchronizer is removed by
+synthesis where ``src_busy`` is not used.
 
 The check fails in the cases given in the following table.
 
-=====================================================================================  ======
+=====================================================================================  ====
 Case                                                                                   Exit
-=====================================================================================  ======
-A flop takes data from another domain and matches no line of the list                   1
+=====================================================================================  ====
+A flop takes data from another domain and matches no line of the list                  1
 A line finds more or fewer synchronizer instances than its count                       1
+An ``async_fifo`` lacks one of its four pointer and up synchronizers                   1
+A ``pulse_sync`` lacks its toggle synchronizer                                         1
 A timed crossing of a line is slower than its bound, or a line without bound is timed  1
 A cross-clock path of nextpnr's report is measured differently                         1
 The SDF file holds a line of unknown form, ends inside a statement or is missing       2
 The list, the netlist or the report cannot be read, or a timed cell has no clock       2
-=====================================================================================  ======
+=====================================================================================  ====
 
 Three kinds of crossing are found and counted but have no routed delay. The storage of an ``async_fifo`` and a
 block RAM with a port in each domain have no timing arc from the write clock to the read data in nextpnr, so
