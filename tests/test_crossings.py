@@ -54,8 +54,8 @@ def test_clocks_chapter_table_is_the_list():
 def test_bounds_are_the_shorter_clock_period():
     clock = periods()
     for number, row in enumerate(csv.DictReader(LIST.open()), start=2):
-        if row["block"] in ("block_ram", "io_register"):
-            assert row["bound_ns"] == "-", f"line {number}: a block RAM or I/O register is not timed"
+        if row["block"] in ("block_ram", "io_register", "interface"):
+            assert row["bound_ns"] == "-", f"line {number}: a block RAM, I/O register or interface is not timed"
             continue
         # Reset requests come from the mem domain's system registers.
         involved = {row["destination"], "mem" if row["source"] == "any" else row["source"]} & set(clock)
@@ -109,6 +109,13 @@ def test_held_crossing_in_the_wrong_direction_is_unlisted(tmp_path):
     assert any(failure.startswith("unlisted b -> a crossing at word_TRELLIS_FF_Q") for failure in failures)
     assert any("0 of 1 held instances found" in failure for failure in failures)
 
+def test_pad_outside_its_interface_is_unlisted(tmp_path):
+    crossings = [dict(path("pin", "a", "bus_TRELLIS_FF_Q", kind="pin"), origin="bus[0]$tr_io"),
+                 dict(path("pin", "a", "alarm_TRELLIS_FF_Q", kind="pin"), origin="alarm_n$tr_io")]
+    lines, failures = judged(tmp_path, ["pin,a,bus,interface,bus\\[\\d+\\],1,no,-\n"], crossings, {})
+    assert failures == ["unlisted pin -> a crossing at alarm_TRELLIS_FF_Q M (alarm_TRELLIS_FF_Q) from "
+                        "alarm_n$tr_io (1.000 ns)"], failures
+
 # ----------------------------------------------------------------------------
 # Routed two-clock design
 # ----------------------------------------------------------------------------
@@ -149,7 +156,7 @@ def test_two_clock_design_passes(routed):
                    routed / "report.json")
     print(result.stdout)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert ", 0 unlisted," in result.stdout
+    assert re.search(r"^\d+ crossing paths, 0 unlisted$", result.stdout, re.M), result.stdout
     compared = [line for line in result.stdout.splitlines() if re.match(r"(fast|slow) -> ", line)]
     assert len(compared) == 2 and all(" pass " in line for line in compared), compared
 
@@ -173,7 +180,7 @@ def test_delay_over_bound_fails(routed, tmp_path):
                           if row["instance"] == "words" else row)
     result = check(routed / "routed.sdf", listing, routed / "two_clocks.json")
     assert result.returncode == 1
-    assert re.search(r"FAIL line 4 \(words\): \d+\.\d+ ns over 0\.500", result.stdout), result.stdout
+    assert re.search(r"FAIL line \d+ \(words\): \d+\.\d+ ns over 0\.500", result.stdout), result.stdout
 
 
 def test_cut_report_fails(routed, tmp_path):

@@ -24,6 +24,7 @@ FIRST_FLOPS = {
     "block_ram": r"\.\S+",
     "held": "",
     "io_register": "",
+    "interface": "",
 }
 PARTS = {
     "pulse_sync": {"toggle_sync"},
@@ -361,6 +362,12 @@ def readable(cell, names):
 def row_instances(row, crossing, names):
     pair = (crossing["source"], crossing["destination"])
     wanted = (row["source"], row["destination"])
+    if row["block"] == "interface":
+        # Matched on the pad, since it feeds many registers of its interface
+        if crossing["kind"] != "pin" or row["source"] != "pin" or row["destination"] != crossing["destination"]:
+            return {}
+        match = row["regex"].fullmatch(crossing["origin"].split("$")[0])
+        return {match.group(1): {None}} if match else {}
     if row["block"] == "reset_sync" and row["source"] == "any":
         if crossing["destination"] != row["destination"] or crossing["pin"] != "LSR":
             return {}
@@ -383,7 +390,6 @@ def judge(rows, crossings, names):
     paths = {id(row): 0 for row in rows}
     worst = {id(row): None for row in rows}
     unlisted = []
-    interface = 0
     for crossing in crossings:
         matched = False
         for row in rows:
@@ -394,17 +400,13 @@ def judge(rows, crossings, names):
             paths[id(row)] += 1
             for instance, parts in instances.items():
                 found[id(row)][instance] |= parts
+            if row["block"] == "interface":
+                continue
             if crossing["delay"] is not None and (worst[id(row)] is None
                                                    or crossing["delay"] > worst[id(row)]["delay"]):
                 worst[id(row)] = crossing
-        if matched:
-            continue
-        # A pin read by a register of its own interface is an I/O path, which
-        # the interface budgets cover, not a crossing.
-        if crossing["kind"] == "pin":
-            interface += 1
-            continue
-        unlisted.append(crossing)
+        if not matched:
+            unlisted.append(crossing)
 
     lines = [f"{'Line':>4}  {'From':<6} {'To':<6} {'Block':<11} {'Found':>7} {'Paths':>6} "
              f"{'Delay ns':>9} {'Bound ns':>9}  {'Result':<6}  Signals"]
@@ -447,8 +449,7 @@ def judge(rows, crossings, names):
                         f"{crossing['cell']} {crossing['pin']} ({readable(crossing['cell'], names)}) from "
                         f"{readable(crossing['origin'], names)} ({delay})")
     lines.append("")
-    lines.append(f"{len(crossings)} crossing paths, {len(unlisted)} unlisted, "
-                 f"{interface} pin paths of synchronous interfaces")
+    lines.append(f"{len(crossings)} crossing paths, {len(unlisted)} unlisted")
     return lines, failures
 
 

@@ -192,13 +192,19 @@ The crossings of the image are listed in the following table. It is printed by `
 each synchronizer, and a test keeps the table and the list equal. A source ``pin`` is an input pad, ``pll`` a PLL
 LOCK output, and ``any`` every source of a domain reset. A ``held`` crossing is a register of one domain that the
 other domain reads only while a pulse or an epoch, itself crossing through one of the four blocks, shows the
-register stable. A count per lane is multiplied by the ``LANES`` parameter of the top level that was built.
+register stable. An ``interface`` line names the pads that registers of their own synchronous interface read.
+Those are no crossings, and I/O Timing budgets them, but listing them lets the check find any other pad that
+reaches a flop without a synchronizer. A count per lane is multiplied by the ``LANES`` parameter of the top level
+that was built.
 
 ================  ====================================================  ================  ============  ===========
 From, to          Signals                                               Block             Count         Bound
 ================  ====================================================  ================  ============  ===========
 pin, sample       gate_in                                               ``io_register``   8 per lane    not timed
 pin, solve        interlock_n                                           ``sync_bit``      1             11.111 ns
+pin, mem          flash_miso                                            ``interface``     1             not timed
+pin, mem          sdram_dq                                              ``interface``     16            not timed
+pin, usb          usb_data, usb_rxf_n, usb_txe_n                        ``interface``     10            not timed
 pll, mem          pll_a_lock, pll_b_lock                                ``sync_bit``      1             10.000 ns
 sample, solve     edge records and window token                         ``async_fifo``    1 per lane    6.666 ns
 sample, solve     window pulse                                          ``pulse_sync``    1             6.666 ns
@@ -259,7 +265,7 @@ The check fails in the cases given in the following table.
 =====================================================================================  ====
 Case                                                                                   Exit
 =====================================================================================  ====
-A flop takes data from another domain and matches no line of the list                  1
+A flop takes data from another domain or a pad and matches no line of the list         1
 A line finds more or fewer synchronizer instances than its count                       1
 An ``async_fifo`` lacks one of its four pointer and up synchronizers                   1
 A ``pulse_sync`` lacks its toggle synchronizer                                         1
@@ -272,8 +278,7 @@ The list, the netlist or the report cannot be read, or a timed cell has no clock
 Three kinds of crossing are found and counted but have no routed delay. The storage of an ``async_fifo`` and a
 block RAM with a port in each domain have no timing arc from the write clock to the read data in nextpnr, so
 they rest on the FIFO's pointer synchronizers and on the capture epoch. The gate inputs are captured in I/O cell
-registers, whose pad input is not timed. A pad read by a register of its own synchronous interface (USB FIFO,
-SDRAM, flash) is not a crossing and is only counted, because the interface budgets of I/O Timing cover it.
+registers, whose pad input is not timed.
 
 When a routed design is loaded again, nextpnr does not restore the timing class of its carry cells, so the arcs
 from a carry input can differ by a few tens of picoseconds from those the router used. A crossing path through a
