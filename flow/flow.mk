@@ -202,10 +202,10 @@ route-once: $(FLOW_ROUTEDIR)/$(FLOW_TOP).bit $(FLOW_ROUTEDIR)/placement.png $(FL
 # ----------------------------------------------------------------------------
 # Clock crossings of a routed image
 # ----------------------------------------------------------------------------
-# nextpnr ignores false paths, so it times a crossing as an ordinary path or
-# not at all. The routed design is loaded again to write its delays, and
-# every crossing of flow/crossings.csv is measured from them against its
-# bound. Per-lane counts take the lane count of the top level that was built.
+# nextpnr ignores false paths and reports only the worst path of each clock
+# pair. The routed design is loaded again to write every delay (SDF), and
+# each crossing of flow/crossings.csv is measured from them against its
+# bound. Per-lane counts take LANES of the top level that was built.
 FLOW_LIST  ?= flow/crossings.csv
 FLOW_LANES ?= $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' $(filter %grassbird_top.sv,$(FLOW_SOURCES)))
 

@@ -436,7 +436,8 @@ def judge(rows, crossings, names):
         bound_text = "--" if row["bound"] is None else f"{row['bound']:.3f}"
         found_text = f"{len(instances)}/{row['expected']}"
         lines.append(f"{row['line']:>4}  {row['source']:<6} {row['destination']:<6} {row['block']:<11} "
-                     f"{found_text:>7} {paths[id(row)]:>6} {delay_text:>9} {bound_text:>9}  {result:<6}  {row['signals']}")
+                     f"{found_text:>7} {paths[id(row)]:>6} {delay_text:>9} {bound_text:>9}  {result:<6}  "
+                     f"{row['signals']}")
     lines += ["", "Worst path of each line"]
     for row in rows:
         path = worst[id(row)]
