@@ -249,16 +249,17 @@ worst path of each clock pair.
 
 After every route (the ``timing`` and ``route-once`` targets of the flow, and so ``make pnr``, ``make seeds``,
 ``make route-once`` and ``make route-standin``) the flow loads the routed design into nextpnr again and writes its
-delays as an SDF file (``routed.sdf``). ``tools/crossing_report.py`` builds the timing graph from it, finds every
-timed flop input whose data starts at a register, pad or PLL output of another domain, and writes
-``crossings.txt`` beside the route. The delay of a path is the clock-to-output time of its source, the logic and
-routing on the way and the setup time of the first flop, each at the largest of nextpnr's three values, as nextpnr
-composes its own critical paths. Each cross-clock path of nextpnr's report must come out of the graph with the
-same delay to within 2 ps. The names of a flop are taken from the synthesized netlist, including those of every
-instance whose equal flops yosys merged into it. Because the reset synchronizers of several FIFOs and pulse
-crossings are merged in this way, an ``async_fifo`` counts as found only with its own pointer and up
-synchronizers, and a ``pulse_sync`` with its toggle synchronizer. Its acknowledge synchronizer is removed by
-synthesis where ``src_busy`` is not used.
+delays as an SDF file (``routed.sdf``). The SDF file is used because it carries every cell and routing delay of
+nextpnr's timer, where its report keeps one path of each clock pair and its Python interface gives routing delays
+only. ``tools/crossing_report.py`` builds the timing graph from it, finds every timed flop input whose data starts
+at a register, pad or PLL output of another domain, and writes ``crossings.txt`` beside the route. The delay of a
+path is the clock-to-output time of its source, the logic and routing on the way and the setup time of the first
+flop, each at the largest of nextpnr's three values, as nextpnr composes its own critical paths. Each cross-clock
+path of nextpnr's report must come out of the graph with the same delay to within 2 ps. The names of a flop are
+taken from the synthesized netlist, including those of every instance whose equal flops yosys merged into it.
+Because the reset synchronizers of several FIFOs and pulse crossings are merged in this way, an ``async_fifo``
+counts as found only with its own pointer and up synchronizers, and a ``pulse_sync`` with its toggle synchronizer.
+Its acknowledge synchronizer is removed by synthesis where ``src_busy`` is not used.
 
 The check fails in the cases given in the following table.
 
