@@ -369,6 +369,77 @@ a word every cycle and before the step deadline counted from the window, the sam
 late tokens behind records of the last samples, and steps of 85 and 97 cycles).
 
 
+Full-length runs
+----------------
+
+The full-length runs of the top-level testbench (``GRASSBIRD_LONG=1``, 100,000 windows per network with the
+full load) are made outside CI. The runs that decided the DAC check of late steps are listed in the following
+table.
+
+==========  =======================================================  ========  ====================================
+Commit      Run                                                      Wall, s   Result
+==========  =======================================================  ========  ====================================
+18a18a2     ``cases``, ``--long --full-load --verbose``                 2,056  ``dac_words`` failed in 6 words
+                                                                               of inverter_rl and 4 of bridge_rc
+5d20ade     ``cases``, long, ``--verbose``                              1,574  every check passed
+5d20ade     ``directed``, long, ``--verbose``                           1,857  every check passed except
+                                                                               ``three_events_pattern``
+5d20ade     ``cable``, long, ``--verbose``                              1,467  every check passed
+5d20ade     CI-length ``tests/test_top.py``                               167  25 passed, 1 expected failure
+==========  =======================================================  ========  ====================================
+
+The ``dac_words`` misses of the long runs at commit abb48f9 were the late steps of the Events per step section,
+and the testbench expected the wrong words. At commit 18a18a2, ``Vgrassbird_top --tests cases --long
+--full-load --verbose`` (2,056 s) still failed on inverter_rl in windows 2,835, 53,665, 60,319 and 80,318 (6
+words) and on bridge_rc in 4 of its 10 late windows (4 words, the other 6 late windows change no word). Every
+differing word equalled the word of the step before, and every published output and counter matched the model.
+Run with the start offset of those steps (1), the model shows in all 14 late steps a last pass in which one
+crossing monitor divides, and a publish in cycle 80 (inverter_rl) or 88 (bridge_rc) against a budget of 79, so
+``output_valid`` comes after phase 84. The Output Crossing and Step Deadline sections of I/O Timing specify the
+previous outputs for such a step and say that a division in the last pass is not reserved, so the RTL is as
+specified and is unchanged.
+
+Since commit 5d20ade the DAC check takes the words of the step before wherever the model puts ``output_valid``
+after phase 84, and OUTPUT_LATE must grow by the late steps whose step before was on time (a planted extra count
+fails it). With that commit the ``cases`` (1,574 s), ``directed`` (1,857 s) and ``cable`` (1,467 s) long runs,
+three at a time with ``--verbose``, passed every check except the known ``three_events_pattern`` miss of the
+three-events test. OUTPUT_LATE grew by 4 on inverter_rl in all three groups and by 10 on bridge_rc in the two
+that run it. In 100,000 windows of the cases run the late steps of inverter_rl are one cycle late and those of
+bridge_rc nine cycles late. The CI-length top-level suite at 5d20ade (``GRASSBIRD_NO_PREBUILD=1 python3 -m
+pytest tests/test_top.py``) gave 25 passed and 1 expected failure in 167 s, with every OUTPUT_LATE check at zero
+and the planted count caught.
+
+Gain RAM collisions
+-------------------
+
+The DAC units' gain RAM declares cross-port collisions as don't-care. The scaling read is disabled in every cycle
+of a register port gain write, except in the reset sweep, so only the sweep can meet one (channel 0 on idle
+cycles, channel 1 with a strobe), and the sweep's reads are never used. Built with ``GAIN_COLLISION_CHECK`` (the
+I/O benches, the top-level testbench and the RTL session of ``make netlist-smoke``), each unit stops the
+simulation with an error on a collision outside the sweep, reads a random word on every collision, and reports
+its sweep collisions when the bench ends. Synthesis never defines it, and the DAC units synthesize as before the
+check was added (the ``write_verilog`` output of ``synth_ecp5`` is identical). Yosys places the register port on
+DP16KD port A and the scaling read on port B, and the RTL names the two by their use, not by DP16KD port.
+
+The runs with the check are listed in the following table. No collision came outside the sweep in any of them.
+
+==========  ===============================================  ============================  ============================
+Commit      Run                                              Result                        Sweep collisions a unit
+==========  ===============================================  ============================  ============================
+7d977a1     ``tb/io/run_io_benches.sh``                      passed                        3 and 11
+7d977a1     ``tests/test_top.py``                            26 passed, 1 expected         3,709 in the resets group
+                                                             failure, 259 s
+5c089be     ``tests/test_top.py``                            the same, 273 s               3,709 in the resets group
+0047b24     RTL session of ``make netlist-smoke``            trace equal to the netlist's  803
+==========  ===============================================  ============================  ============================
+
+A copy in which the scaling read no longer skips a host gain write stops ``tb_dac_scaling`` at 125 ns, which the
+I/O bench script checks in CI. That fault changes no DAC word, because the next idle read replaces the random
+word before a strobe uses it, so only the check sees it. The top-level tests write the gains of unit channels 1
+to 3 only, where that fault does not collide. The netlist's DP16KD model returns the old word on a collision, and
+no proof covers the port schedule.
+
+
 Four-state run
 --------------
 
@@ -410,12 +481,13 @@ in reset across one read (answered IN_RESET) and release it, and hold the sample
 Every reply is checked. No network is loaded, so the lanes stay halted, and no capture is armed. The SDRAM is
 not modelled and its data pins are pulled up as in the pin plan.
 
-At commit a2b25e0 the register list held 90 bits of registers that drive a pin and 16,117 bits of registers
-with a reset value, and the other 25,896 register bits, 24,072 of them in the lanes' datapath, had no reset
-value. The run of ``make xcheck`` at that commit took 17 min 27 s on two cores with the planted run beside it
-(26.4 us simulated), and a repeat at commit 3676f5a gave the same result. The latest run, on the RTL of commit
-e937cdf, gives the results in the following table. In every run each pin and each register that drives one is
-known from its settle cycle on, and every reply of the host session is correct.
+At commit a2b25e0 the register list held 90 bits of registers that drive a pin and 16,117 bits of registers with a
+reset value, and the other 25,896 register bits, 24,072 of them in the lanes' datapath, had no reset value. The run
+of ``make xcheck`` at that commit took 17 min 27 s on two cores with the planted run beside it (26.4 us simulated),
+1 passed (the planted DAC reset fault is caught) and 1 expected failure. A repeat at commit 3676f5a, with the image
+of the same RTL reused and only the planted image rebuilt, gave the same result in 16 min 6 s. The latest run, on
+the RTL of commit e937cdf, gives the results in the following table. In every run each pin and each register that
+drives one is known from its settle cycle on, and every reply of the host session is correct.
 
 ===============================  ===========  ==============  ==================================================
 Register                         Unknown      Domain, unit    Cause
@@ -431,17 +503,53 @@ of the capture record            3.59 us                      cycle, while the F
                                                               becomes unknown
 ===============================  ===========  ==============  ==================================================
 
-The run on the RTL of commit e937cdf (``make xcheck``, 1 passed and 1 expected failure in 8 min 22 s, with
-the image of the same RTL reused from an earlier build and the planted image rebuilt) gave the table above. The first run, at
-commit a2b25e0, had also found the ``seen`` flags of the six gate filters unknown from 3.08 us on, because the
-sampler read a fourth leg pair from above bit 23 of its 24-bit ``LEG_PAIRS`` copy. The Interface Reference gives
-four pairs, and commit f89a09e widened the register, its crossing and the sampler's check to 32 bits, after which
-the flags are known. ``word_c`` has been checked since the DAC units were rebuilt at commit 455f3b4. Neither row
-is a functional fault, and they keep the test an expected failure.
+The run on the RTL of commit e937cdf (``make xcheck``, 1 passed and 1 expected failure in 8 min 22 s, with the
+image of the same RTL reused from an earlier build and the planted image rebuilt) gave the table above. The first
+run, at commit a2b25e0, had also found the ``seen`` flags of the six gate filters unknown from 3.08 us on, because
+the sampler read a fourth leg pair from above bit 23 of its 24-bit ``LEG_PAIRS`` copy. This is the leg pair fault
+that the first netlist run also found, and it left the shoot-through bit of every edge record unknown. The
+Interface Reference gives four pairs, and commit f89a09e widened the register, its crossing and the sampler's check
+to 32 bits, after which the flags are known. ``word_c`` has been checked since the DAC units were rebuilt at commit
+455f3b4. Neither row is a functional fault, and they keep the test an expected failure.
 
 The check was seen to fail on a planted fault. With the reset of ``framing`` removed from the DAC units' frame control, the
 chip select and data pins and the pin registers of all four DAC units were unknown from 1.19 us to 2.17 us,
 until the first frame, and the test reports them.
+
+Undefined-bit review
+--------------------
+
+The undefined bits that the front end leaves are listed by ``tools/undef_report.py`` by source line and reviewed
+one by one in ``tests/cases/undef_reviewed.txt``. On the RTL of commit 896bdf2, after ``proc``, ``opt_clean``
+and ``opt_muxtree``, they are 12,561 constant x bits in 1,828 cells and the 20 read ports of the DAC units'
+six-word memories, whose 3-bit addresses could exceed them, in 77 groups. The list holds a 78th line for the one
+read_slang warning, which leaves no x bit (``word_held`` in the capture readout holds during reset).
+
+``make undef`` (10 min 27 s with the tool of commit 7c4e47f, most of it the SAT run) proves that 66 of the 77
+groups change no register, memory, black-box input or pin for any register state and any value of the other x
+bits. The groups are listed by outcome in the following table.
+
+================================================  ======  ==================================================
+Outcome                                           Groups  Shown by
+================================================  ======  ==================================================
+Leaves of case and if trees filled with x             54  SAT run of ``make undef``
+Array reads guarded or with every index in range      12  SAT run of ``make undef``
+Address held in range by its registers                10  induction proof in CI
+Interlock ``trip_count`` read, word never sent         1  reading the bridge
+================================================  ======  ==================================================
+
+Eleven groups reach a register. In ten (the DAC memories and the ``selected`` index of both region decoders) the
+registers that drive the address hold it in range, which the SAT run does not know, and an induction proof in CI
+(``tests/cases/undef_ranges.sv``, yosys ``sat -tempinduct``) shows those ranges. The eleventh is the interlock
+read of ``trip_count`` for the refused entries 5 to 7, 14 and 15, whose word reaches ``reply_word`` in the bridge
+but is never sent, because a reply with BAD_ADDRESS has no body. By this review no undefined bit other than the
+fixed leg pair read can change what the pins show, so no RTL was changed.
+
+The list check and the proof run in CI (``tests/test_undef.py`` at commit cc9b9ce, 5 passed in 46 to 54 s on
+three workers). The list check fails on a planted fifth leg pair in the sampler's shoot-through loop, which
+``make undef`` also shows reaching bit 16 of every lane's ``record_word``, and the proof fails on a planted fourth
+unit index in the memory region decoder. That the interlock word is never sent rests on reading the bridge, and
+the full CI suite was not run with the new tests.
 
 Lane proofs
 -----------
@@ -470,11 +578,12 @@ divider      divider               the quotient read nine cycles after a load is
 sequencer    sequencer             no interpolator run launches while another one issues                     26
 ===========  ====================  ========================================================================  =====
 
-Every check is a k-induction proof at full width. The depth is chosen so that the base case reaches the cycle
-in which the planted fault of that check shows, and each check is run on a build-folder copy of the RTL with its
-fault and must fail there with a trace. The faults are a strict band compare (judge), a fresh-sum low bit tied to
-zero (shift), the launch guard removed (sequencer), the sign test of an on diode inverted (crossing), a later
-candidate taking a tie of fractions (select) and a digit 3 recorded as 2 (divider).
+Every check is a k-induction proof at full width. The sequencer check closes at 20 steps. Its rule is needed by the
+shared row search of commit 0a33bcb, which takes item 0 from an idle issue stage. The depth is chosen so that the
+base case reaches the cycle in which the planted fault of that check shows, and each check is run on a build-folder
+copy of the RTL with its fault and must fail there with a trace. The faults are a strict band compare (judge), a
+fresh-sum low bit tied to zero (shift), the launch guard removed (sequencer), the sign test of an on diode inverted
+(crossing), a later candidate taking a tie of fractions (select) and a digit 3 recorded as 2 (divider).
 
 The crossing and select checks make the divider a cut point, so its quotient is free in every cycle. The select
 check takes as the fraction of a monitor exactly the quotient of the ninth cycle after its load, which the

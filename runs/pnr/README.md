@@ -280,7 +280,7 @@ the final tree differs from only in the lane's quantity tail through a halt) pac
 (84%), 53,665 FF, 180 of 208 EBR and 150 of 156 MULT18, and was routed with
 `make -f flow/flow.mk route-once FLOW_SEED=1 FLOW_THREADS=3`. The placer estimated solve 66.34, sample 123.21,
 mem 84.62 and usb 177.71 MHz, with an HPWL of 822,752 after legalisation (19% above run 9). The router had 66,935
-wires overused after 1,167,000 iterations and 8,779 s, where run 9 had 342 after 991,000, so the image at 84%
+wires overused after 1,167,000 iterations and 8,779 s (2 h 26 min), where run 9 had 342 after 991,000, so the image at 84%
 fill routes far more slowly than at 74%, and it was stopped at the end of the working session. The placement
 picture of this run needs the routed netlist and was not drawn.
 
@@ -335,7 +335,8 @@ was not routed. Three variants were run side by side with
 The clock figures are the placer's estimates in MHz. At 4.6 points less fill the wire fell by only 2 to 3% from
 run 11 (830,504 against 851,834 on seed 1). The queues fell by about 4,600 to 8,600 arcs per 1,000 s over the last readings.
 Run 11's queues were read only at about 10,000 s, so the two runs cannot be compared at equal router time, and
-none of the three variants was near the end of router1 when it was stopped. The runs were stopped at the end of the working session.
+none of the three variants was near the end of router1 when it was stopped. The runs were stopped at the end of the working session,
+after 6,100 to 7,400 s of router1, with 79,701 to 134,249 arcs left.
 
 Not run: any routed figure, hold check or placement picture of the image with every unit, and a route of the
 final tree.
@@ -484,3 +485,16 @@ and was stopped.
 
 Not run: a route of the image with six lanes to the end, the signoff runs, the stand-in on other seeds, and any
 fix of the mem and sample paths above.
+
+## Synthesis crash on a reset used both ways (commits 1e7ab1e to 65b8d23)
+
+Where a register's asynchronous reset net was also used as its synchronous clear (commit 1e7ab1e), yosys crashed
+in `opt_clean` during `synth_ecp5` of the whole image, with a segmentation fault or a double free, in each of six
+runs on trees holding that commit. One pack of commit 51447c9 on its own branch did complete, so the crash is not
+certain on every run. Commit 65b8d23 restored the asynchronous resets, and the image of that commit synthesizes
+and packs (66,062 COMB). Verilator's `SYNCASYNCNET` warning, which the whole-design lint treats as an error,
+flags the pattern. The area that the restored resets returned is in `runs/ooc/capture.md` and
+`runs/ooc/monitor.md`.
+
+Not traced: the cause inside yosys. Not investigated: the synthesized LUT count of the whole image, which varied
+between two runs of nearly the same RTL (47,221 and 47,533 LUT4).
