@@ -24,7 +24,7 @@ covering tests in `doc/design_review.rst`. Run records are in `runs/`.
 | `formal/` | Murphi models of the host link (`make model`, outside CI), and sby proofs of the lane monitor and sequencer (`formal/lane/`, CI) |
 | `tb/` | Verilator and Icarus testbenches |
 | `tests/` | pytest suite (the CI test command), `tests/cases/` test networks, `tests/faults/` planted faults |
-| `runs/` | Records of the runs that decided something, with report excerpts and the placement picture |
+| `runs/` | Records of the runs that decided something (place and route, unit timing, accuracy, SDRAM, netlist and lane runs), with report excerpts and placement pictures |
 
 ## Building and testing
 
@@ -74,336 +74,175 @@ machine, and `.ci/run` fails if one is missing. `tests/test_formal.py` also fail
 
 ## Status
 
-Every figure below names the commit and the run record it comes from. "Met" means the run was made and the
-target reached. The known issues that follow list everything else.
+Every figure below names the commit and the run record it comes from. "Met" means that the run was made and the
+target reached. Everything else is in the known issues that follow.
 
 | Target | Figure | Source | State |
 |---|---|---|---|
 | Device, package, speed | LFE5U-85F, CABGA381, speed 8 | `flow/flow.mk` | met |
 | Every port on its planned bank with an I/O standard | 146 port bits, 0 errors | `tools/check_pins.py`, CI | met |
-| Every unit of the requirements built | lanes, samplers, scenario control, DAC units, capture, SDRAM controller, host bridge, monitors and interlock, flash access | `rtl/` | met; the revised lane and the field update are not built |
+| Every unit of the requirements built | lanes, samplers, scenario control, DAC units, capture, SDRAM controller, host bridge, monitors and interlock, flash access | `rtl/` | met; the revised lane and the field update are not built (known issue 9) |
 | Design fits the device | 66,416 of 83,640 COMB (79%), 53,401 FF, 150 of 156 MULT18, 187 of 208 EBR | `make pack`, RTL of commit 0cb012c | met |
-| Fill at which the image has routed, 74% (run 7) | 79% with every unit | same | missed, see known issue 11 |
+| Fill at which the image has routed, 74% (run 7) | 79% with every unit | same | missed (known issue 11) |
 | Customer LUT estimate, 47,600 | 66,416 COMB | same | missed |
-| Unit LUT estimates | capture 2,938 of 2,800 (capture unit 1,664 at commit 65b8d23 and quantity snapshot 1,274 at 95e98b6, 12 of 12 EBR), monitors 2,490 of 2,100 (6 x 350, commit 65b8d23), host bridge 1,837 of 2,400, SDRAM controller 290 of 1,500, DAC units 2,481 of 3,600 (4 x 900) with 4 of 4 EBR (commit 8ffb906), lane 8,301 of 5,000 | `runs/ooc/` records | missed for capture, the monitors and the lanes |
-| Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash): routed by router1 on seeds 1 and 2, bitstream packed. With every unit: runs 10 and 11 at 84%, run 12 at 79.6%, run 13 at 79% (commit 896bdf2, seven variants, 46,397 to 73,852 arcs left after about 13,800 to 14,600 s of router1) and run 14 (the same netlist with the mac rows, six variants, best 49,022 arcs left at 17,302 s) stopped unrouted. Every unit with five lanes (run 14, 67%) routed by router1 on seed 1 in 10,551 s, bitstream packed | `runs/pnr/README.md`, `make congestion`, `make route-standin` at commit 6ec9937 | missed for the six-lane image after six attempts (known issue 11) |
-| solve 90, sample 150, mem 100, usb 60 MHz | run 7: 100.18, 139.55, 117.01 and 189.72 MHz on seed 2, 95.16, 133.73, 117.87 and 186.19 MHz on seed 1. Every unit with five lanes (run 14, seed 1): 95.38, 115.51, 83.40 and 153.19 MHz | `runs/pnr/README.md`, `make route-standin` at commit 6ec9937 | sample missed in run 7; sample and mem missed with every unit and five lanes; the six-lane image with every unit not routed |
-| Unit timing, a third above the device clock | every unit met on seeds 1 to 3: SDRAM controller 165.5 to 170.3 MHz against 133, capture 156.4 (mem) and 139.9 (solve) at worst, quantity snapshot 145.4, monitors 139.1 against 120, flash access 181.5 against 133, host bridge 144.8 against 133; samplers 209.3 against 200 (seed 1); lane 125.0 to 138.2 MHz on seeds 1 to 5 (commits 8307adf and 896bdf2); DAC units 141.8 to 148.2 MHz against 133 (commit 8ffb906) | `runs/ooc/README.md`, `runs/ooc/*.md`, commits b5bd0e4 (lane), ac967d5 (samplers), 3e47c13, 65b8d23 (capture, monitors), 95e98b6 (snapshot), c402449, 2fd3107 | met |
-| Gate edge to load pulse at most 2.5 µs | 2,496.7 ns worst case by the budget with the sampler's transport stage; 2,473.8 to 2,482.6 ns in the I/O chain testbench; 2,486.7 ns at the top level; 2,476.9 to 2,486.5 ns while the mem clock phase drifts | `doc/spec/io_timing.rst`, `doc/design_review.rst` DR-15, commits ef47ba9 and d33157a | met, 3.3 ns margin |
+| Capture within 2,800 LUTs | 2,938 COMB (capture unit 1,664 at commit 65b8d23, quantity snapshot 1,274 at 95e98b6), 12 of 12 EBR | `runs/ooc/capture.md` | missed (known issue 14) |
+| Monitors within 2,100 LUTs (6 x 350) | 2,490 COMB, commit 65b8d23 | `runs/ooc/monitor.md` | missed (known issue 14) |
+| Host bridge within 2,400 LUTs | 1,837 COMB, commit 2fd3107 | `runs/ooc/README.md` | met |
+| SDRAM controller within 1,500 LUTs | 290 COMB, commit 3e47c13 | `runs/ooc/sdram.md` | met |
+| DAC units within 3,600 LUTs (4 x 900) and 4 EBR | 2,481 COMB, 4 of 4 EBR, commit 8ffb906 | `runs/ooc/README.md` | met |
+| Lane within 5,000 LUTs | 8,301 COMB, commit 8307adf | `runs/ooc/README.md` | missed (known issue 2) |
+| Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash) routed by router1 on seeds 1 and 2, bitstream packed. With every unit, runs 10 and 11 (84%), run 12 (79.6%), run 13 (79%, commit 896bdf2, seven variants, 46,397 to 73,852 arcs left after about 13,800 to 14,600 s of router1) and run 14 (the same netlist with the mac rows, six variants, best 49,022 arcs left at 17,302 s) stopped unrouted. Every unit with five lanes (run 14, 67%) routed by router1 on seed 1 in 10,551 s, bitstream packed | `runs/pnr/README.md`, `make congestion`, `make route-standin` at commit 6ec9937 | missed for the six-lane image after six attempts (known issue 11) |
+| solve 90, sample 150, mem 100, usb 60 MHz | run 7, seed 2: 100.18, 139.55, 117.01 and 189.72 MHz. Run 7, seed 1: 95.16, 133.73, 117.87 and 186.19 MHz. Every unit with five lanes (run 14, seed 1): 95.38, 115.51, 83.40 and 153.19 MHz | `runs/pnr/README.md`, `make route-standin` at commit 6ec9937 | sample missed in run 7, sample and mem missed with five lanes, six lanes with every unit not routed (known issues 1 and 11) |
+| Unit timing, a third above the device clock | SDRAM controller 165.5 to 170.3 MHz against 133, capture 156.4 (mem) and 139.9 (solve) at worst, quantity snapshot 145.4, monitors 139.1 against 120, flash access 181.5 against 133, host bridge 144.8 against 133, all on seeds 1 to 3. Samplers 209.3 against 200 (seed 1). Lane 125.0 to 138.2 MHz on seeds 1 to 5 (commits 8307adf and 896bdf2). DAC units 141.8 to 148.2 MHz against 133 (commit 8ffb906) | `runs/ooc/README.md`, `runs/ooc/*.md`, commits b5bd0e4 (lane), ac967d5 (samplers), 3e47c13, 65b8d23 (capture, monitors), 95e98b6 (snapshot), c402449, 2fd3107 | met |
+| Gate edge to load pulse at most 2.5 µs | 2,496.7 ns worst case by the budget with the sampler's transport stage. 2,473.8 to 2,482.6 ns in the I/O chain testbench, 2,486.7 ns at the top level, 2,476.9 to 2,486.5 ns while the mem clock phase drifts | `doc/spec/io_timing.rst`, `doc/design_review.rst` DR-15, commits ef47ba9 and d33157a | met, 3.3 ns margin (known issue 12) |
 | Capture of 64 MB/s with 30 MB/s of readout | 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs | `runs/sdram/README.md`, commit a97675b, `make -C tb/sdram long` | met in the SDRAM testbench |
-| SDRAM command timing | no violation in any unit or top-level run; the behavioural SDRAM catches 21 bad sequences and 5 planted controller faults | `tests/test_sdram.py`, `tests/test_top.py` | met |
-| Capture records and block reads at the top level | every captured word equal to the lane model, FORCE, scope and compare-hit triggers, single-shot and continuous, retried and cut block reads, a stalled block rejected by the host check | `doc/spec/verification.rst`, groups `capture` and `capture_faults` | met |
-| Scope triggers and interlock at the top level | trigger pins follow the trigger rule on the model's steps in solve phase 1; interlock forces the lane's gates off from the next window, latched until cleared | group `monitors` | met |
-| Golden and update flash image | assembled with ecpmulti and checked (jump table, both images at their addresses, sizes within their regions); the check fails on eight bad files | `tests/test_flash.py`, `make flash-image` | met; booting is not simulated |
-| Host-link ordering and replay model-checked | 569,226 and 5,396 states, no error, with a host that repeats a sequence number with new data; the planted retry matched on the sequence number alone is caught | `doc/spec/host_link_model.rst`, commit 51a462a | met |
-| Four-state run after reset, no unknown pin or register | pins and pin registers known; 6 checked registers hold unknowns, none used while unknown (2 capture flags, the `word_c` of the 4 DAC units); the leg pair fault of the first run (commit a2b25e0) is fixed | `make xcheck`, RTL of commit e937cdf | missed, see known issue 13 |
+| SDRAM command timing | no violation in any unit or top-level run. The behavioural SDRAM catches 21 bad sequences and 5 planted controller faults | `tests/test_sdram.py`, `tests/test_top.py` | met |
+| Capture records and block reads at the top level | every captured word equal to the lane model, with FORCE, scope and compare-hit triggers, single-shot and continuous records, retried and cut block reads, and a stalled block rejected by the host check | `doc/spec/verification.rst`, groups `capture` and `capture_faults` | met |
+| Scope triggers and interlock at the top level | trigger pins follow the trigger rule on the model's steps in solve phase 1. The interlock forces the lane's gates off from the next window, latched until cleared | group `monitors` | met |
+| Golden and update flash image | assembled with ecpmulti and checked (jump table, both images at their addresses, sizes within their regions). The check fails on eight bad files | `tests/test_flash.py`, `make flash-image` | met; booting is not simulated |
+| Host-link ordering and replay model-checked | 569,226 and 5,396 states, no error, with a host that repeats a sequence number with new data. The planted retry matched on the sequence number alone is caught | `doc/spec/host_link_model.rst`, commit 51a462a | met |
+| Four-state run after reset, no unknown pin or register | pins and pin registers known. 6 checked registers hold unknowns, none used while unknown (2 capture flags, the `word_c` of the 4 DAC units). The leg pair fault of the first run (commit a2b25e0) is fixed | `make xcheck`, RTL of commit e937cdf | missed (known issue 13) |
 | Planted faults caught | 9 of 9 | `tests/faults/table.csv`, CI | met |
-| Undefined bits of the elaborated image reviewed | 77 groups and 1 warning listed; 66 groups proven to reach no register or pin, 10 held in range by their registers (proven by induction), 1 reaching a register whose word is never sent | `make undef` and `tests/test_undef.py`, RTL of commit 896bdf2, tool of commit 7c4e47f | met, see known issue 13 |
-| Smoke test passes on the synthesized netlist | 32 of 32 checks on the RTL and on the netlist, traces equal; lane netlist equal to the model on 20 directed cases and five networks | `make netlist-smoke` and `make netlist-lane` on the RTL of commits 1623027 and f89a09e, `make netlist-lane` at 881d609 | met, see known issue 13 |
+| Undefined bits of the elaborated image reviewed | 77 groups and 1 warning listed. 66 groups proven to reach no register or pin, 10 held in range by their registers (proven by induction), 1 reaching a register whose word is never sent | `make undef` and `tests/test_undef.py`, RTL of commit 896bdf2, tool of commit 7c4e47f | met (known issue 13) |
+| Smoke test passes on the synthesized netlist | 32 of 32 checks on the RTL and on the netlist, traces equal. Lane netlist equal to the model on 20 directed cases and five networks | `make netlist-smoke` and `make netlist-lane` on the RTL of commits 1623027 and f89a09e, `make netlist-lane` at 881d609 | met (known issue 13) |
 | Top-level testbench line coverage 90% | 96.2% (1,415 of 1,471 lines) | `doc/spec/verification.rst`, commit 31c5567 | met |
-| Lane RTL equals the bit-exact model | bit and cycle exact on 21 directed cases and 2,000 windows of each of five networks, with every quantity word of every step checked, also from random start values (seeds 1 and 2 in CI, 1 to 16 in `make lane-restart`) and after an earlier network without a reset (2 pairs in CI, 20 in `make lane-restart`) | lane tests in CI (`make test` at ec6dab3), `make lane-restart` at commit 0712e6b (116 runs, 0 failed) | met |
-| Lane monitor and sequencer properties proved | monitor shifters and consistency judgement equal to the row arithmetic, crossing monitors loaded into the divider, the earliest candidate selected, the divider's quotient exact for every `n < d`, no interpolator run launched while another issues; 6 of 6 planted faults caught | `tests/test_formal.py`, 12 passed in 76 s on three workers at commit 364d86b | met, under the interface assumptions of known issue 21 |
-| Three events plus one retry per event in a step | present lane: buck_dcm fits two gate events, the others one; the revised lane's schedule model: 3 gate and 3 diode events on buck_dcm, 3 gate and 2 diode on bridge_rc and inverter_rl, none at full size | `doc/spec/lane_micro.rst`, commits 8d2238e and 2b5d318 | missed |
-| Revised lane within 7,000 COMB | about 18,700 COMB estimated from primitives | `doc/spec/lane_micro.rst`, commit 2b5d318 | missed (estimate) |
-| 99% of event times within one gate sample | buck_dcm 99.29% (sampled edges), 93.51% (exact edges); inverter 97.03%; bridge 7.5%. Best attempt, in the model only: 100.0%, 99.95%, 99.59% (dt500), bridge 100.0% with extended state rows | `runs/accuracy/README.md`, commits 90b482f, 8d2238e and 2b9e8a8 | missed after three attempts |
-| Events per step seen at the top level (20,000 windows) | buck_dcm 0.294, inverter_rl 0.186, bridge_rc 0.0002 events per step; at most two events in a step, CYCLES_MAX 77, 80 and 88 | `doc/spec/verification.rst`, commit da15f9e | recorded |
-| CI wall time about 20 minutes | 18 min 39 s for `.ci/run` with an empty HOME (16 min 5 s of tests, 419 passed, 2 skipped, 8 expected failures), with no other run beside it; 26 min 18 s (22 min 46 s of tests) on a clean clone of commit 6ec9937 beside six place-and-route runs, not timed alone since | clean clones of commits 2237a72 and 6ec9937 | met at 2237a72, not measured alone at 6ec9937 |
-| CI test results | 429 passed, 2 skipped (the four-state run and its planted fault, run by `make xcheck`), the netlist tests deselected (run by `make netlist-lane` and `make netlist-smoke`), 8 expected failures: the top-level directed group holding only the three-events checks (item 4), the full-size lane case (item 7), the full-size parabola test of the generator, and five schedule-model cases of the review that show faults of the revised lane still open (SR-7, SR-11, SR-12, SR-13 and SR-15) | `.ci/run` with an empty HOME on a clean clone of commit 6ec9937 | met, with the listed misses |
+| Lane RTL equals the bit-exact model | bit and cycle exact on 21 directed cases and 2,000 windows of each of five networks, every quantity word of every step checked, also from random start values (seeds 1 and 2 in CI, 1 to 16 in `make lane-restart`) and after an earlier network without a reset (2 pairs in CI, 20 in `make lane-restart`) | lane tests in CI (`make test` at ec6dab3), `make lane-restart` at commit 0712e6b (116 runs, 0 failed) | met |
+| Lane monitor and sequencer properties proved | monitor shifters and consistency judgement equal to the row arithmetic, crossing monitors loaded into the divider, the earliest candidate selected, the divider's quotient exact for every `n < d`, no interpolator run launched while another issues. 6 of 6 planted faults caught | `tests/test_formal.py`, 12 passed in 76 s on three workers at commit 364d86b | met, under the interface assumptions of known issue 21 |
+| Three events plus one retry per event in a step | present lane: buck_dcm fits two gate events, the others one. Revised lane's schedule model: 3 gate and 3 diode events on buck_dcm, 3 gate and 2 diode on bridge_rc and inverter_rl, none at full size | `doc/spec/lane_micro.rst`, commits 8d2238e and 2b5d318 | missed (known issue 4) |
+| Revised lane within 7,000 COMB | about 18,700 COMB estimated from primitives | `doc/spec/lane_micro.rst`, commit 2b5d318 | missed, estimate (known issue 9) |
+| 99% of event times within one gate sample | buck_dcm 99.29% (sampled edges), 93.51% (exact edges), inverter 97.03%, bridge 7.5%. Best attempt, in the model only: 100.0%, 99.95%, 99.59% (dt500), bridge 100.0% with extended state rows | `runs/accuracy/README.md`, commits 90b482f, 8d2238e and 2b9e8a8 | missed after three attempts (known issue 5) |
+| Events per step seen at the top level (20,000 windows) | buck_dcm 0.294, inverter_rl 0.186, bridge_rc 0.0002 events per step, at most two events in a step, CYCLES_MAX 77, 80 and 88 | `doc/spec/verification.rst`, commit da15f9e | recorded |
+| CI wall time about 20 minutes | 18 min 39 s for `.ci/run` with an empty HOME and no other run beside it (16 min 5 s of tests, 419 passed, 2 skipped, 8 expected failures). 26 min 18 s (22 min 46 s of tests) on a clean clone of commit 6ec9937 beside six place-and-route runs, not timed alone since | clean clones of commits 2237a72 and 6ec9937 | met at 2237a72, not measured alone at 6ec9937 |
+| CI test results | 429 passed, 2 skipped (the four-state run and its planted fault, run by `make xcheck`), the netlist tests deselected (run by `make netlist-lane` and `make netlist-smoke`), 8 expected failures: the top-level directed group holding only the three-events checks (known issue 4), the full-size lane case (known issue 7), the full-size parabola test of the generator, and five schedule-model cases of the review that show faults of the revised lane still open (SR-7, SR-11, SR-12, SR-13 and SR-15) | `.ci/run` with an empty HOME on a clean clone of commit 6ec9937 | met, with the listed misses |
 
 ## Known issues
 
-1. **Sample clock and seeds.** The whole image was routed in run 7 (`make route-once`, router1, seeds 2 and 1,
-   `runs/pnr/README.md`, commit b5bd0e4): solve 100.18, mem 117.01 and usb 189.72 MHz pass, but the sample clock
-   reached 139.55 and 133.73 of 150 MHz, on paths from the gate-input registers at the left edge to record formers
-   in the centre of the die. The sampler now has a transport stage per lane, the solve reset a copy per lane and
-   the DAC units read the held snapshot (commits 03d4209 to ef47ba9, `runs/pnr/placement_run8.md`); their
-   placement-only estimates move by 8 to 11 MHz between near-identical netlists and do not predict the routed
-   result. The route of these fixes (run 9, seed 2) cleared its overuse sooner than run 7 but was stopped with 342
-   wires still overused after 3 h, so no routed figure exists for them. The signoff runs (without
-   `--timing-allow-fail`) and seeds 3 and 4 were not run. Every unit with five lanes (run 14, seed 1) reached
-   115.51 MHz on a path from a sampler's transport stage at the left edge to its record former at tile 56,76,
-   so the transport stage does not shorten the path enough when the shared units crowd the centre.
-2. **Lane area.** 8,301 COMB per lane against the estimate of 5,000 (`runs/ooc/README.md`, Lane sequencer
-   area, Lane datapath area and Lane after both area cuts, commit 8307adf, down from 8,828 at commit 18a18a2). The
-   sequencer (about 2,600), the monitor unit with its shifters and divider (about 1,800), the six quads (about
-   1,660, of which the 24 row accumulators take 960) and the quad read port with the coefficient readback (about
-   700) are the largest parts.
+1. **Sample clock.** The sample clock misses 150 MHz. Its best routed figure is 139.55 MHz (run 7, seed 2, commit
+   b5bd0e4, `make route-once`), and every unit with five lanes reached 115.51 MHz (run 14, commit 6ec9937). The
+   gate words run from the input registers at the left edge to record formers near the centre of the die. A
+   transport stage per lane (commits 03d4209 to ef47ba9) was meant to shorten that path, but run 9, which routed
+   it, was stopped with 342 wires still overused, and with five lanes the shared units crowd the centre so the path
+   is still too long (8.657 ns to a record former at tile 56,76). The signoff runs and seeds 3 and 4 were not run.
+   The history is in `runs/pnr/README.md` (runs 7, 9 and 14) and `runs/pnr/placement_run8.md`.
+2. **Lane area.** A lane takes 8,301 COMB against the estimate of 5,000 (commit 8307adf, down from 8,828 at commit
+   18a18a2). The largest parts are the sequencer (about 2,600), the monitor unit with its shifters and divider
+   (about 1,800), the six quads (about 1,660, of which the 24 row accumulators take 960) and the quad read port
+   with the coefficient readback (about 700). The cuts are recorded in `runs/ooc/README.md` (Lane sequencer area,
+   Lane datapath area and Lane after both area cuts).
 3. **Lane unit timing** is met on seeds 1 to 5 (138.2, 135.3 and 125.0 MHz at commit 8307adf, 129.9 and 126.4 MHz
-   at commit 896bdf2 with the same lane sources, against 120). The least slack is 0.33 ns (seed 3).
+   at commit 896bdf2 with the same lane sources, against 120), with 0.33 ns of slack on seed 3
+   (`runs/ooc/README.md`, Lane after both area cuts).
 4. **Events per step.** Three events with a retry each do not fit the compute window of 80 cycles on any test
-   network, after three attempts (`doc/spec/lane_micro.rst` and `doc/spec/alternatives.rst`, model runs at commit
-   8d2238e). The present lane needs 185 to 248 cycles, a pipeline built for the 90 MHz solve clock (attempt 2)
-   110 to 173, and speculation on known times on that pipeline (attempt 3) 104 to 164. The revised lane of the
-   Grassbird HIL Architecture (sparse slope, monitor and output rows, back-to-back steps, one division per
-   event) was designed and reviewed in its cycle schedule model (`model/lane_schedule.h`, the Revised Lane
-   section of `doc/spec/lane_micro.rst`, review rows DR-11 and SR-7 to SR-18). After the review's fixes it
-   resolves three gate events on every test network, three diode events on buck_dcm and two on bridge_rc and
-   inverter_rl, and no event at full size: a diode event issues 55 cycles on the two-column broadcast before any
-   latency, so one event needs 36 + 55 + 11 = 102 cycles against 89. Packed rows and four-column broadcasts were
-   modelled and none resolves an event at full size. The top-level directed test of three events plus a retry
-   fails on all three networks and stays in.
-5. **Event-time accuracy.** The lane reaches 99% within one gate sample only on buck_dcm, and only against the
-   reference with sampled gate edges (`runs/accuracy/README.md`, commit 90b482f): buck_dcm 99.29%, inverter_rl
-   97.03%, inverter_rl_dt500 73.78%, bridge_rc 7.5%. Steps cut by the cycle budget cause the misses on buck_dcm and
-   the inverters. On bridge_rc the STATE rows' 18-bit coefficients of the two charging sets add a bias that ends
-   every charging interval 0.64 to 0.87 mV high, so each diode switches 7 to 17 ns late (found with the float
-   lane's `--fixed` switches, commit 2b9e8a8). In the bit-exact model only, attempts 2 and 3 with extended state
-   rows on bridge_rc reach 100.0%, 99.95%, 99.59% and 100.0% on the four networks (`doc/spec/alternatives.rst`).
-   On buck_dcm against exact gate edges the plant multiplies the 6.667 ns sampler resolution by
-   `(Vin - Vout) / Vout = 3` in the diode turn-off, so 99% within one sample cannot be reached by a 150 MHz sampler
-   there (93.5%). The two figures of the specification contradict each other on that network, and the target is
-   kept.
+   network after three attempts. The present lane needs 185 to 248 cycles, a pipeline built for the 90 MHz solve
+   clock (attempt 2) 110 to 173, and speculation on known times on that pipeline (attempt 3) 104 to 164, all from
+   model runs at commit 8d2238e. The revised lane of the Grassbird HIL Architecture resolves three gate events on
+   every test network in its cycle schedule model but no event at full size, because a diode event issues 55 cycles
+   on the two-column broadcast before any latency, so one event needs 36 + 55 + 11 = 102 cycles against 89. The
+   top-level directed test of three events plus a retry fails on all three networks and stays in. The attempts are
+   in the Lane Alternatives chapter, the revised lane in the Revised Lane section of the Lane Microarchitecture
+   chapter, and its review in rows DR-11 and SR-7 to SR-18.
+5. **Event-time accuracy.** The 99% target within one gate sample is met only on buck_dcm, and only against the
+   reference with sampled gate edges: buck_dcm 99.29%, inverter_rl 97.03%, inverter_rl_dt500 73.78% and bridge_rc
+   7.5% (commit 90b482f). Steps cut by the cycle budget cause the misses on buck_dcm and the inverters. On
+   bridge_rc the 18-bit coefficients of the STATE rows of the two charging sets end every charging interval 0.64 to
+   0.87 mV high, so each diode switches 7 to 17 ns late (found with the float lane's `--fixed` switches). The best
+   figures, attempts 2 and 3 with extended state rows on bridge_rc, are 100.0%, 99.95%, 99.59% and 100.0% on the
+   four networks, in the bit-exact model only (commit 2b9e8a8). Against exact gate edges buck_dcm reaches 93.5%,
+   because the plant multiplies the 6.667 ns sampler resolution by `(Vin - Vout) / Vout = 3` in the diode turn-off.
+   The two figures of the specification contradict each other on that network, and the target is kept. The runs are
+   in `runs/accuracy/README.md`.
 6. **Steps can publish after the budget.** The budget check leaves out divisions, so a step whose last pass divides
-   can end after CYCLE_BUDGET, by nine cycles a division. Its `output_valid` then misses the snapshot, so for one
-   window the DACs show the step before, as the output crossing specifies, and OUTPUT_LATE counts it. In 100,000
-   windows of the top-level cases run this happens in 4 steps of inverter_rl (one cycle late) and 10 of bridge_rc
-   (nine cycles late), and the testbench expects exactly those words and counts (item 20). The revised lane's
-   schedule model has an exact check (67,860 scripted steps, none late), but its RTL is not built.
+   can end after CYCLE_BUDGET, by nine cycles a division. For one window the DACs then show the step before, as the
+   output crossing specifies, and OUTPUT_LATE counts it. This happens in 4 steps of inverter_rl and 10 of bridge_rc
+   in 100,000 windows of the top-level cases run (commit 5d20ade), and the testbench expects exactly those words
+   and counts. The revised lane's schedule model has an exact check (67,860 scripted steps, none late), but its RTL
+   is not built. The runs are in the Verification chapter (Events per step and Full-length runs).
 7. **Four-batch images.** The lane reads state and output rows from batch 0 only, so the full-size synthetic
    network does not run on the RTL (an expected failure of the lane test). The model handles it.
 8. **Bridge turn-on needs a retry.** A diode's on mask would name its series partner, but from a listed vector with
-   a zero-current diode it gives a shorted link, so the generator leaves it out (`doc/spec/netlist.rst`).
+   a zero-current diode it gives a shorted link, so the generator leaves it out (`doc/spec/netlist.rst`,
+   `runs/accuracy/README.md`, Float lane with diode hints).
 9. **Not built:** the revised lane's RTL and its bit-exact model, and the field update to 13 states. The revised
-   plan does not fit the device: about 18,700 COMB a lane (the monitor units 4,320, the operand selects 3,024,
-   the sequencer 2,000 and the rollback adders 1,848 are the largest parts) is about 112,000 for six lanes
-   against 83,640 LUTs, and it resolves no event at full size (item 4). DR-8, DR-11 to DR-14 and DR-16 stay open.
+   plan does not fit the device: about 18,700 COMB a lane (the monitor units 4,320, the operand selects 3,024, the
+   sequencer 2,000 and the rollback adders 1,848 are the largest parts) is about 112,000 for six lanes against
+   83,640 LUTs, and it resolves no event at full size (known issue 4). DR-8, DR-11 to DR-14 and DR-16 stay open.
    The generator already emits the revised rows (sparse slope, monitor and output rows with row identities and
-   extended state rows, term limit `n + m`).
+   extended state rows, term limit `n + m`). The estimate is in the Lane Alternatives chapter (Revised lane area).
 10. **Hold timing** is judged only by nextpnr's own analysis, which prints hold results only as violations. The
-    flow fails on any such line. The routed images of run 7 printed none.
-11. **Whole image with every unit.** No routed figure exists for the image with capture, the SDRAM controller, the
-    monitors and the flash access. The image routed only without them (run 7, 61,917 COMB, 74%), and run 9 at the
-    same fill was stopped with 342 wires overused. Run 10
-    (commit 51d9d7b, 84%, seed 1) was stopped with 66,935 wires overused after 2 h 26 min, and run 11 (netlist of
-    commit 3c2b0ad, 84%, seeds 1, 2 and 3 and seed 1 without timing-driven placement) left 18,389 to 39,330 arcs
-    after about 10,000 s of router1. The heap placer finds no legal placement at 84%. The cause is the fill, so the
-    lanes, the DAC units, capture and the monitors were cut in area (items 2 and 14), and the image now packs at
-    66,416 COMB (79%, commit 0cb012c). Run 12 routed a netlist of nearly that tree (79.6%) on seed 1, seed 2 and
-    seed 1 without timing-driven placement, and after 6,100 to 7,400 s of router1 between 79,701 and 134,249 arcs
-    were left when the runs were stopped (`runs/pnr/README.md`). The wire fell by only 2 to 3% against run 11.
-    Run 13 routed the netlist of commit 896bdf2 (66,416 COMB, 79%) in seven variants side by side (seeds 1 to 3,
-    and seeds 1 to 4 without timing-driven placement), and after about 3 h 50 min of router1 the five that ran
-    longest still had 46,397 to 73,852 arcs left (seed 1: 51,285 at 14,047 s), falling by a tenth to a sixth
-    every 30 minutes. Five attempts have not routed the image inside a working session, so utilization, the
-    placer's estimates, the router's progress and the placement picture of seed 1 (`runs/pnr/placement_run13.png`)
-    are recorded, but no routed Fmax, worst path or hold check. Router2's congestion maps of that placement
-    (`make congestion`) put 71% of the overuse on lane nets and a quarter on the lanes' multiply-accumulate units,
-    whose coefficient RAMs the placer put up to 36 rows from their multipliers (lanes 2 to 5). Run 14 kept each
-    mac between its DSP row and the next EBR row (`FLOORPLAN_MAC_ROWS=1`, the halves split after column 61 so
-    that a row holds 26 RAMs on each side). It legalised with about a tenth less wire but ended within 4% of run
-    13, and router1 cleared its queue no faster on six variants (best, seed 1 without timing-driven placement,
-    49,022 arcs left at 17,302 s), so the option is not the default. Synthesis with PFU multiplexers saves only
-    0.4% of the COMB. Six attempts have now missed. The cause is the fill, most of it the lanes (8,301 COMB
-    each against the estimate of 5,000, item 2), so a route of the six-lane image needs about 4,500 COMB less or
-    a run longer than a session. Every unit with five lanes (`make route-standin`,
-    a generated top level, 56,813 COMB, 67%, seed 1 with the mac rows, commit 6ec9937) routed in 10,551 s of
-    router1 with no hold violation: solve 95.38 and usb 153.19 MHz pass, mem 83.40 and sample 115.51 MHz miss.
-    The mem path runs from the host bridge's USB clock monitor across the die to the request FIFO's synchronizer
-    (11.990 ns, 11.055 of it routing), and the sample path from a sampler's transport stage at the left edge to
-    its record former (8.657 ns). Capture, the SDRAM controller and the flash access are on no clock's worst path
-    there. The stand-in is not the product image and says nothing of six lanes (Full place and route, run 14).
+    flow fails on any such line. The routed images of run 7 and of every unit with five lanes (run 14) printed
+    none.
+11. **Whole image with every unit.** No routed figure exists for the six-lane image with capture, the SDRAM
+    controller, the monitors and the flash access, after six attempts. The best, run 13 on the netlist of commit
+    896bdf2 (66,416 COMB, 79%), left 46,397 arcs after about 3 h 50 min of router1, falling by a tenth to a sixth
+    every 30 minutes. The cause is the fill, most of it the lanes (8,301 COMB each against 5,000, known issue 2).
+    Router2's congestion map puts 71% of the overuse on lane nets, and the placer put coefficient RAMs up to 36
+    rows from their multipliers. Neither the mac-row floorplan (run 14, best 49,022 arcs left at 17,302 s) nor
+    synthesis with PFU multiplexers (0.4% fewer COMB) helped, so a route needs about 4,500 COMB less or a run
+    longer than a session. Every unit with five lanes (`make route-standin`, 56,813 COMB, 67%, commit 6ec9937)
+    routed in 10,551 s with no hold violation. Solve and usb pass there, and mem (83.40 MHz, on a path from the
+    host bridge's USB clock monitor across the die, 11.990 ns) and sample miss. The stand-in is not the product
+    image and says nothing of six lanes. The runs are in `runs/pnr/README.md` (runs 9 to 14).
 12. **Thin margins.** The gate-edge-to-load-pulse budget leaves 3.3 ns with the sampler's transport stage, so
     `CYCLE_BUDGET` cannot exceed 80. A step that starts late gets fewer cycles, because its budget counts from the
     earliest start (checked by the top-level `step_starts` checks, not by a proof).
-13. **Release items.** The signoff seeds and `make release` from a clean checkout were not run. The smoke test on the
-    synthesized netlist now runs (`make netlist-smoke`, RTL of commit 1623027): the host session at the pins
-    passes 32 of 32 checks on the RTL and on the netlist, and its trace (100 load pulses with their times and
-    the words of lanes 0 and 1, counters, status and register reads, 107 lines) is the same on both. With DAC
-    data pin 0 held at zero in the netlist it fails `buck_dcm.dac_words_change`. pytest gave 4 passed in 442 s.
-    `make netlist-lane` (lane RTL unchanged since commit 18a18a2) gave 27 passed in 419 s on three workers. `make netlist-smoke` on the RTL of commit f89a09e (every unit after the area work, 32-bit `LEG_PAIRS`) gave 4 passed in 3,709 s with its synthesis and builds, and `make netlist-lane` on the same RTL (the lane after both area cuts) gave 27 passed in 638 s. At commit 881d609, with the directed case `band_edge` added to the lane list, `make netlist-lane` gave 28 passed in 154 s, with the lane netlist of the unchanged lane sources taken from the build folder. The
-    first netlist run failed because the sampler's shoot-through loop read a fourth leg pair from above bit 23
-    of `LEG_PAIRS`, which Verilator reads as zero and synthesis leaves undefined, so every on-edge of gate 0
-    of buck_dcm was flagged as a shoot-through (commit 1623027 limited the loop to the register's three pairs, and commit f89a09e widened `LEG_PAIRS` to the four pairs of the Interface Reference). At that commit the RTL
-    session trace is unchanged, `tests/test_top.py` gives 25 passed and 1 expected failure (273 s) and
-    `tests/test_io.py` passes. The session counts 606
-    DAC frames on the RTL and 605 on the netlist. The extra frame of the RTL comes before the end of power-up (6
-    frames against 5, with 5 load pulses on both), and from there frames and load pulses agree one for one, so
-    the difference lies in the start-up state before the resets release (Verilator starts RTL registers at zero,
-    the netlist flip-flops at their set or reset value). The extra frame is the first rise of `dac_cs_n`. The
-    chip select bit of the frame control's `pin_register` (`dac_outputs`) resets to 1, and Verilator starts it
-    at 0. `rst_mem_n` is low from time zero and never falls, so the asynchronous reset acts only at the first
-    mem clock edge, before the board reset releases, and the DAC model of the bench counts that rise of chip
-    select as the end of a frame. The netlist's flip-flop model starts at its set value. On the RTL of commit
-    7d977a1, the RTL session built with `make -C tb/netlist BUILD=$PWD/build/xinit X_INITIAL=unique
-    $PWD/build/xinit/smoke_rtl/Vgrassbird_top` counts 6 frames at the end of power-up with every register at
-    zero (`+verilator+rand+reset+0`) and 5 with every register at one (`+verilator+rand+reset+1`). A copy of
-    the RTL in which only this register starts at 1 counts 5 frames with every other register at zero, and its
-    trace equals that of the unchanged RTL line for line. In the device no frame can leave before the mem reset
-    releases. `rst_mem_n` comes from a synchronizer cleared by `rst_n_ext & pll_b_lock`, so it is low until
-    the mem PLL locks, whatever the flip-flops start with. While it is low the asynchronous reset holds chip
-    select and the load line high, the data and serial clock pins low, and `framing`, `bit_select` and
-    `mem_aligned` at their reset values. The register has its reset, so the difference is harmless and the
-    RTL is unchanged. `make netlist-smoke` at commit 0047b24 (the RTL of commit 7d977a1, its session built with
-    the gain collision check of item 21) gave 4 passed in 3,602 s, with 32 of 32 checks on the RTL and on the
-    netlist, traces equal (107 lines), 606 frames on the RTL and 605 on the netlist, and the planted netlist
-    failing `buck_dcm.dac_words_change`. Both runs use the project's MULT18X18D and DP16KD models, so neither is
-    checked against a model of the tools (item 18). Random start values (`+verilator+rand+reset+2`, seeds 1 to 8)
-    give 6 frames in three runs and 5 in three. These starts are not those of the device, whose flip-flops start at
-    their set or reset value and whose block RAMs hold their initial contents, but a lab loads one network after
-    another without a power cycle, so the lane results were traced from them (RTL of commit 881d609). The lane
-    testbench passes every directed case and the five networks of 2,000 windows from random start values on seeds 1
-    to 16 (96 runs by hand at commit 9751556, and again in `make lane-restart` at commit 0712e6b, which took 5 min
-    30 s with the pairs), and each of the five networks loaded after each of the others, halted and without a reset,
-    gives the steps of a fresh load (20 pairs and the directed case `load_after_load`). No lane result therefore
-    depends on a register or memory that neither the reset nor the load writes. CI runs seeds 1 and 2 and two
-    network pairs. With every register at one, every event counter reads one too many (so bridge_rc counts one
-    event). `update_write` and `update_index` then start at 1 and 15, and the first clock edge writes one into entry
-    15 of `counter_memory`, the zero entry from which a cleared counter is read. The reset of `update_write` acts at
-    that edge and not before it. The device starts the flop at zero, and after the first edge entry 15 is never
-    written, because no event or register read selects a counter above 12. The RTL is therefore unchanged. The smoke
-    session's load skips zero coefficient and topology words, because a lane memory is zero after configuration, and
-    Verilator starts those memories at random. The RTL session, built with `make -C tb/netlist BUILD=$PWD/build/xtop
-    X_INITIAL=unique $PWD/build/xtop/smoke_rtl/Vgrassbird_top`, was run on seeds 1 to 16 at commit 881d609 and with
-    `--full-load` at commit 9751556. Without it, buck_dcm fails `dac_words_change` or `events` on seeds 1, 6, 7, 9,
-    11, 14 and 15, and a lane latches an invalid vector fault on seeds 7, 13 and 15. With it, only seed 6 still
-    fails a lane check, where buck_dcm counts no gate event and none of its four words moves. A copy of the session
-    in the build folder that reads the interlock unit's FAULTS and GATES_OFF after the link opens (at commit
-    5eda839, zero words skipped) reads 0x13 in both on seed 6 and zero on seeds 7 and 8, so on that seed the gates
-    of lanes 0, 1 and 4 are held off. Those latches have no reset by design, start clear at configuration and
-    hold their value until the host clears them, so under a random start they keep the random value. Two start-up failures of that session came from start values the device cannot have (commit
-    a58c71a). Seeds 2 and 4 stopped at 103 ns on the lane's `counter event lost` check, because Verilator
-    started each lane's `lane_reset` flop at 0 and its asynchronous set acts only at the first solve edge, so the
-    lane's first cycle ran out of reset over random counter flops. The device starts that flop at its set value
-    and holds it until PLL A locks, so the check now arms on the first cycle with `rst` high. Seeds 1, 3, 5, 6,
-    10, 11 and 13 failed `sdram.commands_and_pins` at 0 or 100 ns, because the ODDRX1F model's two halves
-    started at 1 and showed a rising edge of `sdram_clk` while the pad registers held their start values. The
-    device starts those flops clear, and so does the model now. On seeds 1 to 16 at that commit the session no
-    longer stops or fails the SDRAM check. With zero words skipped, buck_dcm fails `dac_words_change` or
-    `events` on seeds 1, 2, 6, 7, 9, 11, 14 and 15, and with `--full-load` only seed 6 fails, on the interlock
-    latches. Each check still fails on a planted fault in a build-folder copy (a kept `count_pending` stops the
-    run at 11.13 ms, a pad flop reset to 1 fails the SDRAM check at 105 ns). The top-level group `reload`
-    (commit d4a909d) loads buck_dcm over a halted bridge_rc on lane 0 through the host link without a reset,
-    writing every word where the two images differ, zeros included, and matches a fresh load of buck_dcm on
-    lane 1 and the fresh model (67 of 67 checks in 13 s, and in 741 s with every word written in the long run
-    with `--full-load`). Its planted run `reload_zeros`, a reload that skips zero words, fails five checks.
-    At commit d4a909d `tests/test_top.py` gave 28 passed and 1 expected failure in 170 s, and `make
-    netlist-smoke` at commit b7725c1 gave 4 passed in 3,978 s. Note that a host that skips zero words on a second load keeps the
-    words of the first network, so a reload must write the whole image.
-    The undefined bits that the front end leaves are listed by `tools/undef_report.py` by source line and reviewed
-    one by one in `tests/cases/undef_reviewed.txt`. On the RTL of commit 896bdf2, after `proc`, `opt_clean` and
-    `opt_muxtree`, they are 12,561 constant x bits in 1,828 cells and the 20 read ports of the DAC units' six-word
-    memories, whose 3-bit addresses could exceed them, in 77 groups. The list holds a 78th line for the one
-    read_slang warning, which leaves no x bit (`word_held` in the capture readout holds during reset). `make undef`
-    (10 min 27 s with the tool of commit 7c4e47f, most of it the SAT run) proves that 66 of the 77 groups change no
-    register, memory, black-box input or pin for any register state and any value of the other x bits: 54 are
-    leaves of case and if trees that the front end fills with x, and 12 are array reads guarded in the same
-    expression or with every index in range. Eleven groups reach a register. In ten (the DAC memories and the
-    `selected` index of both region decoders) the registers that drive the address hold it in range, which the SAT
-    run does not know, and an induction proof in CI (`tests/cases/undef_ranges.sv`, yosys `sat -tempinduct`) shows
-    those ranges. The eleventh is the interlock read of `trip_count` for the refused entries 5 to 7, 14 and 15,
-    whose word reaches `reply_word` in the bridge but is never sent, because a reply with BAD_ADDRESS has no body.
-    By this review no undefined bit other than the fixed leg pair read can change what the pins show, so no RTL was
-    changed. The list check and the proof run in CI (`tests/test_undef.py` at commit cc9b9ce, 5 passed in 46 to 54
-    s on three workers). The list check fails on a planted fifth leg pair in the sampler's shoot-through loop,
-    which `make undef` also shows reaching bit 16 of every lane's `record_word`, and the proof fails on a planted
-    fourth unit index in the memory region decoder. That the interlock word is never sent rests on reading the
-    bridge, and the full CI suite was not run with the new tests.
-    The four-state Icarus run of the whole image (`make xcheck`, outside CI because Icarus
-    compiles the image in about 15 minutes, `doc/spec/verification.rst`) was run at commit a2b25e0: 1 passed (the
-    planted DAC reset fault is caught) and 1 expected failure, 17 min 27 s. A repeat at commit 3676f5a, with the
-    image of the same RTL reused and only the planted image rebuilt, gave the same result in 16 min 6 s. Every pin and every register that
-    drives one is known from 16 cycles after its reset, and the host session of 14 requests with a solve and a
-    sample reset is answered correctly. It found the same leg pair fault as the netlist run (the shoot-through bit of every edge record unknown). On
-    the RTL of commit e937cdf, after the fix, `make xcheck` gave 1 passed (the planted fault, moved to the DAC
-    frame control) and 1 expected failure in 8 min 22 s: the gate filters are known, and two harmless cases stay
-    listed. The capture record's `head_gap` and `head_match` flags are unknown until the first step arrives and
-    are used only with `head_ready`, and the DAC units' `word_c` follows their unreset scaling pipeline between
-    strobes and is written only in the reset sweep and for a valid channel. The run goes through a yosys
-    expansion of the RTL (Icarus 13 rejects about 25 constructs of the RTL), no network is loaded and the SDRAM
-    is not modelled.
+13. **Release items.** The signoff seeds and `make release` from a clean checkout were not run. The smoke test
+    passes on the synthesized netlist (`make netlist-smoke` at commit 0047b24, 32 of 32 checks, traces equal), but
+    the RTL session counts one DAC frame more (606 against 605). The extra frame comes before the mem reset
+    releases, which the device cannot show, so the RTL is unchanged. From random start values only the interlock
+    latches, which have no reset by design, change a session result with a full load (seed 6). The four-state run
+    (`make xcheck`, RTL of commit e937cdf, 8 min 22 s) stays an expected failure because two harmless cases stay
+    unknown (the capture record's `head_gap` and `head_match` flags and the DAC units' `word_c`). The undefined-bit
+    review (`make undef`) leaves no undefined bit other than the fixed leg pair read that can change what the pins
+    show. Note that a host that skips zero words on a second load keeps the words of the first network, so a reload
+    must write the whole image. The runs are in `runs/netlist/README.md`, `runs/lane/README.md` and the
+    Verification chapter (Four-state run and Undefined-bit review).
 14. **Capture and monitor LUT estimates.** Capture takes 2,938 COMB against 2,800 (capture unit 1,664 at commit
-    65b8d23, quantity snapshot 1,274 at 95e98b6, with 12 of its 12 EBR) and the six monitors 2,490 against 2,100
-    (commit 65b8d23), on seeds 1 to 3 with the commands of `runs/ooc/capture.md` and `runs/ooc/monitor.md`. The
-    area work had brought capture to 2,784 and the monitors to 2,445 by using the reset also as the synchronous
-    clear of several counters, but synthesis of the whole image then crashed (item 22), and commit 65b8d23 put the
-    asynchronous reset back, which returned 154 and 45 COMB. In the monitors the 24 signed 36-bit compares take 864
-    COMB in carry chains, the read-back path with its LUT RAM copies about 378 and the eight trigger selections
-    about 150.
-15. **SDRAM I/O budget on assumed figures.** Every ECP5 pad delay, the DELAYG step, the SDRAM's tAC and tOH and
-    the board flight are assumed (`doc/spec/sdram.rst`), and the read capture margin is 0.28 ns for setup and
-    hold at CL2. The output enables are fabric registers raised a cycle early, and the forwarded clock's phase
-    assumes that ODDRX1F sends D0 after the rising edge. nextpnr does not time paths to an external device. The
-    SDRAM chapter sizes the 1,024-word FIFO of its testbench's capture source at a peak of 256 words, and the
-    Capture chapter sizes the capture unit's 2,048-word sample FIFO at 352 words, because the unit writes chunks
-    of up to four steps. Both use the same assumed device figures.
+    65b8d23, quantity snapshot 1,274 at 95e98b6) and the six monitors 2,490 against 2,100 (commit 65b8d23). The
+    area work had reached 2,784 and 2,445 by using the reset also as the synchronous clear of several counters, but
+    synthesis of the whole image then crashed (known issue 22), and restoring the asynchronous reset returned 154
+    and 45 COMB. In the monitors the 24 signed 36-bit compares alone take 864 COMB in carry chains. The runs are in
+    `runs/ooc/capture.md` and `runs/ooc/monitor.md`.
+15. **SDRAM I/O budget on assumed figures.** Every ECP5 pad delay, the DELAYG step, the SDRAM's tAC and tOH and the
+    board flight are assumed (`doc/spec/sdram.rst`), and the read capture margin is 0.28 ns for setup and hold at
+    CL2. The output enables are fabric registers raised a cycle early, and the forwarded clock's phase assumes that
+    ODDRX1F sends D0 after the rising edge. nextpnr does not time paths to an external device. The SDRAM chapter
+    sizes the 1,024-word FIFO of its testbench's capture source at a peak of 256 words, and the Capture chapter
+    sizes the capture unit's 2,048-word sample FIFO at 352 words, because the unit writes chunks of up to four
+    steps. Both use the same assumed device figures.
 16. **Top-level test limits.** The ring of 2^21 units cannot wrap in a CI run, so the top-level overwrite test
-    (SR-6) moves the record's counts to 64 units before the wrap through testbench access, and the overwrite
-    itself is shown without that access only in the capture unit testbench. No top-level test re-arms a record
-    during a block, because the host cannot issue the ARM write while the block reply is outstanding. The first
-    host access after a mem reset is the first one the link carries, 256 usb cycles after the release, and the
-    mem reset test runs with the lanes halted. STALE_STEPS counts every step while any lane is halted.
-17. **Quantity snapshot race.** A lane that commits after the snapshot (a step published late, item 6) and then
-    sends a number again within about 40 cycles of the next strobe can let capture read that newer, uncommitted
-    word (`doc/spec/capture.rst`). The DACs read the output crossing, not this snapshot, so the race does not reach
-    them.
+    (SR-6) moves the record's counts to 64 units before the wrap through testbench access, and the overwrite itself
+    is shown without that access only in the capture unit testbench. No top-level test re-arms a record during a
+    block, because the host cannot issue the ARM write while the block reply is outstanding. The first host access
+    after a mem reset is the first one the link carries, 256 usb cycles after the release, and the mem reset test
+    runs with the lanes halted. STALE_STEPS counts every step while any lane is halted.
+17. **Quantity snapshot race.** A lane that commits after the snapshot (a step published late, known issue 6) and
+    then sends a number again within about 40 cycles of the next strobe can let capture read that newer,
+    uncommitted word (`doc/spec/capture.rst`). The DACs read the output crossing, not this snapshot, so the race
+    does not reach them.
 18. **Multiplier model not checked against the tools' model.** The installed yosys ships no simulation model of
-    MULT18X18D, so the lane smoke testbench could not be run against one (`runs/lane_smoke/README.md`).
+    MULT18X18D, so the lane smoke testbench could not be run against one (`runs/lane_smoke/README.md`). The netlist
+    smoke runs also use the project's own MULT18X18D and DP16KD models.
 19. **Trigger pins leave from fabric registers.** Yosys merges an I/O-cell copy with the monitors' own register,
     which then cannot be packed, so the trigger pins have no fixed pad timing. A scope trigger at 1 µs steps needs
     none, and the status outputs are untimed for the same reason (`doc/spec/io_timing.rst`).
-20. **Full-length top-level runs.** The `dac_words` misses of the long runs at commit abb48f9 were the late steps
-    of item 6, and the testbench expected the wrong words. At commit 18a18a2, `Vgrassbird_top --tests cases --long
-    --full-load --verbose` (2,056 s) still failed on inverter_rl in windows 2,835, 53,665, 60,319 and 80,318 (6
-    words) and on bridge_rc in 4 of its 10 late windows (4 words, the other 6 late windows change no word). Every
-    differing word equalled the word of the step before, and every published output and counter matched the model.
-    Run with the start offset of those steps (1), the model shows in all 14 late steps a last pass in which one
-    crossing monitor divides, and a publish in cycle 80 (inverter_rl) or 88 (bridge_rc) against a budget of 79, so
-    `output_valid` comes after phase 84. The Output Crossing and Step Deadline sections of I/O Timing specify the
-    previous outputs for such a step and say that a division in the last pass is not reserved, so the RTL is as
-    specified and is unchanged. Since commit 5d20ade the DAC check takes the words of the step before wherever the
-    model puts `output_valid` after phase 84, and OUTPUT_LATE must grow by the late steps whose step before was on
-    time (a planted extra count fails it). With that commit the `cases` (1,574 s), `directed` (1,857 s) and `cable`
-    (1,467 s) long runs, three at a time with `--verbose`, passed every check except the known
-    `three_events_pattern` miss of item 4. OUTPUT_LATE grew by 4 on inverter_rl in all three groups and by 10 on
-    bridge_rc in the two that run it. The CI-length top-level suite at 5d20ade (`GRASSBIRD_NO_PREBUILD=1 python3
-    -m pytest tests/test_top.py`) gave 25 passed and 1 expected failure in 167 s, with every OUTPUT_LATE check at
-    zero and the planted count caught.
-21. **Lane and DAC checks.** Six lane properties that the lane tests did not reach are proved with sby in CI
-    (`tests/test_formal.py`, `formal/lane/`), each on the smallest unit that holds it, and each proof fails on
-    its planted fault in a copy of the RTL. The monitor unit's two shifters equal the row arithmetic of the
-    specification for every row shift and every row sum within `2**39`, fresh rows included, and its flips and
-    inconsistent flag equal the consistency check with BAND (k-induction, depths 4 and 8). The sequencer
-    launches no interpolator run while another one issues, which the shared row search of commit 0a33bcb
-    needs because it takes item 0 from an idle issue stage (k-induction, depth 26, closed at 20 steps). Its
-    inputs are free except the sizes in SHAPE, which are assumed to change only while the lane is halted.
-    The monitor unit loads its divider with `|y0|`, `|dy|`, `3|dy|` and the index of exactly the crossing
-    monitors of a batch, nine cycles apart and only when no monitor of the pass is inconsistent (depth 13).
-    The best candidate of a pass is the earliest in-step quotient read nine cycles after a load, the lower
-    index winning a tie, with `best_time` and the edge tie (depth 33). Both tasks cut the divider, and the
-    divider alone gives `floor(n * 2**16 / d)` for every 36-bit `n < d` nine cycles after its load (depth 3).
-    The planted faults are an inverted crossing sign test, a later candidate winning a tie and a quotient
-    digit 3 recorded as 2. The Lane proofs section of the Verification chapter lists the interface
-    assumptions of the monitor tasks (when a batch may start, the slot roles and `time_now` holding still
-    within a pass), none of which is proved on the sequencer's side, and which quads the read port returns is
-    covered by simulation only. The directed lane case `band_edge` puts a monitor at exactly `|y0| = BAND`
-    through a fresh row of shift 0 whose sum is odd, so a `<` in place of `<=` and a low bit tied to zero
-    (commits 7a77615 and 5a1e208) now each fail a lane test, and a check bound into the lane testbench stops
-    every lane test on a launch during a run. At commit c42c2ce (RTL of 896bdf2) `tests/test_lane.py` gave 32
-    passed and 1 expected failure (full_size) in 129 s with `GRASSBIRD_NO_PREBUILD=1 python3 -m pytest -q -p
-    no:cacheprovider -n 1`, and at commit a2f5a6f `tests/test_formal.py` with the same options gave 12 passed
-    in 254 s. The DAC units' gain RAM declares
-    cross-port collisions as don't-care. The scaling read is disabled in every cycle of a register port gain
-    write, except in the reset sweep, so only the sweep can meet one (channel 0 on idle cycles, channel 1 with
-    a strobe), and the sweep's reads are never used. Built with `GAIN_COLLISION_CHECK` (the I/O benches, the
-    top-level testbench and the RTL session of `make netlist-smoke`), each unit stops the simulation with an
-    error on a collision outside the sweep, reads a random word on every collision, and reports its sweep
-    collisions when the bench ends. Synthesis never defines it, and the DAC units synthesize as before the
-    check was added (the `write_verilog` output of `synth_ecp5` is identical). Yosys places the register port
-    on DP16KD port A and the scaling read on port B, and the RTL names the two by their use, not by DP16KD port. At commit 7d977a1
-    `tb/io/run_io_benches.sh` passed with 3 and 11 sweep collisions a unit, and `GRASSBIRD_NO_PREBUILD=1
-    python3 -m pytest tests/test_top.py` gave 26 passed and 1 expected failure in 259 s, with 3,709 sweep
-    collisions a unit in the resets group (the same at commit 5c089be, 273 s). The RTL session of `make
-    netlist-smoke` at commit 0047b24 saw 803 a unit, and its trace still equals that of the netlist. No
-    collision came outside the sweep. A copy in which the scaling read no longer skips a host gain write stops
-    `tb_dac_scaling` at 125 ns, which the I/O bench script checks in CI. That fault changes no DAC word, because the next idle read replaces the random word before a strobe
-    uses it, so only the check sees it. The top-level tests write the gains of unit channels 1 to 3 only, where
-    that fault does not collide. The netlist's DP16KD model returns the old word on a collision, and no proof
-    covers the port schedule.
+20. **Full-length top-level runs.** Since commit 5d20ade the `cases` (1,574 s), `directed` (1,857 s) and `cable`
+    (1,467 s) long runs pass every check except the `three_events_pattern` miss of known issue 4. Their earlier
+    `dac_words` misses (commits abb48f9 and 18a18a2) were the late steps of known issue 6, for which the testbench
+    expected the wrong words. The RTL is as specified and unchanged. The runs are in the Verification chapter
+    (Full-length runs).
+21. **Lane and DAC checks.** Six lane properties are proved with sby in CI, each on the smallest unit that holds it
+    and each failing on its planted fault (`tests/test_formal.py` at commit a2f5a6f, 12 passed in 254 s on one
+    worker). The interface assumptions of the monitor tasks (when a batch may start, the slot roles and `time_now`
+    holding still within a pass) are not proved on the sequencer's side, and which quads the read port returns is
+    covered by simulation only. The DAC units' gain RAM declares cross-port collisions as don't-care, and the
+    simulation check built with `GAIN_COLLISION_CHECK` saw collisions only in the reset sweep, whose reads are
+    never used. No proof covers that port schedule, and the netlist's DP16KD model returns the old word on a
+    collision. The details are in the Verification chapter (Lane proofs and Gain RAM collisions) and
+    `runs/lane/README.md`.
 22. **Synthesis crash on a reset used both ways.** Where a register's asynchronous reset net was also used as its
-    synchronous clear (commit 1e7ab1e), yosys crashed in `opt_clean` during `synth_ecp5` of the whole image, with
-    a segmentation fault or a double free, in each of six runs on trees holding that commit; one pack of commit
-    51447c9 on its own branch did complete, so the crash is not certain on every run. Commit 65b8d23 restored the
-    asynchronous resets, and the image of that commit synthesizes and packs (66,062 COMB). Verilator's
-    `SYNCASYNCNET` warning, which the whole-design lint treats as an error, flags the pattern. The cause inside
-    yosys was not traced. The synthesized LUT count of the whole image also varied between two runs of nearly the
-    same RTL (47,221 and 47,533 LUT4), which was not investigated.
+    synchronous clear (commit 1e7ab1e), yosys crashed in `opt_clean` during `synth_ecp5` of the whole image in each
+    of six runs. Commit 65b8d23 restored the asynchronous resets, and that image synthesizes and packs (66,062
+    COMB). Verilator's `SYNCASYNCNET` warning, which the whole-design lint treats as an error, flags the pattern.
+    The cause inside yosys was not traced, and a variation of the whole image's synthesized LUT count between two
+    runs of nearly the same RTL (47,221 and 47,533 LUT4) was not investigated (`runs/pnr/README.md`, Synthesis
+    crash on a reset used both ways).
