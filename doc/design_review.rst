@@ -9,7 +9,8 @@ Design Review Record
 The architecture was reviewed against the requirements before design work by working concrete cases through it.
 A second set of cases was worked through the plan afterwards, a third through the revised lane of the Lane
 Microarchitecture section (rows SR-7 to SR-18), and a fourth through the lean lane that replaces it (rows DR-17
-to DR-21). Every case that held is listed below with its
+to DR-21). The lean lane's design note and its schedule model were then worked through again, and the faults
+found are rows LR-1 to LR-8. Every case that held is listed below with its
 severity, the fix taken and the test or run that covers it. A row stays open until that test or run exists and
 passes, and the status column names the commit and run that closed it.
 
@@ -399,3 +400,109 @@ The findings are listed in the following table.
      - tests/test_lane_schedule_review.py, test_full_size_rows_fit_the_broadcast (strict xfail at 8 terms,
        16 terms passes)
      - fixed: the default-limit case passes and the operand-file limit still refuses full_size (commit 2b5d318)
+   * - LR-1
+     - At full size (n 12, m 4, 8 live) the first segment's finish issues in cycle 23, one cycle after the
+       change round (15 to 22). The read port takes the eight change sums from the pair accumulators in cycles
+       27 to 30, but the finish accumulates ``x + f dx`` in pairs 0 to 11 in cycle 27 and the speculated rollback
+       in 28 and 29, so six dy sums are overwritten before they are read. The fresh round of the gate pass (46)
+       likewise overwrites ten of its twelve dx sums (read 50 to 55). A pair has one accumulator and no register
+       for a finished sum, and the schedule model frees the pair one cycle after its last issue.
+     - high
+     - Every pair gets a sum register that the last column of a round loads (about 12 x 54 flip-flops, in the
+       unit and area tables), or the model holds an accumulator until its row is read and the capacity table is
+       recomputed.
+     - tests/test_lane_schedule_lean_review.py, test_round_sums_are_read_before_the_next_group_accumulates
+       (strict xfail on the full-size gate step, the buck_dcm and n 8 idle steps pass)
+     - open
+   * - LR-2
+     - The divider starts on the lowest crossing monitor when the judgement flags it, and in a segment after an
+       event that monitor can cross after the step end. On the inverter_rl shape (n 2, m 4, 4 live) with a gate
+       and then a diode event at start offset 11, the second segment is judged in cycle 39 and decided in 42.
+       When monitor 0 crosses after the step end and monitor 2 before it, the test names monitor 2, whose
+       division starts after the decision, so tau is usable in 52, not 49. The check counted 49 and let the event
+       in at 78 of 78 cycles, and the step publishes in 81.
+     - high
+     - The check at the decision counts a division started at the decision whenever the divided monitor is not
+       the single winner of the test, or the divider starts only on a monitor that the test places before the
+       known time.
+     - tests/test_lane_schedule_lean_review.py, test_diode_event_after_a_quotient_of_the_wrong_monitor (strict
+       xfail at offset 11, offset 8 passes at 81 of 81)
+     - open
+   * - LR-3
+     - A step that starts in solve phase 85 sees its window pulse in cycle 6. A pulse in phase 0 is accepted and
+       re-centres the counter to phase 2 in the next cycle (I/O Timing section, Step deadline), so phase 83 is
+       cycle 88, while the check counts 89 cycles from the start. The full-size gate event that fits in 89 of 89
+       then publishes in phase 84, misses the snapshot, counts OUTPUT_LATE and leaves the previous DAC word.
+     - medium
+     - The deadline is taken from the solve phase after the pulse, or the window is 88 cycles. With 88 the
+       full-size gate event and one gate event at 3 and 4 states are lost (``lane_capacity --table --window
+       88``), and the capacity and aims tables change.
+     - tests/test_lane_schedule_lean_review.py, test_full_size_step_after_an_early_window_pulse (strict xfail on
+       the gate step, the idle step passes)
+     - open
+   * - LR-4
+     - A cut gate event applied at the next boundary (a leg's upper gate falling in sample 20 and its lower gate
+       rising in sample 95 at full size) changes the row identity of all eight live monitors. Their end-carried
+       values belong to the old set, so the start check cannot be made in cycle 10. The first pass forms six or
+       eight fresh rows in two fresh rounds and decides in cycle 52. When one of them has the wrong sign, the
+       retry does not fit, and the step is cut (CYCLES) in cycle 71 and finished in the unsettled set. Without a
+       wrong sign the first pass alone publishes in 54, not 42, so no gate event of that step fits.
+     - medium
+     - The note states how the values of the changed monitors reach the start check after a boundary
+       application, for example in fresh rounds of the cut step counted by its check, and the capacity table
+       takes that first pass.
+     - tests/test_lane_schedule_lean_review.py, test_start_check_settles_a_gate_event_applied_at_the_boundary
+       (strict xfail at full size, buck_dcm and inverter_rl pass)
+     - open
+   * - LR-5
+     - Where n + d > 12 the monitor change is the sparse row ``C dx + D du`` of one slot, so it takes the plain
+       row arithmetic with dx rounded to 18 bits, unlike du, which is scaled by 2^8. Its bound is S x 2^-18 of
+       the monitor's full scale (Solver Lane section, error bounds), 2^-17 for a diode voltage of two unit
+       terms, 16 times the 2^-21 of a carried value. dx = (2^17 - 1, -2^17) LSBs gives dy = 0 against 2^18 - 1.
+       At full size six of eight monitors are carried into every step (two are scrubbed), so a monitor can drift
+       by 2^-15 between refreshes. For a diode voltage of 500 V full scale moving 45 mV/us, the bridge's rate,
+       that is 15 mV or about 340 ns.
+     - high
+     - The change round broadcasts dx scaled as du is, with a per-column scale that the generator bounds by the
+       largest increment of a step, or the change rows take the fresh arithmetic. The note bounds the carried
+       drift between refreshes.
+     - tests/test_lane_schedule_lean_review.py, test_carried_monitor_change_within_two_to_the_minus_21 (strict
+       xfail on the rounded dx, the scaled dx passes); the refresh check of DR-16 in the lean bit-exact model
+     - open
+   * - LR-6
+     - The capacity of the test networks leaves out the slope rows, so every rollback and finish is the
+       straight line ``x + round16(f dx)``. The Solver Lane section records that this line moved buck_dcm's
+       diode turn-off by about 100 ns (15 gate samples) and its output by 0.23 V, and the architecture places the
+       curvature on the small test networks. With the slope rows buck_dcm resolves two gate events (96 cycles
+       for three) and one diode event, and bridge_rc and inverter_rl two gate events. The note names only the
+       accuracy of bridge_rc's extension words as lost.
+     - high
+     - The note gives the event-time figure of each test network with the rows it leaves out, and either keeps
+       the slope rows where the 99 % target needs them, with the capacity that follows, or records which of the
+       two requirements is missed.
+     - tests/test_lane_schedule_lean_review.py, test_three_gate_events_on_buck_dcm (strict xfail with
+       ``--slope-rows``, passes without); event-time run of the lean bit-exact model on buck_dcm
+     - open
+   * - LR-7
+     - A full-size set (n 12, m 4, 8 live) takes 42 words in every coefficient memory (dense 10, change 8, two
+       fresh rounds 16, output 8) before its header words. In the 32-word batches of the Solver Lane section
+       that is 16 sets, and 24 when packed, against the 27 connections of a three-phase bridge that the same
+       section stores. twelve_monitors takes 50 words (20 sets packed) and a 13-state set 57 (17). The note does
+       not derive the sets the store holds.
+     - medium
+     - The note gives the lean lane's store layout and the sets held per shape, header words included, and the
+       largest network that fits.
+     - tests/test_lane_schedule_lean_review.py, test_store_holds_a_three_phase_bridge (strict xfail at full size,
+       inverter_rl passes)
+     - open
+   * - LR-8
+     - At 13 states the thirteenth state row has no pair, and in the dense round's twelfth cycle every pair
+       multiplies the columns it held by its words of row 12. The eleven partial sums lie in pair accumulators
+       that still hold rows 0 to 10, so row 12 needs a second accumulator in every pair or an eleven-input
+       adder across the pairs, with its own latency. Neither is in the note's unit or area table, and the model
+       reads thirteen rows through the shifters as if each had a pair.
+     - medium
+     - The note names the unit that sums row 12, adds it to the area table and gives its latency to the model,
+       which moves the 13-state figures (idle step 47).
+     - The 13-state dense round of the schedule model; the lane's out-of-context area at 13 states.
+     - open
