@@ -287,3 +287,23 @@ def test_store_holds_a_three_phase_bridge(shape):
     batches = -(-words // BATCH_WORDS)
     assert MEMORY_WORDS // (batches * BATCH_WORDS) >= 27, f"{words} words a set"
     assert MEMORY_WORDS // words >= 27, f"{words} words a set"
+
+
+# ----------------------------------------------------------------------------
+# Exact check at its boundary
+# ----------------------------------------------------------------------------
+# The largest start offset at which the event fits, where it publishes in its last cycle, and one more, where the
+# check cuts it and the step still publishes in time. Two crossings take a further division round.
+@pytest.mark.parametrize("script, shape, offset", [
+    pytest.param("D1/0/2", BUCK, 19, id="buck-two-crossings"),
+    pytest.param("D4/0/2", INVERTER, 13, id="inverter-two-crossings"),
+    pytest.param("P4", (2, 1, 4), 32, id="bridge-pair"),
+    pytest.param("G8", FULL_SIZE, 0, id="full-size-gate"),
+])
+def test_event_fits_by_zero_and_misses_by_one(script, shape, offset):
+    _, fits = step(script, shape, "--offset", offset)
+    assert (fits["events"], fits["end"]) == (1, "finish")
+    assert fits["publish"] == fits["deadline"]
+    _, misses = step(script, shape, "--offset", offset + 1)
+    assert (misses["events"], misses["end"]) == (0, "CYCLES")
+    assert misses["publish"] <= misses["deadline"]
