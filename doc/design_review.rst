@@ -10,7 +10,7 @@ The architecture was reviewed against the requirements before design work by wor
 A second set of cases was worked through the plan afterwards, a third through the revised lane of the Lane
 Microarchitecture section (rows SR-7 to SR-18), and a fourth through the lean lane that replaces it (rows DR-17
 to DR-21). The lean lane's design note and its schedule model were then worked through again, and the faults
-found are rows LR-1 to LR-8. Every case that held is listed below with its
+found are rows LR-1 to LR-9. Every case that held is listed below with its
 severity, the fix taken and the test or run that covers it. A row stays open until that test or run exists and
 passes, and the status column names the commit and run that closed it.
 
@@ -505,4 +505,16 @@ The findings are listed in the following table.
      - The note names the unit that sums row 12, adds it to the area table and gives its latency to the model,
        which moves the 13-state figures (idle step 47).
      - The 13-state dense round of the schedule model; the lane's out-of-context area at 13 states.
+     - open
+   * - LR-9
+     - The lean note starts a step when the previous one publishes and does not carry the hold of SR-16. A
+       full-size step without events publishes in its cycle 42 (solve phase 36) and asks for the next sources at
+       once, 42 cycles after its last request. The source engine is sure to be ready only 90 cycles after that
+       request (I/O Timing section, Source generators), so a lane served last is answered about 48 cycles late,
+       which counts SOURCE_LATE on a healthy lane in every quiet step.
+     - low
+     - The note keeps the rule of SR-16, a source request held until 86 cycles after the one before, and states
+       that a step then starts in solve phase 85 at the earliest.
+     - None yet, the source engine testbench with back-to-back requests. The schedule model answers in the cycle
+       after the request and cannot show it.
      - open
