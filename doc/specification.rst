@@ -22,6 +22,7 @@ power-electronics HIL simulator requirements, and the agreed architecture is the
 .. include:: spec/sdram.rst
 .. include:: spec/flash.rst
 .. include:: spec/io_timing.rst
+.. include:: spec/io_budgets.rst
 .. include:: spec/host_link.rst
 .. include:: spec/host_link_model.rst
 .. include:: spec/image.rst

@@ -316,6 +316,58 @@ def write_table(rows, path):
 
 
 # ----------------------------------------------------------------------------
+# Figure table of one interface for the specification
+# ----------------------------------------------------------------------------
+RULE_TEXT = {
+    "in_max": "longest pad to register", "in_min": "shortest pad to register",
+    "out_max": "longest register to pad", "out_min": "shortest register to pad",
+    "oe_max": "longest register to pad enable", "oe_min": "shortest register to pad enable",
+    "iol_max": "longest I/O register to next register", "iol_min": "shortest I/O register to next register",
+    "to_max": "longest register to", "to_min": "shortest register to",
+    "count_iol": "pads with an I/O-cell register,",
+}
+
+
+def meaning(row):
+    if row["status"] == "routed":
+        rule, target = row["extract"].split(" ")
+        target = target.split("/")[0].split(".")[-1] if rule.startswith("to_") else target.replace("[*]", "")
+        target = "USRMCLK" if target == "clock_buffer" else target
+        return f"{RULE_TEXT[rule]} ``{target}``"
+    if row["status"] == "device":
+        return row["source"].replace("Trellis speed 8 cells, ", "")
+    return row["source"].replace("assumed, ", "")
+
+
+def figure_table(rows, interface):
+    names = {row["name"]: row for row in rows}
+    used = set()
+
+    def collect(name):
+        row = names[name]
+        if row["kind"] == "figure":
+            used.add(name)
+            return
+        for node in ast.walk(row["tree"]):
+            if isinstance(node, ast.Name) and node.id in names and node.id not in used:
+                collect(node.id)
+
+    for row in rows:
+        if row["interface"] == interface and row["kind"] == "margin":
+            collect(row["name"])
+    listed = [row for row in rows if row["name"] in used]
+    width = max(30, *(len(row["name"]) + 4 for row in listed))
+    text = max(len(meaning(row)) for row in listed)
+    ruler = f"{'=' * width}  =======  =====  =======  {'=' * text}"
+    lines = [ruler, f"{'Figure':<{width}}  Value    Unit   Source   Meaning", ruler]
+    for row in listed:
+        lines.append(f"{'``' + row['name'] + '``':<{width}}  {row['value']:<7}  {row['unit']:<5}  "
+                     f"{row['status']:<7}  {meaning(row)}".rstrip())
+    lines.append(ruler)
+    return lines
+
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 def report(results, interfaces, out):
@@ -342,6 +394,7 @@ def main(argv=None):
     parser.add_argument("--lpf", type=Path, default=DEFAULT_LPF)
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "io_budget")
     parser.add_argument("--update", action="store_true", help="write the routed figures back into the table")
+    parser.add_argument("--rst", metavar="INTERFACE", help="print the figure table of one interface")
     args = parser.parse_args(argv)
 
     try:
@@ -358,6 +411,11 @@ def main(argv=None):
             print(f"Routed figures from {sdf}")
             apply_routed(rows, Routed(sdf), sys.stdout)
         results = margins(rows, args.table)
+        if args.rst:
+            if args.rst not in known:
+                raise BudgetError(f"no interface {args.rst!r} in {args.table}")
+            print("\n".join(figure_table(rows, args.rst)))
+            return 0
     except BudgetError as error:
         print(f"io_budget: {error}", file=sys.stderr)
         return 2

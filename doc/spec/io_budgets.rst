@@ -1,0 +1,501 @@
+.. ============================================================================
+.. io_budgets.rst  Timing budgets of the external interfaces
+.. ============================================================================
+
+External Interface Budgets
+==========================
+
+Every external interface of the image has a timing budget in this section. A budget adds the delays of the
+device, of its routed image, of the board and of the external part, and its margin is what is left of the
+clock period or of the window that the interface allows. Paths inside the device between two of its own
+registers are timed by nextpnr and are not repeated here.
+
+The figures and the arithmetic of every margin are kept in ``flow/io_budget.csv``, and ``tools/io_budget.py``
+recomputes every margin from it. The check fails on a negative margin, a missing or unused figure and an
+unparsed row, and ``tests/test_io_budget.py`` runs it in CI. Given the SDF of a routed image, the tool takes
+the routed figures from it instead, and ``--update`` writes them back into the table. The SDF is written by
+nextpnr-ecp5 itself, which loads the routed JSON of a run without packing, placing or routing again:
+
+.. code-block:: text
+
+   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json routed.json --lpf constraints/grassbird.lpf \
+       --no-pack --no-place --no-route --timing-allow-fail --sdf routed.sdf
+   python3 tools/io_budget.py --sdf routed.sdf --update
+
+``--routed routed.json`` runs both steps. The tool follows every routed path from a pad through LUTs to the
+first register, and from the last register through LUTs to a pad, and counts the pads whose register sits in
+the I/O cell. The figure table of each interface below is printed by ``tools/io_budget.py --rst`` with the
+interface's name, and the test checks that the figure tables and margins of this section match the table.
+
+Sources of the figures
+----------------------
+
+Each figure has one of the sources given in the following table. Every figure of the assumed kind is listed
+once in the Assumed figures table below, and the interface tables mark it.
+
+========  ===================================================================================================
+Source    Meaning
+========  ===================================================================================================
+design    A clock period, a cycle count or a limit of this specification
+device    Trellis timing data for speed grade 8 (cell timings of PIO LVCMOS33, IOLOGIC and SLOGICB), which
+          carries the vendor's timing model of the device
+routed    The SDF of a routed image, read as above
+assumed   A figure of an external part, of the board, or of a device path that neither the timing data nor
+          nextpnr models
+========  ===================================================================================================
+
+The routed figures come from the stand-in route of every unit with five lanes (``make route-standin``, router1,
+seed 1, commit 6ec9937). The RTL has not changed since that commit, and the stand-in differs from the image only
+in its lane count, so the eight gate pins of lane 5 have no load there. The figures of the six-lane image are
+open until that image routes.
+
+Device figures
+--------------
+
+The device figures are given in the following table. nextpnr gives the pad buffers no delay, the IOLOGIC
+registers placeholder values, the global clock networks zero delay, and ``USRMCLK`` and ``DELAYG`` none, so
+these parts of a path come from the timing data or are assumed.
+
+=====================================  ==============  ============================================
+Figure                                 ns              Trellis cell and arc
+=====================================  ==============  ============================================
+Input buffer                           0.921 to 0.970  PIO LVCMOS33, PAD to PADDI
+Output buffer                          1.819 to 2.193  PIO LVCMOS33, PADDO to PAD
+Output enable buffer                   2.113 to 2.542  PIO LVCMOS33, PADDT to PAD
+Input register setup / hold            0.317 / 0.258   IOLOGIC IREG, DI to CLK
+Input register clock to output         0.364           IOLOGIC IREG, CLK to INFF
+Output register clock to output        1.018           IOLOGIC OREG, CLK to IOLDO
+ODDRX1F clock to output                0.739 to 0.743  IOLOGIC ODDRX1F, CLK to IOLDO
+Fabric register setup / hold           0 / 0.232       SLOGICB, DI and M to CLK
+=====================================  ==============  ============================================
+
+The timing data has one PIO figure per I/O standard, so it does not distinguish drive strength or slew rate.
+
+Assumed figures
+---------------
+
+Every assumed figure is listed in the following table. Each must be replaced by the data sheet of the part
+fitted, the board's trace report or the External Switching Characteristics of the ECP5 and ECP5-5G Family Data
+Sheet, which were not among the material that could be searched.
+
+=========================================================  ==============  ===========================================
+Figure                                                     Value           Basis of the assumption
+=========================================================  ==============  ===========================================
+Skew between two leaves of one primary clock               0.3 ns          not modelled by nextpnr
+Board trace, each signal                                   0.2 to 0.6 ns   as the SDRAM Controller's I/O budget
+USB clock tree, input buffer output to a register clock    2.0 to 3.5 ns   not modelled by nextpnr
+Bridge chip clock to RXF#, TXE# and read data              1.0 to 7.15 ns  245 synchronous mode of the bridge chip
+Bridge chip setup / hold of write data, WR#, RD#, OE#      8.0 / 0 ns      same
+Bridge chip OE# low to data driven, OE# high to released   1.0 / 7.15 ns   same
+SDRAM figures and DELAYG step                              see its table   SDRAM Controller, Device figures
+Duty-cycle error of the mem clock at the ODDRX1F           0.3 ns          SDRAM Controller, I/O timing at 100 MHz
+DAC data setup / hold                                      5 / 5 ns        16-bit serial DAC rated for 50 MHz
+DAC serial clock high / low                                9 / 9 ns        same
+DAC CS# low to first clock, last clock to CS# high         5 / 5 ns        same
+DAC CS# high to LDAC# low, LDAC# low                       5 / 15 ns       same
+Skew between two gate channels of one lane                 2.5 ns          isolator and traces of the board
+Extra output delay of DRIVE=4 SLEWRATE=SLOW                2.0 ns          not in the timing data
+USRMCLK and the configuration clock pin                    0 to 10 ns      not in the timing data
+Flash clock to output valid                                8 ns            Configuration Flash, SPI timing
+Flash output hold after the falling clock                  0 ns            not given there, taken as none
+Flash input setup / hold                                   3 / 3 ns        Configuration Flash, SPI timing
+=========================================================  ==============  ===========================================
+
+USB FIFO
+--------
+
+The bridge chip drives the usb clock, and the device samples RXF#, TXE# and read data and launches RD#, WR#,
+OE# and write data on its rising edge (Host Link section, USB FIFO interface). Every one of these pins is
+driven or sampled by a fabric register, because the bridge's pad logic is written without I/O-cell registers
+(no usb pin has a register in its IOLOGIC in the routed image), and RXF# and TXE# also reach registers through
+LUTs. The clock enters on ball B11 and reaches the registers through the input buffer and the primary clock
+tree. The figures of the budget are given in the following table.
+
+==============================  =======  =====  =======  =================================================
+Figure                          Value    Unit   Source   Meaning
+==============================  =======  =====  =======  =================================================
+``usb_period``                  16.667   ns     design   60 MHz clock of the bridge chip
+``input_buffer_min``            0.921    ns     device   PIO LVCMOS33, PAD to PADDI
+``input_buffer_max``            0.970    ns     device   PIO LVCMOS33, PAD to PADDI
+``output_buffer_min``           1.819    ns     device   PIO LVCMOS33, PADDO to PAD
+``output_buffer_max``           2.193    ns     device   PIO LVCMOS33, PADDO to PAD
+``enable_buffer_min``           2.113    ns     device   PIO LVCMOS33, PADDT to PAD
+``enable_buffer_max``           2.542    ns     device   PIO LVCMOS33, PADDT to PAD
+``fabric_setup``                0.0      ns     device   SLOGICB, DI and M setup
+``fabric_hold``                 0.232    ns     device   SLOGICB, DI and M hold
+``board_flight_min``            0.2      ns     assumed  board trace, as the SDRAM I/O budget
+``board_flight_max``            0.6      ns     assumed  board trace, as the SDRAM I/O budget
+``usb_chip_output_min``         1.0      ns     assumed  bridge chip clock to RXF#, TXE# and read data
+``usb_chip_output_max``         7.15     ns     assumed  bridge chip clock to RXF#, TXE# and read data
+``usb_chip_setup``              8.0      ns     assumed  bridge chip setup of write data, WR#, RD# and OE#
+``usb_chip_hold``               0.0      ns     assumed  bridge chip hold of write data, WR#, RD# and OE#
+``usb_chip_release``            7.15     ns     assumed  bridge chip OE# high to data released
+``usb_chip_drive_min``          1.0      ns     assumed  bridge chip OE# low to data driven
+``usb_clock_tree_min``          2.0      ns     assumed  usb clock input buffer output to a register clock
+``usb_clock_tree_max``          3.5      ns     assumed  usb clock input buffer output to a register clock
+``usb_data_in_max``             3.122    ns     routed   longest pad to register ``usb_data``
+``usb_data_in_min``             2.464    ns     routed   shortest pad to register ``usb_data``
+``usb_rxf_in_max``              3.766    ns     routed   longest pad to register ``usb_rxf_n``
+``usb_rxf_in_min``              2.716    ns     routed   shortest pad to register ``usb_rxf_n``
+``usb_txe_in_max``              7.170    ns     routed   longest pad to register ``usb_txe_n``
+``usb_txe_in_min``              3.074    ns     routed   shortest pad to register ``usb_txe_n``
+``usb_data_out_max``            5.404    ns     routed   longest register to pad ``usb_data``
+``usb_data_out_min``            4.322    ns     routed   shortest register to pad ``usb_data``
+``usb_data_enable_max``         4.805    ns     routed   longest register to pad enable ``usb_data``
+``usb_data_enable_min``         3.765    ns     routed   shortest register to pad enable ``usb_data``
+``usb_wr_out_max``              3.403    ns     routed   longest register to pad ``usb_wr_n``
+``usb_wr_out_min``              2.975    ns     routed   shortest register to pad ``usb_wr_n``
+``usb_rd_out_max``              3.221    ns     routed   longest register to pad ``usb_rd_n``
+``usb_rd_out_min``              2.792    ns     routed   shortest register to pad ``usb_rd_n``
+``usb_oe_out_max``              3.268    ns     routed   longest register to pad ``usb_oe_n``
+``usb_oe_out_min``              2.838    ns     routed   shortest register to pad ``usb_oe_n``
+==============================  =======  =====  =======  =================================================
+
+The clock reaches a register at the board trace, the input buffer and the clock tree after the edge at the
+chip, 3.12 to 5.07 ns. The margins are given in the following table.
+
+=========================  ======  ==============================================================================
+Check                      ns      Path
+=========================  ======  ==============================================================================
+``usb_input_setup``        3.90    period plus the earliest clock, less the chip's 7.15 ns, trace, buffer, route
+``usb_input_hold``         -0.72   chip's 1.0 ns, trace, buffer and shortest route, less the latest clock and hold
+``usb_output_setup``       -4.60   period less the chip's 8 ns setup, less latest clock, route, buffer, trace
+``usb_output_hold``        7.93    earliest clock, shortest route, buffer and trace against a hold of 0
+``usb_turn_to_read``       15.18   data released by the device one cycle before OE# lets the chip drive
+``usb_turn_to_write``      8.73    chip released after OE# high before the device drives one cycle later
+=========================  ======  ==============================================================================
+
+The write path misses the chip's setup by 4.60 ns. A write byte leaves a fabric register 5.40 ns of route from
+its pad, after a clock that has already spent up to 5.07 ns reaching the register, and the chip wants it 8 ns
+before its next edge. Even with no clock tree the margin would be -1.10 ns. An I/O-cell output register alone
+still leaves -0.21 ns with the assumed clock tree, so the fix needs a clock whose tree delay is compensated as
+well, for example a PLL on the usb clock with its feedback through the tree, which leaves about 3.3 ns with
+output registers in the I/O cells. The input hold is 0.72 ns short at the latest assumed clock tree, and it
+would be met below 2.78 ns of tree. Both misses stay open, and the RTL is unchanged.
+
+SDRAM
+-----
+
+The SDRAM budget is that of the SDRAM Controller section (I/O timing at 100 MHz), with the same arithmetic, the
+same SDRAM figures and the same board traces. That budget assumed every ECP5 figure, and the figures of the device
+and of the routed image replace them here. The figures of the budget are given in the following table.
+
+================================  =======  =====  =======  ====================================================
+Figure                            Value    Unit   Source   Meaning
+================================  =======  =====  =======  ====================================================
+``mem_period``                    10.0     ns     design   100 MHz mem clock
+``input_buffer_min``              0.921    ns     device   PIO LVCMOS33, PAD to PADDI
+``input_buffer_max``              0.970    ns     device   PIO LVCMOS33, PAD to PADDI
+``output_buffer_min``             1.819    ns     device   PIO LVCMOS33, PADDO to PAD
+``output_buffer_max``             2.193    ns     device   PIO LVCMOS33, PADDO to PAD
+``enable_buffer_max``             2.542    ns     device   PIO LVCMOS33, PADDT to PAD
+``input_register_setup``          0.317    ns     device   IOLOGIC IREG, DI setup
+``input_register_hold``           0.258    ns     device   IOLOGIC IREG, DI hold
+``output_register_clock_to_out``  1.018    ns     device   IOLOGIC OREG, CLK to IOLDO
+``oddr_clock_to_out_min``         0.739    ns     device   IOLOGIC ODDRX1F, CLK to IOLDO
+``oddr_clock_to_out_max``         0.743    ns     device   IOLOGIC ODDRX1F, CLK to IOLDO
+``board_flight_min``              0.2      ns     assumed  board trace, as the SDRAM I/O budget
+``board_flight_max``              0.6      ns     assumed  board trace, as the SDRAM I/O budget
+``sdram_duty_error``              0.3      ns     assumed  SDRAM Controller, I/O timing at 100 MHz
+``sdram_input_setup``             1.5      ns     assumed  SDRAM Controller, Device figures, tIS and tDS
+``sdram_input_hold``              0.8      ns     assumed  SDRAM Controller, Device figures, tIH and tDH
+``sdram_access_cl2``              6.0      ns     assumed  SDRAM Controller, Device figures, tAC at CL2
+``sdram_access_cl3``              5.4      ns     assumed  SDRAM Controller, Device figures, tAC at CL3
+``sdram_output_hold``             2.7      ns     assumed  SDRAM Controller, Device figures, tOH
+``sdram_delay_min``               1.9      ns     assumed  SDRAM Controller, 100 DELAYG steps of 25 ps less 25%
+``sdram_delay_max``               3.1      ns     assumed  SDRAM Controller, 100 DELAYG steps of 25 ps and 25%
+``sdram_dq_enable_max``           3.748    ns     routed   longest register to pad enable ``sdram_dq``
+``sdram_dq_in_io_cell``           16       pins   routed   pads with an I/O-cell register, ``sdram_dq``
+``sdram_addr_in_io_cell``         13       pins   routed   pads with an I/O-cell register, ``sdram_addr``
+================================  =======  =====  =======  ====================================================
+
+The following table compares the pad figures with those that the SDRAM section assumed.
+
+=============================================  ==================  ===================================
+Figure                                         SDRAM section       This section
+=============================================  ==================  ===================================
+Clock to pad, I/O-cell register                1.5 to 3.5 ns       2.837 to 3.211 ns (device)
+Clock to pad, ODDRX1F                          1.5 to 3.5 ns       2.558 to 2.936 ns (device)
+Input register setup / hold at the pad         0.6 / 0.9 ns        1.287 / -0.663 ns (device)
+Forwarded clock edge at the SDRAM              6.4 to 9.4 ns       7.458 to 8.836 ns
+Commands and write data at the SDRAM           1.7 to 4.1 ns       3.037 to 3.811 ns
+Register to pad enable, DQ                     3.30 ns (pin run)   3.748 ns (routed)
+Pads with their register in the I/O cell       not counted         16 DQ and 13 address (routed)
+=============================================  ==================  ===================================
+
+The pad setup and hold are the IOLOGIC register's own figures moved to the pad by the input buffer, so the
+buffer's 0.92 to 0.97 ns delays the sampling window. The margins are given in the following table, against
+those of the SDRAM section.
+
+=============================  =======  =============  ===================================================
+Check                          ns       SDRAM section  Path
+=============================  =======  =============  ===================================================
+``sdram_command_setup``        2.15     0.8            command at the SDRAM before the forwarded clock edge
+``sdram_command_hold``         3.40     1.5            command held after the forwarded clock edge
+``sdram_read_setup_cl2``       0.18     0.28           latest read word after the DELAYG, capture edge 40 ns
+``sdram_read_hold_cl2``        2.92     0.28           earliest next word after the DELAYG
+``sdram_read_setup_cl3``       0.78     0.88           as CL2, capture edge 50 ns
+``sdram_read_hold_cl3``        2.92     0.28           as CL2
+``sdram_enable_before_data``   6.55     not derived    output enable on before the first write word leaves
+``sdram_pins_in_io_cells``     0.00     not derived    every DQ and address pad has its register in IOLOGIC
+=============================  =======  =============  ===================================================
+
+Commands gain because the device's clock to pad is narrower than the assumed range. Read capture keeps a
+positive margin at both latencies, but the window sits late: at CL2 the setup margin is 0.18 ns and the hold
+margin 2.92 ns, because the input buffer delays the data and the register's hold at the pad is negative. A
+``DQ_DELAY_TAPS`` of about 45 would balance the two at these figures, and the parameter is left at 100 until
+the DELAYG step and the part's figures are known. The derived clock edges are ``sdram_clock_edge_min``
+7.46 ns and ``sdram_clock_edge_max`` 8.84 ns.
+
+DAC serial lines
+----------------
+
+Every DAC pin (24 data, four serial clocks, chip select and load) leaves an output register in its I/O cell on
+the mem clock, as the routed image confirms, and the frame of the I/O Timing section (DAC frame) moves each of
+them on a mem edge. The serial clocks are data of the same kind, so the budget is the skew between two pins
+against the 10 ns steps of the frame. The skew is the clock skew, the spread of the output buffer and the
+spread of the board traces, ``dac_pin_skew`` 1.07 ns. A pulse width loses the buffer's spread once. The
+figures of the budget are given in the following table.
+
+==============================  =======  =====  =======  ===========================================================
+Figure                          Value    Unit   Source   Meaning
+==============================  =======  =====  =======  ===========================================================
+``mem_period``                  10.0     ns     design   100 MHz mem clock
+``output_buffer_min``           1.819    ns     device   PIO LVCMOS33, PADDO to PAD
+``output_buffer_max``           2.193    ns     device   PIO LVCMOS33, PADDO to PAD
+``clock_skew``                  0.3      ns     assumed  skew between two leaves of one primary clock
+``board_flight_min``            0.2      ns     assumed  board trace, as the SDRAM I/O budget
+``board_flight_max``            0.6      ns     assumed  board trace, as the SDRAM I/O budget
+``dac_data_setup``              5.0      ns     assumed  16-bit serial DAC rated for a 50 MHz serial clock
+``dac_data_hold``               5.0      ns     assumed  16-bit serial DAC rated for a 50 MHz serial clock
+``dac_clock_high``              9.0      ns     assumed  16-bit serial DAC rated for a 50 MHz serial clock
+``dac_clock_low``               9.0      ns     assumed  16-bit serial DAC rated for a 50 MHz serial clock
+``dac_select_setup``            5.0      ns     assumed  16-bit serial DAC, CS# low to the first rising serial clock
+``dac_select_hold``             5.0      ns     assumed  16-bit serial DAC, last rising serial clock to CS# high
+``dac_select_to_load``          5.0      ns     assumed  16-bit serial DAC, CS# high to LDAC# low
+``dac_load_width``              15.0     ns     assumed  16-bit serial DAC, LDAC# low
+``dac_data_in_io_cell``         24       pins   routed   pads with an I/O-cell register, ``dac_data``
+``dac_clock_in_io_cell``        4        pins   routed   pads with an I/O-cell register, ``dac_sclk``
+``dac_select_in_io_cell``       1        pins   routed   pads with an I/O-cell register, ``dac_cs_n``
+``dac_load_in_io_cell``         1        pins   routed   pads with an I/O-cell register, ``dac_ldac_n``
+==============================  =======  =====  =======  ===========================================================
+
+The margins are given in the following table.
+
+=============================  ======  ===================================================================
+Check                          ns      Path
+=============================  ======  ===================================================================
+``dac_setup``                  3.93    data 10 ns before a rising serial clock, less skew and 5 ns setup
+``dac_hold``                   3.93    data 10 ns after a rising serial clock, less skew and 5 ns hold
+``dac_clock_high_width``       0.63    serial clock high for 10 ns, less buffer spread and 9 ns
+``dac_clock_low_width``        0.63    serial clock low for 10 ns, less buffer spread and 9 ns
+``dac_select_first_clock``     3.93    CS# low 10 ns before the first rising clock
+``dac_select_last_clock``      3.93    CS# high 10 ns after the last rising clock
+``dac_select_load``            3.93    LDAC# low 10 ns after CS# high
+``dac_load_pulse``             4.63    LDAC# low for 20 ns, less buffer spread and 15 ns
+``dac_pins_in_io_cells``       0.00    all 30 DAC pins have their register in IOLOGIC
+=============================  ======  ===================================================================
+
+Every DAC margin rests on the assumed part. The serial clock widths are thin, because a 50 MHz clock made from
+whole mem cycles leaves only 1 ns over a 9 ns minimum.
+
+Gate inputs
+-----------
+
+Each gate pin is captured by an input register in its I/O cell at 150 MHz and then by a fabric flop
+(I/O Timing section, Gate sampler). The pins are asynchronous to the sample clock, so the budget gives the
+window in which a pin edge can make the input register metastable, the time the second flop leaves for it to
+resolve, and how far apart the eight gates of one lane can be seen. An edge is stamped with the sample in
+which it is first captured, so its time is resolved to one sample period, 6.667 ns, late by 0 to 6.667 ns plus
+the input buffer. The figures of the budget are given in the following table.
+
+===============================  =======  =====  =======  =====================================================================
+Figure                           Value    Unit   Source   Meaning
+===============================  =======  =====  =======  =====================================================================
+``sample_period``                6.667    ns     design   150 MHz sample clock
+``input_buffer_min``             0.921    ns     device   PIO LVCMOS33, PAD to PADDI
+``input_buffer_max``             0.970    ns     device   PIO LVCMOS33, PAD to PADDI
+``input_register_setup``         0.317    ns     device   IOLOGIC IREG, DI setup
+``input_register_hold``          0.258    ns     device   IOLOGIC IREG, DI hold
+``input_register_clock_to_out``  0.364    ns     device   IOLOGIC IREG, CLK to INFF
+``fabric_setup``                 0.0      ns     device   SLOGICB, DI and M setup
+``clock_skew``                   0.3      ns     assumed  skew between two leaves of one primary clock
+``gate_channel_skew``            2.5      ns     assumed  board skew between two gate channels of one lane, isolator and traces
+``gate_dead_time``               500.0    ns     design   shortest dead time of the test networks, inverter_rl_dt500
+``gate_second_flop_max``         1.671    ns     routed   longest I/O register to next register ``gate_in``
+``gate_lanes_routed``            5        lanes  design   lanes of the routed image, route-standin
+``gate_in_io_cell``              40       pins   routed   pads with an I/O-cell register, ``gate_in``
+===============================  =======  =====  =======  =====================================================================
+
+The margins are given in the following table.
+
+==================================  ======  ===============================================================
+Check                               ns      Path
+==================================  ======  ===============================================================
+``gate_aperture``                   0.58    input register setup plus hold, the metastable window
+``gate_resolution_time``            4.63    sample period less the register's clock to output and the
+                                            routed 1.671 ns to the second flop
+``gate_lane_skew``                  3.42    board channel skew, input buffer spread, clock skew, aperture
+``gate_one_sample_apart``           3.24    sample period less the lane skew
+``gate_no_false_shoot_through``     489.91  shortest dead time of the test networks (500 ns) less the lane
+                                            skew and one sample
+``gate_pins_in_io_cells``           0.00    40 gate pins of five lanes in IOLOGIC
+==================================  ======  ===============================================================
+
+An edge that lands in the 0.58 ns aperture, 8.6% of the edges, can leave the input register late, and the
+second flop gives it 4.63 ns to settle before it is used. No MTBF is derived, because the metastability
+constants of the device were not among the material at hand. Two gates that the controller switches at the
+same instant reach the registers up to 3.42 ns apart. They then fall into one record, or into two records one
+sample apart whose first carries only one of the two changes. Because the skew is below one sample, they are
+never two samples apart. The partial vector of such a split can show both gates of a leg on for one sample
+only if the controller's dead time is shorter than the skew and one sample, which the test networks exceed by
+489.9 ns.
+
+Scope triggers and status outputs
+---------------------------------
+
+The trigger pins leave fabric registers of the monitor unit on the solve clock, because the I/O-cell copy
+could not be packed (the Pins and Banks section asks for I/O-cell registers, and none of the four has one in
+the routed image). They are asynchronous to the scope. What a scope sees is the latency from the solve edge
+that loads the trigger registers (Monitors, Triggers and Interlock, Step phases) to each pin, and the skew
+between the four pins. The outputs use 4 mA and slow slew, whose extra delay is assumed. The figures of the budget are given in
+the following table.
+
+==============================  =======  =====  =======  ===================================================================
+Figure                          Value    Unit   Source   Meaning
+==============================  =======  =====  =======  ===================================================================
+``solve_period``                11.111   ns     design   90 MHz solve clock
+``output_buffer_min``           1.819    ns     device   PIO LVCMOS33, PADDO to PAD
+``output_buffer_max``           2.193    ns     device   PIO LVCMOS33, PADDO to PAD
+``clock_skew``                  0.3      ns     assumed  skew between two leaves of one primary clock
+``board_flight_min``            0.2      ns     assumed  board trace, as the SDRAM I/O budget
+``board_flight_max``            0.6      ns     assumed  board trace, as the SDRAM I/O budget
+``trigger_slow_slew``           2.0      ns     assumed  extra output delay of DRIVE=4 SLEWRATE=SLOW over the Trellis figure
+``trigger_out_max``             4.826    ns     routed   longest register to pad ``trigger_out``
+``trigger_out_min``             3.105    ns     routed   shortest register to pad ``trigger_out``
+==============================  =======  =====  =======  ===================================================================
+
+The margins are given in the following table.
+
+=============================  ======  ===================================================================
+Check                          ns      Path
+=============================  ======  ===================================================================
+``trigger_latency_max``        9.62    longest route, output buffer, slow slew and trace after the edge
+``trigger_pin_skew``           4.80    route spread, buffer spread, slow slew, clock skew, trace spread
+``trigger_latency_in_cycle``   1.49    solve period less the longest latency
+``trigger_skew_in_cycle``      6.32    solve period less the pin skew
+=============================  ======  ===================================================================
+
+Every trigger pin therefore changes within one solve period of the edge that loads its register, and the four
+pins of one step agree within 4.80 ns, well below the 1 us step that a scope trigger resolves.
+
+The two status outputs are untimed by design (Pins and Banks, Status and trigger outputs). In the routed image
+the longest path to ``status_led[1]`` is 11.486 ns from a lane's fault register, and ``status_led[0]`` starts at
+the PLL lock outputs, which have no timing arc. Neither has a budget.
+
+Interlock input
+---------------
+
+``interlock_n`` is asynchronous and passes a two-flop ``sync_bit`` in the fabric. The Monitors, Triggers and
+Interlock section (Interlock latency) gives 22.2 to 33.3 ns from the pin to ``gates_off`` and takes the token of
+window ``k`` at least 35.5 ns after window ``k + 1`` begins. Its figures start at the synchronizer's input, so
+the pad and the route to the first flop are added here. The figures of the budget are given in the
+following table.
+
+==============================  =======  =====  =======  ===================================================
+Figure                          Value    Unit   Source   Meaning
+==============================  =======  =====  =======  ===================================================
+``solve_period``                11.111   ns     design   90 MHz solve clock
+``input_buffer_max``            0.970    ns     device   PIO LVCMOS33, PAD to PADDI
+``fabric_setup``                0.0      ns     device   SLOGICB, DI and M setup
+``interlock_in_max``            2.540    ns     routed   longest pad to register ``interlock_n``
+``interlock_token_earliest``    35.5     ns     design   Monitors, Triggers and Interlock, Interlock latency
+==============================  =======  =====  =======  ===================================================
+
+The margins are given in the following table.
+
+=============================  ======  ===================================================================
+Check                          ns      Path
+=============================  ======  ===================================================================
+``interlock_gates_off_max``    36.84   three solve periods, input buffer and route to the first flop
+``interlock_before_token``     -1.34   earliest token of the window less the latest ``gates_off``
+=============================  ======  ===================================================================
+
+An interlock edge in the last 1.34 ns of window ``k`` therefore raises ``gates_off`` after the token of window
+``k`` can be taken, and the gates are forced from window ``k + 2``. The delay from the pin edge to the forced
+window is then up to one step and 1.34 ns, and to the first DAC load that shows the gates off up to 3,491.3 ns,
+against the one step and 3,490 ns that the Monitors section states. The miss stays open, and the RTL is
+unchanged.
+
+Configuration flash
+-------------------
+
+The flash access unit drives the serial clock through ``USRMCLK`` at 25 MHz and MOSI and chip select from
+fabric registers, and samples MISO in a fabric register (Configuration Flash, SPI timing). Within a 40 ns bit
+the clock is high in its second half, MOSI changes when the clock falls, and MISO is sampled at the mem edge at
+which the clock falls again. The figures of the budget are given in the following table.
+
+==============================  =======  =====  =======  ===============================================================
+Figure                          Value    Unit   Source   Meaning
+==============================  =======  =====  =======  ===============================================================
+``input_buffer_min``            0.921    ns     device   PIO LVCMOS33, PAD to PADDI
+``input_buffer_max``            0.970    ns     device   PIO LVCMOS33, PAD to PADDI
+``output_buffer_min``           1.819    ns     device   PIO LVCMOS33, PADDO to PAD
+``output_buffer_max``           2.193    ns     device   PIO LVCMOS33, PADDO to PAD
+``fabric_setup``                0.0      ns     device   SLOGICB, DI and M setup
+``fabric_hold``                 0.232    ns     device   SLOGICB, DI and M hold
+``board_flight_min``            0.2      ns     assumed  board trace, as the SDRAM I/O budget
+``board_flight_max``            0.6      ns     assumed  board trace, as the SDRAM I/O budget
+``flash_bit_period``            40.0     ns     design   Configuration Flash, SPI timing, mem clock / 4
+``flash_usrmclk_min``           0.0      ns     assumed  USRMCLK and the configuration clock pin, not in the timing data
+``flash_usrmclk_max``           10.0     ns     assumed  USRMCLK and the configuration clock pin, not in the timing data
+``flash_output_valid``          8.0      ns     assumed  Configuration Flash, SPI timing, flash clock to output valid
+``flash_output_hold``           0.0      ns     assumed  flash output hold after the falling clock
+``flash_input_setup``           3.0      ns     assumed  Configuration Flash, SPI timing, data setup at the flash
+``flash_input_hold``            3.0      ns     assumed  Configuration Flash, SPI timing, data hold at the flash
+``flash_clock_route_max``       5.392    ns     routed   longest register to ``USRMCLK``
+``flash_clock_route_min``       4.826    ns     routed   shortest register to ``USRMCLK``
+``flash_miso_in_max``           6.892    ns     routed   longest pad to register ``flash_miso``
+``flash_miso_in_min``           4.322    ns     routed   shortest pad to register ``flash_miso``
+``flash_mosi_out_max``          4.806    ns     routed   longest register to pad ``flash_mosi``
+``flash_mosi_out_min``          4.320    ns     routed   shortest register to pad ``flash_mosi``
+==============================  =======  =====  =======  ===============================================================
+
+The margins are given in the following table.
+
+=============================  ======  ===================================================================
+Check                          ns      Path
+=============================  ======  ===================================================================
+``flash_read_setup``           7.55    bit period less clock path, traces, flash output, input buffer and
+                                       the routed 6.892 ns
+``flash_read_hold``            10.24   shortest clock path, traces and MISO path against the register hold
+``flash_write_setup``          14.43   half a bit, shortest clock path, less the MOSI path and 3 ns
+``flash_write_hold``           7.35    half a bit, MOSI path, less the longest clock path and 3 ns
+=============================  ======  ===================================================================
+
+The Configuration Flash section assumed 5 ns for the MISO pin and input delay, and the routed image takes
+7.86 ns with the input buffer, so its read margin of 11.5 ns becomes 7.55 ns here with the board traces
+counted. The clock path through ``USRMCLK`` to the pin is assumed to be at most 10 ns beyond the routed 5.39 ns. Chip
+select is placed against the clock in whole mem cycles by the unit, and its margin at the flash is not derived
+here.
+
+Summary and open items
+----------------------
+
+The margins of every interface are summarised in the following table, for the stand-in route.
+
+=============  =============  ===============================================================================
+Interface      Least margin   State
+=============  =============  ===============================================================================
+USB FIFO       -4.60 ns       missed, write setup and input hold
+SDRAM          0.18 ns        met at CL2 and CL3 on assumed SDRAM figures, read window late
+DAC            0.63 ns        met on an assumed DAC
+Gate inputs    3.24 ns        met, with an assumed channel skew
+Triggers       1.49 ns        met
+Interlock      -1.34 ns       missed against the Monitors section's bound
+Flash          7.35 ns        met on an assumed flash and ``USRMCLK`` path
+=============  =============  ===============================================================================
+
+The following remain open: the routed figures of the six-lane image, every assumed figure of the Assumed
+figures table, the clock skew and the usb clock tree that nextpnr does not model, and the delay of a DELAYG
+step. Hold paths inside the device are judged by nextpnr alone.

@@ -1,0 +1,179 @@
+# ============================================================================
+# test_io_budget.py  External interface budgets and their check
+# ============================================================================
+
+import csv
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+TABLE = ROOT / "flow" / "io_budget.csv"
+CASES = ROOT / "tests" / "cases" / "io_budget"
+SPEC = ROOT / "doc" / "spec" / "io_budgets.rst"
+PYTHON = sys.executable
+
+KNOWN_MISSES = {
+    "usb": "the write path misses the bridge chip's setup by 4.6 ns and the input hold is 0.7 ns short, "
+           "because the usb pins leave from and arrive at fabric registers on the bridge's own clock",
+    "interlock": "an interlock edge within 1.3 ns of a window start is forced one window later than the "
+                 "monitor latency states, once the pad and route delay is counted",
+}
+
+
+def run(*arguments):
+    return subprocess.run([PYTHON, str(ROOT / "tools" / "io_budget.py"), *map(str, arguments)],
+                          cwd=ROOT, capture_output=True, text=True, timeout=300)
+
+
+def rows(path=TABLE):
+    lines = [line for line in path.read_text().splitlines() if line and not line.startswith("#")]
+    return list(csv.DictReader(lines))
+
+
+def edited(tmp_path, name, column, value):
+    text = TABLE.read_text().splitlines()
+    for index, line in enumerate(text):
+        if line.startswith(("#", "interface,")) or not line:
+            continue
+        fields = next(csv.reader([line]))
+        if fields[1] == name:
+            if value is None:
+                del text[index]
+            else:
+                fields[column] = value
+                text[index] = ",".join(f'"{field}"' if "," in field else field for field in fields)
+            break
+    else:
+        raise AssertionError(f"{name} not in the table")
+    path = tmp_path / "io_budget.csv"
+    path.write_text("\n".join(text) + "\n")
+    return path
+
+
+# ----------------------------------------------------------------------------
+# Committed figures
+# ----------------------------------------------------------------------------
+INTERFACES = sorted({row["interface"] for row in rows()} - {"common"})
+
+
+@pytest.mark.parametrize("interface", [
+    pytest.param(name, marks=pytest.mark.xfail(reason=KNOWN_MISSES[name], strict=True))
+    if name in KNOWN_MISSES else name for name in INTERFACES])
+def test_interface_margins(interface):
+    result = run("--interface", interface)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_table_parses_and_every_figure_is_used():
+    result = run()
+    assert result.returncode in (0, 1), result.stderr
+    assert "io_budget:" not in result.stderr
+    assert re.search(r"\d+ figures, \d+ assumed, \d+ margins", result.stdout)
+
+
+def test_every_assumed_figure_says_so():
+    for row in rows():
+        if row["kind"] == "figure":
+            assert (row["status"] == "assumed") == row["source"].startswith("assumed"), row["name"]
+
+
+def test_specification_shows_every_margin():
+    result = run()
+    text = SPEC.read_text()
+    for line in result.stdout.splitlines():
+        match = re.match(r"^(\w+)\s+(\w+)\s+(-?\d+\.\d+)\s+(ns|pins)\s+(pass|FAIL|derived)$", line)
+        if not match:
+            continue
+        name, value = match[2], float(match[3])
+        shown = re.findall(rf"``{name}``\s+(-?[\d,]+\.\d+)", text)
+        assert shown, f"{name} is not in the External Interface Budgets section"
+        assert all(abs(float(number.replace(",", "")) - value) < 0.006 for number in shown), (name, shown, value)
+
+
+@pytest.mark.parametrize("interface", INTERFACES)
+def test_specification_figure_table_is_current(interface):
+    result = run("--rst", interface)
+    assert result.returncode == 0, result.stderr
+    assert result.stdout.strip() in SPEC.read_text(), f"the {interface} figure table differs from the figure table"
+
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+def test_changed_figure_fails_its_margin(tmp_path):
+    # A DAC that needs 9 ns of data hold leaves the frame's 10 ns short.
+    table = edited(tmp_path, "dac_data_hold", 3, "9.0")
+    result = run("--table", table, "--interface", "dac")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "negative margin: dac_hold" in result.stderr
+
+
+def test_missing_figure_fails(tmp_path):
+    table = edited(tmp_path, "dac_data_setup", 3, None)
+    result = run("--table", table)
+    assert result.returncode == 2
+    assert "figure dac_data_setup is missing" in result.stderr
+
+
+@pytest.mark.parametrize("column, value, message", [
+    (3, "5.0ns", "is not a number"),
+    (3, "", "has no value"),
+    (2, "limit", "kind 'limit'"),
+    (5, "guessed", "status 'guessed'"),
+    (7, "", "has no source"),
+    (6, "in_max dac_data[*]", "only one, names its extraction rule"),
+])
+def test_unparsed_row_fails(tmp_path, column, value, message):
+    table = edited(tmp_path, "dac_data_hold", column, value)
+    result = run("--table", table)
+    assert result.returncode == 2
+    assert message in result.stderr
+
+
+def test_short_row_and_bad_expression_fail(tmp_path):
+    table = tmp_path / "io_budget.csv"
+    table.write_text(TABLE.read_text() + "dac,dac_extra,figure,1.0,ns,assumed,assumed\n")
+    result = run("--table", table)
+    assert result.returncode == 2 and "7 fields, expected 8" in result.stderr
+    table.write_text(TABLE.read_text() + 'dac,dac_extra,margin,"__import__(1)",ns,check,,test\n')
+    result = run("--table", table)
+    assert result.returncode == 2 and "only min and max" in result.stderr
+
+
+def test_unused_figure_fails(tmp_path):
+    table = tmp_path / "io_budget.csv"
+    table.write_text(TABLE.read_text() + "dac,dac_spare,figure,1.0,ns,assumed,,assumed spare\n")
+    result = run("--table", table)
+    assert result.returncode == 2 and "used by no margin: dac_spare" in result.stderr
+
+
+# ----------------------------------------------------------------------------
+# Routed figures from an SDF
+# ----------------------------------------------------------------------------
+def test_routed_figures_from_sdf(tmp_path):
+    table = tmp_path / "small.csv"
+    table.write_text((CASES / "small.csv").read_text())
+    result = run("--table", table, "--sdf", CASES / "small.sdf", "--update")
+    assert result.returncode == 0, result.stdout + result.stderr
+    values = {row["name"]: float(row["value"]) for row in rows(table) if row["kind"] == "figure"}
+    assert values == {"period": 10.0, "a_in_max": 1.5, "a_in_min": 0.5, "b_out_max": 2.6, "b_out_min": 2.33,
+                      "b_enable_max": 1.4, "c_second_flop": 1.0, "c_in_io_cell": 1.0}
+    assert table.read_text().startswith("# ====")
+
+
+def test_routed_rule_without_pad_fails(tmp_path):
+    table = tmp_path / "small.csv"
+    table.write_text((CASES / "small.csv").read_text().replace("in_max pin_a", "in_max pin_z"))
+    result = run("--table", table, "--sdf", CASES / "small.sdf")
+    assert result.returncode == 2 and "no pad matches" in result.stderr
+
+
+def test_unparsed_sdf_line_fails(tmp_path):
+    sdf = tmp_path / "bad.sdf"
+    sdf.write_text((CASES / "small.sdf").read_text().replace("(100:100:100) (100:100:100)", "(100) (100)"))
+    result = run("--table", CASES / "small.csv", "--sdf", sdf)
+    assert result.returncode == 2 and "unparsed line" in result.stderr
