@@ -479,6 +479,42 @@ counted. The clock path through ``USRMCLK`` to the pin is assumed to be at most 
 select is placed against the clock in whole mem cycles by the unit, and its margin at the flash is not derived
 here.
 
+Gate edge to load pulse at the pins
+-----------------------------------
+
+The latency budget of the I/O Timing section (Latency budget) runs from the gate edge at the input register to
+the falling edge of ``dac_ldac_n`` at its output register, and its worst case of 2,496.7 ns leaves 3.3 ns of the
+2.5 us that the requirements allow from a gate edge to the DAC update. At the pins, the gate edge also passes
+the input buffer and must arrive a setup time before the capture that takes it, and the load pulse passes the
+output register and the output buffer. The figures of the budget are given in the following table.
+
+================================  =======  =====  =======  =================================================
+Figure                            Value    Unit   Source   Meaning
+================================  =======  =====  =======  =================================================
+``input_buffer_max``              0.970    ns     device   PIO LVCMOS33, PAD to PADDI
+``output_buffer_max``             2.193    ns     device   PIO LVCMOS33, PADDO to PAD
+``input_register_setup``          0.317    ns     device   IOLOGIC IREG, DI setup
+``output_register_clock_to_out``  1.018    ns     device   IOLOGIC OREG, CLK to IOLDO
+``latency_limit``                 2500.0   ns     design   requirements, gate edge to DAC update
+``latency_registers_max``         2496.7   ns     design   I/O Timing, Latency budget, between the registers
+================================  =======  =====  =======  =================================================
+
+The margin is given in the following table.
+
+=============================  ========  ===================================================================
+Check                          ns        Path
+=============================  ========  ===================================================================
+``latency_pins_max``           2501.20   register budget, input buffer, input setup, output register and
+                                         output buffer
+``latency_at_pins``            -1.20     requirement less the worst case at the pins
+=============================  ========  ===================================================================
+
+At the pins the worst case is 2,501.2 ns, 1.2 ns beyond the requirement, so the 3.3 ns that the register budget
+leaves does not cover the 4.5 ns of pad delay. The board traces, the gate isolators and the DAC's own response
+to its load line come on top and are not budgeted here. The requirement is external, so it is kept and the
+miss stays open. The pad delays are fixed by the device, and the register budget has no spare mem cycle
+(I/O Timing, Output crossing), so closing it needs a shorter path between the registers.
+
 Summary and open items
 ----------------------
 
@@ -493,6 +529,7 @@ DAC            0.63 ns        met on an assumed DAC
 Gate inputs    3.24 ns        met, with an assumed channel skew
 Triggers       1.49 ns        met
 Interlock      -1.34 ns       missed against the Monitors section's bound
+Gate to load   -1.20 ns       missed at the pins against the requirement of 2.5 us
 Flash          7.35 ns        met on an assumed flash and ``USRMCLK`` path
 =============  =============  ===============================================================================
 
