@@ -23,10 +23,11 @@ nextpnr-ecp5 itself, which loads the routed JSON of a run without packing, placi
    python3 tools/io_budget.py --sdf routed.sdf --update
 
 ``--routed routed.json`` runs both steps. The tool follows every routed path from a pad through LUTs to the
-first register, and from the last register through LUTs to a pad, and counts the pads whose register sits in
-the I/O cell. On the stand-in route its longest paths equal the worst unclocked paths that nextpnr reports for
-the same pins, 5.404 ns to ``usb_data``, 6.892 ns from ``flash_miso`` and 5.392 ns to ``USRMCLK``. The figure table of each interface below is printed by ``tools/io_budget.py --rst`` with the
-interface's name, and the test checks that the figure tables and margins of this section match the table.
+first register, and from the last register through LUTs to a pad, and counts the pads whose register sits in the
+I/O cell. On the stand-in route its longest paths equal the worst unclocked paths that nextpnr reports for the
+same pins, 5.404 ns to ``usb_data``, 6.892 ns from ``flash_miso`` and 5.392 ns to ``USRMCLK``. The figure table
+of each interface below is printed by ``tools/io_budget.py --rst`` with the interface's name, and the test
+checks that the figure tables and margins of this section match the table.
 
 Sources of the figures
 ----------------------
