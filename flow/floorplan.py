@@ -4,10 +4,11 @@
 # Each lane is kept to one half of the die and to a band of rows that holds
 # two DSP rows' halves and two EBR rows' halves, so its 24 multipliers and 27
 # block RAMs sit close to its own logic. Bands of neighbouring lanes overlap
-# by one DSP or EBR row. The other units are left to the placer. A strip kept
+# by one DSP or EBR row. The other units are left to the placer, except the
+# front of each gate sampler, which is kept by its own gate pins. A strip kept
 # free for the gate samplers by their pins, with or without a sampler region,
 # left the static placer in strict legalisation for over 30 minutes, so the
-# lanes keep the whole half of the die.
+# lanes keep the whole half of the die and the sampler fronts overlap it.
 
 import os
 
@@ -83,3 +84,59 @@ for lane, (top, bottom) in BANDS.items():
     print(f"floorplan: lane {lane} x {left}..{right} y {top}..{bottom}, {count} cells, {foreign} of other units left free")
     if MAC_REGIONS:
         print(f"floorplan: lane {lane} mac y {mac_top}..{mac_bottom}, {mac_count} cells")
+
+
+# ----------------------------------------------------------------------------
+# Sampler fronts
+# ----------------------------------------------------------------------------
+# The previous gate vector and the held LEG_PAIRS copy of each sampler lane go
+# in a small box by that lane's gate pins, so the edge and shoot-through
+# compares are made there and the transport stage crosses the die without
+# logic after it. Left free, the held pairs followed scenario control and drew
+# the compare to the middle of the die (Full place and route, run 14).
+# FLOORPLAN_SAMPLERS=0 leaves them to the placer.
+SAMPLER_FRONTS = os.environ.get("FLOORPLAN_SAMPLERS", "1") == "1"
+FRONT_LEFT = 2
+FRONT_RIGHT = 13
+FRONT_MARGIN = 4
+FRONT_NAMES = (".gate_previous", ".pairs_held", ".gate_vector")
+
+if SAMPLER_FRONTS:
+    pin_rows = {}
+    for name, cell in ctx.cells:
+        if not name.startswith("gate_in[") or "BEL" not in cell.attrs:
+            continue
+        pin = int(name[len("gate_in["):name.index("]")])
+        row = int(str(cell.attrs["BEL"]).split("/")[1][1:])
+        pin_rows.setdefault(pin // 8, []).append(row)
+
+    if not pin_rows:
+        raise RuntimeError("floorplan: no placed gate_in pins, so the sampler fronts have no rows")
+
+    present = set()
+    fronts = {}
+    for name, cell in ctx.cells:
+        if not name.startswith("sampler.lanes["):
+            continue
+        lane = int(name[len("sampler.lanes["):name.index("]")])
+        present.add(lane)
+        if str(cell.type) == "TRELLIS_FF" and any(part in name for part in FRONT_NAMES):
+            fronts.setdefault(lane, []).append(name)
+
+    if not present:
+        raise RuntimeError("floorplan: no sampler lane cells")
+
+    # the five-lane stand-in keeps every gate pin but has no sixth sampler lane
+    for lane, rows in sorted(pin_rows.items()):
+        if lane not in present:
+            print(f"floorplan: sampler {lane} absent")
+            continue
+        if lane not in fronts:
+            raise RuntimeError(f"floorplan: no front flops of sampler lane {lane}")
+        top = max(min(rows) - FRONT_MARGIN, 1)
+        bottom = min(max(rows) + FRONT_MARGIN, LAST_Y - 1)
+        region = f"sampler{lane}"
+        ctx.createRectangularRegion(region, FRONT_LEFT, top, FRONT_RIGHT, bottom)
+        for name in fronts[lane]:
+            ctx.constrainCellToRegion(name, region)
+        print(f"floorplan: sampler {lane} x {FRONT_LEFT}..{FRONT_RIGHT} y {top}..{bottom}, {len(fronts[lane])} cells")

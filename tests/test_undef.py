@@ -16,8 +16,8 @@ BUILD = ROOT / "build" / "undef"
 
 # The sampler's shoot-through loop once read a pair above the top of
 # LEG_PAIRS. A fifth pair brings that read back.
-PLANT_FILE = Path("rtl") / "sampler" / "sampler_lane.sv"
-PLANT_EDITS = [("logic [3:0] pair_shorted;", "logic [4:0] pair_shorted;"),
+PLANT_FILE = Path("rtl") / "sampler" / "gate_sampler.sv"
+PLANT_EDITS = [("logic [3:0]  pair_shorted;", "logic [4:0]  pair_shorted;"),
                ("for (int pair = 0; pair < 4; pair++) begin", "for (int pair = 0; pair < 5; pair++) begin")]
 
 

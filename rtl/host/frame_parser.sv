@@ -44,6 +44,7 @@ module frame_parser (
     logic [15:0] crc_next;
     logic [7:0]  crc_high;
     logic [23:0] gap;
+    logic [23:0] gap_limit;
     logic [7:0]  work_seq;
     logic [15:0] work_command;
     logic [31:0] work_address;
@@ -83,6 +84,17 @@ module frame_parser (
     // made from the saved state in the cycle this byte is taken.
     assign take_byte = link_up & byte_full & (~at_last | (~frame_valid & ~hold_last));
     assign in_ready  = link_up & (~byte_full | take_byte);
+
+    // ------------------------------------------------------------------------
+    // Timeout limit
+    // ------------------------------------------------------------------------
+    // FRAME_TIMEOUT is kept in the system registers, which can sit across the
+    // die, so the compare takes a local copy and follows a write one cycle
+    // later.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) gap_limit <= '0;
+        else        gap_limit <= frame_timeout - 24'd1;
+    end
 
     // ------------------------------------------------------------------------
     // Byte sequencing
@@ -166,7 +178,7 @@ module frame_parser (
                 end
 
             end else if (offset != 4'd0 && !byte_full && !in_valid) begin
-                if (gap >= frame_timeout - 24'd1) begin
+                if (gap >= gap_limit) begin
                     offset    <= '0;
                     gap       <= '0;
                     timed_out <= 1'b1;

@@ -96,6 +96,17 @@ module host_bridge #(
     assign usb_link_arst_n = rst_usb_n & link_up;
     assign fifo_mem_rst_n  = rst_mem_n & link_up;
 
+    // The parser and decoder take the link state from a flop of their own,
+    // one cycle after the FIFOs, which are already closed in that cycle. The
+    // monitor also drives the status pin and registers, so it can sit across
+    // the die from them.
+    logic link_open;
+
+    always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+        if (!rst_mem_n) link_open <= 1'b0;
+        else            link_open <= link_up;
+    end
+
     reset_sync usb_link_reset (.clk(usb_clk), .arst_n(usb_link_arst_n), .rst_n(usb_link_rst_n));
 
     // ========================================================================
@@ -194,7 +205,7 @@ module host_bridge #(
     frame_parser parser (
         .clk           (clk_mem),
         .rst_n         (rst_mem_n),
-        .link_up       (link_up),
+        .link_up       (link_open),
         .frame_timeout (frame_timeout),
         .in_valid      (request_valid),
         .in_ready      (request_ready),
@@ -230,7 +241,7 @@ module host_bridge #(
     ) decoder (
         .clk               (clk_mem),
         .rst_n             (rst_mem_n),
-        .link_up           (link_up),
+        .link_up           (link_open),
         .frame_valid       (frame_valid),
         .frame_take        (frame_take),
         .frame_seq         (frame_seq),

@@ -91,34 +91,6 @@ module gate_sampler #(
         logic        fifo_active;
         logic [17:0] fifo_data;
 
-        // The record formers sit by the lanes they feed, up to half the die
-        // from the gate banks and the window counter. Each lane therefore
-        // takes its gate vector and the counter values through a transport
-        // stage of its own, which gives the route a whole sample period at
-        // the cost of one sample of latency. The copies are kept, because
-        // yosys would merge them into one that fans out across the die again.
-        logic [7:0]  transport_vector;
-        logic [7:0]  transport_index;
-        logic [15:0] transport_number;
-        logic        transport_end;
-        logic        transport_primed;
-
-        (* keep *) always_ff @(posedge clk_sample) begin
-            transport_vector <= gate_second[8*lane +: 8];
-            transport_index  <= sample_index;
-            transport_number <= window_number;
-        end
-
-        (* keep *) always_ff @(posedge clk_sample or negedge rst_sample_n) begin
-            if (!rst_sample_n) begin
-                transport_end    <= 1'b0;
-                transport_primed <= 1'b0;
-            end else begin
-                transport_end    <= window_end;
-                transport_primed <= primed;
-            end
-        end
-
         // LEG_PAIRS is written only while the lane is halted and discards its
         // records, so bits that settle on different cycles do no harm.
         sync_bit #(.WIDTH(32)) pairs_sync (
@@ -128,15 +100,84 @@ module gate_sampler #(
             .q     (pairs_synced)
         );
 
+        // --------------------------------------------------------------------
+        // Edge detect and shoot-through
+        // --------------------------------------------------------------------
+        // Both compares are made by the gate banks, from the second flop and
+        // a held copy of the pairs. In the record former the 32 pair bits drew
+        // them toward scenario control, and the gate vector crossed the die
+        // into four levels of logic.
+        logic [7:0]  gate_vector;
+        logic [7:0]  gate_previous;
+        logic [31:0] pairs_held;
+        logic        vector_changed;
+        logic [3:0]  pair_shorted;
+
+        assign gate_vector = gate_second[8*lane +: 8];
+
+        // kept apart from transport_vector, which has the same input
+        (* keep *) always_ff @(posedge clk_sample) begin
+            gate_previous <= gate_vector;
+            pairs_held    <= pairs_synced;
+        end
+
+        assign vector_changed = primed & (gate_vector != gate_previous);
+
+        // The flag is an OR of the pair terms. Written as a chain of ifs, it was
+        // mapped to a synchronous set of the record flop, which put the whole
+        // compare on its LSR input.
+        always_comb begin
+            for (int pair = 0; pair < 4; pair++) begin
+                logic [2:0] gate_a;
+                logic [2:0] gate_b;
+                gate_a = pairs_held[8*pair +: 3];
+                gate_b = pairs_held[8*pair + 4 +: 3];
+                pair_shorted[pair] = (gate_a != gate_b) & gate_vector[gate_a] & gate_vector[gate_b];
+            end
+        end
+
+        // --------------------------------------------------------------------
+        // Transport stage
+        // --------------------------------------------------------------------
+        // The record formers sit by the lanes they feed, up to half the die
+        // from the gate banks. Every transport bit goes straight into a flop
+        // of the record former, so the route across the die gets a whole
+        // sample period wherever the placer puts this stage. The copies are
+        // kept, because yosys would merge the counter copies of the lanes
+        // into one that fans out across the die again.
+        logic [7:0]  transport_vector;
+        logic        transport_shoot;
+        logic        transport_changed;
+        logic [7:0]  transport_index;
+        logic [15:0] transport_number;
+        logic        transport_end;
+
+        (* keep *) always_ff @(posedge clk_sample) begin
+            transport_vector <= gate_vector;
+            transport_shoot  <= |pair_shorted;
+            transport_index  <= sample_index;
+            transport_number <= window_number;
+        end
+
+        (* keep *) always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+            if (!rst_sample_n) begin
+                transport_changed <= 1'b0;
+                transport_end     <= 1'b0;
+            end else begin
+                transport_changed <= vector_changed;
+                transport_end     <= window_end;
+            end
+        end
+
         sampler_lane lane_records (
             .clk           (clk_sample),
             .rst_n         (rst_sample_n),
             .vector        (transport_vector),
-            .primed        (transport_primed),
+            .changed       (transport_changed),
+            .shoot_through (transport_shoot),
             .sample_index  (transport_index),
             .window_end    (transport_end),
             .window_number (transport_number),
-            .leg_pairs     (pairs_synced),
             .fifo_ready    (fifo_ready),
             .fifo_active   (fifo_active),
             .fifo_valid    (fifo_valid),

@@ -7,11 +7,11 @@ module sampler_lane (
     input  logic        rst_n,
 
     input  logic [7:0]  vector,
-    input  logic        primed,
+    input  logic        changed,
+    input  logic        shoot_through,
     input  logic [7:0]  sample_index,
     input  logic        window_end,
     input  logic [15:0] window_number,
-    input  logic [31:0] leg_pairs,
 
     input  logic        fifo_ready,
     input  logic        fifo_active,
@@ -22,35 +22,10 @@ module sampler_lane (
 );
 
     // ------------------------------------------------------------------------
-    // Edge detect and shoot-through
+    // Record and token registers
     // ------------------------------------------------------------------------
-    logic [7:0] previous;
-    logic       changed;
-    logic       shoot_through;
-
-    always_ff @(posedge clk) previous <= vector;
-
-    assign changed = primed & (vector != previous);
-
-    // The flag is an OR of the pair terms. Written as a chain of ifs, it was
-    // mapped to a synchronous set of the record flop, which put the whole
-    // compare on its LSR input.
-    logic [3:0] pair_shorted;
-
-    always_comb begin
-        for (int pair = 0; pair < 4; pair++) begin
-            logic [2:0] gate_a;
-            logic [2:0] gate_b;
-            gate_a = leg_pairs[8*pair +: 3];
-            gate_b = leg_pairs[8*pair + 4 +: 3];
-            pair_shorted[pair] = (gate_a != gate_b) & vector[gate_a] & vector[gate_b];
-        end
-    end
-
-    assign shoot_through = |pair_shorted;
-
-    // One register stage between the edge detect and the queue, so the
-    // compare and the queue update each get a whole sample period.
+    // Every input comes from the transport stage and goes straight into a
+    // flop here, so the route from the gate banks has a whole sample period.
     logic [17:0] record_word;
     logic [17:0] token_word;
     logic        record_due;
