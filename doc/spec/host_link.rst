@@ -166,7 +166,10 @@ sent. A block reply in progress is cut, and capture gets ``block_abort`` unless 
 been taken. Nothing of a block read is saved, so its retry is executed again. A complete frame that waits in the frame register is dropped with any partial frame. The monitor samples a
 toggle flop clocked by the usb clock, and every change it sees counts as one usb cycle. After the mem domain
 reset the link is down until the usb clock has run for 256 cycles, so the first request after power-up is also
-subject to this wait. Each transition from link up to link down is counted in ``CABLE_PULLS``.
+subject to this wait. Each transition from link up to link down is counted in ``CABLE_PULLS``. The parser and
+the decoder see the link state through a register of their own, one mem cycle after the crossing FIFOs. In that
+cycle both FIFOs are already held in reset, so no byte is taken or written, and the outcome is that of a loss
+detected one cycle later.
 
 Address map
 -----------
@@ -270,7 +273,8 @@ before its block streams, so the stall does not cover STREAM. While the link is 
 hunting state, and SEND and STREAM end at once.
 
 The inter-byte timeout counts the mem cycles in which the parser is inside a frame and no byte is waiting. A
-write to ``FRAME_TIMEOUT`` below 64 stores 64.
+write to ``FRAME_TIMEOUT`` below 64 stores 64. The parser compares against a registered copy of the value less
+one, so a new value takes effect one mem cycle after the write.
 
 USB FIFO interface
 ------------------

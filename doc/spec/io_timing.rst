@@ -14,13 +14,16 @@ Gate sampler
 ------------
 
 Each gate input is captured by an IOLOGIC flip-flop (``gate_input_regs``, attribute ``syn_useioff``), then by
-a second flop in the fabric and by a transport stage. The record formers sit next to the lanes they feed, up to
-half the die from the gate banks, so the route from the second flop gets a sample period of its own. Each lane
-has a transport stage of its own, which also carries the window counter values (``sample_index`` 0 to 149, the
-16-bit ``window_number``, the window end and the primed flag), so a sample keeps its index however the pipeline
-is drawn. Those copies are kept by a ``keep`` attribute, because yosys would otherwise merge the six equal
-registers into one that fans out across the die. The lane logic compares the transport-stage vector with its
-value one sample earlier and registers the record before it enters the queue.
+a second flop in the fabric. Each lane compares its vector in the second flop with its value one sample earlier
+and computes the shoot-through flag there, by the gate banks, from a copy of ``LEG_PAIRS`` held in the sample
+domain. The results, the vector and the window counter values (``sample_index`` 0 to 149, the 16-bit
+``window_number`` and the window end) then pass through a transport stage of the lane's own, and every
+transport bit goes straight into a flop of the record former. The record formers sit next to the lanes they
+feed, up to half the die from the gate banks, so the route across the die gets a whole sample period however
+the placer draws the stage. The counter copies are kept by a ``keep`` attribute, because yosys would otherwise
+merge the six equal registers into one that fans out across the die, and so is the previous vector, which has
+the same input as the transport vector. The floorplan places the previous vector and the held pairs of each
+lane in columns 2 to 13, from four rows above that lane's gate pins to four rows below them.
 
 After the sample-domain reset is released, the first cycle is sample 0 of window 0. Its vector is the initial
 vector and makes no record. If ``rst_sample_n`` rises at clock edge ``R``, sample ``c`` is the I/O-register
@@ -50,8 +53,9 @@ the window pulse arrives (see Held-data crossings). Words offered while the FIFO
 discarded and not counted.
 
 ``LEG_PAIRS`` is kept in scenario control (region ``0x18``) and reaches the sample domain through a 32-bit
-``sync_bit``. It can be written only while its lane is halted, and a halted lane discards every record, so the
-bits are settled three sample cycles after the write and long before a later RUN can take effect. The
+``sync_bit`` and the held copy by the gate banks. It can be written only while its lane is halted, and a halted
+lane discards every record, so the bits are settled four sample cycles after the write and long before a later
+RUN can take effect. The
 registers of scenario control and of the DAC channels are listed in the Grassbird HIL Interface Reference.
 
 Step counters
@@ -336,7 +340,7 @@ Load path                                       Clock   Cycles  ns        Ends a
 ==============================================  ======  ======  ========  ==========
 Gate edge to the capture of sample 0            sample  1       6.7       6.7
 Samples 1 to 149 of window ``k``                sample  149     993.3     1,000.0
-Second flop, transport, edge detect, token      sample  4       26.7      1,026.7
+Second flop, edge detect, transport, token      sample  4       26.7      1,026.7
 queued (153)
 Window pulse into mem, mem phase 0              mem     2 to 4  40.0      1,066.7
 Mem phase 0 to phase 43 of the next step        mem     143     1,430.0   2,496.7
