@@ -48,7 +48,6 @@ module gate_sampler #(
     // ------------------------------------------------------------------------
     // sample_index belongs to the vector now in the second flop. The first
     // cycle after reset is sample 0 of window 0 and gives the initial vector.
-    logic primed;
     logic window_end;
     logic window_end_late;
 
@@ -69,9 +68,7 @@ module gate_sampler #(
         if (!rst_sample_n) begin
             sample_index  <= '0;
             window_number <= '0;
-            primed        <= 1'b0;
         end else begin
-            primed <= 1'b1;
             if (window_end) begin
                 sample_index  <= '0;
                 window_number <= window_number + 16'd1;
@@ -110,18 +107,26 @@ module gate_sampler #(
         logic [7:0]  gate_vector;
         logic [7:0]  gate_previous;
         logic [31:0] pairs_held;
+        logic        lane_primed;
         logic        vector_changed;
         logic [3:0]  pair_shorted;
 
         assign gate_vector = gate_second[8*lane +: 8];
 
-        // kept apart from transport_vector, which has the same input
+        // Kept apart from transport_vector and from the other lanes' flags,
+        // which have the same inputs, so every lane has its own copies by its
+        // gate pins. The flag keeps the first sample from making a record.
         (* keep *) always_ff @(posedge clk_sample) begin
             gate_previous <= gate_vector;
             pairs_held    <= pairs_synced;
         end
 
-        assign vector_changed = primed & (gate_vector != gate_previous);
+        (* keep *) always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+            if (!rst_sample_n) lane_primed <= 1'b0;
+            else               lane_primed <= 1'b1;
+        end
+
+        assign vector_changed = lane_primed & (gate_vector != gate_previous);
 
         // The flag is an OR of the pair terms. Written as a chain of ifs, it was
         // mapped to a synchronous set of the record flop, which put the whole
