@@ -89,18 +89,19 @@ for lane, (top, bottom) in BANDS.items():
 # ----------------------------------------------------------------------------
 # Sampler fronts
 # ----------------------------------------------------------------------------
-# The previous gate vector, the held LEG_PAIRS copy and the primed flag of
-# each sampler lane go in a small box by that lane's gate pins, so the edge
-# and shoot-through compares are made there and the transport stage crosses
-# the die without logic after it. Left free, the pairs followed scenario
-# control and drew the compare to the middle of the die (Full place and
-# route, run 14).
+# The previous gate vector and the held LEG_PAIRS copy of each sampler lane
+# go in a small box by that lane's gate pins, so the edge and shoot-through
+# compares are made there and the transport stage crosses the die without
+# logic after it. Left free, the pairs followed scenario control and drew the
+# compare to the middle of the die (Full place and route, run 14). yosys names
+# the lane's primed flop after the compare it feeds, so that flop, whose only
+# load is the compare, is left to the placer.
 # FLOORPLAN_SAMPLERS=0 leaves them to the placer.
 SAMPLER_FRONTS = os.environ.get("FLOORPLAN_SAMPLERS", "1") == "1"
 FRONT_LEFT = 2
 FRONT_RIGHT = 13
 FRONT_MARGIN = 4
-FRONT_NAMES = (".gate_previous", ".pairs_held", ".lane_primed", ".gate_vector")
+FRONT_NAMES = (".gate_previous", ".pairs_held", ".gate_vector")
 
 if SAMPLER_FRONTS:
     pin_rows = {}

@@ -23,8 +23,8 @@ feed, up to half the die from the gate banks, so the route across the die gets a
 the placer draws the stage. The counter copies are kept by a ``keep`` attribute, because yosys would otherwise
 merge the six equal registers into one that fans out across the die, and so is the previous vector, which has
 the same input as the transport vector, and the primed flag that keeps the first sample from making a record.
-The floorplan places the previous vector, the held pairs and the primed flag of each lane in columns 2 to 13,
-from four rows above that lane's gate pins to four rows below them.
+The floorplan places the previous vector and the held pairs of each lane in columns 2 to 13, from four rows
+above that lane's gate pins to four rows below them.
 
 After the sample-domain reset is released, the first cycle is sample 0 of window 0. Its vector is the initial
 vector and makes no record. If ``rst_sample_n`` rises at clock edge ``R``, sample ``c`` is the I/O-register
