@@ -149,6 +149,8 @@ FAULTS = [
     ("capture_record.sv", "if (!torn && !(write_data_take && !word_valid))", "if (1'b1)", "solve_reset"),
     ("capture_sampler.sv", "word <= shifted_sign ? 16'h8000 : 16'h7FFF;", "word <= shifted_sign ? 16'h8000 : 16'h7FFE;",
      "single"),
+    ("capture_sampler.sv", "word_valid    <= shifted_valid & step_whole;", "word_valid    <= shifted_valid;",
+     "mem_reset"),
     ("quantity_snapshot.sv", "assign write_bank[lane] = ~current.bank;", "assign write_bank[lane] = current.bank;",
      "single"),
     ("quantity_snapshot.sv", "updated   = '0;", "updated   = current;", "solve_reset"),

@@ -232,7 +232,9 @@ Domain      Effect on capture
 ==========  =================================================================================================
 mem         Record state, record number, counts, registers and the host channel table return to their reset
             values (IDLE, record 0, every channel zero). Both crossing FIFOs are emptied, and the solve side
-            drops steps without counting them until the FIFOs open again. The loader copies the cleared table
+            drops steps without counting them until the FIFOs open again. A step whose words are being
+            pushed when the FIFOs close sends none of its remaining words and no step record, because the
+            FIFOs can open again before its last word. The loader copies the cleared table
             once. The ring contents are not touched by capture, but the record is lost and a new record starts
             at offset 0. A block reply in progress is lost with the bridge. The register port answers from the
             first cycle after the release, and a block request is answered IN_RESET until the controller is

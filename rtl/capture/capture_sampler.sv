@@ -69,10 +69,20 @@ module capture_sampler #(
     logic [7:0] dropped;
     logic       step_start;
     logic       step_drop;
+    logic       step_whole;
 
     assign step_start   = snapshot_strobe & ~running & word_active & info_ready;
     assign step_drop    = snapshot_strobe & ~step_start;
     assign last_channel = (channel == 5'd31);
+
+    // A step whose FIFOs close while its words are pushed sends nothing more,
+    // because the FIFOs may open again before its last word and would then
+    // hold a part of it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)            step_whole <= 1'b0;
+        else if (step_start)   step_whole <= 1'b1;
+        else if (!word_active) step_whole <= 1'b0;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -191,7 +201,7 @@ module capture_sampler #(
             word_valid    <= 1'b0;
         end else begin
             shifted_valid <= format_valid[2];
-            word_valid    <= shifted_valid;
+            word_valid    <= shifted_valid & step_whole;
         end
     end
 
@@ -257,7 +267,7 @@ module capture_sampler #(
             info       <= '0;
             dropped    <= '0;
         end else begin
-            info_valid <= info_push;
+            info_valid <= info_push & step_whole;
             if (step_start) begin
                 waiting    <= 1'b1;
                 wait_count <= DELAY_WIDTH'(32 + 5 + INFO_DELAY);
@@ -266,7 +276,7 @@ module capture_sampler #(
             end else if (waiting) begin
                 wait_count <= wait_count - 1'b1;
             end
-            if (info_push) begin
+            if (info_push && step_whole) begin
                 info    <= {step_window, step_stale, dropped, trigger, step_epoch};
                 dropped <= '0;
             end else if (step_drop && word_active && dropped != 8'hFF) begin

@@ -939,12 +939,15 @@ module tb_capture;
         log_block("rearmed", first, 256, count, 1'b0);
     endtask
 
-    // mem reset alone in mid-capture
+    // mem reset alone in mid-capture, while the sampler pushes the words of a
+    // step, so the crossing FIFOs open again before the step's last word
     task automatic test_mem_reset();
         longint count;
         logic [31:0] value;
         start_record(1'b1, 0, 0, 0, 0);
         wait_steps(30);
+        @(posedge clk_solve iff snapshot_strobe);
+        repeat (4) @(posedge clk_solve);
         #3.3 rst_mem_n = 1'b0;
         repeat (20) @(posedge clk_mem);
         #1;
