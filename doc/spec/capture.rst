@@ -30,20 +30,29 @@ Quantity snapshot
 The snapshot keeps 32 numbers per lane. Numbers 0 to 12 and 16 to 31 take the slot of their own number, and
 numbers 32 to 34 take the free slots 13 to 15. Numbers 13 to 15 and 35 to 63 are not stored and read as zero,
 and so do lanes 6 and 7. Each lane has one block RAM (DP16KD, 512 x 36) with two banks of 32 words, and a tag
-per slot in LUT RAM. The tag holds the bank
-of the slot's last word, the number of the commit that word belongs to (modulo 16), and whether that word and
-the word before it were written since the reset. A new word goes to the other bank, so the bank of the word
-before it is kept. In solve phase 85 of an aligned step, the snapshot takes the lane's commit count, and
+per slot in LUT RAM. The tag holds the bank of the slot's last word and the number of the commit that word
+belongs to (modulo 8), four bits that fill one DPR16X4 column. A new word goes to the other bank, so the bank of
+the word before it is kept. In solve phase 85 of an aligned step, the snapshot takes the lane's commit count, and
 ``snapshot_strobe`` follows in phase 86. A commit that arrives in phase 85 counts for the next snapshot.
 
 A read takes the slot's last word when its commit is at or before the snapshot's, and the word before it when
 its commit is one to three ahead, that is, when the lane has already sent the number for a later step. A
-number that is not sent keeps its committed value, and a slot with neither word written reads zero. In every
-cycle without a word of the lane, the next slot's tag is checked in turn, and a commit number 4 to 12 behind the
-snapshot's is rewritten to the snapshot's, so a number that is not sent for many steps never looks ahead. A
-lane sends at most 64 words in a step of 90 cycles, so every slot is checked within two steps, well before a
-tag could age from 4 to 13. After a reset the tags are cleared in 32 cycles, during which the snapshot takes no
-word and every read returns zero.
+number that is not sent keeps its committed value. In every cycle without a word of the lane, the next slot's
+tag is checked in turn, and a commit number one to four behind the snapshot's is rewritten to the snapshot's
+in the next cycle, so a number that is not sent for many steps never looks ahead. When a word takes that next
+cycle, the same slot is checked again in the following free cycle, so no check is lost. A lane sends at most
+64 words in a step of 90 cycles, which leaves at least 26 free cycles, and every two free cycles in a row
+complete a check. With its words sent in runs, every slot is then checked within two steps and no tag falls
+more than three commits behind. Modulo 8, the commits one to three ahead and zero to four behind are told
+apart. This bound assumes that a lane leaves runs of free cycles in every step. A stream that alternated
+single words with single free cycles for five steps would let an unsent number look ahead. While no snapshot is taken
+(``solve_aligned`` low) the snapshot's commit number follows the lane's, so no tag looks ahead at the first
+snapshot after a realignment.
+
+After a reset every tag is set to bank 0 and bank 0 of every slot is written with zero, in 32 cycles during
+which the snapshot takes no word and every read returns zero. A slot's first word then goes to bank 1, so a
+slot that was never written, and the word before a slot's first word, read zero. A tag that no word has
+written is only rewritten by the scrub and never looks ahead.
 
 A read is answered two cycles after ``read_enable``, and reads from the strobe cycle on return the new
 snapshot. ``snapshot_window`` is the window number (quantity 34) of lane 0's committed step.

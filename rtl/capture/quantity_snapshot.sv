@@ -29,9 +29,18 @@ module quantity_snapshot #(
 
     // Numbers 0-12 and 16-31 take the slot of their own number, and numbers
     // 32-34 the free slots 13-15. The others are never stored and read as
-    // zero, so their slot is of no use.
+    // zero, so their slot is of no use. The range and the counters below are
+    // decoded by hand, because yosys maps every compare and sum onto a carry
+    // chain, and nextpnr pads each chain with two cells at either end.
     function automatic logic mapped(input logic [5:0] number);
-        return (number <= 6'd12) || (number >= 6'd16 && number <= 6'd34);
+        return (!number[5] && !number[4] && !(number[3] && number[2] && (number[1] || number[0])))
+            || (!number[5] && number[4])
+            || (number[5] && number[4:2] == 3'b000 && !(number[1] && number[0]));
+    endfunction
+
+    function automatic logic [4:0] next_slot(input logic [4:0] slot);
+        for (int bit_index = 0; bit_index < 5; bit_index++)
+            next_slot[bit_index] = slot[bit_index] ^ &(slot | ~5'((1 << bit_index) - 1));
     endfunction
 
     function automatic logic [4:0] slot_of(input logic [5:0] number);
@@ -39,6 +48,9 @@ module quantity_snapshot #(
     endfunction
 
     logic take;
+    logic sweeping;
+    logic clearing;
+    logic [4:0] sweep_slot;
 
     assign take = solve_aligned & (solve_phase == 7'(SNAPSHOT_PHASE));
 
@@ -60,17 +72,20 @@ module quantity_snapshot #(
             end
         end else begin
             for (int lane = 0; lane < LANES; lane++) begin
-                word_valid[lane]  <= quantity_valid[lane] & mapped(quantity_index[lane]);
+                word_valid[lane]  <= quantity_valid[lane] & mapped(quantity_index[lane]) & ~sweeping;
                 word_window[lane] <= quantity_valid[lane] & (quantity_index[lane] == 6'd34);
                 commit[lane]      <= quantity_commit[lane];
             end
         end
     end
 
+    // The sweep after a reset writes zero into bank 0 of every slot through
+    // these registers.
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
-            word_slot[lane]  <= slot_of(quantity_index[lane]);
-            word_value[lane] <= quantity_value[lane];
+            word_slot[lane] <= sweeping ? sweep_slot : slot_of(quantity_index[lane]);
+            if (sweeping) word_value[lane] <= '0;
+            else          word_value[lane] <= quantity_value[lane];
         end
     end
 
@@ -78,50 +93,50 @@ module quantity_snapshot #(
     // Slot tags
     // ------------------------------------------------------------------------
     // Each slot has two banks and a tag in LUT RAM: the bank of its last
-    // word, the commit that word belongs to (modulo 16), and whether that
-    // word and the one before it exist since the reset. A word goes to the
-    // bank not holding the last word. A read takes the last word when its
-    // commit is at or before the snapshot's and the word before it
+    // word and the commit that word belongs to (modulo 8). A word goes to
+    // the bank not holding the last word. A read takes the last word when
+    // its commit is at or before the snapshot's and the word before it
     // otherwise, so a number that is not sent keeps its committed value.
     //
-    // Tags more than three commits behind are rewritten to the snapshot's
-    // commit in cycles without a word, so a commit number never wraps into
-    // the window of the open step. After a reset every tag is cleared in 32
-    // cycles, while the lanes are still halted.
+    // Tags one to four commits behind are rewritten to the snapshot's commit
+    // in cycles without a word, so a commit number never wraps into the
+    // window of the open step. After a reset every tag and bank 0 of every
+    // slot are cleared in 32 cycles, while the lanes are still halted. The
+    // tags then name bank 0, and a slot's first word goes to bank 1, so a
+    // read of a slot or of its word before that was never written returns
+    // the cleared word. A tag that no word has written is never ahead.
     typedef struct packed {
         logic       bank;
-        logic [3:0] commit;
-        logic       last_ok;
-        logic       before_ok;
+        logic [2:0] commit;
     } tag_t;
 
-    logic [3:0] commits       [LANES];
-    logic [3:0] snap_commits  [LANES];
+    logic [2:0] commits       [LANES];
+    logic [2:0] snap_commits  [LANES];
     logic       committed     [LANES];
     logic       write_bank    [LANES];
-    logic       sweeping;
-    logic [4:0] sweep_slot;
-    logic [4:0] scrub_slot    [LANES];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweeping   <= 1'b1;
+            clearing   <= 1'b0;
             sweep_slot <= '0;
             for (int lane = 0; lane < LANES; lane++) begin
-                scrub_slot[lane]   <= '0;
                 commits[lane]      <= '0;
                 snap_commits[lane] <= '0;
                 committed[lane]    <= 1'b0;
             end
             snapshot_stale <= '0;
         end else begin
-            sweep_slot <= sweep_slot + 5'd1;
+            sweep_slot <= next_slot(sweep_slot);
             if (sweep_slot == 5'd31) sweeping <= 1'b0;
+            clearing <= sweeping;
             for (int lane = 0; lane < LANES; lane++) begin
-                if (!word_valid[lane]) scrub_slot[lane] <= scrub_slot[lane] + 5'd1;
-                if (commit[lane]) commits[lane] <= commits[lane] + 4'd1;
+                if (commit[lane]) commits[lane] <= commits[lane] + 3'd1;
+
+                // Without snapshots the count follows the lane, so no tag
+                // looks ahead at the first snapshot after a realignment.
+                if (take || !solve_aligned) snap_commits[lane] <= commits[lane] + 3'(commit[lane]);
                 if (take) begin
-                    snap_commits[lane]   <= commits[lane] + 4'(commit[lane]);
                     snapshot_stale[lane] <= ~(committed[lane] | commit[lane]);
                     committed[lane]      <= 1'b0;
                 end else if (commit[lane]) begin
@@ -131,7 +146,7 @@ module quantity_snapshot #(
         end
     end
 
-    tag_t read_tag [LANES];
+    logic read_bank [LANES];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : tags
         tag_t       write_copy [32];
@@ -139,29 +154,37 @@ module quantity_snapshot #(
         tag_t       current;
         tag_t       updated;
         tag_t       scrub_tag;
+        tag_t       read_tag;
         logic [4:0] look_slot;
         logic [4:0] tag_slot;
+        logic [4:0] scrub_slot;
         logic [4:0] scrub_at;
-        logic [3:0] age;
-        logic [3:0] word_commit;
+        logic [2:0] age;
+        logic [2:0] lead;
+        logic [2:0] word_commit;
         logic       scrub_due;
         logic       tag_write;
 
-        assign look_slot   = word_valid[lane] ? word_slot[lane] : scrub_slot[lane];
+        assign look_slot   = word_valid[lane] ? word_slot[lane] : scrub_slot;
         assign current     = write_copy[look_slot];
         assign age         = snap_commits[lane] - current.commit;
-        assign word_commit = commits[lane] + 4'd1 + 4'(commit[lane]);
+        assign word_commit = commits[lane] + 3'd1 + 3'(commit[lane]);
 
-        // A scrub is written in the cycle after its tag is read, unless a
-        // word takes that cycle. The scrub then comes round again.
+        // A scrub is written in the cycle after its tag is read. When a word
+        // takes that cycle, the slot is checked again in the next free cycle.
         always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) scrub_due <= 1'b0;
-            else        scrub_due <= !sweeping && !word_valid[lane] && current.last_ok
-                                  && age >= 4'd4 && age <= 4'd12;
+            if (!rst_n) begin
+                scrub_slot <= '0;
+                scrub_due  <= 1'b0;
+            end else begin
+                if (!word_valid[lane]) scrub_slot <= next_slot(scrub_slot);
+                else if (scrub_due)    scrub_slot <= scrub_at;
+                scrub_due <= !sweeping && !word_valid[lane] && age >= 3'd1 && age <= 3'd4;
+            end
         end
 
         always_ff @(posedge clk) begin
-            scrub_at  <= scrub_slot[lane];
+            scrub_at  <= scrub_slot;
             scrub_tag <= current;
         end
 
@@ -174,19 +197,17 @@ module quantity_snapshot #(
                 tag_slot  = sweep_slot;
                 tag_write = 1'b1;
             end else if (word_valid[lane]) begin
-                updated.bank      = ~current.bank;
-                updated.commit    = word_commit;
-                updated.last_ok   = 1'b1;
-                updated.before_ok = current.last_ok;
-                tag_slot          = word_slot[lane];
-                tag_write         = 1'b1;
+                updated.bank   = ~current.bank;
+                updated.commit = word_commit;
+                tag_slot       = word_slot[lane];
+                tag_write      = 1'b1;
             end else if (scrub_due) begin
                 updated.commit = snap_commits[lane];
                 tag_write      = 1'b1;
             end
         end
 
-        assign write_bank[lane] = ~current.bank;
+        assign write_bank[lane] = ~current.bank & ~clearing;
 
         always_ff @(posedge clk) begin
             if (tag_write) begin
@@ -195,7 +216,11 @@ module quantity_snapshot #(
             end
         end
 
-        assign read_tag[lane] = read_copy[slot_of(read_index)];
+        // A tag whose commit is one to three ahead of the snapshot's belongs
+        // to a step after the snapshot.
+        assign read_tag        = read_copy[slot_of(read_index)];
+        assign lead            = read_tag.commit - snap_commits[lane];
+        assign read_bank[lane] = read_tag.bank ^ (lead >= 3'd1 && lead <= 3'd3);
     end
 
     // ------------------------------------------------------------------------
@@ -225,23 +250,18 @@ module quantity_snapshot #(
     logic [5:0] address;
     logic [2:0] address_lane;
     logic       lane_in_range;
-    logic [4:0] read_slot;
-    tag_t       tag;
-    logic [3:0] lead;
-    logic       last_taken;
+    logic       bank;
 
-    // A tag whose commit is one to three ahead of the snapshot's belongs to
-    // a step after the snapshot.
     assign lane_in_range = (32'(read_lane) < LANES);
-    assign read_slot     = slot_of(read_index);
-    assign tag           = read_tag[lane_in_range ? read_lane : 3'd0];
-    assign lead          = tag.commit - snap_commits[lane_in_range ? read_lane : 3'd0];
-    assign last_taken    = !(lead >= 4'd1 && lead <= 4'd3);
+
+    always_comb begin
+        bank = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) if (read_lane == 3'(lane)) bank = read_bank[lane];
+    end
 
     always_ff @(posedge clk) begin
-        address_valid <= lane_in_range && mapped(read_index) && !sweeping
-                      && (last_taken ? tag.last_ok : tag.before_ok);
-        address       <= {last_taken ? tag.bank : ~tag.bank, read_slot};
+        address_valid <= lane_in_range && mapped(read_index) && !sweeping;
+        address       <= {bank, slot_of(read_index)};
         address_lane  <= read_lane;
     end
 
@@ -264,7 +284,7 @@ module quantity_snapshot #(
         (* ram_style = "block" *) logic [35:0] store [64];
 
         always_ff @(posedge clk) begin
-            if (word_valid[lane]) store[{write_bank[lane], word_slot[lane]}] <= word_value[lane];
+            if (word_valid[lane] || clearing) store[{write_bank[lane], word_slot[lane]}] <= word_value[lane];
             if (lane_read[lane]) lane_value[lane] <= store[address];
             else                 lane_value[lane] <= '0;
         end

@@ -851,6 +851,20 @@ module tb_capture;
         if (count < 4 * RING_STEPS * 2) fail("ring did not wrap");
         check_ring(count / 4 - RING_STEPS, count / 4, ring_window(count / 4 - RING_STEPS));
         expect_register(OVERFLOWS, 0, "OVERFLOWS");
+
+        // five steps without a snapshot while the lanes commit, then a
+        // record from the realignment on
+        @(posedge clk_solve iff solve_phase == 7'd5);
+        #1 solve_aligned = 1'b0;
+        wait_steps(5);
+        @(posedge clk_solve iff solve_phase == 7'd5);
+        #1 solve_aligned = 1'b1;
+        start_record(1'b1, 0, 0, 0, 0);
+        wait_steps(12);
+        write_register(CONTROL, 32'h2);
+        wait_state(STOPPED, 5);
+        read_count(count);
+        check_ring(0, count / 4, ring_window(0));
     endtask
 
     // bad lengths, abort, stalled readout overtaken by the ring
