@@ -14,7 +14,7 @@ ROOT = Path(__file__).resolve().parents[1]
 CAPTURE = ROOT / "rtl" / "capture"
 COMMON = ROOT / "rtl" / "common"
 RUN = ROOT / "tb" / "capture" / "run.sh"
-SCENARIOS = ["single", "continuous", "blocks", "mem_reset", "solve_reset", "overflow"]
+SCENARIOS = ["single", "continuous", "blocks", "mem_reset", "solve_reset", "overflow", "stale"]
 
 sys.path.insert(0, str(ROOT / "tools"))
 import capture_check  # noqa: E402
@@ -159,6 +159,11 @@ FAULTS = [
      "assign read_bank[lane] = read_tag.bank;", "single"),
     ("quantity_snapshot.sv", "if (word_valid[lane] || clearing) store", "if (word_valid[lane]) store", "solve_reset"),
     ("quantity_snapshot.sv", "if (take || !solve_aligned) snap_commits", "if (take) snap_commits", "continuous"),
+    # the rule before halted lanes were left out, and a running lane's miss not counted
+    ("quantity_snapshot.sv", "<= running[lane] & was_running[lane] & ~(committed[lane] | commit[lane]);",
+     "<= ~(committed[lane] | commit[lane]);", "stale"),
+    ("quantity_snapshot.sv", "<= running[lane] & was_running[lane] & ~(committed[lane] | commit[lane]);",
+     "<= 1'b0;", "stale"),
     # the controller model's own rules
     ("capture_readout.sv", "&& fill <= (DEPTH_LOG2+1)'(DEPTH - 8 * CHUNK_UNITS)) begin",
      "&& fill <= (DEPTH_LOG2+1)'(DEPTH - 8)) begin", "blocks"),

@@ -23,7 +23,7 @@ VARIANT = "coverage" if COVERAGE else "plain"
 BINARY = BUILD / f"obj_{VARIANT}" / "Vgrassbird_top"
 
 GROUPS = ["unit", "link", "link_faults", "drift", "cable", "cases", "latency", "directed", "reload", "resets",
-          "phase_drift", "capture", "capture_faults", "monitors", "flash"]
+          "phase_drift", "capture", "capture_faults", "capture_stale", "monitors", "flash"]
 
 # Each planted run corrupts one expectation, or the host's reload, and must turn these checks to FAIL.
 PLANTS = {
@@ -60,6 +60,7 @@ PLANTS = {
                            "capture_faults.mem_reset.block_in_reset", "capture_faults.mem_reset.sdram_ready_again",
                            "capture_faults.mem_reset.ring_kept", "capture_faults.mem_reset.new_record",
                            "capture_faults.mem_reset.new_record_words"]),
+    "capture_stale": ("capture_stale", ["capture_stale.missed_commits"]),
     "trigger_phase,interlock_window,monitor_registers": (
         "monitors", ["monitors.trigger_change_phase", "monitors.interlock.first_forced_window",
                      "monitors.configured", "monitors.interlock.latched",

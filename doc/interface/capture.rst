@@ -35,6 +35,16 @@ Offset               Name                Access  Reset   Bits
                                                          8:3 quantity, 9 bit field, 15:10 shift or first bit
 ===================  ==================  ======  ======  ======================================================
 
+STALE_STEPS counts the steps of a record in which at least one lane was stale, so that capture read its
+quantities from an earlier step. A lane is stale in a step when it runs at that step's snapshot and at the
+snapshot before, and has not committed its step between them. A halted lane is never stale, because its
+quantities are the values it holds, so a record with halted and running lanes counts only the misses of the
+running ones. A lane is not counted at the snapshot in which it starts, nor at the first snapshot after it
+halts. A step counts once however many lanes are stale in it. The count covers exactly the steps that join a
+record. Steps dropped at the crossing (OVERFLOWS), steps taken outside ARMED and TRIGGERED and steps of another
+settings epoch are not counted. The count saturates at 0xFFFF_FFFF and is cleared only by a mem reset. An ARM
+write and a solve reset keep it, and after a solve reset no lane is stale at the first snapshot.
+
 A register access is answered two cycles after its request. A channel access that meets the table loader waits
 for it, up to 32 cycles. The channel formats, the record states and the ring layout are those of the capture
 section of the specification. A record is complete in SDRAM when STATUS shows STOPPED with bit 7 clear.

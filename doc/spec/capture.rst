@@ -57,6 +57,13 @@ written is only rewritten by the scrub and never looks ahead.
 A read is answered two cycles after ``read_enable``, and reads from the strobe cycle on return the new
 snapshot. ``snapshot_window`` is the window number (quantity 34) of lane 0's committed step.
 
+``snapshot_stale`` marks, per lane, a lane whose snapshot holds an earlier step than the one capture records.
+A lane is stale at a snapshot when its ``lane_running`` is high at that snapshot and at the snapshot before,
+and it has not committed between the two. A halted lane is never stale, because its quantities are the values
+it holds. The rule leaves out the snapshot at which a lane starts and the first one after it halts, even when
+its last step commits after that snapshot. The snapshot keeps no record of a lane that ran before a solve
+reset, so no lane is stale at the first snapshot after the release.
+
 Block RAM was chosen over LUT RAM for the values on cost. Synthesized alone (``synth_ecp5 -nowidelut``, commit
 6741179), the snapshot takes 990 LUT4, 56 CCU2C, 48 DPR16X4, 928 FF and 6 DP16KD with block RAM, and 1,407
 LUT4, 56 CCU2C, 264 DPR16X4 and 712 FF with LUT RAM, that is about 850 more logic cells in place of six block
@@ -92,7 +99,7 @@ Bits     Field        Meaning
 7:0      epoch        Settings epoch under which the step's channels were read
 8        trigger      Trigger condition of the step
 16:9     dropped      Steps dropped before this one, saturating at 255
-17       stale        A lane had not committed since the previous snapshot
+17       stale        A lane was stale at the snapshot (``snapshot_stale`` not zero)
 33:18    window       ``snapshot_window`` of the step
 =======  ===========  ===========================================================================
 

@@ -16,6 +16,7 @@ module quantity_snapshot #(
     input  logic [5:0]       quantity_index  [LANES],
     input  logic [35:0]      quantity_value  [LANES],
     input  logic             quantity_commit [LANES],
+    input  logic             lane_running    [LANES],
 
     // capture read port
     output logic             snapshot_strobe,
@@ -62,6 +63,7 @@ module quantity_snapshot #(
     logic [35:0] word_value  [LANES];
     logic        word_window [LANES];
     logic        commit      [LANES];
+    logic        running     [LANES];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -69,12 +71,14 @@ module quantity_snapshot #(
                 word_valid[lane]  <= 1'b0;
                 word_window[lane] <= 1'b0;
                 commit[lane]      <= 1'b0;
+                running[lane]     <= 1'b0;
             end
         end else begin
             for (int lane = 0; lane < LANES; lane++) begin
                 word_valid[lane]  <= quantity_valid[lane] & mapped(quantity_index[lane]) & ~sweeping;
                 word_window[lane] <= quantity_valid[lane] & (quantity_index[lane] == 6'd34);
                 commit[lane]      <= quantity_commit[lane];
+                running[lane]     <= lane_running[lane];
             end
         end
     end
@@ -113,6 +117,7 @@ module quantity_snapshot #(
     logic [2:0] commits       [LANES];
     logic [2:0] snap_commits  [LANES];
     logic       committed     [LANES];
+    logic       was_running   [LANES];
     logic       write_bank    [LANES];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -124,6 +129,7 @@ module quantity_snapshot #(
                 commits[lane]      <= '0;
                 snap_commits[lane] <= '0;
                 committed[lane]    <= 1'b0;
+                was_running[lane]  <= 1'b0;
             end
             snapshot_stale <= '0;
         end else begin
@@ -136,8 +142,11 @@ module quantity_snapshot #(
                 // Without snapshots the count follows the lane, so no tag
                 // looks ahead at the first snapshot after a realignment.
                 if (take || !solve_aligned) snap_commits[lane] <= commits[lane] + 3'(commit[lane]);
+                // A lane is stale when it runs at this snapshot and at the one
+                // before and has not committed between them.
                 if (take) begin
-                    snapshot_stale[lane] <= ~(committed[lane] | commit[lane]);
+                    snapshot_stale[lane] <= running[lane] & was_running[lane] & ~(committed[lane] | commit[lane]);
+                    was_running[lane]    <= running[lane];
                     committed[lane]      <= 1'b0;
                 end else if (commit[lane]) begin
                     committed[lane] <= 1'b1;

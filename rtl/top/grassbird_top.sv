@@ -459,6 +459,7 @@ module grassbird_top (
         .quantity_index  (quantity_index),
         .quantity_value  (quantity_value),
         .quantity_commit (quantity_commit),
+        .lane_running    (lane_running),
         .snapshot_strobe (snapshot_strobe),
         .snapshot_window (snapshot_window),
         .snapshot_stale  (snapshot_stale),

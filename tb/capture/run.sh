@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$1
 sources=$(cd "${2:-$root/rtl/capture}" && pwd)
 shift $(( $# > 1 ? 2 : 1 ))
-tests=${*:-single continuous blocks mem_reset solve_reset overflow}
+tests=${*:-single continuous blocks mem_reset solve_reset overflow stale}
 mkdir -p "$build"
 cd "$build"
 rm -rf obj

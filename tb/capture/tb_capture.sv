@@ -38,6 +38,7 @@ module tb_capture;
     logic [5:0]  quantity_index  [LANES];
     logic [35:0] quantity_value  [LANES];
     logic        quantity_commit [LANES];
+    logic        lane_running    [LANES];
     logic        snapshot_strobe;
     logic [15:0] snapshot_window;
     logic [LANES-1:0] snapshot_stale;
@@ -95,6 +96,7 @@ module tb_capture;
         .quantity_index  (quantity_index),
         .quantity_value  (quantity_value),
         .quantity_commit (quantity_commit),
+        .lane_running    (lane_running),
         .snapshot_strobe (snapshot_strobe),
         .snapshot_window (snapshot_window),
         .snapshot_stale  (snapshot_stale),
@@ -118,9 +120,24 @@ module tb_capture;
     // Every lane sends its 32 stored numbers and one unused number from
     // phase 10 + lane, skips some numbers in a pattern that moves with the
     // window, and commits in phase 60. The window number always goes out.
+    // A halted lane sends nothing and drops lane_running. A stalled lane
+    // keeps running but sends nothing and misses its commit in the windows
+    // from stall_first on.
     int window = 0;
     bit lanes_running = 1'b1;
     int withheld = -1;
+    bit lane_halted [LANES] = '{default: 1'b0};
+    int stall_first [LANES] = '{default: -1};
+    int stall_count [LANES] = '{default: 0};
+
+    function automatic bit lane_sends(input int lane, input int step);
+        return lanes_running && !lane_halted[lane]
+            && !(step >= stall_first[lane] && step < stall_first[lane] + stall_count[lane]);
+    endfunction
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) lane_running[lane] = lanes_running && !lane_halted[lane];
+    end
 
     logic [35:0] committed [LANES][64];
     logic [35:0] open_value [LANES][64];
@@ -187,7 +204,7 @@ module tb_capture;
                 number   = number_at(position);
                 quantity_valid[lane]  <= 1'b0;
                 quantity_commit[lane] <= 1'b0;
-                if (lanes_running && position >= 0 && position <= 32 && !skipped(lane, number, window)
+                if (lane_sends(lane, window) && position >= 0 && position <= 32 && !skipped(lane, number, window)
                         && number != withheld) begin
                     quantity_valid[lane] <= 1'b1;
                     quantity_index[lane] <= 6'(number);
@@ -197,7 +214,7 @@ module tb_capture;
                         open_sent[lane][number]  = 1'b1;
                     end
                 end
-                if (lanes_running && solve_phase == 7'd60) begin
+                if (lane_sends(lane, window) && solve_phase == 7'd60) begin
                     quantity_commit[lane] <= 1'b1;
                     for (int n = 0; n < 64; n++) begin
                         if (open_sent[lane][n] && stored(n)) committed[lane][n] = open_value[lane][n];
@@ -851,6 +868,7 @@ module tb_capture;
         if (count < 4 * RING_STEPS * 2) fail("ring did not wrap");
         check_ring(count / 4 - RING_STEPS, count / 4, ring_window(count / 4 - RING_STEPS));
         expect_register(OVERFLOWS, 0, "OVERFLOWS");
+        expect_register(STALE_STEPS, 0, "STALE_STEPS");
 
         // five steps without a snapshot while the lanes commit, then a
         // record from the realignment on
@@ -1075,6 +1093,100 @@ module tb_capture;
         check_ring(0, count / 4, ring_window(0));
     endtask
 
+    // halted lanes and running lanes that miss their commit
+    task automatic test_stale();
+        longint count;
+        logic [31:0] value;
+        start_record(1'b1, 0, 0, 0, 0);
+        wait_steps(10);
+        expect_register(STALE_STEPS, 0, "STALE_STEPS with every lane running");
+
+        // lanes 3 to 5 halt after their commit
+        @(posedge clk_solve iff solve_phase == 7'd70);
+        for (int lane = 3; lane < LANES; lane++) lane_halted[lane] = 1'b1;
+        wait_steps(20);
+        expect_register(STALE_STEPS, 0, "STALE_STEPS with three lanes halted");
+
+        // lane 1 misses three commits, lanes 1 and 2 one more in the same
+        // step, and lane 3 starts again in the middle of a step
+        @(posedge clk_solve iff solve_phase == 7'd5);
+        stall_first[1] = window + 2;
+        stall_count[1] = 3;
+        stall_first[2] = window + 8;
+        stall_count[2] = 1;
+        wait_steps(6);
+        stall_first[1] = window + 2;
+        stall_count[1] = 1;
+        @(posedge clk_solve iff solve_phase == 7'd30);
+        lane_halted[3] = 1'b0;
+        wait_steps(12);
+        expect_register(STALE_STEPS, 4, "STALE_STEPS after four steps with a missed commit");
+
+        // a lane halted while running stays out of the count (lane 0 runs
+        // throughout, because channel 31 holds its window number)
+        @(posedge clk_solve iff solve_phase == 7'd70);
+        lane_halted[2] = 1'b1;
+        wait_steps(10);
+        lane_halted[2] = 1'b0;
+        wait_steps(10);
+        expect_register(STALE_STEPS, 4, "STALE_STEPS after a halt and a start");
+        expect_register(OVERFLOWS, 0, "OVERFLOWS");
+        write_register(CONTROL, 32'h2);
+        wait_state(STOPPED, 5);
+        read_count(count);
+        check_ring(0, count / 4, ring_window(0));
+
+        // only steps of a record count
+        @(posedge clk_solve iff solve_phase == 7'd5);
+        stall_first[1] = window + 1;
+        stall_count[1] = 2;
+        wait_steps(6);
+        expect_register(STALE_STEPS, 4, "STALE_STEPS outside a record");
+
+        // a solve reset keeps the count
+        start_record(1'b1, 0, 0, 0, 0);
+        wait_steps(5);
+        torn_allowed = 1'b1;
+        #2 rst_solve_n = 1'b0;
+        wait_steps(2);
+        while (solve_phase != 7'd70) @(posedge clk_solve);
+        #2 rst_solve_n = 1'b1;
+        wait_steps(3);
+        torn_allowed = 1'b0;
+        start_record(1'b1, 0, 0, 0, 0);
+        wait_steps(6);
+        expect_register(STALE_STEPS, 4, "STALE_STEPS after a solve reset");
+        read_register(STATUS, value);
+        if (value[1:0] != ARMED && value[1:0] != TRIGGERED) fail($sformatf("status after the solve reset %0h", value));
+
+        // a mem reset clears it
+        #3.3 rst_mem_n = 1'b0;
+        repeat (20) @(posedge clk_mem);
+        #1 rst_mem_n = 1'b1;
+        expect_register(STALE_STEPS, 0, "STALE_STEPS after a mem reset");
+        repeat (60) @(posedge clk_mem);
+        table_now = '{default: '0};
+        channels_pending = 1'b1;
+        wait (!channels_pending);
+        start_record(1'b1, 0, 0, 0, 0);
+        wait_steps(4);
+        // a lane that starts and misses its first commit is not stale
+        @(posedge clk_solve iff solve_phase == 7'd5);
+        stall_first[4] = window;
+        stall_count[4] = 1;
+        lane_halted[4] = 1'b0;
+        wait_steps(6);
+        expect_register(STALE_STEPS, 0, "STALE_STEPS with a lane that missed its first commit");
+        @(posedge clk_solve iff solve_phase == 7'd5);
+        stall_first[4] = window + 1;
+        wait_steps(6);
+        expect_register(STALE_STEPS, 1, "STALE_STEPS after the mem reset");
+        write_register(CONTROL, 32'h2);
+        wait_state(STOPPED, 5);
+        read_count(count);
+        check_ring(0, count / 4, ring_window(0));
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -1100,6 +1212,7 @@ module tb_capture;
             "mem_reset":   test_mem_reset();
             "solve_reset": test_solve_reset();
             "overflow":    test_overflow();
+            "stale":       test_stale();
             default:       fail({"unknown test ", test_name});
         endcase
 

@@ -27,6 +27,7 @@ const std::map<std::string, TestFunction>& registry() {
         {"phase_drift", test_phase_drift},
         {"capture",   test_capture},
         {"capture_faults", test_capture_faults},
+        {"capture_stale", test_capture_stale},
         {"monitors",  test_monitors},
         {"flash",     test_flash},
     };

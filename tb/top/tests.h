@@ -21,6 +21,7 @@ void test_resets(const Options& options, Results& results);
 void test_phase_drift(const Options& options, Results& results);
 void test_capture(const Options& options, Results& results);
 void test_capture_faults(const Options& options, Results& results);
+void test_capture_stale(const Options& options, Results& results);
 void test_monitors(const Options& options, Results& results);
 void test_flash(const Options& options, Results& results);
 

@@ -683,3 +683,66 @@ void test_capture_faults(const Options& options, Results& results) {
     }
     bridge_clean(bench, "capture_faults");
 }
+
+// ----------------------------------------------------------------------------
+// STALE_STEPS with halted lanes and with a running lane that misses commits
+// ----------------------------------------------------------------------------
+// No lane misses a commit in a CI run, so the snapshot's copy of lane 1's
+// commit pulse is cleared through testbench access in three steps, which is
+// what the snapshot sees of a lane that runs and does not commit.
+void test_capture_stale(const Options& options, Results& results) {
+    Bench bench(options, results);
+    if (!open_capture_bench(bench)) return;
+    CaptureHost capture(bench);
+
+    std::vector<LaneRun> runs(2);
+    if (!start_cases(bench, runs)) return;
+    if (!wait_sdram_ready(bench, capture, "capture_stale.sdram_ready", 0)) return;
+    capture.load_channels(CHANNEL_TABLE);
+    capture.write(reg::MODE, 1);
+    capture.write(reg::CONTROL, reg::ARM);
+    bench.kernel->run_for(40 * US);
+
+    // lanes 0 and 1 run, lanes 2 to 5 are halted
+    auto count = capture.write_count();
+    auto stale = capture.read(reg::STALE_STEPS);
+    results.check(count && *count >= 4 * 30 && stale == 0u, "capture_stale.halted_lanes",
+                  "WRITE_COUNT " + (count ? std::to_string(*count) : std::string("no reply")) + ", STALE_STEPS " +
+                  text_of(stale));
+
+    uint8_t* commit = nullptr;
+    for (auto& entry : *bench.context->scopeNameMap())
+        if (entry.second->varsp())
+            if (VerilatedVar* found = entry.second->varFind("commit")) commit = static_cast<uint8_t*>(found->datap());
+    if (!results.check(commit != nullptr, "capture_stale.commit_access", commit ? "" : "no public commit in the snapshot"))
+        return;
+
+    const uint32_t missed = planted(options, "capture_stale") ? 4 : 3;
+    int left = 3;
+    bench.kernel->watch([&] {
+        if (left == 0 || (commit[1] & 1) == 0) return false;
+        commit[1] = 0;
+        --left;
+        return true;
+    });
+    bench.kernel->run_for(20 * US);
+    stale = capture.read(reg::STALE_STEPS);
+    results.check(left == 0 && stale == missed, "capture_stale.missed_commits",
+                  std::to_string(3 - left) + " commits of lane 1 cleared, STALE_STEPS " + text_of(stale) +
+                  ", expected " + std::to_string(missed));
+
+    // a lane halted during the record adds nothing
+    Transaction halt = bench.write(address::lane(1, lane_register::CONTROL), 0);
+    bench.kernel->run_for(20 * US);
+    auto later = capture.write_count();
+    auto status = capture.read(reg::STATUS);
+    auto overflows = capture.read(reg::OVERFLOWS);
+    stale = capture.read(reg::STALE_STEPS);
+    results.check(halt.answered && halt.status == status::OK && later && count && *later >= *count + 4 * 30 &&
+                  status && (*status & 3) == reg::ARMED && overflows == 0u && stale == 3u,
+                  "capture_stale.lane_halted_in_record",
+                  "halt " + outcome(halt) + ", WRITE_COUNT " + (later ? std::to_string(*later) : std::string("no reply")) +
+                  ", STATUS " + text_of(status) + ", OVERFLOWS " + text_of(overflows) + ", STALE_STEPS " +
+                  text_of(stale));
+    bridge_clean(bench, "capture_stale");
+}
