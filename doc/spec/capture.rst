@@ -183,10 +183,13 @@ Eleven steps are 352 words (704 bytes). Block readout requests at most 16 bursts
 to 1.4 steps, but the port allows 64. The step-record FIFO holds 32 steps (33 with its output register),
 which bounds the steps in flight at 32 + 4 + 1 + 1 = 38, so the sample FIFO of 2,048 words (64 steps, two
 DP16KD) never fills and the usable depth is 32 steps, 2.9 times the need. ``async_fifo`` is used for both,
-with its joint reset. The step-record FIFO carries only the 6-bit slot of each record, and the records are
-written into a block RAM of 64 slots in the solve domain. A slot is written again only 64 records later, well
-after the 33 in flight have been read. The mem side reads the slot at the FIFO head on every edge and
-registers the read once more, so a record is used from the third cycle its slot is at the head.
+with its joint reset. The step-record FIFO carries no data and only counts the records. They are written in
+order into a block RAM of 64 slots in the solve domain, and each side counts slots, the solve side those it
+writes and the mem side those it takes. Both counts are cleared whenever the FIFO is closed, which a reset of
+either domain does, so the mem side's count is always the slot of the record at the FIFO head. A slot is
+written again only 64 records later, well after the 33 in flight have been read. The mem side reads that slot
+on every edge and registers the read once more, so a record is used from the third cycle its slot is at the
+head.
 
 Overflow
 --------
@@ -224,7 +227,7 @@ The crossings of capture are listed in the following table.
 From, to           Signals                                    Block                                 Count
 =================  =========================================  ====================================  =====
 solve, mem         capture samples                            ``async_fifo`` 2,048 x 16             1
-solve, mem         capture step records                       ``async_fifo`` 32 x 6 of slots, the   1
+solve, mem         capture step records                       ``async_fifo`` of 32 without data,    1
                                                               records in block RAM 64 x 34
 mem, solve         settings epoch                             ``sync_bit``, 8 bits gray             1
 mem, solve         channel table and trigger source           block RAM and register, read under    1

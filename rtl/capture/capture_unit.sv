@@ -144,18 +144,18 @@ module capture_unit #(
         .rd_active (word_active)
     );
 
-    async_fifo #(.WIDTH(6), .DEPTH_LOG2(5)) step_fifo (
+    async_fifo #(.WIDTH(1), .DEPTH_LOG2(5)) step_fifo (
         .wr_clk    (clk_solve),
         .wr_rst_n  (rst_solve_n),
         .wr_valid  (step_valid),
         .wr_ready  (step_ready),
-        .wr_data   (record_slot),
+        .wr_data   (1'b0),
         .wr_active (step_active),
         .rd_clk    (clk_mem),
         .rd_rst_n  (rst_mem_n),
         .rd_valid  (slot_valid),
         .rd_ready  (info_ready),
-        .rd_data   (head_slot),
+        .rd_data   (),
         .rd_active (info_active)
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -163,18 +163,27 @@ module capture_unit #(
     // ------------------------------------------------------------------------
     // Step record store
     // ------------------------------------------------------------------------
-    // The FIFO carries only the slot of each record, and the records sit in
-    // block RAM. At most 33 are in flight, so 64 slots are never reused
-    // before they are read. The slot at the head is read on every mem edge
-    // and the read is registered once more, because the block RAM output is
-    // too slow for the step classification. A record therefore counts as
-    // valid from the third cycle its slot is at the head.
+    // The records sit in block RAM and the FIFO carries no data. Records are
+    // written and read in order, so both sides count slots, and both counts
+    // start again at zero whenever the FIFO is closed. At most 33 records are
+    // in flight, so 64 slots are never reused before they are read. The slot
+    // at the head is read on every mem edge and the read is registered once
+    // more, because the block RAM output is too slow for the step
+    // classification. A record therefore counts as valid from the third
+    // cycle its slot is at the head.
     (* ram_style = "block" *) logic [33:0] step_records [64];
     logic [33:0] record_read;
 
     always_ff @(posedge clk_solve or negedge rst_solve_n) begin
         if (!rst_solve_n)                  record_slot <= '0;
+        else if (!step_active)             record_slot <= '0;
         else if (step_valid && step_ready) record_slot <= record_slot + 6'd1;
+    end
+
+    always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+        if (!rst_mem_n)                    head_slot <= '0;
+        else if (!info_active)             head_slot <= '0;
+        else if (info_ready)               head_slot <= head_slot + 6'd1;
     end
 
     always_ff @(posedge clk_solve) begin

@@ -971,6 +971,27 @@ module tb_capture;
         log_block("rearmed", first, 256, count, 1'b0);
     endtask
 
+    // A single-shot record whose scope trigger rises at a known window. Its
+    // trigger step must hold that window, so the step records that carry the
+    // trigger flags line up with the words of their steps.
+    task automatic check_trigger_step(input string name);
+        logic [31:0] value;
+        longint count;
+        int rise;
+        rise = window + 20;
+        scope_rise[3] = rise;
+        start_record(1'b0, 5, 10, 1, 3);
+        wait_state(STOPPED, 60);
+        scope_rise[3] = 1 << 30;
+        expect_register(TRIGGER_WINDOW, rise & 16'hFFFF, {"TRIGGER_WINDOW ", name});
+        read_register(TRIGGER_LO, value);
+        if (ring_window(longint'(value) / 4) != (rise & 16'hFFFF))
+            fail($sformatf("trigger step %0d %s holds window %0d, rise in %0d", value / 4, name,
+                           ring_window(longint'(value) / 4), rise & 16'hFFFF));
+        read_count(count);
+        check_ring(0, count / 4, ring_window(0));
+    endtask
+
     // mem reset alone in mid-capture, while the sampler pushes the words of a
     // step, so the crossing FIFOs open again before the step's last word
     task automatic test_mem_reset();
@@ -1033,6 +1054,7 @@ module tb_capture;
         if (count < 4 * 35) fail("record after the mem reset too short");
         check_ring(0, count / 4, ring_window(0));
         expect_register(OVERFLOWS, 0, "OVERFLOWS");
+        check_trigger_step("after the mem reset");
     endtask
 
     // solve reset alone in mid-capture
@@ -1073,6 +1095,7 @@ module tb_capture;
         if (value[5:4] != 0) fail("stop flags kept over a new arm");
         read_count(count);
         check_ring(0, count / 4, ring_window(0));
+        check_trigger_step("after the solve reset");
     endtask
 
     // the controller refuses writes for 60 us
