@@ -269,21 +269,22 @@ solve       The snapshot and the sampler return to their reset state, and every 
 Resources and timing
 --------------------
 
-The resources of the two parts, placed and routed alone on seeds 1 to 3 (run record *Capture unit timing out
-of context*, section Area against the estimate, ``capture_unit`` at commit fb97ea1 and ``quantity_snapshot`` at
-commit 95e98b6), are given in the following table with the lowest frequency of the three seeds.
+The resources of the two parts, placed and routed alone on seeds 1 to 3 at commit 9380883 (run record
+*Capture area against its estimate*), are given in the following table with the lowest frequency of the three
+seeds.
 
 =====================  ======  ======  =====  ======================================
 Part                   COMB    FF      EBR    Lowest Fmax, target
 =====================  ======  ======  =====  ======================================
-``capture_unit``       1,510   1,198   6      mem 155.13 of 133, solve 137.67 of 120
-``quantity_snapshot``  1,274   924     6      solve 145.41 of 120
-Total                  2,784   2,122   12
+``capture_unit``       1,632   1,209   6      mem 147.47 of 133, solve 142.15 of 120
+``quantity_snapshot``  955     907     6      solve 175.16 of 120
+Total                  2,587   2,116   12
 =====================  ======  ======  =====  ======================================
 
-Both budgets of the specification for capture are met, 2,784 of 2,800 LUTs and 12 of 12 EBR. The block RAMs
+Both budgets of the specification for capture are met, 2,587 of 2,800 LUTs and 12 of 12 EBR. The block RAMs
 of ``capture_unit`` are the sample FIFO (two), the step records, both copies of the channel table and the
-readout FIFO.
+readout FIFO. The COMB figure counts the LUT4s, two cells for every CCU2C, the cells that nextpnr adds at
+both ends of every carry chain, and the logic cells of the DPR16X4 tag memories.
 
 Interface notes
 ---------------

@@ -344,3 +344,20 @@ with the same command from a worktree of commit 896bdf2, both side by side besid
 | 896bdf2 | 129.89 | 0.634 | 126.44 | 0.424 |
 
 Every seed from 1 to 5 meets 120 MHz, and the area is the same 8,301 COMB, 6,329 FF, 27 EBR and 24 MULT18.
+
+## Capture after the area work
+
+Capture was brought under its estimate and timed again alone on seeds 1 to 3 with the commands of the run
+record *Capture unit timing out of context* (run record *Capture area against its estimate*, commit
+9380883). The snapshot tags shrank from seven bits to four, its short carry chains were written in gates,
+and the step-record FIFO lost its data, as the following table lists.
+
+| Top | Commit | COMB | FF | EBR | Lowest Fmax of seeds 1 to 3, target |
+|---|---|---|---|---|---|
+| capture_unit | f01e76e | 1,664 | 1,208 | 6 | mem 156.40 of 133, solve 139.92 of 120 |
+| | 9380883 | 1,632 | 1,209 | 6 | mem 147.47 of 133, solve 142.15 of 120 |
+| quantity_snapshot | f01e76e | 1,274 | 924 | 6 | solve 145.41 of 120 |
+| | 9380883 | 955 | 907 | 6 | solve 175.16 of 120 |
+
+Capture takes 2,587 COMB and 12 EBR against 2,800 LUTs and 12 RAMs, and every clock meets its target on
+every seed.
