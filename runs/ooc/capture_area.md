@@ -72,6 +72,19 @@ seed 1  snapshot:  5.709 ns (1.475 logic, 4.234 routing)
 Counting the two record-slot counters in gates in place of their 6-bit chains gave 1,630 COMB against 1,632
 and was not kept. Rewriting the other short chains of `capture_unit` was not tried for the same reason.
 
+## Whole image
+
+The whole design was synthesized and packed with `make -f flow/flow.mk FLOW_BUILD=DIR FLOW_THREADS=1 pins
+pack` from archives of commits f01e76e and 9a4daa2, whose sources equal 9380883, as listed in the following
+table. The pin check passed on both (146 port bits, 0 errors).
+
+| Commit | COMB | Fill | FF | EBR | MULT18 |
+|---|---|---|---|---|---|
+| f01e76e | 66,416 | 79.4% | 53,401 | 187 | 150 |
+| 9a4daa2 | 66,140 | 79.1% | 53,379 | 187 | 150 |
+
+Capture returns 276 COMB in the image against 351 out of context, because abc maps the whole image afresh.
+
 ## Checks and what was not run
 
 The capture testbench (`tests/test_capture.py`, 43 passed at 9380883), the top-level suite with the new
