@@ -88,7 +88,8 @@ Capture returns 276 COMB in the image against 351 out of context, because abc ma
 ## Checks and what was not run
 
 The capture testbench (`tests/test_capture.py`, 43 passed at 9380883), the top-level suite with the new
-`capture_stale` group (`tests/test_top.py`, 30 passed and the known three-events failure at cd5e2b5), the
+`capture_stale` group (`tests/test_top.py`, 30 passed and the known three-events failure at cd5e2b5 and
+again at c5b2adb, 250 s), the
 undefined-bit list (`tests/test_undef.py`, 5 passed) and the whole-design lint were run. The scrub's bound of
 three commits behind assumes that a lane leaves runs of two or more free cycles in each step. The top-level
 capture groups, whose words are compared with the lane models, showed no number read from the wrong bank, but
