@@ -14,7 +14,7 @@ ROOT = Path(__file__).resolve().parents[1]
 CAPTURE = ROOT / "rtl" / "capture"
 COMMON = ROOT / "rtl" / "common"
 RUN = ROOT / "tb" / "capture" / "run.sh"
-SCENARIOS = ["single", "continuous", "blocks", "mem_reset", "solve_reset", "overflow"]
+SCENARIOS = ["single", "continuous", "blocks", "mem_reset", "solve_reset", "overflow", "stale"]
 
 sys.path.insert(0, str(ROOT / "tools"))
 import capture_check  # noqa: E402
@@ -149,12 +149,25 @@ FAULTS = [
     ("capture_record.sv", "if (!torn && !(write_data_take && !word_valid))", "if (1'b1)", "solve_reset"),
     ("capture_sampler.sv", "word <= shifted_sign ? 16'h8000 : 16'h7FFF;", "word <= shifted_sign ? 16'h8000 : 16'h7FFE;",
      "single"),
-    ("quantity_snapshot.sv", "assign write_bank[lane] = ~current.bank;", "assign write_bank[lane] = current.bank;",
-     "single"),
+    ("capture_sampler.sv", "word_valid    <= shifted_valid & step_whole;", "word_valid    <= shifted_valid;",
+     "mem_reset"),
+    ("capture_unit.sv", "else if (!info_active)             head_slot <= '0;",
+     "else if (1'b0)                    head_slot <= '0;", "solve_reset"),
+    ("capture_unit.sv", "else if (!step_active)             record_slot <= '0;",
+     "else if (1'b0)                    record_slot <= '0;", "mem_reset"),
+    ("quantity_snapshot.sv", "assign write_bank[lane] = ~current.bank & ~clearing;",
+     "assign write_bank[lane] = current.bank & ~clearing;", "single"),
     ("quantity_snapshot.sv", "updated   = '0;", "updated   = current;", "solve_reset"),
-    ("quantity_snapshot.sv", "&& age >= 4'd4 && age <= 4'd12;", "&& 1'b0;", "continuous"),
-    ("quantity_snapshot.sv", "assign last_taken    = !(lead >= 4'd1 && lead <= 4'd3);", "assign last_taken    = 1'b1;",
-     "single"),
+    ("quantity_snapshot.sv", "&& age >= 3'd1 && age <= 3'd4;", "&& 1'b0;", "continuous"),
+    ("quantity_snapshot.sv", "assign read_bank[lane] = read_tag.bank ^ (lead >= 3'd1 && lead <= 3'd3);",
+     "assign read_bank[lane] = read_tag.bank;", "single"),
+    ("quantity_snapshot.sv", "if (word_valid[lane] || clearing) store", "if (word_valid[lane]) store", "solve_reset"),
+    ("quantity_snapshot.sv", "if (take || !solve_aligned) snap_commits", "if (take) snap_commits", "continuous"),
+    # the rule before halted lanes were left out, and a running lane's miss not counted
+    ("quantity_snapshot.sv", "<= running[lane] & was_running[lane] & ~(committed[lane] | commit[lane]);",
+     "<= ~(committed[lane] | commit[lane]);", "stale"),
+    ("quantity_snapshot.sv", "<= running[lane] & was_running[lane] & ~(committed[lane] | commit[lane]);",
+     "<= 1'b0;", "stale"),
     # the controller model's own rules
     ("capture_readout.sv", "&& fill <= (DEPTH_LOG2+1)'(DEPTH - 8 * CHUNK_UNITS)) begin",
      "&& fill <= (DEPTH_LOG2+1)'(DEPTH - 8)) begin", "blocks"),

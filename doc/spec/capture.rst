@@ -30,23 +30,39 @@ Quantity snapshot
 The snapshot keeps 32 numbers per lane. Numbers 0 to 12 and 16 to 31 take the slot of their own number, and
 numbers 32 to 34 take the free slots 13 to 15. Numbers 13 to 15 and 35 to 63 are not stored and read as zero,
 and so do lanes 6 and 7. Each lane has one block RAM (DP16KD, 512 x 36) with two banks of 32 words, and a tag
-per slot in LUT RAM. The tag holds the bank
-of the slot's last word, the number of the commit that word belongs to (modulo 16), and whether that word and
-the word before it were written since the reset. A new word goes to the other bank, so the bank of the word
-before it is kept. In solve phase 85 of an aligned step, the snapshot takes the lane's commit count, and
+per slot in LUT RAM. The tag holds the bank of the slot's last word and the number of the commit that word
+belongs to (modulo 8), four bits that fill one DPR16X4 column. A new word goes to the other bank, so the bank of
+the word before it is kept. In solve phase 85 of an aligned step, the snapshot takes the lane's commit count, and
 ``snapshot_strobe`` follows in phase 86. A commit that arrives in phase 85 counts for the next snapshot.
 
 A read takes the slot's last word when its commit is at or before the snapshot's, and the word before it when
 its commit is one to three ahead, that is, when the lane has already sent the number for a later step. A
-number that is not sent keeps its committed value, and a slot with neither word written reads zero. In every
-cycle without a word of the lane, the next slot's tag is checked in turn, and a commit number 4 to 12 behind the
-snapshot's is rewritten to the snapshot's, so a number that is not sent for many steps never looks ahead. A
-lane sends at most 64 words in a step of 90 cycles, so every slot is checked within two steps, well before a
-tag could age from 4 to 13. After a reset the tags are cleared in 32 cycles, during which the snapshot takes no
-word and every read returns zero.
+number that is not sent keeps its committed value. In every cycle without a word of the lane, the next slot's
+tag is checked in turn, and a commit number one to four behind the snapshot's is rewritten to the snapshot's
+in the next cycle, so a number that is not sent for many steps never looks ahead. When a word takes that next
+cycle, the same slot is checked again in the following free cycle, so no check is lost. A lane sends at most
+64 words in a step of 90 cycles, which leaves at least 26 free cycles, and every two free cycles in a row
+complete a check. With its words sent in runs, every slot is then checked within two steps and no tag falls
+more than three commits behind. Modulo 8, the commits one to three ahead and zero to four behind are told
+apart. This bound assumes that a lane leaves runs of free cycles in every step. A stream that alternated
+single words with single free cycles for five steps would let an unsent number look ahead. While no snapshot is taken
+(``solve_aligned`` low) the snapshot's commit number follows the lane's, so no tag looks ahead at the first
+snapshot after a realignment.
+
+After a reset every tag is set to bank 0 and bank 0 of every slot is written with zero, in 32 cycles during
+which the snapshot takes no word and every read returns zero. A slot's first word then goes to bank 1, so a
+slot that was never written, and the word before a slot's first word, read zero. A tag that no word has
+written is only rewritten by the scrub and never looks ahead.
 
 A read is answered two cycles after ``read_enable``, and reads from the strobe cycle on return the new
 snapshot. ``snapshot_window`` is the window number (quantity 34) of lane 0's committed step.
+
+``snapshot_stale`` marks, per lane, a lane whose snapshot holds an earlier step than the one capture records.
+A lane is stale at a snapshot when its ``lane_running`` is high at that snapshot and at the snapshot before,
+and it has not committed between the two. A halted lane is never stale, because its quantities are the values
+it holds. The rule leaves out the snapshot at which a lane starts and the first one after it halts, even when
+its last step commits after that snapshot. The snapshot keeps no record of a lane that ran before a solve
+reset, so no lane is stale at the first snapshot after the release.
 
 Block RAM was chosen over LUT RAM for the values on cost. Synthesized alone (``synth_ecp5 -nowidelut``, commit
 6741179), the snapshot takes 990 LUT4, 56 CCU2C, 48 DPR16X4, 928 FF and 6 DP16KD with block RAM, and 1,407
@@ -83,7 +99,7 @@ Bits     Field        Meaning
 7:0      epoch        Settings epoch under which the step's channels were read
 8        trigger      Trigger condition of the step
 16:9     dropped      Steps dropped before this one, saturating at 255
-17       stale        A lane had not committed since the previous snapshot
+17       stale        A lane was stale at the snapshot (``snapshot_stale`` not zero)
 33:18    window       ``snapshot_window`` of the step
 =======  ===========  ===========================================================================
 
@@ -167,10 +183,13 @@ Eleven steps are 352 words (704 bytes). Block readout requests at most 16 bursts
 to 1.4 steps, but the port allows 64. The step-record FIFO holds 32 steps (33 with its output register),
 which bounds the steps in flight at 32 + 4 + 1 + 1 = 38, so the sample FIFO of 2,048 words (64 steps, two
 DP16KD) never fills and the usable depth is 32 steps, 2.9 times the need. ``async_fifo`` is used for both,
-with its joint reset. The step-record FIFO carries only the 6-bit slot of each record, and the records are
-written into a block RAM of 64 slots in the solve domain. A slot is written again only 64 records later, well
-after the 33 in flight have been read. The mem side reads the slot at the FIFO head on every edge and
-registers the read once more, so a record is used from the third cycle its slot is at the head.
+with its joint reset. The step-record FIFO carries no data and only counts the records. They are written in
+order into a block RAM of 64 slots in the solve domain, and each side counts slots, the solve side those it
+writes and the mem side those it takes. Both counts are cleared whenever the FIFO is closed, which a reset of
+either domain does, so the mem side's count is always the slot of the record at the FIFO head. A slot is
+written again only 64 records later, well after the 33 in flight have been read. The mem side reads that slot
+on every edge and registers the read once more, so a record is used from the third cycle its slot is at the
+head.
 
 Overflow
 --------
@@ -208,7 +227,7 @@ The crossings of capture are listed in the following table.
 From, to           Signals                                    Block                                 Count
 =================  =========================================  ====================================  =====
 solve, mem         capture samples                            ``async_fifo`` 2,048 x 16             1
-solve, mem         capture step records                       ``async_fifo`` 32 x 6 of slots, the   1
+solve, mem         capture step records                       ``async_fifo`` of 32 without data,    1
                                                               records in block RAM 64 x 34
 mem, solve         settings epoch                             ``sync_bit``, 8 bits gray             1
 mem, solve         channel table and trigger source           block RAM and register, read under    1
@@ -232,7 +251,9 @@ Domain      Effect on capture
 ==========  =================================================================================================
 mem         Record state, record number, counts, registers and the host channel table return to their reset
             values (IDLE, record 0, every channel zero). Both crossing FIFOs are emptied, and the solve side
-            drops steps without counting them until the FIFOs open again. The loader copies the cleared table
+            drops steps without counting them until the FIFOs open again. A step whose words are being
+            pushed when the FIFOs close sends none of its remaining words and no step record, because the
+            FIFOs can open again before its last word. The loader copies the cleared table
             once. The ring contents are not touched by capture, but the record is lost and a new record starts
             at offset 0. A block reply in progress is lost with the bridge. The register port answers from the
             first cycle after the release, and a block request is answered IN_RESET until the controller is
@@ -248,21 +269,22 @@ solve       The snapshot and the sampler return to their reset state, and every 
 Resources and timing
 --------------------
 
-The resources of the two parts, placed and routed alone on seeds 1 to 3 (run record *Capture unit timing out
-of context*, section Area against the estimate, ``capture_unit`` at commit fb97ea1 and ``quantity_snapshot`` at
-commit 95e98b6), are given in the following table with the lowest frequency of the three seeds.
+The resources of the two parts, placed and routed alone on seeds 1 to 3 at commit 9380883 (run record
+*Capture area against its estimate*), are given in the following table with the lowest frequency of the three
+seeds.
 
 =====================  ======  ======  =====  ======================================
 Part                   COMB    FF      EBR    Lowest Fmax, target
 =====================  ======  ======  =====  ======================================
-``capture_unit``       1,510   1,198   6      mem 155.13 of 133, solve 137.67 of 120
-``quantity_snapshot``  1,274   924     6      solve 145.41 of 120
-Total                  2,784   2,122   12
+``capture_unit``       1,632   1,209   6      mem 147.47 of 133, solve 142.15 of 120
+``quantity_snapshot``  955     907     6      solve 175.16 of 120
+Total                  2,587   2,116   12
 =====================  ======  ======  =====  ======================================
 
-Both budgets of the specification for capture are met, 2,784 of 2,800 LUTs and 12 of 12 EBR. The block RAMs
+Both budgets of the specification for capture are met, 2,587 of 2,800 LUTs and 12 of 12 EBR. The block RAMs
 of ``capture_unit`` are the sample FIFO (two), the step records, both copies of the channel table and the
-readout FIFO.
+readout FIFO. The COMB figure counts the LUT4s, two cells for every CCU2C, the cells that nextpnr adds at
+both ends of every carry chain, and the logic cells of the DPR16X4 tag memories.
 
 Interface notes
 ---------------
