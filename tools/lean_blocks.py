@@ -29,14 +29,13 @@ RECORDS = ["rtl/lane/lane_records.sv"]
 BLOCKS = [
     ("pair",             "lean_pair",           [],                   12, True,  []),
     ("pair_no_bend",     "lean_pair",           ["CURVATURE=0"],      12, False, []),
-    ("pair_test",        "lean_pair",           ["TEST_PRODUCTS=1"],  12, False, []),
+    ("pair_lut_test",    "lean_pair",           ["TEST_PRODUCTS=0"],  12, False, []),
     ("row_shift",        "lean_row_shift",      [],                   4,  True,  []),
     ("judge",            "lean_judge",          [],                   1,  True,  []),
-    ("judge_pair_test",  "lean_judge",          ["TEST_IN_LUTS=0"],   1,  False, []),
+    ("judge_lut_test",   "lean_judge",          ["TEST_IN_LUTS=1"],   1,  False, []),
     ("divider",          "lean_divider",        [],                   1,  True,  []),
     ("divider_radix16",  "lean_divider",        ["STEPS=2"],          1,  False, []),
     ("bus",              "lean_bus",            [],                   2,  True,  []),
-    ("bus_13",           "lean_bus",            ["STATES=13"],        2,  False, []),
     ("sequencer_core",   "lean_sequencer_core", [],                   1,  True,  RECORDS),
 ]
 

@@ -1,65 +1,67 @@
 // ============================================================================
-// lean_bus.sv  Operand bus with its three operand forms
+// lean_bus.sv  Operand bus with its operand file and forms
 // ============================================================================
 
 module lean_bus #(
-    parameter int STATES  = 12,
-    parameter int SOURCES = 4
+    // row shifters, each writing its own bank
+    parameter int GROUPS = 4
 ) (
     input  logic               clk,
 
-    // operand words
-    input  logic signed [35:0] state  [STATES],
-    input  logic signed [35:0] change [STATES],
-    input  logic signed [35:0] source [SOURCES],
-    input  logic signed [35:0] source_change [SOURCES],
-    input  logic [16:0]        fraction,
+    // bank writes, one from each row shifter and one from the sources
+    input  logic [GROUPS:0]    write,
+    input  logic [3:0]         write_address [GROUPS + 1],
+    input  logic signed [35:0] write_data    [GROUPS + 1],
 
     // column of the round, one a cycle
-    input  logic [2:0]         kind,
-    input  logic [3:0]         number,
+    input  logic [2:0]         bank,
+    input  logic [3:0]         address,
+    input  logic               scaled,
+    input  logic               verbatim,
     input  logic [2:0]         gain,
+    input  logic [16:0]        fraction,
 
     output logic signed [17:0] rounded,
     output logic signed [17:0] floor,
     output logic signed [17:0] low
 );
 
-    localparam logic [2:0] KIND_ZERO     = 3'd0;
-    localparam logic [2:0] KIND_STATE    = 3'd1;
-    localparam logic [2:0] KIND_CHANGE   = 3'd2;
-    localparam logic [2:0] KIND_SOURCE   = 3'd3;
-    localparam logic [2:0] KIND_DELTA    = 3'd4;
-    localparam logic [2:0] KIND_FRACTION = 3'd5;
+    // ------------------------------------------------------------------------
+    // Operand file
+    // ------------------------------------------------------------------------
+    // Every row shifter writes the words of its own three pairs (state,
+    // change and source rows) into its own bank, and the sources of the
+    // window have a bank of their own, so a bank never takes two writes in
+    // a cycle. Each bus keeps its own copy, because a distributed memory has
+    // one read port.
+    logic signed [35:0] bank_word [GROUPS + 1];
+
+    for (genvar g = 0; g <= GROUPS; g++) begin : banks
+        logic signed [35:0] words [16];
+
+        always_ff @(posedge clk)
+            if (write[g]) words[write_address[g]] <= write_data[g];
+
+        assign bank_word[g] = words[address];
+    end
 
     // ------------------------------------------------------------------------
     // Word select
     // ------------------------------------------------------------------------
     logic signed [35:0] word;
-    logic               scaled;
-    logic               verbatim;
+    logic               word_scaled;
+    logic               word_verbatim;
     logic [2:0]         word_gain;
 
     always_ff @(posedge clk) begin
-        word     <= '0;
-        scaled   <= 1'b0;
-        verbatim <= 1'b0;
-        case (kind)
-            KIND_STATE:    if (32'(number) < STATES)  word <= state[number];
-            KIND_CHANGE: begin
-                if (32'(number) < STATES) word <= change[number];
-                scaled <= 1'b1;
-            end
-            KIND_SOURCE:   if (32'(number) < SOURCES) word <= source[number[1:0]];
-            KIND_DELTA:    if (32'(number) < SOURCES) word <= source_change[number[1:0]];
-            KIND_FRACTION: begin
-                word     <= 36'(fraction);
-                verbatim <= 1'b1;
-            end
-            KIND_ZERO:     word <= '0;
-            default:       word <= '0;
-        endcase
-        word_gain <= gain;
+        word <= '0;
+        if (verbatim)
+            word <= 36'(fraction);
+        else
+            for (int g = 0; g <= GROUPS; g++) if (32'(bank) == g) word <= bank_word[g];
+        word_scaled   <= scaled;
+        word_verbatim <= verbatim;
+        word_gain     <= gain;
     end
 
     // ------------------------------------------------------------------------
@@ -70,7 +72,7 @@ module lean_bus #(
     always_comb begin
         logic [42:0] wide;
         logic        fits;
-        wide   = 43'($signed(word)) << (scaled ? word_gain : 3'd0);
+        wide   = 43'($signed(word)) << (word_scaled ? word_gain : 3'd0);
         fits   = (wide[42:35] == {8{wide[42]}});
         gained = fits ? wide[35:0] : (wide[42] ? {1'b1, 35'b0} : {1'b0, {35{1'b1}}});
     end
@@ -88,7 +90,7 @@ module lean_bus #(
     always_ff @(posedge clk) begin
         floor <= gained[35:18];
         low   <= {1'b0, gained[17:1]};
-        if (verbatim)
+        if (word_verbatim)
             rounded <= {1'b0, gained[16:0]};
         else if (!round_sum[18] && round_sum[17])
             rounded <= 18'sd131071;

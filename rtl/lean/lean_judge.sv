@@ -4,7 +4,7 @@
 
 module lean_judge #(
     // T |dy| formed here in LUTs, or its bound taken from the pairs
-    parameter bit TEST_IN_LUTS = 1'b1
+    parameter bit TEST_IN_LUTS = 1'b0
 ) (
     input  logic               clk,
     input  logic               rst,
@@ -32,8 +32,9 @@ module lean_judge #(
     output logic [11:0]        early_mask,
     output logic               several_early,
 
-    // divider feed
-    input  logic               pick,
+    // divider feed: the lowest early monitor is read again on stream 0
+    output logic [3:0]         lowest_early,
+    input  logic               divide_request,
     output logic               divide_load,
     output logic [3:0]         divide_index,
     output logic [35:0]        divide_numerator,
@@ -46,6 +47,7 @@ module lean_judge #(
     // |dy| is held below 2**35, which changes the test only for dy = -2**35,
     // where no monitor can cross in a step.
     logic [1:0]  valid_1;
+    logic        divide_1;
     logic [3:0]  index_1 [2];
     logic [34:0] value_magnitude [2];
     logic [34:0] change_magnitude_1 [2];
@@ -59,7 +61,7 @@ module lean_judge #(
             value_abs  = monitor_value[l][35]  ? 36'(-monitor_value[l])  : 36'(monitor_value[l]);
             change_abs = monitor_change[l][35] ? 36'(-monitor_change[l]) : 36'(monitor_change[l]);
 
-            valid_1[l]            <= monitor_valid[l];
+            valid_1[l]            <= monitor_valid[l] && !(l == 0 && divide_request);
             index_1[l]            <= monitor_index[l];
             value_magnitude[l]    <= value_abs[35]  ? {35{1'b1}} : value_abs[34:0];
             change_magnitude_1[l] <= change_abs[35] ? {35{1'b1}} : change_abs[34:0];
@@ -74,6 +76,13 @@ module lean_judge #(
 
     assign change_magnitude = change_magnitude_1;
 
+    always_ff @(posedge clk) divide_1 <= divide_request;
+
+    assign divide_load        = divide_1;
+    assign divide_index       = index_1[0];
+    assign divide_numerator   = 36'(value_magnitude[0]);
+    assign divide_denominator = 36'(change_magnitude_1[0]);
+
     // ------------------------------------------------------------------------
     // Stage 2: consistency, crossing and the known-time product
     // ------------------------------------------------------------------------
@@ -84,7 +93,6 @@ module lean_judge #(
     logic [1:0]  valid_2, inconsistent_2, crossing_2;
     logic [3:0]  index_2 [2];
     logic [34:0] value_magnitude_2 [2];
-    logic [34:0] change_magnitude_2 [2];
     logic [51:0] product_2 [2];
 
     always_ff @(posedge clk) begin
@@ -104,7 +112,6 @@ module lean_judge #(
                                               : ((value_negative[l] || value_zero[l]) && !next_negative[l] &&
                                                  !next_zero[l]);
             value_magnitude_2[l]  <= value_magnitude[l];
-            change_magnitude_2[l] <= change_magnitude_1[l];
             if (TEST_IN_LUTS) begin
                 // shift and add, written out so that synthesis keeps it in LUTs
                 logic [51:0] partial;
@@ -125,7 +132,6 @@ module lean_judge #(
     // division. With the pairs' bound ceil(T |dy| / 2**16) it is |y0| < bound.
     logic [1:0]  valid_3, inconsistent_3, crossing_3, early_3;
     logic [3:0]  index_3 [2];
-    logic [69:0] entry_3 [2];
 
     always_ff @(posedge clk) begin
         for (int l = 0; l < 2; l++) begin
@@ -139,7 +145,6 @@ module lean_judge #(
             inconsistent_3[l] <= inconsistent_2[l];
             crossing_3[l]     <= crossing_2[l];
             early_3[l]        <= crossing_2[l] && ahead;
-            entry_3[l]        <= {value_magnitude_2[l], change_magnitude_2[l]};
         end
     end
 
@@ -181,39 +186,11 @@ module lean_judge #(
     assign several_early = (early_mask & (early_mask - 12'd1)) != 12'd0;
 
     // ------------------------------------------------------------------------
-    // Entries and pick
+    // Pick
     // ------------------------------------------------------------------------
-    // Each stream keeps |y0| and |dy| of its monitors in distributed memory,
-    // and the pick reads the lowest early monitor from the stream that wrote
-    // it.
-    logic [69:0] entry_memory_0 [16];
-    logic [69:0] entry_memory_1 [16];
-    logic [11:0] written_by_one;
-
     always_ff @(posedge clk) begin
-        if (valid_3[0]) entry_memory_0[index_3[0]] <= entry_3[0];
-        if (valid_3[1]) entry_memory_1[index_3[1]] <= entry_3[1];
-        for (int l = 0; l < 2; l++)
-            if (valid_3[l] && index_3[l] < 4'd12) written_by_one[index_3[l]] <= (l == 1);
-    end
-
-    logic [3:0]  lowest;
-    logic [69:0] picked;
-
-    always_comb begin
-        lowest = '0;
-        for (int k = 11; k >= 0; k--) if (early_mask[k]) lowest = 4'(k);
-    end
-
-    assign picked = written_by_one[lowest] ? entry_memory_1[lowest] : entry_memory_0[lowest];
-
-    always_ff @(posedge clk) begin
-        divide_load <= pick && early_mask != 12'd0;
-        if (pick) begin
-            divide_index       <= lowest;
-            divide_numerator   <= 36'(picked[69:35]);
-            divide_denominator <= 36'(picked[34:0]);
-        end
+        lowest_early <= '0;
+        for (int k = 11; k >= 0; k--) if (early_mask[k]) lowest_early <= 4'(k);
     end
 
 endmodule

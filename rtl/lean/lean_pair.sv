@@ -7,7 +7,7 @@ module lean_pair #(
     // the middle pair of a fresh group multiplies the low form
     parameter bit FRESH_LOW     = 1'b0,
     // the known-time bound ceil(T |dy| / 2**16) is formed on the pair
-    parameter bit TEST_PRODUCTS = 1'b0,
+    parameter bit TEST_PRODUCTS = 1'b1,
     // the rollback takes the curvature term from a register of the pair
     parameter bit CURVATURE     = 1'b1
 ) (
