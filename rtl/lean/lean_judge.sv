@@ -51,6 +51,7 @@ module lean_judge #(
     logic [3:0]  index_1 [2];
     logic [34:0] value_magnitude [2];
     logic [34:0] change_magnitude_1 [2];
+    logic [35:0] bound_1 [2];
     logic [1:0]  value_negative, value_zero, change_negative, change_zero, next_negative, next_zero;
 
     always_ff @(posedge clk) begin
@@ -65,6 +66,7 @@ module lean_judge #(
             index_1[l]            <= monitor_index[l];
             value_magnitude[l]    <= value_abs[35]  ? {35{1'b1}} : value_abs[34:0];
             change_magnitude_1[l] <= change_abs[35] ? {35{1'b1}} : change_abs[34:0];
+            bound_1[l]            <= test_bound[l];
             value_negative[l]     <= monitor_value[l][35];
             value_zero[l]         <= monitor_value[l] == 36'sd0;
             change_negative[l]    <= monitor_change[l][35];
@@ -89,11 +91,14 @@ module lean_judge #(
     // A monitor is inconsistent only with the forbidden sign, and inside the
     // band only when its change has the forbidden sign too. In a tie test a
     // monitor below the winner is tested against T + 1, so the lowest index
-    // wins a tie.
+    // wins a tie. The pairs share one T on the buses, so with their bound the
+    // tie test takes a second issue cycle for T + 1, and the bound of each
+    // monitor arrives already raised.
     logic [1:0]  valid_2, inconsistent_2, crossing_2;
     logic [3:0]  index_2 [2];
     logic [34:0] value_magnitude_2 [2];
     logic [51:0] product_2 [2];
+    logic [35:0] bound_2 [2];
 
     always_ff @(posedge clk) begin
         for (int l = 0; l < 2; l++) begin
@@ -112,6 +117,7 @@ module lean_judge #(
                                               : ((value_negative[l] || value_zero[l]) && !next_negative[l] &&
                                                  !next_zero[l]);
             value_magnitude_2[l]  <= value_magnitude[l];
+            bound_2[l]            <= bound_1[l];
             if (TEST_IN_LUTS) begin
                 // shift and add, written out so that synthesis keeps it in LUTs
                 logic [51:0] partial;
@@ -139,7 +145,7 @@ module lean_judge #(
             if (TEST_IN_LUTS)
                 ahead = {1'b0, value_magnitude_2[l], 16'b0} < product_2[l];
             else
-                ahead = 36'(value_magnitude_2[l]) < test_bound[l];
+                ahead = 36'(value_magnitude_2[l]) < bound_2[l];
             valid_3[l]        <= valid_2[l];
             index_3[l]        <= index_2[l];
             inconsistent_3[l] <= inconsistent_2[l];
@@ -156,7 +162,7 @@ module lean_judge #(
     end else begin : bound_used
         /* verilator lint_off UNUSEDSIGNAL */
         logic [71:0] unused_bound;
-        assign unused_bound = {test_bound[0], test_bound[1]};
+        assign unused_bound = {bound_2[0], bound_2[1]};
         /* verilator lint_on UNUSEDSIGNAL */
     end
 
