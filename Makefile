@@ -60,6 +60,12 @@ seeds:
 ooc:
 	$(PYTHON) tools/ooc_all.py --jobs $(JOBS)
 
+# Lean lane blocks synthesized and packed alone, with the pair and the
+# judgement unit timed out of context on three seeds (tools/lean_blocks.py)
+.PHONY: lean-blocks
+lean-blocks:
+	$(PYTHON) tools/lean_blocks.py --jobs 4 --timing pair,judge
+
 bitstream: pnr
 
 flash-image:

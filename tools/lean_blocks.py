@@ -105,9 +105,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=str(ROOT / "build" / "lean_blocks"))
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--timing", nargs="*", default=[], metavar="BLOCK")
+    parser.add_argument("--timing", type=lambda text: text.split(","), default=[], metavar="BLOCK,...",
+                        help="blocks also placed and routed")
     parser.add_argument("--frequency", type=float, default=120.0)
-    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
+    parser.add_argument("--seeds", type=lambda text: [int(seed) for seed in text.split(",")], default=[1, 2, 3],
+                        metavar="SEED,...")
     parser.add_argument("--table-only", action="store_true", help="read the reports of an earlier run")
     parser.add_argument("blocks", nargs="*")
     arguments = parser.parse_args()
