@@ -189,7 +189,7 @@ LINT = [
     ("lean_pair", [MULT_MODEL, LEAN / "lean_pair.sv", LEAN / "lean_multiplier.sv"],
      [[], ["CURVATURE=0"], ["TEST_PRODUCTS=0"], ["FRESH_LOW=1"]]),
     ("lean_row_shift", [LEAN / "lean_row_shift.sv"], [[]]),
-    ("lean_judge", [LEAN / "lean_judge.sv"], [[], ["TEST_IN_LUTS=1"]]),
+    ("lean_judge", [LEAN / "lean_judge.sv"], [[], ["TEST_IN_LUTS=1"], ["STREAMS=1"]]),
     ("lean_divider", [LEAN / "lean_divider.sv"], [[], ["STEPS=2"]]),
     ("lean_bus", [LEAN / "lean_bus.sv"], [[]]),
     ("lean_sequencer_core", [LEAN / "lean_sequencer_core.sv", RECORDS], [[], ["STATES=13"]]),

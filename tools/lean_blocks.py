@@ -33,10 +33,12 @@ BLOCKS = [
     ("row_shift",        "lean_row_shift",      [],                   4,  True,  []),
     ("judge",            "lean_judge",          [],                   1,  True,  []),
     ("judge_lut_test",   "lean_judge",          ["TEST_IN_LUTS=1"],   1,  False, []),
+    ("judge_one_stream", "lean_judge",          ["STREAMS=1"],        1,  False, []),
     ("divider",          "lean_divider",        [],                   1,  True,  []),
     ("divider_radix16",  "lean_divider",        ["STEPS=2"],          1,  False, []),
     ("bus",              "lean_bus",            [],                   2,  True,  []),
     ("sequencer_core",   "lean_sequencer_core", [],                   1,  True,  RECORDS),
+    ("sequencer_13",     "lean_sequencer_core", ["STATES=13"],        1,  False, RECORDS),
 ]
 
 

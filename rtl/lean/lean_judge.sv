@@ -4,7 +4,9 @@
 
 module lean_judge #(
     // T |dy| formed here in LUTs, or its bound taken from the pairs
-    parameter bit TEST_IN_LUTS = 1'b0
+    parameter bit TEST_IN_LUTS = 1'b0,
+    // monitors judged a cycle
+    parameter int STREAMS      = 2
 ) (
     input  logic               clk,
     input  logic               rst,
@@ -17,13 +19,13 @@ module lean_judge #(
     input  logic [31:0]        band,
     input  logic [11:0]        switches,
 
-    // two monitors a cycle
-    input  logic [1:0]         monitor_valid,
-    input  logic [3:0]         monitor_index [2],
-    input  logic signed [35:0] monitor_value [2],
-    input  logic signed [35:0] monitor_change [2],
-    input  logic [35:0]        test_bound [2],
-    output logic [34:0]        change_magnitude [2],
+    // monitors of the pass, STREAMS a cycle
+    input  logic [STREAMS-1:0] monitor_valid,
+    input  logic [3:0]         monitor_index [STREAMS],
+    input  logic signed [35:0] monitor_value [STREAMS],
+    input  logic signed [35:0] monitor_change [STREAMS],
+    input  logic [35:0]        test_bound [STREAMS],
+    output logic [34:0]        change_magnitude [STREAMS],
 
     // judgement of the pass
     output logic [11:0]        flip_mask,
@@ -46,16 +48,16 @@ module lean_judge #(
     // ------------------------------------------------------------------------
     // |dy| is held below 2**35, which changes the test only for dy = -2**35,
     // where no monitor can cross in a step.
-    logic [1:0]  valid_1;
+    logic [STREAMS-1:0] valid_1;
     logic        divide_1;
-    logic [3:0]  index_1 [2];
-    logic [34:0] value_magnitude [2];
-    logic [34:0] change_magnitude_1 [2];
-    logic [35:0] bound_1 [2];
-    logic [1:0]  value_negative, value_zero, change_negative, change_zero, next_negative, next_zero;
+    logic [3:0]  index_1 [STREAMS];
+    logic [34:0] value_magnitude [STREAMS];
+    logic [34:0] change_magnitude_1 [STREAMS];
+    logic [35:0] bound_1 [STREAMS];
+    logic [STREAMS-1:0] value_negative, value_zero, change_negative, change_zero, next_negative, next_zero;
 
     always_ff @(posedge clk) begin
-        for (int l = 0; l < 2; l++) begin
+        for (int l = 0; l < STREAMS; l++) begin
             logic signed [36:0] next_value;
             logic        [35:0] value_abs, change_abs;
             next_value = 37'(monitor_value[l]) + 37'(monitor_change[l]);
@@ -94,14 +96,14 @@ module lean_judge #(
     // wins a tie. The pairs share one T on the buses, so with their bound the
     // tie test takes a second issue cycle for T + 1, and the bound of each
     // monitor arrives already raised.
-    logic [1:0]  valid_2, inconsistent_2, crossing_2;
-    logic [3:0]  index_2 [2];
-    logic [34:0] value_magnitude_2 [2];
-    logic [51:0] product_2 [2];
-    logic [35:0] bound_2 [2];
+    logic [STREAMS-1:0] valid_2, inconsistent_2, crossing_2;
+    logic [3:0]  index_2 [STREAMS];
+    logic [34:0] value_magnitude_2 [STREAMS];
+    logic [51:0] product_2 [STREAMS];
+    logic [35:0] bound_2 [STREAMS];
 
     always_ff @(posedge clk) begin
-        for (int l = 0; l < 2; l++) begin
+        for (int l = 0; l < STREAMS; l++) begin
             logic diode_on, forbidden, change_forbidden, in_band;
             logic [16:0] time_used;
             diode_on         = (index_1[l] < 4'd12) && switches[index_1[l]];
@@ -136,11 +138,11 @@ module lean_judge #(
     // ------------------------------------------------------------------------
     // The crossing lies before T when |y0| * 2**16 < T |dy|, which needs no
     // division. With the pairs' bound ceil(T |dy| / 2**16) it is |y0| < bound.
-    logic [1:0]  valid_3, inconsistent_3, crossing_3, early_3;
-    logic [3:0]  index_3 [2];
+    logic [STREAMS-1:0] valid_3, inconsistent_3, crossing_3, early_3;
+    logic [3:0]  index_3 [STREAMS];
 
     always_ff @(posedge clk) begin
-        for (int l = 0; l < 2; l++) begin
+        for (int l = 0; l < STREAMS; l++) begin
             logic ahead;
             if (TEST_IN_LUTS)
                 ahead = {1'b0, value_magnitude_2[l], 16'b0} < product_2[l];
@@ -154,16 +156,14 @@ module lean_judge #(
         end
     end
 
-    if (!TEST_IN_LUTS) begin : bound_unused
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [103:0] unused_product;
-        assign unused_product = {product_2[0], product_2[1]};
-        /* verilator lint_on UNUSEDSIGNAL */
-    end else begin : bound_used
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [71:0] unused_bound;
-        assign unused_bound = {bound_2[0], bound_2[1]};
-        /* verilator lint_on UNUSEDSIGNAL */
+    // the form of the test not taken
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic idle_test;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_comb begin
+        idle_test = 1'b0;
+        for (int l = 0; l < STREAMS; l++) idle_test = idle_test ^ (TEST_IN_LUTS ? ^bound_2[l] : ^product_2[l]);
     end
 
     // ------------------------------------------------------------------------
@@ -176,7 +176,7 @@ module lean_judge #(
             crossing_mask <= '0;
             early_mask    <= '0;
         end else begin
-            for (int l = 0; l < 2; l++) begin
+            for (int l = 0; l < STREAMS; l++) begin
                 if (valid_3[l] && index_3[l] < 4'd12) begin
                     if (inconsistent_3[l]) begin
                         flip_mask[index_3[l]] <= 1'b1;
