@@ -131,6 +131,36 @@ def judge_pass(generator):
     return " ".join(fields)
 
 
+def bus_vectors(path, count=3000, seed=4):
+    generator = random.Random(seed)
+    words = {}
+    lines = []
+    for bank in range(5):
+        for address in range(16):
+            word = spread(generator, 36)
+            if generator.random() < 0.1:
+                word = generator.choice([2**35 - 1, -2**35, 2**35 - 2**17, 2**17 - 1, -2**17])
+            words[bank, address] = word
+            lines.append(f"0 {bank} {address:x} {hexword(word, 36)}")
+    reads = 0
+    for _ in range(count):
+        bank, address = generator.randint(0, 4), generator.randint(0, 15)
+        scaled, verbatim = generator.random() < 0.4, generator.random() < 0.1
+        gain, fraction = generator.randint(0, 7), generator.randint(0, 65536)
+        if verbatim:
+            value = fraction
+            rounded = fraction
+        else:
+            value = sat36(words[bank, address] << gain) if scaled else words[bank, address]
+            rounded = max(-2**17, min(2**17 - 1, (value + 2**17) >> 18))
+        lines.append(" ".join(["1", str(bank), format(address, "x"), str(int(scaled)), str(int(verbatim)),
+                               str(gain), format(fraction, "x"), hexword(rounded, 18), hexword(value >> 18, 18),
+                               hexword((value >> 1) & (2**17 - 1), 18)]))
+        reads += 1
+    path.write_text("\n".join(lines) + "\n")
+    return reads
+
+
 def judge_vectors(path, count=600, seed=3):
     generator = random.Random(seed)
     lines = [judge_pass(generator) for _ in range(count)]
@@ -255,6 +285,20 @@ def test_pair():
     fault = planted("pair_round", LEAN / "lean_pair.sv", ": product[1][15]);", ": product[1][14]);")
     text, counts, verdict = run(build("pair_planted", top, sources + [fault]), top)
     assert verdict == ["FAIL"] and int(counts[0][1]) > 0, text[-3000:]
+
+
+def test_bus():
+    BUILD.mkdir(parents=True, exist_ok=True)
+    vectors = BUILD / "bus.txt"
+    reads = bus_vectors(vectors)
+    bench = BENCH / "tb_lean_bus.sv"
+    top = "tb_lean_bus"
+    passes(build("bus", top, [bench, LEAN / "lean_bus.sv"]), top, vectors, reads)
+
+    # the positive clamp of the rounded form lost
+    fault = planted("bus_clamp", LEAN / "lean_bus.sv", "else if (!round_sum[18] && round_sum[17])",
+                    "else if (1'b0)")
+    fails(build("bus_planted", top, [bench, fault]), top, vectors)
 
 
 @pytest.mark.parametrize("luts", [0, 1])

@@ -59,7 +59,7 @@ module lean_bus #(
             word <= 36'(fraction);
         else
             for (int g = 0; g <= GROUPS; g++) if (32'(bank) == g) word <= bank_word[g];
-        word_scaled   <= scaled;
+        word_scaled   <= scaled && !verbatim;
         word_verbatim <= verbatim;
         word_gain     <= gain;
     end
