@@ -4,7 +4,7 @@ The largest blocks of the lean lane (Grassbird HIL Architecture, sections 3.3 to
 RTL of that lane in `rtl/lean/`, each synthesized alone with `synth_ecp5 -nowidelut` and packed out of context on
 the LFE5U-85F (`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --pack-only`). The table is made
 by `make lean-blocks` (`tools/lean_blocks.py`), which fails when a block's report is missing. All figures below
-come from that target at commit 5c10dd2 unless a row says otherwise. COMB and FF are nextpnr's TRELLIS_COMB and
+come from that target at commit 261d731 unless a row says otherwise. COMB and FF are nextpnr's TRELLIS_COMB and
 TRELLIS_FF counts, distributed memory included.
 
 ## 1 Blocks and choices
@@ -35,7 +35,7 @@ monitor back through stream 0 to the divider.
 
 ## 2 Results
 
-The cells of every block, packed alone, are listed in the following table (`make lean-blocks`, commit 5c10dd2).
+The cells of every block, packed alone, are listed in the following table (`make lean-blocks`, commit 261d731).
 
 | Block | COMB | FF | EBR | MULT18 | Copies | Lane COMB | Taken |
 |---|---|---|---|---|---|---|---|
@@ -48,11 +48,11 @@ The cells of every block, packed alone, are listed in the following table (`make
 | judgement unit, one stream | 426 | 245 | 0 | 0 | 1 | 426 | no |
 | divider, one step a cycle | 360 | 131 | 0 | 0 | 1 | 360 | yes |
 | divider, two steps a cycle | 564 | 131 | 0 | 0 | 1 | 564 | no |
-| bus | 620 | 94 | 0 | 0 | 2 | 1,240 | yes |
+| bus | 621 | 94 | 0 | 0 | 2 | 1,242 | yes |
 | bus as a word select (commit 8d4e4f8) | 1,224 | 94 | 0 | 0 | 2 | 2,448 | no |
 | sequencer core | 1,900 | 537 | 2 | 0 | 1 | 1,900 | yes |
 | sequencer core, 13 states | 1,901 | 537 | 2 | 0 | 1 | 1,901 | no |
-| **Taken blocks** | **11,647** | **5,492** | **26** | **24** | | | |
+| **Taken blocks** | **11,649** | **5,492** | **26** | **24** | | | |
 | Budget | 7,000 | | 27 | 24 | | | |
 
 Taking the bound from the pairs costs 34 COMB a pair (408 a lane) and saves 2,582 in the judgement unit, so it is
@@ -83,7 +83,7 @@ schedule model counts 4 (`divide`), and every diode event and settle round is 4 
 
 ## 3 Lane estimate
 
-The taken blocks come to 11,647 COMB. The estimate leaves out the parts in the following table, whose figures are
+The taken blocks come to 11,649 COMB. The estimate leaves out the parts in the following table, whose figures are
 estimates and not synthesized.
 
 | Left out | COMB, estimate | Basis |
@@ -112,7 +112,7 @@ where the table says so, from a scratch copy of the block synthesized and packed
 | Two row shifts in place of four | 1,316 | 658 a row shift | 12 rows leave in 6 cycles in place of 3 |
 | Judgement unit with one stream | 433 | 426 against 859 | a judgement of 12 monitors takes 12 cycles in place of 6 |
 | No curvature register | 432, and the 150 of `s - dx` | 352 against 388 a pair | the parabola of the small networks is lost |
-| Change gain in the row shift in place of the bus | 322 | bus 459 against 620 | a second shift pass for every change row |
+| Change gain in the row shift in place of the bus | 322 | bus 459 against 620 (commit 5c10dd2) | a second shift pass for every change row |
 | Fresh rows only in fresh rounds | 288 | pair 352 against 388 without the form select, on 8 of 12 pairs | fresh rows no longer fill spare slots of the dense round |
 
 All of them together save about 4,400 COMB and leave the lane near 9,300, still about 2,300 above the budget, and
@@ -131,10 +131,10 @@ primitive's parameters, so the saving stays an upper bound.
 
 ## 5 Verification
 
-The row shift, the divider (both step counts) and the judgement unit (both test forms) run against Python
-references in `tests/test_lean_blocks.py`, and the pair against the reference of its own testbench. Each runs on a
-planted fault in a build-folder copy and must fail. At commit 5c10dd2 `GRASSBIRD_NO_PREBUILD=1 python3 -m pytest
--q -p no:cacheprovider -n 3 tests/test_lean_blocks.py` gave 14 passed in 56 s.
+The row shift, the divider (both step counts), the judgement unit (both test forms) and the bus run against
+Python references in `tests/test_lean_blocks.py`, and the pair against the reference of its own testbench. Each
+runs on a planted fault in a build-folder copy and must fail. The bus bench found that a verbatim word issued with
+the scaled flag was moved by the change gain (100 of 3,000 reads), which commit 261d731 fixed.
 
 | Block | Cases | Planted fault |
 |---|---|---|
@@ -142,13 +142,14 @@ planted fault in a build-folder copy and must fail. At commit 5c10dd2 `GRASSBIRD
 | Divider | 3,000 divisions, quotient and latency | digit 3 recorded as 2 |
 | Pair | 200 rows in both fresh forms, 500 rollbacks with curvature, 500 bounds | round bit taken one place low |
 | Judgement unit | 600 passes of 12 monitors, crossings placed at the known time, and the divider feed | tie offset on the wrong monitors, bound compare with `<=` |
+| Bus | 80 bank writes, 3,000 reads with every gain, scaled and verbatim | positive clamp of the rounded form removed |
 
 Every block lints clean with Verilator `-Wall` in each parameter form, `make lint` passes, and no block is
 instantiated in `grassbird_top`.
 
 ## 6 Not done
 
-The bus and the sequencer core have no testbench. The sequencer core leaves out the speculation, the row identity
+The sequencer core has no testbench. The sequencer core leaves out the speculation, the row identity
 compare and refresh ages, the carry and scrub order and the register port, and its budget check counts the
 occupied cycles as one held count from outside. The 13-state row tree and kept operands, the lane top level and
 its timing as a whole were not built, and only the pair, judgement unit, row shift and divider were timed.
