@@ -134,7 +134,9 @@ primitive's parameters, so the saving stays an upper bound.
 The row shift, the divider (both step counts), the judgement unit (both test forms) and the bus run against
 Python references in `tests/test_lean_blocks.py`, and the pair against the reference of its own testbench. Each
 runs on a planted fault in a build-folder copy and must fail. The bus bench found that a verbatim word issued with
-the scaled flag was moved by the change gain (100 of 3,000 reads), which commit 261d731 fixed.
+the scaled flag was moved by the change gain (100 of 3,000 reads), which commit 261d731 fixed. At commit 064d5bd
+`GRASSBIRD_NO_PREBUILD=1 python3 -m pytest -q -p no:cacheprovider -n 3 tests/test_lean_blocks.py` gave 15 passed
+in 96 s, beside other place-and-route runs on the machine.
 
 | Block | Cases | Planted fault |
 |---|---|---|
