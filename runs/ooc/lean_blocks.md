@@ -115,8 +115,8 @@ where the table says so, from a scratch copy of the block synthesized and packed
 | Change gain in the row shift in place of the bus | 322 | bus 459 against 620 (commit 5c10dd2) | a second shift pass for every change row |
 | Fresh rows only in fresh rounds | 288 | pair 352 against 388 without the form select, on 8 of 12 pairs | fresh rows no longer fill spare slots of the dense round |
 
-All of them together save about 4,400 COMB and leave the lane near 9,300, still about 2,300 above the budget, and
-six lanes with the other units at about 72,400 COMB (87%), above the 72% limit of the architecture. The lean
+All of them together save about 4,400 COMB and leave the lane near 9,200, still about 2,200 above the budget, and
+six lanes with the other units at about 71,800 COMB (86%), above the 72% limit of the architecture. The lean
 lane as planned therefore does not fit with these blocks. Closing the gap needs a change of the plan itself, for
 example fewer pairs with more cycles a round, or a lane that shares its row shifts and judgement unit with its
 neighbour.
