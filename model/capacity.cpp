@@ -9,6 +9,7 @@
 #include <cstring>
 #include <stdexcept>
 #include <string>
+#include <type_traits>
 #include <vector>
 
 #include "lane_schedule.h"
@@ -46,7 +47,8 @@ struct Options {
                  "Rows: [--optional] or any of [--extension-words] [--slope-rows] [--fresh-unchanged]\n"
                  "Costs: [--row-latency L] [--local-latency L] [--test-latency L] [--divide L] [--lookup L]\n"
                  "       [--shifters K] [--judge-rate K] [--no-speculate] [--no-early-lookup]\n"
-                 "       [--reserve-division] [--no-hold-finish]\n"
+                 "       [--reserve-division] [--no-hold-finish] [--no-weight-ahead] [--fresh-slots K]\n"
+                 "       [--no-finish-gap]\n"
                  "       [--no-start-judgement]\n"
                  "Revised lane (--lane revised):\n"
                  "usage: lane_capacity --table [--window W] [--operand-file] [--shifters K]\n"
@@ -58,8 +60,8 @@ struct Options {
                  "Costs: [--row-latency L] [--test-latency L] [--divide L] [--rollback-tail L], with any mode\n"
                  "Array: [--columns 2|4] [--packing 1|2] [--no-early-bend] [--no-whole-step-finish]\n"
                  "       [--no-grouped-fresh] [--no-scrub-on-outputs] [--no-start-judgement], with any mode\n"
-                 "SCRIPT lists events as KIND[CHANGED[/RETRIES[/CROSSINGS]]] separated by commas, KIND G, D or P\n"
-                 "(two monitors crossing at one time),\n"
+                 "SCRIPT lists events as KIND[CHANGED[/RETRIES[/CROSSINGS]]] separated by commas, KIND G, D, P\n"
+                 "(two monitors crossing at one time) or R (a diode divided again from the decision),\n"
                  "or is '-' for a step without events\n",
                  message);
     std::exit(2);
@@ -133,6 +135,9 @@ Options parse(int argc, char** argv)
         else if (option == "--no-early-lookup") options.lean.early_lookup = false;
         else if (option == "--reserve-division") options.lean.reserve_division = true;
         else if (option == "--no-hold-finish") options.lean.hold_finish = false;
+        else if (option == "--no-weight-ahead") options.lean.weight_ahead = false;
+        else if (option == "--no-finish-gap") options.lean.finish_gap = false;
+        else if (option == "--fresh-slots") options.lean.fresh_slots = number(value(), "--fresh-slots");
         else usage(("unknown option " + option).c_str());
     }
     if (options.table + options.costs_only + options.have_script + options.sweep != 1)
@@ -147,6 +152,8 @@ Options parse(int argc, char** argv)
                              options.lean.lookup < 1 || options.lean.judge_rate < 1 || options.lean.divide < 1 ||
                              options.lean.test_latency < 1))
         usage("a lean row latency must be at least 4, a local latency 2, a lookup 1 and a judge rate 1");
+    if (!options.revised && (options.lean.fresh_slots < 1 || options.lean.fresh_slots > 3))
+        usage("--fresh-slots must be 1 to 3");
     return options;
 }
 
@@ -164,7 +171,8 @@ std::vector<ScriptEvent> parse_script(const std::string& text)
         if (item[0] == 'G') event.kind = EventKind::gate;
         else if (item[0] == 'D') event.kind = EventKind::diode;
         else if (item[0] == 'P') event.kind = EventKind::pair;
-        else usage(("event kind must be G, D or P: " + item).c_str());
+        else if (item[0] == 'R') event.kind = EventKind::restart;
+        else usage(("event kind must be G, D, P or R: " + item).c_str());
         int fields[3] = {1, 0, 1};
         size_t position = 1;
         for (int field = 0; field < 3 && position < item.size(); ++field) {
@@ -314,6 +322,7 @@ void print_lean_costs(const LeanSchedule& lane)
     std::printf("divide %d\n", costs.divide);
     std::printf("lookup %d\n", costs.lookup);
     std::printf("weight_latency %d\n", costs.weight_latency);
+    std::printf("tree_stages %d\n", costs.tree_stages);
     std::printf("window %d\n", costs.window);
     std::printf("token %d\n", costs.token);
     std::printf("dense_round %d\n", rows.dense_cycles);
@@ -329,6 +338,9 @@ void print_lean_costs(const LeanSchedule& lane)
     std::printf("scrub_rows %d\n", rows.scrub_rows);
     std::printf("rollback %d\n", lane.rollback_cycles(0));
     std::printf("start_flip_ready %d\n", lane.start_flip_ready());
+    std::printf("header_words %d\n", lane.header_words());
+    std::printf("set_words %d\n", lane.set_words());
+    std::printf("sets_held %d\n", lane.sets_held());
     for (int changed = 0; changed <= shape.live; ++changed)
         std::printf("rounds changed %d %d\n", changed, lane.pass_rounds(changed));
 }
@@ -421,6 +433,7 @@ int sweep(const Costs& costs)
     auto run_shape = [&](const LaneShape& shape, int offset) {
         Lane lane(shape, costs);
         std::vector<std::string> texts = scripts;
+        if (std::is_same<Lane, LeanSchedule>::value) texts.push_back("G4,R4/0/2");
         for (int k = 0; k < 12; ++k) texts.push_back(random_script(seed, shape.live));
         for (const std::string& text : texts)
             for (int first_retries : {0, 1}) {

@@ -856,8 +856,31 @@ struct LeanSchedule::Run {
     int pending_segment = 0;
     int pending_latency = 0;
     std::map<int, int> tests;
+    int rate = 2;
+    struct Hold {
+        int pair, read, group;
+    };
+    std::vector<Hold> holds;
 
     int group() { return next_group++; }
+
+    // A round loads the sum register of every pair that holds one of its rows with its last column, four
+    // cycles after that column's issue, so it may not end before the rows of the round before are read.
+    int take_round(int ready, int length, int group, int first_pair, int count, int load = 4)
+    {
+        int bound = ready;
+        for (const Hold& hold : holds)
+            if (hold.pair >= first_pair && hold.pair < first_pair + count)
+                bound = std::max(bound, hold.read - load - (length - 1));
+        return take(bound, length, group);
+    }
+    // A row leaves its sum registers through the read port, and they hold it until then.
+    int read(int earliest, int group, int first_pair, int count)
+    {
+        int cycle = shift(earliest, rate, group);
+        for (int pair = first_pair; pair < first_pair + count; ++pair) holds.push_back(Hold{pair, cycle, group});
+        return cycle;
+    }
 
     // The known-time test of a pass waits for the array like any group, so a round that is ready before it is
     // issued first, and one that becomes ready later waits for it.
@@ -900,6 +923,9 @@ struct LeanSchedule::Run {
                                              return row.second == group && row.first >= from;
                                          }),
                           shifted.end());
+            holds.erase(std::remove_if(holds.begin(), holds.end(),
+                                       [&](const Hold& hold) { return hold.group == group && hold.read >= from; }),
+                        holds.end());
         }
         if (groups.empty()) return;
         for (size_t k = first_stage; k < timing.stages.size(); ++k)
@@ -956,6 +982,26 @@ LeanLayout LeanSchedule::layout() const
     return rows;
 }
 
+// Every round of a set has one descriptor word in every coefficient memory (the role and shift of the pair's
+// row), and one more word holds the identities and refresh intervals of the monitors.
+int LeanSchedule::header_words() const
+{
+    const LeanLayout rows = layout();
+    return 1 + (rows.extension_round ? 1 : 0) + (rows.dense_change ? 0 : 1) + rows.fresh_rounds + rows.slope_rounds +
+           1 + 1;
+}
+
+// Words of one set in every coefficient memory, a word for every cycle of every round and the header
+int LeanSchedule::set_words() const
+{
+    const LeanLayout rows = layout();
+    return rows.dense_cycles * (rows.extension_round ? 2 : 1) + (rows.dense_change ? 0 : rows.sparse_cycles) +
+           (rows.fresh_rounds + rows.slope_rounds + 1) * rows.sparse_cycles + header_words();
+}
+
+// Sets packed one after another, so the sequencer forms the base word as the set index times the set's words
+int LeanSchedule::sets_held() const { return std::min(32, 1024 / set_words()); }
+
 int LeanSchedule::changed_monitors(int changed) const
 {
     return costs_.fresh_unchanged ? shape_.live : std::max(0, std::min(changed, shape_.live));
@@ -998,8 +1044,11 @@ int LeanSchedule::start_flip_ready() const
 // ----------------------------------------------------------------------------
 // One pass
 // ----------------------------------------------------------------------------
-// fresh_before is the number of fresh rounds issued ahead of a sparse change round.
-LeanPass LeanSchedule::schedule_pass(Run& run, const LeanEntry& entry, int segment, int fresh_before) const
+// fresh_before is the number of fresh rounds issued ahead of a sparse change round. With finish_gap the round
+// program leaves the first issue cycle after dx is usable to the finish of the segment, ahead of the fresh rounds
+// that follow the change round.
+LeanPass LeanSchedule::schedule_pass(Run& run, const LeanEntry& entry, int segment, int fresh_before,
+                                     bool finish_gap) const
 {
     const int n = shape_.states, m = shape_.sources, d = shape_.live;
     const int lead = costs_.operand_lead;
@@ -1017,7 +1066,12 @@ LeanPass LeanSchedule::schedule_pass(Run& run, const LeanEntry& entry, int segme
     // dense round: u(t) and du, then x, two columns a cycle
     int ready = std::max({entry.set_ready, entry.u_ready - lead, entry.x_ready - lead - m});
     int group = run.group();
-    int first = run.take(ready, rows.dense_cycles, group);
+    const int state_slots = std::min(n, rows.slots);
+    const int change_base = state_slots;
+    const int fresh_base = state_slots + (rows.dense_change ? d : 0) + rows.extension_dense;
+    const int slope_base = fresh_base + rows.fresh_dense * costs_.fresh_slots;
+    const int dense_pairs = std::min(rows.slots, slope_base + rows.slope_dense);
+    int first = run.take_round(ready, rows.dense_cycles, group, 0, dense_pairs, 4 - held_operand_cycles());
     int last = first + rows.dense_cycles - 1;
     pass.groups.push_back(group);
     pass.issue = first;
@@ -1038,19 +1092,26 @@ LeanPass LeanSchedule::schedule_pass(Run& run, const LeanEntry& entry, int segme
     }
     std::vector<int> dx(n, 0);
     const int extended = costs_.extension_words ? shape_.extended : 0;
+    // Row 12 of a 13-state set is summed by the adder tree from the twelve accumulators, which the sum
+    // registers have freed, in four registered stages, and then takes a shifter slot like a row of the port.
     for (int i = 0; i < n; ++i) {
         int combine = i < extended ? costs_.fresh_combine : 0;
-        dx[i] = run.shift(state_last + accumulated, costs_.shifters, state_group) + out + combine;
+        if (i >= rows.slots)
+            dx[i] = run.shift(state_last + accumulated + costs_.tree_stages - 1, costs_.shifters, state_group) + out +
+                    combine;
+        else
+            dx[i] = run.read(state_last + accumulated, state_group, i, 1) + out + combine;
     }
     pass.dx_all = *std::max_element(dx.begin(), dx.end());
 
     if (rows.dense_change)
-        for (int k = 0; k < d; ++k) dy[k] = run.shift(dense_last + accumulated, costs_.shifters, dense_group) + out;
+        for (int k = 0; k < d; ++k) dy[k] = run.read(dense_last + accumulated, dense_group, change_base + k, 1) + out;
     int in_dense = std::min(changed, rows.fresh_dense);
     for (int k = 0; k < in_dense; ++k)
-        y0[k] = run.shift(dense_last + accumulated, costs_.shifters, dense_group) + out + costs_.fresh_combine;
+        y0[k] = run.read(dense_last + accumulated, dense_group, fresh_base + k * costs_.fresh_slots,
+                         costs_.fresh_slots) + out + costs_.fresh_combine;
     for (int k = 0; k < rows.slope_dense; ++k)
-        s_all = std::max(s_all, run.shift(dense_last + accumulated, costs_.shifters, dense_group) + out);
+        s_all = std::max(s_all, run.read(dense_last + accumulated, dense_group, slope_base + k, 1) + out);
 
     // sparse rounds: fresh rounds of the changed monitors around the change round, then the slope rounds
     const int fresh_rounds = ceil_div_lean(changed - in_dense, rows.fresh_round_rows);
@@ -1058,12 +1119,14 @@ LeanPass LeanSchedule::schedule_pass(Run& run, const LeanEntry& entry, int segme
     int next_fresh = in_dense;
     auto fresh_round = [&](int index) {
         int round = run.group();
-        int round_first = run.take(sparse_ready, rows.sparse_cycles, round);
+        int in_round = std::min(rows.fresh_round_rows, changed - next_fresh);
+        int round_first = run.take_round(sparse_ready, rows.sparse_cycles, round, 0, in_round * costs_.fresh_slots);
         int round_last = round_first + rows.sparse_cycles - 1;
         pass.groups.push_back(round);
         int done = 0;
         for (int k = 0; k < rows.fresh_round_rows && next_fresh < changed; ++k, ++next_fresh) {
-            y0[next_fresh] = run.shift(round_last + accumulated, costs_.shifters, round) + out + costs_.fresh_combine;
+            y0[next_fresh] = run.read(round_last + accumulated, round, k * costs_.fresh_slots, costs_.fresh_slots) +
+                             out + costs_.fresh_combine;
             done = std::max(done, y0[next_fresh]);
         }
         run.stage("fresh " + std::to_string(index), segment, round_first, round_last, done);
@@ -1073,12 +1136,12 @@ LeanPass LeanSchedule::schedule_pass(Run& run, const LeanEntry& entry, int segme
         int change_ready = entry.set_ready;
         for (int j = 0; j < n; ++j) change_ready = std::max(change_ready, dx[j] - lead - (m + j) / costs_.columns);
         int round = run.group();
-        int round_first = run.take(change_ready, rows.sparse_cycles, round);
+        int round_first = run.take_round(change_ready, rows.sparse_cycles, round, 0, d);
         int round_last = round_first + rows.sparse_cycles - 1;
         pass.groups.push_back(round);
         int done = 0;
         for (int k = 0; k < d; ++k) {
-            dy[k] = run.shift(round_last + accumulated, costs_.shifters, round) + out;
+            dy[k] = run.read(round_last + accumulated, round, k, 1) + out;
             done = std::max(done, dy[k]);
         }
         run.stage("change", segment, round_first, round_last, done);
@@ -1086,15 +1149,21 @@ LeanPass LeanSchedule::schedule_pass(Run& run, const LeanEntry& entry, int segme
     int index = 1;
     for (; index <= std::min(fresh_before, fresh_rounds); ++index) fresh_round(index);
     if (!rows.dense_change && d > 0) change_round();
+    int gap_group = 0;
+    if (finish_gap && index <= fresh_rounds) {
+        gap_group = run.group();
+        run.table.reserve(pass.dx_all - lead, 1, gap_group);
+    }
     for (; index <= fresh_rounds; ++index) fresh_round(index);
+    if (gap_group) run.table.release(gap_group, 0);
     for (int round = 1; round <= rows.slope_rounds; ++round) {
         int slope = run.group();
-        int round_first = run.take(sparse_ready, rows.sparse_cycles, slope);
+        int count = std::min(rows.slots, n - rows.slope_dense - (round - 1) * rows.slots);
+        int round_first = run.take_round(sparse_ready, rows.sparse_cycles, slope, 0, count);
         int round_last = round_first + rows.sparse_cycles - 1;
         pass.groups.push_back(slope);
-        int count = std::min(rows.slots, n - rows.slope_dense - (round - 1) * rows.slots);
         int done = 0;
-        for (int k = 0; k < count; ++k) done = run.shift(round_last + accumulated, costs_.shifters, slope) + out;
+        for (int k = 0; k < count; ++k) done = run.read(round_last + accumulated, slope, k, 1) + out;
         s_all = std::max(s_all, done);
         run.stage("slope " + std::to_string(round), segment, round_first, round_last, done);
     }
@@ -1150,19 +1219,29 @@ LeanPass LeanSchedule::issue_pass(Run& run, const LeanEntry& entry, int segment)
     LeanLayout rows = layout();
     int changed = std::min(changed_monitors(entry.fresh), shape_.live);
     int fresh_rounds = ceil_div_lean(std::max(0, changed - rows.fresh_dense), rows.fresh_round_rows);
-    int best = 0, best_decision = 0;
-    if (!rows.dense_change && fresh_rounds > 0)
-        for (int before = 0; before <= fresh_rounds; ++before) {
-            Run trial = run;
-            LeanPass candidate = schedule_pass(trial, entry, segment, before);
-            decide(trial, candidate, segment);
-            int decision = candidate.decision;
-            if (before == 0 || decision < best_decision) {
-                best = before;
-                best_decision = decision;
+    int best = 0, best_decision = 0, best_publish = 0;
+    bool best_gap = false;
+    if (fresh_rounds > 0)
+        for (bool gap : {false, true}) {
+            if (gap && !costs_.finish_gap) continue;
+            for (int before = 0; before <= (rows.dense_change ? 0 : fresh_rounds); ++before) {
+                Run trial = run;
+                LeanPass candidate = schedule_pass(trial, entry, segment, before, gap);
+                int publish = schedule_finish(trial, std::max(finish_ready(candidate) - costs_.operand_lead,
+                                                              entry.confirmed), candidate, segment);
+                decide(trial, candidate, segment);
+                int decision = candidate.decision;
+                publish = std::max(publish, decision + 1);
+                if ((!gap && before == 0) || decision < best_decision ||
+                    (decision == best_decision && publish < best_publish)) {
+                    best = before;
+                    best_gap = gap;
+                    best_decision = decision;
+                    best_publish = publish;
+                }
             }
         }
-    return schedule_pass(run, entry, segment, best);
+    return schedule_pass(run, entry, segment, best, best_gap);
 }
 
 // ----------------------------------------------------------------------------
@@ -1171,7 +1250,7 @@ LeanPass LeanSchedule::issue_pass(Run& run, const LeanEntry& entry, int segment)
 // With slope rows the rollback of a segment that does not start at the step start is curved, so the fraction's
 // weight g is formed first and ec g follows dx f in the same accumulators, which no round may take in between.
 void LeanSchedule::schedule_rollback(Run& run, int ready, const LeanPass& pass, int changed, int segment,
-                                     LeanEntry& next, const std::string& name) const
+                                     LeanEntry& next, const std::string& name, int known) const
 {
     const int d = shape_.live;
     const int lead = costs_.operand_lead;
@@ -1182,7 +1261,7 @@ void LeanSchedule::schedule_rollback(Run& run, int ready, const LeanPass& pass, 
     int start = std::max(ready, (curved ? pass.ec_ready : pass.dx_all) - lead);
     int group = run.group();
     if (curved) {
-        int weight = run.take(ready, 1, group);
+        int weight = run.take(known >= 0 && costs_.weight_ahead ? known : ready, 1, group);
         run.stage(name + " weight", segment, weight, weight, weight + costs_.weight_latency);
         int curve_cycles = ceil_div_lean(shape_.states, costs_.pairs);
         start = std::max(start, weight + costs_.weight_latency - lead - cycles);
@@ -1227,7 +1306,7 @@ int LeanSchedule::schedule_finish(Run& run, int ready, const LeanPass& pass, int
     int cycles = ceil_div_lean(n, costs_.pairs);
     int start = std::max(ready, finish_ready(pass) - lead);
     if (curved) {
-        int weight = run.take(ready, 1, group);
+        int weight = run.take(costs_.weight_ahead ? std::min(ready, pass.issue) : ready, 1, group);
         start = std::max(start, weight + costs_.weight_latency - lead - cycles);
         int first = run.take(start, 2 * cycles, group);
         x_end = first + 2 * cycles - 1 + costs_.local_latency;
@@ -1239,17 +1318,20 @@ int LeanSchedule::schedule_finish(Run& run, int ready, const LeanPass& pass, int
     }
 
     int output_group = run.group();
-    int output_first = run.take(x_end - lead - m / costs_.columns, rows.sparse_cycles, output_group);
+    const int output_rows = std::min(shape_.outputs, costs_.outputs_rows);
+    int scrubbed = std::min({run.scrub, rows.scrub_rows, d});
+    int output_first = run.take_round(x_end - lead - m / costs_.columns, rows.sparse_cycles, output_group, 0,
+                                      output_rows + scrubbed * costs_.fresh_slots);
     int output_last = output_first + rows.sparse_cycles - 1;
     int outputs = 0;
     for (int k = 0; k < shape_.outputs; ++k)
-        outputs = run.shift(output_last + costs_.row_latency - 3, costs_.shifters, output_group) + 3;
+        outputs = run.read(output_last + costs_.row_latency - 3, output_group, k, 1) + 3;
     run.stage("output", segment, output_first, output_last, outputs);
     int judged_from = outputs;
-    int scrubbed = std::min({run.scrub, rows.scrub_rows, d});
     for (int k = 0; k < scrubbed; ++k)
-        judged_from = std::max(judged_from, run.shift(output_last + costs_.row_latency - 3, costs_.shifters,
-                                                      output_group) + 3 + costs_.fresh_combine);
+        judged_from = std::max(judged_from, run.read(output_last + costs_.row_latency - 3, output_group,
+                                                     output_rows + k * costs_.fresh_slots, costs_.fresh_slots) +
+                                                3 + costs_.fresh_combine);
     if (scrubbed > 0) run.stage("scrub", segment, output_first, output_last, judged_from);
 
     if (d > 0) {
@@ -1268,20 +1350,23 @@ int LeanSchedule::schedule_reload(Run& run, int ready, const LeanPass& pass, int
     const LeanLayout rows = layout();
     int group = run.group();
     int rounds = rows.extension_round ? 2 : 1;
-    int first = run.take(ready, rounds * rows.dense_cycles, group);
+    const int state_slots = std::min(shape_.states, rows.slots);
+    int first = run.take_round(ready, rounds * rows.dense_cycles, group, 0, state_slots, 4 - held_operand_cycles());
     int last = first + rounds * rows.dense_cycles - 1;
     int dx_all = 0;
-    for (int i = 0; i < shape_.states; ++i)
-        dx_all = run.shift(last + costs_.row_latency - 3, costs_.shifters, group) + 3 +
-                 (rows.extension_round ? costs_.fresh_combine : 0);
+    for (int i = 0; i < shape_.states; ++i) {
+        int earliest = last + costs_.row_latency - 3 + (i >= rows.slots ? costs_.tree_stages - 1 : 0);
+        int cycle = i >= rows.slots ? run.shift(earliest, costs_.shifters, group) : run.read(earliest, group, i, 1);
+        dx_all = std::max(dx_all, cycle + 3 + (rows.extension_round ? costs_.fresh_combine : 0));
+    }
     int ec = dx_all;
     if (costs_.slope_rows && !pass.at_start)
         for (int round = 0; round < std::max(1, rows.slope_rounds); ++round) {
             int slope = run.group();
-            int slope_first = run.take(ready, rows.sparse_cycles, slope);
+            int slope_first = run.take_round(ready, rows.sparse_cycles, slope, 0, state_slots);
             int slope_last = slope_first + rows.sparse_cycles - 1;
-            for (int k = 0; k < std::min(rows.slots, shape_.states); ++k)
-                ec = std::max(ec, run.shift(slope_last + costs_.row_latency - 3, costs_.shifters, slope) + 3 +
+            for (int k = 0; k < state_slots; ++k)
+                ec = std::max(ec, run.read(slope_last + costs_.row_latency - 3, slope, k, 1) + 3 +
                                       costs_.difference);
         }
     run.stage("reload", segment, first, last, ec);
@@ -1347,12 +1432,12 @@ int LeanSchedule::reserve(const Run& run, const LeanEntry& entry, int segment, c
 }
 
 int LeanSchedule::event_reserve(const Run& run, const LeanPass& pass, int tau, int changed, int set_ready,
-                                int segment) const
+                                int segment, int known) const
 {
     Run trial = run;
     LeanEntry next;
     schedule_rollback(trial, std::max(tau - costs_.operand_lead, pass.decision), pass, changed, segment, next,
-                      "rollback");
+                      "rollback", known);
     next.set_ready = set_ready;
     next.fresh = changed;
     return reserve(trial, next, segment + 1);
@@ -1366,6 +1451,7 @@ StepTiming LeanSchedule::run(const StepScript& script) const
     const int d = shape_.live;
     const int lead = costs_.operand_lead;
     Run run;
+    run.rate = costs_.shifters;
     run.timing.deadline = costs_.window - script.start_offset;
     run.token = std::max(1, costs_.token - script.start_offset);
     const int deadline = run.timing.deadline;
@@ -1411,6 +1497,35 @@ StepTiming LeanSchedule::run(const StepScript& script) const
     };
     auto finish_from_accepted = [&](int from, StepEnd end) { publish_at(fallback(run, from, segment), end); };
 
+    // A cut gate event applies at the boundary, and its changed monitors have no end value in the new set. The
+    // cut step forms them on the end state and u0 + du after its publish, on the scrub slots of its output round
+    // and in fresh rounds of the same operand vector, and judges them, so that the next step starts from a
+    // start check. They are ready in time when the flipped set is known by the last cycle of the window.
+    auto boundary = [&](const ScriptEvent& gate) {
+        const LeanLayout rows = layout();
+        int operands = run.timing.publish;
+        for (const Stage& stage : run.timing.stages)
+            if (stage.name == "output") operands = stage.first;
+        int left = std::max(0, std::min(gate.changed, d) - rows.scrub_rows);
+        int judged = run.timing.publish;
+        for (int index = 1; left > 0; ++index) {
+            int in_round = std::min(left, rows.fresh_round_rows);
+            int group = run.group();
+            int first = run.take_round(operands, rows.sparse_cycles, group, 0, in_round * costs_.fresh_slots);
+            int last = first + rows.sparse_cycles - 1;
+            int done = 0;
+            for (int k = 0; k < in_round; ++k)
+                done = run.read(last + costs_.row_latency - 3, group, k * costs_.fresh_slots, costs_.fresh_slots) +
+                       3 + costs_.fresh_combine;
+            run.stage("boundary fresh " + std::to_string(index), segment, first, last, done);
+            judged = std::max(judged, done);
+            left -= in_round;
+        }
+        judged += ceil_div_lean(d, costs_.judge_rate) - 1 + costs_.judge;
+        run.stage("boundary judged", segment, judged - costs_.judge, judged - 1, judged + costs_.lookup);
+        run.timing.boundary_ready = judged + costs_.lookup;
+    };
+
     for (;;) {
         const bool consistent = retries_left == 0;
         const bool more = next_event < static_cast<int>(script.events.size());
@@ -1444,7 +1559,8 @@ StepTiming LeanSchedule::run(const StepScript& script) const
             const bool overwrites = pass.index != run.accepted.index;
             Run trial = run;
             int spec_ready = std::max(finish_ready(pass) - lead, entry.confirmed);
-            schedule_rollback(trial, spec_ready, pass, gate.changed, segment, gate_entry, "spec rollback");
+            schedule_rollback(trial, spec_ready, pass, gate.changed, segment, gate_entry, "spec rollback",
+                              pass.issue);
             gate_entry.set_ready = spec_ready;
             gate_entry.fresh = gate.changed;
             bool fits = reserve(trial, gate_entry, segment + 1, &pass, finish_outputs) <= deadline;
@@ -1526,11 +1642,13 @@ StepTiming LeanSchedule::run(const StepScript& script) const
 
         if (event.kind == EventKind::gate) {
             if (!costs_.speculate) {
-                if (event_reserve(run, pass, decision + lead, event.changed, decision, segment) > deadline) {
+                if (event_reserve(run, pass, decision + lead, event.changed, decision, segment, pass.issue) >
+                    deadline) {
                     finish_from_accepted(decision, StepEnd::cut_cycles);
+                    boundary(event);
                     return run.timing;
                 }
-                schedule_rollback(run, decision, pass, event.changed, segment, gate_entry, "rollback");
+                schedule_rollback(run, decision, pass, event.changed, segment, gate_entry, "rollback", pass.issue);
                 gate_entry.set_ready = decision;
                 gate_entry.fresh = event.changed;
                 gate_times = issue_pass(run, gate_entry, segment + 1);
@@ -1538,6 +1656,7 @@ StepTiming LeanSchedule::run(const StepScript& script) const
             }
             if (!gate_pass) {
                 finish_from_accepted(decision, StepEnd::cut_cycles);
+                boundary(event);
                 return run.timing;
             }
             ++taken;
@@ -1560,8 +1679,12 @@ StepTiming LeanSchedule::run(const StepScript& script) const
         std::vector<int> dropped = speculative;
         if (!costs_.hold_finish) dropped.insert(dropped.end(), finish_groups.begin(), finish_groups.end());
         const bool confirm = event.crossings > 1 || event.kind == EventKind::pair;
-        // the divider starts on the lowest crossing monitor as soon as the judgement flags it, beside the test
-        const int first_tau = std::max(pass.judged + costs_.pick + costs_.divide, decision + 1);
+        // The divider starts on the lowest crossing monitor as soon as the judgement flags it, beside the test.
+        // When the test places that monitor after the known time, the winner is divided from the decision, and
+        // the check counts that division, because the decision shows which case it is.
+        const int early_tau = std::max(pass.judged + costs_.pick + costs_.divide, decision + 1);
+        const bool restart = event.kind == EventKind::restart;
+        const int first_tau = restart ? decision + costs_.pick + costs_.divide : early_tau;
         if (costs_.budget_check) {
             Run trial = run;
             trial.drop(dropped, speculative_stages, decision, segment);
@@ -1576,7 +1699,8 @@ StepTiming LeanSchedule::run(const StepScript& script) const
         run.drop(dropped, costs_.hold_finish ? speculative_stages : finish_stages, decision, segment);
         if (!costs_.hold_finish) run.held = -1;
         int tau = first_tau;
-        run.stage("divide", segment, tau - costs_.divide, tau - 1, tau);
+        run.stage("divide", segment, early_tau - costs_.divide, early_tau - 1, early_tau);
+        if (restart) run.stage("restart", segment, tau - costs_.divide, tau - 1, tau);
         int flips_known = costs_.early_lookup ? decision : tau;
         int divisions_left = event.crossings - 1;
         if (confirm) {

@@ -77,8 +77,9 @@ struct ScheduleCosts {
 // ----------------------------------------------------------------------------
 // Scripted step
 // ----------------------------------------------------------------------------
-// A pair is two monitors that cross at one time, a bridge's diodes turning on together.
-enum class EventKind { gate, diode, pair };
+// A pair is two monitors that cross at one time, a bridge's diodes turning on together. A restart is a diode
+// event whose lowest crossing monitor crosses after the known time, so the winner is divided from the decision.
+enum class EventKind { gate, diode, pair, restart };
 
 struct ScriptEvent {
     EventKind kind = EventKind::gate;
@@ -111,6 +112,7 @@ struct StepTiming {
     int events = 0;
     int retries = 0;
     bool first_fits = true;
+    int boundary_ready = 0;
     StepEnd end = StepEnd::finish;
     std::vector<Stage> stages;
 };
@@ -209,6 +211,7 @@ struct LeanCosts {
     int shifters = 2;
     int row_latency = 8;
     int fresh_combine = 1;
+    int tree_stages = 4;
     int local_latency = 6;
     int operand_lead = 1;
     int judge_rate = 2;
@@ -232,6 +235,8 @@ struct LeanCosts {
     bool early_lookup = true;
     bool reserve_division = false;
     bool hold_finish = true;
+    bool weight_ahead = true;
+    bool finish_gap = true;
     bool start_judgement = true;
     bool budget_check = true;
 };
@@ -264,6 +269,9 @@ public:
     int rollback_cycles(int carried) const;
     int pass_rounds(int changed) const;
     int start_flip_ready() const;
+    int header_words() const;
+    int set_words() const;
+    int sets_held() const;
 
     StepTiming run(const StepScript& script) const;
 
@@ -272,18 +280,20 @@ public:
 
 private:
     struct Run;
-    LeanPass schedule_pass(Run& run, const LeanEntry& entry, int segment, int fresh_before) const;
+    LeanPass schedule_pass(Run& run, const LeanEntry& entry, int segment, int fresh_before,
+                           bool finish_gap = false) const;
     LeanPass issue_pass(Run& run, const LeanEntry& entry, int segment) const;
     void decide(Run& run, LeanPass& pass, int segment) const;
     void schedule_rollback(Run& run, int ready, const LeanPass& pass, int changed, int segment, LeanEntry& next,
-                           const std::string& name) const;
+                           const std::string& name, int known = -1) const;
     int schedule_finish(Run& run, int ready, const LeanPass& pass, int segment) const;
     int schedule_reload(Run& run, int ready, const LeanPass& pass, int segment) const;
     int finish_ready(const LeanPass& pass) const;
     int fallback(Run& run, int from, int segment) const;
     int reserve(const Run& run, const LeanEntry& entry, int segment, const LeanPass* accepted = nullptr,
                 int held = -1) const;
-    int event_reserve(const Run& run, const LeanPass& pass, int tau, int changed, int set_ready, int segment) const;
+    int event_reserve(const Run& run, const LeanPass& pass, int tau, int changed, int set_ready, int segment,
+                      int known = -1) const;
     int changed_monitors(int changed) const;
 
     LaneShape shape_;

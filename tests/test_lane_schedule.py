@@ -524,19 +524,29 @@ LEAN_CASES = {
         (1, "dense"): (36, 45, 53),
         (1, "fresh 1"): (46, 53, 63),
         (1, "change"): (54, 61, 72),
-        (1, "fresh 2"): (62, 69, 79),
-        (1, "decision"): (87, 87, 87),
-        "publish": 89, "deadline": 89, "events": 1, "end": "finish",
+        (1, "finish"): (62, 62, 68),
+        (1, "fresh 2"): (63, 70, 80),
+        (1, "output"): (71, 78, 87),
+        (1, "decision"): (85, 85, 85),
+        "publish": 87, "deadline": 89, "events": 1, "end": "finish",
     }),
-    "full size gate, late start": (("G8", 12, 4, 8), ("--offset", 1), {
-        "publish": 42, "deadline": 88, "events": 0, "end": "CYCLES",
+    "full size gate, late start": (("G8", 12, 4, 8), ("--offset", 3), {
+        (0, "boundary fresh 1"): (36, 43, 53),
+        (0, "boundary fresh 2"): (44, 51, 60),
+        (0, "boundary judged"): (63, 65, 69),
+        "publish": 42, "deadline": 86, "events": 0, "end": "CYCLES",
+    }),
+    "inverter restart": (("G4,R4", 2, 4, 4), ("--offset", 8), {
+        (1, "divide"): (40, 48, 49),
+        (1, "restart"): (43, 51, 52),
+        "publish": 81, "deadline": 81, "events": 2, "end": "finish",
     }),
     "bridge pair": (("P4", 2, 1, 4), (), {
         (0, "divide"): (16, 24, 25),
         (0, "tie"): (24, 24, 30),
         (0, "rollback"): (25, 25, 31),
         (1, "dense"): (33, 34, 42),
-        (1, "fresh 1"): (35, 36, 47),
+        (1, "fresh 1"): (36, 37, 47),
         "events": 1,
     }),
     "flip at start": (("-", 12, 4, 12), ("--first-retries", 1), {
@@ -758,7 +768,8 @@ def test_lean_note_schedule_fails_with_a_changed_cost(option):
 
 
 SHORTER = {"present lane": (), "divide 5": ("--divide", 5), "row latency 7": ("--row-latency", 7),
-           "divide 5, row latency 7": ("--divide", 5, "--row-latency", 7)}
+           "divide 5, row latency 7": ("--divide", 5, "--row-latency", 7),
+           "no finish gap": ("--no-finish-gap",), "fresh rows of two slots": ("--fresh-slots", 2)}
 SHORTER_ROW = re.compile(r"^(\S.*?)\s{2,}(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)$")
 
 
@@ -808,7 +819,7 @@ def test_lean_no_step_publishes_late(variant):
     match = SWEEP.match(result.stdout.splitlines()[-1])
     assert match, result.stdout[-500:]
     steps, late, started_late = (int(match.group(k)) for k in (1, 2, 3))
-    assert steps == 67860
+    assert steps == 70200
     assert late == 0 and result.returncode == 0, result.stdout
     assert 0 <= started_late < steps // 10
 
@@ -871,15 +882,16 @@ def test_full_size_gate_event_at_the_earliest_start():
 
 
 @pytest.mark.parametrize("offset", [
-    pytest.param(offset, marks=missed("the full-size gate event needs all 89 cycles, so a step that starts later "
-                                      "cuts it")) for offset in (1, 7)])
+    pytest.param(1),
+    pytest.param(7, marks=missed("the full-size gate event needs 87 cycles, so a step that starts more than two "
+                                 "cycles late cuts it"))])
 def test_full_size_gate_event_at_a_late_start(offset):
     _, summary = lean_step("G8", 12, 4, 8, "--offset", offset)
     assert summary["events"] == 1, summary
 
 
 @pytest.mark.parametrize("script", [
-    pytest.param("D8", marks=missed("a full-size diode event with eight fresh rows needs 103 cycles")),
+    pytest.param("D8", marks=missed("a full-size diode event with eight fresh rows needs 101 cycles")),
     pytest.param("D0", marks=missed("a full-size diode event with every monitor carried needs 91 cycles")),
 ])
 def test_full_size_diode_event(script):
@@ -888,7 +900,7 @@ def test_full_size_diode_event(script):
 
 
 @pytest.mark.parametrize("script", [pytest.param("G12", marks=missed(
-    "a gate event on twelve_monitors forms twelve fresh rows in three rounds and needs 97 cycles"))])
+    "a gate event on twelve_monitors forms twelve fresh rows in three rounds and needs 95 cycles"))])
 def test_twelve_monitors_gate_event(script):
     _, summary = lean_step(script, 12, 4, 12)
     assert summary["events"] == 1, summary

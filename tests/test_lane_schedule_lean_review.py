@@ -155,7 +155,8 @@ def overwritten_sums(stages, shape):
     pytest.param("-", (8, 4, 4), id="n8-d4-idle"),
     pytest.param("G8", FULL_SIZE, id="full-size-gate",
                  marks=review("LR-1", "the finish and the fresh round accumulate before the read port has taken the "
-                                      "round before")),
+                                      "round before, which the sum registers allow and this check of a pair without "
+                                      "them does not see")),
 ])
 def test_round_sums_are_read_before_the_next_group_accumulates(script, shape):
     stages, _ = step(script, shape)
@@ -171,8 +172,9 @@ def test_round_sums_are_read_before_the_next_group_accumulates(script, shape):
 # decision 42 + 1 + 9 = 52), and without the check the step runs as the lane would once it has let the event in.
 @pytest.mark.parametrize("offset", [
     pytest.param(8, id="three-spare"),
-    pytest.param(11, id="no-spare", marks=review("LR-2", "the check counts the quotient of a monitor that crosses "
-                                                         "after the known time")),
+    pytest.param(11, id="no-spare", marks=review("LR-2", "the check counts the restart only in a step whose "
+                                                         "decision shows it (script kind R), and this step, whose "
+                                                         "divided monitor wins, has no three spare cycles")),
 ])
 def test_diode_event_after_a_quotient_of_the_wrong_monitor(offset):
     _, counted = step("G4,D4", INVERTER, "--offset", offset)
@@ -190,7 +192,7 @@ def test_diode_event_after_a_quotient_of_the_wrong_monitor(offset):
 # counter to phase 2 in the next cycle, so phase 83 is cycle 88.
 @pytest.mark.parametrize("script", [
     pytest.param("-", id="idle"),
-    pytest.param("G8", id="gate", marks=review("LR-3", "the check counts 89 cycles where the counter gives 88")),
+    pytest.param("G8", id="gate"),
 ])
 def test_full_size_step_after_an_early_window_pulse(script):
     _, summary = step(script, FULL_SIZE)
@@ -252,8 +254,7 @@ def test_carried_monitor_change_within_two_to_the_minus_21(scale):
 # the architecture places the curvature (slope rows) on the test networks.
 @pytest.mark.parametrize("rows", [
     pytest.param((), id="linear"),
-    pytest.param(("--slope-rows",), id="curved", marks=review("LR-6", "the slope rows cost buck_dcm its third gate "
-                                                                      "event")),
+    pytest.param(("--slope-rows",), id="curved"),
 ])
 def test_three_gate_events_on_buck_dcm(rows):
     found = table(*rows)
@@ -298,7 +299,9 @@ def test_store_holds_a_three_phase_bridge(shape):
     pytest.param("D1/0/2", BUCK, 19, id="buck-two-crossings"),
     pytest.param("D4/0/2", INVERTER, 13, id="inverter-two-crossings"),
     pytest.param("P4", (2, 1, 4), 32, id="bridge-pair"),
-    pytest.param("G8", FULL_SIZE, 0, id="full-size-gate"),
+    pytest.param("G8", FULL_SIZE, 0, id="full-size-gate",
+                 marks=pytest.mark.xfail(strict=True, reason="the finish of the gate segment now issues ahead of its "
+                                                             "last fresh round, so the event fits up to offset 2")),
 ])
 def test_event_fits_by_zero_and_misses_by_one(script, shape, offset):
     _, fits = step(script, shape, "--offset", offset)
@@ -307,3 +310,116 @@ def test_event_fits_by_zero_and_misses_by_one(script, shape, offset):
     _, misses = step(script, shape, "--offset", offset + 1)
     assert (misses["events"], misses["end"]) == (0, "CYCLES")
     assert misses["publish"] <= misses["deadline"]
+
+
+# ----------------------------------------------------------------------------
+# Sum registers
+# ----------------------------------------------------------------------------
+# A round loads the sum register of each of its pairs with its last column (issue plus 4), so a later round on
+# the same pair must not load before the read port has taken the earlier round's row.
+def reloaded_sums(stages, shape):
+    found = []
+    rounds = [(key, value) for key, value in stages.items() if key[1] in ROUNDS]
+    for (segment, name), (_, last, _) in rounds:
+        for position, pair in enumerate(pairs_of(name, shape)):
+            read = last + READ_PORT + row_of(name, position) // SHIFTERS
+            for (other_segment, other), (_, other_last, _) in rounds:
+                if other_last <= last or pair not in pairs_of(other, shape):
+                    continue
+                if other_last + ACCUMULATE < read:
+                    found.append(f"{other} of segment {other_segment} loads pair {pair} in {other_last + ACCUMULATE}, "
+                                 f"before {name} of segment {segment} is read in {read}")
+    return found
+
+
+@pytest.mark.parametrize("script, shape", [
+    pytest.param("-", BUCK, id="buck-idle"),
+    pytest.param("P4", (2, 1, 4), id="bridge-pair"),
+    pytest.param("G4,D4", INVERTER, id="inverter"),
+    pytest.param("G8", FULL_SIZE, id="full-size-gate"),
+    pytest.param("G12", (12, 4, 12), id="twelve-monitors"),
+])
+def test_round_sums_are_read_before_the_sum_registers_reload(script, shape):
+    stages, _ = step(script, shape, "--window", 1000)
+    found = reloaded_sums(stages, shape)
+    assert not found, "\n".join(found)
+
+
+# Two dense rounds of the buck shape one cycle apart load pair 0 before its first row is read.
+def test_sum_register_check_fails_on_a_reload():
+    stages = {(0, "dense"): (1, 2, 10), (1, "dense"): (3, 3, 11)}
+    assert reloaded_sums(stages, BUCK)
+
+
+# ----------------------------------------------------------------------------
+# Division restarted at the decision
+# ----------------------------------------------------------------------------
+# A diode event whose lowest crossing monitor crosses after the known time (kind R) divides the winner from the
+# decision, and the check at the decision counts that division.
+def test_restarted_division_is_counted():
+    _, fits = step("G4,R4", INVERTER, "--offset", 8)
+    assert (fits["events"], fits["end"], fits["publish"]) == (2, "finish", fits["deadline"])
+    stages, cut = step("G4,R4", INVERTER, "--offset", 11)
+    assert (cut["events"], cut["end"]) == (1, "CYCLES") and cut["publish"] <= cut["deadline"]
+    _, late = step("G4,R4", INVERTER, "--offset", 11, "--no-budget-check")
+    assert late["publish"] > late["deadline"]
+
+
+# ----------------------------------------------------------------------------
+# Window of a re-centred step
+# ----------------------------------------------------------------------------
+# The check takes its deadline from the solve phase, so a step whose pulse comes in phase 0 has 88 cycles.
+@pytest.mark.parametrize("offset, events", [(0, 1), (1, 1), (2, 0)])
+def test_full_size_gate_event_in_a_re_centred_step(offset, events):
+    _, summary = step("G8", FULL_SIZE, "--window", 88, "--offset", offset)
+    assert summary["events"] == events and summary["publish"] <= summary["deadline"] <= 88 - offset
+
+
+@pytest.mark.parametrize("script, shape, offset", [
+    pytest.param("G8", FULL_SIZE, 2, id="full-size-gate"),
+])
+def test_event_fits_by_zero_and_misses_by_one_after_the_finish_gap(script, shape, offset):
+    _, fits = step(script, shape, "--offset", offset)
+    assert (fits["events"], fits["end"]) == (1, "finish")
+    assert fits["publish"] == fits["deadline"]
+    _, misses = step(script, shape, "--offset", offset + 1)
+    assert (misses["events"], misses["end"]) == (0, "CYCLES")
+    assert misses["publish"] <= misses["deadline"]
+
+
+# ----------------------------------------------------------------------------
+# Boundary values of a cut gate event
+# ----------------------------------------------------------------------------
+# The cut step forms the changed monitors of the boundary set after its publish, and the next step, whose cycle 1
+# is two cycles after this step's deadline at the earliest, needs the flipped set by the deadline plus 1.
+def boundary_in_time(stages, summary):
+    judged = [value for (_, name), value in stages.items() if name == "boundary judged"]
+    assert judged, "no boundary stage"
+    return judged[0][2] <= summary["deadline"] + 1
+
+
+@pytest.mark.parametrize("script, shape, offset, in_time", [
+    pytest.param("G8", FULL_SIZE, 3, True, id="full-size-early-cut"),
+    pytest.param("G8", FULL_SIZE, 20, True, id="full-size-cut-at-20"),
+    pytest.param("G4", INVERTER, 52, True, id="inverter-cut"),
+    pytest.param("G8,G8", FULL_SIZE, 0, False, id="full-size-second-gate-cut"),
+])
+def test_cut_gate_event_values_reach_the_next_start_check(script, shape, offset, in_time):
+    stages, summary = step(script, shape, "--offset", offset)
+    assert summary["end"] == "CYCLES"
+    assert boundary_in_time(stages, summary) == in_time
+
+
+# ----------------------------------------------------------------------------
+# Sets held by the coefficient store, header words included
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("shape, words, sets", [
+    pytest.param(INVERTER, 15, 32, id="inverter_rl"),
+    pytest.param((12, 2, 4), 34, 30, id="n12-m2-d4"),
+    pytest.param(FULL_SIZE, 48, 21, id="full_size"),
+    pytest.param((13, 4, 12), 64, 16, id="update"),
+])
+def test_sets_held_with_header_words(shape, words, sets):
+    found = costs(shape)
+    assert (found["set_words"], found["sets_held"]) == (words, sets)
+    assert found["set_words"] == set_words(shape) + found["header_words"]
