@@ -614,7 +614,7 @@ def note_stage_costs(text):
 
 
 def check_stage_costs(costs, *option):
-    assert len(costs) == 14, f"{len(costs)} stage costs in the note"
+    assert len(costs) == 15, f"{len(costs)} stage costs in the note"
     found = lean_costs(12, 4, 8, *option)
     for field, value in costs.items():
         check(found, field, value)
@@ -730,6 +730,75 @@ def test_lean_table_rows():
 
 
 # ----------------------------------------------------------------------------
+# Rows of the test networks and the coefficient store
+# ----------------------------------------------------------------------------
+NETWORK_ROWS = {"buck_dcm": ("slope rows", ("--slope-rows",)), "bridge_rc": ("extension words", ("--extension-words",)),
+                "inverter_rl": ("none", ())}
+NETWORK_ROW = re.compile(r"^(\S+)\s{2,}(\S.*?)\s{2,}((?:\d \(\d+\)\s*){6})$")
+
+
+def note_network_rows(text):
+    rows = {}
+    for line in note_section(text, "Rows of the test networks", "Capacity").splitlines():
+        match = NETWORK_ROW.match(line)
+        if match:
+            rows[match.group(1)] = [match.group(2)] + [int(value) for value in re.findall(r"\d+", match.group(3))]
+    return rows
+
+
+def check_network_rows(rows):
+    assert sorted(rows) == sorted(NETWORK_ROWS), f"rows {sorted(rows)}"
+    for name, (kept, option) in NETWORK_ROWS.items():
+        runner = {row[0]: row[1:] for row in lean_table(*option)}[name]
+        assert rows[name] == [kept] + runner[6:18], f"{name}: note {rows[name]} against runner {runner[6:18]}"
+
+
+def test_lean_note_network_rows_match_the_runner():
+    check_network_rows(note_network_rows(NOTE.read_text()))
+
+
+def test_lean_note_network_rows_check_fails_on_a_changed_cell():
+    rows = note_network_rows(NOTE.read_text())
+    rows["buck_dcm"][1] -= 1
+    with pytest.raises(AssertionError):
+        check_network_rows(rows)
+
+
+STORE_SHAPES = {"buck_dcm": (2, 1, 1), "bridge_rc": (2, 1, 4), "inverter_rl": (2, 4, 4), "n 8, d 4": (8, 4, 4),
+                "n 10, d 4": (10, 4, 4), "n 12, m 2, d 4": (12, 2, 4), "n 8, d 8": (8, 4, 8),
+                "n 12, d 4": (12, 4, 4), "full_size": (12, 4, 8), "twelve_mon": (12, 4, 12), "update": (13, 4, 12)}
+STORE_ROW = re.compile(r"^(\S.*?)\s{2,}(\d+)\s+(\d)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)$")
+
+
+def note_store(text):
+    rows = {}
+    for line in note_section(text, "Coefficient store", "Rows of the test networks").splitlines():
+        match = STORE_ROW.match(line)
+        if match:
+            rows[match.group(1)] = [int(match.group(k)) for k in range(2, 8)]
+    return rows
+
+
+def check_store(rows):
+    assert sorted(rows) == sorted(STORE_SHAPES), f"rows {sorted(rows)}"
+    for name, (n, m, d) in STORE_SHAPES.items():
+        found = lean_costs(n, m, d)
+        want = [n, m, d, found["set_words"], found["header_words"], found["sets_held"]]
+        assert rows[name] == want, f"{name}: note {rows[name]} against runner {want}"
+
+
+def test_lean_note_store_matches_the_runner():
+    check_store(note_store(NOTE.read_text()))
+
+
+def test_lean_note_store_check_fails_on_a_changed_cell():
+    rows = note_store(NOTE.read_text())
+    rows["full_size"][5] += 1
+    with pytest.raises(AssertionError):
+        check_store(rows)
+
+
+# ----------------------------------------------------------------------------
 # Full-size gate event schedule and the effect of shorter stages
 # ----------------------------------------------------------------------------
 SCHEDULE_ROW = re.compile(r"^(\S.*?)\s{2,}(\d+)\s+(\d+)\s+(\d+)\s+(\d+)$")
@@ -813,7 +882,7 @@ def test_lean_note_shorter_stages_check_fails_on_a_changed_cell():
 # Budget check
 # ----------------------------------------------------------------------------
 @pytest.mark.parametrize("variant", [(), ("--optional",), ("--no-speculate",), ("--no-hold-finish",),
-                                     ("--reserve-division",), ("--shifters", 1)])
+                                     ("--reserve-division",), ("--shifters", 1), ("--window", 88)])
 def test_lean_no_step_publishes_late(variant):
     result = lean_step_any("--sweep", *variant)
     match = SWEEP.match(result.stdout.splitlines()[-1])

@@ -374,7 +374,7 @@ step on an issue table of the multiplier array and every row result on the row s
 ``build/model/lane_capacity`` prints the schedule of a scripted step (``--step``), the costs and layout of a shape
 (``--costs``), the capacity table (``--table``) and the deadline sweep (``--sweep``). The lean lane is its default,
 and ``--lane revised`` selects the withdrawn revision of the Lane Alternatives section. All figures of this section
-come from the model at commit ba8609a.
+come from the model at commit a1fca7d.
 
 Datapath
 ~~~~~~~~
@@ -385,14 +385,16 @@ The units of the lean lane are listed in the following table.
 Unit                    Function
 ======================  ===================================================================================
 Pair (12)               two 18 x 18 multipliers with their coefficient memories, one accumulator for the sum
-                        of both products, operand selects (coefficient word or fraction on one input, bus or
-                        the pair's own row register on the other), row registers for ``dx`` and ``dy`` in two
-                        banks
+                        of both products, a sum register that the last column of a round loads, operand
+                        selects (coefficient word or fraction on one input, bus or the pair's own row register
+                        on the other), row registers for ``dx`` and ``dy`` in two banks
 Buses (2)               the operand vector of a round, two columns a cycle, with the rounded, floor and low
-                        forms made before the bus register
+                        forms and the scaled form of ``dx`` made before the bus register
 Row shifters (2)        the read port of the pair accumulators and the row shift, rounding and saturation, two
                         rows a cycle
 Fresh combine           three pair sums of a fresh row or an extended STATE row added before the shift
+Adder tree              row 12 of a 13-state set, summed from the twelve accumulators in four registered
+                        stages (field update only)
 Judgement unit          ``y1 = y0 + dy``, consistency and crossing of two monitors a cycle, and the signs of the
                         known-time test
 Divider                 the radix-4 divider of the present lane with the winner select in front
@@ -404,6 +406,20 @@ No unit is built once per monitor or once per state beyond the pairs. The rollba
 monitor and the known-time test are local product groups. Each selects the fraction or the known time on one
 multiplier input and the pair's own row register on the other, and each takes issue cycles of the array in which
 no round can run, because it uses the pair accumulators.
+
+The adder of a pair writes the accumulator and, in the last column of a round, the sum register as well, so the
+accumulator is free for the next group at once and the sum register holds the row until the read port takes it.
+Without the sum register a finish or a rollback issued one cycle after a round would overwrite sums that the read
+port has not taken (six of the eight change sums of the full-size gate step). A later round on the same pair
+must not load the sum register before that read. The schedule model holds every round to this rule, which
+delays the first fresh round of the bridge_rc pair event by one cycle and leaves every other checked schedule
+unchanged.
+
+At 13 states the thirteenth state row has no pair. In the extra cycle of the dense round every pair multiplies the
+two operands it held by its words of row 12, and because the state rows are already in the sum registers by
+then, the accumulators take these partial sums. The adder tree adds the twelve partial sums in four registered
+stages, one 41-bit adder deep each, and row 12 enters the shifters from the tree three cycles after the read port
+takes the first state rows, so ``dx`` is complete when it would be with a thirteenth pair.
 
 Stage costs
 ~~~~~~~~~~~
@@ -437,6 +453,8 @@ Field                Value  Stage
 ``lookup``           3      new vector through the hints in their per-transistor registers, then the topology
                             table with registered output, as the present lane's retry that issues in ``D + 3``
 ``weight_latency``   6      ``g = round16(f (65536 - f))`` of a curved rollback, a local product
+``tree_stages``      4      row 12 of a 13-state set from the accumulators to the shifters, one registered
+                            41-bit adder a stage
 ``window``           89     cycles from the step start to the latest publish
 ``token``            11     first cycle in which the first decision may be made
 ===================  =====  =================================================================================
@@ -479,7 +497,9 @@ earliest fresh slots, so a pass issues only those fresh rounds that hold a chang
 changed monitors of an event in that order.
 
 The change round broadcasts the ``du`` columns first and then ``dx`` two columns a cycle, which is the rate at
-which the two shifters deliver the state rows, so it can start before the last state row is shifted. A fresh row
+which the two shifters deliver the state rows, so it can start before the last state row is shifted. Column
+``j`` of ``dx`` is broadcast as ``dx[j] * 2**k[j]``, as the ``du`` columns are scaled by ``2**8``, and the words of
+the change rows are scaled by ``2**-k[j]`` to match (Carried monitor drift below). A fresh row
 needs ``c`` on the floor and the low form of the operand and the extension ``e`` on the floor form (Solver Lane
 section, row arithmetic), so it takes three slots, and a round of twelve pairs holds four. The rows of a round
 reach the shifters in the order state, dense change, fresh, slope. The sequencer issues as many fresh rounds ahead
@@ -524,7 +544,12 @@ The test waits for the array like any group. A round that is ready before it is 
 ready later waits for it, so a long output or dense round can delay a decision by up to its length.
 
 The divider starts on the lowest crossing monitor as soon as the judgement flags it, beside the test, and its
-quotient ``tau`` is usable ``pick + divide`` (10) cycles later. When the test shows a single monitor before ``T``,
+quotient ``tau`` is usable ``pick + divide`` (10) cycles later. When the test places that monitor after ``T``, its
+quotient is discarded and the lowest monitor before ``T`` is divided from the decision, so ``tau`` is usable
+``pick + divide`` cycles after the decision. The decision shows which case applies, and the check at the decision
+counts the division that the step will use. The schedule model writes the second case as event kind R, and on
+the inverter_rl shape with a gate and then such a diode event (``--step G4,R4 --n 2 --m 4 --live 4``) the event
+fits at a start offset of 8 with 81 of 81 cycles and is cut at 11. When the test shows a single monitor before ``T``,
 that monitor is the winner, its diode is known at the decision, and the hints and the topology table give the new
 set while the divider runs. When it shows more, every monitor is tested against ``tau`` (a monitor below the
 winner's index against ``tau + 1``, so that the lowest index wins a tie). Those that cross at ``tau`` flip with the
@@ -546,12 +571,19 @@ cycles after their issue cycle. A monitor that keeps its row identity is carried
 pair that holds its change row, in the rollback's issue cycle when its change row is dense and in one more cycle
 when it is sparse.
 
-With slope rows the rollback of a segment that does not start at the step start is curved. ``g`` is formed first,
-and ``ec g`` follows ``dx f`` in the same accumulators, in a group that no round can enter, so a curved rollback
-costs at least ``weight_latency`` cycles more than a linear one.
+With slope rows the rollback of a segment that does not start at the step start is curved, and ``ec g`` follows
+``dx f`` in the same accumulators, in a group that no round can enter. The weight ``g`` depends on the fraction
+alone. For a gate event the fraction is the record time less the segment start, and for the finish it is
+``65536 - t``, so both weights are formed in a free issue cycle from the segment start on and held in two 17-bit
+registers. Only a diode rollback forms its weight after the division, so only it costs ``weight_latency`` cycles
+more than a linear rollback (``--no-weight-ahead`` forms every weight when its rollback is ready).
 
 The finish is the rollback to the step end, ``x + round16(r dx)`` with ``r = 65536 - t``, followed by the output
-round on the end state and ``u0 + du``. Its four rows are usable, and the step publishes, ``row_latency`` cycles
+round on the end state and ``u0 + du``. The round program leaves the first issue cycle after the segment's ``dx``
+is usable to its finish, ahead of the fresh rounds that follow the change round, where this gives an earlier
+publish at the same decision, and the model finds the choice by trying both, as it does for the order of the fresh
+rounds. In the full-size gate step this issues the gate segment's finish in cycle 62, so its output round starts
+in cycle 71 and the step publishes in cycle 87, against 70, 73 and 89 without the gap (``--no-finish-gap``). Its four rows are usable, and the step publishes, ``row_latency`` cycles
 after the last issue cycle of that round plus one for the second pair of rows. The output round has eight free
 slots, which take two fresh rows of the next step's start (the scrub rows), and every monitor is carried to the
 step end in one more issue cycle for the start check of the next step.
@@ -584,13 +616,24 @@ counts a reload of the accepted segment's dense round from its operands in the s
 Start of a step and the window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Steps run back to back. A step starts when the previous one publishes, and its first pass needs only the state,
-vector and set of the previous step and the new sources. The first decision waits for the window token, because a
-later record of the window could be earlier than any crossing. The publish cycle must lie in solve phase 83 at the
-latest (Step deadline of the I/O Timing section), so a step that starts in phase 85 has 89 cycles including its
-publish cycle (``window``), and the token, seen by phase 4 and taken in phase 5, is cycle 11 (``token``). A step
-that starts ``s`` cycles later has ``89 - s`` cycles. The publish phase is that of the present lane, so the latency
-budget does not move.
+Steps run back to back. The first pass of a step needs only the state, vector and set of the previous step and
+the new sources, and the first decision waits for the window token, because a later record of the window could be
+earlier than any crossing. The lane asks for the sources of the next window in its publish cycle, but not before
+solve phase 84 and not before 86 cycles after its previous request, and cycle 1 of the next step is the cycle after
+the answer. The source engine is ready within 90 cycles of a lane's previous request (Source generators of the I/O
+Timing section), so such a request is answered within 5 cycles and is not counted in ``SOURCE_LATE``, while a
+request made at a publish in cycle 42 would be answered up to 48 cycles late. A step therefore starts in solve
+phase 85 at the earliest, and the start offset ``s`` counts the cycles by which it starts later.
+
+The publish cycle must lie in solve phase 83 at the latest (Step deadline of the I/O Timing section). The
+sequencer takes this deadline from the solve phase counter and counts the cycles left from it, not from the step
+start. A step that starts in phase 85 has 89 cycles including its publish cycle (``window``) when its window pulse
+arrives in phase 1. A pulse in phase 0 re-centres the counter to phase 2 in the next cycle, so phase 83 is then
+cycle 88, and a pulse in phase 2 gives 90. The pulse arrives in cycle 6 to 8 of a step that starts in phase 85,
+before the first check is made, so every check knows its deadline. The capacity tables are given for 89 cycles,
+and the aims are judged at 88 as well (``--window 88``). The token, seen by phase 4 and taken in phase 5, is cycle
+11 (``token``). A step that starts ``s`` cycles later has ``89 - s`` cycles. The publish phase is that of the
+present lane, so the latency budget does not move.
 
 Every pass checks every live monitor at its start. At a step start that check is made from the end-carried and
 scrubbed values of the step before, which the judgement unit takes after its publish, so a flipped set is known
@@ -600,7 +643,8 @@ pass is issued in it. The flip counts as an event at the step start and as a ret
 Budget check
 ~~~~~~~~~~~~
 
-The check is exact, so no step that starts in time publishes after its deadline ``window - s``. It is made over the
+The check is exact, so no step that starts in time publishes after its deadline, solve phase 83, which is cycle
+``window - s`` of the step. It is made over the
 issue table and the shifter slots as the step has them, not by a constant per shape, so the RTL must count the
 occupied cycles as well. It runs at three points.
 
@@ -608,15 +652,17 @@ occupied cycles as well. It runs at three points.
    finish, and the publish of the fallback after an inconsistent decision. The step is cut (cause CYCLES) when the
    later of the two passes the deadline. A retry pass is checked the same way, and a speculated gate pass that
    fails the check is not issued, so the gate event is cut at the decision and applies at the next boundary.
-2. *At the decision of a diode event.* It counts the first division, the tie test of a pair, the rollback and the
-   check of the pass that the event would issue. When this does not fit, the event is not taken and the held
+2. *At the decision of a diode event.* It counts the first division (from the decision when the divided monitor
+   crosses after the known time), the tie test of a pair, the rollback and the check of the pass that the event
+   would issue. When this does not fit, the event is not taken and the held
    finish of the current segment publishes.
 3. *Before every further division round.* It counts the test, the next division and the held finish. A round that
    does not fit is not started, the step is finished from the current segment, and the later crossing is caught by
    the start check of the next step.
 
 A cut gate event applies at the next boundary when its vector is listed, and the start check of the next step
-settles its diodes, counted like any retry. Only an unlisted vector or the retry limit latches a lane fault.
+settles its diodes, counted like any retry. Only an unlisted vector or the retry limit latches a lane fault. How
+the changed monitors of that vector reach the start check is given under Boundary application below.
 
 The architecture has the check before a pass reserve one division ahead of the finish. In the lean lane the
 division never precedes a finish, because the held finish is formed before the decision and a diode event is
@@ -629,18 +675,115 @@ finish do not fit started too late, publishes after its deadline and is counted 
 step of the capacity table gives the largest start offset that still fits, ``89 - idle``, which is 47 cycles at
 full size without optional rows and 16 with every optional row.
 
-``lane_capacity --sweep`` runs 67,860 scripted steps over 13 state counts, three source counts, five monitor
-counts, two extension counts and three start offsets (0, 7 and 24), with 17 fixed and 12 random scripts each (gate,
-diode and pair events, up to four divisions, up to five retries), with and without a flip at the step start. No
-step publishes after its deadline, and 1,914 start too late. The same holds with ``--optional``, ``--no-speculate``,
-``--no-hold-finish`` and ``--reserve-division``. With ``--no-budget-check`` 54,618 steps publish late, which shows
-that the sweep fails when the check is missing.
+``lane_capacity --sweep`` runs 70,200 scripted steps over 13 state counts, three source counts, five monitor
+counts, two extension counts and three start offsets (0, 7 and 24), with 18 fixed and 12 random scripts each (gate,
+diode, pair and restarted diode events, up to four divisions, up to five retries), with and without a flip at the
+step start. No step publishes after its deadline, and 1,920 start too late. The same holds with ``--optional``,
+``--no-speculate``, ``--no-hold-finish``, ``--reserve-division``, ``--shifters 1`` and ``--window 88``. With
+``--no-budget-check`` 56,930 steps publish late, which shows that the sweep fails when the check is missing.
 
 The check before a division round is seen at its exact boundary on the buck shape with two live monitors and four
 divisions in one pass (``lane_capacity --step D1/0/4 --n 2 --m 1 --live 2``). At a start offset of 19 the third
 settle round ends the step in its last cycle, and at 20 it is not started and the step publishes 14 cycles early.
 At 14 the closing test of the winner fits exactly, and at 15 it is not started. Without the check both of the later
 steps publish in cycle 100.
+
+Boundary application
+~~~~~~~~~~~~~~~~~~~~
+
+A gate event cut by the check applies at the next boundary, and at full size it changes the row identity of every
+live monitor, so no end-carried value of the new set exists. The cut step publishes from its held finish and, because
+the next step starts in solve phase 85 at the earliest, the rest of its window is free. In it the step forms the
+changed monitors of the new set on the end state and ``u0 + du``, which is the operand vector of its output round.
+Two of them take the scrub slots of that round, and the others take fresh rounds of the same vector after the
+publish. The judgement unit judges them, and a flipped vector is looked up, so the next step starts from a start
+check like any other. The values are in time when the flipped set is known by the cycle after the deadline, because
+cycle 1 of the next step comes two cycles after the deadline at the earliest. The schedule model gives these stages
+for every cut gate event (``boundary fresh`` and ``boundary judged``).
+
+At full size the two fresh rounds and the judgement take 27 cycles after the publish, so they are in time when the
+cut step publishes by cycle 63 of 89. The full-size gate event that is cut at the decision of the first pass
+publishes in cycle 42, and its new set is known in cycle 69, which is in time up to a start offset of 20. A gate
+event cut after a first accepted event (``--step G8,G8`` at full size) publishes in cycle 87, and its values are
+not formed in time. The next step then forms them in its first pass, decides in cycle 52 and cannot fit a retry, so
+a wrong sign among them is cut (CYCLES) and caught by the start check of the step after, counted twice. This
+remains a miss (row LR-4 of the Design Review Record).
+
+Carried monitor drift
+~~~~~~~~~~~~~~~~~~~~~
+
+Where ``n + d > 12`` the monitor change is a sparse row ``C dx + D du`` of one slot with the plain row arithmetic.
+With ``dx`` rounded to 18 bits its error is ``S * 2**-18`` of the monitor's full scale (Solver Lane section, error
+bounds), which for a diode voltage of two unit terms is ``2**-17`` a step, sixteen times the ``2**-21`` that a
+carried value must keep. The change round therefore broadcasts column ``j`` as ``dx[j] * 2**k[j]``, and the words of
+column ``j`` are scaled by ``2**-k[j]``. The generator sets ``k[j]`` to the largest value from 0 to 8 for which the
+largest increment of state ``j`` over one step, over every set and the declared source ranges, times ``2**k[j]``
+stays below ``2**35 - 2**17``, and writes ``k`` into the set header. The operand rounding of the row is then
+``sum of |a[j]| * 2**-(18 + k[j])``, and its bound replaces ``S * 2**-18`` in the drift rule of the Solver Lane
+section, which gives every monitor its refresh interval ``N = floor(2**-21 / e)``. A monitor whose interval is 0 is
+never carried and is formed fresh at every event and step. The scale is a 4-bit select on the ``dx`` path in the
+operand-form stage of each bus, beside the rounded, floor and low forms, and it adds no cycle.
+
+For a diode voltage of two unit terms the error falls from ``2**-17`` to ``2**-25`` a step when both states move
+by less than ``2**-8`` of full scale a step, and to ``2**-20`` when one moves by up to an eighth (``k = 3``), as
+buck_dcm's inductor does. At full size six of the eight monitors are carried into every step and two are scrubbed,
+so a monitor waits up to four steps for its refresh, and its interval must be at least 4. With ``k = 8`` the drift
+over four steps is ``2**-23``, within ``2**-21``.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+A set takes a word in every coefficient memory for every cycle of every round it issues, dense, change, fresh,
+slope and output, and one header word for each of these rounds (the role and shift of the pair's row) and one for
+the identities and refresh intervals of its monitors. The sets are packed one after another, and the sequencer
+forms the base word of a set as its index times its words, so a lane holds ``floor(1024 / words)`` sets, at most
+32. The words and sets of the main shapes are listed in the following table (``lane_capacity --costs``).
+
+=================  ==  =  ==  =====  ======  ====
+Shape              n   m  d   Words  Header  Sets
+=================  ==  =  ==  =====  ======  ====
+buck_dcm           2   1  1   7      3       32
+bridge_rc          2   1  4   10     4       32
+inverter_rl        2   4  4   15     4       32
+n 8, d 4           8   4  4   24     4       32
+n 10, d 4          10  4  4   35     5       29
+n 12, m 2, d 4     12  2  4   34     5       30
+n 8, d 8           8   4  8   38     6       26
+n 12, d 4          12  4  4   39     5       26
+full_size          12  4  8   48     6       21
+twelve_mon         12  4  12  57     7       17
+update             13  4  12  64     7       16
+=================  ==  =  ==  =====  ======  ====
+
+The 27 connections of a three-phase bridge are held by every test network and up to 12 states with two sources
+and four live monitors, or 10 states with four sources and four live monitors. A full-size set holds 21, so a
+three-phase bridge at full size does not fit, and a 13-state set holds 16. Optional rows add their rounds to these
+words.
+
+Rows of the test networks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The event-time target of 99 % within one gate sample needs the curvature of the rollback on buck_dcm, and the
+extended STATE rows on bridge_rc (Solver Lane section, extended STATE rows). The float lane of the Event-time
+accuracy run record, which runs the step algorithm in double precision on the exact rows, gives 75.05 % on
+buck_dcm with a straight-line rollback and finish against 100.00 % with the parabola, 99.74 % against 100.00 % on
+inverter_rl and 99.60 % against 99.60 % on inverter_rl_dt500. bridge_rc gives 85.00 % with either rollback, and its
+misses come from the consistency band of the Solver Lane section, not from the rollback. The generator therefore
+keeps the slope rows on buck_dcm and the extension words of the charging sets on bridge_rc, and leaves both out of
+inverter_rl. The capacity of each network with the rows that it keeps is listed in the following table, in the
+format of the capacity tables below.
+
+=================  ===============  ========  ========  ========  ========  ========  ========
+Network            Rows kept        G         D         GDG       G, r      D, r      GDG, r
+=================  ===============  ========  ========  ========  ========  ========  ========
+buck_dcm           slope rows       3 (84)    2 (119)   2 (96)    1 (141)   1 (176)   1 (153)
+bridge_rc          extension words  3 (79)    1 (130)   2 (97)    1 (145)   1 (194)   1 (162)
+inverter_rl        none             3 (80)    1 (125)   2 (96)    1 (158)   1 (201)   1 (173)
+=================  ===============  ========  ========  ========  ========  ========  ========
+
+With the weight of a known-time rollback formed ahead, buck_dcm keeps three gate events and two diode events with
+its slope rows and loses one mixed event (GDG). These figures are from the schedule model. The event times of the
+lean lane itself are not measured, because its bit-exact model does not exist.
 
 Capacity
 ~~~~~~~~
@@ -669,23 +812,23 @@ states             6   4  12  4   6   35    1 (128)   1 (173)   1 (143)   0 (236
 states             7   4  12  4   7   37    1 (139)   1 (184)   1 (154)   0 (253)   0 (298)   0 (268)
 states             8   4  12  4   8   37    1 (139)   1 (184)   1 (154)   0 (253)   0 (298)   0 (268)
 states             9   4  12  4   9   39    1 (150)   0 (195)   1 (165)   0 (270)   0 (315)   0 (285)
-states             10  4  12  4   10  39    1 (150)   0 (195)   1 (165)   0 (289)   0 (328)   0 (301)
-states             11  4  12  4   11  42    1 (162)   0 (207)   1 (177)   0 (312)   0 (349)   0 (323)
-states             12  4  12  4   12  42    1 (162)   0 (207)   1 (177)   0 (312)   0 (349)   0 (323)
-update             13  4  12  4   13  47    0 (185)   0 (224)   0 (198)   0 (359)   0 (384)   0 (365)
+states             10  4  12  4   10  39    1 (150)   0 (195)   1 (165)   0 (279)   0 (324)   0 (294)
+states             11  4  12  4   11  42    1 (162)   0 (207)   1 (177)   0 (300)   0 (345)   0 (315)
+states             12  4  12  4   12  42    1 (162)   0 (207)   1 (177)   0 (300)   0 (345)   0 (315)
+update             13  4  12  4   13  47    0 (185)   0 (224)   0 (198)   0 (341)   0 (380)   0 (354)
 full, m 1          12  1  12  4   12  41    1 (149)   0 (191)   1 (163)   0 (275)   0 (317)   0 (289)
 full, d 4          12  4  4   4   12  42    1 (159)   0 (195)   1 (171)   0 (297)   0 (333)   0 (309)
 full, d 8          12  4  8   4   12  42    1 (162)   0 (201)   1 (175)   0 (300)   0 (339)   0 (313)
-full, c 1          12  4  12  1   12  42    1 (174)   0 (211)   1 (185)   0 (324)   0 (361)   0 (335)
-full, c 12         12  4  12  12  12  42    0 (215)   0 (249)   0 (224)   0 (357)   0 (397)   0 (369)
+full, c 1          12  4  12  1   12  42    1 (162)   0 (207)   1 (177)   0 (300)   0 (345)   0 (315)
+full, c 12         12  4  12  12  12  42    0 (211)   0 (249)   0 (222)   0 (339)   0 (387)   0 (355)
 n 8, d 8           8   4  8   4   8   36    1 (132)   1 (177)   1 (147)   0 (240)   0 (285)   0 (255)
 n 4, d 4           4   2  4   2   4   27    3 (85)    1 (125)   2 (99)    1 (157)   1 (197)   1 (171)
 buck_dcm           2   1  1   1   2   24    3 (72)    2 (107)   3 (84)    1 (129)   1 (164)   1 (141)
 bridge_rc          2   1  4   4   2   24    3 (75)    1 (127)   2 (93)    1 (138)   1 (190)   1 (156)
 inverter_rl        2   4  4   4   2   26    3 (80)    1 (125)   2 (96)    1 (158)   1 (201)   1 (173)
 inverter_rl_dt500  2   4  4   4   2   26    3 (80)    1 (125)   2 (96)    1 (158)   1 (201)   1 (173)
-full_size          12  4  8   8   12  42    1 (191)   0 (223)   1 (200)   0 (321)   0 (363)   0 (335)
-twelve_monitors    12  4  12  12  12  42    0 (215)   0 (249)   0 (224)   0 (357)   0 (397)   0 (369)
+full_size          12  4  8   8   12  42    1 (187)   0 (223)   1 (198)   0 (315)   0 (357)   0 (329)
+twelve_monitors    12  4  12  12  12  42    0 (211)   0 (249)   0 (222)   0 (339)   0 (387)   0 (355)
 =================  ==  =  ==  ==  ==  ====  ========  ========  ========  ========  ========  ========
 
 The capacity with every optional row (extension words of the ``x`` extended rows, slope rows and a fresh row for
@@ -694,42 +837,43 @@ every live monitor at every event) is listed in the following table.
 =================  ==  =  ==  ==  ==  ====  ========  ========  ========  ========  ========  ========
 Shape              n   m  d   c   x   Idle  G         D         GDG       G, r      D, r      GDG, r
 =================  ==  =  ==  ==  ==  ====  ========  ========  ========  ========  ========  ========
-states             2   4  12  4   2   35    1 (129)   1 (180)   1 (143)   0 (236)   0 (291)   0 (255)
-states             3   4  12  4   3   44    0 (185)   0 (216)   0 (194)   0 (302)   0 (333)   0 (311)
-states             4   4  12  4   4   43    0 (185)   0 (217)   0 (194)   0 (305)   0 (337)   0 (314)
-states             5   4  12  4   5   50    0 (209)   0 (239)   0 (218)   0 (341)   0 (371)   0 (350)
-states             6   4  12  4   6   50    0 (212)   0 (234)   0 (217)   0 (344)   0 (366)   0 (349)
-states             7   4  12  4   7   64    0 (276)   0 (292)   0 (281)   0 (447)   0 (463)   0 (452)
-states             8   4  12  4   8   64    0 (279)   0 (295)   0 (284)   0 (450)   0 (466)   0 (455)
-states             9   4  12  4   9   72    0 (324)   0 (328)   0 (324)   0 (513)   0 (517)   0 (513)
-states             10  4  12  4   10  72    0 (321)   0 (325)   0 (321)   0 (510)   0 (514)   0 (510)
-states             11  4  12  4   11  81    0 (357)   0 (358)   0 (357)   0 (564)   0 (565)   0 (564)
-states             12  4  12  4   12  81    0 (360)   0 (361)   0 (360)   0 (567)   0 (568)   0 (567)
-update             13  4  12  4   13  101   0 (425)   0 (425)   0 (425)   0 (686)   0 (686)   0 (686)
-full, m 1          12  1  12  4   12  70    0 (304)   0 (311)   0 (304)   0 (481)   0 (488)   0 (481)
-full, d 4          12  4  4   4   12  65    0 (296)   0 (296)   0 (296)   0 (455)   0 (455)   0 (455)
-full, d 8          12  4  8   4   12  73    0 (328)   0 (329)   0 (328)   0 (511)   0 (512)   0 (511)
-full, c 1          12  4  12  1   12  81    0 (360)   0 (361)   0 (360)   0 (567)   0 (568)   0 (567)
-full, c 12         12  4  12  12  12  81    0 (360)   0 (361)   0 (360)   0 (567)   0 (568)   0 (567)
-n 8, d 8           8   4  8   4   8   58    0 (255)   0 (271)   0 (260)   0 (408)   0 (424)   0 (413)
-n 4, d 4           4   2  4   2   4   29    2 (119)   1 (151)   1 (128)   1 (194)   0 (226)   1 (203)
-buck_dcm           2   1  1   1   2   25    2 (97)    1 (124)   2 (105)   1 (154)   1 (181)   1 (162)
-bridge_rc          2   1  4   4   2   26    2 (107)   1 (146)   1 (117)   1 (176)   0 (215)   1 (186)
-inverter_rl        2   4  4   4   2   27    2 (115)   1 (151)   1 (125)   1 (193)   0 (229)   1 (203)
-inverter_rl_dt500  2   4  4   4   2   27    2 (115)   1 (151)   1 (125)   1 (193)   0 (229)   1 (203)
-full_size          12  4  8   8   12  73    0 (328)   0 (329)   0 (328)   0 (511)   0 (512)   0 (511)
-twelve_monitors    12  4  12  12  12  81    0 (360)   0 (361)   0 (360)   0 (567)   0 (568)   0 (567)
+states             2   4  12  4   2   35    1 (124)   1 (178)   1 (142)   0 (234)   0 (286)   0 (252)
+states             3   4  12  4   3   40    1 (183)   0 (206)   1 (189)   0 (303)   0 (326)   0 (309)
+states             4   4  12  4   4   40    0 (186)   0 (210)   0 (192)   0 (309)   0 (333)   0 (315)
+states             5   4  12  4   5   47    0 (214)   0 (231)   0 (218)   0 (349)   0 (366)   0 (353)
+states             6   4  12  4   6   47    0 (217)   0 (234)   0 (221)   0 (352)   0 (369)   0 (356)
+states             7   4  12  4   7   64    0 (274)   0 (288)   0 (278)   0 (445)   0 (459)   0 (449)
+states             8   4  12  4   8   64    0 (277)   0 (291)   0 (281)   0 (448)   0 (462)   0 (452)
+states             9   4  12  4   9   72    0 (312)   0 (316)   0 (312)   0 (501)   0 (505)   0 (501)
+states             10  4  12  4   10  72    0 (309)   0 (319)   0 (312)   0 (498)   0 (508)   0 (501)
+states             11  4  12  4   11  81    0 (345)   0 (346)   0 (345)   0 (552)   0 (553)   0 (552)
+states             12  4  12  4   12  81    0 (348)   0 (349)   0 (348)   0 (555)   0 (556)   0 (555)
+update             13  4  12  4   13  101   0 (416)   0 (416)   0 (416)   0 (677)   0 (677)   0 (677)
+full, m 1          12  1  12  4   12  70    0 (292)   0 (311)   0 (298)   0 (469)   0 (488)   0 (475)
+full, d 4          12  4  4   4   12  65    0 (284)   0 (284)   0 (284)   0 (443)   0 (443)   0 (443)
+full, d 8          12  4  8   4   12  73    0 (316)   0 (317)   0 (316)   0 (499)   0 (500)   0 (499)
+full, c 1          12  4  12  1   12  81    0 (348)   0 (349)   0 (348)   0 (555)   0 (556)   0 (555)
+full, c 12         12  4  12  12  12  81    0 (348)   0 (349)   0 (348)   0 (555)   0 (556)   0 (555)
+n 8, d 8           8   4  8   4   8   58    0 (253)   0 (267)   0 (257)   0 (406)   0 (420)   0 (410)
+n 4, d 4           4   2  4   2   4   29    2 (110)   1 (146)   1 (121)   1 (185)   0 (221)   1 (196)
+buck_dcm           2   1  1   1   2   25    3 (85)    2 (120)   2 (97)    1 (142)   1 (177)   1 (154)
+bridge_rc          2   1  4   4   2   26    2 (98)    1 (142)   2 (111)   1 (167)   0 (211)   1 (180)
+inverter_rl        2   4  4   4   2   27    2 (116)   1 (148)   1 (124)   1 (194)   0 (226)   1 (202)
+inverter_rl_dt500  2   4  4   4   2   27    2 (116)   1 (148)   1 (124)   1 (194)   0 (226)   1 (202)
+full_size          12  4  8   8   12  73    0 (316)   0 (317)   0 (316)   0 (499)   0 (500)   0 (499)
+twelve_monitors    12  4  12  12  12  81    0 (348)   0 (349)   0 (348)   0 (555)   0 (556)   0 (555)
 =================  ==  =  ==  ==  ==  ====  ========  ========  ========  ========  ========  ========
 
 Without the optional rows the test networks resolve three gate events each, two diode events on buck_dcm and one on
 bridge_rc and inverter_rl, and two or three of the mixed events. With one retry per event every test network
 resolves one event. At full size the lane resolves one gate event (full_size) and no diode event, and
 twelve_monitors, with twelve fresh rows at its gate event, resolves none. At 13 states no event fits. The optional
-rows lower the capacity of nearly every shape, by one gate event on each test network, and make a 13-state step
-without events miss its window (101 cycles), so the generator must leave them out of every set whose capacity they
-lower, and the accuracy that they buy on bridge_rc (Lane Alternatives section, extended state rows) is then lost.
+rows lower the capacity of most shapes, by one gate event on bridge_rc and inverter_rl and one mixed event on
+buck_dcm, and make a 13-state step without events miss its window (101 cycles). The generator therefore keeps only
+the rows that the event-time target needs (Rows of the test networks above).
 
-The aims of the Grassbird HIL Architecture are met as listed in the following table.
+The aims of the Grassbird HIL Architecture are met as listed in the following table. A step of 88 cycles is one
+whose window pulse re-centres the counter.
 
 =====================================  ===================================================  ========
 Aim                                    Figure                                               State
@@ -738,10 +882,10 @@ Three events of the specification      three gate events on the test networks an
 per step, each with its retries        mixed on buck_dcm, none with a retry per event
 Three events of any kind on the test   three gate events on each, diode events 2 on         missed
 networks                               buck_dcm, 1 on bridge_rc and inverter_rl
-One gate event every step at full      full_size at the earliest start (89 of 89 cycles),   missed
-size                                   none from a start offset of 1, none on
-                                       twelve_monitors (97 cycles)
-A diode event at full size where the   none, 103 cycles with eight fresh rows, 91 with      missed
+One gate event every step at full      full_size in 87 cycles, so up to a start offset of   missed
+size                                   2 (1 in a step of 88), none on twelve_monitors
+                                       (95 cycles)
+A diode event at full size where the   none, 101 cycles with eight fresh rows, 91 with      missed
 chain can be shortened                 every monitor carried
 =====================================  ===================================================  ========
 
@@ -767,49 +911,72 @@ dense          1        36     45    53
 decision       0        40     40    40
 fresh 1        1        46     53    63
 change         1        54     61    72
-fresh 2        1        62     69    79
-judge          1        69     79    82
-finish         1        70     70    76
-end carry      1        71     71    77
-output         1        73     80    89
-scrub          1        73     80    91
-test           1        81     81    87
-decision       1        87     87    87
-publish        1        89     89    89
+finish         1        62     62    68
+fresh 2        1        63     70    80
+judge          1        69     80    83
+output         1        71     78    87
+scrub          1        71     78    89
+test           1        79     79    85
+end carry      1        80     80    86
+decision       1        85     85    85
+publish        1        87     87    87
 =============  =======  =====  ====  ======
 
-The array issues in 76 of the 81 cycles up to the last test. The first pass takes 18 cycles (dense and change
+The array issues in 75 of the 79 cycles up to the last test. The first pass takes 18 cycles (dense and change
 rounds), the held finish of the first segment 9, the event 36 (rollback 2, dense 10, two fresh rounds 16, change
-8), the new segment's finish 9, and the tests and end carries 4. The array work is therefore the limit of a
-full-size gate event, and its two fresh rounds are the largest part that the set decides. The test of the first
-pass waits for the output round of the held finish (cycles 26 to 33), and the decision of the gate pass waits for
-the change round and the last fresh round. A start offset of one cycle leaves the step one cycle short. The
-estimate of 73 cycles for this event in the Grassbird HIL Architecture leaves out the held finish of the first
-segment and the latencies between the rounds, the decision and the outputs.
+8), the new segment's finish 9, and the tests and end carries 3 up to the last test. The array work is therefore
+the limit of a full-size gate event, and its two fresh rounds are the largest part that the set decides. The test
+of the first pass waits for the output round of the held finish (cycles 26 to 33). The finish of the gate segment
+takes the cycle after the change round, so its output round follows the last fresh round at once, and the decision
+(cycle 85) and the publish (87) are two cycles apart. A start offset of three cycles, or two in a step of 88,
+leaves the step one cycle short. The estimate of 73 cycles for this event in the Grassbird HIL Architecture leaves
+out the held finish of the first segment and the latencies between the rounds, the decision and the outputs.
 
 A full-size diode event cannot start its rollback before its division ends, 10 cycles after the judgement of the
 first pass (cycle 45 against 24 for the gate event), and the cycles in which a gate event runs its speculated pass
-stay idle. The step then publishes in cycle 103 with eight changed monitors, and in cycle 91
-when every monitor keeps its row identity and is carried, which is the most that forming the successor's fresh
-values ahead could save. Every diode event of the test networks pays the same chain of row latency, judgement,
-division and local latency, 27 cycles on buck_dcm, which allows two diode events there. The tie test of a pair on
-bridge_rc and the fresh rows of four changed monitors on inverter_rl add to it, which allows one.
+stay idle. The step then publishes in cycle 101 with eight changed monitors, and in cycle 91 when every monitor
+keeps its row identity and is carried. Every diode event of the test networks pays the same chain of row latency,
+judgement, division and local latency, 27 cycles on buck_dcm, which allows two diode events there. The tie test of
+a pair on bridge_rc and the fresh rows of four changed monitors on inverter_rl add to it, which allows one.
 
-The effect of shorter stages is listed in the following table. The divider of 5 cycles (radix 16) and the row
-path of 7 cycles (memory output straight into the operand register) are the estimates of attempt 2 in the Lane
-Alternatives section at the 90 MHz solve clock, and neither was synthesized, so they are not the model's costs.
-The columns give the diode events of the capacity table, the largest start offset at which the full_size gate
-event fits, and the publish cycle of a full-size diode event without a deadline, with eight changed monitors and
-with none.
+The shortenings of the chain that were tried are listed below with what each gains. Two are taken into the note and
+the model, and the others are kept out.
+
+1. *Finish ahead of the last fresh round* (taken). The round program gives the finish the first cycle after
+   ``dx``. The full-size gate event needs 87 cycles instead of 89 and fits up to a start offset of 2 instead of 0,
+   and the full-size diode event needs 101 instead of 103. It adds no unit and no stage.
+2. *Weight of a known-time rollback formed ahead* (taken). With slope rows buck_dcm keeps its third gate event,
+   and every curved gate rollback or finish starts ``weight_latency`` cycles earlier. It adds two 17-bit registers.
+3. *Fresh rows of two slots where the generator's bound allows* (``--fresh-slots 2``). A fresh row without its
+   extension word keeps the full operand and an 18-bit coefficient, so its error is about ``t * 2**-(11 + sh)``,
+   which meets ``2**-21`` only when ``sh >= 10 + log2(t)``, that is for rows whose scaled coefficients are all
+   below about ``2**-7``. Six rows then share a round. The full-size gate event gains nothing, because its eight
+   changed monitors still take two rounds, twelve_monitors gains its gate event (87 cycles), and no diode event
+   is gained. The generator does not yet report which rows meet the bound, so the option is not the default.
+4. *Fresh values of a speculated successor formed ahead*. The successor's fresh rows can be formed on the
+   segment's start operands ahead of the rollback, but their values at the event then need the successor's change
+   rows on the old ``dx``, a further change round of 8 cycles at full size, and a carry. With every monitor
+   carried the full-size gate event needs 78 cycles and the diode event 91, which is the most that forming them
+   ahead could save (9 and 10 cycles). Because the array is the limit, the extra change round and carry take back
+   9 of the 9 cycles of the gate event, and the diode event stays above 89 in every case, so it is not taken.
+5. *Shorter divider and row path*. The divider of 5 cycles (radix 16) and the row path of 7 cycles (memory output
+   straight into the operand register) are the estimates of attempt 2 in the Lane Alternatives section at the
+   90 MHz solve clock. Neither was synthesized at the 120 MHz unit target, so they are not the model's costs.
+
+The effect of shorter stages and of the shortenings is listed in the following table. The columns give the diode
+events of the capacity table, the largest start offset at which the full_size gate event fits, and the publish
+cycle of a full-size diode event without a deadline, with eight changed monitors and with none.
 
 ==========================  ========  =========  ===========  ============  =============  ============
 Costs                       buck_dcm  bridge_rc  inverter_rl  full_size G,  full_size D,   full_size D,
                             D         D          D            offset        c = 8          c = 0
 ==========================  ========  =========  ===========  ============  =============  ============
-present lane                2         1          1            0             103            91
-divide 5                    2         2          2            0             99             87
-row latency 7               2         2          2            2             100            87
-divide 5, row latency 7     2         2          2            2             96             83
+present lane                2         1          1            2             101            91
+divide 5                    2         2          2            2             97             87
+row latency 7               2         2          2            4             98             87
+divide 5, row latency 7     2         2          2            4             94             83
+no finish gap               2         1          1            0             103            91
+fresh rows of two slots     2         1          1            2             101            91
 ==========================  ========  =========  ===========  ============  =============  ============
 
 Even with both estimates the test networks miss their third diode event and a full-size diode event fits only when
@@ -819,37 +986,54 @@ Area
 ~~~~
 
 The blocks of the lean lane are to be synthesized alone before its RTL is written, and the figures go into the
-following table. None has been synthesized yet, so the table holds no figure.
+following table. None has been synthesized yet. The rows marked *est.* are the additions that the fixes of the
+design review bring, estimated from their widths (a 2-input adder of ``b`` bits as ``b`` LUT4s of carry chain, a
+register bit as one flip-flop) and not synthesized. The other rows hold no figure.
 
-===============================================  =====  ==========  ==========  =====  ======
-Block                                            Count  COMB each   COMB        EBR    MULT18
-===============================================  =====  ==========  ==========  =====  ======
-Pair accumulator with operand selects            12     --          --          --     --
-Row shifter                                      2      --          --          --     --
-Judgement unit                                   1      --          --          --     --
-Divider                                          1      --          --          --     --
-Buses                                            2      --          --          --     --
-Sequencer core                                   1      --          --          --     --
-Register port                                    1      --          --          --     --
-Record buffer                                    1      --          --          --     --
-Rest                                             --     --          --          --     --
-Total                                                               --          27     24
-Budget                                                              7,000       27     24
-===============================================  =====  ==========  ==========  =====  ======
+===============================================  =====  ==========  ==========  =========  =====  ======
+Block                                            Count  COMB each   COMB        FF         EBR    MULT18
+===============================================  =====  ==========  ==========  =========  =====  ======
+Pair accumulator with operand selects            12     --          --          --         --     --
+Pair sum register, 41 bits                       12     0           0 est.      492 est.   --     --
+Row shifter                                      2      --          --          --         --     --
+Judgement unit                                   1      --          --          --         --     --
+Divider                                          1      --          --          --         --     --
+Buses                                            2      --          --          --         --     --
+Scale of ``dx`` on a bus, 36 bits                2      110         220 est.    64 est.    --     --
+Weight registers of known-time rollbacks         1      20          20 est.     34 est.    --     --
+Source request hold counter                      1      15          15 est.     7 est.     --     --
+Sequencer core                                   1      --          --          --         --     --
+Register port                                    1      --          --          --         --     --
+Record buffer                                    1      --          --          --         --     --
+Rest                                             --     --          --          --         --     --
+Total at 12 states                                                  --          --         27     24
+Adder tree of row 12, 13 states only             1      460         460 est.    514 est.   --     --
+Budget                                                              7,000       --         27     24
+===============================================  =====  ==========  ==========  =========  =====  ======
 
 The multipliers and the 24 coefficient memories are DSP and EBR primitives, and the topology table (2 EBRs) and the
 state snapshots (1) keep their own memories. The second bank of row registers and the two output registers of the
-held finish are flip-flops (about 1,150 a lane), and the operand selects grow by the bank select.
+held finish are flip-flops (about 1,150 a lane), and the operand selects grow by the bank select. The sum register
+takes the output of the pair's adder, which the accumulator takes already, so the read port selects among the sum
+registers instead of the accumulators and grows by nothing. The adder tree has eleven adders of 41 to 45 bits in
+four registered stages, one adder deep each, like the fresh combine, so it is held to the 120 MHz unit target in
+the same way. The fixes of the design review add about 255 COMB and 600 flip-flops at 12 states and about 460
+COMB and 510 flip-flops more at 13 states, against the lane's 7,000 and the update's 7,700.
 
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The schedule model, its runner and its tests were run (``tests/test_lane_schedule.py``, which checks a step worked
-by hand, the stage costs, the layout, capacity and shorter-stage tables and the schedule above against the runner,
-each check seen to fail on a changed cost or a changed cell, and the deadline sweep). The bit-exact model, the RTL,
-synthesis and timing of the lean lane do not exist, so every cost is a design value taken from the present lane,
-and the area table is empty. The model takes records as known at the step start, does not model record overflow,
-shoot-through records or invalid vectors, and counts a consumed event like an accepted one. It takes the changed
-monitors of an event into the earliest fresh slots, the start check from an idle step of the same shape, and the
-source engine as answering in the cycle after the request. Its list scheduling gives the array to the group that is
-ready first and does not search for a better order, so a shorter stage can occasionally give a later publish.
+The schedule model, its runner and its tests were run (``tests/test_lane_schedule.py`` and
+``tests/test_lane_schedule_lean_review.py``, which check steps worked by hand, the stage costs, the layout,
+capacity, network-row, store and shorter-stage tables and the schedule above against the runner, each check seen
+to fail on a changed cost or a changed cell, the sum-register rule, the restarted division, the boundary values
+and the deadline sweep, also with ``--window 88``). The bit-exact model, the RTL, synthesis and timing of the lean
+lane do not exist, so every cost is a design value taken from the present lane, the area table holds estimates
+only, and the drift bound of the scaled ``dx`` is arithmetic that no long run has checked. The model takes records
+as known at the step start, does not model record overflow, shoot-through records or invalid vectors, and counts a
+consumed event like an accepted one. It takes the changed monitors of an event into the earliest fresh slots, the
+start check from an idle step of the same shape, and the source engine as answering in the cycle after the request,
+so the source request hold was not run against the engine. It holds every round to the sum-register rule against
+the rounds scheduled before it, and does not model the extension round's words, which the read port takes with the
+state rows. Its list scheduling gives the array to the group that is ready first and searches only the order of
+the fresh rounds and the place of the finish, so a shorter stage can occasionally give a later publish.
