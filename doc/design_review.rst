@@ -221,7 +221,9 @@ The findings are listed in the following table.
        estimate. Three events per step stay the requirement, recorded as missed with the arithmetic.
      - Capacity table of the lean lane's schedule model in the Lane Microarchitecture section; full_size and
        twelve_monitors runs with their events per step by kind.
-     - open: lean lane not built
+     - open: lean lane not built. The schedule model (a1fca7d) gives the full-size gate event in 87 cycles (to a start
+       offset of 2), a full-size diode event in 101 and twelve_monitors' gate event in 95, recorded as missed in the
+       design note
    * - DR-18
      - At the sparse-row revision's stage estimates the pair accumulators, row shifters, rollback adders,
        divider, buses, sequencer and register port come to 10,532 LUT4s, and six lanes with the other units to
@@ -250,7 +252,8 @@ The findings are listed in the following table.
      - A listed vector that was not taken applies at the next boundary, and the next step's start check settles
        its diodes, counted. Only an unlisted vector or the retry limit latches the fault.
      - A directed lane test of that edge pattern at full size; the top-level case of a cut step.
-     - open: lean lane not built
+     - open: lean lane not built. The cut step forms the boundary set's changed monitors for the start check when its
+       publish leaves room (schedule model a1fca7d), and a later cut stays the miss of LR-4
    * - DR-21
      - 24 coefficient memories, two for the topology table, one for snapshots and one for hints and row
        identities come to 28 EBRs against 27, and the field update adds two a lane.
@@ -258,7 +261,8 @@ The findings are listed in the following table.
      - Row identities, refresh intervals and shifts sit in set header words of the coefficient memories, and the
        hints are per-transistor masks in registers.
      - The lane's EBR count out of context and in the packed image.
-     - open: lean lane not built
+     - open: lean lane not built. The header words are counted in the store of the design note (810dd25), six a full-
+       size set
    * - SR-7
      - The expected three gate events and two diode events at full size do not fit the two-column broadcast.
        At n = 12, m = 4 and d = 12 a diode event with no changed monitor issues rollback 3, dense 10, change 8,
@@ -408,12 +412,16 @@ The findings are listed in the following table.
        likewise overwrites ten of its twelve dx sums (read 50 to 55). A pair has one accumulator and no register
        for a finished sum, and the schedule model frees the pair one cycle after its last issue.
      - high
-     - Every pair gets a sum register that the last column of a round loads (about 12 x 54 flip-flops, in the
-       unit and area tables), or the model holds an accumulator until its row is read and the capacity table is
-       recomputed.
+     - Every pair gets a 41-bit sum register that its adder writes with the last column of a round, so the accumulator
+       is free for the next group at once and the register holds the row until the read port takes it (492 flip-flops
+       and no COMB, estimated in the note's Area table). A later round on the same pair must not load the register
+       before that read, which the schedule model holds every round to. It delays one fresh round of the bridge_rc pair
+       event by a cycle and moves no other checked schedule.
      - tests/test_lane_schedule_lean_review.py, test_round_sums_are_read_before_the_next_group_accumulates
        (strict xfail on the full-size gate step, the buck_dcm and n 8 idle steps pass)
-     - open
+     - fixed in the design note (810dd25) and the schedule model (a1fca7d);
+       test_round_sums_are_read_before_the_sum_registers_reload passes on five steps and fails on a synthetic reload.
+       The case of this row stays a strict xfail, because it checks a pair without a sum register
    * - LR-2
      - The divider starts on the lowest crossing monitor when the judgement flags it, and in a segment after an
        event that monitor can cross after the step end. On the inverter_rl shape (n 2, m 4, 4 live) with a gate
@@ -422,24 +430,30 @@ The findings are listed in the following table.
        division starts after the decision, so tau is usable in 52, not 49. The check counted 49 and let the event
        in at 78 of 78 cycles, and the step publishes in 81.
      - high
-     - The check at the decision counts a division started at the decision whenever the divided monitor is not
-       the single winner of the test, or the divider starts only on a monitor that the test places before the
-       known time.
+     - The decision shows whether the divided monitor crosses before the known time. When it does not, the lowest
+       monitor before it is divided from the decision, and the check at the decision counts that division (event kind R
+       of the schedule model). On the inverter_rl shape G4,R4 fits at a start offset of 8 with 81 of 81 cycles and is
+       cut at 11, publishing in cycle 44 of 78.
      - tests/test_lane_schedule_lean_review.py, test_diode_event_after_a_quotient_of_the_wrong_monitor (strict
        xfail at offset 11, offset 8 passes at 81 of 81)
-     - open
+     - fixed in the design note (810dd25) and the schedule model (a1fca7d); test_restarted_division_is_counted passes
+       and publishes late with --no-budget-check, and the sweep has a restarted script. The case of this row stays a
+       strict xfail, because it holds the restarted schedule against the check of a step whose divided monitor wins,
+       which only three spare cycles would pass
    * - LR-3
      - A step that starts in solve phase 85 sees its window pulse in cycle 6. A pulse in phase 0 is accepted and
        re-centres the counter to phase 2 in the next cycle (I/O Timing section, Step deadline), so phase 83 is
        cycle 88, while the check counts 89 cycles from the start. The full-size gate event that fits in 89 of 89
        then publishes in phase 84, misses the snapshot, counts OUTPUT_LATE and leaves the previous DAC word.
      - medium
-     - The deadline is taken from the solve phase after the pulse, or the window is 88 cycles. With 88 the
-       full-size gate event and one gate event at 3 and 4 states are lost (``lane_capacity --table --window
-       88``), and the capacity and aims tables change.
+     - The sequencer takes its deadline, solve phase 83, from the phase counter, so a step whose pulse re-centres the
+       counter early has 88 cycles, a nominal one 89 and a late one 90. Every check is made after the pulse, which
+       arrives in cycle 6 to 8. The finish of the gate segment now issues ahead of the last fresh round, so the full-
+       size gate event needs 87 cycles and fits a step of 88 up to a start offset of 1.
      - tests/test_lane_schedule_lean_review.py, test_full_size_step_after_an_early_window_pulse (strict xfail on
        the gate step, the idle step passes)
-     - open
+     - fixed in the design note (810dd25) and the schedule model (a1fca7d); the case passes unchanged and its marker is
+       removed, and the sweep with --window 88 has no late step in 70,200
    * - LR-4
      - A cut gate event applied at the next boundary (a leg's upper gate falling in sample 20 and its lower gate
        rising in sample 95 at full size) changes the row identity of all eight live monitors. Their end-carried
@@ -448,12 +462,17 @@ The findings are listed in the following table.
        retry does not fit, and the step is cut (CYCLES) in cycle 71 and finished in the unsettled set. Without a
        wrong sign the first pass alone publishes in 54, not 42, so no gate event of that step fits.
      - medium
-     - The note states how the values of the changed monitors reach the start check after a boundary
-       application, for example in fresh rounds of the cut step counted by its check, and the capacity table
-       takes that first pass.
+     - The cut step forms the changed monitors of the boundary set after its publish, on the scrub slots of its output
+       round and in fresh rounds of the same operand vector, judges them and looks up a flip, so the next step starts
+       from a start check. At full size this is in time when the cut step publishes by cycle 63, for example the gate
+       event cut at the first decision up to a start offset of 20. No fix is taken for a later cut (a gate event cut
+       after an accepted one publishes in 87). Its first pass then forms the values and decides in cycle 52, and a wrong
+       sign is cut and caught by the step after, counted twice.
      - tests/test_lane_schedule_lean_review.py, test_start_check_settles_a_gate_event_applied_at_the_boundary
        (strict xfail at full size, buck_dcm and inverter_rl pass)
-     - open
+     - partly fixed in the design note (810dd25) and the schedule model (a1fca7d);
+       test_cut_gate_event_values_reach_the_next_start_check passes, one of its cases out of time. The case of this row,
+       with the values formed in the first pass, stays a strict xfail and is listed as a miss
    * - LR-5
      - Where n + d > 12 the monitor change is the sparse row ``C dx + D du`` of one slot, so it takes the plain
        row arithmetic with dx rounded to 18 bits, unlike du, which is scaled by 2^8. Its bound is S x 2^-18 of
@@ -463,12 +482,16 @@ The findings are listed in the following table.
        by 2^-15 between refreshes. For a diode voltage of 500 V full scale moving 45 mV/us, the bridge's rate,
        that is 15 mV or about 340 ns.
      - high
-     - The change round broadcasts dx scaled as du is, with a per-column scale that the generator bounds by the
-       largest increment of a step, or the change rows take the fresh arithmetic. The note bounds the carried
-       drift between refreshes.
+     - The change round broadcasts column j of dx times 2**k[j], with k[j] from 0 to 8 set by the generator from the
+       largest increment of the state over a step, and the words scaled to match. The error is the sum of ``|a[j]| *
+       2**-(18 + k[j])``, 2**-25 a step for two unit terms at k = 8, so a monitor that waits four steps for its scrub
+       drifts by 2**-23. The note gives the bound and the refresh interval it sets. The scale adds about 220 COMB and 64
+       flip-flops (estimate) and no cycle.
      - tests/test_lane_schedule_lean_review.py, test_carried_monitor_change_within_two_to_the_minus_21 (strict
        xfail on the rounded dx, the scaled dx passes); the refresh check of DR-16 in the lean bit-exact model
-     - open
+     - fixed in the design note by arithmetic (810dd25); the rounded case stays a strict xfail as the counterexample,
+       because the lane no longer uses that arithmetic. The generator does not write k yet, and the refresh check of
+       DR-16 in a lean bit-exact model does not exist
    * - LR-6
      - The capacity of the test networks leaves out the slope rows, so every rollback and finish is the
        straight line ``x + round16(f dx)``. The Solver Lane section records that this line moved buck_dcm's
@@ -477,12 +500,15 @@ The findings are listed in the following table.
        for three) and one diode event, and bridge_rc and inverter_rl two gate events. The note names only the
        accuracy of bridge_rc's extension words as lost.
      - high
-     - The note gives the event-time figure of each test network with the rows it leaves out, and either keeps
-       the slope rows where the 99 % target needs them, with the capacity that follows, or records which of the
-       two requirements is missed.
+     - The note gives the float lane's event-time share with a straight-line and a parabolic rollback (buck_dcm 75.05 %
+       against 100.00 %, inverter_rl 99.74 % against 100.00 %, inverter_rl_dt500 99.60 % both, bridge_rc 85.00 % both
+       from its consistency band). The generator keeps the slope rows on buck_dcm, the extension words on bridge_rc and
+       neither on inverter_rl. The weight of a known-time rollback or finish is formed ahead, so buck_dcm with its slope
+       rows resolves three gate and two diode events and loses one mixed event.
      - tests/test_lane_schedule_lean_review.py, test_three_gate_events_on_buck_dcm (strict xfail with
        ``--slope-rows``, passes without); event-time run of the lean bit-exact model on buck_dcm
-     - open
+     - fixed in the design note (810dd25) and the schedule model (a1fca7d); the case passes unchanged and its marker is
+       removed. The lean lane's own event times are not measured, as its bit-exact model does not exist
    * - LR-7
      - A full-size set (n 12, m 4, 8 live) takes 42 words in every coefficient memory (dense 10, change 8, two
        fresh rounds 16, output 8) before its header words. In the 32-word batches of the Solver Lane section
@@ -490,11 +516,15 @@ The findings are listed in the following table.
        section stores. twelve_monitors takes 50 words (20 sets packed) and a 13-state set 57 (17). The note does
        not derive the sets the store holds.
      - medium
-     - The note gives the lean lane's store layout and the sets held per shape, header words included, and the
-       largest network that fits.
+     - The note derives the store. A set takes a word a round cycle and one header word a round and one for its
+       identities, and sets are packed. full_size takes 48 words (21 sets), twelve_monitors 57 (17) and a 13-state set
+       64 (16). 27 sets fit up to 12 states with two sources and four live monitors, or 10 states with four. No fix is
+       taken, because every row of the set is issued from its own words, so a three-phase bridge at full size does not
+       fit and is recorded as missed.
      - tests/test_lane_schedule_lean_review.py, test_store_holds_a_three_phase_bridge (strict xfail at full size,
        inverter_rl passes)
-     - open
+     - open: derived in the design note (810dd25), test_sets_held_with_header_words passes; the full-size case stays a
+       strict xfail, the store holds 21 of 27 sets
    * - LR-8
      - At 13 states the thirteenth state row has no pair, and in the dense round's twelfth cycle every pair
        multiplies the columns it held by its words of row 12. The eleven partial sums lie in pair accumulators
@@ -502,10 +532,13 @@ The findings are listed in the following table.
        adder across the pairs, with its own latency. Neither is in the note's unit or area table, and the model
        reads thirteen rows through the shifters as if each had a pair.
      - medium
-     - The note names the unit that sums row 12, adds it to the area table and gives its latency to the model,
-       which moves the 13-state figures (idle step 47).
+     - The sum registers of LR-1 hold rows 0 to 11, so the accumulators take the partial sums of row 12 in the extra
+       cycle, and an adder tree of eleven adders in four registered stages sums them (about 460 COMB and 514 flip-flops,
+       13 states only, estimate in the Area table). The model sends row 12 through the tree (tree_stages 4). dx is
+       complete in the same cycle as before, so the 13-state figures do not move (idle step 47 cycles).
      - The 13-state dense round of the schedule model; the lane's out-of-context area at 13 states.
-     - open
+     - fixed in the design note (810dd25) and the schedule model (a1fca7d); the lane's out-of-context area at 13 states
+       does not exist
    * - LR-9
      - The lean note starts a step when the previous one publishes and does not carry the hold of SR-16. A
        full-size step without events publishes in its cycle 42 (solve phase 36) and asks for the next sources at
@@ -513,8 +546,10 @@ The findings are listed in the following table.
        request (I/O Timing section, Source generators), so a lane served last is answered about 48 cycles late,
        which counts SOURCE_LATE on a healthy lane in every quiet step.
      - low
-     - The note keeps the rule of SR-16, a source request held until 86 cycles after the one before, and states
-       that a step then starts in solve phase 85 at the earliest.
+     - The lane asks for the next sources in its publish cycle, but not before solve phase 84 and not before 86 cycles
+       after its previous request, so every answer comes within 5 cycles and a step starts in phase 85 at the earliest
+       (a 7-bit counter, estimate in the Area table).
      - None yet, the source engine testbench with back-to-back requests. The schedule model answers in the cycle
        after the request and cannot show it.
-     - open
+     - fixed in the design note (810dd25); not run against the source engine, whose testbench with back-to-back requests
+       does not exist, and the schedule model answers in the cycle after the request
