@@ -857,6 +857,7 @@ struct LeanSchedule::Run {
     int pending_latency = 0;
     std::map<int, int> tests;
     int rate = 2;
+    bool sum_rule = true;
     struct Hold {
         int pair, read, group;
     };
@@ -869,6 +870,7 @@ struct LeanSchedule::Run {
     int take_round(int ready, int length, int group, int first_pair, int count, int load = 4)
     {
         int bound = ready;
+        if (!sum_rule) return take(bound, length, group);
         for (const Hold& hold : holds)
             if (hold.pair >= first_pair && hold.pair < first_pair + count)
                 bound = std::max(bound, hold.read - load - (length - 1));
@@ -1452,6 +1454,7 @@ StepTiming LeanSchedule::run(const StepScript& script) const
     const int lead = costs_.operand_lead;
     Run run;
     run.rate = costs_.shifters;
+    run.sum_rule = costs_.sum_register_rule;
     run.timing.deadline = costs_.window - script.start_offset;
     run.token = std::max(1, costs_.token - script.start_offset);
     const int deadline = run.timing.deadline;

@@ -237,6 +237,7 @@ struct LeanCosts {
     bool hold_finish = true;
     bool weight_ahead = true;
     bool finish_gap = true;
+    bool sum_register_rule = true;
     bool start_judgement = true;
     bool budget_check = true;
 };

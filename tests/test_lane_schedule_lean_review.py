@@ -423,3 +423,9 @@ def test_sets_held_with_header_words(shape, words, sets):
     found = costs(shape)
     assert (found["set_words"], found["sets_held"]) == (words, sets)
     assert found["set_words"] == set_words(shape) + found["header_words"]
+
+
+# Without the rule the bridge pair's first fresh round loads its pairs before the dense round's rows are read.
+def test_sum_register_check_fails_without_the_rule():
+    stages, _ = step("P4", (2, 1, 4), "--window", 1000, "--no-sum-register-rule")
+    assert reloaded_sums(stages, (2, 1, 4))

@@ -411,9 +411,10 @@ The adder of a pair writes the accumulator and, in the last column of a round, t
 accumulator is free for the next group at once and the sum register holds the row until the read port takes it.
 Without the sum register a finish or a rollback issued one cycle after a round would overwrite sums that the read
 port has not taken (six of the eight change sums of the full-size gate step). A later round on the same pair
-must not load the sum register before that read. The schedule model holds every round to this rule, which
-delays the first fresh round of the bridge_rc pair event by one cycle and leaves every other checked schedule
-unchanged.
+must not load the sum register before that read. The schedule model holds every round to this rule
+(``--no-sum-register-rule`` drops it). The rule delays the first fresh round of the bridge_rc pair event by one
+cycle and leaves the capacity table without optional rows unchanged. With every optional row it moves the cycles
+of some three-event steps by up to 10 either way and no event count.
 
 At 13 states the thirteenth state row has no pair. In the extra cycle of the dense round every pair multiplies the
 two operands it held by its words of row 12, and because the state rows are already in the sum registers by
