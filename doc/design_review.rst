@@ -462,11 +462,11 @@ The findings are listed in the following table.
        retry does not fit, and the step is cut (CYCLES) in cycle 71 and finished in the unsettled set. Without a
        wrong sign the first pass alone publishes in 54, not 42, so no gate event of that step fits.
      - medium
-     - The cut step forms the changed monitors of the boundary set after its publish, on the scrub slots of its output
+     - The cut step forms the changed monitors of the boundary set after its output round, on the scrub slots of that
        round and in fresh rounds of the same operand vector, judges them and looks up a flip, so the next step starts
        from a start check. At full size this is in time when the cut step publishes by cycle 63, for example the gate
-       event cut at the first decision up to a start offset of 20. No fix is taken for a later cut (a gate event cut
-       after an accepted one publishes in 87). Its first pass then forms the values and decides in cycle 52, and a wrong
+       event cut at the first decision up to a start offset of 21. No fix is taken for a later cut (a gate event cut
+       after an accepted one publishes in 87). Its first pass then forms the values and decides in cycle 50, and a wrong
        sign is cut and caught by the step after, counted twice.
      - tests/test_lane_schedule_lean_review.py, test_start_check_settles_a_gate_event_applied_at_the_boundary
        (strict xfail at full size, buck_dcm and inverter_rl pass)

@@ -1098,16 +1098,17 @@ LeanPass LeanSchedule::schedule_pass(Run& run, const LeanEntry& entry, int segme
     // registers have freed, in four registered stages, and then takes a shifter slot like a row of the port.
     for (int i = 0; i < n; ++i) {
         int combine = i < extended ? costs_.fresh_combine : 0;
+        const int tree = state_last + accumulated + costs_.tree_stages - 1;
         if (i >= rows.slots)
-            dx[i] = run.shift(state_last + accumulated + costs_.tree_stages - 1, costs_.shifters, state_group) + out +
-                    combine;
+            dx[i] = run.shift(tree, costs_.shifters, state_group) + out + combine;
         else
             dx[i] = run.read(state_last + accumulated, state_group, i, 1) + out + combine;
     }
     pass.dx_all = *std::max_element(dx.begin(), dx.end());
 
     if (rows.dense_change)
-        for (int k = 0; k < d; ++k) dy[k] = run.read(dense_last + accumulated, dense_group, change_base + k, 1) + out;
+        for (int k = 0; k < d; ++k)
+            dy[k] = run.read(dense_last + accumulated, dense_group, change_base + k, 1) + out;
     int in_dense = std::min(changed, rows.fresh_dense);
     for (int k = 0; k < in_dense; ++k)
         y0[k] = run.read(dense_last + accumulated, dense_group, fresh_base + k * costs_.fresh_slots,
@@ -1501,9 +1502,9 @@ StepTiming LeanSchedule::run(const StepScript& script) const
     auto finish_from_accepted = [&](int from, StepEnd end) { publish_at(fallback(run, from, segment), end); };
 
     // A cut gate event applies at the boundary, and its changed monitors have no end value in the new set. The
-    // cut step forms them on the end state and u0 + du after its publish, on the scrub slots of its output round
-    // and in fresh rounds of the same operand vector, and judges them, so that the next step starts from a
-    // start check. They are ready in time when the flipped set is known by the last cycle of the window.
+    // cut step forms them on the end state and u0 + du, on the scrub slots of its output round and in fresh
+    // rounds of the same operand vector after it, and judges them, so that the next step starts from a start
+    // check. They are in time when the flipped set is known by the cycle after the deadline.
     auto boundary = [&](const ScriptEvent& gate) {
         const LeanLayout rows = layout();
         int operands = run.timing.publish;

@@ -696,17 +696,17 @@ A gate event cut by the check applies at the next boundary, and at full size it 
 live monitor, so no end-carried value of the new set exists. The cut step publishes from its held finish and, because
 the next step starts in solve phase 85 at the earliest, the rest of its window is free. In it the step forms the
 changed monitors of the new set on the end state and ``u0 + du``, which is the operand vector of its output round.
-Two of them take the scrub slots of that round, and the others take fresh rounds of the same vector after the
-publish. The judgement unit judges them, and a flipped vector is looked up, so the next step starts from a start
+Two of them take the scrub slots of that round, and the others take fresh rounds of the same vector after it,
+which do not move the publish. The judgement unit judges them, and a flipped vector is looked up, so the next step starts from a start
 check like any other. The values are in time when the flipped set is known by the cycle after the deadline, because
 cycle 1 of the next step comes two cycles after the deadline at the earliest. The schedule model gives these stages
 for every cut gate event (``boundary fresh`` and ``boundary judged``).
 
-At full size the two fresh rounds and the judgement take 27 cycles after the publish, so they are in time when the
+At full size the two fresh rounds and the judgement end 27 cycles after the publish, so they are in time when the
 cut step publishes by cycle 63 of 89. The full-size gate event that is cut at the decision of the first pass
-publishes in cycle 42, and its new set is known in cycle 69, which is in time up to a start offset of 20. A gate
+publishes in cycle 42, and its new set is known in cycle 69, which is in time up to a start offset of 21. A gate
 event cut after a first accepted event (``--step G8,G8`` at full size) publishes in cycle 87, and its values are
-not formed in time. The next step then forms them in its first pass, decides in cycle 52 and cannot fit a retry, so
+not formed in time. The next step then forms them in its first pass, decides in cycle 50 and cannot fit a retry, so
 a wrong sign among them is cut (CYCLES) and caught by the start check of the step after, counted twice. This
 remains a miss (row LR-4 of the Design Review Record).
 
