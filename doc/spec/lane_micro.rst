@@ -374,7 +374,7 @@ step on an issue table of the multiplier array and every row result on the row s
 ``build/model/lane_capacity`` prints the schedule of a scripted step (``--step``), the costs and layout of a shape
 (``--costs``), the capacity table (``--table``) and the deadline sweep (``--sweep``). The lean lane is its default,
 and ``--lane revised`` selects the withdrawn revision of the Lane Alternatives section. All figures of this section
-come from the model at commit a1fca7d.
+come from the model at commit 8bb5e79.
 
 Datapath
 ~~~~~~~~
@@ -456,12 +456,13 @@ Field                Value  Stage
 ``weight_latency``   6      ``g = round16(f (65536 - f))`` of a curved rollback, a local product
 ``tree_stages``      4      row 12 of a 13-state set from the accumulators to the shifters, one registered
                             41-bit adder a stage
-``window``           89     cycles from the step start to the latest publish
+``window``           89     cycles from the step start to the latest publish, with the window pulse in phase 1
 ``token``            11     first cycle in which the first decision may be made
 ===================  =====  =================================================================================
 
 The costs can be changed on the runner's command line (``--row-latency``, ``--divide``, ``--test-latency``,
-``--local-latency``, ``--lookup``, ``--shifters``, ``--judge-rate``), which the Limits section uses.
+``--local-latency``, ``--lookup``, ``--shifters``, ``--judge-rate``, ``--window``), and the shortenings of the
+Limits section can be left out (``--no-finish-gap``, ``--no-weight-ahead``) or tried (``--fresh-slots``).
 
 Rounds and slots
 ~~~~~~~~~~~~~~~~
@@ -500,9 +501,9 @@ changed monitors of an event in that order.
 The change round broadcasts the ``du`` columns first and then ``dx`` two columns a cycle, which is the rate at
 which the two shifters deliver the state rows, so it can start before the last state row is shifted. Column
 ``j`` of ``dx`` is broadcast as ``dx[j] * 2**k[j]``, as the ``du`` columns are scaled by ``2**8``, and the words of
-the change rows are scaled by ``2**-k[j]`` to match (Carried monitor drift below). A fresh row
-needs ``c`` on the floor and the low form of the operand and the extension ``e`` on the floor form (Solver Lane
-section, row arithmetic), so it takes three slots, and a round of twelve pairs holds four. The rows of a round
+the change rows are scaled by ``2**-k[j]`` to match (Carried monitor drift below). A fresh row needs ``c`` on the
+floor and the low form of the operand and the extension ``e`` on the floor form (Solver Lane section, row
+arithmetic), so it takes three slots, and a round of twelve pairs holds four. The rows of a round
 reach the shifters in the order state, dense change, fresh, slope. The sequencer issues as many fresh rounds ahead
 of a sparse change round as gives the earliest decision, which the model finds by trying each.
 
@@ -580,14 +581,15 @@ registers. Only a diode rollback forms its weight after the division, so only it
 more than a linear rollback (``--no-weight-ahead`` forms every weight when its rollback is ready).
 
 The finish is the rollback to the step end, ``x + round16(r dx)`` with ``r = 65536 - t``, followed by the output
-round on the end state and ``u0 + du``. The round program leaves the first issue cycle after the segment's ``dx``
-is usable to its finish, ahead of the fresh rounds that follow the change round, where this gives an earlier
-publish at the same decision, and the model finds the choice by trying both, as it does for the order of the fresh
-rounds. In the full-size gate step this issues the gate segment's finish in cycle 62, so its output round starts
-in cycle 71 and the step publishes in cycle 87, against 70, 73 and 89 without the gap (``--no-finish-gap``). Its four rows are usable, and the step publishes, ``row_latency`` cycles
-after the last issue cycle of that round plus one for the second pair of rows. The output round has eight free
-slots, which take two fresh rows of the next step's start (the scrub rows), and every monitor is carried to the
-step end in one more issue cycle for the start check of the next step.
+round on the end state and ``u0 + du``. The round program leaves the first issue cycle after the segment's ``dx`` is
+usable to its finish, ahead of the fresh rounds that follow the change round, where this gives an earlier publish at
+the same decision, and the model finds the choice by trying both, as it does for the order of the fresh rounds. In
+the full-size gate step this issues the gate segment's finish in cycle 62, so its output round starts in cycle 71 and
+the step publishes in cycle 87, against 70, 73 and 89 without the gap (``--no-finish-gap``). Its four rows are
+usable, and the step publishes, ``row_latency`` cycles after the last issue cycle of that round plus one for the
+second pair of rows. The output round has eight free slots, which take two fresh rows of the next step's start (the
+scrub rows), and every monitor is carried to the step end in one more issue cycle for the start check of the next
+step.
 
 The finish of every segment is formed ahead, from the cycle in which its ``dx`` is usable, and is held until a
 later segment is accepted. It serves three ways. It publishes when the pass shows no event, it publishes when an
@@ -645,9 +647,8 @@ Budget check
 ~~~~~~~~~~~~
 
 The check is exact, so no step that starts in time publishes after its deadline, solve phase 83, which is cycle
-``window - s`` of the step. It is made over the
-issue table and the shifter slots as the step has them, not by a constant per shape, so the RTL must count the
-occupied cycles as well. It runs at three points.
+``window - s`` of the step. It is made over the issue table and the shifter slots as the step has them, not by a
+constant per shape, so the RTL must count the occupied cycles as well. It runs at three points.
 
 1. *Before a pass.* The sequencer counts forward the publish of the pass followed by its decision and its held
    finish, and the publish of the fallback after an inconsistent decision. The step is cut (cause CYCLES) when the
@@ -655,8 +656,8 @@ occupied cycles as well. It runs at three points.
    fails the check is not issued, so the gate event is cut at the decision and applies at the next boundary.
 2. *At the decision of a diode event.* It counts the first division (from the decision when the divided monitor
    crosses after the known time), the tie test of a pair, the rollback and the check of the pass that the event
-   would issue. When this does not fit, the event is not taken and the held
-   finish of the current segment publishes.
+   would issue. When this does not fit, the event is not taken and the held finish of the current segment
+   publishes.
 3. *Before every further division round.* It counts the test, the next division and the held finish. A round that
    does not fit is not started, the step is finished from the current segment, and the later crossing is caught by
    the start check of the next step.
@@ -696,11 +697,11 @@ A gate event cut by the check applies at the next boundary, and at full size it 
 live monitor, so no end-carried value of the new set exists. The cut step publishes from its held finish and, because
 the next step starts in solve phase 85 at the earliest, the rest of its window is free. In it the step forms the
 changed monitors of the new set on the end state and ``u0 + du``, which is the operand vector of its output round.
-Two of them take the scrub slots of that round, and the others take fresh rounds of the same vector after it,
-which do not move the publish. The judgement unit judges them, and a flipped vector is looked up, so the next step starts from a start
-check like any other. The values are in time when the flipped set is known by the cycle after the deadline, because
-cycle 1 of the next step comes two cycles after the deadline at the earliest. The schedule model gives these stages
-for every cut gate event (``boundary fresh`` and ``boundary judged``).
+Two of them take the scrub slots of that round, and the others take fresh rounds of the same vector after it, which
+do not move the publish. The judgement unit judges them, and a flipped vector is looked up, so the next step starts
+from a start check like any other. The values are in time when the flipped set is known by the cycle after the
+deadline, because cycle 1 of the next step comes two cycles after the deadline at the earliest. The schedule model
+gives these stages for every cut gate event (``boundary fresh`` and ``boundary judged``).
 
 At full size the two fresh rounds and the judgement end 27 cycles after the publish, so they are in time when the
 cut step publishes by cycle 63 of 89. The full-size gate event that is cut at the decision of the first pass
