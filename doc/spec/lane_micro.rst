@@ -880,8 +880,9 @@ whose window pulse re-centres the counter.
 =====================================  ===================================================  ========
 Aim                                    Figure                                               State
 =====================================  ===================================================  ========
-Three events of the specification      three gate events on the test networks and three     missed
-per step, each with its retries        mixed on buck_dcm, none with a retry per event
+Three events of the specification      three gate events on the test networks, two mixed    missed
+per step, each with its retries        with the rows each keeps, none with a retry per
+                                       event
 Three events of any kind on the test   three gate events on each, diode events 2 on         missed
 networks                               buck_dcm, 1 on bridge_rc and inverter_rl
 One gate event every step at full      full_size in 87 cycles, so up to a start offset of   missed
