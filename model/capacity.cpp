@@ -48,7 +48,7 @@ struct Options {
                  "Costs: [--row-latency L] [--local-latency L] [--test-latency L] [--divide L] [--lookup L]\n"
                  "       [--shifters K] [--judge-rate K] [--no-speculate] [--no-early-lookup]\n"
                  "       [--reserve-division] [--no-hold-finish] [--no-weight-ahead] [--fresh-slots K]\n"
-                 "       [--no-finish-gap] [--no-sum-register-rule]\n"
+                 "       [--no-finish-gap] [--no-sum-register-rule] [--successor-ahead]\n"
                  "       [--no-start-judgement]\n"
                  "Revised lane (--lane revised):\n"
                  "usage: lane_capacity --table [--window W] [--operand-file] [--shifters K]\n"
@@ -138,6 +138,7 @@ Options parse(int argc, char** argv)
         else if (option == "--no-weight-ahead") options.lean.weight_ahead = false;
         else if (option == "--no-finish-gap") options.lean.finish_gap = false;
         else if (option == "--no-sum-register-rule") options.lean.sum_register_rule = false;
+        else if (option == "--successor-ahead") options.lean.successor_ahead = true;
         else if (option == "--fresh-slots") options.lean.fresh_slots = number(value(), "--fresh-slots");
         else usage(("unknown option " + option).c_str());
     }

@@ -1291,6 +1291,42 @@ void LeanSchedule::schedule_rollback(Run& run, int ready, const LeanPass& pass, 
     }
 }
 
+// Fresh values of a speculated successor formed ahead: the successor's fresh rows on the segment's own start
+// operands, its change rows on the segment's dx, and a carry y + f dy to the record time, which the successor's
+// pass then takes as carried values. Only where the change rows are sparse, as at full size.
+void LeanSchedule::successor_ahead(Run& run, const LeanPass& pass, int changed, int segment, LeanEntry& next) const
+{
+    const LeanLayout rows = layout();
+    const int n = shape_.states, m = shape_.sources, lead = costs_.operand_lead;
+    const int count = std::min(changed_monitors(changed), shape_.live);
+    if (rows.dense_change || count == 0) return;
+    int values = 0;
+    for (int index = 1, left = count; left > 0; ++index) {
+        int in_round = std::min(left, rows.fresh_round_rows);
+        int group = run.group();
+        int first = run.take_round(pass.issue, rows.sparse_cycles, group, 0, in_round * costs_.fresh_slots);
+        int last = first + rows.sparse_cycles - 1;
+        int done = 0;
+        for (int k = 0; k < in_round; ++k)
+            done = run.read(last + costs_.row_latency - 3, group, k * costs_.fresh_slots, costs_.fresh_slots) + 3 +
+                   costs_.fresh_combine;
+        run.stage("ahead fresh " + std::to_string(index), segment, first, last, done);
+        values = std::max(values, done);
+        left -= in_round;
+    }
+    int group = run.group();
+    int first = run.take_round(pass.dx_all - lead - (m + n - 1) / costs_.columns, rows.sparse_cycles, group, 0,
+                               count);
+    int last = first + rows.sparse_cycles - 1;
+    int changes = 0;
+    for (int k = 0; k < count; ++k) changes = run.read(last + costs_.row_latency - 3, group, k, 1) + 3;
+    run.stage("ahead change", segment, first, last, changes);
+    int carry = run.take(std::max(values, changes) - lead, 1, run.group());
+    run.stage("ahead carry", segment, carry, carry, carry + costs_.local_latency);
+    next.fresh = 0;
+    next.carried_ready = std::max(next.carried_ready, carry + costs_.local_latency);
+}
+
 int LeanSchedule::finish_ready(const LeanPass& pass) const
 {
     return costs_.slope_rows && !pass.at_start ? pass.ec_ready : pass.dx_all;
@@ -1567,6 +1603,7 @@ StepTiming LeanSchedule::run(const StepScript& script) const
                               pass.issue);
             gate_entry.set_ready = spec_ready;
             gate_entry.fresh = gate.changed;
+            if (costs_.successor_ahead) successor_ahead(trial, pass, gate.changed, segment, gate_entry);
             bool fits = reserve(trial, gate_entry, segment + 1, &pass, finish_outputs) <= deadline;
             if (fits && overwrites && costs_.budget_check) {
                 // The speculated pass takes the row registers of the accepted segment, so an inconsistent

@@ -238,6 +238,7 @@ struct LeanCosts {
     bool weight_ahead = true;
     bool finish_gap = true;
     bool sum_register_rule = true;
+    bool successor_ahead = false;
     bool start_judgement = true;
     bool budget_check = true;
 };
@@ -290,6 +291,7 @@ private:
     int schedule_finish(Run& run, int ready, const LeanPass& pass, int segment) const;
     int schedule_reload(Run& run, int ready, const LeanPass& pass, int segment) const;
     int finish_ready(const LeanPass& pass) const;
+    void successor_ahead(Run& run, const LeanPass& pass, int changed, int segment, LeanEntry& next) const;
     int fallback(Run& run, int from, int segment) const;
     int reserve(const Run& run, const LeanEntry& entry, int segment, const LeanPass* accepted = nullptr,
                 int held = -1) const;

@@ -878,6 +878,21 @@ def test_lean_note_shorter_stages_check_fails_on_a_changed_cell():
         check_shorter(rows)
 
 
+# Fresh values of a speculated successor formed ahead, against the default schedule (Limits section, item 4)
+SUCCESSOR = {("G8", 12, 4, 8): (87, 111), ("G12", 12, 4, 12): (95, 109)}
+
+
+@pytest.mark.parametrize("shape", sorted(SUCCESSOR))
+def test_lean_successor_ahead_figures(shape):
+    script, n, m, d = shape
+    found = {"default": lean_step(script, n, m, d, "--window", 1000)[1]["publish"],
+             "ahead": lean_step(script, n, m, d, "--window", 1000, "--successor-ahead")[1]["publish"]}
+    check(found, "default", SUCCESSOR[shape][0])
+    check(found, "ahead", SUCCESSOR[shape][1])
+    with pytest.raises(AssertionError):
+        check(found, "ahead", SUCCESSOR[shape][1] + 1)
+
+
 # ----------------------------------------------------------------------------
 # Budget check
 # ----------------------------------------------------------------------------

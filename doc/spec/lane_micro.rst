@@ -462,7 +462,8 @@ Field                Value  Stage
 
 The costs can be changed on the runner's command line (``--row-latency``, ``--divide``, ``--test-latency``,
 ``--local-latency``, ``--lookup``, ``--shifters``, ``--judge-rate``, ``--window``), and the shortenings of the
-Limits section can be left out (``--no-finish-gap``, ``--no-weight-ahead``) or tried (``--fresh-slots``).
+Limits section can be left out (``--no-finish-gap``, ``--no-weight-ahead``) or tried (``--fresh-slots``,
+``--successor-ahead``).
 
 Rounds and slots
 ~~~~~~~~~~~~~~~~
@@ -956,12 +957,13 @@ the model, and the others are kept out.
    below about ``2**-7``. Six rows then share a round. The full-size gate event gains nothing, because its eight
    changed monitors still take two rounds, twelve_monitors gains its gate event (87 cycles), and no diode event
    is gained. The generator does not yet report which rows meet the bound, so the option is not the default.
-4. *Fresh values of a speculated successor formed ahead*. The successor's fresh rows can be formed on the
-   segment's start operands ahead of the rollback, but their values at the event then need the successor's change
-   rows on the old ``dx``, a further change round of 8 cycles at full size, and a carry. With every monitor
-   carried the full-size gate event needs 78 cycles and the diode event 91, which is the most that forming them
-   ahead could save (9 and 10 cycles). Because the array is the limit, the extra change round and carry take back
-   9 of the 9 cycles of the gate event, and the diode event stays above 89 in every case, so it is not taken.
+4. *Fresh values of a speculated successor formed ahead* (``--successor-ahead``). The successor's fresh rows are
+   formed on the segment's start operands before the rollback, and their values at the event need the successor's
+   change rows on the old ``dx``, a further change round of 8 cycles at full size, and a carry. With every monitor
+   carried the full-size gate event would need 78 cycles and the diode event 91, which bounds what forming the values
+   ahead could save. The array is busy with the first pass and the held finish up to cycle 35, so the rounds formed
+   ahead take cycles 36 to 59 and push the successor's dense round to cycle 70. The full-size gate event then needs
+   111 cycles and twelve_monitors' 109, against 87 and 95, so it is not taken.
 5. *Shorter divider and row path*. The divider of 5 cycles (radix 16) and the row path of 7 cycles (memory output
    straight into the operand register) are the estimates of attempt 2 in the Lane Alternatives section at the
    90 MHz solve clock. Neither was synthesized at the 120 MHz unit target, so they are not the model's costs.
