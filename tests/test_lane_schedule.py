@@ -524,19 +524,29 @@ LEAN_CASES = {
         (1, "dense"): (36, 45, 53),
         (1, "fresh 1"): (46, 53, 63),
         (1, "change"): (54, 61, 72),
-        (1, "fresh 2"): (62, 69, 79),
-        (1, "decision"): (87, 87, 87),
-        "publish": 89, "deadline": 89, "events": 1, "end": "finish",
+        (1, "finish"): (62, 62, 68),
+        (1, "fresh 2"): (63, 70, 80),
+        (1, "output"): (71, 78, 87),
+        (1, "decision"): (85, 85, 85),
+        "publish": 87, "deadline": 89, "events": 1, "end": "finish",
     }),
-    "full size gate, late start": (("G8", 12, 4, 8), ("--offset", 1), {
-        "publish": 42, "deadline": 88, "events": 0, "end": "CYCLES",
+    "full size gate, late start": (("G8", 12, 4, 8), ("--offset", 3), {
+        (0, "boundary fresh 1"): (36, 43, 53),
+        (0, "boundary fresh 2"): (44, 51, 60),
+        (0, "boundary judged"): (63, 65, 69),
+        "publish": 42, "deadline": 86, "events": 0, "end": "CYCLES",
+    }),
+    "inverter restart": (("G4,R4", 2, 4, 4), ("--offset", 8), {
+        (1, "divide"): (40, 48, 49),
+        (1, "restart"): (43, 51, 52),
+        "publish": 81, "deadline": 81, "events": 2, "end": "finish",
     }),
     "bridge pair": (("P4", 2, 1, 4), (), {
         (0, "divide"): (16, 24, 25),
         (0, "tie"): (24, 24, 30),
         (0, "rollback"): (25, 25, 31),
         (1, "dense"): (33, 34, 42),
-        (1, "fresh 1"): (35, 36, 47),
+        (1, "fresh 1"): (36, 37, 47),
         "events": 1,
     }),
     "flip at start": (("-", 12, 4, 12), ("--first-retries", 1), {
@@ -604,7 +614,7 @@ def note_stage_costs(text):
 
 
 def check_stage_costs(costs, *option):
-    assert len(costs) == 14, f"{len(costs)} stage costs in the note"
+    assert len(costs) == 15, f"{len(costs)} stage costs in the note"
     found = lean_costs(12, 4, 8, *option)
     for field, value in costs.items():
         check(found, field, value)
@@ -720,6 +730,75 @@ def test_lean_table_rows():
 
 
 # ----------------------------------------------------------------------------
+# Rows of the test networks and the coefficient store
+# ----------------------------------------------------------------------------
+NETWORK_ROWS = {"buck_dcm": ("slope rows", ("--slope-rows",)), "bridge_rc": ("extension words", ("--extension-words",)),
+                "inverter_rl": ("none", ())}
+NETWORK_ROW = re.compile(r"^(\S+)\s{2,}(\S.*?)\s{2,}((?:\d \(\d+\)\s*){6})$")
+
+
+def note_network_rows(text):
+    rows = {}
+    for line in note_section(text, "Rows of the test networks", "Capacity").splitlines():
+        match = NETWORK_ROW.match(line)
+        if match:
+            rows[match.group(1)] = [match.group(2)] + [int(value) for value in re.findall(r"\d+", match.group(3))]
+    return rows
+
+
+def check_network_rows(rows):
+    assert sorted(rows) == sorted(NETWORK_ROWS), f"rows {sorted(rows)}"
+    for name, (kept, option) in NETWORK_ROWS.items():
+        runner = {row[0]: row[1:] for row in lean_table(*option)}[name]
+        assert rows[name] == [kept] + runner[6:18], f"{name}: note {rows[name]} against runner {runner[6:18]}"
+
+
+def test_lean_note_network_rows_match_the_runner():
+    check_network_rows(note_network_rows(NOTE.read_text()))
+
+
+def test_lean_note_network_rows_check_fails_on_a_changed_cell():
+    rows = note_network_rows(NOTE.read_text())
+    rows["buck_dcm"][1] -= 1
+    with pytest.raises(AssertionError):
+        check_network_rows(rows)
+
+
+STORE_SHAPES = {"buck_dcm": (2, 1, 1), "bridge_rc": (2, 1, 4), "inverter_rl": (2, 4, 4), "n 8, d 4": (8, 4, 4),
+                "n 10, d 4": (10, 4, 4), "n 12, m 2, d 4": (12, 2, 4), "n 8, d 8": (8, 4, 8),
+                "n 12, d 4": (12, 4, 4), "full_size": (12, 4, 8), "twelve_mon": (12, 4, 12), "update": (13, 4, 12)}
+STORE_ROW = re.compile(r"^(\S.*?)\s{2,}(\d+)\s+(\d)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)$")
+
+
+def note_store(text):
+    rows = {}
+    for line in note_section(text, "Coefficient store", "Rows of the test networks").splitlines():
+        match = STORE_ROW.match(line)
+        if match:
+            rows[match.group(1)] = [int(match.group(k)) for k in range(2, 8)]
+    return rows
+
+
+def check_store(rows):
+    assert sorted(rows) == sorted(STORE_SHAPES), f"rows {sorted(rows)}"
+    for name, (n, m, d) in STORE_SHAPES.items():
+        found = lean_costs(n, m, d)
+        want = [n, m, d, found["set_words"], found["header_words"], found["sets_held"]]
+        assert rows[name] == want, f"{name}: note {rows[name]} against runner {want}"
+
+
+def test_lean_note_store_matches_the_runner():
+    check_store(note_store(NOTE.read_text()))
+
+
+def test_lean_note_store_check_fails_on_a_changed_cell():
+    rows = note_store(NOTE.read_text())
+    rows["full_size"][5] += 1
+    with pytest.raises(AssertionError):
+        check_store(rows)
+
+
+# ----------------------------------------------------------------------------
 # Full-size gate event schedule and the effect of shorter stages
 # ----------------------------------------------------------------------------
 SCHEDULE_ROW = re.compile(r"^(\S.*?)\s{2,}(\d+)\s+(\d+)\s+(\d+)\s+(\d+)$")
@@ -758,7 +837,8 @@ def test_lean_note_schedule_fails_with_a_changed_cost(option):
 
 
 SHORTER = {"present lane": (), "divide 5": ("--divide", 5), "row latency 7": ("--row-latency", 7),
-           "divide 5, row latency 7": ("--divide", 5, "--row-latency", 7)}
+           "divide 5, row latency 7": ("--divide", 5, "--row-latency", 7),
+           "no finish gap": ("--no-finish-gap",), "fresh rows of two slots": ("--fresh-slots", 2)}
 SHORTER_ROW = re.compile(r"^(\S.*?)\s{2,}(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)$")
 
 
@@ -798,17 +878,32 @@ def test_lean_note_shorter_stages_check_fails_on_a_changed_cell():
         check_shorter(rows)
 
 
+# Fresh values of a speculated successor formed ahead, against the default schedule (Limits section, item 4)
+SUCCESSOR = {("G8", 12, 4, 8): (87, 111), ("G12", 12, 4, 12): (95, 109)}
+
+
+@pytest.mark.parametrize("shape", sorted(SUCCESSOR))
+def test_lean_successor_ahead_figures(shape):
+    script, n, m, d = shape
+    found = {"default": lean_step(script, n, m, d, "--window", 1000)[1]["publish"],
+             "ahead": lean_step(script, n, m, d, "--window", 1000, "--successor-ahead")[1]["publish"]}
+    check(found, "default", SUCCESSOR[shape][0])
+    check(found, "ahead", SUCCESSOR[shape][1])
+    with pytest.raises(AssertionError):
+        check(found, "ahead", SUCCESSOR[shape][1] + 1)
+
+
 # ----------------------------------------------------------------------------
 # Budget check
 # ----------------------------------------------------------------------------
 @pytest.mark.parametrize("variant", [(), ("--optional",), ("--no-speculate",), ("--no-hold-finish",),
-                                     ("--reserve-division",), ("--shifters", 1)])
+                                     ("--reserve-division",), ("--shifters", 1), ("--window", 88)])
 def test_lean_no_step_publishes_late(variant):
     result = lean_step_any("--sweep", *variant)
     match = SWEEP.match(result.stdout.splitlines()[-1])
     assert match, result.stdout[-500:]
     steps, late, started_late = (int(match.group(k)) for k in (1, 2, 3))
-    assert steps == 67860
+    assert steps == 70200
     assert late == 0 and result.returncode == 0, result.stdout
     assert 0 <= started_late < steps // 10
 
@@ -871,15 +966,16 @@ def test_full_size_gate_event_at_the_earliest_start():
 
 
 @pytest.mark.parametrize("offset", [
-    pytest.param(offset, marks=missed("the full-size gate event needs all 89 cycles, so a step that starts later "
-                                      "cuts it")) for offset in (1, 7)])
+    pytest.param(1),
+    pytest.param(7, marks=missed("the full-size gate event needs 87 cycles, so a step that starts more than two "
+                                 "cycles late cuts it"))])
 def test_full_size_gate_event_at_a_late_start(offset):
     _, summary = lean_step("G8", 12, 4, 8, "--offset", offset)
     assert summary["events"] == 1, summary
 
 
 @pytest.mark.parametrize("script", [
-    pytest.param("D8", marks=missed("a full-size diode event with eight fresh rows needs 103 cycles")),
+    pytest.param("D8", marks=missed("a full-size diode event with eight fresh rows needs 101 cycles")),
     pytest.param("D0", marks=missed("a full-size diode event with every monitor carried needs 91 cycles")),
 ])
 def test_full_size_diode_event(script):
@@ -888,7 +984,7 @@ def test_full_size_diode_event(script):
 
 
 @pytest.mark.parametrize("script", [pytest.param("G12", marks=missed(
-    "a gate event on twelve_monitors forms twelve fresh rows in three rounds and needs 97 cycles"))])
+    "a gate event on twelve_monitors forms twelve fresh rows in three rounds and needs 95 cycles"))])
 def test_twelve_monitors_gate_event(script):
     _, summary = lean_step(script, 12, 4, 12)
     assert summary["events"] == 1, summary
