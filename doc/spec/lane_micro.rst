@@ -7,8 +7,8 @@ Lane Microarchitecture
 
 Two lanes are described in this section. The present lane is the one that the RTL implements and that the
 bit-exact model reproduces cycle for cycle. The lean lane is the design that replaces it, and its cycle schedule
-exists only in the schedule model (``model/lane_schedule.h``). No RTL of the lean lane has been written. The
-revised lane that came between them is withdrawn, and its figures are kept in the Lane Alternatives section.
+exists in the schedule model (``model/lane_schedule.h``). Its largest blocks are written and synthesized alone
+(``rtl/lean/``), and no lane top level, bit-exact model or lane RTL of it exists. The revised lane that came between them is withdrawn, and its figures are kept in the Lane Alternatives section.
 
 Present Lane
 ------------
@@ -368,7 +368,8 @@ live monitors two a cycle, and one divider times the winning crossing. The rollb
 adds ``f dx``. The outputs are formed once a step from the end state. Steps run back to back, and the sequencer
 checks the budget exactly before every pass and before every further division round.
 
-No RTL of the lean lane has been written. The cycle of every stage comes from the schedule model
+The lean lane's largest blocks exist as RTL (``rtl/lean/``, Area below), and no lane top level or bit-exact model
+of it exists. The cycle of every stage comes from the schedule model
 (``model/lane_schedule.h``, class ``LeanSchedule``), which places every round and every local product group of a
 step on an issue table of the multiplier array and every row result on the row shifters. Its runner
 ``build/model/lane_capacity`` prints the schedule of a scripted step (``--step``), the costs and layout of a shape
@@ -990,40 +991,49 @@ no monitor needs a fresh row, so the three-event requirement stays missed with t
 Area
 ~~~~
 
-The blocks of the lean lane are to be synthesized alone before its RTL is written, and the figures go into the
-following table. None has been synthesized yet. The rows marked *est.* are the additions that the fixes of the
-design review bring, estimated from their widths (a 2-input adder of ``b`` bits as ``b`` LUT4s of carry chain, a
-register bit as one flip-flop) and not synthesized. The other rows hold no figure.
+The largest blocks of the lean lane were written as RTL (``rtl/lean/``) and synthesized and packed alone
+(``make lean-blocks``, ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --pack-only``, commit 261d731, run record
+Lean lane blocks under ``runs/ooc``). Their figures, with the row shifters at the two of this note, and the
+estimates of the parts not built are listed in the following table. Rows marked *est.* are estimated from their
+widths (a 2-input adder of ``b`` bits as ``b`` LUT4s of carry chain, a register bit as one flip-flop) or from the
+present lane, and were not synthesized.
 
-===============================================  =====  ==========  ==========  =========  =====  ======
-Block                                            Count  COMB each   COMB        FF         EBR    MULT18
-===============================================  =====  ==========  ==========  =========  =====  ======
-Pair accumulator with operand selects            12     --          --          --         --     --
-Pair sum register, 41 bits                       12     0           0 est.      492 est.   --     --
-Row shifter                                      2      --          --          --         --     --
-Judgement unit                                   1      --          --          --         --     --
-Divider                                          1      --          --          --         --     --
-Buses                                            2      --          --          --         --     --
-Scale of ``dx`` on a bus, 36 bits                2      110         220 est.    64 est.    --     --
-Weight registers of known-time rollbacks         1      20          20 est.     34 est.    --     --
-Source request hold counter                      1      15          15 est.     7 est.     --     --
-Sequencer core                                   1      --          --          --         --     --
-Register port                                    1      --          --          --         --     --
-Record buffer                                    1      --          --          --         --     --
-Rest                                             --     --          --          --         --     --
-Total at 12 states                                                  --          --         27     24
-Adder tree of row 12, 13 states only             1      460         460 est.    514 est.   --     --
-Budget                                                              7,000       --         27     24
-===============================================  =====  ==========  ==========  =========  =====  ======
+===============================================  =====  ==========  ==============  ==========  =====  ======
+Block                                            Count  COMB each   COMB            FF          EBR    MULT18
+===============================================  =====  ==========  ==============  ==========  =====  ======
+Pair with operand selects and accumulator        12     388         4,656           3,192       24     24
+Pair sum register, 41 bits                       12     0           0 est.          492 est.    --     --
+Row shifter                                      2      658         1,316           498         --     --
+Judgement unit                                   1      859         859             448         --     --
+Divider, one radix-4 step a cycle                1      360         360             131         --     --
+Buses                                            2      621         1,242           188         --     --
+Scale of ``dx`` on a bus, 36 bits                2      110         220 est.        64 est.     --     --
+Weight registers of known-time rollbacks         1      20          20 est.         34 est.     --     --
+Source request hold counter                      1      15          15 est.         7 est.      --     --
+Sequencer core with record buffer                1      1,900       1,900           537         2      --
+Register port and readback                       1      600         600 est.        --          --     --
+Judgement reads of ``y0`` and ``dy``             1      720         720 est.        --          --     --
+Row identities, issue occupancy, glue            --     --          700 est.        --          1      --
+Total at 12 states                                                  about 12,600    --          27     24
+Adder tree of row 12, 13 states only             1      460         460 est.        514 est.    --     --
+Budget                                                              7,000           --          27     24
+===============================================  =====  ==========  ==============  ==========  =====  ======
 
-The multipliers and the 24 coefficient memories are DSP and EBR primitives, and the topology table (2 EBRs) and the
-state snapshots (1) keep their own memories. The second bank of row registers and the two output registers of the
-held finish are flip-flops (about 1,150 a lane), and the operand selects grow by the bank select. The sum register
-takes the output of the pair's adder, which the accumulator takes already, so the read port selects among the sum
-registers instead of the accumulators and grows by nothing. The adder tree has eleven adders of 41 to 45 bits in
-four registered stages, one adder deep each, like the fresh combine, so it is held to the 120 MHz unit target in
-the same way. The fixes of the design review add about 255 COMB and 600 flip-flops at 12 states and about 460
-COMB and 510 flip-flops more at 13 states, against the lane's 7,000 and the update's 7,700.
+The lean lane is therefore estimated at about 12,600 COMB, 1.8 times its budget and about 4,300 above the present
+lane (8,301). The pairs take the largest share, because each pair carries the operand selects of the local
+product groups (fraction or known time against its own row registers) and the row registers of both banks that
+the present lane's quads do not have. The pair, judgement unit, row shifter and divider meet the 120 MHz unit
+target out of context on seeds 1 to 3 (164.23, 202.18, 188.01 and 189.75 MHz at worst). A divider of two radix-4
+steps a cycle reached only 96.02 MHz, so the divider is the one-step form that the stage costs assume.
+
+The levers measured on copies of the blocks are one judgement stream in place of two (433 COMB, 12 cycles a
+judgement in place of 6), no curvature register in the pair (432), the change gain taken out of the bus (322) and
+fresh rows kept out of the dense round (288). All of them together leave about 11,100. The pair accumulator in
+the DSP slice's ALU54B was packed by nextpnr in a trial design, but the static placer did not converge in 85
+minutes, the heap placement did not route (a constant tie of the packer), no simulation model of the slice
+exists here, and no ALU54B setting shifts one product by 18 or 2 bits as the local products need. The lean lane
+as planned does not fit the lane's share of the image fill, so the image keeps the present lane until a lane
+that fits is planned.
 
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
