@@ -233,7 +233,9 @@ The findings are listed in the following table.
        RTL, and the image fill of 72% of the LUTs with every unit is the hard limit, which leaves a lane 7,000
        COMB.
      - Out-of-context lane area on three seeds; the whole image packed with every unit.
-     - open: lean lane not built
+     - open: the lean lane's blocks synthesized alone (``make lean-blocks``, commit 261d731) and the estimates of the
+       parts not built come to about 12,600 COMB a lane with two row shifters, and the measured levers leave about
+       11,100 (Lean Lane section, Area), so the lean lane as planned does not fit 7,000
    * - DR-19
      - Two monitors cross in the last pass at 0.7 and 0.3 of the segment, the first division picks the later
        one, and the settle round that finds the earlier one was not reserved, so the step publishes up to nine
