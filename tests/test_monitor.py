@@ -131,9 +131,12 @@ def test_bench_report_is_parsed():
 # Each fault is a one-line change to a copy of the RTL, and the groups listed
 # with it must report failures.
 FAULTS = {
-    "unsigned_compare": ("quantity_compares.sv",
-                         "assign below = $signed(committed) < $signed(compare_threshold[c]);",
-                         "assign below = committed < compare_threshold[c];", ["compare"]),
+    "value_not_offset": ("quantity_compares.sv",
+                         "assign offset_value = {~quantity_value[35], quantity_value[34:0]};",
+                         "assign offset_value = quantity_value;", ["compare"]),
+    "threshold_not_offset": ("monitor_unit.sv",
+                             "compare_threshold[n] <= {~staged_high[3], staged_high[2:0], write_data};",
+                             "compare_threshold[n] <= {staged_high, write_data};", ["compare"]),
     "value_before_commit": ("quantity_compares.sv",
                             "if (quantity_commit && written) committed <= pending;",
                             "if (written) committed <= pending;", ["compare"]),

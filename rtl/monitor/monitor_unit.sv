@@ -143,7 +143,8 @@ module monitor_unit #(
     assign control_read    = control_known[number]   ? control_copy[number]   : '0;
     assign threshold_read  = threshold_known[number] ? threshold_copy[number] : '0;
 
-    // held write
+    // held write, with its target decoded one-hot in the request cycle so
+    // that every setting register takes its enable straight from a flop
     logic                    compare_write;
     logic                    low_write;
     logic                    high_write;
@@ -153,36 +154,54 @@ module monitor_unit #(
     logic                    renumber_write;
     logic [NUMBER_WIDTH-1:0] write_number;
     logic [31:0]             write_data;
-    logic [USED-1:0]         write_select;
+    logic [TOTAL-1:0]        control_select;
+    logic [TOTAL-1:0]        threshold_select;
+    logic [TRIGGERS-1:0]     trigger_select;
+
+    logic             control_request;
+    logic             low_request;
+    logic             trigger_request;
+    logic [TOTAL-1:0] compare_target;
+
+    assign control_request = monitor_access && reg_write && compare_block && field == 2'd0;
+    assign low_request     = monitor_access && reg_write && compare_block && field == 2'd1;
+    assign trigger_request = monitor_access && reg_write && trigger_register;
+
+    always_comb begin
+        for (int n = 0; n < TOTAL; n++)
+            compare_target[n] = reg_address[8:6] == 3'(n / COMPARES) && reg_address[5:4] == 2'(n % COMPARES);
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            compare_write  <= 1'b0;
-            low_write      <= 1'b0;
-            high_write     <= 1'b0;
-            trigger_write  <= 1'b0;
-            mask_write     <= 1'b0;
-            clear_write    <= 1'b0;
-            renumber_write <= 1'b0;
-            write_number   <= '0;
-            write_data     <= '0;
+            compare_write    <= 1'b0;
+            low_write        <= 1'b0;
+            high_write       <= 1'b0;
+            trigger_write    <= 1'b0;
+            mask_write       <= 1'b0;
+            clear_write      <= 1'b0;
+            renumber_write   <= 1'b0;
+            control_select   <= '0;
+            threshold_select <= '0;
+            trigger_select   <= '0;
+            write_number     <= '0;
+            write_data       <= '0;
         end else begin
-            compare_write  <= monitor_access && reg_write && compare_block && field == 2'd0;
-            low_write      <= monitor_access && reg_write && compare_block && field == 2'd1;
-            high_write     <= monitor_access && reg_write && compare_block && field == 2'd2;
-            trigger_write  <= monitor_access && reg_write && trigger_register;
-            mask_write     <= interlock_access && reg_write && interlock_page && interlock_entry == 4'd0;
-            clear_write    <= interlock_access && reg_write && interlock_page && interlock_entry == 4'd3;
-            renumber_write <= reg_write_data[5:0] != control_read[5:0];
+            compare_write    <= control_request;
+            low_write        <= low_request;
+            high_write       <= monitor_access && reg_write && compare_block && field == 2'd2;
+            trigger_write    <= trigger_request;
+            mask_write       <= interlock_access && reg_write && interlock_page && interlock_entry == 4'd0;
+            clear_write      <= interlock_access && reg_write && interlock_page && interlock_entry == 4'd3;
+            renumber_write   <= reg_write_data[5:0] != control_read[5:0];
+            control_select   <= control_request ? compare_target : '0;
+            threshold_select <= low_request ? compare_target : '0;
+            for (int t = 0; t < TRIGGERS; t++) trigger_select[t] <= trigger_request && field == 2'(t);
             if (|reg_request) begin
                 write_number <= number;
                 write_data   <= reg_write_data;
             end
         end
-    end
-
-    always_comb begin
-        for (int n = 0; n < USED; n++) write_select[n] = write_number == NUMBER_WIDTH'(n);
     end
 
     always_ff @(posedge clk) begin
@@ -196,7 +215,7 @@ module monitor_unit #(
     // edge, before a word of the new number can be taken.
     logic [TOTAL-1:0] renumber;
 
-    assign renumber = compare_write && renumber_write ? write_select[TOTAL-1:0] : '0;
+    assign renumber = renumber_write ? control_select : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -207,7 +226,7 @@ module monitor_unit #(
                 compare_index[n]     <= '0;
                 compare_kind[n]      <= '0;
                 compare_trip[n]      <= 1'b0;
-                compare_threshold[n] <= '0;
+                compare_threshold[n] <= 36'h8_0000_0000;
             end
             for (int t = 0; t < TRIGGERS; t++) begin
                 trigger_start[t] <= '0;
@@ -215,22 +234,23 @@ module monitor_unit #(
             end
         end else begin
             if (high_write) staged_high <= write_data[3:0];
-            for (int n = 0; n < USED; n++) begin
-                if ((low_write || trigger_write) && write_select[n]) threshold_written[n] <= 1'b1;
-            end
             for (int n = 0; n < TOTAL; n++) begin
-                if (compare_write && write_select[n]) begin
+                if (control_select[n]) begin
                     control_written[n] <= 1'b1;
                     compare_index[n]   <= write_data[5:0];
                     compare_kind[n]    <= write_data[9:8];
                     compare_trip[n]    <= write_data[12];
                 end
-                if (low_write && write_select[n]) compare_threshold[n] <= {staged_high, write_data};
+                if (threshold_select[n]) begin
+                    threshold_written[n] <= 1'b1;
+                    compare_threshold[n] <= {~staged_high[3], staged_high[2:0], write_data};
+                end
             end
             for (int t = 0; t < TRIGGERS; t++) begin
-                if (trigger_write && write_number[1:0] == 2'(t)) begin
-                    trigger_start[t] <= write_data[7:0];
-                    trigger_end[t]   <= write_data[15:8];
+                if (trigger_select[t]) begin
+                    threshold_written[TOTAL + t] <= 1'b1;
+                    trigger_start[t]             <= write_data[7:0];
+                    trigger_end[t]               <= write_data[15:8];
                 end
             end
         end

@@ -14,7 +14,7 @@ module quantity_compares #(
     input  logic [35:0]               quantity_value,
     input  logic                      quantity_commit,
 
-    // settings
+    // settings, thresholds in offset binary (sign bit inverted)
     input  logic [COMPARES-1:0][5:0]  compare_index,
     input  logic [COMPARES-1:0][1:0]  compare_kind,
     input  logic [COMPARES-1:0]       compare_trip,
@@ -27,8 +27,15 @@ module quantity_compares #(
     output logic [COMPARES-1:0]       trip
 );
 
-    localparam logic [1:0] KIND_AT_OR_ABOVE = 2'd1;
-    localparam logic [1:0] KIND_BELOW       = 2'd2;
+    localparam logic [1:0]  KIND_AT_OR_ABOVE = 2'd1;
+    localparam logic [1:0]  KIND_BELOW       = 2'd2;
+    localparam logic [35:0] OFFSET_ZERO      = 36'h8_0000_0000;
+
+    // Values are kept in offset binary, so one unsigned carry chain makes
+    // the signed compare. The inverted sign bit is formed once for the lane.
+    logic [35:0] offset_value;
+
+    assign offset_value = {~quantity_value[35], quantity_value[34:0]};
 
     for (genvar c = 0; c < COMPARES; c++) begin : compares
 
@@ -37,7 +44,8 @@ module quantity_compares #(
         // --------------------------------------------------------------------
         // A word in the commit cycle belongs to the next step. Every number
         // reads zero after a reset. A compare given a new number has no value
-        // and never hits until the lane sends that number and commits.
+        // and never hits until the lane sends that number and commits, so
+        // the values themselves need not be held at a renumber.
         logic        match;
         logic        written;
         logic        known;
@@ -48,19 +56,21 @@ module quantity_compares #(
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                written   <= 1'b0;
-                known     <= 1'b1;
-                pending   <= '0;
-                committed <= '0;
-            end else if (renumber[c]) begin
-                written   <= 1'b0;
-                known     <= 1'b0;
+                pending   <= OFFSET_ZERO;
+                committed <= OFFSET_ZERO;
             end else begin
+                if (match)                      pending   <= offset_value;
                 if (quantity_commit && written) committed <= pending;
-                if (quantity_commit && written) known     <= 1'b1;
-                if (match)                      pending   <= quantity_value;
-                if (match)                      written   <= 1'b1;
-                else if (quantity_commit)       written   <= 1'b0;
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                written <= 1'b0;
+                known   <= 1'b1;
+            end else begin
+                written <= !renumber[c] && (match || (written && !quantity_commit));
+                known   <= !renumber[c] && (known || (quantity_commit && written));
             end
         end
 
@@ -70,8 +80,7 @@ module quantity_compares #(
         logic below;
         logic result;
 
-        assign below = $signed(committed) < $signed(compare_threshold[c]);
-
+        assign below  = committed < compare_threshold[c];
         assign result = known && (compare_kind[c] == KIND_AT_OR_ABOVE ? !below :
                                   compare_kind[c] == KIND_BELOW       ? below  : 1'b0);
 
