@@ -98,11 +98,15 @@ module monitor_unit #(
     assign number           = trigger_register ? NUMBER_WIDTH'(TOTAL + 32'(field))
                                                : NUMBER_WIDTH'({reg_address[8:6], reg_address[5:4]});
 
-    // interlock registers, 0x00 to 0x34
-    logic [3:0] interlock_entry;
-    logic       interlock_page;
+    // interlock registers, 0x00 to 0x34. Between requests the entry points
+    // at the TRIPS word of the lane whose count is due, so the trip counters
+    // share the read path.
+    logic [3:0]  interlock_entry;
+    logic        interlock_page;
+    logic [2:0]  count_lane;
+    logic [31:0] interlock_data;
 
-    assign interlock_entry = reg_address[5:2];
+    assign interlock_entry = interlock_access ? reg_address[5:2] : {1'b1, count_lane};
     assign interlock_page  = reg_address[23:6] == '0 && aligned_address;
 
     // ========================================================================
@@ -404,19 +408,41 @@ module monitor_unit #(
     // ------------------------------------------------------------------------
     // Trip counters
     // ------------------------------------------------------------------------
-    logic [7:0]  trip_count [LANES];
-    logic        counter_clear;
+    // A lane that latches from clear is counted in a later cycle with no
+    // interlock request, the lowest lane first, by one incrementer on the
+    // TRIPS word that the read path selects for it. A lane can latch from
+    // clear at most once between two strobe phases, so its pending bit is
+    // always free by then.
+    logic [7:0]       trip_count [LANES];
+    logic             counter_clear;
+    logic [LANES-1:0] count_pending;
+    logic             count_update;
+    logic [7:0]       count_now;
 
     assign counter_clear = clear_write && write_data[8];
+    assign count_update  = |count_pending && !interlock_access;
+    assign count_now     = interlock_data[7:0];
+
+    always_comb begin
+        count_lane = '0;
+        for (int lane = LANES - 1; lane >= 0; lane--) if (count_pending[lane]) count_lane = 3'(lane);
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            count_pending <= '0;
             for (int lane = 0; lane < LANES; lane++) trip_count[lane] <= '0;
-        end else for (int lane = 0; lane < LANES; lane++) begin
+        end else begin
             if (counter_clear)
-                trip_count[lane] <= '0;
-            else if (tripped[lane] && trip_count[lane] != 8'hFF)
-                trip_count[lane] <= trip_count[lane] + 8'd1;
+                count_pending <= '0;
+            else
+                count_pending <= (count_pending & ~(count_update ? LANES'(1) << count_lane : '0)) | tripped;
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (counter_clear)
+                    trip_count[lane] <= '0;
+                else if (count_update && count_lane == 3'(lane) && count_now != 8'hFF)
+                    trip_count[lane] <= count_now + 8'd1;
+            end
         end
     end
 
@@ -443,7 +469,6 @@ module monitor_unit #(
     logic [7:0]  monitor_status;
     logic [31:0] monitor_data;
     logic [7:0]  interlock_status;
-    logic [31:0] interlock_data;
     logic        read_only;
 
     always_comb begin

@@ -46,13 +46,17 @@ module quantity_compares #(
         // reads zero after a reset. A compare given a new number has no value
         // and never hits until the lane sends that number and commits, so
         // the values themselves need not be held at a renumber.
-        logic        match;
+        (* keep *) logic [2:0] pair_equal;
+        (* keep *) logic       match;
         logic        written;
         logic        known;
         logic [35:0] pending;
         logic [35:0] committed;
 
-        assign match = quantity_valid && quantity_index == compare_index[c];
+        for (genvar p = 0; p < 3; p++) begin : pairs
+            assign pair_equal[p] = quantity_index[2*p +: 2] == compare_index[c][2*p +: 2];
+        end
+        assign match = quantity_valid && &pair_equal;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin

@@ -351,6 +351,7 @@ module tb_monitor_unit;
     logic [LANES-1:0]    model_clear;
     logic [LANES-1:0]    model_gates;
     logic [7:0]          model_count [LANES];
+    logic [LANES-1:0]    model_pending;
     logic [7:0]          expected_status [2];
     logic [31:0]         expected_data   [2];
     logic [1:0]          expected_done;
@@ -469,6 +470,7 @@ module tb_monitor_unit;
         expected_done   = '0;
         held_request    = '0;
         for (int lane = 0; lane < LANES; lane++) model_count[lane] = '0;
+        model_pending   = '0;
     endtask
 
     always @(posedge clk or negedge rst_n) begin
@@ -482,6 +484,8 @@ module tb_monitor_unit;
             logic [LANES-1:0] trip_next;
             logic [LANES-1:0] cause;
             logic [TRIGGERS-1:0] trigger_next;
+            logic [LANES-1:0]    latched;
+            int                  due;
 
             // snapshot phase, with the settings before this edge
             evaluate = solve_aligned && solve_phase == 7'd85;
@@ -500,10 +504,21 @@ module tb_monitor_unit;
                                                     : model_interlock[lane]) || cause[lane];
                 trip_next[lane] = (model_apply ? model_tripped[lane] && !model_clear[lane] : model_tripped[lane])
                                   || (model_apply && |model_step_trip[lane*COMPARES +: COMPARES]);
-                if ((interlock_next[lane] || trip_next[lane]) && !(model_interlock[lane] || model_tripped[lane])
-                    && model_count[lane] != 8'hFF)
-                    model_count[lane]++;
+                latched[lane] = (interlock_next[lane] || trip_next[lane]) &&
+                                !(model_interlock[lane] || model_tripped[lane]);
             end
+
+            // A latch from clear is counted later, one pending lane per cycle
+            // without an interlock request, the lowest lane first.
+            due = -1;
+            for (int lane = LANES - 1; lane >= 0; lane--) if (model_pending[lane]) due = lane;
+            count("count waits for a request", due >= 0 && reg_request[1]);
+            count("two counts pending", $countones(model_pending) > 1);
+            if (due >= 0 && !reg_request[1]) begin
+                if (model_count[due] != 8'hFF) model_count[due]++;
+                model_pending[due] = 1'b0;
+            end
+            model_pending = model_pending | latched;
 
             count("evaluation with hits and misses", evaluate && hits != '0 && hits != '1);
             count("compare without a value", evaluate && (set_kind[0] != 2'd0 && !known[0]));
@@ -579,7 +594,10 @@ module tb_monitor_unit;
             if (held_request[1] && held_write && held_address == 24'h00) model_mask = held_data[5:0];
             if (held_request[1] && held_write && held_address == 24'h0C) begin
                 model_clear = model_clear | held_data[5:0];
-                if (held_data[8]) for (int lane = 0; lane < LANES; lane++) model_count[lane] = '0;
+                if (held_data[8]) begin
+                    for (int lane = 0; lane < LANES; lane++) model_count[lane] = '0;
+                    model_pending = '0;
+                end
             end
             held_request = reg_request;
             held_write   = reg_write;
@@ -1061,11 +1079,33 @@ module tb_monitor_unit;
             rise = $realtime;
             check("interlock", rise - fall >= 2 * PERIOD && rise - fall <= 3 * PERIOD,
                   $sformatf("pin to gates_off %0.1f ps", rise - fall));
+            // a TRIPS read while the six counts of the latch are pending
+            if (round % 2 == 0) read_register(32'h5000_0034, value);
             latency_count++;
             if (rise - fall < latency_least) latency_least = rise - fall;
             if (rise - fall > latency_most)  latency_most  = rise - fall;
             repeat (10) @(negedge clk);
         end
+
+        // Trip counts pending: lanes 0 to 5 are brought to counts 6 down to
+        // 1, then all six latch at once and a TRIPS read and a counter clear
+        // land while their counts wait.
+        write_register(32'h5000_000C, 32'h13F);
+        for (int round = 0; round < 8; round++) begin
+            wait_phase(10);
+            write_register(32'h5000_0000, round < 6 ? (32'h1 << (round + 1)) - 32'h1 : 32'h3F);
+            interlock_n = 1'b0;
+            @(posedge gates_off[0]);
+            if (round == 6) read_register(32'h5000_0034, value);
+            if (round == 7) write_register(32'h5000_000C, 32'h100);
+            repeat (3) @(negedge clk);
+            interlock_n = 1'b1;
+            repeat (10) @(negedge clk);
+            for (int lane = 0; lane < LANES; lane++) read_register(32'h5000_0020 + 32'(4 * lane), value);
+            write_register(32'h5000_000C, 32'h03F);
+            wait_phase(88);
+        end
+        check("trip", gates_off == '0, "lanes released after the pending counts");
 
         // held low, clear while low and after release
         interlock_n = 1'b0;
