@@ -93,6 +93,20 @@ def test_no_unknown_output_after_reset():
     assert re.search(r"^PASS tb_monitor_reset", text, re.MULTILINE), text[-3000:]
 
 
+def test_unwritten_setting_is_caught(tmp_path):
+    # Without the write of entry 31 in the reset, an unwritten setting reads
+    # the unknown start value of its LUT RAM copy.
+    original = "        if (!rst_n) zeroing <= 1'b1;\n"
+    text = (MONITOR / "monitor_unit.sv").read_text()
+    assert text.count(original) == 1
+    planted = tmp_path / "monitor_unit.sv"
+    planted.write_text(text.replace(original, "        if (!rst_n) zeroing <= 1'b0;\n"))
+    sources = [planted if path.name == "monitor_unit.sv" else path for path in SOURCES]
+    text = four_state("four_state_zeroing", sources)
+    assert re.search(r"^FAIL setting", text, re.MULTILINE), text[-3000:]
+    assert re.search(r"^FAIL tb_monitor_reset", text, re.MULTILINE), text[-3000:]
+
+
 def test_unknown_output_is_caught(tmp_path):
     # A fault latch without its start value stays unknown in four-state logic.
     original = "        interlock_fault = '0;\n"
@@ -138,8 +152,8 @@ FAULTS = {
                              "compare_threshold[n] <= {~staged_high[3], staged_high[2:0], write_data};",
                              "compare_threshold[n] <= {staged_high, write_data};", ["compare"]),
     "value_before_commit": ("quantity_compares.sv",
-                            "if (quantity_commit && written) committed <= pending;",
-                            "if (written) committed <= pending;", ["compare"]),
+                            "if (quantity_commit)            committed <= pending;",
+                            "if (quantity_commit || written) committed <= pending;", ["compare"]),
     "start_wins": ("monitor_unit.sv",
                    "trigger_next[t] = !end_holds[t] && (start_holds[t] || scope_trigger[t]);",
                    "trigger_next[t] = start_holds[t] || (scope_trigger[t] && !end_holds[t]);", ["trigger"]),

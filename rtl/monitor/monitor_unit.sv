@@ -128,24 +128,41 @@ module monitor_unit #(
     logic [7:0]  trigger_end       [TRIGGERS];
     logic [3:0]  staged_high;
 
-    // LUT RAM copies, with a written bit per entry in place of a reset
+    // LUT RAM copies, with a written bit per entry in place of a reset. An
+    // entry not written since the reset is read from entry 31, which no
+    // setting uses. Entry 31 of both copies is written with zero at every
+    // edge of a reset and at the first edge after it, from write_number and
+    // write_data at their reset values. The reset is released by a flop on
+    // this clock, so at least one such edge falls before the first request.
+    localparam logic [NUMBER_WIDTH-1:0] ZERO_ENTRY = '1;
+
     logic [8:0]         control_copy   [ENTRIES];
     logic [35:0]        threshold_copy [ENTRIES];
     // Only compares have a control entry, and only compares and triggers a
     // threshold entry, so the other written bits are constant zero.
     localparam int USED = TOTAL + TRIGGERS;
 
-    logic [TOTAL-1:0]   control_written;
-    logic [USED-1:0]    threshold_written;
-    logic [ENTRIES-1:0] control_known;
-    logic [ENTRIES-1:0] threshold_known;
-    logic [8:0]         control_read;
-    logic [35:0]        threshold_read;
+    logic [TOTAL-1:0]        control_written;
+    logic [USED-1:0]         threshold_written;
+    logic [ENTRIES-1:0]      control_known;
+    logic [ENTRIES-1:0]      threshold_known;
+    logic [NUMBER_WIDTH-1:0] control_entry;
+    logic [NUMBER_WIDTH-1:0] threshold_entry;
+    logic [8:0]              control_read;
+    logic [35:0]             threshold_read;
+    logic                    zeroing;
 
     assign control_known   = ENTRIES'(control_written);
     assign threshold_known = ENTRIES'(threshold_written);
-    assign control_read    = control_known[number]   ? control_copy[number]   : '0;
-    assign threshold_read  = threshold_known[number] ? threshold_copy[number] : '0;
+    assign control_entry   = control_known[number]   ? number : ZERO_ENTRY;
+    assign threshold_entry = threshold_known[number] ? number : ZERO_ENTRY;
+    assign control_read    = control_copy[control_entry];
+    assign threshold_read  = threshold_copy[threshold_entry];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) zeroing <= 1'b1;
+        else        zeroing <= 1'b0;
+    end
 
     // held write, with its target decoded one-hot in the request cycle so
     // that every setting register takes its enable straight from a flop
@@ -188,15 +205,15 @@ module monitor_unit #(
             control_select   <= '0;
             threshold_select <= '0;
             trigger_select   <= '0;
-            write_number     <= '0;
+            write_number     <= ZERO_ENTRY;
             write_data       <= '0;
         end else begin
             compare_write    <= control_request;
             low_write        <= low_request;
             high_write       <= monitor_access && reg_write && compare_block && field == 2'd2;
             trigger_write    <= trigger_request;
-            mask_write       <= interlock_access && reg_write && interlock_page && interlock_entry == 4'd0;
-            clear_write      <= interlock_access && reg_write && interlock_page && interlock_entry == 4'd3;
+            mask_write       <= interlock_access && reg_write && interlock_page && reg_address[5:2] == 4'd0;
+            clear_write      <= interlock_access && reg_write && interlock_page && reg_address[5:2] == 4'd3;
             renumber_write   <= reg_write_data[5:0] != control_read[5:0];
             control_select   <= control_request ? compare_target : '0;
             threshold_select <= low_request ? compare_target : '0;
@@ -209,9 +226,9 @@ module monitor_unit #(
     end
 
     always_ff @(posedge clk) begin
-        if (compare_write)
+        if (compare_write || zeroing)
             control_copy[write_number] <= {write_data[12], write_data[9:8], write_data[5:0]};
-        if (low_write || trigger_write)
+        if (low_write || trigger_write || zeroing)
             threshold_copy[write_number] <= {trigger_write ? 4'h0 : staged_high, write_data};
     end
 
@@ -264,7 +281,7 @@ module monitor_unit #(
     // Lane compares
     // ========================================================================
     logic [TOTAL-1:0] step_hit;
-    logic [TOTAL-1:0] step_trip;
+    logic [TOTAL-1:0] step_armed;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : lanes
         quantity_compares #(.COMPARES(COMPARES)) compares (
@@ -281,7 +298,7 @@ module monitor_unit #(
             .renumber          (renumber[lane*COMPARES +: COMPARES]),
             .evaluate          (evaluate),
             .hit               (step_hit[lane*COMPARES +: COMPARES]),
-            .trip              (step_trip[lane*COMPARES +: COMPARES])
+            .armed             (step_armed[lane*COMPARES +: COMPARES])
         );
     end
 
@@ -377,7 +394,8 @@ module monitor_unit #(
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             interlock_cause[lane] = !interlock_level && interlock_mask[lane];
-            trip_cause[lane]      = apply && |step_trip[lane*COMPARES +: COMPARES];
+            trip_cause[lane]      = apply && |(step_hit[lane*COMPARES +: COMPARES] &
+                                                 step_armed[lane*COMPARES +: COMPARES]);
         end
     end
 
@@ -494,18 +512,22 @@ module monitor_unit #(
     end
 
     // entries 0 mask, 1 level, 2 faults, 3 clear, 4 gates, 8 to 13 trips
+    logic [3:0] request_entry;
+
+    assign request_entry = reg_address[5:2];
+    assign read_only     = request_entry != 4'd0 && request_entry != 4'd3;
+
     always_comb begin
         interlock_data = '0;
-        read_only      = 1'b1;
         case (interlock_entry)
-            4'd0:    begin interlock_data = 32'(interlock_mask); read_only = 1'b0; end
+            4'd0:    interlock_data = 32'(interlock_mask);
             4'd1:    interlock_data = 32'(interlock_level);
             4'd2:    interlock_data = {2'd0, clear_pending, 10'd0, trip_fault, 2'd0, interlock_fault};
-            4'd3:    read_only = 1'b0;
+            4'd3:    interlock_data = '0;
             4'd4:    interlock_data = 32'(gates_off);
             default: interlock_data = 32'(trip_count[3'(interlock_entry)]);
         endcase
-        if (!interlock_page || (interlock_entry > 4'd4 && interlock_entry < 4'd8) || interlock_entry > 4'd13)
+        if (!interlock_page || (request_entry > 4'd4 && request_entry < 4'd8) || request_entry > 4'd13)
             interlock_status = STATUS_BAD_ADDRESS;
         else if (reg_write && read_only)
             interlock_status = STATUS_READ_ONLY;

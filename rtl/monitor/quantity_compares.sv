@@ -24,7 +24,7 @@ module quantity_compares #(
     // snapshot phase
     input  logic                      evaluate,
     output logic [COMPARES-1:0]       hit,
-    output logic [COMPARES-1:0]       trip
+    output logic [COMPARES-1:0]       armed
 );
 
     localparam logic [1:0]  KIND_AT_OR_ABOVE = 2'd1;
@@ -45,7 +45,9 @@ module quantity_compares #(
         // A word in the commit cycle belongs to the next step. Every number
         // reads zero after a reset. A compare given a new number has no value
         // and never hits until the lane sends that number and commits, so
-        // the values themselves need not be held at a renumber.
+        // the values themselves need not be held at a renumber. The open value
+        // is copied at every commit: without a word since the last commit it
+        // already equals the committed value.
         (* keep *) logic [2:0] pair_equal;
         (* keep *) logic       match;
         logic        written;
@@ -64,7 +66,7 @@ module quantity_compares #(
                 committed <= OFFSET_ZERO;
             end else begin
                 if (match)                      pending   <= offset_value;
-                if (quantity_commit && written) committed <= pending;
+                if (quantity_commit)            committed <= pending;
             end
         end
 
@@ -90,11 +92,11 @@ module quantity_compares #(
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                hit[c]  <= 1'b0;
-                trip[c] <= 1'b0;
+                hit[c]   <= 1'b0;
+                armed[c] <= 1'b0;
             end else if (evaluate) begin
-                hit[c]  <= result;
-                trip[c] <= result && compare_trip[c];
+                hit[c]   <= result;
+                armed[c] <= compare_trip[c];
             end
         end
     end

@@ -92,6 +92,19 @@ module tb_monitor_reset;
     int unknown = 0;
     int samples = 0;
 
+    // settings of compares 0, 5 and 23, conditions of triggers 1 and 3
+    function automatic logic [23:0] setting_address(input int a);
+        case (a)
+            0:       return 24'h000000;
+            1:       return 24'h000054;
+            2:       return 24'h000058;
+            3:       return 24'h000170;
+            4:       return 24'h000174;
+            5:       return 24'h000204;
+            default: return 24'h00020C;
+        endcase
+    endfunction
+
     always @(negedge clk) begin
         logic unknown_now;
         // an unknown or floating bit makes the reduction unknown
@@ -112,6 +125,19 @@ module tb_monitor_reset;
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         solve_aligned = 1'b1;
+
+        // settings never written read zero from the first cycle on, although
+        // their LUT RAM copies start unknown
+        for (int a = 0; a < 7; a++) begin
+            reg_request = 2'b01;
+            reg_address = setting_address(a);
+            @(negedge clk);
+            reg_request = 2'b00;
+            if (reg_read_data[0] !== 32'h0 || reg_status[0] !== 8'h00) begin
+                $display("FAIL setting %h reads %h after the reset", setting_address(a), reg_read_data[0]);
+                unknown++;
+            end
+        end
         repeat (200) @(negedge clk);
         reg_request = 2'b10;
         reg_address = 24'h000008;
