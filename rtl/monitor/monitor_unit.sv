@@ -436,10 +436,20 @@ module monitor_unit #(
     logic [LANES-1:0] count_pending;
     logic             count_update;
     logic [7:0]       count_now;
+    logic [8:0]       count_carry;
+    logic [7:0]       count_next;
 
     assign counter_clear = clear_write && write_data[8];
     assign count_update  = |count_pending && !interlock_access;
     assign count_now     = interlock_data[7:0];
+
+    // The increment is a prefix AND in LUTs, which is smaller than a carry
+    // chain at eight bits, and its last carry is the saturation test.
+    for (genvar b = 0; b < 8; b++) begin : increment
+        assign count_carry[b + 1] = count_carry[b] && count_now[b];
+        assign count_next[b]      = count_now[b] ^ count_carry[b];
+    end
+    assign count_carry[0] = 1'b1;
 
     always_comb begin
         count_lane = '0;
@@ -458,8 +468,8 @@ module monitor_unit #(
             for (int lane = 0; lane < LANES; lane++) begin
                 if (counter_clear)
                     trip_count[lane] <= '0;
-                else if (count_update && count_lane == 3'(lane) && count_now != 8'hFF)
-                    trip_count[lane] <= count_now + 8'd1;
+                else if (count_update && count_lane == 3'(lane) && !count_carry[8])
+                    trip_count[lane] <= count_next;
             end
         end
     end
