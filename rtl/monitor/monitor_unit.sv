@@ -426,41 +426,49 @@ module monitor_unit #(
     // ------------------------------------------------------------------------
     // Trip counters
     // ------------------------------------------------------------------------
-    // A lane that latches from clear is counted in a later cycle with no
-    // interlock request, the lowest lane first, by one incrementer on the
-    // TRIPS word that the read path selects for it. A lane can latch from
-    // clear at most once between two strobe phases, so its pending bit is
-    // always free by then.
+    // A lane that latches from clear is counted later by one incrementer.
+    // The TRIPS word of the lowest pending lane is taken through the read
+    // path in a cycle with no interlock request, and the incremented word is
+    // written in the next cycle unless a counter clear comes first. A lane
+    // can latch from clear at most once between two strobe phases, so its
+    // pending bit is always free by then.
     logic [7:0]       trip_count [LANES];
     logic             counter_clear;
     logic [LANES-1:0] count_pending;
     logic             count_update;
-    logic [7:0]       count_now;
+    logic             count_write;
+    logic [2:0]       count_target;
+    logic [7:0]       count_held;
     logic [8:0]       count_carry;
     logic [7:0]       count_next;
 
     assign counter_clear = clear_write && write_data[8];
     assign count_update  = |count_pending && !interlock_access;
-    assign count_now     = interlock_data[7:0];
-
-    // The increment is a prefix AND in LUTs, which is smaller than a carry
-    // chain at eight bits, and its last carry is the saturation test.
-    for (genvar b = 0; b < 8; b++) begin : increment
-        assign count_carry[b + 1] = count_carry[b] && count_now[b];
-        assign count_next[b]      = count_now[b] ^ count_carry[b];
-    end
-    assign count_carry[0] = 1'b1;
 
     always_comb begin
         count_lane = '0;
         for (int lane = LANES - 1; lane >= 0; lane--) if (count_pending[lane]) count_lane = 3'(lane);
     end
 
+    // The increment is a prefix AND in LUTs, which is smaller than a carry
+    // chain at eight bits, and its last carry is the saturation test.
+    for (genvar b = 0; b < 8; b++) begin : increment
+        assign count_carry[b + 1] = count_carry[b] && count_held[b];
+        assign count_next[b]      = count_held[b] ^ count_carry[b];
+    end
+    assign count_carry[0] = 1'b1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count_pending <= '0;
+            count_write   <= 1'b0;
+            count_target  <= '0;
+            count_held    <= '0;
             for (int lane = 0; lane < LANES; lane++) trip_count[lane] <= '0;
         end else begin
+            count_write  <= count_update && !counter_clear;
+            count_target <= count_lane;
+            count_held   <= interlock_data[7:0];
             if (counter_clear)
                 count_pending <= '0;
             else
@@ -468,7 +476,7 @@ module monitor_unit #(
             for (int lane = 0; lane < LANES; lane++) begin
                 if (counter_clear)
                     trip_count[lane] <= '0;
-                else if (count_update && count_lane == 3'(lane) && !count_carry[8])
+                else if (count_write && count_target == 3'(lane) && !count_carry[8])
                     trip_count[lane] <= count_next;
             end
         end

@@ -352,6 +352,8 @@ module tb_monitor_unit;
     logic [LANES-1:0]    model_gates;
     logic [7:0]          model_count [LANES];
     logic [LANES-1:0]    model_pending;
+    logic                model_writing;
+    int                  model_target;
     logic [7:0]          expected_status [2];
     logic [31:0]         expected_data   [2];
     logic [1:0]          expected_done;
@@ -471,6 +473,8 @@ module tb_monitor_unit;
         held_request    = '0;
         for (int lane = 0; lane < LANES; lane++) model_count[lane] = '0;
         model_pending   = '0;
+        model_writing   = 1'b0;
+        model_target    = 0;
     endtask
 
     always @(posedge clk or negedge rst_n) begin
@@ -508,14 +512,17 @@ module tb_monitor_unit;
                                 !(model_interlock[lane] || model_tripped[lane]);
             end
 
-            // A latch from clear is counted later, one pending lane per cycle
-            // without an interlock request, the lowest lane first.
+            // A latch from clear is counted later. The lowest pending lane is
+            // taken in a cycle without an interlock request and its count
+            // grows at the next edge.
+            if (model_writing && model_count[model_target] != 8'hFF) model_count[model_target]++;
             due = -1;
             for (int lane = LANES - 1; lane >= 0; lane--) if (model_pending[lane]) due = lane;
             count("count waits for a request", due >= 0 && reg_request[1]);
             count("two counts pending", $countones(model_pending) > 1);
-            if (due >= 0 && !reg_request[1]) begin
-                if (model_count[due] != 8'hFF) model_count[due]++;
+            model_writing = due >= 0 && !reg_request[1];
+            if (model_writing) begin
+                model_target        = due;
                 model_pending[due] = 1'b0;
             end
             model_pending = model_pending | latched;
@@ -597,6 +604,7 @@ module tb_monitor_unit;
                 if (held_data[8]) begin
                     for (int lane = 0; lane < LANES; lane++) model_count[lane] = '0;
                     model_pending = '0;
+                    model_writing = 1'b0;
                 end
             end
             held_request = reg_request;
