@@ -17,7 +17,7 @@ BUILD = ROOT / "build" / "formal"
 TIMEOUT = 900
 
 PROOFS = [("monitor.sby", "shift"), ("monitor.sby", "judge"), ("monitor.sby", "crossing"), ("monitor.sby", "select"),
-          ("sequencer.sby", ""), ("divider.sby", "")]
+          ("sequencer.sby", ""), ("divider.sby", ""), ("monitor_reset.sby", "prove")]
 
 # name, RTL file, text, its replacement, proof that must fail
 PLANTED = [
@@ -32,6 +32,10 @@ PLANTED = [
      "diode_on ? (fresh_negative && next_negative)", ("monitor.sby", "crossing")),
     ("tie_to_later", "lane_monitor.sv", "candidate_key < best_key", "candidate_key[19:4] <= best_key[19:4]",
      ("monitor.sby", "select")),
+    ("valid_not_reset", "lane_monitor.sv", "valid_pipe       <= rst ? 5'd0 : {valid_pipe[3:0], issue};",
+     "valid_pipe       <= {valid_pipe[3:0], issue};", ("monitor_reset.sby", "decisions")),
+    ("best_not_reset", "lane_monitor.sv", "if (pass_start || rst) best_valid <= 1'b0;",
+     "if (pass_start) best_valid <= 1'b0;", ("monitor_reset.sby", "decisions")),
     ("quotient_digit", "lane_divider.sv", "quotient  <= {quotient[13:0], 2'd3};",
      "quotient  <= {quotient[13:0], 2'd2};", ("divider.sby", "")),
 ]

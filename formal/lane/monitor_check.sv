@@ -84,9 +84,9 @@ module monitor_check (
 
     always_ff @(posedge clk) started <= 1'b1;
 
-    // The pipeline registers are not reset, so each check begins once they
-    // hold values read in the run, two cycles for the shifters and five for
-    // the judgement.
+    // The pipeline data registers are not reset, so each check begins once
+    // they hold values read in the run, two cycles for the shifters and five
+    // for the judgement.
     logic [2:0] settle = 3'd0;
     logic       settled;
 
@@ -218,8 +218,9 @@ module monitor_check (
     end
 
     // The sequencer starts a batch once its sums are final, at least w + 5
-    // cycles after a reset, and starts the next one after done. Six cycles
-    // clear the judgement pipeline, which has no reset. The descriptors of a
+    // cycles after a reset, and starts the next one after done. The reset
+    // task shows that the valid bits and best_valid, which are reset, make
+    // this wait unnecessary, and these tasks keep it. The descriptors of a
     // batch are loaded in its first issue cycle and held until the next
     // batch issues, and divide_allowed changes only at done.
     logic [3:0] last_role [24];

@@ -113,6 +113,9 @@ module lane_monitor (
     // ------------------------------------------------------------------------
     // Pipeline: read, combine, two shifts, compare, judge
     // ------------------------------------------------------------------------
+    // The valid bits and best_valid are reset, so no judgement or candidate
+    // from before a reset reaches a batch, however soon it starts. The data
+    // stages are read only under their valid bits and need no reset.
     logic [4:0]  valid_pipe;
     logic [2:0]  sequence_pipe [5];
     logic [3:0]  index_pipe [5];
@@ -127,7 +130,7 @@ module lane_monitor (
     assign fresh_low = 42'(read_sum[3]) + 42'(read_sum[2] >>> 8);
 
     always_ff @(posedge clk) begin
-        valid_pipe       <= {valid_pipe[3:0], issue};
+        valid_pipe       <= rst ? 5'd0 : {valid_pipe[3:0], issue};
         sequence_pipe[0] <= issue_sequence;
         for (int s = 1; s < 5; s++) begin
             sequence_pipe[s] <= sequence_pipe[s - 1];
@@ -388,7 +391,7 @@ module lane_monitor (
             end
         end
 
-        if (pass_start) best_valid <= 1'b0;
+        if (pass_start || rst) best_valid <= 1'b0;
         if (rst) monitor_state <= IDLE;
     end
 
