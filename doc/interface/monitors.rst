@@ -57,7 +57,8 @@ Offset               Name             Access  Reset           Bits
                                                               reads 0
 0x10                 GATES_OFF        RO      kept            5:0 ``gates_off`` of each lane
 0x20 + 4 L           TRIPS            RO      0               7:0 interlock or trip latches set from clear,
-                                                              saturating at 255
+                                                              saturating at 255, each counted within a few
+                                                              cycles of its latch
 ===================  ===============  ======  ==============  ==================================================
 
 The fault latches, and with them FAULTS bits 13:0 and GATES_OFF, are not reset by a solve reset. They are clear
@@ -104,6 +105,14 @@ following table, with their outcome.
    * - Read of COMPARE_HITS, TRIGGER_LEVELS, FAULTS or GATES_OFF while the unit changes them
      - The value of the cycle in which the request reaches the unit. The compare hits and trigger levels
        change only at the end of phase 86.
+   * - Read of TRIPS while a latch of its lane waits to be counted
+     - The count before that latch. A latch set at the end of cycle ``k`` is counted at the end of cycle
+       ``k + 2 + p + r`` at the latest, with ``p`` lanes counted before it (lowest lane first) and ``r``
+       interlock-region requests in between, so within eight cycles when six lanes latch together and one
+       request arrives.
+   * - FAULT_CLEAR with bit 8 while counts wait
+     - Every count reads zero from the cycle after ``reg_done``, and no latch set before the clear is counted
+       after it. A latch set in the cycle of the clear is not counted.
    * - Request in the first cycle after a solve reset
      - Answered normally, with the reset values and the kept fault latches.
    * - Solve reset while a clear is pending

@@ -106,7 +106,14 @@ rises in the cycle after a cause appears. Clearing a mask bit does not clear a l
 does not halt the lane, so the lane's own register rules are unchanged while its gates are forced off.
 
 Each lane counts the times its interlock or trip latch is set while neither was set, saturating at 255. The
-counters are cleared by the host.
+counters are cleared by the host. One incrementer serves the six counters. A latch from clear marks its lane as
+pending, and in every cycle without an interlock-region request the lowest pending lane is taken. Its count is
+read in that cycle and written, incremented, at the end of the next one. A latch set at the end of cycle ``k``
+is therefore counted at the end of cycle ``k + 2 + p + r`` at the latest, where ``p`` is the number of lanes
+taken before it and ``r`` the number of interlock-region requests in between, so within eight cycles when six
+lanes latch together and one request arrives. A lane can latch from clear only once between two phases 86, so
+its pending bit is always free by then. A counter clear drops every pending count and a write that has not
+yet been made, so no latch from before the clear is counted after it.
 
 Gate forcing
 ------------
@@ -165,7 +172,10 @@ Fault clear                         Phase 86, if ``reg_done`` was high by phase 
 
 The settings of the compares and triggers are held in flops for the compares and in LUT RAM copies for
 reading back, which costs far less than a read multiplexer over 24 thresholds. A written bit per entry that
-has a setting makes it read zero until it is first written after a reset. The registers are listed in the
+has a setting makes it read zero until it is first written after a reset, by reading it from entry 31 of the
+copies, which no setting uses. Entry 31 is written with zero at every clock edge of a solve reset and at the
+first edge after it. The reset is released by a flop on the solve clock, so at least one such edge comes
+before the first request. The registers are listed in the
 Grassbird HIL Interface Reference, section Monitor, Trigger and Interlock Registers.
 
 Solve reset alone
@@ -200,10 +210,14 @@ Resources and timing
 --------------------
 
 The unit with its six gate filters was placed and routed alone with ``flow/ooc.sh monitor monitor_unit 120
-IN_IO_CELL=0`` on seeds 1 to 3, as recorded in the run record *Monitor unit timing out of context*. It meets 120
-MHz on all three seeds (139.8 to 141.6 MHz at commit 1e7ab1e) and takes 2,445 TRELLIS_COMB against the
-requirements' 6 x 350 = 2,100 LUTs. The four signed 36-bit compares of a lane take 144 COMB of carry chain, 864 of
-the 2,100 for six lanes, before a value, a setting or a register is held. The miss is a known issue.
+IN_IO_CELL=0`` on seeds 1 to 3, as recorded in the run records *Monitor unit timing out of context* and
+*Monitor unit area against its estimate*. At commit abd85ff it takes 2,123 TRELLIS_COMB against the
+requirements' 6 x 350 = 2,100 LUTs (2,490 at commit 65b8d23) and meets 120 MHz on all three seeds. The 24 signed
+36-bit compares take 960 COMB of carry chain, 40 each, of which nextpnr adds four for the chain's carry in and
+carry out. The values and thresholds are held in offset binary (sign bit inverted), so that one unsigned chain
+makes each signed compare. The compares with their stream logic, the eight trigger selections, the six gate
+filters and the LUT RAM copies take about 1,720 COMB, and the register port, fault latches and trip counters
+the rest. The remaining 23 COMB above the estimate is a known issue.
 
 Verification
 ------------
@@ -217,7 +231,10 @@ without their cause, random record streams on every filter with stalls on both s
 interlock faults, a trip fault and no fault latched), each with an access in the first cycle after its
 release. Scenarios that the checks need (a trigger rise and fall, both
 conditions in one step, a clear with its cause present, records of sample 0 in both directions and others) are
-counted, and a run in which one of them does not occur fails. The test runs three seeds, and fifteen planted
-one-line faults of the RTL, each of which must make its named check group fail. A second testbench runs the
-unit in Icarus from a reset that falls from the unknown level and fails on any unknown control output, and a
-copy with a fault latch that has no start value must fail it.
+counted, and a run in which one of them does not occur fails. The test runs three seeds, and nineteen planted
+one-line faults of the RTL, each of which must make its named check group fail. A directed group brings the
+six trip counters to different counts and then reads TRIPS and clears the counters while counts are pending.
+A second testbench runs the unit in Icarus from a reset that falls from the unknown level and fails on any
+unknown control output or on an unwritten setting that does not read zero in the first cycles after the
+reset. A copy with a fault latch that has no start value and a copy whose reset leaves entry 31 of the copies
+unwritten must each fail it.

@@ -344,3 +344,17 @@ with the same command from a worktree of commit 896bdf2, both side by side besid
 | 896bdf2 | 129.89 | 0.634 | 126.44 | 0.424 |
 
 Every seed from 1 to 5 meets 120 MHz, and the area is the same 8,301 COMB, 6,329 FF, 27 EBR and 24 MULT18.
+
+## Monitor unit area
+
+The monitor unit was cut from 2,490 to 2,123 COMB against the estimate of 2,100 without removing any function
+(`runs/ooc/monitor_area.md`): offset-binary compares on one unsigned chain each, one shared trip-counter
+incrementer through the read path, and leaner setting enables and read-back. With `flow/ooc.sh monitor
+monitor_unit 120 IN_IO_CELL=0` on seeds 1 to 3 side by side it meets 120 MHz at commit abd85ff.
+
+| Commit | COMB | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| 65b8d23 | 2,490 | 3,300 | 143.27 | 139.10 | 144.01 |
+| abd85ff | 2,123 | 3,374 | 120.64 | 124.33 | 130.40 |
+
+The estimate is missed by 23 COMB. The 24 compare chains alone take 960 COMB.
