@@ -90,7 +90,8 @@ selection into phase 85, which changes when a trigger write takes effect, and wa
 
 `GRASSBIRD_NO_PREBUILD=1 python3 -m pytest -q -p no:cacheprovider -n 3 tests/test_monitor.py` passed in full
 at 87d2b39 (planted faults), 115a1a8 and a3f24a5 (25 passed), and in the groups that the change touched at
-41def4a and abd85ff (lint, bench on three seeds, four-state run and the trip-counter faults). The full file at
-the final commit is given in its commit message. `make lint` passes. The top-level monitor group
-(`tests/test_top.py`) and the whole-image synthesis were not run on these commits, so the unit's figure inside
-the packed image is not measured.
+41def4a and abd85ff (lint, bench on three seeds, four-state run and the trip-counter faults). At commit
+e4865f1 the file gave 26 passed in 592 s on two workers, `make lint` passed, `GRASSBIRD_NO_PREBUILD=1 python3 -m
+pytest -q -p no:cacheprovider -n 1 tests/test_top.py -k "monitors or resets"` gave 2 passed in 306 s with its
+build, and `tests/test_undef.py` gave 5 passed in 45 s. The whole-image synthesis and pack were not run, so the
+unit's figure inside the packed image is not measured.
