@@ -93,6 +93,20 @@ def test_no_unknown_output_after_reset():
     assert re.search(r"^PASS tb_monitor_reset", text, re.MULTILINE), text[-3000:]
 
 
+def test_unwritten_setting_is_caught(tmp_path):
+    # Without the write of entry 31 in the reset, an unwritten setting reads
+    # the unknown start value of its LUT RAM copy.
+    original = "        if (!rst_n) zeroing <= 1'b1;\n"
+    text = (MONITOR / "monitor_unit.sv").read_text()
+    assert text.count(original) == 1
+    planted = tmp_path / "monitor_unit.sv"
+    planted.write_text(text.replace(original, "        if (!rst_n) zeroing <= 1'b0;\n"))
+    sources = [planted if path.name == "monitor_unit.sv" else path for path in SOURCES]
+    text = four_state("four_state_zeroing", sources)
+    assert re.search(r"^FAIL setting", text, re.MULTILINE), text[-3000:]
+    assert re.search(r"^FAIL tb_monitor_reset", text, re.MULTILINE), text[-3000:]
+
+
 def test_unknown_output_is_caught(tmp_path):
     # A fault latch without its start value stays unknown in four-state logic.
     original = "        interlock_fault = '0;\n"
@@ -131,12 +145,15 @@ def test_bench_report_is_parsed():
 # Each fault is a one-line change to a copy of the RTL, and the groups listed
 # with it must report failures.
 FAULTS = {
-    "unsigned_compare": ("quantity_compares.sv",
-                         "assign below = $signed(committed) < $signed(compare_threshold[c]);",
-                         "assign below = committed < compare_threshold[c];", ["compare"]),
+    "value_not_offset": ("quantity_compares.sv",
+                         "assign offset_value = {~quantity_value[35], quantity_value[34:0]};",
+                         "assign offset_value = quantity_value;", ["compare"]),
+    "threshold_not_offset": ("monitor_unit.sv",
+                             "compare_threshold[n] <= {~staged_high[3], staged_high[2:0], write_data};",
+                             "compare_threshold[n] <= {staged_high, write_data};", ["compare"]),
     "value_before_commit": ("quantity_compares.sv",
-                            "if (quantity_commit && written) committed <= pending;",
-                            "if (written) committed <= pending;", ["compare"]),
+                            "if (quantity_commit)            committed <= pending;",
+                            "if (quantity_commit || written) committed <= pending;", ["compare"]),
     "start_wins": ("monitor_unit.sv",
                    "trigger_next[t] = !end_holds[t] && (start_holds[t] || scope_trigger[t]);",
                    "trigger_next[t] = start_holds[t] || (scope_trigger[t] && !end_holds[t]);", ["trigger"]),
@@ -154,6 +171,15 @@ FAULTS = {
                       "interlock_cause;",
                       "assign interlock_next = (interlock_fault & ~clear_pending) | interlock_cause;",
                       ["gates", "clear"]),
+    "count_during_request": ("monitor_unit.sv",
+                             "assign count_update  = |count_pending && !interlock_access;",
+                             "assign count_update  = |count_pending;", ["decode"]),
+    "count_kept_over_clear": ("monitor_unit.sv",
+                              "                count_pending <= '0;",
+                              "                count_pending <= count_pending;", ["decode"]),
+    "count_written_after_clear": ("monitor_unit.sv",
+                                  "count_write  <= count_update && !counter_clear;",
+                                  "count_write  <= count_update;", ["decode"]),
     "trips_not_counted": ("monitor_unit.sv",
                           "assign tripped        = (interlock_next | trip_next) & ~(interlock_fault | trip_fault);",
                           "assign tripped        = interlock_next & ~interlock_fault;", ["trip"]),

@@ -98,11 +98,15 @@ module monitor_unit #(
     assign number           = trigger_register ? NUMBER_WIDTH'(TOTAL + 32'(field))
                                                : NUMBER_WIDTH'({reg_address[8:6], reg_address[5:4]});
 
-    // interlock registers, 0x00 to 0x34
-    logic [3:0] interlock_entry;
-    logic       interlock_page;
+    // interlock registers, 0x00 to 0x34. Between requests the entry points
+    // at the TRIPS word of the lane whose count is due, so the trip counters
+    // share the read path.
+    logic [3:0]  interlock_entry;
+    logic        interlock_page;
+    logic [2:0]  count_lane;
+    logic [31:0] interlock_data;
 
-    assign interlock_entry = reg_address[5:2];
+    assign interlock_entry = interlock_access ? reg_address[5:2] : {1'b1, count_lane};
     assign interlock_page  = reg_address[23:6] == '0 && aligned_address;
 
     // ========================================================================
@@ -124,26 +128,44 @@ module monitor_unit #(
     logic [7:0]  trigger_end       [TRIGGERS];
     logic [3:0]  staged_high;
 
-    // LUT RAM copies, with a written bit per entry in place of a reset
+    // LUT RAM copies, with a written bit per entry in place of a reset. An
+    // entry not written since the reset is read from entry 31, which no
+    // setting uses. Entry 31 of both copies is written with zero at every
+    // edge of a reset and at the first edge after it, from write_number and
+    // write_data at their reset values. The reset is released by a flop on
+    // this clock, so at least one such edge falls before the first request.
+    localparam logic [NUMBER_WIDTH-1:0] ZERO_ENTRY = '1;
+
     logic [8:0]         control_copy   [ENTRIES];
     logic [35:0]        threshold_copy [ENTRIES];
     // Only compares have a control entry, and only compares and triggers a
     // threshold entry, so the other written bits are constant zero.
     localparam int USED = TOTAL + TRIGGERS;
 
-    logic [TOTAL-1:0]   control_written;
-    logic [USED-1:0]    threshold_written;
-    logic [ENTRIES-1:0] control_known;
-    logic [ENTRIES-1:0] threshold_known;
-    logic [8:0]         control_read;
-    logic [35:0]        threshold_read;
+    logic [TOTAL-1:0]        control_written;
+    logic [USED-1:0]         threshold_written;
+    logic [ENTRIES-1:0]      control_known;
+    logic [ENTRIES-1:0]      threshold_known;
+    logic [NUMBER_WIDTH-1:0] control_entry;
+    logic [NUMBER_WIDTH-1:0] threshold_entry;
+    logic [8:0]              control_read;
+    logic [35:0]             threshold_read;
+    logic                    zeroing;
 
     assign control_known   = ENTRIES'(control_written);
     assign threshold_known = ENTRIES'(threshold_written);
-    assign control_read    = control_known[number]   ? control_copy[number]   : '0;
-    assign threshold_read  = threshold_known[number] ? threshold_copy[number] : '0;
+    assign control_entry   = control_known[number]   ? number : ZERO_ENTRY;
+    assign threshold_entry = threshold_known[number] ? number : ZERO_ENTRY;
+    assign control_read    = control_copy[control_entry];
+    assign threshold_read  = threshold_copy[threshold_entry];
 
-    // held write
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) zeroing <= 1'b1;
+        else        zeroing <= 1'b0;
+    end
+
+    // held write, with its target decoded one-hot in the request cycle so
+    // that every setting register takes its enable straight from a flop
     logic                    compare_write;
     logic                    low_write;
     logic                    high_write;
@@ -153,27 +175,49 @@ module monitor_unit #(
     logic                    renumber_write;
     logic [NUMBER_WIDTH-1:0] write_number;
     logic [31:0]             write_data;
-    logic [USED-1:0]         write_select;
+    logic [TOTAL-1:0]        control_select;
+    logic [TOTAL-1:0]        threshold_select;
+    logic [TRIGGERS-1:0]     trigger_select;
+
+    logic             control_request;
+    logic             low_request;
+    logic             trigger_request;
+    logic [TOTAL-1:0] compare_target;
+
+    assign control_request = monitor_access && reg_write && compare_block && field == 2'd0;
+    assign low_request     = monitor_access && reg_write && compare_block && field == 2'd1;
+    assign trigger_request = monitor_access && reg_write && trigger_register;
+
+    always_comb begin
+        for (int n = 0; n < TOTAL; n++)
+            compare_target[n] = reg_address[8:6] == 3'(n / COMPARES) && reg_address[5:4] == 2'(n % COMPARES);
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            compare_write  <= 1'b0;
-            low_write      <= 1'b0;
-            high_write     <= 1'b0;
-            trigger_write  <= 1'b0;
-            mask_write     <= 1'b0;
-            clear_write    <= 1'b0;
-            renumber_write <= 1'b0;
-            write_number   <= '0;
-            write_data     <= '0;
+            compare_write    <= 1'b0;
+            low_write        <= 1'b0;
+            high_write       <= 1'b0;
+            trigger_write    <= 1'b0;
+            mask_write       <= 1'b0;
+            clear_write      <= 1'b0;
+            renumber_write   <= 1'b0;
+            control_select   <= '0;
+            threshold_select <= '0;
+            trigger_select   <= '0;
+            write_number     <= ZERO_ENTRY;
+            write_data       <= '0;
         end else begin
-            compare_write  <= monitor_access && reg_write && compare_block && field == 2'd0;
-            low_write      <= monitor_access && reg_write && compare_block && field == 2'd1;
-            high_write     <= monitor_access && reg_write && compare_block && field == 2'd2;
-            trigger_write  <= monitor_access && reg_write && trigger_register;
-            mask_write     <= interlock_access && reg_write && interlock_page && interlock_entry == 4'd0;
-            clear_write    <= interlock_access && reg_write && interlock_page && interlock_entry == 4'd3;
-            renumber_write <= reg_write_data[5:0] != control_read[5:0];
+            compare_write    <= control_request;
+            low_write        <= low_request;
+            high_write       <= monitor_access && reg_write && compare_block && field == 2'd2;
+            trigger_write    <= trigger_request;
+            mask_write       <= interlock_access && reg_write && interlock_page && reg_address[5:2] == 4'd0;
+            clear_write      <= interlock_access && reg_write && interlock_page && reg_address[5:2] == 4'd3;
+            renumber_write   <= reg_write_data[5:0] != control_read[5:0];
+            control_select   <= control_request ? compare_target : '0;
+            threshold_select <= low_request ? compare_target : '0;
+            for (int t = 0; t < TRIGGERS; t++) trigger_select[t] <= trigger_request && field == 2'(t);
             if (|reg_request) begin
                 write_number <= number;
                 write_data   <= reg_write_data;
@@ -181,14 +225,10 @@ module monitor_unit #(
         end
     end
 
-    always_comb begin
-        for (int n = 0; n < USED; n++) write_select[n] = write_number == NUMBER_WIDTH'(n);
-    end
-
     always_ff @(posedge clk) begin
-        if (compare_write)
+        if (compare_write || zeroing)
             control_copy[write_number] <= {write_data[12], write_data[9:8], write_data[5:0]};
-        if (low_write || trigger_write)
+        if (low_write || trigger_write || zeroing)
             threshold_copy[write_number] <= {trigger_write ? 4'h0 : staged_high, write_data};
     end
 
@@ -196,7 +236,7 @@ module monitor_unit #(
     // edge, before a word of the new number can be taken.
     logic [TOTAL-1:0] renumber;
 
-    assign renumber = compare_write && renumber_write ? write_select[TOTAL-1:0] : '0;
+    assign renumber = renumber_write ? control_select : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -207,7 +247,7 @@ module monitor_unit #(
                 compare_index[n]     <= '0;
                 compare_kind[n]      <= '0;
                 compare_trip[n]      <= 1'b0;
-                compare_threshold[n] <= '0;
+                compare_threshold[n] <= 36'h8_0000_0000;
             end
             for (int t = 0; t < TRIGGERS; t++) begin
                 trigger_start[t] <= '0;
@@ -215,22 +255,23 @@ module monitor_unit #(
             end
         end else begin
             if (high_write) staged_high <= write_data[3:0];
-            for (int n = 0; n < USED; n++) begin
-                if ((low_write || trigger_write) && write_select[n]) threshold_written[n] <= 1'b1;
-            end
             for (int n = 0; n < TOTAL; n++) begin
-                if (compare_write && write_select[n]) begin
+                if (control_select[n]) begin
                     control_written[n] <= 1'b1;
                     compare_index[n]   <= write_data[5:0];
                     compare_kind[n]    <= write_data[9:8];
                     compare_trip[n]    <= write_data[12];
                 end
-                if (low_write && write_select[n]) compare_threshold[n] <= {staged_high, write_data};
+                if (threshold_select[n]) begin
+                    threshold_written[n] <= 1'b1;
+                    compare_threshold[n] <= {~staged_high[3], staged_high[2:0], write_data};
+                end
             end
             for (int t = 0; t < TRIGGERS; t++) begin
-                if (trigger_write && write_number[1:0] == 2'(t)) begin
-                    trigger_start[t] <= write_data[7:0];
-                    trigger_end[t]   <= write_data[15:8];
+                if (trigger_select[t]) begin
+                    threshold_written[TOTAL + t] <= 1'b1;
+                    trigger_start[t]             <= write_data[7:0];
+                    trigger_end[t]               <= write_data[15:8];
                 end
             end
         end
@@ -240,7 +281,7 @@ module monitor_unit #(
     // Lane compares
     // ========================================================================
     logic [TOTAL-1:0] step_hit;
-    logic [TOTAL-1:0] step_trip;
+    logic [TOTAL-1:0] step_armed;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : lanes
         quantity_compares #(.COMPARES(COMPARES)) compares (
@@ -257,7 +298,7 @@ module monitor_unit #(
             .renumber          (renumber[lane*COMPARES +: COMPARES]),
             .evaluate          (evaluate),
             .hit               (step_hit[lane*COMPARES +: COMPARES]),
-            .trip              (step_trip[lane*COMPARES +: COMPARES])
+            .armed             (step_armed[lane*COMPARES +: COMPARES])
         );
     end
 
@@ -353,7 +394,8 @@ module monitor_unit #(
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             interlock_cause[lane] = !interlock_level && interlock_mask[lane];
-            trip_cause[lane]      = apply && |step_trip[lane*COMPARES +: COMPARES];
+            trip_cause[lane]      = apply && |(step_hit[lane*COMPARES +: COMPARES] &
+                                                 step_armed[lane*COMPARES +: COMPARES]);
         end
     end
 
@@ -384,19 +426,59 @@ module monitor_unit #(
     // ------------------------------------------------------------------------
     // Trip counters
     // ------------------------------------------------------------------------
-    logic [7:0]  trip_count [LANES];
-    logic        counter_clear;
+    // A lane that latches from clear is counted later by one incrementer.
+    // The TRIPS word of the lowest pending lane is taken through the read
+    // path in a cycle with no interlock request, and the incremented word is
+    // written in the next cycle unless a counter clear comes first. A lane
+    // can latch from clear at most once between two strobe phases, so its
+    // pending bit is always free by then.
+    logic [7:0]       trip_count [LANES];
+    logic             counter_clear;
+    logic [LANES-1:0] count_pending;
+    logic             count_update;
+    logic             count_write;
+    logic [2:0]       count_target;
+    logic [7:0]       count_held;
+    logic [8:0]       count_carry;
+    logic [7:0]       count_next;
 
     assign counter_clear = clear_write && write_data[8];
+    assign count_update  = |count_pending && !interlock_access;
+
+    always_comb begin
+        count_lane = '0;
+        for (int lane = LANES - 1; lane >= 0; lane--) if (count_pending[lane]) count_lane = 3'(lane);
+    end
+
+    // The increment is a prefix AND in LUTs, which is smaller than a carry
+    // chain at eight bits, and its last carry is the saturation test.
+    for (genvar b = 0; b < 8; b++) begin : increment
+        assign count_carry[b + 1] = count_carry[b] && count_held[b];
+        assign count_next[b]      = count_held[b] ^ count_carry[b];
+    end
+    assign count_carry[0] = 1'b1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            count_pending <= '0;
+            count_write   <= 1'b0;
+            count_target  <= '0;
+            count_held    <= '0;
             for (int lane = 0; lane < LANES; lane++) trip_count[lane] <= '0;
-        end else for (int lane = 0; lane < LANES; lane++) begin
+        end else begin
+            count_write  <= count_update && !counter_clear;
+            count_target <= count_lane;
+            count_held   <= interlock_data[7:0];
             if (counter_clear)
-                trip_count[lane] <= '0;
-            else if (tripped[lane] && trip_count[lane] != 8'hFF)
-                trip_count[lane] <= trip_count[lane] + 8'd1;
+                count_pending <= '0;
+            else
+                count_pending <= (count_pending & ~(count_update ? LANES'(1) << count_lane : '0)) | tripped;
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (counter_clear)
+                    trip_count[lane] <= '0;
+                else if (count_write && count_target == 3'(lane) && !count_carry[8])
+                    trip_count[lane] <= count_next;
+            end
         end
     end
 
@@ -423,7 +505,6 @@ module monitor_unit #(
     logic [7:0]  monitor_status;
     logic [31:0] monitor_data;
     logic [7:0]  interlock_status;
-    logic [31:0] interlock_data;
     logic        read_only;
 
     always_comb begin
@@ -449,18 +530,22 @@ module monitor_unit #(
     end
 
     // entries 0 mask, 1 level, 2 faults, 3 clear, 4 gates, 8 to 13 trips
+    logic [3:0] request_entry;
+
+    assign request_entry = reg_address[5:2];
+    assign read_only     = request_entry != 4'd0 && request_entry != 4'd3;
+
     always_comb begin
         interlock_data = '0;
-        read_only      = 1'b1;
         case (interlock_entry)
-            4'd0:    begin interlock_data = 32'(interlock_mask); read_only = 1'b0; end
+            4'd0:    interlock_data = 32'(interlock_mask);
             4'd1:    interlock_data = 32'(interlock_level);
             4'd2:    interlock_data = {2'd0, clear_pending, 10'd0, trip_fault, 2'd0, interlock_fault};
-            4'd3:    read_only = 1'b0;
+            4'd3:    interlock_data = '0;
             4'd4:    interlock_data = 32'(gates_off);
             default: interlock_data = 32'(trip_count[3'(interlock_entry)]);
         endcase
-        if (!interlock_page || (interlock_entry > 4'd4 && interlock_entry < 4'd8) || interlock_entry > 4'd13)
+        if (!interlock_page || (request_entry > 4'd4 && request_entry < 4'd8) || request_entry > 4'd13)
             interlock_status = STATUS_BAD_ADDRESS;
         else if (reg_write && read_only)
             interlock_status = STATUS_READ_ONLY;

@@ -14,7 +14,7 @@ module quantity_compares #(
     input  logic [35:0]               quantity_value,
     input  logic                      quantity_commit,
 
-    // settings
+    // settings, thresholds in offset binary (sign bit inverted)
     input  logic [COMPARES-1:0][5:0]  compare_index,
     input  logic [COMPARES-1:0][1:0]  compare_kind,
     input  logic [COMPARES-1:0]       compare_trip,
@@ -24,11 +24,18 @@ module quantity_compares #(
     // snapshot phase
     input  logic                      evaluate,
     output logic [COMPARES-1:0]       hit,
-    output logic [COMPARES-1:0]       trip
+    output logic [COMPARES-1:0]       armed
 );
 
-    localparam logic [1:0] KIND_AT_OR_ABOVE = 2'd1;
-    localparam logic [1:0] KIND_BELOW       = 2'd2;
+    localparam logic [1:0]  KIND_AT_OR_ABOVE = 2'd1;
+    localparam logic [1:0]  KIND_BELOW       = 2'd2;
+    localparam logic [35:0] OFFSET_ZERO      = 36'h8_0000_0000;
+
+    // Values are kept in offset binary, so one unsigned carry chain makes
+    // the signed compare. The inverted sign bit is formed once for the lane.
+    logic [35:0] offset_value;
+
+    assign offset_value = {~quantity_value[35], quantity_value[34:0]};
 
     for (genvar c = 0; c < COMPARES; c++) begin : compares
 
@@ -37,30 +44,39 @@ module quantity_compares #(
         // --------------------------------------------------------------------
         // A word in the commit cycle belongs to the next step. Every number
         // reads zero after a reset. A compare given a new number has no value
-        // and never hits until the lane sends that number and commits.
-        logic        match;
+        // and never hits until the lane sends that number and commits, so
+        // the values themselves need not be held at a renumber. The open value
+        // is copied at every commit: without a word since the last commit it
+        // already equals the committed value.
+        (* keep *) logic [2:0] pair_equal;
+        (* keep *) logic       match;
         logic        written;
         logic        known;
         logic [35:0] pending;
         logic [35:0] committed;
 
-        assign match = quantity_valid && quantity_index == compare_index[c];
+        for (genvar p = 0; p < 3; p++) begin : pairs
+            assign pair_equal[p] = quantity_index[2*p +: 2] == compare_index[c][2*p +: 2];
+        end
+        assign match = quantity_valid && &pair_equal;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                written   <= 1'b0;
-                known     <= 1'b1;
-                pending   <= '0;
-                committed <= '0;
-            end else if (renumber[c]) begin
-                written   <= 1'b0;
-                known     <= 1'b0;
+                pending   <= OFFSET_ZERO;
+                committed <= OFFSET_ZERO;
             end else begin
-                if (quantity_commit && written) committed <= pending;
-                if (quantity_commit && written) known     <= 1'b1;
-                if (match)                      pending   <= quantity_value;
-                if (match)                      written   <= 1'b1;
-                else if (quantity_commit)       written   <= 1'b0;
+                if (match)                      pending   <= offset_value;
+                if (quantity_commit)            committed <= pending;
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                written <= 1'b0;
+                known   <= 1'b1;
+            end else begin
+                written <= !renumber[c] && (match || (written && !quantity_commit));
+                known   <= !renumber[c] && (known || (quantity_commit && written));
             end
         end
 
@@ -70,18 +86,17 @@ module quantity_compares #(
         logic below;
         logic result;
 
-        assign below = $signed(committed) < $signed(compare_threshold[c]);
-
+        assign below  = committed < compare_threshold[c];
         assign result = known && (compare_kind[c] == KIND_AT_OR_ABOVE ? !below :
                                   compare_kind[c] == KIND_BELOW       ? below  : 1'b0);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                hit[c]  <= 1'b0;
-                trip[c] <= 1'b0;
+                hit[c]   <= 1'b0;
+                armed[c] <= 1'b0;
             end else if (evaluate) begin
-                hit[c]  <= result;
-                trip[c] <= result && compare_trip[c];
+                hit[c]   <= result;
+                armed[c] <= compare_trip[c];
             end
         end
     end
