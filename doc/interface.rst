@@ -223,4 +223,6 @@ The counters are 32 bits and saturate. The first frame after an alignment is sta
 been computed yet. After a mem reset it is not stale when a step was committed between the release and the
 frame.
 
+.. include:: interface/capture.rst
+.. include:: interface/monitors.rst
 .. include:: interface/flash.rst

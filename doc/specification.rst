@@ -19,7 +19,9 @@ power-electronics HIL simulator requirements, and the agreed architecture is the
 .. include:: spec/lane_micro.rst
 .. include:: spec/io_units.rst
 .. include:: spec/unit_interfaces.rst
+.. include:: spec/capture.rst
 .. include:: spec/sdram.rst
+.. include:: spec/monitors.rst
 .. include:: spec/flash.rst
 .. include:: spec/io_timing.rst
 .. include:: spec/io_budgets.rst

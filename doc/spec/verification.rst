@@ -604,8 +604,10 @@ Input                      Assumption                                  Reason
 ``read_sum``,              sums within ``2**39``, index below 12       at most 21 products of 18-bit words, and a
 ``read_index``                                                         monitor names one of the 12 switches
 ``start``                  not during a batch, during a reset or in    the sequencer starts a batch ``w + 5``
-                           the six cycles after one                    cycles after its pass issues, and the
-                                                                       judgement pipeline has no reset
+                           the six cycles after one                    cycles after its pass issues (the valid
+                                                                       bits take the reset, and task
+                                                                       ``monitor_reset`` proves the outputs free
+                                                                       of the unreset registers)
 ``slot_role``              steady from the cycle before start to done  the descriptors are loaded in the first
                                                                        issue cycle of the batch
 ``divide_allowed``         steady during a batch                       the sequencer updates it at done
