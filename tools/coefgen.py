@@ -1126,6 +1126,692 @@ class Generator:
 
 
 # ----------------------------------------------------------------------------
+# Lean lane: cost function
+# ----------------------------------------------------------------------------
+# stage costs of the schedule model (ScheduleCosts), with the lean lane's header size
+@dataclass(frozen=True)
+class LeanCosts:
+    pairs: int = 12
+    row_latency: int = 6
+    shifters: int = 4
+    fresh_combine: int = 1
+    judge: int = 2
+    test_latency: int = 4
+    pick: int = 1
+    divide: int = 4
+    lookup: int = 3
+    rollback_weight: int = 2
+    rollback_tail: int = 4
+    source_lead: int = 3
+    carry_latency: int = 3
+    difference: int = 1
+    window: int = 89
+    token: int = 11
+    event_limit: int = 3
+    header_words: int = 5
+    memory_words: int = 1024
+    max_sets: int = 32
+
+
+@dataclass(frozen=True)
+class LeanShape:
+    states: int
+    sources: int
+    live: int
+    outputs: int
+    extended: int = 0
+    slope: bool = False
+
+
+def ceil_div(a, b):
+    return -(-a // b)
+
+
+def lean_layout(shape, costs=LeanCosts()):
+    """Rounds of a set: dense rows, extension words, slope rows and fresh rows in the slots left, then rounds."""
+    slots = costs.pairs
+    n, m, d = shape.states, shape.sources, shape.live
+    dense_change = n + d <= slots
+    dense_rows = n + (d if dense_change else 0)
+    dense_rounds = max(1, ceil_div(dense_rows + shape.extended, slots))
+    free = dense_rounds * slots - dense_rows - shape.extended
+    slope_rows = n if shape.slope else 0
+    slope_first = min(slope_rows, free)
+    free -= slope_first
+    fresh_first = min(d, free // 3)
+    slope_left = slope_rows - slope_first
+    slope_rounds = ceil_div(slope_left, slots)
+    leftover = slope_rounds * slots - slope_left
+    fresh_slope = min(d - fresh_first, leftover // 3)
+    fresh_rounds = ceil_div(d - fresh_first - fresh_slope, slots // 3)
+    change_rounds = 0 if dense_change else 1
+    dense_cycles = ceil_div(n + 2 * m, 2)
+    round_cycles = ceil_div(n + m, 2)
+    words = (costs.header_words + dense_rounds * dense_cycles
+             + (change_rounds + slope_rounds + fresh_rounds + 1) * round_cycles)
+    return {"dense_change": dense_change, "dense_rows": dense_rows, "dense_rounds": dense_rounds,
+            "extension_round": dense_rounds > ceil_div(dense_rows, slots),
+            "slope_first": slope_first, "slope_rounds": slope_rounds, "fresh_first": fresh_first,
+            "fresh_slope": fresh_slope, "fresh_rounds": fresh_rounds, "change_rounds": change_rounds,
+            "scrub_rows": (slots - shape.outputs) // 3, "dense_cycles": dense_cycles,
+            "round_cycles": round_cycles, "words": words}
+
+
+class LeanTimeline:
+    """Closed-form schedule of one step: rounds issue in order on the array, each waits for its operands."""
+
+    def __init__(self, shape, costs=LeanCosts()):
+        self.shape = shape
+        self.costs = costs
+        self.layout = lean_layout(shape, costs)
+        self.rollback_cycles = 3 if shape.slope else 2
+        self.rollback_latency = (costs.rollback_weight if shape.slope else 1) + costs.rollback_tail
+
+    def row_ready(self, last, before, rows):
+        return last + self.costs.row_latency + ceil_div(before + rows, self.costs.shifters) - 1
+
+    def _pass(self, start, fresh, carried_ready, first, at_start):
+        shape, costs, rows = self.shape, self.costs, self.layout
+        n, m, d = shape.states, shape.sources, shape.live
+        combine = costs.fresh_combine if shape.extended else 0
+        issue = max(start, self.pointer)
+        dense_last = issue + rows["dense_rounds"] * rows["dense_cycles"] - 1
+        self.pointer = dense_last + 1
+        state_rows = n if rows["dense_rounds"] == 1 else min(n, costs.pairs)
+        dx_first = dense_last + costs.row_latency + combine
+        dx_all = self.row_ready(dense_last, 0, state_rows) + combine
+        before = n if rows["dense_rounds"] == 1 else 0
+        dy = 0
+        if rows["dense_change"]:
+            dy = self.row_ready(dense_last, before, d)
+            before += d
+        fresh_first_ready = self.row_ready(dense_last, before, rows["fresh_first"]) + costs.fresh_combine
+        before += rows["fresh_first"]
+        slope_ready = self.row_ready(dense_last, before, rows["slope_first"]) if rows["slope_first"] else 0
+
+        in_first = min(fresh, rows["fresh_first"])
+        in_slope = min(fresh - in_first, rows["fresh_slope"])
+        fresh_rounds = ceil_div(fresh - in_first - in_slope, costs.pairs // 3)
+        y0 = carried_ready
+        if in_first:
+            y0 = max(y0, fresh_first_ready)
+
+        def issue_round(ready):
+            first_cycle = max(ready, self.pointer)
+            self.pointer = first_cycle + rows["round_cycles"]
+            return self.pointer - 1
+
+        slope_left = (n if shape.slope else 0) - rows["slope_first"]
+        slope_done = []
+        if in_slope:
+            last = issue_round(issue)
+            count = slope_left - (rows["slope_rounds"] - 1) * costs.pairs
+            slope_ready = max(slope_ready, self.row_ready(last, 0, count))
+            y0 = max(y0, self.row_ready(last, count, in_slope) + costs.fresh_combine)
+            slope_done.append(rows["slope_rounds"])
+        for _ in range(fresh_rounds):
+            last = issue_round(issue)
+            y0 = max(y0, self.row_ready(last, 0, costs.pairs // 3) + costs.fresh_combine)
+        if rows["change_rounds"]:
+            last = issue_round(dx_first - m // 2)
+            dy = self.row_ready(last, 0, d)
+        for index in range(1, rows["slope_rounds"] + 1):
+            if index in slope_done:
+                continue
+            last = issue_round(issue)
+            count = min(costs.pairs, slope_left - (index - 1) * costs.pairs)
+            slope_ready = max(slope_ready, self.row_ready(last, 0, count))
+        ec = max(slope_ready, dx_all) + costs.difference
+        judged = max(dy, y0)
+        decision = max(judged + costs.judge, judged + costs.test_latency)
+        if first:
+            decision = max(decision, costs.token)
+        rollback_ready = ec if shape.slope else dx_all
+        return {"issue": issue, "dx_all": dx_all, "dy": dy, "y0": y0, "judge": judged + costs.judge,
+                "decision": decision, "rollback_ready": rollback_ready,
+                "finish_ready": dx_all if at_start else rollback_ready}
+
+    def _rollback(self, ready):
+        first_cycle = max(ready, self.pointer)
+        self.pointer = first_cycle + self.rollback_cycles
+        return first_cycle
+
+    def step(self, events=(), first_fresh=0):
+        """Publish cycle of a step with the listed events, each (kind, changed monitors), without a cut."""
+        shape, costs = self.shape, self.costs
+        d, m = shape.live, shape.sources
+        self.pointer = 1
+        current = self._pass(1, min(first_fresh, d), 0, True, True)
+        for kind, changed in events:
+            changed = d if shape.slope else min(changed, d)
+            if kind == "gate":
+                # speculated on the record time, issued as soon as the rows allow
+                first_cycle = self._rollback(current["rollback_ready"])
+                set_ready = first_cycle
+            else:
+                tau = current["judge"] + costs.pick + costs.divide
+                first_cycle = self._rollback(max(tau, current["rollback_ready"]))
+                set_ready = current["judge"] + costs.pick + costs.lookup
+            x_ready = first_cycle + self.rollback_latency
+            u_ready = first_cycle + costs.source_lead
+            carried_ready = 0
+            if d - changed > 0:
+                carry = self.pointer
+                self.pointer += ceil_div(2 * (d - changed), 2 * costs.pairs)
+                carried_ready = self.pointer - 1 + costs.carry_latency
+            start = max(set_ready, u_ready, x_ready - m)
+            current = self._pass(start, changed, carried_ready, False, False)
+        first_cycle = self._rollback(current["finish_ready"])
+        x_end = first_cycle + self.rollback_latency
+        output_first = max(self.pointer, x_end - m // 2)
+        output_last = output_first + self.layout["round_cycles"] - 1
+        self.pointer = output_last + 1
+        outputs = self.row_ready(output_last, 0, shape.outputs)
+        return max(current["decision"] + 1, outputs)
+
+    def capacity(self, kind, changed, first_fresh=0):
+        """Events of one kind that a step resolves within the window, and the publish cycle of one event."""
+        one = self.step([(kind, changed)], first_fresh)
+        events = 0
+        for count in range(1, self.costs.event_limit + 1):
+            if self.step([(kind, changed)] * count, first_fresh) > self.costs.window:
+                break
+            events = count
+        return events, one
+
+
+# ----------------------------------------------------------------------------
+# Lean lane: rows and coefficient image
+# ----------------------------------------------------------------------------
+(LEAN_UNUSED, LEAN_STATE, LEAN_EXTENSION, LEAN_CHANGE, LEAN_SLOPE, LEAN_FRESH, LEAN_FRESH_LOW, LEAN_FRESH_EXT,
+ LEAN_OUTPUT) = range(9)
+LEAN_ROLE_NAMES = ["unused", "STATE", "EXTENSION", "CHANGE", "SLOPE", "FRESH", "FRESH_LOW", "FRESH_EXT", "OUTPUT"]
+ROUND_DENSE, ROUND_EXTENSION, ROUND_CHANGE, ROUND_SLOPE, ROUND_FRESH, ROUND_OUTPUT = range(6)
+ROUND_NAMES = ["dense", "extension", "change", "slope", "fresh", "output"]
+OPTIONAL_KINDS = ("extension", "slope", "scrub")
+EVENT_KINDS = ("gate", "diode")
+REFRESH_MAX = 63
+GAIN_MAX = 15
+PUBLISH_NONE = 255
+
+
+def low_word_row(values):
+    """STATE row with a low word per column: main word and low word share the shift of the plain row."""
+    for shift in range(31, -1, -1):
+        wide = [round_away(a * 2.0 ** (27 + shift)) for a in values]
+        main = [(r + 2 ** 16) >> 17 for r in wide]
+        if all(abs(c) <= COEFFICIENT_MAX for c in main):
+            return shift, main, [r - (c << 17) for r, c in zip(wide, main)]
+    raise NetlistError(f"coefficient {max(abs(a) for a in values):.6g} too large for an 18-bit row")
+
+
+def low_word_value(main, low, shift, operands):
+    """Extended STATE arithmetic: main and low word on the rounded upper 18 bits of each operand."""
+    upper = [max(-(2 ** 17), min(2 ** 17 - 1, (v + 2 ** 17) >> 18)) for v in operands]
+    total = sum(c * u for c, u in zip(main, upper)) * 2 ** 17 + sum(e * u for e, u in zip(low, upper))
+    return sat36((total + 2 ** (shift + 8)) >> (shift + 9))
+
+
+def round_columns(kind, n, m):
+    """Round column of each generator column (x, u, du order), None where the round has no such column."""
+    columns = []
+    for j in range(n + 2 * m):
+        if j < n:
+            columns.append({ROUND_DENSE: 2 * m + j, ROUND_EXTENSION: 2 * m + j, ROUND_CHANGE: m + j}.get(kind, m + j))
+        elif j < n + m:
+            columns.append(None if kind == ROUND_CHANGE else j - n)
+        else:
+            columns.append(m + j - n - m if kind in (ROUND_DENSE, ROUND_EXTENSION, ROUND_CHANGE) else None)
+    return columns
+
+
+@dataclass
+class LeanRow:
+    role: int
+    index: int
+    shift: int
+    words: list
+    identity: int = 0
+
+
+@dataclass
+class LeanSet:
+    index: int
+    mask: int
+    live: list
+    gain: int
+    refresh: dict
+    drift: dict
+    identity: dict
+    changes: dict
+    needed: dict
+    bounds: dict
+    choice: dict = field(default_factory=dict)
+    figures: dict = field(default_factory=dict)
+    rounds: list = field(default_factory=list)
+    home: dict = field(default_factory=dict)
+    scrubbed: list = field(default_factory=list)
+    words: int = 0
+
+    def left_out(self):
+        return [kind for kind in OPTIONAL_KINDS if self.needed[kind] and not self.choice[kind]]
+
+    def carried(self):
+        return [kind for kind in OPTIONAL_KINDS if self.needed[kind] and self.choice[kind]]
+
+
+class LeanImage:
+    """Coefficient image of the lean lane for one generator's network."""
+
+    def __init__(self, generator, costs=LeanCosts()):
+        self.generator = generator
+        self.costs = costs
+        network = generator.network
+        self.n, self.m = network.n, network.m
+        self.outputs = len(network.outputs)
+        self.interval = generator.bias_interval
+        self.revised = generator.revised_sets()
+        self._transitions()
+        self.sets = [self._choose(self._rows(data, revised)) for data, revised in zip(generator.sets, self.revised)]
+        self.stride = max(s.words for s in self.sets)
+        self.sets_held = min(costs.max_sets, costs.memory_words // self.stride)
+        if len(self.sets) > self.sets_held:
+            raise NetlistError(f"{len(self.sets)} sets of up to {self.stride} words, the lean store holds "
+                               f"{self.sets_held}")
+        self._memory()
+
+    # events into each set ---------------------------------------------------
+    def _changed(self, before, after):
+        """Monitors that the pass after an event forms fresh: live in the new set and not carried."""
+        old, new = self.revised[before], self.revised[after]
+        return [k for k in new.monitor if k not in old.monitor or old.monitor[k].identity != new.monitor[k].identity]
+
+    def _transitions(self):
+        generator = self.generator
+        net = generator.network
+        legal = [g for g in range(1 << netlist.MAX_GATES)
+                 if not any(g >> a & 1 and g >> b & 1 for a, b in net.legs)
+                 and not any(g >> i & 1 for i in range(netlist.MAX_GATES) if net.gates[i] is None)]
+        count = len(generator.sets)
+        self.changes = [{kind: [] for kind in EVENT_KINDS} for _ in range(count)]
+        self.frequency = [dict() for _ in range(count)]
+        seen = set()
+        for vector, mask in sorted(generator.valid.items()):
+            before = generator.set_of_mask[mask]
+            results = [("gate", generator.apply_gates(vector, g)) for g in legal]
+            results += [("diode", generator.apply_diode(vector, k)) for k in generator.sets[before].live]
+            for kind, result in results:
+                if result == vector or result not in generator.valid:
+                    continue
+                after = generator.set_of_mask[generator.valid[result]]
+                if (kind, before, after) in seen:
+                    continue
+                seen.add((kind, before, after))
+                changed = self._changed(before, after)
+                self.changes[after][kind].append(len(changed))
+                for k in changed:
+                    self.frequency[after][k] = self.frequency[after].get(k, 0) + 1
+
+    # rows of one set ----------------------------------------------------------
+    def _rows(self, data, revised):
+        generator, net = self.generator, self.generator.network
+        n, m = self.n, self.m
+        magnitudes = generator.operand_magnitudes()
+        increment = np.array([data.row_values[(ROLE_STATE, i)] for i in range(n)])
+
+        # extension words: the rows whose coefficient bias reaches a live monitor over the interval
+        plain = [plain_row(list(increment[i])) for i in range(n)]
+        low = [low_word_row(list(increment[i])) for i in range(n)]
+        scale = magnitudes / 2.0 ** 35
+        plain_bias = np.array([np.abs(np.array(c) * 2.0 ** -(10 + s) - increment[i]) @ scale
+                               for i, (s, c) in enumerate(plain)])
+        low_bias = np.array([np.abs((np.array(c) * 2.0 ** 17 + np.array(e)) * 2.0 ** -(27 + s) - increment[i]) @ scale
+                             for i, (s, c, e) in enumerate(low)])
+        if data.live:
+            accumulated = power_sum(increment[:, :n] + np.eye(n), self.interval)
+            observe = np.abs(np.array([data.row_values[(ROLE_CHI, k)][:n] for k in data.live]) @ accumulated)
+        else:
+            observe = np.zeros((0, n))
+        own = np.max(observe * plain_bias[None, :], axis=0, initial=0.0)
+        gain = own - np.max(observe * low_bias[None, :], axis=0, initial=0.0)
+        extended = []
+        for i in sorted(range(n), key=lambda i: (-own[i], i)):
+            bias = np.where([j in extended for j in range(n)], low_bias, plain_bias)
+            if np.max(observe @ bias, initial=0.0) <= ACCURACY:
+                break
+            if gain[i] > 0:
+                extended.append(i)
+        extended.sort()
+        bias_plain = float(np.max(observe @ plain_bias, initial=0.0))
+        bias_extended = float(np.max(observe @ np.where([j in extended for j in range(n)], low_bias, plain_bias),
+                                     initial=0.0))
+
+        # dx gain of the change rows, the largest for which no dx leaves the full scale
+        largest = float(np.max(np.abs(increment) @ scale, initial=0.0))
+        gain_k = GAIN_MAX
+        while gain_k > 0 and largest * 2.0 ** gain_k > 1.0 - 2.0 ** -17:
+            gain_k -= 1
+
+        # monitor change rows and their carried drift a segment
+        dense_change = n + len(data.live) <= self.costs.pairs
+        change, drift, refresh = {}, {}, {}
+        for k in data.live:
+            fresh = np.array(data.row_values[(ROLE_CHI, k)])
+            if dense_change:
+                values = list(data.row_values[(ROLE_KROW, k)])
+                bound_magnitudes = magnitudes
+            else:
+                values = list(fresh[:n] * 2.0 ** -gain_k) + [0.0] * m + list(fresh[n:n + m] / CHANGE_GAIN)
+                dx = min(2.0 ** 35 - 2.0 ** 17, largest * 2.0 ** (35 + gain_k))
+                bound_magnitudes = np.concatenate([[dx] * n, magnitudes[n:]])
+            shift, words = plain_row(values)
+            change[k] = (shift, words)
+            drift[k] = float(plain_bound(values, shift, words, bound_magnitudes)) / 2.0 ** 35 + 2.0 ** -36
+            refresh[k] = min(REFRESH_MAX, int(ACCURACY // drift[k]))
+
+        # the linear rollback against the curvature form, g = f (1 - f) <= 1/4
+        curvature = max(((0.25 * np.abs(np.array(data.row_values[(ROLE_CURV, i)])) @ scale), i) for i in range(n))
+
+        needed = {"extension": bool(extended), "slope": bool(curvature[0] > 0.0), "scrub": bool(data.live)}
+        bounds = {"extension": bias_plain, "extension_after": bias_extended,
+                  "slope": float(curvature[0]), "slope_state": net.states[curvature[1]].name,
+                  "scrub": float(max(drift.values(), default=0.0)) * self.interval}
+        changes = {kind: (min(values), max(values)) if values else None
+                   for kind, values in self.changes[data.index].items()}
+        lean = LeanSet(data.index, data.mask, list(data.live), gain_k, refresh, drift,
+                       {k: row.identity for k, row in revised.monitor.items()}, changes, needed, bounds)
+        lean.state_plain, lean.state_low, lean.extended_rows = plain, low, extended
+        lean.change_rows = change
+        lean.dense_change = dense_change
+        return lean
+
+    # choice of optional rows -----------------------------------------------
+    def shape(self, lean, choice):
+        return LeanShape(self.n, self.m, len(lean.live), self.outputs,
+                         len(lean.extended_rows) if choice["extension"] else 0, choice["slope"])
+
+    def first_fresh(self, lean, choice):
+        """Fresh rows of the first pass: the scrub of monitors that the output round has no slot for."""
+        layout = lean_layout(self.shape(lean, choice), self.costs)
+        rest = len(lean.live) - layout["scrub_rows"]
+        if not choice["scrub"] or rest <= 0:
+            return 0
+        return min(rest, layout["fresh_first"] + layout["fresh_slope"] + self.costs.pairs // 3)
+
+    def figures(self, lean, choice):
+        timeline = LeanTimeline(self.shape(lean, choice), self.costs)
+        first = self.first_fresh(lean, choice)
+        result = {"idle": timeline.step([], first), "words": timeline.layout["words"]}
+        for kind in EVENT_KINDS:
+            if lean.changes[kind] is None:
+                result[kind] = None
+                continue
+            events, one = timeline.capacity(kind, lean.changes[kind][1], first)
+            cheapest = timeline.step([(kind, lean.changes[kind][0])], first)
+            result[kind] = {"events": events, "one": one, "cheapest": cheapest}
+        return result
+
+    def _choose(self, lean):
+        window = self.costs.window
+        choice = {kind: False for kind in OPTIONAL_KINDS}
+        base = self.figures(lean, choice)
+        where = f"set {lean.index} (positions {lean.mask:#x})"
+        if base["idle"] > window:
+            raise NetlistError(f"{where}: a step without events needs {base['idle']} cycles, the window is {window}")
+        kinds = [kind for kind in EVENT_KINDS if base[kind] is not None]
+        if kinds and min(base[kind]["cheapest"] for kind in kinds) > window:
+            kind = min(kinds, key=lambda kind: base[kind]["cheapest"])
+            raise NetlistError(f"{where}: one {kind} event needs {base[kind]['cheapest']} cycles, "
+                               f"the window is {window}")
+
+        # each kind is kept only where no event kind loses an event by it
+        for kind in OPTIONAL_KINDS:
+            if not lean.needed[kind]:
+                continue
+            trial = dict(choice, **{kind: True})
+            figures = self.figures(lean, trial)
+            if figures["idle"] <= window and all(figures[k]["events"] >= base[k]["events"] for k in kinds):
+                choice = trial
+        lean.choice = choice
+        lean.figures = self.figures(lean, choice)
+        lean.words = lean.figures["words"]
+        self._place(lean)
+        return lean
+
+    # rounds and slots -------------------------------------------------------
+    def _place(self, lean):
+        generator, net = self.generator, self.generator.network
+        n, m = self.n, self.m
+        revised = self.revised[lean.index]
+        data = generator.sets[lean.index]
+        layout = lean_layout(self.shape(lean, lean.choice), self.costs)
+        pairs = self.costs.pairs
+        extended = lean.extended_rows if lean.choice["extension"] else []
+
+        def row(role, index, shift, values, identity=0):
+            return LeanRow(role, index, shift, list(values), identity)
+
+        dense_items = []
+        for i in range(n):
+            if i in extended:
+                shift, main, low = lean.state_low[i]
+                dense_items.append(row(LEAN_STATE, i, shift, main))
+            else:
+                shift, words = lean.state_plain[i]
+                dense_items.append(row(LEAN_STATE, i, shift, words))
+        if lean.dense_change:
+            for k in lean.live:
+                shift, words = lean.change_rows[k]
+                dense_items.append(row(LEAN_CHANGE, k, shift, words))
+        for i in extended:
+            shift, main, low = lean.state_low[i]
+            dense_items.append(row(LEAN_EXTENSION, i, shift, low))
+
+        slope = []
+        if lean.choice["slope"]:
+            for srow in revised.slope:
+                words = [0] * (n + 2 * m)
+                for term in srow.terms:
+                    words[self._column(term.operand)] = term.coefficient
+                slope.append(row(LEAN_SLOPE, srow.index, srow.shift, words))
+
+        # monitors that change most often take the earliest fresh slots
+        frequency = self.frequency[lean.index]
+        order = sorted(lean.live, key=lambda k: (-frequency.get(k, 0), k))
+        fresh = {k: self._fresh_rows(revised.monitor[k]) for k in lean.live}
+
+        rounds = []
+        for number in range(layout["dense_rounds"]):
+            kind = ROUND_DENSE if number == 0 else ROUND_EXTENSION
+            rounds.append((kind, dense_items[number * pairs:(number + 1) * pairs]))
+        last = rounds[-1][1]
+        last.extend(slope[:layout["slope_first"]])
+        queue = list(order)
+        for _ in range(layout["fresh_first"]):
+            lean.home[queue[0]] = len(rounds) - 1
+            last.extend(fresh[queue.pop(0)])
+        if layout["change_rounds"]:
+            rounds.append((ROUND_CHANGE, [row(LEAN_CHANGE, k, *lean.change_rows[k]) for k in lean.live]))
+        if layout["slope_rounds"]:
+            items = slope[layout["slope_first"]:]
+            for _ in range(layout["fresh_slope"]):
+                lean.home[queue[0]] = len(rounds)
+                items.extend(fresh[queue.pop(0)])
+            rounds.append((ROUND_SLOPE, items))
+        while queue:
+            items = []
+            for _ in range(min(pairs // 3, len(queue))):
+                lean.home[queue[0]] = len(rounds)
+                items.extend(fresh[queue.pop(0)])
+            rounds.append((ROUND_FRESH, items))
+        items = [row(LEAN_OUTPUT, o, *plain_row(list(data.row_values[(ROLE_OUT, o)]))) for o in range(self.outputs)]
+        by_need = sorted(lean.live, key=lambda k: (lean.refresh[k], k))
+        lean.scrubbed = sorted(by_need[:layout["scrub_rows"]])
+        for k in lean.scrubbed:
+            items.extend(fresh[k])
+        rounds.append((ROUND_OUTPUT, items))
+        for kind, items in rounds:
+            if len(items) > pairs:
+                raise NetlistError(f"set {lean.index}: the {ROUND_NAMES[kind]} round holds {len(items)} rows")
+        lean.rounds = rounds
+
+    def _column(self, operand):
+        """Generator column (x, u, du order) of a sparse term's operand number."""
+        if operand < OPERAND_SOURCE:
+            return operand
+        if operand < OPERAND_CHANGE:
+            return self.n + operand - OPERAND_SOURCE
+        return self.n + self.m + operand - OPERAND_CHANGE
+
+    def _fresh_rows(self, monitor):
+        width = self.n + 2 * self.m
+        main, extension = [0] * width, [0] * width
+        for term in monitor.terms:
+            main[self._column(term.operand)] = term.coefficient
+            extension[self._column(term.operand)] = term.extension
+        return [LeanRow(LEAN_FRESH, monitor.index, monitor.shift, main, monitor.identity),
+                LeanRow(LEAN_FRESH_LOW, monitor.index, monitor.shift, main, monitor.identity),
+                LeanRow(LEAN_FRESH_EXT, monitor.index, monitor.shift, extension, monitor.identity)]
+
+    # memories -----------------------------------------------------------------
+    def round_length(self, kind):
+        columns = self.n + 2 * self.m if kind in (ROUND_DENSE, ROUND_EXTENSION) else self.n + self.m
+        return ceil_div(columns, 2)
+
+    def _memory(self):
+        words = self.stride * len(self.sets)
+        self.memory = [[0] * words for _ in range(MULTIPLIERS)]
+        for lean in self.sets:
+            base = lean.index * self.stride
+            for word, memory, value in self.header_words(lean):
+                self.memory[memory][base + word] = value
+            offset = base + self.costs.header_words
+            for kind, items in lean.rounds:
+                columns = round_columns(kind, self.n, self.m)
+                for pair, item in enumerate(items):
+                    for column, value in enumerate(item.words):
+                        target = columns[column]
+                        if target is None:
+                            if value:
+                                raise NetlistError(f"set {lean.index}: a {LEAN_ROLE_NAMES[item.role]} row has a "
+                                                   f"term that the {ROUND_NAMES[kind]} round does not broadcast")
+                            continue
+                        self.memory[2 * pair + target % 2][offset + target // 2] = word18(value)
+                offset += self.round_length(kind)
+
+    def header_words(self, lean):
+        """(header word, memory, value) of a set."""
+        program = sum(1 for kind, _ in lean.rounds if kind in (ROUND_DENSE, ROUND_EXTENSION))
+        kinds = [kind for kind, _ in lean.rounds]
+        program |= (ROUND_EXTENSION in kinds) << 2 | (ROUND_CHANGE in kinds) << 3 | (ROUND_SLOPE in kinds) << 4
+        program |= kinds.count(ROUND_FRESH) << 5
+        program |= sum(lean.choice[kind] << (7 + bit) for bit, kind in enumerate(OPTIONAL_KINDS))
+        program |= lean.gain << 10
+        figures = lean.figures
+        capacity = figures["idle"]
+        for bit, kind in enumerate(EVENT_KINDS):
+            if figures[kind] is not None:
+                capacity |= figures[kind]["events"] << (7 + 2 * bit) | 1 << (11 + bit)
+        result = [(0, 0, program), (0, 1, lean.words), (0, 2, self.stride), (0, 3, capacity)]
+        for bit, kind in enumerate(EVENT_KINDS):
+            one = PUBLISH_NONE if figures[kind] is None else min(PUBLISH_NONE - 1, figures[kind]["one"])
+            result.append((0, 4 + bit, one))
+        for k in lean.live:
+            word = 1 << 17 | lean.identity[k] << 12 | lean.refresh[k] << 6 | lean.home[k] << 3
+            result.append((0, 6 + k, word))
+        for number, (kind, items) in enumerate(lean.rounds):
+            for pair, item in enumerate(items):
+                value = item.role << 14 | item.index << 10 | item.shift << 5
+                if item.role in (LEAN_FRESH, LEAN_FRESH_LOW, LEAN_FRESH_EXT):
+                    value |= item.identity
+                result.append((1 + number // 2, 2 * pair + number % 2, value))
+        return result
+
+    # report -------------------------------------------------------------------
+    def report_line(self, lean):
+        net = self.generator.network
+        positions = " ".join(str(p) for p in range(len(net.positions)) if lean.mask >> p & 1) or "none"
+        figures = lean.figures
+        parts = [f"set {lean.index:2d}", f"positions {positions}", f"words {lean.words}", f"idle {figures['idle']}"]
+        for kind in EVENT_KINDS:
+            if figures[kind] is not None:
+                parts.append(f"{kind} {figures[kind]['events']} ({figures[kind]['one']})")
+        parts.append("carries " + (" ".join(lean.carried()) or "none"))
+        left = []
+        for kind in lean.left_out():
+            if kind == "extension":
+                left.append(f"extension (bias {lean.bounds['extension']:.3g} over {self.interval} steps)")
+            elif kind == "slope":
+                left.append(f"slope (rollback error {lean.bounds['slope']:.3g} on {lean.bounds['slope_state']})")
+            else:
+                left.append(f"scrub (drift {lean.bounds['scrub']:.3g} over {self.interval} steps)")
+        parts.append("leaves out " + (", ".join(left) or "none"))
+        return "  ".join(parts)
+
+    def report_lines(self):
+        net = self.generator.network
+        lines = [f"# {net.name} lean lane image, generated by tools/coefgen.py",
+                 f"# n {self.n} m {self.m} sets {len(self.sets)} stride {self.stride} sets held {self.sets_held} "
+                 f"window {self.costs.window} interval {self.interval} steps",
+                 "# error bounds in full-scale units; gate and diode give the events a step resolves and, in "
+                 "parentheses, the publish cycle of one event"]
+        return lines + [self.report_line(lean) for lean in self.sets]
+
+    def image_lines(self):
+        net = self.generator.network
+        lines = [f"# {net.name} lean lane coefficient image, generated by tools/coefgen.py",
+                 f"# n {self.n} m {self.m} sets {len(self.sets)} stride {self.stride}"]
+        for p in range(MULTIPLIERS):
+            for address, word in enumerate(self.memory[p]):
+                lines.append(f"lane {COEFF + (p * MEMORY_WORDS + address) * 4:06x} {word:08x}")
+        return lines
+
+    def meta(self):
+        net = self.generator.network
+        return {"network": net.name, "generator": "tools/coefgen.py", "stride": self.stride,
+                "sets_held": self.sets_held, "window": self.costs.window, "interval": self.interval,
+                "sets": [{"set": lean.index, "mask": lean.mask, "words": lean.words, "gain": lean.gain,
+                          "choice": lean.choice, "needed": lean.needed, "bounds": lean.bounds,
+                          "figures": lean.figures, "changes": lean.changes, "scrubbed": lean.scrubbed,
+                          "refresh": {str(k): v for k, v in lean.refresh.items()},
+                          "rounds": [ROUND_NAMES[kind] for kind, _ in lean.rounds]} for lean in self.sets]}
+
+
+def decode_lean_header(memory, base, header_words=5):
+    """Fields of a set header read back from the 24 coefficient memories."""
+    def word(index, p):
+        return memory[p][base + index]
+
+    program = word(0, 0)
+    rounds = (program & 3) + (program >> 3 & 1) + (program >> 4 & 1) + (program >> 5 & 3) + 1
+    capacity = word(0, 3)
+    header = {
+        "dense_rounds": program & 3, "extension_round": bool(program >> 2 & 1),
+        "change_round": bool(program >> 3 & 1), "slope_round": bool(program >> 4 & 1),
+        "fresh_rounds": program >> 5 & 3,
+        "choice": {kind: bool(program >> (7 + bit) & 1) for bit, kind in enumerate(OPTIONAL_KINDS)},
+        "gain": program >> 10 & 15, "words": word(0, 1) & 0x3FF, "stride": word(0, 2) & 0x3FF,
+        "idle": capacity & 0x7F, "events": {}, "one": {}, "monitors": {}, "descriptors": []}
+    for bit, kind in enumerate(EVENT_KINDS):
+        possible = capacity >> (11 + bit) & 1
+        header["events"][kind] = capacity >> (7 + 2 * bit) & 3 if possible else None
+        one = word(0, 4 + bit)
+        header["one"][kind] = None if one == PUBLISH_NONE else one
+    for k in range(netlist.MAX_SWITCHES):
+        value = word(0, 6 + k)
+        if value >> 17 & 1:
+            header["monitors"][k] = {"identity": value >> 12 & 31, "refresh": value >> 6 & 63,
+                                     "round": value >> 3 & 7}
+    for number in range(rounds):
+        pairs = []
+        for q in range(MULTIPLIERS // 2):
+            value = word(1 + number // 2, 2 * q + number % 2)
+            pairs.append((value >> 14 & 15, value >> 10 & 15, value >> 5 & 31, value & 31))
+        header["descriptors"].append(pairs)
+    return header
+
+
+# ----------------------------------------------------------------------------
 # Diode hints
 # ----------------------------------------------------------------------------
 def diode_flip(vector, d, hint):
@@ -1198,6 +1884,25 @@ def sparse_dump(case, states_max, sparse_terms=SPARSE_TERMS):
     return 0
 
 
+def lean_report(case, states_max):
+    """Report lines of the lean lane's image for a case name, folder or network file."""
+    path = Path(case)
+    if not path.exists():
+        path = Path(__file__).resolve().parent.parent / "tests" / "cases" / case
+    if path.is_dir():
+        path = path / "network.yaml"
+    if not path.exists():
+        print(f"coefgen: no case or network {case}", file=sys.stderr)
+        return 1
+    try:
+        image = LeanImage(Generator(netlist.load(path, states_max), states_max))
+    except NetlistError as error:
+        print(f"coefgen: {path}: {error}", file=sys.stderr)
+        return 1
+    print("\n".join(image.report_lines()))
+    return 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Coefficient image generator")
     parser.add_argument("network", nargs="?", help="network description (YAML)")
@@ -1213,7 +1918,13 @@ def main(argv=None):
     parser.add_argument("--sparse-terms", type=int, default=SPARSE_TERMS,
                         help="terms a sparse row may hold, n + m on the broadcast unless given (8 for an operand "
                              "file)")
+    parser.add_argument("--lean", action="store_true",
+                        help="also write the lean lane's image (lean_image.txt, lean.json) and print its report")
+    parser.add_argument("--lean-report", metavar="CASE",
+                        help="print the lean lane's choice of optional rows for a case name, folder or network file")
     args = parser.parse_args(argv)
+    if args.lean_report:
+        return lean_report(args.lean_report, args.states_max)
     if args.sparse_dump:
         return sparse_dump(args.sparse_dump, args.states_max, args.sparse_terms)
     if args.network is None or args.out is None:
@@ -1221,9 +1932,15 @@ def main(argv=None):
     try:
         generator = write_case(args.network, args.out, int(args.initial_gates, 16), args.states_max,
                                args.state_rows)
+        lean = LeanImage(generator) if args.lean else None
     except NetlistError as error:
         print(f"coefgen: {args.network}: {error}", file=sys.stderr)
         return 1
+    if lean is not None:
+        out = Path(args.out)
+        (out / "lean_image.txt").write_text("\n".join(lean.image_lines()) + "\n")
+        (out / "lean.json").write_text(json.dumps(lean.meta(), indent=1) + "\n")
+        print("\n".join(lean.report_lines()))
     report = generator.report()
     print(f"{generator.network.name}: " + " ".join(f"{key} {value}" for key, value in report.items()))
     for data in generator.sets:
