@@ -1408,6 +1408,8 @@ class LeanImage:
         self.costs = costs
         network = generator.network
         self.n, self.m = network.n, network.m
+        if self.n > costs.pairs:
+            raise NetlistError(f"{self.n} states: the lean image is written for at most {costs.pairs}")
         self.outputs = len(network.outputs)
         self.interval = generator.bias_interval
         self.revised = generator.revised_sets()

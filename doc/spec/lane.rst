@@ -127,6 +127,9 @@ The generator sets ``r = round(a[j] * 2**(19 + sh))``, then ``c[j] = floor((r + 
 Rows of the revised lane
 ------------------------
 
+The revised lane is withdrawn in favour of the lean lane (Coefficient memory of the lean lane section), and the
+generator keeps its rows below for the checks that use them.
+
 The revised lane keeps a dense row only for the state increment. The slope at a segment start, the fresh
 monitor values and the outputs come from the continuous-time network of the set, whose rows are sparse, so each
 is held as a list of at most ``n + m`` terms, one for each column of ``x`` and ``u`` that the broadcast of its
@@ -294,6 +297,247 @@ A monitor is live in a set if its sign can change there. The generator marks a m
 value depends on sources alone and its sign is fixed over the declared source ranges. A dead monitor is
 consistent by construction, because the generator lists a switch vector as valid only when every dead monitor
 has the sign that the vector requires.
+
+Coefficient memory of the lean lane
+-----------------------------------
+
+The lean lane of the Grassbird HIL Architecture (section 3.3) keeps the 24 coefficient memories of 1024 x 18
+words, one for each multiplier, and reads all of them at one address in every cycle. Multipliers ``2q`` and
+``2q + 1`` form pair ``q``. A set takes ``S`` words at the base address ``s * S`` in every memory, where ``s`` is
+the set and the stride ``S`` is the size of the largest set of the image. The first five words of a set are its
+header, and its rounds follow in a fixed order. The present lane keeps the layout of the Coefficient memory
+section until the lean lane replaces it.
+
+Rounds
+~~~~~~
+
+A round broadcasts one operand vector two columns a cycle, the even column to the even multiplier of every
+pair and the odd column to the odd one. The rounds of a set are listed in the following table in their order in
+memory. A set holds the dense round and the output round always, and the others where its rows need them.
+
+==========  ======================================  ====================  ==========================================
+Round       Operand vector, in column order         Words                 Rows
+==========  ======================================  ====================  ==========================================
+Dense       ``u(t)``, ``sat36(du * 2**8)``, x       ``ceil((n + 2m)/2)``  STATE, dense CHANGE, EXTENSION, then SLOPE
+                                                                          and fresh rows on the slots left
+Extension   as the dense round                      ``ceil((n + 2m)/2)``  EXTENSION words that found no slot, then
+                                                                          SLOPE and fresh rows
+Change      ``sat36(du * 2**8)``, ``dx * 2**k``     ``ceil((n + m)/2)``   CHANGE rows of every live monitor, when
+                                                                          ``n + d > 12``
+Slope       ``u(t)``, x                             ``ceil((n + m)/2)``   SLOPE rows that found no slot, then fresh
+                                                                          rows
+Fresh       ``u(t)``, x                             ``ceil((n + m)/2)``   fresh rows of four monitors, up to three
+                                                                          rounds
+Output      ``u0 + du``, x at the step end          ``ceil((n + m)/2)``   OUTPUT rows on pairs 0 to ``o - 1``, scrub
+                                                                          rows on the pairs after them
+==========  ======================================  ====================  ==========================================
+
+Word ``i`` of a round in memory ``2q + b`` holds the coefficient that the row on pair ``q`` applies to column
+``2i + b`` of the round's operand vector, and zero where the row has no term or the pair no row. The change
+round broadcasts ``dx`` as the rounded upper 18 bits of ``sat36(dx * 2**k)``, with the set's gain ``k`` the
+largest, up to 15, for which no ``dx`` reaches full scale with the states at full scale and the sources over
+their declared ranges. Its ``dx`` columns carry ``2**-k`` to match.
+
+Rows
+~~~~
+
+The row kinds are listed in the following table. Every row takes one slot (one pair) except a fresh row, which
+takes three adjacent pairs. The coefficients are those of the Solver Lane rows of the same name, in the column
+order of their round.
+
+======  ============  =====================================================  ===========  =====================
+Role    Row           Coefficients                                           Arithmetic   Carried
+======  ============  =====================================================  ===========  =====================
+1       STATE         row ``i`` of ``[Phi - I, G0, G1]``                      plain        every pass
+2       EXTENSION     low word of the STATE row ``i``                        extended     optional
+3       CHANGE        ``C [Phi - I, G0, G1] + [0, 0, D]`` (dense), or         plain        every pass
+                      ``[D, C 2**-k]`` on the change round
+4       SLOPE         row ``i`` of ``h [A P, A Pu + B]``                      plain        optional
+5, 6    FRESH,        ``[C, D]``, main word, on the floor and the low form   fresh        at an event, and by
+        FRESH_LOW     of the operand                                                      the scrub
+7       FRESH_EXT     ``[C, D]``, 9-bit extension, on the floor form          fresh        with rows 5 and 6
+8       OUTPUT        ``[Cout, Dout]``                                        plain        once per step
+======  ============  =====================================================  ===========  =====================
+
+An extended STATE row adds its EXTENSION row to its own sum before the shift. With ``r[j] =
+round(a[j] * 2**(27 + sh))``, the main word is ``c[j] = (r[j] + 2**16) >> 17`` and the low word ``e[j] = r[j] -
+c[j] * 2**17``, in -65,536 to 65,535, with ``sh`` the largest shift that keeps every ``|c[j]| <= 2**17 - 1``.
+Both words take the rounded upper 18 bits ``hi[j]`` of the operand.
+
+.. code-block:: text
+
+   z      = 2**17 * sum of c[j] * hi[j]  +  sum of e[j] * hi[j]
+   result = sat36((z + 2**(sh + 8)) >> (sh + 9))
+
+The low word removes the rounding of the coefficient, which is the part that accumulates while a set is held,
+and the operand keeps its 18-bit rounding.
+
+Slots
+~~~~~
+
+The generator places the rows of a set in the following order. The STATE rows take pairs 0 to ``n - 1`` of the
+dense round. When ``n + d <= 12`` the CHANGE rows of the ``d`` live monitors follow them in the dense round,
+and otherwise they take pairs 0 to ``d - 1`` of the change round. The EXTENSION words of the chosen rows come
+next and spill into the extension round. The SLOPE rows fill the slots left in the last dense round and then a
+slope round. The fresh rows follow, three pairs each, in the last dense round, in the slope round and then in
+fresh rounds of four, with the monitors that the events into the set change most often placed first. The output
+round holds the OUTPUT rows and, on pairs ``o`` on, ``floor((12 - o) / 3)`` scrub rows, which repeat the fresh rows
+of the monitors with the shortest refresh intervals. Every live monitor has its fresh row in one of the first
+places whether or not the scrub is chosen, because a monitor whose row identity changes at an event is formed
+fresh in the pass after it.
+
+Set header
+~~~~~~~~~~
+
+Header word 0 of a set holds the fields of the following table, one word in each memory. Memories 18 to 23 hold
+zero.
+
+=======  =======  ===================================================================================
+Memory   Bits     Field
+=======  =======  ===================================================================================
+0        1:0      dense and extension rounds (1 or 2)
+0        2        extension round present
+0        3        change round present
+0        4        slope round present
+0        6:5      fresh rounds (0 to 3)
+0        9:7      choice of optional rows, bit 7 EXTENSION words, bit 8 SLOPE rows, bit 9 scrub
+0        13:10    gain ``k``
+1        9:0      words of this set
+2        9:0      stride ``S``, equal in every set
+3        6:0      publish cycle of a step without events
+3        8:7      gate events that a step resolves, 0 to 3
+3        10:9     diode events that a step resolves, 0 to 3
+3        11       a gate event can enter the set
+3        12       a diode event can enter the set
+4        7:0      publish cycle of a step with one gate event, 255 when none can enter
+5        7:0      publish cycle of a step with one diode event, 255 when none can enter
+6 + k    17       monitor ``k`` live
+6 + k    16:12    row identity of monitor ``k`` (Row identities section)
+6 + k    11:6     refresh interval ``N`` of monitor ``k``, in segments, at most 63
+6 + k    5:3      round that holds the fresh row of monitor ``k``, counted from 0 in the set
+=======  =======  ===================================================================================
+
+Header words 1 to 4 hold the row descriptors. The descriptor of the row on pair ``q`` in round ``r``, counted
+from 0 in the set, is header word ``1 + floor(r / 2)`` of memory ``2q + (r mod 2)``, so a set has at most eight
+rounds. Its fields are listed in the following table, and an unused pair has a zero descriptor.
+
+=======  ==========  ============================================================================
+Bits     Field       Meaning
+=======  ==========  ============================================================================
+17:14    role        role of the Rows table, 0 unused
+13:10    index       state ``i``, monitor ``k`` or output ``o``
+9:5      sh          row shift
+4:0      identity    row identity of a fresh row (roles 5 to 7), zero otherwise
+=======  ==========  ============================================================================
+
+Choice of optional rows
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The EXTENSION words, the SLOPE rows and the scrub rounds cost cycles, so the generator chooses them per set
+against the window of 89 cycles. It counts the cost of a step with a closed form of the schedule model's stage
+costs (``row_latency`` 6, ``shifters`` 4, ``fresh_combine`` 1, ``judge`` 2, ``test_latency`` 4, ``pick`` 1,
+``divide`` 4, ``lookup`` 3, ``rollback_weight`` 2, ``rollback_tail`` 4, ``source_lead`` 3, ``carry_latency`` 3,
+``difference`` 1, ``token`` 11). Rounds issue in the order dense, extension, fresh, change and slope, each at the
+later of its operands and the end of the round before. The change round starts no earlier than ``floor(m / 2)``
+cycles before the first ``dx`` is ready, because its ``du`` columns go first, and the cycle of the test against
+the known time is taken as free. A row of round ending in cycle ``c`` that leaves the
+shifters as the ``r``-th of its round is ready in ``c + 6 + ceil(r / 4) - 1``. A pass that starts in cycle
+``p`` then gives, with ``Y`` the later of its last monitor change and its last fresh value,
+
+.. code-block:: text
+
+   decision      = max(Y + 4, 11 for the first pass)
+   gate event    rollback from R = max(dx ready, ec ready with SLOPE rows, array free)
+   diode event   rollback from R = max(Y + 2 + 1 + 4, dx or ec ready, array free),
+                 set known at Y + 2 + 1 + 3
+   next pass     p' = max(set known, R + 3, R + X - m)
+   finish        rollback from R, output round from max(R + B, R + X - floor(m / 2))
+   publish       max(decision + 1, last output round cycle + 6 + ceil(o / 4) - 1)
+
+where the rollback issues ``B = 2`` cycles and its states are ready ``X = 5`` cycles after its first (``B = 3``
+and ``X = 6`` with SLOPE rows, which add the weight ``g`` and the products ``ec g``), the carried monitors take
+one more issue cycle and are ready three cycles after it, and a pass after an event issues the fresh rounds of
+its changed monitors. A monitor is changed at an event when it is live in the new set and was not live in the
+old one or had another row identity there. With SLOPE rows every live monitor is changed, because a carried
+value ``y0 + f dy`` would miss the monitor's curvature ``C ec g``. The changed count of an event kind is the
+largest over the events of that kind that enter the set, found from every listed vector through the hints with
+every legal gate vector (gate) and every live diode flip (diode), and a step takes its first pass, its events and
+its finish in the shape of the set.
+
+The choice runs as follows.
+
+1. The set's figures are counted without optional rows: the publish cycle of a step without events and, for
+   each event kind that can enter the set, the events of that kind (up to three) whose step publishes within 89
+   cycles.
+2. A set whose step without events, or whose cheapest event (the smallest changed count of its cheapest kind),
+   does not publish within 89 cycles is refused, with the cycles needed and the window in the message.
+3. The EXTENSION words, then the SLOPE rows, then the scrub are added in turn where the set needs them. Each is
+   kept when no event kind resolves fewer events with it than in step 1 and the step without events still fits.
+   The scrub adds to the first pass the fresh rows of the monitors that the output round has no scrub slot for,
+   those in the slots of the dense and slope rounds and one fresh round.
+
+The set needs EXTENSION words for the STATE rows that the extension criterion of the Extended STATE rows
+section selects with the low-word form in place of the 9-bit form, SLOPE rows where its curvature rows are not
+zero, and the scrub where it has a live monitor. For each kind left out the generator reports the bound of the
+following table, in full-scale units.
+
+=============  ============================================================================================
+Kind           Bound reported when left out
+=============  ============================================================================================
+EXTENSION      accumulated bias ``sum over i of b[k, i]`` of the plain STATE rows over ``bias_interval``
+               steps, largest over the live monitors
+SLOPE          ``max over i of (1/4) sum over j of |ec[i, j]| V[j]``, the linear rollback against the
+               curvature form, since ``g = f (1 - f) <= 1/4``, with the state that sets it
+scrub          ``bias_interval * max over k of e[k]``, the carried drift of a monitor between refreshes
+=============  ============================================================================================
+
+Here ``e[k]`` is the plain bound of the monitor's CHANGE row (Error bounds section), with the ``dx`` operands at
+``2**k`` times their largest value, plus half an LSB for ``round16(f dy)``. It is the drift of one segment, and
+the refresh interval is ``N = min(63, floor(2**-21 / e[k]))``.
+
+Sets held
+~~~~~~~~~
+
+A set takes ``S = 5 + D ceil((n + 2m) / 2) + (C + L + F + 1) ceil((n + m) / 2)`` words, with ``D`` the dense and
+extension rounds, ``C``, ``L`` and ``F`` the change, slope and fresh rounds. The store holds ``min(32,
+floor(1024 / S))`` sets at the image's stride. The sizes at full size are listed in the following table.
+
+=========================================  ====  ====  ====  ====  =====  ====
+Shape                                      D     C     L     F     S      Sets
+=========================================  ====  ====  ====  ====  =====  ====
+n 12, m 4, 8 live, no optional rows        1     1     0     2     47     21
+n 12, m 4, 8 live, every optional row      2     1     1     2     65     15
+n 12, m 4, 12 live, no optional rows       1     1     0     3     55     18
+n 12, m 4, 12 live, every optional row     2     1     1     3     73     14
+=========================================  ====  ====  ====  ====  =====  ====
+
+The test networks take 9 to 16 words a set and hold 32 sets. A 13-state set needs the held-operand cycle of the
+field update, and the generator refuses to write a lean image for more than 12 states.
+
+Figures of the test networks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The choice on the test networks is listed in the following table (``tools/coefgen.py --lean-report``). Gate and
+diode give the fewest events of that kind over the sets and the latest publish cycle of a step with one event.
+
+================  ====  ======  =====  ====  ======  =======  ========================================
+Network           Sets  Stride  Held   Idle  Gate    Diode    Optional rows
+================  ====  ======  =====  ====  ======  =======  ========================================
+buck_dcm          3     9       32     22    3, 37   3, 42    every kind where needed
+inverter_rl       27    16      32     24    3, 42   2, 49    every kind where needed
+bridge_rc         5     11      32     22    --      3, 45    every kind where needed
+full_size         6     47      21     38    1, 75   1, 88    none
+nine_terms        1     21      32     30    --      --       SLOPE rows
+twelve_monitors   8     --      --     --    --      --       refused (set 0, one diode event 97)
+================  ====  ======  =====  ====  ======  =======  ========================================
+
+On full_size each kind costs an event. The extension round and the slope round lengthen every pass by 10 and 8
+cycles, and the scrub round puts 8 cycles into the first pass, which the diode event at 88 cycles cannot spare.
+The bounds left out there are up to ``2.9e-3`` for the EXTENSION words, ``4.5`` for the SLOPE rows on the
+snubber capacitor ``cs`` (100 ns against a 1 us step) and ``1.8`` for the scrub over 10,000 steps, whose
+monitors have ``N = 0`` and so drift beyond ``2**-21`` in one segment. The twelve_monitors network enters its set
+with every diode off only by a diode event that changes all twelve monitor rows, which takes three fresh rounds,
+so no event into that set fits the window.
 
 Topology table and hints
 ------------------------
