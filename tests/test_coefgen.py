@@ -976,3 +976,217 @@ def test_power_sum():
     for count in (0, 1, 2, 7, 64, 1000):
         expected = sum((np.linalg.matrix_power(matrix, k) for k in range(count)), np.zeros((4, 4)))
         assert np.allclose(coefgen.power_sum(matrix, count), expected, atol=1e-12)
+
+
+# ----------------------------------------------------------------------------
+# Coefficient image of the lean lane
+# ----------------------------------------------------------------------------
+LEAN_CASES = ["buck_dcm", "inverter_rl", "bridge_rc", "full_size", "nine_terms"]
+
+
+@pytest.fixture(scope="module")
+def lean():
+    return {name: coefgen.LeanImage(coefgen.Generator(netlist.parse(load_text(name)))) for name in LEAN_CASES}
+
+
+def header_faults(image, lean_set, header):
+    """Fields of a decoded header that differ from the set they were written from."""
+    figures = lean_set.figures
+    expected = {
+        "choice": lean_set.choice, "gain": lean_set.gain, "words": lean_set.words, "stride": image.stride,
+        "idle": figures["idle"],
+        "events": {kind: None if figures[kind] is None else figures[kind]["events"] for kind in coefgen.EVENT_KINDS},
+        "one": {kind: None if figures[kind] is None else figures[kind]["one"] for kind in coefgen.EVENT_KINDS},
+        "monitors": {k: {"identity": lean_set.identity[k], "refresh": lean_set.refresh[k],
+                         "round": lean_set.home[k]} for k in lean_set.live},
+        "descriptors": [[(row.role, row.index, row.shift,
+                          row.identity if row.role in (coefgen.LEAN_FRESH, coefgen.LEAN_FRESH_LOW,
+                                                       coefgen.LEAN_FRESH_EXT) else 0) for row in items]
+                        + [(0, 0, 0, 0)] * (12 - len(items)) for _, items in lean_set.rounds],
+        "dense_rounds": sum(kind in (coefgen.ROUND_DENSE, coefgen.ROUND_EXTENSION) for kind, _ in lean_set.rounds),
+        "fresh_rounds": sum(kind == coefgen.ROUND_FRESH for kind, _ in lean_set.rounds),
+        "change_round": any(kind == coefgen.ROUND_CHANGE for kind, _ in lean_set.rounds),
+        "slope_round": any(kind == coefgen.ROUND_SLOPE for kind, _ in lean_set.rounds),
+    }
+    return [key for key, value in expected.items() if header[key] != value]
+
+
+@pytest.mark.parametrize("name", LEAN_CASES)
+def test_lean_header_round_trip(lean, name):
+    """Every set header read back from the 24 memories gives the fields of its set, and a flipped bit of a
+    field is caught."""
+    import copy
+    image = lean[name]
+    for lean_set in image.sets:
+        base = lean_set.index * image.stride
+        assert header_faults(image, lean_set, coefgen.decode_lean_header(image.memory, base)) == [], lean_set.index
+    planted = copy.deepcopy(image.memory)
+    lean_set = image.sets[-1]
+    planted[0][lean_set.index * image.stride] ^= 1 << 8
+    assert header_faults(image, lean_set, coefgen.decode_lean_header(planted, lean_set.index * image.stride))
+
+
+def signed18(word):
+    return word - (1 << 18) if word & (1 << 17) else word
+
+
+@pytest.mark.parametrize("name", LEAN_CASES)
+def test_lean_state_words(lean, name):
+    """The STATE words of the dense round, with their low words where the set carries them, read back from the
+    memories at the columns u(t), du, x, give the exact increment to the rounding of their form."""
+    image = lean[name]
+    generator = image.generator
+    n, m = image.n, image.m
+    columns = coefgen.round_columns(coefgen.ROUND_DENSE, n, m)
+    checked = 0
+    for lean_set in image.sets:
+        data = generator.sets[lean_set.index]
+        offset = lean_set.index * image.stride + 5
+        placed = {}
+        for number, (kind, items) in enumerate(lean_set.rounds[:2]):
+            if kind not in (coefgen.ROUND_DENSE, coefgen.ROUND_EXTENSION):
+                continue
+            start = offset + number * image.round_length(kind)
+            for pair, row in enumerate(items):
+                if row.role in (coefgen.LEAN_STATE, coefgen.LEAN_EXTENSION):
+                    words = [signed18(image.memory[2 * pair + c % 2][start + c // 2]) for c in columns]
+                    placed[(row.role, row.index)] = (row.shift, words)
+        for i in range(n):
+            exact = np.array(data.row_values[(coefgen.ROLE_STATE, i)])
+            shift, main = placed[(coefgen.LEAN_STATE, i)]
+            if (coefgen.LEAN_EXTENSION, i) in placed:
+                assert lean_set.choice["extension"] and i in lean_set.extended_rows
+                low_shift, low = placed[(coefgen.LEAN_EXTENSION, i)]
+                assert low_shift == shift and all(-2 ** 16 <= e < 2 ** 16 for e in low)
+                value = (np.array(main) * 2.0 ** 17 + np.array(low)) * 2.0 ** -(27 + shift)
+                assert np.max(np.abs(value - exact)) <= 2.0 ** -(28 + shift) * (1 + 1e-9)
+            else:
+                value = np.array(main) * 2.0 ** -(10 + shift)
+                assert np.max(np.abs(value - exact)) <= 2.0 ** -(11 + shift) * (1 + 1e-9)
+            checked += 1
+    assert checked == n * len(image.sets)
+
+
+def test_low_word_arithmetic():
+    """The extended STATE arithmetic on random operands equals the exact row to the 18-bit operand rounding,
+    and within a quarter of the plain row's coefficient error."""
+    rng = np.random.default_rng(5)
+    row = [0.7311, -1.0e-4, 3.3e-3 + 1.7e-9, -0.25]
+    shift, main, low = coefgen.low_word_row(row)
+    plain_shift, plain = coefgen.plain_row(row)
+    assert shift == plain_shift and max(abs(a - b) for a, b in zip(main, plain)) <= 1
+    for _ in range(200):
+        operands = [int(v) for v in rng.uniform(-2 ** 34, 2 ** 34, len(row))]
+        upper = [(v + 2 ** 17) >> 18 for v in operands]
+        exact_on_upper = sum(a * u * 2 ** 18 for a, u in zip(row, upper))
+        result = coefgen.low_word_value(main, low, shift, operands)
+        assert abs(result - exact_on_upper) <= sum(2.0 ** -(28 + shift) * abs(u) * 2 ** 18 for u in upper) + 0.5
+
+
+def test_lean_choice(lean):
+    """The optional rows each network carries, from the cycle figures worked by hand.
+
+    buck_dcm (n 2, m 1, one monitor) and bridge_rc (n 2, m 1, four monitors) fit the STATE rows, change rows,
+    extension words and slope rows in the 12 slots of a two-cycle dense round, and a fresh round costs two
+    cycles, so every set carries every kind it needs: set 1 of the buck (transistor on) has no live monitor and
+    needs neither extension words nor the scrub, and set 0 of the bridge (every diode off) keeps its plain STATE
+    rows, whose bias stays below 2**-21. inverter_rl (m 4) likewise, with its set 0 (no live monitor) needing no
+    scrub. On full_size one gate event publishes in cycle 75 and one diode event in 88: the extension round and
+    the slope round add 10 and 8 cycles to every pass, and the scrub's fresh round 8 to the first pass, so each
+    kind would cost the diode event and every set leaves out all three. nine_terms (n 9, no monitor) carries its
+    slope rows in a slope round of five cycles and needs nothing else."""
+    def carried(name):
+        return {s.index: set(s.carried()) for s in lean[name].sets}
+
+    def left(name):
+        return {s.index: set(s.left_out()) for s in lean[name].sets}
+
+    everything = {"extension", "slope", "scrub"}
+    assert carried("buck_dcm") == {0: everything, 1: {"slope"}, 2: everything}
+    assert carried("bridge_rc") == {0: {"slope", "scrub"}, 1: everything, 2: everything, 3: everything, 4: everything}
+    inverter = lean["inverter_rl"]
+    assert all(not s.left_out() and "slope" in s.carried() for s in inverter.sets)
+    assert carried("inverter_rl")[0] == {"slope"}
+    assert carried("full_size") == {s: set() for s in range(6)}
+    assert left("full_size") == {s: everything for s in range(6)}
+    assert carried("nine_terms") == {0: {"slope"}}
+    for name in ("buck_dcm", "bridge_rc", "inverter_rl", "nine_terms"):
+        assert lean[name].sets_held == 32 and lean[name].stride <= 16 + 5 * (name == "nine_terms")
+    full = lean["full_size"]
+    assert full.stride == 47 and full.sets_held == 21
+    assert all(s.figures["gate"] is None or (s.figures["gate"]["events"], s.figures["gate"]["one"]) == (1, 75)
+               for s in full.sets)
+    assert all((s.figures["diode"]["events"], s.figures["diode"]["one"]) == (1, 88) for s in full.sets)
+
+
+def test_lean_sets_held():
+    """Set sizes and sets held at full size: 5 header words, a dense round of 10 words, rounds of 8."""
+    sizes = {}
+    for live, every in ((8, False), (8, True), (12, False), (12, True)):
+        shape = coefgen.LeanShape(12, 4, live, 4, 12 if every else 0, every)
+        layout = coefgen.lean_layout(shape)
+        sizes[(live, every)] = (layout["words"], min(32, 1024 // layout["words"]))
+    assert sizes == {(8, False): (47, 21), (8, True): (65, 15), (12, False): (55, 18), (12, True): (73, 14)}
+
+
+def test_lean_cost_by_hand():
+    """Publish cycles of full_size's shape (n 12, m 4, 8 live, 4 outputs) worked from the stage costs.
+
+    First pass: dense round in cycles 1 to 10, dx from cycle 16 (all in 18), change round 14 to 21, dy in 28,
+    decision 32. Idle: finish rollback 22 and 23, states in 27, output round 25 to 32, publish 38. Gate event
+    with 8 changed: rollback 22 and 23, states in 27, next dense round 25 to 34, two fresh rounds 35 to 50, change
+    round 51 to 58, decision 69, finish rollback 59 and 60, output round 62 to 69, publish 75."""
+    timeline = coefgen.LeanTimeline(coefgen.LeanShape(12, 4, 8, 4))
+    assert timeline.step([]) == 38
+    assert timeline.step([("gate", 8)]) == 75
+    assert timeline.step([("diode", 8)]) == 88
+    assert timeline.capacity("gate", 8) == (1, 75)
+
+
+def test_lean_report_lines(lean, capsys):
+    """One line per set, naming each kind left out with the bound the set holds."""
+    for name, image in lean.items():
+        lines = image.report_lines()
+        sets = [line for line in lines if line.startswith("set ")]
+        assert len(sets) == len(image.sets)
+        for line, lean_set in zip(sets, image.sets):
+            assert line.split()[:2] == ["set", str(lean_set.index)]
+            tail = line.split("leaves out ")[1]
+            if not lean_set.left_out():
+                assert tail == "none"
+                continue
+            bounds = lean_set.bounds
+            expected = {"extension": f"extension (bias {bounds['extension']:.3g} over 10000 steps)",
+                        "slope": f"slope (rollback error {bounds['slope']:.3g} on {bounds['slope_state']})",
+                        "scrub": f"scrub (drift {bounds['scrub']:.3g} over 10000 steps)"}
+            assert tail == ", ".join(expected[kind] for kind in lean_set.left_out())
+    full = lean["full_size"].sets[1]
+    assert full.bounds["slope_state"] == "cs" and full.bounds["slope"] > 1.0
+    assert 2.0 ** -21 < full.bounds["extension"] < 1e-2 and full.bounds["scrub"] > 2.0 ** -21
+    assert coefgen.main(["--lean-report", "full_size"]) == 0
+    out = capsys.readouterr().out.splitlines()
+    assert out[0] == "# full_size lean lane image, generated by tools/coefgen.py"
+    assert sum(line.startswith("set ") and "leaves out extension (bias" in line for line in out) == 6
+
+
+def test_lean_refused(capsys):
+    """A set that cannot run one event in the window is refused with the cycles and the window: nine_dice enters
+    its set with every diode off only by a diode event that changes all nine monitor rows (three fresh rounds),
+    and so does twelve_monitors with twelve."""
+    for name, cycles in (("nine_dice", 97), ("twelve_monitors", 97)):
+        generator = coefgen.Generator(netlist.parse(load_text(name)))
+        with pytest.raises(NetlistError, match=rf"set 0 \(positions 0x0\): one diode event needs {cycles} cycles, "
+                                               r"the window is 89"):
+            coefgen.LeanImage(generator)
+    assert coefgen.main(["--lean-report", "nine_dice"]) == 1
+    assert "one diode event needs 97 cycles, the window is 89" in capsys.readouterr().err
+    # the same network with two dice a phase has fresh rows for six monitors, two rounds, and is written
+    text = load_text("nine_dice")
+    text["switches"] = [s for s in text["switches"] if not s["name"].endswith("3")]
+    image = coefgen.LeanImage(coefgen.Generator(netlist.parse(text)))
+    assert all(s.figures["diode"] is None or s.figures["diode"]["cheapest"] <= 89 for s in image.sets)
+
+
+def test_lean_refuses_thirteen_states():
+    with pytest.raises(NetlistError, match="13 states: the lean image is written for at most 12"):
+        coefgen.LeanImage(coefgen.Generator(netlist.parse(rc_ladder(13), 13), 13))
