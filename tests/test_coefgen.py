@@ -1190,3 +1190,42 @@ def test_lean_refused(capsys):
 def test_lean_refuses_thirteen_states():
     with pytest.raises(NetlistError, match="13 states: the lean image is written for at most 12"):
         coefgen.LeanImage(coefgen.Generator(netlist.parse(rc_ladder(13), 13), 13))
+
+
+def lean_runner_step(runner, script, shape):
+    import subprocess
+    result = subprocess.run([str(runner), "--lean", "--step", script, "--n", str(shape.states), "--m",
+                             str(shape.sources), "--live", str(shape.live), "--outputs", str(shape.outputs),
+                             "--extended", str(shape.extended)] + (["--slope"] if shape.slope else []),
+                            capture_output=True, text=True, timeout=120)
+    assert result.returncode in (0, 1), result.stdout + result.stderr
+    summary = [line for line in result.stdout.splitlines() if line.startswith("step publish ")]
+    assert len(summary) == 1, result.stdout
+    return int(summary[0].split()[2])
+
+
+@pytest.mark.xfail(strict=True, reason="the schedule model's runner (build/model/lane_capacity) has no lean mode "
+                                       "on this branch, so the cost function is not yet checked against it")
+def test_lean_cost_against_schedule_model():
+    """The closed-form cost agrees with the schedule model's lean mode on the shapes of the test networks: the
+    same events of each kind resolved in the window, and one event's publish within the model's own."""
+    import fcntl
+    import subprocess
+    runner = ROOT / "build" / "model" / "lane_capacity"
+    runner.parent.mkdir(parents=True, exist_ok=True)
+    with open(runner.parent / "build.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        built = subprocess.run(["make", "-C", str(ROOT / "model"), "-j3", str(runner)], capture_output=True,
+                               text=True, timeout=600)
+    assert built.returncode == 0, built.stdout + built.stderr
+    shapes = [coefgen.LeanShape(2, 1, 1, 4, 2, True), coefgen.LeanShape(2, 1, 4, 2, 2, True),
+              coefgen.LeanShape(2, 4, 4, 2, 2, True), coefgen.LeanShape(12, 4, 8, 4),
+              coefgen.LeanShape(12, 4, 12, 4)]
+    for shape in shapes:
+        timeline = coefgen.LeanTimeline(shape)
+        for kind, letter in (("gate", "G"), ("diode", "D")):
+            for count in range(1, 4):
+                script = ",".join(f"{letter}{shape.live}" for _ in range(count))
+                model = lean_runner_step(runner, script, shape)
+                ours = timeline.step([(kind, shape.live)] * count)
+                assert (ours <= 89) == (model <= 89), (shape, script, ours, model)
