@@ -535,7 +535,9 @@ On full_size each kind costs an event. The extension round and the slope round l
 cycles, and the scrub round puts 8 cycles into the first pass, which the diode event at 88 cycles cannot spare.
 The bounds left out there are up to ``2.9e-3`` for the EXTENSION words, ``4.5`` for the SLOPE rows on the
 snubber capacitor ``cs`` (100 ns against a 1 us step) and ``1.8`` for the scrub over 10,000 steps, whose
-monitors have ``N = 0`` and so drift beyond ``2**-21`` in one segment. The twelve_monitors network enters its set
+monitors have ``N = 0`` and so drift beyond ``2**-21`` in one segment. The snubber also sets the gain of every
+full_size set, because its ``dx`` can reach twice its full scale, so ``k = 0`` and the ``dx`` operands of the
+change rows are rounded to ``2**-18`` of full scale for every state. The twelve_monitors network enters its set
 with every diode off only by a diode event that changes all twelve monitor rows, which takes three fresh rounds,
 so no event into that set fits the window.
 
