@@ -1296,7 +1296,6 @@ class LeanTimeline:
             u_ready = first_cycle + costs.source_lead
             carried_ready = 0
             if d - changed > 0:
-                carry = self.pointer
                 self.pointer += ceil_div(2 * (d - changed), 2 * costs.pairs)
                 carried_ready = self.pointer - 1 + costs.carry_latency
             start = max(set_ready, u_ready, x_ready - m)
@@ -1734,7 +1733,8 @@ class LeanImage:
         net = self.generator.network
         positions = " ".join(str(p) for p in range(len(net.positions)) if lean.mask >> p & 1) or "none"
         figures = lean.figures
-        parts = [f"set {lean.index:2d}", f"positions {positions}", f"words {lean.words}", f"idle {figures['idle']}"]
+        parts = [f"set {lean.index:2d}", f"positions {positions}", f"words {lean.words}", f"gain {lean.gain}",
+                 f"idle {figures['idle']}"]
         for kind in EVENT_KINDS:
             if figures[kind] is not None:
                 parts.append(f"{kind} {figures[kind]['events']} ({figures[kind]['one']})")
