@@ -336,7 +336,9 @@ Word ``i`` of a round in memory ``2q + b`` holds the coefficient that the row on
 ``2i + b`` of the round's operand vector, and zero where the row has no term or the pair no row. The change
 round broadcasts ``dx`` as the rounded upper 18 bits of ``sat36(dx * 2**k)``, with the set's gain ``k`` the
 largest, up to 15, for which no ``dx`` reaches full scale with the states at full scale and the sources over
-their declared ranges. Its ``dx`` columns carry ``2**-k`` to match.
+their declared ranges, and 0 where a ``dx`` can exceed full scale itself. Its ``dx`` columns carry ``2**-k`` to
+match. A row placed on a round without ``du`` columns must have no ``du`` term, and the generator refuses the
+image otherwise.
 
 Rows
 ~~~~
