@@ -1194,18 +1194,20 @@ def test_lean_refuses_thirteen_states():
 
 def lean_runner_step(runner, script, shape):
     import subprocess
-    result = subprocess.run([str(runner), "--lean", "--step", script, "--n", str(shape.states), "--m",
+    result = subprocess.run([str(runner), "--step", script, "--n", str(shape.states), "--m",
                              str(shape.sources), "--live", str(shape.live), "--outputs", str(shape.outputs),
-                             "--extended", str(shape.extended)] + (["--slope"] if shape.slope else []),
+                             "--extended", str(shape.extended)] + (["--slope-rows"] if shape.slope else []),
                             capture_output=True, text=True, timeout=120)
     assert result.returncode in (0, 1), result.stdout + result.stderr
     summary = [line for line in result.stdout.splitlines() if line.startswith("step publish ")]
     assert len(summary) == 1, result.stdout
-    return int(summary[0].split()[2])
+    fields = summary[0].split()
+    return int(fields[fields.index("events") + 1])
 
 
-@pytest.mark.xfail(strict=True, reason="the schedule model's runner (build/model/lane_capacity) has no lean mode "
-                                       "on this branch, so the cost function is not yet checked against it")
+@pytest.mark.xfail(strict=True, reason="the generator's closed-form cost is a simplified schedule: on the buck_dcm "
+                                       "shape with slope rows it fits three diode events in 82 cycles, where the "
+                                       "schedule model resolves two (D1,D1,D1)")
 def test_lean_cost_against_schedule_model():
     """The closed-form cost agrees with the schedule model's lean mode on the shapes of the test networks: the
     same events of each kind resolved in the window, and one event's publish within the model's own."""
@@ -1226,6 +1228,6 @@ def test_lean_cost_against_schedule_model():
         for kind, letter in (("gate", "G"), ("diode", "D")):
             for count in range(1, 4):
                 script = ",".join(f"{letter}{shape.live}" for _ in range(count))
-                model = lean_runner_step(runner, script, shape)
+                resolved = lean_runner_step(runner, script, shape)
                 ours = timeline.step([(kind, shape.live)] * count)
-                assert (ours <= 89) == (model <= 89), (shape, script, ours, model)
+                assert (ours <= 89) == (resolved == count), (shape, script, ours, resolved)
