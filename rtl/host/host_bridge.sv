@@ -21,6 +21,7 @@ module host_bridge #(
     output logic        usb_wr_n,
     output logic        usb_oe_n,
     output logic        usb_siwu_n,
+    input  logic        usb_lock,
     input  logic        rst_usb_n,
 
     // mem domain
@@ -74,8 +75,9 @@ module host_bridge #(
     // ========================================================================
     // Cable pull
     // ========================================================================
-    // Loss of the usb clock holds the usb domain and both halves of both
-    // FIFOs in reset, asserted from the link_up flop without a usb edge.
+    // Loss of the usb clock or of the usb PLL's lock holds the usb domain and
+    // both halves of both FIFOs in reset, asserted from the link_up flop
+    // without a usb edge.
     logic link_lost;
     logic usb_link_arst_n;
     logic usb_link_rst_n;
@@ -87,6 +89,7 @@ module host_bridge #(
     ) monitor (
         .usb_clk   (usb_clk),
         .usb_rst_n (rst_usb_n),
+        .usb_lock  (usb_lock),
         .clk       (clk_mem),
         .rst_n     (rst_mem_n),
         .link_up   (link_up),

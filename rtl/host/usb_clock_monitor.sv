@@ -9,6 +9,7 @@ module usb_clock_monitor #(
     // usb side, reset only by the board reset of the usb domain
     input  logic usb_clk,
     input  logic usb_rst_n,
+    input  logic usb_lock,
 
     input  logic clk,
     input  logic rst_n,
@@ -50,13 +51,22 @@ module usb_clock_monitor #(
     assign beat = heartbeat_mem ^ heartbeat_seen;
 
     // ------------------------------------------------------------------------
+    // PLL lock in mem
+    // ------------------------------------------------------------------------
+    // The usb PLL runs on when the bridge's clock stops, so the heartbeat can
+    // go on through a cable pull and loss of lock is what shows it.
+    logic lock_mem;
+
+    sync_bit lock_sync (.clk(clk), .rst_n(rst_n), .d(usb_lock), .q(lock_mem));
+
+    // ------------------------------------------------------------------------
     // Loss and recovery
     // ------------------------------------------------------------------------
     logic [LOSS_WIDTH-1:0] silent;
     logic [RUN_WIDTH-1:0]  running;
     logic                  lost;
 
-    assign lost = (silent == LOSS_WIDTH'(LOSS_CYCLES - 1)) & ~beat;
+    assign lost = ~lock_mem | ((silent == LOSS_WIDTH'(LOSS_CYCLES - 1)) & ~beat);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -41,18 +41,49 @@ module usb_fifo_if (
     // ------------------------------------------------------------------------
     // Pad registers
     // ------------------------------------------------------------------------
-    logic [7:0] data_out;
+    // Every pad register sits in the I/O cell of its pin. The inputs are
+    // taken on the falling edge, so each holds from mid-cycle what the chip
+    // presents for the next rising edge, where the logic below acts on it.
+    // The strobe registers drive their pads only, and a shadow copy of each
+    // feeds the logic. The data output enable stays in the fabric because
+    // nextpnr packs no enable register into the I/O cell behind an inverter,
+    // and it is raised a cycle before WR# falls.
+    (* syn_useioff *) logic [7:0] data_pad;
+    (* syn_useioff *) logic       rxf_pad;
+    (* syn_useioff *) logic       txe_pad;
+    (* syn_useioff *) logic [7:0] data_out;
+    (* syn_useioff *) logic       rd_pad;
+    (* syn_useioff *) logic       wr_pad;
+    (* syn_useioff *) logic       oe_pad;
     logic       data_drive;
     logic [7:0] data_in;
     logic       rxf_n;
     logic       txe_n;
+    logic       rd_n;
+    logic       wr_n;
+    logic       oe_n;
 
     assign usb_data_out = data_out;
     assign usb_data_oe  = data_drive;
+    assign usb_rd_n     = rd_pad;
+    assign usb_wr_n     = wr_pad;
+    assign usb_oe_n     = oe_pad;
     assign usb_siwu_n   = 1'b1;
 
+    always_ff @(negedge usb_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_pad <= '0;
+            rxf_pad  <= 1'b1;
+            txe_pad  <= 1'b1;
+        end else begin
+            data_pad <= usb_data_in;
+            rxf_pad  <= usb_rxf_n;
+            txe_pad  <= usb_txe_n;
+        end
+    end
+
     always_ff @(posedge usb_clk) begin
-        data_in <= usb_data_in;
+        data_in <= data_pad;
     end
 
     always_ff @(posedge usb_clk or negedge rst_n) begin
@@ -60,8 +91,8 @@ module usb_fifo_if (
             rxf_n <= 1'b1;
             txe_n <= 1'b1;
         end else begin
-            rxf_n <= usb_rxf_n;
-            txe_n <= usb_txe_n;
+            rxf_n <= rxf_pad;
+            txe_n <= txe_pad;
         end
     end
 
@@ -110,22 +141,70 @@ module usb_fifo_if (
     // A byte moves on a rising edge where the strobe and its flag are both
     // low at the pins. Flags are compared here one cycle late, so a write
     // byte stays on the bus until the edge that took it has been seen.
-    logic read_edge;
-    logic write_edge;
-    logic write_pending;
+    logic       read_edge;
+    logic       write_edge;
+    logic       write_pending;
+    logic       rd_next;
+    logic       wr_next;
+    logic       oe_next;
+    logic       load;
 
-    assign read_edge  = ~usb_rd_n & ~usb_rxf_n;
-    assign write_edge = ~usb_wr_n & ~usb_txe_n;
+    assign read_edge  = ~rd_n & ~rxf_pad;
+    assign write_edge = ~wr_n & ~txe_pad;
     assign tx_ready   = (state == WRITE) & (~write_pending | write_edge) & ~txe_n;
+    assign load       = (state == WRITE) & tx_valid & tx_ready;
+
+    always_comb begin
+        rd_next = rd_n;
+        wr_next = wr_n;
+        oe_next = oe_n;
+        case (state)
+            IDLE:      if (~(tx_valid & ~txe_n) & ~rxf_n & room) oe_next = 1'b0;
+            READ_TURN: rd_next = 1'b0;
+            READ:      if (rxf_pad | ~room) rd_next = 1'b1;
+            READ_END:  oe_next = 1'b1;
+            WRITE: begin
+                if (load)                             wr_next = 1'b0;
+                else if (write_edge | ~write_pending) wr_next = 1'b1;
+            end
+            default: ;
+        endcase
+    end
+
+    // pad strobes, one register per pin
+    always_ff @(posedge usb_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_pad   <= 1'b1;
+            wr_pad   <= 1'b1;
+            oe_pad   <= 1'b1;
+            data_out <= '0;
+        end else begin
+            rd_pad <= rd_next;
+            wr_pad <= wr_next;
+            oe_pad <= oe_next;
+            if (load) data_out <= tx_data;
+        end
+    end
+
+    // Synthesis merges registers that share an input, and a merged one
+    // cannot sit in the I/O cell, so the copies are kept.
+    (* keep *)
+    always_ff @(posedge usb_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_n <= 1'b1;
+            wr_n <= 1'b1;
+            oe_n <= 1'b1;
+        end else begin
+            rd_n <= rd_next;
+            wr_n <= wr_next;
+            oe_n <= oe_next;
+        end
+    end
 
     always_ff @(posedge usb_clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= IDLE;
-            usb_rd_n      <= 1'b1;
-            usb_wr_n      <= 1'b1;
-            usb_oe_n      <= 1'b1;
             data_drive    <= 1'b0;
-            data_out      <= '0;
             write_pending <= 1'b0;
             read_strobe   <= 1'b0;
         end else begin
@@ -137,38 +216,23 @@ module usb_fifo_if (
                         data_drive <= 1'b1;
                         state      <= WRITE;
                     end else if (~rxf_n & room) begin
-                        usb_oe_n <= 1'b0;
-                        state    <= READ_TURN;
+                        state <= READ_TURN;
                     end
                 end
 
                 // OE# leads RD# by one cycle so the chip owns the bus first
-                READ_TURN: begin
-                    usb_rd_n <= 1'b0;
-                    state    <= READ;
-                end
+                READ_TURN: state <= READ;
 
-                READ: begin
-                    if (usb_rxf_n | ~room) begin
-                        usb_rd_n <= 1'b1;
-                        state    <= READ_END;
-                    end
-                end
+                READ: if (rxf_pad | ~room) state <= READ_END;
 
-                READ_END: begin
-                    usb_oe_n <= 1'b1;
-                    state    <= IDLE;
-                end
+                READ_END: state <= IDLE;
 
                 WRITE: begin
                     if (write_edge) write_pending <= 1'b0;
 
-                    if (tx_valid & tx_ready) begin
-                        data_out      <= tx_data;
-                        usb_wr_n      <= 1'b0;
+                    if (load) begin
                         write_pending <= 1'b1;
                     end else if (write_edge | ~write_pending) begin
-                        usb_wr_n <= 1'b1;
                         if (~tx_valid | txe_n) begin
                             data_drive <= 1'b0;
                             state      <= IDLE;

@@ -89,6 +89,7 @@ module tb_host_bridge;
         .usb_wr_n             (usb_wr_n),
         .usb_oe_n             (usb_oe_n),
         .usb_siwu_n           (usb_siwu_n),
+        .usb_lock             (usb_run),
         .rst_usb_n            (rst_usb_n),
         .clk_mem              (clk_mem),
         .rst_mem_n            (rst_mem_n),
@@ -508,7 +509,8 @@ module tb_host_bridge;
         end
     endtask
 
-    // TXE# high for long stretches while enabled
+    // TXE# high for long stretches while enabled, changed after the edge as
+    // the chip does
     bit usb_stalls   = 0;
     int stall_cycles = 0;
 
@@ -516,12 +518,12 @@ module tb_host_bridge;
         forever begin
             @(posedge usb_clk);
             if (usb_stalls) begin
-                host_stall = 1'b1;
+                #1 host_stall = 1'b1;
                 repeat (200 + $urandom % 3000) begin
                     @(posedge usb_clk);
                     stall_cycles++;
                 end
-                host_stall = 1'b0;
+                #1 host_stall = 1'b0;
                 repeat (100 + $urandom % 1500) @(posedge usb_clk);
             end
         end
