@@ -20,7 +20,7 @@ FLOW_DEVICE  := --85k --package CABGA381 --speed 8
 FLOW_STAMP   := python3 flow/stamp.py
 FLOW_NETLIST := $(FLOW_BUILD)/$(FLOW_TOP).json
 FLOW_SEEDDIR := $(FLOW_BUILD)/seed$(FLOW_SEED)
-FLOW_CLOCKS  := --expect clk_solve=90 --expect clk_sample=150 --expect clk_mem=100 --expect usb_clk=60
+FLOW_CLOCKS  := --expect clk_solve=90 --expect clk_sample=150 --expect clk_mem=100 --expect clk_usb=60
 
 .PHONY: synth pack pins place place-picture congestion pnr timing bitstream pnr-seeds route-once crossings flow-force
 .DELETE_ON_ERROR:

@@ -31,7 +31,7 @@ PORT_BANKS = {
 # clock port, required pin function pattern, frequency in MHz
 CLOCK_PORTS = {
     "clk_ref_25": (r"^[UL][LR]C_GPLL\dT_IN$", 25.0),
-    "usb_clk": (r"^PCLKT\d_\d$", 60.0),
+    "usb_clk": (r"^[UL][LR]C_GPLL\dT_IN$", 60.0),
 }
 IO_VCCIO = {
     "LVCMOS33": "3.3", "LVTTL33": "3.3", "LVCMOS25": "2.5", "LVCMOS18": "1.8",

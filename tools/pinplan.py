@@ -148,7 +148,12 @@ def make_plan(pins):
     ref_ball = find_function(pins, 6, "LLC_GPLL0T_IN")
     place(CLOCK_REF[0], ref_ball)
     reserved.add(find_function(pins, 6, "LLC_GPLL0C_IN"))
-    place(CLOCK_USB[0], find_function(pins, 0, "PCLKT0_0"))
+    # The usb clock enters on the upper-right PLL's dedicated input. Its
+    # complement and the primary clock pin it used before stay free, so the
+    # other top-bank pins keep their balls.
+    place(CLOCK_USB[0], find_function(pins, 1, "URC_GPLL1T_IN"))
+    reserved.add(find_function(pins, 1, "URC_GPLL1C_IN"))
+    reserved.add(find_function(pins, 0, "PCLKT0_0"))
     for name, (direction, attributes, function) in FLASH.items():
         place((name, direction, attributes, "flash"), find_function(pins, 8, function))
 

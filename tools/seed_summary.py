@@ -7,7 +7,7 @@ import json
 import sys
 from pathlib import Path
 
-TARGETS = {"clk_solve": 90.0, "clk_sample": 150.0, "clk_mem": 100.0, "usb_clk": 60.0}
+TARGETS = {"clk_solve": 90.0, "clk_sample": 150.0, "clk_mem": 100.0, "clk_usb": 60.0}
 
 
 def clock_name(name):

@@ -9,7 +9,8 @@ Clocks
 ------
 
 Every internal clock is made by two EHXPLLL from the 25 MHz oscillator, and the USB bridge supplies its own
-clock. The clocks are listed in the following table.
+clock, which a third EHXPLLL repeats with its clock tree compensated. The clocks are listed in the following
+table.
 
 =========  =========  ==================================  ============  ===========================================
 Clock      Frequency  Source                              Cycles per    Users
@@ -19,11 +20,12 @@ ref        25 MHz     ball P3, PLL input                  25            PLL A, P
 solve      90 MHz     PLL A, CLKOP                        90            lanes, scenario control, monitors, interlock
 sample     150 MHz    PLL A, CLKOS                        150           gate samplers, window counter
 mem        100 MHz    PLL B, CLKOP                        100           SDRAM, capture, DAC units, host decoder
-usb        60 MHz     ball B11, bridge chip clock output  unrelated     host bridge FIFO interface
+usb        60 MHz     usb PLL, CLKOS                      unrelated     host bridge FIFO interface
 =========  =========  ==================================  ============  ===========================================
 
 Solve, sample and mem are frequency-locked to ref, so their step counters stay aligned as long as both PLLs
-hold lock. The usb clock stops when the cable is pulled.
+hold lock. The bridge's clock enters on ball A19 and stops when the cable is pulled. The usb PLL then loses
+lock, and its output may run on at the VCO's own frequency until the bridge's clock returns.
 
 The DAC serial clocks are not PLL outputs. Each DAC unit drives its serial clock from an I/O-cell output
 register on the mem clock, toggled by the same phase bit that shifts the data, which gives 50 MHz with data
@@ -46,12 +48,34 @@ PLL     Site         CLKI_DIV  CLKFB_DIV  PFD       VCO       Output  Divider   
 A       EHXPLL_LL    5         18         5 MHz     450 MHz   CLKOP   5          2       90 MHz
 A                                                             CLKOS   3          2       150 MHz
 B       EHXPLL_UL    1         4          25 MHz    600 MHz   CLKOP   6          2       100 MHz
+USB     EHXPLL_UR    1         1          60 MHz    600 MHz   CLKOP   10         9       60 MHz
+USB                                                           CLKOS   10         9       60 MHz
 ======  ===========  ========  =========  ========  ========  ======  =========  ======  ========
 
 PLL A is placed in the lower-left corner, whose dedicated input is ball P3, so the sample clock gets the
 cleanest reference. PLL B takes the reference over the primary clock network. Both LOCK outputs are exported
 as ``pll_a_lock`` and ``pll_b_lock`` for the status registers. They are asynchronous, and a reader must pass
 them through a synchronizer.
+
+USB clock PLL
+-------------
+
+The usb PLL sits in the upper-right corner, whose dedicated input ``URC_GPLL1T_IN`` is ball A19, so the bridge's
+clock reaches the phase detector without fabric routing. CLKOP is the feedback output. It is placed on a
+primary clock network by a DCCA and taken back to CLKFB from that network, so the loop aligns CLKOP at the end
+of a primary clock tree with the clock at the PLL input, and the tree's delay of about 2.0 to 3.5 ns drops out of
+the I/O timing. CLKOP has no other load. The usb domain runs on CLKOS, whose FPHASE of 7 places it 7/8 of a
+VCO cycle, 1.458 ns, behind CLKOP. With that lag the falling-edge input registers and the rising-edge output
+registers of the FIFO pins have about equal setup margins (External Interface Budgets, USB FIFO). The residual
+skew between the two trees and the PLL's phase error are assumed there.
+
+When the bridge's clock stops, the PLL is taken to drop LOCK while its VCO runs on, so the usb clock keeps
+running at an undefined frequency. The device data at hand does not say how the outputs behave without a
+reference, so the design works whether they run on or stop. ``usb_pll_lock`` goes to the host bridge, whose clock monitor holds the usb domain and the
+usb halves of the crossing FIFOs in reset until the lock returns (Host Link, Cable pull). Paths of the usb
+domain may miss their timing while the VCO runs free, and that is harmless because every register of the
+domain except the monitor's toggle flop and the reset synchronizers is held in reset, and those are read in mem
+only through synchronizers.
 
 Resets
 ------
@@ -71,8 +95,8 @@ usb       ``rst_usb_n``     ``rst_n_ext`` low, ``domain_reset[3]``
 
 ``rst_n_ext`` is an optional board reset, pulled up at its pin. The ``domain_reset`` bits are requests from the
 system registers. They feed the asynchronous assertion directly, so each must come straight from a flop to
-avoid a glitch resetting a domain. The cable-pull reset of the usb domain is added by the host bridge, which
-is described with the host link.
+avoid a glitch resetting a domain. The cable-pull reset of the usb domain, which also follows the lock of
+the usb PLL, is added by the host bridge and is described with the host link.
 
 At power-up every reset is asserted until both PLLs have locked, because the synchronizer flops start at zero
 after configuration.
@@ -206,6 +230,7 @@ pin, mem          flash_miso                                            ``interf
 pin, mem          sdram_dq                                              ``interface``     16            not timed
 pin, usb          usb_data, usb_rxf_n, usb_txe_n                        ``interface``     10            not timed
 pll, mem          pll_a_lock, pll_b_lock                                ``sync_bit``      1             10.000 ns
+pll, mem          usb_pll_lock                                          ``sync_bit``      1             10.000 ns
 sample, solve     edge records and window token                         ``async_fifo``    1 per lane    6.666 ns
 sample, solve     window pulse                                          ``pulse_sync``    1             6.666 ns
 sample, mem       window pulse                                          ``pulse_sync``    1             6.666 ns

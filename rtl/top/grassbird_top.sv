@@ -65,6 +65,80 @@ module grassbird_top (
 
     logic [1:0] host_domain_reset;
 
+    // ------------------------------------------------------------------------
+    // USB clock PLL
+    // ------------------------------------------------------------------------
+    // The bridge's clock enters on the upper-right PLL's dedicated input. The
+    // loop is closed through a global buffer so that it cancels the primary
+    // clock tree, and the usb domain runs on CLKOS, 7/8 of a 600 MHz VCO
+    // cycle (1.458 ns) behind the compensated CLKOP. The lag centres the
+    // pads' setup margins, see the USB FIFO budget of the specification.
+    logic clk_usb;
+    logic usb_feedback;
+    logic usb_feedback_global;
+    logic usb_pll_lock;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    (* BEL = "X125/Y4/EHXPLL_UR" *)
+    (* FREQUENCY_PIN_CLKI = "60" *)
+    (* FREQUENCY_PIN_CLKOP = "60" *)
+    (* FREQUENCY_PIN_CLKOS = "60" *)
+    (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+    (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+    EHXPLLL #(
+        .PLLRST_ENA       ("DISABLED"),
+        .INTFB_WAKE       ("DISABLED"),
+        .STDBY_ENABLE     ("DISABLED"),
+        .DPHASE_SOURCE    ("DISABLED"),
+        .OUTDIVIDER_MUXA  ("DIVA"),
+        .OUTDIVIDER_MUXB  ("DIVB"),
+        .OUTDIVIDER_MUXC  ("DIVC"),
+        .OUTDIVIDER_MUXD  ("DIVD"),
+        .CLKI_DIV         (1),
+        .CLKFB_DIV        (1),
+        .FEEDBK_PATH      ("CLKOP"),
+        .CLKOP_ENABLE     ("ENABLED"),
+        .CLKOP_DIV        (10),
+        .CLKOP_CPHASE     (9),
+        .CLKOP_FPHASE     (0),
+        .CLKOS_ENABLE     ("ENABLED"),
+        .CLKOS_DIV        (10),
+        .CLKOS_CPHASE     (9),
+        .CLKOS_FPHASE     (7),
+        .CLKOS2_ENABLE    ("DISABLED"),
+        .CLKOS3_ENABLE    ("DISABLED")
+    ) usb_pll (
+        .CLKI         (usb_clk),
+        .CLKFB        (usb_feedback_global),
+        .PHASESEL1    (1'b0),
+        .PHASESEL0    (1'b0),
+        .PHASEDIR     (1'b0),
+        .PHASESTEP    (1'b0),
+        .PHASELOADREG (1'b0),
+        .STDBY        (1'b0),
+        .PLLWAKESYNC  (1'b0),
+        .RST          (1'b0),
+        .ENCLKOP      (1'b0),
+        .ENCLKOS      (1'b0),
+        .ENCLKOS2     (1'b0),
+        .ENCLKOS3     (1'b0),
+        .CLKOP        (usb_feedback),
+        .CLKOS        (clk_usb),
+        .CLKOS2       (),
+        .CLKOS3       (),
+        .LOCK         (usb_pll_lock),
+        .INTLOCK      (),
+        .REFCLK       (),
+        .CLKINTFB     ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    DCCA usb_feedback_buffer (
+        .CLKI (usb_feedback),
+        .CE   (1'b1),
+        .CLKO (usb_feedback_global)
+    );
+
     // The host can reset the solve and sample domains alone. The mem and usb
     // domains hold the bridge itself and are reset only from the board.
     assign domain_reset = {2'b00, host_domain_reset};
@@ -72,7 +146,7 @@ module grassbird_top (
     clock_reset clocks (
         .clk_ref_25   (clk_ref_25),
         .rst_n_ext    (rst_n_ext),
-        .usb_clk      (usb_clk),
+        .usb_clk      (clk_usb),
         .domain_reset (domain_reset),
         .clk_solve    (clk_solve),
         .clk_sample   (clk_sample),
@@ -598,7 +672,7 @@ module grassbird_top (
 
     /* verilator lint_off PINCONNECTEMPTY */
     host_bridge bridge (
-        .usb_clk              (usb_clk),
+        .usb_clk              (clk_usb),
         .usb_data_in          (usb_data),
         .usb_data_out         (usb_data_out),
         .usb_data_oe          (usb_data_oe),
@@ -608,6 +682,7 @@ module grassbird_top (
         .usb_wr_n             (usb_wr_n),
         .usb_oe_n             (usb_oe_n),
         .usb_siwu_n           (usb_siwu_n),
+        .usb_lock             (usb_pll_lock),
         .rst_usb_n            (rst_usb_n),
         .clk_mem              (clk_mem),
         .rst_mem_n            (rst_mem_n),

@@ -96,6 +96,12 @@ module EHXPLLL #(
         CLKOS2_ENABLE == "ENABLED", CLKOS3_ENABLE == "ENABLED"
     };
 
+    // A PLL whose outputs all run at the reference frequency is modelled as
+    // tracking its reference edge by edge (see Reference tracking below).
+    localparam bit TRACKING = CLKI_DIV == 1 && CLKFB_DIV == 1 &&
+        (!ENABLED[1] || CLKOS_DIV == FEEDBACK_DIV) && CLKOP_DIV == FEEDBACK_DIV &&
+        !ENABLED[2] && !ENABLED[3];
+
     logic [3:0] clock_out    = '0;
     logic       locked       = 1'b0;
     logic       force_unlock = 1'b0;   // set by the testbench to model a loss of lock
@@ -141,41 +147,101 @@ module EHXPLLL #(
 
         if (!$value$plusargs("pll_lock_ns=%d", lock_ns)) lock_ns = 8000;
 
-        // reference period from two rising edges
-        @(posedge CLKI);
-        first_edge = $time;
-        @(posedge CLKI);
-        reference_period = $time - first_edge;
-        numerator   = reference_period * CLKI_DIV;
-        denominator = longint'(CLKFB_DIV) * FEEDBACK_DIV;
+        if (!TRACKING) begin
+            // reference period from two rising edges
+            @(posedge CLKI);
+            first_edge = $time;
+            @(posedge CLKI);
+            reference_period = $time - first_edge;
+            numerator   = reference_period * CLKI_DIV;
+            denominator = longint'(CLKFB_DIV) * FEEDBACK_DIV;
 
-        // start on the next reference edge
-        @(posedge CLKI);
-        origin    = $time;
-        lock_time = origin + lock_ns * 1000;
-        for (int k = 0; k < 4; k++) begin
-            edge_index[k] = 0;
-            while (PHASE[k] + 4 * edge_index[k] * DIVIDE[k] < 0) edge_index[k] += 2;
-            next_edge[k] = edge_time(k, edge_index[k]) + skew_ps;
-            if (ENABLED[k]) tb_pll_output($sformatf("%m"), k, origin, numerator, denominator, PHASE[k], DIVIDE[k]);
+            // start on the next reference edge
+            @(posedge CLKI);
+            origin    = $time;
+            lock_time = origin + lock_ns * 1000;
+            for (int k = 0; k < 4; k++) begin
+                edge_index[k] = 0;
+                while (PHASE[k] + 4 * edge_index[k] * DIVIDE[k] < 0) edge_index[k] += 2;
+                next_edge[k] = edge_time(k, edge_index[k]) + skew_ps;
+                if (ENABLED[k]) tb_pll_output($sformatf("%m"), k, origin, numerator, denominator, PHASE[k], DIVIDE[k]);
+            end
+
+            forever begin
+                soonest = !locked && lock_time > $time ? lock_time : 64'h7fff_ffff_ffff_ffff;
+                for (int k = 0; k < 4; k++)
+                    if (ENABLED[k] && next_edge[k] < soonest) soonest = next_edge[k];
+                #(soonest - $time);
+                if (force_unlock) begin
+                    locked = 1'b0;
+                    lock_time = $time + lock_ns * 1000;
+                end else if (!locked && $time >= lock_time) begin
+                    locked = !RST;
+                end
+                for (int k = 0; k < 4; k++) begin
+                    if (ENABLED[k] && next_edge[k] == $time) begin
+                        clock_out[k] = RST ? 1'b0 : ~clock_out[k];
+                        edge_index[k] += 1;
+                        next_edge[k] = edge_time(k, edge_index[k]) + skew_ps;
+                    end
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Reference tracking
+    // ------------------------------------------------------------------------
+    // Each output repeats CLKI after its phase, so the loop follows a drifting
+    // or jittering reference exactly. When the reference stops for two
+    // periods the lock is lost and the outputs run on at the last period, as
+    // a free-running VCO would. The lock returns lock_ns after the reference
+    // has run again without a gap.
+    if (TRACKING) begin : tracking
+        longint period     = 0;
+        longint last_edge  = 0;
+        longint run_start  = 0;
+        logic   free_run   = 1'b0;
+
+        always @(posedge CLKI) begin
+            if (last_edge != 0 && (period == 0 || $time - last_edge <= 2 * period)) period = $time - last_edge;
+            if (last_edge == 0 || free_run || force_unlock) run_start = $time;
+            last_edge = $time;
+            free_run  = 1'b0;
+            if (!locked && !force_unlock && !RST && period != 0 && $time - run_start >= lock_ns * 1000)
+                locked = 1'b1;
         end
 
-        forever begin
-            soonest = !locked && lock_time > $time ? lock_time : 64'h7fff_ffff_ffff_ffff;
-            for (int k = 0; k < 4; k++)
-                if (ENABLED[k] && next_edge[k] < soonest) soonest = next_edge[k];
-            #(soonest - $time);
-            if (force_unlock) begin
-                locked = 1'b0;
-                lock_time = $time + lock_ns * 1000;
-            end else if (!locked && $time >= lock_time) begin
-                locked = !RST;
+        initial begin
+            forever begin
+                #(period != 0 ? period : 1000);
+                if (force_unlock) locked = 1'b0;
+                if (period != 0 && !free_run && $time - last_edge > 2 * period) begin
+                    locked   = 1'b0;
+                    free_run = 1'b1;
+                end
             end
-            for (int k = 0; k < 4; k++) begin
-                if (ENABLED[k] && next_edge[k] == $time) begin
-                    clock_out[k] = RST ? 1'b0 : ~clock_out[k];
-                    edge_index[k] += 1;
-                    next_edge[k] = edge_time(k, edge_index[k]) + skew_ps;
+        end
+
+        for (genvar k = 0; k < 2; k++) begin : output_clock
+            if (ENABLED[k]) begin : enabled
+                always @(CLKI) begin
+                    automatic logic   level = CLKI;
+                    automatic longint delay = period * PHASE[k] / (8 * DIVIDE[k]) + skew_ps;
+                    if (period != 0) fork
+                        begin
+                            #(delay);
+                            if (!free_run) clock_out[k] = level;
+                        end
+                    join_none
+                end
+
+                initial forever begin
+                    wait (free_run);
+                    while (free_run) begin
+                        #(period / 2);
+                        if (free_run) clock_out[k] = ~clock_out[k];
+                    end
                 end
             end
         end
