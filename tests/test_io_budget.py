@@ -17,8 +17,6 @@ SPEC = ROOT / "doc" / "spec" / "io_budgets.rst"
 PYTHON = sys.executable
 
 KNOWN_MISSES = {
-    "usb": "the write path misses the bridge chip's setup by 4.6 ns and the input hold is 0.7 ns short, "
-           "because the usb pins leave from and arrive at fabric registers on the bridge's own clock",
     "latency": "at the pins the gate edge to load pulse worst case is 2,501.2 ns, because the register budget's "
                "3.3 ns does not cover the pad delays",
     "interlock": "an interlock edge within 1.3 ns of a window start is forced one window later than the "

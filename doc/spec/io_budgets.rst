@@ -85,7 +85,7 @@ Figure                                                     Value           Basis
 =========================================================  ==============  ===========================================
 Skew between two leaves of one primary clock               0.3 ns          not modelled by nextpnr
 Board trace, each signal                                   0.2 to 0.6 ns   as the SDRAM Controller's I/O budget
-USB clock tree, input buffer output to a register clock    2.0 to 3.5 ns   not modelled by nextpnr
+Usb PLL static phase offset and output jitter              0.5 ns          not in the timing data
 Bridge chip clock to RXF#, TXE# and read data              1.0 to 7.15 ns  245 synchronous mode of the bridge chip
 Bridge chip setup / hold of write data, WR#, RD#, OE#      8.0 / 0 ns      same
 Bridge chip OE# low to data driven, OE# high to released   1.0 / 7.15 ns   same
@@ -106,74 +106,74 @@ Flash input setup / hold                                   3 / 3 ns        Confi
 USB FIFO
 --------
 
-The bridge chip drives the usb clock, and the device samples RXF#, TXE# and read data and launches RD#, WR#,
-OE# and write data on its rising edge (Host Link section, USB FIFO interface). Every one of these pins is
-driven or sampled by a fabric register, because the bridge's pad logic is written without I/O-cell registers
-(no usb pin has a register in its IOLOGIC in the routed image), and RXF# and TXE# also reach registers through
-LUTs. The clock enters on ball B11 and reaches the registers through the input buffer and the primary clock
-tree. The figures of the budget are given in the following table.
+The bridge chip drives its clock into the usb PLL on ball A19, the PLL's dedicated input. The PLL closes its
+loop through a primary clock tree, so the tree's delay is cancelled, and the usb domain runs on CLKOS, which
+lags the compensated clock by 1.458 ns (Clocks and Resets, USB clock PLL). Every data, flag and strobe pin
+has its register in the I/O cell. RXF#, TXE# and read data are taken on the falling edge of the usb clock, so
+each holds from mid-cycle what the chip presents for the next rising edge. RD#, WR#, OE# and write data leave
+I/O-cell registers on the rising edge (Host Link, USB FIFO interface). The output enable of the data pins is a
+fabric register raised a cycle before WR# falls, so only the bus turnaround depends on its routed delay. The
+figures of the budget are given in the following table.
 
-==============================  =======  =====  =======  =================================================
-Figure                          Value    Unit   Source   Meaning
-==============================  =======  =====  =======  =================================================
-``usb_period``                  16.667   ns     design   60 MHz clock of the bridge chip
-``input_buffer_min``            0.921    ns     device   PIO LVCMOS33, PAD to PADDI
-``input_buffer_max``            0.970    ns     device   PIO LVCMOS33, PAD to PADDI
-``output_buffer_min``           1.819    ns     device   PIO LVCMOS33, PADDO to PAD
-``output_buffer_max``           2.193    ns     device   PIO LVCMOS33, PADDO to PAD
-``enable_buffer_min``           2.113    ns     device   PIO LVCMOS33, PADDT to PAD
-``enable_buffer_max``           2.542    ns     device   PIO LVCMOS33, PADDT to PAD
-``fabric_setup``                0.0      ns     device   SLOGICB, DI and M setup
-``fabric_hold``                 0.232    ns     device   SLOGICB, DI and M hold
-``board_flight_min``            0.2      ns     assumed  board trace, as the SDRAM I/O budget
-``board_flight_max``            0.6      ns     assumed  board trace, as the SDRAM I/O budget
-``usb_chip_output_min``         1.0      ns     assumed  bridge chip clock to RXF#, TXE# and read data
-``usb_chip_output_max``         7.15     ns     assumed  bridge chip clock to RXF#, TXE# and read data
-``usb_chip_setup``              8.0      ns     assumed  bridge chip setup of write data, WR#, RD# and OE#
-``usb_chip_hold``               0.0      ns     assumed  bridge chip hold of write data, WR#, RD# and OE#
-``usb_chip_release``            7.15     ns     assumed  bridge chip OE# high to data released
-``usb_chip_drive_min``          1.0      ns     assumed  bridge chip OE# low to data driven
-``usb_clock_tree_min``          2.0      ns     assumed  usb clock input buffer output to a register clock
-``usb_clock_tree_max``          3.5      ns     assumed  usb clock input buffer output to a register clock
-``usb_data_in_max``             3.122    ns     routed   longest pad to register ``usb_data``
-``usb_data_in_min``             2.464    ns     routed   shortest pad to register ``usb_data``
-``usb_rxf_in_max``              3.766    ns     routed   longest pad to register ``usb_rxf_n``
-``usb_rxf_in_min``              2.716    ns     routed   shortest pad to register ``usb_rxf_n``
-``usb_txe_in_max``              7.170    ns     routed   longest pad to register ``usb_txe_n``
-``usb_txe_in_min``              3.074    ns     routed   shortest pad to register ``usb_txe_n``
-``usb_data_out_max``            5.404    ns     routed   longest register to pad ``usb_data``
-``usb_data_out_min``            4.322    ns     routed   shortest register to pad ``usb_data``
-``usb_data_enable_max``         4.805    ns     routed   longest register to pad enable ``usb_data``
-``usb_data_enable_min``         3.765    ns     routed   shortest register to pad enable ``usb_data``
-``usb_wr_out_max``              3.403    ns     routed   longest register to pad ``usb_wr_n``
-``usb_wr_out_min``              2.975    ns     routed   shortest register to pad ``usb_wr_n``
-``usb_rd_out_max``              3.221    ns     routed   longest register to pad ``usb_rd_n``
-``usb_rd_out_min``              2.792    ns     routed   shortest register to pad ``usb_rd_n``
-``usb_oe_out_max``              3.268    ns     routed   longest register to pad ``usb_oe_n``
-``usb_oe_out_min``              2.838    ns     routed   shortest register to pad ``usb_oe_n``
-==============================  =======  =====  =======  =================================================
+================================  =======  =====  =======  =====================================================================
+Figure                            Value    Unit   Source   Meaning
+================================  =======  =====  =======  =====================================================================
+``usb_period``                    16.667   ns     design   60 MHz clock of the bridge chip
+``input_buffer_min``              0.921    ns     device   PIO LVCMOS33, PAD to PADDI
+``input_buffer_max``              0.970    ns     device   PIO LVCMOS33, PAD to PADDI
+``output_buffer_min``             1.819    ns     device   PIO LVCMOS33, PADDO to PAD
+``output_buffer_max``             2.193    ns     device   PIO LVCMOS33, PADDO to PAD
+``enable_buffer_min``             2.113    ns     device   PIO LVCMOS33, PADDT to PAD
+``enable_buffer_max``             2.542    ns     device   PIO LVCMOS33, PADDT to PAD
+``input_register_setup``          0.317    ns     device   IOLOGIC IREG, DI setup
+``input_register_hold``           0.258    ns     device   IOLOGIC IREG, DI hold
+``output_register_clock_to_out``  1.018    ns     device   IOLOGIC OREG, CLK to IOLDO
+``clock_skew``                    0.3      ns     assumed  skew between two leaves of one primary clock
+``board_flight_min``              0.2      ns     assumed  board trace, as the SDRAM I/O budget
+``board_flight_max``              0.6      ns     assumed  board trace, as the SDRAM I/O budget
+``usb_chip_output_min``           1.0      ns     assumed  bridge chip clock to RXF#, TXE# and read data
+``usb_chip_output_max``           7.15     ns     assumed  bridge chip clock to RXF#, TXE# and read data
+``usb_chip_setup``                8.0      ns     assumed  bridge chip setup of write data, WR#, RD# and OE#
+``usb_chip_hold``                 0.0      ns     assumed  bridge chip hold of write data, WR#, RD# and OE#
+``usb_chip_release``              7.15     ns     assumed  bridge chip OE# high to data released
+``usb_chip_drive_min``            1.0      ns     assumed  bridge chip OE# low to data driven
+``usb_pll_error``                 0.5      ns     assumed  usb PLL static phase offset and output jitter, not in the timing data
+``usb_pll_lag``                   1.458    ns     design   usb PLL CLKOS behind CLKOP, 7/8 of a 600 MHz VCO cycle
+``usb_data_enable_max``           4.805    ns     routed   longest register to pad enable ``usb_data``
+``usb_data_enable_min``           3.765    ns     routed   shortest register to pad enable ``usb_data``
+================================  =======  =====  =======  =====================================================================
 
-The clock reaches a register at the board trace, the input buffer and the clock tree after the edge at the
-chip, 3.12 to 5.07 ns. The margins are given in the following table.
+The usb clock reaches a pin register at the board trace, the input buffer and the lag after the edge at the
+chip, widened by the PLL's phase error and the skew between the feedback tree and the register's tree, so
+from ``usb_clock_early`` 1.78 ns to ``usb_clock_late`` 3.83 ns. The margins are given in the following table.
 
 =========================  ======  ==============================================================================
 Check                      ns      Path
 =========================  ======  ==============================================================================
-``usb_input_setup``        3.90    period plus the earliest clock, less the chip's 7.15 ns, trace, buffer, route
-``usb_input_hold``         -0.72   chip's 1.0 ns, trace, buffer and shortest route, less the latest clock and hold
-``usb_output_setup``       -4.60   period less the chip's 8 ns setup, less latest clock, route, buffer, trace
-``usb_output_hold``        7.93    earliest clock, shortest route, buffer and trace against a hold of 0
-``usb_turn_to_read``       15.18   data released by the device one cycle before OE# lets the chip drive
-``usb_turn_to_write``      8.73    chip released after OE# high before the device drives one cycle later
+``usb_input_setup``        1.08    half a period and the earliest clock, less the chip's 7.15 ns, trace, buffer
+                                   and the input register setup
+``usb_input_hold``         6.37    next chip edge, its 1.0 ns, trace and buffer, less half a period, the latest
+                                   clock and the input register hold
+``usb_output_setup``       1.03    period less the chip's 8 ns setup, the latest clock, output register, buffer
+                                   and trace
+``usb_output_hold``        4.82    earliest clock, output register, buffer and trace against a hold of 0
+``usb_turn_to_read``       13.06   data released by the device one cycle before OE# lets the chip drive
+``usb_turn_to_write``      10.68   chip released after OE# high before the device drives one cycle later
 =========================  ======  ==============================================================================
 
-The write path misses the chip's setup by 4.60 ns. A write byte leaves a fabric register 5.40 ns of route from
-its pad, after a clock that has already spent up to 5.07 ns reaching the register, and the chip wants it 8 ns
-before its next edge. Even with no clock tree the margin would be -1.10 ns. An I/O-cell output register alone
-still leaves -0.21 ns with the assumed clock tree, so the fix needs a clock whose tree delay is compensated as
-well, for example a PLL on the usb clock with its feedback through the tree, which leaves about 3.3 ns with
-output registers in the I/O cells. The input hold is 0.72 ns short at the latest assumed clock tree, and it
-would be met below 2.78 ns of tree. Both misses stay open, and the RTL is unchanged.
+The lag is chosen to balance the two setup margins, which move in opposite directions with the clock. Without
+it the input setup would be -0.38 ns, and a lag of 2.5 ns would leave the write path at -0.01 ns. With the
+uncompensated clock tree of 2.0 to 3.5 ns and I/O-cell registers on the rising edge, the write path missed by
+0.21 ns and the input hold by 3.21 ns, so the I/O-cell registers alone could not close the interface, and
+rising-edge inputs would have needed the flag a cycle earlier than the chip gives it. Before this design the
+pins used fabric registers on the uncompensated clock, with 5.40 ns of route to ``usb_data``, and the write
+setup missed by 4.60 ns and the input hold by 0.72 ns.
+
+The half-period path from the falling-edge input registers to the rising-edge logic (the TXE# and RXF# decisions
+and the load of the next write byte) lies inside the usb domain, and nextpnr times it against half the period.
+Its routed delay, the routed delay of the data output enable in the new image and the packing of every pin
+register in a routed image are open until the image routes. The enable figures above are those of the stand-in
+route, which still has the fabric registers.
 
 SDRAM
 -----
@@ -525,7 +525,7 @@ The margins of every interface are summarised in the following table, for the st
 =============  =============  ===============================================================================
 Interface      Least margin   State
 =============  =============  ===============================================================================
-USB FIFO       -4.60 ns       missed, write setup and input hold
+USB FIFO       1.03 ns        met on an assumed bridge chip and PLL phase error, write setup least
 SDRAM          0.18 ns        met at CL2 and CL3 on assumed SDRAM figures, read window late
 DAC            0.63 ns        met on an assumed DAC
 Gate inputs    3.24 ns        met, with an assumed channel skew
@@ -536,5 +536,5 @@ Flash          7.35 ns        met on an assumed flash and ``USRMCLK`` path
 =============  =============  ===============================================================================
 
 The following remain open: the routed figures of the six-lane image, every assumed figure of the Assumed
-figures table, the clock skew and the usb clock tree that nextpnr does not model, and the delay of a DELAYG
-step. Hold paths inside the device are judged by nextpnr alone.
+figures table, the clock skew and the usb PLL's phase error that nextpnr does not model, and the delay of a
+DELAYG step. Hold paths inside the device are judged by nextpnr alone.
