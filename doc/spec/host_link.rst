@@ -155,16 +155,20 @@ write count.
 Cable pull
 ----------
 
-A clock monitor in the mem domain declares the usb clock lost when it sees no usb clock edge for 64 mem cycles
-(640 ns, about 38 usb clock periods). It then aborts any reply in progress, drops a partial request, and holds
-the usb clock domain and both halves of both crossing FIFOs in reset together until the usb clock has run
-again for 256 of its cycles. The saved sequence number, CRC and reply are kept, so a request retried after the
+A clock monitor in the mem domain declares the usb clock lost when the usb PLL reports no lock, or when it sees
+no usb clock edge for 64 mem cycles (640 ns, about 38 usb clock periods). It then aborts any reply in progress,
+drops a partial request, and holds the usb clock domain and both halves of both crossing FIFOs in reset
+together until the PLL is locked again and the usb clock has run for 256 of its cycles with the lock held. The saved sequence number, CRC and reply are kept, so a request retried after the
 cable is plugged in again gets the saved reply. The solver lanes, samplers and DAC units never see a cable pull.
 
 A request whose execution has started when the clock is lost is completed, and its reply is saved but not
 sent. A block reply in progress is cut, and capture gets ``block_abort`` unless its last data byte has already
-been taken. Nothing of a block read is saved, so its retry is executed again. A complete frame that waits in the frame register is dropped with any partial frame. The monitor samples a
-toggle flop clocked by the usb clock, and every change it sees counts as one usb cycle. After the mem domain
+been taken. Nothing of a block read is saved, so its retry is executed again. A complete frame that waits in the
+frame register is dropped with any partial frame. The monitor samples a toggle flop clocked by the usb clock,
+and every change it sees counts as one usb cycle. The lock output passes a two-flop synchronizer into mem.
+When the bridge's clock stops, the PLL's VCO may run on without a reference, so the usb clock need not stop and
+the toggle flop can keep changing. Loss of lock is then the only sign of the pull, and the usb domain runs on that free
+clock in reset until the lock returns. A lock that drops again during the 256 cycles restarts the count. After the mem domain
 reset the link is down until the usb clock has run for 256 cycles, so the first request after power-up is also
 subject to this wait. Each transition from link up to link down is counted in ``CABLE_PULLS``. The parser and
 the decoder see the link state through a register of their own, one mem cycle after the crossing FIFOs. In that
@@ -280,12 +284,12 @@ USB FIFO interface
 ------------------
 
 The bridge chip is used in its synchronous 245 mode with the signals listed in the following table. A byte moves
-on a rising edge of the usb clock at which the strobe and its flag are both low.
+on a rising edge of the bridge's clock at which the strobe and its flag are both low.
 
 ==========  =========  ==================================================================================
 Pin         Direction  Use
 ==========  =========  ==================================================================================
-usb_clk     in         60 MHz clock from the bridge chip, stops when the cable is pulled
+usb_clk     in         60 MHz clock from the bridge chip, stops when the cable is pulled, input of the usb PLL
 usb_data    in/out     Data, driven by the device only while it writes
 RXF#        in         Low while the chip holds a byte for the device
 TXE#        in         Low while the chip can take a byte from the device
@@ -301,6 +305,30 @@ four-byte receive buffer holds at most one byte, and ends when RXF# goes high or
 releases the bus in the cycle that WR# goes high and drives it again one cycle before the next WR#. The
 tristate buffer of the data pins is placed in the top level, and the bridge has separate data in, data out and
 output enable ports. Each crossing FIFO holds 512 bytes.
+
+The usb domain runs on the usb PLL's CLKOS (Clocks and Resets, USB clock PLL), whose rising edge reaches the
+registers 1.458 ns behind the bridge's clock at the pin plus the board trace and input buffer. Every pin
+register sits in the I/O cell of its pin, except the output enable of the data pins, which is a fabric
+register raised a cycle before WR# falls. The pin registers are listed in the following table.
+
+==================  ========================  ======  =====================================================
+Register            Pins                      Edge    Use
+==================  ========================  ======  =====================================================
+``data_pad``        usb_data                  fall    Read data for the next rising edge
+``rxf_pad``         RXF#                      fall    RXF# for the next rising edge
+``txe_pad``         TXE#                      fall    TXE# for the next rising edge
+``data_out``        usb_data                  rise    Write data, loaded with each byte taken from the FIFO
+``rd_pad``          RD#                       rise    RD#
+``wr_pad``          WR#                       rise    WR#
+``oe_pad``          OE#                       rise    OE#
+==================  ========================  ======  =====================================================
+
+The inputs are taken on the falling edge, so from mid-cycle each holds the level that the chip presents for the
+next rising edge. The logic that decides whether a byte moves at that edge, and whether the next write byte
+is loaded, reads these registers over half a usb period, which nextpnr times as a falling-to-rising path. A
+register that drives a pin has no path back into the fabric, so each strobe register has a fabric copy loaded
+with the same value, and the copies carry the ``keep`` attribute because synthesis would otherwise merge each
+with its pin register. The I/O-cell packing is seen in the packed netlist of ``make pack``.
 
 Block read port
 ---------------
@@ -340,6 +368,7 @@ Port              Width  Direction  Meaning
 usb_data_in       8      in         Data pins as read
 usb_data_out      8      out        Data to drive on the pins
 usb_data_oe       1      out        Drive enable of the data pins
+usb_lock          1      in         Usb PLL lock, asynchronous
 rst_usb_n         1      in         Usb domain reset from the clock and reset block
 clk_mem           1      in         Mem clock, 100 MHz
 rst_mem_n         1      in         Mem domain reset
