@@ -74,7 +74,11 @@ module EHXPLLL #(
 );
 
     // Only FEEDBK_PATH "CLKOP" is modelled. Each output runs its own delay
-    // loop, so outputs of one PLL can drift apart by a few ps per ms.
+    // loop, so outputs of one PLL can drift apart by a few ps per ms. A PLL
+    // whose outputs run at the reference frequency follows its reference
+    // instead (see Reference tracking below).
+    localparam bit TRACKING = CLKI_DIV == 1 && CLKFB_DIV == 1 && CLKOP_DIV == CLKOS_DIV;
+
     realtime last_edge  = 0.0;
     realtime ref_period = 0.0;
     int      stable     = 0;
@@ -109,7 +113,7 @@ module EHXPLLL #(
 
     initial begin
         CLKOP = 1'b0;
-        forever begin
+        if (!TRACKING) forever begin
             wait (LOCK);
             while (LOCK) begin
                 CLKOP = (CLKOP_ENABLE == "ENABLED");
@@ -122,13 +126,48 @@ module EHXPLLL #(
 
     initial begin
         CLKOS = 1'b0;
-        forever begin
+        if (!TRACKING) forever begin
             wait (LOCK);
             while (LOCK) begin
                 CLKOS = (CLKOS_ENABLE == "ENABLED");
                 #(half_period(CLKOS_DIV));
                 CLKOS = 1'b0;
                 #(half_period(CLKOS_DIV));
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Reference tracking
+    // ------------------------------------------------------------------------
+    // CLKOP repeats CLKI, and CLKOS repeats it after its phase relative to
+    // CLKOP in eighths of a VCO cycle. Without a reference both run on at
+    // the last period, as a free-running VCO would.
+    localparam real LAG = real'(8 * (CLKOS_CPHASE - CLKOP_CPHASE) + CLKOS_FPHASE - CLKOP_FPHASE)
+                          / real'(8 * CLKOP_DIV);
+
+    if (TRACKING) begin : tracking
+        logic free_run = 1'b0;
+
+        always @(CLKI) begin
+            if (!free_run) CLKOP = (CLKOP_ENABLE == "ENABLED") & CLKI;
+            if (ref_period > 0.0 && !free_run && CLKOS_ENABLE == "ENABLED")
+                CLKOS <= #(ref_period * LAG) CLKI;
+        end
+
+        always begin
+            #1000;
+            free_run = ref_period > 0.0 && $realtime - last_edge > 2.0 * ref_period;
+        end
+
+        always begin
+            wait (free_run);
+            while (free_run) begin
+                #(ref_period / 2.0);
+                if (free_run) begin
+                    CLKOP = ~CLKOP & (CLKOP_ENABLE == "ENABLED");
+                    CLKOS = ~CLKOS & (CLKOS_ENABLE == "ENABLED");
+                end
             end
         end
     end
