@@ -326,9 +326,10 @@ Register            Pins                      Edge    Use
 The inputs are taken on the falling edge, so from mid-cycle each holds the level that the chip presents for the
 next rising edge. The logic that decides whether a byte moves at that edge, and whether the next write byte
 is loaded, reads these registers over half a usb period, which nextpnr times as a falling-to-rising path. A
-register that drives a pin has no path back into the fabric, so each strobe register has a fabric copy loaded
-with the same value, and the copies carry the ``keep`` attribute because synthesis would otherwise merge each
-with its pin register. The I/O-cell packing is seen in the packed netlist of ``make pack``.
+register that drives a pin has no path back into the fabric, so each strobe register has a fabric copy that
+holds its inverse (``rd_low``, ``wr_low``, ``oe_low``). Synthesis merges two registers with the same input even
+when one carries the ``keep`` attribute, and a merged register fails to pack into the I/O cell, so the copies
+take the inverted next value. The I/O-cell packing is checked in the pack log of ``make pack``.
 
 Block read port
 ---------------

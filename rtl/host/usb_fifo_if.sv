@@ -44,8 +44,8 @@ module usb_fifo_if (
     // Every pad register sits in the I/O cell of its pin. The inputs are
     // taken on the falling edge, so each holds from mid-cycle what the chip
     // presents for the next rising edge, where the logic below acts on it.
-    // The strobe registers drive their pads only, and a shadow copy of each
-    // feeds the logic. The data output enable stays in the fabric because
+    // The strobe registers drive their pads only, and an inverted copy of
+    // each feeds the logic. The data output enable stays in the fabric because
     // nextpnr packs no enable register into the I/O cell behind an inverter,
     // and it is raised a cycle before WR# falls.
     (* syn_useioff *) logic [7:0] data_pad;
@@ -59,9 +59,9 @@ module usb_fifo_if (
     logic [7:0] data_in;
     logic       rxf_n;
     logic       txe_n;
-    logic       rd_n;
-    logic       wr_n;
-    logic       oe_n;
+    logic       rd_low;
+    logic       wr_low;
+    logic       oe_low;
 
     assign usb_data_out = data_out;
     assign usb_data_oe  = data_drive;
@@ -149,15 +149,15 @@ module usb_fifo_if (
     logic       oe_next;
     logic       load;
 
-    assign read_edge  = ~rd_n & ~rxf_pad;
-    assign write_edge = ~wr_n & ~txe_pad;
+    assign read_edge  = rd_low & ~rxf_pad;
+    assign write_edge = wr_low & ~txe_pad;
     assign tx_ready   = (state == WRITE) & (~write_pending | write_edge) & ~txe_n;
     assign load       = (state == WRITE) & tx_valid & tx_ready;
 
     always_comb begin
-        rd_next = rd_n;
-        wr_next = wr_n;
-        oe_next = oe_n;
+        rd_next = ~rd_low;
+        wr_next = ~wr_low;
+        oe_next = ~oe_low;
         case (state)
             IDLE:      if (~(tx_valid & ~txe_n) & ~rxf_n & room) oe_next = 1'b0;
             READ_TURN: rd_next = 1'b0;
@@ -186,18 +186,19 @@ module usb_fifo_if (
         end
     end
 
-    // Synthesis merges registers that share an input, and a merged one
-    // cannot sit in the I/O cell, so the copies are kept.
+    // Synthesis merges registers that share an input, even a kept one, and
+    // a merged register cannot sit in the I/O cell. The copies are therefore
+    // stored inverted, so their inputs differ from those of the pin registers.
     (* keep *)
     always_ff @(posedge usb_clk or negedge rst_n) begin
         if (!rst_n) begin
-            rd_n <= 1'b1;
-            wr_n <= 1'b1;
-            oe_n <= 1'b1;
+            rd_low <= 1'b0;
+            wr_low <= 1'b0;
+            oe_low <= 1'b0;
         end else begin
-            rd_n <= rd_next;
-            wr_n <= wr_next;
-            oe_n <= oe_next;
+            rd_low <= ~rd_next;
+            wr_low <= ~wr_next;
+            oe_low <= ~oe_next;
         end
     end
 
