@@ -2,7 +2,10 @@
 # test_host.py  Host bridge testbench and its planted faults
 # ============================================================================
 
+import json
+import re
 import subprocess
+import time
 from pathlib import Path
 
 import pytest
@@ -73,3 +76,66 @@ def test_usb_budget_fails_off_the_planned_lag(tmp_path, lag, missed):
     assert result.returncode == 1, result.stdout + result.stderr
     assert f"negative margin: {missed}" in result.stderr
 
+
+# ----------------------------------------------------------------------------
+# USB pin registers in the packed image
+# ----------------------------------------------------------------------------
+FLOW = ROOT / "build" / "flow"
+PACKED = ROOT / "build" / "host" / "packed.json"
+# mode of each pin's I/O cell: input register on the inverted clock, output register on the clock
+INPUT, OUTPUT = ("FF.INREGMODE", "FF", "CLKIMUX", "INV"), ("OUTREG.OUTREGMODE", "FF", "CLKOMUX", "CLK")
+PIN_REGISTERS = {**{f"usb_data[{bit}]": (INPUT, OUTPUT) for bit in range(8)},
+                 "usb_rxf_n": (INPUT,), "usb_txe_n": (INPUT,),
+                 "usb_rd_n": (OUTPUT,), "usb_wr_n": (OUTPUT,), "usb_oe_n": (OUTPUT,)}
+
+
+def usb_pin_registers(cells):
+    found = {}
+    for port in PIN_REGISTERS:
+        cell = cells.get(f"{port}$tr_io$IOL")
+        if cell is None or cell["type"] not in ("IOLOGIC", "SIOLOGIC"):
+            found[port] = ()
+            continue
+        parameters = cell["parameters"]
+        found[port] = tuple(mode for mode in (INPUT, OUTPUT)
+                            if parameters.get(mode[0]) == mode[1] and parameters.get(mode[2]) == mode[3])
+    return found
+
+
+@pytest.fixture(scope="module")
+def packed_cells():
+    # The session start launched synthesis and pack in the background, and
+    # the pack is run again here to keep its netlist.
+    code_file = FLOW / "ci.rc"
+    deadline = time.time() + 3000
+    while not code_file.exists() and time.time() < deadline:
+        time.sleep(10)
+    if not code_file.exists():
+        result = subprocess.run(["make", "-f", "flow/flow.mk", "FLOW_BUILD=build/flow", "pins", "pack"], cwd=ROOT,
+                                capture_output=True, text=True, timeout=3000)
+        assert result.returncode == 0, (result.stdout + result.stderr)[-4000:]
+    else:
+        code = code_file.read_text().strip()
+        assert code == "0", f"synthesis and pack exit {code}:\n" + (FLOW / "ci.log").read_text()[-4000:]
+    PACKED.parent.mkdir(parents=True, exist_ok=True)
+    result = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
+                             "--json", str(FLOW / "grassbird_top.json"), "--lpf", "constraints/grassbird.lpf",
+                             "--pack-only", "--threads", "1", "--quiet", "--log", str(PACKED.with_suffix(".log")),
+                             "--write", str(PACKED)], cwd=ROOT, capture_output=True, text=True, timeout=1200)
+    assert result.returncode == 0, (result.stdout + result.stderr)[-4000:]
+    modules = json.loads(PACKED.read_text())["modules"]
+    return next(iter(modules.values()))["cells"]
+
+
+def test_usb_pin_registers_in_io_cells(packed_cells):
+    assert usb_pin_registers(packed_cells) == PIN_REGISTERS
+
+
+# An I/O cell without its output register, as when the register stays in the
+# fabric, must show.
+def test_usb_pin_register_check_sees_a_missing_register(packed_cells):
+    cells = dict(packed_cells)
+    cell = dict(cells["usb_wr_n$tr_io$IOL"])
+    cell["parameters"] = {key: value for key, value in cell["parameters"].items() if key != "OUTREG.OUTREGMODE"}
+    cells["usb_wr_n$tr_io$IOL"] = cell
+    assert usb_pin_registers(cells)["usb_wr_n"] == ()
