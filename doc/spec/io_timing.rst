@@ -216,22 +216,24 @@ scan to reach its counter and returns the value just written, so it is answered 
 Output crossing
 ---------------
 
-The crossing keeps the upper 18 bits of every lane output from its ``output_valid`` pulse. In solve phase 85 it
-copies all 24 into a snapshot register and toggles a ``pulse_sync`` toward mem. The mem side raises
-``crossed_strobe`` in the cycle after the pulse arrives, and the DAC units read the snapshot itself while they
-scale, without a synchronizer and without a mem copy (see Held-data crossings). The snapshot has no reset, so a
-solve reset during those reads leaves it unchanged. A
-lane that published in the previous step, is still running and has not published by the end of phase 84 is
-counted in ``OUTPUT_LATE``, and its previous outputs go into the snapshot. A halted lane keeps its last outputs.
+The crossing keeps the upper 18 bits of every lane output from its ``output_valid`` pulse. At the end of solve
+phase 84 it copies all 24 into a snapshot register and toggles a ``pulse_sync`` toward mem. A lane whose
+``output_valid`` is high in phase 84 itself goes into the snapshot straight from its port, and every other lane
+from the kept outputs. The pulse output register of the synchronizer is ``crossed_strobe``, and the DAC units
+read the snapshot itself while they scale, without a synchronizer and without a mem copy (see Held-data
+crossings). The snapshot has no reset, so a solve reset during those reads leaves it unchanged. A lane that
+published in the previous step, is still running and has not published by the end of phase 84 is counted in
+``OUTPUT_LATE``, and its previous outputs go into the snapshot. A halted lane keeps its last outputs.
 
-The phases are parameters (``SNAPSHOT_PHASE`` of the output crossing, ``FRAME_PHASE`` of the DAC units). Frame
-phase 9 leaves no spare mem cycle in the latency budget, so a later snapshot cannot be served.
+The phases are parameters (``SNAPSHOT_PHASE`` of the output crossing, 84, and ``FRAME_PHASE`` of the DAC
+units, 8). The frame phase leaves no spare mem cycle in the latency budget, so a later snapshot cannot be
+served.
 
 Step deadline
 -------------
 
-The snapshot of phase 85 takes a lane's outputs when ``output_valid`` is high by phase 84, so the publish cycle
-of every step must lie in phase 83 at the latest. Cycle 1 of a step, the cycle after its source answer, comes in
+The snapshot at the end of phase 84 takes a lane's outputs when ``output_valid`` is high by phase 84, so the
+publish cycle of every step must lie in phase 83 at the latest. Cycle 1 of a step, the cycle after its source answer, comes in
 a solve phase that varies from step to step. The budget check therefore counts the cycles by which a step starts
 after the earliest start, and every step gets the same deadline in solve phases.
 
@@ -292,15 +294,15 @@ and needs one 19-bit adder.
 
 The clamped words wait in work registers, and all six enter the frame registers together, eight cycles after
 the strobe, so a frame never mixes two steps. A commit that meets a running frame, or the cycle in which one
-starts, waits for the end of that frame, which sends the previous words. The strobe arrives in mem phase 95 to
-100 of the step that the window pulse started (phase 100 is phase 0 of the next), so the words are committed by
-the end of phase 8. The settings read port is shared with the register port, which is served only while no
+starts, waits for the end of that frame, which sends the previous words. The strobe comes in mem phase 94 to 99
+of the step that the window pulse started (see Latency budget), so the words are committed by the end of phase
+7. The settings read port is shared with the register port, which is served only while no
 unit scales. For six cycles after a mem reset the reset values are written into the settings, and a strobe in
 those cycles is ignored.
 
-The frame starts in mem phase 9 of every step while ``mem_aligned`` is high. All four units run the same frame,
+The frame starts in mem phase 8 of every step while ``mem_aligned`` is high. All four units run the same frame,
 and unit 0 drives ``dac_cs_n`` and ``dac_ldac_n``. Every pin is driven by an I/O-cell output register, so the
-table gives the pin values after the mem clock edge that ends frame cycle ``c`` (cycle 0 is mem phase 9).
+table gives the pin values after the mem clock edge that ends frame cycle ``c`` (cycle 0 is mem phase 8).
 
 ============  ============  ===============  ================  ==============
 Cycle ``c``   ``dac_cs_n``  ``dac_sclk``     ``dac_data``      ``dac_ldac_n``
@@ -319,7 +321,7 @@ The DAC takes bit ``15 - k`` on the rising serial-clock edge at the end of cycle
 10 ns after the last, and the load line falls 10 ns after chip select rises and stays low for 20 ns. These
 margins are assumed to cover the DAC's setup, hold, chip-select and load timing, which must be checked against
 the DAC part and the board skew. The load instant is the falling edge of ``dac_ldac_n`` at the end of frame
-cycle 33, mem phase 42, which is the start of mem phase 43. The frame words stay in their registers, and a
+cycle 33, mem phase 41, which is the start of mem phase 42. The frame words stay in their registers, and a
 one-hot bit select walks from bit 15 to bit 0, so a frame that finds no new commit sends the same words again.
 
 The first frame after an alignment repeats the words already committed, because no snapshot has arrived yet,
@@ -333,8 +335,7 @@ Latency budget
 
 The worst case is an edge just before the capture of sample 0 of window ``k``, and the delay runs to the load
 pulse that loads the outputs of step ``k``. The load instant is fixed relative to the mem step counter, so the
-delay is set by the load path in the following table. The solve path must reach the commit before the frame
-starts, which the second table shows for the latest arrival of every crossing. Times count from the gate edge.
+delay is set by the load path in the following table. Times count from the gate edge.
 
 ==============================================  ======  ======  ========  ==========
 Load path                                       Clock   Cycles  ns        Ends at ns
@@ -343,44 +344,66 @@ Gate edge to the capture of sample 0            sample  1       6.7       6.7
 Samples 1 to 149 of window ``k``                sample  149     993.3     1,000.0
 Second flop, edge detect, transport, token      sample  4       26.7      1,026.7
 queued (153)
-Window pulse into mem, mem phase 0              mem     2 to 4  40.0      1,066.7
-Mem phase 0 to phase 43 of the next step        mem     143     1,430.0   2,496.7
+Window pulse into mem, start of mem phase 0     mem     2 to 4  40.0      1,066.7
+Mem phase 0 to phase 42 of the next step        mem     142     1,420.0   2,486.7
 ==============================================  ======  ======  ========  ==========
 
-==============================================  ======  ======  ========  ==========
-Solve path                                      Clock   Cycles  ns        Ends at ns
-==============================================  ======  ======  ========  ==========
-Token queued, edge 153 (from above)             sample                    1,026.7
-Window pulse into solve, end of phase 1         solve   2 to 4  44.4      1,071.1
-Cycle 1 of the step, phase 4 plus ``s``         solve   3       33.3      1,104.4
-Lane compute to the publish cycle, phase 83     solve   79      877.8     1,982.2
-``output_valid``, phase 84                      solve   1       11.1      1,993.3
-Snapshot, end of phase 85                       solve   1       11.1      2,004.4
-Snapshot pulse into mem, strobe                 mem     2 to 4  40.0      2,044.4
-Scaling and commit, end of mem phase 8 or less  mem     9       90.0      2,134.4
-==============================================  ======  ======  ========  ==========
+The worst-case delay from a gate edge in sample 0 to the load pulse is therefore 2,486.7 ns between the
+registers, 13.3 ns inside the requirement of 2.5 us, and the best case is 2,460.0 ns. At the pins the input
+buffer, the input register setup, the output register and the output buffer add 4.5 ns (External Interface
+Budgets). An edge seen in sample ``j`` is loaded ``j * 6.67`` ns sooner, so the plant delay runs from about
+1.49 us to 2.49 us over the window, and is the same in every window. A re-centring of the mem counter puts
+phase 0 at the cycle in which the pulse actually arrives, which the table already bounds at four cycles, so it
+moves the load pulse by one mem cycle within the budget and never past the worst case.
 
-The solve path is not a sum of independent worst cases, because the mem phase of the strobe is bounded from
-both counters at once: the strobe comes at least 94.7 and at most 100.9 mem cycles after mem phase 0, so it
-always lands in phase 95 to 100 and the commit in phase 8 at the latest. The worst-case delay from a gate edge
-in sample 0 to the load pulse is therefore 2,496.7 ns, 3.3 ns inside the requirement of 2.5 us, and the best
-case is 2,470.0 ns. An edge seen in sample ``j`` is loaded ``j * 6.67`` ns sooner, so the plant delay runs from
-about 1.50 us to 2.50 us over the window, and is the same in every window. The transport stage of the sampler
-takes 6.7 ns of the 10.0 ns that the budget left before it. A re-centring of the mem counter puts phase 0 at
-the cycle in which the pulse actually arrives, which the table already bounds at four cycles, so it moves the
-load pulse by one mem cycle within the budget and never past the worst case.
+The solve path must commit the words before the frame starts in mem phase 8. Its steps are given in the
+following table, with times counted from sample edge 153 of window ``k``.
+
+==============================================  ======  ======  ==============================
+Solve path                                      Clock   Cycles  Ends after edge 153
+==============================================  ======  ======  ==============================
+Window pulse into solve, start of phase 1       solve   2 to 4  22.2 to 44.4 ns
+Cycle 1 of the step, phase 4 plus ``s``         solve   3
+Lane compute to the publish cycle, phase 83     solve   79
+``output_valid``, phase 84                      solve   1
+Snapshot and toggle, end of phase 84            solve   1       955.6 to 977.8 ns
+Toggle taken by a mem edge, one more if late    mem     1 to 2
+Strobe, ``crossed_strobe``                      mem     2
+Scaling, commit edge after the strobe starts    mem     9
+==============================================  ======  ======  ==============================
+
+The frame starts on the grid of the next window pulse, whose mem phase 0 starts 20.0 to 40.0 ns after edge 153
+of window ``k + 1``, so at least 1,020.0 ns after edge 153 of window ``k``. The toggle comes at most 977.8 ns
+after edge 153, more than 42.2 ns before that phase 0, so the first mem edge after it comes four cycles before
+phase 0 at the latest, or three cycles before it when the synchronizer resolves late. The strobe then starts in
+phase 99 at the latest, and the commit edge ends phase 7, just before the frame starts. The toggle has 2.2 ns to
+spare (``latency_commit_before_frame`` of the External Interface Budgets). The bound is taken against the next
+window pulse itself, so a re-centring of the mem counter is already covered. Counted from phase 0 of its own step, which starts 20.0 to 40.0 ns after edge
+153, the toggle comes 915.6 to 957.8 ns later, so the strobe comes in mem phase 94 to 99.
 
 The start phases of the Step deadline section assume that the lane takes the token as soon as it arrives. A lane
-takes one word of its record FIFO every cycle. The sample time of a record comes from two 16-entry tables in one cycle,
-and a record still being written when its window's token is taken is kept in that window, so records never
-delay a token.
+takes one word of its record FIFO every cycle. The sample time of a record comes from two 16-entry tables in one
+cycle, and a record still being written when its window's token is taken is kept in that window, so records
+never delay a token.
 
-The chain testbench (sampler, step counters, stub lanes publishing 80 cycles after the pop, output crossing
-and DAC units) measured worst cases of 2,473.8 to 2,482.6 ns for edges driven 3.3 ns before the capture of
-sample 0, with the mem clock started 0, 3, 5 and 7.5 ns after the others (``tb/io/run_io_benches.sh``, commit
-ac967d5). The top-level testbench measures from the capture of sample 149 of the window before, which is the
-worst case, and found 2,486.7 ns for all six sample-0 edges of the latency group and 2,480.0 ns for all six after a
-sample reset (commit d33157a), against 2,476.7 and 2,480.0 ns before the transport stage.
+The chain testbench (sampler, step counters, stub lanes publishing 80 cycles after the pop and one lane
+publishing in phase 84 itself, output crossing and DAC units) measures edges driven 3.3 ns before the capture of
+sample 0, with the mem clock started 0, 3, 5 and 7.5 ns after the others. Simulation resolves every synchronizer
+at the first destination edge, so the window pulse reaches mem in at most three cycles, and the testbench bounds
+every edge at 2,476.8 ns, the budget less that mem cycle. It also asserts that every strobe comes in mem phase
+94 to 99. The top-level testbench measures from the capture of sample 149 of the window before, which is the
+worst case, against 2,477.2 ns, the same bound with 0.5 ns for the mem periods that the phase drift group
+stretches. The results are given in the following table, against those of the snapshot in phase 85 and the
+frame in phase 9 (chain testbench at commit 9dc8685, top level at commit d33157a).
+
+==========================================  =========================  =========================
+Run                                         Phases 84 and 8            Phases 85 and 9
+==========================================  =========================  =========================
+Chain testbench, four mem clock phases      2,463.9 to 2,472.9 ns      2,473.8 to 2,482.6 ns
+Top level, latency group, six edges         2,476.7 ns                 2,486.7 ns
+Top level, after a sample reset             2,470.0 ns                 2,480.0 ns
+Top level, phase drift group                2,466.9 to 2,476.5 ns      2,476.9 to 2,486.5 ns
+==========================================  =========================  =========================
 
 Sample-domain reset alone
 -------------------------
@@ -392,7 +415,7 @@ no snapshot is taken and no frame or load pulse is sent, although a frame alread
 lanes see no token until window 0 of the restarted sampler closes, so they compute no step. At the first window
 pulse after the release both counters are loaded again, which counts a realignment and sets the sticky
 ``realigned`` status bit in ``TIMING_STATUS`` and ``DAC_STATUS``, so the event is reported as a reset and not as a
-mismatch. The first load pulse after the release comes about 1.48 us after the close of window 0, and it
+mismatch. The first load pulse after the release comes about 1.47 us after the close of window 0, and it
 repeats the last words (counted stale). The outputs of window 0 are loaded by the next one, with the latency
 above. A running lane continues from its state, with window numbers restarting at zero.
 
@@ -427,8 +450,8 @@ of the next step. The destination takes the toggle at its first edge ``e1`` afte
 after a metastable sample, so the strobe is high in the cycle after ``e1 + 2T`` and the copy is made on edge
 ``e1 + 3T``, where ``T`` is the destination period. The copy edge therefore comes more than three and at most
 five destination periods after the data changed, and the data is held for a whole step, which is far longer.
-The DAC units read the snapshot on six edges, from ``e1 + 4T`` to ``e1 + 9T``, so every read comes more than
-four and at most eleven mem periods after the change. The rule of each crossing is given in the following
+The DAC units take ``crossed_strobe`` from the pulse register itself and read the snapshot on six edges, from
+``e1 + 3T`` to ``e1 + 8T``, so every read comes more than three and at most ten mem periods after the change. The rule of each crossing is given in the following
 table.
 
 ==================  =============  ===============  ================  ==========  ============  ============
@@ -437,7 +460,7 @@ Data                From, to       Strobe           Copy after the    Held for  
 ==================  =============  ===============  ================  ==========  ============  ============
 ``window_drops``    sample, solve  window pulse     3 to 5 solve      150 sample  11.1 ns       2.49 ns
 (9 bits, 6 lanes)                  ``pulse_sync``   cycles            cycles
-snapshot            solve, mem     snapshot         4 to 11 mem       90 solve    10.0 ns       not run
+snapshot            solve, mem     snapshot         3 to 10 mem       90 solve    10.0 ns       not run
 (18 bits, 24)                      ``pulse_sync``   cycles, six       cycles
                                                     reads
 ==================  =============  ===============  ================  ==========  ============  ============

@@ -4,7 +4,7 @@
 
 module dac_outputs #(
     parameter int UNITS       = 4,
-    parameter int FRAME_PHASE = 9,
+    parameter int FRAME_PHASE = 8,
     parameter bit IN_IO_CELL  = 1'b1
 ) (
     input  logic        clk,

@@ -4,7 +4,7 @@
 
 module output_crossing #(
     parameter int LANES          = 6,
-    parameter int SNAPSHOT_PHASE = 85
+    parameter int SNAPSHOT_PHASE = 84
 ) (
     // solve domain
     input  logic        clk_solve,
@@ -35,8 +35,16 @@ module output_crossing #(
 
     assign take = solve_aligned & (solve_phase == 7'(SNAPSHOT_PHASE));
 
-    // A lane that published in the step before and still runs must publish
-    // again before the snapshot, or its step is counted late.
+    // The snapshot takes a lane that publishes in the take cycle straight
+    // from its port, so the deadline stays at output_valid in phase 84 while
+    // the snapshot leaves a solve cycle earlier. A lane that published in the
+    // step before and still runs must publish by then, or it is counted late.
+    logic published_now [LANES];
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) published_now[lane] = published[lane] | output_valid[lane];
+    end
+
     always_ff @(posedge clk_solve or negedge rst_solve_n) begin
         if (!rst_solve_n) begin
             for (int index = 0; index < 4*LANES; index++) captured[index] <= '0;
@@ -53,9 +61,9 @@ module output_crossing #(
                         captured[4*lane + output_index] <= output_value[lane][output_index];
                 end
                 if (take) begin
-                    published[lane]        <= output_valid[lane];
-                    published_before[lane] <= published[lane];
-                    output_late[lane]      <= published_before[lane] & lane_running[lane] & ~published[lane];
+                    published[lane]        <= 1'b0;
+                    published_before[lane] <= published_now[lane];
+                    output_late[lane]      <= published_before[lane] & lane_running[lane] & ~published_now[lane];
                 end else if (output_valid[lane]) begin
                     published[lane] <= 1'b1;
                 end
@@ -66,18 +74,22 @@ module output_crossing #(
     // The snapshot has no reset, because the mem side reads it only after a
     // take. A solve reset while the DAC units read it must not change it.
     always_ff @(posedge clk_solve) begin
-        if (take) for (int index = 0; index < 4*LANES; index++) snapshot[index] <= captured[index];
+        if (take) begin
+            for (int lane = 0; lane < LANES; lane++)
+                for (int output_index = 0; output_index < 4; output_index++)
+                    snapshot[4*lane + output_index] <= output_valid[lane] ? output_value[lane][output_index]
+                                                                          : captured[4*lane + output_index];
+        end
     end
 
     // ------------------------------------------------------------------------
     // Mem side
     // ------------------------------------------------------------------------
-    // The DAC units read the snapshot itself while they scale, from the
-    // cycle after the pulse arrives to five cycles later. It was written
-    // three or more mem cycles before the pulse and is held for a whole
-    // step, so the reads need no synchronizer and no mem copy.
-    logic arrived;
-
+    // The DAC units read the snapshot itself while they scale, at the end of
+    // the strobe cycle and of the five cycles after it. It was written more
+    // than three mem cycles before the first read and is held for a whole
+    // step, so the reads need no synchronizer and no mem copy. The strobe is
+    // the synchronizer's own output register, to save a mem cycle of latency.
     pulse_sync snapshot_pulse (
         .src_clk   (clk_solve),
         .src_rst_n (rst_solve_n),
@@ -85,7 +97,7 @@ module output_crossing #(
         .src_busy  (busy),
         .dst_clk   (clk_mem),
         .dst_rst_n (rst_mem_n),
-        .dst_pulse (arrived)
+        .dst_pulse (crossed_strobe)
     );
 
     // busy clears long before the next snapshot, one step later
@@ -93,11 +105,6 @@ module output_crossing #(
     logic unused_busy;
     assign unused_busy = busy;
     /* verilator lint_on UNUSEDSIGNAL */
-
-    always_ff @(posedge clk_mem or negedge rst_mem_n) begin
-        if (!rst_mem_n) crossed_strobe <= 1'b0;
-        else            crossed_strobe <= arrived;
-    end
 
     always_comb begin
         for (int index = 0; index < 4*LANES; index++) crossed_value[index] = snapshot[index];

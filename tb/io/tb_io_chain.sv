@@ -12,7 +12,15 @@ module tb_io_chain;
     localparam real   SOLVE_HALF  = 50.0 / 9.0;
     localparam real   MEM_HALF    = 5.0;
     localparam real   LIMIT_NS    = 2500.0;
-    localparam real   BOUND_NS    = 2496.8;
+    localparam real   BUDGET_NS   = 2486.7;
+
+    // Simulation resolves every synchronizer at the first destination edge,
+    // so the window pulse reaches mem one cycle sooner than the budget's worst
+    // case allows. An edge that the budget's worst case would load later than
+    // BOUND_NS therefore fails here.
+    localparam real   BOUND_NS    = BUDGET_NS - 2.0 * MEM_HALF + 0.1;
+    localparam int    STROBE_FIRST = 94;
+    localparam int    STROBE_LAST  = 99;
 
     // ------------------------------------------------------------------------
     // Clocks and resets
@@ -86,7 +94,8 @@ module tb_io_chain;
     // Stub lanes
     // ------------------------------------------------------------------------
     // Each lane pops every word, starts a step on a token and publishes
-    // BUDGET cycles later. Output o of lane l in window w has the upper
+    // BUDGET cycles later. Lane 3 publishes in the snapshot cycle itself,
+    // the latest that the output crossing takes. Output o of lane l in window w has the upper
     // 18 bits 4 ((w mod 1000) * 24 + 4 l + o), which a gain of 1.0 scales by a quarter.
     int          errors = 0;
     int          records_seen [LANES];
@@ -115,7 +124,7 @@ module tb_io_chain;
                 end
             end
             if (stepping[lane]) begin
-                if (step_cycle[lane] == BUDGET) begin
+                if ((lane == 3) ? (solve_phase == 7'(crossing.SNAPSHOT_PHASE - 1)) : (step_cycle[lane] == BUDGET)) begin
                     stepping[lane]     <= 1'b0;
                     output_valid[lane] <= 1'b1;
                     for (int index = 0; index < 4; index++)
@@ -294,6 +303,19 @@ module tb_io_chain;
         if (held_for < snapshot_margin) snapshot_margin = held_for;
         if (held_for < HELD_CYCLES * MEM_NS - 0.001) begin
             $display("snapshot read %.2f ns after it changed at %0t", held_for, $time);
+            errors++;
+        end
+    end
+
+    // The solve path must commit the words before the frame starts, so the
+    // strobe must land in the mem phases that the latency budget derives.
+    int strobes_checked = 0;
+
+    always @(posedge clk_mem) if (crossed_strobe === 1'b1 && mem_aligned === 1'b1 && checking_outputs) begin
+        strobes_checked++;
+        if (int'(mem_phase) < STROBE_FIRST || int'(mem_phase) > STROBE_LAST) begin
+            $display("strobe in mem phase %0d at %0t, outside %0d to %0d", mem_phase, $time, STROBE_FIRST,
+                     STROBE_LAST);
             errors++;
         end
     end
@@ -547,6 +569,10 @@ module tb_io_chain;
                  drop_copies, drops_margin, snapshot_copies, snapshot_margin);
         if (data_moves < 100) begin
             $display("only %0d DAC data changes seen", data_moves);
+            errors++;
+        end
+        if (strobes_checked < 10) begin
+            $display("only %0d strobes checked", strobes_checked);
             errors++;
         end
         if (drop_copies < 2 || snapshot_copies < 10) begin

@@ -24,6 +24,12 @@ void test_capture_faults(const Options& options, Results& results);
 void test_monitors(const Options& options, Results& results);
 void test_flash(const Options& options, Results& results);
 
+// Gate edge to load pulse. The bound is the latency budget's worst case of
+// 2,486.7 ns less the mem cycle of a late window-pulse synchronizer, which
+// simulation never shows, plus 0.5 ns for the mem periods that the drift
+// group stretches. It lies inside the requirement's 2,500 ns.
+constexpr double LATENCY_SIMULATED_NS = 2486.7 - 10.0 + 0.5;
+
 // shared steps of the groups
 bool bridge_clean(Bench& bench, const std::string& name);
 bool planted(const Options& options, const char* name);

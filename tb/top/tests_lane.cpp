@@ -289,10 +289,10 @@ void test_latency(const Options& options, Results& results) {
             worst_last = std::max(worst_last, latency);
         }
     }
-    double limit = planted(options, "latency") ? 1000.0 : 2500.0;
+    double limit = planted(options, "latency") ? 1000.0 : LATENCY_SIMULATED_NS;
     char text[200];
     std::snprintf(text, sizeof text, "%d edges in sample 0: %.1f to %.1f ns, edge in sample 149: %.1f ns, "
-                  "limit %.0f ns", measured_first, measured_first ? best_first : 0.0, worst_first, worst_last, limit);
+                  "limit %.1f ns", measured_first, measured_first ? best_first : 0.0, worst_first, worst_last, limit);
     results.check(detail.empty() && worst_first > 0 && worst_first <= limit, "latency.gate_edge_to_load_pulse",
                   detail.empty() ? text : detail);
     finish_lane(bench, run, "latency");

@@ -178,9 +178,9 @@ void test_resets(const Options& options, Results& results) {
             std::string detail;
             double best = 0;
             double worst = measure_latency(bench, 6, detail, best);
-            double limit = planted(options, "latency") ? 1000.0 : 2500.0;
+            double limit = planted(options, "latency") ? 1000.0 : LATENCY_SIMULATED_NS;
             char text[128];
-            std::snprintf(text, sizeof text, "6 edges in sample 0 to load pulse %.1f to %.1f ns, limit %.0f ns",
+            std::snprintf(text, sizeof text, "6 edges in sample 0 to load pulse %.1f to %.1f ns, limit %.1f ns",
                           worst > 0 ? best : 0.0, worst, limit);
             results.check(worst > 0 && worst <= limit, "reset.sample.latency_after", detail.empty() ? text : detail);
         }

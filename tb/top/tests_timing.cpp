@@ -164,8 +164,8 @@ void test_phase_drift(const Options& options, Results& results) {
         worst = std::max(worst, latency);
         best = std::min(best, latency);
     }
-    double limit = planted(options, "latency") ? 1000.0 : 2500.0;
-    std::snprintf(text, sizeof text, "%zu edges in sample 0 to load pulse %.1f to %.1f ns, limit %.0f ns",
+    double limit = planted(options, "latency") ? 1000.0 : LATENCY_SIMULATED_NS;
+    std::snprintf(text, sizeof text, "%zu edges in sample 0 to load pulse %.1f to %.1f ns, limit %.1f ns",
                   edges.size(), edges.empty() ? 0.0 : best, worst, limit);
     results.check(latency_detail.empty() && !edges.empty() && worst <= limit, "phase_drift.latency",
                   latency_detail.empty() ? text : latency_detail);
