@@ -125,32 +125,40 @@ SPI timing
 The unit drives the chip select, the data and the clock from mem-clock registers. The clock is high in the third
 and fourth of the four mem cycles of a bit, and the data out changes when the clock falls. MISO is sampled at the
 mem clock edge at which the clock falls again, which gives the flash output almost a whole serial period. The
-path through ``USRMCLK`` to the clock pin has no timing model in nextpnr, so its delay is an assumption. The
-flash figures below are those of common 3.3 V 128 Mbit parts and are assumed, marked (A).
+path through ``USRMCLK`` to the clock pin has no timing model in nextpnr, so its delay beyond the routed route to
+``USRMCLK`` is an assumption. The routed figures are those of the stand-in route of the External Interface
+Budgets. The flash figures below are those of common 3.3 V 128 Mbit parts and are assumed, marked (A).
 
 =====================================  ===================  ===============================
 Quantity                               Value                Source
 =====================================  ===================  ===============================
 Serial clock                           25 MHz               mem clock / 4
 Flash clock limit for ``0x03`` read    50 MHz               (A)
-Clock pin delay through ``USRMCLK``    <= 15 ns             (A)
+Register to ``USRMCLK``                4.83 to 5.39 ns      routed
+``USRMCLK`` to the clock pin           0 to 10 ns           (A)
+Board trace, each way                  0.2 to 0.6 ns        (A)
 Flash clock to output valid            <= 8 ns              (A)
-MISO pin and input delay               <= 5 ns              (A)
+MISO input buffer                      0.92 to 0.97 ns      device
+MISO route to its register             4.32 to 6.89 ns      routed
+MOSI register to pad, with buffer      6.14 to 7.00 ns      routed and device
 Data setup and hold at the flash       >= 3 ns              (A)
 Chip select high time                  >= 50 ns             (A), the unit gives 80 ns
 Page program, 4 KB erase, 64 KB erase  3 ms, 400 ms, 2 s    (A), maxima
 =====================================  ===================  ===============================
 
-The read path needs the clock delay, the flash output delay and the input delay to fit in one serial period
-less the setup of the sampling register:
+The read path needs the clock path, the traces both ways, the flash output delay, the input buffer and the MISO
+route to fit in one serial period less the setup of the sampling register, which is zero for a fabric register:
 
 .. code-block:: text
 
-   15 + 8 + 5  =  28 ns  <=  40 ns - 0.5 ns      (11.5 ns margin)
+   5.39 + 10 + 0.6 + 8 + 0.6 + 0.97 + 6.89  =  32.45 ns  <=  40 ns      (7.55 ns margin)
 
-Data out changes 20 ns before the rising clock edge at the flash and 20 ns after it, so setup and hold at the
-flash each keep 20 ns less the clock pin delay, at least 5 ns against 3 ns. At 50 MHz (the mem clock divided by
-two) the read path would leave -8.5 ns with the same figures, so the divider is four. A program of a full page
+Data out changes 20 ns before the rising clock edge at the flash and 20 ns after it. Setup at the flash keeps
+20 ns plus the shortest clock path (5.03 ns with the trace) less the longest MOSI path (7.60 ns) and 3 ns, which
+is 14.43 ns, and hold keeps 20 ns plus the shortest MOSI path (6.34 ns) less the longest clock path (15.99 ns)
+and 3 ns, which is 7.35 ns. At 50 MHz (the mem clock divided by two) the read path would leave -12.45 ns with the
+same figures, so the divider is four. These margins are recomputed by ``tools/io_budget.py`` from
+``flow/io_budget.csv``. A program of a full page
 takes (4 + 256) x 32 = 8,320 mem cycles (83 us) on the pins before the flash's own program time.
 
 Reset
