@@ -19,8 +19,6 @@ PYTHON = sys.executable
 KNOWN_MISSES = {
     "usb": "the write path misses the bridge chip's setup by 4.6 ns and the input hold is 0.7 ns short, "
            "because the usb pins leave from and arrive at fabric registers on the bridge's own clock",
-    "latency": "at the pins the gate edge to load pulse worst case is 2,501.2 ns, because the register budget's "
-               "3.3 ns does not cover the pad delays",
     "interlock": "an interlock edge within 1.3 ns of a window start is forced one window later than the "
                  "monitor latency states, once the pad and route delay is counted",
 }
@@ -112,6 +110,41 @@ def test_changed_figure_fails_its_margin(tmp_path):
     result = run("--table", table, "--interface", "dac")
     assert result.returncode == 1, result.stdout + result.stderr
     assert "negative margin: dac_hold" in result.stderr
+
+
+@pytest.mark.parametrize("name, value, failing", [
+    # a snapshot one solve cycle later, or a frame one mem cycle sooner, misses the commit
+    ("latency_snapshot_phase", "85", "latency_commit_before_frame"),
+    ("latency_frame_phase", "7", "latency_commit_before_frame"),
+    # the load instant one mem cycle later is beyond 2.5 us at the pins
+    ("latency_load_cycles", "143", "latency_at_pins"),
+])
+def test_latency_phases_fail_their_margin(tmp_path, name, value, failing):
+    table = edited(tmp_path, name, 3, value)
+    result = run("--table", table, "--interface", "latency")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert f"negative margin: {failing}" in result.stderr
+
+
+def margin_values(table):
+    result = run("--table", table, "--interface", "sdram")
+    values = {}
+    for line in result.stdout.splitlines():
+        match = re.match(r"^sdram\s+(\w+)\s+(-?\d+\.\d+)\s", line)
+        if match:
+            values[match[1]] = float(match[2])
+    return values
+
+
+# One DELAYG step moves the CL2 setup and hold margins 50 ps apart, so a
+# balanced window leaves them closer than half of that.
+@pytest.mark.parametrize("taps, balanced", [(None, True), ("100", False), ("44", False)])
+def test_sdram_read_window_balanced(tmp_path, taps, balanced):
+    table = TABLE if taps is None else edited(tmp_path, "sdram_delay_taps", 3, taps)
+    values = margin_values(table)
+    assert {"sdram_read_setup_cl2", "sdram_read_hold_cl2"} <= values.keys(), values
+    difference = abs(values["sdram_read_setup_cl2"] - values["sdram_read_hold_cl2"])
+    assert (difference < 0.025) == balanced, difference
 
 
 def test_missing_figure_fails(tmp_path):

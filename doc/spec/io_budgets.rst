@@ -179,12 +179,13 @@ SDRAM
 -----
 
 The SDRAM budget is that of the SDRAM Controller section (I/O timing at 100 MHz), with the same arithmetic, the
-same SDRAM figures and the same board traces. That budget assumed every ECP5 figure, and the figures of the device
-and of the routed image replace them here. The figures of the budget are given in the following table.
+same SDRAM figures and the same board traces. Its ECP5 figures are those of the device and of the routed image.
+The DQ input delay is ``DQ_DELAY_TAPS`` DELAYG steps, and the step and its spread stay assumed. The figures of
+the budget are given in the following table.
 
-================================  =======  =====  =======  ====================================================
+================================  =======  =====  =======  ===========================================================
 Figure                            Value    Unit   Source   Meaning
-================================  =======  =====  =======  ====================================================
+================================  =======  =====  =======  ===========================================================
 ``mem_period``                    10.0     ns     design   100 MHz mem clock
 ``input_buffer_min``              0.921    ns     device   PIO LVCMOS33, PAD to PADDI
 ``input_buffer_max``              0.970    ns     device   PIO LVCMOS33, PAD to PADDI
@@ -204,50 +205,51 @@ Figure                            Value    Unit   Source   Meaning
 ``sdram_access_cl2``              6.0      ns     assumed  SDRAM Controller, Device figures, tAC at CL2
 ``sdram_access_cl3``              5.4      ns     assumed  SDRAM Controller, Device figures, tAC at CL3
 ``sdram_output_hold``             2.7      ns     assumed  SDRAM Controller, Device figures, tOH
-``sdram_delay_min``               1.9      ns     assumed  SDRAM Controller, 100 DELAYG steps of 25 ps less 25%
-``sdram_delay_max``               3.1      ns     assumed  SDRAM Controller, 100 DELAYG steps of 25 ps and 25%
+``sdram_delay_step``              0.025    ns     assumed  SDRAM Controller, I/O timing at 100 MHz, DELAYG step
+``sdram_delay_spread``            0.25     ratio  assumed  SDRAM Controller, I/O timing at 100 MHz, DELAYG step spread
+``sdram_delay_taps``              45       taps   design   SDRAM Controller, Read capture, DQ_DELAY_TAPS
 ``sdram_dq_enable_max``           3.748    ns     routed   longest register to pad enable ``sdram_dq``
 ``sdram_dq_in_io_cell``           16       pins   routed   pads with an I/O-cell register, ``sdram_dq``
 ``sdram_addr_in_io_cell``         13       pins   routed   pads with an I/O-cell register, ``sdram_addr``
-================================  =======  =====  =======  ====================================================
+================================  =======  =====  =======  ===========================================================
 
-The following table compares the pad figures with those that the SDRAM section assumed.
+The pad figures that follow from these are given in the following table.
 
-=============================================  ==================  ===================================
-Figure                                         SDRAM section       This section
-=============================================  ==================  ===================================
-Clock to pad, I/O-cell register                1.5 to 3.5 ns       2.837 to 3.211 ns (device)
-Clock to pad, ODDRX1F                          1.5 to 3.5 ns       2.558 to 2.936 ns (device)
-Input register setup / hold at the pad         0.6 / 0.9 ns        1.287 / -0.663 ns (device)
-Forwarded clock edge at the SDRAM              6.4 to 9.4 ns       7.458 to 8.836 ns
-Commands and write data at the SDRAM           1.7 to 4.1 ns       3.037 to 3.811 ns
-Register to pad enable, DQ                     3.30 ns (pin run)   3.748 ns (routed)
-Pads with their register in the I/O cell       not counted         16 DQ and 13 address (routed)
-=============================================  ==================  ===================================
+=============================================  ===================================
+Figure                                         Value
+=============================================  ===================================
+Clock to pad, I/O-cell register                2.837 to 3.211 ns
+Clock to pad, ODDRX1F                          2.558 to 2.936 ns
+Input register setup / hold at the pad         1.287 / -0.663 ns
+DQ input delay, 45 DELAYG steps                0.844 to 1.406 ns
+Forwarded clock edge at the SDRAM              7.458 to 8.836 ns
+Commands and write data at the SDRAM           3.037 to 3.811 ns
+Register to pad enable, DQ                     3.748 ns (routed)
+Pads with their register in the I/O cell       16 DQ and 13 address (routed)
+=============================================  ===================================
 
 The pad setup and hold are the IOLOGIC register's own figures moved to the pad by the input buffer, so the
-buffer's 0.92 to 0.97 ns delays the sampling window. The margins are given in the following table, against
-those of the SDRAM section.
+buffer's 0.92 to 0.97 ns delays the sampling window. The margins are given in the following table.
 
-=============================  =======  =============  ===================================================
-Check                          ns       SDRAM section  Path
-=============================  =======  =============  ===================================================
-``sdram_command_setup``        2.15     0.8            command at the SDRAM before the forwarded clock edge
-``sdram_command_hold``         3.40     1.5            command held after the forwarded clock edge
-``sdram_read_setup_cl2``       0.18     0.28           latest read word after the DELAYG, capture edge 40 ns
-``sdram_read_hold_cl2``        2.92     0.28           earliest next word after the DELAYG
-``sdram_read_setup_cl3``       0.78     0.88           as CL2, capture edge 50 ns
-``sdram_read_hold_cl3``        2.92     0.28           as CL2
-``sdram_enable_before_data``   6.55     not derived    output enable on before the first write word leaves
-``sdram_pins_in_io_cells``     0.00     not derived    every DQ and address pad has its register in IOLOGIC
-=============================  =======  =============  ===================================================
+=============================  =======  ===================================================
+Check                          ns       Path
+=============================  =======  ===================================================
+``sdram_command_setup``        2.15     command at the SDRAM before the forwarded clock edge
+``sdram_command_hold``         3.40     command held after the forwarded clock edge
+``sdram_read_setup_cl2``       1.87     latest read word after the DELAYG, capture edge 40 ns
+``sdram_read_hold_cl2``        1.87     earliest next word after the DELAYG
+``sdram_read_setup_cl3``       2.47     as CL2, capture edge 50 ns
+``sdram_read_hold_cl3``        1.87     as CL2
+``sdram_enable_before_data``   6.55     output enable on before the first write word leaves
+``sdram_pins_in_io_cells``     0.00     every DQ and address pad has its register in IOLOGIC
+=============================  =======  ===================================================
 
-Commands gain because the device's clock to pad is narrower than the assumed range. Read capture keeps a
-positive margin at both latencies, but the window sits late: at CL2 the setup margin is 0.18 ns and the hold
-margin 2.92 ns, because the input buffer delays the data and the register's hold at the pad is negative. A
-``DQ_DELAY_TAPS`` of about 45 would balance the two at these figures, and the parameter is left at 100 until
-the DELAYG step and the part's figures are known. The derived clock edges are ``sdram_clock_edge_min``
-7.46 ns and ``sdram_clock_edge_max`` 8.84 ns.
+The input delay balances the CL2 read window. Each DELAYG step moves the latest arrival 31.25 ps later and the
+earliest 18.75 ps later, so the setup margin at CL2, 3.28 ns less the longest delay, and the hold margin, 1.02 ns
+plus the shortest delay, are equal at 45.1 steps. At 45 steps they differ by 6 ps, and CL3, whose tAC is
+0.6 ns shorter, keeps the same hold margin with more setup. The derived clock edges are
+``sdram_clock_edge_min`` 7.46 ns and ``sdram_clock_edge_max`` 8.84 ns, and the delays ``sdram_delay_min``
+0.84 ns and ``sdram_delay_max`` 1.41 ns.
 
 DAC serial lines
 ----------------
@@ -475,9 +477,9 @@ Check                          ns      Path
 ``flash_write_hold``           7.35    half a bit, MOSI path, less the longest clock path and 3 ns
 =============================  ======  ===================================================================
 
-The Configuration Flash section assumed 5 ns for the MISO pin and input delay, and the routed image takes
-7.86 ns with the input buffer, so its read margin of 11.5 ns becomes 7.55 ns here with the board traces
-counted. The clock path through ``USRMCLK`` to the pin is assumed to be at most 10 ns beyond the routed 5.39 ns. Chip
+The MISO path takes 7.86 ns with the input buffer in the routed image, and the Configuration Flash section
+(SPI timing) uses the same figures. The clock path through ``USRMCLK`` to the pin is assumed to be at most 10 ns
+beyond the routed 5.39 ns. Chip
 select is placed against the clock in whole mem cycles by the unit, and its margin at the flash is not derived
 here.
 
@@ -485,37 +487,53 @@ Gate edge to load pulse at the pins
 -----------------------------------
 
 The latency budget of the I/O Timing section (Latency budget) runs from the gate edge at the input register to
-the falling edge of ``dac_ldac_n`` at its output register, and its worst case of 2,496.7 ns leaves 3.3 ns of the
-2.5 us that the requirements allow from a gate edge to the DAC update. At the pins, the gate edge also passes
-the input buffer and must arrive a setup time before the capture that takes it, and the load pulse passes the
-output register and the output buffer. The figures of the budget are given in the following table.
+the falling edge of ``dac_ldac_n`` at its output register. At the pins, the gate edge also passes the input
+buffer and must arrive a setup time before the capture that takes it, and the load pulse passes the output
+register and the output buffer. The budget between the registers is rebuilt here from its cycle counts, and the
+solve path's commit before the frame is checked with it. The figures of the budget are given in the following
+table.
 
-================================  =======  =====  =======  =================================================
+================================  =======  =====  =======  =========================================================================
 Figure                            Value    Unit   Source   Meaning
-================================  =======  =====  =======  =================================================
+================================  =======  =====  =======  =========================================================================
+``solve_period``                  11.111   ns     design   90 MHz solve clock
+``sample_period``                 6.667    ns     design   150 MHz sample clock
+``mem_period``                    10.0     ns     design   100 MHz mem clock
 ``input_buffer_max``              0.970    ns     device   PIO LVCMOS33, PAD to PADDI
 ``output_buffer_max``             2.193    ns     device   PIO LVCMOS33, PADDO to PAD
 ``input_register_setup``          0.317    ns     device   IOLOGIC IREG, DI setup
 ``output_register_clock_to_out``  1.018    ns     device   IOLOGIC OREG, CLK to IOLDO
 ``latency_limit``                 2500.0   ns     design   requirements, gate edge to DAC update
-``latency_registers_max``         2496.7   ns     design   I/O Timing, Latency budget, between the registers
-================================  =======  =====  =======  =================================================
+``latency_sample_cycles``         154      cycle  design   I/O Timing, Latency budget, gate edge to sample edge 153
+``latency_mem_pulse_min``         2        cycle  design   I/O Timing, Latency budget, window pulse into mem, earliest
+``latency_mem_pulse_max``         4        cycle  design   I/O Timing, Latency budget, window pulse into mem, latest
+``latency_solve_pulse_max``       4        cycle  design   I/O Timing, Latency budget, window pulse into solve, latest
+``latency_load_cycles``           142      cycle  design   I/O Timing, Latency budget, mem phase 0 to the load instant
+``latency_snapshot_phase``        84       cycle  design   I/O Timing, Output crossing, SNAPSHOT_PHASE
+``latency_frame_phase``           8        cycle  design   I/O Timing, DAC frame, FRAME_PHASE
+``latency_commit_cycles``         9        cycle  design   I/O Timing, DAC frame, strobe cycle to the commit edge
+``latency_strobe_cycles``         3        cycle  design   I/O Timing, Latency budget, snapshot pulse to the strobe, late resolution
+================================  =======  =====  =======  =========================================================================
 
-The margin is given in the following table.
+The margins are given in the following table.
 
-=============================  ========  ===================================================================
-Check                          ns        Path
-=============================  ========  ===================================================================
-``latency_pins_max``           2501.20   register budget, input buffer, input setup, output register and
-                                         output buffer
-``latency_at_pins``            -1.20     requirement less the worst case at the pins
-=============================  ========  ===================================================================
+===============================  ========  ===================================================================
+Check                            ns        Path
+===============================  ========  ===================================================================
+``latency_registers_max``        2486.72   154 sample periods to edge 153, four mem cycles to mem phase 0 and
+                                           142 to the load instant
+``latency_pins_max``             2491.22   register budget, input buffer, input setup, output register and
+                                           output buffer
+``latency_at_pins``              8.78      requirement less the worst case at the pins
+``latency_commit_before_frame``  2.23      the mem edge four cycles before the next phase 0, at least 980 ns
+                                           after edge 153, less the latest toggle of the snapshot, 977.8 ns
+===============================  ========  ===================================================================
 
-At the pins the worst case is 2,501.2 ns, 1.2 ns beyond the requirement, so the 3.3 ns that the register budget
-leaves does not cover the 4.5 ns of pad delay. The board traces, the gate isolators and the DAC's own response
-to its load line come on top and are not budgeted here. The requirement is external, so it is kept and the
-miss stays open. The pad delays are fixed by the device, and the register budget has no spare mem cycle
-(I/O Timing, Output crossing), so closing it needs a shorter path between the registers.
+At the pins the worst case is 2,491.2 ns, 8.8 ns inside the requirement. The board traces, the gate isolators and
+the DAC's own response to its load line come on top and are not budgeted here. The commit margin is what the
+latest snapshot toggle keeps before the mem edge that it must precede so that the words, taken one edge late,
+are committed by the end of mem phase 7. A snapshot one solve cycle later or a frame one mem cycle sooner turns
+it negative, and so does a strobe one register later.
 
 Summary and open items
 ----------------------
@@ -526,12 +544,12 @@ The margins of every interface are summarised in the following table, for the st
 Interface      Least margin   State
 =============  =============  ===============================================================================
 USB FIFO       -4.60 ns       missed, write setup and input hold
-SDRAM          0.18 ns        met at CL2 and CL3 on assumed SDRAM figures, read window late
+SDRAM          1.87 ns        met at CL2 and CL3 on assumed SDRAM figures and DELAYG step
 DAC            0.63 ns        met on an assumed DAC
 Gate inputs    3.24 ns        met, with an assumed channel skew
 Triggers       1.49 ns        met
 Interlock      -1.34 ns       missed against the Monitors section's bound
-Gate to load   -1.20 ns       missed at the pins against the requirement of 2.5 us
+Gate to load   2.23 ns        met, 8.78 ns at the pins against the requirement of 2.5 us
 Flash          7.35 ns        met on an assumed flash and ``USRMCLK`` path
 =============  =============  ===============================================================================
 

@@ -149,20 +149,24 @@ I/O timing at 100 MHz
 ---------------------
 
 The budget is referred to the mem clock edge at the I/O cells of the top banks, time 0. The ECP5 figures of the
-following table are assumed: the External Switching Characteristics of the ECP5 and ECP5-5G Family Data Sheet
-were not among the material that could be searched, and only the form of the GDDR interface budgets was found
-in the ECP5 and ECP5-5G High-Speed I/O Interface technical note. They must be replaced by the data sheet's
-figures for speed grade 8 before the board is released.
+following table come from the Trellis timing data for speed grade 8 (External Interface Budgets, Device
+figures), the others are assumed. The assumed ones must be replaced by the data sheet of the part fitted, the
+board's trace report and the ECP5 and ECP5-5G Family Data Sheet before the board is released.
 
-==============================================================  ==============  ==========
-Figure                                                          Value           Status
-==============================================================  ==============  ==========
-Clock to pad, I/O-cell register or ODDRX1F, LVCMOS33 8 mA fast  1.5 to 3.5 ns   assumed
-Duty-cycle error of the mem clock at the ODDRX1F                +/- 0.3 ns      assumed
-Input register setup / hold at the pad, DELAYG at 0             0.6 / 0.9 ns    assumed
-DELAYG step                                                     25 ps +/- 25%   assumed
-Board flight, each way                                          0.2 to 0.6 ns   assumed
-==============================================================  ==============  ==========
+==============================================================  =================  ==========
+Figure                                                          Value              Status
+==============================================================  =================  ==========
+Clock to pad, I/O-cell register, LVCMOS33                       2.837 to 3.211 ns  device
+Clock to pad, ODDRX1F, LVCMOS33                                 2.558 to 2.936 ns  device
+Input register setup / hold at the pad, DELAYG at 0             1.287 / -0.663 ns  device
+Duty-cycle error of the mem clock at the ODDRX1F                +/- 0.3 ns         assumed
+DELAYG step                                                     25 ps +/- 25%      assumed
+Board flight, each way                                          0.2 to 0.6 ns      assumed
+==============================================================  =================  ==========
+
+The pad setup and hold are the IOLOGIC register's own (0.317 / 0.258 ns) moved to the pad by the input buffer
+(0.921 to 0.970 ns). The timing data has one figure per I/O standard, so drive strength and slew rate do not
+change them.
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
@@ -171,53 +175,53 @@ The ODDRX1F drives D0 = 0 in the high half of the mem clock and D1 = 1 in the lo
 the mem clock inverted. This rests on the ODDRX1F sending D0 after the rising edge of SCLK and D1 after the
 falling edge, as its behavioural model does, and swapping D0 and D1 would restore the phase if the part
 behaved otherwise. Its rising edge reaches the SDRAM at 5.0 +/- 0.3 ns plus clock-to-pad and flight, from
-6.4 to 9.4 ns, in the middle of the cycle in which the pad registers present a command.
+7.46 to 8.84 ns, in the middle of the cycle in which the pad registers present a command.
 
 Commands, address, masks and write data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These leave the I/O-cell registers at time 0 and reach the SDRAM from 1.7 to 4.1 ns. The margins at the SDRAM
-are derived in the following table.
+These leave the I/O-cell registers at time 0 and reach the SDRAM from 3.04 to 3.81 ns. The margins at the
+SDRAM are derived in the following table.
 
 =======================  =========================================  ============
 Check                    Arithmetic                                 Margin
 =======================  =========================================  ============
-Setup, tIS and tDS       6.4 - 4.1 - 1.5                            0.8 ns
-Hold, tIH and tDH        (10 + 1.7) - 9.4 - 0.8                     1.5 ns
+Setup, tIS and tDS       7.46 - 3.81 - 1.5                          2.15 ns
+Hold, tIH and tDH        (10 + 3.04) - 8.84 - 0.8                   3.40 ns
 =======================  =========================================  ============
 
 The data output enables cannot be packed into the I/O cells by nextpnr, so their registers stay in the fabric
 (one per pad) and are raised one cycle before the first write word, which leaves a whole cycle for their route
-and the buffer's enable time. The pin-level run of the next section reports 3.30 ns as the longest delay from a
-register to a pad, which is that route.
+and the buffer's enable time. The routed image takes 3.75 ns from such a register to its pad.
 
 Read capture
 ~~~~~~~~~~~~
 
-A READ leaves its register at time 0 and is sampled at the SDRAM edge ``E`` from 6.4 to 9.4 ns. The word of
+A READ leaves its register at time 0 and is sampled at the SDRAM edge ``E`` from 7.46 to 8.84 ns. The word of
 edge ``E + 10 CL`` is valid at the SDRAM from tAC after that edge to tOH after the next, and reaches the FPGA
-pad after the flight. Each DQ input passes a DELAYG of ``DQ_DELAY_TAPS`` (100) steps, 2.5 ns nominal and 1.9 to
-3.1 ns over its assumed spread, and is captured in its I/O-cell register on the rising mem edge CL + 2 cycles
-after the READ's register edge. The word is in that register in cycle ``R + CL + 3`` for a READ loaded in
+pad after the flight. Each DQ input passes a DELAYG of ``DQ_DELAY_TAPS`` (45) steps, 1.125 ns nominal and 0.84
+to 1.41 ns over its assumed spread, and is captured in its I/O-cell register on the rising mem edge CL + 2
+cycles after the READ's register edge. The word is in that register in cycle ``R + CL + 3`` for a READ loaded in
 cycle ``R``, and ``read_data`` follows one cycle later. The window and its margins are given in the following
 table.
 
 ==============================  =====================================  ==========  ==========
 Step                            Arithmetic                             CL2         CL3
 ==============================  =====================================  ==========  ==========
-Window opens at the pad         10 CL + 9.4 + tAC + 0.6                36.0 ns     45.4 ns
-Window closes at the pad        10 CL + 6.4 + 10 + tOH + 0.2           39.3 ns     49.3 ns
-Opens after the DELAYG          + 3.1 (longest delay)                  39.1 ns     48.5 ns
-Closes after the DELAYG         + 1.9 (shortest delay)                 41.2 ns     51.2 ns
+Window opens at the pad         10 CL + 8.84 + tAC + 0.6               35.44 ns    44.84 ns
+Window closes at the pad        10 CL + 7.46 + 10 + tOH + 0.2          40.36 ns    50.36 ns
+Opens at the register           + 0.97 buffer + 1.41 delay (longest)   37.81 ns    47.21 ns
+Closes at the register          + 0.92 buffer + 0.84 delay (shortest)  42.12 ns    52.12 ns
 Capture edge                    10 (CL + 2)                            40.0 ns     50.0 ns
-Setup margin                    edge - opens - 0.6                     0.28 ns     0.88 ns
-Hold margin                     closes - edge - 0.9                    0.28 ns     0.28 ns
+Setup margin                    edge - opens - 0.317                   1.87 ns     2.47 ns
+Hold margin                     closes - edge - 0.258                  1.87 ns     1.87 ns
 ==============================  =====================================  ==========  ==========
 
-Without the delay the hold margin at CL2 would be -1.6 ns, and a capture on the falling edge 5 ns earlier
-would miss setup by 1.6 ns, so the delay is needed at these figures. Its value is a parameter, so it can be
-set again once the data sheet's figures and the board's flight times are known. The margins of 0.28 ns are thin
-and rest entirely on assumed figures.
+The delay is set to balance the CL2 window. A step moves the latest arrival 31.25 ps and the earliest 18.75 ps
+later, so the two CL2 margins are equal at 45.1 steps. Without the delay the hold margin at CL2 would be
+1.02 ns and the setup margin 3.28 ns, and with 100 steps 2.92 and 0.18 ns. The margins rest on the assumed
+SDRAM figures, board flight and DELAYG step, and the delay is a parameter, so it can be set again once those
+are known. ``tools/io_budget.py`` recomputes every margin of this section from ``flow/io_budget.csv``.
 
 Bus turnaround
 ~~~~~~~~~~~~~~

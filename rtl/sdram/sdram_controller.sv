@@ -15,7 +15,7 @@ module sdram_controller #(
     parameter int POWERUP_REFRESHES = 8,
     parameter int REFRESH_LIMIT     = 770,
     parameter int IDLE_REFRESH_AGE  = 390,
-    parameter int DQ_DELAY_TAPS     = 100,
+    parameter int DQ_DELAY_TAPS     = 45,
     parameter bit IN_IO_CELL        = 1'b1
 ) (
     input  logic        clk,

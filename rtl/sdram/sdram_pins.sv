@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sdram_pins #(
-    parameter int DQ_DELAY_TAPS = 100,
+    parameter int DQ_DELAY_TAPS = 45,
     parameter bit IN_IO_CELL    = 1'b1
 ) (
     input  logic        clk,
