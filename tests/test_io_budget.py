@@ -114,8 +114,11 @@ def test_changed_figure_fails_its_margin(tmp_path):
 
 @pytest.mark.parametrize("name, value, failing", [
     # a snapshot one solve cycle later, or a frame one mem cycle sooner, misses the commit
-    ("latency_snapshot_phase", "85", "latency_commit_before_frame"),
+    ("latency_snapshot_phase", "86", "latency_commit_before_frame"),
     ("latency_frame_phase", "7", "latency_commit_before_frame"),
+    # the registered strobe and the word-stage commit of the earlier DAC units
+    ("latency_strobe_cycles", "4", "latency_commit_before_frame"),
+    ("latency_commit_cycles", "9", "latency_commit_before_frame"),
     # the load instant one mem cycle later is beyond 2.5 us at the pins
     ("latency_load_cycles", "143", "latency_at_pins"),
 ])

@@ -509,9 +509,9 @@ Figure                            Value    Unit   Source   Meaning
 ``latency_mem_pulse_max``         4        cycle  design   I/O Timing, Latency budget, window pulse into mem, latest
 ``latency_solve_pulse_max``       4        cycle  design   I/O Timing, Latency budget, window pulse into solve, latest
 ``latency_load_cycles``           142      cycle  design   I/O Timing, Latency budget, mem phase 0 to the load instant
-``latency_snapshot_phase``        84       cycle  design   I/O Timing, Output crossing, SNAPSHOT_PHASE
+``latency_snapshot_phase``        85       cycle  design   I/O Timing, Output crossing, SNAPSHOT_PHASE
 ``latency_frame_phase``           8        cycle  design   I/O Timing, DAC frame, FRAME_PHASE
-``latency_commit_cycles``         9        cycle  design   I/O Timing, DAC frame, strobe cycle to the commit edge
+``latency_commit_cycles``         8        cycle  design   I/O Timing, DAC frame, strobe cycle to the commit edge
 ``latency_strobe_cycles``         3        cycle  design   I/O Timing, Latency budget, snapshot pulse to the strobe, late resolution
 ================================  =======  =====  =======  =========================================================================
 
@@ -525,15 +525,15 @@ Check                            ns        Path
 ``latency_pins_max``             2491.22   register budget, input buffer, input setup, output register and
                                            output buffer
 ``latency_at_pins``              8.78      requirement less the worst case at the pins
-``latency_commit_before_frame``  2.23      the mem edge four cycles before the next phase 0, at least 980 ns
-                                           after edge 153, less the latest toggle of the snapshot, 977.8 ns
+``latency_commit_before_frame``  1.12      the mem edge three cycles before the next phase 0, at least 990 ns
+                                           after edge 153, less the latest toggle of the snapshot, 988.9 ns
 ===============================  ========  ===================================================================
 
 At the pins the worst case is 2,491.2 ns, 8.8 ns inside the requirement. The board traces, the gate isolators and
 the DAC's own response to its load line come on top and are not budgeted here. The commit margin is what the
 latest snapshot toggle keeps before the mem edge that it must precede so that the words, taken one edge late,
 are committed by the end of mem phase 7. A snapshot one solve cycle later or a frame one mem cycle sooner turns
-it negative, and so does a strobe one register later.
+it negative, and so does a strobe one register later or a commit one cycle later.
 
 Summary and open items
 ----------------------
@@ -549,7 +549,7 @@ DAC            0.63 ns        met on an assumed DAC
 Gate inputs    3.24 ns        met, with an assumed channel skew
 Triggers       1.49 ns        met
 Interlock      -1.34 ns       missed against the Monitors section's bound
-Gate to load   2.23 ns        met, 8.78 ns at the pins against the requirement of 2.5 us
+Gate to load   1.12 ns        met, 8.78 ns at the pins against the requirement of 2.5 us
 Flash          7.35 ns        met on an assumed flash and ``USRMCLK`` path
 =============  =============  ===============================================================================
 

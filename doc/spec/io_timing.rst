@@ -216,24 +216,22 @@ scan to reach its counter and returns the value just written, so it is answered 
 Output crossing
 ---------------
 
-The crossing keeps the upper 18 bits of every lane output from its ``output_valid`` pulse. At the end of solve
-phase 84 it copies all 24 into a snapshot register and toggles a ``pulse_sync`` toward mem. A lane whose
-``output_valid`` is high in phase 84 itself goes into the snapshot straight from its port, and every other lane
-from the kept outputs. The pulse output register of the synchronizer is ``crossed_strobe``, and the DAC units
-read the snapshot itself while they scale, without a synchronizer and without a mem copy (see Held-data
-crossings). The snapshot has no reset, so a solve reset during those reads leaves it unchanged. A lane that
+The crossing keeps the upper 18 bits of every lane output from its ``output_valid`` pulse. In solve phase 85 it
+copies all 24 into a snapshot register and toggles a ``pulse_sync`` toward mem. The pulse output register of the
+synchronizer is ``crossed_strobe``, and the DAC units read the snapshot itself while they scale, without a
+synchronizer and without a mem copy (see Held-data crossings). The snapshot has no reset, so a solve reset during those reads leaves it unchanged. A lane that
 published in the previous step, is still running and has not published by the end of phase 84 is counted in
 ``OUTPUT_LATE``, and its previous outputs go into the snapshot. A halted lane keeps its last outputs.
 
-The phases are parameters (``SNAPSHOT_PHASE`` of the output crossing, 84, and ``FRAME_PHASE`` of the DAC
+The phases are parameters (``SNAPSHOT_PHASE`` of the output crossing, 85, and ``FRAME_PHASE`` of the DAC
 units, 8). The frame phase leaves no spare mem cycle in the latency budget, so a later snapshot cannot be
 served.
 
 Step deadline
 -------------
 
-The snapshot at the end of phase 84 takes a lane's outputs when ``output_valid`` is high by phase 84, so the
-publish cycle of every step must lie in phase 83 at the latest. Cycle 1 of a step, the cycle after its source answer, comes in
+The snapshot of phase 85 takes a lane's outputs when ``output_valid`` is high by phase 84, so the publish cycle
+of every step must lie in phase 83 at the latest. Cycle 1 of a step, the cycle after its source answer, comes in
 a solve phase that varies from step to step. The budget check therefore counts the cycles by which a step starts
 after the earliest start, and every step gets the same deadline in solve phases.
 
@@ -292,11 +290,12 @@ the 24 snapshot values. A channel passes three registers: the selected value, th
 The sum is ``(p >> 18) + p[17] + OFFSET`` for the product ``p``, which equals the rounding of the outputs section
 and needs one 19-bit adder.
 
-The clamped words wait in work registers, and all six enter the frame registers together, eight cycles after
-the strobe, so a frame never mixes two steps. A commit that meets a running frame, or the cycle in which one
-starts, waits for the end of that frame, which sends the previous words. The strobe comes in mem phase 94 to 99
-of the step that the window pulse started (see Latency budget), so the words are committed by the end of phase
-7. The settings read port is shared with the register port, which is served only while no
+The clamped words wait in work registers, and all six enter the frame registers together, seven cycles after
+the strobe, so a frame never mixes two steps. The word of channel 5 is taken from the input of the word stage in
+the cycle in which its work register is written. A commit that meets a running frame, or the cycle in which one
+starts, waits for the end of that frame, which sends the previous words. The strobe comes in mem phase 95 to 100
+of the step that the window pulse started (phase 100 is phase 0 of the next, see Latency budget), so the words
+are committed by the end of phase 7. The settings read port is shared with the register port, which is served only while no
 unit scales. For six cycles after a mem reset the reset values are written into the settings, and a strobe in
 those cycles is ignored.
 
@@ -366,20 +365,20 @@ Window pulse into solve, start of phase 1       solve   2 to 4  22.2 to 44.4 ns
 Cycle 1 of the step, phase 4 plus ``s``         solve   3
 Lane compute to the publish cycle, phase 83     solve   79
 ``output_valid``, phase 84                      solve   1
-Snapshot and toggle, end of phase 84            solve   1       955.6 to 977.8 ns
+Snapshot and toggle, end of phase 85            solve   2       966.7 to 988.9 ns
 Toggle taken by a mem edge, one more if late    mem     1 to 2
 Strobe, ``crossed_strobe``                      mem     2
-Scaling, commit edge after the strobe starts    mem     9
+Scaling, commit edge after the strobe starts    mem     8
 ==============================================  ======  ======  ==============================
 
 The frame starts on the grid of the next window pulse, whose mem phase 0 starts 20.0 to 40.0 ns after edge 153
-of window ``k + 1``, so at least 1,020.0 ns after edge 153 of window ``k``. The toggle comes at most 977.8 ns
-after edge 153, more than 42.2 ns before that phase 0, so the first mem edge after it comes four cycles before
-phase 0 at the latest, or three cycles before it when the synchronizer resolves late. The strobe then starts in
-phase 99 at the latest, and the commit edge ends phase 7, just before the frame starts. The toggle has 2.2 ns to
+of window ``k + 1``, so at least 1,020.0 ns after edge 153 of window ``k``. The toggle comes at most 988.9 ns
+after edge 153, more than 31.1 ns before that phase 0, so the first mem edge after it comes three cycles before
+phase 0 at the latest, or two cycles before it when the synchronizer resolves late. The strobe then starts in
+phase 0 at the latest, and the commit edge ends phase 7, just before the frame starts. The toggle has 1.1 ns to
 spare (``latency_commit_before_frame`` of the External Interface Budgets). The bound is taken against the next
 window pulse itself, so a re-centring of the mem counter is already covered. Counted from phase 0 of its own step, which starts 20.0 to 40.0 ns after edge
-153, the toggle comes 915.6 to 957.8 ns later, so the strobe comes in mem phase 94 to 99.
+153, the toggle comes 926.7 to 968.9 ns later, so the strobe comes in mem phase 95 to 100.
 
 The start phases of the Step deadline section assume that the lane takes the token as soon as it arrives. A lane
 takes one word of its record FIFO every cycle. The sample time of a record comes from two 16-entry tables in one
@@ -387,17 +386,17 @@ cycle, and a record still being written when its window's token is taken is kept
 never delay a token.
 
 The chain testbench (sampler, step counters, stub lanes publishing 80 cycles after the pop and one lane
-publishing in phase 84 itself, output crossing and DAC units) measures edges driven 3.3 ns before the capture of
+raising ``output_valid`` in phase 84, output crossing and DAC units) measures edges driven 3.3 ns before the capture of
 sample 0, with the mem clock started 0, 3, 5 and 7.5 ns after the others. Simulation resolves every synchronizer
 at the first destination edge, so the window pulse reaches mem in at most three cycles, and the testbench bounds
 every edge at 2,476.8 ns, the budget less that mem cycle. It also asserts that every strobe comes in mem phase
-94 to 99. The top-level testbench measures from the capture of sample 149 of the window before, which is the
+95 to 100. The top-level testbench measures from the capture of sample 149 of the window before, which is the
 worst case, against 2,477.2 ns, the same bound with 0.5 ns for the mem periods that the phase drift group
-stretches. The results are given in the following table, against those of the snapshot in phase 85 and the
-frame in phase 9 (chain testbench at commit 9dc8685, top level at commit d33157a).
+stretches. The results are given in the following table, against those of the frame in phase 9 with a registered
+strobe and the commit from the word stage (chain testbench at commit 9dc8685, top level at commit d33157a).
 
 ==========================================  =========================  =========================
-Run                                         Phases 84 and 8            Phases 85 and 9
+Run                                         Frame in phase 8           Frame in phase 9
 ==========================================  =========================  =========================
 Chain testbench, four mem clock phases      2,463.9 to 2,472.9 ns      2,473.8 to 2,482.6 ns
 Top level, latency group, six edges         2,476.7 ns                 2,486.7 ns

@@ -62,7 +62,7 @@ module dac_outputs #(
     // Scaling control
     // ------------------------------------------------------------------------
     // Every unit scales its six channels in step, one channel per cycle from
-    // the strobe on, and the last words are committed eight cycles after the
+    // the strobe on, and the last words are committed seven cycles after the
     // strobe. The settings of channel 0 are read on every idle cycle, so the
     // strobe cycle already has them.
     localparam int LAST = 5;
@@ -161,7 +161,9 @@ module dac_outputs #(
     logic frame_start;
     logic frame_stale;
 
-    assign last_word  = valid_c & (channel_c == 3'(LAST));
+    // The last channel is committed from the word stage's input, in the
+    // cycle that writes its work register, to save a mem cycle of latency.
+    assign last_word  = valid_b & (channel_b == 3'(LAST));
     assign commit_due = last_word | commit_waiting;
     assign commit     = commit_due & ~framing & ~frame_start;
 

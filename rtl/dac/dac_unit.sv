@@ -221,7 +221,9 @@ module dac_unit #(
         if (!rst_n) begin
             for (int channel = 0; channel < CHANNELS; channel++) frame_word[channel] <= 16'h8000;
         end else if (commit) begin
-            for (int channel = 0; channel < CHANNELS; channel++) frame_word[channel] <= work[channel];
+            for (int channel = 0; channel < CHANNELS - 1; channel++) frame_word[channel] <= work[channel];
+            // the last channel commits in the cycle that loads its work register
+            frame_word[CHANNELS-1] <= work_load[CHANNELS-1] ? word_b : work[CHANNELS-1];
         end
     end
 

@@ -4,7 +4,7 @@
 
 module output_crossing #(
     parameter int LANES          = 6,
-    parameter int SNAPSHOT_PHASE = 84
+    parameter int SNAPSHOT_PHASE = 85
 ) (
     // solve domain
     input  logic        clk_solve,
@@ -35,16 +35,8 @@ module output_crossing #(
 
     assign take = solve_aligned & (solve_phase == 7'(SNAPSHOT_PHASE));
 
-    // The snapshot takes a lane that publishes in the take cycle straight
-    // from its port, so the deadline stays at output_valid in phase 84 while
-    // the snapshot leaves a solve cycle earlier. A lane that published in the
-    // step before and still runs must publish by then, or it is counted late.
-    logic published_now [LANES];
-
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++) published_now[lane] = published[lane] | output_valid[lane];
-    end
-
+    // A lane that published in the step before and still runs must publish
+    // again before the snapshot, or its step is counted late.
     always_ff @(posedge clk_solve or negedge rst_solve_n) begin
         if (!rst_solve_n) begin
             for (int index = 0; index < 4*LANES; index++) captured[index] <= '0;
@@ -61,9 +53,9 @@ module output_crossing #(
                         captured[4*lane + output_index] <= output_value[lane][output_index];
                 end
                 if (take) begin
-                    published[lane]        <= 1'b0;
-                    published_before[lane] <= published_now[lane];
-                    output_late[lane]      <= published_before[lane] & lane_running[lane] & ~published_now[lane];
+                    published[lane]        <= output_valid[lane];
+                    published_before[lane] <= published[lane];
+                    output_late[lane]      <= published_before[lane] & lane_running[lane] & ~published[lane];
                 end else if (output_valid[lane]) begin
                     published[lane] <= 1'b1;
                 end
@@ -74,12 +66,7 @@ module output_crossing #(
     // The snapshot has no reset, because the mem side reads it only after a
     // take. A solve reset while the DAC units read it must not change it.
     always_ff @(posedge clk_solve) begin
-        if (take) begin
-            for (int lane = 0; lane < LANES; lane++)
-                for (int output_index = 0; output_index < 4; output_index++)
-                    snapshot[4*lane + output_index] <= output_valid[lane] ? output_value[lane][output_index]
-                                                                          : captured[4*lane + output_index];
-        end
+        if (take) for (int index = 0; index < 4*LANES; index++) snapshot[index] <= captured[index];
     end
 
     // ------------------------------------------------------------------------

@@ -19,8 +19,9 @@ module tb_io_chain;
     // case allows. An edge that the budget's worst case would load later than
     // BOUND_NS therefore fails here.
     localparam real   BOUND_NS    = BUDGET_NS - 2.0 * MEM_HALF + 0.1;
-    localparam int    STROBE_FIRST = 94;
-    localparam int    STROBE_LAST  = 99;
+    localparam int    LAST_VALID_PHASE = 84;
+    localparam int    STROBE_FIRST     = 95;
+    localparam int    STROBE_SPREAD    = 5;
 
     // ------------------------------------------------------------------------
     // Clocks and resets
@@ -94,7 +95,7 @@ module tb_io_chain;
     // Stub lanes
     // ------------------------------------------------------------------------
     // Each lane pops every word, starts a step on a token and publishes
-    // BUDGET cycles later. Lane 3 publishes in the snapshot cycle itself,
+    // BUDGET cycles later. Lane 3 raises output_valid in solve phase 84,
     // the latest that the output crossing takes. Output o of lane l in window w has the upper
     // 18 bits 4 ((w mod 1000) * 24 + 4 l + o), which a gain of 1.0 scales by a quarter.
     int          errors = 0;
@@ -124,7 +125,7 @@ module tb_io_chain;
                 end
             end
             if (stepping[lane]) begin
-                if ((lane == 3) ? (solve_phase == 7'(crossing.SNAPSHOT_PHASE - 1)) : (step_cycle[lane] == BUDGET)) begin
+                if ((lane == 3) ? (solve_phase == 7'(LAST_VALID_PHASE - 1)) : (step_cycle[lane] == BUDGET)) begin
                     stepping[lane]     <= 1'b0;
                     output_valid[lane] <= 1'b1;
                     for (int index = 0; index < 4; index++)
@@ -313,9 +314,9 @@ module tb_io_chain;
 
     always @(posedge clk_mem) if (crossed_strobe === 1'b1 && mem_aligned === 1'b1 && checking_outputs) begin
         strobes_checked++;
-        if (int'(mem_phase) < STROBE_FIRST || int'(mem_phase) > STROBE_LAST) begin
+        if ((int'(mem_phase) + 100 - STROBE_FIRST) % 100 > STROBE_SPREAD) begin
             $display("strobe in mem phase %0d at %0t, outside %0d to %0d", mem_phase, $time, STROBE_FIRST,
-                     STROBE_LAST);
+                     STROBE_FIRST + STROBE_SPREAD);
             errors++;
         end
     end
