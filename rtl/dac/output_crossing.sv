@@ -72,12 +72,11 @@ module output_crossing #(
     // ------------------------------------------------------------------------
     // Mem side
     // ------------------------------------------------------------------------
-    // The DAC units read the snapshot itself while they scale, from the
-    // cycle after the pulse arrives to five cycles later. It was written
-    // three or more mem cycles before the pulse and is held for a whole
-    // step, so the reads need no synchronizer and no mem copy.
-    logic arrived;
-
+    // The DAC units read the snapshot itself while they scale, at the end of
+    // the strobe cycle and of the five cycles after it. It was written more
+    // than three mem cycles before the first read and is held for a whole
+    // step, so the reads need no synchronizer and no mem copy. The strobe is
+    // the synchronizer's own output register, to save a mem cycle of latency.
     pulse_sync snapshot_pulse (
         .src_clk   (clk_solve),
         .src_rst_n (rst_solve_n),
@@ -85,7 +84,7 @@ module output_crossing #(
         .src_busy  (busy),
         .dst_clk   (clk_mem),
         .dst_rst_n (rst_mem_n),
-        .dst_pulse (arrived)
+        .dst_pulse (crossed_strobe)
     );
 
     // busy clears long before the next snapshot, one step later
@@ -93,11 +92,6 @@ module output_crossing #(
     logic unused_busy;
     assign unused_busy = busy;
     /* verilator lint_on UNUSEDSIGNAL */
-
-    always_ff @(posedge clk_mem or negedge rst_mem_n) begin
-        if (!rst_mem_n) crossed_strobe <= 1'b0;
-        else            crossed_strobe <= arrived;
-    end
 
     always_comb begin
         for (int index = 0; index < 4*LANES; index++) crossed_value[index] = snapshot[index];
