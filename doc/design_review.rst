@@ -79,7 +79,7 @@ The findings are listed in the following table.
        the PLL LOCK outputs.
      - Top-level test of a sample reset in mid-traffic with the latency checked after it.
      - closed: the sample reset test passes its realignment checks and its latency checks, 2,480.0 ns after the
-       reset (commit a2e7af5)
+       reset (commit a2e7af5), 2,470.0 ns after the DAC commit moved a mem cycle earlier (commit ea77db0)
    * - DR-7
      - ecppack alone gives no fallback to the golden image, and erasing the top sector removes it silently.
      - high
@@ -197,8 +197,9 @@ The findings are listed in the following table.
      - A one-cycle difference is re-centred without report, two or more are reported, and loss of lock comes
        from the PLL LOCK outputs only.
      - Top-level group ``phase_drift``: the mem PLL drifts 25 ns and back against a running lane; the counter
-       re-centres six times with no STEP_MISMATCH, and every gate edge reaches its load pulse within 2,476.9 to
-       2,486.5 ns. A sudden 25 ns jump is reported, which shows the check firing.
+       re-centres six times with no STEP_MISMATCH, and every gate edge reaches its load pulse within 2,466.9 to
+       2,476.5 ns (2,476.9 to 2,486.5 ns before the DAC commit moved a mem cycle earlier at commit ea77db0). A
+       sudden 25 ns jump is reported, which shows the check firing.
      - closed: group phase_drift passes (timing fixes, commit d33157a)
    * - DR-16
      - A monitor carried as y + dy drifts from C x + D u by the rounding of every dy, about 2^-11 of full scale

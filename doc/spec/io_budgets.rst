@@ -427,7 +427,7 @@ Check                          ns      Path
 
 An interlock edge in the last 1.34 ns of window ``k`` therefore raises ``gates_off`` after the token of window
 ``k`` can be taken, and the gates are forced from window ``k + 2``. The delay from the pin edge to the forced
-window is then up to one step and 1.34 ns, and to the first DAC load that shows the gates off up to 3,491.3 ns,
+window is then up to one step and 1.34 ns, and to the first DAC load that shows the gates off up to 3,481.3 ns,
 against the one step and 3,490 ns that the Monitors section states. The miss stays open, and the RTL is
 unchanged.
 

@@ -143,7 +143,7 @@ to 5 of the step after window ``k`` closes, at least 13.3 ns (sample edges 150 t
 pulse crossing) after window ``k + 1`` begins. An interlock that falls in window ``k`` therefore forces the gates
 of the enabled lanes off from sample 0 of window ``k + 1`` at the latest, at most one step (1 us) of simulated time
 after the pin edge. Step ``k + 1`` is published and loaded with the latency of the I/O Timing section, at most
-2,490 ns after window ``k + 1`` begins, so the first DAC load that shows the gates off comes at most 3,490 ns after
+2,480 ns after window ``k + 1`` begins, so the first DAC load that shows the gates off comes at most 3,480 ns after
 the pin edge. The unit testbench measured 22.5 to 27.6 ns from the pin to ``gates_off`` on 20 pulses of each of
 three seeds, whose edges fall 0.3 to 5.5 ns before a clock edge (RTL of commit 560e2cc). The window and DAC figures
 are derived here and were not measured.
