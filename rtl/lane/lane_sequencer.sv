@@ -508,7 +508,7 @@ module lane_sequencer (
     logic [8:0]  s6_destination, s7_destination, s8_destination;
     logic        s1_found;
     logic [1:0]  s1_slot;
-    logic [3:0]  s2_slope_select, s2_base_select;
+    logic        s2_pair, s2_slope_odd, s2_base_odd, s2_empty;
     logic signed [35:0] s2_base, s3_base, s4_base, s5_base, s6_base;
     logic [16:0] s5_fraction, s6_fraction;
     logic        s5_carry_bit, s6_carry_bit;
@@ -525,13 +525,11 @@ module lane_sequencer (
         s2_valid       <= s1_valid;
         s2_kind        <= s1_kind;
         s2_destination <= s1_destination;
-        // one-hot row selects, none for a source or a missing row
-        for (int i = 0; i < 4; i++) begin
-            s2_slope_select[i] <= s1_found && s1_kind != ITEM_SOURCE &&
-                                  2'(i) == ((s1_kind == ITEM_OUTPUT) ? {s1_slot[1], 1'b1} : s1_slot);
-            s2_base_select[i]  <= s1_found && s1_kind != ITEM_SOURCE &&
-                                  2'(i) == {s1_slot[1], s1_kind == ITEM_STATE};
-        end
+        // row selects within the pair, and no row for a missing one
+        s2_pair        <= s1_slot[1];
+        s2_slope_odd   <= (s1_kind == ITEM_OUTPUT) || s1_slot[0];
+        s2_base_odd    <= (s1_kind == ITEM_STATE);
+        s2_empty       <= !s1_found && s1_kind != ITEM_SOURCE;
         s2_base        <= snapshot_read_data;
 
         s3_valid       <= s2_valid;
@@ -559,32 +557,31 @@ module lane_sequencer (
 
     // The two shared shifters carry, for a state, its STATE and CURV rows
     // (the CURV row follows the STATE row in the quad), for an output its KOUT
-    // and OUT rows, and for a source du and u0 with shift 0, which passes a
-    // 36-bit value unchanged. The multiplier operands then come straight from
-    // the shifters, and the state itself bypasses them.
+    // and OUT rows, and for a source du and u0 unchanged. The multiplier
+    // operands then come straight from the shifters, and the state itself
+    // bypasses them. Every value on the first shifter has eight zero low
+    // bits, so du enters as du * 2**8 with shift 8, which gives du back.
+    logic [1:0] slope_row, base_row;
+
+    assign slope_row = {s2_pair, s2_slope_odd};
+    assign base_row  = {s2_pair, s2_base_odd};
+
     always_ff @(posedge clk) begin
-        logic signed [40:0] slope_sum, base_sum;
-        logic [4:0]         slope_shift, base_shift;
-        slope_sum   = '0;
-        base_sum    = '0;
-        slope_shift = '0;
-        base_shift  = '0;
-        for (int i = 0; i < 4; i++) begin
-            slope_sum   = slope_sum   | (s2_slope_select[i] ? read_sum[i]   : 41'sd0);
-            slope_shift = slope_shift | (s2_slope_select[i] ? read_shift[i] : 5'd0);
-            base_sum    = base_sum    | (s2_base_select[i]  ? read_sum[i]   : 41'sd0);
-            base_shift  = base_shift  | (s2_base_select[i]  ? read_shift[i] : 5'd0);
-        end
-        if (s2_kind == ITEM_SOURCE) begin
-            interp_value      <= 50'($signed(change_selected));
+        if (s2_empty) begin
+            interp_value      <= '0;
             interp_shift      <= '0;
+            interp_base_value <= '0;
+            interp_base_shift <= '0;
+        end else if (s2_kind == ITEM_SOURCE) begin
+            interp_value      <= {{6{change_selected[35]}}, change_selected, 8'b0};
+            interp_shift      <= 6'd8;
             interp_base_value <= 50'($signed(start_selected));
             interp_base_shift <= '0;
         end else begin
-            interp_value      <= {slope_sum[40], slope_sum, 8'b0};
-            interp_shift      <= {1'b0, slope_shift};
-            interp_base_value <= {base_sum[40], base_sum, 8'b0};
-            interp_base_shift <= {1'b0, base_shift};
+            interp_value      <= {read_sum[slope_row][40], read_sum[slope_row], 8'b0};
+            interp_shift      <= {1'b0, read_shift[slope_row]};
+            interp_base_value <= {read_sum[base_row][40], read_sum[base_row], 8'b0};
+            interp_base_shift <= {1'b0, read_shift[base_row]};
         end
     end
 
