@@ -312,10 +312,18 @@ module lane_sequencer (
     // wrong for the two cycles after, when no state reads it.
     logic [11:0] gate_vector_held;
     logic [7:0]  gate_held;
-    logic [11:0] driven_held, turning_off_held, turning_on_held;
+    logic [11:0] driven_held;
     logic        hint_load;
     logic [11:0] diode_bit;
     logic        diode_turning_on;
+
+    // The second stage holds the hint mask of every switch that changes,
+    // on masks for those turning off and off masks for those turning on.
+    // A mask register is cleared through its synchronous reset when its
+    // switch does not change, so the masks merge with a plain OR. The
+    // hints only change while the lane is halted.
+    logic [11:0] set_mask   [12];
+    logic [11:0] clear_mask [12];
 
     assign diode_bit        = 12'd1 << best_key[3:0];
     assign diode_turning_on = !(|(vector & diode_bit));
@@ -326,33 +334,34 @@ module lane_sequencer (
         for (int k = 0; k < 12; k++) begin
             logic own_on;
             logic driven;
+            logic turning_off, turning_on;
             own_on = hint[k][28] && (hint[k][27:24] < 4'd12) && gate_vector_held[hint[k][27:24]];
             driven = gate_vector_held[k];
             for (int g = 0; g < 8; g++)
                 if (gate_drives[g][k]) driven = gate_held[g];
-            driven_held[k]      <= driven;
-            turning_off_held[k] <= gate_vector_held[k] && !driven && !own_on;
-            turning_on_held[k]  <= !gate_vector_held[k] && driven;
+            turning_off = gate_vector_held[k] && !driven && !own_on;
+            turning_on  = !gate_vector_held[k] && driven;
+            if (hint_load) begin
+                turning_off = diode_turning_on && diode_bit[k];
+                turning_on  = !diode_turning_on && diode_bit[k];
+            end
+            driven_held[k] <= driven;
+            set_mask[k]    <= turning_off ? hint[k][11:0] : 12'd0;
+            clear_mask[k]  <= turning_on ? hint[k][23:12] : 12'd0;
         end
-        if (hint_load) begin
-            driven_held      <= vector ^ diode_bit;
-            turning_off_held <= diode_turning_on ? diode_bit : 12'd0;
-            turning_on_held  <= diode_turning_on ? 12'd0 : diode_bit;
-        end
+        if (hint_load) driven_held <= vector ^ diode_bit;
     end
 
-    // on masks of the switches turning off, off masks of those turning on
-    always_comb
-        for (int d = 0; d < 12; d++) begin
-            logic set_bit, clear_bit;
-            set_bit   = 1'b0;
-            clear_bit = 1'b0;
-            for (int t = 0; t < 12; t++) begin
-                set_bit   = set_bit   | (turning_off_held[t] & hint[t][d]);
-                clear_bit = clear_bit | (turning_on_held[t]  & hint[t][12 + d]);
-            end
-            gated_vector[d] = (driven_held[d] || set_bit) && !clear_bit;
+    always_comb begin
+        logic [11:0] set_bits, clear_bits;
+        set_bits   = '0;
+        clear_bits = '0;
+        for (int t = 0; t < 12; t++) begin
+            set_bits   = set_bits   | set_mask[t];
+            clear_bits = clear_bits | clear_mask[t];
         end
+        gated_vector = (driven_held | set_bits) & ~clear_bits;
+    end
 
     always_ff @(posedge clk) begin
         edge_vector   <= gated_vector;
