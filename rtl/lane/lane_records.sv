@@ -91,6 +91,17 @@ module lane_records (
 
     assign keep_record = convert_done && collected != 5'd16;
 
+    // Five-bit sums in LUTs. Yosys puts every wider $alu on a carry chain,
+    // and the chain's feed-in and feed-out cells cost more than the sum.
+    function automatic logic [4:0] add5(input logic [4:0] a, input logic [4:0] b, input logic carry_in);
+        logic carry;
+        carry = carry_in;
+        for (int i = 0; i < 5; i++) begin
+            add5[i] = a[i] ^ b[i] ^ carry;
+            carry   = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+        end
+    endfunction
+
     // The last record written is also held in flops, which saves a second
     // read port on the ring for the window's last record.
     always_ff @(posedge clk) begin
@@ -113,22 +124,22 @@ module lane_records (
         end else begin
             if (convert_done) begin
                 if (collected != 5'd16) begin
-                    write_pointer <= write_pointer + 5'd1;
-                    collected     <= collected + 5'd1;
+                    write_pointer <= add5(write_pointer, 5'd0, 1'b1);
+                    collected     <= add5(collected, 5'd0, 1'b1);
                 end else begin
                     overflow <= 1'b1;
                 end
             end
             // a record kept with the token came ahead of it in the FIFO
             if (pop_token) begin
-                remaining    <= collected + 5'(keep_record);
+                remaining    <= add5(collected, 5'd0, keep_record);
                 last_valid   <= (collected != 5'd0) || keep_record;
-                window_end   <= write_pointer + 5'(keep_record);
+                window_end   <= add5(write_pointer, 5'd0, keep_record);
                 window_last  <= keep_record ? {convert_shoot, convert_gate} : written_last;
                 collected    <= '0;
             end else if (record_advance) begin
-                head_pointer <= head_pointer + 5'd1;
-                remaining    <= remaining - 5'd1;
+                head_pointer <= add5(head_pointer, 5'd0, 1'b1);
+                remaining    <= add5(remaining, 5'h1F, 1'b0);
             end else if (record_discard) begin
                 head_pointer <= window_end;
                 remaining    <= '0;
