@@ -817,15 +817,16 @@ module solver_lane #(
         quantity_valid  <= 1'b0;
         quantity_commit <= 1'b0;
 
-        if (state_write) begin
+        // A state write comes from the interpolator, never from the step-start
+        // copies, so its word is the interpolator's result like an output's.
+        if (state_write || output_write) begin
             quantity_valid <= 1'b1;
-            quantity_index <= {2'b00, sequencer_snapshot_write_address[3:0]};
-            quantity_value <= sequencer_snapshot_write_data;
-        end else if (output_write) begin
-            quantity_valid <= 1'b1;
-            quantity_index <= {4'b0111, output_write_index};
             quantity_value <= output_write_value;
         end
+        if (state_write)
+            quantity_index <= {2'b00, sequencer_snapshot_write_address[3:0]};
+        else if (output_write)
+            quantity_index <= {4'b0111, output_write_index};
 
         // step record, gathered over the step
         if (count_event && step_events != 2'd3) step_events <= step_events + 2'd1;
