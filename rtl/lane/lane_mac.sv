@@ -10,7 +10,7 @@ module lane_mac (
     input  logic [9:0]         coeff_write_address,
     input  logic [17:0]        coeff_write_data,
     input  logic [9:0]         coeff_read_address,
-    input  logic [4:0]         coeff_read_select,
+    input  logic [23:0]        coeff_read_select,
     input  logic               coeff_readback,
     output logic [17:0]        coeff_read_data,
 
@@ -82,7 +82,7 @@ module lane_mac (
     logic [23:0] coeff_clear;
 
     always_comb
-        for (int p = 0; p < 24; p++) coeff_clear[p] = coeff_readback && coeff_read_select != 5'(p);
+        for (int p = 0; p < 24; p++) coeff_clear[p] = coeff_readback && !coeff_read_select[p];
 
     for (genvar q = 0; q < 6; q++) begin : quads
         logic [3:0]         quad_override;

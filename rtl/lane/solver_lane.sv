@@ -95,6 +95,12 @@ module solver_lane #(
     logic [3:0]  shadow_entry;
 
     assign coeff_position = request_address[16:12];
+
+    // one decode of the coefficient memory for its write and its readback
+    logic [23:0] coeff_selected;
+
+    always_comb
+        for (int p = 0; p < 24; p++) coeff_selected[p] = coeff_position == 5'(p);
     assign offset         = request_address[15:0];
     assign counter_index  = request_address[5:2];
 
@@ -239,7 +245,7 @@ module solver_lane #(
         write_state_low   <= write_enable && state_held && !request_address[2];
         write_state_high  <= write_enable && state_held && request_address[2];
         for (int p = 0; p < 24; p++)
-            write_coeff[p] <= write_enable && read_select_held[READ_COEFF] && coeff_position == 5'(p);
+            write_coeff[p] <= write_enable && read_select_held[READ_COEFF] && coeff_selected[p];
         write_topology    <= write_enable && read_select_held[READ_TOPOLOGY];
     end
 
@@ -589,7 +595,7 @@ module solver_lane #(
         .coeff_write_address (request_address[11:2]),
         .coeff_write_data    (request_data[17:0]),
         .coeff_read_address  (lane_running ? sequencer_coeff_address : request_address[11:2]),
-        .coeff_read_select   (coeff_position),
+        .coeff_read_select   (coeff_selected),
         .coeff_readback      (!lane_running),
         .coeff_read_data     (coeff_read_data),
         .descriptor_load     (descriptor_load),
