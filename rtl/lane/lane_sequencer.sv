@@ -312,6 +312,7 @@ module lane_sequencer (
     // wrong for the two cycles after, when no state reads it.
     logic [11:0] gate_vector_held;
     logic [7:0]  gate_held;
+    logic [11:0] own_on_held;
     logic [11:0] driven_held;
     logic        hint_load;
     logic [11:0] diode_bit;
@@ -328,18 +329,20 @@ module lane_sequencer (
     assign diode_bit        = 12'd1 << best_key[3:0];
     assign diode_turning_on = !(|(vector & diode_bit));
 
+    // The own diode of a transistor is looked up in the first stage, which
+    // keeps its 12:1 select out of the mask registers' reset.
     always_ff @(posedge clk) begin
         gate_vector_held <= gate_vector_in;
         gate_held        <= gate_in;
+        for (int k = 0; k < 12; k++)
+            own_on_held[k] <= hint[k][28] && (hint[k][27:24] < 4'd12) && gate_vector_in[hint[k][27:24]];
         for (int k = 0; k < 12; k++) begin
-            logic own_on;
             logic driven;
             logic turning_off, turning_on;
-            own_on = hint[k][28] && (hint[k][27:24] < 4'd12) && gate_vector_held[hint[k][27:24]];
             driven = gate_vector_held[k];
             for (int g = 0; g < 8; g++)
                 if (gate_drives[g][k]) driven = gate_held[g];
-            turning_off = gate_vector_held[k] && !driven && !own_on;
+            turning_off = gate_vector_held[k] && !driven && !own_on_held[k];
             turning_on  = !gate_vector_held[k] && driven;
             if (hint_load) begin
                 turning_off = diode_turning_on && diode_bit[k];
