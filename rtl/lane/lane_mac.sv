@@ -159,30 +159,39 @@ module lane_mac (
     // ------------------------------------------------------------------------
     // Quad read port
     // ------------------------------------------------------------------------
-    // Every quad has its own read register, cleared through its synchronous
-    // reset unless the quad is read, so the port is an OR of six registers
-    // in place of a 6:1 mux ahead of one. Quads 6 and 7 clear them all.
+    // Each bit is a 6:1 mux of three chained LUTs. The first picks quad 4
+    // or 5 and otherwise passes read_quad[0] on, the second picks quad 2 or
+    // 3 by that bit, and the last picks quad 0 or 1. Quads 6 and 7 read zero
+    // through the synchronous reset.
     localparam int WORD = 4 * 40 + 4 * 5 + 4;
 
     logic [WORD-1:0] quad_word [6];
-    logic [WORD-1:0] quad_read [6];
     logic [WORD-1:0] read_word;
+    logic            read_upper;
+    logic            read_none;
 
     for (genvar q = 0; q < 6; q++) begin : words
         assign quad_word[q] = {quad_index[q][0],
                                quad_shift[q][3], quad_shift[q][2], quad_shift[q][1], quad_shift[q][0],
                                quad_sum[q][3][39:0], quad_sum[q][2][39:0], quad_sum[q][1][39:0],
                                quad_sum[q][0][39:0]};
-
-        always_ff @(posedge clk) begin
-            if (read_quad != 3'(q))
-                quad_read[q] <= '0;
-            else
-                quad_read[q] <= quad_word[q];
-        end
     end
 
-    assign read_word = quad_read[0] | quad_read[1] | quad_read[2] | quad_read[3] | quad_read[4] | quad_read[5];
+    assign read_upper = read_quad[2] | read_quad[1];
+    assign read_none  = read_quad[2] & read_quad[1];
+
+    for (genvar b = 0; b < WORD; b++) begin : port
+        logic high, middle;
+        assign high   = read_quad[2] ? (read_quad[0] ? quad_word[5][b] : quad_word[4][b]) : read_quad[0];
+        assign middle = read_quad[1] ? (high ? quad_word[3][b] : quad_word[2][b]) : high;
+
+        always_ff @(posedge clk) begin
+            if (read_none)
+                read_word[b] <= 1'b0;
+            else
+                read_word[b] <= read_upper ? middle : (middle ? quad_word[1][b] : quad_word[0][b]);
+        end
+    end
 
     for (genvar p = 0; p < 4; p++) begin : fields
         assign read_sum[p]   = 41'($signed(read_word[40*p +: 40]));
