@@ -361,3 +361,13 @@ and the step-record FIFO lost its data, as the following table lists.
 
 Capture takes 2,587 COMB and 12 EBR against 2,800 LUTs and 12 RAMs, and every clock meets its target on
 every seed.
+
+## Lane toward the six-lane share
+
+The lane was cut again toward the 7,350 COMB that six lanes may take in an image routed at 72%, without a change
+in what it computes or in which cycle. It went from 8,301 to 8,107 COMB and from 6,329 to 6,593 FF (commit
+8756952), so 7,350 is not reached. The interpolator's row selects, the hint masks of the gate pipeline, the
+record counters, the quantity word and the coefficient decode were cut. A read register per quad took the lane
+to 7,925 COMB but failed 120 MHz on seeds 3 to 5 and was put back. The lane meets 120 MHz on seeds 1 to 5
+(127.58, 128.87, 125.28, 133.80 and 125.53 MHz, 0.351 ns of slack at worst). The cuts, the runs and what limits
+each part are in `runs/ooc/lane_cut.md`.
