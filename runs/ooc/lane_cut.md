@@ -156,7 +156,7 @@ The lane is 757 COMB above its share of 7,350. What is left in each part is list
 ## 6 Checks
 
 The following checks were run. The lane tests ran on a `git archive` of each tested tree with the cuts copied
-in, `GRASSBIRD_NO_PREBUILD=1 python3 -m pytest -q -p no:cacheprovider -n 3 tests/test_lane.py`, which holds
+in, `GRASSBIRD_NO_PREBUILD=1 python3 -m pytest -q -p no:cacheprovider -n 3 tests/test_lane.py` (two workers for 4afbcc5 and 8756952), which holds
 every directed case and network, the paced, random-start, reload and planted cases and the smoke testbench.
 
 | Check | Tree | Result |
