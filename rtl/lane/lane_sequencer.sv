@@ -312,47 +312,59 @@ module lane_sequencer (
     // wrong for the two cycles after, when no state reads it.
     logic [11:0] gate_vector_held;
     logic [7:0]  gate_held;
-    logic [11:0] driven_held, turning_off_held, turning_on_held;
+    logic [11:0] own_on_held;
+    logic [11:0] driven_held;
     logic        hint_load;
     logic [11:0] diode_bit;
     logic        diode_turning_on;
 
+    // The second stage holds the hint mask of every switch that changes,
+    // on masks for those turning off and off masks for those turning on.
+    // A mask register is cleared through its synchronous reset when its
+    // switch does not change, so the masks merge with a plain OR. The
+    // hints only change while the lane is halted.
+    logic [11:0] set_mask   [12];
+    logic [11:0] clear_mask [12];
+
     assign diode_bit        = 12'd1 << best_key[3:0];
     assign diode_turning_on = !(|(vector & diode_bit));
 
+    // The own diode of a transistor is looked up in the first stage, which
+    // keeps its 12:1 select out of the mask registers' reset.
     always_ff @(posedge clk) begin
         gate_vector_held <= gate_vector_in;
         gate_held        <= gate_in;
+        for (int k = 0; k < 12; k++)
+            own_on_held[k] <= hint[k][28] && (hint[k][27:24] < 4'd12) && gate_vector_in[hint[k][27:24]];
         for (int k = 0; k < 12; k++) begin
-            logic own_on;
             logic driven;
-            own_on = hint[k][28] && (hint[k][27:24] < 4'd12) && gate_vector_held[hint[k][27:24]];
+            logic turning_off, turning_on;
             driven = gate_vector_held[k];
             for (int g = 0; g < 8; g++)
                 if (gate_drives[g][k]) driven = gate_held[g];
-            driven_held[k]      <= driven;
-            turning_off_held[k] <= gate_vector_held[k] && !driven && !own_on;
-            turning_on_held[k]  <= !gate_vector_held[k] && driven;
+            turning_off = gate_vector_held[k] && !driven && !own_on_held[k];
+            turning_on  = !gate_vector_held[k] && driven;
+            if (hint_load) begin
+                turning_off = diode_turning_on && diode_bit[k];
+                turning_on  = !diode_turning_on && diode_bit[k];
+            end
+            driven_held[k] <= driven;
+            set_mask[k]    <= turning_off ? hint[k][11:0] : 12'd0;
+            clear_mask[k]  <= turning_on ? hint[k][23:12] : 12'd0;
         end
-        if (hint_load) begin
-            driven_held      <= vector ^ diode_bit;
-            turning_off_held <= diode_turning_on ? diode_bit : 12'd0;
-            turning_on_held  <= diode_turning_on ? 12'd0 : diode_bit;
-        end
+        if (hint_load) driven_held <= vector ^ diode_bit;
     end
 
-    // on masks of the switches turning off, off masks of those turning on
-    always_comb
-        for (int d = 0; d < 12; d++) begin
-            logic set_bit, clear_bit;
-            set_bit   = 1'b0;
-            clear_bit = 1'b0;
-            for (int t = 0; t < 12; t++) begin
-                set_bit   = set_bit   | (turning_off_held[t] & hint[t][d]);
-                clear_bit = clear_bit | (turning_on_held[t]  & hint[t][12 + d]);
-            end
-            gated_vector[d] = (driven_held[d] || set_bit) && !clear_bit;
+    always_comb begin
+        logic [11:0] set_bits, clear_bits;
+        set_bits   = '0;
+        clear_bits = '0;
+        for (int t = 0; t < 12; t++) begin
+            set_bits   = set_bits   | set_mask[t];
+            clear_bits = clear_bits | clear_mask[t];
         end
+        gated_vector = (driven_held | set_bits) & ~clear_bits;
+    end
 
     always_ff @(posedge clk) begin
         edge_vector   <= gated_vector;
@@ -508,7 +520,7 @@ module lane_sequencer (
     logic [8:0]  s6_destination, s7_destination, s8_destination;
     logic        s1_found;
     logic [1:0]  s1_slot;
-    logic [3:0]  s2_slope_select, s2_base_select;
+    logic        s2_pair, s2_slope_odd, s2_base_odd, s2_empty;
     logic signed [35:0] s2_base, s3_base, s4_base, s5_base, s6_base;
     logic [16:0] s5_fraction, s6_fraction;
     logic        s5_carry_bit, s6_carry_bit;
@@ -525,13 +537,11 @@ module lane_sequencer (
         s2_valid       <= s1_valid;
         s2_kind        <= s1_kind;
         s2_destination <= s1_destination;
-        // one-hot row selects, none for a source or a missing row
-        for (int i = 0; i < 4; i++) begin
-            s2_slope_select[i] <= s1_found && s1_kind != ITEM_SOURCE &&
-                                  2'(i) == ((s1_kind == ITEM_OUTPUT) ? {s1_slot[1], 1'b1} : s1_slot);
-            s2_base_select[i]  <= s1_found && s1_kind != ITEM_SOURCE &&
-                                  2'(i) == {s1_slot[1], s1_kind == ITEM_STATE};
-        end
+        // row selects within the pair, and no row for a missing one
+        s2_pair        <= s1_slot[1];
+        s2_slope_odd   <= (s1_kind == ITEM_OUTPUT) || s1_slot[0];
+        s2_base_odd    <= (s1_kind == ITEM_STATE);
+        s2_empty       <= !s1_found && s1_kind != ITEM_SOURCE;
         s2_base        <= snapshot_read_data;
 
         s3_valid       <= s2_valid;
@@ -559,32 +569,31 @@ module lane_sequencer (
 
     // The two shared shifters carry, for a state, its STATE and CURV rows
     // (the CURV row follows the STATE row in the quad), for an output its KOUT
-    // and OUT rows, and for a source du and u0 with shift 0, which passes a
-    // 36-bit value unchanged. The multiplier operands then come straight from
-    // the shifters, and the state itself bypasses them.
+    // and OUT rows, and for a source du and u0 unchanged. The multiplier
+    // operands then come straight from the shifters, and the state itself
+    // bypasses them. Every value on the first shifter has eight zero low
+    // bits, so du enters as du * 2**8 with shift 8, which gives du back.
+    logic [1:0] slope_row, base_row;
+
+    assign slope_row = {s2_pair, s2_slope_odd};
+    assign base_row  = {s2_pair, s2_base_odd};
+
     always_ff @(posedge clk) begin
-        logic signed [40:0] slope_sum, base_sum;
-        logic [4:0]         slope_shift, base_shift;
-        slope_sum   = '0;
-        base_sum    = '0;
-        slope_shift = '0;
-        base_shift  = '0;
-        for (int i = 0; i < 4; i++) begin
-            slope_sum   = slope_sum   | (s2_slope_select[i] ? read_sum[i]   : 41'sd0);
-            slope_shift = slope_shift | (s2_slope_select[i] ? read_shift[i] : 5'd0);
-            base_sum    = base_sum    | (s2_base_select[i]  ? read_sum[i]   : 41'sd0);
-            base_shift  = base_shift  | (s2_base_select[i]  ? read_shift[i] : 5'd0);
-        end
-        if (s2_kind == ITEM_SOURCE) begin
-            interp_value      <= 50'($signed(change_selected));
+        if (s2_empty) begin
+            interp_value      <= '0;
             interp_shift      <= '0;
+            interp_base_value <= '0;
+            interp_base_shift <= '0;
+        end else if (s2_kind == ITEM_SOURCE) begin
+            interp_value      <= {{6{change_selected[35]}}, change_selected, 8'b0};
+            interp_shift      <= 6'd8;
             interp_base_value <= 50'($signed(start_selected));
             interp_base_shift <= '0;
         end else begin
-            interp_value      <= {slope_sum[40], slope_sum, 8'b0};
-            interp_shift      <= {1'b0, slope_shift};
-            interp_base_value <= {base_sum[40], base_sum, 8'b0};
-            interp_base_shift <= {1'b0, base_shift};
+            interp_value      <= {read_sum[slope_row][40], read_sum[slope_row], 8'b0};
+            interp_shift      <= {1'b0, read_shift[slope_row]};
+            interp_base_value <= {read_sum[base_row][40], read_sum[base_row], 8'b0};
+            interp_base_shift <= {1'b0, read_shift[base_row]};
         end
     end
 
