@@ -91,8 +91,9 @@ set, three cycles before the first item needs it. A slope splits into ``hi = slo
 and the curvature term is formed the same way with ``g``. A state item shifts its STATE row as the slope and
 the CURV row in the next position as the curvature, and takes the state itself from the snapshot memory. An
 output item shifts its KOUT row as the slope and the OUT row before it as the base, so it takes one slot, and
-has no curvature. A source item passes ``du`` and ``u0`` of the window through the shifters with shift 0, which
-leaves a 36-bit value unchanged, and multiplies by the segment time ``t``.
+has no curvature. A source item passes ``du * 2**8`` with shift 8 and ``u0`` with shift 0 through the shifters,
+which leaves both unchanged, and multiplies by the segment time ``t``. The rows of a state or output item are taken
+from the pair of its slot.
 
 Memories
 ~~~~~~~~
@@ -228,22 +229,25 @@ budget of the architecture.
 ==================  ==========  ========  ==============================================================
 Resource            Lane        Budget    Use
 ==================  ==========  ========  ==============================================================
-TRELLIS_COMB        8,519       5,000     distributed RAM included
-TRELLIS_FF          6,368       --        pipeline registers, sources, descriptors
+TRELLIS_COMB        8,107       5,000     distributed RAM included
+TRELLIS_FF          6,593       --        pipeline registers, sources, descriptors
 DP16KD              27          27        24 coefficient, 2 topology, 1 snapshot
 MULT18X18D          24          24        6 quads of 4, product registered in the block
 ==================  ==========  ========  ==============================================================
 
-The lane meets the 120 MHz target out of context on three placer seeds, as listed in the following table
-(commit 5a1e208). Seeds 4 and 5 were not run at this commit.
+The lane meets the 120 MHz target out of context on five placer seeds at commit 8756952, as listed in the
+following table (run record Lane area cut under ``runs/ooc``, seeds 3 and 4 on the same sources at commit
+4afbcc5 with the read port of 8756952).
 
-====  ========  ========  ========================================================================
-Seed  Fmax MHz  Slack ns  Worst path
-====  ========  ========  ========================================================================
-1     126.58    0.433     monitor inconsistent flag into the flip mask reset
-2     135.63    0.960     retry count into the record overflow reset
-3     133.42    0.838     register-port read select into the coefficient write
-====  ========  ========  ========================================================================
+====  ========
+Seed  Fmax MHz
+====  ========
+1     127.58
+2     128.87
+3     125.28
+4     133.80
+5     125.53
+====  ========
 
 Every pair of quads registers its own copy of the operand forms and shares one rounding increment, so the
 increment and the operand select sit beside the multipliers they feed. The product register of every
@@ -254,8 +258,8 @@ live in distributed memory. While the lane is halted, every coefficient memory e
 zero into its output register through the block RAM reset, so the coefficient readback is an OR of the 24 words.
 The monitor judges the band on the magnitude of y0, which equals the signed test in the only case that reads it,
 a fresh value of the forbidden sign. The fresh sum enters its shifter halved, with its low bit as the round bit of
-a shift by zero, so neither shifter needs a shift of 32. The worst paths are control paths and mostly routing. The lane needs about 1.7 times
-the LUT budget: six lanes take about 51,100 of the 83,640 TRELLIS_COMB of the device, which leaves about 32,500
+a shift by zero, so neither shifter needs a shift of 32. The worst paths are control paths and mostly routing. The lane needs about 1.6 times
+the LUT budget: six lanes take about 48,600 of the 83,640 TRELLIS_COMB of the device, which leaves about 35,000
 for the other units of the architecture (about 17,600 planned), so the lane LUT count
 is a known issue. The largest remaining parts are the sequencer (about 2,800 COMB: switch update through the
 hints, source and interpolator selection, row search), the six quads (about 1,660, of which the 24 row
