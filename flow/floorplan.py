@@ -142,3 +142,30 @@ if SAMPLER_FRONTS:
         for name in fronts[lane]:
             ctx.constrainCellToRegion(name, region)
         print(f"floorplan: sampler {lane} x {FRONT_LEFT}..{FRONT_RIGHT} y {top}..{bottom}, {len(fronts[lane])} cells")
+
+# ----------------------------------------------------------------------------
+# Host link front
+# ----------------------------------------------------------------------------
+# With FLOORPLAN_BRIDGE=1 the flops of the frame parser, the request decoder,
+# the link register and the USB clock monitor are kept in a box below the top
+# banks, by the crossing FIFOs. Their names carry other units' prefixes, so
+# they are known by the RTL file in their src attribute. Left free in the
+# stand-in, the gap counter of the parser and the link register followed the
+# system registers to the bottom of the die, away from the rest of the parser.
+# The box is an option until a route shows its effect.
+BRIDGE_FRONT = os.environ.get("FLOORPLAN_BRIDGE", "0") == "1"
+BRIDGE_BOX = (50, 1, 100, 30)
+BRIDGE_FILES = ("rtl/host/frame_parser.sv", "rtl/host/request_decoder.sv", "rtl/host/host_bridge.sv",
+                "rtl/host/usb_clock_monitor.sv")
+
+if BRIDGE_FRONT:
+    ctx.createRectangularRegion("bridge_front", *BRIDGE_BOX)
+    count = 0
+    for name, cell in ctx.cells:
+        source = str(cell.attrs["src"]).split("|")[0].split(":")[0] if "src" in cell.attrs else ""
+        if str(cell.type) == "TRELLIS_FF" and source in BRIDGE_FILES:
+            ctx.constrainCellToRegion(name, "bridge_front")
+            count += 1
+    if count == 0:
+        raise RuntimeError("floorplan: no host link flops for the bridge box")
+    print(f"floorplan: host link x {BRIDGE_BOX[0]}..{BRIDGE_BOX[2]} y {BRIDGE_BOX[1]}..{BRIDGE_BOX[3]}, {count} cells")

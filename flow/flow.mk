@@ -14,7 +14,7 @@ FLOW_SEEDS   ?= 1 2 3 4
 FLOW_THREADS ?= 3
 FLOW_FLOORPLAN ?= flow/floorplan.py
 # the floorplan settings it reads from the environment
-FLOW_FLOORPLAN_ENV = mac_rows=$(FLOORPLAN_MAC_ROWS) bands=$(FLOORPLAN_BANDS) samplers=$(FLOORPLAN_SAMPLERS)
+FLOW_FLOORPLAN_ENV = mac_rows=$(FLOORPLAN_MAC_ROWS) bands=$(FLOORPLAN_BANDS) samplers=$(FLOORPLAN_SAMPLERS) bridge=$(FLOORPLAN_BRIDGE)
 
 FLOW_DEVICE  := --85k --package CABGA381 --speed 8
 FLOW_STAMP   := python3 flow/stamp.py
