@@ -484,3 +484,81 @@ and was stopped.
 
 Not run: a route of the image with six lanes to the end, the signoff runs, the stand-in on other seeds, and any
 fix of the mem and sample paths above.
+
+## Run 15: the mem and sample paths of the stand-in, with and without the sampler fronts
+
+Run 14's two failing paths of the stand-in had these causes, read from its routed netlist:
+
+- mem, 11.99 ns: `link_up` of the USB clock monitor also drives the status pin and the system registers,
+  and the monitor sat at tile 115,72. It fed the frame parser's enables through three LUTs, one of them at
+  83,75 with the inter-byte timeout compare, which the 24 `FRAME_TIMEOUT` bits had drawn to the system
+  registers, and ended on a parser flop at 77,15.
+- sample, 8.66 ns: the shoot-through compare read the 32 `LEG_PAIRS` bits from a synchronizer by scenario
+  control (about 60,88), so the compare and `record_word` sat at 56,76, while the changed compare sat by
+  the record FIFO at 55,40 and the transport stage stayed at the gate banks. The gate vector crossed the
+  die into four LUT levels after the transport stage.
+
+The parser and the decoder now take the link from a register of their own and compare the gap against a
+registered copy of the timeout (commit 4026d4d). The sampler makes the edge and shoot-through compares
+before the transport stage, from a previous vector and a held copy of the pairs per lane, so every
+transport bit goes straight into a flop of the record former (commits 4026d4d and 1560317, checked by
+`tests/test_io.py`). The floorplan keeps the previous vector and the held pairs in columns 2 to 13 by each
+lane's gate pins (`FLOORPLAN_SAMPLERS=1`, the default). The record latency and the budget of 2,496.7 ns
+are unchanged.
+
+Both variants were routed from the netlist of commit 1560317 (56,784 COMB, 67.9%, 45,761 FF, 273,278
+arcs) side by side: `make route-standin` (seed 1, mac rows, sampler fronts, as run 14) and
+`FLOORPLAN_SAMPLERS=0 make route-standin FLOW_ROUTE_TAG=free`, which shows whether the RTL change alone
+keeps the compare by the gate pins. Their figures are listed in the following table against run 14.
+The clock columns are routed Fmax in MHz against targets of 90, 150, 100 and 60 MHz, and the last column
+holds the placer's estimates.
+
+| Variant | solve | sample | mem | usb | Hold | Router1 | Placer estimate (solve, sample, mem, usb) |
+|---|---|---|---|---|---|---|---|
+| run 14, seed 1 | 95.38 | 115.51 | 83.40 | 153.19 | no violation | 10,551 s | 78.49, 93.29, 59.28, 135.52 |
+| run 15, sampler fronts | not routed | not routed | not routed | not routed | not routed | 94,094 arcs left at 14,527 s | 78.76, 81.09, 57.04, 118.68 |
+| run 15, `FLOORPLAN_SAMPLERS=0` | 83.50 | 104.30 | 91.66 | 168.24 | no violation | 10,132 s | 69.13, 79.50, 66.48, 109.79 |
+
+The route with the sampler fronts did not finish. Router1 left 147,084 arcs at 3,628 s and 121,701 at
+7,205 s (run 14: 75,569 and 24,176), with batches of 1,000 iterations taking up to 534 s while the queue
+stayed between 111,000 and 146,000 from about 2,400 to 13,300 s. It had 94,094 arcs left at 14,527 s,
+when it was stopped at the end of the session, so it gives no Fmax, worst path or hold result.
+
+The route without the fronts finished, and its worst paths are these:
+
+```
+clk_sample -> clk_sample: 9.588 ns (1.475 logic, 8.113 routing, 15 steps)
+  from sampler.gate_second_TRELLIS_FF_Q_10 (7,20) Q
+  to   sampler.lanes[1].transport_shoot_TRELLIS_FF_Q (73,89) DI
+clk_mem -> clk_mem: 10.910 ns (1.215 logic, 9.695 routing, 11 steps)
+  from timing.mem_live_LUT4_C_Z_TRELLIS_FF_CE (108,80) Q
+  to   dac_data[23]$tr_io$IOL (126,56) TXDATA0
+clk_solve -> clk_solve: 11.976 ns (2.189 logic, 9.787 routing, 21 steps)
+  from capture.sampler.read_index_TRELLIS_FF_Q_5 (96,83) Q
+  to   snapshot.stores[3].store.0.0 (28,82) ADB10
+```
+
+The host link is no longer on the worst mem path, which now runs from the step counter's `mem_live`
+through the DAC units' data enable at 78,33 to the IOLOGIC of a DAC data pin, 7.7 ns of it in two hops
+across the die. Without the fronts, the held pairs of every lane followed scenario control again (lane 1
+at 74,88, lanes 0 to 4 between 58,81 and 94,75), so the compare went with them and the gate vector
+crossed the die into six LUTs before the transport flop. This is the cause that the fronts remove, so the
+free variant confirms that the RTL change needs them, and the sample clock is not met by the RTL change
+alone. The solve clock missed on a capture read index that reaches a snapshot RAM 68 columns away, where
+run 14 had passed with 0.63 ns, so it moves with the placement of capture and the lanes. Every clock
+crossing is within its limit (longest mem to solve, 4.723 ns of 10). The placement of the free variant is
+in `runs/pnr/placement_run15_standin_free.png`.
+
+In the placement with the sampler fronts (the same command with `--no-route`, which gave the same placer
+estimates as the route), each front box took 32 flops, and the transport stage sat between the boxes
+and the record formers (lane 0: vector flops at 13..18,24, record word near 51,27). The parser's gap
+counter and timeout copy, the link register (88,83) and the monitor (115..123,83..86) sat with the system
+registers at the bottom of the die, while the rest of the parser, the decoder and the FIFOs were at the
+top, so the link state still reaches the parser over one hop across the die, now into a flop. A box for
+those flops below the top banks (`FLOORPLAN_BRIDGE=1`, commit e76239d, off by default) was placed but not
+routed: the placer estimated mem 82.88, sample 94.38, usb 93.36 and solve 61.87 MHz.
+
+Not run: the route with the sampler fronts to the end, the host link box routed, other seeds, the signoff
+runs, and the six-lane image. No routed figure yet shows the sample clock with the fronts, and the
+stand-in's new mem and solve paths (DAC pins, capture to snapshot RAM) are outside the host link and the
+sampler.
