@@ -97,10 +97,10 @@ target reached. Everything else is in the known issues that follow.
 | Host bridge within 2,400 LUTs | 1,837 COMB, commit 2fd3107 | `runs/ooc/README.md` | met |
 | SDRAM controller within 1,500 LUTs | 290 COMB, commit 3e47c13 | `runs/ooc/sdram.md` | met |
 | DAC units within 3,600 LUTs (4 x 900) and 4 EBR | 2,481 COMB, 4 of 4 EBR, commit 8ffb906 | `runs/ooc/README.md` | met |
-| Lane within 5,000 LUTs | 8,301 COMB, commit 8307adf | `runs/ooc/README.md` | missed (known issue 2) |
-| Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash) routed by router1 on seeds 1 and 2, bitstream packed. With every unit, runs 10 and 11 (84%), run 12 (79.6%), run 13 (79%, commit 896bdf2, seven variants, 46,397 to 73,852 arcs left after about 13,800 to 14,600 s of router1) and run 14 (the same netlist with the mac rows, six variants, best 49,022 arcs left at 17,302 s) stopped unrouted. Every unit with five lanes (run 14, 67%) routed by router1 on seed 1 in 10,551 s, bitstream packed | `runs/pnr/README.md`, `make congestion`, `make route-standin` at commit 6ec9937 | missed for the six-lane image after six attempts (known issue 11) |
-| solve 90, sample 150, mem 100, usb 60 MHz | run 7, seed 2: 100.18, 139.55, 117.01 and 189.72 MHz. Run 7, seed 1: 95.16, 133.73, 117.87 and 186.19 MHz. Every unit with five lanes (run 14, seed 1): 95.38, 115.51, 83.40 and 153.19 MHz | `runs/pnr/README.md`, `make route-standin` at commit 6ec9937 | sample missed in run 7, sample and mem missed with five lanes, six lanes with every unit not routed (known issues 1 and 11) |
-| Unit timing, a third above the device clock | SDRAM controller 165.5 to 170.3 MHz against 133, monitors 120.64 to 130.40 MHz against 120 (commit abd85ff), capture 147.47 (mem) and 142.15 (solve) and quantity snapshot 175.16 at worst (commit 9380883), flash access 181.5 against 133, host bridge 144.8 against 133, all on seeds 1 to 3. Samplers 209.3 against 200 (seed 1). Lane 125.0 to 138.2 MHz on seeds 1 to 5 (commits 8307adf and 896bdf2). DAC units 141.8 to 148.2 MHz against 133 (commit 8ffb906) | `runs/ooc/README.md`, `runs/ooc/*.md`, commits b5bd0e4 (lane), ac967d5 (samplers), 3e47c13, 65b8d23 (capture, monitors), 95e98b6 (snapshot), c402449, 2fd3107 | met |
+| Lane within 5,000 LUTs | 8,107 COMB, commit 8756952, down from 8,301 | `runs/ooc/lane_cut.md` | missed (known issue 2) |
+| Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash) routed by router1 on seeds 1 and 2, bitstream packed. With every unit, runs 10 and 11 (84%), run 12 (79.6%), run 13 (79%, commit 896bdf2, seven variants, 46,397 to 73,852 arcs left after about 13,800 to 14,600 s of router1) and run 14 (the same netlist with the mac rows, six variants, best 49,022 arcs left at 17,302 s) stopped unrouted. Every unit with five lanes (run 14, 67%) routed by router1 on seed 1 in 10,551 s, bitstream packed, and again in run 15 (commit 1560317) without the sampler boxes in 10,132 s, while with them it stalled | `runs/pnr/README.md`, `make congestion`, `make route-standin` at commits 6ec9937 and 1560317 | missed for the six-lane image after six attempts (known issue 11) |
+| solve 90, sample 150, mem 100, usb 60 MHz | run 7, seed 2: 100.18, 139.55, 117.01 and 189.72 MHz. Run 7, seed 1: 95.16, 133.73, 117.87 and 186.19 MHz. Every unit with five lanes (run 14, seed 1): 95.38, 115.51, 83.40 and 153.19 MHz. Run 15 without the sampler boxes: 83.50, 104.30, 91.66 and 168.24 MHz, no hold violation | `runs/pnr/README.md`, `make route-standin` at commits 6ec9937 and 1560317 | sample missed in run 7, sample and mem missed with five lanes, six lanes with every unit not routed (known issues 1 and 11) |
+| Unit timing, a third above the device clock | SDRAM controller 165.5 to 170.3 MHz against 133, monitors 120.64 to 130.40 MHz against 120 (commit abd85ff), capture 147.47 (mem) and 142.15 (solve) and quantity snapshot 175.16 at worst (commit 9380883), flash access 181.5 against 133, host bridge 144.8 against 133, all on seeds 1 to 3. Samplers 209.3 against 200 (seed 1). Lane 125.28 to 133.80 MHz on seeds 1 to 5 (commit 8756952). DAC units 141.8 to 148.2 MHz against 133 (commit 8ffb906) | `runs/ooc/README.md`, `runs/ooc/*.md`, commits b5bd0e4 (lane), ac967d5 (samplers), 3e47c13, 65b8d23 (capture, monitors), 95e98b6 (snapshot), c402449, 2fd3107 | met |
 | Gate edge to load pulse at most 2.5 µs | 2,486.7 ns worst case between the registers and 2,491.2 ns at the pins by the budget, the DAC words committed 1.1 ns before their frame. 2,463.9 to 2,472.9 ns in the I/O chain testbench, 2,476.7 ns at the top level, 2,466.9 to 2,476.5 ns while the mem clock phase drifts, 2,470.0 ns after a sample reset | `doc/spec/io_timing.rst`, `doc/spec/io_budgets.rst`, commit ea77db0 | met, 8.8 ns margin at the pins (known issue 12) |
 | Capture of 64 MB/s with 30 MB/s of readout | 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs | `runs/sdram/README.md`, commit a97675b, `make -C tb/sdram long` | met in the SDRAM testbench |
 | Every clock crossing listed, synchronized and bounded in the routed delays | every unit with five lanes (run 14 stand-in, commit 6ec9937): 36 list lines, 786 crossing paths, 0 unlisted, worst 8.688 of 10.000 ns (PLL B lock into the mem reset), the eight cross-clock paths of nextpnr's own report measured the same to the picosecond | `runs/pnr/crossings_run14.md`, check of commit e25bed4 | met on the stand-in; six lanes not routed; RAM storage, gate input pads and hold not timed (known issue 11) |
@@ -127,20 +127,23 @@ target reached. Everything else is in the known issues that follow.
 ## Known issues
 
 1. **Sample clock.** The sample clock misses 150 MHz. Its best routed figure is 139.55 MHz (run 7, seed 2, commit
-   b5bd0e4, `make route-once`), and every unit with five lanes reached 115.51 MHz (run 14, commit 6ec9937). The
-   gate words run from the input registers at the left edge to record formers near the centre of the die. A
-   transport stage per lane (commits 03d4209 to ef47ba9) was meant to shorten that path, but run 9, which routed
-   it, was stopped with 342 wires still overused, and with five lanes the shared units crowd the centre so the path
-   is still too long (8.657 ns to a record former at tile 56,76). The signoff runs and seeds 3 and 4 were not run.
-   The history is in `runs/pnr/README.md` (runs 7, 9 and 14) and `runs/pnr/placement_run8.md`.
-2. **Lane area.** A lane takes 8,301 COMB against the estimate of 5,000 (commit 8307adf, down from 8,828 at commit
-   18a18a2). The largest parts are the sequencer (about 2,600), the monitor unit with its shifters and divider
-   (about 1,800), the six quads (about 1,660, of which the 24 row accumulators take 960) and the quad read port
-   with the coefficient readback (about 700). The cuts are recorded in `runs/ooc/README.md` (Lane sequencer area,
-   Lane datapath area and Lane after both area cuts).
-3. **Lane unit timing** is met on seeds 1 to 5 (138.2, 135.3 and 125.0 MHz at commit 8307adf, 129.9 and 126.4 MHz
-   at commit 896bdf2 with the same lane sources, against 120), with 0.33 ns of slack on seed 3
-   (`runs/ooc/README.md`, Lane after both area cuts).
+   b5bd0e4, `make route-once`), and every unit with five lanes reached 115.51 MHz (run 14, commit 6ec9937). In run
+   14 the shoot-through compare read `LEG_PAIRS` from a synchronizer beside scenario control, which drew the
+   record former to the centre of the die (8.657 ns to tile 56,76). Run 15 (commit 1560317) moved the edge and
+   shoot-through compares ahead of the transport stage, from a previous vector and a held copy of the pairs per
+   lane kept by its gate pins (`FLOORPLAN_SAMPLERS`, on by default). With those boxes the stand-in route stalled
+   (94,094 arcs left at 14,527 s), and without them it routed with sample at 104.30 MHz, because the held pairs
+   followed scenario control again. No routed figure therefore shows the sample clock with the fix. The signoff
+   runs and seeds 3 and 4 were not run. The history is in `runs/pnr/README.md` (runs 7, 9, 14 and 15) and
+   `runs/pnr/placement_run8.md`.
+2. **Lane area.** A lane takes 8,107 COMB (commit 8756952, down from 8,301 at commit 8307adf and 8,828 at
+   18a18a2) against the estimate of 5,000 and against 7,350, its share of an image at the 72% fill at which the
+   image must route. The 24 forty-bit accumulators take about 1,056 COMB, the quad read port about 552, the
+   monitor unit about 1,961 and the sequencer about 2,614. A read register per quad reached 7,925 but failed 120
+   MHz on seeds 3 to 5 and was put back. What limits each part is in `runs/ooc/lane_cut.md`, and the earlier cuts
+   in `runs/ooc/README.md`.
+3. **Lane unit timing** is met on seeds 1 to 5 (127.58, 128.87, 125.28, 133.80 and 125.53 MHz at commit 8756952,
+   against 120), with 0.351 ns of slack on seed 3 (`runs/ooc/lane_cut.md`).
 4. **Events per step.** Three events with a retry each do not fit the compute window on any test network after
    four designs. The present lane needs 185 to 248 cycles, a pipeline built for the 90 MHz solve clock (attempt 2)
    110 to 173 and speculation on it (attempt 3) 104 to 164 (model runs at commit 8d2238e). The lean lane of the
@@ -197,8 +200,15 @@ target reached. Everything else is in the known issues that follow.
     synthesis with PFU multiplexers (0.4% fewer COMB) helped, so a route needs about 4,500 COMB less or a run
     longer than a session. Every unit with five lanes (`make route-standin`, 56,813 COMB, 67%, commit 6ec9937)
     routed in 10,551 s with no hold violation. Solve and usb pass there, and mem (83.40 MHz, on a path from the
-    host bridge's USB clock monitor across the die, 11.990 ns) and sample miss. The stand-in is not the product
-    image and says nothing of six lanes. The runs are in `runs/pnr/README.md` (runs 9 to 14).
+    host bridge's USB clock monitor across the die, 11.990 ns) and sample miss. In run 15 (commit 1560317) the
+    frame parser and decoder take the link state from a register of their own, and the stand-in without the
+    sampler boxes routed in 10,132 s with mem at 91.66 MHz on a new worst path from the step counter to a DAC data
+    pin (10.91 ns), and solve fell to 83.50 MHz on a capture path into a snapshot RAM (11.98 ns), which moves with
+    placement. `FLOORPLAN_BRIDGE=1` keeps the host link flops below the top banks and was placed but not routed.
+    Every clock crossing of run 14 is within its bound (`runs/pnr/crossings_run14.md`). The capture, monitor and
+    lane area cuts of this README's commit bring the image to the fill given in the status table, still above 72%.
+    The stand-in is not the product image and says nothing of six lanes. The runs are in `runs/pnr/README.md`
+    (runs 9 to 15).
 12. **Thin margins.** The gate-edge-to-load-pulse budget leaves 13.3 ns between the registers and 8.8 ns at the
     pins (commit ea77db0), and the DAC words are committed 1.1 ns before the mem edge of their frame, a margin that
     rests on the assumed two to four cycles of each synchronizer. `CYCLE_BUDGET` stays at 80, bounded by the
