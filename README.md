@@ -94,9 +94,9 @@ target reached. Everything else is in the known issues that follow.
 | Customer LUT estimate, 47,600 | 66,416 COMB | same | missed |
 | Capture within 2,800 LUTs | 2,587 COMB (capture unit 1,632, quantity snapshot 955), 12 of 12 EBR, commit 9380883, down from 2,938 | `runs/ooc/capture_area.md` | met |
 | Monitors within 2,100 LUTs (6 x 350) | 2,123 COMB, commit abd85ff, down from 2,490 | `runs/ooc/monitor_area.md` | missed by 23 (known issue 14) |
-| Host bridge within 2,400 LUTs | 1,837 COMB, commit 2fd3107 | `runs/ooc/README.md` | met |
+| Host bridge within 2,400 LUTs | 1,837 COMB, commit 2fd3107. Not measured alone since its link register and I/O-cell pin registers (commits 4026d4d and 52bdbe9) | `runs/ooc/README.md` | met at 2fd3107 |
 | SDRAM controller within 1,500 LUTs | 290 COMB, commit 3e47c13 | `runs/ooc/sdram.md` | met |
-| DAC units within 3,600 LUTs (4 x 900) and 4 EBR | 2,481 COMB, 4 of 4 EBR, commit 8ffb906 | `runs/ooc/README.md` | met |
+| DAC units within 3,600 LUTs (4 x 900) and 4 EBR | 2,602 COMB, 4 of 4 EBR, 146.93 MHz against 133 on seed 1, commit ea77db0 (2,481 at 8ffb906) | `runs/ooc/README.md`, pack and seed 1 only at ea77db0 | met |
 | Lane within 5,000 LUTs | 8,107 COMB, commit 8756952, down from 8,301 | `runs/ooc/lane_cut.md` | missed (known issue 2) |
 | Whole image placed and routed | run 7 (commit b5bd0e4, before capture, SDRAM, monitors and flash) routed by router1 on seeds 1 and 2, bitstream packed. With every unit, runs 10 and 11 (84%), run 12 (79.6%), run 13 (79%, commit 896bdf2, seven variants, 46,397 to 73,852 arcs left after about 13,800 to 14,600 s of router1) and run 14 (the same netlist with the mac rows, six variants, best 49,022 arcs left at 17,302 s) stopped unrouted. Every unit with five lanes (run 14, 67%) routed by router1 on seed 1 in 10,551 s, bitstream packed, and again in run 15 (commit 1560317) without the sampler boxes in 10,132 s, while with them it stalled | `runs/pnr/README.md`, `make congestion`, `make route-standin` at commits 6ec9937 and 1560317 | missed for the six-lane image after six attempts (known issue 11) |
 | solve 90, sample 150, mem 100, usb 60 MHz | run 7, seed 2: 100.18, 139.55, 117.01 and 189.72 MHz. Run 7, seed 1: 95.16, 133.73, 117.87 and 186.19 MHz. Every unit with five lanes (run 14, seed 1): 95.38, 115.51, 83.40 and 153.19 MHz. Run 15 without the sampler boxes: 83.50, 104.30, 91.66 and 168.24 MHz, no hold violation | `runs/pnr/README.md`, `make route-standin` at commits 6ec9937 and 1560317 | sample missed in run 7, sample and mem missed with five lanes, six lanes with every unit not routed (known issues 1 and 11) |
