@@ -89,9 +89,9 @@ target reached. Everything else is in the known issues that follow.
 | Device, package, speed | LFE5U-85F, CABGA381, speed 8 | `flow/flow.mk` | met |
 | Every port on its planned bank with an I/O standard | 146 port bits, 0 errors | `tools/check_pins.py`, CI | met |
 | Every unit of the requirements built | lanes, samplers, scenario control, DAC units, capture, SDRAM controller, host bridge, monitors and interlock, flash access | `rtl/` | met; the lean lane and the field update are not built (known issue 9) |
-| Design fits the device | 66,416 of 83,640 COMB (79%), 53,401 FF, 150 of 156 MULT18, 187 of 208 EBR | `make pack`, RTL of commit 0cb012c | met |
-| Fill at which the image has routed, 74% (run 7) | 79% with every unit | same | missed (known issue 11) |
-| Customer LUT estimate, 47,600 | 66,416 COMB | same | missed |
+| Design fits the device | 64,680 of 83,640 COMB (77%), 55,257 FF, 150 of 156 MULT18, 187 of 208 EBR, 3 of 4 PLL | `make pack` in `.ci/run` on a clean clone of commit cb68f68 (66,416 COMB at 0cb012c) | met |
+| Image fill at most 72% with every unit (Grassbird HIL Architecture, section 3.5) | 77% | same | missed (known issues 2, 9 and 11) |
+| Customer LUT estimate, 47,600 | 64,680 COMB | same | missed |
 | Capture within 2,800 LUTs | 2,587 COMB (capture unit 1,632, quantity snapshot 955), 12 of 12 EBR, commit 9380883, down from 2,938 | `runs/ooc/capture_area.md` | met |
 | Monitors within 2,100 LUTs (6 x 350) | 2,123 COMB, commit abd85ff, down from 2,490 | `runs/ooc/monitor_area.md` | missed by 23 (known issue 14) |
 | Host bridge within 2,400 LUTs | 1,837 COMB, commit 2fd3107. Not measured alone since its link register and I/O-cell pin registers (commits 4026d4d and 52bdbe9) | `runs/ooc/README.md` | met at 2fd3107 |
@@ -121,8 +121,8 @@ target reached. Everything else is in the known issues that follow.
 | Lean lane within 7,000 COMB | about 12,600 COMB estimated from its largest blocks synthesized alone (10,333 COMB synthesized, the rest estimated), 27 EBR, 24 MULT18. The withdrawn revised lane: about 18,700 | Area of the Lean Lane section, `make lean-blocks` at commit 261d731, `runs/ooc/lean_blocks.md` | missed, estimate (known issue 9) |
 | 99% of event times within one gate sample | buck_dcm 99.29% (sampled edges), 93.51% (exact edges), inverter 97.03%, bridge 7.5%. Best attempt, in the model only: 100.0%, 99.95%, 99.59% (dt500), bridge 100.0% with extended state rows | `runs/accuracy/README.md`, commits 90b482f, 8d2238e and 2b9e8a8 | missed after three attempts (known issue 5) |
 | Events per step seen at the top level (20,000 windows) | buck_dcm 0.294, inverter_rl 0.186, bridge_rc 0.0002 events per step, at most two events in a step, CYCLES_MAX 77, 80 and 88 | `doc/spec/verification.rst`, commit da15f9e | recorded |
-| CI wall time about 20 minutes | 18 min 39 s for `.ci/run` with an empty HOME and no other run beside it (16 min 5 s of tests, 419 passed, 2 skipped, 8 expected failures). 26 min 18 s (22 min 46 s of tests) on a clean clone of commit 6ec9937 beside six place-and-route runs, not timed alone since | clean clones of commits 2237a72 and 6ec9937 | met at 2237a72, not measured alone at 6ec9937 |
-| CI test results | 429 passed, 2 skipped (the four-state run and its planted fault, run by `make xcheck`), the netlist tests deselected (run by `make netlist-lane` and `make netlist-smoke`), 8 expected failures: the top-level directed group holding only the three-events checks (known issue 4), the full-size lane case (known issue 7), the full-size parabola test of the generator, and five schedule-model cases of the review that show faults of the revised lane still open (SR-7, SR-11, SR-12, SR-13 and SR-15) | `.ci/run` with an empty HOME on a clean clone of commit 6ec9937 | met, with the listed misses |
+| CI wall time about 20 minutes | 26 min 25 s for `.ci/run` with an empty HOME and no other run beside it (23 min 9 s of tests) | clean clone of commit cb68f68 | missed by 6 min 25 s (the session's new proofs, top-level groups and crossing, budget and lean block tests) |
+| CI test results | 634 passed, 2 skipped (the four-state run and its planted fault, run by `make xcheck`), the netlist tests deselected (run by `make netlist-lane` and `make netlist-smoke`), 26 expected failures, each strict and naming its miss: the three-events checks (known issue 4), the full-size lane case (known issue 7), the full-size parabola test of the generator, the generator's lean cost against the schedule model (known issue 9), the interlock budget (known issue 23), and the schedule-model cases of the revised lane's review (SR-7, SR-11, SR-12, SR-13, SR-15), of the lean lane's review (LR-1, LR-2, LR-4, LR-5, LR-7 cases) and of the lean lane's missed aims | `.ci/run` with an empty HOME on a clean clone of commit cb68f68 | met, with the listed misses |
 
 ## Known issues
 
