@@ -122,7 +122,7 @@ target reached. Everything else is in the known issues that follow.
 | 99% of event times within one gate sample | buck_dcm 99.29% (sampled edges), 93.51% (exact edges), inverter 97.03%, bridge 7.5%. Best attempt, in the model only: 100.0%, 99.95%, 99.59% (dt500), bridge 100.0% with extended state rows | `runs/accuracy/README.md`, commits 90b482f, 8d2238e and 2b9e8a8 | missed after three attempts (known issue 5) |
 | Events per step seen at the top level (20,000 windows) | buck_dcm 0.294, inverter_rl 0.186, bridge_rc 0.0002 events per step, at most two events in a step, CYCLES_MAX 77, 80 and 88 | `doc/spec/verification.rst`, commit da15f9e | recorded |
 | CI wall time about 20 minutes | 26 min 25 s for `.ci/run` with an empty HOME and no other run beside it (23 min 9 s of tests) | clean clone of commit cb68f68 | missed by 6 min 25 s (the session's new proofs, top-level groups and crossing, budget and lean block tests) |
-| CI test results | 634 passed, 2 skipped (the four-state run and its planted fault, run by `make xcheck`), the netlist tests deselected (run by `make netlist-lane` and `make netlist-smoke`), 26 expected failures, each strict and naming its miss: the three-events checks (known issue 4), the full-size lane case (known issue 7), the full-size parabola test of the generator, the generator's lean cost against the schedule model (known issue 9), the interlock budget (known issue 23), and the schedule-model cases of the revised lane's review (SR-7, SR-11, SR-12, SR-13, SR-15), of the lean lane's review (LR-1, LR-2, LR-4, LR-5, LR-7 cases) and of the lean lane's missed aims | `.ci/run` with an empty HOME on a clean clone of commit cb68f68 | met, with the listed misses |
+| CI test results | 634 passed, 2 skipped (the four-state run and its planted fault, run by `make xcheck`), the netlist tests deselected (run by `make netlist-lane` and `make netlist-smoke`), 26 expected failures, each naming its miss: the three-events checks (known issue 4), the full-size lane case (known issue 7), the full-size parabola test of the generator, the generator's lean cost against the schedule model (known issue 9), the interlock budget (known issue 23), and the schedule-model cases of the revised lane's review (SR-7, SR-11, SR-12, SR-13, SR-15), of the lean lane's review (LR-1, LR-2, LR-4, LR-5, LR-7 cases) and of the lean lane's missed aims | `.ci/run` with an empty HOME on a clean clone of commit cb68f68 | met, with the listed misses |
 
 ## Known issues
 
