@@ -414,7 +414,8 @@ no snapshot is taken and no frame or load pulse is sent, although a frame alread
 lanes see no token until window 0 of the restarted sampler closes, so they compute no step. At the first window
 pulse after the release both counters are loaded again, which counts a realignment and sets the sticky
 ``realigned`` status bit in ``TIMING_STATUS`` and ``DAC_STATUS``, so the event is reported as a reset and not as a
-mismatch. The first load pulse after the release comes about 1.47 us after the close of window 0, and it
+mismatch. The first load pulse after the release comes at the start of mem phase 42 of the step that the first
+window pulse starts, 0.44 to 0.46 us after edge 153 of window 0 (1.45 to 1.47 us after the release), and it
 repeats the last words (counted stale). The outputs of window 0 are loaded by the next one, with the latency
 above. A running lane continues from its state, with window numbers restarting at zero.
 
