@@ -47,9 +47,10 @@ comes later is taken at the next snapshot. While the lane is halted it sends not
 The present lane sends each state and output as its interpolator writes them, so the finish of a step writes
 the words that count. Words 33, 34 and 32 follow in the three cycles after ``output_valid``, and the commit
 comes four cycles after it, which is phase 88 at the latest. Word 32 is taken two cycles after the publish,
-when a cut step's boundary vector is in force. Word 32's gate vector is the last one the lane took from its
-records. The present lane sends no monitor values, so numbers 16 to 27 read zero. A vector without a table
-entry found at the boundary of a cut step is counted in the record of the next step.
+when a cut step's boundary vector is in force. Word 32's gate vector is that of the last record kept up to the
+end of the step's window since RUN, applied or not, and zero before the first. The present lane sends no monitor
+values, so numbers 16 to 27 read zero. A vector without a table entry found at the boundary of a cut step is
+counted in the record of the next step.
 
 Snapshot and capture read port
 ------------------------------

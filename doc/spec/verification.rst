@@ -199,9 +199,10 @@ once the buck's gate waveform (from 211 us of its case on) has started. After a 
 measured again, so that window numbers stay within half their 16-bit range of it. The capture checks take the
 32 words of a step from the lane models. The window number of lane 0 in channel 0
 names the model step of every lane, and a word is the model's state, output, switch word or window of that step
-in the channel's format. The gate vector of the switch word is the vector of the last record the lane took, and
-zero before the first one. A block is compared only when the host check accepts it, except for the stalled
-block below. After the lanes are halted each lane holds the step that its own window word names.
+in the channel's format. The gate vector of the switch word is that of the last record kept up to the end of the
+step's window since RUN, applied or not, and zero before the first. A block is compared only when the host check
+accepts it, except for the stalled block below. After the lanes are halted each lane holds the step that its own
+window word names.
 
 A lane halted by a CONTROL write finishes its step and publishes it, and ``lane_running`` then falls before the
 step record, window and switch words and the commit have been sent. The lane's quantity tail therefore runs to
