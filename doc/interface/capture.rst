@@ -23,7 +23,8 @@ Offset               Name                Access  Reset   Bits
                                                          by an overflow, 5 stopped by a solve reset, 6 SDRAM
                                                          ready, 7 chunk waiting for its SDRAM write
 0x00_0018            RECORD              RO      0       15:0 record number, counts ARM writes that start a record
-0x00_001C            TRIGGER_POSITION    RO      0       31:0 write count at the trigger step, bits 31:0
+0x00_001C            TRIGGER_POSITION    RO      0       31:0 write count before the trigger step, which is
+                                                         the unit of its first word, bits 31:0
 0x00_0020            TRIGGER_POSITION_H  RO      0       15:0 bits 47:32
 0x00_0024            TRIGGER_WINDOW      RO      0       15:0 window number of the trigger step
 0x00_0028            WRITE_COUNT         RO      0       31:0 16-byte units written in the record, bits 31:0.
