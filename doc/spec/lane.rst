@@ -591,7 +591,8 @@ follows, with the segment start ``t = 0``, the event count ``e = 0`` and the ope
 7. *Lookup.* If the new vector is invalid in the table, or the record carries the shoot-through flag, the lane
    keeps ``s`` and ``c``, latches a lane fault, counts the cause, treats the event as consumed and repeats the
    pass at ``t`` in the old set. Otherwise the event is accepted, ``e`` is raised, and the lane continues at
-   step 1 with the new vector and set at ``t``.
+   step 1 with the new vector and set at ``t``. A shoot-through record is counted as SHOOT_THROUGH alone,
+   whatever the table holds for its vector.
 8. *Finish.* With ``r = 65536 - t`` and ``g = round16(r * (65536 - r))``, the end state is
    ``x[i] = sat36(x[i] + round16(dx[i] * r) - round16(ec[i] * g))`` and the output is
    ``out[o] = sat36(out0[o] + round16(dout[o] * r))``, both from the last accepted segment. A step without an
