@@ -330,7 +330,10 @@ Offset               Name            Access  Reset           Write    Read     B
                                                                                in one window
 0x01_0000 + 8i       STATE[i] low    RW      kept            halted   halted   31:0, ``i`` 0 to 15
 0x01_0004 + 8i       STATE[i] high   RW      kept            halted   halted   3:0, read sign-extended; the write
-                                                                               stores the value with the last low word
+                                                                               stores the value with the last low
+                                                                               word. The low word is undefined before
+                                                                               the first STATE low write since
+                                                                               configuration.
 0x02_0000 + 8o       OUTPUT[o] low   RO      0               --       always   31:0 of output ``o`` (0 to 3) at the
                                                                                last boundary
 0x02_0004 + 8o       OUTPUT[o] high  RO      0               --       always   35:32, sign-extended

@@ -663,7 +663,9 @@ Offset        Name            Access  Halted   Fields
 0x00_00B0     OVERFLOW        RO      --       counter
 0x01_0000+8i  STATE[i]        RW      halted   +0 bits 31:0, +4 bits 35:32 (read sign-extended),
                                                  a write of +4 stores state ``i`` with the last
-                                                 +0 word written to any state
+                                                 +0 word written to any state. The low word is
+                                                 undefined before the first +0 write since
+                                                 configuration.
 0x02_0000+8o  OUTPUT[o]       RO      --       same layout, output at the last boundary
 0x10_0000     COEFF           RW      halted   (p * 1024 + address) * 4, bits 17:0
 0x20_0000     TOPOLOGY        RW      halted   entry * 4, bits 5:0
