@@ -149,7 +149,8 @@ Event, ``n + m <= 6``           next pass issued in ``D + 7``, the new states an
 Event, ``n + m > 6``            next pass issued in ``D + max(9, n + m + 1)``
 Finish                          publish in ``D + n + 13``
 Cut at an event                 publish in ``D + n + 13``, as the finish
-Cut before a pass               the pass would have issued in cycle ``c``, publish in ``c + n + 15``
+Cut before a pass               the pass would have issued in cycle ``c``, publish in ``c + n + 15``, also
+                                for ``n = 0``
 Cut for the retry limit         publish in ``D + w + n + 19``, which includes a reload of batch 0
 ==============================  ===========================================================================
 
@@ -161,8 +162,8 @@ an accepted one.
 With ``B > 1`` batches every batch costs its own ``w + M + 11``, and batch 0 is reloaded before every event and
 every finish, so an event issues its next pass in ``D + w + 5 + E`` and a finish publishes in
 ``D + w + n + 18``, where ``E`` is the event delay of the table (7, or ``max(9, n + m + 1)``). With ``n = 0``
-the interpolator starts in DECIDE instead of one cycle earlier, so an event and a finish each cost one cycle
-more.
+the interpolator starts in DECIDE instead of one cycle earlier, so an event and a finish after the DECIDE of a
+consistent pass each cost one cycle more.
 
 The budget check runs in the cycle before every pass issue except the first pass of the step and the
 reloads, and in DECIDE for the pass that an event would issue. The step is cut (cause CYCLES) when the pass

@@ -118,7 +118,8 @@ Constant                  Value  Use
 ``cut_before_pass``       15     publish ``n + 15`` after the cycle the cut pass would have issued in
 ``cut_retry``             19     publish in ``D + w + n + 19`` for the retry limit
 ``reload``                3      a reload of batch 0 adds ``w + 3``
-``no_state``              1      added to every event and finish when ``n = 0`` with one batch
+``no_state``              1      added to every event and finish after the DECIDE of a consistent pass when
+                                 ``n = 0`` with one batch
 ``event_wide_extra``      1      the wide event delay is ``max(event_issue_wide, n + m + event_wide_extra)``
 ``speculate``             false  speculation on known times, alternatives only
 ``column_start``          1      first column read after the issue cycle, used by speculation
