@@ -433,7 +433,9 @@ Offset              Name              Access  Reset   Halted   Bits
 0x80                LEG_PAIRS         RW      0       halted   pair ``p`` (0 to 3): bits ``8p+2:8p`` gate a,
                                                                ``8p+6:8p+4`` gate b, equal gates unused
 0x84                GATE_OVERFLOW     RO      0       --       31:0 record FIFO words dropped, saturating
-0x88                OUTPUT_LATE       RO      0       --       31:0 steps published after the snapshot
+0x88                OUTPUT_LATE       RO      0       --       31:0 steps published after their snapshot by
+                                                               a lane that published by the snapshot before
+                                                               (specification, I/O Timing, Output crossing)
 0x8C                SOURCE_LATE       RO      0       --       31:0 source answers later than 8 cycles
 ==================  ================  ======  ======  =======  ===============================================
 
