@@ -330,7 +330,10 @@ Offset               Name            Access  Reset           Write    Read     B
                                                                                in one window
 0x01_0000 + 8i       STATE[i] low    RW      kept            halted   halted   31:0, ``i`` 0 to 15
 0x01_0004 + 8i       STATE[i] high   RW      kept            halted   halted   3:0, read sign-extended; the write
-                                                                               stores the value with the last low word
+                                                                               stores the value with the last low
+                                                                               word. The low word is undefined before
+                                                                               the first STATE low write since
+                                                                               configuration.
 0x02_0000 + 8o       OUTPUT[o] low   RO      0               --       always   31:0 of output ``o`` (0 to 3) at the
                                                                                last boundary
 0x02_0004 + 8o       OUTPUT[o] high  RO      0               --       always   35:32, sign-extended
@@ -430,7 +433,9 @@ Offset              Name              Access  Reset   Halted   Bits
 0x80                LEG_PAIRS         RW      0       halted   pair ``p`` (0 to 3): bits ``8p+2:8p`` gate a,
                                                                ``8p+6:8p+4`` gate b, equal gates unused
 0x84                GATE_OVERFLOW     RO      0       --       31:0 record FIFO words dropped, saturating
-0x88                OUTPUT_LATE       RO      0       --       31:0 steps published after the snapshot
+0x88                OUTPUT_LATE       RO      0       --       31:0 steps published after their snapshot by
+                                                               a lane that published by the snapshot before
+                                                               (specification, I/O Timing, Output crossing)
 0x8C                SOURCE_LATE       RO      0       --       31:0 source answers later than 8 cycles
 ==================  ================  ======  ======  =======  ===============================================
 

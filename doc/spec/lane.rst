@@ -591,7 +591,8 @@ follows, with the segment start ``t = 0``, the event count ``e = 0`` and the ope
 7. *Lookup.* If the new vector is invalid in the table, or the record carries the shoot-through flag, the lane
    keeps ``s`` and ``c``, latches a lane fault, counts the cause, treats the event as consumed and repeats the
    pass at ``t`` in the old set. Otherwise the event is accepted, ``e`` is raised, and the lane continues at
-   step 1 with the new vector and set at ``t``.
+   step 1 with the new vector and set at ``t``. A shoot-through record is counted as SHOOT_THROUGH alone,
+   whatever the table holds for its vector.
 8. *Finish.* With ``r = 65536 - t`` and ``g = round16(r * (65536 - r))``, the end state is
    ``x[i] = sat36(x[i] + round16(dx[i] * r) - round16(ec[i] * g))`` and the output is
    ``out[o] = sat36(out0[o] + round16(dout[o] * r))``, both from the last accepted segment. A step without an
@@ -662,7 +663,9 @@ Offset        Name            Access  Halted   Fields
 0x00_00B0     OVERFLOW        RO      --       counter
 0x01_0000+8i  STATE[i]        RW      halted   +0 bits 31:0, +4 bits 35:32 (read sign-extended),
                                                  a write of +4 stores state ``i`` with the last
-                                                 +0 word written to any state
+                                                 +0 word written to any state. The low word is
+                                                 undefined before the first +0 write since
+                                                 configuration.
 0x02_0000+8o  OUTPUT[o]       RO      --       same layout, output at the last boundary
 0x10_0000     COEFF           RW      halted   (p * 1024 + address) * 4, bits 17:0
 0x20_0000     TOPOLOGY        RW      halted   entry * 4, bits 5:0
