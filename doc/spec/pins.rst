@@ -126,9 +126,9 @@ Status and trigger outputs
 --------------------------
 
 The two status outputs drive indicator lamps. ``status_led[0]`` is the AND of both PLL lock outputs and the
-host link state, and ``status_led[1]`` the OR of the fault bits (bit 1) of the six lanes' STATUS registers, each
-formed by one LUT from levels of different domains. The interlock and trip latches do not light
-``status_led[1]``. Nothing samples either output against a clock, and a lamp shows a level for milliseconds, so a
+host link state, formed by one LUT from levels of different domains, and ``status_led[1]`` the OR of the fault
+bits (bit 1) of the six lanes' STATUS registers, all of the solve domain. The interlock and trip latches do not
+light ``status_led[1]``. Nothing samples either output against a clock, and a lamp shows a level for milliseconds, so a
 glitch of a few nanoseconds or a skew between the two pins has no effect. Their timing does not matter and they
 are left untimed on purpose. nextpnr takes no output delay from the constraint file, so the flow could not
 time them in any case.
