@@ -49,7 +49,7 @@ module lane_mac (
 
     // the last column's sum is final four cycles after its operand
     logic [3:0] last_pipe;
-    always_ff @(posedge clk) last_pipe <= {last_pipe[2:0], column_valid & column_last};
+    always_ff @(posedge clk) last_pipe <= {last_pipe[2:0], column_last};
     assign sums_ready      = last_pipe[3];
     assign sums_ready_soon = last_pipe[2];
 

@@ -124,7 +124,7 @@ module lane_quad #(
 
     always_ff @(posedge clk) begin
         valid_pipe <= {valid_pipe[1:0], column_valid};
-        first_pipe <= {first_pipe[0], column_first & column_valid};
+        first_pipe <= {first_pipe[0], column_first};
     end
 
     always_ff @(posedge clk) begin

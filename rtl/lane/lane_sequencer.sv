@@ -873,10 +873,13 @@ module lane_sequencer (
     assign batch_block        = (set << batch_code) | 5'(batch);
     assign coeff_read_address = {batch_block, (column == 5'd0) ? 5'd31 : column_index};
 
+    // A pass of w = 0 issues its descriptor cycle alone. That cycle is then
+    // also the first and the last, so the accumulators clear to the empty
+    // sum and the monitor unit starts at w + 5 as for any other width.
     always_ff @(posedge clk) begin
         column_valid    <= issuing && (column != 5'd0);
-        column_first    <= (column == 5'd1);
-        column_last     <= (column == width);
+        column_first    <= issuing && (column == 5'd1 || width == 5'd0);
+        column_last     <= issuing && (column == width);
         descriptor_load <= issuing && (column == 5'd0);
         operand_bypass  <= issuing && after_rollback && (column != 5'd0) && less8(8'(column_index), 8'(state_source));
     end
