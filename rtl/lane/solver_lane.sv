@@ -376,13 +376,23 @@ module solver_lane #(
     // the pick never waits on the write. Entry 15 is never written and stays zero: a counter
     // cleared by COUNTER_CLEAR or reset is read from it on its next update,
     // so the clear needs no sweep.
-    localparam logic [3:0] ZERO_ENTRY = 4'd15;
+    localparam logic [3:0] ZERO_ENTRY     = 4'd15;
+    localparam int         OVERFLOW_INDEX = 12;
 
     logic [31:0] counter_memory [16];
     logic [15:0] count_pulse, count_pending, count_candidate, count_cleared;
     logic [3:0]  update_index, update_read_index;
-    logic        update_write, update_increment;
+    logic        update_write;
+    logic [4:0]  update_increment;
     logic [32:0] update_sum;
+
+    // A burst of dropped records raises OVERFLOW in every cycle, and it is
+    // served last. Its pending bit therefore stands for a count of the drops
+    // that wait, and its update adds them all.
+    logic [3:0]  overflow_held;
+    logic [4:0]  overflow_total;
+
+    assign overflow_total = 5'(overflow_held) + 5'(overflow);
 
     initial for (int k = 0; k < 16; k++) counter_memory[k] = '0;
 
@@ -392,7 +402,7 @@ module solver_lane #(
     assign update_sum        = {1'b0, counter_memory[update_read_index]} + 33'(update_increment);
 
     always_ff @(posedge clk)
-        if (update_write && !update_sum[32]) counter_memory[update_index] <= update_sum[31:0];
+        if (update_write) counter_memory[update_index] <= update_sum[32] ? '1 : update_sum[31:0];
 
     assign count_candidate = count_pulse | count_pending;
 
@@ -408,8 +418,11 @@ module solver_lane #(
 
     always_ff @(posedge clk) begin
         if (rst) count_check_armed <= 1'b1;
-        if (count_check_armed && !rst && !counter_clear && |(count_pulse & count_pending))
+        if (count_check_armed && !rst && !counter_clear &&
+            |(count_pulse & count_pending & ~(16'(1) << OVERFLOW_INDEX)))
             $error("counter event lost: pulse %h pending %h", count_pulse, count_pending);
+        if (count_check_armed && !rst && !counter_clear && overflow_total[4])
+            $error("overflow drops held past 15");
     end
 `endif
 
@@ -448,11 +461,13 @@ module solver_lane #(
         update_index      <= next_index;
         update_read_index <= next_cleared ? ZERO_ENTRY : next_index;
         update_write      <= next_write;
-        update_increment <= next_increment;
-        count_pending    <= count_candidate & ~(picked & {16{next_increment}});
-        count_cleared    <= count_cleared & ~(picked & {16{next_write}});
+        update_increment  <= !next_increment ? 5'd0 : picked[OVERFLOW_INDEX] ? overflow_total : 5'd1;
+        overflow_held     <= (next_increment && picked[OVERFLOW_INDEX]) ? 4'd0 : overflow_total[3:0];
+        count_pending     <= count_candidate & ~(picked & {16{next_increment}});
+        count_cleared     <= count_cleared & ~(picked & {16{next_write}});
         if (rst || counter_clear) begin
             update_write  <= 1'b0;
+            overflow_held <= '0;
             count_pending <= '0;
             count_cleared <= '1;
         end
