@@ -65,6 +65,10 @@ Accumulate                     ``j + 5``            accumulator updated, cleared
 Sums final                     ``w + 5``            every accumulator of the batch holds its row sum
 =============================  ===================  ================================================================
 
+A pass of ``w = 0`` (SHAPE at its reset value) issues the descriptor cycle alone. That cycle also clears the
+accumulators, so every row sum of the pass is zero and final in cycle 5, and the stages that follow are those of
+any other width.
+
 The monitor unit then reads the monitor quads of the batch (position 0 with role KROW) one a cycle, lowest
 quad first, from cycle ``w + 5``. A quad read in cycle ``Q`` is combined (``z``) and its KROW sum shifted in
 ``Q + 1``, its fresh value shifted in ``Q + 2`` and ``Q + 3``, compared in ``Q + 4`` and judged in ``Q + 5``.
@@ -293,18 +297,23 @@ Read-back copy    HINT[0] to HINT[11] at words 0 to 11, then BAND,        the va
 A write of a copied register also writes its word, with the bits that read as zero cleared. A word that has not
 been written since the last reset reads as the register's reset value, because the memory itself is not reset.
 CYCLES_LAST and CYCLES_MAX are registers. The other eleven counters share one saturating incrementer. A counter
-event sets the counter's pending bit, and in the next cycle the lowest pending counter is read, incremented unless
-it holds ``2**32 - 1``, and written back. COUNTER_CLEAR and a reset drop the pending events and mark every counter
-cleared. A cleared counter reads word 15 in place of its own until its next update, so the clear needs no pass over
-the memory.
+event sets the counter's pending bit, and in the next cycle the lowest pending counter is read, its pending events
+are added with saturation at ``2**32 - 1``, and it is written back. OVERFLOW comes last in that order and can be
+raised in every cycle of a burst of dropped records, so in place of a pending bit it holds a count of up to 15
+drops, and its update adds the held drops and the drop of the same cycle. COUNTER_CLEAR and a reset drop the
+pending events and mark every counter cleared. A cleared counter reads word 15 in place of its own until its next
+update, so the clear needs no pass over the memory.
 
 A counter read takes the incrementer for its own counter in phase 2 and returns the result, so it includes every
-event raised up to phase 1. The other counters wait one cycle for it. A pending bit holds one event, so the next
-event of a counter must not come before the pending one is written back. The lane raises at most two counter events
-in a cycle, and the only counter raised twice within a few cycles is INVALID_VECTOR, at the boundary after a step
-and at the start of the next, at least two cycles apart. At most STEPS and CUT_CYCLES are pending ahead of it then
-(OVERFLOW comes last in the order), so even with a counter read in between it is written back no later than the
-cycle of its next event.
+event raised up to phase 1. The other counters wait one cycle for it. The pending bit of every counter but OVERFLOW
+holds one event, so the next event of such a counter must not come before the pending one is written back. The
+step control raises at most two counter events in a cycle, and the only counter it raises twice within a few cycles
+is INVALID_VECTOR, at the boundary after a step and at the start of the next, at least two cycles apart. At most
+STEPS and CUT_CYCLES are pending ahead of it then, so even with a counter read in between it is written back no
+later than the cycle of its next event. The same events bound the wait of OVERFLOW. The publish, the boundary and
+the next start, with a counter read among them, hold the incrementer for at most five cycles in a row, so at most
+five drops are held. A Verilator simulation of the lane stops when an event meets the pending bit of its counter or
+the held drops would pass 15.
 
 Decisions
 ~~~~~~~~~
