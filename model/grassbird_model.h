@@ -279,6 +279,8 @@ struct StepResult {
     int cycles = 0;
     uint16_t vector = 0;
     int set = 0;
+    bool invalid = false;         // step record bit 7, with a count at the boundary before the step
+    bool shoot_through = false;   // step record bit 8
     std::array<int64_t, kOutputs> output{};
     std::array<int64_t, kMaxStates> state{};
     std::vector<SwitchChange> changes;
@@ -415,6 +417,7 @@ private:
     uint16_t consistent_vector_ = 0;
     int consistent_set_ = 0;
     bool boundary_pending_ = false;
+    bool boundary_invalid_ = false;
     std::array<int64_t, kMaxStates> state_{};
     std::array<int64_t, kOutputs> output_{};
     uint32_t state_low_ = 0;

@@ -74,6 +74,7 @@ Status Lane::write(uint32_t offset, uint32_t data)
             run_started_ = false;
             step_index_ = 0;
             boundary_pending_ = false;
+            boundary_invalid_ = false;
             vector_ = switch_init_ & 0xFFF;
             set_ = 0;
             consistent_vector_ = vector_;
@@ -541,12 +542,15 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
     const std::array<int64_t, kMaxStates> step_start = state_;
     char kind = boundary_pending_ ? 'B' : 'D';
     boundary_pending_ = false;
+    result.invalid = boundary_invalid_;
+    boundary_invalid_ = false;
 
     // table entry of the current vector, read before cycle 1
     uint16_t vector = vector_;
     int set = 0;
     if (!lookup(vector, set)) {
         count(kInvalidVector);
+        result.invalid = true;
         latch_fault(kFaultInvalid);
         vector = consistent_vector_;
         set = consistent_set_;
@@ -618,6 +622,7 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
                 set = flipped_set;
             } else {
                 count(kInvalidVector);
+                result.invalid = true;
                 latch_fault(kFaultInvalid);
                 vector = consistent_vector_;
                 set = consistent_set_;
@@ -666,6 +671,7 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
         if (!speculate && decide + event_delay + guard_term > budget) {
             if (candidate.record && record->shoot_through) {
                 count(kShootThrough);
+                result.shoot_through = true;
                 latch_fault(kFaultShootThrough);
             }
             publish = decide + finish_tail;
@@ -698,11 +704,13 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
         int next_set = 0;
         if (shorted) {
             count(kShootThrough);
+            result.shoot_through = true;
             latch_fault(kFaultShootThrough);
             continue;
         }
         if (!lookup(next, next_set)) {
             count(kInvalidVector);
+            result.invalid = true;
             latch_fault(kFaultInvalid);
             continue;
         }
@@ -730,6 +738,7 @@ StepResult Lane::step(uint16_t window, const int64_t start[kSources], const int6
             int boundary_set = 0;
             if (!lookup(boundary, boundary_set)) {
                 count(kInvalidVector);
+                boundary_invalid_ = true;
                 latch_fault(kFaultInvalid);
             } else {
                 boundary_pending_ = boundary != vector;

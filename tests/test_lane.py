@@ -20,7 +20,7 @@ DIRECTED = ["three_events_retry", "fourth_event_boundary", "no_table_entry", "re
             "retry_at_start", "invalid_switch_init", "boundary_after_cut", "diode_hints", "two_batches", "no_states",
             "cycle_cut", "late_start", "budget_boundary",
             "band_edge", "cut_at_shoot_through", "run_at_token", "lane_running", "overflow", "counter_clear",
-            "load_after_load"]
+            "load_after_load", "boundary_no_entry", "empty_shape_steps", "empty_shape_halt", "overflow_bursts"]
 
 # The lane reads STATE, CURV, OUT and KOUT rows from batch 0 only, so the four-batch image is a known miss.
 NETWORKS = ["buck_dcm", "bridge_rc", "inverter_rl", "inverter_rl_dt500", "inverter_rl_start",

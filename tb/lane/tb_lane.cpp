@@ -31,6 +31,9 @@ struct Mismatch : std::runtime_error {
     using std::runtime_error::runtime_error;
 };
 
+// step record, window and switch words, in the order they follow output_valid
+constexpr int kTailWords[3] = {33, 34, 32};
+
 struct Output {
     uint16_t window;
     uint32_t value[kOutputs];
@@ -144,15 +147,17 @@ public:
             requests_.push_back(request_window);
         }
         if (output) outputs_.push_back(captured);
-        if (output) output_cycles_.push_back(cycle_);
+        if (output) output_cycles_.push_back(captured.cycle);
         if (!in_reset) collect_quantities();
     }
 
     // quantity stream: words accumulate until the commit, and every commit is
-    // matched with the published step of the same order
+    // matched with the published step of the same order. Delays count cycles
+    // from the one in which output_valid is high.
     struct Committed {
         std::array<uint64_t, 64> words;
         long delay;
+        std::array<long, 3> word_delay;
     };
 
     void collect_quantities()
@@ -161,13 +166,17 @@ public:
             unsigned index = top_->quantity_index;
             expect_true("quantity number below 35", index < 35, -1);
             quantity_words_[index & 63] = uint64_t(top_->quantity_value) & 0xFFFFFFFFFull;
+            quantity_cycles_[index & 63] = cycle_;
         }
         if (!top_->quantity_commit) return;
         if (output_cycles_.empty()) {
             expect_true("quantity commit after a published step", false, -1);
             return;
         }
-        committed_.push_back({quantity_words_, long(cycle_ - output_cycles_.front())});
+        uint64_t published = output_cycles_.front();
+        std::array<long, 3> word_delay{};
+        for (int k = 0; k < 3; ++k) word_delay[k] = long(quantity_cycles_[kTailWords[k]]) - long(published);
+        committed_.push_back({quantity_words_, long(cycle_ - published), word_delay});
         output_cycles_.pop_front();
         match_quantities();
     }
@@ -180,6 +189,9 @@ public:
             quantity_expected_.pop_front();
             committed_.pop_front();
             long window = result.window;
+            for (int k = 0; k < 3; ++k)
+                expect("quantity word " + std::to_string(kTailWords[k]) + " cycles after output_valid", k + 1,
+                       uint64_t(got.word_delay[k]), window);
             expect("quantity commit cycles after output_valid", 4, uint64_t(got.delay), window);
             for (int i = 0; i < kMaxStates; ++i)
                 expect("quantity state " + std::to_string(i), uint64_t(result.state[i]) & 0xFFFFFFFFFull,
@@ -196,6 +208,8 @@ public:
             expect("quantity cut by FOURTH", result.cut == kCutByFourth, (record >> 4) & 1, window);
             expect("quantity cut by RETRY", result.cut == kCutByRetry, (record >> 5) & 1, window);
             expect("quantity cut by CYCLES", result.cut == kCutByCycles, (record >> 6) & 1, window);
+            expect("quantity invalid vector", result.invalid, (record >> 7) & 1, window);
+            expect("quantity shoot-through", result.shoot_through, (record >> 8) & 1, window);
             expect("quantity cycles", uint64_t(std::min(result.cycles, 127)), (record >> 9) & 0x7F, window);
             expect("quantity window", result.window, got.words[34], window);
         }
@@ -438,6 +452,7 @@ public:
     std::deque<uint64_t> output_cycles_;
     std::deque<StepResult> quantity_expected_;
     std::array<uint64_t, 64> quantity_words_{};
+    std::array<uint64_t, 64> quantity_cycles_{};
     std::deque<Committed> committed_;
     std::deque<uint16_t> requests_;
     std::deque<uint64_t> token_cycles_;
@@ -602,6 +617,39 @@ void run_source_only(Bench& bench)
         bench.window(uint16_t(w), w % 5 == 2 ? std::vector<EdgeRecord>{{70, 0x01, false}}
                                              : std::vector<EdgeRecord>{{30, 0x00, false}}, w < 8);
     bench.expect_true("model diode events", bench.model_.counter(kDiodeEvents) >= 4, 39);
+}
+
+// One state, one constant source, and a transistor on gate 0 that selects set 1. No monitors.
+TestNetwork switch_network(int cycle_budget)
+{
+    TestNetwork net;
+    net.states = 1;
+    net.sources = 1;
+    net.cycle_budget = cycle_budget;
+    net.kind = {kTransistor};
+    net.gate[0] = 0;
+    net.source[0].mode = 1;
+    net.source[0].offset = fixed36(0.25);
+
+    // columns x0, u0, du0
+    for (int c = 0; c < 2; ++c) {
+        TestSet set;
+        set.state[0] = {c ? -0.5 : 0.0, c ? 0.5 : 0.0, 0};
+        set.output[0] = {1, 0, 0};
+        set.output[1] = {0, c ? 1.0 : 0.0, 0};
+        net.sets.push_back(set);
+    }
+    net.table[0] = 0;
+    net.table[1] = 1;
+    return net;
+}
+
+// Reset SHAPE (n = m = w = 0, CYCLE_BUDGET 0), TOPOLOGY entry 0 valid with set 0, every descriptor of set 0 zero
+void load_empty_shape(Bench& bench)
+{
+    bench.write_both(reg::kTopology, 0x20);
+    for (int p = 0; p < kMultipliers; ++p) bench.write_both(reg::kCoefficient + 4 * (p * kMemoryWords + 31), 0);
+    bench.expect("SHAPE at its reset value", 0, bench.read(reg::kShape));
 }
 
 const std::vector<Directed>& directed_cases()
@@ -918,6 +966,100 @@ const std::vector<Directed>& directed_cases()
              bench.load(source_only_network().image());
              bench.start();
              run_source_only(bench);
+         }},
+        {"boundary_no_entry",
+         [](Bench& bench) {
+             // The ramp network's vector with both transistors on has no table entry. A step cut by CYCLES
+             // applies the window's last record (both gates on) at the boundary, where INVALID_VECTOR counts
+             // it, and bit 7 of the next step's record must show that count. The budgets are found on a
+             // scratch model, one with the cut at the first record and one with the cut at the second.
+             const std::vector<EdgeRecord> records = {{20, 0x01, false}, {32, 0x00, false}, {127, 0x03, false}};
+             auto two_steps = [&](int budget) {
+                 RampOptions options;
+                 options.retry_on_first = false;
+                 options.cycle_budget = budget;
+                 Lane scratch;
+                 SourceGenerator sources;
+                 std::string refused = load_image(ramp_network(options).image(), scratch, sources);
+                 if (!refused.empty()) throw std::logic_error(refused);
+                 scratch.write(reg::kControl, 1);
+                 for (const EdgeRecord& record : records) scratch.push(encode_record(record), sources);
+                 StepResult cut = *scratch.push(encode_token(0), sources, 0);
+                 StepResult next = *scratch.push(encode_token(1), sources, 0);
+                 return std::make_pair(cut, next);
+             };
+
+             for (int events : {0, 1}) {
+                 int budget = 20;
+                 while (budget < 256) {
+                     auto [cut, next] = two_steps(budget);
+                     if (cut.cut == kCutByCycles && cut.events == events && !cut.invalid && next.invalid) break;
+                     ++budget;
+                 }
+                 bench.expect_true("budget with a CYCLES cut after " + std::to_string(events) +
+                                       " events and an invalid boundary vector found", budget < 256);
+                 std::printf("boundary_no_entry: cut after %d events at CYCLE_BUDGET %d\n", events, budget);
+
+                 Bench lane("boundary_no_entry budget " + std::to_string(budget), 1);
+                 RampOptions options;
+                 options.retry_on_first = false;
+                 options.cycle_budget = budget;
+                 ramp_run(lane, options);
+                 StepResult step = lane.window(0, records, true, 0);
+                 lane.expect("model cut", kCutByCycles, step.cut, 0);
+                 lane.expect("model invalid vectors after the boundary", 1, lane.model_.counter(kInvalidVector), 0);
+                 step = lane.window(1, {}, true, 0);
+                 lane.expect_true("model invalid vector in the next record", step.invalid, 1);
+                 lane.window(2, {}, true, 0);
+                 lane.halt_and_check(2);
+             }
+         }},
+        {"empty_shape_steps",
+         [](Bench& bench) {
+             // A lane run with SHAPE at its reset value must publish a step in every window.
+             load_empty_shape(bench);
+             bench.start();
+             for (int w = 0; w < 8; ++w) {
+                 StepResult step = bench.window(uint16_t(w), {}, true, 0);
+                 bench.expect("model cycles of an empty pass and finish", 26, step.cycles, w);
+             }
+             bench.expect("model STEPS", 8, bench.model_.counter(kSteps), 7);
+         }},
+        {"empty_shape_halt",
+         [](Bench& bench) {
+             // A halt with SHAPE at its reset value must take effect, after which halted writes are accepted.
+             load_empty_shape(bench);
+             bench.start();
+             bench.push_token(0, 0);
+             bench.idle(300);
+             bench.write_both(reg::kControl, 0, 0);
+             for (int c = 0; c < 2000 && bench.top_->lane_running; ++c) bench.tick();
+             bench.expect_true("lane_running falls after RUN is cleared", !bench.top_->lane_running, 0);
+             bench.write_both(reg::kCoefficient + 4 * 5, 0x12345, 0);
+             bench.idle(16);
+             bench.check_registers(0);
+         }},
+        {"overflow_bursts",
+         [](Bench& bench) {
+             // Every window changes gate 0 at 17 to 24 consecutive samples, and the burst starts four samples
+             // later than in the window before, so the dropped records meet the counter events of the previous
+             // step at every phase. Records and tokens come at their sample times.
+             bench.load(switch_network(80).image());
+             bench.start();
+             const int windows = 30;
+             std::vector<std::vector<EdgeRecord>> records(windows);
+             for (int w = 0; w < windows; ++w) {
+                 int length = 17 + w % 8;
+                 int first = (4 * w) % (150 - length);
+                 for (int k = 0; k < length; ++k) records[w].push_back({first + k, uint8_t(k & 1 ? 0x00 : 0x01), false});
+             }
+             run_paced(bench, records, windows);
+             uint32_t dropped = 0;
+             for (const auto& window : records) dropped += uint32_t(window.size()) - 16;
+             bench.expect("model OVERFLOW equals the records dropped", dropped, bench.model_.counter(kOverflow),
+                          windows - 1);
+             bench.idle(16);
+             bench.check_registers(windows - 1);
          }},
         {"counter_clear",
          [](Bench& bench) {
