@@ -23,7 +23,7 @@ VARIANT = "coverage" if COVERAGE else "plain"
 BINARY = BUILD / f"obj_{VARIANT}" / "Vgrassbird_top"
 
 GROUPS = ["unit", "link", "link_faults", "drift", "cable", "cases", "latency", "directed", "reload", "resets",
-          "phase_drift", "capture", "capture_faults", "capture_stale", "monitors", "flash", "rates"]
+          "phase_drift", "capture", "capture_faults", "capture_stale", "monitors", "flash", "rates", "quantities"]
 
 # Each planted run corrupts one expectation, or the host's reload, and must turn these checks to FAIL.
 PLANTS = {

@@ -11,6 +11,7 @@ namespace {
 constexpr int MULTIPLIERS = 24;
 constexpr int SETS = 2;
 constexpr uint32_t ROLE_STATE = 1;
+constexpr uint32_t ROLE_KROW = 2;
 constexpr uint32_t ROLE_OUT = 6;
 constexpr uint32_t ROLE_KOUT = 7;
 constexpr uint32_t ROLE_CURV = 8;
@@ -26,9 +27,12 @@ std::vector<ImageWrite> make_switch_image(int lane, const SwitchImage& settings)
     auto lane_write = [&](uint32_t offset, uint32_t data) { image.push_back({address::lane(lane, offset), data}); };
     auto source_write = [&](uint32_t offset, uint32_t data) { image.push_back({address::source(lane, offset), data}); };
 
-    // shape: n = 1, m = 1, w = 3, one batch
-    uint32_t shape = 1 | (1 << 4) | (3 << 8) | (0 << 14) |
+    // shape: w = n + 2m, one batch
+    const uint32_t states = static_cast<uint32_t>(settings.states);
+    const uint32_t sources = static_cast<uint32_t>(settings.sources);
+    uint32_t shape = states | (sources << 4) | ((states + 2 * sources) << 8) | (0 << 14) |
                      (static_cast<uint32_t>(settings.retry_limit) << 16) |
+                     (static_cast<uint32_t>(settings.monitor_quads & 7) << 20) |
                      (static_cast<uint32_t>(settings.cycle_budget) << 24);
     lane_write(0x000008, shape);
     lane_write(0x00000C, 0);
@@ -72,6 +76,9 @@ std::vector<ImageWrite> make_switch_image(int lane, const SwitchImage& settings)
                         int output = ((p - 4) / 4) * 2 + ((p - 4) % 4) / 2;
                         bool change = (p - 4) % 2 == 1;
                         value = descriptor(change ? ROLE_KOUT : ROLE_OUT, static_cast<uint32_t>(output), 6);
+                    } else if (p >= 12 && p < 12 + 4 * settings.monitor_quads) {
+                        // KROW, CHI, CLO and CEXT of monitors 1 to 3, whose rows are zero
+                        value = descriptor(ROLE_KROW + static_cast<uint32_t>(p % 4), static_cast<uint32_t>(p / 4 - 2), 0);
                     }
                 } else if (column == 1) {
                     // u[0] scaled by 2**16 at shift 6 passes through unchanged

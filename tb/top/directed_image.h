@@ -16,6 +16,9 @@
 struct SwitchImage {
     int     retry_limit = 3;
     int     cycle_budget = 80;
+    int     monitor_quads = 0;   // 0 to 3
+    int     states = 1;          // 1 to 4, states 1 to 3 without rows
+    int     sources = 1;         // 1 to 4, sources 1 to 3 at zero
     int64_t source_level = (int64_t(1) << 35) - 1;
     bool    second_vector_valid = true;
 };
