@@ -230,13 +230,22 @@ compares ``output_window``, ``output_value`` and the cycle count of every step. 
 of every step: 0 in half of the steps, 1 to 7 (the latest start of the I/O timing) in four in ten, and 8 to 127
 in the rest. The directed cases start on time unless they name an offset. The cycle count is
 the number of cycles from the source answer to ``output_valid``, less one, which must equal the model's
-CYCLES_LAST. In the first 64 windows, every
+CYCLES_LAST. Every commit of the quantity stream is matched with the published step of the same order. Words
+33, 34 and 32 must come one, two and three cycles after the cycle of ``output_valid`` and the commit four cycles
+after it, and every word of the step, the flags of the step record included, must equal the model's. In the first
+64 windows, every
 hundredth window and the last, it also reads OUTPUT, STATE, SWITCH_VECTOR, STATUS and every counter and compares
 status and data. It stops at the first mismatch and names the window, the quantity, the expected value and the
 value read. Directed cases cover three events with a retry in one step, a fourth event, a vector without a table
 entry, the retry limit at an event and at the step start, an invalid SWITCH_INIT, shoot-through records inside a
 window and at its end, the boundary application after a cut, a cut by cycles, diode hints in both directions,
 an image of two batches, a network without states, RUN at a token, writes refused with LANE_RUNNING, record overflow and counter clearing.
+``boundary_no_entry`` cuts a step by CYCLES after zero and after one event with a last record whose vector has
+no table entry, so bit 7 must be set in the next step's record. ``empty_shape_steps`` and ``empty_shape_halt`` run
+a lane with SHAPE at its reset value, which must publish a step of 26 cycles in every window and halt when RUN is
+cleared. ``overflow_bursts`` sends 17 to 24 records at consecutive samples in each of 30 windows at their sample
+times, with the burst four samples later in each window, and OVERFLOW must count every record dropped while the
+lane's counter assertion stays quiet.
 Three more pin the budget check. ``late_start`` runs the same windows at offsets 0, 1, 7, 40 and 127.
 ``budget_boundary`` finds on the model the smallest ``CYCLE_BUDGET`` whose first check lets the step go on (87 on
 the ramp network) and runs the lane at that budget and one below and above it, on time and with offset 7 at a

@@ -176,6 +176,12 @@ rates               Six lanes against the model as in cases, STEPS of every lane
                     models under the snapshot rule, STALE_STEPS, capture of 64 MB/s
                     at the SDRAM pins with no overflow and an unbroken record,
                     readout of at least 30 MB/s
+quantities          Lane 0 with two steps whose ``output_valid`` comes in phase 84,     --
+                    its image found with the model at the start offset of lane 1.
+                    Continuous record of lane 0's window and step record and lane
+                    1's window, triggered by a compare of lane 0's step record: the
+                    trigger in the window of the first such step, every record step
+                    holding lane 0's step of lane 1's window, STALE_STEPS zero
 ==================  ==================================================================  ===========
 
 A step whose ``output_valid`` comes after solve phase 84 misses the snapshot of phase 85, and its window's DAC
