@@ -72,6 +72,8 @@ PLANTS = {
     "rates_rate,rates_host,rates_word,rates_count": (
         "rates", ["rates.capture", "rates.blocks_accepted", "rates.capture_words", "rates.stale_steps",
                   "rates.record_unbroken"]),
+    "quantities": ("quantities", ["quantities.compare_hit_in_own_window", "quantities.captured_in_own_window",
+                                  "quantities.no_stale_steps"]),
     "flash_pins,flash_data,flash_registers": (
         "flash", ["flash.flash_protocol", "flash.read_back_page", "flash.read_id", "flash.erase_update_sector",
                   "flash.busy_refuses_writes", "flash.program_page", "flash.golden_erase_refused",

@@ -246,7 +246,8 @@ count that a re-executed COUNTER_CLEAR would give, and hides from the DAC receiv
 cut one. For the capture, monitor and flash groups it tightens tRCD of the SDRAM model to 30 ns, lowers the flash
 model's shortest clock period to 1 us, expects the window word of a step from the wrong bit, a trigger one step
 late, a trigger pin change one phase late and the first forced window one earlier, changes one bit of the flash
-page, and gives the host check a ring twice its size. A further plant per group adds one to an expected register
+page, and gives the host check a ring twice its size. For the quantities group it expects the trigger one window
+late, one bit more in the step record of the first phase-83 step and one stale step. A further plant per group adds one to an expected register
 value or count of every other check, or gives the host a write count of zero, so that each block is asked for as
 unwritten. The wrapper fails unless each named check reports FAIL in its planted run.
 

@@ -182,6 +182,7 @@ void test_quantities(const Options& options, Results& results) {
     for (auto* run : {&late, &reference}) finish_lane(bench, *run, run->name);
     const ExpectedLane& model = *bench.expected[LATE_LANE];
     const int64_t first_target = late.first_window + FIRST_TARGET;
+    const bool plant = planted(options, "quantities");
 
     // output_valid in phase 4 + s + cycles, which is 84 for both target steps
     {
@@ -200,10 +201,11 @@ void test_quantities(const Options& options, Results& results) {
     }
 
     // the compare hit of the first target step takes the trigger in that step
-    results.check(trigger_window && position && *trigger_window == static_cast<uint32_t>(first_target & 0xFFFF),
+    const uint32_t expected_window = static_cast<uint32_t>((first_target + plant) & 0xFFFF);
+    results.check(trigger_window && position && *trigger_window == expected_window,
                   "quantities.compare_hit_in_own_window",
                   "TRIGGER_WINDOW " + text_of(trigger_window) + ", TRIGGER_POSITION " + text_of(position) +
-                  ", lane 0 publishes in phase 83 in window " + hex(static_cast<uint64_t>(first_target & 0xFFFF), 4));
+                  ", lane 0 publishes in phase 83 in window " + hex(expected_window, 4));
 
     // every step that both lanes run holds lane 0's step of lane 1's window
     std::string detail;
@@ -214,6 +216,7 @@ void test_quantities(const Options& options, Results& results) {
         int64_t k = window - late.first_window;
         if (k < 1 || k >= static_cast<int64_t>(model.steps.size())) continue;
         uint16_t want_record = record_word(model.steps[static_cast<size_t>(k)]);
+        if (plant && k == FIRST_TARGET) want_record ^= 1;
         uint16_t got_window = block_word(block, s, LATE_WINDOW_CHANNEL);
         uint16_t got_record = block_word(block, s, LATE_RECORD_CHANNEL);
         ++steps;
@@ -228,6 +231,6 @@ void test_quantities(const Options& options, Results& results) {
     std::snprintf(text, sizeof text, "%d record steps, %d of them published in phase 83", steps, targets);
     results.check(detail.empty() && targets == 2, "quantities.captured_in_own_window",
                   detail.empty() ? text : detail);
-    results.check(stale && *stale == 0, "quantities.no_stale_steps", "STALE_STEPS " + text_of(stale));
+    results.check(stale && *stale == (plant ? 1u : 0u), "quantities.no_stale_steps", "STALE_STEPS " + text_of(stale));
     bridge_clean(bench, "quantities");
 }
