@@ -212,7 +212,7 @@ void test_quantities(const Options& options, Results& results) {
     int steps = 0, targets = 0;
     size_t record_steps = block.reply.data.size() / 64;
     for (size_t s = 0; s < record_steps; ++s) {
-        int64_t window = bench.unwrap_window(block_word(block, s, REFERENCE_WINDOW_CHANNEL));
+        int64_t window = bench.unwrap_window(block_word(block, s, REFERENCE_WINDOW_CHANNEL), block.received);
         int64_t k = window - late.first_window;
         if (k < 1 || k >= static_cast<int64_t>(model.steps.size())) continue;
         uint16_t want_record = record_word(model.steps[static_cast<size_t>(k)]);
