@@ -1051,7 +1051,8 @@ const std::vector<Directed>& directed_cases()
              for (int w = 0; w < windows; ++w) {
                  int length = 17 + w % 8;
                  int first = (4 * w) % (150 - length);
-                 for (int k = 0; k < length; ++k) records[w].push_back({first + k, uint8_t(k & 1 ? 0x00 : 0x01), false});
+                 for (int k = 0; k < length; ++k)
+                     records[w].push_back({first + k, uint8_t(k & 1 ? 0x00 : 0x01), false});
              }
              run_paced(bench, records, windows);
              uint32_t dropped = 0;

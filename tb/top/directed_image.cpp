@@ -78,7 +78,8 @@ std::vector<ImageWrite> make_switch_image(int lane, const SwitchImage& settings)
                         value = descriptor(change ? ROLE_KOUT : ROLE_OUT, static_cast<uint32_t>(output), 6);
                     } else if (p >= 12 && p < 12 + 4 * settings.monitor_quads) {
                         // KROW, CHI, CLO and CEXT of monitors 1 to 3, whose rows are zero
-                        value = descriptor(ROLE_KROW + static_cast<uint32_t>(p % 4), static_cast<uint32_t>(p / 4 - 2), 0);
+                        value = descriptor(ROLE_KROW + static_cast<uint32_t>(p % 4),
+                                           static_cast<uint32_t>(p / 4 - 2), 0);
                     }
                 } else if (column == 1) {
                     // u[0] scaled by 2**16 at shift 6 passes through unchanged

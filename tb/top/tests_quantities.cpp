@@ -125,7 +125,8 @@ void test_quantities(const Options& options, Results& results) {
     if (!load_lane(bench, reference) || !start_lane(bench, reference)) return;
     bench.kernel->run_for(3 * US);
     const auto& starts = bench.probes[REFERENCE_LANE].starts;
-    if (!results.check(!starts.empty(), "quantities.reference_lane.start_offset", starts.empty() ? "no step start seen" : ""))
+    if (!results.check(!starts.empty(), "quantities.reference_lane.start_offset",
+                       starts.empty() ? "no step start seen" : ""))
         return;
     const int offset = start_offset(starts.back().phase, starts.back().aligned);
 
@@ -176,7 +177,8 @@ void test_quantities(const Options& options, Results& results) {
     if (stopped && count && *count >= 4 && *count <= 4096)
         block = capture.read_block("quantities.record", 0, static_cast<uint32_t>(*count / 4 * 4), *count);
     results.check(stopped && block.rejected.empty() && !block.reply.data.empty(), "quantities.record_read",
-                  "STATUS " + hex(last) + ", WRITE_COUNT " + (count ? std::to_string(*count) : std::string("no reply")) +
+                  "STATUS " + hex(last) + ", WRITE_COUNT " +
+                  (count ? std::to_string(*count) : std::string("no reply")) +
                   (block.rejected.empty() ? "" : ", " + block.rejected));
 
     for (auto* run : {&late, &reference}) finish_lane(bench, *run, run->name);
