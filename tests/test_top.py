@@ -83,7 +83,6 @@ KNOWN_FAILURES = {
     "directed.three_events_pattern.buck_dcm": "4, three events plus a retry do not fit 80 cycles",
     "directed.three_events_pattern.inverter_rl": "4, three events plus a retry do not fit 80 cycles",
     "directed.three_events_pattern.bridge_rc": "4, three events plus a retry do not fit 80 cycles",
-    "rates.snapshot_race": "16, a lane that commits after the snapshot can show words it sends after it",
 }
 
 VERDICT = re.compile(r"^(PASS|FAIL) (\S+?)(?::|$)", re.MULTILINE)

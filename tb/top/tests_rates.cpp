@@ -383,10 +383,8 @@ void test_rates(const Options& options, Results& results) {
         if (!take) return std::nullopt;
         return snapshots.held(lane, *take) - (lane == 3 && planted(options, "rates_word") ? 1 : 0);
     };
-    // A stale lane can show words that it sends for its next step while
-    // capture still reads its bank (interface notes of the Capture section),
-    // also the words of a solve pass that the step does not keep. Every word
-    // of a stale lane that differs from its held step is counted apart.
+    // The step after the held one is only a figure for the report: a word
+    // of a stale lane must still equal its held step.
     CaptureReference newer(bench, CHANNEL_TABLE);
     newer.unwrap_at_arrival = true;
     for (auto& run : runs) newer.add(&run);
@@ -402,8 +400,8 @@ void test_rates(const Options& options, Results& results) {
         return held >= 0 && held == snapshots.held(lane, *(found - 1)) && halted_at[lane] > take;
     };
 
-    int steps = 0, words = 0, race_words = 0, race_steps = 0, race_next = 0;
-    std::string detail, race;
+    int steps = 0, words = 0, differing = 0, differing_stale = 0, differing_next = 0, differing_steps = 0;
+    std::string detail, differences;
     int64_t previous = -1;
     for (auto& block : blocks) {
         if (!block.rejected.empty() || !detail.empty()) continue;
@@ -427,43 +425,39 @@ void test_rates(const Options& options, Results& results) {
                 break;
             }
             std::optional<std::vector<uint16_t>> next;
-            bool raced = false;
-            for (int c = 0; c < CHANNELS && detail.empty(); ++c) {
+            bool differs = false;
+            for (int c = 0; c < CHANNELS; ++c) {
                 uint16_t got = block_word(block, s, c);
                 const Channel& channel = CHANNEL_TABLE[c];
                 if (got == (*want)[c]) {
                     ++words;
                     continue;
                 }
-                if (stale_at(channel.lane, *take)) {
-                    if (!next) next = newer.step_words_at(window, why);
-                    bool from_next = next && got == (*next)[c];
-                    ++race_words;
-                    race_next += from_next;
-                    raced = true;
-                    if (race.empty())
-                        race = "first in " + where + " channel " + std::to_string(c) + " (lane " +
-                               std::to_string(channel.lane) + " quantity " + std::to_string(channel.quantity) + "): " +
-                               hex(got, 4) + ", held step " + hex((*want)[c], 4) + ", next step " +
-                               (next ? hex((*next)[c], 4) : std::string("unknown"));
-                    continue;
-                }
-                detail = where + " channel " + std::to_string(c) + " (lane " + std::to_string(channel.lane) +
-                         " quantity " + std::to_string(channel.quantity) + "): " + hex(got, 4) + ", expected " +
-                         hex((*want)[c], 4);
+                bool stale = stale_at(channel.lane, *take);
+                if (!next) next = newer.step_words_at(window, why);
+                ++differing;
+                differing_stale += stale;
+                differing_next += next && got == (*next)[c];
+                differs = true;
+                if (differing <= 4)
+                    differences += std::string(differences.empty() ? "" : "; ") + where + " channel " +
+                                   std::to_string(c) + " (lane " + std::to_string(channel.lane) + (stale ? ", stale" : "") +
+                                   ", quantity " + std::to_string(channel.quantity) + "): " + hex(got, 4) +
+                                   ", held step " + hex((*want)[c], 4) + ", next step " +
+                                   (next ? hex((*next)[c], 4) : std::string("unknown"));
             }
-            race_steps += raced;
+            differing_steps += differs;
             ++steps;
         }
     }
+    if (detail.empty() && differing)
+        detail = std::to_string(differing) + " words in " + std::to_string(differing_steps) + " of " +
+                 std::to_string(steps) + " steps differ from the step held at the take (" +
+                 std::to_string(differing_stale) + " of stale lanes, " + std::to_string(differing_next) +
+                 " equal to the lane's next step), " + std::to_string(words) + " equal; " + differences;
     std::snprintf(text, sizeof text, "%d steps of %zu blocks, %d words equal to the lane models at the step held "
-                  "at the take, %d words of stale lanes apart", steps, blocks.size(), words, race_words);
+                  "at the take", steps, blocks.size(), words);
     results.check(detail.empty() && steps > 0, "rates.capture_words", detail.empty() ? text : detail);
-    results.check(race_words == 0, "rates.snapshot_race",
-                  race_words ? std::to_string(race_words) + " words of stale lanes in " + std::to_string(race_steps) +
-                               " steps differ from the held step, " + std::to_string(race_next) +
-                               " of them equal to the next step, " + race
-                             : "every word of a stale lane from its held step");
 
     // no step lost between the first and the last one of the record
     bool last_read = last.reply.error.empty() && last.rejected.empty() && last.reply.data.size() == 64;
