@@ -23,7 +23,7 @@ VARIANT = "coverage" if COVERAGE else "plain"
 BINARY = BUILD / f"obj_{VARIANT}" / "Vgrassbird_top"
 
 GROUPS = ["unit", "link", "link_faults", "drift", "cable", "cases", "latency", "directed", "reload", "resets",
-          "phase_drift", "capture", "capture_faults", "capture_stale", "monitors", "flash", "rates"]
+          "phase_drift", "capture", "capture_faults", "capture_stale", "monitors", "flash", "rates", "snapshot"]
 
 # Each planted run corrupts one expectation, or the host's reload, and must turn these checks to FAIL.
 PLANTS = {
@@ -72,6 +72,8 @@ PLANTS = {
     "rates_rate,rates_host,rates_word,rates_count": (
         "rates", ["rates.capture", "rates.blocks_accepted", "rates.capture_words", "rates.stale_steps",
                   "rates.record_unbroken"]),
+    "snapshot_word": ("snapshot", ["snapshot.late_step.held_step_words", "snapshot.next_step.held_step_words",
+                                   "snapshot.other_steps.held_step_words"]),
     "flash_pins,flash_data,flash_registers": (
         "flash", ["flash.flash_protocol", "flash.read_back_page", "flash.read_id", "flash.erase_update_sector",
                   "flash.busy_refuses_writes", "flash.program_page", "flash.golden_erase_refused",

@@ -30,6 +30,14 @@ public_flat_rd -module "quantity_snapshot" -var "clk"
 public_flat_rd -module "quantity_snapshot" -var "solve_phase"
 public_flat_rd -module "quantity_snapshot" -var "solve_aligned"
 public_flat_rd -module "quantity_snapshot" -var "SNAPSHOT_PHASE"
+public_flat_rd -module "quantity_snapshot" -var "quantity_valid"
+public_flat_rd -module "quantity_snapshot" -var "quantity_index"
+public_flat_rd -module "quantity_snapshot" -var "quantity_value"
+public_flat_rd -module "quantity_snapshot" -var "quantity_commit"
+public_flat_rd -module "quantity_snapshot" -var "read_enable"
+public_flat_rd -module "quantity_snapshot" -var "read_lane"
+public_flat_rd -module "quantity_snapshot" -var "read_index"
+public_flat_rd -module "quantity_snapshot" -var "read_value"
 public_flat_rd -module "monitor_unit" -var "clk"
 public_flat_rd -module "monitor_unit" -var "solve_phase"
 public_flat_rd -module "monitor_unit" -var "gates_off"

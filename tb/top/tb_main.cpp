@@ -31,6 +31,7 @@ const std::map<std::string, TestFunction>& registry() {
         {"monitors",  test_monitors},
         {"flash",     test_flash},
         {"rates",     test_rates},
+        {"snapshot",  test_snapshot},
     };
     return tests;
 }

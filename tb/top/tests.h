@@ -25,6 +25,7 @@ void test_capture_stale(const Options& options, Results& results);
 void test_monitors(const Options& options, Results& results);
 void test_flash(const Options& options, Results& results);
 void test_rates(const Options& options, Results& results);
+void test_snapshot(const Options& options, Results& results);
 
 // Gate edge to load pulse. The bound is the latency budget's worst case of
 // 2,486.7 ns less the mem cycle of a late window-pulse synchronizer, which
