@@ -176,6 +176,12 @@ rates               Six lanes against the model as in cases, STEPS of every lane
                     models under the snapshot rule, STALE_STEPS, capture of 64 MB/s
                     at the SDRAM pins with no overflow and an unbroken record,
                     readout of at least 30 MB/s
+snapshot            A directed lane whose steps into a dividing set end after the       --
+                    budget: a late step that sends state 0 three times before its
+                    commit, and a late step whose next step sends state 0 before
+                    capture reads it. Each of their record steps and every other
+                    one against the step each lane held at the take, word for word,
+                    and STALE_STEPS
 ==================  ==================================================================  ===========
 
 A step whose ``output_valid`` comes after solve phase 84 misses the snapshot of phase 85, and its window's DAC
@@ -723,10 +729,9 @@ record step that lane 0's window word names belongs to the first take after lane
 every other lane is expected to hold the step of its last commit up to that take. A record step with a lane that
 did not commit between the take before and its own is counted as stale, and the count must equal STALE_STEPS.
 
-A stale lane can also show a word that it sends after the take while capture still reads its bank (Interface
-notes in the Capture section, known issue 16). Such a word need not be the model's next step, because a step
-that is re-solved sends a number once per pass. Every word of a stale lane that differs from its held step is
-therefore counted in ``rates.snapshot_race``, a listed miss, and every other word must equal the model.
+A stale lane must show its held step in every word, like any other lane. For a word that differs, the report
+gives whether the lane was stale and whether the word equals the lane's next step, as figures only. A CI run of
+1,000 windows has no stale lane, so there the words of stale lanes are checked by the snapshot group alone.
 
 Both rates are taken in simulated time over the readout interval, from the request of the first block to the
 reply of the last. A megabyte is 10^6 bytes, so 64 MB/s is 32 channels of 2 bytes in every 1 us step. The checks
@@ -739,10 +744,9 @@ Check                      Passes when
                            64 bytes per microsecond, OVERFLOWS is zero and the record is still running.
 ``rates.readout``          The block data that the host takes over the interval reaches 30 MB/s.
 ``rates.blocks_accepted``  The host check accepts every block.
-``rates.capture_words``    Every word of every block equals the lane models at the step each lane held at
-                           the take, except the words of ``rates.snapshot_race``, and the first window of
-                           each block follows the last window of the block before.
-``rates.snapshot_race``    No word of a stale lane differs from its held step.
+``rates.capture_words``    Every word of every block, stale lanes included, equals the lane models at the
+                           step each lane held at the take, and the first window of each block follows the
+                           last window of the block before.
 ``rates.stale_steps``      STALE_STEPS after STOP equals the record steps with a stale lane.
 ``rates.record_unbroken``  After STOP, WRITE_COUNT holds four units for every window from the first step of
                            the record to its last, and STATUS shows no overflow or solve reset stop.
@@ -764,3 +768,80 @@ channels, gives the host a write count of zero for the first block, takes lane 3
 and expects one more stale step and one more recorded step. ``rates.capture``, ``rates.blocks_accepted``,
 ``rates.capture_words``, ``rates.stale_steps`` and ``rates.record_unbroken`` must fail, and did at commit 0c0e5bb.
 One channel more was not enough over the 989 us of a CI run, whose tolerance of 38 steps is 3.8% of the interval.
+
+At commit 9601399 on the present snapshot, the CI-length run (1,000 windows, 48.0 s) passed all 133 checks with
+STALE_STEPS 0. A run of 6,000 windows (``--windows 6000``, 95.3 s) had 5 stale record steps and failed
+``rates.capture_words`` on 2 of 147,456 words, both of lane 1 while it was stale in window 5,829. State 0 read
+``0x242c`` where the held step gives ``0x242a`` and the next step ``0x2431``, and state 1 read ``0xdbc3`` for
+``0xdbcb``. Neither word is the next step's.
+
+Late steps at the snapshot
+--------------------------
+
+The snapshot group makes a lane miss the snapshot in two set ways and compares each captured step with the step
+that the lane held at the take. Lane 2 runs the case in ``tests/cases/snapshot_late``, a hand-built image with one
+state, one source and three sets. State 0 rises by a fixed amount every step, at a slope that depends on the
+set. Set 2 has a live monitor with ``y0 = 2**23`` and ``dy = -(2**23 + 2**14)``, so every pass in it after an
+event crosses and divides without an event, and the budget check, which leaves out divisions, lets the last pass
+of a step run past CYCLE_BUDGET. Monitors held at zero add a cycle per quad to the passes in every set, which
+puts the publish of such a step one cycle after the take of phase 89. Lane 0 runs the switch image and names
+every record step with its window word. A continuous record of 32 channels holds state 0 of lane 2 as bit fields
+and scaled words, near the start of the reads and again at their end, and its outputs, switch and window words.
+
+The two late steps are described in the following table, in model windows of lane 2.
+
+======  ====================================  ==================================================
+Window  Gate edges, sample to gate vector     Step
+======  ====================================  ==================================================
+20      21 to 0x01, 80 to 0x03                Two events into set 2, published after the take.
+                                              It sends state 0 at both rollbacks and at its
+                                              finish, and the next step sends nothing until
+                                              capture's reads end.
+21      0 to 0x01                             Leaves set 2 at time 0, in time
+30      21 to 0x00, 80 to 0x03,               Two events into set 2, published after the take.
+        140 to 0x01                           The budget leaves the third edge to the boundary,
+                                              so the next step starts in set 1.
+31      2 to 0x00                             An event in its first pass, whose rollback sends
+                                              state 0 before capture reads it
+======  ====================================  ==================================================
+
+The group watches the stream, commit and read ports of ``quantity_snapshot`` at the solve clock (public in the
+testbench only). A commit seen at an edge before the take counts for it, so the held step of each lane follows
+from the commits seen and does not depend on the delay from ``output_valid`` to the commit. The checks are listed
+in the following table.
+
+==========================================  ======================================================================
+Check                                       Passes when
+==========================================  ======================================================================
+``snapshot.late_step.state_sent_twice``     Step 20 publishes after the take, which holds step 19 with the lane
+                                            stale. State 0 is sent at least twice before the commit, and no word
+                                            of step 21 comes before capture's last read of lane 2.
+``snapshot.late_step.held_step_words``      The 32 words of that take's record step equal the models at the
+                                            held steps.
+``snapshot.next_step.word_before_read``     Step 30 publishes after the take, which holds step 29 with the lane
+                                            stale, and a read of lane 2 comes after step 31 has sent the same
+                                            number.
+``snapshot.next_step.held_step_words``      The 32 words of that take's record step equal the models at the
+                                            held steps.
+``snapshot.other_steps.held_step_words``    Every other record step from step 1 of both lanes on does.
+``snapshot.stale_steps``                    STALE_STEPS after STOP equals the record steps with a stale lane.
+==========================================  ======================================================================
+
+The planted run ``snapshot_word`` takes lane 2 one step early in the reference and must fail the three word
+checks. With the second edge of window 20 removed the step is in time and
+``snapshot.late_step.state_sent_twice`` fails, and without the case files ``snapshot.case_files`` fails.
+
+At commit a749829 on the present snapshot the group took 3.9 s and failed both held-step checks (known issue 16).
+The figures of state 0 are given in the following table, in 36-bit values and in solve cycles after the take.
+
+=======  ====================================  ==============================================  ================
+Window   Sent by the late step                 Read by capture                                 Held step
+=======  ====================================  ==============================================  ================
+20       ``0x01423d700``, ``0x014ed3b00``,     ``0x014ed3b00`` at 5 to 35, a rollback value    ``0x014000000``
+         ``0x015dc2900``
+30       ``0x02823d700``, ``0x028888900``,     ``0x028888900`` at 5 to 31, ``0x0297e4b00``     ``0x027dc2900``
+         ``0x029777700``                       at 32, ``0x029777700`` at 33 to 35
+=======  ====================================  ==============================================  ================
+
+In window 30 the read at 32 cycles returns ``0x0297e4b00``, the word that step 31 sent at 31 cycles and never
+committed for that snapshot. The other record steps (38 steps, 1,216 words) and STALE_STEPS (2) agreed.

@@ -230,12 +230,14 @@ to its known issue.
 15. **Lane memories keep their words.** The coefficient, topology and state memories have no reset and keep their
     contents through a solve reset and a halt. A host that skips zero words when it loads a second network keeps
     the words of the first one, so a reload must write the whole image (Interface Reference, section 7).
-16. **Quantity snapshot race.** A lane that commits after the snapshot (a step published late, known issue 8) and
-    then sends a number again within about 40 cycles of the next strobe can let capture read that newer,
-    uncommitted word. The DACs read the output crossing, not this snapshot, so the race does not reach them
-    (Image Specification, section 7.12). In 60,000 windows of the top-level rates group (commit 0c0e5bb) 16
-    captured words of stale lanes in 12 steps differ from the step the lane held, 12 of them equal to its next
-    step, and the check `rates.snapshot_race` stays an expected failure.
+16. **Quantity snapshot returns uncommitted words.** A lane whose step commits after the snapshot (a step published
+    late, known issue 8) can let capture read a word that the lane never committed for that snapshot: a second
+    word of the late step, or a word of its next step sent before capture reads the number. The DACs read the
+    output crossing, not this snapshot, so this does not reach them (Image Specification, sections 7.12 and 11.5).
+    The top-level snapshot group fails `snapshot.late_step.held_step_words` and
+    `snapshot.next_step.held_step_words` on one case each (commit a749829, section 19.16), and
+    `rates.capture_words` fails on 2 words of a stale lane in a 6,000-window run (commit 9601399, section 19.15).
+    A CI-length rates run has no stale lane and passes. Neither check is listed as an expected failure.
 17. **Thin latency margins.** The gate-edge-to-load-pulse budget leaves 13.3 ns between the registers and 8.8 ns at
     the pins (commit ea77db0), and the DAC words are committed 1.1 ns before the mem edge of their frame, a margin
     that rests on the assumed two to four cycles of each synchronizer. CYCLE_BUDGET stays at 80, the largest that
