@@ -23,7 +23,8 @@ VARIANT = "coverage" if COVERAGE else "plain"
 BINARY = BUILD / f"obj_{VARIANT}" / "Vgrassbird_top"
 
 GROUPS = ["unit", "link", "link_faults", "drift", "cable", "cases", "latency", "directed", "reload", "resets",
-          "phase_drift", "capture", "capture_faults", "capture_stale", "monitors", "flash", "rates", "quantities"]
+          "phase_drift", "capture", "capture_faults", "capture_stale", "monitors", "flash", "rates", "quantities",
+          "snapshot"]
 
 # Each planted run corrupts one expectation, or the host's reload, and must turn these checks to FAIL.
 PLANTS = {
@@ -74,6 +75,8 @@ PLANTS = {
                   "rates.record_unbroken"]),
     "quantities": ("quantities", ["quantities.compare_hit_in_own_window", "quantities.captured_in_own_window",
                                   "quantities.no_stale_steps"]),
+    "snapshot_word": ("snapshot", ["snapshot.late_step.held_step_words", "snapshot.next_step.held_step_words",
+                                   "snapshot.other_steps.held_step_words"]),
     "flash_pins,flash_data,flash_registers": (
         "flash", ["flash.flash_protocol", "flash.read_back_page", "flash.read_id", "flash.erase_update_sector",
                   "flash.busy_refuses_writes", "flash.program_page", "flash.golden_erase_refused",
@@ -85,7 +88,6 @@ KNOWN_FAILURES = {
     "directed.three_events_pattern.buck_dcm": "4, three events plus a retry do not fit 80 cycles",
     "directed.three_events_pattern.inverter_rl": "4, three events plus a retry do not fit 80 cycles",
     "directed.three_events_pattern.bridge_rc": "4, three events plus a retry do not fit 80 cycles",
-    "rates.snapshot_race": "16, a lane that commits after the snapshot can show words it sends after it",
 }
 
 VERDICT = re.compile(r"^(PASS|FAIL) (\S+?)(?::|$)", re.MULTILINE)

@@ -32,6 +32,7 @@ const std::map<std::string, TestFunction>& registry() {
         {"flash",     test_flash},
         {"rates",     test_rates},
         {"quantities", test_quantities},
+        {"snapshot",  test_snapshot},
     };
     return tests;
 }
