@@ -260,3 +260,120 @@ def test_usb_io_register_count_mismatch_fails(usb_routed, tmp_path):
     result = check(usb_routed / "routed.sdf", listing, usb_routed / "usb_pins.json")
     assert result.returncode == 1
     assert "10 of 11 io_register instances found" in result.stdout, result.stdout
+
+# ----------------------------------------------------------------------------
+# Reset assertions of other domains
+# ----------------------------------------------------------------------------
+# A register of a running domain must not change on another domain's reset
+# unless a synchronizer in its own clock or a routed bound sits between them.
+
+RESET_TOOL = ROOT / "tools" / "reset_crossing.py"
+RESET_CASES = ROOT / "tests" / "cases" / "reset_crossing"
+DOMAINS = ROOT / "flow" / "domains.csv"
+PLANT_SOURCES = ["rtl/common/reset_sync.sv", "rtl/common/sync_bit.sv",
+                 str((RESET_CASES / "two_resets.sv").relative_to(ROOT))]
+
+
+def reset_check(*arguments):
+    return run([sys.executable, str(RESET_TOOL), *map(str, arguments)], timeout=900)
+
+
+@pytest.fixture(scope="module")
+def two_resets(tmp_path_factory):
+    work = tmp_path_factory.mktemp("two_resets")
+    netlists = {}
+    for name, value in (("joint", 0), ("synchronized", 1)):
+        sources = [argument for source in PLANT_SOURCES for argument in ("--source", source)]
+        result = reset_check("--build", work / name, "--top", "two_resets", *sources,
+                             "--parameter", f"SYNCHRONIZED={value}", "--domains", RESET_CASES / "domains.csv")
+        assert result.returncode in (0, 1), result.stdout + result.stderr
+        netlists[name] = work / name / "elaborated.json"
+    return netlists
+
+
+def test_image_registers_see_no_other_domain_reset():
+    build = ROOT / "build" / "reset_crossing"
+    result = reset_check("--build", build, "--domains", DOMAINS, "--list", LIST)
+    (build / "report.txt").write_text(result.stdout + result.stderr)
+    print(result.stdout)
+    assert result.returncode == 0, "\n".join(result.stdout.splitlines()[-2:]) + result.stderr[-3000:]
+    assert "PASS no register of a running domain changes on another domain's reset" in result.stdout
+
+
+def test_domains_are_the_reset_plan():
+    chapter = (ROOT / "doc" / "spec" / "clocks.rst").read_text()
+    resets = chapter.split("\nResets\n------\n", 1)[1].split("\nReset release\n", 1)[0]
+    planned = set()
+    for line in resets.splitlines():
+        match = re.match(r"(``\w+``|usb link reset)\s+(\w+)\s+.*\s``([\w.]+)``$", line)
+        if match:
+            planned.add((match.group(1).strip("`"), match.group(2), match.group(3)))
+    listed = {(row["reset"], row["domain"], row["synchronizer"]) for row in csv.DictReader(DOMAINS.open())}
+    assert planned and listed == planned, f"flow/domains.csv {sorted(listed)}, Resets table {sorted(planned)}"
+
+
+def test_joint_reset_fails(two_resets):
+    result = reset_check("--netlist", two_resets["joint"], "--top", "two_resets",
+                         "--domains", RESET_CASES / "domains.csv")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert re.search(r"^  dst\s+src_rst_n\s+\(top\): up$", result.stdout, re.M), result.stdout
+    assert re.search(r"^  dst\s+src_rst_n\s+\(top\): count$", result.stdout, re.M), result.stdout
+
+
+def test_synchronized_reset_passes(two_resets):
+    result = reset_check("--netlist", two_resets["synchronized"], "--top", "two_resets",
+                         "--domains", RESET_CASES / "domains.csv")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS" in result.stdout
+
+
+def test_bounded_assertion_paths_pass(two_resets, tmp_path):
+    listing = tmp_path / "list.csv"
+    header = "source,destination,signals,block,instance,count,per_lane,bound_ns\n"
+    listing.write_text(header + "src,dst,half assertion,reset_assert,half_reset|up|count,3,no,5.000\n")
+    result = reset_check("--netlist", two_resets["joint"], "--top", "two_resets",
+                         "--domains", RESET_CASES / "domains.csv", "--list", listing)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "0 cleared and 0 reading" in result.stdout and "3 listed with a bound" in result.stdout
+    listing.write_text(header + "src,dst,half assertion,reset_assert,half_reset|up,2,no,5.000\n")
+    result = reset_check("--netlist", two_resets["joint"], "--top", "two_resets",
+                         "--domains", RESET_CASES / "domains.csv", "--list", listing)
+    assert result.returncode == 1, result.stdout + result.stderr
+    listing.write_text(header + "src,dst,half assertion,reset_assert,half_reset|up|count,3,no,-\n")
+    result = reset_check("--netlist", two_resets["joint"], "--top", "two_resets",
+                         "--domains", RESET_CASES / "domains.csv", "--list", listing)
+    assert result.returncode == 2, result.stdout + result.stderr
+
+
+def test_missing_netlist_fails(tmp_path):
+    result = reset_check("--netlist", tmp_path / "none.json", "--top", "two_resets",
+                         "--domains", RESET_CASES / "domains.csv")
+    assert result.returncode == 2 and "cannot read the netlist" in result.stderr, result.stderr
+
+
+def test_unknown_clock_fails(two_resets, tmp_path):
+    domains = tmp_path / "domains.csv"
+    domains.write_text("domain,clock,reset,synchronizer\nsrc,clk_src,src_rst_n,src_reset\n")
+    result = reset_check("--netlist", two_resets["synchronized"], "--top", "two_resets", "--domains", domains)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "is clocked by pin clk_dst, which is no domain's clock" in result.stderr, result.stderr
+
+
+def test_unknown_reset_net_fails(two_resets, tmp_path):
+    domains = tmp_path / "domains.csv"
+    domains.write_text("domain,clock,reset,synchronizer\nsrc,clk_src,src_rst_n,src_reset\n"
+                       "dst,clk_dst,dst_rst_n,half_reset\n")
+    result = reset_check("--netlist", two_resets["synchronized"], "--top", "two_resets", "--domains", domains)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "asynchronous input from pin dst_arst_n" in result.stderr, result.stderr
+
+
+def test_unclassified_cell_fails(two_resets, tmp_path):
+    design = json.loads(two_resets["synchronized"].read_text())
+    cells = design["modules"]["two_resets"]["cells"]
+    name = next(name for name, cell in cells.items() if cell["type"] == "$aldff")
+    cells[name]["type"] = "$dlatch"
+    altered = tmp_path / "latch.json"
+    altered.write_text(json.dumps(design))
+    result = reset_check("--netlist", altered, "--top", "two_resets", "--domains", RESET_CASES / "domains.csv")
+    assert result.returncode == 2 and "cannot be classified" in result.stderr, result.stderr
