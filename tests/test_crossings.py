@@ -334,7 +334,7 @@ def test_bounded_assertion_paths_pass(two_resets, tmp_path):
     result = reset_check("--netlist", two_resets["joint"], "--top", "two_resets",
                          "--domains", RESET_CASES / "domains.csv", "--list", listing)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "0 cleared and 0 reading" in result.stdout and "3 listed with a bound" in result.stdout
+    assert "0 cleared, 0 reading and 3 listed register cells" in result.stdout
     listing.write_text(header + "src,dst,half assertion,reset_assert,half_reset|up,2,no,5.000\n")
     result = reset_check("--netlist", two_resets["joint"], "--top", "two_resets",
                          "--domains", RESET_CASES / "domains.csv", "--list", listing)

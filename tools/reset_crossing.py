@@ -619,6 +619,7 @@ class Check:
 
     def run(self):
         cleared, readers, listed = [], [], []
+        reached = {}
         for index, register in enumerate(self.registers):
             if register.get("reset"):
                 continue
@@ -628,7 +629,9 @@ class Check:
                 bound = self.bounded(register, origin)
                 entry = {"register": register, "origin": origin, "via": sorted(carriers), "bound": bound}
                 (listed if bound else cleared).append(entry)
-                for reader_index in self.netlist.readers(register["outputs"]):
+                if index not in reached:
+                    reached[index] = self.netlist.readers(register["outputs"])
+                for reader_index in sorted(reached[index]):
                     reader = self.registers[reader_index]
                     if (reader["domain"] != register["domain"] or reader.get("reset")
                             or origin in self.origins(reader_index) or reader["file"] in SYNCHRONIZER_FILES):
@@ -679,7 +682,7 @@ def report(check, cleared, readers, listed):
     print("Domains")
     for domain, clock in check.domains.items():
         count = sum(1 for register in check.registers if register["domain"] == domain)
-        print(f"  {domain:8} {clock:12} {check.clock_driver[domain]:28} {count} registers")
+        print(f"  {domain:8} {clock:12} {check.clock_driver[domain]:28} {count:6} register cells")
     print("Resets")
     for reset, entry in check.resets.items():
         print(f"  {reset:16} {entry['domain']:8} {entry['synchronizer']:28} from "
@@ -699,15 +702,21 @@ def report(check, cleared, readers, listed):
         if not entries:
             print("  none")
 
-    registers = len({entry["register"]["name"] for entry in cleared + readers})
-    print(f"{len(cleared)} cleared and {len(readers)} reading registers by origin, {registers} registers, "
-          f"{len(listed)} listed with a bound")
+    print("Register cells by domain and origin")
+    counts = defaultdict(lambda: [0, 0, 0])
+    for column, entries in enumerate((cleared, readers, listed)):
+        for entry in entries:
+            counts[(entry["register"]["domain"], entry["origin"])][column] += 1
+    print(f"  {'Domain':8} {'Origin':40} {'Cleared':>8} {'Reading':>8} {'Listed':>8}")
+    for (domain, origin), (cleared_count, reading_count, listed_count) in sorted(counts.items()):
+        print(f"  {domain:8} {origin:40} {cleared_count:8} {reading_count:8} {listed_count:8}")
+    print(f"{len(cleared)} cleared, {len(readers)} reading and {len(listed)} listed register cells by origin")
     if cleared or readers:
         print("FAIL registers of a running domain change on another domain's reset without a synchronizer "
               "or a routed bound")
         return 1
     print(f"PASS no register of a running domain changes on another domain's reset "
-          f"({len(check.registers)} registers)")
+          f"({len(check.registers)} register cells)")
     return 0
 
 

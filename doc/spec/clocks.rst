@@ -408,3 +408,51 @@ When a routed design is loaded again, nextpnr does not restore the timing class 
 from a carry input can differ by a few tens of picoseconds from those the router used. A crossing path through a
 carry chain would differ by as much, and the comparison with nextpnr's report shows any such difference on the
 worst path of each clock pair.
+
+Reset assertion check
+---------------------
+
+A reset of one domain must not change a register of another, running domain between two edges of that domain's
+clock, because the registers of the running domain that read it would then see a change that no synchronizer or
+timed path has resolved. ``tools/reset_crossing.py`` checks this on the elaborated image, and
+``tests/test_crossings.py`` runs it in CI. The image is elaborated by ``flow/reset_crossing.tcl`` (read_slang,
+proc and flatten, about 10 s), so every register keeps its RTL name. The domains are those of the Clock domains
+table, each identified by its clock net, and their own resets are those of the Resets table. Both are listed in
+``flow/domains.csv``, which a test keeps equal to the Resets table.
+
+The asynchronous reset or set of every register is followed back through logic, and through the asynchronous
+resets of the registers that drive it, to the reset synchronizers of the Resets table. A register is cleared by
+another domain when its asynchronous input can be asserted by a reset other than its domain's own, or by a
+register of another domain. The own resets of a domain also include a register of another domain that feeds its
+reset synchronizer, and every reset that clears that register to a value asserting the domain's reset. The mem
+reset therefore counts as a usb reset, because it clears ``link_up`` and so asserts the usb link reset. A second
+register is listed where it belongs to the same domain, reads a cleared register within one cycle, and is not
+cleared by the same reset. It can read it through its data, enable or synchronous reset input, or through the
+address, data or enable of a memory write port. A ``sync_bit`` stage clocked by the reader's domain ends the
+path.
+
+A path is exempt where a ``reset_assert`` line of the crossing list covers it, with the domain of the reset as
+source, the register's domain as destination, a pattern of register names as instance and a bound. The routed
+check does not measure such lines and rejects them, so the list holds none.
+
+The check fails in the cases given in the following table.
+
+=======================================================================================================  ====
+Case                                                                                                     Exit
+=======================================================================================================  ====
+A register of a running domain is cleared by another domain and no ``reset_assert`` line covers it       1
+A register reads such a register within one cycle without a synchronizer, the same reset or a line       1
+The netlist is missing, cannot be read or holds no top module                                            2
+A register is clocked by a net that is no domain's clock                                                 2
+An asynchronous reset comes from a pin, a PLL output or a memory outside the domain reset synchronizers  2
+A cell type is not modelled, such as a latch or a collected memory                                       2
+The domain list or the crossing list is malformed                                                        2
+=======================================================================================================  ====
+
+The planted design ``tests/cases/reset_crossing/two_resets.sv`` holds a flag in one domain behind a reset that
+the other domain's reset asserts, and a register of the first domain that reads it. With the joint reset the
+check fails on both registers, and with the other domain's reset passed through a ``sync_bit`` first it passes.
+
+The check reads the structure of the RTL, not the mapped netlist, and measures no delay. A cleared register that
+reaches a pin without a register between them is not reported. Logic values are evaluated only at the inputs of
+the reset synchronizers, so a reader whose path from a cleared register is always blocked is still listed.

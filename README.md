@@ -33,7 +33,7 @@ The repository is laid out as listed in the following table.
 | `tb/` | Verilator and Icarus testbenches |
 | `tests/` | pytest suite (the CI test command), `tests/cases/` test networks, `tests/faults/` planted faults |
 | `doc/` | Image Specification (chapters in `doc/spec/`), Interface Reference and Design Review Record |
-| `runs/` | Records of the runs that decided something (place and route, unit timing, accuracy, SDRAM, netlist, lane and release runs), with report excerpts and placement pictures |
+| `runs/` | Records of the runs that decided something (place and route, unit timing, accuracy, SDRAM, netlist, lane, crossing and release runs), with report excerpts and placement pictures |
 
 ## 2 Building and testing
 
@@ -85,6 +85,9 @@ small routed two-clock design. The flow then checks the half-period paths of the
 registers from the same SDF (`half_period.txt`), which fails a signoff seed and is recorded by `route-once`.
 `python3 tools/io_budget.py` recomputes every external interface margin from
 `flow/io_budget.csv`, and with `--routed` from a routed design.
+CI runs `tools/reset_crossing.py` on the elaborated image, which fails where another domain's reset can change a
+register of a running domain, or a register that reads one within a cycle, without a synchronizer between them
+(Image Specification, section 1.11).
 
 `build/` holds every output and is not committed. Packages: scipy, numpy, PyYAML, pytest and pytest-xdist from
 PyPI, g++, make and z3 from Debian. Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus, sby and yices come with the
