@@ -83,13 +83,13 @@ def read_domains(path):
     if not rows:
         raise CheckError(f"{path}: no domain listed")
     clocks, resets = {}, {}
-    for number_, row in enumerate(rows, start=2):
+    for line, row in enumerate(rows, start=2):
         if not all(row[field] for field in DOMAIN_FIELDS):
-            raise CheckError(f"{path}:{number_}: empty field")
+            raise CheckError(f"{path}:{line}: empty field")
         if clocks.setdefault(row["domain"], row["clock"]) != row["clock"]:
-            raise CheckError(f"{path}:{number_}: domain {row['domain']} has two clocks")
+            raise CheckError(f"{path}:{line}: domain {row['domain']} has two clocks")
         if row["reset"] in resets:
-            raise CheckError(f"{path}:{number_}: reset {row['reset']} listed twice")
+            raise CheckError(f"{path}:{line}: reset {row['reset']} listed twice")
         resets[row["reset"]] = {"domain": row["domain"], "synchronizer": row["synchronizer"]}
     return clocks, resets
 
@@ -98,19 +98,19 @@ def read_bounds(path, domains):
     bounds = []
     if path is None:
         return bounds
-    for number_, row in enumerate(read_csv(path, LIST_FIELDS), start=2):
+    for line, row in enumerate(read_csv(path, LIST_FIELDS), start=2):
         if row["block"] != BOUNDED_BLOCK:
             continue
-        where = f"{path}:{number_}"
+        where = f"{path}:{line}"
         if row["source"] not in domains or row["destination"] not in domains:
-            raise CheckError(f"{where}: a {BOUNDED_BLOCK} line runs between two domains")
+            raise CheckError(f"{where}: a {BOUNDED_BLOCK} line must run from one listed domain to another")
         try:
             bound = float(row["bound_ns"])
             pattern = re.compile(rf"(?:{row['instance']})(?:$|[.\[])")
         except (ValueError, re.error) as error:
             raise CheckError(f"{where}: {error}") from error
         bounds.append({"source": row["source"], "destination": row["destination"], "pattern": pattern,
-                       "bound": bound, "line": number_})
+                       "bound": bound, "line": line})
     return bounds
 
 # ----------------------------------------------------------------------------
@@ -529,6 +529,9 @@ class Check:
                 where = clock if is_constant(clock) else self.describe(clock)
                 raise CheckError(f"register {register['name']} is clocked by {where}, which is no domain's clock")
             register["domain"] = self.clock_domain[clock]
+        for domain in self.domains:
+            if not any(register["domain"] == domain for register in self.registers):
+                raise CheckError(f"domain {domain} has no register in the netlist")
 
     def assign_synchronizers(self):
         for reset, entry in self.resets.items():
@@ -551,14 +554,14 @@ class Check:
         feeds the reset, and every origin that clears that register to a value asserting the reset, are
         the domain's own reset as well."""
         entry = self.resets[reset]
-        members = entry["registers"]
+        members = {id(register) for register in entry["registers"]}
         found, own = set(), set()
-        for register in members:
+        for register in entry["registers"]:
             for bit in register["async"]:
                 for root in self.netlist.sources(bit):
                     source_index = self.netlist.driver.get(root)
                     source = None if source_index is None else self.registers[source_index]
-                    if source is not None and source in members:
+                    if source is not None and id(source) in members:
                         continue
                     found.add(self.describe(root))
                     if source is None:

@@ -442,7 +442,7 @@ Case                                                                            
 =======================================================================================================  ====
 A register of a running domain is cleared by another domain and no ``reset_assert`` line covers it       1
 A register reads such a register within one cycle without a synchronizer, the same reset or a line       1
-The netlist is missing, cannot be read or holds no top module                                            2
+The netlist is missing, cannot be read, or holds no top module or no register of a domain                2
 A register is clocked by a net that is no domain's clock                                                 2
 An asynchronous reset comes from a pin, a PLL output or a memory outside the domain reset synchronizers  2
 A cell type is not modelled, such as a latch or a collected memory                                       2
