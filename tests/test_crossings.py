@@ -291,13 +291,35 @@ def two_resets(tmp_path_factory):
     return netlists
 
 
-def test_image_registers_see_no_other_domain_reset():
+@pytest.fixture(scope="module")
+def image_report():
     build = ROOT / "build" / "reset_crossing"
     result = reset_check("--build", build, "--domains", DOMAINS, "--list", LIST)
     (build / "report.txt").write_text(result.stdout + result.stderr)
-    print(result.stdout)
-    assert result.returncode == 0, "\n".join(result.stdout.splitlines()[-2:]) + result.stderr[-3000:]
-    assert "PASS no register of a running domain changes on another domain's reset" in result.stdout
+    return result
+
+
+def test_image_clocks_and_resets_are_the_plan(image_report):
+    assert image_report.returncode in (0, 1), image_report.stderr[-3000:]
+    text = re.sub(r" +", " ", image_report.stdout)
+    for line in ["solve clk_solve clocks.pll_a CLKOP", "sample clk_sample clocks.pll_a CLKOS",
+                 "mem clk_mem clocks.pll_b CLKOP", "usb clk_usb usb_pll CLKOS",
+                 "rst_solve_n solve clocks.solve_reset from clocks.pll_a LOCK, pin rst_n_ext, "
+                 "register bridge.system.domain_reset (mem)",
+                 "rst_sample_n sample clocks.sample_reset from clocks.pll_a LOCK, pin rst_n_ext, "
+                 "register bridge.system.domain_reset (mem)",
+                 "rst_mem_n mem clocks.mem_reset from clocks.pll_b LOCK, pin rst_n_ext",
+                 "rst_usb_n usb clocks.usb_reset from pin rst_n_ext",
+                 "usb link reset usb bridge.usb_link_reset from register bridge.monitor.link_up (mem), "
+                 "register clocks.usb_reset.chain (usb)"]:
+        assert f"\n {line} " in text or f"\n {line}\n" in text, f"not in the report: {line}"
+
+
+def test_image_registers_see_no_other_domain_reset(image_report):
+    print(image_report.stdout)
+    assert image_report.returncode == 0, \
+        "\n".join(image_report.stdout.splitlines()[-2:]) + image_report.stderr[-3000:]
+    assert "PASS no register of a running domain changes on another domain's reset" in image_report.stdout
 
 
 def test_domains_are_the_reset_plan():

@@ -61,4 +61,5 @@ In CI, `tests/test_crossings.py` runs the same check on the image, where
 `test_image_registers_see_no_other_domain_reset` fails on these findings (known issue 24), and on the planted
 design `tests/cases/reset_crossing/two_resets.sv`, which fails with its joint reset and passes with the other
 domain's reset synchronized. The 26 tests of the file took 24.9 s on one worker at commit d18fa13, of which the
-image check took 16.1 s and the other eight new tests 1.2 s together.
+image check took 16.1 s and the other eight new tests 1.2 s together. A later test of the same file checks the
+clock drivers and reset sources of the report against the clock and reset plan on the same run.
