@@ -291,11 +291,13 @@ def two_resets(tmp_path_factory):
     return netlists
 
 
+# Each worker elaborates into its own folder, and the report is kept in build.
 @pytest.fixture(scope="module")
-def image_report():
-    build = ROOT / "build" / "reset_crossing"
-    result = reset_check("--build", build, "--domains", DOMAINS, "--list", LIST)
-    (build / "report.txt").write_text(result.stdout + result.stderr)
+def image_report(tmp_path_factory):
+    result = reset_check("--build", tmp_path_factory.mktemp("image"), "--domains", DOMAINS, "--list", LIST)
+    report = ROOT / "build" / "reset_crossing" / "report.txt"
+    report.parent.mkdir(parents=True, exist_ok=True)
+    report.write_text(result.stdout + result.stderr)
     return result
 
 
