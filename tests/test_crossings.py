@@ -401,3 +401,14 @@ def test_unclassified_cell_fails(two_resets, tmp_path):
     altered.write_text(json.dumps(design))
     result = reset_check("--netlist", altered, "--top", "two_resets", "--domains", RESET_CASES / "domains.csv")
     assert result.returncode == 2 and "cannot be classified" in result.stderr, result.stderr
+
+
+def test_malformed_cell_fails(two_resets, tmp_path):
+    design = json.loads(two_resets["synchronized"].read_text())
+    cells = design["modules"]["two_resets"]["cells"]
+    name = next(name for name, cell in cells.items() if cell["type"] == "$aldff")
+    del cells[name]["connections"]["ALOAD"]
+    altered = tmp_path / "malformed.json"
+    altered.write_text(json.dumps(design))
+    result = reset_check("--netlist", altered, "--top", "two_resets", "--domains", RESET_CASES / "domains.csv")
+    assert result.returncode == 2 and "netlist of unexpected form" in result.stderr, result.stderr

@@ -10,6 +10,7 @@ import os
 import re
 import subprocess
 import sys
+import traceback
 from collections import defaultdict, deque
 from pathlib import Path
 
@@ -753,6 +754,11 @@ def main():
         cleared, readers, listed = check.run()
     except CheckError as error:
         print(f"reset_crossing: {error}", file=sys.stderr)
+        return 2
+    except (KeyError, IndexError, TypeError, ValueError, AttributeError) as error:
+        # A netlist of an unexpected form must not pass, nor read as a finding.
+        traceback.print_exc()
+        print(f"reset_crossing: netlist of unexpected form: {error!r}", file=sys.stderr)
         return 2
     return report(check, cleared, readers, listed)
 
