@@ -445,7 +445,7 @@ A register reads such a register within one cycle without a synchronizer, the sa
 The netlist is missing, cannot be read, or holds no top module or no register of a domain                2
 A register is clocked by a net that is no domain's clock                                                 2
 An asynchronous reset comes from a pin, a PLL output or a memory outside the domain reset synchronizers  2
-A cell type is not modelled, such as a latch or a collected memory                                       2
+A cell type is not modelled, such as a latch or a collected memory, or a cell lacks a port               2
 The domain list or the crossing list is malformed                                                        2
 =======================================================================================================  ====
 
