@@ -418,7 +418,9 @@ timed path has resolved. ``tools/reset_crossing.py`` checks this on the elaborat
 ``tests/test_crossings.py`` runs it in CI. The image is elaborated by ``flow/reset_crossing.tcl`` (read_slang,
 proc and flatten, about 10 s), so every register keeps its RTL name. The domains are those of the Clock domains
 table, each identified by its clock net, and their own resets are those of the Resets table. Both are listed in
-``flow/domains.csv``, which a test keeps equal to the Resets table.
+``flow/domains.csv``, which a test keeps equal to the Resets table. A second test checks the clock source of
+each domain and the sources of each reset, as the check finds them in the image, against the Clocks and Resets
+tables. The registers of the domain reset synchronizers are the resets themselves and are not judged.
 
 The asynchronous reset or set of every register is followed back through logic, and through the asynchronous
 resets of the registers that drive it, to the reset synchronizers of the Resets table. A register is cleared by
