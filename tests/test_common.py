@@ -13,7 +13,7 @@ ROOT = Path(__file__).resolve().parents[1]
 COMMON = ROOT / "rtl" / "common"
 TOP = ROOT / "rtl" / "top"
 TESTBENCHES = ROOT / "tb" / "common"
-MODULES = ["reset_sync", "sync_bit", "pulse_sync", "async_fifo"]
+MODULES = ["reset_sync", "sync_bit", "crossing_gate", "pulse_sync", "async_fifo"]
 PLL_MODEL = TESTBENCHES / "ehxplll_model.sv"
 MULTIPLIER_MODEL = TESTBENCHES / "mult18x18d_model.sv"
 LANE = ROOT / "rtl" / "lane"
@@ -84,14 +84,19 @@ def test_testbench(name, plusargs, tmp_path):
 # ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
-# Each fault is put in a copy of the block, and its testbench must fail.
+# Each fault is put in a copy of the block, and the testbench of the block
+# (or of the block that holds it) must fail.
 FAULTS = [
     ("async_fifo", "return value ^ (value >> 1);", "return value;"),
-    ("async_fifo", "assign wr_active = wr_up & wr_sees_rd_up;", "assign wr_active = wr_up;"),
-    ("async_fifo", "assign both_rst_n = wr_rst_n & rd_rst_n;", "assign both_rst_n = wr_rst_n;"),
     ("async_fifo", "(rd_gray_in_wr ^ FULL_MASK)", "(rd_gray_in_wr)"),
-    ("pulse_sync", "assign both_rst_n = src_rst_n & dst_rst_n;", "assign both_rst_n = src_rst_n;"),
-    ("pulse_sync", "dst_pulse <= dst_toggle ^ dst_seen;", "dst_pulse <= dst_toggle;"),
+    ("async_fifo", "end else if (!rd_open) begin", "end else if (1'b0) begin"),
+    ("async_fifo", "assign rd_valid    = rd_held & rd_open;", "assign rd_valid    = rd_held;"),
+    ("pulse_sync", "assign dst_pulse = dst_edge & dst_open;", "assign dst_pulse = dst_edge;"),
+    ("pulse_sync", "dst_edge <= dst_toggle ^ dst_seen;", "dst_edge <= dst_toggle;"),
+    ("crossing_gate", "a_armed <= ~a_echo;", "a_armed <= 1'b1;", "async_fifo"),
+    ("crossing_gate", "sync_bit #(.RESET_VALUE(1'b1)) a_echo_sync", "sync_bit a_echo_sync", "async_fifo"),
+    ("crossing_gate", "assign b_open = b_up & b_peer_up;", "assign b_open = b_peer_up;", "pulse_sync"),
+    ("crossing_gate", "assign a_open = a_up & a_peer_up;", "assign a_open = a_peer_up;", "async_fifo"),
     ("reset_sync", "else         chain <= {chain[STAGES-2:0], 1'b1};", "else         chain <= '1;"),
     ("sync_bit", "stage[0] <= d;", "stage[0] <= d | 1'b1;"),
     ("clock_reset", ".CLKOS_DIV        (3),", ".CLKOS_DIV        (4),"),
@@ -102,15 +107,16 @@ FAULTS = [
 ]
 
 
-@pytest.mark.parametrize("module,original,planted", FAULTS)
-def test_planted_fault_is_caught(module, original, planted, tmp_path):
-    design = [p for p in design_sources(module) if p.name == f"{module}.sv"][0]
+@pytest.mark.parametrize("module,original,planted,testbench",
+                         [fault if len(fault) == 4 else (*fault, fault[0]) for fault in FAULTS])
+def test_planted_fault_is_caught(module, original, planted, testbench, tmp_path):
+    design = [p for p in design_sources(testbench) if p.name == f"{module}.sv"][0]
     text = design.read_text()
     assert text.count(original) == 1, f"fault site not found in {module}.sv"
     faulty = tmp_path / f"{module}.sv"
     faulty.write_text(text.replace(original, planted))
-    sources = [faulty] + [p for p in design_sources(module) if p.name != faulty.name]
-    result, verdicts = run_testbench(module, tmp_path, sources=sources)
+    sources = [faulty] + [p for p in design_sources(testbench) if p.name != faulty.name]
+    result, verdicts = run_testbench(testbench, tmp_path, sources=sources)
     assert verdicts != ["PASS"], "planted fault was not caught"
 
 

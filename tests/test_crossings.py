@@ -18,7 +18,8 @@ import crossing_report  # noqa: E402
 CASES = ROOT / "tests" / "cases" / "crossings"
 LIST = ROOT / "flow" / "crossings.csv"
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
-COMMON = [f"rtl/common/{name}.sv" for name in ("reset_sync", "sync_bit", "pulse_sync", "async_fifo")]
+COMMON = [f"rtl/common/{name}.sv" for name in ("reset_sync", "sync_bit", "crossing_gate", "pulse_sync",
+                                                "async_fifo")]
 
 
 def run(command, timeout=300):
@@ -89,12 +90,14 @@ def path(source, destination, cell, delay=1.0, pin="M", kind="register"):
 def test_fifo_without_a_pointer_synchronizer_is_not_found(tmp_path):
     crossings = [path("a", "b", "f.wr_ptr_sync.stage_TRELLIS_FF_Q"),
                  path("b", "a", "f.rd_ptr_sync.stage_TRELLIS_FF_Q"),
-                 path("a", "b", "f.wr_up_sync.stage_TRELLIS_FF_Q"),
-                 path("b", "a", "f.rd_up_sync.stage_TRELLIS_FF_Q")]
+                 path("b", "a", "f.gate.a_peer_sync.stage_TRELLIS_FF_Q"),
+                 path("b", "a", "f.gate.a_echo_sync.stage_TRELLIS_FF_Q"),
+                 path("a", "b", "f.gate.b_peer_sync.stage_TRELLIS_FF_Q"),
+                 path("a", "b", "f.gate.b_echo_sync.stage_TRELLIS_FF_Q")]
     line = ["a,b,words,async_fifo,f,1,no,5.000\n"]
     assert judged(tmp_path, line, crossings, {})[1] == []
-    lines, failures = judged(tmp_path, line, crossings[:3], {})
-    assert any("f has no rd_up_sync" in failure for failure in failures), failures
+    lines, failures = judged(tmp_path, line, crossings[:5], {})
+    assert any("f has no gate.b_echo_sync" in failure for failure in failures), failures
     assert any("0 of 1 async_fifo instances found" in failure for failure in failures), failures
 
 

@@ -13,22 +13,24 @@ from collections import defaultdict, deque
 # First synchronizer flops of each block, after the instance name. An
 # instance counts as found only with the parts its block always keeps,
 # because yosys merges equal reset flops across instances. The acknowledge
-# of a pulse_sync goes when its busy output is not used.
+# of a pulse_sync goes when its busy output is not used. Each half of a
+# crossing_gate takes the other half's up flag and its echo of this half's.
 INDEX = r"(?:\[\d+\])*"
+GATE = r"gate\.[ab]_(?:peer|echo)_sync"
+GATE_PARTS = {f"gate.{half}_{kind}_sync" for half in "ab" for kind in ("peer", "echo")}
 FIRST_FLOPS = {
     "sync_bit": rf"\.stage{INDEX}",
     "reset_sync": rf"\.chain{INDEX}",
-    "pulse_sync": rf"\.(?:(?P<part>toggle_sync|ack_sync)\.stage|(?:src|dst)_reset\.chain){INDEX}",
-    "async_fifo": rf"\.(?:(?P<part>(?:wr_ptr|rd_ptr|wr_up|rd_up)_sync)\.stage|(?:wr|rd)_reset\.chain|rd_data"
-                  rf"|storage\.\S+){INDEX}",
+    "pulse_sync": rf"\.(?P<part>toggle_sync|ack_sync|{GATE})\.stage{INDEX}",
+    "async_fifo": rf"\.(?:(?P<part>wr_ptr_sync|rd_ptr_sync|{GATE})\.stage|rd_data|storage\.\S+){INDEX}",
     "block_ram": r"\.\S+",
     "held": "",
     "io_register": "",
     "interface": "",
 }
 PARTS = {
-    "pulse_sync": {"toggle_sync"},
-    "async_fifo": {"wr_ptr_sync", "rd_ptr_sync", "wr_up_sync", "rd_up_sync"},
+    "pulse_sync": {"toggle_sync"} | GATE_PARTS,
+    "async_fifo": {"wr_ptr_sync", "rd_ptr_sync"} | GATE_PARTS,
 }
 # Blocks whose instance holds synchronizers in both directions
 BOTH_WAYS = ("pulse_sync", "async_fifo")

@@ -1,5 +1,5 @@
 // ============================================================================
-// async_fifo.sv  Gray-pointer dual-clock FIFO with joint reset
+// async_fifo.sv  Gray-pointer dual-clock FIFO with joint open
 // ============================================================================
 
 module async_fifo #(
@@ -23,7 +23,6 @@ module async_fifo #(
 );
 
     localparam int PTR_WIDTH  = DEPTH_LOG2 + 1;
-    localparam int HOLD_WIDTH = $clog2(HOLD_CYCLES + 1);
 
     // full when the top two gray bits differ and the rest match
     localparam logic [PTR_WIDTH-1:0] FULL_MASK = {2'b11, {(PTR_WIDTH-2){1'b0}}};
@@ -33,52 +32,26 @@ module async_fifo #(
     endfunction
 
     // ------------------------------------------------------------------------
-    // Joint reset
+    // Joint open
     // ------------------------------------------------------------------------
-    // Either side's reset clears both halves at once. Each half then waits
-    // HOLD_CYCLES of its own clock and for the other half to come up, so a
-    // half whose clock is stopped keeps the whole FIFO closed.
-    logic both_rst_n;
-    logic wr_local_rst_n;
-    logic rd_local_rst_n;
+    // Either side's reset closes both halves, the other one on its own clock.
+    // A closed half clears its pointers, and its valid and ready are masked
+    // in the cycle it closes, because a pointer of the reset side can reach
+    // this side a cycle before its reset does.
+    logic wr_open;
+    logic rd_open;
 
-    assign both_rst_n = wr_rst_n & rd_rst_n;
+    crossing_gate #(.HOLD_CYCLES(HOLD_CYCLES)) gate (
+        .a_clk   (wr_clk),
+        .a_rst_n (wr_rst_n),
+        .a_open  (wr_open),
+        .b_clk   (rd_clk),
+        .b_rst_n (rd_rst_n),
+        .b_open  (rd_open)
+    );
 
-    reset_sync wr_reset (.clk(wr_clk), .arst_n(both_rst_n), .rst_n(wr_local_rst_n));
-    reset_sync rd_reset (.clk(rd_clk), .arst_n(both_rst_n), .rst_n(rd_local_rst_n));
-
-    logic [HOLD_WIDTH-1:0] wr_hold_count;
-    logic [HOLD_WIDTH-1:0] rd_hold_count;
-    logic                  wr_up;
-    logic                  rd_up;
-    logic                  wr_sees_rd_up;
-    logic                  rd_sees_wr_up;
-
-    always_ff @(posedge wr_clk or negedge wr_local_rst_n) begin
-        if (!wr_local_rst_n) begin
-            wr_hold_count <= '0;
-            wr_up         <= 1'b0;
-        end else if (!wr_up) begin
-            wr_hold_count <= wr_hold_count + 1'b1;
-            wr_up         <= (wr_hold_count == HOLD_WIDTH'(HOLD_CYCLES - 1));
-        end
-    end
-
-    always_ff @(posedge rd_clk or negedge rd_local_rst_n) begin
-        if (!rd_local_rst_n) begin
-            rd_hold_count <= '0;
-            rd_up         <= 1'b0;
-        end else if (!rd_up) begin
-            rd_hold_count <= rd_hold_count + 1'b1;
-            rd_up         <= (rd_hold_count == HOLD_WIDTH'(HOLD_CYCLES - 1));
-        end
-    end
-
-    sync_bit wr_up_sync (.clk(rd_clk), .rst_n(rd_local_rst_n), .d(wr_up), .q(rd_sees_wr_up));
-    sync_bit rd_up_sync (.clk(wr_clk), .rst_n(wr_local_rst_n), .d(rd_up), .q(wr_sees_rd_up));
-
-    assign wr_active = wr_up & wr_sees_rd_up;
-    assign rd_active = rd_up & rd_sees_wr_up;
+    assign wr_active = wr_open;
+    assign rd_active = rd_open;
 
     // ------------------------------------------------------------------------
     // Storage
@@ -100,10 +73,10 @@ module async_fifo #(
     logic [PTR_WIDTH-1:0] wr_bin_next;
 
     sync_bit #(.WIDTH(PTR_WIDTH)) rd_ptr_sync (
-        .clk(wr_clk), .rst_n(wr_local_rst_n), .d(rd_gray), .q(rd_gray_in_wr));
+        .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_gray), .q(rd_gray_in_wr));
 
     assign wr_full     = (wr_gray == (rd_gray_in_wr ^ FULL_MASK));
-    assign wr_ready    = wr_active & ~wr_full;
+    assign wr_ready    = wr_open & ~wr_full;
     assign wr_take     = wr_valid & wr_ready;
     assign wr_bin_next = wr_bin + 1'b1;
 
@@ -111,8 +84,11 @@ module async_fifo #(
         if (wr_take) storage[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
     end
 
-    always_ff @(posedge wr_clk or negedge wr_local_rst_n) begin
-        if (!wr_local_rst_n) begin
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wr_bin  <= '0;
+            wr_gray <= '0;
+        end else if (!wr_open) begin
             wr_bin  <= '0;
             wr_gray <= '0;
         end else if (wr_take) begin
@@ -126,13 +102,15 @@ module async_fifo #(
     // ------------------------------------------------------------------------
     logic                 rd_empty;
     logic                 rd_fetch;
+    logic                 rd_held;
     logic [PTR_WIDTH-1:0] rd_bin_next;
 
     sync_bit #(.WIDTH(PTR_WIDTH)) wr_ptr_sync (
-        .clk(rd_clk), .rst_n(rd_local_rst_n), .d(wr_gray), .q(wr_gray_in_rd));
+        .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_gray), .q(wr_gray_in_rd));
 
     assign rd_empty    = (rd_gray == wr_gray_in_rd);
-    assign rd_fetch    = rd_active & ~rd_empty & (~rd_valid | rd_ready);
+    assign rd_fetch    = rd_open & ~rd_empty & (~rd_held | rd_ready);
+    assign rd_valid    = rd_held & rd_open;
     assign rd_bin_next = rd_bin + 1'b1;
 
     // The output register is the synchronous read port, so the storage can
@@ -141,18 +119,22 @@ module async_fifo #(
         if (rd_fetch) rd_data <= storage[rd_bin[DEPTH_LOG2-1:0]];
     end
 
-    always_ff @(posedge rd_clk or negedge rd_local_rst_n) begin
-        if (!rd_local_rst_n) begin
-            rd_bin   <= '0;
-            rd_gray  <= '0;
-            rd_valid <= 1'b0;
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_bin  <= '0;
+            rd_gray <= '0;
+            rd_held <= 1'b0;
+        end else if (!rd_open) begin
+            rd_bin  <= '0;
+            rd_gray <= '0;
+            rd_held <= 1'b0;
         end else begin
             if (rd_fetch) begin
                 rd_bin  <= rd_bin_next;
                 rd_gray <= to_gray(rd_bin_next);
             end
-            if (rd_fetch)      rd_valid <= 1'b1;
-            else if (rd_ready) rd_valid <= 1'b0;
+            if (rd_fetch)      rd_held <= 1'b1;
+            else if (rd_ready) rd_held <= 1'b0;
         end
     end
 

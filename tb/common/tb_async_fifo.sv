@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_async_fifo.sv  Dual-clock FIFO order, capacity and reset testbench
+// tb_async_fifo.sv  Dual-clock FIFO order, capacity and one-sided resets
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -35,6 +35,39 @@ module tb_async_fifo;
     async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .HOLD_CYCLES(HOLD_CYCLES)) dut (.*);
 
     // ------------------------------------------------------------------------
+    // Other side's reset, in each half's clock
+    // ------------------------------------------------------------------------
+    // A half closes within CLOSE_CYCLES of its own clock after the other
+    // side's reset asserts, and its outputs change only on its own edges
+    // while its own reset is high.
+    localparam int CLOSE_CYCLES = 3;
+
+    int  rd_down_wr_cycles = 0;
+    int  wr_down_rd_cycles = 0;
+    real wr_edge = 0.0;
+    real rd_edge = 0.0;
+
+    always @(posedge wr_clk) begin
+        wr_edge = $realtime;
+        rd_down_wr_cycles = rd_rst_n ? 0 : rd_down_wr_cycles + 1;
+    end
+
+    always @(posedge rd_clk) begin
+        rd_edge = $realtime;
+        wr_down_rd_cycles = wr_rst_n ? 0 : wr_down_rd_cycles + 1;
+    end
+
+    always @(wr_ready or wr_active) begin
+        if (wr_rst_n && $realtime > 0.0 && $realtime != wr_edge)
+            fail("write side changed between its clock edges");
+    end
+
+    always @(rd_valid or rd_active or rd_data) begin
+        if (rd_rst_n && $realtime > 0.0 && $realtime != rd_edge)
+            fail("read side changed between its clock edges");
+    end
+
+    // ------------------------------------------------------------------------
     // Scoreboard
     // ------------------------------------------------------------------------
     logic [WIDTH-1:0] expected [65536];
@@ -58,7 +91,7 @@ module tb_async_fifo;
             tail++;
             next_word = next_word + 1'b1;
         end
-        if (wr_ready && (!wr_rst_n || !rd_rst_n)) fail("write accepted during reset");
+        if (wr_ready && (!wr_rst_n || rd_down_wr_cycles > CLOSE_CYCLES)) fail("write accepted during reset");
         if (wr_ready && !wr_active) fail("wr_ready without wr_active");
         #0.1;
         if (traffic) begin
@@ -75,7 +108,7 @@ module tb_async_fifo;
             head++;
             received++;
         end
-        if (rd_valid && (!wr_rst_n || !rd_rst_n)) fail("read offered during reset");
+        if (rd_valid && (!rd_rst_n || wr_down_rd_cycles > CLOSE_CYCLES)) fail("read offered during reset");
         if (rd_valid && !rd_active) fail("rd_valid without rd_active");
         #0.1;
         if (traffic) rd_ready <= ($urandom_range(99) < read_rate);
@@ -87,14 +120,23 @@ module tb_async_fifo;
     int wr_cycles_up = 0;
     int rd_cycles_up = 0;
 
+    // The hold counts from the release of both resets, once the half has
+    // closed.
+    logic wr_closed = 1'b1;
+    logic rd_closed = 1'b1;
+
     always @(posedge wr_clk) begin
         wr_cycles_up = (wr_rst_n && rd_rst_n) ? wr_cycles_up + 1 : 0;
-        if (wr_ready && wr_cycles_up <= HOLD_CYCLES) fail("write accepted inside the hold time");
+        if (!wr_active) wr_closed = 1'b1;
+        if (wr_ready && wr_closed && wr_cycles_up <= HOLD_CYCLES) fail("write accepted inside the hold time");
+        if (wr_cycles_up > HOLD_CYCLES) wr_closed = 1'b0;
     end
 
     always @(posedge rd_clk) begin
         rd_cycles_up = (wr_rst_n && rd_rst_n) ? rd_cycles_up + 1 : 0;
-        if (rd_valid && rd_cycles_up <= HOLD_CYCLES) fail("read offered inside the hold time");
+        if (!rd_active) rd_closed = 1'b1;
+        if (rd_valid && rd_closed && rd_cycles_up <= HOLD_CYCLES) fail("read offered inside the hold time");
+        if (rd_cycles_up > HOLD_CYCLES) rd_closed = 1'b0;
     end
 
     // ------------------------------------------------------------------------
@@ -119,11 +161,39 @@ module tb_async_fifo;
         head = tail;
     endtask
 
+    // The reset side closes at once and the other within CLOSE_CYCLES of its
+    // clock. Words taken while it closes are lost with the reset.
     task automatic check_reset_closes(input string which);
         #0.2;
-        if (wr_ready || rd_valid || wr_active || rd_active)
-            fail({which, " reset did not close both halves at once"});
+        if (!wr_rst_n && (wr_ready || wr_active)) fail({which, " reset did not close the write side at once"});
+        if (!rd_rst_n && (rd_valid || rd_active)) fail({which, " reset did not close the read side at once"});
+        repeat (CLOSE_CYCLES + 1) begin
+            if (rd_clk_run) @(posedge rd_clk);
+            @(posedge wr_clk);
+        end
+        #0.2;
+        if (wr_ready || wr_active || (rd_clk_run && (rd_valid || rd_active)))
+            fail({which, " reset did not close both halves"});
         flush_scoreboard();
+    endtask
+
+    // One side's reset at a random point of the other side's cycle, many
+    // times over, with traffic running. Every word read must still be the
+    // next one written after the last reopening.
+    task automatic reset_sweep(input int rounds);
+        real offset;
+        for (int round = 0; round < rounds; round++) begin
+            write_rate = 60; read_rate = 60;
+            run_traffic(20);
+            offset = $urandom_range(999) / 100.0;
+            #(offset);
+            if (round % 2) wr_rst_n = 1'b0;
+            else           rd_rst_n = 1'b0;
+            check_reset_closes("sweep");
+            repeat ($urandom_range(3)) @(posedge wr_clk);
+            wr_rst_n = 1'b1;
+            rd_rst_n = 1'b1;
+        end
     endtask
 
     task automatic first_access_after_reset();
@@ -190,6 +260,11 @@ module tb_async_fifo;
         repeat (5) @(posedge rd_clk);
         rd_rst_n = 1'b1;
         first_access_after_reset();
+        run_traffic(300);
+        drain();
+
+        // one-sided resets at every phase of the other clock
+        reset_sweep(60);
         run_traffic(300);
         drain();
 

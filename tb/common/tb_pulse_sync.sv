@@ -27,6 +27,7 @@ module tb_pulse_sync;
     int   seen = 0;
     logic sending = 1'b0;
     logic last_dst_pulse = 1'b0;
+    int   seen_before;
 
     task automatic fail(input string what);
         errors++;
@@ -42,6 +43,22 @@ module tb_pulse_sync;
         if (dst_pulse) seen++;
         if (dst_pulse && last_dst_pulse) fail("pulse longer than one cycle");
         last_dst_pulse = dst_pulse;
+    end
+
+    // Each half's outputs change only on its own clock edges while its own
+    // reset is high.
+    real src_edge = 0.0;
+    real dst_edge = 0.0;
+
+    always @(posedge src_clk) src_edge = $realtime;
+    always @(posedge dst_clk) dst_edge = $realtime;
+
+    always @(src_busy) begin
+        if (src_rst_n && $realtime > 0.0 && $realtime != src_edge) fail("src_busy changed between source edges");
+    end
+
+    always @(dst_pulse) begin
+        if (dst_rst_n && $realtime > 0.0 && $realtime != dst_edge) fail("dst_pulse changed between destination edges");
     end
 
     task automatic settle();
@@ -70,6 +87,7 @@ module tb_pulse_sync;
         sending = 1'b0;
         @(posedge src_clk);
         #1.7 dst_rst_n = 1'b0;
+        repeat (3) @(posedge src_clk);
         #0.2 if (!src_busy) fail("source not busy during reset");
         repeat (4) @(posedge dst_clk);
         dst_rst_n = 1'b1;
@@ -89,6 +107,36 @@ module tb_pulse_sync;
         sending = 1'b1;
         repeat (500) @(posedge src_clk);
         settle();
+
+        // one-sided resets at every phase, with the toggle at either level
+        for (int round = 0; round < 80; round++) begin
+            sent = 0; seen = 0;
+            sending = 1'b1;
+            repeat (20 + $urandom_range(20)) @(posedge src_clk);
+            settle();
+            if (round % 4 < 2) begin
+                @(posedge src_clk);
+                #0.1 if (src_busy) fail("source busy when idle");
+                src_pulse <= 1'b1;
+                @(posedge src_clk);
+                #0.1 src_pulse <= 1'b0;
+                settle();
+            end
+            seen_before = seen;
+            #($urandom_range(999) / 100.0);
+            if (round % 2) src_rst_n = 1'b0;
+            else           dst_rst_n = 1'b0;
+            repeat (1 + $urandom_range(4)) @(posedge src_clk);
+            src_rst_n = 1'b1;
+            dst_rst_n = 1'b1;
+            repeat (40) @(posedge src_clk);
+            repeat (40) @(posedge dst_clk);
+            if (seen != seen_before) fail($sformatf("round %0d: pulse seen after a one-sided reset", round));
+            sent = 0; seen = 0;
+            sending = 1'b1;
+            repeat (100) @(posedge src_clk);
+            settle();
+        end
 
         if (errors == 0) $display("PASS tb_pulse_sync");
         else             $display("FAIL tb_pulse_sync: %0d errors", errors);
