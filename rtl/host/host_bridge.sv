@@ -77,12 +77,12 @@ module host_bridge #(
     // Cable pull
     // ========================================================================
     // Loss of the usb clock, of the bridge clock at its pad or of the usb
-    // PLL's lock holds the usb domain and both halves of both FIFOs in
-    // reset, asserted from the link_up flop without a usb edge.
+    // PLL's lock holds the usb domain in reset, asserted from the link_up
+    // flop without a usb edge. The mem halves of both FIFOs close on their
+    // own clock when they see the usb halves go down.
     logic link_lost;
     logic usb_link_arst_n;
     logic usb_link_rst_n;
-    logic fifo_mem_rst_n;
 
     usb_clock_monitor #(
         .LOSS_CYCLES (LOSS_CYCLES),
@@ -99,12 +99,13 @@ module host_bridge #(
     );
 
     assign usb_link_arst_n = rst_usb_n & link_up;
-    assign fifo_mem_rst_n  = rst_mem_n & link_up;
 
     // The parser and decoder take the link state from a flop of their own,
-    // one cycle after the FIFOs, which are already closed in that cycle. The
-    // monitor also drives the status pin and registers, so it can sit across
-    // the die from them.
+    // because the monitor also drives the status pin and registers and can
+    // sit across the die from them. They take and send no byte while it is
+    // low, and the FIFOs close within three mem cycles of a loss, far inside
+    // the RUN_CYCLES beats before link_up can rise again, so no byte from
+    // before a loss reaches them.
     logic link_open;
 
     always_ff @(posedge clk_mem or negedge rst_mem_n) begin
@@ -163,7 +164,7 @@ module host_bridge #(
         .wr_data   (rx_data),
         .wr_active (),
         .rd_clk    (clk_mem),
-        .rd_rst_n  (fifo_mem_rst_n),
+        .rd_rst_n  (rst_mem_n),
         .rd_valid  (request_valid),
         .rd_ready  (request_ready),
         .rd_data   (request_data),
@@ -172,7 +173,7 @@ module host_bridge #(
 
     async_fifo #(.WIDTH(8), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) reply_fifo (
         .wr_clk    (clk_mem),
-        .wr_rst_n  (fifo_mem_rst_n),
+        .wr_rst_n  (rst_mem_n),
         .wr_valid  (reply_valid),
         .wr_ready  (reply_ready),
         .wr_data   (reply_data),

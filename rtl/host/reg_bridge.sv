@@ -98,8 +98,8 @@ module reg_bridge #(
     // Solve reset status
     // ------------------------------------------------------------------------
     // The solve domain counts as up only after its reset has been seen high
-    // for SETTLE_CYCLES, which covers the reset synchronizers of the request
-    // crossing on the solve side.
+    // for SETTLE_CYCLES. A request then waits while the request crossing is
+    // still closed, which shows as busy.
     logic                    solve_running;
     logic [SETTLE_WIDTH-1:0] settle;
     logic                    solve_up;
@@ -160,8 +160,9 @@ module reg_bridge #(
     logic [7:0]              local_status;
     logic [31:0]             local_read_data;
 
-    // held from the request until the response, so the solve side can sample
-    // them after the synchronized request pulse
+    // Held from the request until the response, so the solve side can sample
+    // them after the synchronized request pulse. They have no reset, because
+    // a mem reset must not change them while the solve side samples them.
     logic        held_write;
     logic [7:0]  held_region;
     logic [23:0] held_address;
@@ -176,15 +177,20 @@ module reg_bridge #(
     assign local_status    = (active == TARGET_SYSTEM) ? sys_reg_status    : mem_reg_status;
     assign local_read_data = (active == TARGET_SYSTEM) ? sys_reg_read_data : mem_reg_read_data;
 
+    always_ff @(posedge clk) begin
+        if (state == IDLE && access_request) begin
+            held_write      <= access_write;
+            held_region     <= region;
+            held_address    <= access_address[23:0];
+            held_write_data <= access_write_data;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state            <= IDLE;
             active           <= TARGET_NONE;
             waited           <= '0;
-            held_write       <= 1'b0;
-            held_region      <= '0;
-            held_address     <= '0;
-            held_write_data  <= '0;
             sys_reg_request  <= 1'b0;
             mem_reg_request  <= 1'b0;
             request_pulse    <= 1'b0;
@@ -200,10 +206,6 @@ module reg_bridge #(
             case (state)
                 IDLE: begin
                     if (access_request) begin
-                        held_write       <= access_write;
-                        held_region      <= region;
-                        held_address     <= access_address[23:0];
-                        held_write_data  <= access_write_data;
                         active           <= target;
                         waited           <= '0;
                         access_read_data <= '0;
@@ -283,6 +285,18 @@ module reg_bridge #(
 
     logic                     solve_busy;
     logic [TIMEOUT_WIDTH-1:0] solve_waited;
+    logic                     solve_answer;
+
+    // The response words have no reset, for the same reason as the held
+    // request fields.
+    assign solve_answer = solve_busy & (solve_reg_done | (solve_waited == TIMEOUT_WIDTH'(TIMEOUT_CYCLES - 1)));
+
+    always_ff @(posedge clk_solve) begin
+        if (solve_answer) begin
+            solve_response_status <= solve_reg_done ? solve_reg_status : STATUS_TIMEOUT;
+            solve_response_data   <= solve_reg_done ? solve_reg_read_data : '0;
+        end
+    end
 
     always_ff @(posedge clk_solve or negedge rst_solve_n) begin
         if (!rst_solve_n) begin
@@ -293,8 +307,6 @@ module reg_bridge #(
             solve_reg_region      <= '0;
             solve_reg_address     <= '0;
             solve_reg_write_data  <= '0;
-            solve_response_status <= '0;
-            solve_response_data   <= '0;
             response_pulse        <= 1'b0;
         end else begin
             solve_reg_request <= 1'b0;
@@ -312,16 +324,9 @@ module reg_bridge #(
                 end
             end else begin
                 solve_waited <= solve_waited + 1'b1;
-                if (solve_reg_done) begin
-                    solve_response_status <= solve_reg_status;
-                    solve_response_data   <= solve_reg_read_data;
-                    response_pulse        <= 1'b1;
-                    solve_busy            <= 1'b0;
-                end else if (solve_waited == TIMEOUT_WIDTH'(TIMEOUT_CYCLES - 1)) begin
-                    solve_response_status <= STATUS_TIMEOUT;
-                    solve_response_data   <= '0;
-                    response_pulse        <= 1'b1;
-                    solve_busy            <= 1'b0;
+                if (solve_answer) begin
+                    response_pulse <= 1'b1;
+                    solve_busy     <= 1'b0;
                 end
             end
         end

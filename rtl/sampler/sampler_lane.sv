@@ -122,7 +122,9 @@ module sampler_lane (
     // also toggles the window pulse, so the solve domain can copy it when
     // the pulse arrives. The drops of a cycle are added one cycle later to
     // keep the queue logic out of the adder path, so the words dropped in
-    // the token cycle itself are counted in the next window.
+    // the token cycle itself are counted in the next window. window_drops
+    // has no reset, because a sample reset must not change it while the
+    // solve domain copies it.
     logic [8:0] drops_so_far;
     logic [1:0] dropped_last;
 
@@ -130,16 +132,15 @@ module sampler_lane (
         if (!rst_n) begin
             dropped_last <= '0;
             drops_so_far <= '0;
-            window_drops <= '0;
         end else begin
             dropped_last <= fifo_active ? dropped : 2'd0;
-            if (token_due) begin
-                drops_so_far <= '0;
-                window_drops <= drops_so_far + {7'd0, dropped_last};
-            end else begin
-                drops_so_far <= drops_so_far + {7'd0, dropped_last};
-            end
+            if (token_due) drops_so_far <= '0;
+            else           drops_so_far <= drops_so_far + {7'd0, dropped_last};
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (token_due) window_drops <= drops_so_far + {7'd0, dropped_last};
     end
 
 endmodule
