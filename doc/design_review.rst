@@ -67,8 +67,8 @@ The findings are listed in the following table.
    * - DR-5
      - Resetting only the usb half of a request FIFO exposes up to 73 stale write frames with good CRCs.
      - high
-     - Both halves of both FIFOs and the usb domain reset together. Retry state lives in mem and a retry
-       matches sequence number and CRC.
+     - A reset of either side closes both halves of both FIFOs, the other half on its own clock, and they
+       open only together. Retry state lives in mem and a retry matches sequence number and CRC.
      - Murphi models of the messages and of the decoder pipeline; top-level cable-pull tests mid-request and
        mid-reply; retried write whose ack was lost.
      - closed: both models pass (commit eee0ff2); the cable-pull and lost-ack tests pass (commit 90b482f)

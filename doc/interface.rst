@@ -378,7 +378,7 @@ the specification. The cases where requests meet in the host link are listed in 
        as well.
    * - Request in the first cycles after the link comes back
      - Executed normally. The link counts as up only after 256 usb cycles, and the crossing FIFOs accept no
-       byte before both of their halves are out of reset.
+       byte before both of their halves have opened.
    * - OPEN_SESSION while a saved reply exists
      - The saved state is cleared. The next request is executed even if it equals the saved one.
    * - Solve domain enters reset while a request waits for a lane or scenario control

@@ -183,8 +183,8 @@ Total, rounded up                                --           11
 Eleven steps are 352 words (704 bytes). Block readout requests at most 16 bursts, which lowers the read term
 to 1.4 steps, but the port allows 64. The step-record FIFO holds 32 steps (33 with its output register),
 which bounds the steps in flight at 32 + 4 + 1 + 1 = 38, so the sample FIFO of 2,048 words (64 steps, two
-DP16KD) never fills and the usable depth is 32 steps, 2.9 times the need. ``async_fifo`` is used for both,
-with its joint reset. The step-record FIFO carries no data and only counts the records. They are written in
+DP16KD) never fills and the usable depth is 32 steps, 2.9 times the need. ``async_fifo`` is used for both.
+The step-record FIFO carries no data and only counts the records. They are written in
 order into a block RAM of 64 slots in the solve domain, and each side counts slots, the solve side those it
 writes and the mem side those it takes. Both counts are cleared whenever the FIFO is closed, which a reset of
 either domain does, so the mem side's count is always the slot of the record at the FIFO head. A slot is

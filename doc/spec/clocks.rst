@@ -155,9 +155,8 @@ equal and carry a ``keep`` attribute, because yosys would merge them into one fl
 The domain reset then drives six copies instead of every lane register, and its routed delay into the lanes is
 one short hop. Inside the lane the copy acts as a synchronous reset.
 A lane leaves reset one cycle after the rest of the solve domain. No lane port can see a transfer in that
-cycle, because a register request needs four more cycles to cross (the ``reset_sync`` inside its
-``pulse_sync`` and the toggle synchronizer), a record FIFO stays closed for its hold count, and a source answer
-only follows a request of the lane itself.
+cycle, because the request crossing and the record FIFOs stay closed for at least their hold counts after
+the release, and a source answer only follows a request of the lane itself.
 
 Reset release
 -------------
@@ -178,7 +177,8 @@ Mem out of reset, usb PLL locked   The clock monitor counts 256 usb cycles of he
 and the bridge clock seen at A19   raises ``link_up``. The usb link reset is released two usb edges later, and
                                    each crossing FIFO opens after both of its halves have run 8 cycles.
 Solve out of reset, seen in mem    The bridge counts the solve domain as up 8 mem cycles after the synchronized
-                                   release (two more), and only then passes a request to a solve region.
+                                   release (two more), and only then passes a request to a solve region, once
+                                   the request crossing has opened.
 Sample out of reset                The window counter starts at sample 0, and the solve and mem step counters
                                    align to the pulse that closes the first window, 1 us after the release.
                                    Lane steps, DAC frames and load pulses start from that window.
@@ -192,11 +192,14 @@ the image only after mem is out of reset and the link is up.
 Reset of one domain
 -------------------
 
-No port accepts a transfer while the logic behind it is in reset. A crossing FIFO resets both of its halves
-whenever either side's domain is reset, closes both sides at once, and opens again only after both clocks
-have run the hold count. The host bridge answers a register access to a solve region whose domain is in reset
-with IN_RESET. The effect of resetting one domain alone, with every other domain running, is given in the
-following table, together with the causes that reset more than one domain.
+No port accepts a transfer while the logic behind it is in reset. Each half of a crossing block is reset by
+its own domain only. A reset of the other side reaches it through a synchronizer in its own clock and closes
+it on its own edge within three of its cycles, so the registers of a running domain change only on their own
+clock edges. A word or pulse that the running half takes in those cycles is lost with the reset. Both halves
+open again only after both clocks have run the hold count (section Crossing blocks). The host bridge answers a
+register access to a solve region whose domain is in reset with IN_RESET. The effect of resetting one domain
+alone, with every other domain running, is given in the following table, together with the causes that reset
+more than one domain.
 
 =============  ===================================================================================================
 Reset          Effect
@@ -261,18 +264,34 @@ other way is not allowed.
 
 ``pulse_sync``
    Carries single-cycle pulses by toggling a level. ``src_busy`` is high from a pulse until the destination has
-   seen it and the acknowledge has come back, and also while either side is in reset. A pulse issued while
-   ``src_busy`` is high can be lost, so a source must wait for it to fall. A reset of either side resets both
-   halves, so a reset never produces a spurious pulse. A pulse in flight at a reset is lost.
+   seen it and the acknowledge has come back, and also while the crossing is closed. A pulse issued while
+   ``src_busy`` is high can be lost, so a source must wait for it to fall. A pulse in flight at a reset is lost.
+   The destination follows the toggle without a pulse while it is closed, and ``dst_pulse`` is masked by the
+   open state after its edge register, so the toggle's reset on one side is never seen as a pulse. The hold
+   count is 4 cycles.
 
 ``async_fifo``
    Dual-clock FIFO with gray-coded pointers and a ready and valid handshake on both sides. It holds
-   ``2**DEPTH_LOG2 + 1`` words, the extra one in its output register. ``wr_rst_n`` or ``rd_rst_n`` resets both
-   halves at once and drops ``wr_ready`` and ``rd_valid`` in the same instant. After the release each half
-   waits ``HOLD_CYCLES`` (default 8) of its own clock, and a half opens only when it also sees the other half
-   up, so a FIFO whose other clock is stopped stays closed. A word is visible to the reader three to four read
-   cycles after it is written. The storage is inferred as distributed RAM for small sizes and as block RAM
-   (one DP16KD for 512 x 18) for large ones.
+   ``2**DEPTH_LOG2 + 1`` words, the extra one in its output register. A half that is closed clears its pointers,
+   and ``wr_ready`` and ``rd_valid`` are masked by the open state in the cycle the half closes, because the
+   pointer of a side in reset can reach the other half one cycle before its up flag does. The hold count is
+   ``HOLD_CYCLES`` (default 8). A word is visible to the reader three to four read cycles after it is written.
+   The storage is inferred as distributed RAM for small sizes and as block RAM (one DP16KD for 512 x 18) for
+   large ones.
+
+Both blocks open and close through ``crossing_gate``, whose two halves each take only their own domain's reset.
+A half raises its up flag after its reset or a close and is open while it also sees the other half's up flag
+through a ``sync_bit`` in its own clock. It closes on its own edge when that flag falls, and its own up flag
+then falls as well. Before it counts the hold and raises its up flag again, it must see through a second
+``sync_bit`` that the other half has seen it down. That echo starts high after a reset, so only a sample taken
+after the reset counts. Either reset therefore closes both halves, and a half whose clock is stopped holds the
+whole block closed, in reset or not, because the other half waits for its echo. Every half waits at least the
+hold count of its own clock after the release of both resets. The gate adds eight flops to the two up flags
+and their synchronizers, and it replaces the two ``reset_sync`` chains that each block had, so every reset
+input of a block must already be released in its own clock, as every domain reset is. The hold count must also
+cover three cycles of the other clock, because the echo and a pointer or toggle of the other side can resolve
+one cycle apart and the other side can still be open for up to three of its cycles after this half's reset.
+The ratio of the clocks of the image is at most 2.5, so the counts of 8 and 4 hold with margin.
 
 The ports of ``async_fifo`` are listed in the following table. A word moves on a rising edge where valid and
 ready are both high.
@@ -313,7 +332,12 @@ The crossings of the image are listed in the following table. It is printed by `
 each synchronizer, and a test keeps the table and the list equal. A source ``pin`` is an input pad, ``pll`` a PLL
 LOCK output, and ``any`` every source of a domain reset. A ``held`` crossing is a register of one domain that the
 other domain reads only while a pulse or an epoch, itself crossing through one of the four blocks, shows the
-register stable. An ``interface`` line names the pads that registers of their own synchronous interface read.
+register stable. The source registers of a held crossing have no reset (the register bridge's request fields
+and response words, the sampler's window drop counts and the output snapshot), so a reset of their own domain
+cannot change them while the other domain copies them. Each is loaded before its pulse is sent. The capture
+trigger source is the exception, because it is a host register that a mem reset must clear. A mem reset can
+change it, and the capture epoch, while solve records a step, and such a record is written only into the
+capture FIFOs, which the same reset closes and empties. An ``interface`` line names the pads that registers of their own synchronous interface read.
 Those are no crossings, and I/O Timing budgets them, but listing them lets the check find any other pad that
 reaches a flop without a synchronizer. A count per lane is multiplied by the ``LANES`` parameter of the top level
 that was built.
@@ -380,9 +404,10 @@ path is the clock-to-output time of its source, the logic and routing on the way
 flop, each at the largest of nextpnr's three values, as nextpnr composes its own critical paths. Each cross-clock
 path of nextpnr's report must come out of the graph with the same delay to within 2 ps. The names of a flop are
 taken from the synthesized netlist, including those of every instance whose equal flops yosys merged into it.
-Because the reset synchronizers of several FIFOs and pulse crossings are merged in this way, an ``async_fifo``
-counts as found only with its own pointer and up synchronizers, and a ``pulse_sync`` with its toggle synchronizer.
-Its acknowledge synchronizer is removed by synthesis where ``src_busy`` is not used.
+An ``async_fifo`` therefore counts as found only with its two pointer synchronizers and the four synchronizers
+of its gate, and a ``pulse_sync`` only with its toggle synchronizer and the four of its gate, all of which each
+instance keeps. Its acknowledge synchronizer is removed by synthesis where ``src_busy`` is not used. A line of
+either block bounds the gate's synchronizers with the rest.
 
 The check fails in the cases given in the following table.
 
@@ -391,8 +416,8 @@ Case                                                                            
 =====================================================================================  ====
 A flop takes data from another domain or a pad and matches no line of the list         1
 A line finds more or fewer synchronizer instances than its count                       1
-An ``async_fifo`` lacks one of its four pointer and up synchronizers                   1
-A ``pulse_sync`` lacks its toggle synchronizer                                         1
+An ``async_fifo`` lacks one of its two pointer or four gate synchronizers              1
+A ``pulse_sync`` lacks its toggle synchronizer or one of its four gate synchronizers   1
 A timed crossing of a line is slower than its bound, or a line without bound is timed  1
 A cross-clock path of nextpnr's report is measured differently                         1
 The SDF file holds a line of unknown form, ends inside a statement or is missing       2

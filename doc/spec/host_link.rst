@@ -169,8 +169,10 @@ Usb PLL without lock                ``usb_pll_lock`` low after its two-flop sync
 
 A running 60 MHz clock changes the pad sample at least once in any three mem cycles, because each level lasts
 less than two mem periods. Ball A19 is pulled down, so an unpowered bridge leaves the pad low. When the link is
-lost the monitor aborts any reply in progress, drops a partial request, and holds the usb clock domain and both
-halves of both crossing FIFOs in reset together. The link opens again when the PLL is locked, the pad toggles
+lost the monitor aborts any reply in progress, drops a partial request, and holds the usb clock domain in reset.
+The mem halves of both crossing FIFOs see the usb halves go down and close on their own clock within three mem
+cycles. The parser and decoder take no byte and send none while the link is down, so no byte from before the
+loss reaches them. The link opens again when the PLL is locked, the pad toggles
 and the usb clock has run for 256 of its cycles (4.27 us) with no case of the table present. The saved sequence
 number, CRC and reply are kept, so a request retried after the cable is plugged in again gets the saved reply.
 The solver lanes, samplers and DAC units never see a cable pull.

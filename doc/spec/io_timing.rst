@@ -219,7 +219,8 @@ Output crossing
 The crossing keeps the upper 18 bits of every lane output from its ``output_valid`` pulse. In solve phase 85 it
 copies all 24 into a snapshot register and toggles a ``pulse_sync`` toward mem. The pulse output register of the
 synchronizer is ``crossed_strobe``, and the DAC units read the snapshot itself while they scale, without a
-synchronizer and without a mem copy (see Held-data crossings). The snapshot has no reset, so a solve reset during those reads leaves it unchanged. A lane that
+synchronizer and without a mem copy (see Held-data crossings). The snapshot has no reset, so a solve reset during those reads leaves it unchanged, and
+``window_drops`` has none for the same reason. A lane that
 published in the previous step, is still running and has not published by the end of phase 84 is counted in
 ``OUTPUT_LATE``, and its previous outputs go into the snapshot. A halted lane keeps its last outputs.
 

@@ -1069,6 +1069,8 @@ module tb_capture;
         #2 rst_solve_n = 1'b0;
         // number 16 is not sent again, so it must read zero from now on
         withheld = 16;
+        // the mem halves of the FIFOs close within three mem cycles
+        repeat (4) @(posedge clk_mem);
         read_register(STATUS, value);
         if (value[1:0] != STOPPED || !value[5]) fail($sformatf("status in solve reset %0h", value));
         read_count(count);
