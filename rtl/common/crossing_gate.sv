@@ -2,11 +2,6 @@
 // crossing_gate.sv  Open handshake between the two halves of a crossing
 // ============================================================================
 
-// Each half is reset only by its own domain and learns of the other side's
-// reset through a synchronizer in its own clock. A half opens after it has
-// seen the other side see it closed, then HOLD_CYCLES of its own clock, and
-// while it sees the other half up. Closing is combinational from registers
-// of the half's own clock, so a half's state changes only on its own edges.
 module crossing_gate #(
     parameter int HOLD_CYCLES = 8
 ) (
@@ -38,10 +33,14 @@ module crossing_gate #(
 
     sync_bit a_peer_sync (.clk(a_clk), .rst_n(a_rst_n), .d(b_up), .q(a_peer_up));
 
+    // A half counts its hold only after the echo shows that the other half
+    // has seen it down, so a half whose clock stops keeps the gate closed.
     // The echo starts high, so only a sample taken after this half's reset
     // can arm it.
     sync_bit #(.RESET_VALUE(1'b1)) a_echo_sync (.clk(a_clk), .rst_n(a_rst_n), .d(b_peer_seen), .q(a_echo));
 
+    // peer_seen is the echo that the other half reads. It starts high,
+    // because a half in reset has not yet seen the other half down.
     always_ff @(posedge a_clk or negedge a_rst_n) begin
         if (!a_rst_n) begin
             a_peer_seen <= 1'b1;
@@ -50,6 +49,8 @@ module crossing_gate #(
             a_up        <= 1'b0;
         end else begin
             a_peer_seen <= a_peer_up;
+
+            // other half gone down
             if (a_peer_seen && !a_peer_up) begin
                 a_armed <= 1'b0;
                 a_hold  <= '0;
@@ -82,6 +83,8 @@ module crossing_gate #(
             b_up        <= 1'b0;
         end else begin
             b_peer_seen <= b_peer_up;
+
+            // other half gone down
             if (b_peer_seen && !b_peer_up) begin
                 b_armed <= 1'b0;
                 b_hold  <= '0;
