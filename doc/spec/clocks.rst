@@ -268,7 +268,7 @@ other way is not allowed.
    ``src_busy`` is high can be lost, so a source must wait for it to fall. A pulse in flight at a reset is lost.
    The destination follows the toggle without a pulse while it is closed, and ``dst_pulse`` is masked by the
    open state after its edge register, so the toggle's reset on one side is never seen as a pulse. The hold
-   count is 4 cycles.
+   count is 6 cycles.
 
 ``async_fifo``
    Dual-clock FIFO with gray-coded pointers and a ready and valid handshake on both sides. It holds
@@ -291,7 +291,8 @@ and their synchronizers, and it replaces the two ``reset_sync`` chains that each
 input of a block must already be released in its own clock, as every domain reset is. The hold count must also
 cover three cycles of the other clock, because the echo and a pointer or toggle of the other side can resolve
 one cycle apart and the other side can still be open for up to three of its cycles after this half's reset.
-The ratio of the clocks of the image is at most 2.5, so the counts of 8 and 4 hold with margin.
+The largest period ratio of two clocks joined by a block is 1.67 (solve and sample), which needs 5 cycles, so the
+counts of 8 and 6 hold.
 
 The ports of ``async_fifo`` are listed in the following table. A word moves on a rising edge where valid and
 ready are both high.
@@ -312,16 +313,17 @@ Port            Direction   Meaning
 ==============  ==========  =====================================================================
 
 The out-of-context results of the crossing blocks at 150 MHz, placed and routed alone with seed 1, are given
-in the following table.
+in the following table. The rows of ``pulse_sync`` and ``async_fifo`` come from ``flow/ooc.sh`` on the RTL of
+commit 15a7860, and those of ``reset_sync`` and ``sync_bit`` from the run of commit 8af625f.
 
 =========================  ========  ========  ======  =====  ===========================
 Block                      Clock     Fmax      LUT4    FF     Largest crossing delay
 =========================  ========  ========  ======  =====  ===========================
 ``reset_sync``             clk       1418 MHz  3       2      --
 ``sync_bit``               clk       1412 MHz  2       2      --
-``pulse_sync``             src_clk   662 MHz   8       11     0.92 ns
-``async_fifo`` 16 x 8      rd_clk    250 MHz   75      65     0.99 ns
-``async_fifo`` 512 x 18    rd_clk    228 MHz   93      97     1.34 ns, one DP16KD
+``pulse_sync``             src_clk   516 MHz   26      27     1.14 ns
+``async_fifo`` 16 x 8      rd_clk    297 MHz   93      69     1.00 ns
+``async_fifo`` 512 x 18    rd_clk    225 MHz   120     101    1.15 ns, one DP16KD
 =========================  ========  ========  ======  =====  ===========================
 
 Clock crossings

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pulse_sync #(
-    parameter int HOLD_CYCLES = 4
+    parameter int HOLD_CYCLES = 6
 ) (
     input  logic src_clk,
     input  logic src_rst_n,
