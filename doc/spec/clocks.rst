@@ -314,7 +314,7 @@ Port            Direction   Meaning
 
 The out-of-context results of the crossing blocks at 150 MHz, placed and routed alone with seed 1, are given
 in the following table. The rows of ``pulse_sync`` and ``async_fifo`` come from ``flow/ooc.sh`` on the RTL of
-commit 15a7860, and those of ``reset_sync`` and ``sync_bit`` from the run of commit 8af625f.
+commit e27e58d, and those of ``reset_sync`` and ``sync_bit`` from the run of commit 8af625f.
 
 =========================  ========  ========  ======  =====  ===========================
 Block                      Clock     Fmax      LUT4    FF     Largest crossing delay
