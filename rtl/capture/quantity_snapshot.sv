@@ -1,5 +1,5 @@
 // ============================================================================
-// quantity_snapshot.sv  Double-buffered lane quantities for capture
+// quantity_snapshot.sv  Lane quantities in three banks for capture
 // ============================================================================
 
 module quantity_snapshot #(
@@ -96,29 +96,45 @@ module quantity_snapshot #(
     // ------------------------------------------------------------------------
     // Slot tags
     // ------------------------------------------------------------------------
-    // Each slot has two banks and a tag in LUT RAM: the bank of its last
-    // word and the commit that word belongs to (modulo 8). A word goes to
-    // the bank not holding the last word. A read takes the last word when
-    // its commit is at or before the snapshot's and the word before it
-    // otherwise, so a number that is not sent keeps its committed value.
+    // Each slot has three banks and a tag in LUT RAM. The tag names the bank
+    // of the last word, the commit that word belongs to (modulo 8), the bank
+    // of the last word of an earlier commit, and whether that commit is the
+    // one just before. The third bank holds the word before that one. A word
+    // of the step that the tag names replaces the last word, and the first
+    // word of a later step goes to the third bank, so a slot keeps the last
+    // words of its three latest steps.
     //
     // Tags one to four commits behind are rewritten to the snapshot's commit
     // in cycles without a word, so a commit number never wraps into the
-    // window of the open step. After a reset every tag and bank 0 of every
+    // window of the open steps. After a reset every tag and bank 0 of every
     // slot are cleared in 32 cycles, while the lanes are still halted. The
-    // tags then name bank 0, and a slot's first word goes to bank 1, so a
-    // read of a slot or of its word before that was never written returns
-    // the cleared word. A tag that no word has written is never ahead.
+    // tags then name bank 0, and a slot's first word goes to bank 2, so a
+    // read of a slot or of its earlier words before they were written
+    // returns the cleared word. A tag that no word has written is never
+    // ahead.
     typedef struct packed {
-        logic       bank;
+        logic [1:0] bank;
+        logic [1:0] earlier;
+        logic       adjacent;
         logic [2:0] commit;
     } tag_t;
 
+    localparam tag_t CLEARED = '{bank: 2'd0, earlier: 2'd1, adjacent: 1'b0, commit: 3'd0};
+
+    function automatic logic [1:0] third_bank(input logic [1:0] bank, input logic [1:0] earlier);
+        return bank ^ earlier ^ 2'b11;
+    endfunction
+
     logic [2:0] commits       [LANES];
+    logic [2:0] last_commits  [LANES];
     logic [2:0] snap_commits  [LANES];
     logic       committed     [LANES];
     logic       was_running   [LANES];
-    logic       write_bank    [LANES];
+    logic [1:0] write_bank    [LANES];
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) last_commits[lane] = commits[lane] + 3'(commit[lane]);
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -141,7 +157,7 @@ module quantity_snapshot #(
 
                 // Without snapshots the count follows the lane, so no tag
                 // looks ahead at the first snapshot after a realignment.
-                if (take || !solve_aligned) snap_commits[lane] <= commits[lane] + 3'(commit[lane]);
+                if (take || !solve_aligned) snap_commits[lane] <= last_commits[lane];
                 // A lane is stale when it runs at this snapshot and at the one
                 // before and has not committed between them.
                 if (take) begin
@@ -155,7 +171,7 @@ module quantity_snapshot #(
         end
     end
 
-    logic read_bank [LANES];
+    logic [1:0] read_bank [LANES];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : tags
         tag_t       write_copy [32];
@@ -177,7 +193,7 @@ module quantity_snapshot #(
         assign look_slot   = word_valid[lane] ? word_slot[lane] : scrub_slot;
         assign current     = write_copy[look_slot];
         assign age         = snap_commits[lane] - current.commit;
-        assign word_commit = commits[lane] + 3'd1 + 3'(commit[lane]);
+        assign word_commit = last_commits[lane] + 3'd1;
 
         // A scrub is written in the cycle after its tag is read. When a word
         // takes that cycle, the slot is checked again in the next free cycle.
@@ -202,21 +218,26 @@ module quantity_snapshot #(
             tag_slot  = scrub_at;
             tag_write = 1'b0;
             if (sweeping) begin
-                updated   = '0;
+                updated   = CLEARED;
                 tag_slot  = sweep_slot;
                 tag_write = 1'b1;
             end else if (word_valid[lane]) begin
-                updated.bank   = ~current.bank;
-                updated.commit = word_commit;
-                tag_slot       = word_slot[lane];
-                tag_write      = 1'b1;
+                updated = current;
+                if (current.commit != word_commit) begin
+                    updated.bank     = third_bank(current.bank, current.earlier);
+                    updated.earlier  = current.bank;
+                    updated.adjacent = (current.commit == last_commits[lane]);
+                    updated.commit   = word_commit;
+                end
+                tag_slot  = word_slot[lane];
+                tag_write = 1'b1;
             end else if (scrub_due) begin
                 updated.commit = snap_commits[lane];
                 tag_write      = 1'b1;
             end
         end
 
-        assign write_bank[lane] = ~current.bank & ~clearing;
+        assign write_bank[lane] = updated.bank & ~{2{clearing}};
 
         always_ff @(posedge clk) begin
             if (tag_write) begin
@@ -226,10 +247,18 @@ module quantity_snapshot #(
         end
 
         // A tag whose commit is one to three ahead of the snapshot's belongs
-        // to a step after the snapshot.
-        assign read_tag        = read_copy[slot_of(read_index)];
-        assign lead            = read_tag.commit - snap_commits[lane];
-        assign read_bank[lane] = read_tag.bank ^ (lead >= 3'd1 && lead <= 3'd3);
+        // to a step after the snapshot. One ahead, the earlier word is the
+        // snapshot's. Further ahead, the earlier word belongs to the step
+        // just before when adjacent is set, and the third bank then holds the
+        // snapshot's word.
+        assign read_tag = read_copy[slot_of(read_index)];
+        assign lead     = read_tag.commit - snap_commits[lane];
+
+        always_comb begin
+            if (lead[2] || lead == 3'd0)                 read_bank[lane] = read_tag.bank;
+            else if (lead == 3'd1 || !read_tag.adjacent) read_bank[lane] = read_tag.earlier;
+            else                                         read_bank[lane] = third_bank(read_tag.bank, read_tag.earlier);
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -256,21 +285,13 @@ module quantity_snapshot #(
     // Value store, one block RAM per lane
     // ------------------------------------------------------------------------
     logic       address_valid;
-    logic [5:0] address;
     logic [2:0] address_lane;
     logic       lane_in_range;
-    logic       bank;
 
     assign lane_in_range = (32'(read_lane) < LANES);
 
-    always_comb begin
-        bank = 1'b0;
-        for (int lane = 0; lane < LANES; lane++) if (read_lane == 3'(lane)) bank = read_bank[lane];
-    end
-
     always_ff @(posedge clk) begin
-        address_valid <= lane_in_range && mapped(read_index) && !sweeping;
-        address       <= {bank, slot_of(read_index)};
+        address_valid <= lane_in_range && mapped(read_index) && !sweeping && !clearing;
         address_lane  <= read_lane;
     end
 
@@ -280,8 +301,8 @@ module quantity_snapshot #(
     assign unused_enable = read_enable;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // The store of every lane not read returns zero through its output
-    // reset, so the lanes are merged with an OR in place of a multiplexer.
+    // Every lane not read returns zero, so the lanes are merged with an OR in
+    // place of a multiplexer.
     logic [35:0]      lane_value [LANES];
     logic [LANES-1:0] lane_read;
 
@@ -289,12 +310,30 @@ module quantity_snapshot #(
         for (int lane = 0; lane < LANES; lane++) lane_read[lane] = address_valid && address_lane == 3'(lane);
     end
 
+    // Between two snapshots a lane sends words of at most two steps after
+    // the first, and none of them goes to a bank that a read of that
+    // snapshot names. A read therefore never meets a write to its word, so
+    // the block RAM is built without collision logic.
     for (genvar lane = 0; lane < LANES; lane++) begin : stores
-        (* ram_style = "block" *) logic [35:0] store [64];
+        (* ram_style = "block", no_rw_check *) logic [35:0] store [128];
+        logic [35:0] stored;
 
         always_ff @(posedge clk) begin
             if (word_valid[lane] || clearing) store[{write_bank[lane], word_slot[lane]}] <= word_value[lane];
-            if (lane_read[lane]) lane_value[lane] <= store[address];
+            stored <= store[{read_bank[lane], slot_of(read_index)}];
+`ifdef SNAPSHOT_COLLISION_CHECK
+            // The block RAM leaves the read of a word written in the same
+            // cycle undefined, so simulation reads a random word there.
+            if (word_valid[lane] && read_enable && read_lane == 3'(lane) && mapped(read_index) && !sweeping
+                    && !clearing && {write_bank[lane], word_slot[lane]} == {read_bank[lane], slot_of(read_index)}) begin
+                stored <= {$urandom(), 4'($urandom())};
+                $error("snapshot RAM collision on lane %0d, slot %0d", lane, word_slot[lane]);
+            end
+`endif
+        end
+
+        always_ff @(posedge clk) begin
+            if (lane_read[lane]) lane_value[lane] <= stored;
             else                 lane_value[lane] <= '0;
         end
     end

@@ -14,7 +14,7 @@ mkdir -p "$build"
 cd "$build"
 rm -rf obj
 
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_capture -Mdir obj -j 3 \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+SNAPSHOT_COLLISION_CHECK --top-module tb_capture -Mdir obj -j 3 \
         "$root/tb/capture/tb_capture.sv" "$sources"/*.sv "$root"/rtl/common/*.sv > verilate.log 2>&1; then
     echo "FAIL tb_capture build, see $build/verilate.log"
     exit 1

@@ -23,7 +23,7 @@ HEADERS   := $(wildcard $(ROOT)/tb/top/*.h) $(ROOT)/model/grassbird_model.h \
 
 VFLAGS    := --cc --exe --build --timing -j $(JOBS) --top-module grassbird_top \
              --timescale 1ps/1ps --pins-inout-enables -O3 --x-assign fast --x-initial fast \
-             +define+GAIN_COLLISION_CHECK -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+             +define+GAIN_COLLISION_CHECK +define+SNAPSHOT_COLLISION_CHECK -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
              --output-split 4000 --output-split-cfuncs 400 \
              -CFLAGS "-std=c++17 -I$(ROOT)/tb/top -I$(ROOT)/tb/common -I$(ROOT)/model" \
              -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
