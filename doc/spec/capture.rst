@@ -16,7 +16,7 @@ The modules are listed in the following table.
 =======================  ======  ==========================================================================
 Module                   Clock   Function
 =======================  ======  ==========================================================================
-``quantity_snapshot``    solve   Double buffer of every lane's quantity stream, capture read port
+``quantity_snapshot``    solve   Three banks of every lane's quantity stream, capture read port
 ``capture_sampler``      solve   Channel reads after each snapshot, formats, trigger conditions
 ``capture_record``       mem     Record state, step classification, SDRAM ring writes, write counts
 ``capture_readout``      mem     Block read port, SDRAM reads in chunks, readout FIFO, byte stream
@@ -29,34 +29,69 @@ Quantity snapshot
 
 The snapshot keeps 32 numbers per lane. Numbers 0 to 12 and 16 to 31 take the slot of their own number, and
 numbers 32 to 34 take the free slots 13 to 15. Numbers 13 to 15 and 35 to 63 are not stored and read as zero,
-and so do lanes 6 and 7. Each lane has one block RAM (DP16KD, 512 x 36) with two banks of 32 words, and a tag
-per slot in LUT RAM. The tag holds the bank of the slot's last word and the number of the commit that word
-belongs to (modulo 8), four bits that fill one DPR16X4 column. A new word goes to the other bank, so the bank of
-the word before it is kept. In solve phase 89 of an aligned step (``SNAPSHOT_PHASE``), the snapshot takes the lane's commit count, and
-``snapshot_strobe`` follows in phase 0 of the next step. A commit that arrives in phase 89 counts for the next
-snapshot.
+and so do lanes 6 and 7. Each lane has one block RAM (DP16KD, 512 x 36), of which three banks of 32 words are
+used, and a tag per slot in LUT RAM. In solve phase 89 of an aligned step (``SNAPSHOT_PHASE``), the snapshot
+takes the lane's commit count, and ``snapshot_strobe`` follows in phase 0 of the next step. A commit that
+arrives in phase 89 counts for the next snapshot.
 
-A read takes the slot's last word when its commit is at or before the snapshot's, and the word before it when
-its commit is one to three ahead, that is, when the lane has already sent the number for a later step. A
-number that is not sent keeps its committed value. In every cycle without a word of the lane, the next slot's
-tag is checked in turn, and a commit number one to four behind the snapshot's is rewritten to the snapshot's
-in the next cycle, so a number that is not sent for many steps never looks ahead. When a word takes that next
-cycle, the same slot is checked again in the following free cycle, so no check is lost. A lane sends at most
-64 words in a step of 90 cycles, which leaves at least 26 free cycles, and every two free cycles in a row
-complete a check. With its words sent in runs, every slot is then checked within two steps and no tag falls
-more than three commits behind. Modulo 8, the commits one to three ahead and zero to four behind are told
-apart. This bound assumes that a lane leaves runs of free cycles in every step. A stream that alternated
-single words with single free cycles for five steps would let an unsent number look ahead. While no snapshot is taken
-(``solve_aligned`` low) the snapshot's commit number follows the lane's, so no tag looks ahead at the first
-snapshot after a realignment.
+The tag holds the fields given in the following table, eight bits in two DPR16X4 columns.
 
-After a reset every tag is set to bank 0 and bank 0 of every slot is written with zero, in 32 cycles during
-which the snapshot takes no word and every read returns zero. A slot's first word then goes to bank 1, so a
-slot that was never written, and the word before a slot's first word, read zero. A tag that no word has
-written is only rewritten by the scrub and never looks ahead.
+==========  ====  ==========================================================================
+Field       Bits  Meaning
+==========  ====  ==========================================================================
+bank        2     Bank of the slot's last word
+commit      3     Number of the commit that the last word belongs to, modulo 8
+earlier     2     Bank of the last word of an earlier step
+adjacent    1     The earlier step is the one just before the step of the last word
+==========  ====  ==========================================================================
 
-A read is answered two cycles after ``read_enable``, and reads from the strobe cycle on return the new
-snapshot. ``snapshot_window`` is the window number (quantity 34) of lane 0's committed step.
+The third bank, named by neither field, holds the word before the earlier one. A word of the step that the tag
+names replaces the last word in its bank, so the last word of a step counts however often the number is sent.
+The first word of a later step goes to the third bank and becomes the last word, and the last word becomes the
+earlier one. A slot therefore keeps the last words of its three latest steps. A number that is not sent keeps
+its committed value.
+
+A read compares the tag's commit with the snapshot's and takes the word given in the following table.
+
+====================================  =====================================================================
+Tag's commit                          Word read
+====================================  =====================================================================
+At the snapshot's or 1 to 4 behind    Last word
+1 ahead                               Earlier word
+2 or 3 ahead                          Earlier word when adjacent is clear, third bank's word when it is set
+====================================  =====================================================================
+
+A read therefore returns the word of the lane's last commit at or before the snapshot, however many words of
+later steps the lane has sent, as long as those words belong to at most two steps after that commit. A lane
+sends states and outputs only from the first decision of a step on, and that decision waits for the step's
+token, which arrives in phase 1 to 4 of its window (Step deadline of the I/O Timing section). Between two
+snapshots a lane therefore sends words of at most two steps after the first one's commit: a step that commits
+after the snapshot, and the step after it. Every read from the strobe to the next snapshot, and so every read
+within the 80 cycles that capture is given, returns the snapshot's words.
+
+In every cycle without a word of the lane, the next slot's tag is checked in turn, and a commit number one to
+four behind the snapshot's is rewritten to the snapshot's in the next cycle, so a number that is not sent for
+many steps never looks ahead. When a word takes that next cycle, the same slot is checked again in the
+following free cycle, so no check is lost. A lane sends at most 64 words in a step of 90 cycles, which leaves
+at least 26 free cycles, and every two free cycles in a row complete a check. With its words sent in runs,
+every slot is then checked within two steps and no tag falls more than three commits behind. Modulo 8, the
+commits one to three ahead and zero to four behind are told apart. This bound assumes that a lane leaves runs
+of free cycles in every step. A stream that alternated single words with single free cycles for five steps
+would let an unsent number look ahead. While no snapshot is taken (``solve_aligned`` low) the snapshot's commit
+number follows the lane's, so no tag looks ahead at the first snapshot after a realignment.
+
+After a reset every tag is set to bank 0, earlier bank 1 and commit 0, and bank 0 of every slot is written with
+zero, in 32 cycles during which the snapshot takes no word. Every read returns zero in those cycles and in the
+cycle after them. A slot's first word then goes to bank 2, so a slot that was never written, and the words
+before a slot's first word, read zero. A tag that no word has written is only rewritten by the scrub and never
+looks ahead.
+
+A read is answered two cycles after ``read_enable``, and reads from the strobe cycle on return the new snapshot.
+The block RAM takes the address of a read, with the bank that the tag names, in the cycle of the request, and its
+output register answers in the cycle after. Under the read rule no read meets a write to the word it reads, so the
+block RAM is built without collision logic. The capture and top-level testbenches define
+``SNAPSHOT_COLLISION_CHECK``, under which such a collision reads a random word and raises an error.
+``snapshot_window`` is the window number (quantity 34) of lane 0's committed step.
 
 ``snapshot_stale`` marks, per lane, a lane whose snapshot holds an earlier step than the one capture records.
 A lane is stale at a snapshot when its ``lane_running`` is high at that snapshot and at the snapshot before,
@@ -65,10 +100,11 @@ it holds. The rule leaves out the snapshot at which a lane starts and the first 
 its last step commits after that snapshot. The snapshot keeps no record of a lane that ran before a solve
 reset, so no lane is stale at the first snapshot after the release.
 
-Block RAM was chosen over LUT RAM for the values on cost. Synthesized alone (``synth_ecp5 -nowidelut``, commit
-6741179), the snapshot takes 990 LUT4, 56 CCU2C, 48 DPR16X4, 928 FF and 6 DP16KD with block RAM, and 1,407
-LUT4, 56 CCU2C, 264 DPR16X4 and 712 FF with LUT RAM, that is about 850 more logic cells in place of six block
-RAMs. An earlier version kept the tags in flops, five per slot, and took 1,757 LUT4 and 1,726 FF.
+Block RAM was chosen over LUT RAM for the values on cost. With two banks a slot, synthesized alone (``synth_ecp5
+-nowidelut``, commit 6741179), the snapshot took 990 LUT4, 56 CCU2C, 48 DPR16X4, 928 FF and 6 DP16KD with block
+RAM, and 1,407 LUT4, 56 CCU2C, 264 DPR16X4 and 712 FF with LUT RAM, that is about 850 more logic cells in place of
+six block RAMs. A third bank widens the gap, because it costs the block RAMs nothing. An earlier version kept the
+tags in flops, five per slot, and took 1,757 LUT4 and 1,726 FF.
 
 Sampler and formats
 -------------------
@@ -270,28 +306,20 @@ solve       The snapshot and the sampler return to their reset state, and every 
 Resources and timing
 --------------------
 
-The resources of the two parts, placed and routed alone on seeds 1 to 3 at commit 9380883 (run record
-*Capture area against its estimate*), are given in the following table with the lowest frequency of the three
-seeds.
+The resources of the two parts, placed and routed alone on seeds 1 to 3, are given in the following table with
+the lowest frequency of the three seeds. ``capture_unit`` was run at commit 9380883 (run record *Capture area
+against its estimate*) and ``quantity_snapshot`` at commit b07c410 (run record *Quantity snapshot with three
+banks*).
 
 =====================  ======  ======  =====  ======================================
 Part                   COMB    FF      EBR    Lowest Fmax, target
 =====================  ======  ======  =====  ======================================
 ``capture_unit``       1,632   1,209   6      mem 147.47 of 133, solve 142.15 of 120
-``quantity_snapshot``  955     907     6      solve 175.16 of 120
-Total                  2,587   2,116   12
+``quantity_snapshot``  1,035   709     6      solve 153.23 of 120
+Total                  2,667   1,918   12
 =====================  ======  ======  =====  ======================================
 
-Both budgets of the specification for capture are met, 2,587 of 2,800 LUTs and 12 of 12 EBR. The block RAMs
+Both budgets of the specification for capture are met, 2,667 of 2,800 LUTs and 12 of 12 EBR. The block RAMs
 of ``capture_unit`` are the sample FIFO (two), the step records, both copies of the channel table and the
 readout FIFO. The COMB figure counts the LUT4s, two cells for every CCU2C, the cells that nextpnr adds at
 both ends of every carry chain, and the logic cells of the DPR16X4 tag memories.
-
-Interface notes
----------------
-
-A lane that commits after the snapshot and then sends a number again within 40 cycles of the next strobe writes
-into the bank that capture is still reading, and capture can then take that number from the newer, uncommitted
-step. A third bank per slot removes this case, at the cost of a third of a block RAM port's words and a wider
-tag. A rule that every lane sends each stored number in every step would also remove it and reduce the tags to
-one bank bit per lane.

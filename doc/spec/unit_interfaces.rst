@@ -54,11 +54,11 @@ entry found at the boundary of a cut step is counted in the record of the next s
 Snapshot and capture read port
 ------------------------------
 
-The quantity snapshot keeps the stream of every lane in a double buffer. In solve phase 89 (parameter
-``SNAPSHOT_PHASE``) of every step in which ``solve_aligned`` is high, each lane's buffer of its last commit
-becomes the read buffer, and ``snapshot_strobe`` is high for one cycle in the next phase, phase 0 of the next
-step. A lane that has not committed since the previous snapshot keeps its old read buffer and has its bit of ``snapshot_stale`` set until the next snapshot. The read
-port of capture is listed in the following table.
+The quantity snapshot keeps the stream of every lane in three banks a number. In solve phase 89 (parameter
+``SNAPSHOT_PHASE``) of every step in which ``solve_aligned`` is high, it takes each lane's last commit, and
+``snapshot_strobe`` is high for one cycle in the next phase, phase 0 of the next step. A lane that has not
+committed since the previous snapshot keeps its step of that snapshot and has its bit of ``snapshot_stale`` set
+until the next snapshot. The read port of capture is listed in the following table.
 
 ===================  =====  ==========  ====================================================================
 Signal               Width  Direction   Meaning

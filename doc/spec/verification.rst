@@ -427,7 +427,7 @@ bridge_rc nine cycles late. The CI-length top-level suite at 5d20ade (``GRASSBIR
 pytest tests/test_top.py``) gave 25 passed and 1 expected failure in 167 s, with every OUTPUT_LATE check at zero
 and the planted count caught.
 
-The rates group was run long (``Vgrassbird_top --tests rates --long --full-load``) three times, each on one core
+The rates group was run long (``Vgrassbird_top --tests rates --long --full-load``) four times, each on one core
 beside other jobs. The first run, at commit c9b699d, failed ``rates.capture_words`` in record step 2,798, where
 lane 1 showed the window word of its step before. STALE_STEPS read 28. The reference had expected every lane at
 the step of lane 0's window, which the snapshot rule does not give for a lane that commits after the take. The
@@ -453,6 +453,11 @@ STEPS, lanes 0 to 5        60,126, 60,123, 60,120, 60,116, 60,113 and 60,110, ea
 CUT_CYCLES, lanes 0 to 5   3, 358, 6, 3, 358 and 6 (CUT_FOURTH and CUT_RETRY 0)
 OUTPUT_LATE, lanes 0 to 5  0, 2, 6, 0, 2 and 6, as the model gives
 =========================  ========================================================================
+
+The fourth run, at commit b07c410 with three banks a slot in the quantity snapshot, passed all 135 checks in
+1,407 s. Its capture words were 1,474,560 of 46,080 steps, every one equal to the models, and no word of a stale
+lane differed from its held step. STALE_STEPS read 28 again, and the capture, readout, STEPS, CUT_CYCLES and
+OUTPUT_LATE figures equal those of the table.
 
 The readout figure is the link's, 83% of the 60 MB/s of the FIFO bus, and it stays below the capture rate, so
 a continuous record that is read back at once falls behind by about 14 MB/s. The 12 stale lane steps that the
@@ -723,10 +728,11 @@ record step that lane 0's window word names belongs to the first take after lane
 every other lane is expected to hold the step of its last commit up to that take. A record step with a lane that
 did not commit between the take before and its own is counted as stale, and the count must equal STALE_STEPS.
 
-A stale lane can also show a word that it sends after the take while capture still reads its bank (Interface
-notes in the Capture section, known issue 16). Such a word need not be the model's next step, because a step
-that is re-solved sends a number once per pass. Every word of a stale lane that differs from its held step is
-therefore counted in ``rates.snapshot_race``, a listed miss, and every other word must equal the model.
+A stale lane sends the numbers of its late step and of the next one while capture still reads its held step,
+and the snapshot must keep that step (Quantity snapshot in the Capture section). A word that escaped it need not
+be the model's next step, because a step that is re-solved sends a number once per pass. Every word of a stale
+lane that differs from its held step is therefore counted in ``rates.snapshot_race``, and every other word must
+equal the model.
 
 Both rates are taken in simulated time over the readout interval, from the request of the first block to the
 reply of the last. A megabyte is 10^6 bytes, so 64 MB/s is 32 channels of 2 bytes in every 1 us step. The checks
@@ -764,3 +770,13 @@ channels, gives the host a write count of zero for the first block, takes lane 3
 and expects one more stale step and one more recorded step. ``rates.capture``, ``rates.blocks_accepted``,
 ``rates.capture_words``, ``rates.stale_steps`` and ``rates.record_unbroken`` must fail, and did at commit 0c0e5bb.
 One channel more was not enough over the 989 us of a CI run, whose tolerance of 38 steps is 3.8% of the interval.
+
+Snapshot RAM collisions
+-----------------------
+
+The quantity snapshot's block RAMs also declare collisions as don't-care, because under the read rule a read
+never meets a write to its own word (Quantity snapshot in the Capture section). Built with
+``SNAPSHOT_COLLISION_CHECK`` (the capture testbench and the top-level testbench), a read request of a valid lane
+and number that meets a word written to the same bank and slot reads a random word and stops the simulation with
+an error. At commit b07c410 it stopped a bench, not kept, whose steps sent words right after the commit before,
+earlier than the lane ever does. Synthesis never defines it.

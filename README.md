@@ -108,7 +108,7 @@ to its known issue.
 | Image fill at most 72% with every unit (Grassbird HIL Architecture, section 3.5) | 77%, 4,541 COMB above 60,221 (72% of 83,640) | same | missed (known issues 1 to 3) |
 | Customer LUT estimate, 47,600 | 64,762 COMB | same | missed (known issue 2) |
 | Lane within 5,000 LUTs | 8,107 COMB, down from 8,301 | commit 8756952, run record Lane area toward the six-lane share | missed (known issue 2) |
-| Capture within 2,800 LUTs | 2,587 COMB (capture unit 1,632, quantity snapshot 955), 12 of 12 EBR, down from 2,938 | commit 9380883, run record Capture area against its estimate | met |
+| Capture within 2,800 LUTs | 2,667 COMB (capture unit 1,632, quantity snapshot 1,035), 12 of 12 EBR, down from 2,938 | capture unit at commit 9380883, quantity snapshot at commit b07c410, run records Capture area against its estimate and Quantity snapshot with three banks | met |
 | Monitors within 2,100 LUTs (6 x 350) | 2,130 COMB with the I/O-cell trigger and interlock registers as fabric flops (2,123 at abd85ff, down from 2,490) | `make ooc` in the release run of commit 62bc0a8 (`runs/release/README.md`), run record Units of release 1.0 | missed by 30 (known issue 7) |
 | Host bridge within 2,400 LUTs | 1,921 COMB, 142.09, 145.20 and 133.55 MHz against 133 on seeds 1 to 3 | `flow/ooc.sh` of commit 65765cb on the RTL of 62bc0a8, run record Units of release 1.0 | met |
 | SDRAM controller within 1,500 LUTs | 290 COMB | commit 3e47c13, run record SDRAM controller, unit timing out of context | met |
@@ -134,7 +134,7 @@ to its known issue.
 | Smoke test passes on the synthesized netlist | 32 of 32 checks on the RTL and on the netlist, traces equal (107 lines), the planted netlist caught. Lane netlist 28 passed (every directed case and five networks, block RAM shapes, planted netlist) | `make netlist-smoke` and `make netlist-lane` in the release run of commit 62bc0a8 (`runs/release/README.md`) | met |
 | Lane RTL equals the bit-exact model | bit and cycle exact on 21 directed cases and 2,000 windows of each of five networks, every quantity word of every step checked, also from random start values (seeds 1 and 2 in CI, 1 to 16 in `make lane-restart`) and after an earlier network without a reset (2 pairs in CI, 20 in `make lane-restart`) | lane tests in CI (`make test` at ec6dab3), `make lane-restart` at commits 0712e6b, 3308eef and in the release run of 62bc0a8 (116 runs, 0 failed) | met |
 | Lane monitor and sequencer properties proved | monitor shifters and consistency judgement equal to the row arithmetic, crossing monitors loaded into the divider, the earliest candidate selected, the divider's quotient exact for every `n < d`, no interpolator run launched while another issues, every output the sequencer reads independent of the registers the reset leaves (two copies with free start values, k-induction). 8 of 8 planted faults caught | `tests/test_formal.py`, 15 passed in 307 s on three workers at commit 3308eef | met, under the interface assumptions of known issue 22 |
-| Full-length top-level runs | 30 passed, 1 expected failure (`three_events_pattern`). `cases` 64 of 64 checks (100,000 windows on three lanes, 1,572.9 s), `directed` 110 of 113, `cable` 36 of 36. `rates` (1,425 s, 60,000 windows on six lanes, each STEPS counter equal to the windows ended before its halt or one more) passes every check except `snapshot_race` | `make long-top` in the release run of commit 62bc0a8 (`runs/release/README.md`), `rates` long at commit 0c0e5bb, Image Specification, section 19.10 | met except three events and the snapshot race (known issues 4 and 16) |
+| Full-length top-level runs | 30 passed, 1 expected failure (`three_events_pattern`). `cases` 64 of 64 checks (100,000 windows on three lanes, 1,572.9 s), `directed` 110 of 113, `cable` 36 of 36. `rates` (1,407 s, 60,000 windows on six lanes, each STEPS counter equal to the windows ended before its halt or one more) passes all 135 checks, `snapshot_race` included, with 28 stale steps | `make long-top` in the release run of commit 62bc0a8 (`runs/release/README.md`), `rates` long at commit b07c410, Image Specification, section 19.10 | met except three events (known issue 4) |
 | Planted faults caught | 10 of 10 (F04 and F09 in the pin constraints, F10 in the crossing list) | `make faults` in the release run of commit 62bc0a8 (`runs/release/README.md`), and CI | met |
 | Undefined bits of the elaborated image reviewed | every one of 83 groups reviewed, and the SAT run agrees with every class | `make undef` in the release run of commit 62bc0a8 (`runs/release/README.md`) | met |
 | Three events plus one retry per event in a step | present lane: buck_dcm fits two gate events, the others one. Lean lane's schedule model: 3 gate events on every test network, diode events 2 on buck_dcm and 1 on bridge_rc and inverter_rl, one event with a retry each. Full size: one gate event in 87 of 89 cycles, no diode event (101 cycles), twelve_monitors and 13 states none | model at commit 8bb5e79, Image Specification, section 3.2.14 | missed (known issue 4) |
@@ -230,12 +230,6 @@ to its known issue.
 15. **Lane memories keep their words.** The coefficient, topology and state memories have no reset and keep their
     contents through a solve reset and a halt. A host that skips zero words when it loads a second network keeps
     the words of the first one, so a reload must write the whole image (Interface Reference, section 7).
-16. **Quantity snapshot race.** A lane that commits after the snapshot (a step published late, known issue 8) and
-    then sends a number again within about 40 cycles of the next strobe can let capture read that newer,
-    uncommitted word. The DACs read the output crossing, not this snapshot, so the race does not reach them
-    (Image Specification, section 7.12). In 60,000 windows of the top-level rates group (commit 0c0e5bb) 16
-    captured words of stale lanes in 12 steps differ from the step the lane held, 12 of them equal to its next
-    step, and the check `rates.snapshot_race` stays an expected failure.
 17. **Thin latency margins.** The gate-edge-to-load-pulse budget leaves 13.3 ns between the registers and 8.8 ns at
     the pins (commit ea77db0), and the DAC words are committed 1.1 ns before the mem edge of their frame, a margin
     that rests on the assumed two to four cycles of each synchronizer. CYCLE_BUDGET stays at 80, the largest that

@@ -362,6 +362,40 @@ and the step-record FIFO lost its data, as the following table lists.
 Capture takes 2,587 COMB and 12 EBR against 2,800 LUTs and 12 RAMs, and every clock meets its target on
 every seed.
 
+## Quantity snapshot with three banks
+
+The quantity snapshot was timed alone before and after each slot got a third bank and an eight-bit tag,
+with the command of the run record *Capture area against its estimate*, one thread each:
+
+```
+OOC_BUILD=DIR OOC_SEED=$seed OOC_THREADS=1 OOC_SOURCES=quantity_snapshot.sv \
+    flow/ooc.sh snapshot quantity_snapshot 120
+```
+
+The before run, on seed 1 from the source of commit 5acb1ac (equal to that of 9380883), gave the figures of
+the earlier record exactly. The results are listed in the following table, with Fmax in MHz.
+
+| Commit | COMB | LUT4 | DPR16X4 | FF | EBR | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| 5acb1ac | 955 | 809 | 24 | 907 | 6 | 175.16 | | |
+| b07c410 | 1,035 | 745 | 48 | 709 | 6 | 153.70 | 156.72 | 153.23 |
+
+The two tag copies of every lane now take two DPR16X4 columns each, 144 more COMB. A first form of the new
+RTL kept the registered read address of the two-bank design and took 1,291 COMB, 931 FF and 127.13 MHz on seed
+1. Yosys merged that address register into the block RAM and rebuilt the old read timing with a bypass from
+the write port, so the write-bank logic reached the read data. The kept form reads the block RAM with the
+tag's bank in the request cycle and registers its output, which yosys maps into the DP16KD, and declares
+collisions don't-care. That removed the bypass, 256 LUT4 and 222 FF. The worst paths now run from the input
+registers to the tag LUT RAM write data, mostly routing:
+
+```
+seed 1  6.506 ns (1.475 logic, 5.031 routing)  from word_slot[5]     to tags[5].read_copy WD
+seed 3  6.526 ns (1.475 logic, 5.051 routing)  from quantity_valid   to tags[1].read_copy WD
+```
+
+Capture takes 2,667 COMB (capture unit 1,632 at commit 9380883) and 12 EBR against 2,800 LUTs and 12 RAMs.
+The whole image was not synthesized again for this change.
+
 ## Monitor unit area
 
 The monitor unit was cut from 2,490 to 2,123 COMB against the estimate of 2,100 without removing any function
