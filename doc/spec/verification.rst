@@ -441,7 +441,7 @@ bridge_rc nine cycles late. The CI-length top-level suite at 5d20ade (``GRASSBIR
 pytest tests/test_top.py``) gave 25 passed and 1 expected failure in 167 s, with every OUTPUT_LATE check at zero
 and the planted count caught.
 
-The rates group was run long (``Vgrassbird_top --tests rates --long --full-load``) three times, each on one core
+The rates group was run long (``Vgrassbird_top --tests rates --long --full-load``) four times, each on one core
 beside other jobs. The first run, at commit c9b699d, failed ``rates.capture_words`` in record step 2,798, where
 lane 1 showed the window word of its step before. STALE_STEPS read 28. The reference had expected every lane at
 the step of lane 0's window, which the snapshot rule does not give for a lane that commits after the take. The
@@ -467,6 +467,11 @@ STEPS, lanes 0 to 5        60,126, 60,123, 60,120, 60,116, 60,113 and 60,110, ea
 CUT_CYCLES, lanes 0 to 5   3, 358, 6, 3, 358 and 6 (CUT_FOURTH and CUT_RETRY 0)
 OUTPUT_LATE, lanes 0 to 5  0, 2, 6, 0, 2 and 6, as the model gives
 =========================  ========================================================================
+
+The fourth run, at commit b07c410 with three banks a slot in the quantity snapshot, passed all 135 checks in
+1,407 s. Its capture words were 1,474,560 of 46,080 steps, every one equal to the models, and no word of a stale
+lane differed from its held step. STALE_STEPS read 28 again, and the capture, readout, STEPS, CUT_CYCLES and
+OUTPUT_LATE figures equal those of the table.
 
 The readout figure is the link's, 83% of the 60 MB/s of the FIFO bus, and it stays below the capture rate, so
 a continuous record that is read back at once falls behind by about 14 MB/s. The 12 stale lane steps that the
@@ -798,7 +803,7 @@ and scaled words, near the start of the reads and again at their end, and its ou
 
 The two late steps are described in the following table, in model windows of lane 2.
 
-======  ====================================  ==================================================
+======  ====================================  ===========================================
 Window  Gate edges, sample to gate vector     Step
 ======  ====================================  ==================================================
 20      21 to 0x01, 80 to 0x03                Two events into set 2, published after the take.
@@ -853,3 +858,13 @@ Window   Sent by the late step                 Read by capture                  
 
 In window 30 the read at 32 cycles returns ``0x0297e4b00``, the word that step 31 sent at 31 cycles and never
 committed for that snapshot. The other record steps (38 steps, 1,216 words) and STALE_STEPS (2) agreed.
+=======
+Snapshot RAM collisions
+-----------------------
+
+The quantity snapshot's block RAMs also declare collisions as don't-care, because under the read rule a read
+never meets a write to its own word (Quantity snapshot in the Capture section). Built with
+``SNAPSHOT_COLLISION_CHECK`` (the capture testbench and the top-level testbench), a read request of a valid lane
+and number that meets a word written to the same bank and slot reads a random word and stops the simulation with
+an error. At commit b07c410 it stopped a bench, not kept, whose steps sent words right after the commit before,
+earlier than the lane ever does. Synthesis never defines it.
