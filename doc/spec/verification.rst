@@ -858,7 +858,7 @@ Window   Sent by the late step                 Read by capture                  
 
 In window 30 the read at 32 cycles returns ``0x0297e4b00``, the word that step 31 sent at 31 cycles and never
 committed for that snapshot. The other record steps (38 steps, 1,216 words) and STALE_STEPS (2) agreed.
-=======
+
 Snapshot RAM collisions
 -----------------------
 
