@@ -811,13 +811,31 @@ module solver_lane #(
     logic        tail_active;
     logic [1:0]  step_events, step_retries;
     logic        step_cut_fourth, step_cut_retry, step_cut_cycles, step_invalid, step_shoot;
-    logic [6:0]  step_cycle_count;
     logic [7:0]  step_gates;
-    logic [15:0] step_window;
 
     assign state_write = lane_running && sequencer_snapshot_write
                       && sequencer_snapshot_write_address[8:6] == 3'b000
                       && !sequencer_snapshot_write_address[4];
+
+    // step record with the counts of this cycle
+    logic [1:0]  events_now, retries_now;
+    logic        cut_fourth_now, cut_retry_now, cut_cycles_now, invalid_now, shoot_now;
+    logic [6:0]  cycles_used;
+
+    assign events_now     = (count_event && step_events != 2'd3) ? step_events + 2'd1 : step_events;
+    assign retries_now    = (count_retry && step_retries != 2'd3) ? step_retries + 2'd1 : step_retries;
+    assign cut_fourth_now = step_cut_fourth | count_cut_fourth;
+    assign cut_retry_now  = step_cut_retry  | count_cut_retry;
+    assign cut_cycles_now = step_cut_cycles | count_cut_cycles;
+    assign invalid_now    = step_invalid    | count_invalid;
+    assign shoot_now      = step_shoot      | count_shoot;
+    assign cycles_used    = (step_cycles > 16'd127) ? 7'd127 : step_cycles[6:0];
+
+    // Word 32 is formed in the cycle in which a fault of the boundary lookup
+    // latches, so it takes the fault register's next value.
+    logic fault_next;
+
+    assign fault_next = !(rst || fault_clear) && (fault || fault_event);
 
     always_ff @(posedge clk) begin
         quantity_valid  <= 1'b0;
@@ -835,50 +853,47 @@ module solver_lane #(
             quantity_index <= {4'b0111, output_write_index};
 
         // step record, gathered over the step
-        if (count_event && step_events != 2'd3) step_events <= step_events + 2'd1;
-        if (count_retry && step_retries != 2'd3) step_retries <= step_retries + 2'd1;
-        if (count_cut_fourth) step_cut_fourth <= 1'b1;
-        if (count_cut_retry)  step_cut_retry  <= 1'b1;
-        if (count_cut_cycles) step_cut_cycles <= 1'b1;
-        if (count_invalid)    step_invalid    <= 1'b1;
-        if (count_shoot)      step_shoot      <= 1'b1;
+        step_events     <= events_now;
+        step_retries    <= retries_now;
+        step_cut_fourth <= cut_fourth_now;
+        step_cut_retry  <= cut_retry_now;
+        step_cut_cycles <= cut_cycles_now;
+        step_invalid    <= invalid_now;
+        step_shoot      <= shoot_now;
         if (last_valid) step_gates <= last_gate;
 
+        // The record is sent with output_valid and starts again, so a count
+        // of the boundary lookup after it goes into the next step's record.
         if (count_step) begin
-            step_cycle_count <= (step_cycles > 16'd127) ? 7'd127 : step_cycles[6:0];
-            step_window      <= output_window;
-            tail_active      <= 1'b1;
-            tail_count       <= 2'd0;
-        end
-
-        if (tail_active && !count_step) begin
-            quantity_valid <= tail_count != 2'd3;
+            quantity_valid  <= 1'b1;
+            quantity_index  <= 6'd33;
+            quantity_value  <= {20'b0, cycles_used, shoot_now, invalid_now, cut_cycles_now, cut_retry_now,
+                                cut_fourth_now, retries_now, events_now};
+            tail_active     <= 1'b1;
+            tail_count      <= 2'd0;
+            step_events     <= '0;
+            step_retries    <= '0;
+            step_cut_fourth <= 1'b0;
+            step_cut_retry  <= 1'b0;
+            step_cut_cycles <= 1'b0;
+            step_invalid    <= 1'b0;
+            step_shoot      <= 1'b0;
+        end else if (tail_active) begin
+            quantity_valid <= tail_count != 2'd2;
             tail_count     <= tail_count + 2'd1;
             case (tail_count)
                 2'd0: begin
-                    quantity_index <= 6'd33;
-                    quantity_value <= {20'b0, step_cycle_count, step_shoot, step_invalid, step_cut_cycles,
-                                       step_cut_retry, step_cut_fourth, step_retries, step_events};
-                end
-                2'd1: begin
                     quantity_index <= 6'd34;
-                    quantity_value <= {20'b0, step_window};
+                    quantity_value <= {20'b0, output_window};
                 end
-                // two cycles after the publish, when a cut step's boundary vector is in force
-                2'd2: begin
+                // two cycles after output_valid, when a cut step's boundary vector is in force
+                2'd1: begin
                     quantity_index <= 6'd32;
-                    quantity_value <= {10'b0, fault, current_set, step_gates, current_vector};
+                    quantity_value <= {10'b0, fault_next, current_set, step_gates, current_vector};
                 end
                 default: begin
                     quantity_commit <= 1'b1;
                     tail_active     <= 1'b0;
-                    step_events     <= '0;
-                    step_retries    <= '0;
-                    step_cut_fourth <= 1'b0;
-                    step_cut_retry  <= 1'b0;
-                    step_cut_cycles <= 1'b0;
-                    step_invalid    <= 1'b0;
-                    step_shoot      <= 1'b0;
                 end
             endcase
         end

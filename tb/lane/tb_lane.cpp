@@ -144,7 +144,7 @@ public:
             requests_.push_back(request_window);
         }
         if (output) outputs_.push_back(captured);
-        if (output) output_cycles_.push_back(cycle_);
+        if (output) output_cycles_.push_back(captured.cycle);
         if (!in_reset) collect_quantities();
     }
 
