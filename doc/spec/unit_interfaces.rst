@@ -46,10 +46,12 @@ comes later is taken at the next snapshot. While the lane is halted it sends not
 
 The present lane sends each state and output as its interpolator writes them, so the finish of a step writes
 the words that count. Words 33, 34 and 32 follow in the three cycles after ``output_valid``, and the commit
-comes four cycles after it, which is phase 88 at the latest. Word 32 is taken two cycles after the publish,
-when a cut step's boundary vector is in force. Word 32's gate vector is the last one the lane took from its
-records. The present lane sends no monitor values, so numbers 16 to 27 read zero. A vector without a table
-entry found at the boundary of a cut step is counted in the record of the next step.
+comes four cycles after it, which is phase 88 at the latest. The step record holds the counts of the step up to
+the cycle of ``output_valid``. A vector without a table entry found at the boundary of a cut step is counted
+after that cycle, so it is in the record of the next step. Word 32 holds the switch vector and set of the cycle
+two after ``output_valid``, when a cut step's boundary vector is in force, and the lane fault as it stands at
+the end of that cycle, which includes a fault latched by the boundary lookup. Its gate vector is the last one
+the lane took from its records. The present lane sends no monitor values, so numbers 16 to 27 read zero.
 
 Snapshot and capture read port
 ------------------------------

@@ -228,8 +228,8 @@ are not cut by it.
 
 The pins of the scope triggers change at the start of solve phase ``SNAPSHOT_PHASE + 2`` of the monitor unit,
 taken from the unit's parameter (89 in the top level, so phase 1). The level the pins show there is compared
-with the level after the last step whose commit, four solve cycles after its publish, came before the snapshot
-phase. The interlock test drives the pin low in sample 75 of window ``k``. The gate filter decides at the token of
+with the level after the last step whose commit, four solve cycles after its ``output_valid``, came before the
+snapshot phase. The interlock test drives the pin low in sample 75 of window ``k``. The gate filter decides at the token of
 a window whether the next window is forced, so the first forced window is ``k + 1``, and the test accepts
 ``k`` or ``k + 1`` as the monitors section allows.
 
