@@ -389,7 +389,7 @@ module grassbird_top (
     logic [5:0]  gates_off;
 
     // The compares take the snapshot phase of the quantity snapshot, 89,
-    // because the lane commits up to four cycles after its publish.
+    // because the lane commits four cycles after output_valid, by phase 88.
     monitor_unit #(.LANES(LANES), .SNAPSHOT_PHASE(89), .IN_IO_CELL(1'b1)) monitors (
         .clk             (clk_solve),
         .rst_n           (rst_solve_n),
