@@ -427,27 +427,26 @@ bridge_rc nine cycles late. The CI-length top-level suite at 5d20ade (``GRASSBIR
 pytest tests/test_top.py``) gave 25 passed and 1 expected failure in 167 s, with every OUTPUT_LATE check at zero
 and the planted count caught.
 
-The rates group was run long (``Vgrassbird_top --tests rates --long --full-load``) three times, each on one core
-beside other jobs. The first run, at commit c9b699d, failed ``rates.capture_words`` in record step 2,798, where
-lane 1 showed the window word of its step before. STALE_STEPS read 28. The reference had expected every lane at
-the step of lane 0's window, which the snapshot rule does not give for a lane that commits after the take. The
-second run, at commit 6dbff3d, followed the rule and counted 28 stale record steps, equal to STALE_STEPS, and
-its words failed only where a stale lane showed a word it sent after the take. The third run, at commit 0c0e5bb,
-counted those words in ``rates.snapshot_race`` and passed 134 checks with that one listed miss. It took 1,425 s,
-most of it in the full load of the six lanes, which spans 60.3 ms of simulated time against the 60 ms of the
-record. Its figures are given in the following table.
+The rates group was run long (``Vgrassbird_top --tests rates --long --full-load``) on one core beside other
+jobs. A run at commit c9b699d failed ``rates.capture_words`` in record step 2,798, where lane 1 showed the window
+word of its step before. The reference had expected every lane at the step of lane 0's window, which the
+snapshot rule does not give for a lane that commits after the take. A run at commit 6dbff3d followed the rule
+and counted as many stale record steps as STALE_STEPS, and its words failed only where a stale lane showed a
+word it sent after the take. The group counts those words in ``rates.snapshot_race``. At commit 97e0292 it
+passed 134 checks with that one listed miss in 1,334 s, most of it in the full load of the six lanes, which
+spans 60.3 ms of simulated time against the 60 ms of the record. Its figures are given in the following table.
 
 =========================  ========================================================================
-Figure                     Run at commit 0c0e5bb, 60,000 windows from window 0 of lane 5
+Figure                     Run at commit 97e0292, 60,000 windows from window 0 of lane 5
 =========================  ========================================================================
 Capture                    64.00 MB/s, 3,778,754 bytes at the SDRAM pins in 59,043.3 us against
                            3,778,771 at 64 bytes a microsecond, OVERFLOWS 0, the record unbroken
                            over 60,076 steps (windows 64,746 to 124,821)
 Readout                    49.95 MB/s, 45 blocks of 64 KB, no retry, 13 WRITE_COUNT reads
-Capture words              1,474,544 words of 46,080 steps equal to the models, 16 words of stale
-                           lanes apart (12 of them the next step's word)
-STALE_STEPS                28, equal to the stale record steps, 16 of them after a step that the
-                           model publishes after phase 84
+Capture words              1,474,552 words of 46,080 steps equal to the models, 8 words of stale
+                           lanes in 6 steps apart (4 of them the next step's word)
+STALE_STEPS                16, equal to the stale record steps, each after a step that the model
+                           publishes after phase 84
 STEPS, lanes 0 to 5        60,126, 60,123, 60,120, 60,116, 60,113 and 60,110, each equal to the
                            windows ended before its halt was sent or one more
 CUT_CYCLES, lanes 0 to 5   3, 358, 6, 3, 358 and 6 (CUT_FOURTH and CUT_RETRY 0)
@@ -455,11 +454,7 @@ OUTPUT_LATE, lanes 0 to 5  0, 2, 6, 0, 2 and 6, as the model gives
 =========================  ========================================================================
 
 The readout figure is the link's, 83% of the 60 MB/s of the FIFO bus, and it stays below the capture rate, so
-a continuous record that is read back at once falls behind by about 14 MB/s. The 12 stale lane steps that the
-model does not publish late are steps whose commit falls in phase 89 although they publish by phase 84. In the two
-such steps of bridge_rc that were examined, in a 6,000-window run, the commit came five cycles after the publish,
-one more than the four cycles that the trigger check of the monitors group assumes. The other stale steps were not
-examined, and the monitors group was not run over such a step.
+a continuous record that is read back at once falls behind by about 14 MB/s.
 
 Gain RAM collisions
 -------------------

@@ -120,7 +120,7 @@ to its known issue.
 | solve 90, sample 150, mem 100, usb 60 MHz | five lanes, run 17 (commit 62bc0a8): 84.08, 113.17, 82.61 and 113.44 MHz. Run 7 (b5bd0e4, before capture, SDRAM, monitors and flash), seed 2: 100.18, 139.55, 117.01 and 189.72 MHz, seed 1: 95.16, 133.73, 117.87 and 186.19 MHz | run record Full place and route, runs 7 and 17 | missed, and six lanes with every unit not routed (known issues 1 and 6) |
 | Hold met | no hold violation printed on runs 7, 14, 15 and the stand-in of run 17 | same | met on those routes only (known issue 6) |
 | Gate edge to load pulse at most 2.5 µs | 2,486.7 ns worst case between the registers and 2,491.2 ns at the pins by the budget, the DAC words committed 1.1 ns before their frame. 2,463.9 to 2,472.9 ns in the I/O chain testbench, 2,476.7 ns at the top level, 2,466.9 to 2,476.5 ns while the mem clock phase drifts, 2,470.0 ns after a sample reset | commit ea77db0, Image Specification, sections 11.8 and 12.11 | met, 8.8 ns margin at the pins (known issue 17) |
-| Capture of 64 MB/s with 30 MB/s of readout | SDRAM testbench: 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs. Top level, six lanes running: capture 64.00 MB/s at the SDRAM pins and readout 49.95 MB/s in 64 KB blocks over 59 ms, no overflow, record unbroken over 60,076 steps | commit a97675b, `make -C tb/sdram long`, run record SDRAM controller, full-length capture and readout. Group `rates` long at commit 0c0e5bb, Image Specification, section 19.10 | met |
+| Capture of 64 MB/s with 30 MB/s of readout | SDRAM testbench: 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs. Top level, six lanes running: capture 64.00 MB/s at the SDRAM pins and readout 49.95 MB/s in 64 KB blocks over 59 ms, no overflow, record unbroken over 60,076 steps | commit a97675b, `make -C tb/sdram long`, run record SDRAM controller, full-length capture and readout. Group `rates` long at commit 97e0292, Image Specification, section 19.10 | met |
 | Every clock crossing listed, synchronized and bounded in the routed delays | five lanes, run 17 (commit 62bc0a8, check of commit c58667a): 38 list lines, 741 crossing paths, 0 unlisted, worst 8.398 of 10.000 ns (the mem reset release), the eight cross-clock paths of nextpnr's report measured the same | `runs/pnr/crossings_run17_standin.md` | met on the stand-in, six lanes not routed (known issue 1) |
 | Each external interface has a timing budget, its assumed figures marked | 8 budgets, 89 figures (38 assumed), 36 margins, every margin positive. Least: USB input setup 0.125 ns, DAC 0.626 ns, interlock 0.580 ns, SDRAM 1.865 ns at CL2, gate to load 8.784 ns at the pins. On the stand-in route of run 17 the usb_txe_n half-period path fails (8.423 of 7.734 ns) | `python3 tools/io_budget.py` at commit 62bc0a8, routed figures from the stand-in of commit 6ec9937 | missed for the usb_txe_n half-period path, the rest met on assumed and stand-in figures (known issues 18 and 19) |
 | Interlock and trigger pins | `gates_off` at most 34.92 ns after the interlock pin edge, 0.58 ns before the earliest window token (was -1.34 ns with a fabric first flop). Trigger latency 5.81 ns, 5.30 ns within one solve period, pin skew 3.07 ns | budget of commit 9dee418, merged at 7dd9f7f, Image Specification, sections 12.8 and 12.9 | met by the budget, not routed (known issue 1) |
@@ -134,7 +134,7 @@ to its known issue.
 | Smoke test passes on the synthesized netlist | 32 of 32 checks on the RTL and on the netlist, traces equal (107 lines), the planted netlist caught. Lane netlist 28 passed (every directed case and five networks, block RAM shapes, planted netlist) | `make netlist-smoke` and `make netlist-lane` in the release run of commit 62bc0a8 (`runs/release/README.md`) | met |
 | Lane RTL equals the bit-exact model | bit and cycle exact on 21 directed cases and 2,000 windows of each of five networks, every quantity word of every step checked, also from random start values (seeds 1 and 2 in CI, 1 to 16 in `make lane-restart`) and after an earlier network without a reset (2 pairs in CI, 20 in `make lane-restart`) | lane tests in CI (`make test` at ec6dab3), `make lane-restart` at commits 0712e6b, 3308eef and in the release run of 62bc0a8 (116 runs, 0 failed) | met |
 | Lane monitor and sequencer properties proved | monitor shifters and consistency judgement equal to the row arithmetic, crossing monitors loaded into the divider, the earliest candidate selected, the divider's quotient exact for every `n < d`, no interpolator run launched while another issues, every output the sequencer reads independent of the registers the reset leaves (two copies with free start values, k-induction). 8 of 8 planted faults caught | `tests/test_formal.py`, 15 passed in 307 s on three workers at commit 3308eef | met, under the interface assumptions of known issue 22 |
-| Full-length top-level runs | 30 passed, 1 expected failure (`three_events_pattern`). `cases` 64 of 64 checks (100,000 windows on three lanes, 1,572.9 s), `directed` 110 of 113, `cable` 36 of 36. `rates` (1,425 s, 60,000 windows on six lanes, each STEPS counter equal to the windows ended before its halt or one more) passes every check except `snapshot_race` | `make long-top` in the release run of commit 62bc0a8 (`runs/release/README.md`), `rates` long at commit 0c0e5bb, Image Specification, section 19.10 | met except three events and the snapshot race (known issues 4 and 16) |
+| Full-length top-level runs | 30 passed, 1 expected failure (`three_events_pattern`). `cases` 64 of 64 checks (100,000 windows on three lanes, 1,572.9 s), `directed` 110 of 113, `cable` 36 of 36. `rates` (1,334 s, 60,000 windows on six lanes, each STEPS counter equal to the windows ended before its halt or one more) passes every check except `snapshot_race` | `make long-top` in the release run of commit 62bc0a8 (`runs/release/README.md`), `rates` long at commit 97e0292, Image Specification, section 19.10 | met except three events and the snapshot race (known issues 4 and 16) |
 | Planted faults caught | 10 of 10 (F04 and F09 in the pin constraints, F10 in the crossing list) | `make faults` in the release run of commit 62bc0a8 (`runs/release/README.md`), and CI | met |
 | Undefined bits of the elaborated image reviewed | every one of 83 groups reviewed, and the SAT run agrees with every class | `make undef` in the release run of commit 62bc0a8 (`runs/release/README.md`) | met |
 | Three events plus one retry per event in a step | present lane: buck_dcm fits two gate events, the others one. Lean lane's schedule model: 3 gate events on every test network, diode events 2 on buck_dcm and 1 on bridge_rc and inverter_rl, one event with a retry each. Full size: one gate event in 87 of 89 cycles, no diode event (101 cycles), twelve_monitors and 13 states none | model at commit 8bb5e79, Image Specification, section 3.2.14 | missed (known issue 4) |
@@ -203,10 +203,10 @@ to its known issue.
    last pass divides can end after CYCLE_BUDGET, by nine cycles a division. For one window the DACs then show the
    step before, and OUTPUT_LATE counts it. This happens in 4 steps of inverter_rl and 10 of bridge_rc in 100,000
    windows of the top-level cases (commit 5d20ade), and the testbench expects exactly those words and counts.
-   Capture then records the step before for that lane and counts the step in STALE_STEPS (28 in 60,000 windows of
-   the rates group at commit 0c0e5bb, 16 after such a step and 12 after steps that publish in time but commit in
-   the snapshot phase). The lean lane's check is exact (no late step in 70,200 scripted steps of its model), but it
-   is not built. The runs are in the Image Specification, sections 19.9 and 19.10.
+   Capture then records the step before for that lane and counts the step in STALE_STEPS (16 in 60,000 windows of
+   the rates group at commit 97e0292, each after such a step). The lean lane's check is exact (no late step in
+   70,200 scripted steps of its model), but it is not built. The runs are in the Image Specification, sections
+   19.9 and 19.10.
 9. **Four-batch images.** The lane reads state and output rows from batch 0 only, so the full-size synthetic
    network does not run on the RTL, an expected failure of the lane test. The bit-exact model runs it.
 10. **Bridge turn-on needs a retry.** A diode's on mask would name its series partner, but from a listed vector
@@ -233,8 +233,8 @@ to its known issue.
 16. **Quantity snapshot race.** A lane that commits after the snapshot (a step published late, known issue 8) and
     then sends a number again within about 40 cycles of the next strobe can let capture read that newer,
     uncommitted word. The DACs read the output crossing, not this snapshot, so the race does not reach them
-    (Image Specification, section 7.12). In 60,000 windows of the top-level rates group (commit 0c0e5bb) 16
-    captured words of stale lanes in 12 steps differ from the step the lane held, 12 of them equal to its next
+    (Image Specification, section 7.12). In 60,000 windows of the top-level rates group (commit 97e0292) 8
+    captured words of stale lanes in 6 steps differ from the step the lane held, 4 of them equal to its next
     step, and the check `rates.snapshot_race` stays an expected failure.
 17. **Thin latency margins.** The gate-edge-to-load-pulse budget leaves 13.3 ns between the registers and 8.8 ns at
     the pins (commit ea77db0), and the DAC words are committed 1.1 ns before the mem edge of their frame, a margin
