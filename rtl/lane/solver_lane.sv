@@ -822,14 +822,16 @@ module solver_lane #(
     logic        cut_fourth_now, cut_retry_now, cut_cycles_now, invalid_now, shoot_now;
     logic [6:0]  cycles_used;
 
-    assign events_now     = (count_event && step_events != 2'd3) ? step_events + 2'd1 : step_events;
-    assign retries_now    = (count_retry && step_retries != 2'd3) ? step_retries + 2'd1 : step_retries;
+    // The two-bit increments and the cycle clamp are written out, because
+    // yosys puts every sum and compare on a carry chain.
+    assign events_now     = (count_event && !(&step_events)) ? {^step_events, !step_events[0]} : step_events;
+    assign retries_now    = (count_retry && !(&step_retries)) ? {^step_retries, !step_retries[0]} : step_retries;
     assign cut_fourth_now = step_cut_fourth | count_cut_fourth;
     assign cut_retry_now  = step_cut_retry  | count_cut_retry;
     assign cut_cycles_now = step_cut_cycles | count_cut_cycles;
     assign invalid_now    = step_invalid    | count_invalid;
     assign shoot_now      = step_shoot      | count_shoot;
-    assign cycles_used    = (step_cycles > 16'd127) ? 7'd127 : step_cycles[6:0];
+    assign cycles_used    = (|step_cycles[15:7]) ? 7'd127 : step_cycles[6:0];
 
     // Word 32 is formed in the cycle in which a fault of the boundary lookup
     // latches, so it takes the fault register's next value.
