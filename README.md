@@ -123,8 +123,8 @@ to its known issue.
 | solve 90, sample 150, mem 100, usb 60 MHz | five lanes, run 17 (commit 62bc0a8): 84.08, 113.17, 82.61 and 113.44 MHz. Run 7 (b5bd0e4, before capture, SDRAM, monitors and flash), seed 2: 100.18, 139.55, 117.01 and 189.72 MHz, seed 1: 95.16, 133.73, 117.87 and 186.19 MHz | run record Full place and route, runs 7 and 17 | missed, and six lanes with every unit not routed (known issues 1 and 6) |
 | Hold met | no hold violation printed on runs 7, 14, 15 and the stand-in of run 17 | same | met on those routes only (known issue 6) |
 | Gate edge to load pulse at most 2.5 µs | 2,486.7 ns worst case between the registers and 2,491.2 ns at the pins by the budget, the DAC words committed 1.1 ns before their frame. 2,463.9 to 2,472.9 ns in the I/O chain testbench, 2,476.7 ns at the top level, 2,466.9 to 2,476.5 ns while the mem clock phase drifts, 2,470.0 ns after a sample reset | commit ea77db0, Image Specification, sections 11.8 and 12.11 | met, 8.8 ns margin at the pins (known issue 17) |
-| Capture of 64 MB/s with 30 MB/s of readout | SDRAM testbench: 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs. Top level, six lanes running: capture 64.00 MB/s at the SDRAM pins and readout 49.95 MB/s in 64 KB blocks over 59 ms, no overflow, record unbroken over 60,076 steps | commit a97675b, `make -C tb/sdram long`, run record SDRAM controller, full-length capture and readout. Group `rates` long at commit 0c0e5bb, Image Specification, section 19.10 | met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | five lanes, run 17 (commit 62bc0a8, check of commit c58667a): 38 list lines, 741 crossing paths, 0 unlisted, worst 8.398 of 10.000 ns (the mem reset release), the eight cross-clock paths of nextpnr's report measured the same. In the elaborated image 210 register cells of a running domain are cleared by another domain's reset and 281 read them within a cycle, none synchronized or bounded | `runs/pnr/crossings_run17_standin.md`. Reset assertions of other domains: `tools/reset_crossing.py` at commit d18fa13, run record Reset assertions of other domains | missed for the assertion of another domain's reset (known issue 24), the rest met on the stand-in, six lanes not routed (known issue 1) |
+| Capture of 64 MB/s with 30 MB/s of readout | SDRAM testbench: 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs. Top level, six lanes running: capture 64.00 MB/s at the SDRAM pins and readout 49.95 MB/s in 64 KB blocks over 59 ms, no overflow, record unbroken over 60,076 steps | commit a97675b, `make -C tb/sdram long`, run record SDRAM controller, full-length capture and readout. Group `rates` long at commit 97e0292, Image Specification, section 19.10 | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | five lanes, run 17 (commit 62bc0a8, check of commit c58667a): 38 list lines, 741 crossing paths, 0 unlisted, worst 8.398 of 10.000 ns (the mem reset release), the eight cross-clock paths of nextpnr's report measured the same | `runs/pnr/crossings_run17_standin.md` | met on the stand-in, six lanes not routed (known issue 1) |
 | Each external interface has a timing budget, its assumed figures marked | 8 budgets, 89 figures (38 assumed), 36 margins, every margin positive. Least: USB input setup 0.125 ns, DAC 0.626 ns, interlock 0.580 ns, SDRAM 1.865 ns at CL2, gate to load 8.784 ns at the pins. On the stand-in route of run 17 the usb_txe_n half-period path fails (8.423 of 7.734 ns) | `python3 tools/io_budget.py` at commit 62bc0a8, routed figures from the stand-in of commit 6ec9937 | missed for the usb_txe_n half-period path, the rest met on assumed and stand-in figures (known issues 18 and 19) |
 | Interlock and trigger pins | `gates_off` at most 34.92 ns after the interlock pin edge, 0.58 ns before the earliest window token (was -1.34 ns with a fabric first flop). Trigger latency 5.81 ns, 5.30 ns within one solve period, pin skew 3.07 ns | budget of commit 9dee418, merged at 7dd9f7f, Image Specification, sections 12.8 and 12.9 | met by the budget, not routed (known issue 1) |
 | SDRAM command timing | no violation in any unit or top-level run. The behavioural SDRAM catches 21 bad sequences and 5 planted controller faults | `tests/test_sdram.py`, `tests/test_top.py` in CI | met |
@@ -206,10 +206,10 @@ to its known issue.
    last pass divides can end after CYCLE_BUDGET, by nine cycles a division. For one window the DACs then show the
    step before, and OUTPUT_LATE counts it. This happens in 4 steps of inverter_rl and 10 of bridge_rc in 100,000
    windows of the top-level cases (commit 5d20ade), and the testbench expects exactly those words and counts.
-   Capture then records the step before for that lane and counts the step in STALE_STEPS (28 in 60,000 windows of
-   the rates group at commit 0c0e5bb, 16 after such a step and 12 after steps that publish in time but commit in
-   the snapshot phase). The lean lane's check is exact (no late step in 70,200 scripted steps of its model), but it
-   is not built. The runs are in the Image Specification, sections 19.9 and 19.10.
+   Capture then records the step before for that lane and counts the step in STALE_STEPS (16 in 60,000 windows of
+   the rates group at commit 97e0292, each after such a step). The lean lane's check is exact (no late step in
+   70,200 scripted steps of its model), but it is not built. The runs are in the Image Specification, sections
+   19.9 and 19.10.
 9. **Four-batch images.** The lane reads state and output rows from batch 0 only, so the full-size synthetic
    network does not run on the RTL, an expected failure of the lane test. The bit-exact model runs it.
 10. **Bridge turn-on needs a retry.** A diode's on mask would name its series partner, but from a listed vector
