@@ -31,7 +31,8 @@ def test_io_benches():
 # that the floorplan places by the gate pins must survive synthesis apart from
 # the transport copies.
 SAMPLER_SOURCES = ["rtl/sampler/gate_sampler.sv", "rtl/sampler/sampler_lane.sv", "rtl/sampler/gate_input_regs.sv",
-                   "rtl/common/async_fifo.sv", "rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv"]
+                   "rtl/common/crossing_gate.sv", "rtl/common/async_fifo.sv", "rtl/common/sync_bit.sv",
+                   "rtl/common/reset_sync.sv"]
 FRONT_NETS = ("gate_previous", "pairs_held", "lane_primed")
 
 

@@ -105,7 +105,7 @@ to its known issue.
 | Every port on its planned bank with an I/O standard | 146 port bits, 0 errors | `tools/check_pins.py` in `make pack` at commit dae4138 | met |
 | PLL settings within the device's ranges | PLL A phase detector at 25 MHz (was 5 MHz, below the 10 MHz minimum), VCO 450 MHz, 90 and 150 MHz unchanged. PLL B and the usb PLL within range | commit 2dc51c7, `tests/test_pll_settings.py` of commit e41b901 (7 passed) | met |
 | Cable pull leaves the solvers running, link back without a reset | the clock monitor samples the bridge clock at ball A19's pad and drops the link after 64 mem cycles without a change, so a usb PLL that keeps its lock no longer hides a pull. A19 is pulled down. Top-level group `cable` 36 passed, with `cable.lock_held` and `cable.lock_late` | commits 2390346 and 90bf3c1 | met |
-| Design review of every architecture change | rows UR-1 to UR-10 of the usb clock and FIFO pin change, each with its failing case and covering test | commit 9732d7f, Design Review Record | met, with UR-1, UR-4 and UR-6 open (known issue 18) |
+| Design review of every architecture change | rows UR-1 to UR-10 of the usb clock and FIFO pin change, each with its failing case and covering test | commit 9732d7f, Design Review Record | met, with UR-1, UR-4 and UR-6 open (known issue 17) |
 | Every unit of the requirements built | lanes, samplers, scenario control, DAC units, capture, SDRAM controller, host bridge, monitors and interlock, flash access | `rtl/` at commit 62bc0a8 | met, without the lean lane and the field update (known issue 3) |
 | Design fits the device | 64,762 of 83,640 COMB (77%), 55,266 FF, 187 of 208 EBR, 150 of 156 MULT18, 3 of 4 PLL, 83 of 224 IOLOGIC | `make pack` in the release run of commit 62bc0a8 (`runs/release/README.md`) | met |
 | Image fill at most 72% with every unit (Grassbird HIL Architecture, section 3.5) | 77%, 4,541 COMB above 60,221 (72% of 83,640) | same | missed (known issues 1 to 3) |
@@ -122,10 +122,10 @@ to its known issue.
 | Image without capture, SDRAM controller, monitors and flash access routed | run 7 (commit b5bd0e4, 74%) routed by router1 on seeds 1 and 2, bitstream packed (1,780,165 bytes) | same, run 7 | routed, not the product image |
 | solve 90, sample 150, mem 100, usb 60 MHz | five lanes, run 17 (commit 62bc0a8): 84.08, 113.17, 82.61 and 113.44 MHz. Run 7 (b5bd0e4, before capture, SDRAM, monitors and flash), seed 2: 100.18, 139.55, 117.01 and 189.72 MHz, seed 1: 95.16, 133.73, 117.87 and 186.19 MHz | run record Full place and route, runs 7 and 17 | missed, and six lanes with every unit not routed (known issues 1 and 6) |
 | Hold met | no hold violation printed on runs 7, 14, 15 and the stand-in of run 17 | same | met on those routes only (known issue 6) |
-| Gate edge to load pulse at most 2.5 µs | 2,486.7 ns worst case between the registers and 2,491.2 ns at the pins by the budget, the DAC words committed 1.1 ns before their frame. 2,463.9 to 2,472.9 ns in the I/O chain testbench, 2,476.7 ns at the top level, 2,466.9 to 2,476.5 ns while the mem clock phase drifts, 2,470.0 ns after a sample reset | commit ea77db0, Image Specification, sections 11.8 and 12.11 | met, 8.8 ns margin at the pins (known issue 17) |
+| Gate edge to load pulse at most 2.5 µs | 2,486.7 ns worst case between the registers and 2,491.2 ns at the pins by the budget, the DAC words committed 1.1 ns before their frame. 2,463.9 to 2,472.9 ns in the I/O chain testbench, 2,476.7 ns at the top level, 2,466.9 to 2,476.5 ns while the mem clock phase drifts, 2,470.0 ns after a sample reset | commit ea77db0, Image Specification, sections 11.8 and 12.11 | met, 8.8 ns margin at the pins (known issue 16) |
 | Capture of 64 MB/s with 30 MB/s of readout | SDRAM testbench: 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs. Top level, six lanes running: capture 64.00 MB/s at the SDRAM pins and readout 49.95 MB/s in 64 KB blocks over 59 ms, no overflow, record unbroken over 60,076 steps | commit a97675b, `make -C tb/sdram long`, run record SDRAM controller, full-length capture and readout. Group `rates` long at commit 97e0292, Image Specification, section 19.10 | met |
 | Every clock crossing listed, synchronized and bounded in the routed delays | five lanes, run 17 (commit 62bc0a8, check of commit c58667a): 38 list lines, 741 crossing paths, 0 unlisted, worst 8.398 of 10.000 ns (the mem reset release), the eight cross-clock paths of nextpnr's report measured the same | `runs/pnr/crossings_run17_standin.md` | met on the stand-in, six lanes not routed (known issue 1) |
-| Each external interface has a timing budget, its assumed figures marked | 8 budgets, 89 figures (38 assumed), 36 margins, every margin positive. Least: USB input setup 0.125 ns, DAC 0.626 ns, interlock 0.580 ns, SDRAM 1.865 ns at CL2, gate to load 8.784 ns at the pins. On the stand-in route of run 17 the usb_txe_n half-period path fails (8.423 of 7.734 ns) | `python3 tools/io_budget.py` at commit 62bc0a8, routed figures from the stand-in of commit 6ec9937 | missed for the usb_txe_n half-period path, the rest met on assumed and stand-in figures (known issues 18 and 19) |
+| Each external interface has a timing budget, its assumed figures marked | 8 budgets, 89 figures (38 assumed), 36 margins, every margin positive. Least: USB input setup 0.125 ns, DAC 0.626 ns, interlock 0.580 ns, SDRAM 1.865 ns at CL2, gate to load 8.784 ns at the pins. On the stand-in route of run 17 the usb_txe_n half-period path fails (8.423 of 7.734 ns) | `python3 tools/io_budget.py` at commit 62bc0a8, routed figures from the stand-in of commit 6ec9937 | missed for the usb_txe_n half-period path, the rest met on assumed and stand-in figures (known issues 17 and 18) |
 | Interlock and trigger pins | `gates_off` at most 34.92 ns after the interlock pin edge, 0.58 ns before the earliest window token (was -1.34 ns with a fabric first flop). Trigger latency 5.81 ns, 5.30 ns within one solve period, pin skew 3.07 ns | budget of commit 9dee418, merged at 7dd9f7f, Image Specification, sections 12.8 and 12.9 | met by the budget, not routed (known issue 1) |
 | SDRAM command timing | no violation in any unit or top-level run. The behavioural SDRAM catches 21 bad sequences and 5 planted controller faults | `tests/test_sdram.py`, `tests/test_top.py` in CI | met |
 | Capture records and block reads at the top level | every captured word equal to the lane model, with FORCE, scope and compare-hit triggers, single-shot and continuous records, retried and cut block reads, and a stalled block rejected by the host check | groups `capture` (89 passed) and `capture_faults` (67 passed) at commit dae4138, Image Specification, section 19.4 | met |
@@ -133,10 +133,10 @@ to its known issue.
 | Golden and update flash image | assembled with ecpmulti and checked (jump table, both images at their addresses, sizes within their regions). The check fails on eight bad files | `tests/test_flash.py`, `make flash-image` | met, booting not simulated |
 | Host-link ordering and replay model-checked | 569,226 and 5,396 states, no error, with a host that repeats a sequence number with new data. The planted retry matched on the sequence number alone is caught | commit 51a462a, Image Specification, section 14.3 | met |
 | Top-level testbench line coverage 90% | 96.3% (1,524 of 1,582 lines) | `make coverage` in the release run of commit 62bc0a8 (`runs/release/README.md`) | met |
-| Four-state run after reset, no unknown control output | requirement verdict with 0 misses: 12 pin register groups with no failing check, 14 of 14 host replies. 46 misses on the planted image. The register check stays an expected failure on 6 registers (2 capture flags, the `word_c` of the 4 DAC units) | `make xcheck` in the release run of commit 62bc0a8 (`runs/release/README.md`), 3 passed and 1 expected failure in 534.6 s, and at commit 3ad75c0, Image Specification, section 19.12 | met (known issue 20) |
+| Four-state run after reset, no unknown control output | requirement verdict with 0 misses: 12 pin register groups with no failing check, 14 of 14 host replies. 46 misses on the planted image. The register check stays an expected failure on 6 registers (2 capture flags, the `word_c` of the 4 DAC units) | `make xcheck` in the release run of commit 62bc0a8 (`runs/release/README.md`), 3 passed and 1 expected failure in 534.6 s, and at commit 3ad75c0, Image Specification, section 19.12 | met (known issue 19) |
 | Smoke test passes on the synthesized netlist | 32 of 32 checks on the RTL and on the netlist, traces equal (107 lines), the planted netlist caught. Lane netlist 28 passed (every directed case and five networks, block RAM shapes, planted netlist) | `make netlist-smoke` and `make netlist-lane` in the release run of commit 62bc0a8 (`runs/release/README.md`) | met |
 | Lane RTL equals the bit-exact model | bit and cycle exact on 21 directed cases and 2,000 windows of each of five networks, every quantity word of every step checked, also from random start values (seeds 1 and 2 in CI, 1 to 16 in `make lane-restart`) and after an earlier network without a reset (2 pairs in CI, 20 in `make lane-restart`) | lane tests in CI (`make test` at ec6dab3), `make lane-restart` at commits 0712e6b, 3308eef and in the release run of 62bc0a8 (116 runs, 0 failed) | met |
-| Lane monitor and sequencer properties proved | monitor shifters and consistency judgement equal to the row arithmetic, crossing monitors loaded into the divider, the earliest candidate selected, the divider's quotient exact for every `n < d`, no interpolator run launched while another issues, every output the sequencer reads independent of the registers the reset leaves (two copies with free start values, k-induction). 8 of 8 planted faults caught | `tests/test_formal.py`, 15 passed in 307 s on three workers at commit 3308eef | met, under the interface assumptions of known issue 22 |
+| Lane monitor and sequencer properties proved | monitor shifters and consistency judgement equal to the row arithmetic, crossing monitors loaded into the divider, the earliest candidate selected, the divider's quotient exact for every `n < d`, no interpolator run launched while another issues, every output the sequencer reads independent of the registers the reset leaves (two copies with free start values, k-induction). 8 of 8 planted faults caught | `tests/test_formal.py`, 15 passed in 307 s on three workers at commit 3308eef | met, under the interface assumptions of known issue 21 |
 | Full-length top-level runs | 30 passed, 1 expected failure (`three_events_pattern`). `cases` 64 of 64 checks (100,000 windows on three lanes, 1,572.9 s), `directed` 110 of 113, `cable` 36 of 36. `rates` (1,407 s, 60,000 windows on six lanes, each STEPS counter equal to the windows ended before its halt or one more) passes all 135 checks, `snapshot_race` included, with 28 stale steps | `make long-top` in the release run of commit 62bc0a8 (`runs/release/README.md`), `rates` long at commit b07c410, Image Specification, section 19.10 | met except three events (known issue 4) |
 | Planted faults caught | 10 of 10 (F04 and F09 in the pin constraints, F10 in the crossing list) | `make faults` in the release run of commit 62bc0a8 (`runs/release/README.md`), and CI | met |
 | Undefined bits of the elaborated image reviewed | every one of 83 groups reviewed, and the SAT run agrees with every class | `make undef` in the release run of commit 62bc0a8 (`runs/release/README.md`) | met |
@@ -233,12 +233,12 @@ to its known issue.
 15. **Lane memories keep their words.** The coefficient, topology and state memories have no reset and keep their
     contents through a solve reset and a halt. A host that skips zero words when it loads a second network keeps
     the words of the first one, so a reload must write the whole image (Interface Reference, section 7).
-17. **Thin latency margins.** The gate-edge-to-load-pulse budget leaves 13.3 ns between the registers and 8.8 ns at
+16. **Thin latency margins.** The gate-edge-to-load-pulse budget leaves 13.3 ns between the registers and 8.8 ns at
     the pins (commit ea77db0), and the DAC words are committed 1.1 ns before the mem edge of their frame, a margin
     that rests on the assumed two to four cycles of each synchronizer. CYCLE_BUDGET stays at 80, the largest that
     lets a late-starting step publish by solve phase 84. A step that starts late gets fewer cycles, which the
     top-level `step_starts` checks show and no proof covers (Image Specification, sections 11.6 and 11.8).
-18. **USB FIFO TXE# half-period path.** `usb_txe_n` is captured on the falling edge in its I/O cell, so its path
+17. **USB FIFO TXE# half-period path.** `usb_txe_n` is captured on the falling edge in its I/O cell, so its path
     to the reply FIFO's read enable has half a usb period. On the stand-in route of the release run (commit
     62bc0a8, run 17) it takes 8.423 ns against 7.734 ns and fails `tools/io_budget.py --sdf`, because the reply
     FIFO's block RAM was placed 46 rows below the pin. nextpnr ignores the clock inversion inside the I/O cell and
@@ -248,13 +248,13 @@ to its known issue.
     and the FIFO registers' leaves (±0.4 ns, UR-4) or its phase error when the link opens (0.1 ns, UR-6). The
     derivation is in the Image Specification, section 12.4, and the route in the run record Full place and route,
     run 17.
-19. **Other interface budgets on assumed figures.** The budgets hold 38 assumed figures, which must be replaced from
+18. **Other interface budgets on assumed figures.** The budgets hold 38 assumed figures, which must be replaced from
     the parts fitted, and take their routed figures from the five-lane stand-in (commit 6ec9937). With
     `DQ_DELAY_TAPS` 45 the SDRAM read window is balanced at 1.87 ns of setup and hold at CL2 (commit ee143e0) on an
     assumed DELAYG step, part and board flight, and the SDRAM testbench's delay model adds no time, so it does not
     see the tap setting. nextpnr does not time paths to an external device (Image Specification, sections 8.6,
     12.3 and 12.12).
-20. **Four-state and netlist runs.** The four-state register check stays an expected failure, because the capture
+19. **Four-state and netlist runs.** The four-state register check stays an expected failure, because the capture
     record's `head_gap` and `head_match` and the DAC units' `word_c` are unknown while unused. Its requirement
     verdict, no unknown control output after reset, passes. The RTL smoke session counts one DAC frame more than the
     netlist (606 against 605) from a start state before the mem reset releases that the device cannot have. From random start values only the interlock latches,
@@ -262,26 +262,19 @@ to its known issue.
     MULT18X18D and DP16KD models. Both runs passed in the release run of commit 62bc0a8 (`runs/release/README.md`).
     The runs are in the run records Netlist simulation and start values and Lane Smoke Testbench Against the Tools'
     Multiplier Model.
-21. **Top-level test limits.** The ring of 2^21 units cannot wrap in a CI run, so the overwrite test (SR-6) moves
+20. **Top-level test limits.** The ring of 2^21 units cannot wrap in a CI run, so the overwrite test (SR-6) moves
     the record's counts to 64 units before the wrap through testbench access. No top-level test re-arms a record
     during a block, because the host cannot send the ARM write while a block reply is outstanding. The mem reset
-    test runs with the lanes halted, and STALE_STEPS is tested by clearing a lane's commit through testbench
-    access (Image Specification, section 19.4).
-22. **Proof assumptions and the gain RAM.** The lane properties are proved on the smallest unit that holds each,
+    test runs with the lanes halted. STALE_STEPS is tested by clearing a lane's commit through testbench access
+    (Image Specification, section 19.4) and by the late steps of the snapshot group. A CI-length rates run (1,000
+    windows) has no stale lane, so in CI the captured words of stale lanes are checked by the snapshot group alone.
+21. **Proof assumptions and the gain RAM.** The lane properties are proved on the smallest unit that holds each,
     but the interface assumptions of the monitor tasks (when a batch may start, the slot roles and `time_now`
     holding still within a pass) are not proved on the sequencer's side, and the two-cycle reset of
     `monitor_reset` is argued from the reset synchronizer. The DAC units' gain RAM declares cross-port collisions
     as don't-care, and the check built with `GAIN_COLLISION_CHECK` saw them only in the reset sweep, whose reads
     are never used (Image Specification, sections 19.11 and 19.14).
-23. **Synthesis crash on a reset used both ways.** Where a register's asynchronous reset net was also its
+22. **Synthesis crash on a reset used both ways.** Where a register's asynchronous reset net was also its
     synchronous clear (commit 1e7ab1e), yosys crashed in `opt_clean` during `synth_ecp5` of the whole image in six
     runs. Commit 65b8d23 restored the asynchronous resets, and Verilator's `SYNCASYNCNET` warning, an error in the
     whole-design lint, flags the pattern. The cause inside yosys was not traced (run record Full place and route).
-24. **Other domains' resets inside running domains.** Every `async_fifo` and `pulse_sync` resets both halves from
-    the joint reset of its two domains through a `reset_sync`, which asserts asynchronously, so a reset of one
-    domain clears the other half at any point of the running domain's clock, and registers there that the reset
-    does not clear read those flags in the same cycle. The routed check bounds only the release of each reset.
-    `tools/reset_crossing.py` finds 210 register cells cleared in this way and 281 that read them (commit d18fa13),
-    among them the capture record's `writing` and `write_request`, the DAC sequencer, the register bridge, and the
-    decoder, parser and capture readout behind the usb link reset. `test_image_registers_see_no_other_domain_reset`
-    fails on them (run record Reset assertions of other domains, Image Specification, section 1.11).
