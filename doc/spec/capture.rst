@@ -306,20 +306,20 @@ solve       The snapshot and the sampler return to their reset state, and every 
 Resources and timing
 --------------------
 
-The resources of the two parts, placed and routed alone on seeds 1 to 3, are given in the following table with
-the lowest frequency of the three seeds. ``capture_unit`` was run at commit 9380883 (run record *Capture area
-against its estimate*) and ``quantity_snapshot`` at commit b07c410 (run record *Quantity snapshot with three
-banks*).
+The resources of the two parts, placed and routed alone, are given in the following table with the lowest
+frequency of the seeds run. ``capture_unit`` was run on seed 1 at commit 6487a8e, with the crossing blocks of
+the Clocks and Resets section (``make ooc``), and ``quantity_snapshot`` on seeds 1 to 3 at commit b07c410 (run
+record *Quantity snapshot with three banks*).
 
 =====================  ======  ======  =====  ======================================
 Part                   COMB    FF      EBR    Lowest Fmax, target
 =====================  ======  ======  =====  ======================================
-``capture_unit``       1,632   1,209   6      mem 147.47 of 133, solve 142.15 of 120
+``capture_unit``       1,674   1,221   6      mem 154.73 of 133, solve 147.38 of 120
 ``quantity_snapshot``  1,035   709     6      solve 153.23 of 120
-Total                  2,667   1,918   12
+Total                  2,709   1,930   12
 =====================  ======  ======  =====  ======================================
 
-Both budgets of the specification for capture are met, 2,667 of 2,800 LUTs and 12 of 12 EBR. The block RAMs
+Both budgets of the specification for capture are met, 2,709 of 2,800 LUTs and 12 of 12 EBR. The block RAMs
 of ``capture_unit`` are the sample FIFO (two), the step records, both copies of the channel table and the
 readout FIFO. The COMB figure counts the LUT4s, two cells for every CCU2C, the cells that nextpnr adds at
 both ends of every carry chain, and the logic cells of the DPR16X4 tag memories.

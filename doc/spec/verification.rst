@@ -777,11 +777,10 @@ and expects one more stale step and one more recorded step. ``rates.capture``, `
 ``rates.capture_words``, ``rates.stale_steps`` and ``rates.record_unbroken`` must fail, and did at commit 0c0e5bb.
 One channel more was not enough over the 989 us of a CI run, whose tolerance of 38 steps is 3.8% of the interval.
 
-At commit 9601399 on the present snapshot, the CI-length run (1,000 windows, 48.0 s) passed all 133 checks with
-STALE_STEPS 0. A run of 6,000 windows (``--windows 6000``, 95.3 s) had 5 stale record steps and failed
-``rates.capture_words`` on 2 of 147,456 words, both of lane 1 while it was stale in window 5,829. State 0 read
-``0x242c`` where the held step gives ``0x242a`` and the next step ``0x2431``, and state 1 read ``0xdbc3`` for
-``0xdbcb``. Neither word is the next step's.
+A CI-length run (1,000 windows) has no stale lane, so in CI the captured words of stale lanes are checked by
+the snapshot group. At commit 6487a8e a run of 6,000 windows (``--windows 6000``, 91 s) passed all 133 checks
+with 3 stale record steps, and every one of its 147,456 captured words equals the lane models at the step held
+at the take.
 
 Late steps at the snapshot
 --------------------------
@@ -839,20 +838,10 @@ The planted run ``snapshot_word`` takes lane 2 one step early in the reference a
 checks. With the second edge of window 20 removed the step is in time and
 ``snapshot.late_step.state_sent_twice`` fails, and without the case files ``snapshot.case_files`` fails.
 
-At commit a749829 on the present snapshot the group took 3.9 s and failed both held-step checks (known issue 16).
-The figures of state 0 are given in the following table, in 36-bit values and in solve cycles after the take.
-
-=======  ====================================  ==============================================  ================
-Window   Sent by the late step                 Read by capture                                 Held step
-=======  ====================================  ==============================================  ================
-20       ``0x01423d700``, ``0x014ed3b00``,     ``0x014ed3b00`` at 5 to 35, a rollback value    ``0x014000000``
-         ``0x015dc2900``
-30       ``0x02823d700``, ``0x028888900``,     ``0x028888900`` at 5 to 31, ``0x0297e4b00``     ``0x027dc2900``
-         ``0x029777700``                       at 32, ``0x029777700`` at 33 to 35
-=======  ====================================  ==============================================  ================
-
-In window 30 the read at 32 cycles returns ``0x0297e4b00``, the word that step 31 sent at 31 cycles and never
-committed for that snapshot. The other record steps (38 steps, 1,216 words) and STALE_STEPS (2) agreed.
+At commit 6487a8e the group passed 57 checks in 3.5 s. Capture read the held step in both late steps: state 0
+of step 20 was sent three times before its commit and of step 30 once more by step 31 before capture's reads
+ended, and every word of both record steps equals the held step. The 38 other record steps (1,216 words) and
+STALE_STEPS (2) agree.
 
 Snapshot RAM collisions
 -----------------------

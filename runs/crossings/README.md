@@ -57,9 +57,37 @@ readout behind the usb link reset. The usb halves of the two usb FIFOs are clear
 `link_up`, and these count as usb resets, because the mem reset clears `link_up` and `link_up` low asserts the
 usb link reset. Nothing was simulated or routed for this record, and the check measures no delay.
 
-In CI, `tests/test_crossings.py` runs the same check on the image, where
-`test_image_registers_see_no_other_domain_reset` fails on these findings (known issue 24), and on the planted
-design `tests/cases/reset_crossing/two_resets.sv`, which fails with its joint reset and passes with the other
-domain's reset synchronized. The 26 tests of the file took 24.9 s on one worker at commit d18fa13, of which the
-image check took 16.1 s and the other eight new tests 1.2 s together. A later test of the same file checks the
-clock drivers and reset sources of the report against the clock and reset plan on the same run.
+In CI, `tests/test_crossings.py` runs the same check on the image, and on the planted design
+`tests/cases/reset_crossing/two_resets.sv`, which fails with its joint reset and passes with the other domain's
+reset synchronized. The 26 tests of the file took 24.9 s on one worker at commit d18fa13, of which the image check
+took 16.1 s and the other eight new tests 1.2 s together. A later test of the same file checks the clock drivers
+and reset sources of the report against the clock and reset plan on the same run.
+
+## After the crossing-block mend
+
+The crossing blocks were then rebuilt around `crossing_gate`, in which each half is reset by its own domain alone
+and closes on its own clock edge when a two-flop synchronizer shows the other half down (Clocks and Resets,
+Crossing blocks). The register bridge's held request and response fields and the samplers' window drop counts
+lost their reset, so a reset of their own domain cannot change them while the other domain copies them. The same
+command on the merged tree (commit 6487a8e) exits 0 in 15.0 s, as printed:
+
+```
+Cleared by another domain's reset
+  none
+Reading a cleared register in the same cycle
+  none
+0 cleared, 0 reading and 0 listed register cells by origin
+PASS no register of a running domain changes on another domain's reset (7848 register cells)
+```
+
+The result before and after is given in the following table.
+
+| RTL | Register cells | Cleared by another domain's reset | Reading them in the same cycle | Verdict |
+|---|---|---|---|---|
+| 5acb1ac (check at d18fa13) | 7,837 | 210 | 281 | FAIL |
+| 6487a8e | 7,848 | 0 | 0 | PASS |
+
+The new synchronizers of every crossing block are crossings of `flow/crossings.csv` through the lines of their
+blocks, and `tools/crossing_report.py` requires each instance to have them. They have been routed only in the
+small designs of `tests/test_crossings.py`. No route of the image or of the stand-in has been made since this
+mend, so their routed delays in the image are not measured.
