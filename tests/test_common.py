@@ -88,7 +88,9 @@ def test_testbench(name, plusargs, tmp_path):
 # (or of the block that holds it) must fail.
 FAULTS = [
     ("async_fifo", "return value ^ (value >> 1);", "return value;"),
-    ("async_fifo", "(rd_gray_in_wr ^ FULL_MASK)", "(rd_gray_in_wr)"),
+    ("async_fifo", "assign rd_gray_full = rd_gray_in_wr ^ FULL_MASK;", "assign rd_gray_full = rd_gray_in_wr;"),
+    ("async_fifo", "else if (wr_take)  wr_full <= (wr_gray_ahead == rd_gray_full);",
+     "else if (wr_take)  wr_full <= (wr_gray == rd_gray_full);"),
     ("async_fifo", "end else if (!rd_open) begin", "end else if (1'b0) begin"),
     ("async_fifo", "assign rd_valid    = rd_held & rd_open;", "assign rd_valid    = rd_held;"),
     ("pulse_sync", "assign dst_pulse = dst_edge & dst_open;", "assign dst_pulse = dst_edge;"),

@@ -71,14 +71,28 @@ module async_fifo #(
     logic                 wr_full;
     logic                 wr_take;
     logic [PTR_WIDTH-1:0] wr_bin_next;
+    logic [PTR_WIDTH-1:0] wr_gray_ahead;
+    logic [PTR_WIDTH-1:0] rd_gray_full;
 
     sync_bit #(.WIDTH(PTR_WIDTH)) rd_ptr_sync (
         .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_gray), .q(rd_gray_in_wr));
 
-    assign wr_full     = (wr_gray == (rd_gray_in_wr ^ FULL_MASK));
-    assign wr_ready    = wr_open & ~wr_full;
-    assign wr_take     = wr_valid & wr_ready;
-    assign wr_bin_next = wr_bin + 1'b1;
+    assign wr_ready     = wr_open & ~wr_full;
+    assign wr_take      = wr_valid & wr_ready;
+    assign wr_bin_next  = wr_bin + 1'b1;
+    assign rd_gray_full = rd_gray_in_wr ^ FULL_MASK;
+
+    // The full flag is registered to keep the pointer compare out of the
+    // write enable. It compares the next write pointer (held one ahead in
+    // wr_gray_ahead) with the read pointer of this cycle, which can only have
+    // moved on, so it may show full one cycle after a slot frees but never
+    // misses a full FIFO.
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n)     wr_full <= 1'b0;
+        else if (!wr_open) wr_full <= 1'b0;
+        else if (wr_take)  wr_full <= (wr_gray_ahead == rd_gray_full);
+        else               wr_full <= (wr_gray == rd_gray_full);
+    end
 
     always_ff @(posedge wr_clk) begin
         if (wr_take) storage[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
@@ -86,14 +100,17 @@ module async_fifo #(
 
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
-            wr_bin  <= '0;
-            wr_gray <= '0;
+            wr_bin        <= '0;
+            wr_gray       <= '0;
+            wr_gray_ahead <= to_gray(PTR_WIDTH'(1));
         end else if (!wr_open) begin
-            wr_bin  <= '0;
-            wr_gray <= '0;
+            wr_bin        <= '0;
+            wr_gray       <= '0;
+            wr_gray_ahead <= to_gray(PTR_WIDTH'(1));
         end else if (wr_take) begin
-            wr_bin  <= wr_bin_next;
-            wr_gray <= to_gray(wr_bin_next);
+            wr_bin        <= wr_bin_next;
+            wr_gray       <= wr_gray_ahead;
+            wr_gray_ahead <= to_gray(wr_bin_next + 1'b1);
         end
     end
 
