@@ -797,7 +797,7 @@ and scaled words, near the start of the reads and again at their end, and its ou
 
 The two late steps are described in the following table, in model windows of lane 2.
 
-======  ====================================  ===========================================
+======  ====================================  ==================================================
 Window  Gate edges, sample to gate vector     Step
 ======  ====================================  ==================================================
 20      21 to 0x01, 80 to 0x03                Two events into set 2, published after the take.
