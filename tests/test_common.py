@@ -89,8 +89,6 @@ def test_testbench(name, plusargs, tmp_path):
 FAULTS = [
     ("async_fifo", "return value ^ (value >> 1);", "return value;"),
     ("async_fifo", "assign rd_gray_full = rd_gray_in_wr ^ FULL_MASK;", "assign rd_gray_full = rd_gray_in_wr;"),
-    ("async_fifo", "else if (wr_take)  wr_full <= (wr_gray_ahead == rd_gray_full);",
-     "else if (wr_take)  wr_full <= (wr_gray == rd_gray_full);"),
     ("async_fifo", "end else if (!rd_open) begin", "end else if (1'b0) begin"),
     ("async_fifo", "assign rd_valid    = rd_held & rd_open;", "assign rd_valid    = rd_held;"),
     ("pulse_sync", "assign dst_pulse = dst_edge & dst_open;", "assign dst_pulse = dst_edge;"),
@@ -119,6 +117,29 @@ def test_planted_fault_is_caught(module, original, planted, testbench, tmp_path)
     faulty.write_text(text.replace(original, planted))
     sources = [faulty] + [p for p in design_sources(testbench) if p.name != faulty.name]
     result, verdicts = run_testbench(testbench, tmp_path, sources=sources)
+    assert verdicts != ["PASS"], "planted fault was not caught"
+
+
+# The registered full flag of the sample-clock writers, and a planted flag that
+# compares the present write pointer instead of the next one
+REGISTERED_FULL = "-Ptb_async_fifo.REGISTERED_FULL=1"
+
+
+@pytest.mark.parametrize("plusargs", [(), ("+slow_read",), ("+slow_write",)])
+def test_registered_full_testbench(plusargs, tmp_path):
+    result, verdicts = run_testbench("async_fifo", tmp_path, plusargs=plusargs, defines=(REGISTERED_FULL,))
+    assert verdicts == ["PASS"], result.stdout[-3000:] + result.stderr
+
+
+def test_registered_full_fault_is_caught(tmp_path):
+    design = COMMON / "async_fifo.sv"
+    original = "wr_full    <= (gray_ahead == rd_gray_full);"
+    text = design.read_text()
+    assert text.count(original) == 1, "fault site not found in async_fifo.sv"
+    faulty = tmp_path / "async_fifo.sv"
+    faulty.write_text(text.replace(original, "wr_full    <= (wr_gray == rd_gray_full);"))
+    sources = [faulty] + [p for p in design_sources("async_fifo") if p.name != faulty.name]
+    result, verdicts = run_testbench("async_fifo", tmp_path, sources=sources, defines=(REGISTERED_FULL,))
     assert verdicts != ["PASS"], "planted fault was not caught"
 
 

@@ -276,9 +276,10 @@ other way is not allowed.
    and ``wr_ready`` and ``rd_valid`` are masked by the open state in the cycle the half closes, because the
    pointer of a side in reset can reach the other half one cycle before its up flag does. The hold count is
    ``HOLD_CYCLES`` (default 8). A word is visible to the reader three to four read cycles after it is written.
-   The full flag is a register that compares the next write pointer with the read pointer of the cycle before,
-   so ``wr_ready`` can stay low for one write cycle more after a word is read from a full FIFO, and the pointer
-   compare stays out of the storage's write enable.
+   With ``REGISTERED_FULL`` set (the samplers' record FIFOs, written at the sample clock) the full flag is a
+   register that compares the next write pointer with the read pointer of the cycle before, so ``wr_ready`` can
+   stay low for one write cycle more after a word is read from a full FIFO, and the pointer compare stays out of
+   the storage's write enable.
    The storage is inferred as distributed RAM for small sizes and as block RAM (one DP16KD for 512 x 18) for
    large ones.
 

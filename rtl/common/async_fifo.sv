@@ -5,7 +5,8 @@
 module async_fifo #(
     parameter int WIDTH       = 8,
     parameter int DEPTH_LOG2  = 4,
-    parameter int HOLD_CYCLES = 8
+    parameter int HOLD_CYCLES = 8,
+    parameter bit REGISTERED_FULL = 1'b0
 ) (
     input  logic             wr_clk,
     input  logic             wr_rst_n,
@@ -71,7 +72,7 @@ module async_fifo #(
     logic                 wr_full;
     logic                 wr_take;
     logic [PTR_WIDTH-1:0] wr_bin_next;
-    logic [PTR_WIDTH-1:0] wr_gray_ahead;
+    logic [PTR_WIDTH-1:0] wr_gray_next;
     logic [PTR_WIDTH-1:0] rd_gray_full;
 
     sync_bit #(.WIDTH(PTR_WIDTH)) rd_ptr_sync (
@@ -82,16 +83,33 @@ module async_fifo #(
     assign wr_bin_next  = wr_bin + 1'b1;
     assign rd_gray_full = rd_gray_in_wr ^ FULL_MASK;
 
-    // The full flag is registered to keep the pointer compare out of the
-    // write enable. It compares the next write pointer (held one ahead in
-    // wr_gray_ahead) with the read pointer of this cycle, which can only have
-    // moved on, so it may show full one cycle after a slot frees but never
-    // misses a full FIFO.
-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-        if (!wr_rst_n)     wr_full <= 1'b0;
-        else if (!wr_open) wr_full <= 1'b0;
-        else if (wr_take)  wr_full <= (wr_gray_ahead == rd_gray_full);
-        else               wr_full <= (wr_gray == rd_gray_full);
+    // A registered full flag keeps the pointer compare out of the write
+    // enable, for writers at the sample clock. It compares the next write
+    // pointer, held one ahead, with the read pointer of this cycle, which can
+    // only have moved on, so it may show full one cycle after a slot frees
+    // but never misses a full FIFO.
+    if (REGISTERED_FULL) begin : full_register
+        logic [PTR_WIDTH-1:0] gray_ahead;
+
+        always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+            if (!wr_rst_n) begin
+                wr_full    <= 1'b0;
+                gray_ahead <= to_gray(PTR_WIDTH'(1));
+            end else if (!wr_open) begin
+                wr_full    <= 1'b0;
+                gray_ahead <= to_gray(PTR_WIDTH'(1));
+            end else if (wr_take) begin
+                wr_full    <= (gray_ahead == rd_gray_full);
+                gray_ahead <= to_gray(wr_bin_next + 1'b1);
+            end else begin
+                wr_full    <= (wr_gray == rd_gray_full);
+            end
+        end
+
+        assign wr_gray_next = gray_ahead;
+    end else begin : full_compare
+        assign wr_full      = (wr_gray == rd_gray_full);
+        assign wr_gray_next = to_gray(wr_bin_next);
     end
 
     always_ff @(posedge wr_clk) begin
@@ -100,17 +118,14 @@ module async_fifo #(
 
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
-            wr_bin        <= '0;
-            wr_gray       <= '0;
-            wr_gray_ahead <= to_gray(PTR_WIDTH'(1));
+            wr_bin  <= '0;
+            wr_gray <= '0;
         end else if (!wr_open) begin
-            wr_bin        <= '0;
-            wr_gray       <= '0;
-            wr_gray_ahead <= to_gray(PTR_WIDTH'(1));
+            wr_bin  <= '0;
+            wr_gray <= '0;
         end else if (wr_take) begin
-            wr_bin        <= wr_bin_next;
-            wr_gray       <= wr_gray_ahead;
-            wr_gray_ahead <= to_gray(wr_bin_next + 1'b1);
+            wr_bin  <= wr_bin_next;
+            wr_gray <= wr_gray_next;
         end
     end
 

@@ -190,7 +190,7 @@ module gate_sampler #(
             .window_drops  (window_drops[lane])
         );
 
-        async_fifo #(.WIDTH(18), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) records (
+        async_fifo #(.WIDTH(18), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .REGISTERED_FULL(1'b1)) records (
             .wr_clk    (clk_sample),
             .wr_rst_n  (rst_sample_n),
             .wr_valid  (fifo_valid),

@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module tb_async_fifo;
+module tb_async_fifo #(
+    parameter bit REGISTERED_FULL = 1'b0
+);
 
     localparam int WIDTH       = 16;
     localparam int DEPTH_LOG2  = 3;
@@ -32,7 +34,8 @@ module tb_async_fifo;
     always #(wr_half) wr_clk = ~wr_clk;
     always #(rd_half) if (rd_clk_run) rd_clk = ~rd_clk;
 
-    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .HOLD_CYCLES(HOLD_CYCLES)) dut (.*);
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .HOLD_CYCLES(HOLD_CYCLES),
+                 .REGISTERED_FULL(REGISTERED_FULL)) dut (.*);
 
     // ------------------------------------------------------------------------
     // Other side's reset, in each half's clock
