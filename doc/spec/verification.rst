@@ -441,24 +441,20 @@ bridge_rc nine cycles late. The CI-length top-level suite at 5d20ade (``GRASSBIR
 pytest tests/test_top.py``) gave 25 passed and 1 expected failure in 167 s, with every OUTPUT_LATE check at zero
 and the planted count caught.
 
-The rates group was run long (``Vgrassbird_top --tests rates --long --full-load``) on one core beside other
-jobs. A run at commit c9b699d failed ``rates.capture_words`` in record step 2,798, where lane 1 showed the window
-word of its step before. The reference had expected every lane at the step of lane 0's window, which the
-snapshot rule does not give for a lane that commits after the take. A run at commit 6dbff3d followed the rule
-and counted as many stale record steps as STALE_STEPS, and its words failed only where a stale lane showed a
-word it sent after the take. The group counts those words in ``rates.snapshot_race``. At commit 97e0292 it
-passed 134 checks with that one listed miss in 1,334 s, most of it in the full load of the six lanes, which
-spans 60.3 ms of simulated time against the 60 ms of the record. Its figures are given in the following table.
+The rates group was run long (``Vgrassbird_top --tests rates --long --full-load``) in ``make long-top`` at commit
+6487a8e, beside other jobs. It passed all 134 checks in 1,256 s, most of it in the full load of the six lanes,
+which spans 60.3 ms of simulated time against the 60 ms of the record. Its figures are given in the following
+table.
 
 =========================  ========================================================================
-Figure                     Run at commit 97e0292, 60,000 windows from window 0 of lane 5
+Figure                     Run at commit 6487a8e, 60,000 windows from window 0 of lane 5
 =========================  ========================================================================
 Capture                    64.00 MB/s, 3,778,754 bytes at the SDRAM pins in 59,043.3 us against
                            3,778,771 at 64 bytes a microsecond, OVERFLOWS 0, the record unbroken
                            over 60,076 steps (windows 64,746 to 124,821)
 Readout                    49.95 MB/s, 45 blocks of 64 KB, no retry, 13 WRITE_COUNT reads
-Capture words              1,474,552 words of 46,080 steps equal to the models, 8 words of stale
-                           lanes in 6 steps apart (4 of them the next step's word)
+Capture words              1,474,560 words of 46,080 steps, every one equal to the models at the
+                           step each lane held at the take, stale lanes included
 STALE_STEPS                16, equal to the stale record steps, each after a step that the model
                            publishes after phase 84
 STEPS, lanes 0 to 5        60,126, 60,123, 60,120, 60,116, 60,113 and 60,110, each equal to the
@@ -466,11 +462,6 @@ STEPS, lanes 0 to 5        60,126, 60,123, 60,120, 60,116, 60,113 and 60,110, ea
 CUT_CYCLES, lanes 0 to 5   3, 358, 6, 3, 358 and 6 (CUT_FOURTH and CUT_RETRY 0)
 OUTPUT_LATE, lanes 0 to 5  0, 2, 6, 0, 2 and 6, as the model gives
 =========================  ========================================================================
-
-The fourth run, at commit b07c410 with three banks a slot in the quantity snapshot, passed all 135 checks in
-1,407 s. Its capture words were 1,474,560 of 46,080 steps, every one equal to the models, and no word of a stale
-lane differed from its held step. STALE_STEPS read 28 again, and the capture, readout, STEPS, CUT_CYCLES and
-OUTPUT_LATE figures equal those of the table.
 
 The readout figure is the link's, 83% of the 60 MB/s of the FIFO bus, and it stays below the capture rate, so
 a continuous record that is read back at once falls behind by about 14 MB/s.

@@ -8,7 +8,7 @@ the six gate samplers, scenario control with the source generators, four DAC uni
 capture into an SDR SDRAM ring, the host bridge on a USB FIFO, the scope-trigger and interlock monitors, and the
 flash access for a golden and an update image.
 
-Every unit is built, and the image packs into the device at 77% of its LUTs. In simulation the lane RTL equals
+Every unit is built, and the image packs into the device at 78% of its LUTs. In simulation the lane RTL equals
 the bit-exact model, the gate-edge-to-load-pulse latency stays within 2.5 µs, and capture sustains 64 MB/s beside
 30 MB/s of readout. Every external interface has a timing budget. The three-events-per-step requirement, the 99%
 event-time target and the LUT estimates are missed (known issues 2 to 5 and 7). The six-lane image with every unit
@@ -106,25 +106,25 @@ to its known issue.
 | PLL settings within the device's ranges | PLL A phase detector at 25 MHz (was 5 MHz, below the 10 MHz minimum), VCO 450 MHz, 90 and 150 MHz unchanged. PLL B and the usb PLL within range | commit 2dc51c7, `tests/test_pll_settings.py` of commit e41b901 (7 passed) | met |
 | Cable pull leaves the solvers running, link back without a reset | the clock monitor samples the bridge clock at ball A19's pad and drops the link after 64 mem cycles without a change, so a usb PLL that keeps its lock no longer hides a pull. A19 is pulled down. Top-level group `cable` 36 passed, with `cable.lock_held` and `cable.lock_late` | commits 2390346 and 90bf3c1 | met |
 | Design review of every architecture change | rows UR-1 to UR-10 of the usb clock and FIFO pin change, each with its failing case and covering test | commit 9732d7f, Design Review Record | met, with UR-1, UR-4 and UR-6 open (known issue 17) |
-| Every unit of the requirements built | lanes, samplers, scenario control, DAC units, capture, SDRAM controller, host bridge, monitors and interlock, flash access | `rtl/` at commit 62bc0a8 | met, without the lean lane and the field update (known issue 3) |
-| Design fits the device | 64,762 of 83,640 COMB (77%), 55,266 FF, 187 of 208 EBR, 150 of 156 MULT18, 3 of 4 PLL, 83 of 224 IOLOGIC | `make pack` in the release run of commit 62bc0a8 (`runs/release/README.md`) | met |
-| Image fill at most 72% with every unit (Grassbird HIL Architecture, section 3.5) | 77%, 4,541 COMB above 60,221 (72% of 83,640) | same | missed (known issues 1 to 3) |
-| Customer LUT estimate, 47,600 | 64,762 COMB | same | missed (known issue 2) |
+| Every unit of the requirements built | lanes, samplers, scenario control, DAC units, capture, SDRAM controller, host bridge, monitors and interlock, flash access | `rtl/` at commit f7da435 | met, without the lean lane and the field update (known issue 3) |
+| Design fits the device | 65,482 of 83,640 COMB (78%), 55,196 FF, 187 of 208 EBR, 150 of 156 MULT18, 3 of 4 PLL, 83 of 224 IOLOGIC | `make pack` in `make test` at commit f7da435 | met |
+| Image fill at most 72% with every unit (Grassbird HIL Architecture, section 3.5) | 78%, 5,261 COMB above 60,221 (72% of 83,640) | same | missed (known issues 1 to 3) |
+| Customer LUT estimate, 47,600 | 65,482 COMB | same | missed (known issue 2) |
 | Lane within 5,000 LUTs | 8,107 COMB, down from 8,301 | commit 8756952, run record Lane area toward the six-lane share | missed (known issue 2) |
-| Capture within 2,800 LUTs | 2,667 COMB (capture unit 1,632, quantity snapshot 1,035), 12 of 12 EBR, down from 2,938 | capture unit at commit 9380883, quantity snapshot at commit b07c410, run records Capture area against its estimate and Quantity snapshot with three banks | met |
-| Monitors within 2,100 LUTs (6 x 350) | 2,130 COMB with the I/O-cell trigger and interlock registers as fabric flops (2,123 at abd85ff, down from 2,490) | `make ooc` in the release run of commit 62bc0a8 (`runs/release/README.md`), run record Units of release 1.0 | missed by 30 (known issue 7) |
-| Host bridge within 2,400 LUTs | 1,921 COMB, 142.09, 145.20 and 133.55 MHz against 133 on seeds 1 to 3 | `flow/ooc.sh` of commit 65765cb on the RTL of 62bc0a8, run record Units of release 1.0 | met |
+| Capture within 2,800 LUTs | 2,724 COMB (capture unit 1,689, quantity snapshot 1,035), 12 of 12 EBR | capture unit in `make ooc` at commit f7da435, quantity snapshot at commit b07c410, run records Capture area against its estimate and Quantity snapshot with three banks | met |
+| Monitors within 2,100 LUTs (6 x 350) | 2,130 COMB with the I/O-cell trigger and interlock registers as fabric flops (2,123 at abd85ff, down from 2,490) | `make ooc` at commit f7da435, run record Units of release 1.0 | missed by 30 (known issue 7) |
+| Host bridge within 2,400 LUTs | 1,978 COMB, 149.08 MHz against 133 on seed 1 (1,921 COMB and 133.55 to 145.20 MHz on seeds 1 to 3 at 65765cb, before the crossing blocks' gates) | `make ooc` at commit f7da435, run record Units of release 1.0 | met |
 | SDRAM controller within 1,500 LUTs | 290 COMB | commit 3e47c13, run record SDRAM controller, unit timing out of context | met |
 | DAC units within 3,600 LUTs (4 x 900) and 4 EBR | 2,602 COMB, 4 of 4 EBR, 146.93 MHz against 133 on seed 1 (2,481 at 8ffb906) | commit ea77db0, pack and seed 1 only, run record Unit timing out of context | met |
-| Unit timing, a third above the device clock | seed 1 at commit 62bc0a8: lane 129.84 against 120, scenario control 125.02, DAC units 146.93, capture 153.14 (mem), quantity snapshot 175.16, monitors 130.14, SDRAM controller 176.49, flash access 181.46, output crossing and step counters above 300 MHz. Host bridge 133.55 to 145.20 MHz on seeds 1 to 3. Samplers 196.04 against 200 on seed 1, 202.92 and 200.08 on seeds 2 and 3 | `make ooc` in the release run of commit 62bc0a8 (`runs/release/README.md`), host bridge and sampler seeds with `flow/ooc.sh` at 65765cb, run record Units of release 1.0 | met except the samplers on seed 1 (known issue 6) |
+| Unit timing, a third above the device clock | seed 1 at commit f7da435: lane 126.17 against 120, scenario control 125.02, DAC units 146.93, capture 157.48 (mem) and 153.40 (solve), quantity snapshot 153.70, monitors 130.14, SDRAM controller 176.49, flash access 181.46, host bridge 149.08 (mem), output crossing 455.37 and step counters 263.16 (mem). Samplers 206.06, 213.31 and 207.99 against 200 on seeds 1 to 3 | `make ooc` (12 passed, 0 failed) and the samplers with `flow/ooc.sh` on seeds 2 and 3, at commit f7da435, run record Units of release 1.0 | met |
 | Six-lane image with every unit placed and routed | no route finished in runs 10 to 14, 16 and 17. Run 17 (netlist of 62bc0a8, 77%), six variants on seeds 1 to 4: best 56,034 of 317,254 arcs left after 14,246 s of router1 (seed 2, `--no-tmdriv`), seeds 1 to 4 with timing-driven placement 98,989 to 163,091 left. Run 13 (896bdf2, 79%): 46,397 of 318,592 left after 13,790 s | run record Full place and route, runs 10 to 17 | missed (known issue 1) |
 | Every unit with five lanes routed (`make route-standin`) | run 17 in the release run (commit 62bc0a8, 55,420 COMB, 66.3%) routed by router1 on seed 1 in 8,574 s, bitstream packed. Runs 14 (6ec9937) and 15 (1560317) routed in 10,551 and 10,132 s | run record Full place and route, runs 14, 15 and 17 | routed, not the product image |
 | Image without capture, SDRAM controller, monitors and flash access routed | run 7 (commit b5bd0e4, 74%) routed by router1 on seeds 1 and 2, bitstream packed (1,780,165 bytes) | same, run 7 | routed, not the product image |
 | solve 90, sample 150, mem 100, usb 60 MHz | five lanes, run 17 (commit 62bc0a8): 84.08, 113.17, 82.61 and 113.44 MHz. Run 7 (b5bd0e4, before capture, SDRAM, monitors and flash), seed 2: 100.18, 139.55, 117.01 and 189.72 MHz, seed 1: 95.16, 133.73, 117.87 and 186.19 MHz | run record Full place and route, runs 7 and 17 | missed, and six lanes with every unit not routed (known issues 1 and 6) |
 | Hold met | no hold violation printed on runs 7, 14, 15 and the stand-in of run 17 | same | met on those routes only (known issue 6) |
 | Gate edge to load pulse at most 2.5 µs | 2,486.7 ns worst case between the registers and 2,491.2 ns at the pins by the budget, the DAC words committed 1.1 ns before their frame. 2,463.9 to 2,472.9 ns in the I/O chain testbench, 2,476.7 ns at the top level, 2,466.9 to 2,476.5 ns while the mem clock phase drifts, 2,470.0 ns after a sample reset | commit ea77db0, Image Specification, sections 11.8 and 12.11 | met, 8.8 ns margin at the pins (known issue 16) |
-| Capture of 64 MB/s with 30 MB/s of readout | SDRAM testbench: 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs. Top level, six lanes running: capture 64.00 MB/s at the SDRAM pins and readout 49.95 MB/s in 64 KB blocks over 59 ms, no overflow, record unbroken over 60,076 steps | commit a97675b, `make -C tb/sdram long`, run record SDRAM controller, full-length capture and readout. Group `rates` long at commit 97e0292, Image Specification, section 19.10 | met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | five lanes, run 17 (commit 62bc0a8, check of commit c58667a): 38 list lines, 741 crossing paths, 0 unlisted, worst 8.398 of 10.000 ns (the mem reset release), the eight cross-clock paths of nextpnr's report measured the same | `runs/pnr/crossings_run17_standin.md` | met on the stand-in, six lanes not routed (known issue 1) |
+| Capture of 64 MB/s with 30 MB/s of readout | SDRAM testbench: 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs. Top level, six lanes running: capture 64.00 MB/s at the SDRAM pins and readout 49.95 MB/s in 64 KB blocks over 59 ms, no overflow, record unbroken over 60,076 steps, every captured word equal to the models | commit a97675b, `make -C tb/sdram long`, run record SDRAM controller, full-length capture and readout. Group `rates` in `make long-top` at commit 6487a8e, Image Specification, section 19.10 | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | five lanes, run 17 (commit 62bc0a8, check of commit c58667a): 38 list lines, 741 crossing paths, 0 unlisted, worst 8.398 of 10.000 ns (the mem reset release), the eight cross-clock paths of nextpnr's report measured the same. No register of a running domain is cleared by another domain's reset or reads such a register in the same cycle (0 of 7,848 register cells, 210 and 281 before the crossing blocks were rebuilt) | `runs/pnr/crossings_run17_standin.md`; `tools/reset_crossing.py` at commit 6487a8e, run record Reset assertions of other domains | met on the stand-in of 62bc0a8, whose crossing blocks predate their gates, six lanes not routed (known issue 1) |
 | Each external interface has a timing budget, its assumed figures marked | 8 budgets, 89 figures (38 assumed), 36 margins, every margin positive. Least: USB input setup 0.125 ns, DAC 0.626 ns, interlock 0.580 ns, SDRAM 1.865 ns at CL2, gate to load 8.784 ns at the pins. On the stand-in route of run 17 the usb_txe_n half-period path fails (8.423 of 7.734 ns) | `python3 tools/io_budget.py` at commit 62bc0a8, routed figures from the stand-in of commit 6ec9937 | missed for the usb_txe_n half-period path, the rest met on assumed and stand-in figures (known issues 17 and 18) |
 | Interlock and trigger pins | `gates_off` at most 34.92 ns after the interlock pin edge, 0.58 ns before the earliest window token (was -1.34 ns with a fabric first flop). Trigger latency 5.81 ns, 5.30 ns within one solve period, pin skew 3.07 ns | budget of commit 9dee418, merged at 7dd9f7f, Image Specification, sections 12.8 and 12.9 | met by the budget, not routed (known issue 1) |
 | SDRAM command timing | no violation in any unit or top-level run. The behavioural SDRAM catches 21 bad sequences and 5 planted controller faults | `tests/test_sdram.py`, `tests/test_top.py` in CI | met |
@@ -132,21 +132,21 @@ to its known issue.
 | Scope triggers and interlock at the top level | compares in solve phase 89, trigger pins following the trigger rule from phase 1 of the next step. The interlock forces the lane's gates off from the next window (32.1 ns after the pin edge), latched until cleared | group `monitors`, 58 passed at commit dae4138 | met |
 | Golden and update flash image | assembled with ecpmulti and checked (jump table, both images at their addresses, sizes within their regions). The check fails on eight bad files | `tests/test_flash.py`, `make flash-image` | met, booting not simulated |
 | Host-link ordering and replay model-checked | 569,226 and 5,396 states, no error, with a host that repeats a sequence number with new data. The planted retry matched on the sequence number alone is caught | commit 51a462a, Image Specification, section 14.3 | met |
-| Top-level testbench line coverage 90% | 96.3% (1,524 of 1,582 lines) | `make coverage` in the release run of commit 62bc0a8 (`runs/release/README.md`) | met |
-| Four-state run after reset, no unknown control output | requirement verdict with 0 misses: 12 pin register groups with no failing check, 14 of 14 host replies. 46 misses on the planted image. The register check stays an expected failure on 6 registers (2 capture flags, the `word_c` of the 4 DAC units) | `make xcheck` in the release run of commit 62bc0a8 (`runs/release/README.md`), 3 passed and 1 expected failure in 534.6 s, and at commit 3ad75c0, Image Specification, section 19.12 | met (known issue 19) |
-| Smoke test passes on the synthesized netlist | 32 of 32 checks on the RTL and on the netlist, traces equal (107 lines), the planted netlist caught. Lane netlist 28 passed (every directed case and five networks, block RAM shapes, planted netlist) | `make netlist-smoke` and `make netlist-lane` in the release run of commit 62bc0a8 (`runs/release/README.md`) | met |
-| Lane RTL equals the bit-exact model | bit and cycle exact on 21 directed cases and 2,000 windows of each of five networks, every quantity word of every step checked, also from random start values (seeds 1 and 2 in CI, 1 to 16 in `make lane-restart`) and after an earlier network without a reset (2 pairs in CI, 20 in `make lane-restart`) | lane tests in CI (`make test` at ec6dab3), `make lane-restart` at commits 0712e6b, 3308eef and in the release run of 62bc0a8 (116 runs, 0 failed) | met |
+| Top-level testbench line coverage 90% | 96.4% (1,541 of 1,599 lines) | `make coverage` at commit 6487a8e (`runs/release/README.md`) | met |
+| Four-state run after reset, no unknown control output | requirement verdict with 0 misses, 12 pin register groups with no failing check, and the planted image caught. The register check stays an expected failure on 6 registers (2 capture flags, the `word_c` of the 4 DAC units) | `make xcheck` at commit 6487a8e, 3 passed and 1 expected failure in 260 s (`runs/release/README.md`), Image Specification, section 19.12 | met (known issue 19) |
+| Smoke test passes on the synthesized netlist | 32 of 32 checks on the RTL and on the netlist, traces equal (107 lines), the planted netlist caught (31 of 32). Lane netlist 28 passed (every directed case and five networks, block RAM shapes, planted netlist) | `make netlist-smoke` and `make netlist-lane` at commit 6487a8e (`runs/release/README.md`) | met |
+| Lane RTL equals the bit-exact model | bit and cycle exact on 25 directed cases and 2,000 windows of each of five networks, every quantity word of every step checked with its cycle after `output_valid`, also from random start values (seeds 1 and 2 in CI, 1 to 16 in `make lane-restart`) and after an earlier network without a reset (2 pairs in CI, 20 in `make lane-restart`) | lane tests in `make test` at commit f7da435, `make lane-restart` at commit 6487a8e (116 runs, 0 failed) | met |
 | Lane monitor and sequencer properties proved | monitor shifters and consistency judgement equal to the row arithmetic, crossing monitors loaded into the divider, the earliest candidate selected, the divider's quotient exact for every `n < d`, no interpolator run launched while another issues, every output the sequencer reads independent of the registers the reset leaves (two copies with free start values, k-induction). 8 of 8 planted faults caught | `tests/test_formal.py`, 15 passed in 307 s on three workers at commit 3308eef | met, under the interface assumptions of known issue 21 |
-| Full-length top-level runs | 30 passed, 1 expected failure (`three_events_pattern`). `cases` 64 of 64 checks (100,000 windows on three lanes, 1,572.9 s), `directed` 110 of 113, `cable` 36 of 36. `rates` (1,407 s, 60,000 windows on six lanes, each STEPS counter equal to the windows ended before its halt or one more) passes all 135 checks, `snapshot_race` included, with 28 stale steps | `make long-top` in the release run of commit 62bc0a8 (`runs/release/README.md`), `rates` long at commit b07c410, Image Specification, section 19.10 | met except three events (known issue 4) |
-| Planted faults caught | 10 of 10 (F04 and F09 in the pin constraints, F10 in the crossing list) | `make faults` in the release run of commit 62bc0a8 (`runs/release/README.md`), and CI | met |
-| Undefined bits of the elaborated image reviewed | every one of 83 groups reviewed, and the SAT run agrees with every class | `make undef` in the release run of commit 62bc0a8 (`runs/release/README.md`) | met |
+| Full-length top-level runs | 37 passed, 1 expected failure (`three_events_pattern`). `cases` 64 of 64 checks (100,000 windows on three lanes, 1,259.9 s), `directed` 110 of 113, `cable` 36 of 36, `rates` 134 of 134 (1,256.2 s, 60,000 windows on six lanes, 16 stale steps, every captured word equal to the models), `snapshot` 57 of 57, `quantities` 53 of 53 | `make long-top` at commit 6487a8e, 4,339 s (`runs/release/README.md`), Image Specification, section 19.10 | met except three events (known issue 4) |
+| Planted faults caught | 10 of 10 (F04 and F09 in the pin constraints, F10 in the crossing list) | `make faults` at commit 6487a8e (`runs/release/README.md`), and CI | met |
+| Undefined bits of the elaborated image reviewed | every one of 83 groups reviewed, and the SAT run agrees with every class | `make undef` at commit 6487a8e (`runs/release/README.md`) | met |
 | Three events plus one retry per event in a step | present lane: buck_dcm fits two gate events, the others one. Lean lane's schedule model: 3 gate events on every test network, diode events 2 on buck_dcm and 1 on bridge_rc and inverter_rl, one event with a retry each. Full size: one gate event in 87 of 89 cycles, no diode event (101 cycles), twelve_monitors and 13 states none | model at commit 8bb5e79, Image Specification, section 3.2.14 | missed (known issue 4) |
 | Lean lane within 7,000 COMB | about 12,600 COMB estimated (10,333 COMB of its largest blocks synthesized alone, the rest estimated), 27 EBR, 24 MULT18, and about 11,100 with every measured lever. The withdrawn revised lane: about 18,700 | `make lean-blocks` at commit 261d731, run record Lean lane blocks synthesized alone, Image Specification, section 3.2.16 | missed, estimate (known issue 3) |
 | 99% of event times within one gate sample | buck_dcm 99.29% (sampled edges), 93.51% (exact edges), inverter_rl 97.03%, inverter_rl_dt500 73.78%, bridge_rc 7.5%. Best attempt, in the model only: 100.0%, 99.95%, 99.59% (dt500), bridge_rc 100.0% with extended state rows | commits 90b482f, 8d2238e and 2b9e8a8, run record Event-time accuracy | missed after three attempts (known issue 5) |
 | Events per step seen at the top level (20,000 windows) | buck_dcm 0.294, inverter_rl 0.186, bridge_rc 0.0002 events per step, at most two events in a step, CYCLES_MAX 77, 80 and 88 | commit da15f9e, Image Specification, section 19.9 | recorded |
 | CI wall time about 20 minutes | 13 min 59 s for `.ci/run` with an empty HOME and no other run beside it (11 min 40 s of tests) on 15 cores. 16 min 40 s at commit 8f45a20 beside four place-and-route runs | clean clones of commits 6c9cac4 and 8f45a20 | met |
 | CI test results | 693 passed, 4 skipped (the four tests of the four-state run, run by `make xcheck`), the netlist tests deselected, 25 expected failures, each naming its miss: the three-events checks (known issue 4), the full-size lane case (known issue 9), the full-size parabola test of the generator, the generator's lean cost against the schedule model (known issue 3), and the schedule-model cases of the revised lane's review (SR-7, SR-11, SR-12, SR-13, SR-15), of the lean lane's review (LR-1, LR-2, LR-4, LR-5, LR-7) and of the lean lane's missed aims | `.ci/run` with an empty HOME on a clean clone of commit 6c9cac4 | met, with the listed misses |
-| Release results from a clean checkout | 14 of 17 targets pass in 10,495 s (2 h 55 min). `accuracy` fails on its known miss (known issue 5), `ooc` on the sampler on seed 1 and on the host bridge, which did not pack alone until commit 65765cb, and `route-standin` in its crossing check, which could not reload the routed design until commit c58667a | `make release-results JOBS=6 RELEASE_JOBS=3` on a clean clone of commit 62bc0a8 with an empty HOME, from 22:00:36 UTC, beside run 17 (`runs/release/README.md`) | run, with the listed misses. `make release` not run, as the six-lane image does not route (known issue 1) |
+| Release results from a clean checkout | 14 of 17 targets pass in 10,495 s (2 h 55 min) at commit 62bc0a8. `accuracy` fails on its known miss (known issue 5), `ooc` on the sampler on seed 1 and on the host bridge, which did not pack alone until commit 65765cb, and `route-standin` in its crossing check, which could not reload the routed design until commit c58667a. After the quantity, snapshot, lane and crossing-block mends, the targets that their RTL touches were run again at commit 6487a8e: `pack`, `xcheck`, `netlist-lane`, `netlist-smoke`, `lane-restart`, `undef`, `coverage`, `faults` and `long-top` pass, `ooc` failed on the samplers (199.64 MHz), which pass since commit f7da435 | `make release-results JOBS=6 RELEASE_JOBS=3` on a clean clone of commit 62bc0a8 with an empty HOME, from 22:00:36 UTC, beside run 17, and `tools/release.py` in a working tree of commit 6487a8e (`runs/release/README.md`) | run, with the listed misses. `accuracy`, `model`, `long-sdram` and `lean-blocks` not run again, as their inputs did not change. `make release` not run, as the six-lane image does not route (known issue 1) |
 
 ## 4 Known issues
 
@@ -157,7 +157,7 @@ to its known issue.
    317,254 arcs left after 14,246 s of router1, and run 13 (netlist of 896bdf2, 79%) 46,397 after 13,790 s. The
    cause is the fill of known issue 2, with 71% of router2's overuse on lane nets. The history is in the run record
    Full place and route, runs 10 to 17.
-2. **Image fill and lane area.** The image packs at 64,762 COMB (77%, release run of commit 62bc0a8), 4,541 above
+2. **Image fill and lane area.** The image packs at 65,482 COMB (78%, `make pack` at commit f7da435), 5,261 above
    the 72% fill (60,221) at which it must route and far above the customer's 47,600 LUTs. A lane takes 8,107 COMB (commit
    8756952) against the estimate of 5,000 and against 7,350, its share of a 72% image. Its 24 forty-bit
    accumulators take about 1,056 COMB, the quad read port about 552, the monitor unit 1,961 and the sequencer
@@ -193,12 +193,11 @@ to its known issue.
    register request, all mostly routing that moves with placement (runs 14 and 15 missed on other paths). Run 7
    (commit b5bd0e4, before capture, the SDRAM controller, the monitors and flash access) missed only sample, at
    139.55 MHz on seed 2. The sampler boxes that keep the gate compares by their pins stalled the placer and the
-   router, so no routed figure shows that fix, and the samplers alone miss their 200 MHz unit target on seed 1
-   (196.04, a record FIFO's write enable through three LUTs). Hold is judged only by nextpnr, which prints hold
+   router, so no routed figure shows that fix. Hold is judged only by nextpnr, which prints hold
    results only as violations, and the flow fails on any. The history is in the run record Full place and route,
    runs 7 to 9, 14, 15 and 17.
 7. **Monitor LUT estimate.** The six monitors take 2,130 COMB against 2,100 and meet 120 MHz at 130.14 MHz on
-   seed 1 (release run of commit 62bc0a8, placed alone with the I/O-cell trigger and interlock registers as
+   seed 1 (`make ooc` at commit f7da435, placed alone with the I/O-cell trigger and interlock registers as
    fabric flops), down from 2,490 at commit 65b8d23. The 24 signed 36-bit compare chains take 960 COMB, the
    trigger selections about 175, the gate filters about 176 and the read-back LUT RAM copies 144. The history is
    in the run records Monitor unit area against its estimate and Units of release 1.0.
@@ -259,7 +258,7 @@ to its known issue.
     verdict, no unknown control output after reset, passes. The RTL smoke session counts one DAC frame more than the
     netlist (606 against 605) from a start state before the mem reset releases that the device cannot have. From random start values only the interlock latches,
     which have no reset by design, change a session result (seed 6). The netlist runs use the project's own
-    MULT18X18D and DP16KD models. Both runs passed in the release run of commit 62bc0a8 (`runs/release/README.md`).
+    MULT18X18D and DP16KD models. Both runs passed at commit 6487a8e (`runs/release/README.md`).
     The runs are in the run records Netlist simulation and start values and Lane Smoke Testbench Against the Tools'
     Multiplier Model.
 20. **Top-level test limits.** The ring of 2^21 units cannot wrap in a CI run, so the overwrite test (SR-6) moves

@@ -459,3 +459,45 @@ ahead of the transport stage, and now sits at its target (0.002 ns of slack on s
 enable for the record FIFO would remove the three LUT levels, but the RTL was frozen for the release run and this
 was not tried. The monitor unit grew from 2,123 to 2,130 COMB since commit abd85ff with its I/O-cell trigger and
 interlock registers. Not run: seeds 2 and 3 of the units that passed on seed 1.
+
+## Units after the crossing-block gates
+
+The crossing blocks were rebuilt around `crossing_gate` at commit 6487a8e, so that a reset of one domain closes
+the other half of a block on that half's own clock. `make ooc` there passed 11 of 12 units. The samplers missed
+200 MHz on seed 1 at 199.64 MHz, with 200.00 and 193.72 MHz on seeds 2 and 3 (`flow/ooc.sh`, `OOC_SEED`), on
+the record FIFO's write enable, which now ran from the write pointer through the full compare and the open gate
+in five LUT levels:
+
+```
+clk_sample -> clk_sample: 5.01 ns (1.56 logic, 3.45 routing)
+  from lanes[0].records.wr_gray_TRELLIS_FF_Q_2 (70,40) Q
+  to   lanes[0].records.storage.0.17$DPRAM_COMB3 WRE
+```
+
+Commit a67e8fb registered the full flag of every `async_fifo`. It compares the next write pointer, held one ahead
+in a register, with the read pointer of the cycle before, which is conservative by one write cycle. The samplers
+then reached 204.25 and 201.29 MHz on seeds 1 and 2, and 192.79 MHz on seed 3 on a path inside the record
+former (`token_due` to the CE of a record entry, 3.89 ns of 5.19 routing). The flag cost the capture unit 82
+COMB (1,771), which took capture over its 2,800-LUT budget, so commit f7da435 made it the parameter
+`REGISTERED_FULL`, set only for the samplers' record FIFOs. `make ooc` at f7da435 then passed every unit, with the
+figures of the following table (seed 1, and seeds 2 and 3 of the samplers).
+
+| Unit | Target MHz | Seed 1 | Seed 2 | Seed 3 | COMB | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| Solver lane (one) | 120 | 126.17 | -- | -- | 8,147 | 6,578 | 27 | 24 |
+| Gate samplers (six), sample clock | 200 | 206.06 | 213.31 | 207.99 | 3,268 | 2,486 | 0 | 0 |
+| Scenario control | 120 | 125.02 | -- | -- | 2,431 | 3,236 | 6 | 2 |
+| Output crossing, mem clock | 133 | 455.37 | -- | -- | 52 | 907 | 0 | 0 |
+| Step counters, mem clock | 133 | 263.16 | -- | -- | 161 | 91 | 0 | 0 |
+| DAC units (four) | 133 | 146.93 | -- | -- | 2,602 | 1,703 | 4 | 4 |
+| Host bridge, mem clock | 133 | 149.08 | -- | -- | 1,978 | 1,493 | 2 | 0 |
+| Capture, mem clock | 133 | 157.48 | -- | -- | 1,689 | 1,221 | 6 | 0 |
+| Quantity snapshot | 120 | 153.70 | -- | -- | 1,035 | 709 | 6 | 0 |
+| Monitor unit | 120 | 130.14 | -- | -- | 2,130 | 3,378 | 0 | 0 |
+| SDRAM controller | 133 | 176.49 | -- | -- | 297 | 147 | 0 | 0 |
+| Flash access | 133 | 181.46 | -- | -- | 825 | 493 | 1 | 0 |
+
+Against the release run of 62bc0a8 the samplers grew by 298 COMB, the capture unit by 57 and the host bridge by
+57, for the gates of their crossing blocks and the samplers' registered full flags. The lane lost 3.67 MHz of its
+slack (126.17 against 129.84), with the quantity tail and the empty-shape pass, and still meets 120 MHz. Not run:
+seeds 2 and 3 of every unit other than the samplers.

@@ -47,3 +47,40 @@ PLL B. Since commit c58667a each PLL is held at its routed site on reload, and t
 
 Not run in this release run: `make release` (seeds, bitstream and flash image), because the six-lane image with
 every unit does not route within a session (run 17 of the place-and-route record).
+
+## Targets run again after the quantity, snapshot, lane and crossing mends (commit 6487a8e)
+
+Commit 6487a8e changed the solver lane (the quantity tail commits four cycles after `output_valid` and a boundary
+count lands in the next step record, a pass of width 0 completes, OVERFLOW keeps a count of waiting drops), the
+quantity snapshot (three banks a slot), and every crossing block (each half reset by its own domain and closed on
+its own clock through `crossing_gate`). The targets whose inputs these changes touch were run again with
+`python3 tools/release.py --jobs 5 --beside route-standin --first release-prepare --first pack long-top coverage
+xcheck ooc netlist-lane+netlist-smoke undef lane-restart faults` in a working tree of that commit, from 18:53:33
+UTC, not on a clean clone, after `make test` had built the cases, the model, the testbenches and the packed
+image in the same tree. The results are given in the following table.
+
+| Target | Result | Wall s | Figures |
+|---|---|---|---|
+| pack | pass | 1.3 | packed by `make test` of the same tree: 65,354 of 83,640 COMB (78%), 55,142 FF, 187 DP16KD, 150 MULT18X18D |
+| ooc | **fail** | 191.7 | 11 passed, 1 failed: the samplers at 199.64 MHz against 200 on seed 1 (run record Units after the crossing-block gates) |
+| xcheck | pass | 260.4 | 3 passed, 1 xfailed, the same 6 registers of the strict check as at 62bc0a8 |
+| netlist-lane | pass | 372.4 | 28 passed |
+| lane-restart | pass | 215.5 | 116 runs, every one with 0 failed checks |
+| undef | pass | 324.5 | every one of 83 groups reviewed, and the SAT run agrees with every class |
+| coverage | pass | 529.7 | 1,541 of 1,599 RTL lines, 96.4% |
+| faults | pass | 329.7 | 10 of 10 planted faults caught |
+| netlist-smoke | pass | 1,828.0 | 4 passed: 32 of 32 checks on the RTL and the netlist, traces equal (107 lines), planted netlist 31 of 32 |
+| long-top | pass | 4,339.4 | 37 passed, 1 xfailed (`three_events_pattern`). `cases` 64 of 64 (1,259.9 s), `directed` 110 of 113, `cable` 36 of 36, `rates` 134 of 134 (1,256.2 s), `snapshot` 57 of 57, `quantities` 53 of 53 |
+
+In the long `rates` run every one of 1,474,560 captured words equals the lane models at the step each lane held
+at the take, with 16 stale record steps, each after a step that the model publishes after phase 84. The run of
+commit 97e0292 with the lane mend alone had 8 words of stale lanes apart in 6 steps, and that of 0c0e5bb before
+both mends 16 words in 12 steps and 28 stale steps, 12 of them after steps that published in time but committed
+in the snapshot phase. At 97e0292 and 6487a8e each of the 16 stale steps follows a late step, so no step that
+published in time missed its snapshot.
+
+The sampler miss was mended at commit f7da435 with a registered full flag for the record FIFOs, and `make ooc`
+there passed 12 of 12 units. The other targets were not run again at f7da435, whose only RTL change is that flag
+in the samplers' FIFOs, and `make test` passed there (721 passed, 4 skipped, 25 xfailed). Not run again:
+`model`, `accuracy`, `long-sdram` and `lean-blocks`, whose inputs did not change. The stand-in route started
+beside the run is run 18 of the place-and-route record.
