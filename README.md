@@ -206,7 +206,7 @@ to its known issue.
    step before, and OUTPUT_LATE counts it. This happens in 4 steps of inverter_rl and 10 of bridge_rc in 100,000
    windows of the top-level cases (commit 5d20ade), and the testbench expects exactly those words and counts.
    Capture then records the step before for that lane and counts the step in STALE_STEPS (16 in 60,000 windows of
-   the rates group at commit 97e0292, each after such a step). The lean lane's check is exact (no late step in
+   the rates group at commit 6487a8e, each after such a step). The lean lane's check is exact (no late step in
    70,200 scripted steps of its model), but it is not built. The runs are in the Image Specification, sections
    19.9 and 19.10.
 9. **Four-batch images.** The lane reads state and output rows from batch 0 only, so the full-size synthetic
