@@ -124,8 +124,8 @@ std::optional<int64_t> CaptureReference::quantity(const LaneRun& run, int number
     if (number >= 28 && number <= 31) return result.output[number - 28];
     if (number == 34) return (run.first_window + static_cast<int64_t>(k)) & 0xFFFF;
     if (number == 32) {
-        // gate vector: the last record the lane took up to this window, zero
-        // before the first one
+        // gate vector: the last record kept up to the end of this window,
+        // applied or not, zero before the first one
         uint8_t gates = 0;
         for (size_t w = 0; w <= k && w < expected->records.size(); ++w)
             if (!expected->records[w].empty()) gates = expected->records[w].back().gates;
