@@ -108,6 +108,25 @@ def test_merged_reset_flop_counts_for_each_instance(tmp_path):
     assert not failures, failures
 
 
+def test_reset_flop_known_by_its_line_counts_for_its_domain(tmp_path):
+    # the second stage of a, renamed by synthesis after the LUT it feeds
+    names = {"r.chain_TRELLIS_FF_Q": ["rtl/common/reset_sync.sv:15", "r.chain"],
+             "status.d_LUT4_Z_D_TRELLIS_FF_Q": ["rtl/common/reset_sync.sv:15", "status.d_LUT4_Z_D"],
+             "other_TRELLIS_FF_Q": ["rtl/host/system_regs.sv:121", "other"]}
+    crossings = [path("pin", "a", "r.chain_TRELLIS_FF_Q", pin="LSR", kind="pin"),
+                 path("pin", "a", "status.d_LUT4_Z_D_TRELLIS_FF_Q", pin="LSR", kind="pin")]
+    lines = ["any,a,resets,reset_sync,r,1,no,5.000\n"]
+    assert judged(tmp_path, lines, crossings, names)[1] == []
+
+    # two reset lines of the domain, or a flop of another RTL line: unlisted
+    two = lines + ["any,a,link reset,reset_sync,s,1,no,5.000\n"]
+    failures = judged(tmp_path, two, crossings, names)[1]
+    assert any(failure.startswith("unlisted pin -> a crossing at status.d_LUT4_Z_D") for failure in failures)
+    other = crossings + [path("pin", "a", "other_TRELLIS_FF_Q", pin="LSR", kind="pin")]
+    failures = judged(tmp_path, lines, other, names)[1]
+    assert failures and all(failure.startswith("unlisted pin -> a crossing at other_") for failure in failures)
+
+
 def test_held_crossing_in_the_wrong_direction_is_unlisted(tmp_path):
     crossings = [path("b", "a", "word_TRELLIS_FF_Q")]
     lines, failures = judged(tmp_path, ["a,b,held word,held,word,1,no,5.000\n"], crossings, {})

@@ -383,6 +383,14 @@ def row_instances(row, crossing, names):
         match = row["regex"].fullmatch(name)
         if match:
             found[match.group(1)].add(match.groupdict().get("part"))
+    # Yosys can leave a reset_sync flop with none of its RTL names, for
+    # example where its output is inverted into a LUT. Known only by its RTL
+    # line, it counts for the one reset_sync line of its domain, if there is
+    # only one, and names no instance.
+    if not found and row.get("sole_reset"):
+        line = names.get(crossing["cell"], names.get(crossing["cell"].split("$")[0], [""]))[0]
+        if line.startswith("rtl/common/reset_sync.sv:"):
+            found[""] = set()
     return found
 
 
@@ -392,6 +400,12 @@ def judge(rows, crossings, names):
     paths = {id(row): 0 for row in rows}
     worst = {id(row): None for row in rows}
     unlisted = []
+    reset_rows = defaultdict(list)
+    for row in rows:
+        if row["block"] == "reset_sync" and row["source"] == "any":
+            reset_rows[row["destination"]].append(row)
+    for row in rows:
+        row["sole_reset"] = reset_rows.get(row["destination"]) == [row]
     for crossing in crossings:
         matched = False
         for row in rows:
@@ -414,11 +428,11 @@ def judge(rows, crossings, names):
              f"{'Delay ns':>9} {'Bound ns':>9}  {'Result':<6}  Signals"]
     for row in rows:
         needed = PARTS.get(row["block"], set())
-        instances = [name for name, parts in found[id(row)].items() if needed <= parts]
+        instances = [name for name, parts in found[id(row)].items() if name and needed <= parts]
         path = worst[id(row)]
         result = "pass"
         for name, parts in sorted(found[id(row)].items()):
-            if not needed <= parts:
+            if name and not needed <= parts:
                 failures.append(f"line {row['line']} ({row['signals']}): {name} has no "
                                 f"{', '.join(sorted(needed - parts))}")
         if len(instances) != row["expected"]:

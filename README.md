@@ -118,14 +118,14 @@ to its known issue.
 | DAC units within 3,600 LUTs (4 x 900) and 4 EBR | 2,602 COMB, 4 of 4 EBR, 146.93 MHz against 133 on seed 1 (2,481 at 8ffb906) | commit ea77db0, pack and seed 1 only, run record Unit timing out of context | met |
 | Unit timing, a third above the device clock | seed 1 at commit f7da435: lane 126.17 against 120, scenario control 125.02, DAC units 146.93, capture 157.48 (mem) and 153.40 (solve), quantity snapshot 153.70, monitors 130.14, SDRAM controller 176.49, flash access 181.46, host bridge 149.08 (mem), output crossing 455.37 and step counters 263.16 (mem). Samplers 206.06, 213.31 and 207.99 against 200 on seeds 1 to 3 | `make ooc` (12 passed, 0 failed) and the samplers with `flow/ooc.sh` on seeds 2 and 3, at commit f7da435, run record Units of release 1.0 | met |
 | Six-lane image with every unit placed and routed | no route finished in runs 10 to 14, 16 and 17. Run 17 (netlist of 62bc0a8, 77%), six variants on seeds 1 to 4: best 56,034 of 317,254 arcs left after 14,246 s of router1 (seed 2, `--no-tmdriv`), seeds 1 to 4 with timing-driven placement 98,989 to 163,091 left. Run 13 (896bdf2, 79%): 46,397 of 318,592 left after 13,790 s | run record Full place and route, runs 10 to 17 | missed (known issue 1) |
-| Every unit with five lanes routed (`make route-standin`) | run 17 in the release run (commit 62bc0a8, 55,420 COMB, 66.3%) routed by router1 on seed 1 in 8,574 s, bitstream packed. Runs 14 (6ec9937) and 15 (1560317) routed in 10,551 and 10,132 s | run record Full place and route, runs 14, 15 and 17 | routed, not the product image |
+| Every unit with five lanes routed (`make route-standin`) | run 18 (commit 6487a8e, 55,954 COMB, 66.9%) routed by router1 on seed 1 in 5,903 s, bitstream packed. Runs 14 (6ec9937), 15 (1560317) and 17 (62bc0a8) routed in 10,551, 10,132 and 8,574 s | run record Full place and route, runs 14, 15, 17 and 18 | routed, not the product image |
 | Image without capture, SDRAM controller, monitors and flash access routed | run 7 (commit b5bd0e4, 74%) routed by router1 on seeds 1 and 2, bitstream packed (1,780,165 bytes) | same, run 7 | routed, not the product image |
-| solve 90, sample 150, mem 100, usb 60 MHz | five lanes, run 17 (commit 62bc0a8): 84.08, 113.17, 82.61 and 113.44 MHz. Run 7 (b5bd0e4, before capture, SDRAM, monitors and flash), seed 2: 100.18, 139.55, 117.01 and 189.72 MHz, seed 1: 95.16, 133.73, 117.87 and 186.19 MHz | run record Full place and route, runs 7 and 17 | missed, and six lanes with every unit not routed (known issues 1 and 6) |
-| Hold met | no hold violation printed on runs 7, 14, 15 and the stand-in of run 17 | same | met on those routes only (known issue 6) |
+| solve 90, sample 150, mem 100, usb 60 MHz | five lanes, run 18 (commit 6487a8e): 87.16, 108.35, 93.55 and 150.97 MHz (run 17, 62bc0a8: 84.08, 113.17, 82.61 and 113.44). Run 7 (b5bd0e4, before capture, SDRAM, monitors and flash), seed 2: 100.18, 139.55, 117.01 and 189.72 MHz, seed 1: 95.16, 133.73, 117.87 and 186.19 MHz | run record Full place and route, runs 7, 17 and 18 | missed, and six lanes with every unit not routed (known issues 1 and 6) |
+| Hold met | no hold violation printed on runs 7, 14, 15 and the stand-ins of runs 17 and 18 | same | met on those routes only (known issue 6) |
 | Gate edge to load pulse at most 2.5 µs | 2,486.7 ns worst case between the registers and 2,491.2 ns at the pins by the budget, the DAC words committed 1.1 ns before their frame. 2,463.9 to 2,472.9 ns in the I/O chain testbench, 2,476.7 ns at the top level, 2,466.9 to 2,476.5 ns while the mem clock phase drifts, 2,470.0 ns after a sample reset | commit ea77db0, Image Specification, sections 11.8 and 12.11 | met, 8.8 ns margin at the pins (known issue 16) |
 | Capture of 64 MB/s with 30 MB/s of readout | SDRAM testbench: 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs. Top level, six lanes running: capture 64.00 MB/s at the SDRAM pins and readout 49.95 MB/s in 64 KB blocks over 59 ms, no overflow, record unbroken over 60,076 steps, every captured word equal to the models | commit a97675b, `make -C tb/sdram long`, run record SDRAM controller, full-length capture and readout. Group `rates` in `make long-top` at commit 6487a8e, Image Specification, section 19.10 | met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | five lanes, run 17 (commit 62bc0a8, check of commit c58667a): 38 list lines, 741 crossing paths, 0 unlisted, worst 8.398 of 10.000 ns (the mem reset release), the eight cross-clock paths of nextpnr's report measured the same. No register of a running domain is cleared by another domain's reset or reads such a register in the same cycle (0 of 7,848 register cells, 210 and 281 before the crossing blocks were rebuilt) | `runs/pnr/crossings_run17_standin.md`; `tools/reset_crossing.py` at commit 6487a8e, run record Reset assertions of other domains | met on the stand-in of 62bc0a8, whose crossing blocks predate their gates, six lanes not routed (known issue 1) |
-| Each external interface has a timing budget, its assumed figures marked | 8 budgets, 89 figures (38 assumed), 36 margins, every margin positive. Least: USB input setup 0.125 ns, DAC 0.626 ns, interlock 0.580 ns, SDRAM 1.865 ns at CL2, gate to load 8.784 ns at the pins. On the stand-in route of run 17 the usb_txe_n half-period path fails (8.423 of 7.734 ns) | `python3 tools/io_budget.py` at commit 62bc0a8, routed figures from the stand-in of commit 6ec9937 | missed for the usb_txe_n half-period path, the rest met on assumed and stand-in figures (known issues 17 and 18) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | five lanes, run 18 (commit 6487a8e, check of commit 58b65db and later): 38 list lines, 763 crossing paths, 0 unlisted, worst 8.424 of 10.000 ns (the mem reset release), the eight cross-clock paths of nextpnr's report measured the same. No register of a running domain is cleared by another domain's reset or reads such a register in the same cycle (0 of 7,848 register cells, 210 and 281 before the crossing blocks were rebuilt) | run record Full place and route, run 18; `tools/reset_crossing.py` at commit 6487a8e, run record Reset assertions of other domains | met on the stand-in, six lanes not routed (known issue 1) |
+| Each external interface has a timing budget, its assumed figures marked | 8 budgets, 89 figures (38 assumed), 36 margins, every margin positive. Least: USB input setup 0.125 ns, DAC 0.626 ns, interlock 0.580 ns, SDRAM 1.865 ns at CL2, gate to load 8.784 ns at the pins. The usb_txe_n half-period path failed on the stand-in route of run 17 (8.423 of 7.734 ns) and passed on run 18 (4.880 ns), with nothing that holds it | `python3 tools/io_budget.py` at commit 62bc0a8, routed figures from the stand-in of commit 6ec9937 | missed for the usb_txe_n half-period path on run 17, the rest met on assumed and stand-in figures (known issues 17 and 18) |
 | Interlock and trigger pins | `gates_off` at most 34.92 ns after the interlock pin edge, 0.58 ns before the earliest window token (was -1.34 ns with a fabric first flop). Trigger latency 5.81 ns, 5.30 ns within one solve period, pin skew 3.07 ns | budget of commit 9dee418, merged at 7dd9f7f, Image Specification, sections 12.8 and 12.9 | met by the budget, not routed (known issue 1) |
 | SDRAM command timing | no violation in any unit or top-level run. The behavioural SDRAM catches 21 bad sequences and 5 planted controller faults | `tests/test_sdram.py`, `tests/test_top.py` in CI | met |
 | Capture records and block reads at the top level | every captured word equal to the lane model, with FORCE, scope and compare-hit triggers, single-shot and continuous records, retried and cut block reads, and a stalled block rejected by the host check | groups `capture` (89 passed) and `capture_faults` (67 passed) at commit dae4138, Image Specification, section 19.4 | met |
@@ -188,14 +188,15 @@ to its known issue.
    figures contradict each other there, and the target is kept. The history is in the run record Event-time
    accuracy.
 6. **Clock targets on routed images.** The only routed figures are of smaller images. The five-lane stand-in of
-   the release run (commit 62bc0a8, run 17) misses solve (84.08 MHz), sample (113.17) and mem (82.61), on a
-   monitor status read from the solve decoder, the gate vector crossing the die to a transport flop, and a capture
-   register request, all mostly routing that moves with placement (runs 14 and 15 missed on other paths). Run 7
+   commit 6487a8e (run 18) misses solve (87.16 MHz), sample (108.35) and mem (93.55), on a monitor status read
+   from the solve decoder, the gate vector crossing the die to a sampler register, and the capture record's chunk
+   issue behind its step FIFO's gate, all mostly routing that moves with placement (runs 14, 15 and 17 missed on
+   other paths). Run 7
    (commit b5bd0e4, before capture, the SDRAM controller, the monitors and flash access) missed only sample, at
    139.55 MHz on seed 2. The sampler boxes that keep the gate compares by their pins stalled the placer and the
    router, so no routed figure shows that fix. Hold is judged only by nextpnr, which prints hold
    results only as violations, and the flow fails on any. The history is in the run record Full place and route,
-   runs 7 to 9, 14, 15 and 17.
+   runs 7 to 9, 14, 15, 17 and 18.
 7. **Monitor LUT estimate.** The six monitors take 2,130 COMB against 2,100 and meet 120 MHz at 130.14 MHz on
    seed 1 (`make ooc` at commit f7da435, placed alone with the I/O-cell trigger and interlock registers as
    fabric flops), down from 2,490 at commit 65b8d23. The 24 signed 36-bit compare chains take 960 COMB, the
@@ -241,7 +242,8 @@ to its known issue.
     to the reply FIFO's read enable has half a usb period. On the stand-in route of the release run (commit
     62bc0a8, run 17) it takes 8.423 ns against 7.734 ns and fails `tools/io_budget.py --sdf`, because the reply
     FIFO's block RAM was placed 46 rows below the pin. nextpnr ignores the clock inversion inside the I/O cell and
-    passes the usb clock at 113.44 MHz. A RAM site by the top banks or a rising-edge copy of TXE# is the fix, and
+    passes the usb clock at 113.44 MHz. On the stand-in of run 18 (commit 6487a8e) the path took 4.880 ns on a
+    placement that nothing holds. A RAM site by the top banks or a rising-edge copy of TXE# is the fix, and
     neither was built. The rest of the budget passes with 0.125 ns of input setup and 0.378 ns of output setup on
     assumed figures for the bridge chip and the usb PLL. Nothing measures the offset between the PLL's feedback leaf
     and the FIFO registers' leaves (±0.4 ns, UR-4) or its phase error when the link opens (0.1 ns, UR-6). The

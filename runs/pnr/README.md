@@ -690,3 +690,44 @@ SDF, moved the usb PLL to the PLL site of its input pad and then found no site f
 routed site (commit c58667a) every crossing line passes: 741 crossing paths, 0 unlisted, the longest 8.398 ns of
 10.000 (the mem reset release), and the eight cross-clock paths of nextpnr's report measured the same to the
 picosecond (`runs/pnr/crossings_run17_standin.md`). `runs/pnr/placement_run17_standin.png` shows the placement.
+
+## Run 18: the five-lane stand-in after the quantity, snapshot, lane and crossing mends
+
+`make route-standin` was run beside the targets of commit 6487a8e (release record, Targets run again after the
+mends), from 18:53 UTC on the same 15-core machine. The stand-in packs at 55,954 of 83,640 COMB (66.9%, 534
+above run 17's 55,420 with the gates of the crossing blocks and the three-bank snapshot), 47,044 FF, 159 DP16KD
+and 126 MULT18X18D. Router1 finished in 5,903 s (8,574 s in run 17) and the bitstream packed (1,697,113 bytes).
+The clocks and checks are given in the following table, against run 17.
+
+| Figure | Run 17 (62bc0a8) | Run 18 (6487a8e) | Target |
+|---|---|---|---|
+| solve | 84.08 MHz | 87.16 MHz | 90 |
+| sample | 113.17 MHz | 108.35 MHz | 150 |
+| mem | 82.61 MHz | 93.55 MHz | 100 |
+| usb | 113.44 MHz | 150.97 MHz | 60 |
+| hold | no violation printed | no violation printed | none |
+| crossing paths, unlisted | 741, 0 | 763, 0 | 0 unlisted |
+| worst crossing against its bound | 8.398 of 10.000 ns | 8.424 of 10.000 ns (mem reset release) | within bound |
+| `usb_txe_n` half-period path | 8.423 of 7.734 ns | 4.880 of 7.734 ns | within half a period |
+
+The worst paths are the gate vector crossing the die to a sampler's second register (9.23 ns, 7.75 of it
+routing, from (2,21) to (56,89)), the solve decoder's unit address to a monitor status read (11.48 ns, 9.10
+routing), and in mem a new path from the capture step FIFO gate's synchronized peer flag (`b_peer_up`) through
+the capture record's chunk issue (10.69 ns, 9.03 routing). All three are mostly routing. The usb_txe_n path
+passes on this placement only, and nothing holds the reply FIFO's RAM by its pin, so known issue 17 stays.
+
+The crossing check first failed with three unlisted paths into the LSR of a flop that synthesis had renamed
+after the LUT it feeds (`bridge.system.status_inputs.d_LUT4_Z_D`), the second stage of the sample reset's
+`reset_sync`, whose RTL names were all gone. The check now counts a flop known only by its `reset_sync` RTL line
+for the one reset line of its domain (it stays unlisted where a domain has two, as usb has), with a test of both
+cases. Run again on the routed design it passes:
+
+```
+  36  any    sample reset_sync      1/1      6     6.156     6.666  pass    reset release
+  37  any    mem    reset_sync      1/1      4     8.424    10.000  pass    reset release
+763 crossing paths, 0 unlisted
+crossings: pass
+```
+
+The samplers' registered full flag of commit f7da435 came after this netlist, so this route does not contain
+it. Not run: other seeds, and the six-lane image.
