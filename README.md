@@ -124,7 +124,7 @@ to its known issue.
 | Hold met | no hold violation printed on runs 7, 14, 15 and the stand-ins of runs 17 and 18 | same | met on those routes only (known issue 6) |
 | Gate edge to load pulse at most 2.5 µs | 2,486.7 ns worst case between the registers and 2,491.2 ns at the pins by the budget, the DAC words committed 1.1 ns before their frame. 2,463.9 to 2,472.9 ns in the I/O chain testbench, 2,476.7 ns at the top level, 2,466.9 to 2,476.5 ns while the mem clock phase drifts, 2,470.0 ns after a sample reset | commit ea77db0, Image Specification, sections 11.8 and 12.11 | met, 8.8 ns margin at the pins (known issue 16) |
 | Capture of 64 MB/s with 30 MB/s of readout | SDRAM testbench: 64.00 and 30.00 MB/s over 5 s at CL2 and CL3, capture FIFO high water 224 of 1,024 words, no overflow, longest refresh interval 7.64 µs. Top level, six lanes running: capture 64.00 MB/s at the SDRAM pins and readout 49.95 MB/s in 64 KB blocks over 59 ms, no overflow, record unbroken over 60,076 steps, every captured word equal to the models | commit a97675b, `make -C tb/sdram long`, run record SDRAM controller, full-length capture and readout. Group `rates` in `make long-top` at commit 6487a8e, Image Specification, section 19.10 | met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | five lanes, run 18 (commit 6487a8e, check of commit 58b65db and later): 38 list lines, 763 crossing paths, 0 unlisted, worst 8.424 of 10.000 ns (the mem reset release), the eight cross-clock paths of nextpnr's report measured the same. No register of a running domain is cleared by another domain's reset or reads such a register in the same cycle (0 of 7,848 register cells, 210 and 281 before the crossing blocks were rebuilt) | run record Full place and route, run 18; `tools/reset_crossing.py` at commit 6487a8e, run record Reset assertions of other domains | met on the stand-in, six lanes not routed (known issue 1) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | five lanes, run 18 (commit 6487a8e, check of commit 838c6eb): 38 list lines, 763 crossing paths, 0 unlisted, worst 8.424 of 10.000 ns (the mem reset release), the eight cross-clock paths of nextpnr's report measured the same. No register of a running domain is cleared by another domain's reset or reads such a register in the same cycle (0 of 7,848 register cells, 210 and 281 before the crossing blocks were rebuilt) | run record Full place and route, run 18; `tools/reset_crossing.py` at commit 6487a8e, run record Reset assertions of other domains | met on the stand-in, six lanes not routed (known issue 1) |
 | Each external interface has a timing budget, its assumed figures marked | 8 budgets, 89 figures (38 assumed), 36 margins, every margin positive. Least: USB input setup 0.125 ns, DAC 0.626 ns, interlock 0.580 ns, SDRAM 1.865 ns at CL2, gate to load 8.784 ns at the pins. The usb_txe_n half-period path failed on the stand-in route of run 17 (8.423 of 7.734 ns) and passed on run 18 (4.880 ns), with nothing that holds it | `python3 tools/io_budget.py` at commit 62bc0a8, routed figures from the stand-in of commit 6ec9937 | missed for the usb_txe_n half-period path on run 17, the rest met on assumed and stand-in figures (known issues 17 and 18) |
 | Interlock and trigger pins | `gates_off` at most 34.92 ns after the interlock pin edge, 0.58 ns before the earliest window token (was -1.34 ns with a fabric first flop). Trigger latency 5.81 ns, 5.30 ns within one solve period, pin skew 3.07 ns | budget of commit 9dee418, merged at 7dd9f7f, Image Specification, sections 12.8 and 12.9 | met by the budget, not routed (known issue 1) |
 | SDRAM command timing | no violation in any unit or top-level run. The behavioural SDRAM catches 21 bad sequences and 5 planted controller faults | `tests/test_sdram.py`, `tests/test_top.py` in CI | met |
@@ -146,7 +146,7 @@ to its known issue.
 | Events per step seen at the top level (20,000 windows) | buck_dcm 0.294, inverter_rl 0.186, bridge_rc 0.0002 events per step, at most two events in a step, CYCLES_MAX 77, 80 and 88 | commit da15f9e, Image Specification, section 19.9 | recorded |
 | CI wall time about 20 minutes | 9 min 42 s for `.ci/run` with an empty HOME beside one place-and-route run (8 min 12 s of tests) on 15 cores. 13 min 59 s at commit 6c9cac4 with nothing beside it | clean clones of commits 0ed3d87 and 6c9cac4 | met |
 | CI test results | 721 passed, 4 skipped (the four tests of the four-state run, run by `make xcheck`), the netlist tests deselected, 25 expected failures, each naming its miss: the three-events checks (known issue 4), the full-size lane case (known issue 9), the full-size parabola test of the generator, the generator's lean cost against the schedule model (known issue 3), and the schedule-model cases of the revised lane's review (SR-7, SR-11, SR-12, SR-13, SR-15), of the lean lane's review (LR-1, LR-2, LR-4, LR-5, LR-7) and of the lean lane's missed aims | `.ci/run` with an empty HOME on a clean clone of commit 0ed3d87 | met, with the listed misses |
-| Release results from a clean checkout | 14 of 17 targets pass in 10,495 s (2 h 55 min) at commit 62bc0a8. `accuracy` fails on its known miss (known issue 5), `ooc` on the sampler on seed 1 and on the host bridge, which did not pack alone until commit 65765cb, and `route-standin` in its crossing check, which could not reload the routed design until commit c58667a. After the quantity, snapshot, lane and crossing-block mends, the targets that their RTL touches were run again at commit 6487a8e: `pack`, `xcheck`, `netlist-lane`, `netlist-smoke`, `lane-restart`, `undef`, `coverage`, `faults` and `long-top` pass, `ooc` failed on the samplers (199.64 MHz), which pass since commit f7da435 | `make release-results JOBS=6 RELEASE_JOBS=3` on a clean clone of commit 62bc0a8 with an empty HOME, from 22:00:36 UTC, beside run 17, and `tools/release.py` in a working tree of commit 6487a8e (`runs/release/README.md`) | run, with the listed misses. `accuracy`, `model`, `long-sdram` and `lean-blocks` not run again, as their inputs did not change. `make release` not run, as the six-lane image does not route (known issue 1) |
+| Release results from a clean checkout | 14 of 17 targets pass in 10,495 s (2 h 55 min) at commit 62bc0a8. `accuracy` fails on its known miss (known issue 5), `ooc` on the sampler on seed 1 and on the host bridge, which did not pack alone until commit 65765cb, and `route-standin` in its crossing check, which could not reload the routed design until commit c58667a. After the quantity, snapshot, lane and crossing-block mends, the targets that their RTL touches were run again at commit 6487a8e: `pack`, `xcheck`, `netlist-lane`, `netlist-smoke`, `lane-restart`, `undef`, `coverage`, `faults` and `long-top` pass, `ooc` failed on the samplers (199.64 MHz), which pass since commit f7da435, and `route-standin` (run 18) routed and failed its crossing check on a renamed reset flop, which passes since commit 838c6eb | `make release-results JOBS=6 RELEASE_JOBS=3` on a clean clone of commit 62bc0a8 with an empty HOME, from 22:00:36 UTC, beside run 17, and `tools/release.py` in a working tree of commit 6487a8e (`runs/release/README.md`) | run, with the listed misses. `accuracy`, `model`, `long-sdram` and `lean-blocks` not run again, as their inputs did not change. `make release` not run, as the six-lane image does not route (known issue 1) |
 
 ## 4 Known issues
 

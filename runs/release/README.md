@@ -71,6 +71,7 @@ image in the same tree. The results are given in the following table.
 | faults | pass | 329.7 | 10 of 10 planted faults caught |
 | netlist-smoke | pass | 1,828.0 | 4 passed: 32 of 32 checks on the RTL and the netlist, traces equal (107 lines), planted netlist 31 of 32 |
 | long-top | pass | 4,339.4 | 37 passed, 1 xfailed (`three_events_pattern`). `cases` 64 of 64 (1,259.9 s), `directed` 110 of 113, `cable` 36 of 36, `rates` 134 of 134 (1,256.2 s), `snapshot` 57 of 57, `quantities` 53 of 53 |
+| route-standin | **fail** | 6,969.1 | routed by router1 in 5,903 s, bitstream packed; the crossing check found three unlisted paths into a `reset_sync` flop that synthesis had renamed, and passes since commit 838c6eb (run 18 of the place-and-route record) |
 
 In the long `rates` run every one of 1,474,560 captured words equals the lane models at the step each lane held
 at the take, with 16 stale record steps, each after a step that the model publishes after phase 84. The run of
@@ -82,5 +83,5 @@ published in time missed its snapshot.
 The sampler miss was mended at commit f7da435 with a registered full flag for the record FIFOs, and `make ooc`
 there passed 12 of 12 units. The other targets were not run again at f7da435, whose only RTL change is that flag
 in the samplers' FIFOs, and `make test` passed there (721 passed, 4 skipped, 25 xfailed). Not run again:
-`model`, `accuracy`, `long-sdram` and `lean-blocks`, whose inputs did not change. The stand-in route started
-beside the run is run 18 of the place-and-route record.
+`model`, `accuracy`, `long-sdram` and `lean-blocks`, whose inputs did not change. The whole run took 6,969 s and
+closed with "10 passed, 2 failed: ooc, route-standin".
