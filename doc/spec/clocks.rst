@@ -410,6 +410,9 @@ path is the clock-to-output time of its source, the logic and routing on the way
 flop, each at the largest of nextpnr's three values, as nextpnr composes its own critical paths. Each cross-clock
 path of nextpnr's report must come out of the graph with the same delay to within 2 ps. The names of a flop are
 taken from the synthesized netlist, including those of every instance whose equal flops yosys merged into it.
+A ``reset_sync`` flop that synthesis left with none of its RTL names, which happens where its output is inverted
+into a LUT, is known by its RTL line alone and counts for the one reset line of its domain. Where a domain has
+two reset lines, as usb has, such a flop stays unlisted and fails the check.
 An ``async_fifo`` therefore counts as found only with its two pointer synchronizers and the four synchronizers
 of its gate, and a ``pulse_sync`` only with its toggle synchronizer and the four of its gate, all of which each
 instance keeps. Its acknowledge synchronizer is removed by synthesis where ``src_busy`` is not used. A line of
