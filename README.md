@@ -144,8 +144,8 @@ to its known issue.
 | Lean lane within 7,000 COMB | about 12,600 COMB estimated (10,333 COMB of its largest blocks synthesized alone, the rest estimated), 27 EBR, 24 MULT18, and about 11,100 with every measured lever. The withdrawn revised lane: about 18,700 | `make lean-blocks` at commit 261d731, run record Lean lane blocks synthesized alone, Image Specification, section 3.2.16 | missed, estimate (known issue 3) |
 | 99% of event times within one gate sample | buck_dcm 99.29% (sampled edges), 93.51% (exact edges), inverter_rl 97.03%, inverter_rl_dt500 73.78%, bridge_rc 7.5%. Best attempt, in the model only: 100.0%, 99.95%, 99.59% (dt500), bridge_rc 100.0% with extended state rows | commits 90b482f, 8d2238e and 2b9e8a8, run record Event-time accuracy | missed after three attempts (known issue 5) |
 | Events per step seen at the top level (20,000 windows) | buck_dcm 0.294, inverter_rl 0.186, bridge_rc 0.0002 events per step, at most two events in a step, CYCLES_MAX 77, 80 and 88 | commit da15f9e, Image Specification, section 19.9 | recorded |
-| CI wall time about 20 minutes | 9 min 42 s for `.ci/run` with an empty HOME beside one place-and-route run (8 min 12 s of tests) on 15 cores. 13 min 59 s at commit 6c9cac4 with nothing beside it | clean clones of commits 0ed3d87 and 6c9cac4 | met |
-| CI test results | 721 passed, 4 skipped (the four tests of the four-state run, run by `make xcheck`), the netlist tests deselected, 25 expected failures, each naming its miss: the three-events checks (known issue 4), the full-size lane case (known issue 9), the full-size parabola test of the generator, the generator's lean cost against the schedule model (known issue 3), and the schedule-model cases of the revised lane's review (SR-7, SR-11, SR-12, SR-13, SR-15), of the lean lane's review (LR-1, LR-2, LR-4, LR-5, LR-7) and of the lean lane's missed aims | `.ci/run` with an empty HOME on a clean clone of commit 0ed3d87 | met, with the listed misses |
+| CI wall time about 20 minutes | 9 min 57 s for `.ci/run` with an empty HOME and nothing beside it (8 min 37 s of tests) on 15 cores | clean clone of commit a1cc085 | met |
+| CI test results | 722 passed, 4 skipped (the four tests of the four-state run, run by `make xcheck`), the netlist tests deselected, 25 expected failures, each naming its miss: the three-events checks (known issue 4), the full-size lane case (known issue 9), the full-size parabola test of the generator, the generator's lean cost against the schedule model (known issue 3), and the schedule-model cases of the revised lane's review (SR-7, SR-11, SR-12, SR-13, SR-15), of the lean lane's review (LR-1, LR-2, LR-4, LR-5, LR-7) and of the lean lane's missed aims | `.ci/run` with an empty HOME on a clean clone of commit a1cc085 | met, with the listed misses |
 | Release results from a clean checkout | 14 of 17 targets pass in 10,495 s (2 h 55 min) at commit 62bc0a8. `accuracy` fails on its known miss (known issue 5), `ooc` on the sampler on seed 1 and on the host bridge, which did not pack alone until commit 65765cb, and `route-standin` in its crossing check, which could not reload the routed design until commit c58667a. After the quantity, snapshot, lane and crossing-block mends, the targets that their RTL touches were run again at commit 6487a8e: `pack`, `xcheck`, `netlist-lane`, `netlist-smoke`, `lane-restart`, `undef`, `coverage`, `faults` and `long-top` pass, `ooc` failed on the samplers (199.64 MHz), which pass since commit f7da435, and `route-standin` (run 18) routed and failed its crossing check on a renamed reset flop, which passes since commit 838c6eb | `make release-results JOBS=6 RELEASE_JOBS=3` on a clean clone of commit 62bc0a8 with an empty HOME, from 22:00:36 UTC, beside run 17, and `tools/release.py` in a working tree of commit 6487a8e (`runs/release/README.md`) | run, with the listed misses. `accuracy`, `model`, `long-sdram` and `lean-blocks` not run again, as their inputs did not change. `make release` not run, as the six-lane image does not route (known issue 1) |
 
 ## 4 Known issues
