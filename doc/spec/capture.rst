@@ -280,8 +280,8 @@ step waits at most 38 us between its reads and its classification, and 256 loads
 Resets
 ------
 
-A reset of either domain alone has the effects listed in the following table. The crossing FIFOs reset both of
-their halves together, and neither port accepts a transfer while the logic behind it is in reset.
+A reset of either domain alone has the effects listed in the following table. A reset of either domain closes
+and empties both crossing FIFOs, the running half on its own clock (Clocks and Resets, Reset of one domain).
 
 ==========  =================================================================================================
 Domain      Effect on capture

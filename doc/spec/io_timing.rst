@@ -40,8 +40,8 @@ equal is unused.
 Every lane has a four-word staging queue in front of its record FIFO, because a token and a record can arrive
 in one cycle. One word per cycle leaves the queue, and its head is offered to the FIFO directly. A word that the
 FIFO refuses is kept in a one-word skid register and offered again, and the queue does not pop while the skid
-register is full. The queue therefore never waits on the FIFO's ``wr_ready``, whose full compare is
-combinational, and a record still reaches the FIFO in the cycle after it is queued. Free slots are counted
+register is full. The queue therefore never waits on the FIFO's ``wr_ready``, and a record still reaches the
+FIFO in the cycle after it is queued. Free slots are counted
 without the pop of the same cycle. When only one slot is free and both arrive, the token is kept and the record
 dropped. The record FIFO is an ``async_fifo`` of 64 words with its read side in the solve domain, which holds two
 windows of 16 records and their tokens with room to spare. Together with the FIFO output register, the skid

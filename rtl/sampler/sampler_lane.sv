@@ -69,7 +69,7 @@ module sampler_lane (
     // goes to the skid register when the FIFO refuses it. The queue pops
     // whenever the skid register is empty, and the free slots are counted
     // without the pop of the same cycle, so the queue logic never waits on
-    // wr_ready, whose full compare is combinational.
+    // wr_ready.
     logic        skid_valid;
     logic [17:0] skid_word;
 
